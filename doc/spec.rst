@@ -1,0 +1,545 @@
+=================================
+Ossining-SPM design specification
+=================================
+
+Ossining-SPM pairs the front-side and back-side strip clusters of a
+double-sided silicon strip module into space points. Clusters arrive on two
+16-bit ports at 40.08 MHz, are stored in SRAM banks by strip quarter and
+frame, and are handed in groups of up to eight front clusters to matching
+lanes. Each lane builds an 8x8 cost matrix and resolves ghost pairs with an
+auction. Space points leave on a 16-bit port toward an FPGA. The chip is built
+in IHP SG13G2 with a 120.24 MHz core clock, about 31,000 standard cells and
+11 SRAMs, in a 76-pad ring.
+
+This document is the specification that the RTL, the reference model
+(``model/``) and the testbench are written from. Port timing, registers and
+the order of events at shared resources are given in the interface
+specification (``doc/interface.rst``). The findings of the plan review and
+their state are kept in ``doc/design_review.rst``.
+
+Names and levels
+================
+
+The design has one implementation level, the whole chip with its pad ring,
+flat. The top module and sign-off name is ``ossining_chip``; the core inside
+the pads is ``ossining_core``. The sign-off limits are in
+``signoff/ossining_chip.limits.toml``.
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - pad
+     - period
+     - logic
+   * - ``clk_core``
+     - north
+     - 8.316 ns (120.24 MHz), 40 ns in scan shift
+     - banks, writers, dispatch, crossbar, lanes, collector, FIFO core sides, BIST
+   * - ``clk_io``
+     - north
+     - 24.95 ns (40.08 MHz), 40 ns in scan shift
+     - port registers, FIFO I/O sides
+   * - ``tck``
+     - north
+     - 100 ns (10 MHz)
+     - JTAG TAP and its data registers
+
+The three clocks have their own pads and no phase relation, so they are
+asynchronous in every mode except scan shift, where the tester drives
+``clk_core`` and ``clk_io`` from one 25 MHz edge.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - meaning
+   * - ``func``
+     - normal operation at full rates
+   * - ``shift``
+     - scan shift, ``test_mode`` and scan enable high, core and I/O clocks at 25 MHz
+   * - ``capture``
+     - at-speed capture, ``test_mode`` high, scan enable low, functional periods
+   * - ``bist``
+     - memory BIST at the core clock, started from the TAP
+
+Function
+========
+
+Words and beats
+---------------
+
+Every port moves 32-bit words as two 16-bit beats, high half first, one beat
+per ``clk_io`` cycle in which the port's valid is high. Each input port pairs
+its beats: the first valid beat after reset is a high half, and high and low
+halves then alternate.
+
+.. list-table:: Input word types, bits 31:30
+   :header-rows: 1
+
+   * - code
+     - type
+     - fields
+   * - ``00``
+     - cluster
+     - centroid [29:18] (strip [29:20], quarter-strip fraction [19:18]), charge [17:10], time in frame [9:0]
+   * - ``01``
+     - frame marker
+     - frame number [15:0]; bits 29:16 are ignored
+   * - ``10``
+     - configuration write
+     - register address [23:16], data [15:0]; bits 29:24 are ignored
+   * - ``11``
+     - configuration read
+     - register address [23:16]; other bits are ignored
+
+A side has 1024 strips, so strip 0 to 255 form quarter 0, 256 to 511
+quarter 1, and so on. The time is the bunch crossing within the frame, so a
+frame is at most 1024 crossings long. Configuration words are accepted on the
+front port only. On the back port they are dropped and counted.
+
+.. list-table:: Output word types
+   :header-rows: 1
+
+   * - bits 31:30
+     - type
+     - fields
+   * - ``0x``
+     - space point
+     - u [30:19], v [18:12], time [11:2], shared [1], weak [0]
+   * - ``10``
+     - frame trailer
+     - unmatched [29], point count [28:16], frame number [15:0]
+   * - ``11``
+     - register word
+     - address [23:16], data [15:0]; bits 29:24 are zero
+
+A space point carries ``u``, the front centroid (position across the
+strips, in quarter strips), and ``v``, the position along the strips,
+computed from the back-minus-front centroid difference and the stereo scale
+(see Lanes). Its time is the front cluster's. ``shared`` marks a point whose
+back cluster may also have been offered to another group. ``weak`` marks a
+point whose cost is at least half the cost cut.
+
+Frames on each side
+-------------------
+
+Within a frame each side sends its clusters in non-decreasing strip order and
+then a frame marker that carries the frame number. A side's writer stores
+each cluster in the bank of its quarter, in the half of the bank that holds
+the side's open frame. Two clusters share a 64-bit bank word.
+
+A cluster is dropped and counted when:
+
+* its strip is lower than that of the previous stored cluster of the same
+  frame and side (out of order), or
+* its quarter already holds 512 clusters of this frame (full quarter).
+
+A marker is never dropped. It closes the side's open frame. The frame numbers
+of a side are expected to count up by one (modulo 2\ :sup:`16`). A marker is
+*accepted* when its number is the expected one, or when it is the side's first
+marker after reset. A marker with any other number is *unexpected*: it is
+counted, the frame that it closes is discarded, and the side then expects the
+marker's number plus one. A discarded front frame produces only its trailer,
+with the unmatched bit set. A discarded back frame produces nothing on the
+south port and is counted.
+
+Discarding the frame that an unexpected marker closes is deliberate. A
+marker lost on the link makes the next marker unexpected, and its frame then
+holds the clusters of two frames, most of the second dropped as out of order.
+Matching it would produce false space points. A lost or corrupted marker
+therefore costs two frames on its side (the one lost and the one after), and
+the other side's frames of those numbers are freed unmatched.
+
+Each side has two bank halves (slots). A frame opens in a free slot right
+after the previous marker. If no slot is free, the side's writer stalls until
+one is freed, and its FIFO fills and throttles the source.
+
+Pairing frames
+--------------
+
+Frames are paired by number. ``frame_control`` keeps, for each side, the
+number of its last accepted marker (``passed``). Numbers are compared in
+serial arithmetic: ``a`` is at or after ``b`` when ``(a - b) mod 65536`` is
+below 32768.
+
+The oldest closed front frame F with number n is handled first:
+
+1. If the back side holds a closed frame with number n, the two are matched.
+2. Otherwise, if the back side's ``passed`` is at or after n, F is freed with
+   only its trailer (unmatched).
+3. Otherwise F waits.
+
+The oldest closed back frame B with number m is freed, and counted, when the
+front side's ``passed`` is at or after m and no closed front frame carries m.
+``passed`` follows accepted markers only, so a single corrupted number on one
+side (for example 74 in place of 10) cannot free frames that the other side
+has not yet reached.
+
+Every front marker produces exactly one trailer, and trailers leave in front
+marker order. A trailer follows every point of its frame.
+
+Configuration and matching settings
+-----------------------------------
+
+Configuration writes are carried in the front stream. The matching settings
+(registers 0x00 to 0x0E) are kept once per front slot. A write changes the
+copy of the frame that is open on the front side, which is the frame whose
+marker comes next. When a front frame opens, its copy starts as the copy of
+the frame that the previous front marker closed. A frame is matched with its
+own copy, so a write placed right after marker k changes frame k+1 and later,
+never frame k. When a group is loaded into a lane, the lane takes its own copy
+of the settings it needs, so freeing and reusing the slot while the lane still
+works does not change that group's result.
+
+Charges are stored in the banks as received. The gains of the frame being
+matched are applied between the bank read and the cost calculation, so port
+skew between the sides does not change which gain a cluster gets.
+
+The lane enable (register 0x0F) is not per frame. A change takes effect at
+the next group that the dispatcher loads.
+
+Regions and groups
+------------------
+
+A region is an aligned window of ``W`` front strips, ``W`` = 8, 16 or 32 by
+the region width setting; the region index of a front cluster is its strip
+divided by ``W``, and ``base`` is the first strip of its region. The
+dispatcher walks a matched frame's front clusters in stored order, quarter 0
+to 3. A group is up to eight consecutive front clusters of one region: a
+region with more than eight front clusters is cut into groups of eight, in
+order, and a last smaller group. Each group goes to any free, enabled lane.
+
+The back window of a region holds the back centroids ``c`` with::
+
+    4 * (base + offset_low) <= c <= 4 * (base + W + offset_high) - 1
+
+where ``offset_low`` and ``offset_high`` are the signed stereo offsets in
+strips. The window can reach into a neighbouring back quarter, so the
+crossbar brings back words from up to two back banks.
+
+A front cluster f and a back cluster b *may pair* when both hold:
+
+* ``4 * offset_low <= c_b - c_f <= 4 * offset_high`` (centroids in quarter strips), and
+* ``|t_b - t_f| <= time_window``.
+
+The back clusters of a group are the back clusters of the region's window, in
+stored order, that may pair with at least one front cluster of the group. The
+first eight of them fill back slots 0 to 7; each further one is dropped from
+the group and counted as window overflow. Every group of a region is offered
+the same window, so a back cluster can appear in several groups.
+
+A point is marked ``shared`` when its group's region was cut into more than
+one group, or when its back centroid also lies in the back window of the
+previous or next region (``c < 4 * (base + offset_high)`` or
+``c >= 4 * (base + W + offset_low)``). The FPGA resolves shared points; the
+chip does not serialize groups to avoid them, since that would cut the group
+rate when regions are dense.
+
+Lanes
+-----
+
+A lane holds eight front slots (rows) and eight back slots (columns). Each
+slot holds a centroid (12 bits), a gain-corrected charge (9 bits) and a time
+(10 bits). The corrected charge of a cluster in quarter q is::
+
+    q_corr = (charge * gain[side][q]) >> 7
+
+where the gain is an 8-bit register with 0x80 meaning 1.0, so ``q_corr`` is
+at most 508.
+
+**Costs.** For row i and column j the cost is::
+
+    cost[i][j] = |q_corr_f - q_corr_b|   if both slots hold a cluster,
+                                          the pair may pair, and that value < cut
+    cost[i][j] = cut                      otherwise
+
+The cut (register 0x0D, 10 bits) acts as the cost of a dummy object, so every
+front cluster always has eight objects to bid for and a complete assignment
+always exists. Costs are 10 bits wide.
+
+**Auction.** Objects are the eight columns, each with a 15-bit price, all 0 at
+the start. Bidders are the occupied rows. One iteration takes two core cycles:
+
+1. The bidder is the lowest occupied row that holds no object. For every
+   column j, ``v[j] = cost[i][j] + price[j]``. The first of three
+   compare-select levels is made in this cycle.
+2. The row minimum ``s1`` at column j1 (the lowest j among equals) and the
+   second minimum ``s2`` (the minimum over the other seven) are found. The
+   price of j1 becomes ``s2 - cost[i][j1] + eps``. Row i takes j1, and the
+   row that held j1, if any, loses it.
+
+``eps`` is register 0x0C; 0 is taken as 1. The auction stops when every
+occupied row holds an object, or after 24 iterations.
+
+**Best table.** An auction with a small ``eps`` can cycle for many bids
+among front clusters that compete for fewer real objects, so the table at the
+24th iteration need not be the best seen. The lane therefore keeps the total
+cost ``T`` of the current owner table, counting an occupied row that holds no
+object at the cut, and a copy of the table with the lowest total so far.
+``T`` starts at ``n * cut`` for ``n`` occupied rows, and the empty table is
+the first best. After each iteration::
+
+    T = T + cost[i][j1] - cut + (k exists ? cut - cost[k][j1] : 0)
+
+where k is the row that lost j1, and the current table replaces the best copy
+when ``T <= T_best``. The points come from the best copy.
+
+**Widths.** ``v`` and the prices are 15 bits. After a bid, the new price is
+at most ``s2 + eps``, and ``s2`` is at most ``cut + P`` where ``P`` is the
+highest price before the bid. So after t bids no price exceeds
+``t * (cut + eps)``, which for 24 bids, a cut of 1023 and an ``eps`` of 15 is
+24,912, and ``v`` stays below 1023 + 24,912 = 25,935. Both are below 2\ :sup:`15`
+= 32,768, so neither can wrap. ``T`` is at most 8 x 1023 and takes 13 bits.
+
+**Points.** Every occupied row i that holds column j in the best table with
+``cost[i][j] < cut`` gives a point, rows in order, one per cycle::
+
+    d = c_b - c_f - 4 * offset_low          (0 to 4 * (offset_high - offset_low))
+    v = min(127, (d * stereo_scale) >> 6)
+    u = c_f, time = t_f
+    weak = (2 * cost[i][j] >= cut)
+
+**Cycle budget.** Load at most 5 cycles, fill one row of costs per cycle for
+occupied rows only (at most 8), auction at most 48, output at most 8, and
+control, for at most 80 cycles a full group. A group with one front cluster
+takes at most 20 cycles.
+
+Output
+------
+
+``output_collector`` serves the oldest frame that is still open at the
+output: it takes points round-robin from the lanes that work on that frame,
+and writes the frame's trailer once every group of the frame has been loaded
+and every lane has emitted its points. A lane that already holds a group of a
+later frame waits. Points of one frame can therefore leave in any order
+between the previous trailer and their own trailer. Register words from
+configuration reads are written between points and trailers as soon as the
+collector is free; their place relative to points and trailers is not
+defined. The point FIFO (512 words) feeds ``output_port``, which sends each
+word as two beats.
+
+The number of output words of a frame (points and trailer) never exceeds the
+front words of that frame, because every front cluster gives at most one
+point and every marker exactly one trailer. A configuration read gives one
+register word. The south port therefore keeps pace with the front port.
+
+Reset
+=====
+
+``rst_n`` asserts every domain's reset at once and asynchronously; every
+register outside the SRAMs has an asynchronous reset. Each domain releases
+its reset through its own ``reset_sync`` (two flip-flops on that domain's
+clock). The core is released first, and the I/O side is released once it
+sees the core's release through a two-flop synchronizer, so no port accepts a
+beat while the logic behind it is in reset. The TAP has its own ``tck``
+synchronizer and is also reset by five ``tck`` edges with ``tms`` high.
+
+.. list-table:: What each reset does
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` (all domains)
+     - every register to its reset value; FIFOs empty, banks free, all counters 0,
+       settings to reset values; throttles high and ``sp_valid`` low until the I/O
+       side is released; the first marker of each side after release is accepted
+       whatever its number
+   * - functional reset (held by a BIST run)
+     - as ``rst_n`` for every register of the core and I/O logic, settings and
+       counters included; the BIST controller, its status and the TAP keep
+       their state
+   * - TAP reset (``tms`` high for five ``tck`` edges)
+     - TAP to Test-Logic-Reset, IDCODE selected; the core is untouched
+
+Beats that arrive while a port is in reset are dropped. A source that sees
+throttle fall starts with a high half.
+
+**Minimum length.** The reset is asserted asynchronously, so its low time
+must only reach every register through the pad and the reset tree: about
+4 ns at the slow corner. We ask for 50 ns, and the testbench uses that. To
+release the I/O side, the core needs two ``clk_core`` edges and the I/O side
+then two synchronizer edges and two ``reset_sync`` edges on ``clk_io``, so
+the ports accept beats at most 2 x 8.316 + 4 x 24.95 = 117 ns after ``rst_n``
+rises, plus one ``clk_io`` period for the throttle register. The TAP is usable
+two ``tck`` edges after release. No handshake between clocks needs a longer
+reset, since both ends of every crossing are reset together.
+
+In test mode (``test_mode`` high) the raw pad reset drives every domain's
+reset directly, so the tester controls it.
+
+Memory BIST
+===========
+
+The TAP starts a run with the ``MBIST_CTRL`` instruction. A run:
+
+1. Holds the functional logic of both domains in reset (throttles high,
+   ``sp_valid`` low, every functional memory enable low).
+2. Waits 32 core cycles, which covers the I/O side's reset synchronizer
+   at the slowest I/O clock, then raises the memories' BIST enables. The I/O-side
+   clock pins of the dual-port macros are switched to ``clk_core`` by their
+   clock muxes while both ports are disabled.
+3. Runs March C- on the eight banks in parallel, then on each dual-port macro
+   through port A and then port B: up(w0); up(r0,w1); up(r1,w0); down(r0,w1);
+   down(r1,w0); up(r0), with all-zero and all-one words and every bit enabled.
+   The read data is compared at each macro.
+4. Drops the BIST enables, switches the clock muxes back, and releases the
+   functional reset, core first, so operation resumes with empty FIFOs and
+   free banks.
+
+A run takes 10 operations a word: 8 x 512 in parallel, then 2 x 2 x 256 and
+2 x 512 words, about 5,100 + 10,200 + 10,200 = 25,500 core cycles (212 us).
+
+``MBIST_STATUS`` returns 16 bits: running [15], done [14], and a fail bit for
+each memory and port [13:0]: front banks q0 to q3 [3:0], back banks q0 to q3
+[7:4], front FIFO ports A and B [9:8], back FIFO ports A and B [11:10], point
+FIFO ports A and B [13:12]. The bits stay until the next run or ``rst_n``.
+
+JTAG TAP
+========
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no TRST
+pin. Capture-IR loads ``0001``.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - ``0001``
+     - IDCODE (selected after reset)
+     - 32 bits, ``0x105B0001``: version 1, part ``0x05B0``, manufacturer field 0, bit 0 one
+   * - ``1000``
+     - MBIST_CTRL
+     - 1 bit; Update-DR with 1 starts a run, unless one is running
+   * - ``1001``
+     - MBIST_STATUS
+     - 16 bits, read only, as above
+   * - ``1111`` and every other code
+     - BYPASS
+     - 1 bit, captures 0
+
+``tdo`` changes on the falling edge of ``tck`` and is enabled in Shift-IR and
+Shift-DR only.
+
+Scan
+====
+
+Every flip-flop outside the TAP is on one of eight scan chains of about 1,100
+flops each, balanced within 1%, ordered after placement, with a lockup latch
+(``sg13g2_dllrq_1``) wherever a chain changes clock. In test mode the data
+pads are shared.
+
+.. list-table:: Test-mode pins
+   :header-rows: 1
+
+   * - function
+     - pins
+   * - scan inputs 0 to 7
+     - ``fe_data[3:0]``, ``be_data[3:0]``
+   * - scan outputs 0 to 7
+     - ``sp_data[7:0]``
+   * - scan enable
+     - ``sp_throttle``
+   * - reset
+     - ``rst_n`` drives every domain directly
+
+In test mode the lane clock gates are enabled by scan enable, and the
+dual-port macros' clock muxes keep their functional selection.
+
+Implementation
+==============
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - content
+   * - ``input_port`` x2
+     - io, core
+     - pad registers, beat pairing, throttle, ``cluster_fifo`` (256x32 two-port
+       macro, Gray pointers through two-flop synchronizers)
+   * - ``bank_writer`` x2
+     - core
+     - word decode, order and full-quarter checks, pairing of two clusters
+       into a bank word, fill count per slot and quarter, configuration decode
+       (front)
+   * - 8 banks
+     - core
+     - ``sram_1p512x64``: four per side, one per quarter; address bit 8 is the slot
+   * - ``frame_control``
+     - core
+     - slot states per side, expected and passed numbers, pairing, frame tags
+   * - ``group_dispatch``
+     - core
+     - walks a matched frame's front clusters, cuts groups, selects back clusters,
+       picks a free lane
+   * - ``overlap_crossbar``
+     - core
+     - bank port multiplexing (write first), bank read registers, gain
+       correction, the lane load bus
+   * - ``match_lane`` x ``LANES``
+     - core, gated
+     - slot registers, cost matrix, auction, best table, point builder
+   * - ``output_collector``
+     - core
+     - trailer queue, round-robin over the lanes of the oldest frame, register words
+   * - ``point_fifo``
+     - core, io
+     - 512x32 two-port macro with Gray pointers
+   * - ``output_port``
+     - io
+     - two beats a word, ``sp_throttle``, south output registers
+   * - ``config_regs``, ``status_regs``
+     - core
+     - settings per front slot, lane enable, counters, register words
+   * - ``jtag_tap``
+     - tck
+     - TAP controller, IR, IDCODE, BYPASS, MBIST_CTRL, MBIST_STATUS
+   * - ``mbist_controller``
+     - core
+     - March C- sequencer, functional reset hold, clock mux select
+   * - ``reset_ctrl``
+     - all
+     - ``reset_sync`` per domain, release order, test-mode bypass
+   * - wrappers
+     -
+     - ``sram_1p512x64``, ``sram_2p256x32``, ``sram_2p512x32`` (each with its
+       BIST comparator), ``clock_gate`` (``sg13g2_slgcp_1``), ``clock_mux``,
+       ``sync_2ff``, ``reset_sync``
+
+Bank access
+-----------
+
+A bank has one port. Its writer (the open frame) and the dispatcher (a
+matched frame) meet on it. The write takes the port; a read asked for in the
+same cycle is repeated in the next one. Every word on the crossbar carries a
+valid bit, its slot number and its lane number, so a repeated read only
+delays its word. A side writes a bank at most once every 12 core cycles,
+since a word takes 6 and a bank word holds two clusters.
+
+Lane load bus
+-------------
+
+The crossbar drives one load bus that every lane sees, with a lane number.
+A load is ``load_start`` with the group header, then slot writes (up to two
+front and two back clusters a cycle, each with its slot number), then
+``load_end``. A lane clears every slot at ``load_start``, is ``busy`` from
+``load_start`` until its last point has been taken, and shows the frame tag
+of its group. The dispatcher loads only lanes that are enabled and not busy.
+
+Output order
+------------
+
+``frame_control`` gives every front frame a 2-bit tag in marker order and
+pushes its trailer entry (tag, number, unmatched) into the collector's queue
+of four. The dispatcher signals ``frame_loaded`` with the tag once the last
+group of a matched frame has been loaded. The collector takes points only
+from busy lanes whose tag is the queue head's; it writes the head's trailer
+when the frame is unmatched, or when it has been loaded and no lane is busy
+with its tag.
