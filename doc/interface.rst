@@ -1,0 +1,131 @@
+=============================
+Ossining-SPM interface
+=============================
+
+This document gives what is seen at the chip's pins and registers: pins and
+their timing, the obligations of the front-end source and of the FPGA, the
+registers, and the outcome wherever two requests can meet on one address or
+resource. Word formats, frame rules and matching are in the design
+specification (Function).
+
+Registers
+=========
+
+Registers are 16 bits wide and addressed by 8 bits. They are written and read
+through configuration words on the front port; a read returns one register
+word on the south port. Addresses 0x00 to 0x0E are the matching settings,
+kept once per frame (design specification, Configuration and matching
+settings). Unused bits read as zero, and writes to them are ignored. Reads of
+a matching setting return the copy of the frame open on the front side.
+
+.. list-table:: Settings
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - meaning
+   * - 0x00 to 0x03
+     - ``gain_front[q]``
+     - 7:0
+     - 0x80
+     - front charge gain of quarter q, value / 128
+   * - 0x04 to 0x07
+     - ``gain_back[q]``
+     - 7:0
+     - 0x80
+     - back charge gain of quarter q, value / 128
+   * - 0x08
+     - ``time_window``
+     - 9:0
+     - 4
+     - largest time difference of a pair, in crossings
+   * - 0x09
+     - ``offset_low``
+     - 7:0
+     - 0xFC (-4)
+     - lowest back-minus-front strip difference, signed
+   * - 0x0A
+     - ``offset_high``
+     - 7:0
+     - 0x04
+     - highest back-minus-front strip difference, signed
+   * - 0x0B
+     - ``region_width``
+     - 1:0
+     - 0
+     - region of 8 (0), 16 (1) or 32 (2 and 3) front strips
+   * - 0x0C
+     - ``epsilon``
+     - 3:0
+     - 1
+     - auction epsilon; 0 acts as 1
+   * - 0x0D
+     - ``cost_cut``
+     - 9:0
+     - 200
+     - dummy cost; pairs at or above it give no point
+   * - 0x0E
+     - ``stereo_scale``
+     - 7:0
+     - 64
+     - scale of ``v``, value / 64
+   * - 0x0F
+     - ``lane_enable``
+     - LANES-1:0
+     - all ones
+     - lanes that the dispatcher may load; not per frame
+
+``offset_low`` must not exceed ``offset_high``. With every lane disabled no
+frame is matched, so both ports throttle.
+
+.. list-table:: Status, read only
+   :header-rows: 1
+
+   * - address
+     - name
+     - meaning
+   * - 0x10
+     - ``front_out_of_order``
+     - front clusters dropped out of strip order
+   * - 0x11
+     - ``back_out_of_order``
+     - back clusters dropped out of strip order
+   * - 0x12
+     - ``front_full_quarter``
+     - front clusters dropped at a full quarter
+   * - 0x13
+     - ``back_full_quarter``
+     - back clusters dropped at a full quarter
+   * - 0x14
+     - ``front_unexpected_markers``
+     - front markers with an unexpected number
+   * - 0x15
+     - ``back_unexpected_markers``
+     - back markers with an unexpected number
+   * - 0x16
+     - ``front_frames_unmatched``
+     - front frames freed with only their trailer, discarded ones included
+   * - 0x17
+     - ``back_frames_unmatched``
+     - back frames freed without matching, discarded ones included
+   * - 0x18
+     - ``window_overflow``
+     - back clusters left out of a group beyond its eight
+   * - 0x19
+     - ``back_config_words``
+     - configuration words dropped on the back port
+   * - 0x1A
+     - ``front_passed``
+     - number of the last accepted front marker
+   * - 0x1B
+     - ``back_passed``
+     - number of the last accepted back marker
+   * - 0x1F
+     - ``version``
+     - 0x0001
+
+Counters (0x10 to 0x19) are 16 bits, stop at 0xFFFF, and are cleared by
+reset or by a configuration write of any value to their address. Every other
+address reads as zero and ignores writes.
