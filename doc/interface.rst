@@ -8,6 +8,127 @@ registers, and the outcome wherever two requests can meet on one address or
 resource. Word formats, frame rules and matching are in the design
 specification (Function).
 
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - side
+     - direction
+     - clock
+     - budget at the pin
+   * - ``fe_data[15:0]``, ``fe_valid``
+     - west
+     - in
+     - ``clk_io``
+     - 10 ns input delay, 2 ns input hold
+   * - ``fe_throttle``
+     - west
+     - out
+     - ``clk_io``
+     - 11 ns output delay, 5 pF
+   * - ``be_data[15:0]``, ``be_valid``
+     - east
+     - in
+     - ``clk_io``
+     - 10 ns input delay, 2 ns input hold
+   * - ``be_throttle``
+     - east
+     - out
+     - ``clk_io``
+     - 11 ns output delay, 5 pF
+   * - ``sp_data[15:0]``, ``sp_valid``
+     - south
+     - out
+     - ``clk_io``
+     - 16.2 ns output delay, 10 pF
+   * - ``sp_throttle``
+     - south
+     - in
+     - ``clk_io``
+     - 16.2 ns input delay, 2 ns input hold
+   * - ``clk_core``, ``clk_io``, ``tck``
+     - north
+     - in
+     -
+     - 120.24 MHz, 40.08 MHz, 10 MHz
+   * - ``rst_n``
+     - north
+     - in
+     - none
+     - asynchronous, low for at least 50 ns
+   * - ``tms``, ``tdi``
+     - north
+     - in
+     - ``tck`` rising
+     - 40 ns (40% of the period)
+   * - ``tdo``
+     - north
+     - out, tri-state
+     - ``tck`` falling
+     - 40 ns, 5 pF
+   * - ``test_mode``
+     - north
+     - in
+     - none
+     - static in each mode
+
+Budgets count from the clock's edge at its pad, so the pads and the I/O
+clock tree are inside them. In test mode the data pads are shared as the
+design specification gives (Scan).
+
+Port operation
+==============
+
+**Input ports.** A beat is taken at a rising ``clk_io`` edge at which valid
+is high. Throttle is registered on ``clk_io``. The source samples throttle on
+the same edges and, after a sample of throttle high, may send at most 8 more
+beats, finishing the word it started. Throttle is high while the port is in
+reset and during a BIST run. Words that reach a full FIFO are dropped; a
+source that keeps the 8-beat rule never meets this.
+
+**Space-point port.** The chip sends each output word as two beats, high half
+first, with ``sp_valid`` high on both. It starts a word only at an edge at
+which its registered copy of ``sp_throttle`` is low, and never breaks a word.
+The FPGA samples ``sp_data`` and ``sp_valid`` on the same ``clk_io`` edge on
+which the chip launched them one cycle later, so the budget is 65% of the
+period. The FPGA may hold ``sp_throttle`` high for any time; the chip then
+throttles the input ports once the point FIFO and the lanes are full.
+
+**Order of output words.** Trailers leave in front marker order. Every point
+of a frame leaves after the previous frame's trailer and before its own.
+Within a frame the order of points is free. A register word leaves after its
+read was decoded; its place among points and trailers is free, and register
+words keep the order of their reads.
+
+Shared resources
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - bank write and dispatcher read in one cycle
+     - the write is done; the read is repeated in the next cycle
+   * - configuration write and matching of an older frame
+     - the write changes only the open front frame and later frames
+   * - configuration write and a lane already loaded
+     - the lane keeps the settings copied at its load
+   * - two lanes with points of the head frame
+     - round-robin, one word a cycle into the point FIFO
+   * - register word and a point or trailer
+     - order free
+   * - status counter event and a clearing write in one cycle
+     - the clear wins; the event is lost
+   * - BIST start and traffic
+     - traffic stops (throttles high, words in flight lost); afterwards the
+       chip starts as after reset, with settings at their reset values
+   * - BIST start while a run is in progress
+     - ignored
+
 Registers
 =========
 

@@ -1,0 +1,180 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, each time by reading
+it against the requirements and working concrete cases through it. Every
+finding below held for the plan, and the specification carries its fix. The
+last column says which test or run covers it and where that stands.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - R1
+     - serious
+     - Frames of one-cluster groups (8-strip regions, 129 words, 774 core
+       cycles) took about 868 cycles to match at 24 cycles a group plus a
+       drain, so the input FIFO filled after about 16 frames and the rate
+       fell to 17.9 words/us. A plain round-robin collector put the next
+       frame's points ahead of the previous trailer.
+     - Bank halves freed when a frame's last group is loaded, dispatch of the
+       next frame at once, frame tags in the lanes, collector serving the
+       oldest frame. One-cluster group in at most 20 cycles, dispatch in at
+       most 6.
+     - Bench run ``workload`` (``FIGURE input_words_per_us``, goal 20.0) and
+       ``regions32``; lane unit bench cycle counts. Open until the bench runs
+       on the full RTL.
+   * - R2
+     - serious
+     - A 32-strip back window held about 16 clusters; taking the first 8 in
+       strip order lost 40% of true pairs.
+     - A back cluster is taken only if it may pair with a front cluster of
+       the group; the limit of 8 applies after that test.
+     - Model statistics (reference model page); bench run ``uniform``.
+       Open until the bench runs.
+   * - R3
+     - serious
+     - A bank write that preempted a read during a lockstep load shifted
+       later front words by a cycle and put clusters in wrong slots.
+     - Every crossbar word carries valid, slot and lane, so a repeated read
+       only delays its word.
+     - Bench case ``samequarter``; dispatch unit bench with collisions.
+       Open until the bench runs.
+   * - R4
+     - moderate
+     - A configuration write meant for frame k+1 took effect under frame k's
+       matching, and a region width change moved region boundaries mid-walk.
+     - Matching settings kept once per front slot, written into the open
+       frame's copy, copied forward at each front marker.
+     - Bench case ``config``. Open until the bench runs.
+   * - R5
+     - moderate
+     - A region of 10 front clusters cut into groups of 8 and 2 in two lanes
+       gave one back cluster two points.
+     - Superseded by S4: groups of a region go to any free lane, and points
+       whose back cluster may be shared are marked.
+     - Bench case ``dense``: the shared bit is checked on every such point.
+       Open until the bench runs.
+   * - R6
+     - serious
+     - A lost front marker made every later marker unexpected, so a frame was
+       never freed and ``be_throttle`` stayed high; a reset between the two
+       sides' markers left them a frame apart for good.
+     - A marker is never dropped; frames pair by number; a frame that the
+       other side has passed is freed with only its trailer. Refined by S2
+       and S6.
+     - Bench run ``markers`` (lost marker on each side, reset between the
+       markers). Open until the bench runs.
+   * - R7
+     - moderate
+     - BIST started in mid-traffic changed ``BIST_EN`` with a functional
+       memory enable active and left the FIFOs with stale pointers.
+     - A BIST run holds both functional domains in reset around the enable
+       edges and releases them core first.
+     - Bench run ``bist``. Open until the bench runs.
+   * - R8
+     - moderate
+     - With 1023 as the dummy cost, unbalanced groups stopped at 24
+       iterations in 97% of cases and lost 20% of true pairs.
+     - Empty slots, masked pairs and costs at or above the cut take the cut.
+     - Model statistics; lane unit bench asserts at most 24 iterations and
+       80 cycles. Open until the lane bench runs.
+   * - R9
+     - serious
+     - A lane estimated near 7,500 cells, so "nearest 31,000" picked three
+       lanes, which cannot carry the one-cluster rate.
+     - ``LANES`` is chosen among the values that hold the throughput
+       budgets, then nearest 31,000.
+     - First synthesis, cells per unit, with the choice recorded in the run
+       record. Open.
+   * - R10
+     - moderate
+     - The auction's second cycle came to about 8.9 ns at slow against
+       7.68 ns.
+     - The first compare-select level moved into cycle one.
+     - Placed timing at slow with scan, OCV and uncertainty. Open.
+   * - R11
+     - moderate
+     - 10 pF on every output exceeded the pads' Liberty capacitance limits,
+       and the tri-state pad's tables end at 10 pF.
+     - 10 pF on the south outputs, 5 pF on throttles and ``tdo``; pad pins
+       held to their tables' range.
+     - Sign-off electrical and sdc checks on the routed chip. Open.
+   * - R12
+     - moderate
+     - The dual-port SRAMs time read data only from their functional clock
+       pin, so BIST reads through the I/O-side ports were never timed on the
+       core clock.
+     - A clock mux selects ``clk_core`` for those pins in BIST; the comparator
+       paths carry a written exception in the functional modes.
+     - ``bist`` mode timing; BIST simulated on the final netlist. Open.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - S1
+     - serious
+     - Fronts of charge 100, 100 and 110 against backs of 100 and 100, cut
+       200, epsilon 1: the three fronts evict each other in turn, prices move
+       by 2 a bid, and the 24th bid leaves the two equal fronts split, so an
+       exact match is lost.
+     - The lane tracks the total cost of its owner table (an unassigned front
+       at the cut) and outputs the cheapest table seen.
+     - Lane unit bench and model test with this case; bench case ``auction``.
+       Open until the benches run.
+   * - S2
+     - serious
+     - A front marker 74 in place of 10 held a half-bank until the back side
+       reached 74, which it never did, so both writers stalled for good.
+     - A marker with an unexpected number discards the frame it closes, and
+       only accepted markers advance the number that the other side is
+       compared with.
+     - Model test and bench case ``markers``. Open until the bench runs.
+   * - S3
+     - serious
+     - Settings were kept per frame half, but a third frame could open in a
+       freed half while a lane still matched the oldest frame, which then
+       used the newer cut.
+     - A lane copies the settings it needs when its group is loaded.
+     - Bench case ``config``. Open until the bench runs.
+   * - S4
+     - serious
+     - Running every group of a region on one lane serialized dense regions:
+       a region of 511 front clusters took 5,120 cycles against 3,072.
+     - Any free lane takes a region's next group; points of a region cut into
+       several groups are marked shared.
+     - Bench case ``dense``; a workload with 9-cluster regions is not yet in
+       the bench. Open.
+   * - S5
+     - moderate
+     - Gains applied at the bank write changed inside a frame, at a point
+       that depended on the skew between the ports.
+     - Raw charges in the banks; the frame's gains are applied at the
+       crossbar.
+     - Bench case ``gainskew`` with the back port ahead and behind. Open until
+       the bench runs.
+   * - S6
+     - serious
+     - After a lost front marker, a frame holding frame 10's clusters was
+       labelled 11 and matched with back frame 11, giving false points.
+     - The frame that an unexpected marker closes is discarded; a lost marker
+       costs two frames on that side.
+     - Model test and bench case ``markers``. Open until the bench runs.
