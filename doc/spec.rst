@@ -543,3 +543,95 @@ group of a matched frame has been loaded. The collector takes points only
 from busy lanes whose tag is the queue head's; it writes the head's trailer
 when the frame is unmatched, or when it has been loaded and no lane is busy
 with its tag.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+   * - input rate
+     - 40.08 MHz / 2 beats = 20.04 M words/s a side, one word every 6 core cycles
+   * - frame size
+     - 1024 crossings at one word per two crossings = 512 clusters a side, which
+       fits one half-bank (256 words of two clusters) even if every cluster
+       lands in one quarter
+   * - full group
+     - load 5 + fill 8 + auction 24 x 2 + output 8 + control <= 80 cycles, so
+       4 lanes x 120.24 MHz / 80 = 6.01 M groups/s
+   * - one-cluster frame
+     - with 8-strip regions a frame holds 128 one-cluster groups, 129 words a
+       side, which arrive in 129 x 6 = 774 core cycles
+   * - one-cluster group
+     - at most 20 cycles a lane: 128 x 20 / 4 = 640 cycles a frame with four
+       lanes; three lanes would need 16 (128 x 16 / 3 = 683)
+   * - dispatch
+     - at most 774 / 128 = 6.05 core cycles a group, reads pipelined, no
+       drain between frames
+   * - auction iteration
+     - (8.316 - 0.25) / 1.05 = 7.68 ns of logic at slow with OCV
+   * - SRAM read
+     - clock to output 6.42 to 6.56 ns at slow (5.25 ns for 256x32), so read
+       data goes straight into registers beside the macro
+   * - SRAM input hold
+     - 0.85 to 1.05 ns at slow: every SRAM input comes straight from a register
+       beside the macro, and the SRAM clock pins are tapped ahead of the
+       register sinks
+   * - south output
+     - 24.95 - 16.2 - 0.75 = 8.0 ns for the clock pad, I/O tree, clock to
+       output and a 30 mA pad into 10 pF (about 4.3 ns at slow), so the south
+       output registers sit at their pads
+   * - west and east input hold
+     - 2 ns minimum against an I/O insertion of up to 3.5 ns, so each input
+       gets delay cells before its pad register
+   * - input FIFO margin
+     - throttle rises at 224 of 256 words; 32 words cover the source's 8
+       beats (4 words) after it samples throttle, the throttle register, and
+       the read pointer's two-flop synchronizer, with room to spare
+   * - output words
+     - at most one point per front cluster and one trailer per marker, so the
+       south port, which also moves 20.04 M words/s, keeps pace
+
+Floorplan
+---------
+
+The core is square. Its outline is fixed at RTL freeze for 53% utilization
+of standard cells and macros. The macros take 1.544 mm2: eight banks of
+784.48 x 191.34 um, two cluster FIFOs of 702.83 x 136.97 um and the point
+FIFO of 685.49 x 219.77 um. The SRAMs have all pins on one long edge and
+block Metal1 to Metal4, so only Metal5 crosses them.
+
+* The front banks are stacked in a column along the west edge and the back
+  banks mirror them along the east edge, in the upper part of the core,
+  unrotated, with their pins facing a logic channel below each bank that
+  holds the bank's port registers and BIST comparator.
+* The cluster FIFOs sit on the west and east edges below the bank columns,
+  near their data pads, with pins facing the bank writers.
+* The dispatcher and crossbar spine run down the centre column between the
+  bank columns.
+* The lanes sit side by side across the south part of the core.
+* The point FIFO sits at the south centre with its pins up toward the
+  collector, and the south port registers along the south pads.
+* The TAP, BIST controller, configuration and reset synchronizers sit in the
+  north centre near their pads.
+
+Signals route on Metal1 to Metal5. The grid is a core ring with straps on
+TopMetal1 and TopMetal2, fed from the eight core supply pads, Metal1
+follow-pin rails, and Metal5 straps over each SRAM's Metal4 supply pins.
+
+Clocking
+--------
+
+The core tree drives the registers and the functional and BIST clock pins of
+the 11 SRAMs. The SRAM clock pins are tapped ahead of the register sinks,
+which adds to the read path's margin and covers the SRAM input hold. Each
+lane has its own clock gate. The I/O-side clock pins of the dual-port
+macros (``A_CLK`` of the cluster FIFOs, ``B_CLK`` of the point FIFO) go
+through a clock mux that selects ``clk_core`` in BIST. The I/O tree runs from
+its north pad down a trunk to the west, east and south port registers and the
+FIFOs' I/O-side pins, at most 3.5 ns from the pad. The TAP has its own small
+tree on ``tck``. Crossings are FIFO pointers in Gray code through two-flop
+synchronizers, the reset release, the BIST start toggle and the BIST status,
+which is held stable while the TAP reads it.
