@@ -1,3 +1,7 @@
+// IEEE 1149.1 TAP with a 4-bit instruction register, IDCODE, BYPASS and the
+// two BIST registers. A start request crosses to the core as a toggle, and the
+// BIST status comes back through a synchronizer on tck. tdo and its enable
+// change on the falling edge of tck.
 module jtag_tap (
   input  logic        tck,
   input  logic        rst_n,
@@ -10,4 +14,138 @@ module jtag_tap (
   // MBIST_STATUS, from the core domain, stable while read
   input  logic [15:0] bist_status
 );
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_CAPTURE = 4'b0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h105B_0001;
+
+  // Controller states
+  localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
+  localparam logic [3:0] RUN_TEST_IDLE = 4'd1;
+  localparam logic [3:0] SELECT_DR = 4'd2;
+  localparam logic [3:0] CAPTURE_DR = 4'd3;
+  localparam logic [3:0] SHIFT_DR = 4'd4;
+  localparam logic [3:0] EXIT1_DR = 4'd5;
+  localparam logic [3:0] PAUSE_DR = 4'd6;
+  localparam logic [3:0] EXIT2_DR = 4'd7;
+  localparam logic [3:0] UPDATE_DR = 4'd8;
+  localparam logic [3:0] SELECT_IR = 4'd9;
+  localparam logic [3:0] CAPTURE_IR = 4'd10;
+  localparam logic [3:0] SHIFT_IR = 4'd11;
+  localparam logic [3:0] EXIT1_IR = 4'd12;
+  localparam logic [3:0] PAUSE_IR = 4'd13;
+  localparam logic [3:0] EXIT2_IR = 4'd14;
+  localparam logic [3:0] UPDATE_IR = 4'd15;
+
+  logic [3:0]  state;
+  logic [3:0]  state_next;
+  logic [3:0]  ir_shift;
+  logic [3:0]  instruction;
+  logic [31:0] dr_shift;
+  logic [15:0] status_tck;
+
+  // State machine
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE:    state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR:        state_next = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR:       state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR:         state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR:         state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR:         state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR:         state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR:        state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR:       state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR:         state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR:         state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR:         state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR:         state_next = tms ? UPDATE_IR : SHIFT_IR;
+      UPDATE_IR:        state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      default:          state_next = TEST_LOGIC_RESET;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // Instruction register
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      ir_shift <= 4'b0000;
+      instruction <= IR_IDCODE;
+    end else begin
+      case (state)
+        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
+        CAPTURE_IR:       ir_shift <= IR_CAPTURE;
+        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
+        UPDATE_IR:        instruction <= ir_shift;
+        default:          ;
+      endcase
+    end
+  end
+
+  // BIST status into the tck domain
+  // The status bits only change at the start and end of a run and as fail
+  // bits are set, so a plain two-flop synchronizer per bit is enough.
+  sync_2ff #(
+    .WIDTH(16)
+  ) u_status_sync (
+    .clk(tck),
+    .rst_n(rst_n),
+    .d(bist_status),
+    .q(status_tck)
+  );
+
+  // Data registers
+  // One shift register serves every instruction. tdi enters at the top bit
+  // of the selected register's length, and tdo leaves from bit 0.
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      dr_shift <= '0;
+    end else if (state == CAPTURE_DR) begin
+      case (instruction)
+        IR_IDCODE:       dr_shift <= IDCODE_VALUE;
+        IR_MBIST_STATUS: dr_shift <= {16'h0000, status_tck};
+        default:         dr_shift <= '0;
+      endcase
+    end else if (state == SHIFT_DR) begin
+      case (instruction)
+        IR_IDCODE:       dr_shift <= {tdi, dr_shift[31:1]};
+        IR_MBIST_STATUS: dr_shift[15:0] <= {tdi, dr_shift[15:1]};
+        default:         dr_shift[0] <= tdi;
+      endcase
+    end
+  end
+
+  // BIST start
+  // The toggle is cleared by rst_n only. Clearing it in Test-Logic-Reset
+  // would look like a start request to the core.
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_start_toggle <= 1'b0;
+    end else if ((state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && dr_shift[0]) begin
+      bist_start_toggle <= ~bist_start_toggle;
+    end
+  end
+
+  // Test data out
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      tdo <= 1'b0;
+      tdo_enable <= 1'b0;
+    end else begin
+      tdo <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+      tdo_enable <= (state == SHIFT_IR) || (state == SHIFT_DR);
+    end
+  end
+
 endmodule

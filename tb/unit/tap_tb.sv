@@ -1,0 +1,203 @@
+// Unit testbench of jtag_tap.
+`timescale 1ns/1ps
+
+module tap_tb;
+
+  localparam real TCK_HALF = 50.0;
+
+  logic        tck;
+  logic        rst_n;
+  logic        tms;
+  logic        tdi;
+  logic        tdo;
+  logic        tdo_enable;
+  logic        bist_start_toggle;
+  logic [15:0] bist_status;
+
+  int errors;
+  logic [31:0] captured;
+
+  jtag_tap u_tap (
+    .tck(tck),
+    .rst_n(rst_n),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .tdo_enable(tdo_enable),
+    .bist_start_toggle(bist_start_toggle),
+    .bist_status(bist_status)
+  );
+
+  initial begin
+    tck = 1'b0;
+    forever begin
+      #(TCK_HALF) tck = ~tck;
+    end
+  end
+
+  task automatic check(input string what, input logic [31:0] seen, input logic [31:0] expected);
+    if (seen !== expected) begin
+      $display("FAIL %s: seen %h, expected %h", what, seen, expected);
+      errors++;
+    end else begin
+      $display("ok   %s: %h", what, seen);
+    end
+  endtask
+
+  // Inputs change after the falling edge, and tdo is sampled on the rising
+  // edge, as a tester does.
+  task automatic clock(input logic tms_value, input logic tdi_value, output logic tdo_seen);
+    @(negedge tck);
+    #5;
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_seen = tdo;
+    #1;
+  endtask
+
+  task automatic step(input logic tms_value);
+    logic unused;
+    clock(tms_value, 1'b0, unused);
+  endtask
+
+  // From Run-Test/Idle through a shift of either register, back to Run-Test/Idle
+  task automatic shift(input logic instruction_register, input int length,
+                       input logic [31:0] data_in, output logic [31:0] data_out);
+    logic bit_out;
+    step(1'b1);
+    if (instruction_register) begin
+      step(1'b1);
+    end
+    step(1'b0);
+    step(1'b0);
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      clock(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    step(1'b1);
+    step(1'b0);
+  endtask
+
+  task automatic load_instruction(input logic [3:0] code);
+    logic [31:0] unused;
+    shift(1'b1, 4, {28'h0, code}, unused);
+  endtask
+
+  task automatic pad_reset();
+    rst_n = 1'b0;
+    #(3 * TCK_HALF);
+    rst_n = 1'b1;
+    step(1'b0);
+    step(1'b0);
+    step(1'b0);
+  endtask
+
+  // tdo_enable is checked at every falling edge against the state that the
+  // controller has just entered.
+  logic in_shift;
+  always @(negedge tck) begin
+    in_shift = (u_tap.state == u_tap.SHIFT_DR) || (u_tap.state == u_tap.SHIFT_IR);
+    #1;
+    if (rst_n && (tdo_enable !== in_shift)) begin
+      $display("FAIL tdo_enable %b in state %0d", tdo_enable, u_tap.state);
+      errors++;
+    end
+  end
+
+  // tdo must never move on a rising edge
+  logic tdo_before;
+  always @(posedge tck) begin
+    tdo_before = tdo;
+    #1;
+    if (rst_n && (tdo !== tdo_before)) begin
+      $display("FAIL tdo changed on a rising edge");
+      errors++;
+    end
+  end
+
+  initial begin
+    logic toggle_before;
+    errors = 0;
+    tms = 1'b1;
+    tdi = 1'b0;
+    bist_status = 16'h0000;
+    rst_n = 1'b1;
+    #1;
+    pad_reset();
+
+    // IDCODE after reset
+    shift(1'b0, 32, 32'h0, captured);
+    check("IDCODE after rst_n", captured, 32'h105B_0001);
+
+    // IR capture
+    shift(1'b1, 4, 32'h0000_000F, captured);
+    check("IR capture", captured, 32'h0000_0001);
+
+    // BYPASS: one register, captures 0, delays tdi by one bit
+    shift(1'b0, 9, 32'h0000_0135, captured);
+    check("BYPASS shift", captured, {23'h0, 8'h35, 1'b0});
+    load_instruction(4'b0110);
+    shift(1'b0, 9, 32'h0000_00CA, captured);
+    check("unused code acts as BYPASS", captured, {23'h0, 8'hCA, 1'b0});
+
+    // MBIST_STATUS through the synchronizer
+    bist_status = 16'hA5C3;
+    step(1'b0);
+    step(1'b0);
+    load_instruction(4'b1001);
+    shift(1'b0, 16, 32'h0, captured);
+    check("MBIST_STATUS", captured, 32'h0000_A5C3);
+    bist_status = 16'h4010;
+    step(1'b0);
+    step(1'b0);
+    shift(1'b0, 16, 32'h0, captured);
+    check("MBIST_STATUS again", captured, 32'h0000_4010);
+
+    // MBIST_CTRL: 1 toggles, 0 does not
+    load_instruction(4'b1000);
+    toggle_before = bist_start_toggle;
+    shift(1'b0, 1, 32'h1, captured);
+    check("MBIST_CTRL 1 toggles", bist_start_toggle, !toggle_before);
+    shift(1'b0, 1, 32'h0, captured);
+    check("MBIST_CTRL 0 holds", bist_start_toggle, !toggle_before);
+    shift(1'b0, 1, 32'h1, captured);
+    check("MBIST_CTRL 1 toggles back", bist_start_toggle, toggle_before);
+    shift(1'b0, 1, 32'h1, captured);
+    toggle_before = bist_start_toggle;
+
+    // Five tck edges with tms high from Shift-DR reach Test-Logic-Reset and
+    // select IDCODE; the start toggle keeps its value.
+    load_instruction(4'b1111);
+    step(1'b1);
+    step(1'b0);
+    step(1'b0);
+    for (int i = 0; i < 5; i++) begin
+      step(1'b1);
+    end
+    check("state after five tms edges", u_tap.state == u_tap.TEST_LOGIC_RESET, 1);
+    check("toggle kept through tms reset", bist_start_toggle, toggle_before);
+    step(1'b0);
+    shift(1'b0, 32, 32'h0, captured);
+    check("IDCODE after tms reset", captured, 32'h105B_0001);
+
+    // rst_n in the middle of an IR shift
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+    step(1'b0);
+    pad_reset();
+    check("toggle cleared by rst_n", bist_start_toggle, 0);
+    shift(1'b0, 32, 32'h0, captured);
+    check("IDCODE after rst_n in Shift-IR", captured, 32'h105B_0001);
+
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+endmodule
