@@ -55,12 +55,13 @@ fi
 # Yosys
 # The cell models hold UDP instances that read_verilog cannot parse, so the
 # cells come from their Liberty view. Kit cells and macros are black boxes.
+# Concurrent assertions are for simulation and are skipped here.
 echo "== yosys read_slang"
 if ! yosys -p "
   read_liberty -lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
   read_verilog -lib ${cell_models[2]}
   read_verilog -lib -DFUNCTIONAL ${macros[*]}
-  read_slang ${rtl[*]}
+  read_slang --ignore-assertions ${rtl[*]}
   hierarchy -check -top ossining_chip
   stat
 " > "$scratch/yosys.log" 2>&1; then
