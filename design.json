@@ -40,7 +40,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=regions32", "+test=uniform", "+test=smoke", "+test=markers", "+test=config", "+test=groups", "+test=throttle +seed=3", "+test=resets +seed=5", "+test=bist +seed=7", "+test=jtag +seed=11"]
   },
   "spec": "doc/spec.rst",
   "model": "model/ossining_model.py",
