@@ -1,0 +1,488 @@
+"""Write the top-level test vectors in tests/cases/ from the reference model."""
+
+import argparse
+import filecmp
+import random
+import sys
+import tempfile
+from pathlib import Path
+
+import ossining_model as model
+from ossining_model import (COST_CUT, EPSILON, GAIN_BACK, GAIN_FRONT, OFFSET_HIGH, OFFSET_LOW,
+                            REGION_WIDTH, STEREO_SCALE, TIME_WINDOW, cluster_word, marker_word,
+                            read_word, write_word)
+
+CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
+WORD_LIMIT = 20000
+STRIPS = 1024
+CENTROIDS = 4 * STRIPS
+
+
+# cluster physics
+
+def deposit(rng):
+    """Charge of one hit: 62 counts plus an exponential tail of mean 22."""
+    return min(250, int(62 + rng.expovariate(1 / 22) + rng.gauss(0, 4)))
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def pair(rng, front_centroid, time, low=-4, high=4, charge=None, spread=3):
+    """A front cluster and its true back partner, placed at a random point along the strip."""
+    charge = deposit(rng) if charge is None else charge
+    shift_low = max(4 * low, -front_centroid)
+    shift_high = min(4 * high, CENTROIDS - 1 - front_centroid)
+    back_centroid = front_centroid + rng.randint(shift_low, shift_high)
+    back_time = clamp(time + rng.choice((-1, 0, 0, 0, 1)), 0, 1023)
+    front = (front_centroid, clamp(charge + round(rng.gauss(0, spread)), 1, 255), time)
+    back = (back_centroid, clamp(charge + round(rng.gauss(0, spread)), 1, 255), back_time)
+    return front, back
+
+
+def noise(rng, low_centroid=0, high_centroid=CENTROIDS - 1):
+    return (rng.randint(low_centroid, high_centroid), rng.randint(12, 45), rng.randint(0, 1023))
+
+
+class Streams:
+    """Front and back word lists with the true pairs recorded by word position."""
+
+    def __init__(self):
+        self.front = []
+        self.back = []
+        self.truth = set()
+
+    def front_write(self, address, data):
+        self.front.append(write_word(address, data))
+
+    def front_read(self, address):
+        self.front.append(read_word(address))
+
+    def frame(self, number, pairs=(), front_noise=(), back_noise=(), front_number=None,
+              back_number=None, front_marker=True, back_marker=True, front_inserts=(),
+              back_inserts=()):
+        """Append one frame to both streams.
+
+        Clusters are sent in strip order. Inserts are (position, word) pairs placed among
+        the frame's sorted cluster words before the marker.
+        """
+        fronts = [(cluster, index) for index, (cluster, _) in enumerate(pairs)]
+        fronts += [(cluster, None) for cluster in front_noise]
+        backs = [(cluster, index) for index, (_, cluster) in enumerate(pairs)]
+        backs += [(cluster, None) for cluster in back_noise]
+        front_positions = self.emit(self.front, fronts, front_inserts)
+        back_positions = self.emit(self.back, backs, back_inserts)
+        for index in range(len(pairs)):
+            self.truth.add((front_positions[index], back_positions[index]))
+        if front_marker:
+            self.front.append(marker_word(number if front_number is None else front_number))
+        if back_marker:
+            self.back.append(marker_word(number if back_number is None else back_number))
+
+    @staticmethod
+    def emit(words, clusters, inserts):
+        ordered = sorted(clusters, key=lambda item: item[0][0])
+        body = [(cluster_word(*cluster), tag) for cluster, tag in ordered]
+        for position, word in sorted(inserts, key=lambda item: -item[0]):
+            body.insert(position, (word, None))
+        positions = {}
+        for word, tag in body:
+            if tag is not None:
+                positions[tag] = len(words)
+            words.append(word)
+        return positions
+
+
+# frame contents
+
+def uniform_frame(rng, clusters=512, true_pairs=480, low=-4, high=4, quarter=None):
+    """Pairs and noise spread uniformly over the strips (or one quarter) and the frame."""
+    first = 0 if quarter is None else 1024 * quarter
+    last = CENTROIDS - 1 if quarter is None else first + 1023
+    pairs = []
+    while len(pairs) < true_pairs:
+        front, back = pair(rng, rng.randint(first, last), rng.randint(0, 1023), low, high)
+        if first <= back[0] <= last:
+            pairs.append((front, back))
+    front_noise = [noise(rng, first, last) for _ in range(clusters - true_pairs)]
+    back_noise = [noise(rng, first, last) for _ in range(clusters - true_pairs)]
+    return pairs, front_noise, back_noise
+
+
+def one_cluster_frame(rng, ghost_share=0.15):
+    """One front cluster and its partner in each 8-strip region, some near a neighbour's time."""
+    pairs = []
+    time = rng.randint(0, 1023)
+    for region in range(STRIPS // 8):
+        if rng.random() < ghost_share:
+            time = clamp(time + rng.randint(-2, 2), 0, 1023)
+        else:
+            time = rng.randint(0, 1023)
+        pairs.append(pair(rng, 4 * (8 * region + rng.randint(0, 7)) + rng.randint(0, 3), time))
+    return pairs
+
+
+def full_group(rng, region):
+    """Eight fronts, one on each strip of a region, within three crossings, with partners."""
+    start = rng.randint(0, 1019)
+    pairs = []
+    for strip in range(8):
+        centroid = 4 * (8 * region + strip) + rng.randint(0, 3)
+        pairs.append(pair(rng, centroid, start + rng.randint(0, 2)))
+    return pairs
+
+
+def full_group_frame(rng):
+    pairs = []
+    for region in range(0, STRIPS // 8, 2):
+        pairs += full_group(rng, region)
+    return pairs
+
+
+def ghost_heavy_group(rng, region, settings):
+    """Eight fronts and eight backs of nearly equal charge on one crossing whose auction runs
+    into the 24-iteration limit."""
+    while True:
+        charge = rng.randint(70, 120)
+        time = rng.randint(0, 1023)
+        pairs = []
+        for strip in range(8):
+            centroid = 4 * (8 * region + strip) + rng.randint(0, 3)
+            pairs.append(pair(rng, centroid, time, charge=charge, spread=2))
+        fronts = [model.Cluster(*front, 0) for front, _ in pairs]
+        backs = sorted((model.Cluster(*back, 0) for _, back in pairs), key=lambda c: c.centroid)
+        _, iterations, at_limit = model.solve_group(fronts, backs, settings)
+        if iterations == model.AUCTION_LIMIT and at_limit:
+            return pairs
+
+
+# cases
+
+def case_smoke(rng):
+    streams = Streams()
+    for number in range(1, 4):
+        pairs, front_noise, back_noise = uniform_frame(rng, clusters=12, true_pairs=10)
+        streams.frame(number, pairs, front_noise, back_noise[:1])
+    return streams
+
+
+def case_workload(rng):
+    streams = Streams()
+    for number in range(1, 25):
+        streams.frame(number, one_cluster_frame(rng))
+    for number in range(25, 29):
+        streams.frame(number, full_group_frame(rng))
+    return streams
+
+
+def case_regions32(rng):
+    streams = Streams()
+    streams.front_write(REGION_WIDTH, 2)
+    for number in range(1, 21):
+        streams.frame(number, one_cluster_frame(rng))
+    return streams
+
+
+def case_uniform(rng):
+    streams = Streams()
+    for number in range(1, 11):
+        streams.frame(number, *uniform_frame(rng))
+    return streams
+
+
+def case_markers(rng):
+    streams = Streams()
+
+    def clean(number, **options):
+        pairs, front_noise, back_noise = uniform_frame(rng, clusters=24, true_pairs=20)
+        streams.frame(number, pairs, front_noise, back_noise, **options)
+
+    for number in range(1, 5):
+        clean(number)
+    clean(5, front_marker=False)
+    for number in range(6, 10):
+        clean(number)
+    clean(10, front_number=74)
+    for number in range(11, 16):
+        clean(number)
+    clean(16, back_marker=False)
+    for number in range(17, 21):
+        clean(number)
+    return streams
+
+
+def case_config(rng):
+    streams = Streams()
+
+    def frame(number, front_inserts=(), back_inserts=(), late=0, **options):
+        pairs, front_noise, back_noise = uniform_frame(rng, clusters=40, true_pairs=36, **options)
+        for index in range(late):
+            front, back = pairs[index]
+            pairs[index] = (front, (back[0], back[1], clamp(front[2] + 3, 0, 1023)))
+        streams.frame(number, pairs, front_noise, back_noise, front_inserts=front_inserts,
+                      back_inserts=back_inserts)
+
+    # frame 1 at reset values, one configuration word on the back port
+    streams.front_read(COST_CUT)
+    frame(1, front_inserts=[(20, read_word(REGION_WIDTH))],
+          back_inserts=[(5, write_word(COST_CUT, 10))])
+
+    # right after marker 1: cut and epsilon for frame 2, then gains written mid-frame 2
+    streams.front_write(COST_CUT, 40)
+    streams.front_write(EPSILON, 0)
+    streams.front_read(COST_CUT)
+    streams.front_read(EPSILON)
+    frame(2, front_inserts=[(20, write_word(GAIN_FRONT + 1, 0xC0)),
+                            (21, write_word(GAIN_BACK + 2, 0x50)),
+                            (22, read_word(GAIN_BACK + 2))])
+
+    # offsets and 16-strip regions from frame 3, with a front cluster out of order
+    streams.front_write(OFFSET_LOW, 0xFD)
+    streams.front_write(OFFSET_HIGH, 0x05)
+    streams.front_write(REGION_WIDTH, 1)
+    frame(3, front_inserts=[(30, cluster_word(8, 90, 100))], late=6, low=-3, high=5)
+
+    # time window, scale and epsilon written mid-frame 4, read back before its marker
+    frame(4, front_inserts=[(10, write_word(TIME_WINDOW, 0xFC02)),
+                            (11, write_word(STEREO_SCALE, 80)),
+                            (12, write_word(EPSILON, 3)),
+                            (38, read_word(TIME_WINDOW)),
+                            (39, read_word(STEREO_SCALE))], late=6, low=-3, high=5)
+
+    # gains back to unity, 32-strip regions and the largest cut from frame 5
+    streams.front_write(GAIN_FRONT + 1, 0x80)
+    streams.front_write(GAIN_BACK + 2, 0x80)
+    streams.front_write(REGION_WIDTH, 0xFFF3)
+    streams.front_write(COST_CUT, 0x3FF)
+    frame(5, low=-3, high=5)
+    frame(6, low=-3, high=5)
+
+    # every register, then clear counters and read them again
+    # lane_enable (0x0F) is left out because its reset value depends on LANES, and
+    # back_passed (0x1B) because its value here depends on the back port's skew.
+    for address in list(range(0x00, 0x0F)) + list(range(0x10, 0x1B)) + [0x1C, 0x1F, 0xFF]:
+        streams.front_read(address)
+    streams.front_write(model.FRONT_OUT_OF_ORDER, 0x1234)
+    streams.front_write(model.BACK_CONFIG_WORDS, 0)
+    streams.front_write(COST_CUT, 200)
+    streams.front_read(model.FRONT_OUT_OF_ORDER)
+    streams.front_read(model.BACK_CONFIG_WORDS)
+    frame(7, low=-3, high=5)
+    frame(8, low=-3, high=5)
+    return streams
+
+
+def case_dense(rng):
+    streams = Streams()
+    streams.front_write(REGION_WIDTH, 1)
+
+    # 10 fronts and 3 backs in the 16-strip region 160 to 175, all on one crossing
+    front_charges = [80, 120, 95, 60, 100, 140, 70, 85, 110, 90]
+    fronts = [(4 * (164 + index // 2) + 2 * (index % 2), charge, 300)
+              for index, charge in enumerate(front_charges)]
+    backs = [(660, 81, 300), (665, 99, 300), (670, 111, 300)]
+    partners = [(fronts[0], backs[0]), (fronts[4], backs[1]), (fronts[8], backs[2])]
+    lonely = [front for front in fronts if all(front is not p[0] for p in partners)]
+    background, _, _ = uniform_frame(rng, clusters=20, true_pairs=20)
+    background = [p for p in background if not 4 * 140 <= p[0][0] < 4 * 196]
+    streams.frame(1, partners + background, front_noise=lonely)
+
+    # back strip 334 lies in the windows of regions 320 and 336
+    shared_back = (4 * 334 + 2, 100, 500)
+    left = (4 * 333 + 1, 101, 500)
+    right = (4 * 336 + 3, 99, 500)
+    alone = pair(rng, 4 * 488 + 2, 700)
+    streams.frame(2, [(left, shared_back), alone], front_noise=[right])
+
+    pairs, front_noise, back_noise = uniform_frame(rng, clusters=30, true_pairs=28)
+    streams.frame(3, pairs, front_noise, back_noise)
+    return streams
+
+
+def case_samequarter(rng):
+    streams = Streams()
+    for number in range(1, 7):
+        streams.frame(number, *uniform_frame(rng, quarter=2))
+    return streams
+
+
+def case_order(rng):
+    streams = Streams()
+
+    # out-of-order words on both sides
+    pairs, front_noise, back_noise = uniform_frame(rng, clusters=64, true_pairs=60)
+    streams.frame(1, pairs, front_noise, back_noise,
+                  front_inserts=[(40, cluster_word(40, 80, 10)),
+                                 (50, cluster_word(4 * 200, 80, 10))],
+                  back_inserts=[(30, cluster_word(4, 70, 20))])
+
+    # 513 front clusters in quarter 0; the last in strip order is dropped
+    pairs, front_noise, _ = uniform_frame(rng, clusters=512, true_pairs=480, quarter=0)
+    front_noise.append((1023, 30, 600))
+    streams.frame(2, pairs, front_noise)
+
+    # 513 back clusters in quarter 3
+    pairs, _, back_noise = uniform_frame(rng, clusters=513, true_pairs=400, quarter=3)
+    streams.frame(3, pairs, (), back_noise)
+
+    for number in range(4, 7):
+        pairs, front_noise, back_noise = uniform_frame(rng, clusters=40, true_pairs=36)
+        streams.frame(number, pairs, front_noise, back_noise)
+    for address in range(0x10, 0x14):
+        streams.front_read(address)
+    pairs, front_noise, back_noise = uniform_frame(rng, clusters=40, true_pairs=36)
+    streams.frame(7, pairs, front_noise, back_noise)
+    return streams
+
+
+def case_auction(rng):
+    streams = Streams()
+    settings = list(model.SETTING_RESET)
+
+    # front charges 100, 100, 110 against back 100, 100, one crossing, region 96 to 103
+    fronts = [(4 * 100, 100, 500), (4 * 101, 100, 500), (4 * 102, 110, 500)]
+    backs = [(4 * 100 + 2, 100, 500), (4 * 102 + 2, 100, 500)]
+    background, _, _ = uniform_frame(rng, clusters=30, true_pairs=30)
+    background = [p for p in background if not 4 * 88 <= p[0][0] < 4 * 112
+                  and not 4 * 88 <= p[1][0] < 4 * 112]
+    streams.frame(1, list(zip(fronts[:2], backs)) + background, front_noise=fronts[2:])
+
+    # ghost-heavy full groups in every fourth region
+    for number in (2, 3):
+        pairs = []
+        for region in range(number % 2, STRIPS // 8, 4):
+            pairs += ghost_heavy_group(rng, region, settings)
+        streams.frame(number, pairs)
+
+    pairs, front_noise, back_noise = uniform_frame(rng, clusters=40, true_pairs=36)
+    streams.frame(4, pairs, front_noise, back_noise)
+    return streams
+
+
+def case_gainskew(rng):
+    streams = Streams()
+    streams.front_write(COST_CUT, 30)
+
+    def frame(number):
+        pairs = []
+        for _ in range(40):
+            charge = rng.randint(150, 250)
+            front, back = pair(rng, rng.randint(4 * 260, 4 * 500), rng.randint(0, 1023),
+                               charge=charge, spread=2)
+            back = (back[0], clamp(round(back[1] * 0.8), 1, 255), back[2])
+            pairs.append((front, back))
+        plain, _, _ = uniform_frame(rng, clusters=20, true_pairs=20, quarter=0)
+        streams.frame(number, pairs + plain)
+
+    frame(1)
+    frame(2)
+    streams.front_write(GAIN_BACK + 1, 0xA0)
+    for number in range(3, 7):
+        frame(number)
+    return streams
+
+
+CASES = {
+    "smoke": (case_smoke, 101, "three small frames at reset settings"),
+    "workload": (case_workload, 102, "24 one-cluster frames, then 4 full-group frames"),
+    "regions32": (case_regions32, 103, "20 one-cluster frames at 32-strip regions"),
+    "uniform": (case_uniform, 104, "10 uniform frames of 512 clusters a side, 480 true pairs"),
+    "markers": (case_markers, 105, "front marker 5 lost, 74 for 10, back marker 16 lost"),
+    "config": (case_config, 106, "settings written after markers and mid-frame, reads"),
+    "dense": (case_dense, 107, "10 fronts and 3 backs in one region, a back in two windows"),
+    "samequarter": (case_samequarter, 108, "6 full frames with every cluster in quarter 2"),
+    "order": (case_order, 109, "out-of-order clusters, 513 clusters in one quarter on each side"),
+    "auction": (case_auction, 110, "the F1/F2/F3 group and ghost-heavy groups at 24 iterations"),
+    "gainskew": (case_gainskew, 111, "back gain of quarter 1 written right after marker 2"),
+}
+
+
+def info_lines(seed, streams, chip):
+    words = chip.output
+    trailers = [model.decode_trailer(w) for w in words if model.word_kind(w) == "trailer"]
+    found = 0
+    for group in chip.groups:
+        for point in group.points:
+            found += (point.front.source, point.back.source) in streams.truth
+    facts = [
+        ("seed", seed),
+        ("front_words", len(streams.front)),
+        ("back_words", len(streams.back)),
+        ("output_words", len(words)),
+        ("frames", len(trailers)),
+        ("frames_unmatched", sum(t["unmatched"] for t in trailers)),
+        ("points", sum(model.word_kind(w) == "point" for w in words)),
+        ("registers", sum(model.word_kind(w) == "register" for w in words)),
+        ("first_frame", trailers[0]["number"] if trailers else 0),
+        ("last_frame", trailers[-1]["number"] if trailers else 0),
+        ("groups", len(chip.groups)),
+        ("groups_full", sum(len(g.fronts) == 8 and len(g.backs) == 8 for g in chip.groups)),
+        ("auction_iterations_max", max((g.iterations for g in chip.groups), default=0)),
+        ("groups_at_limit", sum(g.at_limit for g in chip.groups)),
+        ("true_pairs", len(streams.truth)),
+        ("true_pairs_found", found),
+    ]
+    for address, counter in sorted(model.COUNTER_NAMES.items()):
+        facts.append((counter, chip.counters[address]))
+    facts.append(("front_passed", chip.register(model.FRONT_PASSED)))
+    facts.append(("back_passed", chip.register(model.BACK_PASSED)))
+    return [f"{key} {value}" for key, value in facts]
+
+
+def build(name, directory):
+    function, seed, _ = CASES[name]
+    streams = function(random.Random(seed))
+    for side, words in (("front", streams.front), ("back", streams.back)):
+        if len(words) > WORD_LIMIT:
+            raise SystemExit(f"{name}: {len(words)} {side} words, above {WORD_LIMIT}")
+
+    chip = model.run(streams.front, streams.back)
+    if chip.pending() or chip.front_stalled or chip.back_stalled:
+        raise SystemExit(f"{name}: {chip.pending()} frames unresolved at the end")
+    differing = model.interleaving_differences(streams.front, streams.back)
+    if differing:
+        raise SystemExit(f"{name}: result depends on the interleaving ({', '.join(differing)})")
+
+    folder = directory / name
+    folder.mkdir(parents=True, exist_ok=True)
+    model.write_mem(folder / "front.mem", streams.front)
+    model.write_mem(folder / "back.mem", streams.back)
+    model.write_mem(folder / "expect.mem", chip.output)
+    (folder / "info.txt").write_text(
+        "\n".join(info_lines(seed, streams, chip)) + "\n")
+    return chip
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the Ossining-SPM test vectors.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--output", type=Path, default=CASES_DIRECTORY)
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with the output folder")
+    arguments = parser.parse_args()
+    names = arguments.names or list(CASES)
+
+    if not arguments.check:
+        for name in names:
+            build(name, arguments.output)
+            print(f"{name}: {CASES[name][2]}")
+        return
+
+    stale = []
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in names:
+            build(name, Path(scratch))
+            written = sorted(path.name for path in (Path(scratch) / name).iterdir())
+            match, _, _ = filecmp.cmpfiles(Path(scratch) / name, arguments.output / name, written,
+                                           shallow=False)
+            if match != written:
+                stale.append(name)
+    if stale:
+        print(f"stale cases: {' '.join(stale)}")
+        sys.exit(1)
+    print(f"{len(names)} cases match the model")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,636 @@
+"""Bit-accurate, untimed reference model of Ossining-SPM at its ports."""
+
+import argparse
+import random
+import sys
+from collections import deque
+from dataclasses import dataclass, field
+
+SLOTS = 2
+QUARTER_DEPTH = 512
+GROUP_SIZE = 8
+AUCTION_LIMIT = 24
+PRICE_BITS = 15
+VERSION = 0x0001
+
+# register addresses
+GAIN_FRONT = 0x00
+GAIN_BACK = 0x04
+TIME_WINDOW = 0x08
+OFFSET_LOW = 0x09
+OFFSET_HIGH = 0x0A
+REGION_WIDTH = 0x0B
+EPSILON = 0x0C
+COST_CUT = 0x0D
+STEREO_SCALE = 0x0E
+LANE_ENABLE = 0x0F
+FRONT_OUT_OF_ORDER = 0x10
+BACK_OUT_OF_ORDER = 0x11
+FRONT_FULL_QUARTER = 0x12
+BACK_FULL_QUARTER = 0x13
+FRONT_UNEXPECTED_MARKERS = 0x14
+BACK_UNEXPECTED_MARKERS = 0x15
+FRONT_FRAMES_UNMATCHED = 0x16
+BACK_FRAMES_UNMATCHED = 0x17
+WINDOW_OVERFLOW = 0x18
+BACK_CONFIG_WORDS = 0x19
+FRONT_PASSED = 0x1A
+BACK_PASSED = 0x1B
+VERSION_ADDRESS = 0x1F
+
+SETTING_RESET = [0x80] * 8 + [4, 0xFC, 0x04, 0, 1, 200, 64]
+SETTING_MASK = [0xFF] * 8 + [0x3FF, 0xFF, 0xFF, 0x3, 0xF, 0x3FF, 0xFF]
+
+COUNTER_NAMES = {
+    FRONT_OUT_OF_ORDER: "front_out_of_order",
+    BACK_OUT_OF_ORDER: "back_out_of_order",
+    FRONT_FULL_QUARTER: "front_full_quarter",
+    BACK_FULL_QUARTER: "back_full_quarter",
+    FRONT_UNEXPECTED_MARKERS: "front_unexpected_markers",
+    BACK_UNEXPECTED_MARKERS: "back_unexpected_markers",
+    FRONT_FRAMES_UNMATCHED: "front_frames_unmatched",
+    BACK_FRAMES_UNMATCHED: "back_frames_unmatched",
+    WINDOW_OVERFLOW: "window_overflow",
+    BACK_CONFIG_WORDS: "back_config_words",
+}
+
+
+# word encoding
+
+def cluster_word(centroid, charge, time):
+    return (centroid & 0xFFF) << 18 | (charge & 0xFF) << 10 | (time & 0x3FF)
+
+
+def marker_word(number):
+    return 0x40000000 | (number & 0xFFFF)
+
+
+def write_word(address, data):
+    return 0x80000000 | (address & 0xFF) << 16 | (data & 0xFFFF)
+
+
+def read_word(address):
+    return 0xC0000000 | (address & 0xFF) << 16
+
+
+def point_word(u, v, time, shared, weak):
+    return (u & 0xFFF) << 19 | (v & 0x7F) << 12 | (time & 0x3FF) << 2 | shared << 1 | weak
+
+
+def trailer_word(number, count, unmatched):
+    return 0x80000000 | unmatched << 29 | (count & 0x1FFF) << 16 | (number & 0xFFFF)
+
+
+def register_word(address, data):
+    return 0xC0000000 | (address & 0xFF) << 16 | (data & 0xFFFF)
+
+
+def word_kind(word):
+    if word >> 31 == 0:
+        return "point"
+    return "trailer" if word >> 30 == 2 else "register"
+
+
+def decode_point(word):
+    return {
+        "u": word >> 19 & 0xFFF,
+        "v": word >> 12 & 0x7F,
+        "time": word >> 2 & 0x3FF,
+        "shared": word >> 1 & 1,
+        "weak": word & 1,
+    }
+
+
+def decode_trailer(word):
+    return {"unmatched": word >> 29 & 1, "count": word >> 16 & 0x1FFF, "number": word & 0xFFFF}
+
+
+def signed8(value):
+    return value - 256 if value & 0x80 else value
+
+
+def at_or_after(a, b):
+    """Serial comparison of frame numbers; a number not yet set is never at or after."""
+    if a is None:
+        return False
+    return (a - b) % 65536 < 32768
+
+
+@dataclass
+class Cluster:
+    centroid: int
+    charge: int
+    time: int
+    source: int
+
+    @property
+    def strip(self):
+        return self.centroid >> 2
+
+    @property
+    def quarter(self):
+        return self.centroid >> 10
+
+
+@dataclass
+class Frame:
+    settings: list = None
+    clusters: list = field(default_factory=list)
+    fill: list = field(default_factory=lambda: [0] * 4)
+    last_strip: int = -1
+    number: int = None
+    discarded: bool = False
+
+
+@dataclass
+class Side:
+    open: Frame = None
+    closed: deque = field(default_factory=deque)
+    expected: int = None
+    passed: int = None
+
+
+@dataclass
+class Group:
+    frame: int
+    region: int
+    fronts: list
+    backs: list
+    overflow: int
+    iterations: int
+    at_limit: bool
+    points: list
+
+
+@dataclass
+class Point:
+    front: Cluster
+    back: Cluster
+    cost: int
+    word: int
+
+
+# lane
+
+def corrected_charge(cluster, gains):
+    return (cluster.charge * gains[cluster.quarter]) >> 7
+
+
+def may_pair(front, back, settings):
+    low = signed8(settings[OFFSET_LOW])
+    high = signed8(settings[OFFSET_HIGH])
+    difference = back.centroid - front.centroid
+    if not 4 * low <= difference <= 4 * high:
+        return False
+    return abs(back.time - front.time) <= settings[TIME_WINDOW]
+
+
+def cost_matrix(fronts, backs, settings):
+    cut = settings[COST_CUT]
+    gain_front = settings[GAIN_FRONT:GAIN_FRONT + 4]
+    gain_back = settings[GAIN_BACK:GAIN_BACK + 4]
+    cost = [[cut] * GROUP_SIZE for _ in range(GROUP_SIZE)]
+    for i, front in enumerate(fronts):
+        front_charge = corrected_charge(front, gain_front)
+        for j, back in enumerate(backs):
+            if not may_pair(front, back, settings):
+                continue
+            difference = abs(front_charge - corrected_charge(back, gain_back))
+            if difference < cut:
+                cost[i][j] = difference
+    return cost
+
+
+def auction(cost, rows, cut, epsilon, best_table=True):
+    """Return (assignment row -> column or None, iterations, stopped at the limit)."""
+    epsilon = epsilon or 1
+    price = [0] * GROUP_SIZE
+    owner = [None] * GROUP_SIZE
+    holds = [None] * rows
+    total = rows * cut
+    best = list(holds)
+    best_total = total
+    iterations = 0
+
+    while iterations < AUCTION_LIMIT:
+        bidder = next((i for i in range(rows) if holds[i] is None), None)
+        if bidder is None:
+            break
+
+        # bid
+        value = [cost[bidder][j] + price[j] for j in range(GROUP_SIZE)]
+        first = min(value)
+        column = value.index(first)
+        second = min(value[j] for j in range(GROUP_SIZE) if j != column)
+        price[column] = second - cost[bidder][column] + epsilon
+        assert max(value) < 1 << PRICE_BITS and price[column] < 1 << PRICE_BITS
+
+        # owner table and running total
+        loser = owner[column]
+        total += cost[bidder][column] - cut
+        if loser is not None:
+            total += cut - cost[loser][column]
+            holds[loser] = None
+        owner[column] = bidder
+        holds[bidder] = column
+        iterations += 1
+
+        if total <= best_total:
+            best = list(holds)
+            best_total = total
+
+    at_limit = any(column is None for column in holds)
+    return (best if best_table else holds), iterations, at_limit
+
+
+def solve_group(fronts, backs, settings, best_table=True):
+    """Cost matrix and auction of one group: (row, column, cost) per point, iterations, limit."""
+    cut = settings[COST_CUT]
+    cost = cost_matrix(fronts, backs, settings)
+    table, iterations, at_limit = auction(cost, len(fronts), cut, settings[EPSILON], best_table)
+    pairs = []
+    for row, column in enumerate(table):
+        if column is not None and cost[row][column] < cut:
+            pairs.append((row, column, cost[row][column]))
+    return pairs, iterations, at_limit
+
+
+# dispatch
+
+def region_width(settings):
+    return (8, 16, 32, 32)[settings[REGION_WIDTH] & 3]
+
+
+def match_frame(fronts, backs, settings, number=0, best_table=True):
+    """Cut a matched frame into groups and solve them; returns (points, groups, overflow)."""
+    width = region_width(settings)
+    low = signed8(settings[OFFSET_LOW])
+    high = signed8(settings[OFFSET_HIGH])
+    scale = settings[STEREO_SCALE]
+    points = []
+    groups = []
+    overflow = 0
+
+    # front clusters by region, in stored order
+    regions = []
+    for front in fronts:
+        region = front.strip // width
+        if regions and regions[-1][0] == region:
+            regions[-1][1].append(front)
+        else:
+            regions.append((region, [front]))
+
+    for region, members in regions:
+        base = region * width
+        window = [back for back in backs
+                  if 4 * (base + low) <= back.centroid <= 4 * (base + width + high) - 1]
+        cut_region = len(members) > GROUP_SIZE
+
+        for start in range(0, len(members), GROUP_SIZE):
+            group = members[start:start + GROUP_SIZE]
+            candidates = [back for back in window
+                          if any(may_pair(front, back, settings) for front in group)]
+            slots = candidates[:GROUP_SIZE]
+            dropped = len(candidates) - len(slots)
+            overflow += dropped
+
+            pairs, iterations, at_limit = solve_group(group, slots, settings, best_table)
+            group_points = []
+            for row, column, cost in pairs:
+                front = group[row]
+                back = slots[column]
+                difference = back.centroid - front.centroid - 4 * low
+                v = min(127, (difference * scale) >> 6)
+                shared = int(cut_region
+                             or back.centroid < 4 * (base + high)
+                             or back.centroid >= 4 * (base + width + low))
+                weak = int(2 * cost >= settings[COST_CUT])
+                word = point_word(front.centroid, v, front.time, shared, weak)
+                group_points.append(Point(front, back, cost, word))
+            points += group_points
+            groups.append(Group(number, region, group, slots, dropped, iterations, at_limit,
+                                group_points))
+
+    return points, groups, overflow
+
+
+# chip
+
+class Chip:
+    """Port-level state: writers, frame pairing, settings, status and the output stream."""
+
+    def __init__(self, lanes=4, best_table=True):
+        self.lanes = lanes
+        self.best_table = best_table
+        self.lane_enable = (1 << lanes) - 1
+        self.counters = {address: 0 for address in COUNTER_NAMES}
+        self.front = Side()
+        self.back = Side()
+        self.last_settings = list(SETTING_RESET)
+        self.output = []
+        self.groups = []
+        self.front_index = 0
+        self.back_index = 0
+        self.front_stalled = False
+        self.back_stalled = False
+
+    def count(self, address, amount=1):
+        self.counters[address] = min(0xFFFF, self.counters[address] + amount)
+
+    # writers
+
+    def open_frame(self, side):
+        if side.open is None:
+            if len(side.closed) >= SLOTS:
+                return False
+            side.open = Frame(settings=list(self.last_settings) if side is self.front else None)
+        return True
+
+    def front_word(self, word):
+        """Handle one front word; False when the writer stalls for a free slot."""
+        if not self.open_frame(self.front):
+            return False
+        kind = word >> 30
+        if kind == 0:
+            self.store(self.front, word, FRONT_OUT_OF_ORDER, FRONT_FULL_QUARTER, self.front_index)
+        elif kind == 1:
+            self.marker(self.front, word & 0xFFFF)
+        elif kind == 2:
+            self.write(word >> 16 & 0xFF, word & 0xFFFF)
+        else:
+            self.read(word >> 16 & 0xFF)
+        self.front_index += 1
+        return True
+
+    def back_word(self, word):
+        if not self.open_frame(self.back):
+            return False
+        kind = word >> 30
+        if kind == 0:
+            self.store(self.back, word, BACK_OUT_OF_ORDER, BACK_FULL_QUARTER, self.back_index)
+        elif kind == 1:
+            self.marker(self.back, word & 0xFFFF)
+        else:
+            self.count(BACK_CONFIG_WORDS)
+        self.back_index += 1
+        return True
+
+    def store(self, side, word, out_of_order, full_quarter, source):
+        cluster = Cluster(word >> 18 & 0xFFF, word >> 10 & 0xFF, word & 0x3FF, source)
+        frame = side.open
+        if cluster.strip < frame.last_strip:
+            self.count(out_of_order)
+            return
+        if frame.fill[cluster.quarter] >= QUARTER_DEPTH:
+            self.count(full_quarter)
+            return
+        frame.fill[cluster.quarter] += 1
+        frame.last_strip = cluster.strip
+        frame.clusters.append(cluster)
+
+    def marker(self, side, number):
+        frame = side.open
+        side.open = None
+        frame.number = number
+        if side.expected is None or number == side.expected:
+            side.passed = number
+        else:
+            frame.discarded = True
+            self.count(FRONT_UNEXPECTED_MARKERS if side is self.front else BACK_UNEXPECTED_MARKERS)
+        side.expected = (number + 1) & 0xFFFF
+
+        if side is self.front:
+            self.last_settings = frame.settings
+            side.closed.append(frame)
+        elif frame.discarded:
+            self.count(BACK_FRAMES_UNMATCHED)
+        else:
+            side.closed.append(frame)
+
+    # registers
+
+    def write(self, address, data):
+        if address < LANE_ENABLE:
+            self.front.open.settings[address] = data & SETTING_MASK[address]
+        elif address == LANE_ENABLE:
+            self.lane_enable = data & ((1 << self.lanes) - 1)
+        elif address in self.counters:
+            self.counters[address] = 0
+
+    def register(self, address):
+        if address < LANE_ENABLE:
+            return self.front.open.settings[address]
+        if address == LANE_ENABLE:
+            return self.lane_enable
+        if address in self.counters:
+            return self.counters[address]
+        if address == FRONT_PASSED:
+            return self.front.passed or 0
+        if address == BACK_PASSED:
+            return self.back.passed or 0
+        if address == VERSION_ADDRESS:
+            return VERSION
+        return 0
+
+    def read(self, address):
+        self.output.append(register_word(address, self.register(address)))
+
+    # frame pairing
+
+    def settle(self):
+        """Apply the pairing rules until nothing more can be freed."""
+        progress = True
+        while progress:
+            progress = self.settle_front() or self.settle_back()
+
+    def settle_front(self):
+        if not self.front.closed:
+            return False
+        frame = self.front.closed[0]
+        if frame.discarded:
+            self.free_unmatched(frame)
+            return True
+        partner = next((back for back in self.back.closed if back.number == frame.number), None)
+        if partner is not None:
+            if not self.lane_enable:
+                return False
+            self.front.closed.popleft()
+            self.back.closed.remove(partner)
+            points, groups, overflow = match_frame(frame.clusters, partner.clusters, frame.settings,
+                                                   frame.number, self.best_table)
+            self.count(WINDOW_OVERFLOW, overflow)
+            self.groups += groups
+            self.output += [point.word for point in points]
+            self.output.append(trailer_word(frame.number, len(points), 0))
+            return True
+        if at_or_after(self.back.passed, frame.number):
+            self.free_unmatched(frame)
+            return True
+        return False
+
+    def free_unmatched(self, frame):
+        self.front.closed.popleft()
+        self.count(FRONT_FRAMES_UNMATCHED)
+        self.output.append(trailer_word(frame.number, 0, 1))
+
+    def settle_back(self):
+        if not self.back.closed:
+            return False
+        frame = self.back.closed[0]
+        if not at_or_after(self.front.passed, frame.number):
+            return False
+        if any(front.number == frame.number for front in self.front.closed):
+            return False
+        self.back.closed.popleft()
+        self.count(BACK_FRAMES_UNMATCHED)
+        return True
+
+    def pending(self):
+        """Frames still held or open at the end of the streams."""
+        held = len(self.front.closed) + len(self.back.closed)
+        partial = sum(1 for side in (self.front, self.back)
+                      if side.open is not None and side.open.clusters)
+        return held + partial
+
+
+SCHEDULES = ("lockstep", "front_first", "back_first", "random")
+
+
+def run(front, back, schedule="lockstep", eager=True, seed=1, lanes=4, best_table=True):
+    """Feed both word streams into a Chip in one legal interleaving and return it.
+
+    The schedule picks which side moves next. With eager=False frames are paired only when
+    both writers are stalled or done, which is the latest the chip could pair them.
+    """
+    chip = Chip(lanes, best_table)
+    rng = random.Random(seed)
+    streams = {"front": (front, chip.front_word), "back": (back, chip.back_word)}
+    position = {"front": 0, "back": 0}
+    burst_side = "front"
+    burst = 0
+    step = 0
+
+    def preferred():
+        nonlocal burst_side, burst
+        if schedule == "lockstep":
+            return ("front", "back") if step % 2 == 0 else ("back", "front")
+        if schedule == "front_first":
+            return ("front", "back")
+        if schedule == "back_first":
+            return ("back", "front")
+        if burst == 0:
+            burst_side = rng.choice(("front", "back"))
+            burst = rng.randint(1, 400)
+        burst -= 1
+        return (burst_side, "back" if burst_side == "front" else "front")
+
+    def advance(name):
+        words, handler = streams[name]
+        if position[name] >= len(words):
+            return False
+        if not handler(words[position[name]]):
+            return False
+        position[name] += 1
+        return True
+
+    while True:
+        moved = False
+        for name in preferred():
+            if advance(name):
+                moved = True
+                break
+        if moved:
+            if eager:
+                chip.settle()
+            step += 1
+            continue
+        before = len(chip.output), len(chip.front.closed), len(chip.back.closed)
+        chip.settle()
+        if (len(chip.output), len(chip.front.closed), len(chip.back.closed)) == before:
+            break
+
+    chip.settle()
+    chip.front_stalled = position["front"] < len(front)
+    chip.back_stalled = position["back"] < len(back)
+    return chip
+
+
+def signature(chip):
+    """What the testbench compares: trailers in order, points per frame as a multiset,
+    register words in order, and the final counters."""
+    frames = []
+    registers = []
+    points = []
+    for word in chip.output:
+        kind = word_kind(word)
+        if kind == "point":
+            points.append(word)
+        elif kind == "trailer":
+            frames.append((word, tuple(sorted(points))))
+            points = []
+        else:
+            registers.append(word)
+    return (tuple(frames), tuple(points), tuple(registers),
+            tuple(sorted(chip.counters.items())), chip.pending(),
+            chip.front_stalled, chip.back_stalled)
+
+
+def interleaving_differences(front, back, seeds=(1, 2, 3)):
+    """Run the streams under several interleavings; return the names of those that differ
+    from lockstep with eager pairing."""
+    reference = signature(run(front, back))
+    differing = []
+    for schedule in SCHEDULES:
+        for eager in (True, False):
+            for seed in (seeds if schedule == "random" else seeds[:1]):
+                if signature(run(front, back, schedule, eager, seed)) != reference:
+                    differing.append(f"{schedule}/{'eager' if eager else 'lazy'}/{seed}")
+    return differing
+
+
+# memory files
+
+def read_mem(path):
+    with open(path) as handle:
+        lines = [line.split("//")[0].strip() for line in handle]
+    lines = [line for line in lines if line]
+    count = int(lines[0], 16)
+    words = [int(line, 16) for line in lines[1:]]
+    if len(words) != count:
+        raise ValueError(f"{path}: header says {count} words, file holds {len(words)}")
+    return words
+
+
+def write_mem(path, words):
+    with open(path, "w") as handle:
+        handle.write(f"{len(words):08x}\n")
+        for word in words:
+            handle.write(f"{word:08x}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the Ossining-SPM model on two port streams.")
+    parser.add_argument("front", help="front port words (.mem)")
+    parser.add_argument("back", help="back port words (.mem)")
+    parser.add_argument("-o", "--output", help="write the output words here (.mem)")
+    parser.add_argument("--groups", action="store_true", help="list every group's auction")
+    arguments = parser.parse_args()
+
+    chip = run(read_mem(arguments.front), read_mem(arguments.back))
+    if arguments.output:
+        write_mem(arguments.output, chip.output)
+    else:
+        for word in chip.output:
+            print(f"{word:08x}")
+    if arguments.groups:
+        for group in chip.groups:
+            print(f"frame {group.frame} region {group.region} fronts {len(group.fronts)} "
+                  f"backs {len(group.backs)} overflow {group.overflow} "
+                  f"iterations {group.iterations} limit {int(group.at_limit)} "
+                  f"points {len(group.points)}", file=sys.stderr)
+    if chip.pending():
+        print(f"{chip.pending()} frames left unresolved", file=sys.stderr)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,163 @@
+"""Pair efficiency, auction and window statistics of the Ossining-SPM model."""
+
+import argparse
+import random
+import statistics
+
+import ossining_model as model
+from gen_cases import Streams, deposit, full_group, pair, uniform_frame
+
+
+def optimal_total(cost, rows):
+    """Lowest total cost over assignments of the rows to distinct columns."""
+    best = {0: 0}
+    for row in range(rows):
+        following = {}
+        for used, total in best.items():
+            for column in range(model.GROUP_SIZE):
+                if used >> column & 1:
+                    continue
+                key = used | 1 << column
+                value = total + cost[row][column]
+                if value < following.get(key, 1 << 30):
+                    following[key] = value
+        best = following
+    return min(best.values())
+
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)), rule]
+    for row in rows:
+        lines.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)))
+    lines.append(rule)
+    return "\n".join(line.rstrip() for line in lines)
+
+
+def percent(part, whole):
+    return f"{100 * part / whole:.1f}" if whole else "-"
+
+
+# pair efficiency and window overflow
+
+def uniform_run(rng, frames, width_code):
+    streams = Streams()
+    streams.front_write(model.REGION_WIDTH, width_code)
+    for number in range(1, frames + 1):
+        streams.frame(number, *uniform_frame(rng))
+    chip = model.run(streams.front, streams.back)
+    points = [point for group in chip.groups for point in group.points]
+    true_points = sum((p.front.source, p.back.source) in streams.truth for p in points)
+    groups = chip.groups
+    figures = (
+        (8, 16, 32)[width_code],
+        percent(true_points, len(streams.truth)),
+        percent(len(points) - true_points, len(points)),
+        f"{len(groups) / frames:.0f}",
+        percent(sum(g.overflow > 0 for g in groups), len(groups)),
+        f"{sum(g.overflow for g in groups) / frames:.1f}",
+    )
+    full = [(g.fronts, g.backs, streams.truth) for g in groups if len(g.fronts) == 8]
+    return figures, full
+
+
+# auction
+
+def synthetic_group(rng, backs_kept, ghost_heavy):
+    """Eight fronts and a subset of their partners; ghost-heavy groups share one crossing and
+    nearly one charge, the others are the full groups of the workload's last frames."""
+    if ghost_heavy:
+        charge = deposit(rng)
+        pairs = [pair(rng, 4 * (160 + strip) + rng.randint(0, 3), 500, charge=charge)
+                 for strip in range(8)]
+    else:
+        pairs = full_group(rng, 20)
+    fronts = [model.Cluster(*front, index) for index, (front, _) in enumerate(pairs)]
+    backs = [model.Cluster(*back, 100 + index) for index, (_, back) in enumerate(pairs)]
+    backs = sorted(rng.sample(backs, backs_kept), key=lambda cluster: cluster.centroid)
+    truth = {(index, 100 + index) for index in range(8)}
+    return fronts, backs, truth
+
+
+def auction_figures(groups, settings):
+    """Iterations, limit and quality of the auction over (fronts, backs, truth) groups."""
+    iterations = []
+    limited = 0
+    above_optimum = 0
+    true_found = 0
+    true_offered = 0
+    cut = settings[model.COST_CUT]
+    for fronts, backs, truth in groups:
+        cost = model.cost_matrix(fronts, backs, settings)
+        pairs, used, at_limit = model.solve_group(fronts, backs, settings)
+        iterations.append(used)
+        limited += at_limit
+        total = sum(c for _, _, c in pairs) + cut * (len(fronts) - len(pairs))
+        above_optimum += total > optimal_total(cost, len(fronts))
+        true_found += sum((fronts[row].source, backs[column].source) in truth
+                          for row, column, _ in pairs)
+        true_offered += sum((front.source, back.source) in truth
+                            for front in fronts for back in backs)
+    return (
+        len(groups),
+        f"{statistics.mean(iterations):.1f}",
+        max(iterations),
+        percent(limited, len(groups)),
+        percent(above_optimum, len(groups)),
+        percent(true_found, true_offered),
+    )
+
+
+def f1_f2_f3():
+    settings = list(model.SETTING_RESET)
+    fronts = [model.Cluster(400, 100, 500, 1), model.Cluster(404, 100, 500, 2),
+              model.Cluster(408, 110, 500, 3)]
+    backs = [model.Cluster(402, 100, 500, 0), model.Cluster(410, 100, 500, 0)]
+    rows = []
+    for best_table in (False, True):
+        pairs, iterations, _ = model.solve_group(fronts, backs, settings, best_table)
+        names = ", ".join(f"F{row + 1}-{'AB'[column]} ({cost})" for row, column, cost in pairs)
+        rows.append(("best table" if best_table else "last table", iterations, names))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Print the model statistics as tables.")
+    parser.add_argument("--seed", type=int, default=2024)
+    parser.add_argument("--frames", type=int, default=40, help="uniform frames per region width")
+    parser.add_argument("--groups", type=int, default=20000, help="synthetic groups per row")
+    arguments = parser.parse_args()
+    rng = random.Random(arguments.seed)
+    settings = list(model.SETTING_RESET)
+
+    rows = []
+    full_groups = {}
+    for width_code, width in enumerate((8, 16, 32)):
+        figures, full_groups[width] = uniform_run(rng, arguments.frames, width_code)
+        rows.append(figures)
+    print(f"Uniform frames of 480 true pairs and 32 noise clusters a side, "
+          f"{arguments.frames} frames a width, seed {arguments.seed}\n")
+    print(table(("region width", "true pairs found (%)", "false points (%)", "groups a frame",
+                 "groups with overflow (%)", "overflow a frame"), rows))
+
+    rows = []
+    for width in (8, 32):
+        rows.append((f"uniform, {width}-strip regions, 8 fronts",
+                     *auction_figures(full_groups[width], settings)))
+    for label, ghost_heavy in (("full group", False), ("ghost-heavy", True)):
+        for backs_kept in (8, 6):
+            groups = [synthetic_group(rng, backs_kept, ghost_heavy)
+                      for _ in range(arguments.groups)]
+            rows.append((f"{label}, 8 fronts, {backs_kept} backs",
+                         *auction_figures(groups, settings)))
+    print("\nAuction at reset settings (cut 200, epsilon 1)\n")
+    print(table(("groups", "count", "mean iterations", "max", "stopped at 24 (%)",
+                 "total above optimum (%)", "true pairs found (%)"), rows))
+
+    print("\nF1, F2, F3 (charges 100, 100, 110) against A and B (100, 100), cut 200, epsilon 1\n")
+    print(table(("points from", "iterations", "pairs (cost)"), f1_f2_f3()))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,369 @@
+"""Directed tests of the Ossining-SPM reference model."""
+
+import random
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+import gen_cases
+import ossining_model as model
+from ossining_model import (COST_CUT, Cluster, REGION_WIDTH, cluster_word, marker_word, read_word,
+                            write_word)
+
+HERE = Path(__file__).resolve().parent
+
+
+def front_cluster(strip, charge, time=500, fraction=0):
+    return (4 * strip + fraction, charge, time)
+
+
+def run_frames(frames, prefix=()):
+    """frames: list of (number, pairs); returns the chip after lockstep with eager pairing."""
+    streams = gen_cases.Streams()
+    streams.front += list(prefix)
+    for number, pairs in frames:
+        streams.frame(number, pairs)
+    return model.run(streams.front, streams.back), streams
+
+
+def trailers(chip):
+    return [model.decode_trailer(word) for word in chip.output
+            if model.word_kind(word) == "trailer"]
+
+
+def points(chip):
+    return [model.decode_point(word) for word in chip.output if model.word_kind(word) == "point"]
+
+
+def registers(chip):
+    return [(word >> 16 & 0xFF, word & 0xFFFF) for word in chip.output
+            if model.word_kind(word) == "register"]
+
+
+def simple_pair(strip, charge=100, time=500, shift=1):
+    return (front_cluster(strip, charge, time), front_cluster(strip + shift, charge, time))
+
+
+# formats
+
+def test_word_formats():
+    assert cluster_word(0xFFF, 0xFF, 0x3FF) == 0x3FFFFFFF
+    assert marker_word(0x1234) == 0x40001234
+    assert write_word(0x0D, 0x00C8) == 0x800D00C8
+    assert read_word(0x1F) == 0xC01F0000
+    assert model.point_word(0xFFF, 127, 0x3FF, 1, 1) == 0x7FFFFFFF
+    assert model.trailer_word(0xBEEF, 5, 1) == 0xA005BEEF
+    assert model.word_kind(0x7FFFFFFF) == "point"
+    assert model.word_kind(0xA005BEEF) == "trailer"
+    assert model.word_kind(0xC01F0001) == "register"
+
+
+def test_corrected_charge_limit():
+    cluster = Cluster(0, 255, 0, 0)
+    assert model.corrected_charge(cluster, [255] * 4) == 508
+    assert model.corrected_charge(cluster, [0x80] * 4) == 255
+
+
+def test_mem_round_trip(tmp_path):
+    path = tmp_path / "words.mem"
+    model.write_mem(path, [0, 0xFFFFFFFF, 0x12345678])
+    assert path.read_text().splitlines()[0] == "00000003"
+    assert model.read_mem(path) == [0, 0xFFFFFFFF, 0x12345678]
+    path.write_text("00000002\n00000001\n")
+    with pytest.raises(ValueError):
+        model.read_mem(path)
+
+
+# auction
+
+def test_best_table_keeps_f1_f2():
+    settings = list(model.SETTING_RESET)
+    fronts = [Cluster(400, 100, 500, 1), Cluster(404, 100, 500, 2), Cluster(408, 110, 500, 3)]
+    backs = [Cluster(402, 100, 500, 0), Cluster(410, 100, 500, 0)]
+    best, iterations, at_limit = model.solve_group(fronts, backs, settings)
+    last, _, _ = model.solve_group(fronts, backs, settings, best_table=False)
+    assert iterations == 24 and at_limit
+    assert sorted(row for row, _, _ in best) == [0, 1]
+    assert 2 in [row for row, _, _ in last]
+
+
+def test_auction_one_cluster_and_no_partner():
+    settings = list(model.SETTING_RESET)
+    front = [Cluster(400, 100, 500, 0)]
+    pairs, iterations, at_limit = model.solve_group(front, [Cluster(404, 90, 500, 0)], settings)
+    assert pairs == [(0, 0, 10)] and iterations == 1 and not at_limit
+    pairs, iterations, _ = model.solve_group(front, [Cluster(404, 90, 600, 0)], settings)
+    assert pairs == [] and iterations == 1
+
+
+def test_auction_widths_hold_at_largest_cut_and_epsilon():
+    settings = list(model.SETTING_RESET)
+    settings[COST_CUT] = 0x3FF
+    settings[model.EPSILON] = 15
+    rng = random.Random(7)
+    for _ in range(300):
+        fronts = [Cluster(4 * 160 + rng.randint(0, 31), rng.randint(0, 255), 500, 0)
+                  for _ in range(8)]
+        backs = [Cluster(4 * 160 + rng.randint(0, 31), rng.randint(0, 255), 500, 0)
+                 for _ in range(rng.randint(1, 8))]
+        _, iterations, _ = model.solve_group(fronts, backs, settings)
+        assert iterations <= 24
+
+
+def test_epsilon_zero_acts_as_one():
+    settings = list(model.SETTING_RESET)
+    fronts = [Cluster(400, 100, 500, 1), Cluster(404, 100, 500, 2), Cluster(408, 110, 500, 3)]
+    backs = [Cluster(402, 100, 500, 0), Cluster(410, 100, 500, 0)]
+    reference = model.solve_group(fronts, backs, settings)
+    settings[model.EPSILON] = 0
+    assert model.solve_group(fronts, backs, settings) == reference
+
+
+# points
+
+def test_point_fields_v_weak_and_cut():
+    # offsets -4..4: d = c_b - c_f + 16, v = d at scale 64
+    chip, _ = run_frames([(1, [simple_pair(100, 100, shift=1),
+                               ((4 * 300, 200, 10), (4 * 300 + 16, 100, 10)),
+                               ((4 * 500, 250, 900), (4 * 500 - 16, 20, 900))])])
+    found = sorted((p["u"], p["v"], p["time"], p["weak"]) for p in points(chip))
+    assert found == [(400, 20, 500, 0), (1200, 32, 10, 1)]
+    assert trailers(chip) == [{"unmatched": 0, "count": 2, "number": 1}]
+
+
+def test_v_saturates_at_127():
+    prefix = [write_word(model.OFFSET_HIGH, 20), write_word(model.STEREO_SCALE, 0xFF)]
+    chip, _ = run_frames([(1, [((4 * 100, 90, 5), (4 * 120, 90, 5))])], prefix)
+    assert points(chip)[0]["v"] == 127
+
+
+def test_may_pair_edges_are_inclusive():
+    settings = list(model.SETTING_RESET)
+    front = Cluster(400, 100, 500, 0)
+    assert model.may_pair(front, Cluster(384, 100, 504, 0), settings)
+    assert model.may_pair(front, Cluster(416, 100, 496, 0), settings)
+    assert not model.may_pair(front, Cluster(383, 100, 500, 0), settings)
+    assert not model.may_pair(front, Cluster(417, 100, 500, 0), settings)
+    assert not model.may_pair(front, Cluster(400, 100, 505, 0), settings)
+
+
+def test_window_overflow_keeps_first_eight():
+    settings = list(model.SETTING_RESET)
+    fronts = [Cluster(4 * 100, 100, 500, 0)]
+    backs = [Cluster(4 * 97 + j, 100 - j, 500, j) for j in range(10)]
+    found, groups, overflow = model.match_frame(fronts, backs, settings)
+    assert overflow == 2
+    assert [back.source for back in groups[0].backs] == list(range(8))
+
+
+def test_region_cut_into_groups_and_shared():
+    prefix = [write_word(REGION_WIDTH, 1)]
+    charges = [80, 120, 95, 60, 100, 140, 70, 85, 110, 90]
+    fronts = [(4 * (164 + i // 2) + 2 * (i % 2), c, 300) for i, c in enumerate(charges)]
+    backs = [(660, 81, 300), (665, 99, 300), (670, 111, 300)]
+    pairs = [(fronts[0], backs[0]), (fronts[4], backs[1]), (fronts[8], backs[2])]
+    streams = gen_cases.Streams()
+    streams.front += prefix
+    streams.frame(1, pairs, front_noise=[f for i, f in enumerate(fronts) if i not in (0, 4, 8)])
+    chip = model.run(streams.front, streams.back)
+    assert [len(group.fronts) for group in chip.groups] == [8, 2]
+    assert all(len(group.backs) == 3 for group in chip.groups)
+    assert all(p["shared"] for p in points(chip))
+    used = [point.back.centroid for group in chip.groups for point in group.points]
+    assert len(used) > len(set(used))
+
+
+def test_shared_only_in_window_overlap():
+    prefix = [write_word(REGION_WIDTH, 1)]
+    shared_back = (4 * 334 + 2, 100, 500)
+    streams = gen_cases.Streams()
+    streams.front += prefix
+    streams.frame(1, [((4 * 333 + 1, 101, 500), shared_back),
+                      ((4 * 488 + 2, 100, 700), (4 * 489, 100, 700))],
+                  front_noise=[(4 * 336 + 3, 99, 500)])
+    chip = model.run(streams.front, streams.back)
+    flags = sorted((p["u"], p["shared"]) for p in points(chip))
+    assert flags == [(1333, 1), (1347, 1), (1954, 0)]
+
+
+def test_default_settings_mark_every_point_shared():
+    # With 8-strip regions and offsets -4..4 every back centroid lies in two windows.
+    chip, _ = run_frames([(1, [simple_pair(8 * r + 3) for r in range(1, 100, 7)])])
+    assert points(chip) and all(p["shared"] for p in points(chip))
+
+
+# writers
+
+def test_out_of_order_and_full_quarter():
+    pairs = [simple_pair(10 + i // 4, 100, time=(i * 37) % 1000) for i in range(513)]
+    streams = gen_cases.Streams()
+    streams.frame(1, pairs, front_inserts=[(100, cluster_word(4 * 3, 50, 3))])
+    chip = model.run(streams.front, streams.back)
+    assert chip.counters[model.FRONT_OUT_OF_ORDER] == 1
+    assert chip.counters[model.FRONT_FULL_QUARTER] == 1
+    assert chip.counters[model.BACK_FULL_QUARTER] == 1
+    assert trailers(chip)[0]["count"] <= 512
+
+
+def test_order_compares_strips_not_fractions():
+    streams = gen_cases.Streams()
+    streams.front += [cluster_word(4 * 50 + 3, 100, 10), cluster_word(4 * 50, 100, 20),
+                      cluster_word(4 * 49 + 3, 100, 30), marker_word(1)]
+    streams.back += [marker_word(1)]
+    chip = model.run(streams.front, streams.back)
+    assert chip.counters[model.FRONT_OUT_OF_ORDER] == 1
+
+
+# markers and pairing
+
+def clean_frames(numbers, rng, options_by_number=None):
+    streams = gen_cases.Streams()
+    for number in numbers:
+        pairs, _, _ = gen_cases.uniform_frame(rng, clusters=6, true_pairs=6)
+        streams.frame(number, pairs, **(options_by_number or {}).get(number, {}))
+    return streams
+
+
+def test_first_marker_accepted_whatever_number():
+    streams = clean_frames([500, 501], random.Random(1))
+    chip = model.run(streams.front, streams.back)
+    assert [t["unmatched"] for t in trailers(chip)] == [0, 0]
+    assert chip.counters[model.FRONT_UNEXPECTED_MARKERS] == 0
+
+
+def test_lost_front_marker_costs_two_frames():
+    streams = clean_frames(range(1, 7), random.Random(2), {3: {"front_marker": False}})
+    chip = model.run(streams.front, streams.back)
+    assert [(t["number"], t["unmatched"]) for t in trailers(chip)] == [
+        (1, 0), (2, 0), (4, 1), (5, 0), (6, 0)]
+    assert chip.counters[model.FRONT_UNEXPECTED_MARKERS] == 1
+    assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 1
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 2
+    assert chip.counters[model.FRONT_OUT_OF_ORDER] > 0
+
+
+def test_corrupted_front_marker_74_for_10():
+    streams = clean_frames(range(8, 15), random.Random(3), {10: {"front_number": 74}})
+    chip = model.run(streams.front, streams.back)
+    assert [(t["number"], t["unmatched"]) for t in trailers(chip)] == [
+        (8, 0), (9, 0), (74, 1), (11, 1), (12, 0), (13, 0), (14, 0)]
+    assert chip.counters[model.FRONT_UNEXPECTED_MARKERS] == 2
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 2
+    assert chip.register(model.FRONT_PASSED) == 14
+
+
+def test_lost_back_marker():
+    streams = clean_frames(range(1, 7), random.Random(4), {3: {"back_marker": False}})
+    chip = model.run(streams.front, streams.back)
+    assert [(t["number"], t["unmatched"]) for t in trailers(chip)] == [
+        (1, 0), (2, 0), (3, 1), (4, 1), (5, 0), (6, 0)]
+    assert chip.counters[model.BACK_UNEXPECTED_MARKERS] == 1
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 1
+    assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 2
+
+
+def test_serial_comparison():
+    assert model.at_or_after(5, 5)
+    assert model.at_or_after(2, 65535)
+    assert not model.at_or_after(65535, 2)
+    assert not model.at_or_after(None, 0)
+
+
+def test_writers_stall_on_two_slots():
+    chip = model.Chip()
+    for number in (1, 2):
+        assert chip.front_word(marker_word(number))
+    assert not chip.front_word(marker_word(3))
+    assert chip.back_word(marker_word(1))
+    chip.settle()
+    assert chip.front_word(marker_word(3))
+
+
+# settings and registers
+
+def test_write_after_marker_changes_next_frame_only():
+    pair = ((4 * 100, 150, 40), (4 * 101, 100, 40))
+    streams = gen_cases.Streams()
+    streams.frame(1, [pair])
+    streams.front_write(COST_CUT, 40)
+    streams.front_read(COST_CUT)
+    streams.frame(2, [pair])
+    chip = model.run(streams.front, streams.back)
+    assert [t["count"] for t in trailers(chip)] == [1, 0]
+    assert registers(chip) == [(COST_CUT, 40)]
+
+
+def test_mid_frame_write_applies_to_open_frame():
+    pair = ((4 * 100, 150, 40), (4 * 101, 100, 40))
+    streams = gen_cases.Streams()
+    streams.frame(1, [pair, simple_pair(300)], front_inserts=[(1, write_word(COST_CUT, 40))])
+    chip = model.run(streams.front, streams.back)
+    assert trailers(chip)[0]["count"] == 1
+
+
+def test_gain_uses_matched_frames_setting_for_any_skew():
+    streams = gen_cases.Streams()
+    streams.front_write(COST_CUT, 30)
+    pair = ((4 * 300, 200, 40), (4 * 301, 160, 40))
+    streams.frame(1, [pair])
+    streams.frame(2, [pair])
+    streams.front_write(model.GAIN_BACK + 1, 0xA0)
+    streams.frame(3, [pair])
+    streams.frame(4, [pair])
+    chip = model.run(streams.front, streams.back)
+    assert [t["count"] for t in trailers(chip)] == [0, 0, 1, 1]
+    assert model.interleaving_differences(streams.front, streams.back) == []
+
+
+def test_register_reads_masks_and_version():
+    chip = model.Chip()
+    for word in (write_word(model.TIME_WINDOW, 0xFFFF), write_word(0x1F, 5), write_word(0x1C, 7),
+                 read_word(model.TIME_WINDOW), read_word(model.OFFSET_LOW),
+                 read_word(model.LANE_ENABLE), read_word(0x1F), read_word(0x1C),
+                 read_word(model.FRONT_PASSED)):
+        assert chip.front_word(word)
+    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 1), (0x1C, 0),
+                               (0x1A, 0)]
+
+
+def test_settings_copied_at_front_marker():
+    chip = model.Chip()
+    for word in (write_word(COST_CUT, 99), marker_word(1), read_word(COST_CUT),
+                 write_word(COST_CUT, 77), read_word(COST_CUT)):
+        assert chip.front_word(word)
+    assert registers(chip) == [(COST_CUT, 99), (COST_CUT, 77)]
+    assert chip.front.closed[0].settings[COST_CUT] == 99
+
+
+def test_counters_saturate_and_clear_on_write():
+    chip = model.Chip()
+    for _ in range(0x10005):
+        chip.back_word(write_word(0, 0))
+    assert chip.counters[model.BACK_CONFIG_WORDS] == 0xFFFF
+    chip.front_word(write_word(model.BACK_CONFIG_WORDS, 0x1234))
+    chip.front_word(read_word(model.BACK_CONFIG_WORDS))
+    assert registers(chip) == [(model.BACK_CONFIG_WORDS, 0)]
+
+
+def test_lane_enable_zero_holds_matching():
+    streams = clean_frames([1, 2], random.Random(6))
+    streams.front.insert(0, write_word(model.LANE_ENABLE, 0))
+    chip = model.run(streams.front, streams.back)
+    assert trailers(chip) == [] and chip.pending() == 4
+
+
+# interleavings and generated cases
+
+def test_interleaving_check_flags_a_skew_dependent_read():
+    streams = clean_frames(range(1, 5), random.Random(8))
+    position = streams.front.index(marker_word(2)) + 1
+    streams.front.insert(position, read_word(model.BACK_PASSED))
+    assert model.interleaving_differences(streams.front, streams.back)
+
+
+def test_committed_cases_match_the_model():
+    result = subprocess.run([sys.executable, str(HERE / "gen_cases.py"), "--check"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
