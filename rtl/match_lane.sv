@@ -1,3 +1,7 @@
+// Matching lane: takes one group from the load bus, fills its cost matrix one
+// occupied row a cycle, runs the auction and hands out the points of the best
+// table. The lane keeps its own copy of the group's settings from load_start,
+// and its registers run on a clock that is gated off while it is idle.
 module match_lane
   import ossining_pkg::*;
 (
@@ -22,4 +26,238 @@ module match_lane
   output logic [31:0]   point_word,
   input  logic          point_ready
 );
+
+  // Lane clock
+  // load_start only comes while the lane is idle, so busy or load_start
+  // covers every edge on which a register of the lane can change.
+  logic lane_clk;
+
+  clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(busy | load_start),
+    .test_enable(test_enable),
+    .gated_clk(lane_clk)
+  );
+
+  // Sequence
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD,
+    FILL,
+    AUCTION,
+    OUTPUT
+  } lane_state_t;
+
+  lane_state_t state;
+  logic        loading;
+  logic        fill_last;
+  logic        auction_start;
+  logic        auction_done;
+  logic        output_finished;
+
+  assign loading = load_start || (state == LOAD);
+
+  // Group header
+  // An epsilon of 0 is stored as 1.
+  lane_header_t header;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header <= '0;
+    end else if (load_start) begin
+      header <= load_header;
+      if (load_header.epsilon == 4'd0) begin
+        header.epsilon <= 4'd1;
+      end
+    end
+  end
+
+  assign tag = header.tag;
+
+  // Slots
+  lane_cluster_t [7:0] front;
+  lane_cluster_t [7:0] back;
+  logic [7:0]          front_occupied;
+  logic [7:0]          back_occupied;
+  logic [7:0]          front_written;
+  logic [7:0]          back_written;
+  logic [7:0]          front_occupied_next;
+
+  always_comb begin
+    front_written = 8'd0;
+    back_written = 8'd0;
+    for (int port = 0; port < 2; port++) begin
+      if (loading && front_write[port]) begin
+        front_written[front_slot[port]] = 1'b1;
+      end
+      if (loading && back_write[port]) begin
+        back_written[back_slot[port]] = 1'b1;
+      end
+    end
+  end
+
+  assign front_occupied_next = (load_start ? 8'd0 : front_occupied) | front_written;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front <= '0;
+      back <= '0;
+      front_occupied <= '0;
+      back_occupied <= '0;
+    end else begin
+      if (loading) begin
+        front_occupied <= front_occupied_next;
+        back_occupied <= (load_start ? 8'd0 : back_occupied) | back_written;
+      end
+      for (int port = 0; port < 2; port++) begin
+        if (loading && front_write[port]) begin
+          front[front_slot[port]] <= front_cluster[port];
+        end
+        if (loading && back_write[port]) begin
+          back[back_slot[port]] <= back_cluster[port];
+        end
+      end
+    end
+  end
+
+  // Fill, one occupied row a cycle
+  logic [7:0]      fill_remaining;
+  logic [7:0]      fill_row;
+  lane_cluster_t   fill_front;
+  logic [7:0][9:0] fill_cost;
+
+  always_comb begin
+    fill_row = 8'd0;
+    for (int r = 7; r >= 0; r--) begin
+      if (fill_remaining[r]) begin
+        fill_row = 8'd0;
+        fill_row[r] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    fill_front = '0;
+    for (int r = 0; r < 8; r++) begin
+      if (fill_row[r]) begin
+        fill_front = fill_front | front[r];
+      end
+    end
+  end
+
+  lane_cost_row u_cost_row (
+    .front(fill_front),
+    .back(back),
+    .back_occupied(back_occupied),
+    .cost_cut(header.cost_cut),
+    .time_window(header.time_window),
+    .offset_low(header.offset_low),
+    .offset_high(header.offset_high),
+    .cost(fill_cost)
+  );
+
+  assign fill_last = (state == FILL) && ((fill_remaining & ~fill_row) == 8'd0);
+  assign auction_start = fill_last || (loading && load_end && (front_occupied_next == 8'd0));
+
+  // Auction
+  logic [7:0]      best_point;
+  logic [7:0][2:0] best_column;
+  logic [7:0]      best_weak;
+
+  lane_auction u_auction (
+    .clk(lane_clk),
+    .rst_n(rst_n),
+    .clear(load_start),
+    .fill_write(state == FILL),
+    .fill_row(fill_row),
+    .fill_cost(fill_cost),
+    .start(auction_start),
+    .occupied(front_occupied),
+    .cost_cut(header.cost_cut),
+    .epsilon(header.epsilon),
+    .done(auction_done),
+    .best_point(best_point),
+    .best_column(best_column),
+    .best_weak(best_weak)
+  );
+
+  // Points
+  // The time field is selected by position, as in lane_cost_row.
+  logic [7:0][11:0] front_centroid;
+  logic [7:0][9:0]  front_time;
+  logic [7:0][11:0] back_centroid;
+
+  always_comb begin
+    for (int r = 0; r < 8; r++) begin
+      front_centroid[r] = front[r].centroid;
+      front_time[r] = front[r][9:0];
+      back_centroid[r] = back[r].centroid;
+    end
+  end
+
+  lane_point_builder u_point_builder (
+    .clk(lane_clk),
+    .rst_n(rst_n),
+    .clear(load_start),
+    .enable(state == OUTPUT),
+    .best_point(best_point),
+    .best_column(best_column),
+    .best_weak(best_weak),
+    .front_centroid(front_centroid),
+    .front_time(front_time),
+    .back_centroid(back_centroid),
+    .offset_low(header.offset_low),
+    .offset_high(header.offset_high),
+    .region_base(header.region_base),
+    .width_code(header.width_code),
+    .multi_group(header.multi_group),
+    .stereo_scale(header.stereo_scale),
+    .point_valid(point_valid),
+    .point_word(point_word),
+    .point_ready(point_ready),
+    .finished(output_finished)
+  );
+
+  // State
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      busy <= 1'b0;
+      fill_remaining <= '0;
+    end else begin
+      if (load_start) begin
+        state <= LOAD;
+        busy <= 1'b1;
+      end
+
+      if (loading && load_end) begin
+        fill_remaining <= front_occupied_next;
+        if (front_occupied_next == 8'd0) begin
+          state <= AUCTION;
+        end else begin
+          state <= FILL;
+        end
+      end
+
+      if (state == FILL) begin
+        fill_remaining <= fill_remaining & ~fill_row;
+        if (fill_last) begin
+          state <= AUCTION;
+        end
+      end
+
+      if ((state == AUCTION) && auction_done) begin
+        state <= OUTPUT;
+      end
+
+      if (output_finished) begin
+        state <= IDLE;
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // Loads only while idle
+  assert property (@(posedge clk) disable iff (!rst_n) !load_start || !busy);
+
 endmodule
