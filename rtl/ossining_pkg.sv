@@ -35,23 +35,24 @@ package ossining_pkg;
     logic [7:0] stereo_scale;
   } settings_t;
 
-  localparam settings_t SETTINGS_RESET = '{
-    gain_front: {4{8'h80}},
-    gain_back: {4{8'h80}},
-    time_window: 10'd4,
-    offset_low: -8'sd4,
-    offset_high: 8'sd4,
-    width_code: 2'd0,
-    epsilon: 4'd1,
-    cost_cut: 10'd200,
-    stereo_scale: 8'd64
+  // Field order as in settings_t
+  localparam settings_t SETTINGS_RESET = {
+    {4{8'h80}},
+    {4{8'h80}},
+    10'd4,
+    -8'sd4,
+    8'sd4,
+    2'd0,
+    4'd1,
+    10'd200,
+    8'd64
   };
 
   // One cluster as a lane stores it
   typedef struct packed {
     logic [11:0] centroid;
     logic [8:0] charge;
-    logic [9:0] time;
+    logic [9:0] time_in_frame;
   } lane_cluster_t;
 
   // What a lane keeps of a group besides its clusters
