@@ -129,10 +129,10 @@ then a frame marker that carries the frame number. A side's writer stores
 each cluster in the bank of its quarter, in the half of the bank that holds
 the side's open frame. Two clusters share a 64-bit bank word.
 
-A cluster is dropped and counted when:
+A cluster is dropped and counted when (the first that applies is counted):
 
-* its strip is lower than that of the previous stored cluster of the same
-  frame and side (out of order), or
+* its strip number (centroid bits 11:2) is lower than that of the previous
+  stored cluster of the same frame and side (out of order), or
 * its quarter already holds 512 clusters of this frame (full quarter).
 
 A marker is never dropped. It closes the side's open frame. The frame numbers
@@ -159,9 +159,10 @@ Pairing frames
 --------------
 
 Frames are paired by number. ``frame_control`` keeps, for each side, the
-number of its last accepted marker (``passed``). Numbers are compared in
-serial arithmetic: ``a`` is at or after ``b`` when ``(a - b) mod 65536`` is
-below 32768.
+number of its last accepted marker (``passed``). ``passed`` is unset after
+reset until the side's first accepted marker, and an unset ``passed`` is at
+or after no number. Numbers are compared in serial arithmetic: ``a`` is at
+or after ``b`` when ``(a - b) mod 65536`` is below 32768.
 
 The oldest closed front frame F with number n is handled first:
 
@@ -172,6 +173,13 @@ The oldest closed front frame F with number n is handled first:
 
 The oldest closed back frame B with number m is freed, and counted, when the
 front side's ``passed`` is at or after m and no closed front frame carries m.
+
+When a side accepts a marker whose number is not after that of a closed frame
+that the side still holds, the held frame is freed at once: a front frame with
+only its trailer (unmatched), a back frame counted. This covers a corrupted
+first marker after reset, which is accepted whatever its number. Without the
+rule, a first front marker of 131 in place of 30 would hold a slot until the
+back side reached 131, and both ports would stall.
 ``passed`` follows accepted markers only, so a single corrupted number on one
 side (for example 74 in place of 10) cannot free frames that the other side
 has not yet reached.
@@ -197,7 +205,9 @@ matched are applied between the bank read and the cost calculation, so port
 skew between the sides does not change which gain a cluster gets.
 
 The lane enable (register 0x0F) is not per frame. A change takes effect at
-the next group that the dispatcher loads.
+the next group that the dispatcher loads. A value of zero acts as all ones,
+because with no lane the front writer would stall before it could decode a
+write that enables one.
 
 Regions and groups
 ------------------
@@ -234,7 +244,10 @@ one group, or when its back centroid also lies in the back window of the
 previous or next region (``c < 4 * (base + offset_high)`` or
 ``c >= 4 * (base + W + offset_low)``). The FPGA resolves shared points; the
 chip does not serialize groups to avoid them, since that would cut the group
-rate when regions are dense.
+rate when regions are dense. Note that with a back window much wider than a
+region (at the reset settings an 8-strip region has a 16-strip window) almost
+every back centroid lies in a neighbouring window, so almost every point is
+marked.
 
 Lanes
 -----
