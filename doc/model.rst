@@ -31,10 +31,9 @@ prints the output words and lists every group.
 
 The model leaves out everything below the word level: beats, throttles, the
 FIFOs, resets in mid-stream, BIST, the TAP and scan. It does not choose
-lanes, so the lane enable only matters when it is zero. Matching then
-stops, and once both front slots are held the front writer stalls, so a
-later write that enables a lane is never decoded. Points of a frame come out in group order, rows in order, which
-is one of the orders the chip may use.
+lanes, so the lane enable has no effect on its results (a value of zero acts
+as all ones). Points of a frame come out in group order, rows in order,
+which is one of the orders the chip may use.
 
 Interleaving of the two ports
 -----------------------------
@@ -59,6 +58,14 @@ value is settled:
 Front frame k + 2 can only open after frame k has been freed, so a read in
 frame k + 2 sees every back word up to marker k and the overflow of frame k.
 
+A corrupted first marker after reset (front 131 in place of 30, or back 285
+in place of 16) sets that side's ``passed`` far ahead until its next
+accepted marker, and the other side's frames that close in the meantime are
+freed unmatched. How many that is depends on the skew, so these streams are
+not among the vectors. The directed tests check them in lockstep, and under
+every schedule they check that every front marker gives its trailer in order
+and that no frame is left held.
+
 Where the specification is silent
 ---------------------------------
 
@@ -70,12 +77,16 @@ open until the specification settles them.
 
    * - question
      - the model's choice
-   * - ``passed`` before the side's first marker
-     - unset, so no number is at or after it (it reads as 0)
-   * - a cluster both out of order and beyond a full quarter
-     - counted as out of order
-   * - what is compared for order
-     - the strip (centroid bits 11:2), so a lower fraction on the same strip is kept
+   * - the value read from ``front_passed`` or ``back_passed`` while it is unset
+     - 0
+   * - when a discarded front frame gives up its slot
+     - at its marker, while its trailer keeps its place in marker order
+   * - a back frame whose number only a discarded or freed front frame carries
+     - freed as if no front frame carried it
+   * - how many front frames may wait for their trailers
+     - no limit (the collector's queue holds four)
+   * - the value read from ``lane_enable`` after a write of zero
+     - 0
    * - when a discarded back frame is freed
      - at its marker, counted in ``back_frames_unmatched``
    * - two held back frames with the same number
@@ -84,6 +95,12 @@ open until the specification settles them.
      - they wait with every other front word
    * - a group stopped at 24
      - 24 iterations done and at least one occupied row without an object
+
+The slot of a discarded front frame must be given up at its marker. If it
+were held until its trailer leaves, a corrupted first front marker (131 in
+place of 30) would fill both front slots with frame 131 and the discarded
+frame 31, and the front writer would stall ahead of marker 32, which is the
+accepted marker that frees frame 131.
 
 Test vectors
 ============
@@ -172,13 +189,14 @@ counts).
      - front marker 5 lost, front marker 74 sent for 10, back marker 16 lost,
        with clean frames between
    * - ``config``
-     - 384
+     - 386
      - 329
      - 309
      - 8
      - writes right after markers and in mid-frame (cut, epsilon, gains, offsets, region
        width, time window, scale), reads of every setting and status register, counter
-       clears, a configuration word on the back port
+       clears, a configuration word on the back port, the lane enable at zero for
+       frames 2 and 3
    * - ``dense``
      - 67
      - 58
@@ -193,12 +211,13 @@ counts).
      - 6
      - 512 clusters a side, all in quarter 2
    * - ``order``
-     - 1,150
+     - 1,151
      - 1,225
      - 1,063
      - 7
-     - out-of-order clusters on both sides, 513 front clusters in quarter 0, 513 back
-       clusters in quarter 3, counter reads
+     - out-of-order clusters on both sides, 513 front clusters in quarter 0 and one
+       behind them that is counted as out of order, 513 back clusters in quarter 3,
+       counter reads
    * - ``auction``
      - 588
      - 587
@@ -342,7 +361,9 @@ Tests
 ``python3 -m pytest model/`` runs the directed tests of the model (pytest
 must be installed). They cover the word formats, the auction cases above,
 the point fields, the may-pair edges, window overflow, groups and the shared
-bit, the order and full-quarter drops, lost and corrupted markers, settings
-written after a marker and in mid-frame, gains under every interleaving,
-register masks, counter saturation and clearing, and they check that the
+bit, the order and full-quarter drops and their precedence, lost and
+corrupted markers (corrupted first markers included), the unset ``passed``,
+a held frame freed by its own side, settings written after a marker and in
+mid-frame, gains under every interleaving, register masks, counter
+saturation and clearing, the lane enable at zero, and they check that the
 committed cases match the model.

@@ -231,6 +231,7 @@ def case_config(rng):
     # right after marker 1: cut and epsilon for frame 2, then gains written mid-frame 2
     streams.front_write(COST_CUT, 40)
     streams.front_write(EPSILON, 0)
+    streams.front_write(model.LANE_ENABLE, 0)
     streams.front_read(COST_CUT)
     streams.front_read(EPSILON)
     frame(2, front_inserts=[(20, write_word(GAIN_FRONT + 1, 0xC0)),
@@ -243,7 +244,8 @@ def case_config(rng):
     streams.front_write(REGION_WIDTH, 1)
     frame(3, front_inserts=[(30, cluster_word(8, 90, 100))], late=6, low=-3, high=5)
 
-    # time window, scale and epsilon written mid-frame 4, read back before its marker
+    # every lane enabled again, then time window, scale and epsilon written mid-frame 4
+    streams.front_write(model.LANE_ENABLE, 0xFFFF)
     frame(4, front_inserts=[(10, write_word(TIME_WINDOW, 0xFC02)),
                             (11, write_word(STEREO_SCALE, 80)),
                             (12, write_word(EPSILON, 3)),
@@ -317,10 +319,11 @@ def case_order(rng):
                                  (50, cluster_word(4 * 200, 80, 10))],
                   back_inserts=[(30, cluster_word(4, 70, 20))])
 
-    # 513 front clusters in quarter 0; the last in strip order is dropped
+    # 513 front clusters in quarter 0; the last in strip order is dropped as full, and a
+    # cluster behind it is both out of order and beyond the full quarter
     pairs, front_noise, _ = uniform_frame(rng, clusters=512, true_pairs=480, quarter=0)
     front_noise.append((1023, 30, 600))
-    streams.frame(2, pairs, front_noise)
+    streams.frame(2, pairs, front_noise, front_inserts=[(513, cluster_word(4 * 5, 40, 7))])
 
     # 513 back clusters in quarter 3
     pairs, _, back_noise = uniform_frame(rng, clusters=513, true_pairs=400, quarter=3)
@@ -389,7 +392,8 @@ CASES = {
     "regions32": (case_regions32, 103, "20 one-cluster frames at 32-strip regions"),
     "uniform": (case_uniform, 104, "10 uniform frames of 512 clusters a side, 480 true pairs"),
     "markers": (case_markers, 105, "front marker 5 lost, 74 for 10, back marker 16 lost"),
-    "config": (case_config, 106, "settings written after markers and mid-frame, reads"),
+    "config": (case_config, 106, "settings written after markers and mid-frame, reads, "
+                                 "lane enable 0"),
     "dense": (case_dense, 107, "10 fronts and 3 backs in one region, a back in two windows"),
     "samequarter": (case_samequarter, 108, "6 full frames with every cluster in quarter 2"),
     "order": (case_order, 109, "out-of-order clusters, 513 clusters in one quarter on each side"),

@@ -116,6 +116,10 @@ def at_or_after(a, b):
     return (a - b) % 65536 < 32768
 
 
+def after(a, b):
+    return at_or_after(a, b) and a != b
+
+
 @dataclass
 class Cluster:
     centroid: int
@@ -140,6 +144,7 @@ class Frame:
     last_strip: int = -1
     number: int = None
     discarded: bool = False
+    released: bool = False
 
 
 @dataclass
@@ -341,7 +346,7 @@ class Chip:
 
     def open_frame(self, side):
         if side.open is None:
-            if len(side.closed) >= SLOTS:
+            if sum(not frame.released for frame in side.closed) >= SLOTS:
                 return False
             side.open = Frame(settings=list(self.last_settings) if side is self.front else None)
         return True
@@ -394,8 +399,10 @@ class Chip:
         frame.number = number
         if side.expected is None or number == side.expected:
             side.passed = number
+            self.release_passed(side, number)
         else:
             frame.discarded = True
+            frame.released = True
             self.count(FRONT_UNEXPECTED_MARKERS if side is self.front else BACK_UNEXPECTED_MARKERS)
         side.expected = (number + 1) & 0xFFFF
 
@@ -406,6 +413,17 @@ class Chip:
             self.count(BACK_FRAMES_UNMATCHED)
         else:
             side.closed.append(frame)
+
+    def release_passed(self, side, number):
+        """Free every held frame of the side whose number the accepted marker is not after."""
+        for held in list(side.closed):
+            if held.released or after(number, held.number):
+                continue
+            if side is self.front:
+                held.released = True
+            else:
+                side.closed.remove(held)
+                self.count(BACK_FRAMES_UNMATCHED)
 
     # registers
 
@@ -447,13 +465,11 @@ class Chip:
         if not self.front.closed:
             return False
         frame = self.front.closed[0]
-        if frame.discarded:
+        if frame.released:
             self.free_unmatched(frame)
             return True
         partner = next((back for back in self.back.closed if back.number == frame.number), None)
         if partner is not None:
-            if not self.lane_enable:
-                return False
             self.front.closed.popleft()
             self.back.closed.remove(partner)
             points, groups, overflow = match_frame(frame.clusters, partner.clusters, frame.settings,
@@ -479,7 +495,7 @@ class Chip:
         frame = self.back.closed[0]
         if not at_or_after(self.front.passed, frame.number):
             return False
-        if any(front.number == frame.number for front in self.front.closed):
+        if any(front.number == frame.number and not front.released for front in self.front.closed):
             return False
         self.back.closed.popleft()
         self.count(BACK_FRAMES_UNMATCHED)

@@ -207,6 +207,15 @@ def test_out_of_order_and_full_quarter():
     assert trailers(chip)[0]["count"] <= 512
 
 
+def test_out_of_order_counted_ahead_of_full_quarter():
+    pairs = [simple_pair(10 + i // 4, 100, time=(i * 37) % 1000) for i in range(512)]
+    streams = gen_cases.Streams()
+    streams.frame(1, pairs, front_inserts=[(512, cluster_word(4 * 3, 50, 3))])
+    chip = model.run(streams.front, streams.back)
+    assert chip.counters[model.FRONT_OUT_OF_ORDER] == 1
+    assert chip.counters[model.FRONT_FULL_QUARTER] == 0
+
+
 def test_order_compares_strips_not_fractions():
     streams = gen_cases.Streams()
     streams.front += [cluster_word(4 * 50 + 3, 100, 10), cluster_word(4 * 50, 100, 20),
@@ -217,6 +226,10 @@ def test_order_compares_strips_not_fractions():
 
 
 # markers and pairing
+
+def streams_of(streams):
+    return streams.front, streams.back
+
 
 def clean_frames(numbers, rng, options_by_number=None):
     streams = gen_cases.Streams()
@@ -262,6 +275,63 @@ def test_lost_back_marker():
     assert chip.counters[model.BACK_UNEXPECTED_MARKERS] == 1
     assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 1
     assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 2
+
+
+def test_corrupted_first_front_marker_131_for_30():
+    streams = clean_frames(range(30, 36), random.Random(9), {30: {"front_number": 131}})
+    chip = model.run(streams.front, streams.back)
+    assert [(t["number"], t["unmatched"]) for t in trailers(chip)] == [
+        (131, 1), (31, 1), (32, 0), (33, 0), (34, 0), (35, 0)]
+    assert chip.counters[model.FRONT_UNEXPECTED_MARKERS] == 1
+    assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 2
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 2
+    assert chip.pending() == 0 and not chip.front_stalled and not chip.back_stalled
+
+
+def test_corrupted_first_back_marker_285_for_16():
+    streams = clean_frames(range(16, 22), random.Random(9), {16: {"back_number": 285}})
+    chip = model.run(streams.front, streams.back)
+    assert [(t["number"], t["unmatched"]) for t in trailers(chip)] == [
+        (16, 1), (17, 1), (18, 1), (19, 0), (20, 0), (21, 0)]
+    assert chip.counters[model.BACK_UNEXPECTED_MARKERS] == 1
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 3
+    assert chip.pending() == 0 and not chip.front_stalled and not chip.back_stalled
+
+
+def test_corrupted_first_marker_never_deadlocks():
+    # Which frames are lost depends on the port skew, so only progress is checked here.
+    for options in ({30: {"front_number": 131}}, {30: {"back_number": 285}}):
+        streams = clean_frames(range(30, 40), random.Random(10), options)
+        for schedule in model.SCHEDULES:
+            for eager in (True, False):
+                chip = model.run(streams.front, streams.back, schedule, eager)
+                assert chip.pending() == 0 and not chip.front_stalled and not chip.back_stalled
+                assert [t["number"] for t in trailers(chip)][2:] == list(range(32, 40))
+
+
+def test_held_frame_freed_when_own_side_accepts_an_earlier_number():
+    chip = model.Chip()
+    for number in (7, 3, 4):
+        assert chip.front_word(marker_word(number))
+    chip.settle()
+    assert [(t["number"], t["unmatched"]) for t in trailers(chip)] == [(7, 1), (3, 1)]
+    chip.back_word(marker_word(4))
+    chip.settle()
+    assert [(t["number"], t["unmatched"]) for t in trailers(chip)] == [(7, 1), (3, 1), (4, 0)]
+    assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 2
+
+
+def test_unset_passed_is_after_no_number():
+    chip = model.Chip()
+    for number in (65535, 0):
+        assert chip.back_word(marker_word(number))
+    chip.settle()
+    assert not chip.back_word(marker_word(1))
+    assert chip.register(model.FRONT_PASSED) == 0
+    chip.front_word(marker_word(0))
+    chip.settle()
+    assert chip.back_word(marker_word(1))
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 1
 
 
 def test_serial_comparison():
@@ -347,11 +417,13 @@ def test_counters_saturate_and_clear_on_write():
     assert registers(chip) == [(model.BACK_CONFIG_WORDS, 0)]
 
 
-def test_lane_enable_zero_holds_matching():
+def test_lane_enable_zero_acts_as_all_ones():
+    reference = model.run(*streams_of(clean_frames([1, 2], random.Random(6))))
     streams = clean_frames([1, 2], random.Random(6))
-    streams.front.insert(0, write_word(model.LANE_ENABLE, 0))
+    streams.front[0:0] = [write_word(model.LANE_ENABLE, 0), read_word(model.LANE_ENABLE)]
     chip = model.run(streams.front, streams.back)
-    assert trailers(chip) == [] and chip.pending() == 4
+    assert registers(chip) == [(model.LANE_ENABLE, 0)]
+    assert chip.output[1:] == reference.output and chip.pending() == 0
 
 
 # interleavings and generated cases
