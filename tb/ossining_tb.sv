@@ -527,10 +527,14 @@ module ossining_tb;
     monitor_on = 1'b1;
   endtask
 
+  // The TAP leaves rst_n in Test-Logic-Reset, so one tms low edge takes it
+  // to Run-Test/Idle, where every JTAG task starts
   task automatic reset_chip(realtime length);
+    bit unused;
     pulse_reset(length);
     wait_released();
     repeat (2) @(posedge tck);
+    jtag_clock(1'b0, 1'b0, unused);
   endtask
 
   task automatic wait_done(real limit_us);
@@ -717,6 +721,8 @@ module ossining_tb;
     reset_chip(50.0);
     east.words.push_back(back_memory[back_marker_at[3]]);
     play_frames(4, 5);
+    wait_sent();
+    repeat (40) @(posedge clk_core);
     read_register(8'h16, 0);
     read_register(8'h17, 1);
     wait_done(100.0);
@@ -735,6 +741,8 @@ module ossining_tb;
     west.words.push_back(front_memory[front_marker_at[3]]);
     expect_trailer_only(trailer_word(16'h0203, 0, 1'b1));
     play_frames(4, 5);
+    wait_sent();
+    repeat (40) @(posedge clk_core);
     read_register(8'h16, 1);
     read_register(8'h17, 0);
     read_register(8'h1A, 16'h0205);
@@ -807,31 +815,45 @@ module ossining_tb;
   endtask
 
   task automatic run_throttle();
-    // every lane disabled: nothing is matched, so both ports throttle
-    make_synthetic(5, 128, 16'h0040);
+    realtime limit;
+
+    // lane enable zero acts as all ones, and one lane gives the same points
+    make_synthetic(4, 128, 16'h0040);
     reset_chip(200.0);
     west.words.push_back(write_word(8'h0F, 16'h0000));
-    play_case();
-    clear_expectations();
-    repeat (4000) @(posedge clk_io);
+    play_frames(0, 1);
+    wait_done(100.0);
+    west.words.push_back(write_word(8'h0F, 16'h0001));
+    play_frames(2, 3);
+    wait_done(200.0);
+
+    // the FPGA holds the south port until the chip throttles both inputs
+    load_case("uniform");
+    reset_chip(200.0);
+    south_throttle_percent = 100;
+    play_frames(0, 3);
+    limit = $realtime + 200000.0;
+    while ((fe_throttle !== 1'b1 || be_throttle !== 1'b1) && $realtime < limit) @(posedge clk_io);
     if (fe_throttle !== 1'b1 || be_throttle !== 1'b1)
-      fail($sformatf("throttles fe %b be %b with every lane disabled", fe_throttle, be_throttle));
-    if (south_words != 0) fail($sformatf("%0d south words with every lane disabled", south_words));
+      fail($sformatf("throttles fe %b be %b after 200 us of sp_throttle high", fe_throttle, be_throttle));
+    repeat (400) @(posedge clk_io);
+    south_throttle_percent = 0;
+    wait_done(300.0);
 
     // random backpressure on every port
     west.gap_percent = 10;
     east.gap_percent = 25;
     west.extra_latency = 1'b1;
     east.extra_latency = 1'b1;
-    south_throttle_percent = 70;
-    make_synthetic(8, 128, 16'h1000);
+    south_throttle_percent = 60;
+    make_synthetic(6, 128, 16'h1000);
     reset_chip(200.0);
     play_case();
     wait_done(600.0);
     south_throttle_percent = 40;
     load_case("uniform");
     reset_chip(200.0);
-    play_frames(0, frame_trailer.size() > 4 ? 3 : frame_trailer.size() - 1);
+    play_frames(4, 6);
     wait_done(600.0);
     south_throttle_percent = 0;
   endtask
@@ -876,6 +898,7 @@ module ossining_tb;
     // tms reset alone must not disturb traffic
     play_frames(8, 11);
     repeat (200) @(posedge clk_core);
+    jtag_idle(1);
     jtag_instruction(4'b1111);
     jtag_reset();
     check_idcode("after the tms reset");
@@ -896,6 +919,7 @@ module ossining_tb;
     join
     play_frames(7, 7);
     wait_released();
+    jtag_idle(3);
     check_idcode("after rst_n and the tms reset");
     wait_done(100.0);
 

@@ -21,6 +21,7 @@ for macro in $(field '["macros"]'); do
   models+=("$sram/$macro.v")
 done
 models+=("$sram"/*_core_behavioral*.v)
+models+=("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v")
 models+=("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v")
 models+=("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v")
 
@@ -32,7 +33,7 @@ period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"]
 
 # Build
 verilator --binary --timing -j "$threads" --timescale 1ns/1ps \
-  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+  -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
   +define+FUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
   --top-module "${top:-ossining_tb}" --Mdir "$build/obj" -o bench -Irtl \
   "${models[@]}" "${rtl[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
