@@ -1,3 +1,4 @@
+// Saturating status counters at 0x10 to 0x19 and the passed numbers
 module status_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -17,4 +18,53 @@ module status_regs (
   output logic [15:0] data,
   input  logic        clear
 );
+
+  localparam int COUNTERS = 10;
+
+  logic [COUNTERS-1:0]       event_pulse;
+  logic [COUNTERS-1:0][15:0] count;
+
+  // Events in address order from 0x10
+  assign event_pulse = {
+    back_drop_config,
+    window_overflow,
+    back_freed,
+    front_freed,
+    back_unexpected,
+    front_unexpected,
+    back_drop_full,
+    front_drop_full,
+    back_drop_order,
+    front_drop_order
+  };
+
+  // A clear wins over an event in its cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        if (clear && (address == 8'(8'h10 + i))) begin
+          count[i] <= '0;
+        end else if (event_pulse[i] && (count[i] != 16'hFFFF)) begin
+          count[i] <= count[i] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // Read
+  always_comb begin
+    data = '0;
+    if (address[7:4] == 4'h1) begin
+      if (address[3:0] < 4'(COUNTERS)) begin
+        data = count[address[3:0]];
+      end else if (address[3:0] == 4'hA) begin
+        data = front_passed;
+      end else if (address[3:0] == 4'hB) begin
+        data = back_passed;
+      end
+    end
+  end
+
 endmodule
