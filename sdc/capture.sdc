@@ -1,0 +1,28 @@
+# At-speed capture
+
+set sdc_dir [file dirname [info script]]
+
+# Clocks
+# The tester pulses each clock from its own pad at its functional period.
+create_clock -name clk_core -period 8.316 [get_ports clk_core]
+create_clock -name clk_io -period 24.95 [get_ports clk_io]
+create_clock -name tck -period 100.0 [get_ports tck]
+
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.75 [get_clocks clk_io]
+set_clock_uncertainty -setup 3.0 [get_clocks tck]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Mode pins
+# Test mode high and scan enable low: the flops capture their functional
+# inputs. Scan enable is sp_throttle gated by test mode.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports sp_throttle]
+# The BIST clock muxes keep clk_io in test mode, as the RTL forces.
+set_case_analysis 0 [get_pins u_core/*/u_cell/S]
+
+source $sdc_dir/board.tcl
+source $sdc_dir/ports.tcl
+source $sdc_dir/jtag.tcl
+source $sdc_dir/core_io.tcl
+source $sdc_dir/dual_port.tcl

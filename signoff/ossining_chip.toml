@@ -1,0 +1,97 @@
+include = "signoff/ossining_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/chip/synth.v"
+odb = "build/chip/final.odb"
+gds = "build/chip/final.gds"
+
+# Corners, with the pad cells' Liberty beside the kit's cells
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Modes, the functional one first
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/bist.sdc"]
+
+# SRAMs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Board loads
+[[timing.macro_pin]]
+name = ["u_pad_sp_data_*/pad", "u_pad_sp_valid/pad", "u_pad_fe_throttle/pad", "u_pad_be_throttle/pad", "u_pad_tdo/pad"]
+reason = "the board loads (10 pF on the south cable, 5 pF on the throttle and tdo traces) lie above the output pads' Liberty capacitance limits of 2.1 to 2.6 pF but inside their delay tables, which end at 10 pF for the tri-state pad and above that for the others"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/*/write_gray", "u_core/*/read_gray"]
+reason = "FIFO pointers in Gray code, one bit changing per access, each into a two-flop synchronizer on the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_jtag_tap/bist_start_toggle"]
+reason = "BIST start request from the TAP, a toggle that the core detects after its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core/u_mbist_controller/running", "u_core/u_mbist_controller/done", "u_core/u_mbist_controller/fail"]
+reason = "BIST status bits into the TAP; each changes only at the start or end of a run or when a fail bit sets, and is read long after"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the pad reset asserts every domain at once and is released through a reset synchronizer on each clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in test mode the pad reset bypasses the synchronizers and drives every domain directly, so the tester controls its release"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "a strap that the tester sets before the clocks start and keeps for the whole test; case analysis holds it in every mode"
+
+# Scan
+[[inserted]]
+hold = { test_mode = 0 }
+ports = ["fe_data[0]", "fe_data[1]", "fe_data[2]", "fe_data[3]", "be_data[0]", "be_data[1]", "be_data[2]", "be_data[3]", "sp_throttle"]
+stage = "layout"
+reason = "scan flops and chain stitching are added after synthesis; the chains use shared data pads, and test mode low selects the functional paths"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches (sg13g2_dllrq_1) where a scan chain changes clock, so that shift holds across the clock skew"
