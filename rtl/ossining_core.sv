@@ -104,6 +104,7 @@ module ossining_core
   logic        back_word_ready;
 
   input_port u_front_port (
+    .rst_bist_n(rst_core_n),
     .clk_io(clk_io),
     .rst_io_n(rst_io_func_n),
     .pad_data(fe_data),
@@ -133,6 +134,7 @@ module ossining_core
   );
 
   input_port u_back_port (
+    .rst_bist_n(rst_core_n),
     .clk_io(clk_io),
     .rst_io_n(rst_io_func_n),
     .pad_data(be_data),
@@ -664,6 +666,7 @@ module ossining_core
   );
 
   point_fifo u_point_fifo (
+    .rst_bist_n(rst_core_n),
     .clk_core(clk_core),
     .rst_core_n(rst_core_func_n),
     .write(fifo_write),

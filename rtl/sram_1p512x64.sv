@@ -39,14 +39,27 @@ module sram_1p512x64 (
     .A_BIST_BM({64{1'b1}})
   );
 
-  // BIST comparator beside the macro
+  // BIST comparators on the core clock. The read data leaves the macro late
+  // in the cycle, so each byte is compared and registered first and the
+  // results are merged into the fail flag one cycle later.
+  logic [7:0] byte_mismatch;
+  logic compare_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      byte_mismatch <= '0;
+      compare_valid <= 1'b0;
       bist_fail <= 1'b0;
-    end else if (bist_clear) begin
-      bist_fail <= 1'b0;
-    end else if (bist_check && (dout != {64{bist_expect}})) begin
-      bist_fail <= 1'b1;
+    end else begin
+      compare_valid <= bist_check;
+      for (int index = 0; index < 8; index++) begin
+        byte_mismatch[index] <= dout[index*8 +: 8] != {8{bist_expect}};
+      end
+      if (bist_clear) begin
+        bist_fail <= 1'b0;
+      end else if (compare_valid && (|byte_mismatch)) begin
+        bist_fail <= 1'b1;
+      end
     end
   end
 

@@ -71,20 +71,39 @@ module sram_2p512x32 (
     .B_BIST_BM({32{1'b1}})
   );
 
-  // BIST comparators on the core clock. In the functional modes the I/O-side
-  // port's read data reaches them from the other clock; they only act in BIST.
+  // BIST comparators on the core clock. The read data leaves the macro late
+  // in the cycle, so each byte is compared and registered first and the
+  // results are merged into the fail flag one cycle later.
+  logic [3:0] byte_mismatch_a;
+  logic compare_valid_a;
+  logic [3:0] byte_mismatch_b;
+  logic compare_valid_b;
+
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
+      byte_mismatch_a <= '0;
+      compare_valid_a <= 1'b0;
       bist_fail_a <= 1'b0;
-      bist_fail_b <= 1'b0;
-    end else if (bist_clear) begin
-      bist_fail_a <= 1'b0;
+      byte_mismatch_b <= '0;
+      compare_valid_b <= 1'b0;
       bist_fail_b <= 1'b0;
     end else begin
-      if (bist_check_a && (a_dout != {32{bist_expect}})) begin
+      compare_valid_a <= bist_check_a;
+      for (int index = 0; index < 4; index++) begin
+        byte_mismatch_a[index] <= a_dout[index*8 +: 8] != {8{bist_expect}};
+      end
+      if (bist_clear) begin
+        bist_fail_a <= 1'b0;
+      end else if (compare_valid_a && (|byte_mismatch_a)) begin
         bist_fail_a <= 1'b1;
       end
-      if (bist_check_b && (b_dout != {32{bist_expect}})) begin
+      compare_valid_b <= bist_check_b;
+      for (int index = 0; index < 4; index++) begin
+        byte_mismatch_b[index] <= b_dout[index*8 +: 8] != {8{bist_expect}};
+      end
+      if (bist_clear) begin
+        bist_fail_b <= 1'b0;
+      end else if (compare_valid_b && (|byte_mismatch_b)) begin
         bist_fail_b <= 1'b1;
       end
     end
