@@ -54,17 +54,23 @@ reason = "the board loads (10 pF on the south cable, 5 pF on the throttle and td
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/*/write_gray", "u_core/*/read_gray"]
+from = ["u_core.*.write_gray", "u_core.*.read_gray"]
 reason = "FIFO pointers in Gray code, one bit changing per access, each into a two-flop synchronizer on the other clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_jtag_tap/bist_start_toggle"]
+from = ["u_core.u_reset_ctrl.u_core_sync.stage2", "u_core.u_mbist_controller.*"]
+to = ["u_core.u_reset_ctrl.u_core_release_io.*"]
+reason = "the core's functional reset, from its reset synchronizer and the BIST hold, reaches the I/O side through a two-flop synchronizer so that the ports open after the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_jtag_tap.bist_start_toggle"]
 reason = "BIST start request from the TAP, a toggle that the core detects after its synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core/u_mbist_controller/running", "u_core/u_mbist_controller/done", "u_core/u_mbist_controller/fail"]
+from = ["u_core.u_mbist_controller.running", "u_core.u_mbist_controller.done", "u_core.u_mbist_controller.fail"]
 reason = "BIST status bits into the TAP; each changes only at the start or end of a run or when a fail bit sets, and is read long after"
 
 [[crossing]]
@@ -83,6 +89,36 @@ reason = "in test mode the pad reset bypasses the synchronizers and drives every
 scheme = "static"
 from = ["test_mode"]
 reason = "a strap that the tester sets before the clocks start and keeps for the whole test; case analysis holds it in every mode"
+
+# Dual-port macros with their I/O-side port on clk_io
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_mbist_controller.*"]
+to = ["u_core.u_*_port.u_fifo.u_sram.u_macro.A_BIST_*", "u_core.u_point_fifo.u_sram.u_macro.B_BIST_*"]
+modes = ["func", "shift", "capture"]
+reason = "the BIST pins of the I/O-side port share its clock pin, but the macro reads them only while BIST_EN is high, and the BIST controller leaves them idle outside a run"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_*_port.u_fifo.u_sram.u_macro.A_DOUT", "u_core.u_point_fifo.u_sram.u_macro.B_DOUT"]
+to = ["u_core.*.u_sram.bist_fail_*"]
+modes = ["func", "shift", "capture"]
+reason = "a BIST comparator on clk_core reads the I/O-side port's data only when its check enable is high, which happens only in a BIST run with the port on clk_core"
+
+# Dual-port macros in BIST, with their I/O-side port on clk_core
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_*_port.u_fifo.write_*", "u_core.u_point_fifo.read_*"]
+to = ["u_core.u_*_port.u_fifo.u_sram.u_macro.A_*", "u_core.u_point_fifo.u_sram.u_macro.B_*"]
+modes = ["bist"]
+reason = "a BIST run holds the I/O-side logic in reset with every memory enable low, so the address, data and enables that it drives into the macro stay put"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_point_fifo.u_sram.u_macro.B_DOUT"]
+to = ["u_core.u_point_fifo.read_data"]
+modes = ["bist"]
+reason = "the point FIFO's read data register on clk_io is held in reset for the whole BIST run and takes none of the words that port B reads"
 
 # Scan
 [[inserted]]
