@@ -1,0 +1,248 @@
+==================
+Timing constraints
+==================
+
+Ossining-SPM is signed off in four modes, and each mode has its own SDC in
+``sdc/``. The mode files define the clocks and the case analysis, and then
+source the shared parts, which are arranged by clock and interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - read by
+   * - ``func.sdc``, ``shift.sdc``, ``capture.sdc``, ``bist.sdc``
+     - clocks, uncertainty, case analysis
+     - sign-off, one mode each (``func.sdc`` also by the flow)
+   * - ``board.tcl``
+     - drivers, loads, OCV derates
+     - every mode
+   * - ``jtag.tcl``
+     - TAP pins, tck crossings
+     - every mode
+   * - ``ports.tcl``
+     - west, east and south pins at the functional rates, ``rst_n``
+     - func, capture, bist
+   * - ``core_io.tcl``
+     - crossings between ``clk_core`` and ``clk_io``
+     - func, capture, bist
+   * - ``dual_port.tcl``
+     - I/O-side ports of the dual-port macros on ``clk_io``
+     - func, capture
+
+Sign-off reads the flat layout, so the SDC names only ports, leaf cells and
+their pins. Instance paths follow the synthesized netlist with ``/`` between
+levels (for example ``u_core/u_point_fifo/u_sram/u_macro``).
+
+Clocks and modes
+================
+
+Every mode defines all three clocks on their pads. The uncertainty is 3% of
+the period for setup and 50 ps for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func, capture, bist
+     - shift
+     - setup uncertainty
+   * - ``clk_core``
+     - 8.316 ns
+     - 40 ns
+     - 0.25 ns (1.2 ns in shift)
+   * - ``clk_io``
+     - 24.95 ns
+     - 40 ns
+     - 0.75 ns (1.2 ns in shift)
+   * - ``tck``
+     - 100 ns
+     - 100 ns
+     - 3.0 ns
+
+The three clocks come from separate pads with no phase relation, so every
+path between them is a crossing with a bound (see Exceptions). In shift the
+tester drives ``clk_core`` and ``clk_io`` from one 25 MHz edge, so the paths
+between those two are timed as ordinary synchronous paths there, hold
+included. Only the ``tck`` crossings keep their bound in shift.
+
+.. list-table:: Case analysis
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``sp_throttle`` (scan enable)
+     - ``rst_n``
+     - clock mux select
+   * - func
+     - 0
+     - free
+     - bounded
+     - 0 (``clk_io``)
+   * - shift
+     - 1
+     - 1
+     - 1
+     - 0 (``clk_io``)
+   * - capture
+     - 1
+     - 0
+     - bounded
+     - 0 (``clk_io``)
+   * - bist
+     - 0
+     - free
+     - bounded
+     - 1 (``clk_core``)
+
+The clock mux select is set on the ``S`` pin of each ``sg13g2_mux2_2`` cell
+(``u_cell``) inside the clock muxes of the cluster FIFOs and the point FIFO.
+In test mode the RTL already forces it to 0, and the SDC states it again so
+that no mode leaves a live clock mux. ``rst_n`` is held high in shift because
+in test mode the pad reset reaches every flop directly and the tester keeps
+it inactive while it shifts.
+
+Port budgets
+============
+
+Every port delay counts from the clock's edge at its own pad (pin timing), so
+the clock pad, the clock tree, the data pad and the board-side load all fall
+inside the budget. The SDC therefore gives plain ``-clock`` delays and no
+reference pin.
+
+.. list-table:: Functional rates (func, capture, bist)
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - input max / min
+     - output max / min
+     - load
+   * - ``fe_data``, ``fe_valid``, ``be_data``, ``be_valid``
+     - ``clk_io``
+     - 10.0 / 2.0 ns
+     -
+     -
+   * - ``fe_throttle``, ``be_throttle``
+     - ``clk_io``
+     -
+     - 11.0 / 0 ns
+     - 5 pF
+   * - ``sp_data``, ``sp_valid``
+     - ``clk_io``
+     -
+     - 16.2 / 0 ns
+     - 10 pF
+   * - ``sp_throttle``
+     - ``clk_io``
+     - 16.2 / 2.0 ns
+     -
+     -
+   * - ``tdi``, ``tms``
+     - ``tck``
+     - 40 / 0 ns
+     -
+     -
+   * - ``tdo``
+     - ``tck``
+     -
+     - 40 / 0 ns
+     - 5 pF
+
+In shift every data pin has 16 ns (40% of 40 ns) on ``clk_io`` both ways,
+with a minimum of 0, and the JTAG pins keep their 40 ns on ``tck``. Every
+input is driven by an ``sg13g2_buf_4``.
+
+The budgets leave the following inside the chip at the slow corner, after
+the setup uncertainty:
+
+* South outputs: 24.95 - 16.2 - 0.75 = 8.0 ns for the clock pad, the I/O
+  tree, clock to output and a 30 mA pad into 10 pF (about 4.3 ns). The south
+  output registers must sit at their pads and be reached first by the I/O
+  tree.
+* West and east inputs: 24.95 - 10.0 - 0.75 = 14.2 ns from the data pad to
+  the pad register. The 2 ns hold counts against an I/O insertion delay of up
+  to 3.5 ns, so each input needs about 1.5 ns of planned delay cells before
+  its pad register.
+* Throttles: 24.95 - 11.0 - 0.75 = 13.2 ns from the clock pad to the board.
+* ``tdo`` is launched on the falling edge of ``tck`` and sampled on the next
+  rising edge, so it has 100 - 50 - 40 - 3.0 = 7.0 ns for the ``tck`` pad,
+  tree, clock to output and the tri-state pad into 5 pF.
+* Scan shift: 40 - 16 - 1.2 = 22.8 ns between a scan pad and its chain's
+  first or last flop.
+
+The board loads exceed the output pads' Liberty capacitance limits (2.1 to
+2.6 pF at slow) but stay inside their delay tables, which end at 10 pF for
+``sg13g2_IOPadTriOut16mA`` and further out for the others. The outside pins
+of those pads are listed under ``[[timing.macro_pin]]`` in
+``signoff/ossining_chip.toml``, so they are held to their tables' range.
+
+On-chip variation is a derate of 5% early and late, on cells and on nets,
+for clock and data paths alike.
+
+Exceptions
+==========
+
+There are no multicycle paths and no false paths within one clock. Every
+path between clocks, and every path from ``rst_n``, has a
+``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period
+(8.316 ns, or 40 ns for the ``tck`` crossings in shift) and a hold-only false
+path. One core period is the shortest period of any pair. It keeps the skew
+between the bits of a Gray pointer below one period of the faster clock, so
+a synchronizer never samples two pointer steps at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - Gray pointers into ``u_write_pointer_sync`` and ``u_read_pointer_sync``
+       of the three FIFOs
+     - func, capture, bist
+     - each pointer enters a two-flop synchronizer on the other clock
+   * - core reset into ``u_reset_ctrl/u_core_release_io``
+     - func, capture, bist
+     - the core's functional reset is released to the I/O side through a
+       two-flop synchronizer, so the ports open after the core
+   * - ``bist_start_toggle`` into ``u_mbist_controller/u_start_sync``, status
+       into ``u_jtag_tap/u_status_sync``
+     - all
+     - ``tck`` is asynchronous to the core and both cross through two-flop
+       synchronizers
+   * - from ``rst_n``
+     - func, capture, bist
+     - the reset asserts asynchronously and is released by a synchronizer per
+       domain, or by the tester in test mode, and the bound keeps the
+       assertion well inside the 50 ns minimum pulse
+   * - ``clk_core`` to the I/O-side BIST pins of the dual-port macros
+     - func, capture
+     - these pins share the I/O-side clock pin, but the macro reads them only
+       while BIST_EN is high, which never happens with that port on ``clk_io``
+   * - I/O-side clock pins of the dual-port macros to ``clk_core``
+     - func, capture
+     - the BIST comparators check that port's read data only in a BIST run,
+       where the port is on ``clk_core`` and the bist mode times the path in
+       full
+   * - ``clk_io`` to the I/O-side functional pins of the dual-port macros
+     - bist
+     - the run holds the I/O-side logic in reset with every memory enable
+       low, so its address, data and enables stay put
+   * - point FIFO ``B_CLK`` to ``clk_io``
+     - bist
+     - the point FIFO's read registers are held in reset for the whole run
+       and take none of the words that port B reads
+
+The comparator exception is the one that the split clocking of the
+dual-port macros needs. Their Liberty times read data only from the
+functional clock pin, so in the functional modes a comparator read would be
+timed from ``clk_io`` against ``clk_core``. In bist the clock mux puts the
+I/O-side clock pin on ``clk_core``, and the 5.25 ns (256x32) and 6.56 ns
+(512x32) reads into the comparators are timed there against the 8.316 ns
+period.
+
+``test_mode`` has no bound because case analysis holds it in every mode, so
+it starts no path. Case analysis and the crossings are also listed in
+``signoff/ossining_chip.toml`` (``[[crossing]]``) for the structural
+crossing check.
