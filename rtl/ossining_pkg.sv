@@ -1,7 +1,8 @@
 package ossining_pkg;
 
-  // Number of matching lanes, chosen after the first synthesis
-  localparam int LANES = 4;
+  // Matching lanes: three hold every throughput budget, and the first
+  // synthesis put a lane near 16,000 cells
+  localparam int LANES = 3;
   localparam int LANE_BITS = 3;
 
   // Input word types, bits 31:30
