@@ -572,14 +572,21 @@ Budgets
        fits one half-bank (256 words of two clusters) even if every cluster
        lands in one quarter
    * - full group
-     - load 5 + fill 8 + auction 24 x 2 + output 8 + control <= 80 cycles, so
-       4 lanes x 120.24 MHz / 80 = 6.01 M groups/s
+     - load 5 + fill 8 + auction 24 x 2 + output 8 + control <= 80 cycles;
+       the lane takes 70 at most, so three lanes give
+       3 x 120.24 MHz / 70 = 5.15 M groups/s, against 20.04 M / 8 = 2.5 M
+       full groups/s at the full input rate
    * - one-cluster frame
      - with 8-strip regions a frame holds 128 one-cluster groups, 129 words a
        side, which arrive in 129 x 6 = 774 core cycles
    * - one-cluster group
-     - at most 20 cycles a lane: 128 x 20 / 4 = 640 cycles a frame with four
-       lanes; three lanes would need 16 (128 x 16 / 3 = 683)
+     - at most 16 cycles a lane with three lanes (128 x 16 / 3 = 683 of 774
+       cycles) and 20 with four; the lane takes 8
+   * - ``LANES``
+     - the first synthesis put a lane near 16,000 cells, against 5,500 in the
+       plan's estimate; three lanes hold every budget above, so ``LANES`` = 3
+       comes nearest the planned size, and the size estimate is corrected to
+       the synthesized figure
    * - dispatch
      - at most 774 / 128 = 6.05 core cycles a group, reads pipelined, no
        drain between frames
