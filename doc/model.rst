@@ -355,6 +355,227 @@ allowed, cut 200 and epsilon 1. The auction cycles for all 24 iterations.
      - 24
      - F1 and B (0), F2 and A (0)
 
+Auction rules at the iteration limit
+------------------------------------
+
+An unbalanced group reaches the 24-iteration limit because its surplus front
+clusters only move to a dummy column once the prices of the real columns
+have risen close to the cut, and at epsilon 1 a bid raises a price by little
+more than the gap between the two cheapest values. We compared rules that
+raise epsilon with one that starts the prices where such a group needs them,
+using ``python3 model/stats.py --rules --seed 2024``. Every synthetic set
+holds 10,000 groups. The full and ghost-heavy groups are those above, and a
+short group has 2 to 7 fronts and between one and one fewer than that of
+their partners. The uniform set is the 1,993 eight-front groups of 40
+uniform frames at 32-strip regions. The excess is the total of the output
+table minus that of the cheapest assignment, in cost counts, averaged over
+every group of a set. A row or column can pair when at least one of its
+costs is below the cut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - epsilon at bid t (t from 0)
+     - start
+     - largest price after 24 bids at cut 1023, eps 15
+   * - as specified
+     - eps
+     - prices 0, occupied rows bid
+     - 24 x (1023 + 15) = 24,912
+   * - ``max(eps, cut >> k)``, k = 2 to 5
+     - the larger of eps and cut / 2\ :sup:`k`
+     - as specified
+     - 24 x (1023 + 255) = 30,672 for k = 2
+   * - ``eps << (t / 8)``
+     - eps, doubled after bids 8 and 16
+     - as specified
+     - 24,552 + 8 x 15 x 7 = 25,392
+   * - ``eps << (t / 4)``
+     - eps, doubled after every fourth bid
+     - as specified
+     - 24,552 + 4 x 15 x 63 = 28,332
+   * - ``max(eps, (cut >> k) >> (t / 8))``, k = 2, 3
+     - cut / 2\ :sup:`k`, halved after bids 8 and 16, at least eps
+     - as specified
+     - 24,552 + 8 x (255 + 127 + 63) = 28,112 for k = 2
+   * - short-group start, eps
+     - eps
+     - when fewer columns than rows can pair, every row bids (empty rows at
+       the cut) and column j starts at the cut less its lowest cost
+     - 1023 + 24,912 = 25,935
+   * - proposed
+     - ``eps << (t / 4)``
+     - short-group start
+     - 1023 + 28,332 = 29,355
+
+A bid raises the highest price by at most the cut plus that bid's epsilon,
+so after 24 bids no price exceeds the highest starting price plus 24 times
+the cut plus the sum of the epsilons. Every rule above stays below 32,768,
+and ``v`` stays below the same bound, so the 15-bit prices hold for all of
+them.
+
+The figures at the reset settings (cut 200, epsilon 1) follow.
+
+Stopped at 24 (%):
+
+===========================================  =================  ========  ========  ===============  ===============  =====
+rule                                         uniform, 32-strip  full 8x8  full 8x6  ghost-heavy 8x8  ghost-heavy 8x6  short
+===========================================  =================  ========  ========  ===============  ===============  =====
+as specified                                 0.0                0.6       99.0      10.0             99.4             35.0
+max(eps, cut >> 2)                           0.0                0.0       0.2       0.0              0.6              0.0
+max(eps, cut >> 3)                           0.0                0.0       87.2      0.0              95.8             6.2
+max(eps, cut >> 4)                           0.0                0.0       97.8      0.0              99.3             21.0
+max(eps, cut >> 5)                           0.0                0.0       98.7      0.0              99.4             31.1
+eps << (t / 8)                               0.0                0.1       99.0      2.2              99.4             34.3
+eps << (t / 4)                               0.0                0.0       98.6      0.2              99.4             29.5
+max(eps, (cut >> 2) >> (t / 8))              0.0                0.0       61.5      0.0              82.5             2.5
+max(eps, (cut >> 3) >> (t / 8))              0.0                0.0       96.3      0.0              98.7             14.9
+short-group start, eps                       0.0                0.6       1.7       10.0             0.9              2.6
+proposed: short-group start, eps << (t / 4)  0.0                0.0       0.0       0.2              0.0              0.0
+===========================================  =================  ========  ========  ===============  ===============  =====
+
+Total above the optimum (%):
+
+===========================================  =================  ========  ========  ===============  ===============  =====
+rule                                         uniform, 32-strip  full 8x8  full 8x6  ghost-heavy 8x8  ghost-heavy 8x6  short
+===========================================  =================  ========  ========  ===============  ===============  =====
+as specified                                 0.0                1.4       78.9      13.0             71.3             15.5
+max(eps, cut >> 2)                           1.9                45.1      88.0      55.7             86.3             55.7
+max(eps, cut >> 3)                           1.5                42.5      80.8      55.7             85.4             42.9
+max(eps, cut >> 4)                           1.1                37.6      78.8      55.5             84.1             32.8
+max(eps, cut >> 5)                           0.7                28.6      77.6      51.0             78.7             27.0
+eps << (t / 8)                               0.1                2.5       78.5      17.1             72.8             15.7
+eps << (t / 4)                               0.3                8.2       79.5      33.3             78.5             16.5
+max(eps, (cut >> 2) >> (t / 8))              1.9                45.1      76.2      55.7             85.1             53.7
+max(eps, (cut >> 3) >> (t / 8))              1.5                42.4      77.4      55.7             83.0             39.9
+short-group start, eps                       0.0                1.4       4.3       13.0             11.5             3.0
+proposed: short-group start, eps << (t / 4)  0.3                8.2       18.6      33.3             36.4             3.3
+===========================================  =================  ========  ========  ===============  ===============  =====
+
+Mean excess cost over the optimum:
+
+===========================================  =================  ========  ========  ===============  ===============  =====
+rule                                         uniform, 32-strip  full 8x8  full 8x6  ghost-heavy 8x8  ghost-heavy 8x6  short
+===========================================  =================  ========  ========  ===============  ===============  =====
+as specified                                 0.00               1.34      123.22    21.02            83.36            13.43
+max(eps, cut >> 2)                           0.28               6.22      18.77     2.48             4.58             9.05
+max(eps, cut >> 3)                           0.13               4.08      40.57     2.48             52.59            4.91
+max(eps, cut >> 4)                           0.05               2.23      75.14     2.44             76.78            6.32
+max(eps, cut >> 5)                           0.02               1.07      88.29     1.85             81.56            9.90
+eps << (t / 8)                               0.00               0.20      109.39    4.72             81.49            12.04
+eps << (t / 4)                               0.00               0.23      89.53     1.55             81.74            9.27
+max(eps, (cut >> 2) >> (t / 8))              0.29               6.21      17.10     2.49             26.36            8.50
+max(eps, (cut >> 3) >> (t / 8))              0.12               4.07      63.33     2.49             71.66            6.13
+short-group start, eps                       0.00               1.34      3.95      21.02            2.25             5.02
+proposed: short-group start, eps << (t / 4)  0.00               0.23      0.48      1.55             0.78             0.09
+===========================================  =================  ========  ========  ===============  ===============  =====
+
+True pairs found (%), with those of the cheapest assignment for reference:
+
+===========================================  =================  ========  ========  ===============  ===============  =====
+rule                                         uniform, 32-strip  full 8x8  full 8x6  ghost-heavy 8x8  ghost-heavy 8x6  short
+===========================================  =================  ========  ========  ===============  ===============  =====
+optimum                                      99.7               74.6      70.0      26.1             24.5             76.9
+as specified                                 99.7               74.2      54.0      24.9             20.8             70.6
+max(eps, cut >> 2)                           99.5               66.0      51.1      25.6             24.6             55.8
+max(eps, cut >> 3)                           99.6               67.3      55.9      25.6             21.9             63.2
+max(eps, cut >> 4)                           99.6               69.4      55.7      25.6             21.1             68.1
+max(eps, cut >> 5)                           99.7               71.6      55.7      25.6             20.9             70.0
+eps << (t / 8)                               99.7               74.3      54.4      25.4             20.6             70.8
+eps << (t / 4)                               99.7               74.0      54.0      25.8             20.9             70.9
+max(eps, (cut >> 2) >> (t / 8))              99.5               66.0      58.2      25.6             23.4             57.7
+max(eps, (cut >> 3) >> (t / 8))              99.6               67.3      56.7      25.6             21.3             64.9
+short-group start, eps                       99.7               74.2      69.7      24.9             24.4             75.5
+proposed: short-group start, eps << (t / 4)  99.7               74.0      69.4      25.8             24.4             76.1
+===========================================  =================  ========  ========  ===============  ===============  =====
+
+Mean iterations:
+
+===========================================  =================  ========  ========  ===============  ===============  =====
+rule                                         uniform, 32-strip  full 8x8  full 8x6  ghost-heavy 8x8  ghost-heavy 8x6  short
+===========================================  =================  ========  ========  ===============  ===============  =====
+as specified                                 9.0                10.1      23.9      14.8             23.9             12.7
+max(eps, cut >> 2)                           9.0                8.5       19.3      9.0              20.2             7.2
+max(eps, cut >> 3)                           9.0                8.5       23.6      9.0              23.8             9.4
+max(eps, cut >> 4)                           9.0                8.6       23.9      9.0              23.9             11.4
+max(eps, cut >> 5)                           9.0                8.7       23.9      9.3              23.9             12.2
+eps << (t / 8)                               9.0                9.9       23.9      13.8             23.9             12.7
+eps << (t / 4)                               9.0                9.6       23.9      12.4             23.9             12.5
+max(eps, (cut >> 2) >> (t / 8))              9.0                8.5       22.4      9.0              23.3             7.6
+max(eps, (cut >> 3) >> (t / 8))              9.0                8.5       23.8      9.0              23.9             10.0
+short-group start, eps                       9.0                10.1      11.1      14.8             11.6             9.1
+proposed: short-group start, eps << (t / 4)  9.0                9.6       10.3      12.4             10.6             8.7
+===========================================  =================  ========  ========  ===============  ===============  =====
+
+The same rules at other cuts, mean excess with the share stopped at 24 (%)
+in parentheses, on the first 2,500 groups of each set:
+
+====  ===========================================  =================  ==========  =============  ===============  ===============  ============
+cut   rule                                         uniform, 32-strip  full 8x8    full 8x6       ghost-heavy 8x8  ghost-heavy 8x6  short
+====  ===========================================  =================  ==========  =============  ===============  ===============  ============
+30    as specified                                 0.00 (0.0)         0.10 (0.5)  7.70 (56.2)    2.47 (11.0)      12.23 (99.4)     0.41 (7.2)
+30    max(eps, cut >> 2)                           0.02 (0.0)         1.22 (0.0)  2.40 (0.0)     2.02 (0.0)       2.78 (1.9)       0.94 (0.0)
+30    proposed: short-group start, eps << (t / 4)  0.00 (0.0)         0.22 (0.0)  0.47 (0.0)     1.18 (0.0)       0.80 (0.0)       0.08 (0.0)
+60    as specified                                 0.00 (0.0)         0.26 (0.5)  30.06 (89.6)   6.08 (11.0)      25.00 (99.6)     2.44 (18.7)
+60    max(eps, cut >> 2)                           0.05 (0.0)         2.80 (0.0)  6.09 (0.0)     2.43 (0.0)       4.31 (0.6)       2.71 (0.0)
+60    proposed: short-group start, eps << (t / 4)  0.00 (0.0)         0.22 (0.0)  0.48 (0.0)     1.22 (0.2)       0.80 (0.0)       0.08 (0.0)
+1023  as specified                                 0.00 (0.0)         5.26 (0.5)  628.27 (99.4)  122.02 (11.0)    421.56 (99.6)    84.62 (43.6)
+1023  max(eps, cut >> 2)                           0.87 (0.0)         9.67 (0.0)  33.88 (1.3)    2.45 (0.0)       4.25 (4.8)       14.06 (0.0)
+1023  proposed: short-group start, eps << (t / 4)  0.00 (0.0)         0.22 (0.0)  0.87 (0.0)     2.76 (0.2)       0.80 (0.0)       0.08 (0.0)
+====  ===========================================  =================  ==========  =============  ===============  ===============  ============
+
+We recommend the proposed rule. It is the only one that ends nearly every
+group within 24 bids (at most 0.2% of any set, against 99% of 8x6 groups as
+specified), and it stays within 2.8 counts of the optimum on average for
+every set and every cut from 30 to 1023. The true pairs found come within
+0.8 points of the cheapest assignment in every set, so 8x6 groups give 69.4%
+against 54.0% as specified. The share of groups above the optimum rises
+(18.6% of 8x6 groups) because the larger epsilon of late bids leaves a
+table one or two counts off, which the mean excess shows to be small.
+
+A floor taken from the cut cannot do the same. Only ``cut >> 2`` ends the
+unbalanced groups, and because every bid then overshoots by up to a quarter
+of the cut it loses true pairs in balanced groups (66.0% of full 8x8 pairs
+against 74.2%) and in 8x6 groups (51.1%). Smaller floors, the epsilon that
+doubles every 8 bids and the halving schedules leave most 8x6 groups at the
+limit.
+
+The two parts of the rule do separate jobs. The start places the prices of
+an unbalanced group near the values that its optimum needs: at the cut less
+a column's cheapest cost, the column's best row is indifferent between it
+and a dummy. Having all eight rows bid makes the problem square, and a
+square auction may start from any prices. With only the occupied rows
+bidding, a column left unassigned at a raised price would lose its pair, so
+the start and the extra bidders go together. The start counts rows and
+columns that can pair rather than occupied slots because a group with more
+occupied rows that cannot pair than empty columns would otherwise set those
+rows bidding against each other for the few dummy columns. The doubling
+epsilon ends the price wars of balanced ghost-heavy groups (10% stopped at
+24 as specified, 0.2% with it), while the first four bids keep the
+register's epsilon.
+
+In the lane the epsilon becomes a 9-bit register (15 << 5 = 480 at most)
+that shifts left after bids 4, 8, 12, 16 and 20. The start needs, during the
+cost fill, a running minimum for each column, which can be kept in the price
+registers because they have no other use during the fill, and one flag per
+row and column for a cost below the cut. After the fill the two flag counts
+are compared and the prices are loaded with the cut less each minimum, which
+may take one cycle inside the 80-cycle budget of a full group. Neither part
+is on the path of the two auction cycles, and the best table is kept as
+specified. By our estimate this costs 300 to 400 cells a lane, which has not
+been checked by synthesis. When the start applies, the auction takes at
+least 8 bids (16 cycles). A one-cluster group never qualifies, since it has
+at most one row that can pair, so its 20-cycle budget is unchanged, and a
+full group keeps its limit of 24 bids.
+
+The model keeps the specified auction by default. The proposed rule is
+``PROPOSED_AUCTION`` in ``model/ossining_model.py`` (``short_group_start``
+and ``doubling_epsilon``), and setting ``AUCTION_RULE`` to it switches the
+model, the vectors and the statistics together. The ghost-heavy groups of
+the ``auction`` case are chosen because they reach the limit under the
+specified rule, so that case must be reworked when the rule changes.
+
 Tests
 =====
 
@@ -365,5 +586,6 @@ bit, the order and full-quarter drops and their precedence, lost and
 corrupted markers (corrupted first markers included), the unset ``passed``,
 a held frame freed by its own side, settings written after a marker and in
 mid-frame, gains under every interleaving, register masks, counter
-saturation and clearing, the lane enable at zero, and they check that the
-committed cases match the model.
+saturation and clearing, the lane enable at zero, and the proposed auction
+rule (an 8x6 group, the F1, F2, F3 group, the one-cluster budget and the
+15-bit prices). They also check that the committed cases match the model.

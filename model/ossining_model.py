@@ -206,19 +206,55 @@ def cost_matrix(fronts, backs, settings):
     return cost
 
 
-def auction(cost, rows, cut, epsilon, best_table=True):
+@dataclass(frozen=True)
+class AuctionRule:
+    start: object
+    epsilon: object
+
+
+def specified_start(cost, rows, cut):
+    """Starting prices and the number of rows that bid."""
+    return [0] * GROUP_SIZE, rows
+
+
+def specified_epsilon(epsilon, cut, iteration):
+    return epsilon or 1
+
+
+def short_group_start(cost, rows, cut):
+    """A group with fewer columns than rows that can pair bids with all eight rows, empty
+    rows at the cut, from column prices of the cut less the column's lowest cost."""
+    rows_pairing = sum(min(cost[i]) < cut for i in range(rows))
+    columns_pairing = sum(min(column) < cut for column in zip(*cost))
+    if 0 < columns_pairing < rows_pairing:
+        return [cut - min(column) for column in zip(*cost)], GROUP_SIZE
+    return [0] * GROUP_SIZE, rows
+
+
+def doubling_epsilon(epsilon, cut, iteration):
+    return (epsilon or 1) << (iteration // 4)
+
+
+SPECIFIED_AUCTION = AuctionRule(specified_start, specified_epsilon)
+PROPOSED_AUCTION = AuctionRule(short_group_start, doubling_epsilon)
+
+# Switch to PROPOSED_AUCTION once the specification adopts it.
+AUCTION_RULE = SPECIFIED_AUCTION
+
+
+def auction(cost, rows, cut, epsilon, best_table=True, rule=None):
     """Return (assignment row -> column or None, iterations, stopped at the limit)."""
-    epsilon = epsilon or 1
-    price = [0] * GROUP_SIZE
+    rule = rule or AUCTION_RULE
+    price, bidders = rule.start(cost, rows, cut)
     owner = [None] * GROUP_SIZE
-    holds = [None] * rows
+    holds = [None] * bidders
     total = rows * cut
     best = list(holds)
     best_total = total
     iterations = 0
 
     while iterations < AUCTION_LIMIT:
-        bidder = next((i for i in range(rows) if holds[i] is None), None)
+        bidder = next((i for i in range(bidders) if holds[i] is None), None)
         if bidder is None:
             break
 
@@ -227,7 +263,7 @@ def auction(cost, rows, cut, epsilon, best_table=True):
         first = min(value)
         column = value.index(first)
         second = min(value[j] for j in range(GROUP_SIZE) if j != column)
-        price[column] = second - cost[bidder][column] + epsilon
+        price[column] = second - cost[bidder][column] + rule.epsilon(epsilon, cut, iterations)
         assert max(value) < 1 << PRICE_BITS and price[column] < 1 << PRICE_BITS
 
         # owner table and running total
@@ -245,14 +281,16 @@ def auction(cost, rows, cut, epsilon, best_table=True):
             best_total = total
 
     at_limit = any(column is None for column in holds)
-    return (best if best_table else holds), iterations, at_limit
+    table = best if best_table else holds
+    return table[:rows], iterations, at_limit
 
 
-def solve_group(fronts, backs, settings, best_table=True):
+def solve_group(fronts, backs, settings, best_table=True, rule=None):
     """Cost matrix and auction of one group: (row, column, cost) per point, iterations, limit."""
     cut = settings[COST_CUT]
     cost = cost_matrix(fronts, backs, settings)
-    table, iterations, at_limit = auction(cost, len(fronts), cut, settings[EPSILON], best_table)
+    table, iterations, at_limit = auction(cost, len(fronts), cut, settings[EPSILON], best_table,
+                                          rule)
     pairs = []
     for row, column in enumerate(table):
         if column is not None and cost[row][column] < cut:

@@ -6,6 +6,8 @@ import statistics
 
 import ossining_model as model
 from gen_cases import Streams, deposit, full_group, pair, uniform_frame
+from ossining_model import (PROPOSED_AUCTION, SPECIFIED_AUCTION, AuctionRule, short_group_start,
+                            specified_start)
 
 
 def optimal_total(cost, rows):
@@ -122,12 +124,141 @@ def f1_f2_f3():
     return rows
 
 
+def short_group(rng, ghost_heavy):
+    """Two to seven fronts and fewer of their partners than fronts."""
+    fronts_kept = rng.randint(2, 7)
+    fronts, backs, truth = synthetic_group(rng, 8, ghost_heavy)
+    partners = [back for back in backs if back.source - 100 < fronts_kept]
+    backs = rng.sample(partners, rng.randint(1, fronts_kept - 1))
+    return fronts[:fronts_kept], sorted(backs, key=lambda cluster: cluster.centroid), truth
+
+
+# auction rules
+
+def optimal_pairs(cost, rows, cut):
+    """(row, column) pairs under the cut of one cheapest assignment."""
+    best = {0: (0, ())}
+    for row in range(rows):
+        following = {}
+        for used, (total, columns) in best.items():
+            for column in range(model.GROUP_SIZE):
+                if used >> column & 1:
+                    continue
+                key = used | 1 << column
+                value = total + cost[row][column]
+                if key not in following or value < following[key][0]:
+                    following[key] = (value, columns + (column,))
+        best = following
+    _, columns = min(best.values())
+    return [(row, column) for row, column in enumerate(columns) if cost[row][column] < cut]
+
+
+def epsilon_rule(function):
+    return AuctionRule(specified_start, function)
+
+
+RULES = [
+    ("as specified", SPECIFIED_AUCTION),
+    *[(f"max(eps, cut >> {k})", epsilon_rule(lambda e, cut, t, k=k: max(e or 1, cut >> k)))
+      for k in (2, 3, 4, 5)],
+    ("eps << (t / 8)", epsilon_rule(lambda e, cut, t: (e or 1) << (t // 8))),
+    ("eps << (t / 4)", epsilon_rule(model.doubling_epsilon)),
+    *[(f"max(eps, (cut >> {k}) >> (t / 8))",
+       epsilon_rule(lambda e, cut, t, k=k: max(e or 1, (cut >> k) >> (t // 8)))) for k in (2, 3)],
+    ("short-group start, eps", AuctionRule(short_group_start, model.specified_epsilon)),
+    ("proposed: short-group start, eps << (t / 4)", PROPOSED_AUCTION),
+]
+
+
+def rule_figures(groups, settings, rules):
+    """Per rule: stopped at 24 (%), above optimum (%), mean excess, true pairs found (%),
+    mean iterations; and the true pairs found by the optimum."""
+    cut = settings[model.COST_CUT]
+    prepared = []
+    for fronts, backs, truth in groups:
+        cost = model.cost_matrix(fronts, backs, settings)
+        optimum = optimal_total(cost, len(fronts))
+        offered = sum((front.source, back.source) in truth for front in fronts for back in backs)
+        prepared.append((fronts, backs, truth, cost, optimum, offered))
+    offered_total = sum(item[5] for item in prepared)
+
+    def true_found(fronts, backs, truth, pairs):
+        return sum((fronts[row].source, backs[column].source) in truth for row, column in pairs)
+
+    found = sum(true_found(f, b, t, optimal_pairs(c, len(f), cut)) for f, b, t, c, _, _ in prepared)
+    figures = {"optimum": (None, None, None, percent(found, offered_total), None)}
+    for name, rule in rules:
+        limited = above = excess = found = iterations = 0
+        for fronts, backs, truth, cost, optimum, _ in prepared:
+            table, used, at_limit = model.auction(cost, len(fronts), cut, settings[model.EPSILON],
+                                                  True, rule)
+            pairs = [(row, column) for row, column in enumerate(table)
+                     if column is not None and cost[row][column] < cut]
+            total = sum(cost[row][column] for row, column in pairs) + cut * (len(fronts) - len(pairs))
+            limited += at_limit
+            above += total > optimum
+            excess += total - optimum
+            found += true_found(fronts, backs, truth, pairs)
+            iterations += used
+        count = len(prepared)
+        figures[name] = (percent(limited, count), percent(above, count), f"{excess / count:.2f}",
+                         percent(found, offered_total), f"{iterations / count:.1f}")
+    return figures
+
+
+def rule_groups(rng, count, frames):
+    _, uniform = uniform_run(rng, frames, 2)
+    sets = [("uniform, 32-strip", uniform)]
+    for label, ghost_heavy in (("full", False), ("ghost-heavy", True)):
+        for backs_kept in (8, 6):
+            sets.append((f"{label} 8x{backs_kept}",
+                         [synthetic_group(rng, backs_kept, ghost_heavy) for _ in range(count)]))
+    sets.append(("short", [short_group(rng, False) for _ in range(count)]))
+    return sets
+
+
+def rule_tables(seed, count, frames):
+    rng = random.Random(seed)
+    sets = rule_groups(rng, count, frames)
+    names = [label for label, _ in sets]
+    settings = list(model.SETTING_RESET)
+    results = [rule_figures(groups, settings, RULES) for _, groups in sets]
+    metrics = ("stopped at 24 (%)", "total above optimum (%)", "mean excess cost over optimum",
+               "true pairs found (%)", "mean iterations")
+    for index, metric in enumerate(metrics):
+        rows = []
+        for name in (["optimum"] if index == 3 else []) + [name for name, _ in RULES]:
+            rows.append((name, *[result[name][index] for result in results]))
+        print(f"\n{metric}, cut 200, epsilon 1\n")
+        print(table(("rule", *names), rows))
+
+    rows = []
+    compared = [RULES[0], RULES[1], RULES[-1]]
+    for cut in (30, 60, 1023):
+        settings[model.COST_CUT] = cut
+        results = [rule_figures(groups[:count // 4], settings, compared) for _, groups in sets]
+        for name, _ in compared:
+            rows.append((cut, name, *[f"{result[name][2]} ({result[name][0]})"
+                                      for result in results]))
+    print(f"\nmean excess cost over optimum (stopped at 24, %), epsilon 1, "
+          f"{count // 4} groups a set\n")
+    print(table(("cut", "rule", *names), rows))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Print the model statistics as tables.")
     parser.add_argument("--seed", type=int, default=2024)
     parser.add_argument("--frames", type=int, default=40, help="uniform frames per region width")
     parser.add_argument("--groups", type=int, default=20000, help="synthetic groups per row")
+    parser.add_argument("--rules", action="store_true",
+                        help="compare epsilon and starting-price rules instead")
+    parser.add_argument("--rule-groups", type=int, default=10000,
+                        help="synthetic groups per set in the rule comparison")
     arguments = parser.parse_args()
+    if arguments.rules:
+        print(f"Auction rules, seed {arguments.seed}, {arguments.rule_groups} groups a set")
+        rule_tables(arguments.seed, arguments.rule_groups, arguments.frames)
+        return
     rng = random.Random(arguments.seed)
     settings = list(model.SETTING_RESET)
 

@@ -121,6 +121,55 @@ def test_epsilon_zero_acts_as_one():
     assert model.solve_group(fronts, backs, settings) == reference
 
 
+def test_default_auction_is_the_specified_one():
+    assert model.AUCTION_RULE is model.SPECIFIED_AUCTION
+
+
+def test_proposed_auction_settles_a_ghost_8x6_group():
+    settings = list(model.SETTING_RESET)
+    fronts = [Cluster(4 * 160 + 4 * i, 100 + i % 2, 500, i) for i in range(8)]
+    backs = [Cluster(4 * 161 + 4 * j, 100, 500, 0) for j in range(6)]
+    specified = model.solve_group(fronts, backs, settings)
+    proposed = model.solve_group(fronts, backs, settings, rule=model.PROPOSED_AUCTION)
+    assert specified[1] == 24 and specified[2]
+    assert proposed[1] < 24 and not proposed[2]
+    assert len(proposed[0]) == 6 and sum(cost for _, _, cost in proposed[0]) == 2
+
+
+def test_proposed_auction_keeps_f1_f2_and_one_cluster_budget():
+    settings = list(model.SETTING_RESET)
+    fronts = [Cluster(400, 100, 500, 1), Cluster(404, 100, 500, 2), Cluster(408, 110, 500, 3)]
+    backs = [Cluster(402, 100, 500, 0), Cluster(410, 100, 500, 0)]
+    pairs, iterations, at_limit = model.solve_group(fronts, backs, settings,
+                                                    rule=model.PROPOSED_AUCTION)
+    assert sorted(row for row, _, _ in pairs) == [0, 1] and iterations == 8 and not at_limit
+    for partners in ([], [Cluster(404, 90, 500, 0)]):
+        _, iterations, _ = model.solve_group(fronts[:1], partners, settings,
+                                             rule=model.PROPOSED_AUCTION)
+        assert iterations == 1
+
+
+def test_proposed_auction_prices_fit_15_bits():
+    settings = list(model.SETTING_RESET)
+    settings[COST_CUT] = 0x3FF
+    settings[model.EPSILON] = 15
+    rng = random.Random(11)
+    for _ in range(300):
+        charge = rng.randint(0, 255)
+        fronts = [Cluster(4 * 160 + rng.randint(0, 31), charge + rng.randint(0, 2), 500, 0)
+                  for _ in range(rng.randint(2, 8))]
+        backs = [Cluster(4 * 160 + rng.randint(0, 31), charge + rng.randint(0, 2), 500, 0)
+                 for _ in range(rng.randint(1, 8))]
+        model.solve_group(fronts, backs, settings, rule=model.PROPOSED_AUCTION)
+
+    # An epsilon that doubles at every bid overruns the 15-bit prices.
+    fast = model.AuctionRule(model.specified_start, lambda e, cut, t: e << t)
+    fronts = [Cluster(4 * 160 + 4 * i, 100, 500, i) for i in range(8)]
+    backs = [Cluster(4 * 161 + 4 * j, 100, 500, 0) for j in range(6)]
+    with pytest.raises(AssertionError):
+        model.solve_group(fronts, backs, settings, rule=fast)
+
+
 # points
 
 def test_point_fields_v_weak_and_cut():
