@@ -566,8 +566,11 @@ is on the path of the two auction cycles, and the best table is kept as
 specified. By our estimate this costs 300 to 400 cells a lane, which has not
 been checked by synthesis. When the start applies, the auction takes at
 least 8 bids (16 cycles). A one-cluster group never qualifies, since it has
-at most one row that can pair, so its 20-cycle budget is unchanged, and a
-full group keeps its limit of 24 bids.
+at most one row that can pair, so its cycle budget is unchanged, and a full
+group keeps its limit of 24 bids. A group that qualifies has at least two
+front clusters, which take 12 core cycles to arrive, and its extra bids add
+at most 12 cycles to its lane time, so three lanes still keep pace with the
+input.
 
 The model keeps the specified auction by default. The proposed rule is
 ``PROPOSED_AUCTION`` in ``model/ossining_model.py`` (``short_group_start``
