@@ -198,8 +198,8 @@ a matching setting return the copy of the frame open on the front side.
      - all ones
      - lanes that the dispatcher may load; not per frame
 
-``offset_low`` must not exceed ``offset_high``. With every lane disabled no
-frame is matched, so both ports throttle.
+``offset_low`` must not exceed ``offset_high``. A ``lane_enable`` of zero
+acts as all ones, and reads back as zero.
 
 .. list-table:: Status, read only
    :header-rows: 1

@@ -141,8 +141,9 @@ of a side are expected to count up by one (modulo 2\ :sup:`16`). A marker is
 marker after reset. A marker with any other number is *unexpected*: it is
 counted, the frame that it closes is discarded, and the side then expects the
 marker's number plus one. A discarded front frame produces only its trailer,
-with the unmatched bit set. A discarded back frame produces nothing on the
-south port and is counted.
+with the unmatched bit set, and its slot is freed as soon as that trailer
+has entered the collector's queue. A discarded back frame produces nothing
+on the south port, is counted, and frees its slot at its marker.
 
 Discarding the frame that an unexpected marker closes is deliberate. A
 marker lost on the link makes the next marker unexpected, and its frame then
