@@ -233,6 +233,15 @@ a synchronizer never samples two pointer steps at once.
      - bist
      - the point FIFO's read registers are held in reset for the whole run
        and take none of the words that port B reads
+   * - through the scan lockup latches (``u_scan_lockup_*``) to ``clk_core``
+     - func, capture, bist
+     - scan enable is low outside shift, so the core flop after each lockup
+       latch ignores its scan input
+   * - ``clk_core`` to ``sp_data[7:0]``
+     - capture
+     - in test mode these pins show the last flop of each chain, which is on
+       ``clk_core``, and the tester reads them only while it shifts, so the
+       bound is one ``clk_io`` period (24.95 ns) in place of a ``clk_io`` edge
 
 The comparator exception is the one that the split clocking of the
 dual-port macros needs. Their Liberty times read data only from the
@@ -241,6 +250,14 @@ timed from ``clk_io`` against ``clk_core``. In bist the clock mux puts the
 I/O-side clock pin on ``clk_core``, and the 5.25 ns (256x32) and 6.56 ns
 (512x32) reads into the comparators are timed there against the 8.316 ns
 period.
+
+The lockup latches appear only when the flow stitches the chains after
+global placement, so ``core_io.tcl`` sets their exception only if it finds
+them. Without it, the latch output would be timed against the nearest
+unrelated ``clk_core`` edge in every mode but shift. For the same reason the
+capture bound on the scan outputs matters: 3 x 8.316 ns is 2 ps short of
+24.95 ns, so an unbounded core-to-I/O path is timed against an edge pair
+2 ps apart and shows a miss of about 22 ns.
 
 ``test_mode`` has no bound because case analysis holds it in every mode, so
 it starts no path. Case analysis and the crossings are also listed in

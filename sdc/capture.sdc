@@ -26,3 +26,12 @@ source $sdc_dir/ports.tcl
 source $sdc_dir/jtag.tcl
 source $sdc_dir/core_io.tcl
 source $sdc_dir/dual_port.tcl
+
+# Scan outputs
+# In test mode sp_data[7:0] show the last flop of each chain, which is on
+# clk_core. The tester reads them only while it shifts, so in capture they
+# keep a bound of one clk_io period in place of a clk_io edge, and no hold
+# check.
+set scan_outputs [get_ports {sp_data[0] sp_data[1] sp_data[2] sp_data[3] sp_data[4] sp_data[5] sp_data[6] sp_data[7]}]
+set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to $scan_outputs [get_property [get_clocks clk_io] period]
+set_false_path -hold -from [get_clocks clk_core] -to $scan_outputs

@@ -21,3 +21,13 @@ set_false_path -hold -from [get_clocks clk_core] -to $io_pointer_synchronizers
 set release_synchronizer [get_pins u_core/u_reset_ctrl/u_core_release_io/stage1*/D]
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to $release_synchronizer $core_period
 set_false_path -hold -from [get_clocks clk_core] -to $release_synchronizer
+
+# Scan lockups
+# Outside shift, scan enable is low and the core flop after each lockup
+# latch ignores its scan input, so the latch's clk_io output only needs a
+# bound there. The latches exist once the flow has stitched the chains.
+set lockup_outputs [get_pins -quiet u_scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  set_max_delay -ignore_clock_latency -through $lockup_outputs -to [get_clocks clk_core] $core_period
+  set_false_path -hold -through $lockup_outputs -to [get_clocks clk_core]
+}

@@ -90,6 +90,13 @@ scheme = "static"
 from = ["test_mode"]
 reason = "a strap that the tester sets before the clocks start and keeps for the whole test; case analysis holds it in every mode"
 
+[[crossing]]
+scheme = "other"
+from = ["u_core.*"]
+to = ["sp_data[0]", "sp_data[1]", "sp_data[2]", "sp_data[3]", "sp_data[4]", "sp_data[5]", "sp_data[6]", "sp_data[7]"]
+modes = ["capture"]
+reason = "in test mode the low south data pins show the last flop of each scan chain, on clk_core, and the tester reads them only while it shifts"
+
 # Dual-port macros with their I/O-side port on clk_io
 [[crossing]]
 scheme = "static"
@@ -101,9 +108,9 @@ reason = "the BIST pins of the I/O-side port share its clock pin, but the macro 
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_*_port.u_fifo.u_sram.u_macro.A_DOUT", "u_core.u_point_fifo.u_sram.u_macro.B_DOUT"]
-to = ["u_core.*.u_sram.bist_fail_*"]
+to = ["u_core.*.u_sram.byte_mismatch_*"]
 modes = ["func", "shift", "capture"]
-reason = "a BIST comparator on clk_core reads the I/O-side port's data only when its check enable is high, which happens only in a BIST run with the port on clk_core"
+reason = "the byte compare registers of a BIST comparator on clk_core sample the I/O-side port's data every cycle, but their result reaches the fail flag only when the check is enabled, which happens only in a BIST run with the port on clk_core"
 
 # Dual-port macros in BIST, with their I/O-side port on clk_core
 [[crossing]]
