@@ -551,8 +551,13 @@ module ossining_tb;
     repeat (8) @(posedge clk_io);
   endtask
 
-  task automatic wait_sent();
-    while (!west.idle() || !east.idle()) @(posedge clk_io);
+  task automatic wait_sent(real limit_us = 400.0);
+    realtime limit;
+    limit = $realtime + limit_us * 1000.0;
+    while ((!west.idle() || !east.idle()) && $realtime < limit) @(posedge clk_io);
+    if (!west.idle() || !east.idle())
+      fail($sformatf("sources still hold %0d front and %0d back words after %.0f us",
+                     west.words.size(), east.words.size(), limit_us));
   endtask
 
   // Whole case as it stands
@@ -938,8 +943,9 @@ module ossining_tb;
     wait_sent();
     trigger = $realtime;
     words_before = south_words;
-    wait (south_words > words_before);
+    while (south_words == words_before && $realtime - trigger < 50000.0) @(posedge clk_io);
     output_delay = $realtime - trigger;
+    if (south_words == words_before) fail("no south word within 50 us of the last input beat");
     $display("%t first south word %.1f ns after the last input beat", $realtime, output_delay);
     wait_done(100.0);
     for (int step = 0; step < 24; step++) begin
@@ -1166,9 +1172,12 @@ module ossining_tb_source (
     return words.size() == 0 && !low_next;
   endfunction
 
+  // A source that still holds words is measured up to now
   function automatic real rate(real period);
+    realtime span;
     if (words_sent == 0) return 0.0;
-    return words_sent * 1000.0 / (last_beat - first_beat + period);
+    span = idle() ? last_beat - first_beat + period : $realtime - first_beat;
+    return words_sent * 1000.0 / span;
   endfunction
 
   always begin
