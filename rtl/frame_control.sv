@@ -1,3 +1,12 @@
+// Frame slots of both sides and the pairing of front and back frames by
+// number. Front frames wait in marker order in a queue of four, each with its
+// tag, and the oldest is decided first: it is matched with the back frame of
+// its number, or freed with an unmatched trailer once the back side has passed
+// its number or it has been released. A released front frame gives up its
+// slot at once and keeps only its place in the queue. Back frames that the
+// front side has passed are freed and counted. Matched frames go to the
+// dispatcher one at a time, and their slots are freed when the dispatcher
+// reports the frame loaded.
 module frame_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -36,4 +45,322 @@ module frame_control (
   output logic [15:0] front_passed,
   output logic [15:0] back_passed
 );
+
+  typedef enum logic [1:0] {
+    SLOT_FREE,
+    SLOT_OPEN,
+    SLOT_HELD,
+    SLOT_MATCHED
+  } slot_state_t;
+
+  typedef struct packed {
+    logic [15:0] number;
+    logic [1:0]  tag;
+    logic        released;
+    logic        slot;
+  } front_entry_t;
+
+  // Serial order of frame numbers
+  function automatic logic at_or_after(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] difference;
+    difference = a - b;
+    return !difference[15];
+  endfunction
+
+  function automatic logic after(input logic [15:0] a, input logic [15:0] b);
+    return at_or_after(a, b) && (a != b);
+  endfunction
+
+  // Slots and the front queue
+  slot_state_t [1:0]     front_state;
+  slot_state_t [1:0]     back_state;
+  logic [1:0][15:0]      back_number;
+  logic                  back_first;
+  logic [1:0]            back_held;
+  front_entry_t [3:0]    queue;
+  logic [1:0]            queue_head;
+  logic [2:0]            queue_count;
+  logic [3:0]            queue_valid;
+  front_entry_t          head;
+  logic                  head_valid;
+
+  assign head = queue[queue_head];
+  assign head_valid = queue_count != 3'd0;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      logic [1:0] position;
+      position = 2'(e) - queue_head;
+      queue_valid[e] = {1'b0, position} < queue_count;
+    end
+  end
+
+  // A frame opens only while the queue has room for its marker. The writer
+  // looks for a slot while its last marker is still arriving, so that marker
+  // is counted too.
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      back_held[i] = back_state[i] == SLOT_HELD;
+      front_slot_free[i] = (front_state[i] == SLOT_FREE) && ((queue_count + 3'(front_marker_pulse)) < 3'd4);
+      back_slot_free[i] = back_state[i] == SLOT_FREE;
+    end
+  end
+
+  // Marker numbering
+  logic        front_started;
+  logic        back_started;
+  logic [15:0] front_expected;
+  logic [15:0] back_expected;
+  logic        front_passed_valid;
+  logic        back_passed_valid;
+  logic        front_accept;
+  logic        back_accept;
+  logic        back_discard;
+  logic [1:0]  next_tag;
+
+  assign front_accept = !front_started || (front_marker_number == front_expected);
+  assign back_accept = !back_started || (back_marker_number == back_expected);
+  assign back_discard = back_marker_pulse && !back_accept;
+
+  // An accepted marker that is not after the number of a frame its side still
+  // holds releases that frame, which can only sit in the other slot.
+  logic [3:0] front_release_entry;
+  logic       back_release_held;
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      front_release_entry[e] = front_marker_pulse && front_accept && queue_valid[e] && !queue[e].released && (queue[e].slot != front_marker_slot) && !after(front_marker_number, queue[e].number);
+    end
+  end
+
+  assign back_release_held = back_marker_pulse && back_accept && back_held[!back_marker_slot] && !after(back_marker_number, back_number[!back_marker_slot]);
+
+  // Frames are decided only in cycles without a marker, so a marker always
+  // takes effect first, whichever side it comes from.
+  logic quiet;
+
+  assign quiet = !front_marker_pulse && !back_marker_pulse;
+
+  // Oldest front frame
+  logic [1:0] partner_hit;
+  logic       partner;
+  logic       partner_slot;
+  logic       back_gone;
+  logic       match_free;
+  logic       decide;
+  logic       decide_match;
+  logic       decide_free;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      partner_hit[j] = back_held[j] && (back_number[j] == head.number);
+    end
+  end
+
+  assign partner = partner_hit != 2'b00;
+  assign partner_slot = (partner_hit == 2'b11) ? back_first : partner_hit[1];
+  assign back_gone = back_passed_valid && at_or_after(back_passed, head.number);
+  assign match_free = !match_valid || match_ready;
+
+  assign trailer_unmatched = head.released || !partner;
+  assign trailer_valid = quiet && head_valid && (head.released || (partner ? match_free : back_gone));
+  assign trailer_tag = head.tag;
+  assign trailer_number = head.number;
+
+  assign decide = trailer_valid && trailer_ready;
+  assign decide_match = decide && !trailer_unmatched;
+  assign decide_free = decide && trailer_unmatched;
+
+  // Oldest back frame
+  logic        back_head;
+  logic        back_head_valid;
+  logic [15:0] back_head_number;
+  logic        front_carries;
+  logic        back_release;
+
+  assign back_head = (back_held == 2'b11) ? back_first : back_held[1];
+  assign back_head_valid = back_held != 2'b00;
+  assign back_head_number = back_number[back_head];
+
+  always_comb begin
+    front_carries = 1'b0;
+    for (int e = 0; e < 4; e++) begin
+      if (queue_valid[e] && !queue[e].released && (queue[e].number == back_head_number)) begin
+        front_carries = 1'b1;
+      end
+    end
+  end
+
+  assign back_release = quiet && back_head_valid && front_passed_valid && at_or_after(front_passed, back_head_number) && !front_carries && !(decide_match && (partner_slot == back_head));
+
+  // Dispatch record of the frame the dispatcher holds
+  logic dispatch_valid;
+  logic dispatch_front_slot;
+  logic dispatch_back_slot;
+  logic handover;
+  logic release_dispatch;
+
+  assign handover = match_valid && match_ready;
+  assign release_dispatch = frame_loaded && dispatch_valid;
+
+  // Front side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_state <= {SLOT_FREE, SLOT_FREE};
+      queue <= '0;
+      queue_head <= '0;
+      queue_count <= '0;
+      front_started <= 1'b0;
+      front_expected <= '0;
+      front_passed <= '0;
+      front_passed_valid <= 1'b0;
+      next_tag <= '0;
+    end else begin
+      if (front_open_pulse) begin
+        front_state[front_open_slot] <= SLOT_OPEN;
+      end
+
+      if (front_marker_pulse) begin
+        queue[2'(queue_head + queue_count[1:0])] <= '{number: front_marker_number, tag: next_tag, released: !front_accept, slot: front_marker_slot};
+        front_state[front_marker_slot] <= front_accept ? SLOT_HELD : SLOT_FREE;
+        next_tag <= next_tag + 2'd1;
+        front_started <= 1'b1;
+        front_expected <= front_marker_number + 16'd1;
+        if (front_accept) begin
+          front_passed <= front_marker_number;
+          front_passed_valid <= 1'b1;
+        end
+        for (int e = 0; e < 4; e++) begin
+          if (front_release_entry[e]) begin
+            queue[e].released <= 1'b1;
+            front_state[queue[e].slot] <= SLOT_FREE;
+          end
+        end
+      end
+
+      if (decide) begin
+        queue_head <= queue_head + 2'd1;
+      end
+
+      if (front_marker_pulse && !decide) begin
+        queue_count <= queue_count + 3'd1;
+      end else if (decide && !front_marker_pulse) begin
+        queue_count <= queue_count - 3'd1;
+      end
+
+      if (decide_free && !head.released) begin
+        front_state[head.slot] <= SLOT_FREE;
+      end
+
+      if (decide_match) begin
+        front_state[head.slot] <= SLOT_MATCHED;
+      end
+
+      if (release_dispatch) begin
+        front_state[dispatch_front_slot] <= SLOT_FREE;
+      end
+    end
+  end
+
+  // Back side
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_state <= {SLOT_FREE, SLOT_FREE};
+      back_number <= '0;
+      back_first <= 1'b0;
+      back_started <= 1'b0;
+      back_expected <= '0;
+      back_passed <= '0;
+      back_passed_valid <= 1'b0;
+    end else begin
+      if (back_open_pulse) begin
+        back_state[back_open_slot] <= SLOT_OPEN;
+      end
+
+      if (back_marker_pulse) begin
+        back_number[back_marker_slot] <= back_marker_number;
+        back_started <= 1'b1;
+        back_expected <= back_marker_number + 16'd1;
+        if (back_accept) begin
+          back_state[back_marker_slot] <= SLOT_HELD;
+          back_passed <= back_marker_number;
+          back_passed_valid <= 1'b1;
+          back_first <= (back_held[!back_marker_slot] && !back_release_held) ? !back_marker_slot : back_marker_slot;
+        end else begin
+          back_state[back_marker_slot] <= SLOT_FREE;
+        end
+        if (back_release_held) begin
+          back_state[!back_marker_slot] <= SLOT_FREE;
+        end
+      end
+
+      if (decide_match) begin
+        back_state[partner_slot] <= SLOT_MATCHED;
+      end
+
+      if (back_release) begin
+        back_state[back_head] <= SLOT_FREE;
+      end
+
+      if (release_dispatch) begin
+        back_state[dispatch_back_slot] <= SLOT_FREE;
+      end
+    end
+  end
+
+  // Match register and dispatch record
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+      match_front_slot <= 1'b0;
+      match_back_slot <= 1'b0;
+      match_tag <= '0;
+      dispatch_valid <= 1'b0;
+      dispatch_front_slot <= 1'b0;
+      dispatch_back_slot <= 1'b0;
+    end else begin
+      if (release_dispatch) begin
+        dispatch_valid <= 1'b0;
+      end
+
+      if (handover) begin
+        match_valid <= 1'b0;
+        dispatch_valid <= 1'b1;
+        dispatch_front_slot <= match_front_slot;
+        dispatch_back_slot <= match_back_slot;
+      end
+
+      if (decide_match) begin
+        match_valid <= 1'b1;
+        match_front_slot <= head.slot;
+        match_back_slot <= partner_slot;
+        match_tag <= head.tag;
+      end
+    end
+  end
+
+  // Status pulses
+  // Back frames leave one at a time: a marker cycle decides nothing else.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_unexpected <= 1'b0;
+      back_unexpected <= 1'b0;
+      front_freed <= 1'b0;
+      back_freed <= 1'b0;
+    end else begin
+      front_unexpected <= front_marker_pulse && !front_accept;
+      back_unexpected <= back_discard;
+      front_freed <= decide_free;
+      back_freed <= back_discard || back_release_held || back_release;
+    end
+  end
+
+  // Slot handshake with the writers
+  assert property (@(posedge clk) disable iff (!rst_n) front_open_pulse |-> front_state[front_open_slot] == SLOT_FREE);
+  assert property (@(posedge clk) disable iff (!rst_n) back_open_pulse |-> back_state[back_open_slot] == SLOT_FREE);
+  assert property (@(posedge clk) disable iff (!rst_n) front_marker_pulse |-> front_state[front_marker_slot] == SLOT_OPEN);
+  assert property (@(posedge clk) disable iff (!rst_n) back_marker_pulse |-> back_state[back_marker_slot] == SLOT_OPEN);
+  assert property (@(posedge clk) disable iff (!rst_n) front_marker_pulse |-> queue_count != 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) frame_loaded |-> dispatch_valid);
+
 endmodule
