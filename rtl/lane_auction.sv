@@ -1,10 +1,12 @@
 // Auction of one group over the lane's cost matrix, two cycles an iteration.
-// The bid cycle takes the lowest occupied row without an object, adds the
-// column prices to its costs and makes the first compare-select level. The
-// merge cycle finds the minimum and second minimum, raises the winning
-// column's price and moves that column to the bidder. Each table change is
-// costed in the following cycle, and the cheapest table seen is kept as the
-// best table, from which the points are taken.
+// The bid cycle selects the registered bidder's cost row, adds the column
+// prices and makes the first compare-select level, and the merge cycle finds
+// the minimum and second minimum, moves the winning column to the bidder and
+// registers the next bidder. The winner's new price leaves the merge as the
+// second minimum and the winner's cost, which the next bid cycle adds with
+// epsilon and writes back. Each table change is costed in the following cycle,
+// and the cheapest table seen is kept as the best table, from which the points
+// are taken.
 module lane_auction (
   input  logic            clk,
   input  logic            rst_n,
@@ -23,6 +25,30 @@ module lane_auction (
 );
 
   localparam logic [4:0] ITERATION_LIMIT = 5'd24;
+
+  // Lowest set bit
+  function automatic logic [7:0] lowest_row(logic [7:0] rows);
+    return rows & (~rows + 8'd1);
+  endfunction
+
+  // Whether a + b <= c + d, for sums that differ by less than 2^15. The
+  // four terms are reduced to two by carry-save adders and only the sign of
+  // c + d - a - b is propagated, since the flow maps a sum followed by a
+  // compare as two ripple chains. The terms may be carry-save halves whose
+  // sums wrap, so the sign is taken modulo 2^16.
+  function automatic logic sum_at_most(logic [15:0] a, logic [15:0] b, logic [15:0] c, logic [15:0] d);
+    logic [15:0] first_sum;
+    logic [15:0] first_carry;
+    logic [15:0] second_sum;
+    logic [15:0] second_carry;
+    logic [15:0] difference;
+    first_sum = c ^ d ^ ~a;
+    first_carry = {(c[14:0] & d[14:0]) | (c[14:0] & ~a[14:0]) | (d[14:0] & ~a[14:0]), 1'b1};
+    second_sum = first_sum ^ first_carry ^ ~b;
+    second_carry = {(first_sum[14:0] & first_carry[14:0]) | (first_sum[14:0] & ~b[14:0]) | (first_carry[14:0] & ~b[14:0]), 1'b1};
+    difference = second_sum + second_carry;
+    sum_at_most = $signed(difference) >= 16'sd0;
+  endfunction
 
   // Cost matrix
   logic [7:0][7:0][9:0] cost;
@@ -51,108 +77,119 @@ module lane_auction (
   logic       merge;
 
   assign open_rows = occupied & ~held;
-
-  always_comb begin
-    bidder = 8'd0;
-    for (int r = 7; r >= 0; r--) begin
-      if (open_rows[r]) begin
-        bidder = 8'd0;
-        bidder[r] = 1'b1;
-      end
-    end
-  end
-
   assign stop = (open_rows == 8'd0) || (iterations == ITERATION_LIMIT);
   assign bid = running && !merge_phase && !stop;
   assign done = running && !merge_phase && stop;
   assign merge = running && merge_phase;
 
   // Bid cycle: cost row, values, first level
+  // A column whose price is still pending takes the carry-save pair of the
+  // second minimum, epsilon and the winner's cost from the last merge in place
+  // of its price register. Each value is then a sum of three terms, kept as a
+  // carry-save pair for the compare.
   logic [7:0][14:0] price;
+  logic [7:0]       price_pending;
+  logic [14:0]      pending_second;
+  logic [9:0]       update_cost;
+  logic [15:0]      second_term;
+  logic [15:0]      cost_negated;
+  logic [15:0]      step_term;
+  logic [15:0]      pending_sum;
+  logic [15:0]      pending_carry;
   logic [7:0][9:0]  row_cost;
+  logic [7:0][15:0] value_sum;
+  logic [7:0][15:0] value_carry;
   logic [7:0][14:0] value;
-  logic [7:0][10:0] key;
   logic [7:0]       paired;
   logic [7:0]       weak_cost;
 
+  assign second_term = {1'b0, pending_second};
+  assign cost_negated = ~{6'd0, update_cost};
+  assign step_term = {12'd0, epsilon};
+  assign pending_sum = second_term ^ cost_negated ^ step_term;
+  assign pending_carry = {(second_term[14:0] & cost_negated[14:0]) | (second_term[14:0] & step_term[14:0]) | (cost_negated[14:0] & step_term[14:0]), 1'b1};
+
   always_comb begin
     for (int j = 0; j < 8; j++) begin
+      logic [15:0] cost_term;
+      logic [15:0] price_term;
+      logic [15:0] carry_term;
       row_cost[j] = 10'd0;
       for (int r = 0; r < 8; r++) begin
         if (bidder[r]) begin
           row_cost[j] = row_cost[j] | cost[r][j];
         end
       end
-      value[j] = {5'd0, row_cost[j]} + price[j];
-      key[j] = {7'd0, epsilon} - {1'b0, row_cost[j]};
+      cost_term = {6'd0, row_cost[j]};
+      if (price_pending[j]) begin
+        price_term = pending_sum;
+        carry_term = pending_carry;
+      end else begin
+        price_term = {1'b0, price[j]};
+        carry_term = 16'd0;
+      end
+      value_sum[j] = cost_term ^ price_term ^ carry_term;
+      value_carry[j] = {(cost_term[14:0] & price_term[14:0]) | (cost_term[14:0] & carry_term[14:0]) | (price_term[14:0] & carry_term[14:0]), 1'b0};
+      value[j] = value_sum[j][14:0] + value_carry[j][14:0];
       paired[j] = row_cost[j] != cost_cut;
       weak_cost[j] = {row_cost[j], 1'b0} >= {1'b0, cost_cut};
     end
   end
 
+  logic [3:0]       pair_order;
   logic [3:0][14:0] pair_low_value_next;
   logic [3:0]       pair_low_index_next;
-  logic [3:0][10:0] pair_low_key_next;
-  logic [3:0]       pair_low_paired_next;
-  logic [3:0]       pair_low_weak_next;
+  logic [3:0][9:0]  pair_low_cost_next;
   logic [3:0][14:0] pair_high_value_next;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      if (value[2 * p] <= value[2 * p + 1]) begin
+      pair_order[p] = sum_at_most(value_sum[2 * p], value_carry[2 * p], value_sum[2 * p + 1], value_carry[2 * p + 1]);
+      if (pair_order[p]) begin
         pair_low_value_next[p] = value[2 * p];
         pair_low_index_next[p] = 1'b0;
-        pair_low_key_next[p] = key[2 * p];
-        pair_low_paired_next[p] = paired[2 * p];
-        pair_low_weak_next[p] = weak_cost[2 * p];
+        pair_low_cost_next[p] = row_cost[2 * p];
         pair_high_value_next[p] = value[2 * p + 1];
       end else begin
         pair_low_value_next[p] = value[2 * p + 1];
         pair_low_index_next[p] = 1'b1;
-        pair_low_key_next[p] = key[2 * p + 1];
-        pair_low_paired_next[p] = paired[2 * p + 1];
-        pair_low_weak_next[p] = weak_cost[2 * p + 1];
+        pair_low_cost_next[p] = row_cost[2 * p + 1];
         pair_high_value_next[p] = value[2 * p];
       end
     end
   end
 
   // The pair registers load in every cycle, since only the merge cycle that
-  // follows a bid reads them.
+  // follows a bid reads them. The paired and weak flags are kept for every
+  // column, so that their compares with the cut are not moved behind the
+  // pair select.
   logic [3:0][14:0] pair_low_value;
   logic [3:0]       pair_low_index;
-  logic [3:0][10:0] pair_low_key;
-  logic [3:0]       pair_low_paired;
-  logic [3:0]       pair_low_weak;
+  logic [3:0][9:0]  pair_low_cost;
   logic [3:0][14:0] pair_high_value;
-  logic [7:0]       bid_row;
+  logic [7:0]       column_paired;
+  logic [7:0]       column_weak;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_low_value <= '0;
       pair_low_index <= '0;
-      pair_low_key <= '0;
-      pair_low_paired <= '0;
-      pair_low_weak <= '0;
+      pair_low_cost <= '0;
       pair_high_value <= '0;
-      bid_row <= '0;
+      column_paired <= '0;
+      column_weak <= '0;
     end else begin
       pair_low_value <= pair_low_value_next;
       pair_low_index <= pair_low_index_next;
-      pair_low_key <= pair_low_key_next;
-      pair_low_paired <= pair_low_paired_next;
-      pair_low_weak <= pair_low_weak_next;
+      pair_low_cost <= pair_low_cost_next;
       pair_high_value <= pair_high_value_next;
-      bid_row <= bidder;
+      column_paired <= paired;
+      column_weak <= weak_cost;
     end
   end
 
   // Merge cycle, second level
   logic [1:0][14:0] quad_low_value;
-  logic [1:0][1:0]  quad_low_index;
-  logic [1:0][10:0] quad_low_key;
-  logic [1:0]       quad_low_paired;
-  logic [1:0]       quad_low_weak;
   logic [1:0][14:0] quad_high_value;
   logic [1:0]       quad_first;
   logic [1:0]       quad_first_high;
@@ -165,10 +202,6 @@ module lane_auction (
       quad_second_high[q] = pair_high_value[2 * q + 1] <= pair_low_value[2 * q];
       if (quad_first[q]) begin
         quad_low_value[q] = pair_low_value[2 * q];
-        quad_low_index[q] = {1'b0, pair_low_index[2 * q]};
-        quad_low_key[q] = pair_low_key[2 * q];
-        quad_low_paired[q] = pair_low_paired[2 * q];
-        quad_low_weak[q] = pair_low_weak[2 * q];
         if (quad_first_high[q]) begin
           quad_high_value[q] = pair_high_value[2 * q];
         end else begin
@@ -176,10 +209,6 @@ module lane_auction (
         end
       end else begin
         quad_low_value[q] = pair_low_value[2 * q + 1];
-        quad_low_index[q] = {1'b1, pair_low_index[2 * q + 1]};
-        quad_low_key[q] = pair_low_key[2 * q + 1];
-        quad_low_paired[q] = pair_low_paired[2 * q + 1];
-        quad_low_weak[q] = pair_low_weak[2 * q + 1];
         if (quad_second_high[q]) begin
           quad_high_value[q] = pair_high_value[2 * q + 1];
         end else begin
@@ -189,80 +218,106 @@ module lane_auction (
     end
   end
 
-  // Merge cycle, third level and new price
-  // The second minimum is one of four values, so the four candidate prices
-  // are added beside the compares and selected after them, to keep the adder
-  // off the end of the longest path.
-  logic        final_first;
-  logic        final_first_high;
-  logic        final_second_high;
-  logic [14:0] first_key;
-  logic [14:0] second_key;
-  logic [14:0] price_first_high;
-  logic [14:0] price_second_low;
-  logic [14:0] price_second_high;
-  logic [14:0] price_first_low;
-  logic [2:0]  winner;
-  logic [9:0]  winner_key;
-  logic        winner_paired;
-  logic        winner_weak;
-  logic [14:0] winner_price;
+  // Merge cycle, third level
+  logic final_first;
+  logic final_first_high;
+  logic final_second_high;
 
   assign final_first = quad_low_value[0] <= quad_low_value[1];
   assign final_first_high = quad_high_value[0] <= quad_low_value[1];
   assign final_second_high = quad_high_value[1] <= quad_low_value[0];
-  assign first_key = {{4{quad_low_key[0][10]}}, quad_low_key[0]};
-  assign second_key = {{4{quad_low_key[1][10]}}, quad_low_key[1]};
-  assign price_first_high = quad_high_value[0] + first_key;
-  assign price_second_low = quad_low_value[1] + first_key;
-  assign price_second_high = quad_high_value[1] + second_key;
-  assign price_first_low = quad_low_value[0] + second_key;
+
+  // Merge results for each quad, as if that quad held the minimum
+  logic [1:0][1:0]  quad_winner;
+  logic [1:0][14:0] quad_second;
+  logic [1:0][9:0]  quad_cost;
+  logic [1:0]       quad_paired;
+  logic [1:0]       quad_weak;
+
+  assign quad_second[0] = final_first_high ? quad_high_value[0] : quad_low_value[1];
+  assign quad_second[1] = final_second_high ? quad_high_value[1] : quad_low_value[0];
+
+  always_comb begin
+    for (int q = 0; q < 2; q++) begin
+      logic [1:0] low_pair;
+      if (quad_first[q]) begin
+        low_pair = 2'(2 * q);
+      end else begin
+        low_pair = 2'(2 * q + 1);
+      end
+      quad_winner[q] = {low_pair[0], pair_low_index[low_pair]};
+      quad_cost[q] = pair_low_cost[low_pair];
+      quad_paired[q] = column_paired[{q[0], quad_winner[q]}];
+      quad_weak[q] = column_weak[{q[0], quad_winner[q]}];
+    end
+  end
+
+  logic [2:0]  winner;
+  logic [14:0] winner_second;
+  logic [9:0]  winner_cost;
+  logic        winner_paired;
+  logic        winner_weak;
 
   always_comb begin
     if (final_first) begin
-      winner = {1'b0, quad_low_index[0]};
-      winner_key = quad_low_key[0][9:0];
-      winner_paired = quad_low_paired[0];
-      winner_weak = quad_low_weak[0];
-      if (final_first_high) begin
-        winner_price = price_first_high;
-      end else begin
-        winner_price = price_second_low;
-      end
+      winner = {1'b0, quad_winner[0]};
+      winner_second = quad_second[0];
+      winner_cost = quad_cost[0];
+      winner_paired = quad_paired[0];
+      winner_weak = quad_weak[0];
     end else begin
-      winner = {1'b1, quad_low_index[1]};
-      winner_key = quad_low_key[1][9:0];
-      winner_paired = quad_low_paired[1];
-      winner_weak = quad_low_weak[1];
-      if (final_second_high) begin
-        winner_price = price_second_high;
-      end else begin
-        winner_price = price_first_low;
+      winner = {1'b1, quad_winner[1]};
+      winner_second = quad_second[1];
+      winner_cost = quad_cost[1];
+      winner_paired = quad_paired[1];
+      winner_weak = quad_weak[1];
+    end
+  end
+
+  // Rows that lose the winning column, and the next bidder
+  // Once the bidder holds its column, the open rows are the other open rows
+  // and the row that lost the winning column. The lowest other open row is
+  // known from the start of the merge, so the loser only needs comparing
+  // with it.
+  logic [7:0][2:0] held_column;
+  logic [7:0]      held_paired;
+  logic [7:0]      held_weak;
+  logic [7:0][7:0] column_holders;
+  logic [7:0]      first_other_open;
+  logic [7:0]      rows_below_first;
+  logic [7:0]      loser;
+  logic [7:0]      open_loser;
+  logic [7:0]      next_bidder;
+
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      for (int r = 0; r < 8; r++) begin
+        column_holders[c][r] = !bidder[r] && (held_column[r] == 3'(c));
       end
     end
   end
 
-  // Table update, one cycle after the merge
-  logic        update_pending;
-  logic [2:0]  update_column;
-  logic [9:0]  update_key;
-  logic [9:0]  update_cost;
-  logic [7:0][9:0] owner_cost;
-  logic [9:0]  replaced_cost;
-  logic [12:0] total;
-  logic [12:0] best_total;
-  logic [12:0] total_next;
-  logic        replace_best;
+  assign first_other_open = lowest_row(open_rows & ~bidder);
+  assign rows_below_first = first_other_open - 8'd1;
 
-  assign update_cost = {6'd0, epsilon} - update_key;
-  assign replaced_cost = owner_cost[update_column];
-  assign total_next = total + {3'd0, update_cost} - {3'd0, replaced_cost};
-  assign replace_best = total_next <= best_total;
+  always_comb begin
+    logic [1:0][7:0] quad_loser;
+    for (int q = 0; q < 2; q++) begin
+      quad_loser[q] = column_holders[{q[0], quad_winner[q]}];
+    end
+    if (final_first) begin
+      loser = quad_loser[0];
+    end else begin
+      loser = quad_loser[1];
+    end
+  end
+
+  assign open_loser = loser & occupied & held & rows_below_first;
+  assign next_bidder = (open_loser != 8'd0) ? open_loser : first_other_open;
 
   // Auction state
-  logic [7:0][2:0] held_column;
-  logic [7:0]      held_paired;
-  logic [7:0]      held_weak;
+  logic       update_pending;
+  logic [2:0] update_column;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -270,23 +325,29 @@ module lane_auction (
       merge_phase <= 1'b0;
       iterations <= '0;
       price <= '0;
+      price_pending <= '0;
+      pending_second <= '0;
       held <= '0;
+      bidder <= '0;
       held_column <= '0;
       held_paired <= '0;
       held_weak <= '0;
       update_pending <= 1'b0;
       update_column <= '0;
-      update_key <= '0;
+      update_cost <= '0;
     end else if (clear) begin
       running <= 1'b0;
       merge_phase <= 1'b0;
       iterations <= '0;
       price <= '0;
+      price_pending <= '0;
       held <= '0;
+      bidder <= '0;
       update_pending <= 1'b0;
     end else begin
       if (start) begin
         running <= 1'b1;
+        bidder <= lowest_row(occupied);
       end
       if (done) begin
         running <= 1'b0;
@@ -296,23 +357,33 @@ module lane_auction (
       end
       update_pending <= 1'b0;
 
+      // Pending price, written in the cycle after its merge
+      price_pending <= '0;
+      for (int c = 0; c < 8; c++) begin
+        if (price_pending[c]) begin
+          price[c] <= pending_sum[14:0] + pending_carry[14:0];
+        end
+      end
+
       if (merge) begin
         merge_phase <= 1'b0;
         iterations <= iterations + 5'd1;
-        price[winner] <= winner_price;
+        price_pending[winner] <= 1'b1;
+        pending_second <= winner_second;
+        bidder <= next_bidder;
         for (int r = 0; r < 8; r++) begin
-          if (bid_row[r]) begin
+          if (bidder[r]) begin
             held[r] <= 1'b1;
             held_column[r] <= winner;
             held_paired[r] <= winner_paired;
             held_weak[r] <= winner_weak;
-          end else if (held_column[r] == winner) begin
+          end else if (loser[r]) begin
             held[r] <= 1'b0;
           end
         end
         update_pending <= 1'b1;
         update_column <= winner;
-        update_key <= winner_key;
+        update_cost <= winner_cost;
       end
     end
   end
@@ -320,6 +391,17 @@ module lane_auction (
   // Totals and best table
   // Every column starts the auction with the cut as its owner's cost, so
   // taking a free column and displacing a row are costed the same way.
+  logic [7:0][9:0] owner_cost;
+  logic [9:0]      replaced_cost;
+  logic [12:0]     total;
+  logic [12:0]     best_total;
+  logic [12:0]     total_next;
+  logic            replace_best;
+
+  assign replaced_cost = owner_cost[update_column];
+  assign total_next = total + {3'd0, update_cost} - {3'd0, replaced_cost};
+  assign replace_best = sum_at_most({3'd0, total}, {6'd0, update_cost}, {3'd0, best_total}, {6'd0, replaced_cost});
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owner_cost <= '0;

@@ -27,7 +27,9 @@ module lane_point_builder (
   logic [7:0] pending;
   logic [7:0] row;
 
-  assign pending = enable ? best_point & ~emitted : 8'd0;
+  // The enable only gates the stage load, to keep the state decode off the
+  // row search.
+  assign pending = best_point & ~emitted;
 
   always_comb begin
     row = 8'd0;
@@ -70,7 +72,17 @@ module lane_point_builder (
   logic signed [13:0] row_back_wide;
   logic               row_shared;
 
-  assign distance = row_back_centroid[9:0] - row_front_centroid[9:0] - {offset_low, 2'b00};
+  // One carry-save adder ahead of the subtraction chain
+  logic [9:0] distance_sum;
+  logic [9:0] distance_carry;
+  logic [9:0] front_negated;
+  logic [9:0] offset_negated;
+
+  assign front_negated = ~row_front_centroid[9:0];
+  assign offset_negated = ~{offset_low, 2'b00};
+  assign distance_sum = row_back_centroid[9:0] ^ front_negated ^ offset_negated;
+  assign distance_carry = {(row_back_centroid[8:0] & front_negated[8:0]) | (row_back_centroid[8:0] & offset_negated[8:0]) | (front_negated[8:0] & offset_negated[8:0]), 1'b1};
+  assign distance = distance_sum + distance_carry + 10'd1;
 
   always_comb begin
     case (width_code)
@@ -96,7 +108,7 @@ module lane_point_builder (
   logic        stage_weak;
 
   assign output_free = !point_valid || point_ready;
-  assign stage_load = (pending != 8'd0) && (!stage_valid || output_free);
+  assign stage_load = enable && (pending != 8'd0) && (!stage_valid || output_free);
   assign finished = enable && (pending == 8'd0) && !stage_valid && output_free;
 
   always_ff @(posedge clk or negedge rst_n) begin

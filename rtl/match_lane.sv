@@ -121,20 +121,19 @@ module match_lane
   end
 
   // Fill, one occupied row a cycle
+  // The row is kept one-hot in a register, so the cost row starts from a
+  // register select and not from a priority search.
   logic [7:0]      fill_remaining;
   logic [7:0]      fill_row;
+  logic [7:0]      fill_left;
   lane_cluster_t   fill_front;
   logic [7:0][9:0] fill_cost;
 
-  always_comb begin
-    fill_row = 8'd0;
-    for (int r = 7; r >= 0; r--) begin
-      if (fill_remaining[r]) begin
-        fill_row = 8'd0;
-        fill_row[r] = 1'b1;
-      end
-    end
-  end
+  function automatic logic [7:0] lowest_row(logic [7:0] rows);
+    return rows & (~rows + 8'd1);
+  endfunction
+
+  assign fill_left = fill_remaining & ~fill_row;
 
   always_comb begin
     fill_front = '0;
@@ -156,7 +155,7 @@ module match_lane
     .cost(fill_cost)
   );
 
-  assign fill_last = (state == FILL) && ((fill_remaining & ~fill_row) == 8'd0);
+  assign fill_last = (state == FILL) && (fill_left == 8'd0);
   assign auction_start = fill_last || (loading && load_end && (front_occupied_next == 8'd0));
 
   // Auction
@@ -224,6 +223,7 @@ module match_lane
       state <= IDLE;
       busy <= 1'b0;
       fill_remaining <= '0;
+      fill_row <= '0;
     end else begin
       if (load_start) begin
         state <= LOAD;
@@ -232,6 +232,7 @@ module match_lane
 
       if (loading && load_end) begin
         fill_remaining <= front_occupied_next;
+        fill_row <= lowest_row(front_occupied_next);
         if (front_occupied_next == 8'd0) begin
           state <= AUCTION;
         end else begin
@@ -240,7 +241,8 @@ module match_lane
       end
 
       if (state == FILL) begin
-        fill_remaining <= fill_remaining & ~fill_row;
+        fill_remaining <= fill_left;
+        fill_row <= lowest_row(fill_left);
         if (fill_last) begin
           state <= AUCTION;
         end

@@ -283,6 +283,8 @@ module lane_tb;
   int        start_cycle;
   int        group_cycles;
   int        max_iterations;
+  int        repeated_wins;
+  int        loser_bids;
   bit        busy_seen;
   bit        ready_random;
   int        ready_percent;
@@ -298,6 +300,8 @@ module lane_tb;
     start_cycle = 0;
     group_cycles = 0;
     max_iterations = 0;
+    repeated_wins = 0;
+    loser_bids = 0;
     busy_seen = 1'b0;
     ready_random = 1'b0;
     ready_percent = 100;
@@ -336,6 +340,15 @@ module lane_tb;
       end
       if (point_valid && point_ready) begin
         received.push_back(point_word);
+      end
+      // Merges whose column was also won by the merge before, so the bid read
+      // a price that was not yet written back, and merges whose next bidder
+      // is the row that lost the column
+      if (dut.u_auction.merge && dut.u_auction.iterations != 5'd0 && dut.u_auction.winner == dut.u_auction.update_column) begin
+        repeated_wins++;
+      end
+      if (dut.u_auction.merge && dut.u_auction.open_loser != 8'd0) begin
+        loser_bids++;
       end
       if (int'(dut.u_auction.iterations) > max_iterations) begin
         max_iterations = int'(dut.u_auction.iterations);
@@ -838,6 +851,11 @@ module lane_tb;
 
     $display("groups %0d (%0d at the iteration limit, %0d with a best table other than the last), most iterations %0d",
              groups_run, groups_at_limit, groups_best_differs, max_iterations);
+    $display("merges: %0d on the column of the merge before, %0d with the losing row as next bidder", repeated_wins, loser_bids);
+    if (repeated_wins == 0 || loser_bids == 0) begin
+      $display("ERROR the groups did not reach both merge cases");
+      errors++;
+    end
     $display("points %0d (%0d weak, %0d shared, %0d with v limited to 127)", points_checked, weak_points, shared_points, saturated_points);
     $display("cycles: full group %0d (budget %0d), one-cluster group %0d (budget %0d), worst compact load %0d, worst 8x8 %0d",
              full_cycles, FULL_GROUP_BUDGET, one_cluster_cycles, ONE_CLUSTER_BUDGET, worst_cycles, worst_full_cycles);
