@@ -32,15 +32,15 @@ module group_dispatch
   output logic [1:0]    front_read_quarter,
   output logic [8:0]    front_read_address,
   input  logic          front_read_ready,
-  input  logic          front_word_valid,
-  input  logic [63:0]   front_word,
+  input  logic          front_read_valid,
+  input  logic [63:0]   front_read_data,
   // Back bank buses, even quarters on bus 0 and odd quarters on bus 1
   output logic [1:0]    back_read,
   output logic [1:0][1:0] back_read_quarter,
   output logic [1:0][8:0] back_read_address,
   input  logic [1:0]    back_read_ready,
-  input  logic [1:0]    back_word_valid,
-  input  logic [1:0][63:0] back_word,
+  input  logic [1:0]    back_read_valid,
+  input  logic [1:0][63:0] back_read_data,
   // Group loads, registered onto the lane load bus by the crossbar
   output logic          issue_start,
   output logic [LANE_BITS-1:0] issue_lane,
@@ -131,9 +131,9 @@ module group_dispatch
   assign front_read_address = {frame_front_slot, front_next_word[7:0]};
   assign front_accepted = front_read && front_read_ready;
 
-  assign front_arrival = front_word_valid && (front_stale == 3'd0);
-  assign front_drop = front_word_valid && (front_stale != 3'd0);
-  assign front_push = front_arrival ? (front_word[63] ? 2'd2 : 2'd1) : 2'd0;
+  assign front_arrival = front_read_valid && (front_stale == 3'd0);
+  assign front_drop = front_read_valid && (front_stale != 3'd0);
+  assign front_push = front_arrival ? (front_read_data[63] ? 2'd2 : 2'd1) : 2'd0;
 
   assign front_stream_end = front_reads_done && (front_live == 3'd0);
   assign front_exhausted = front_stream_end && (front_count == 3'd0);
@@ -149,13 +149,13 @@ module group_dispatch
       front_head <= '0;
       front_count <= '0;
     end else begin
-      front_outstanding <= front_outstanding + 3'(front_accepted) - 3'(front_word_valid);
+      front_outstanding <= front_outstanding + 3'(front_accepted) - 3'(front_read_valid);
 
       if (frame_start) begin
         front_quarter <= '0;
         front_next_word <= '0;
         front_reads_done <= 1'b0;
-        front_stale <= front_outstanding - 3'(front_word_valid);
+        front_stale <= front_outstanding - 3'(front_read_valid);
         front_head <= '0;
         front_count <= '0;
       end else begin
@@ -176,8 +176,8 @@ module group_dispatch
         end
 
         if (front_arrival) begin
-          front_queue[2'(front_head + 2'(front_count))] <= front_word[29:0];
-          front_queue[2'(front_head + 2'(front_count) + 2'd1)] <= front_word[61:32];
+          front_queue[2'(front_head + 2'(front_count))] <= front_read_data[29:0];
+          front_queue[2'(front_head + 2'(front_count) + 2'd1)] <= front_read_data[61:32];
         end
 
         front_head <= front_head + front_pop;
@@ -306,6 +306,12 @@ module group_dispatch
   logic                  advance_pending;
   logic                  advance_bus;
   logic [8:0]            advance_word;
+  logic                  advance_stream;
+  logic [1:0]            bus_streaming;
+  logic [1:0]            bus_fetch;
+  logic                  scan_bus;
+  logic                  setup_cycle;
+  logic [8:0]            fetch_word;
   logic [9:0]            finish_start;
   logic [9:0]            finish_window;
 
@@ -323,14 +329,15 @@ module group_dispatch
       back_read_quarter[b] = bus_quarter[b];
       back_read_address[b] = {frame_back_slot, bus_next_word[b][7:0]};
       bus_accepted[b] = back_read[b] && back_read_ready[b];
-      bus_arrival[b] = back_word_valid[b] && (bus_stale[b] == 3'd0);
-      bus_drop[b] = back_word_valid[b] && (bus_stale[b] != 3'd0);
+      bus_arrival[b] = back_read_valid[b] && (bus_stale[b] == 3'd0);
+      bus_drop[b] = back_read_valid[b] && (bus_stale[b] != 3'd0);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_quarter <= {2'd1, 2'd0};
+      bus_streaming <= '0;
       bus_fill <= '0;
       bus_base <= '0;
       bus_arrive <= '0;
@@ -342,11 +349,12 @@ module group_dispatch
     end else begin
       bus_fill <= bus_fill_next;
       for (int b = 0; b < 2; b++) begin
-        bus_outstanding[b] <= bus_outstanding[b] + 3'(bus_accepted[b]) - 3'(back_word_valid[b]);
+        bus_outstanding[b] <= bus_outstanding[b] + 3'(bus_accepted[b]) - 3'(back_read_valid[b]);
 
         if (frame_start || bus_seek[b]) begin
           // Reads still in flight belong to the old position
-          bus_stale[b] <= bus_outstanding[b] - 3'(back_word_valid[b]);
+          bus_stale[b] <= bus_outstanding[b] - 3'(back_read_valid[b]);
+          bus_streaming[b] <= 1'b0;
           if (frame_start) begin
             bus_quarter[b] <= {1'b0, 1'(b)};
             bus_base[b] <= '0;
@@ -374,8 +382,15 @@ module group_dispatch
           if (bus_accepted[b]) begin
             bus_next_word[b] <= bus_next_word[b] + 9'd1;
           end
-          if (bus_advance[b] && (advance_word > bus_base[b])) begin
+          if (bus_streaming[b] && bus_fetch[b]) begin
+            bus_base[b] <= fetch_word + 9'd1;
+          end else if (bus_advance[b] && (advance_word > bus_base[b])) begin
             bus_base[b] <= advance_word;
+          end
+          if (setup_cycle && (scan_bus == 1'(b))) begin
+            bus_streaming[b] <= 1'b0;
+          end else if (bus_advance[b] && advance_stream) begin
+            bus_streaming[b] <= 1'b1;
           end
           if (bus_finish[b]) begin
             bus_start[b] <= finish_start;
@@ -394,7 +409,7 @@ module group_dispatch
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (bus_arrival[b]) begin
-          bus_buffer[b][bus_arrive[b][1:0]] <= {back_word[b][61:32], back_word[b][29:0]};
+          bus_buffer[b][bus_arrive[b][1:0]] <= {back_read_data[b][61:32], back_read_data[b][29:0]};
         end
       end
     end
@@ -406,7 +421,6 @@ module group_dispatch
   // the next; a word fetched past the end of the phase is dropped.
   logic       scan_phase;
   logic       scan_setup;
-  logic       scan_bus;
   logic [1:0] scan_quarter;
   logic [9:0] fetch_index;
   logic       fetched;
@@ -419,13 +433,11 @@ module group_dispatch
   logic [9:0] next_index;
 
   logic       scanning;
-  logic       setup_cycle;
   logic [9:0] scan_fill;
   logic [9:0] start_index;
   logic [8:0] start_word;
   logic       start_seek;
   logic [9:0] fetch_from;
-  logic [8:0] fetch_word;
   logic       fetch;
   logic       phase_done;
 
@@ -453,6 +465,14 @@ module group_dispatch
   assign fetch_from = scan_setup ? start_index : fetch_index;
   assign fetch_word = fetch_from[9:1];
   assign fetch = scanning && !(scan_setup && start_seek) && !phase_done && (fetch_from < scan_fill) && (fetch_word < bus_arrive[scan_bus]);
+
+  // A streaming bus has given up its retained start, and words leave its
+  // buffer as soon as they are fetched
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      bus_fetch[b] = fetch && !scan_setup && (scan_bus == 1'(b));
+    end
+  end
 
   // Evaluate
   logic [1:0][29:0] entry;
@@ -605,8 +625,8 @@ module group_dispatch
 
   // The buffer keeps the window start while a later group of the region
   // needs it, else the next region's start. When the word after the scan
-  // would no longer fit, the buffer follows two words behind the scan instead,
-  // and a later start before it seeks.
+  // would no longer fit, that start is given up, the bus streams for the
+  // most read-ahead, and a later start before its base seeks.
   logic [9:0] retain_index;
   logic [8:0] retain_word;
   logic [8:0] scan_word;
@@ -616,10 +636,8 @@ module group_dispatch
   assign scan_word = scan_position[9:1];
 
   always_comb begin
-    if (retain_word > scan_word) begin
+    if ((retain_word > scan_word) || (scan_word >= retain_word + 9'd3)) begin
       advance_base = scan_word;
-    end else if (scan_word >= retain_word + 9'd3) begin
-      advance_base = scan_word - 9'd2;
     end else begin
       advance_base = retain_word;
     end
@@ -639,10 +657,12 @@ module group_dispatch
       advance_pending <= 1'b0;
       advance_bus <= 1'b0;
       advance_word <= '0;
+      advance_stream <= 1'b0;
     end else begin
       advance_pending <= scanning && !scan_setup && !frame_start;
       advance_bus <= scan_bus;
       advance_word <= advance_base;
+      advance_stream <= scan_word >= retain_word + 9'd3;
     end
   end
 

@@ -364,9 +364,31 @@ module ossining_core
   // Dispatch
   logic [LANES-1:0] lane_busy;
 
-  // The dispatcher has no window overflow output yet, so the counter input is
-  // held low here.
-  assign window_overflow = 1'b0;
+  // Bank reads and group loads between the dispatcher and the crossbar
+  logic                 front_read;
+  logic [1:0]           front_read_quarter;
+  logic [8:0]           front_read_address;
+  logic                 front_read_ready;
+  logic                 front_read_valid;
+  logic [63:0]          front_read_data;
+  logic [1:0]           back_read;
+  logic [1:0][1:0]      back_read_quarter;
+  logic [1:0][8:0]      back_read_address;
+  logic [1:0]           back_read_ready;
+  logic [1:0]           back_read_valid;
+  logic [1:0][63:0]     back_read_data;
+  logic                 issue_start;
+  logic [LANE_BITS-1:0] issue_lane;
+  lane_header_t         issue_header;
+  logic [1:0]           issue_front_write;
+  logic [1:0][2:0]      issue_front_slot;
+  logic [1:0][29:0]     issue_front_cluster;
+  logic [1:0][7:0]      issue_front_gain;
+  logic [1:0]           issue_back_write;
+  logic [1:0][2:0]      issue_back_slot;
+  logic [1:0][29:0]     issue_back_cluster;
+  logic [1:0][7:0]      issue_back_gain;
+  logic                 issue_end;
 
   group_dispatch u_group_dispatch (
     .clk(clk_core),
@@ -382,7 +404,32 @@ module ossining_core
     .lane_enable(lane_enable),
     .front_fill(front_fill),
     .back_fill(back_fill),
-    .lane_busy(lane_busy)
+    .lane_busy(lane_busy),
+    .window_overflow(window_overflow),
+    .front_read(front_read),
+    .front_read_quarter(front_read_quarter),
+    .front_read_address(front_read_address),
+    .front_read_ready(front_read_ready),
+    .front_read_valid(front_read_valid),
+    .front_read_data(front_read_data),
+    .back_read(back_read),
+    .back_read_quarter(back_read_quarter),
+    .back_read_address(back_read_address),
+    .back_read_ready(back_read_ready),
+    .back_read_valid(back_read_valid),
+    .back_read_data(back_read_data),
+    .issue_start(issue_start),
+    .issue_lane(issue_lane),
+    .issue_header(issue_header),
+    .issue_front_write(issue_front_write),
+    .issue_front_slot(issue_front_slot),
+    .issue_front_cluster(issue_front_cluster),
+    .issue_front_gain(issue_front_gain),
+    .issue_back_write(issue_back_write),
+    .issue_back_slot(issue_back_slot),
+    .issue_back_cluster(issue_back_cluster),
+    .issue_back_gain(issue_back_gain),
+    .issue_end(issue_end)
   );
 
   // Crossbar and bank ports
@@ -428,7 +475,31 @@ module ossining_core
     .load_back_write(load_back_write),
     .load_back_slot(load_back_slot),
     .load_back_cluster(load_back_cluster),
-    .load_end(load_end)
+    .load_end(load_end),
+    .front_read(front_read),
+    .front_read_quarter(front_read_quarter),
+    .front_read_address(front_read_address),
+    .front_read_ready(front_read_ready),
+    .front_read_valid(front_read_valid),
+    .front_read_data(front_read_data),
+    .back_read(back_read),
+    .back_read_quarter(back_read_quarter),
+    .back_read_address(back_read_address),
+    .back_read_ready(back_read_ready),
+    .back_read_valid(back_read_valid),
+    .back_read_data(back_read_data),
+    .issue_start(issue_start),
+    .issue_lane(issue_lane),
+    .issue_header(issue_header),
+    .issue_front_write(issue_front_write),
+    .issue_front_slot(issue_front_slot),
+    .issue_front_cluster(issue_front_cluster),
+    .issue_front_gain(issue_front_gain),
+    .issue_back_write(issue_back_write),
+    .issue_back_slot(issue_back_slot),
+    .issue_back_cluster(issue_back_cluster),
+    .issue_back_gain(issue_back_gain),
+    .issue_end(issue_end)
   );
 
   // Banks, front q0 to q3 then back q0 to q3. Their comparators run on the

@@ -38,15 +38,15 @@ module overlap_crossbar
   input  logic [1:0]    front_read_quarter,
   input  logic [8:0]    front_read_address,
   output logic          front_read_ready,
-  output logic          front_word_valid,
-  output logic [63:0]   front_word,
+  output logic          front_read_valid,
+  output logic [63:0]   front_read_data,
   // Back read buses, even quarters on bus 0 and odd quarters on bus 1
   input  logic [1:0]    back_read,
   input  logic [1:0][1:0] back_read_quarter,
   input  logic [1:0][8:0] back_read_address,
   output logic [1:0]    back_read_ready,
-  output logic [1:0]    back_word_valid,
-  output logic [1:0][63:0] back_word,
+  output logic [1:0]    back_read_valid,
+  output logic [1:0][63:0] back_read_data,
   // Group loads from the dispatcher, raw charges with their gains
   input  logic          issue_start,
   input  logic [LANE_BITS-1:0] issue_lane,
@@ -157,13 +157,13 @@ module overlap_crossbar
     end
   end
 
-  assign front_word_valid = front_valid[2];
-  assign front_word = bank_data[front_quarter[2]];
+  assign front_read_valid = front_valid[2];
+  assign front_read_data = bank_data[front_quarter[2]];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      back_word_valid[b] = back_valid[b][2];
-      back_word[b] = bank_data[4 + b + 2 * int'(back_quarter_high[b][2])];
+      back_read_valid[b] = back_valid[b][2];
+      back_read_data[b] = bank_data[4 + b + 2 * int'(back_quarter_high[b][2])];
     end
   end
 

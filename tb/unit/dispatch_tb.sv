@@ -63,14 +63,14 @@ module dispatch_tb;
   logic [1:0]      front_read_quarter;
   logic [8:0]      front_read_address;
   logic            front_read_ready;
-  logic            front_word_valid;
-  logic [63:0]     front_word;
+  logic            front_read_valid;
+  logic [63:0]     front_read_data;
   logic [1:0]      back_read;
   logic [1:0][1:0] back_read_quarter;
   logic [1:0][8:0] back_read_address;
   logic [1:0]      back_read_ready;
-  logic [1:0]      back_word_valid;
-  logic [1:0][63:0] back_word;
+  logic [1:0]      back_read_valid;
+  logic [1:0][63:0] back_read_data;
 
   logic            issue_start;
   logic [LANE_BITS-1:0] issue_lane;
