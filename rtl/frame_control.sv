@@ -1,6 +1,6 @@
 // Frame slots of both sides and the pairing of front and back frames by
 // number. Front frames wait in marker order in a queue of four, each with its
-// tag, and the oldest is decided first: it is matched with the back frame of
+// tag, and the oldest is decided first. It is matched with the back frame of
 // its number, or freed with an unmatched trailer once the back side has passed
 // its number or it has been released. A released front frame gives up its
 // slot at once and keeps only its place in the queue. Back frames that the
@@ -340,7 +340,7 @@ module frame_control (
   end
 
   // Status pulses
-  // Back frames leave one at a time: a marker cycle decides nothing else.
+  // Back frames leave one at a time, since a marker cycle decides nothing else.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_unexpected <= 1'b0;

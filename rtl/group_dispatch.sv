@@ -418,7 +418,7 @@ module group_dispatch
   // Scanner
   // A phase scans one quarter of the window on its bus. The fetch stage takes
   // one buffer word a cycle and the evaluate stage tests its two entries in
-  // the next; a word fetched past the end of the phase is dropped.
+  // the next. A word fetched past the end of the phase is dropped.
   logic       scan_phase;
   logic       scan_setup;
   logic [1:0] scan_quarter;

@@ -135,7 +135,7 @@ module overlap_crossbar
     end
   end
 
-  // Read bus pipelines: request taken, macro read, read register
+  // Read pipelines, from the request taken to the read register
   logic [2:0]      front_valid;
   logic [2:0][1:0] front_quarter;
   logic [1:0][2:0] back_valid;

@@ -733,7 +733,7 @@ module dispatch_tb;
     end
   endtask
 
-  // 128 one-cluster groups: one front in every 8-strip region, 128 backs
+  // 128 one-cluster groups, with one front in every 8-strip region and 128 backs
   task automatic build_single(input int count, input int set, input int lane_time);
     for (int n = 0; n < count; n++) begin
       int k;
@@ -745,7 +745,7 @@ module dispatch_tb;
     end
   endtask
 
-  // Full groups: eight fronts in every 32-strip region, twelve backs a window
+  // Full groups, with eight fronts in every 32-strip region and twelve backs a window
   task automatic build_full(input int count);
     for (int n = 0; n < count; n++) begin
       int k;

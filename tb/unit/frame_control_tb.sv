@@ -221,7 +221,7 @@ module frame_control_tb;
   endtask
 
   // Writers
-  // Each follows the bank writer's slot handshake: slot 0 after reset, a
+  // Each follows the bank writer's slot handshake. Slot 0 opens after reset, a
   // marker closes the open slot, and the next frame opens in a free slot,
   // the other one first. Frames last a random number of cycles.
   logic [15:0] front_markers[$];
@@ -385,7 +385,7 @@ module frame_control_tb;
   end
 
   // Collector
-  // A queue of four trailer entries; a matched head leaves once its frame is
+  // A queue of four trailer entries. A matched head leaves once its frame is
   // loaded, an unmatched one at once, both after a random wait.
   typedef struct packed {
     logic [1:0]  tag;
@@ -545,7 +545,7 @@ module frame_control_tb;
     check_settled("plain");
     expect_losses("plain", 0, 0);
 
-    // A corrupted front marker, 74 in place of 10: front frames 10 and 11 are
+    // A corrupted front marker, 74 in place of 10. Front frames 10 and 11 are
     // lost and back frames 10 and 11 are freed, nothing more
     restart();
     add_markers(5, 30, 10, 74, 1'b1);
@@ -562,7 +562,7 @@ module frame_control_tb;
     check_settled("back 74 for 10");
     expect_losses("back 74 for 10", 2, 2);
 
-    // A lost front marker: frames 10 and 11 arrive as one frame 11
+    // A lost front marker, so frames 10 and 11 arrive as one frame 11
     restart();
     add_markers(5, 30, 10, -1, 1'b1);
     add_markers(5, 30, -1, -1, 1'b0);
