@@ -1,0 +1,126 @@
+# Ossining-SPM implementation flow
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON ?= python3
+
+CHIP = build/chip
+ORFS_WORK = $(CURDIR)/build/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/ossining/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/ossining/base
+
+space := $(subst ,, )
+comma := ,
+
+RTL = $(wildcard $(shell jq -r '.files[]' design.json))
+
+# The functional SDC once it exists, else a clocks-only stand-in
+SDC = $(if $(wildcard sdc/func.sdc),sdc/func.sdc,$(CHIP)/clocks.sdc)
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  SDC_FILE=$(CURDIR)/$(SDC) NUM_CORES=$(NUM_CORES)
+
+OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+
+# Stage settings for the OpenROAD scripts
+export CHIP_DIR = $(CURDIR)/$(CHIP)
+export FLOW_DIR = $(CURDIR)/flow
+export SDC_PATH = $(CURDIR)/$(SDC)
+export NUM_CORES
+export STRICT ?= 1
+
+.PHONY: all synth floorplan place check-place ci picture lint bench clean FORCE
+all: place check-place
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each hash file is rewritten only when its digest differs.
+define content_hash
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new && echo "$(2)" >> $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# Synthesis
+CLOCK_PERIOD_LINE = $(shell grep -m1 -e '-period' $(SDC) 2>/dev/null)
+
+$(CHIP)/clocks.sdc: design.json
+	@mkdir -p $(dir $@)
+	jq -r '.clocks[] | "create_clock -name \(.port) -period \(.period_ns) [get_ports \(.port)]"' $< > $@
+	jq -r '.clocks[] | "set_clock_uncertainty -setup \(.period_ns * 3 | round / 100) [get_clocks \(.port)]"' $< >> $@
+	jq -r '.clocks[] | "set_clock_uncertainty -hold 0.05 [get_clocks \(.port)]"' $< >> $@
+	echo "set_clock_groups -asynchronous $$(jq -r '[.clocks[] | "-group \(.port)"] | join(" ")' $<)" >> $@
+
+$(CHIP)/synth.hash: FORCE
+	$(call content_hash,$(RTL) flow/config.mk,$(CLOCK_PERIOD_LINE))
+
+$(CHIP)/synth.v: $(CHIP)/synth.hash $(SDC)
+	$(ORFS) clean_synth
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
+	cmp -s $(ORFS_RESULTS)/1_2_yosys.v $@ || cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@mkdir -p $(CHIP)/reports
+	cp $(ORFS_REPORTS)/synth_stat.txt $(CHIP)/reports/synth_stat.txt
+	touch $@
+
+synth: $(CHIP)/synth.v
+
+# Floorplan, pad ring, macros, scan flops and power grid
+$(CHIP)/floorplan.hash: FORCE
+	$(call content_hash,flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/units.tcl flow/libraries.tcl,)
+
+$(CHIP)/floorplan.odb: $(CHIP)/synth.v $(CHIP)/floorplan.hash
+	@mkdir -p $(CHIP)/reports $(CHIP)/logs
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(CHIP)/logs/floorplan.log
+
+floorplan: $(CHIP)/floorplan.odb
+
+# Placement, chain stitching and timing at the slow corner
+$(CHIP)/place.hash: FORCE
+	$(call content_hash,flow/place.tcl flow/scan.tcl flow/units.tcl flow/timing.tcl flow/libraries.tcl $(SDC),)
+
+$(CHIP)/placed.odb: $(CHIP)/floorplan.odb $(CHIP)/place.hash
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(CHIP)/logs/place.log
+
+place: $(CHIP)/placed.odb
+
+check-place: $(CHIP)/placed.odb
+	$(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(CHIP)/logs/check_placed.log
+
+# Layout picture of the placed chip
+KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_io.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+  $(foreach sram,1P_512x64 2P_256x32 2P_512x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_$(sram)_c2_bm_bist.lef)
+
+$(CHIP)/placed.def: $(CHIP)/placed.odb
+	echo 'read_db $(CHIP)/placed.odb; write_def $@' | $(OPENROAD)
+
+KIT_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_io.gds \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+  $(foreach sram,1P_512x64 2P_256x32 2P_512x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_$(sram)_c2_bm_bist.gds)
+
+runs/place.png: $(CHIP)/placed.def flow/layout_image.py
+	klayout -zz -rd def_file=$< -rd png_file=$@ -rd size=800 \
+	  -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS))) \
+	  -rd gds_files=$(subst $(space),$(comma),$(strip $(KIT_GDS))) -r flow/layout_image.py
+
+picture: runs/place.png
+
+# CI: the flow through placement, failing on constraints, macros or supplies
+ci: place check-place
+
+lint:
+	bash scripts/lint_rtl.sh
+
+bench:
+	bash tb/run_bench.sh
+
+clean:
+	rm -rf $(CHIP) $(ORFS_WORK)
+
+FORCE:
