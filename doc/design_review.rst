@@ -30,40 +30,42 @@ First review
        next frame at once, frame tags in the lanes, collector serving the
        oldest frame. One-cluster group in at most 20 cycles, dispatch in at
        most 6.
-     - Bench run ``workload`` (``FIGURE input_words_per_us``, goal 20.0) and
-       ``regions32``; lane unit bench cycle counts. Open until the bench runs
-       on the full RTL.
+     - Bench runs ``workload`` and ``regions32`` pass at 20.04 words/us
+       (goal 20.0), with every point checked before its own trailer; the lane
+       takes 8 cycles a one-cluster group and dispatch 4.33. Closed.
    * - R2
      - serious
      - A 32-strip back window held about 16 clusters; taking the first 8 in
        strip order lost 40% of true pairs.
      - A back cluster is taken only if it may pair with a front cluster of
        the group; the limit of 8 applies after that test.
-     - Model statistics (reference model page); bench run ``uniform``.
-       Open until the bench runs.
+     - Model statistics give 99.2 to 99.5% of true pairs found on uniform
+       full-rate frames (reference model page); bench run ``uniform`` passes.
+       Closed.
    * - R3
      - serious
      - A bank write that preempted a read during a lockstep load shifted
        later front words by a cycle and put clusters in wrong slots.
      - Every crossbar word carries valid, slot and lane, so a repeated read
        only delays its word.
-     - Bench case ``samequarter``; dispatch unit bench with collisions.
-       Open until the bench runs.
+     - Bench case ``samequarter`` passes; the dispatch unit bench counts 940
+       bank writes that met a read. Closed.
    * - R4
      - moderate
      - A configuration write meant for frame k+1 took effect under frame k's
        matching, and a region width change moved region boundaries mid-walk.
      - Matching settings kept once per front slot, written into the open
        frame's copy, copied forward at each front marker.
-     - Bench case ``config``. Open until the bench runs.
+     - Bench case ``config`` passes, frames before and after each write
+       compared with the model. Closed.
    * - R5
      - moderate
      - A region of 10 front clusters cut into groups of 8 and 2 in two lanes
        gave one back cluster two points.
      - Superseded by S4: groups of a region go to any free lane, and points
        whose back cluster may be shared are marked.
-     - Bench case ``dense``: the shared bit is checked on every such point.
-       Open until the bench runs.
+     - Bench case ``dense`` passes, with the shared bit compared on every
+       point. Closed.
    * - R6
      - serious
      - A lost front marker made every later marker unexpected, so a frame was
@@ -72,30 +74,35 @@ First review
      - A marker is never dropped; frames pair by number; a frame that the
        other side has passed is freed with only its trailer. Refined by S2
        and S6.
-     - Bench run ``markers`` (lost marker on each side, reset between the
-       markers). Open until the bench runs.
+     - Bench run ``markers`` passes (lost marker on each side, a corrupted
+       number, a reset between the two sides' markers in both orders).
+       Closed.
    * - R7
      - moderate
      - BIST started in mid-traffic changed ``BIST_EN`` with a functional
        memory enable active and left the FIFOs with stale pointers.
      - A BIST run holds both functional domains in reset around the enable
        edges and releases them core first.
-     - Bench run ``bist``. Open until the bench runs.
+     - Bench run ``bist`` passes on the RTL. The BIST simulation on the final
+       netlist is open.
    * - R8
      - moderate
      - With 1023 as the dummy cost, unbalanced groups stopped at 24
        iterations in 97% of cases and lost 20% of true pairs.
      - Empty slots, masked pairs and costs at or above the cut take the cut.
-     - Model statistics; lane unit bench asserts at most 24 iterations and
-       80 cycles. Open until the lane bench runs.
+     - The lane unit bench asserts at most 24 iterations and 80 cycles and
+       passes. Still weak: unbalanced groups in which every pair is allowed
+       (8 fronts, 6 backs) stop at 24 in 99% of modelled cases. A rule that
+       settles them is proposed on the reference model page and not adopted.
+       Listed.
    * - R9
      - serious
      - A lane estimated near 7,500 cells, so "nearest 31,000" picked three
        lanes, which cannot carry the one-cluster rate.
      - ``LANES`` is chosen among the values that hold the throughput
        budgets, then nearest 31,000.
-     - First synthesis, cells per unit, with the choice recorded in the run
-       record. Open.
+     - A lane synthesized to about 16,000 cells and three lanes hold every
+       budget, so ``LANES`` = 3 (design specification, Budgets). Closed.
    * - R10
      - moderate
      - The auction's second cycle came to about 8.9 ns at slow against
@@ -138,8 +145,8 @@ Second review
        exact match is lost.
      - The lane tracks the total cost of its owner table (an unassigned front
        at the cut) and outputs the cheapest table seen.
-     - Lane unit bench and model test with this case; bench case ``auction``.
-       Open until the benches run.
+     - Lane unit bench and model test with this case, bench case ``auction``;
+       all pass. Closed.
    * - S2
      - serious
      - A front marker 74 in place of 10 held a half-bank until the back side
@@ -147,34 +154,36 @@ Second review
      - A marker with an unexpected number discards the frame it closes, and
        only accepted markers advance the number that the other side is
        compared with.
-     - Model test and bench case ``markers``. Open until the bench runs.
+     - Model tests and bench case ``markers`` pass. Closed.
    * - S3
      - serious
      - Settings were kept per frame half, but a third frame could open in a
        freed half while a lane still matched the oldest frame, which then
        used the newer cut.
      - A lane copies the settings it needs when its group is loaded.
-     - Bench case ``config``. Open until the bench runs.
+     - Bench case ``config`` passes. A case built to the finding's timing (a
+       short frame opening while a lane still matches the oldest) is not in
+       the bench. Open.
    * - S4
      - serious
      - Running every group of a region on one lane serialized dense regions:
        a region of 511 front clusters took 5,120 cycles against 3,072.
      - Any free lane takes a region's next group; points of a region cut into
        several groups are marked shared.
-     - Bench case ``dense``; a workload with 9-cluster regions is not yet in
-       the bench. Open.
+     - Bench case ``dense`` passes. A workload of 9-cluster regions is not
+       in the bench. Open.
    * - S5
      - moderate
      - Gains applied at the bank write changed inside a frame, at a point
        that depended on the skew between the ports.
      - Raw charges in the banks; the frame's gains are applied at the
        crossbar.
-     - Bench case ``gainskew`` with the back port ahead and behind. Open until
-       the bench runs.
+     - Bench case ``gainskew`` passes with the back port 20 words ahead and
+       20 behind. Closed.
    * - S6
      - serious
      - After a lost front marker, a frame holding frame 10's clusters was
        labelled 11 and matched with back frame 11, giving false points.
      - The frame that an unexpected marker closes is discarded; a lost marker
        costs two frames on that side.
-     - Model test and bench case ``markers``. Open until the bench runs.
+     - Model tests and bench case ``markers`` pass. Closed.
