@@ -71,6 +71,7 @@
       "+test=markers",
       "+test=config",
       "+test=groups",
+      "+test=regions",
       "+test=throttle +seed=3",
       "+test=resets +seed=5",
       "+test=bist +seed=7",

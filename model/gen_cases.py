@@ -386,6 +386,154 @@ def case_gainskew(rng):
     return streams
 
 
+
+def case_corners(rng):
+    streams = Streams()
+
+    # pairs exactly at both ends of the crossing range and the time window, and a back
+    # cluster one quarter strip beyond each end, for every region width
+    settings = [(0, -4, 4, 4), (0, -2, 6, 3), (1, -3, 5, 4), (1, -7, 1, 2),
+                (2, -4, 4, 6), (2, 0, 8, 1), (0, -8, -1, 5), (2, -6, 3, 0)]
+    for number, (code, low, high, window) in enumerate(settings, start=1):
+        streams.front_write(REGION_WIDTH, code)
+        streams.front_write(OFFSET_LOW, low & 0xFF)
+        streams.front_write(OFFSET_HIGH, high & 0xFF)
+        streams.front_write(TIME_WINDOW, window)
+        width = (8, 16, 32, 32)[code]
+        count = STRIPS // width
+        step = {8: 4, 16: 2, 32: 1}[width]
+        edges = {256 // width * q + side for q in (1, 2, 3) for side in (-1, 0)}
+        regions = sorted(set(range(number % step, count, step)) | edges)
+        spacing = 1000 // len(regions)
+        pairs = []
+        back_noise = []
+        for index, region in enumerate(regions):
+            base = region * width
+            time = 10 + spacing * index
+            charge = rng.randint(60, 150)
+            last = 4 * (base + width) - 1
+            first = 4 * base
+            if last + 4 * high + 1 < CENTROIDS:
+                pairs.append(((last, charge, time), (last + 4 * high, charge + 1, time + window)))
+                back_noise.append((last + 4 * high + 1, charge, time))
+            if first + 4 * low - 1 >= 0:
+                pairs.append(((first, charge + 3, time), (first + 4 * low, charge + 2, time - window)))
+                back_noise.append((first + 4 * low - 1, charge + 3, time))
+        streams.frame(number, pairs, (), back_noise)
+    return streams
+
+
+def cut_frame(rng, width, regions, first_region, low, high):
+    """Consecutive regions of 9 to 16 front clusters in the low half of each region, with
+    back partners, on a time band of their own."""
+    pairs = []
+    front_noise = []
+    spacing = 1000 // regions
+    for index in range(regions):
+        base = (first_region + index) * width
+        time = 10 + spacing * index
+        members = rng.randint(9, 16)
+        for member in range(members):
+            centroid = 4 * base + rng.randint(0, 2 * width - 1)
+            front = (centroid, rng.randint(50, 200), time + rng.randint(0, 2))
+            if member >= 8 or rng.random() < 0.5:
+                shift = rng.randint(4 * low, min(4 * high, 4 * low + 8))
+                back_centroid = clamp(centroid + shift, 0, CENTROIDS - 1)
+                back = (back_centroid, clamp(front[1] + rng.randint(-3, 3), 1, 255), front[2])
+                pairs.append((front, back))
+            else:
+                front_noise.append(front)
+    return pairs, front_noise
+
+
+def case_cutting(rng):
+    streams = Streams()
+    plans = [(0, 36, 20, -4, 4), (1, 30, 10, -4, 4), (2, 28, 2, -4, 4),
+             (0, 36, 70, -2, 6), (1, 30, 30, -6, 2), (2, 28, 3, -3, 5)]
+    for number, (code, regions, first_region, low, high) in enumerate(plans, start=1):
+        streams.front_write(REGION_WIDTH, code)
+        streams.front_write(OFFSET_LOW, low & 0xFF)
+        streams.front_write(OFFSET_HIGH, high & 0xFF)
+        width = (8, 16, 32)[code]
+        pairs, front_noise = cut_frame(rng, width, regions, first_region, low, high)
+        while len(pairs) + len(front_noise) > 500:
+            pairs.pop()
+        streams.frame(number, pairs, front_noise)
+    return streams
+
+
+def case_nine(rng):
+    streams = Streams()
+    for number in range(1, 7):
+        pairs = []
+        for index in range(56):
+            region = index * STRIPS // 8 // 56
+            time = 3 + 18 * index
+            for _ in range(9):
+                centroid = 4 * (8 * region + rng.randint(0, 7)) + rng.randint(0, 3)
+                pairs.append(pair(rng, centroid, time + rng.randint(0, 2)))
+        streams.frame(number, pairs)
+    return streams
+
+
+def case_trailers(rng):
+    streams = Streams()
+
+    def clean(number, clusters=30, **options):
+        pairs, front_noise, back_noise = uniform_frame(rng, clusters=clusters,
+                                                       true_pairs=clusters - 4)
+        streams.frame(number, pairs, front_noise, back_noise, **options)
+
+    # front frames 2 to 7 close with unexpected markers, back frame 2 with one
+    clean(1, clusters=60)
+    for number, marker in enumerate((50, 60, 70, 80, 90, 100), start=2):
+        clean(number, clusters=6, front_number=marker, back_marker=(number == 2),
+              back_number=100)
+    for number in range(101, 104):
+        clean(number)
+    return streams
+
+
+def case_passed(rng):
+    streams = Streams()
+
+    # front marker 12 lost, so 13 is unexpected and back 12 and 13 are freed by 14
+    for number in range(10, 16):
+        pairs, front_noise, back_noise = uniform_frame(rng, clusters=24, true_pairs=20)
+        streams.frame(number, pairs, front_noise, back_noise, front_marker=(number != 12))
+    return streams
+
+
+def case_counters(rng):
+    streams = Streams()
+
+    # out of order and full quarter on both sides, no pairs
+    fronts = [(4 * 100, 40, 10), (4 * 50, 40, 10)]
+    fronts += [(4 * rng.randint(100, 255), 40, rng.randint(0, 1023)) for _ in range(512)]
+    backs = [(4 * 700, 40, 10), (4 * 650, 40, 10), (4 * 600, 40, 10)]
+    backs += [(4 * rng.randint(768, 1023), 40, rng.randint(0, 1023)) for _ in range(513)]
+    for words, clusters in ((streams.front, fronts), (streams.back, backs)):
+        head = [cluster_word(*cluster) for cluster in clusters[:len(clusters) - 512 - (words is streams.back)]]
+        tail = sorted(clusters[len(head):])
+        words += head + [cluster_word(*cluster) for cluster in tail]
+    streams.front.append(marker_word(1))
+    streams.back.append(marker_word(1))
+
+    # ten back clusters that may pair with one front, and configuration words on the back port
+    backs = [(4 * 400 + 3 * index, 100 + index, 300) for index in range(10)]
+    streams.frame(2, [((4 * 402, 100, 300), backs[0])], back_noise=backs[1:],
+                  back_inserts=[(2, write_word(COST_CUT, 5)), (4, read_word(COST_CUT)),
+                                (6, write_word(EPSILON, 2))])
+
+    # unexpected markers on both sides and frames freed unmatched
+    streams.frame(3, *uniform_frame(rng, clusters=10, true_pairs=8), front_number=7)
+    streams.frame(8, *uniform_frame(rng, clusters=10, true_pairs=8), back_number=20)
+    streams.frame(9, *uniform_frame(rng, clusters=10, true_pairs=8), back_number=21)
+    streams.frame(21, *uniform_frame(rng, clusters=10, true_pairs=8))
+    streams.frame(22, *uniform_frame(rng, clusters=10, true_pairs=8))
+    return streams
+
+
 CASES = {
     "smoke": (case_smoke, 101, "three small frames at reset settings"),
     "workload": (case_workload, 102, "24 one-cluster frames, then 4 full-group frames"),
@@ -399,6 +547,12 @@ CASES = {
     "order": (case_order, 109, "out-of-order clusters, 513 clusters in one quarter on each side"),
     "auction": (case_auction, 110, "the F1/F2/F3 group and ghost-heavy groups at 24 iterations"),
     "gainskew": (case_gainskew, 111, "back gain of quarter 1 written right after marker 2"),
+    "corners": (case_corners, 112, "pairs at both ends of the crossing range and time window"),
+    "cutting": (case_cutting, 113, "consecutive regions of 9 to 16 fronts at every width"),
+    "nine": (case_nine, 114, "6 frames of 56 regions of 9 front clusters"),
+    "trailers": (case_trailers, 115, "six front frames in a row closed by unexpected markers"),
+    "passed": (case_passed, 116, "front marker 12 lost, back 12 and 13 freed by front 14"),
+    "counters": (case_counters, 117, "every status counter above zero"),
 }
 
 

@@ -11,6 +11,7 @@ module ossining_tb;
   // Release of the ports after rst_n rises: 2 core and 5 I/O periods
   localparam realtime RELEASE_NS = 2 * 8.316 + 5 * 24.95;
   localparam int BIST_CYCLES = 25600;
+  localparam int HOLD_CYCLES = 25666;
   localparam logic [31:0] IDCODE = 32'h105B0001;
 
   // Pins
@@ -214,6 +215,31 @@ module ossining_tb;
     $display("%t case %s: %0d front, %0d back and %0d expected words, %0d frames", $realtime, name,
              front_count, back_count, expect_count, frame_trailer.size());
   endtask
+
+  // Facts of a case from its info.txt
+  int case_fact [string];
+
+  task automatic read_facts(string name);
+    int file;
+    string key;
+    int value;
+    case_fact.delete();
+    file = $fopen($sformatf("tests/cases/%s/info.txt", name), "r");
+    if (file == 0) begin
+      fail($sformatf("case %s has no info.txt", name));
+      return;
+    end
+    while ($fscanf(file, "%s %d\n", key, value) == 2) case_fact[key] = value;
+    $fclose(file);
+  endtask
+
+  function automatic int fact(string key);
+    if (!case_fact.exists(key)) begin
+      fail($sformatf("case %s: no fact %s", case_name, key));
+      return 0;
+    end
+    return case_fact[key];
+  endfunction
 
   // Synthetic frames of one-cluster groups
   //
@@ -753,6 +779,42 @@ module ossining_tb;
     read_register(8'h1A, 16'h0205);
     read_register(8'h1B, 16'h0205);
     wait_done(100.0);
+
+    // Frame 1 waits for its back side while six discarded frames queue their trailers
+    // behind it. The south port is held too, so the queue and both slots fill.
+    load_case("trailers");
+    reset_chip(200.0);
+    south_throttle_percent = 100;
+    east.enabled = 1'b0;
+    play_case();
+    repeat (2000) @(posedge clk_io);
+    east.enabled = 1'b1;
+    repeat (2000) @(posedge clk_io);
+    south_throttle_percent = 0;
+    wait_done(300.0);
+
+    // back frames 12 and 13 are freed by the front side's passed number
+    run_case("passed", 300.0);
+    read_facts("passed");
+    read_register(8'h16, fact("front_frames_unmatched"));
+    read_register(8'h17, fact("back_frames_unmatched"));
+    read_register(8'h1A, fact("front_passed"));
+    read_register(8'h1B, fact("back_passed"));
+    wait_done(100.0);
+  endtask
+
+  task automatic run_regions();
+    real rate;
+    west.split_percent = 20;
+    east.split_percent = 20;
+    run_case("corners", 300.0);
+    run_case("cutting", 500.0);
+    west.split_percent = 0;
+    east.split_percent = 0;
+
+    run_workload("nine", "nine_input_words_per_us");
+    rate = west.rate(io_period) < east.rate(io_period) ? west.rate(io_period) : east.rate(io_period);
+    if (rate < 20.0) fail($sformatf("regions of nine front clusters taken at %.3f words per us", rate));
   endtask
 
   // Settings, counters and the register map after reset
@@ -805,8 +867,38 @@ module ossining_tb;
     wait_done(300.0);
   endtask
 
+  // A write to a counter's own address clears that counter alone, and writes to
+  // the settings clear none
+  task automatic check_clears();
+    string names [10];
+    int counts [10];
+    int reset_values [10];
+    names = '{"front_out_of_order", "back_out_of_order", "front_full_quarter", "back_full_quarter",
+              "front_unexpected_markers", "back_unexpected_markers", "front_frames_unmatched",
+              "back_frames_unmatched", "window_overflow", "back_config_words"};
+    reset_values = '{8'h80, 8'h80, 8'h80, 8'h80, 8'h80, 8'h80, 8'h80, 8'h80, 4, 8'hFC};
+    run_case("counters", 300.0);
+    read_facts("counters");
+    foreach (names[i]) begin
+      counts[i] = fact(names[i]);
+      if (counts[i] == 0) fail($sformatf("case counters leaves %s at zero", names[i]));
+    end
+
+    for (int address = 0; address < 10; address++) west.words.push_back(write_word(address, reset_values[address]));
+    foreach (counts[i]) read_register(8'h10 + i, counts[i]);
+    wait_done(50.0);
+
+    for (int cleared = 0; cleared < 10; cleared++) begin
+      west.words.push_back(write_word(8'h10 + cleared, random_next()));
+      counts[cleared] = 0;
+      foreach (counts[i]) read_register(8'h10 + i, counts[i]);
+    end
+    wait_done(100.0);
+  endtask
+
   task automatic run_config();
     check_registers();
+    check_clears();
     run_case("config", 300.0);
     run_skewed("gainskew", 1'b1);
     run_skewed("gainskew", 1'b0);
@@ -848,6 +940,8 @@ module ossining_tb;
     // random backpressure on every port
     west.gap_percent = 10;
     east.gap_percent = 25;
+    west.split_percent = 15;
+    east.split_percent = 30;
     west.extra_latency = 1'b1;
     east.extra_latency = 1'b1;
     south_throttle_percent = 60;
@@ -861,6 +955,8 @@ module ossining_tb;
     play_frames(4, 6);
     wait_done(600.0);
     south_throttle_percent = 0;
+    west.split_percent = 0;
+    east.split_percent = 0;
   endtask
 
   // rst_n at its minimum length after the given delay, then a frame that
@@ -898,6 +994,18 @@ module ossining_tb;
       play_frames(2, 6);
       repeat (40 + random_below(400)) @(posedge clk_core);
       reset_after(random_below(25000) / 1000.0, 7);
+    end
+
+    // rst_n while one side's writer stalls for a free slot, words waiting in its FIFO
+    for (int side = 0; side < 2; side++) begin
+      reset_chip(50.0);
+      if (side == 0) west.enabled = 1'b0;
+      else east.enabled = 1'b0;
+      play_frames(2, 6);
+      repeat (600 + random_below(200)) @(posedge clk_io);
+      west.enabled = 1'b1;
+      east.enabled = 1'b1;
+      reset_after(0.0, 7);
     end
 
     // tms reset alone must not disturb traffic
@@ -956,14 +1064,21 @@ module ossining_tb;
     end
   endtask
 
+  realtime throttle_rose = 0.0;
+
+  always @(posedge fe_throttle) throttle_rose = $realtime;
+
   task automatic run_bist();
     logic [15:0] status;
     logic [31:0] shifted;
     realtime started;
+    realtime release_delay;
+    real hold_cycles;
     bit restarted;
 
     make_synthetic(8, 64, 16'h0500);
     reset_chip(200.0);
+    release_delay = front_released - reset_rose;
     west.words.push_back(write_word(8'h0C, 16'h0005));
     east.words.push_back(write_word(8'h0C, 16'h0005));
     play_frames(0, 2);
@@ -1006,6 +1121,14 @@ module ossining_tb;
 
     // traffic resumes with reset settings and counters
     wait_released_after_bist();
+    hold_cycles = (front_released - throttle_rose - release_delay) / core_period;
+    $display("%t fe_throttle high for %.1f us, %.1f core cycles of functional hold", $realtime,
+             (front_released - throttle_rose) / 1000.0, hold_cycles);
+    // The throttle rises a few core cycles after the hold does and falls through the I/O
+    // side's release, whose phase spreads the figure by one clk_io period, so the bound
+    // reaches further below the hold than above it.
+    if (hold_cycles < HOLD_CYCLES - 12.0 || hold_cycles > HOLD_CYCLES + 4.0)
+      fail($sformatf("functional hold of %.1f core cycles, expected %0d", hold_cycles, HOLD_CYCLES));
     monitor_on = 1'b1;
     checking = 1'b1;
     read_register(8'h0C, 1);
@@ -1106,6 +1229,7 @@ module ossining_tb;
       "markers": run_markers();
       "config": run_config();
       "groups": run_groups();
+      "regions": run_regions();
       "throttle": run_throttle();
       "resets": run_resets();
       "bist": run_bist();
@@ -1131,6 +1255,7 @@ module ossining_tb_source (
   logic [31:0] words [$];
   bit enabled = 1'b1;
   int gap_percent = 0;
+  int split_percent = 0;
   int stop_beats = 1;
   bit extra_latency = 1'b0;
   bit junk_in_reset = 1'b0;
@@ -1204,6 +1329,8 @@ module ossining_tb_source (
     if (!rst_n) begin
       low_next = 1'b0;
       send = junk_in_reset && draw[0];
+    end else if (low_next && split_percent > 0 && (draw >> 8) % 100 < split_percent) begin
+      send = 1'b0;
     end else if (low_next) begin
       send = 1'b1;
       beat = low_half;
