@@ -5,7 +5,6 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-PYTHON ?= python3
 
 CHIP = build/chip
 ORFS_WORK = $(CURDIR)/build/orfs
@@ -79,7 +78,7 @@ floorplan: $(CHIP)/floorplan.odb
 
 # Placement, chain stitching and timing at the slow corner
 $(CHIP)/place.hash: FORCE
-	$(call content_hash,flow/place.tcl flow/scan.tcl flow/units.tcl flow/timing.tcl flow/libraries.tcl $(SDC),)
+	$(call content_hash,flow/place.tcl flow/scan.tcl flow/units.tcl flow/timing.tcl flow/checks.tcl flow/libraries.tcl $(SDC) $(wildcard sdc/*.tcl),)
 
 $(CHIP)/placed.odb: $(CHIP)/floorplan.odb $(CHIP)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(CHIP)/logs/place.log
@@ -111,7 +110,9 @@ runs/place.png: $(CHIP)/placed.def flow/layout_image.py
 
 picture: runs/place.png
 
-# CI: the flow through placement, failing on constraints, macros or supplies
+# CI runs the flow through placement. It fails on an SDC warning, an
+# unconstrained endpoint, an illegal macro or an open supply (flow/checks.tcl),
+# and on a miss of the floorplan and scan targets (scripts/check_placed.tcl).
 ci: place check-place
 
 lint:

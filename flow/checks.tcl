@@ -1,6 +1,6 @@
-# Checks on the placed chip that fail the run: constraints that match
-# nothing, unconstrained endpoints, illegal macros and open supplies.
-# Sourced at the end of place.tcl, or run alone on CHECK_ODB.
+# Checks that fail the placement run
+
+# place.tcl sources this at its end, and alone it reads CHECK_ODB and the SDC.
 
 if {![info exists sdc_log]} {
   source $::env(FLOW_DIR)/libraries.tcl

@@ -1,4 +1,4 @@
-# Floorplan of ossining_chip: pad ring, core, macros, scan flops and grid
+# Floorplan of ossining_chip
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/scan.tcl

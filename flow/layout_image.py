@@ -1,5 +1,4 @@
-# Picture of a placed DEF for klayout -zz: the cells' active area, the SRAM
-# straps and the TopMetal grid
+# Picture of a placed DEF, for klayout -zz
 import os
 import pya
 

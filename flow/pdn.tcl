@@ -1,5 +1,4 @@
-# Power grid: core ring and straps on TopMetal1 and TopMetal2, Metal1 rails,
-# and Metal5 straps across the SRAMs' Metal4 supply pins
+# Power grid
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

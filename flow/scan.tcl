@@ -1,4 +1,4 @@
-# Scan insertion on the database: flop replacement and chain stitching
+# Scan flops and chains, edited in the database
 
 set scan_masters {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
