@@ -402,7 +402,9 @@ The TAP starts a run with the ``MBIST_CTRL`` instruction. A run:
    free banks.
 
 A run takes 10 operations a word: 8 x 512 in parallel, then 2 x 2 x 256 and
-2 x 512 words, about 5,100 + 10,200 + 10,200 = 25,500 core cycles (212 us).
+2 x 512 words, so 5,120 + 10,240 + 10,240 = 25,600 core cycles of March
+operations. With the 32-cycle wait and the mode changes the functional hold
+lasts exactly 25,666 core cycles (213.4 us).
 
 ``MBIST_STATUS`` returns 16 bits: running [15], done [14], and a fail bit for
 each memory and port [13:0]: front banks q0 to q3 [3:0], back banks q0 to q3
