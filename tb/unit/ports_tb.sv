@@ -292,7 +292,7 @@ module ports_tb;
     end
   end
 
-  // Helpers
+  // Utility tasks
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask

@@ -542,7 +542,7 @@ module writer_tb;
     register_ready <= chance(60);
   end
 
-  // Stimulus helpers
+  // Stimulus tasks
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge clk);
   endtask
