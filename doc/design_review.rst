@@ -108,7 +108,10 @@ First review
      - The auction's second cycle came to about 8.9 ns at slow against
        7.68 ns.
      - The first compare-select level moved into cycle one.
-     - Placed timing at slow with scan, OCV and uncertainty. Open.
+     - Placed timing at slow with scan, OCV and uncertainty: worst setup
+       slack -0.091 ns against the placement bar of -0.42 ns (run table,
+       "clean checkout, make ci"). Closed at placement; routed timing is
+       open.
    * - R11
      - moderate
      - 10 pF on every output exceeded the pads' Liberty capacitance limits,
@@ -170,8 +173,9 @@ Second review
        a region of 511 front clusters took 5,120 cycles against 3,072.
      - Any free lane takes a region's next group; points of a region cut into
        several groups are marked shared.
-     - Bench case ``dense`` passes. A workload of 9-cluster regions is not
-       in the bench. Open.
+     - Bench case ``dense`` passes, and the run ``test=regions`` plays a
+       workload of 56 regions of nine front clusters a frame at 20.04 input
+       words/us. Closed.
    * - S5
      - moderate
      - Gains applied at the bank write changed inside a frame, at a point
