@@ -92,11 +92,19 @@ First review
      - With 1023 as the dummy cost, unbalanced groups stopped at 24
        iterations in 97% of cases and lost 20% of true pairs.
      - Empty slots, masked pairs and costs at or above the cut take the cut.
-     - The lane unit bench asserts at most 24 iterations and 80 cycles and
-       passes. Still weak: unbalanced groups in which every pair is allowed
-       (8 fronts, 6 backs) stop at 24 in 99% of modelled cases. A rule that
-       settles them is proposed on the reference model page and not adopted.
-       Listed.
+       Unbalanced groups in which every pair is allowed (8 fronts, 6 backs)
+       still stopped at 24 in 99% of modelled cases, so a group with fewer
+       columns than rows that can pair now starts with every row bidding and
+       each column at the cut less its lowest cost, and epsilon doubles after
+       every fourth bid (design specification, Lanes).
+     - ``python3 model/stats.py --rules --seed 2024`` (reference model page):
+       8x6 groups stopped at 24 fall from 99.0% to 0.0% and find 69.4% of
+       true pairs, against 54.0% before and 70.0% for the cheapest
+       assignment. ``tb/run_lane_tb.sh`` with seeds 1 to 3 passes: 300 8x6
+       groups drawn by ``python3 model/lane_groups.py`` settle in at most 18
+       iterations with the model's best table, 83 of them above the cheapest
+       assignment, and the full group of the bench takes 72 cycles of its 80.
+       Bench case ``auction`` (64 groups of 8 and 6) passes. Closed.
    * - R9
      - serious
      - A lane estimated near 7,500 cells, so "nearest 31,000" picked three

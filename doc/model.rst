@@ -20,7 +20,8 @@ full-quarter drops, accepts or discards markers, pairs frames by number with
 front frame when it opens. A matched frame is cut into regions and groups,
 each group gets its back clusters from the window and the may-pair test,
 and the lane is modelled as written: gain correction with the matched
-frame's gains, the cost matrix, the auction with 15-bit prices, the best
+frame's gains, the cost matrix, the auction with its short-group start,
+doubling epsilon and 15-bit prices, the best
 table and the point builder. Trailers, register words, status counters with
 saturation and clear on write, and the version register are modelled too.
 
@@ -220,11 +221,12 @@ counts).
        counter reads
    * - ``auction``
      - 588
-     - 587
-     - 513
+     - 459
+     - 455
      - 4
-     - the group of F1, F2, F3 and A, B below, then 64 ghost-heavy full groups that
-       reach the 24-iteration limit
+     - the group of F1, F2, F3 and A, B below, then 64 groups of 8 fronts and 6
+       backs, ghost-heavy in frame 2 and spread like the workload's full groups
+       in frame 3, none of which stops at the 24-iteration limit
    * - ``gainskew``
      - 368
      - 366
@@ -290,7 +292,7 @@ deposit.
      - true pairs found (%)
    * - uniform frames, 8-strip regions, 8 fronts
      - 236
-     - 8.9
+     - 8.8
      - 13
      - 0.0
      - 0.0
@@ -300,60 +302,54 @@ deposit.
      - 9.0
      - 15
      - 0.0
-     - 0.0
+     - 0.2
      - 99.7
    * - full, 8 fronts, 8 backs
      - 20,000
-     - 10.1
-     - 24
-     - 0.7
-     - 1.4
-     - 74.2
+     - 9.6
+     - 23
+     - 0.0
+     - 8.9
+     - 73.8
    * - full, 8 fronts, 6 backs
      - 20,000
-     - 23.9
+     - 10.3
      - 24
-     - 99.1
-     - 78.2
-     - 54.1
+     - 0.0
+     - 19.0
+     - 69.6
    * - ghost-heavy, 8 fronts, 8 backs
      - 20,000
-     - 14.8
+     - 12.5
      - 24
-     - 9.8
-     - 12.4
-     - 24.7
+     - 0.3
+     - 34.2
+     - 25.6
    * - ghost-heavy, 8 fronts, 6 backs
      - 20,000
-     - 24.0
+     - 10.6
      - 24
-     - 99.5
-     - 70.4
-     - 20.8
+     - 0.0
+     - 37.0
+     - 24.4
 
 On uniform frames almost every pair is masked by time, so groups settle
-quickly. When every pair of a group passes the time and crossing tests and
-there are fewer backs than fronts, the surplus fronts bid the real objects
-up by small steps at epsilon 1, and nearly every such group is cut off at 24
-iterations. The best table then keeps the cheapest table seen, which is not
-the cheapest assignment in about three groups of four.
+quickly. Groups with fewer backs than fronts, in which every pair passes the
+time and crossing tests, start as short groups and settle within 24
+iterations. Under the replaced rule (prices at 0, fixed epsilon) 99% of them
+were cut off at 24 and found 54.1% (full) and 20.8% (ghost-heavy) of their
+true pairs. Late bids at a doubled epsilon leave some tables one or two
+counts above the cheapest assignment, which is why the share above the
+optimum rises while the pairs found come within 0.5 points of it (reference
+figures in the next section).
 
 The best-table rule is shown on the group of front charges F1 = 100,
 F2 = 100 and F3 = 110 against back charges A = 100 and B = 100, all pairs
-allowed, cut 200 and epsilon 1. The auction cycles for all 24 iterations.
-
-.. list-table::
-   :header-rows: 1
-
-   * - points taken from
-     - iterations
-     - pairs (cost)
-   * - the table after the last iteration
-     - 24
-     - F2 and A (0), F3 and B (10)
-   * - the best table
-     - 24
-     - F1 and B (0), F2 and A (0)
+allowed, cut 200 and epsilon 1. Under the replaced rule the auction cycled
+for all 24 iterations, and the table after the last one held F2 and A (0)
+and F3 and B (10), while the best table held F1 and B (0) and F2 and A (0).
+As a short group it now ends after 8 iterations, and both tables hold F1
+and A (0) and F2 and B (0).
 
 Auction rules at the iteration limit
 ------------------------------------
@@ -525,7 +521,9 @@ cut   rule                                         uniform, 32-strip  full 8x8  
 1023  proposed: short-group start, eps << (t / 4)  0.00 (0.0)         0.22 (0.0)  0.87 (0.0)     2.76 (0.2)       0.80 (0.0)       0.08 (0.0)
 ====  ===========================================  =================  ==========  =============  ===============  ===============  ============
 
-We recommend the proposed rule. It is the only one that ends nearly every
+The specification adopts the proposed rule (design specification, Lanes).
+In the tables above, "as specified" is the rule that it replaces, with
+prices at 0 and a fixed epsilon. The proposed rule is the only one that ends nearly every
 group within 24 bids (at most 0.2% of any set, against 99% of 8x6 groups as
 specified), and it stays within 2.8 counts of the optimum on average for
 every set and every cut from 30 to 1023. The true pairs found come within
@@ -555,16 +553,15 @@ epsilon ends the price wars of balanced ghost-heavy groups (10% stopped at
 24 as specified, 0.2% with it), while the first four bids keep the
 register's epsilon.
 
-In the lane the epsilon becomes a 9-bit register (15 << 5 = 480 at most)
-that shifts left after bids 4, 8, 12, 16 and 20. The start needs, during the
-cost fill, a running minimum for each column, which can be kept in the price
-registers because they have no other use during the fill, and one flag per
-row and column for a cost below the cut. After the fill the two flag counts
-are compared and the prices are loaded with the cut less each minimum, which
-may take one cycle inside the 80-cycle budget of a full group. Neither part
-is on the path of the two auction cycles, and the best table is kept as
-specified. By our estimate this costs 300 to 400 cells a lane, which has not
-been checked by synthesis. When the start applies, the auction takes at
+In the lane the epsilon is a 9-bit register (15 << 5 = 480 at most) that
+shifts left after bids 4, 8, 12, 16 and 20. During the cost fill each price
+register keeps 1023 less the lowest cost of its column, and one flag per row
+and column records a cost below the cut. One cycle after the fill the two
+flag counts are compared and the prices are kept or cleared, inside the
+80-cycle budget of a full group. Neither part is on the path of the two
+auction cycles, and the best table is kept as specified. The RTL freeze
+section of the design specification gives the synthesized cost per lane.
+When the start applies, the auction takes at
 least 8 bids (16 cycles). A one-cluster group never qualifies, since it has
 at most one row that can pair, so its cycle budget is unchanged, and a full
 group keeps its limit of 24 bids. A group that qualifies has at least two
@@ -572,12 +569,14 @@ front clusters, which take 12 core cycles to arrive, and its extra bids add
 at most 12 cycles to its lane time, so three lanes still keep pace with the
 input.
 
-The model keeps the specified auction by default. The proposed rule is
-``PROPOSED_AUCTION`` in ``model/ossining_model.py`` (``short_group_start``
-and ``doubling_epsilon``), and setting ``AUCTION_RULE`` to it switches the
-model, the vectors and the statistics together. The ghost-heavy groups of
-the ``auction`` case are chosen because they reach the limit under the
-specified rule, so that case must be reworked when the rule changes.
+``AUCTION_RULE`` in ``model/ossining_model.py`` is ``PROPOSED_AUCTION``
+(``short_group_start`` and ``doubling_epsilon``), so the model, the vectors
+and the statistics use it. ``SPECIFIED_AUCTION`` keeps the replaced rule for
+the comparison above. ``python3 model/lane_groups.py`` draws 300 groups of 8
+fronts and 6 backs (200 full, 100 ghost-heavy, seed 86) into
+``tests/cases/lane_8x6`` with the model's result. None stops at the limit,
+and 83 end above the cheapest assignment. The lane testbench plays them and
+compares the lane's iterations, best table and its total with the model's.
 
 Tests
 =====

@@ -272,19 +272,54 @@ The cut (register 0x0D, 10 bits) acts as the cost of a dummy object, so every
 front cluster always has eight objects to bid for and a complete assignment
 always exists. Costs are 10 bits wide.
 
-**Auction.** Objects are the eight columns, each with a 15-bit price, all 0 at
-the start. Bidders are the occupied rows. One iteration takes two core cycles:
+**Auction.** Objects are the eight columns, each with a 15-bit price. A row
+or column *can pair* when at least one of its costs is below the cut. The
+start depends on the group:
 
-1. The bidder is the lowest occupied row that holds no object. For every
+* A *short group* has at least one column that can pair and fewer columns
+  than rows that can pair. All eight rows bid, an empty row with the cut in
+  every column, and column j starts at the cut less its lowest cost,
+  ``cut - min_i cost[i][j]``.
+* Every other group starts with all prices 0, and its occupied rows bid.
+
+One iteration takes two core cycles. For bid t (counted from 0):
+
+1. The bidder is the lowest bidding row that holds no object. For every
    column j, ``v[j] = cost[i][j] + price[j]``. The first of three
    compare-select levels is made in this cycle.
 2. The row minimum ``s1`` at column j1 (the lowest j among equals) and the
    second minimum ``s2`` (the minimum over the other seven) are found. The
-   price of j1 becomes ``s2 - cost[i][j1] + eps``. Row i takes j1, and the
-   row that held j1, if any, loses it.
+   price of j1 becomes ``s2 - cost[i][j1] + (eps << (t / 4))``. Row i takes
+   j1, and the row that held j1, if any, loses it.
 
-``eps`` is register 0x0C; 0 is taken as 1. The auction stops when every
-occupied row holds an object, or after 24 iterations.
+``eps`` is register 0x0C; 0 is taken as 1. It doubles after bids 4, 8, 12, 16
+and 20. The auction stops when every bidding row holds an object, or after 24
+iterations.
+
+**Start rule.** With prices at 0 and a small epsilon, an unbalanced group
+(8 fronts and 6 backs, say) lets its two surplus fronts raise the real
+columns by little more than epsilon a bid until those prices approach the
+cut, and only then does a surplus front settle on a dummy column. That takes
+far more than 24 bids, so at the reset settings 99% of such groups stopped
+at the limit and found 54.0% of their true pairs, against 70.0% for the
+cheapest assignment. At the cut less its lowest cost, a column's best row is
+indifferent between that column and a dummy, which is where the cheapest
+assignment needs the prices. Having all eight rows bid makes the problem
+square, and a square auction may start from any prices. With only the
+occupied rows bidding, a column left unassigned at a raised price would lose
+its pair, so the start and the extra bidders go together. The rule counts
+rows and columns that can pair rather than occupied slots, because rows that
+cannot pair would otherwise bid against each other for the few dummy
+columns. The doubling epsilon ends the price wars of balanced groups whose
+clusters all share one crossing and one charge.
+
+Take the group of front charges 100, 100 and 110 against back charges 100
+and 100, all pairs allowed, cut 200 and epsilon 1. Three rows and two columns
+can pair, so it is a short group. Both columns start at 200, and the auction
+ends after 8 bids with the first two fronts on the two backs at cost 0 and
+the third front on a dummy column. With the old start it ran all 24 bids.
+The figures of the rule, per group set, are on the reference model page
+(Auction rules at the iteration limit).
 
 **Best table.** An auction with a small ``eps`` can cycle for many bids
 among front clusters that compete for fewer real objects, so the table at the
@@ -292,7 +327,8 @@ among front clusters that compete for fewer real objects, so the table at the
 cost ``T`` of the current owner table, counting an occupied row that holds no
 object at the cut, and a copy of the table with the lowest total so far.
 ``T`` starts at ``n * cut`` for ``n`` occupied rows, and the empty table is
-the first best. After each iteration::
+the first best. An empty row costs the cut whether or not it holds a column,
+so its bids never change ``T``. After each iteration::
 
     T = T + cost[i][j1] - cut + (k exists ? cut - cost[k][j1] : 0)
 
@@ -300,11 +336,17 @@ where k is the row that lost j1, and the current table replaces the best copy
 when ``T <= T_best``. The points come from the best copy.
 
 **Widths.** ``v`` and the prices are 15 bits. After a bid, the new price is
-at most ``s2 + eps``, and ``s2`` is at most ``cut + P`` where ``P`` is the
-highest price before the bid. So after t bids no price exceeds
-``t * (cut + eps)``, which for 24 bids, a cut of 1023 and an ``eps`` of 15 is
-24,912, and ``v`` stays below 1023 + 24,912 = 25,935. Both are below 2\ :sup:`15`
-= 32,768, so neither can wrap. ``T`` is at most 8 x 1023 and takes 13 bits.
+at most ``s2`` plus that bid's epsilon, and ``s2`` is at most ``cut + P``
+where ``P`` is the highest price before the bid. So after 24 bids no price
+exceeds the highest starting price plus 24 times the cut plus the 24
+epsilons. At a cut of 1023 and an ``eps`` of 15 the start is at most 1023,
+the cuts add 24,552 and the epsilons add 4 x 15 x (1 + 2 + 4 + 8 + 16 + 32)
+= 3,780, so no price exceeds 29,355 and ``v`` stays below
+1023 + 29,355 = 30,378. Both are below 2\ :sup:`15` = 32,768, so neither can
+wrap. The lane loads 1023 less each column's lowest cost rather than the cut
+less it. That adds the same 1023 - cut to every price, which changes no bid,
+and keeps the start within the same 1023. The epsilon register takes 9 bits
+(15 << 5 = 480). ``T`` is at most 8 x 1023 and takes 13 bits.
 
 **Points.** Every occupied row i that holds column j in the best table with
 ``cost[i][j] < cut`` gives a point, rows in order, one per cycle::
@@ -315,9 +357,10 @@ highest price before the bid. So after t bids no price exceeds
     weak = (2 * cost[i][j] >= cut)
 
 **Cycle budget.** Load at most 5 cycles, fill one row of costs per cycle for
-occupied rows only (at most 8), auction at most 48, output at most 8, and
-control, for at most 80 cycles a full group. A group with one front cluster
-takes at most 20 cycles.
+occupied rows only (at most 8), one cycle to load the starting prices, auction
+at most 48, output at most 8, and control, for at most 80 cycles a full
+group. A group with one front cluster takes at most 20 cycles. A one-cluster
+group is never a short group, since it has at most one row that can pair.
 
 Output
 ------
@@ -411,6 +454,18 @@ each memory and port [13:0]: front banks q0 to q3 [3:0], back banks q0 to q3
 [7:4], front FIFO ports A and B [9:8], back FIFO ports A and B [11:10], point
 FIFO ports A and B [13:12]. The bits stay until the next run or ``rst_n``.
 
+The status crosses to ``tck`` as one word. Whenever the controller's word
+differs from its holding register and the TAP has acknowledged the last
+copy, the controller loads the holding register and toggles a request. The
+TAP loads the whole word once the request has passed its two-flop
+synchronizer, and returns the request as its acknowledge through a two-flop
+synchronizer on the core clock. The holding register is stable for two
+``tck`` edges before the TAP loads it, so a read always returns a word that
+the controller held. Once a run has started, exactly one of running and done
+is set in every read. A read lags the controller by at most two handshakes
+of about three ``tck`` periods each, so done can be read within 1 us of the
+end of a run.
+
 JTAG TAP
 ========
 
@@ -436,8 +491,11 @@ pin. Capture-IR loads ``0001``.
      - BYPASS
      - 1 bit, captures 0
 
-``tdo`` changes on the falling edge of ``tck`` and is enabled in Shift-IR and
-Shift-DR only.
+A new instruction takes effect on the falling edge of ``tck`` in Update-IR,
+and ``MBIST_CTRL`` starts a run on the falling edge in Update-DR, as the
+standard requires. The selected data register is therefore in place before
+the rising edge that leaves Update-IR. ``tdo`` changes on the falling edge of
+``tck`` and is enabled in Shift-IR and Shift-DR only.
 
 Scan
 ====
@@ -463,6 +521,12 @@ pads are shared.
 
 In test mode the lane clock gates are enabled by scan enable, and the
 dual-port macros' clock muxes keep their functional selection.
+
+The TAP's flops stay off the chains, and with them every falling-edge flop
+of the design (the instruction, the BIST start toggle and ``tdo``), so no
+chain needs a lockup latch or an ordering rule for a falling edge. The BIST
+status holding register and its acknowledge synchronizer run on
+``clk_core`` and are on the chains like every other core flop.
 
 Implementation
 ==============
@@ -575,16 +639,16 @@ Budgets
        fits one half-bank (256 words of two clusters) even if every cluster
        lands in one quarter
    * - full group
-     - load 5 + fill 8 + auction 24 x 2 + output 8 + control <= 80 cycles;
-       the lane takes 70 at most, so three lanes give
-       3 x 120.24 MHz / 70 = 5.15 M groups/s, against 20.04 M / 8 = 2.5 M
+     - load 5 + fill 8 + start 1 + auction 24 x 2 + output 8 + control <= 80
+       cycles; the lane takes 72 at most (lane testbench), so three lanes give
+       3 x 120.24 MHz / 72 = 5.01 M groups/s, against 20.04 M / 8 = 2.5 M
        full groups/s at the full input rate
    * - one-cluster frame
      - with 8-strip regions a frame holds 128 one-cluster groups, 129 words a
        side, which arrive in 129 x 6 = 774 core cycles
    * - one-cluster group
      - at most 16 cycles a lane with three lanes (128 x 16 / 3 = 683 of 774
-       cycles) and 20 with four; the lane takes 8
+       cycles) and 20 with four; the lane takes 9 (lane testbench)
    * - ``LANES``
      - the first synthesis put a lane near 16,000 cells, against 5,500 in the
        plan's estimate; three lanes hold every budget above, so ``LANES`` = 3
@@ -659,15 +723,25 @@ Clocking
 
 The core tree drives the registers and the functional and BIST clock pins of
 the 11 SRAMs. The SRAM clock pins are tapped 0.5 ns ahead of the register
-sinks, which adds to the read path's margin and covers the SRAM input hold. Each
-lane has its own clock gate. The I/O-side clock pins of the dual-port
-macros (``A_CLK`` of the cluster FIFOs, ``B_CLK`` of the point FIFO) go
-through a clock mux that selects ``clk_core`` in BIST. The I/O tree runs from
+sinks, which adds to the read path's margin and covers the SRAM input hold.
+
+Each lane has its own clock gate, and the lane clock stops while the lane is
+idle. The gate is open in the cycle that carries the lane's ``load_start`` and
+in every cycle in which the lane shows ``busy``. Its latch takes the enable
+while ``clk_core`` is low, so the lane clock rises at the end of each such
+cycle. ``busy`` falls at the edge that ends the first cycle in which the
+lane's output stage is empty and no point is pending, and from the next cycle
+until the next ``load_start`` the lane gets no clock edge. In test mode scan
+enable also opens the gate.
+
+The I/O-side clock pins of the dual-port macros (``A_CLK`` of the cluster
+FIFOs, ``B_CLK`` of the point FIFO) follow ``clk_io`` in every functional mode
+and go through a clock mux that selects ``clk_core`` in BIST. The I/O tree runs from
 its north pad down a trunk to the west, east and south port registers and the
 FIFOs' I/O-side pins, at most 3.5 ns from the pad. The TAP has its own small
 tree on ``tck``. Crossings are FIFO pointers in Gray code through two-flop
-synchronizers, the reset release, the BIST start toggle and the BIST status,
-which is held stable while the TAP reads it.
+synchronizers, the reset release, the BIST start toggle, and the BIST status
+word, which is held under a request and acknowledge handshake (Memory BIST).
 
 The clock tree stage builds the trees with the SRAM clock pins taken off the
 core net, then puts each pin on the nearest net of the ungated register tree
@@ -680,10 +754,227 @@ taps, because a stopped lane would stop the SRAM.
 RTL freeze
 ==========
 
-The RTL is frozen with the first routed sign-off run. The runs on the routed
-chip called for no RTL change, so the RTL that the outline above was
-computed from is the frozen RTL. From the freeze on, an RTL change needs a
-reason from a report, a review finding or a failing test, and its commit
-message names that reason. The outline stays fixed after the freeze, so a
-change that grows the netlist raises the utilization instead of moving the
-pad ring.
+The RTL is frozen with the first routed sign-off run, and the outline above
+was computed from that RTL. From the freeze on, an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit message
+names that reason. The outline stays fixed after the freeze, so a change that
+grows the netlist raises the utilization instead of moving the pad ring.
+
+Three changes have been made since the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - change
+     - reason
+     - RTL and tests
+   * - auction start rule (Lanes)
+     - Review finding R8: unbalanced 8x6 groups stopped at the 24-iteration
+       limit in 99% of modelled cases and found 54.0% of true pairs, against
+       70.0% for the cheapest assignment.
+     - ``lane_auction`` keeps the row and column flags and the column minima
+       during the fill, starts one cycle after it, and doubles epsilon;
+       ``lane_cost_row`` hands out its below-cut flags. The model adopts the
+       rule, the vectors are regenerated, and the lane testbench plays 300
+       8x6 groups drawn by the model.
+   * - BIST status crossing (Memory BIST)
+     - The 16 status bits crossed to ``tck`` through separate two-flop
+       synchronizers, so a read at the end of a run could see running and
+       done both set or both clear.
+     - ``mbist_controller`` holds the word and toggles a request;
+       ``jtag_tap`` synchronizes the request alone, loads the word and
+       returns an acknowledge. The BIST unit testbench reads the TAP's word
+       in every ``tck`` cycle, with each crossing wire delayed by up to one
+       core period and a ``tck`` edge placed inside the skew at the end of
+       each run. On the frozen RTL it failed
+       (``FAIL MBIST_STATUS read c024 at 428799000, not a word the controller
+       held``, three of 8,605 reads); it passes on the changed RTL.
+   * - TAP update edge (JTAG TAP)
+     - A new instruction took effect on the rising ``tck`` edge after
+       Update-IR, half a cycle later than the standard requires, and the
+       ``MBIST_CTRL`` update likewise after Update-DR.
+     - ``jtag_tap`` updates the instruction and the start toggle on the
+       falling edge in Update-IR and Update-DR. The TAP unit testbench checks
+       both at the rising edge that leaves each state (it fails 10 checks with
+       rising-edge updates) and captures ``MBIST_STATUS`` by the shortest path
+       after Update-IR.
+
+The cells per module before and after these changes come from a quick
+hierarchical synthesis with the flow's slow-corner Liberty, ``synth``,
+``dfflibmap`` and ``abc`` in Yosys after ``read_slang --keep-hierarchy``,
+run on the frozen RTL and on the changed RTL with the script below, with the
+files of ``design.json`` in order and ``stat -liberty`` on the same Liberty.
+It is not the flow's synthesis,
+whose totals are larger, and modules whose RTL did not change move by up to
+185 cells between the two runs, which is the spread of the mapping.
+
+::
+
+    read_liberty -lib <kit>/sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty -lib <kit>/sg13g2_io_slow_1p08V_3p0V_125C.lib
+    read_liberty -lib <each SRAM's slow Liberty>
+    read_slang -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top ossining_chip <files>
+    setattr -unset init
+    hierarchy -check -top ossining_chip
+    synth -top ossining_chip
+    setattr -unset init
+    dfflibmap -liberty <kit>/sg13g2_stdcell_slow_1p08V_125C.lib
+    abc -liberty <kit>/sg13g2_stdcell_slow_1p08V_125C.lib
+    opt_clean
+    stat -liberty <kit>/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.. list-table:: Cells per module, all instances
+   :header-rows: 1
+
+   * - module
+     - instances
+     - frozen
+     - changed
+     - difference
+   * - ``bank_writer``
+     - 2
+     - 1,632
+     - 1,540
+     - -92
+   * - ``clock_gate``
+     - 3
+     - 3
+     - 3
+     - 0
+   * - ``clock_mux``
+     - 3
+     - 3
+     - 3
+     - 0
+   * - ``cluster_fifo``
+     - 2
+     - 672
+     - 672
+     - 0
+   * - ``config_regs``
+     - 1
+     - 1,103
+     - 1,103
+     - 0
+   * - ``frame_control``
+     - 1
+     - 1,528
+     - 1,547
+     - +19
+   * - ``group_dispatch``
+     - 1
+     - 10,046
+     - 9,861
+     - -185
+   * - ``input_port``
+     - 2
+     - 114
+     - 114
+     - 0
+   * - ``jtag_tap``
+     - 1
+     - 222
+     - 266
+     - +44
+   * - ``lane_auction``
+     - 3
+     - 20,855
+     - 23,797
+     - +2942
+   * - ``lane_cost_row``
+     - 3
+     - 8,232
+     - 8,181
+     - -51
+   * - ``lane_point_builder``
+     - 3
+     - 3,270
+     - 3,270
+     - 0
+   * - ``match_lane``
+     - 3
+     - 9,042
+     - 9,042
+     - 0
+   * - ``mbist_controller``
+     - 1
+     - 338
+     - 402
+     - +64
+   * - ``ossining_chip``
+     - 1
+     - 76
+     - 76
+     - 0
+   * - ``ossining_core``
+     - 1
+     - 37
+     - 37
+     - 0
+   * - ``output_collector``
+     - 1
+     - 520
+     - 520
+     - 0
+   * - ``output_port``
+     - 1
+     - 89
+     - 89
+     - 0
+   * - ``overlap_crossbar``
+     - 1
+     - 2,484
+     - 2,484
+     - 0
+   * - ``point_fifo``
+     - 1
+     - 327
+     - 334
+     - +7
+   * - ``reset_ctrl``
+     - 1
+     - 3
+     - 3
+     - 0
+   * - ``reset_sync``
+     - 3
+     - 9
+     - 9
+     - 0
+   * - ``sram_1p512x64``
+     - 8
+     - 576
+     - 576
+     - 0
+   * - ``sram_2p256x32``
+     - 2
+     - 150
+     - 150
+     - 0
+   * - ``sram_2p512x32``
+     - 1
+     - 75
+     - 75
+     - 0
+   * - ``status_regs``
+     - 1
+     - 962
+     - 962
+     - 0
+   * - ``sync_2ff``
+     - 10
+     - 148
+     - 120
+     - -28
+   * - total
+     -
+     - 62,516
+     - 65,236
+     - +2,720
+
+The auction start costs about 980 cells a lane, against 300 to 400 in the
+first estimate, and adds 25,300 um2 of cell area (1,050,185 to 1,075,513 um2
+in the same runs), which would take the core utilization from 52.9% to about
+53.4%. The status handshake and the TAP edge add about 80 cells, since the 16
+status synchronizers give way to one in each direction.

@@ -140,21 +140,20 @@ def full_group_frame(rng):
     return pairs
 
 
-def ghost_heavy_group(rng, region, settings):
-    """Eight fronts and eight backs of nearly equal charge on one crossing whose auction runs
-    into the 24-iteration limit."""
-    while True:
+def unbalanced_group(rng, region, ghost_heavy):
+    """Eight fronts and six of their partners, all on one crossing with nearly one charge, or
+    spread like the workload's full groups. Returns the pairs and the two fronts left alone."""
+    if ghost_heavy:
         charge = rng.randint(70, 120)
         time = rng.randint(0, 1023)
         pairs = []
         for strip in range(8):
             centroid = 4 * (8 * region + strip) + rng.randint(0, 3)
             pairs.append(pair(rng, centroid, time, charge=charge, spread=2))
-        fronts = [model.Cluster(*front, 0) for front, _ in pairs]
-        backs = sorted((model.Cluster(*back, 0) for _, back in pairs), key=lambda c: c.centroid)
-        _, iterations, at_limit = model.solve_group(fronts, backs, settings)
-        if iterations == model.AUCTION_LIMIT and at_limit:
-            return pairs
+    else:
+        pairs = full_group(rng, region)
+    kept = sorted(rng.sample(range(8), 6))
+    return [pairs[i] for i in kept], [pairs[i][0] for i in range(8) if i not in kept]
 
 
 # cases
@@ -341,7 +340,6 @@ def case_order(rng):
 
 def case_auction(rng):
     streams = Streams()
-    settings = list(model.SETTING_RESET)
 
     # front charges 100, 100, 110 against back 100, 100, one crossing, region 96 to 103
     fronts = [(4 * 100, 100, 500), (4 * 101, 100, 500), (4 * 102, 110, 500)]
@@ -351,12 +349,15 @@ def case_auction(rng):
                   and not 4 * 88 <= p[1][0] < 4 * 112]
     streams.frame(1, list(zip(fronts[:2], backs)) + background, front_noise=fronts[2:])
 
-    # ghost-heavy full groups in every fourth region
+    # 8x6 groups in every fourth region, ghost-heavy in frame 2, spread in frame 3
     for number in (2, 3):
         pairs = []
+        alone = []
         for region in range(number % 2, STRIPS // 8, 4):
-            pairs += ghost_heavy_group(rng, region, settings)
-        streams.frame(number, pairs)
+            kept, fronts_alone = unbalanced_group(rng, region, number == 2)
+            pairs += kept
+            alone += fronts_alone
+        streams.frame(number, pairs, front_noise=alone)
 
     pairs, front_noise, back_noise = uniform_frame(rng, clusters=40, true_pairs=36)
     streams.frame(4, pairs, front_noise, back_noise)
@@ -534,6 +535,41 @@ def case_counters(rng):
     return streams
 
 
+def case_cutwrite(rng):
+    """A short frame with a cut write opens in the slot of the oldest frame while a lane still
+    matches that frame's last group."""
+    streams = Streams()
+
+    # frame 1: one full group of 8 fronts and 8 backs at costs 25 to 120, and back noise far
+    # above it so that the back marker, and with it the matching, comes after every front word
+    region = 20
+    time = 400
+    pairs = []
+    for strip in range(8):
+        charge = rng.randint(60, 120)
+        front = (4 * (8 * region + strip) + rng.randint(0, 3), charge, time + rng.randint(0, 1))
+        back_centroid = clamp(front[0] + rng.randint(-16, 16), 0, CENTROIDS - 1)
+        back = (back_centroid, clamp(charge + rng.choice((-1, 1)) * rng.randint(25, 120), 1, 255),
+                time + rng.randint(0, 1))
+        pairs.append((front, back))
+    back_noise = [(4 * rng.randint(8 * region + 40, 1000), rng.randint(12, 45), rng.randint(0, 1023))
+                  for _ in range(24)]
+    streams.frame(1, pairs, back_noise=back_noise)
+
+    # frame 2: one pair at cost 50
+    streams.frame(2, [((4 * 300 + 1, 100, 50), (4 * 301 + 2, 150, 50))])
+
+    # frame 3: the cut write, a pair under the new cut and one over it
+    streams.front_write(COST_CUT, 20)
+    streams.frame(3, [((4 * 500, 100, 60), (4 * 501, 110, 60)),
+                      ((4 * 600, 100, 70), (4 * 601, 150, 70))])
+
+    # frame 4 keeps the new cut
+    streams.frame(4, [((4 * 700, 100, 80), (4 * 700 + 2, 115, 80)),
+                      ((4 * 800, 100, 90), (4 * 800 + 2, 140, 90))])
+    return streams
+
+
 CASES = {
     "smoke": (case_smoke, 101, "three small frames at reset settings"),
     "workload": (case_workload, 102, "24 one-cluster frames, then 4 full-group frames"),
@@ -545,7 +581,7 @@ CASES = {
     "dense": (case_dense, 107, "10 fronts and 3 backs in one region, a back in two windows"),
     "samequarter": (case_samequarter, 108, "6 full frames with every cluster in quarter 2"),
     "order": (case_order, 109, "out-of-order clusters, 513 clusters in one quarter on each side"),
-    "auction": (case_auction, 110, "the F1/F2/F3 group and ghost-heavy groups at 24 iterations"),
+    "auction": (case_auction, 110, "the F1/F2/F3 group and 8x6 groups, ghost-heavy and spread"),
     "gainskew": (case_gainskew, 111, "back gain of quarter 1 written right after marker 2"),
     "corners": (case_corners, 112, "pairs at both ends of the crossing range and time window"),
     "cutting": (case_cutting, 113, "consecutive regions of 9 to 16 fronts at every width"),
@@ -553,6 +589,8 @@ CASES = {
     "trailers": (case_trailers, 115, "six front frames in a row closed by unexpected markers"),
     "passed": (case_passed, 116, "front marker 12 lost, back 12 and 13 freed by front 14"),
     "counters": (case_counters, 117, "every status counter above zero"),
+    "cutwrite": (case_cutwrite, 118, "a cut write in a short frame that opens while a lane "
+                                     "still matches the oldest frame"),
 }
 
 

@@ -238,8 +238,8 @@ def doubling_epsilon(epsilon, cut, iteration):
 SPECIFIED_AUCTION = AuctionRule(specified_start, specified_epsilon)
 PROPOSED_AUCTION = AuctionRule(short_group_start, doubling_epsilon)
 
-# Switch to PROPOSED_AUCTION once the specification adopts it.
-AUCTION_RULE = SPECIFIED_AUCTION
+# The specification's rule (Lanes, Auction)
+AUCTION_RULE = PROPOSED_AUCTION
 
 
 def auction(cost, rows, cut, epsilon, best_table=True, rule=None):

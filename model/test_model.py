@@ -82,8 +82,9 @@ def test_best_table_keeps_f1_f2():
     settings = list(model.SETTING_RESET)
     fronts = [Cluster(400, 100, 500, 1), Cluster(404, 100, 500, 2), Cluster(408, 110, 500, 3)]
     backs = [Cluster(402, 100, 500, 0), Cluster(410, 100, 500, 0)]
-    best, iterations, at_limit = model.solve_group(fronts, backs, settings)
-    last, _, _ = model.solve_group(fronts, backs, settings, best_table=False)
+    specified = model.SPECIFIED_AUCTION
+    best, iterations, at_limit = model.solve_group(fronts, backs, settings, rule=specified)
+    last, _, _ = model.solve_group(fronts, backs, settings, best_table=False, rule=specified)
     assert iterations == 24 and at_limit
     assert sorted(row for row, _, _ in best) == [0, 1]
     assert 2 in [row for row, _, _ in last]
@@ -121,15 +122,15 @@ def test_epsilon_zero_acts_as_one():
     assert model.solve_group(fronts, backs, settings) == reference
 
 
-def test_default_auction_is_the_specified_one():
-    assert model.AUCTION_RULE is model.SPECIFIED_AUCTION
+def test_default_auction_is_the_proposed_one():
+    assert model.AUCTION_RULE is model.PROPOSED_AUCTION
 
 
 def test_proposed_auction_settles_a_ghost_8x6_group():
     settings = list(model.SETTING_RESET)
     fronts = [Cluster(4 * 160 + 4 * i, 100 + i % 2, 500, i) for i in range(8)]
     backs = [Cluster(4 * 161 + 4 * j, 100, 500, 0) for j in range(6)]
-    specified = model.solve_group(fronts, backs, settings)
+    specified = model.solve_group(fronts, backs, settings, rule=model.SPECIFIED_AUCTION)
     proposed = model.solve_group(fronts, backs, settings, rule=model.PROPOSED_AUCTION)
     assert specified[1] == 24 and specified[2]
     assert proposed[1] < 24 and not proposed[2]

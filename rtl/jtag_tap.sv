@@ -1,7 +1,10 @@
 // IEEE 1149.1 TAP with a 4-bit instruction register, IDCODE, BYPASS and the
-// two BIST registers. A start request crosses to the core as a toggle, and the
-// BIST status comes back through a synchronizer on tck. tdo and its enable
-// change on the falling edge of tck.
+// two BIST registers. A start request crosses to the core as a toggle. The
+// BIST status comes back as a word that the core holds while its request
+// toggle is unacknowledged, and the TAP loads it once the toggle has passed
+// its synchronizer. The instruction and the BIST start update on the falling
+// edge of tck in Update-IR and Update-DR, and tdo and its enable change on the
+// falling edge too.
 module jtag_tap (
   input  logic        tck,
   input  logic        rst_n,
@@ -11,8 +14,10 @@ module jtag_tap (
   output logic        tdo_enable,
   // MBIST_CTRL: toggles once per accepted start
   output logic        bist_start_toggle,
-  // MBIST_STATUS, from the core domain, stable while read
-  input  logic [15:0] bist_status
+  // MBIST_STATUS, from the core domain, held while the request is open
+  input  logic [15:0] bist_status,
+  input  logic        bist_status_request,
+  output logic        bist_status_ack
 );
 
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -45,6 +50,7 @@ module jtag_tap (
   logic [3:0]  instruction;
   logic [31:0] dr_shift;
   logic [15:0] status_tck;
+  logic        status_request;
 
   // State machine
   always_comb begin
@@ -81,29 +87,47 @@ module jtag_tap (
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
       ir_shift <= 4'b0000;
-      instruction <= IR_IDCODE;
     end else begin
       case (state)
-        TEST_LOGIC_RESET: instruction <= IR_IDCODE;
-        CAPTURE_IR:       ir_shift <= IR_CAPTURE;
-        SHIFT_IR:         ir_shift <= {tdi, ir_shift[3:1]};
-        UPDATE_IR:        instruction <= ir_shift;
-        default:          ;
+        CAPTURE_IR: ir_shift <= IR_CAPTURE;
+        SHIFT_IR:   ir_shift <= {tdi, ir_shift[3:1]};
+        default:    ;
       endcase
     end
   end
 
+  always_ff @(negedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
+    end
+  end
+
   // BIST status into the tck domain
-  // The status bits only change at the start and end of a run and as fail
-  // bits are set, so a plain two-flop synchronizer per bit is enough.
+  // Only the request toggle is synchronized. The word behind it has been
+  // stable for two tck edges when the toggle arrives, so it is loaded as a
+  // whole and never shows a mix of two values.
   sync_2ff #(
-    .WIDTH(16)
+    .WIDTH(1)
   ) u_status_sync (
     .clk(tck),
     .rst_n(rst_n),
-    .d(bist_status),
-    .q(status_tck)
+    .d(bist_status_request),
+    .q(status_request)
   );
+
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      status_tck <= '0;
+      bist_status_ack <= 1'b0;
+    end else if (status_request != bist_status_ack) begin
+      status_tck <= bist_status;
+      bist_status_ack <= status_request;
+    end
+  end
 
   // Data registers
   // One shift register serves every instruction. tdi enters at the top bit
@@ -129,7 +153,7 @@ module jtag_tap (
   // BIST start
   // The toggle is cleared by rst_n only. Clearing it in Test-Logic-Reset
   // would look like a start request to the core.
-  always_ff @(posedge tck or negedge rst_n) begin
+  always_ff @(negedge tck or negedge rst_n) begin
     if (!rst_n) begin
       bist_start_toggle <= 1'b0;
     end else if ((state == UPDATE_DR) && (instruction == IR_MBIST_CTRL) && dr_shift[0]) begin

@@ -6,7 +6,9 @@
 // second minimum and the winner's cost, which the next bid cycle adds with
 // epsilon and writes back. Each table change is costed in the following cycle,
 // and the cheapest table seen is kept as the best table, from which the points
-// are taken.
+// are taken. A group with fewer columns than rows that can pair starts with
+// every row bidding (empty rows at the cut) and each column priced at the cut
+// less its lowest cost, and epsilon doubles after every fourth bid.
 module lane_auction (
   input  logic            clk,
   input  logic            rst_n,
@@ -14,6 +16,7 @@ module lane_auction (
   input  logic            fill_write,
   input  logic [7:0]      fill_row,
   input  logic [7:0][9:0] fill_cost,
+  input  logic [7:0]      fill_pairs,
   input  logic            start,
   input  logic [7:0]      occupied,
   input  logic [9:0]      cost_cut,
@@ -25,6 +28,7 @@ module lane_auction (
 );
 
   localparam logic [4:0] ITERATION_LIMIT = 5'd24;
+  localparam int STEP_BITS = 9;
 
   // Lowest set bit
   function automatic logic [7:0] lowest_row(logic [7:0] rows);
@@ -50,6 +54,27 @@ module lane_auction (
     sum_at_most = $signed(difference) >= 16'sd0;
   endfunction
 
+  // Population count of eight flags
+  function automatic logic [3:0] count_ones(logic [7:0] flags);
+    count_ones = '0;
+    for (int i = 0; i < 8; i++) begin
+      count_ones = count_ones + {3'd0, flags[i]};
+    end
+  endfunction
+
+  // Launch
+  // The auction starts one cycle after the fill ends, when the last row's
+  // flags and column minimum are in their registers.
+  logic launch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      launch <= 1'b0;
+    end else begin
+      launch <= start && !clear;
+    end
+  end
+
   // Cost matrix
   logic [7:0][7:0][9:0] cost;
 
@@ -65,6 +90,33 @@ module lane_auction (
     end
   end
 
+  // Rows and columns that can pair
+  logic [7:0] row_pairs;
+  logic [7:0] column_pairs;
+  logic       short_start;
+  logic       short_group;
+  logic [7:0] bidding;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_pairs <= '0;
+      column_pairs <= '0;
+    end else if (clear) begin
+      row_pairs <= '0;
+      column_pairs <= '0;
+    end else if (fill_write) begin
+      for (int r = 0; r < 8; r++) begin
+        if (fill_row[r]) begin
+          row_pairs[r] <= fill_pairs != 8'd0;
+        end
+      end
+      column_pairs <= column_pairs | fill_pairs;
+    end
+  end
+
+  assign short_group = (column_pairs != 8'd0) && (count_ones(column_pairs) < count_ones(row_pairs));
+  assign bidding = short_start ? 8'hFF : occupied;
+
   // Sequencing
   logic       running;
   logic       merge_phase;
@@ -76,11 +128,14 @@ module lane_auction (
   logic       bid;
   logic       merge;
 
-  assign open_rows = occupied & ~held;
+  assign open_rows = bidding & ~held;
   assign stop = (open_rows == 8'd0) || (iterations == ITERATION_LIMIT);
   assign bid = running && !merge_phase && !stop;
   assign done = running && !merge_phase && stop;
   assign merge = running && merge_phase;
+
+  // Epsilon of the current bid, doubled after bids 4, 8, 12, 16 and 20
+  logic [STEP_BITS-1:0] step;
 
   // Bid cycle: cost row, values, first level
   // A column whose price is still pending takes the carry-save pair of the
@@ -105,18 +160,26 @@ module lane_auction (
 
   assign second_term = {1'b0, pending_second};
   assign cost_negated = ~{6'd0, update_cost};
-  assign step_term = {12'd0, epsilon};
+  assign step_term = {{(16 - STEP_BITS){1'b0}}, step};
   assign pending_sum = second_term ^ cost_negated ^ step_term;
   assign pending_carry = {(second_term[14:0] & cost_negated[14:0]) | (second_term[14:0] & step_term[14:0]) | (cost_negated[14:0] & step_term[14:0]), 1'b1};
+
+  // An empty row bids with the cut in every column. Its cost registers are
+  // never filled, so they are left out of the select.
+  logic       bidder_empty;
+  logic [9:0] empty_cost;
+
+  assign bidder_empty = (bidder & ~occupied) != 8'd0;
+  assign empty_cost = bidder_empty ? cost_cut : 10'd0;
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
       logic [15:0] cost_term;
       logic [15:0] price_term;
       logic [15:0] carry_term;
-      row_cost[j] = 10'd0;
+      row_cost[j] = empty_cost;
       for (int r = 0; r < 8; r++) begin
-        if (bidder[r]) begin
+        if (bidder[r] && occupied[r]) begin
           row_cost[j] = row_cost[j] | cost[r][j];
         end
       end
@@ -312,7 +375,7 @@ module lane_auction (
     end
   end
 
-  assign open_loser = loser & occupied & held & rows_below_first;
+  assign open_loser = loser & bidding & held & rows_below_first;
   assign next_bidder = (open_loser != 8'd0) ? open_loser : first_other_open;
 
   // Auction state
@@ -335,6 +398,8 @@ module lane_auction (
       update_pending <= 1'b0;
       update_column <= '0;
       update_cost <= '0;
+      short_start <= 1'b0;
+      step <= '0;
     end else if (clear) begin
       running <= 1'b0;
       merge_phase <= 1'b0;
@@ -344,10 +409,31 @@ module lane_auction (
       held <= '0;
       bidder <= '0;
       update_pending <= 1'b0;
+      short_start <= 1'b0;
     end else begin
-      if (start) begin
+      // Starting prices
+      // The fill keeps 1023 less each column's lowest cost in the price
+      // registers. That is the cut less the lowest cost plus 1023 less the
+      // cut in every column, and the auction only compares prices with each
+      // other, so the common term needs no subtraction.
+      if (fill_write) begin
+        for (int c = 0; c < 8; c++) begin
+          if (~fill_cost[c] > price[c][9:0]) begin
+            price[c] <= {5'd0, ~fill_cost[c]};
+          end
+        end
+      end
+
+      if (launch) begin
         running <= 1'b1;
-        bidder <= lowest_row(occupied);
+        short_start <= short_group;
+        step <= {{(STEP_BITS - 4){1'b0}}, epsilon};
+        if (short_group) begin
+          bidder <= 8'd1;
+        end else begin
+          bidder <= lowest_row(occupied);
+          price <= '0;
+        end
       end
       if (done) begin
         running <= 1'b0;
@@ -356,6 +442,9 @@ module lane_auction (
         merge_phase <= 1'b1;
       end
       update_pending <= 1'b0;
+      if (update_pending && (iterations[1:0] == 2'd0) && (iterations != ITERATION_LIMIT)) begin
+        step <= step << 1;
+      end
 
       // Pending price, written in the cycle after its merge
       price_pending <= '0;
@@ -415,7 +504,7 @@ module lane_auction (
       best_total <= '0;
       best_point <= '0;
     end else begin
-      if (start) begin
+      if (launch) begin
         owner_cost <= {8{cost_cut}};
       end
 

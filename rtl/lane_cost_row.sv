@@ -9,7 +9,8 @@ module lane_cost_row
   input  logic [9:0]          time_window,
   input  logic signed [7:0]   offset_low,
   input  logic signed [7:0]   offset_high,
-  output logic [7:0][9:0]     cost
+  output logic [7:0][9:0]     cost,
+  output logic [7:0]          pairs
 );
 
   // Time fields
@@ -101,7 +102,8 @@ module lane_cost_row
       // The difference is under the cut when it is in both directions
       below_cut[j] = negative_sum(front_charge, ~back_charge[j], ~cut, 2) && negative_sum(back_charge[j], ~front_charge, ~cut, 2);
 
-      if (in_window[j] && below_cut[j]) begin
+      pairs[j] = in_window[j] && below_cut[j];
+      if (pairs[j]) begin
         cost[j] = {1'b0, charge_difference[j]};
       end else begin
         cost[j] = cost_cut;

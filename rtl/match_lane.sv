@@ -128,6 +128,7 @@ module match_lane
   logic [7:0]      fill_left;
   lane_cluster_t   fill_front;
   logic [7:0][9:0] fill_cost;
+  logic [7:0]      fill_pairs;
 
   function automatic logic [7:0] lowest_row(logic [7:0] rows);
     return rows & (~rows + 8'd1);
@@ -152,7 +153,8 @@ module match_lane
     .time_window(header.time_window),
     .offset_low(header.offset_low),
     .offset_high(header.offset_high),
-    .cost(fill_cost)
+    .cost(fill_cost),
+    .pairs(fill_pairs)
   );
 
   assign fill_last = (state == FILL) && (fill_left == 8'd0);
@@ -170,6 +172,7 @@ module match_lane
     .fill_write(state == FILL),
     .fill_row(fill_row),
     .fill_cost(fill_cost),
+    .fill_pairs(fill_pairs),
     .start(auction_start),
     .occupied(front_occupied),
     .cost_cut(header.cost_cut),

@@ -10,6 +10,8 @@ module mbist_controller (
   // From the TAP, tck domain
   input  logic        start_toggle,
   output logic [15:0] status,
+  output logic        status_request,
+  input  logic        status_ack,
   // Functional reset hold and clock mux select
   output logic        func_hold,
   output logic        bist_mode,
@@ -366,6 +368,31 @@ module mbist_controller (
     end
   end
 
-  assign status = {running, done, fail};
+  // Status word for the TAP
+  // A new word is taken only once the TAP has acknowledged the last one, so
+  // the word never changes while the TAP may be loading it.
+  logic [15:0] status_live;
+  logic        status_ack_sync;
+
+  assign status_live = {running, done, fail};
+
+  sync_2ff #(
+    .WIDTH(1)
+  ) u_status_ack_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(status_ack),
+    .q(status_ack_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status <= '0;
+      status_request <= 1'b0;
+    end else if ((status_request == status_ack_sync) && (status_live != status)) begin
+      status <= status_live;
+      status_request <= ~status_request;
+    end
+  end
 
 endmodule

@@ -64,6 +64,8 @@ module ossining_core
   logic        bist_mode_functional;
   logic        bist_clear;
   logic [15:0] bist_status;
+  logic        bist_status_request;
+  logic        bist_status_ack;
   logic        bist_start_toggle;
 
   logic        bank_bist_en;
@@ -790,7 +792,9 @@ module ossining_core
     .tdo(tdo),
     .tdo_enable(tdo_enable),
     .bist_start_toggle(bist_start_toggle),
-    .bist_status(bist_status)
+    .bist_status(bist_status),
+    .bist_status_request(bist_status_request),
+    .bist_status_ack(bist_status_ack)
   );
 
   mbist_controller u_mbist_controller (
@@ -798,6 +802,8 @@ module ossining_core
     .rst_n(rst_core_n),
     .start_toggle(bist_start_toggle),
     .status(bist_status),
+    .status_request(bist_status_request),
+    .status_ack(bist_status_ack),
     .func_hold(func_hold),
     .bist_mode(bist_mode),
     .bank_en(bank_bist_en),

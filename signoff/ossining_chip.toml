@@ -82,8 +82,13 @@ reason = "BIST start request from the TAP, a toggle that the core detects after 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_mbist_controller.running", "u_core.u_mbist_controller.done", "u_core.u_mbist_controller.fail"]
-reason = "BIST status bits into the TAP; each changes only at the start or end of a run or when a fail bit sets, and is read long after"
+from = ["u_core.u_mbist_controller.status_request", "u_core.u_jtag_tap.bist_status_ack"]
+reason = "BIST status handshake: the request toggle enters the TAP and the acknowledge toggle enters the core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_mbist_controller.status"]
+reason = "BIST status word, which the core holds while its request is unacknowledged; the TAP loads it as a whole only when the synchronized request differs from its acknowledge, so no read sees bits of two words"
 
 [[crossing]]
 scheme = "reset"

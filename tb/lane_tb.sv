@@ -33,6 +33,7 @@ module lane_tb;
     int         iterations;
     bit         overflow;
     bit         best_differs;
+    int         best_columns [8];
 
     function new();
       tag = 2'd0;
@@ -106,6 +107,11 @@ module lane_tb;
       int loser;
       int difference;
       int width;
+      int rows_pairing;
+      int columns_pairing;
+      int column_minimum [8];
+      bit short_start;
+      bit bidding [8];
 
       step = (epsilon == 0) ? 1 : epsilon;
       for (int i = 0; i < 8; i++) begin
@@ -127,13 +133,35 @@ module lane_tb;
         end
       end
 
+      // Short-group start
+      rows_pairing = 0;
+      columns_pairing = 0;
+      for (int i = 0; i < 8; i++) begin
+        bit pairs = 1'b0;
+        for (int j = 0; j < 8; j++) begin
+          pairs |= front_used[i] && (cost[i][j] < cut);
+        end
+        rows_pairing += pairs ? 1 : 0;
+      end
       for (int j = 0; j < 8; j++) begin
-        price[j] = 0;
+        column_minimum[j] = cut;
+        for (int i = 0; i < 8; i++) begin
+          if (cost[i][j] < column_minimum[j]) begin
+            column_minimum[j] = cost[i][j];
+          end
+        end
+        columns_pairing += (column_minimum[j] < cut) ? 1 : 0;
+      end
+      short_start = (columns_pairing > 0) && (columns_pairing < rows_pairing);
+
+      for (int j = 0; j < 8; j++) begin
+        price[j] = short_start ? cut - column_minimum[j] : 0;
         holder[j] = -1;
       end
       for (int i = 0; i < 8; i++) begin
         holds[i] = -1;
         best[i] = -1;
+        bidding[i] = short_start || front_used[i];
       end
       total = fronts() * cut;
       best_total = total;
@@ -143,7 +171,7 @@ module lane_tb;
       while (iterations < ITERATION_LIMIT) begin
         bidder = -1;
         for (int i = 7; i >= 0; i--) begin
-          if (front_used[i] && holds[i] < 0) begin
+          if (bidding[i] && holds[i] < 0) begin
             bidder = i;
           end
         end
@@ -167,7 +195,7 @@ module lane_tb;
             second = value[j];
           end
         end
-        price[winner] = second - cost[bidder][winner] + step;
+        price[winner] = second - cost[bidder][winner] + (step << (iterations / 4));
         if (first >= 32768 || price[winner] >= 32768) begin
           overflow = 1'b1;
         end
@@ -191,6 +219,7 @@ module lane_tb;
 
       best_differs = 1'b0;
       for (int i = 0; i < 8; i++) begin
+        best_columns[i] = best[i];
         if (best[i] != holds[i]) begin
           best_differs = 1'b1;
         end
@@ -687,7 +716,7 @@ module lane_tb;
       g.front_time[s] = 500 + s;
       g.back_used[s] = 1'b1;
       g.back_centroid[s] = 4 * 128 + 22 + 5 * s;
-      g.back_charge[s] = 130 - 2 * s;
+      g.back_charge[s] = 130 - 4 * s;
       g.back_time[s] = 502 + s;
     end
     return g;
@@ -710,6 +739,91 @@ module lane_tb;
     end
     return g;
   endfunction
+
+  // 8x6 groups drawn by the reference model
+  // Each group is a header, eight front and eight back slots, the model's
+  // result and its table, as written by model/lane_groups.py.
+  localparam int MODEL_GROUP_WORDS = 19;
+  localparam int NO_COLUMN = 15;
+
+  bit [31:0] model_words [0:16383];
+  int        model_groups;
+  int        model_groups_at_limit;
+  int        model_groups_above_optimum;
+  int        model_most_iterations;
+
+  task automatic run_model_groups();
+    lane_group g;
+    bit [31:0] header;
+    bit [31:0] result;
+    bit [31:0] columns;
+    int        base;
+    int        fronts;
+    int        backs;
+    string     name;
+
+    $readmemh("tests/cases/lane_8x6/groups.mem", model_words);
+    model_groups = int'(model_words[0]) / MODEL_GROUP_WORDS;
+    if (model_groups == 0) begin
+      $display("ERROR no groups in tests/cases/lane_8x6/groups.mem");
+      errors++;
+    end
+
+    for (int n = 0; n < model_groups; n++) begin
+      base = 1 + n * MODEL_GROUP_WORDS;
+      header = model_words[base];
+      result = model_words[base + 17];
+      columns = model_words[base + 18];
+      fronts = int'(header[7:4]);
+      backs = int'(header[3:0]);
+      name = $sformatf("model 8x6 %0d", n);
+
+      g = new();
+      g.cut = int'(header[31:22]);
+      g.epsilon = int'(header[21:18]);
+      g.region_base = 160;
+      for (int s = 0; s < fronts; s++) begin
+        g.front_used[s] = 1'b1;
+        g.front_centroid[s] = int'(model_words[base + 1 + s][29:18]);
+        g.front_charge[s] = int'(model_words[base + 1 + s][17:10]);
+        g.front_time[s] = int'(model_words[base + 1 + s][9:0]);
+      end
+      for (int s = 0; s < backs; s++) begin
+        g.back_used[s] = 1'b1;
+        g.back_centroid[s] = int'(model_words[base + 9 + s][29:18]);
+        g.back_charge[s] = int'(model_words[base + 9 + s][17:10]);
+        g.back_time[s] = int'(model_words[base + 9 + s][9:0]);
+      end
+      run_group(g, name, 1'b0, 1'b0);
+
+      // Settled within the limit, on the reference model's best table
+      if (int'(dut.u_auction.iterations) > ITERATION_LIMIT || dut.u_auction.open_rows != 8'd0) begin
+        $display("ERROR %s: stopped at %0d iterations with rows %02h open", name, dut.u_auction.iterations, dut.u_auction.open_rows);
+        errors++;
+        model_groups_at_limit++;
+      end
+      if (int'(dut.u_auction.iterations) != int'(result[31:27]) || result[26]) begin
+        $display("ERROR %s: %0d iterations, reference model %0d (limit flag %0d)", name, dut.u_auction.iterations, result[31:27], result[26]);
+        errors++;
+      end
+      if (dut.u_auction.best_total != result[25:13]) begin
+        $display("ERROR %s: best table total %0d, reference model %0d", name, dut.u_auction.best_total, result[25:13]);
+        errors++;
+      end
+      for (int r = 0; r < fronts; r++) begin
+        int model_column = int'(columns[4 * r +: 4]);
+        int lane_column = (g.best_columns[r] < 0) ? NO_COLUMN : g.best_columns[r];
+        if (lane_column != model_column) begin
+          $display("ERROR %s: row %0d holds column %0d, reference model %0d", name, r, lane_column, model_column);
+          errors++;
+        end
+      end
+      if (int'(dut.u_auction.iterations) > model_most_iterations) begin
+        model_most_iterations = int'(dut.u_auction.iterations);
+      end
+      model_groups_above_optimum += (result[25:13] > result[12:0]) ? 1 : 0;
+    end
+  endtask
 
   // Sequence
   lane_group group;
@@ -848,6 +962,13 @@ module lane_tb;
       run_group(group, $sformatf("random test_enable %0d", n), 1'b0, 1'b0);
     end
     test_enable = 1'b0;
+
+    model_groups_at_limit = 0;
+    model_groups_above_optimum = 0;
+    model_most_iterations = 0;
+    run_model_groups();
+    $display("8x6 groups from the model: %0d, %0d stopped at the limit, most iterations %0d, %0d above the cheapest assignment",
+             model_groups, model_groups_at_limit, model_most_iterations, model_groups_above_optimum);
 
     $display("groups %0d (%0d at the iteration limit, %0d with a best table other than the last), most iterations %0d",
              groups_run, groups_at_limit, groups_best_differs, max_iterations);

@@ -2,10 +2,11 @@
 # Build and run the match_lane unit testbench
 #
 #   tb/run_lane_tb.sh [seed]
+#   BUILD_DIR and JOBS override the build folder and the compile jobs.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/lane
+build=${BUILD_DIR:-build/lane}
 mkdir -p "$build"
 seed=${1:-1}
 
@@ -19,7 +20,7 @@ rtl=(
   rtl/match_lane.sv
 )
 
-verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
+verilator --binary --timing --assert -j "${JOBS:-4}" --timescale 1ns/1ps \
   -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module lane_tb --Mdir "$build/obj" -o lane_tb \
   -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \

@@ -9,6 +9,9 @@ module mbist_tb;
   logic        rst_n;
   logic        start_toggle;
   logic [15:0] status;
+  logic        status_request;
+  logic        status_ack;
+  logic        status_ack_crossed;
   logic        func_hold;
   logic        bist_mode;
 
@@ -51,6 +54,8 @@ module mbist_tb;
     .rst_n(rst_n),
     .start_toggle(start_toggle),
     .status(status),
+    .status_request(status_request),
+    .status_ack(status_ack_crossed),
     .func_hold(func_hold),
     .bist_mode(bist_mode),
     .bank_en(bank_en),
@@ -180,6 +185,110 @@ module mbist_tb;
     end
   end
 
+  // Status read on tck
+  // tck runs at 10 MHz, but one low phase can be stretched so that a rising
+  // edge lands at tck_target. Every wire between the two clock domains gets
+  // its own delay below one core period, the bound that the SDC sets on these
+  // crossings, with running late and done early.
+  localparam real TCK_HALF = 50.0;
+
+  logic        tck;
+  realtime     tck_target;
+  realtime     skew [16];
+  realtime     request_skew;
+  realtime     ack_skew;
+  logic [15:0] status_crossed;
+  logic        status_request_crossed;
+  logic        tdo;
+  logic        tdo_enable;
+
+  initial begin
+    tck = 1'b0;
+    tck_target = 0.0;
+    skew[15] = 7.0;
+    skew[14] = 1.0;
+    for (int i = 0; i < 14; i++) begin
+      skew[i] = $urandom_range(8000) / 1000.0;
+    end
+    request_skew = $urandom_range(8000) / 1000.0;
+    ack_skew = $urandom_range(8000) / 1000.0;
+    forever begin
+      #(TCK_HALF);
+      if ((tck_target > 0.0) && (tck_target >= $realtime) && (tck_target < $realtime + 2.0 * TCK_HALF)) begin
+        #(tck_target - $realtime);
+        tck_target = 0.0;
+      end
+      tck = 1'b1;
+      #(TCK_HALF);
+      tck = 1'b0;
+    end
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_status_crossing
+    always @(status[i]) begin
+      status_crossed[i] <= #(skew[i]) status[i];
+    end
+  end
+
+  always @(status_request) begin
+    status_request_crossed <= #(request_skew) status_request;
+  end
+
+  always @(status_ack) begin
+    status_ack_crossed <= #(ack_skew) status_ack;
+  end
+
+  jtag_tap u_tap (
+    .tck(tck),
+    .rst_n(rst_n),
+    .tms(1'b1),
+    .tdi(1'b0),
+    .tdo(tdo),
+    .tdo_enable(tdo_enable),
+    .bist_start_toggle(),
+    .bist_status(status_crossed),
+    .bist_status_request(status_request_crossed),
+    .bist_status_ack(status_ack)
+  );
+
+  // Every word that the TAP can capture must be one that the controller held.
+  // Once the TAP has seen a run, running or done must be set in every word.
+  bit   status_held [0:65535];
+  bit   run_seen;
+  int   status_reads;
+  int   status_reads_at_end;
+  int   status_bad_reads;
+  realtime run_end;
+
+  always @(posedge clk) begin
+    status_held[{u_bist.running, u_bist.done, u_bist.fail}] = 1'b1;
+  end
+
+  always @(negedge u_bist.running) begin
+    run_end = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    run_seen = 1'b0;
+  end
+
+  always @(posedge tck) begin
+    #1;
+    if (rst_n) begin
+      status_reads++;
+      if (($realtime > run_end - 2000.0) && ($realtime < run_end + 2000.0)) begin
+        status_reads_at_end++;
+      end
+      if ((u_tap.status_tck[15] && u_tap.status_tck[14]) || (run_seen && !u_tap.status_tck[15] && !u_tap.status_tck[14]) ||
+          !status_held[u_tap.status_tck]) begin
+        $display("FAIL MBIST_STATUS read %h at %0t, not a word the controller held", u_tap.status_tck, $time);
+        errors++;
+        status_bad_reads++;
+      end
+      run_seen |= u_tap.status_tck[15] || u_tap.status_tck[14];
+    end
+  end
+
   // Order of the mode changes
   // An enable or the clock mux select may only move while every memory port
   // is idle, and only after the hold has lasted 32 cycles.
@@ -247,6 +356,11 @@ module mbist_tb;
   endtask
 
   // One run from the toggle to done
+  // The first run measures the time from the toggle to the end of the run,
+  // and each later run aligns a tck edge inside the skew of its status bits.
+  realtime run_start;
+  realtime run_length;
+
   task automatic run(input logic [13:0] expected_fail, input string name);
     run_cycles = 0;
     bank_ops = 0;
@@ -254,7 +368,12 @@ module mbist_tb;
       dp_a_ops[macro] = 0;
       dp_b_ops[macro] = 0;
     end
+    @(negedge clk);
     start_toggle = ~start_toggle;
+    run_start = $realtime;
+    if (run_length > 0.0) begin
+      tck_target = run_start + run_length + (skew[15] + skew[14]) / 2.0;
+    end
     wait (status[15] === 1'b1);
     check({name, ": running, done cleared"}, status[15:14], 2'b10);
 
@@ -263,6 +382,7 @@ module mbist_tb;
     start_toggle = ~start_toggle;
 
     wait (status[14] === 1'b1);
+    run_length = run_end - run_start;
     @(posedge clk);
     #1;
     check({name, ": status"}, status, {2'b01, expected_fail});
@@ -283,6 +403,12 @@ module mbist_tb;
 
   initial begin
     errors = 0;
+    run_length = 0.0;
+    run_end = 0.0;
+    run_seen = 1'b0;
+    status_reads = 0;
+    status_reads_at_end = 0;
+    status_bad_reads = 0;
     start_toggle = 1'b0;
     rst_n = 1'b0;
     bank_en_last = 1'b0;
@@ -322,6 +448,8 @@ module mbist_tb;
     rst_n = 1'b1;
     repeat (3) @(posedge clk);
     check("status after rst_n", status, 16'h0000);
+    $display("MBIST_STATUS reads on tck: %0d, %0d within 2 us of a run's end, %0d not a word the controller held",
+             status_reads, status_reads_at_end, status_bad_reads);
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -23,7 +23,7 @@ fi
 
 # BIST on the kit's SRAM models
 iverilog -g2012 -DFUNCTIONAL -o "$work/mbist.vvp" -s mbist_tb \
-  "$bench/mbist_tb.sv" "$rtl/mbist_controller.sv" "$rtl/sync_2ff.sv" \
+  "$bench/mbist_tb.sv" "$rtl/mbist_controller.sv" "$rtl/jtag_tap.sv" "$rtl/sync_2ff.sv" \
   "$rtl/sram_1p512x64.sv" "$rtl/sram_2p256x32.sv" "$rtl/sram_2p512x32.sv" \
   "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \

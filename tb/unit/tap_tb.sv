@@ -4,6 +4,7 @@
 module tap_tb;
 
   localparam real TCK_HALF = 50.0;
+  localparam logic [3:0] IR_STATUS = 4'b1001;
 
   logic        tck;
   logic        rst_n;
@@ -13,6 +14,8 @@ module tap_tb;
   logic        tdo_enable;
   logic        bist_start_toggle;
   logic [15:0] bist_status;
+  logic        bist_status_request;
+  logic        bist_status_ack;
 
   int errors;
   logic [31:0] captured;
@@ -25,7 +28,9 @@ module tap_tb;
     .tdo(tdo),
     .tdo_enable(tdo_enable),
     .bist_start_toggle(bist_start_toggle),
-    .bist_status(bist_status)
+    .bist_status(bist_status),
+    .bist_status_request(bist_status_request),
+    .bist_status_ack(bist_status_ack)
   );
 
   initial begin
@@ -85,6 +90,15 @@ module tap_tb;
     shift(1'b1, 4, {28'h0, code}, unused);
   endtask
 
+  // The core side of the status handshake: a new word only once the last
+  // one has been acknowledged, then the request toggles.
+  task automatic offer_status(input logic [15:0] value);
+    wait (bist_status_ack === bist_status_request);
+    #3;
+    bist_status = value;
+    bist_status_request = ~bist_status_request;
+  endtask
+
   task automatic pad_reset();
     rst_n = 1'b0;
     #(3 * TCK_HALF);
@@ -106,6 +120,34 @@ module tap_tb;
     end
   end
 
+  // Update-IR and Update-DR take effect on the falling edge in their state, so
+  // the new instruction and the BIST start toggle are in place before the
+  // rising edge that leaves the state. The values are read at that edge,
+  // ahead of its register updates.
+  int   ir_updates;
+  int   ctrl_updates;
+  logic toggle_at_capture;
+
+  always @(posedge tck) begin
+    if (rst_n && (u_tap.state == u_tap.UPDATE_IR)) begin
+      ir_updates++;
+      if (u_tap.instruction !== u_tap.ir_shift) begin
+        $display("FAIL instruction %b at the rising edge after Update-IR, shifted %b", u_tap.instruction, u_tap.ir_shift);
+        errors++;
+      end
+    end
+    if (rst_n && (u_tap.state == u_tap.CAPTURE_DR)) begin
+      toggle_at_capture = bist_start_toggle;
+    end
+    if (rst_n && (u_tap.state == u_tap.UPDATE_DR) && (u_tap.instruction == 4'b1000) && u_tap.dr_shift[0]) begin
+      ctrl_updates++;
+      if (bist_start_toggle === toggle_at_capture) begin
+        $display("FAIL BIST start toggle not moved at the rising edge after Update-DR");
+        errors++;
+      end
+    end
+  end
+
   // tdo must never move on a rising edge
   logic tdo_before;
   always @(posedge tck) begin
@@ -123,6 +165,9 @@ module tap_tb;
     tms = 1'b1;
     tdi = 1'b0;
     bist_status = 16'h0000;
+    bist_status_request = 1'b0;
+    ir_updates = 0;
+    ctrl_updates = 0;
     rst_n = 1'b1;
     #1;
     pad_reset();
@@ -142,18 +187,48 @@ module tap_tb;
     shift(1'b0, 9, 32'h0000_00CA, captured);
     check("unused code acts as BYPASS", captured, {23'h0, 8'hCA, 1'b0});
 
-    // MBIST_STATUS through the synchronizer
-    bist_status = 16'hA5C3;
+    // MBIST_STATUS through the handshake
+    offer_status(16'hA5C3);
     step(1'b0);
     step(1'b0);
     load_instruction(4'b1001);
     shift(1'b0, 16, 32'h0, captured);
     check("MBIST_STATUS", captured, 32'h0000_A5C3);
-    bist_status = 16'h4010;
+    check("status request acknowledged", bist_status_ack, bist_status_request);
+    offer_status(16'h4010);
     step(1'b0);
     step(1'b0);
     shift(1'b0, 16, 32'h0, captured);
     check("MBIST_STATUS again", captured, 32'h0000_4010);
+
+    // A word that changes without a request is not taken
+    bist_status = 16'h8000;
+    step(1'b0);
+    step(1'b0);
+    step(1'b0);
+    shift(1'b0, 16, 32'h0, captured);
+    check("MBIST_STATUS keeps the acknowledged word", captured, 32'h0000_4010);
+
+    // Update-IR to Capture-DR by the shortest path: the new instruction
+    // selects the register captured two edges after Update-IR
+    load_instruction(4'b0001);
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+    step(1'b0);
+    for (int i = 0; i < 4; i++) begin
+      clock(i == 3, IR_STATUS[i], captured[i]);
+    end
+    step(1'b1);
+    step(1'b1);
+    step(1'b0);
+    step(1'b0);
+    for (int i = 0; i < 16; i++) begin
+      clock(i == 15, 1'b0, captured[i]);
+    end
+    step(1'b1);
+    step(1'b0);
+    check("MBIST_STATUS right after Update-IR", captured[15:0], 16'h4010);
 
     // MBIST_CTRL: 1 toggles, 0 does not
     load_instruction(4'b1000);
@@ -191,6 +266,12 @@ module tap_tb;
     check("toggle cleared by rst_n", bist_start_toggle, 0);
     shift(1'b0, 32, 32'h0, captured);
     check("IDCODE after rst_n in Shift-IR", captured, 32'h105B_0001);
+
+    $display("Update-IR checked %0d times, Update-DR of MBIST_CTRL %0d times", ir_updates, ctrl_updates);
+    if ((ir_updates == 0) || (ctrl_updates == 0)) begin
+      $display("FAIL no update edge checked");
+      errors++;
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");
