@@ -14,6 +14,12 @@ module ossining_tb;
   localparam int HOLD_CYCLES = 25666;
   localparam logic [31:0] IDCODE = 32'h105B0001;
 
+  // lane_enable resets to one bit per lane, and the bench takes any lane count
+  localparam logic [15:0] LANES_ANY = 16'hFFFF;
+
+  // In test mode sp_data[7:0] carry the scan outputs
+  localparam logic [31:0] TEST_MODE_MASK = 32'hFF00FF00;
+
   // Pins
   logic clk_core = 1'b0;
   logic clk_io = 1'b0;
@@ -355,6 +361,7 @@ module ossining_tb;
   int pool_left = 0;
   bit head_open = 1'b0;
   bit checking = 1'b1;
+  logic [31:0] south_mask = 32'hFFFFFFFF;
   longint south_words = 0;
   longint frames_checked = 0;
 
@@ -388,7 +395,7 @@ module ossining_tb;
     point_pool.delete();
     for (int i = 0; i < expected_frames[0].count; i++) begin
       logic [31:0] point;
-      point = expected_points[expected_frames[0].first + i];
+      point = expected_points[expected_frames[0].first + i] & south_mask;
       if (point_pool.exists(point)) point_pool[point]++;
       else point_pool[point] = 1;
     end
@@ -396,15 +403,20 @@ module ossining_tb;
     head_open = 1'b1;
   endfunction
 
-  function automatic void check_word(logic [31:0] word);
+  function automatic void check_word(logic [31:0] south_word);
+    logic [31:0] word;
     south_words++;
     if (!checking) return;
+    word = south_word & south_mask;
     if (word[31:30] == 2'b11) begin
       if (expected_registers.size() == 0) begin
         fail($sformatf("register word %h not expected", word));
       end else begin
         logic [31:0] wanted;
-        wanted = expected_registers.pop_front();
+        wanted = expected_registers.pop_front() & south_mask;
+        if (wanted[23:0] == {8'h0F, LANES_ANY} && word[31:16] === wanted[31:16] && !$isunknown(word[15:0])
+            && word[15:0] != 16'h0 && ((word[15:0] + 16'h1) & word[15:0]) == 16'h0)
+          wanted = word;
         if (word !== wanted) fail($sformatf("register word %h, expected %h", word, wanted));
       end
     end else if (expected_frames.size() == 0) begin
@@ -412,8 +424,8 @@ module ossining_tb;
     end else begin
       if (!head_open) open_head();
       if (word[31]) begin
-        if (word !== expected_frames[0].trailer)
-          fail($sformatf("trailer %h, expected %h", word, expected_frames[0].trailer));
+        if (word !== (expected_frames[0].trailer & south_mask))
+          fail($sformatf("trailer %h, expected %h", word, expected_frames[0].trailer & south_mask));
         if (pool_left > 0)
           fail($sformatf("trailer %h came before %0d of its points", word, pool_left));
         void'(expected_frames.pop_front());
@@ -498,7 +510,9 @@ module ossining_tb;
     if (tdo_watch && rst_n && tck !== 1'b0) fail("tdo changed while tck is high");
   end
 
-  // Clocks, with unrelated phases
+  // Clocks, with unrelated phases. Each stops low while clocks_held is set.
+  bit clocks_held = 1'b0;
+
   task automatic start_clocks();
     real core_phase;
     real io_phase;
@@ -506,18 +520,19 @@ module ossining_tb;
     core_phase = core_period * random_below(1000) / 1000.0;
     io_phase = io_period * random_below(1000) / 1000.0;
     tck_phase = tck_period * random_below(1000) / 1000.0;
+    clocks_held = 1'b0;
     fork
       begin
         #(core_phase);
-        forever #(core_period / 2.0) clk_core = ~clk_core;
+        forever #(core_period / 2.0) if (!clocks_held || clk_core) clk_core = ~clk_core;
       end
       begin
         #(io_phase);
-        forever #(io_period / 2.0) clk_io = ~clk_io;
+        forever #(io_period / 2.0) if (!clocks_held || clk_io) clk_io = ~clk_io;
       end
       begin
         #(tck_phase);
-        forever #(tck_period / 2.0) tck = ~tck;
+        forever #(tck_period / 2.0) if (!clocks_held || tck) tck = ~tck;
       end
     join_none
   endtask
@@ -558,6 +573,25 @@ module ossining_tb;
   task automatic reset_chip(realtime length);
     bit unused;
     pulse_reset(length);
+    wait_released();
+    repeat (2) @(posedge tck);
+    jtag_clock(1'b0, 1'b0, unused);
+  endtask
+
+  // rst_n while every clock is stopped low, with test_mode set or cleared
+  // before it. Every register has an asynchronous reset, so none may keep its
+  // state. In test mode the pad reset reaches the registers directly and is
+  // released without a clock edge. The release is timed from the restart.
+  task automatic reset_clocks_stopped(realtime length, bit test);
+    bit unused;
+    clocks_held = 1'b1;
+    #(tck_period);
+    test_mode = test;
+    south_mask = test ? TEST_MODE_MASK : 32'hFFFFFFFF;
+    pulse_reset(length);
+    #(5.0);
+    clocks_held = 1'b0;
+    reset_rose = $realtime;
     wait_released();
     repeat (2) @(posedge tck);
     jtag_clock(1'b0, 1'b0, unused);
@@ -793,6 +827,22 @@ module ossining_tb;
     south_throttle_percent = 0;
     wait_done(300.0);
 
+    // The same with frame 1 waiting in slot 1, after an empty frame 0 has
+    // passed through slot 0, so the discarded frames take slot 0
+    reset_chip(200.0);
+    west.words.push_back(marker_word(0));
+    east.words.push_back(marker_word(0));
+    expect_trailer_only(trailer_word(0, 0, 1'b0));
+    wait_done(20.0);
+    south_throttle_percent = 100;
+    east.enabled = 1'b0;
+    play_case();
+    repeat (2000) @(posedge clk_io);
+    east.enabled = 1'b1;
+    repeat (2000) @(posedge clk_io);
+    south_throttle_percent = 0;
+    wait_done(300.0);
+
     // back frames 12 and 13 are freed by the front side's passed number
     run_case("passed", 300.0);
     read_facts("passed");
@@ -800,6 +850,19 @@ module ossining_tb;
     read_register(8'h17, fact("back_frames_unmatched"));
     read_register(8'h1A, fact("front_passed"));
     read_register(8'h1B, fact("back_passed"));
+    wait_done(100.0);
+
+    // The same with back frames 12 to 15 held until the front side has
+    // accepted marker 15, so 12 and 13 close long after the passed number moved
+    reset_chip(200.0);
+    for (int index = 1; index <= front_count; index++) west.words.push_back(front_memory[index]);
+    for (int index = 1; index <= back_marker_at[1]; index++) east.words.push_back(back_memory[index]);
+    for (int frame = 0; frame < frame_trailer.size(); frame++) expect_case_frame(frame);
+    wait_sent();
+    repeat (400) @(posedge clk_core);
+    for (int index = back_marker_at[1] + 1; index <= back_count; index++) east.words.push_back(back_memory[index]);
+    read_register(8'h16, fact("front_frames_unmatched"));
+    read_register(8'h17, fact("back_frames_unmatched"));
     wait_done(100.0);
   endtask
 
@@ -817,14 +880,20 @@ module ossining_tb;
     if (rate < 20.0) fail($sformatf("regions of nine front clusters taken at %.3f words per us", rate));
   endtask
 
-  // Settings, counters and the register map after reset
-  task automatic check_registers();
+  // Every register whose reset value the register map gives
+  task automatic read_reset_values();
     int reset_values [15];
     reset_values = '{8'h80, 8'h80, 8'h80, 8'h80, 8'h80, 8'h80, 8'h80, 8'h80, 4, 8'hFC, 8'h04, 0, 1, 200, 64};
-    reset_chip(200.0);
     for (int address = 0; address < 15; address++) read_register(address, reset_values[address]);
+    read_register(8'h0F, LANES_ANY);
     for (int address = 8'h10; address <= 8'h19; address++) read_register(address, 0);
     read_register(8'h1F, 16'h0001);
+  endtask
+
+  // Settings, counters and the register map after reset
+  task automatic check_registers();
+    reset_chip(200.0);
+    read_reset_values();
     read_register(8'h1C, 0);
     west.words.push_back(write_word(8'h0B, 16'hFFFF));
     west.words.push_back(write_word(8'h0C, 16'hFFF5));
@@ -900,6 +969,7 @@ module ossining_tb;
     check_registers();
     check_clears();
     run_case("config", 300.0);
+    run_case("cutwrite", 100.0);
     run_skewed("gainskew", 1'b1);
     run_skewed("gainskew", 1'b0);
   endtask
@@ -1006,6 +1076,26 @@ module ossining_tb;
       west.enabled = 1'b1;
       east.enabled = 1'b1;
       reset_after(0.0, 7);
+    end
+
+    // The same in test mode, with every clock stopped while rst_n is low, so
+    // that only the asynchronous resets clear the FIFO read stages. South
+    // words are compared without their low byte until test mode ends.
+    for (int side = 0; side < 2; side++) begin
+      reset_chip(50.0);
+      if (side == 0) west.enabled = 1'b0;
+      else east.enabled = 1'b0;
+      play_frames(2, 6);
+      repeat (600 + random_below(200)) @(posedge clk_io);
+      reset_clocks_stopped(50.0, 1'b1);
+      west.enabled = 1'b1;
+      east.enabled = 1'b1;
+      play_frames(6, 6);
+      wait_done(100.0);
+      reset_clocks_stopped(50.0, 1'b0);
+      read_reset_values();
+      play_frames(7, 7);
+      wait_done(100.0);
     end
 
     // tms reset alone must not disturb traffic
@@ -1141,6 +1231,24 @@ module ossining_tb;
     jtag_instruction(4'b1001);
     read_bist_status(status);
     if (status !== 16'h0000) fail($sformatf("MBIST_STATUS %h after rst_n, expected 0000", status));
+
+    // rst_n in test mode with the clocks stopped, in the middle of a run that
+    // left the start toggle set: no run may follow the release
+    jtag_instruction(4'b1000);
+    jtag_data(1, 32'h1, shifted);
+    repeat (400) @(posedge clk_core);
+    reset_clocks_stopped(50.0, 1'b1);
+    check_idcode("after rst_n in test mode");
+    jtag_instruction(4'b1001);
+    repeat (100) @(posedge clk_core);
+    read_bist_status(status);
+    if (status !== 16'h0000) fail($sformatf("MBIST_STATUS %h after rst_n in test mode, expected 0000", status));
+
+    // back to functional operation, with every register at its reset value
+    reset_clocks_stopped(50.0, 1'b0);
+    read_reset_values();
+    play_frames(0, 1);
+    wait_done(100.0);
   endtask
 
   task automatic wait_released_after_bist();

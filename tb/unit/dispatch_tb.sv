@@ -652,6 +652,46 @@ module dispatch_tb;
     end
   end
 
+  // Window of every group, from the region base and the frame's settings
+  int windows_checked = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && u_dispatch.cut_complete) begin
+      int width;
+      int base;
+      int low;
+      int high;
+      width = (u_dispatch.frame_settings.width_code == 2'd0) ? 8 : ((u_dispatch.frame_settings.width_code == 2'd1) ? 16 : 32);
+      base = int'(u_dispatch.cut_base);
+      low = base + int'($signed(u_dispatch.frame_settings.offset_low));
+      high = base + width + int'($signed(u_dispatch.frame_settings.offset_high)) - 1;
+      windows_checked++;
+      if ((int'(u_dispatch.cut_low) != low) || (int'(u_dispatch.cut_high) != high)) begin
+        fail($sformatf("region %0d window strips %0d to %0d, expected %0d to %0d", base,
+                       int'(u_dispatch.cut_low), int'(u_dispatch.cut_high), low, high));
+      end
+    end
+  end
+
+  // A later group of a region whose window fits the bus buffer must start
+  // from the buffer, not seek back in the bank
+  int dispatch_frame = 0;
+  int retained_starts = 0;
+  int retained_seeks = 0;
+
+  always @(posedge clk) begin
+    if (match_valid && match_ready) begin
+      dispatch_frame = match_frame;
+    end
+    if (rst_n && u_dispatch.setup_cycle && u_dispatch.group_continuation && (frame_set[dispatch_frame] == SET_RETAIN)) begin
+      retained_starts++;
+      if (u_dispatch.bus_seek != 2'b00) begin
+        retained_seeks++;
+        fail($sformatf("frame %0d: a later group of region %0d seeks its window start", dispatch_frame, u_dispatch.group_base));
+      end
+    end
+  end
+
   // Scenarios
   localparam int SET_DIRECTED = 0;
   localparam int SET_RANDOM = 1;
@@ -659,6 +699,7 @@ module dispatch_tb;
   localparam int SET_SINGLE_LANES = 3;
   localparam int SET_SINGLE_BUDGET = 4;
   localparam int SET_FULL = 5;
+  localparam int SET_RETAIN = 6;
 
   task automatic build_directed();
     settings_t value;
@@ -714,6 +755,29 @@ module dispatch_tb;
     end
     add_front(k, cluster(100, 0, 100, 1));
     add_back(k, cluster(101, 0, 100, 1));
+
+    // Twenty fronts in one region under a window of four backs, so the later
+    // groups find the window start in the bus buffer
+    value = random_settings(0, -4, 4, 20);
+    k = new_frame(value, SET_RETAIN, 12, 50);
+    for (int i = 0; i < 20; i++) begin
+      add_front(k, cluster(400 + i / 3, i % 4, 100, 30 + i));
+    end
+    add_back(k, cluster(398, 0, 100, 30));
+    add_back(k, cluster(401, 0, 100, 35));
+    add_back(k, cluster(405, 0, 100, 40));
+    add_back(k, cluster(408, 0, 100, 45));
+
+    // A region whose window ends on the last strip of quarter 0
+    value = random_settings(0, -4, 0, 20);
+    k = new_frame(value, SET_DIRECTED, 12, 50);
+    for (int i = 0; i < 12; i++) begin
+      add_front(k, cluster(248 + i / 2, 0, 100, 30 + i));
+    end
+    add_back(k, cluster(246, 0, 100, 30));
+    add_back(k, cluster(255, 3, 100, 35));
+    add_back(k, cluster(256, 0, 100, 35));
+    add_back(k, cluster(260, 0, 100, 40));
   endtask
 
   task automatic build_random(input int count);
@@ -843,6 +907,10 @@ module dispatch_tb;
     if (write_collisions == 0) begin
       fail("no bank write met a read");
     end
+    if (retained_starts < 2) begin
+      fail($sformatf("only %0d later groups with a retained window start", retained_starts));
+    end
+    $display("%0d group windows checked, %0d later groups started from the buffer", windows_checked, retained_starts);
 
     $display("%0d groups loaded, %0d bank writes met a read, %0d overflow pulses", captured, write_collisions, overflow_seen);
     report_set(SET_SINGLE_FAST, "single_fast_lanes");

@@ -144,6 +144,39 @@ module ports_tb;
     .pad_valid(sp_valid)
   );
 
+  // I/O-side clock pins of the macros
+  // Both must follow clk_io in functional operation and clk_core in BIST.
+  // An inverted clk_io would still write every word, half a cycle early, so
+  // only the pins show it. Each pin is compared just after an edge of the
+  // clock it should carry, so that the other clock's edges never race the check.
+  int clock_pin_checks = 0;
+
+  task automatic check_clock_pins(input logic expected);
+    clock_pin_checks++;
+    if (dut_in.u_fifo.u_sram.u_macro.A_CLK !== expected) begin
+      fail($sformatf("cluster FIFO A_CLK %b, clk_io %b, clk_core %b, bist_mode %b",
+                     dut_in.u_fifo.u_sram.u_macro.A_CLK, clk_io, clk_core, bist_mode));
+    end
+    if (dut_fifo.u_sram.u_macro.B_CLK !== expected) begin
+      fail($sformatf("point FIFO B_CLK %b, clk_io %b, clk_core %b, bist_mode %b",
+                     dut_fifo.u_sram.u_macro.B_CLK, clk_io, clk_core, bist_mode));
+    end
+  endtask
+
+  always @(clk_io) begin
+    #0.1;
+    if (!bist_mode) begin
+      check_clock_pins(clk_io);
+    end
+  end
+
+  always @(clk_core) begin
+    #0.1;
+    if (bist_mode) begin
+      check_clock_pins(clk_core);
+    end
+  end
+
   // Random numbers
   int unsigned random_state = 32'h1234_5678;
 
@@ -530,6 +563,11 @@ module ports_tb;
     words_received = 0;
     send_words(40, 8);
     wait_drained(50);
+
+    $display("- clock pins checked at %0d clock edges", clock_pin_checks);
+    if (clock_pin_checks < 1000) begin
+      fail("too few clock pin checks");
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

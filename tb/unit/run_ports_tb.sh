@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Build and run the port, writer and collector unit testbenches with Verilator.
+# Build and run the port, writer, collector and lane clock unit testbenches with Verilator.
 #
-#   tb/unit/run_ports_tb.sh [bench ...]     benches: ports writer collector
+#   tb/unit/run_ports_tb.sh [bench ...]     benches: ports writer collector lane_clock
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,7 +16,7 @@ cells=$kit/sg13g2_stdcell/verilog
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(ports writer collector)
+  benches=(ports writer collector lane_clock)
 fi
 
 status=0
@@ -36,6 +36,12 @@ for bench in "${benches[@]}"; do
       ;;
     collector)
       sources=(rtl/ossining_pkg.sv rtl/output_collector.sv)
+      ;;
+    lane_clock)
+      sources=(
+        rtl/ossining_pkg.sv rtl/clock_gate.sv rtl/lane_cost_row.sv rtl/lane_auction.sv
+        rtl/lane_point_builder.sv rtl/match_lane.sv
+      )
       ;;
     *)
       echo "unknown bench $bench"
