@@ -19,9 +19,10 @@ write_cells_by_unit $block $::env(CHIP_DIR)/reports/synth_cells.txt
 scan_replace $block [$block findNet u_core/scan_enable]
 
 # Core outline
-# The core is square and starts at 53% utilization of cells and macros.
-# Its side is a multiple of 30.24 um, which is whole sites (0.48 um) and
-# whole rows (3.78 um), and the core origin sits on both grids too.
+# The outline was fixed at RTL freeze: a square core of 2,298.24 um, which
+# the frozen netlist filled to 53% with cells and macros. The side is a
+# multiple of 30.24 um, which is whole sites (0.48 um) and whole rows
+# (3.78 um), and the core origin sits on both grids too.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,11 +33,9 @@ foreach inst [$block getInsts] {
     CORE - CORE_TIEHIGH - CORE_TIELOW { set cell_area [expr {$cell_area + $area}] }
   }
 }
+set core_side 2298.24
 if {[info exists ::env(CORE_SIDE)]} {
   set core_side $::env(CORE_SIDE)
-} else {
-  set grid 30.24
-  set core_side [expr {$grid * ceil(sqrt(($cell_area + $macro_area) / 0.53) / $grid)}]
 }
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core side %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_side [expr {100.0 * ($cell_area + $macro_area) / ($core_side * $core_side)}]]
