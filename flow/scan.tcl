@@ -92,9 +92,24 @@ proc scan_replace {block scan_enable} {
   puts "scan: $replaced flops replaced, $skipped tck flops left out"
 }
 
-# A synchronizer's first stage must not end a chain
+# A synchronizer stage must not end a chain or feed a lockup latch. The
+# wrappers name their stages stage1 and stage2, whatever the instance name.
 proc is_synchronizer {name} {
-  return [string match *sync*/stage* $name]
+  return [string match */stage\[12\]* $name]
+}
+
+# Move the nearest earlier flop that is no synchronizer stage to the end of
+# one clock's part of a chain
+proc end_off_synchronizer {chain part} {
+  if {![is_synchronizer [[lindex $part end 0] getName]]} {
+    return $part
+  }
+  for {set k [expr {[llength $part] - 2}]} {$k >= 0} {incr k -1} {
+    if {![is_synchronizer [[lindex $part $k 0] getName]]} {
+      return [concat [lreplace $part $k $k] [list [lindex $part $k]]]
+    }
+  }
+  error "chain $chain has no flop that may end its [lindex $part end 3] part"
 }
 
 # Order one chain's flops along a two-leg serpentine: up the western half
@@ -172,17 +187,13 @@ proc scan_stitch {block heads tails test_pad chain_file} {
         lappend core_part $flop
       }
     }
-    set order [concat $io_part $core_part]
-    if {[is_synchronizer [[lindex $order end 0] getName]]} {
-      for {set k [expr {[llength $order] - 2}]} {$k >= 0} {incr k -1} {
-        if {![is_synchronizer [[lindex $order $k 0] getName]] && [lindex $order $k 3] eq [lindex $order end 3]} {
-          break
-        }
+
+    # The end of each part is the chain's end or the flop before its lockup latch
+    set order {}
+    foreach part [list $io_part $core_part] {
+      if {[llength $part] > 0} {
+        lappend order {*}[end_off_synchronizer $chain $part]
       }
-      if {$k < 0} {
-        error "chain $chain has no flop that may end it"
-      }
-      set order [concat [lreplace $order $k $k] [list [lindex $order $k]]]
     }
 
     set head [$block findInst [lindex $heads $chain]]
