@@ -180,9 +180,13 @@ Second review
        freed half while a lane still matched the oldest frame, which then
        used the newer cut.
      - A lane copies the settings it needs when its group is loaded.
-     - Bench case ``config`` passes. A case built to the finding's timing (a
-       short frame opening while a lane still matches the oldest) is not in
-       the bench. Open.
+     - Bench case ``cutwrite`` (run ``config``) is built to the finding's
+       timing. Frame 1's full group goes to a lane, its slot is freed, and the
+       front writer, stalled after marker 2, opens frame 3 there and takes its
+       cut write (200 to 20) 52 core cycles before that lane finishes. Frames
+       1 and 2 come out at the old cut and frames 3 and 4 at the new one, as
+       the model gives. The case fails when the lanes take the cut from the
+       slot's copy instead of their own. Closed.
    * - S4
      - serious
      - Running every group of a region on one lane serialized dense regions:

@@ -1,10 +1,10 @@
 # Scan and antenna ECO: no lockup latch may follow a synchronizer's first
 # stage, and no antenna fault may stay
 #
-# The stitcher keeps a chain from ending on a synchronizer stage, but not the
-# I/O-clock part of a chain in front of its lockup latch. Where that part ends
-# on a first stage, the nearest earlier flop of the same part that is no
-# synchronizer stage is moved to just before the latch, and the three nets
+# The stitcher already keeps synchronizer stages off the flop in front of each
+# lockup latch, so this stage should report zero moves. Where a chain still
+# has a first stage there, the nearest earlier flop of the same clock that is
+# no synchronizer stage is moved to just before the latch, and the three nets
 # whose scan sinks change are routed again.
 
 source $::env(FLOW_DIR)/libraries.tcl
@@ -32,7 +32,7 @@ while {[gets $in line] >= 0} {
 close $in
 
 proc first_stage {name} {
-  return [string match *sync*/stage1* $name]
+  return [string match */stage1* $name]
 }
 
 proc pin_net {inst_name pin} {
@@ -52,6 +52,7 @@ proc pin_net {inst_name pin} {
 }
 
 set touched {}
+set moves 0
 global_route -start_incremental
 dict for {chain elements} $chains {
   set names [lmap element $elements {lindex $element 0}]
@@ -64,7 +65,7 @@ dict for {chain elements} $chains {
   set moved_index -1
   for {set index [expr {$latch_index - 2}]} {$index >= 0} {incr index -1} {
     set name [lindex $names $index]
-    if {![string match *sync*/stage* $name] && [lindex $elements $index 1] eq $clock} {
+    if {![string match */stage\[12\]* $name] && [lindex $elements $index 1] eq $clock} {
       set moved_index $index
       break
     }
@@ -91,6 +92,7 @@ dict for {chain elements} $chains {
     dict set touched [$net getName] $net
   }
   puts "chain $chain: $moved moved from position [expr {$moved_index + 1}] to just before $latch, after $first"
+  incr moves
 
   set element [lindex $elements $moved_index]
   set elements [lreplace $elements $moved_index $moved_index]
@@ -104,7 +106,10 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $::env(CHIP_DIR)/reports/eco_scan_congestion.rpt
-detailed_route -output_drc $::env(CHIP_DIR)/reports/eco_scan_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+puts "scan ECO: $moves moves"
+if {$moves > 0} {
+  detailed_route -output_drc $::env(CHIP_DIR)/reports/eco_scan_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+}
 
 # Antennas left by the first detailed route and by this one
 for {set round 1} {$round <= 2} {incr round} {

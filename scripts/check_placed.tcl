@@ -241,8 +241,11 @@ foreach {side count} {west 22 east 22 south 22 north 10} {
 }
 
 # Routing layers and supply layers against the limits
+# Signals stay on Metal1 to Metal5 by the requirements; the limits file
+# holds only the supply layer, since its signal-layer check counts the bond
+# pads as ports.
 set limits [read [open $limits_file]]
-regexp {top_layer\s*=\s*"([^"]+)"} $limits -> top_layer
+set top_layer Metal5
 regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> top_supply_layer
 set max_routing [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]
 set min_routing [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]

@@ -2,10 +2,8 @@
 # Steps of the CI run; prints one line per step and a closing count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
+rm -rf build/ci
 mkdir -p build/ci
-passed=0
-failed=0
-listed=0
 
 step() {
   local name=$1
@@ -13,14 +11,14 @@ step() {
   local log=build/ci/$name.log
   local start=$SECONDS
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
+    echo passed >build/ci/$name.result
     echo "PASS $name ($((SECONDS - start)) s)"
   elif grep -q "^ci:$name " tb/pending signoff/pending 2>/dev/null; then
-    listed=$((listed + 1))
+    echo listed >build/ci/$name.result
     echo "LISTED MISS $name ($((SECONDS - start)) s): $(grep -h "^ci:$name " tb/pending signoff/pending | head -1)"
     tail -n 10 "$log" | sed 's/^/    /'
   else
-    failed=$((failed + 1))
+    echo failed >build/ci/$name.result
     echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
     tail -n 30 "$log" | sed 's/^/    /'
   fi
@@ -40,11 +38,16 @@ step lane_tb bash tb/run_lane_tb.sh
 for script in tb/unit/run_*.sh; do
   step "unit_$(basename "$script" .sh)" bash "$script"
 done
-step signoff_function signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
-step place make place
+# The function checks and the flow through placement run side by side
+step signoff_function signoff_step build/signoff/ci_function -j 6 --only lock,design,bench,coverage,mutants &
+step place make place NUM_CORES=8
 step check_place make check-place
 step signoff_early signoff_step build/signoff/ci_early --early build/chip/placed.odb
+wait
 
+passed=$(grep -lx passed build/ci/*.result | wc -l)
+listed=$(grep -lx listed build/ci/*.result | wc -l)
+failed=$(grep -lx failed build/ci/*.result | wc -l)
 echo "ci: $listed failing steps are listed misses in tb/pending or signoff/pending"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -99,39 +99,14 @@ foreach kit_layer [[$kit_db getTech] getLayers] {
 note "grid resistance from $tech_lef"
 
 # Feed points
-# A feed point is a grid via or wire that lands on a core-side pin shape of
-# a core supply pad, that is one within 40 um of the pad's edge toward the
-# core. Only grid shapes outside the core can land there.
+# A feed point is where a grid strap that reaches the core ring lands on a
+# core supply pad's rail, on the rail's own layer or through a via. Every core
+# supply pad must have one. A strap that joins the pad ring's rail elsewhere
+# is no feed point, so no source stands on the abutted rail.
 set core [$block getCoreArea]
-proc pad_side {inst} {
-  global core
-  set box [$inst getBBox]
-  if {[$box xMax] <= [$core xMin]} {
-    return [list west x [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  } elseif {[$box xMin] >= [$core xMax]} {
-    return [list east x [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  } elseif {[$box yMax] <= [$core yMin]} {
-    return [list south y [$box yMax] [expr {([$box xMin] + [$box xMax]) / 2}]]
-  }
-  return [list north y [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
 
-proc core_side_shapes {inst pin} {
-  global dbu
-  lassign [pad_side $inst] side axis position
-  set shapes {}
-  foreach geometry [[$inst findITerm $pin] getGeometries] {
-    lassign $geometry layer rect
-    if {$axis eq "x"} {
-      set distance [expr {abs(([$rect xMin] + [$rect xMax]) / 2.0 - $position)}]
-    } else {
-      set distance [expr {abs(([$rect yMin] + [$rect yMax]) / 2.0 - $position)}]
-    }
-    if {$distance < 40 * $dbu} {
-      lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
-    }
-  }
-  return $shapes
+proc rect_of {object} {
+  return [list [$object xMin] [$object yMin] [$object xMax] [$object yMax]]
 }
 
 proc overlap {a b} {
@@ -147,53 +122,82 @@ proc overlap {a b} {
   return [list $left $bottom $right $top]
 }
 
-# Grid shapes outside the core, as {bottom layer, box}
+# Contacts between two shapes of one net: their overlap on a common layer,
+# or the vias in their overlap that join their layers
+proc contacts {vias layer_a rect_a layer_b rect_b} {
+  set common [overlap $rect_a $rect_b]
+  if {$common eq ""} {
+    return {}
+  }
+  if {$layer_a eq $layer_b} {
+    return [list $common]
+  }
+  set found {}
+  foreach via $vias {
+    lassign $via layers rect
+    if {$layer_a in $layers && $layer_b in $layers} {
+      set contact [overlap $rect $common]
+      if {$contact ne ""} {
+        lappend found $contact
+      }
+    }
+  }
+  return $found
+}
+
+# Grid shapes outside the core: straps, ring sides and vias
 proc outer_grid {net} {
   global core
-  set shapes {}
+  set straps {}
+  set rings {}
+  set vias {}
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire xMin] >= [$core xMin] && [$wire xMax] <= [$core xMax] && [$wire yMin] >= [$core yMin] && [$wire yMax] <= [$core yMax]} {
+      set rect [rect_of $wire]
+      if {[overlap $rect [rect_of $core]] eq $rect} {
         continue
       }
       if {[$wire isVia]} {
         set via [$wire getBlockVia]
-        set layer [expr {$via ne "NULL" ? [$via getBottomLayer] : [[$wire getTechVia] getBottomLayer]}]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        lappend vias [list [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] $rect]
+      } elseif {[$wire getWireShapeType] eq "RING"} {
+        lappend rings [list [[$wire getTechLayer] getName] $rect]
       } else {
-        set layer [$wire getTechLayer]
+        lappend straps [list [[$wire getTechLayer] getName] $rect]
       }
-      lappend shapes [list [$layer getName] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+    }
+  }
+  return [list $straps $rings $vias]
+}
+
+# Pin shapes of a pad within 40 um of its edge toward the core
+proc core_side_shapes {inst pin} {
+  global core dbu
+  set box [$inst getBBox]
+  set shapes {}
+  foreach geometry [[$inst findITerm $pin] getGeometries] {
+    lassign $geometry layer rect
+    if {[$box xMax] <= [$core xMin]} {
+      set depth [expr {[$box xMax] - [$rect xMax]}]
+    } elseif {[$box xMin] >= [$core xMax]} {
+      set depth [expr {[$rect xMin] - [$box xMin]}]
+    } elseif {[$box yMax] <= [$core yMin]} {
+      set depth [expr {[$box yMax] - [$rect yMax]}]
+    } else {
+      set depth [expr {[$rect yMin] - [$box yMin]}]
+    }
+    if {$depth < 40 * $dbu} {
+      lappend shapes [list [$layer getName] [rect_of $rect]]
     }
   }
   return $shapes
 }
 
-proc feed_points {grid pin_shapes} {
-  set points {}
-  foreach shape $grid {
-    foreach pin_shape $pin_shapes {
-      if {[lindex $shape 0] eq [lindex $pin_shape 0]} {
-        set common [overlap [lrange $shape 1 end] [lrange $pin_shape 1 end]]
-        if {$common ne ""} {
-          lappend points $common
-        }
-      }
-    }
-  }
-  return $points
-}
-
-set pads_by_side {}
-foreach inst [$block getInsts] {
-  if {[string match PAD* [[$inst getMaster] getType]]} {
-    lassign [pad_side $inst] side axis position along
-    dict lappend pads_by_side $side [list $along $inst]
-  }
-}
-
 set pad_masters {VDD {sg13g2_IOPadVdd vdd} VSS {sg13g2_IOPadVss vss}}
 set feeds {}
-set estimate 0
 dict for {net_name entry} $pad_masters {
   lassign $entry master pin
   set net [$block findNet $net_name]
@@ -201,7 +205,7 @@ dict for {net_name entry} $pad_masters {
     fail "no net $net_name"
     continue
   }
-  set grid [outer_grid $net]
+  lassign [outer_grid $net] straps rings vias
   set supply_pads {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master} {
@@ -216,49 +220,33 @@ dict for {net_name entry} $pad_masters {
       fail "[$pad getName]/$pin is not on $net_name"
       continue
     }
-    set points [feed_points $grid [core_side_shapes $pad $pin]]
-    if {[llength $points] > 0} {
-      note [format "%s: %d feed points on %s" $net_name [llength $points] [$pad getName]]
-      dict lappend feeds $net_name {*}$points
+    set points {}
+    set joined 0
+    foreach strap $straps {
+      lassign $strap strap_layer strap_rect
+      set to_ring {}
+      foreach ring $rings {
+        lappend to_ring {*}[contacts $vias $strap_layer $strap_rect {*}$ring]
+      }
+      if {[llength $to_ring] == 0} {
+        continue
+      }
+      set landed 0
+      foreach shape [core_side_shapes $pad $pin] {
+        set landing [contacts $vias $strap_layer $strap_rect {*}$shape]
+        if {[llength $landing] > 0} {
+          set landed 1
+          lappend points {*}$landing
+        }
+      }
+      incr joined $landed
+    }
+    if {[llength $points] == 0} {
+      fail "no grid strap joins [$pad getName] to the $net_name ring"
       continue
     }
-    # Feed through the pad ring
-    # The grid's straps land on the pad ring's abutted core supply rail, not
-    # always on a supply pad itself. That rail is no part of the grid that
-    # OpenROAD solves, so the nearest landings on it on each side of the pad
-    # stand in for the pad, and the rail between is taken as ideal. The
-    # drop is then an estimate, and the report says so.
-    note "the $net_name grid has no wire or via on the core-side pins of [$pad getName]"
-    lassign [pad_side $pad] side axis position along
-    set lower ""
-    set upper ""
-    foreach entry [lsort -integer -index 0 [dict get $pads_by_side $side]] {
-      lassign $entry position inst
-      if {$inst eq $pad} {
-        continue
-      }
-      set inst_points [feed_points $grid [core_side_shapes $inst $pin]]
-      if {[llength $inst_points] == 0} {
-        continue
-      }
-      if {$position < $along} {
-        set lower [list $position $inst $inst_points]
-      } elseif {$upper eq ""} {
-        set upper [list $position $inst $inst_points]
-      }
-    }
-    foreach pick [list $lower $upper] {
-      if {$pick ne ""} {
-        lassign $pick position inst inst_points
-        dict lappend feeds $net_name {*}$inst_points
-        note [format "%s: estimate feeds %s at %s, %.0f um along the pad ring" \
-          $net_name [$pad getName] [$inst getName] [expr {abs($position - $along) / double($dbu)}]]
-        set estimate 1
-      }
-    }
-    if {$lower eq "" && $upper eq ""} {
-      fail "no landing on the pad ring beside [$pad getName] for $net_name"
-    }
+    note [format "%s: %d feed points on %s, from %d straps to the ring" $net_name [llength $points] [$pad getName] $joined]
+    dict lappend feeds $net_name {*}$points
   }
 }
 
@@ -291,9 +279,6 @@ dict for {net_name points} $feeds {
 }
 if {$worst_pct > $limit_pct} {
   fail [format "drop %.2f%% above %.1f%%" $worst_pct $limit_pct]
-}
-if {$estimate} {
-  note "the drops above are estimates, since some supply pads are fed through the pad ring"
 }
 note "not modelled: the pad cells' own rails, bond wires and package, the SRAMs' internal grids, decoupling and dynamic drop"
 note "the pads' power is charged to the core grid, which overstates its load"

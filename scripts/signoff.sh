@@ -22,14 +22,17 @@ openroad_check() {
   ODB=build/chip/final.odb CHAINS=build/chip/final_scan_chains.txt openroad -no_init -no_splash -threads 4 -exit "$1"
 }
 
-# Clock trees, hold buffers, scan wiring and shift IR drop on the routed database
+# Clock trees, hold buffers, scan wiring, signal layers and shift IR drop on the routed database
 check clocks openroad_check scripts/check_clocks.tcl
 check scan_routed openroad_check scripts/check_scan_routed.tcl
+check top_layer openroad_check scripts/check_top_layer.tcl
 check ir_shift openroad_check scripts/ir_shift.tcl
 
 # Gate-level simulations of the final netlist
-for test in scan reset bist; do
-  check "gate_$test" env SCAN_CHAINS=build/chip/final_scan_chains.txt bash scripts/gate_sim.sh "$test" build/chip/final.v
+# The negative runs plant a stuck SRAM read bit and a broken chain, and pass
+# only when the bench reports exactly that fault.
+for test in scan reset bist bist-fault scan-break; do
+  check "gate_${test/-/_}" env SCAN_CHAINS=build/chip/final_scan_chains.txt bash scripts/gate_sim.sh "$test" build/chip/final.v
 done
 
 # Sign-off in every mode and corner

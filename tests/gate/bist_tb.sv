@@ -56,6 +56,11 @@ module bist_tb;
   // The run's length is counted on the status register's running bit
   wire running = dut.\u_core/bist_status[15] ;
 
+  // Planted fault of the negative run: read bit 5 of front bank q2 stuck at 1
+`ifdef STUCK_READ_BIT
+  initial force dut.\u_core/u_bank_front_2/u_macro .A_DOUT[5] = 1'b1;
+`endif
+
   int unsigned seed = 1;
   int unsigned state;
   int          errors = 0;

@@ -131,6 +131,7 @@ def netlist(args):
     statements = text.split(";\n")
     dropped = 0
     stripped = 0
+    tied = 0
     kept = []
     macros = set()
     for statement in statements:
@@ -146,11 +147,20 @@ def netlist(args):
             signal = [c for c in connections if pin_name(c) not in SUPPLY_PINS]
             if len(signal) != len(connections):
                 stripped += 1
+            # A broken chain for the negative scan run
+            if args.tie_scan_input and match.group(3).strip().lstrip("\\") == args.tie_scan_input:
+                signal = [" .SCD(1'b0)" if pin_name(c) == "SCD" else c for c in signal]
+                tied += 1
+            if signal != connections:
                 statement = f"{match.group(1)}{cell} {match.group(3)} ({','.join(signal)})"
         kept.append(statement)
+    if args.tie_scan_input and tied != 1:
+        fail(f"{tied} instances named {args.tie_scan_input} in {args.netlist}")
     write(args.out, ";\n".join(kept))
     write(args.out + ".macros", "".join(f"{macro}\n" for macro in sorted(macros)))
     print(f"prepare: {dropped} cells without logic left out, supply pins taken off {stripped} cells")
+    if tied:
+        print(f"prepare: scan input of {args.tie_scan_input} tied low")
 
 
 # Chain order
@@ -266,6 +276,7 @@ def main():
     command = commands.add_parser("netlist")
     command.add_argument("netlist")
     command.add_argument("out")
+    command.add_argument("--tie-scan-input", metavar="INSTANCE")
     command = commands.add_parser("chains")
     command.add_argument("chains")
     command.add_argument("netlist")
