@@ -84,11 +84,209 @@ proc median_register_arrival {clock} {
   return $median
 }
 
+# Clock branches
+# Each early tap drives its pins through buffers of its own, so the tree's
+# leaf nets keep their load and slew. A branch starts
+# with a buffer beside the driver of the net it leaves, repeats every
+# branch_spacing um toward its pins, and ends in leaf buffers of at most
+# eight pins each.
+set branch_spacing 300.0
+set branch_stage_ns 0.12
+set leaf_span 150.0
+set branch_count 0
+set macro_clearance [expr {20 * [$block getDbUnitsPerMicron]}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc clock_buffer {master_name x y input_net} {
+  set block [ord::get_db_block]
+  set name clock_branch_[incr ::branch_count]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block ${name}_net]
+  $output_net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $output_net
+  return $inst
+}
+
+proc output_net {inst} {
+  return [[$inst findITerm X] getNet]
+}
+
+# A pin on a macro's edge is moved just outside it, into the rows.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    return [list $x $y]
+  }
+  set box [$inst getBBox]
+  set gap [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+}
+
+proc centroid {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [[$iterm getInst] getLocation] 0 1]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+# Trunk path
+# Only Metal5, which runs horizontally, crosses an SRAM, so a trunk must not
+# run vertically through one: a branch laid straight up the bank column
+# detoured around each bank and arrived 0.7 ns late at global route. The
+# path is the shortest of the two L shapes and the Z shapes through a
+# column beside a macro whose vertical runs clear every macro.
+proc crosses_macro {x y_from y_to} {
+  foreach box $::macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && max($y_from, $y_to) > $y_min && min($y_from, $y_to) < $y_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc trunk_path {start_x start_y end_x end_y} {
+  set columns [list $start_x $end_x]
+  foreach box $::macro_boxes {
+    lappend columns [expr {[lindex $box 0] - $::macro_clearance}] [expr {[lindex $box 2] + $::macro_clearance}]
+  }
+  set best ""
+  set best_length 1e15
+  foreach column $columns {
+    if {[crosses_macro $column $start_y $end_y]} {
+      continue
+    }
+    set length [expr {abs($column - $start_x) + abs($end_y - $start_y) + abs($end_x - $column)}]
+    if {$length < $best_length} {
+      set best [list [list $start_x $start_y] [list $column $start_y] [list $column $end_y] [list $end_x $end_y]]
+      set best_length $length
+    }
+  }
+  if {$best eq ""} {
+    set best [list [list $start_x $start_y] [list $start_x $end_y] [list $end_x $end_y]]
+    set best_length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  }
+  return [list $best $best_length]
+}
+
+# Point at a given length along a path of corners
+proc path_point {path length} {
+  set previous [lindex $path 0]
+  foreach corner [lrange $path 1 end] {
+    set step [expr {abs([lindex $corner 0] - [lindex $previous 0]) + abs([lindex $corner 1] - [lindex $previous 1])}]
+    if {$length <= $step && $step > 0} {
+      set fraction [expr {$length / double($step)}]
+      return [list [expr {[lindex $previous 0] + $fraction * ([lindex $corner 0] - [lindex $previous 0])}] \
+        [expr {[lindex $previous 1] + $fraction * ([lindex $corner 1] - [lindex $previous 1])}]]
+    }
+    set length [expr {$length - $step}]
+    set previous $corner
+  }
+  return $previous
+}
+
+proc branch_stages {distance} {
+  return [expr {2 + int($distance / $::branch_spacing)}]
+}
+
+proc clock_branch {source_net iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pins {}
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    lappend pins [list {*}[pin_location $iterm] $iterm]
+  }
+  set pins [lsort -real -index 0 $pins]
+
+  # Leaf buffers, pins in order of x, at most eight pins within leaf_span um
+  # of the first
+  set leaves {}
+  set group {}
+  foreach pin [concat $pins [list {}]] {
+    if {[llength $group] > 0 && ($pin eq "" || [llength $group] == 8
+        || (abs([lindex $pin 0] - [lindex $group 0 0]) + abs([lindex $pin 1] - [lindex $group 0 1])) / double($dbu) > $::leaf_span)} {
+      lassign [centroid $group] x y
+      set buffer [clock_buffer sg13g2_buf_8 $x $y $source_net]
+      foreach member $group {
+        [lindex $member 2] connect [output_net $buffer]
+      }
+      lappend leaves [list $x $y $buffer]
+      set group {}
+    }
+    lappend group $pin
+  }
+
+  # Levels above the leaves while there are more than eight
+  while {[llength $leaves] > 8} {
+    set count [expr {([llength $leaves] + 7) / 8}]
+    set level {}
+    for {set part 0} {$part < $count} {incr part} {
+      set members [lrange $leaves [expr {$part * [llength $leaves] / $count}] [expr {($part + 1) * [llength $leaves] / $count - 1}]]
+      lassign [centroid $members] x y
+      set buffer [clock_buffer sg13g2_buf_16 $x $y $source_net]
+      foreach member $members {
+        set input [[lindex $member 2] findITerm A]
+        $input disconnect
+        $input connect [output_net $buffer]
+      }
+      lappend level [list $x $y $buffer]
+    }
+    set leaves $level
+  }
+
+  # Trunk from beside the source's driver to the leaves
+  lassign [driver_location $source_net] start_x start_y
+  lassign [centroid $leaves] end_x end_y
+  lassign [trunk_path $start_x $start_y $end_x $end_y] path length
+  set distance [expr {$length / double($dbu)}]
+  set repeaters [expr {int($distance / $::branch_spacing)}]
+  set net $source_net
+  for {set step 0} {$step <= $repeaters} {incr step} {
+    lassign [path_point $path [expr {$length * $step / double($repeaters + 1)}]] x y
+    set net [output_net [clock_buffer sg13g2_buf_16 $x $y $net]]
+  }
+  foreach leaf $leaves {
+    set input [[lindex $leaf 2] findITerm A]
+    $input disconnect
+    $input connect $net
+  }
+  return $distance
+}
+
 # Early taps
-# Each pin goes on the nearest net of the ungated tree whose driver arrives
-# within a tenth of a nanosecond of the target, counting about 0.1 ns for
-# each 250 um of wire into the pin.
-proc tap_ahead {iterms tree_net median advance} {
+# Each group of pins (one SRAM, or the south output registers) gets a branch
+# from the nearest tree net whose arrival, with the branch's buffers, lands
+# within a tenth of a nanosecond of the target.
+proc tap_ahead {groups tree_net median advance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set target [expr {$median - $advance}]
@@ -99,17 +297,22 @@ proc tap_ahead {iterms tree_net median advance} {
     }
     set input_net [[$inst findITerm A] getNet]
     set output_net [[$inst findITerm X] getNet]
-    if {$input_net eq "NULL" || $output_net eq "NULL" || ![string match *$tree_net [$input_net getName]]} {
+    if {$input_net eq "NULL" || $output_net eq "NULL"} {
+      continue
+    }
+    if {![string match *$tree_net [$input_net getName]] && [$output_net getName] ne $tree_net} {
       continue
     }
     lassign [$inst getLocation] x y
     lappend taps [list $output_net [clock_arrival [$inst getName]/X] $x $y]
   }
-  foreach iterm $iterms {
-    if {[$iterm getNet] ne "NULL"} {
-      $iterm disconnect
+  foreach iterms $groups {
+    set points {}
+    foreach iterm $iterms {
+      lappend points [pin_location $iterm]
     }
-    lassign [$iterm getAvgXY] found x y
+    lassign [centroid $points] x y
+    set name [[[lindex $iterms 0] getInst] getName]
     set best ""
     set best_distance 1e12
     set fallback ""
@@ -118,8 +321,8 @@ proc tap_ahead {iterms tree_net median advance} {
     set earliest_late 1e12
     foreach tap $taps {
       lassign $tap net arrival tap_x tap_y
-      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-      set late [expr {$arrival + $distance * 0.0004 - $target}]
+      set distance [expr {[lindex [trunk_path $tap_x $tap_y $x $y] 1] / double($dbu)}]
+      set late [expr {$arrival + [branch_stages $distance] * $::branch_stage_ns - $target}]
       if {$late <= 0.05 && $late >= -0.15 && $distance < $best_distance} {
         set best $net
         set best_distance $distance
@@ -127,32 +330,26 @@ proc tap_ahead {iterms tree_net median advance} {
       if {$late < $earliest_late} {
         set earliest $net
         set earliest_late $late
-        set earliest_distance $distance
       }
       if {$late <= 0.05 && $late > $fallback_late} {
         set fallback $net
         set fallback_late $late
-        set fallback_distance $distance
       }
     }
-    # Far from the trunk no net lies in the window, so the pin takes the
+    # Far from the trunk no net lies in the window, so the group takes the
     # latest net that is still early enough.
     if {$best eq "" && $fallback ne ""} {
       set best $fallback
-      set best_distance $fallback_distance
     }
     if {$best eq "" && $earliest ne ""} {
-      puts [format "no tap early enough for %s/%s, %.3f ns short" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $earliest_late]
+      puts [format "no tap early enough for %s, %.3f ns short" $name $earliest_late]
       set best $earliest
-      set best_distance $earliest_distance
     }
     if {$best eq ""} {
-      error "no clock tap near the target for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      error "no clock tap near the target for $name"
     }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.0f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-      [$best getName] $best_distance]
+    set distance [clock_branch $best $iterms]
+    puts [format "%s and %d pins on a branch from %s, %.0f um" $name [llength $iterms] [$best getName] $distance]
   }
 }
 
@@ -163,13 +360,16 @@ proc report_advance {iterms median} {
   }
 }
 
-# SRAM clock taps
+# SRAM clock taps, one branch for each macro
 set core_median [median_register_arrival clk_core]
+set sram_groups {}
 set sram_iterms {}
 foreach entry $sram_clock_pins {
-  lappend sram_iterms [lindex $entry 0]
+  set iterm [lindex $entry 0]
+  dict lappend sram_groups [[$iterm getInst] getName] $iterm
+  lappend sram_iterms $iterm
 }
-tap_ahead $sram_iterms clk_core_in_regs $core_median $::env(SRAM_CLOCK_ADVANCE_NS)
+tap_ahead [dict values $sram_groups] clk_core_in_regs $core_median $::env(SRAM_CLOCK_ADVANCE_NS)
 
 # South output registers
 # The south outputs are timed from the clock pad, and the 10 pF pad delay
@@ -181,13 +381,106 @@ foreach inst [$block getInsts] {
     lappend output_iterms [$inst findITerm CLK]
   }
 }
-tap_ahead $output_iterms clk_io_in_regs $io_median $::env(OUTPUT_CLOCK_ADVANCE_NS)
+tap_ahead [list $output_iterms] clk_io_in_regs $io_median $::env(OUTPUT_CLOCK_ADVANCE_NS)
+
+# Registers on trunk nets
+# The tree builder hangs a few registers on nets that also drive tree
+# buffers, some of them hundreds of um away, and their clock pins saw up to
+# 0.5 ns of slew. They get a branch of their own as well.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set registers {}
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match clkbuf* [[$iterm getInst] getName]]} {
+      incr tree_loads
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *gcp* [[[$iterm getInst] getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {$tree_loads > 0 && [llength $registers] > 0} {
+    set distance [clock_branch $net $registers]
+    puts [format "%s: %d registers beside %d tree buffers on a branch, %.0f um" [$net getName] [llength $registers] $tree_loads $distance]
+  }
+}
+
+# Tree nets over the fanout limit
+# The tree builder leaves some roots over the kit's fanout limit of 8
+# (tck). Their loads are split in order of x under buffers of their own,
+# which adds the same stage to every path below.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [list {*}[pin_location $iterm] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -real -index 0 $loads]
+  set count [expr {([llength $loads] + 7) / 8}]
+  for {set part 0} {$part < $count} {incr part} {
+    set group [lrange $loads [expr {$part * [llength $loads] / $count}] [expr {($part + 1) * [llength $loads] / $count - 1}]]
+    lassign [centroid $group] x y
+    foreach load $group {
+      [lindex $load 2] disconnect
+    }
+    set split_net [output_net [clock_buffer [[$inst getMaster] getName] $x $y $net]]
+    foreach load $group {
+      [lindex $load 2] connect $split_net
+    }
+  }
+  puts "[$net getName]: [llength $loads] loads split under $count buffers"
+}
 
 estimate_parasitics -placement
 repair_clock_nets
 estimate_parasitics -placement
 report_advance $sram_iterms $core_median
 report_advance $output_iterms $io_median
+
+# SRAM read data buffers
+# The B port read data of the dual-port macros runs to logic away from the
+# macro, and the pins drive only 64 fF, so each gets a buffer beside it.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal] || ![string match B_DOUT* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set loads {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lappend loads $other
+      }
+    }
+    lassign [pin_location $iterm] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] read_data_buffer_[incr branch_count]]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    set buffered_net [odb::dbNet_create $block [$buffer getName]_net]
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffered_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered_net
+  }
+}
 
 # Legal placement of the tree
 detailed_placement
@@ -196,6 +489,15 @@ estimate_parasitics -placement
 # Setup, then hold at slow and fast
 repair_timing -setup -repair_tns 50 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 7
+
+# Test nets
+# Case analysis holds the scan enable and the test-mode nets constant in every
+# sign-off mode, so no timing repair buffers them. They are repaired here
+# with test mode free, ahead of routing.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -4,7 +4,7 @@ set reports $::env(CHIP_DIR)/reports
 file mkdir $reports
 
 # Paths
-report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
   > $reports/${stage}_setup_slow.txt
 report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3 > $reports/${stage}_hold_slow.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $reports/${stage}_hold_fast.txt
@@ -38,6 +38,21 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
   }
 }
 
+# Clock pin slew at slow, which bounds the typical corner's
+set clock_slew 0.0
+set clock_slew_pin none
+set clock_slew_over 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > 0.150} {
+    incr clock_slew_over
+  }
+  if {$slew > $clock_slew} {
+    set clock_slew $slew
+    set clock_slew_pin [get_full_name $pin]
+  }
+}
+
 set wns [sta::worst_slack_scene slow max]
 set tns [sta::total_negative_slack_scene_cmd slow max]
 set hold_slow [sta::worst_slack_scene slow min]
@@ -63,6 +78,7 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set summary [open $reports/${stage}_summary.txt w]
 puts $summary [format "setup wns slow %.3f ns\nsetup tns slow %.1f ns\nhold wns slow %.3f ns\nhold wns fast %.3f ns" \
   [expr {$wns * 1e9}] [expr {$tns * 1e9}] [expr {$hold_slow * 1e9}] [expr {$hold_fast * 1e9}]]
+puts $summary [format "clock pin slew slow %.0f ps at %s, %d pins over 150 ps" [expr {$clock_slew * 1e3}] $clock_slew_pin $clock_slew_over]
 puts $summary [format "cell area %.0f um2\nmacro area %.0f um2\ncore area %.0f um2\nutilization %.1f %%" \
   $cell_area $macro_area $core_area $utilization]
 puts $summary "\nworst setup path by unit at slow (endpoints within 1 ns)"

@@ -1,0 +1,170 @@
+=========================================
+Clock branches and global-route repair
+=========================================
+
+These runs rebuilt the clock-tree stage and the start of the global-route
+stage on the placed database of the frozen RTL (the run "clean checkout,
+``make ci``"), with the flow as it stands in the working tree on 4 threads.
+Figures are at slow (1.08 V, 125 C) with 5% derates and propagated clocks,
+on placement parasitics after the tree and on global-route parasitics after
+routing. The routed sign-off figures quoted as "before" come from the
+record run of "Routing, GDS and the first sign-off".
+
+Clock slew at the early taps
+============================
+
+Sign-off found 21 register clock pins over 150 ps at typical, worst 435 ps
+on ``u_core/u_overlap_crossbar/bank_data[291]``. Measured on the old clock
+tree database at slow, 27 pins were over 150 ps, worst 620 ps on
+``u_bank_front_0/u_macro/A_CLK``. There were three causes:
+
+* Each SRAM clock pin was hung straight on a tree net up to 1,255 um away,
+  so the registers of that net shared its long wire.
+* The 17 south output registers sat on ``clknet_0_clk_io_in_regs``, the root
+  of the I/O register tree, about 900 um from the south pads. The root then
+  drove 19 pins, and ``tck``'s root drove 16, over the kit's limit of 8.
+* The tree builder leaves a few registers on nets that also drive tree
+  buffers (``bank_data[260]`` on ``clknet_7_121_0_clk_core_in_regs``, 514 ps).
+  This is the sign-off's worst pin, and no tap is involved.
+
+Each SRAM, the output registers, and every register of the third kind now
+get a branch of their own. A branch is a buffer beside the tapped net's
+driver, ``sg13g2_buf_16`` repeaters every 300 um, and ``sg13g2_buf_8``
+leaves of at most 8 pins within 150 um, 137 buffers in all. Tree nets that still drive more
+than 8 pins are split under buffers of their own (only ``tck``'s root).
+
+The first version laid each trunk in a straight line. The branch to
+``u_bank_back_0`` ran up the east bank column, and at global route it
+detoured around three banks, because only Metal5 (horizontal) crosses an
+SRAM::
+
+   0.229    0.019    0.056    1.052 ^ clock_branch_4/X (sg13g2_buf_16)
+   0.218    0.036    0.344    1.396 ^ clock_branch_5/X (sg13g2_buf_16)
+   0.039    0.002    2.047 ^ u_core/u_bank_back_0/u_macro/A_CLK
+
+The SRAM clock then came 0.74 ns after its launching register at fast, and
+shift hold on global-route parasitics started at -0.661 ns on
+``u_bank_back_0/u_macro/A_ADDR[1]``. Trunks now take the shortest L or Z
+path whose vertical runs clear every macro by 20 um.
+
+Every B port read data pin of the dual-port macros (``B_DOUT``, 96 pins)
+also gets an ``sg13g2_buf_4`` beside the macro. The back FIFO's read data
+drove up to 198 fF against the pin's 64 fF.
+
+Slow incremental global route
+=============================
+
+A hold repair inside ``global_route -start_incremental`` had run for over
+half an hour. A stack sample of the repeated run shows that each inserted
+buffer updates the parasitics, which reroutes the changed nets, and that
+the time goes into maze routing::
+
+   grt::FastRouteCore::mazeRouteMSMD
+   grt::GlobalRouter::updateDirtyRoutes
+   est::EstimateParasitics::updateParasitics
+   rsz::RepairHold::makeHoldDelay
+
+The hold endpoints were SRAM address and data inputs, and their nets run
+from port registers placed far from the banks. A pattern route of such a
+net crosses the bank columns, where gcells have no vertical capacity. A
+global route without overflow iterations showed 35,499 overflows, almost
+all vertical and inside the banks (3,369 in ``u_bank_back_2`` alone). So
+each reroute fell back to maze routing across the column. The hold repair
+made 12 buffers in 4 minutes with 191 endpoints to go.
+
+The clock branches remove most of these SRAM hold endpoints. The repair
+also runs with congestion allowed, and the overflow is resolved once for
+every changed net when the incremental route ends. Shift hold on
+global-route parasitics then went from -0.128 ns to 0.050 ns with 43
+buffers, and the whole session took 192 s::
+
+   [INFO GRT-0009] rerouting 176 nets.
+   Total          3955241        782770           19.79%             0 /  0 /  0
+   shift hold after repair: slow 0.051 ns, fast 0.050 ns
+
+``repair_design`` on global-route parasitics has the same cost for each
+repeater, and it does not finish in reasonable time. The functional session
+was stopped after 29 minutes, about 15 of them in ``repair_design``, with
+the same stack under ``RepairDesign::makeRepeater``. A trial with 2 overflow iterations in place of
+50 stopped in the same maze routing after several minutes. The nets it buffers cross the bank columns for the same reason. They
+become short once the bank port registers are placed beside their SRAMs.
+
+Worst path
+==========
+
+At global route, before any repair, the worst path is still the back
+writer's bank address (``-1.693`` ns, ``-1.939`` ns in the old run)::
+
+   8    0.171    1.084    0.890    9.723 ^ u_core/u_back_writer/place29389/X (sg13g2_buf_1)
+   1    0.133    2.392    2.358   12.081 v u_core/u_back_writer/_1783_/Y (sg13g2_nand4_1)
+   1    0.007    0.358    0.428   12.508 ^ u_core/u_back_writer/_1785_/Y (sg13g2_nand2_1)
+                                  -1.693   slack (VIOLATED)
+
+A chain of six ``buf_1`` placement buffers fans the slot decode out, and a
+``nand4_1`` drives 133 fF of wire to the address register. The register
+sits near the bank's pins and far from the writer's logic. Repair at global
+route would upsize and buffer this net, but the lasting fix is the
+placement of the bank port registers. The next paths are the dispatcher's
+front queue (-0.968 ns) and the crossbar's load registers.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - clock pin slew at slow, placement parasitics: worst, pins over 150 ps
+     - 620 ps, 27 (old clock tree database)
+     - 64 ps, 0 (clock tree run of this record)
+   * - largest clock net fanout
+     - 19 (``clk_io`` root), 16 (``tck`` root)
+     - 8
+   * - SRAM clock advance, ``scripts/check_clocks.tcl`` on the clock tree
+     - 0.45 to 0.78 ns
+     - 0.345 to 0.597 ns
+   * - ``clk_io`` insertion, same check
+     - 3.437 ns
+     - 3.323 ns
+   * - south output registers advanced
+     - 1.08 to 1.10 ns
+     - 0.71 to 0.80 ns
+   * - hold buffers, same check
+     - 0.58% (509 cells)
+     - 0.56% (496 cells)
+   * - setup WNS / TNS after the tree (``sp_data[7]``)
+     - -0.315 / -0.7 ns
+     - -0.327 / -0.8 ns
+   * - hold after the tree, slow / fast
+     - 0.021 / 0.040 ns
+     - 0.025 / 0.037 ns
+   * - setup WNS at global route, before repair
+     - -1.939 ns (no repair ran)
+     - -1.693 ns
+   * - shift hold at global route, before and after repair
+     - not repaired
+     - -0.128 to 0.050 ns, 43 buffers
+   * - global route overflow
+     - 0
+     - 0, also after the shift repair
+
+Run times on 4 threads: clock-tree stage 342 s, shift hold after the tree
+70 s, shift hold on global-route parasitics 192 s, pin access and global
+route of the functional session about 14 minutes, timing of one mode on
+the global-route SPEF about 90 s.
+
+Not run
+=======
+
+The functional repair at global route did not finish, so the global-route
+stage's gate (zero overflow, and setup at slow of -0.1 ns or better in
+func, shift, capture and bist) has no verdict on this database. The gate
+was run on hand-made reports and failed on each of a missing report, an
+unread line and a slack under the limit. Detailed routing, extraction and
+sign-off were not run, so the typical-corner clock slew, the ``B_DOUT``
+loads and the root fanouts are not yet confirmed by sign-off. The south
+outputs lose 0.3 to 0.4 ns of clock advance to their branch, and their
+routed setup margin (0.50 ns or more in the record run) was not measured
+again.
