@@ -206,11 +206,17 @@ a synchronizer never samples two pointer steps at once.
      - func, capture, bist
      - the core's functional reset is released to the I/O side through a
        two-flop synchronizer, so the ports open after the core
-   * - ``bist_start_toggle`` into ``u_mbist_controller/u_start_sync``, status
-       into ``u_jtag_tap/u_status_sync``
+   * - ``bist_start_toggle`` into ``u_mbist_controller/u_start_sync``, the
+       status request into ``u_jtag_tap/u_status_sync`` and its acknowledge
+       into ``u_mbist_controller/u_status_ack_sync``
      - all
-     - ``tck`` is asynchronous to the core and both cross through two-flop
-       synchronizers
+     - ``tck`` is asynchronous to the core and each toggle crosses through a
+       two-flop synchronizer
+   * - status word into ``u_jtag_tap/status_tck``
+     - all
+     - the core holds the word from before its request toggles until the TAP
+       acknowledges it, and the TAP loads it two ``tck`` cycles after the
+       request arrives, so one core period bounds its skew
    * - from ``rst_n``
      - func, capture, bist
      - the reset asserts asynchronously and is released by a synchronizer per
@@ -264,6 +270,108 @@ it starts no path. Case analysis and the crossings are also listed in
 ``signoff/ossining_chip.toml`` (``[[crossing]]``) for the structural
 crossing check.
 
+Clocks without a common period
+==============================
+
+OpenSTA warns that ``clk_core`` and ``clk_io`` have no common period
+(STA-1010), because three core periods come to 24.948 ns, 2 ps short of one
+I/O period. A path between the two that has no exception is then timed
+against the closest pair of edges that the tool finds within its cycle
+search, and no such edge relation exists in the chip. In func, capture and
+bist every path between the two clocks must therefore carry a
+``set_max_delay -ignore_clock_latency`` (the bound counts the data path
+alone) and a hold-only false path, as listed above. The SDC has no
+``set_clock_groups``. In shift both clocks come from one 40 ns tester edge,
+so their paths are ordinary synchronous paths and the warning does not
+arise.
+
+We listed the paths between the two clocks, up to 50 for each endpoint,
+with OpenSTA in OpenROAD 26Q2 on the placed database that the current routed
+chip was built from (``build/chip/placed.odb``, chains stitched, estimated
+parasitics, slow corner), reading each mode's SDC as of commit 4873778. The
+run used ``find_timing_paths -from [get_clocks A] -to [get_clocks B]
+-unconstrained -unique_paths_to_endpoint -endpoint_path_count 50`` in both
+directions for setup and hold, and sorted each path end by its constraint
+(``is_path_delay``, ``is_unconstrained``, ``is_check``). Each exception
+between the two clocks names whole start and end points (a clock, pins, or
+the lockup latch outputs), so a path found bounded stands for every other
+path between the same points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - direction
+     - setup paths (endpoints)
+     - bounded by ``set_max_delay``
+     - worst slack
+     - hold paths timed
+   * - func
+     - ``clk_core`` to ``clk_io``
+     - 160 (159)
+     - 160
+     - 3.398 ns
+     - 0
+   * - func
+     - ``clk_io`` to ``clk_core``
+     - 228 (48)
+     - 228
+     - 0.347 ns
+     - 0
+   * - capture
+     - ``clk_core`` to ``clk_io``
+     - 166 (166)
+     - 166
+     - 1.031 ns
+     - 0
+   * - capture
+     - ``clk_io`` to ``clk_core``
+     - 228 (48)
+     - 228
+     - 0.347 ns
+     - 0
+   * - bist
+     - ``clk_core`` to ``clk_io``
+     - 62 (61)
+     - 62
+     - 0.830 ns
+     - 0
+   * - bist
+     - ``clk_io`` to ``clk_core``
+     - 131 (131)
+     - 131
+     - 6.082 ns
+     - 0
+
+No path in these modes is unconstrained or timed against clock edges, and
+the session gives no STA-1010. ``report_checks -from [get_clocks clk_core]
+-to [get_clocks clk_io] -unconstrained`` in func puts the paths in the path
+delay group, for example::
+
+   max_delay/setup group path delay
+   u_core/u_front_port/u_fifo/u_sram/u_macro/A_BIST_DIN[0] (RM_IHPSG13_2P_256x32_c2_bm_bist)    8.84    5.44    3.40 (MET)
+
+and with ``-path_delay min`` it reports ``No paths found`` in both
+directions. OpenSTA has no ``report_exceptions``, so the exceptions were
+judged by their effect on each path.
+
+The STA-1010 in the placement log has another cause. ``flow/place.tcl``
+reads ``func.sdc`` before the stitcher adds the lockup latches, so
+``core_io.tcl`` finds no ``u_scan_lockup_*/Q`` and bounds none of them. In
+that session alone, the eight paths from a lockup latch to the next core
+flop are timed against an invented edge pair. A session in the same order
+on ``build/chip/global_placed.odb`` shows them (worst of the eight)::
+
+   Startpoint: u_scan_lockup_0 (negative level-sensitive latch clocked by clk_io)
+   8295.87 8295.87   clock clk_io (fall edge)
+   8299.37 8299.37   clock clk_core (rise edge)
+              0.95   slack (MET)
+
+These 3.5 ns are tighter than the core period that the SDC allows, and all
+eight paths meet them at placement. The clock-tree stage and every later
+one read the SDC on the stitched netlist, and no later stage log shows the
+warning.
+
 Constraints in the flow
 =======================
 
@@ -272,14 +380,19 @@ the clock tree. Two kinds of paths need more than that mode gives.
 
 * Scan shift hold. In ``func.sdc`` the scan inputs are never timed, so the
   clock-tree stage repairs hold a second time in a session that reads
-  ``shift.sdc`` (``flow/shift_hold.tcl``). An attempt to repair both at once
+  ``shift.sdc`` (``flow/shift_hold.tcl``), and the global-route stage does
+  the same on its own parasitics before the functional repair. An attempt to repair both at once
   by removing the case analysis on ``test_mode`` exposed the reset bypass
   and the pad-driven scan enable to the functional port budgets and showed
   a setup miss of 387 ns, so the modes are kept apart.
 * Test nets. The scan enable and the other nets that ``test_mode`` drives
   are constant under case analysis in every mode, so no repair buffers
-  them, and the scan enable reached 10,037 pins on one net. Global routing
-  starts by running ``repair_design`` with ``test_mode`` free.
+  them, and the scan enable reached 10,037 pins on one net. The clock-tree
+  stage ends by running ``repair_design`` with ``test_mode`` free.
+
+The global-route stage fails unless the route has no overflow and setup at
+slow is -0.1 ns or better in all four modes on global-route parasitics
+(``reports/groute_gate.txt``).
 
 The south output registers are clocked from an earlier level of the I/O
 tree than the other port registers, and sign-off lists them under

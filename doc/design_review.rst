@@ -32,7 +32,8 @@ First review
        most 6.
      - Bench runs ``workload`` and ``regions32`` pass at 20.04 words/us
        (goal 20.0), with every point checked before its own trailer; the lane
-       takes 8 cycles a one-cluster group and dispatch 4.33. Closed.
+       takes 9 cycles a one-cluster group since the start-price load of the
+       auction start rule (8 before it) and dispatch 4.33. Closed.
    * - R2
      - serious
      - A 32-strip back window held about 16 clusters; taking the first 8 in
@@ -211,3 +212,151 @@ Second review
      - The frame that an unexpected marker closes is discarded; a lost marker
        costs two frames on that side.
      - Model tests and bench case ``markers`` pass. Closed.
+
+Review of the changes after RTL freeze
+======================================
+
+The three RTL changes made after the freeze (design specification, RTL
+freeze) were worked through together against the requirements and the
+specification: the start rule for short groups with the doubling epsilon,
+the BIST status crossing as one word under a request and acknowledge
+handshake, and the TAP update on the falling edge in Update-IR and
+Update-DR. Cases were worked by hand, with the reference model, with the
+lane, TAP and BIST unit testbenches, with the top-level runs ``workload``,
+``groups``, ``bist`` and ``jtag``, and with a separate testbench, not kept
+in the repository, that swept reset and restart across the status
+handshake. The cases below held.
+
+* Auction. In the model the specification's example (fronts 100, 100 and
+  110 against backs 100 and 100) settles in 8 bids instead of 24. Balanced
+  8x8 groups keep their prices at 0. An 8x6 group, and a group of 8 fronts
+  of which only two can pair with one back, start as short groups and
+  settle in 8 bids at the cheapest assignment. Five fronts of which three
+  cannot pair, against two backs, make no short group and take 5 bids as
+  before. A one-cluster group is never short and takes one bid. At a cut of
+  1023 and an epsilon of 15 the bound of 29,355 for a price and 30,378 for a
+  value follows from the rule, and 200,000 random groups at that setting
+  reached 2,524 at most. The lane unit bench passes with seeds 1 to 4: the
+  full group takes 72 cycles of its 80 and a one-cluster group 9, and 9 of
+  3,509 random groups stop at the limit, against 501 of 3,209 on the frozen
+  RTL. The run ``workload`` passes at 20.040 input words/us. The flow's
+  synthesis report of the changed RTL counts 88,512 cells, under the
+  ceiling of 93,000 that sign-off applies to synthesized cells.
+* Short groups of few fronts. Every row of a short group must hold an
+  object, so such a group takes at least 8 bids. A group of 2 fronts and 1
+  back takes 8 bids instead of 2, about 25 lane cycles instead of 12. A
+  frame of such groups at 8-strip regions (128 groups, 257 front words in
+  1,542 core cycles) needs about 128 x 25 / 3 = 1,070 cycles of three lanes,
+  so the input rate holds.
+* Status crossing. The BIST unit bench passes (8,605 reads on ``tck``, none
+  a word that the controller did not hold). In the separate testbench the
+  core and the TAP were released through their own ``reset_sync``, and a
+  50 ns ``rst_n`` was placed at each of the 48 core cycles after a start,
+  at a random phase. Every read in the first ``tck`` cycle after release
+  gave 0000 with the acknowledge clear, and the next start reached the TAP
+  as running within 251 ns. Starts 0 to 40 core cycles after done, while
+  the done word was still crossing, were taken, and the TAP showed done and
+  then running within 552 ns of the start. Done reached the TAP at most
+  294 ns after the end of a run. With ``tck`` stopped across ``rst_n`` the
+  TAP stayed in reset, and the first start after ``tck`` resumed crossed
+  normally.
+* Status bounds. The TAP loads the word at the second ``tck`` edge after
+  the one that takes the request, so the word has about 200 ns of skew to
+  spare, while the SDC bounds the word, the request and the acknowledge to
+  one core period (8.316 ns, 40 ns in shift). The bounds are tighter than
+  the handshake needs, never looser. A scan shift can leave the handshake
+  in any phase, and the TAP may then keep a stale word until the status next
+  changes. ``rst_n`` clears both ends, and the run ``bist`` reads 0000
+  after a reset in test mode.
+* TAP update edge. The instruction and the start toggle change on the
+  falling edge in Update-IR and Update-DR, and the instruction returns to
+  IDCODE on the falling edge in Test-Logic-Reset, as IEEE 1149.1 requires.
+  Nothing reads the instruction between that falling edge and the next
+  rising edge, so the change is not visible at the pins. With both updates
+  moved back to the rising edge, the TAP unit bench fails only its 10
+  checks on internal signals, and every value shifted out on ``tdo`` stays
+  the same. The falling-edge flops feed no pin, and ``tdo`` keeps its own
+  falling-edge register and its 7.0 ns budget (Timing constraints). Their
+  paths to and from rising-edge flops are 50 ns half-cycle paths, timed
+  without an exception, and the tck-to-core bound covers the start toggle
+  from either edge. They hang behind an inverter on the ``tck`` tree, which
+  the scan insertion traces, so they stay off the chains with the rest of
+  the TAP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - C1
+     - moderate
+     - The short-group test counts columns and rows that can pair, but the
+       top-level case ``auction`` holds only 8x6 groups, where one extra
+       column that can pair leaves the count below the rows. In the model,
+       the below-cut flag of column 7 stuck at 1 changes the points of 1 of
+       500 8x6 groups and of 330 of 500 8x7 groups, which fits the pair flag
+       mutant that survives in sign-off.
+     - Add 8x7 groups, and groups with fronts that cannot pair, to the
+       ``auction`` case and regenerate its vectors.
+     - Sign-off mutant run with the pair flag mutant caught. Open.
+   * - C2
+     - moderate
+     - The status handshake is a new transfer between clocks, and the
+       requirements ask for each reset in each of its cycles. The BIST unit
+       bench asserts ``rst_n`` only while the handshake is idle, and no
+       bench starts a run while the done word is crossing. The sweeps in the
+       list above passed, but they are not in the repository.
+     - Add to the BIST unit bench a ``rst_n`` in each core cycle of the
+       start and end handshakes, with a read in the first ``tck`` cycle
+       after release, and a restart within the done handshake.
+     - Open.
+   * - C3
+     - low
+     - The design specification (Lanes, Widths) says that the epsilon
+       register takes 9 bits. Register 0x0C is 4 bits wide (interface
+       specification) and the lane takes 4 bits. The 9 bits are the lane's
+       epsilon of the current bid (15 << 5 = 480).
+     - Reword the sentence for the epsilon of the current bid.
+     - Open.
+   * - C4
+     - low
+     - The exceptions table of the Timing constraints page still lists only
+       the start toggle and the status synchronizer. The SDC now also bounds
+       the acknowledge into ``u_mbist_controller/u_status_ack_sync`` and the
+       status word into ``u_jtag_tap/status_tck``.
+     - Add both exceptions with their reasons.
+     - Open.
+   * - C5
+     - low
+     - The launch cycle of the new start adds one cycle to every group. R1
+       above gives 8 cycles for a one-cluster group, and the lane bench now
+       measures 9 (8 on the frozen RTL). The full group of the lane bench
+       takes 72 cycles, against 69 on the frozen RTL with 6 points in place
+       of 8. Both stay inside 16 and 80.
+     - Update the R1 figure.
+     - Lane unit bench prints both figures. Open.
+   * - C6
+     - low
+     - The doubling applies to balanced groups too, and the reference model
+       page gives the rules at epsilon 1 only. On 400 full 8x8 groups of
+       the model at cut 200, the share of true pairs found falls from 74.3%
+       to 74.2% at epsilon 1, from 72.8% to 71.3% at epsilon 4 and from
+       69.5% to 68.1% at epsilon 15.
+     - State the cost at the larger epsilons on the reference model page,
+       or double epsilon only in short groups if it matters.
+     - Open.
+
+Not run: sign-off of any kind on the changed RTL, since the final database
+was built before it, so the new ``[[crossing]]`` entries, equivalence and
+timing of the new logic have not been checked on a netlist. The placed
+timing of the auction's two cycles (the case of R10) was not repeated,
+although the bid cycle gains a term in the row select, the merge gains the
+bidding mask in the next-bidder logic, and the price update takes a 9-bit
+epsilon. The gate-level scan and BIST simulations, the top-level runs other
+than the four above, and the rule statistics at 10,000 groups a set were
+not run either. At 2,000 groups a set those statistics agree with the
+reference model page within their sampling spread.

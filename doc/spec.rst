@@ -345,8 +345,8 @@ the cuts add 24,552 and the epsilons add 4 x 15 x (1 + 2 + 4 + 8 + 16 + 32)
 1023 + 29,355 = 30,378. Both are below 2\ :sup:`15` = 32,768, so neither can
 wrap. The lane loads 1023 less each column's lowest cost rather than the cut
 less it. That adds the same 1023 - cut to every price, which changes no bid,
-and keeps the start within the same 1023. The epsilon register takes 9 bits
-(15 << 5 = 480). ``T`` is at most 8 x 1023 and takes 13 bits.
+and keeps the start within the same 1023. Register 0x0C stays 4 bits, and
+the lane's epsilon for the current bid takes 9 bits (15 << 5 = 480). ``T`` is at most 8 x 1023 and takes 13 bits.
 
 **Points.** Every occupied row i that holds column j in the best table with
 ``cost[i][j] < cut`` gives a point, rows in order, one per cycle::
@@ -744,12 +744,17 @@ synchronizers, the reset release, the BIST start toggle, and the BIST status
 word, which is held under a request and acknowledge handshake (Memory BIST).
 
 The clock tree stage builds the trees with the SRAM clock pins taken off the
-core net, then puts each pin on the nearest net of the ungated register tree
-that arrives about 0.5 ns before the registers' median arrival. The south
-output registers are moved onto an earlier net of the I/O tree in the same
-way, aiming at 1.5 ns ahead. Where no net is that early near the south edge,
-the register takes the earliest net the trunk offers. The lanes' gated clocks are never used as such
-taps, because a stopped lane would stop the SRAM.
+core net, then gives each SRAM a branch of its own from the nearest net of
+the ungated register tree that brings the pins about 0.5 ns ahead of the
+registers' median arrival. A branch is a buffer beside the tapped net's
+driver, repeaters every 300 um along a path that never runs vertically
+through an SRAM, and a leaf buffer beside the pins, so the tapped net keeps
+its own load. The south output registers get one such branch from the I/O
+trunk, aiming at 1.5 ns ahead. Where no net is that early, the branch starts
+at the earliest net the trunk offers. The lanes' gated clocks are never
+used as such taps, because a stopped lane would stop the SRAM. Registers
+that the tree builder hangs on nets that also drive tree buffers get
+branches too, and tree nets over the fanout limit of 8 are split.
 
 RTL freeze
 ==========
