@@ -321,7 +321,7 @@ handshake. The cases below held.
        specification) and the lane takes 4 bits. The 9 bits are the lane's
        epsilon of the current bid (15 << 5 = 480).
      - Reword the sentence for the epsilon of the current bid.
-     - Open.
+     - Design specification (Lanes) reworded. Closed.
    * - C4
      - low
      - The exceptions table of the Timing constraints page still lists only
@@ -329,7 +329,7 @@ handshake. The cases below held.
        the acknowledge into ``u_mbist_controller/u_status_ack_sync`` and the
        status word into ``u_jtag_tap/status_tck``.
      - Add both exceptions with their reasons.
-     - Open.
+     - Both rows added. Closed.
    * - C5
      - low
      - The launch cycle of the new start adds one cycle to every group. R1
@@ -338,7 +338,7 @@ handshake. The cases below held.
        takes 72 cycles, against 69 on the frozen RTL with 6 points in place
        of 8. Both stay inside 16 and 80.
      - Update the R1 figure.
-     - Lane unit bench prints both figures. Open.
+     - R1 updated, the lane unit bench prints both figures. Closed.
    * - C6
      - low
      - The doubling applies to balanced groups too, and the reference model
