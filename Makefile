@@ -32,7 +32,7 @@ export SDC_PATH = $(CURDIR)/$(SDC)
 export NUM_CORES
 export STRICT ?= 1
 
-.PHONY: all synth floorplan place cts groute route eco eco-scan gds signoff check-place ci picture lint bench clean FORCE
+.PHONY: all synth floorplan place cts groute route eco eco-scan gds signoff handoff check-place ci picture lint bench clean FORCE
 all: place check-place
 
 # A stage reruns when the content of its inputs changes, not their dates.
@@ -98,12 +98,23 @@ $(CHIP)/cts.odb: $(CHIP)/placed.odb $(CHIP)/cts.hash
 
 cts: $(CHIP)/cts.odb
 
-# Global routing, antennas and fill
+# Global routing, repair on its parasitics, antennas and fill
+# Shift hold is repaired in a session of its own ahead of the functional
+# repair. The stage fails unless the route has no overflow and every mode
+# meets the setup limit at slow on global-route parasitics.
+GROUTE_WNS_LIMIT_NS = -0.1
+GROUTE_MODES = func shift capture bist
+
 $(CHIP)/groute.hash: FORCE
-	$(call content_hash,flow/groute.tcl flow/timing.tcl,)
+	$(call content_hash,flow/groute.tcl flow/shift_hold.tcl flow/routing_layers.tcl flow/mode_timing.tcl flow/groute_gate.tcl flow/timing.tcl flow/units.tcl flow/libraries.tcl $(wildcard sdc/*),$(GROUTE_WNS_LIMIT_NS))
 
 $(CHIP)/grouted.odb: $(CHIP)/cts.odb $(CHIP)/groute.hash
+	STAGE=groute $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(CHIP)/logs/groute_shift_hold.log
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(CHIP)/logs/groute.log
+	for mode in $(GROUTE_MODES); do \
+	  MODE=$$mode $(OPENROAD) flow/mode_timing.tcl 2>&1 | tee $(CHIP)/logs/groute_$$mode.log || exit 1; \
+	done
+	MODES="$(GROUTE_MODES)" GROUTE_WNS_LIMIT_NS=$(GROUTE_WNS_LIMIT_NS) $(OPENROAD) flow/groute_gate.tcl 2>&1 | tee $(CHIP)/logs/groute_gate.log
 
 groute: $(CHIP)/grouted.odb
 
@@ -118,13 +129,19 @@ $(CHIP)/routed.odb: $(CHIP)/grouted.odb $(CHIP)/droute.hash
 
 route: $(CHIP)/routed.odb
 
-# Timing ECO on the routed chip
-# Not in the chain yet: its reroute of the touched nets does not converge.
-$(CHIP)/eco.hash: FORCE
-	$(call content_hash,flow/eco.tcl flow/timing.tcl,)
+# Timing ECO on the routed chip, after the scan ECO
+# Extraction rewrites the wires that it reads, so it runs in sessions of its
+# own before and after the repair. Four threads keep the reroute repeatable.
+ECO_CORES ?= 4
+ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 
-$(CHIP)/eco.odb: $(CHIP)/routed.odb $(CHIP)/eco.hash
-	openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/eco.tcl 2>&1 | tee $(CHIP)/logs/eco.log
+$(CHIP)/eco.hash: FORCE
+	$(call content_hash,flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) $(wildcard sdc/*.tcl),)
+
+$(CHIP)/eco.odb: $(CHIP)/eco_scan.odb $(CHIP)/eco.hash
+	EXTRACT_STAGE=eco_scan $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_scan_extract.log
+	$(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(CHIP)/logs/eco.log
+	EXTRACT_STAGE=eco $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_extract.log
 
 eco: $(CHIP)/eco.odb
 
@@ -141,11 +158,10 @@ eco-scan: $(CHIP)/eco_scan.odb
 $(CHIP)/finish.hash: FORCE
 	$(call content_hash,flow/finish.tcl,)
 
-$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_scan.odb $(CHIP)/finish.hash
+$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco.odb $(CHIP)/finish.hash
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(CHIP)/logs/finish.log
 
-# GDS with the kit's layouts, seal ring and metal fill
-# Activ and poly fill are left out here; see the run records.
+# GDS with the kit's layouts, seal ring and density fill
 SG13_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(SG13_KLAYOUT) klayout -n sg13g2 -zz
 die_side = $(shell awk '/^UNITS DISTANCE MICRONS/ {dbu = $$4} /^DIEAREA/ {print ($$7 - $$3) / dbu}' $(1))
@@ -161,15 +177,89 @@ $(CHIP)/%_sealed.gds: $(CHIP)/%_merged.gds
 	$(KIT_KLAYOUT) -r $(SG13_KLAYOUT)/tech/scripts/sealring.py -rd width=$(call die_side,$(CHIP)/$*.def) \
 	  -rd height=$(call die_side,$(CHIP)/$*.def) -rd input=$< -rd output=$@
 
-$(CHIP)/final.gds: $(CHIP)/final_sealed.gds
-	$(KIT_KLAYOUT) -r $(SG13_KLAYOUT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
-	  2>&1 | tee $(CHIP)/logs/fill.log
+# TopMetal fill is the kit's. Activ, GatPoly and Metal1 to Metal5 fill are
+# our own, because the kit's Activ step does not finish on this die and its
+# metal grid leaves the routed core centre under 25%.
+$(CHIP)/final.gds: $(CHIP)/final_sealed.gds flow/fill.py
+	$(KIT_KLAYOUT) -r $(SG13_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(CHIP)/final_topfill.gds \
+	  -rd no_activ -rd no_metal $< 2>&1 | tee $(CHIP)/logs/fill.log
+	python3 flow/fill.py --jobs $(NUM_CORES) $(CHIP)/final_topfill.gds $@ 2>&1 | tee -a $(CHIP)/logs/fill.log
+	rm $(CHIP)/final_topfill.gds
 
 gds: $(CHIP)/final.gds
+
+# The kit's extra DRC rules on the final GDS
+# Sign-off leaves them out at this size, as a release does, and they take
+# about two hours. run_drc.py adds them to every run that has no
+# --disable_extra_rules; the other flags drop the main tables and density,
+# which leaves only its short forbidden and pin tables beside them.
+DRC_EXTRA = build/drc_extra
+
+.PHONY: drc-extra
+drc-extra: $(CHIP)/final.gds
+	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
+	python3 $(SG13_KLAYOUT)/tech/drc/run_drc.py --path=$< --topcell=ossining_chip --run_dir=$(DRC_EXTRA) \
+	  --mp=2 --density_thr=1 --no_feol --no_beol --no_offgrid --no_angle --no_density 2>&1 | tee $(DRC_EXTRA)/run.log
 
 # Whole sign-off with the project's own checks of the routed chip
 signoff: $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt
 	bash scripts/signoff.sh
+
+# Hand-off views
+# They read the final database as it stands and never rebuild it, so that
+# they are what sign-off judged: make signoff and the sign-off run come first.
+# One openroad session at a time, since the extracted chip takes about 7 GB.
+HANDOFF ?= build/handoff
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES = func shift capture bist
+SIGNOFF_REPORT ?= build/signoff/ossining_chip/report.json
+HANDOFF_ENV = FINAL_ODB=$(CHIP)/final.odb SCAN_CHAINS=$(CHIP)/final_scan_chains.txt HANDOFF_DIR=$(HANDOFF)
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 3 -exit
+HANDOFF_VIEWS = ossining_chip.gds ossining_chip.v ossining_chip.lef pinout.csv pinout.rst scan_chains.txt scan_chains.csv \
+  $(foreach corner,$(HANDOFF_CORNERS),ossining_chip_$(corner).lib ossining_chip_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),ossining_chip_$(mode).sdc)
+
+$(HANDOFF)/final.hash: FORCE
+	@mkdir -p $(HANDOFF)/logs
+	$(call content_hash,$(CHIP)/final.odb $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt,)
+
+$(HANDOFF)/ossining_chip.gds: $(HANDOFF)/final.hash
+	cp $(CHIP)/final.gds $@
+
+# LVS compares ports by name, so the netlist must hold no assign
+$(HANDOFF)/ossining_chip.v: $(HANDOFF)/final.hash
+	@if grep -n -m 5 -E '^\s*assign\s' $(CHIP)/final.v; then echo "$(CHIP)/final.v holds assign statements" >&2; exit 1; fi
+	cp $(CHIP)/final.v $@
+
+$(HANDOFF)/ossining_chip.lef: $(HANDOFF)/final.hash scripts/handoff_lef.tcl
+	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl 2>&1 | tee $(HANDOFF)/logs/lef.log
+
+$(HANDOFF)/pinout.csv $(HANDOFF)/pinout.rst &: $(HANDOFF)/final.hash scripts/pinout.py flow/floorplan.tcl signoff/ossining_chip.toml $(wildcard sdc/*)
+	$(HANDOFF_ENV) openroad -python -no_splash -exit scripts/pinout.py 2>&1 | tee $(HANDOFF)/logs/pinout.log
+
+$(HANDOFF)/scan_chains.txt $(HANDOFF)/scan_chains.csv &: $(HANDOFF)/final.hash $(HANDOFF)/pinout.csv scripts/chain_order.py
+	python3 scripts/chain_order.py $(CHIP)/final_scan_chains.txt $(HANDOFF)/pinout.csv $(HANDOFF)
+
+$(HANDOFF)/ossining_chip_%.sdc: signoff/ossining_chip.toml scripts/handoff_sdc.py $(wildcard sdc/*)
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff_sdc.py signoff/ossining_chip.toml $* $@
+
+# Each corner in a session of its own, then read back once
+$(HANDOFF)/ossining_chip_%.lib $(HANDOFF)/ossining_chip_%.spef: $(HANDOFF)/final.hash $(HANDOFF)/ossining_chip_func.sdc \
+    scripts/handoff_timing.tcl
+	CORNER=$* FUNC_SDC=$(HANDOFF)/ossining_chip_func.sdc $(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff_timing.tcl \
+	  2>&1 | tee $(HANDOFF)/logs/timing_$*.log
+
+$(HANDOFF)/logs/readback_%.log: $(HANDOFF)/ossining_chip_%.lib $(HANDOFF)/pinout.csv scripts/handoff_readback.tcl
+	LIBERTY=$< PINOUT=$(HANDOFF)/pinout.csv sta -no_init -no_splash -exit scripts/handoff_readback.tcl 2>&1 | tee $@
+
+# The pinout table of the integration notes is this view, committed
+doc/pinout.rst: $(HANDOFF)/pinout.rst
+	cp $< $@
+
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/logs/readback_$(corner).log)
+	@cmp -s $(HANDOFF)/pinout.rst doc/pinout.rst || { echo "doc/pinout.rst differs from the database's pinout; make doc/pinout.rst" >&2; exit 1; }
+	bash scripts/handoff_manifest.sh $(HANDOFF) $(SIGNOFF_REPORT) $(HANDOFF_VIEWS)
 
 
 check-place: $(CHIP)/placed.odb
@@ -200,7 +290,14 @@ runs/final.png: $(CHIP)/final.def flow/layout_image.py
 	  -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS))) \
 	  -rd gds_files=$(subst $(space),$(comma),$(strip $(KIT_GDS))) -r flow/layout_image.py
 
-picture: runs/place.png runs/final.png
+# Unit map of the placed chip
+$(CHIP)/units_placed.txt: $(CHIP)/placed.odb flow/unit_map.tcl
+	ODB=$< OUT=$@ $(OPENROAD) flow/unit_map.tcl
+
+runs/units_placed.png: $(CHIP)/units_placed.txt flow/unit_map.py
+	klayout -zz -rd outline_file=$< -rd png_file=$@ -rd size=800 -r flow/unit_map.py
+
+picture: runs/place.png runs/final.png runs/units_placed.png
 
 # CI runs the flow through placement. It fails on an SDC warning, an
 # unconstrained endpoint, an illegal macro or an open supply (flow/checks.tcl),

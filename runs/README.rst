@@ -83,6 +83,24 @@ cell area with utilization counting cells and macros over the core.
      - 0, no antenna fault
      - about 1,474,000 without fill
      - ``005_routing_and_first_signoff.rst``
+   * - supply pad straps and stitcher guard, floorplan and placement only
+     - placed
+     - -0.091
+     - -0.2
+     - -0.538 / -0.223
+     - not run
+     - not run
+     - 1,342,963, 54.7%
+     - ``006_supply_straps_and_own_checks.rst``
+   * - clock branches, shift hold on global-route parasitics
+     - global route, functional repair not finished
+     - -1.693 before repair
+     - not measured
+     - 0.025 / 0.037 after the tree, shift 0.051 / 0.050 at global route
+     - 0
+     - not run
+     - 1,474,233 after the tree, 57.1%
+     - ``009_clock_and_global_route_repair.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -92,7 +110,8 @@ latch each, and about 26 mm of flop-to-flop distance each, which is 2.9% of
 the 6.85 m of global-route wirelength.
 
 ``003_checks_on_bad_inputs.rst`` shows the placement checks failing on
-wrong inputs.
+wrong inputs, and ``006_supply_straps_and_own_checks.rst`` the signal layer
+check and the negative gate-level runs on the routed chip.
 
 The picture ``place.png`` shows the placed chip from that run (``make
 picture``): active area of the cells in green, the SRAMs with their Metal5
@@ -107,3 +126,7 @@ order in ``flow/scan.tcl``: a header line for each chain, then one line per
 element with chain, position from 0, instance and clock side. ``reports/``
 holds copies of the stage summaries, the project's own checks of the routed
 chip, and the verdict lines of the whole sign-off runs.
+
+``011_handoff_views.rst`` records the first build of the hand-off views
+(``make handoff``) on the final database and their checks failing on wrong
+inputs.

@@ -1,0 +1,219 @@
+===============================
+Ossining-SPM integration notes
+===============================
+
+Ossining-SPM is a 3,024 um square die in IHP SG13G2 with 76 pads: 62
+signals, four core supply pairs and three pad supply pairs. It sits between
+two front-end links, front side on the west edge and back side on the east,
+and an FPGA on the south edge. Clocks, reset, JTAG and ``test_mode`` are on
+the north edge. These notes give what a board and package need from the
+chip and what the chip needs from them. What the pins carry and the
+registers behind them are given in the interface specification, and the
+test procedures in the chip test document.
+
+The chip is not signed off. The open items that matter for integration are
+listed at the end.
+
+Supplies and pads
+=================
+
+.. list-table:: Supplies
+   :header-rows: 1
+
+   * - net
+     - nominal
+     - range in the timing views
+     - pads
+   * - ``VDD``, ``VSS``
+     - 1.20 V
+     - 1.08 V (slow, 125 C) to 1.32 V (fast, -40 C)
+     - one pair on each side
+   * - ``IOVDD``, ``IOVSS``
+     - 3.3 V
+     - 3.0 V (slow) to 3.6 V (fast)
+     - one pair on the west, east and south sides
+
+The pads of the north side take their pad supply through the ring, whose
+rails are joined by abutment all the way round. Every signal pad is a kit
+pad cell: ``sg13g2_IOPadIn`` for inputs, ``sg13g2_IOPadOut30mA`` for the
+south outputs, ``sg13g2_IOPadOut16mA`` for the two throttles and
+``sg13g2_IOPadTriOut16mA`` for ``tdo``. The input pads have no pull
+resistors, so every input must be driven or tied on the board.
+
+The record sign-off run gave 96.9 mW of core power on the sustained
+workload and a static drop of 0.79% (9.5 mV) from the core supply pads.
+The project's own check gives 0.80% (9.6 mV on ``VDD``) in scan shift, an
+estimate that takes the pad ring's rail as ideal (see Open items).
+
+The table below is generated from the final database with the hand-off
+views (``make doc/pinout.rst``). Bond-pad centres are in um from the lower
+left corner of the die, and the order runs south to north on the west and
+east sides and west to east on the south and north sides. The four mode
+columns give each pad's use in normal operation (``func``), scan shift,
+at-speed capture and memory BIST.
+
+.. include:: pinout.rst
+
+Bonding
+=======
+
+Each bond pad is a 70 x 70 um opening on TopMetal2 (``bondpad_70x70``),
+placed outside its pad cell. The bond-pad centres lie 105 um from the die
+edge on every side, inside a seal ring that takes the outer 70 um. On the
+west, east and south sides the pads stand at a pitch of 107 um, which leaves
+37 um between openings. The north side has only ten pads and a pitch of
+224 um. Each supply net has several pads, all of which must be bonded. The
+LEF abstract of the hand-off gives every bond pad as a pin of its net and
+obstructs every routing layer over the rest of the die.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - drives
+   * - ``clk_core``
+     - 120.24 MHz (8.316 ns)
+     - banks, matching, BIST
+   * - ``clk_io``
+     - 40.08 MHz (24.95 ns), the bunch clock
+     - the three ports and the FIFOs' port sides
+   * - ``tck``
+     - 10 MHz at most
+     - the TAP
+
+``clk_core`` is nominally three times the bunch clock, but the chip needs no
+phase or frequency relation between any two clocks. Each has its own pad,
+every path between them crosses through a synchronizer, and the three can
+come from independent sources. The constraints keep 3% of each period as
+setup uncertainty (0.25 ns on ``clk_core``, 0.75 ns on ``clk_io``), which
+must cover the jitter of the clock sources. Port timing counts from the
+``clk_io`` edge at the chip's own ``clk_io`` pad, so the board must bring
+``clk_io`` to the chip and to the front-end and FPGA ends with their skew
+inside the budgets below.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low. A low pulse of at least 50 ns
+resets the whole chip, and both ``clk_core`` and ``clk_io`` must run when
+it rises, because each domain leaves reset through its own synchronizer.
+The core leaves reset first, and the ports open at most 117 ns plus one
+``clk_io`` period after ``rst_n`` rises (142 ns in the gate-level reset
+simulation). Until then both throttles are high and ``sp_valid`` is low.
+The TAP can be used two ``tck`` edges after release.
+
+At power-up, ``rst_n`` is held low until both supplies are in range and both
+clocks run. There is no reset of one domain alone. A BIST run resets the
+functional logic as ``rst_n`` does, settings included.
+
+Port timing
+===========
+
+The budgets below are the chip's constraints seen from the other end. Each
+counts from the rising ``clk_io`` edge at the chip's ``clk_io`` pad. The
+chip's side of them is timed in sign-off with the rest of the chip, whose
+open timing items are listed at the end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - the other end must
+   * - ``fe_data``, ``fe_valid``, ``be_data``, ``be_valid``
+     - change data and valid between 2 ns and 10 ns after each edge
+   * - ``fe_throttle``, ``be_throttle``
+     - sample throttle on the next edge, with at most 11 ns from the chip's
+       pad to its own flop (board trace and setup), and a load of at most
+       5 pF
+   * - ``sp_data``, ``sp_valid``
+     - sample on the edge one cycle after the chip launched them, with at
+       most 16.2 ns for the cable and the FPGA's setup, and a load of at most
+       10 pF (cable and FPGA input)
+   * - ``sp_throttle``
+     - change throttle between 2 ns and 16.2 ns after each edge
+   * - ``tms``, ``tdi``, ``tdo``
+     - change ``tms`` and ``tdi`` at most 40 ns after the rising ``tck``
+       edge, and read ``tdo`` with at most 40 ns from the chip's pad, which
+       drives it from the falling edge, into at most 5 pF
+
+Every output may change right at the edge, since its minimum output delay
+is 0, so the far end's hold time must be covered by its board delay.
+
+The south port is the tightest. The cable is long, so the chip leaves the
+FPGA 16.2 ns, 65% of the ``clk_io`` period, and keeps
+24.95 - 16.2 - 0.75 = 8.0 ns for its clock pad, clock tree, output register
+and a 30 mA pad into 10 pF. Note that 10 pF and 5 pF lie above the pads'
+own Liberty capacitance limits (2.1 to 2.6 pF at slow) but inside their
+delay tables, and the chip is timed at those loads.
+
+Throttle obligations follow the interface specification (Port operation).
+A source that samples its throttle high may send at most 8 more beats,
+finishing the word it started, and starts with a high half once throttle
+falls. The input FIFOs raise throttle at 224 of 256 words, so the 32 spare
+words cover the 8 beats with room for the throttle register and the pointer
+synchronizer. The FPGA may hold ``sp_throttle`` high for any time, and the
+chip then throttles both inputs once its point FIFO and lanes are full.
+
+Every input is timed as driven by a strong buffer (``sg13g2_buf_4``) at the
+pad. A slow board edge adds to the input delay.
+
+Test mode, BIST and scan
+========================
+
+``test_mode`` is tied low in normal operation. It is a static strap, and a
+tester raises it before it starts the clocks for scan. While it is high, the
+low data pads carry the scan chains, ``sp_throttle`` is scan enable and
+``rst_n`` drives every flop's reset directly (see the pin table).
+
+Memory BIST runs with ``test_mode`` low, so it can also be run in the
+system through the JTAG pins. A run takes 213.4 us at 120.24 MHz, stops
+traffic (throttles high, ``sp_valid`` low) and leaves the chip as after a
+reset. The sequence, with its ``tck`` counts, and the scan procedure are in
+the chip test document.
+
+When no tester is connected, ``tck`` is tied low and ``tms`` high, so the
+TAP stays in Test-Logic-Reset, and ``tdi`` is tied to either level.
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the final database into
+``build/handoff``: the GDS with pad ring, seal ring and fill, the netlist,
+the LEF abstract, a Liberty model and SPEF for each of the slow, typical and
+fast corners, the SDC of each mode, the pinout and the chain order, with a
+manifest of their sha256 and the commit. The Liberty models describe the
+ports alone. They come from the functional constraints with extracted
+parasitics, so they hold the port budgets above but not the paths inside
+the chip, whose state is in the sign-off report.
+
+Open items
+==========
+
+The final database that the views come from was built before the RTL
+changes made after the freeze (the auction's start rule for unbalanced
+groups, the BIST status crossing as one word and the TAP's falling-edge
+update), so the next full run replaces it and these notes are checked again
+on it. The figures below come from the second whole sign-off run on the
+current database (run record "Routing, GDS and the first sign-off"), and
+``signoff/pending`` holds the current list.
+
+* Timing. Setup at the slow corner misses by up to 2.811 ns in func,
+  capture and bist (453 endpoints inside the core), and hold at the fast
+  corner by up to 0.180 ns (at most 24 endpoints, SRAM address and BIST
+  data inputs). A part at the slow corner may therefore not run the core at
+  120.24 MHz. The timing ECO that is to close these is not yet in the flow.
+* Electrical. 580 pins exceed their slew limit and 47 their capacitance
+  limit at slow, and 21 clock pins exceed 150 ps of slew at typical.
+* Density. The GDS fails the kit's density rules: metal coverage under 25%
+  in 9 to 12 windows, and no Activ or poly fill. The GDS as delivered is not
+  ready for a foundry submission.
+* Supply. In the current database no core-grid ``VDD`` strap lands on a
+  ``VDD`` pad. The supply reaches the grid through the pad ring's abutted
+  rail, which the shift IR estimate above takes as ideal.
+* Verification. The testbench lacks a case at the exact timing of review
+  finding S3, the mutant score is 77% against a bar of 85%, and
+  ``make signoff`` has not yet run from a clean checkout in one pass.

@@ -1,0 +1,312 @@
+========================
+Ossining-SPM chip test
+========================
+
+Ossining-SPM is tested through two structures. Memory BIST runs March C- on
+all 11 SRAMs at the core clock and is started and read through the JTAG TAP.
+Full scan covers every flip-flop outside the TAP on eight chains that enter
+on west and east data pads and leave on south data pads. The design
+specification (Memory BIST, JTAG TAP, Scan) defines the logic behind them,
+and this document gives what a tester applies and reads. Pin positions and
+the pad of every signal are in the integration notes (Supplies and pads),
+and the chain order is the hand-off file ``scan_chains.txt``.
+
+``test_mode`` selects between the two. BIST runs with ``test_mode`` low, as
+in normal operation, while scan needs it high. It is a static pin that is
+set before the clocks start and held for the whole test.
+
+JTAG TAP
+========
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, no ``trst``
+pin and no boundary-scan register, so EXTEST, SAMPLE and PRELOAD are not
+implemented. ``tms`` and ``tdi`` are sampled on the rising edge of ``tck``,
+and ``tdo`` changes on the falling edge and is driven only in Shift-IR and
+Shift-DR (the pad is tri-stated otherwise). ``tck`` runs at up to 10 MHz,
+and ``tms``, ``tdi`` and ``tdo`` each have 40 ns outside the chip. Every
+register shifts least significant bit first.
+
+The TAP is reset by ``rst_n`` and by five ``tck`` edges with ``tms`` high.
+After either it is in Test-Logic-Reset with IDCODE selected. A new
+instruction takes effect on the falling edge of ``tck`` in Update-IR.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - IR code
+     - instruction
+     - data register
+     - length
+     - Capture-DR loads
+   * - ``0001``
+     - IDCODE, selected after reset
+     - device identification
+     - 32
+     - ``0x105B0001``
+   * - ``1000``
+     - MBIST_CTRL
+     - BIST start
+     - 1
+     - 0
+   * - ``1001``
+     - MBIST_STATUS
+     - BIST status, read only
+     - 16
+     - the status word
+   * - ``1111`` and every other code
+     - BYPASS
+     - bypass
+     - 1
+     - 0
+
+Capture-IR loads ``0001``, so the first four bits out of ``tdo`` in an
+instruction scan are 1, 0, 0, 0.
+
+.. list-table:: IDCODE ``0x105B0001``
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - ``0x1``
+   * - 27:12
+     - part number
+     - ``0x05B0``
+   * - 11:1
+     - manufacturer identity
+     - ``0x000``
+   * - 0
+     - fixed one
+     - 1
+
+.. list-table:: MBIST_CTRL
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - start
+     - a 1 in Update-DR starts a run on the falling edge of ``tck``; a 0,
+       or a 1 while a run is in progress, does nothing
+
+.. list-table:: MBIST_STATUS
+   :header-rows: 1
+
+   * - bits
+     - name
+     - meaning
+   * - 15
+     - running
+     - a run is in progress
+   * - 14
+     - done
+     - the last run has ended
+   * - 3:0
+     - front banks
+     - fail of front bank q0 to q3
+   * - 7:4
+     - back banks
+     - fail of back bank q0 to q3
+   * - 9:8
+     - front FIFO
+     - fail through port A (8) and port B (9)
+   * - 11:10
+     - back FIFO
+     - fail through port A (10) and port B (11)
+   * - 13:12
+     - point FIFO
+     - fail through port A (12) and port B (13)
+
+The status is 0 after ``rst_n``, and its bits stay until the next run or
+``rst_n``. The word crosses from the core to ``tck`` as a whole, so a read
+never mixes bits of two values. Once a run has started, exactly one of
+running and done is set in every read, and a read lags the controller by at
+most 1 us.
+
+Memory BIST
+===========
+
+A run needs ``test_mode`` low, ``rst_n`` high, ``clk_core`` at its
+functional period of 8.316 ns and ``clk_io`` running, since the run holds
+and releases the I/O side through its reset synchronizer. While it runs the
+functional logic is held in reset: both throttles are high, ``sp_valid`` is
+low, and any traffic is lost. Afterwards the chip starts as after a reset,
+with every setting at its reset value.
+
+The functional hold lasts exactly 25,666 core cycles, which is 213.4 us or
+2,135 ``tck`` periods at 10 MHz, and the status reaches the TAP within 1 us
+(10 periods) of the end. The sequence below loads the status instruction
+(10 periods) and then waits 2,140 periods, so it reads 2,150 periods after
+the start, against the 2,145 that the run and the status need. A run at
+another core clock period takes 25,666 of its cycles, and the wait scales
+with it.
+
+.. list-table:: Start BIST and read the result, from any TAP state
+   :header-rows: 1
+
+   * - step
+     - TAP states
+     - ``tms``, one value per ``tck``
+     - ``tdi``
+     - ``tck``
+   * - reset the TAP
+     - Test-Logic-Reset, Run-Test/Idle
+     - 1 1 1 1 1 0
+     - any
+     - 6
+   * - load MBIST_CTRL
+     - Select-DR, Select-IR, Capture-IR, Shift-IR, Exit1-IR, Update-IR,
+       Run-Test/Idle
+     - 1 1 0 0, 0 0 0 1, 1 0
+     - 0 0 0 1 on the four Shift-IR periods
+     - 10
+   * - start the run
+     - Select-DR, Capture-DR, Shift-DR, Exit1-DR, Update-DR, Run-Test/Idle
+     - 1 0 0, 1, 1 0
+     - 1 on the Shift-DR period
+     - 6
+   * - load MBIST_STATUS
+     - as for MBIST_CTRL
+     - 1 1 0 0, 0 0 0 1, 1 0
+     - 1 0 0 1 on the four Shift-IR periods
+     - 10
+   * - wait
+     - Run-Test/Idle
+     - 0 for every period
+     - any
+     - 2,140
+   * - read the status
+     - Select-DR, Capture-DR, Shift-DR, Exit1-DR, Update-DR, Run-Test/Idle
+     - 1 0 0, fifteen 0 and a 1, 1 0
+     - any
+     - 21
+
+The whole sequence takes 2,193 ``tck`` periods (219.3 us at 10 MHz). The run
+is requested on the falling edge of ``tck`` in Update-DR of the third
+step, and the core takes the request through a two-flop synchronizer. In the
+last step ``tdo`` gives the status on the 16 Shift-DR periods, bit 0 first.
+A passing run reads ``0x4000`` (done, no fail bit), so ``tdo`` shows 14
+zeros, a one and a zero. Any of bits 13:0 set names the memory and port
+that failed. A run still in progress reads ``0x8000`` or more.
+
+In place of the fixed wait, the tester can read MBIST_STATUS repeatedly
+(21 ``tck`` periods a read, the instruction stays loaded) until done is
+set. The gate-level BIST testbench does this with 40 idle periods between
+reads.
+
+Scan
+====
+
+Every flip-flop outside the TAP is on one of eight chains. In the final
+database each chain starts with flops on ``clk_io`` and continues through
+one lockup latch (``sg13g2_dllrq_1``) into flops on ``clk_core``. In test mode the pads
+below are shared, and the raw ``rst_n`` pad drives the reset of every flop
+directly.
+
+.. list-table:: Chains of the final database
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+     - flops
+     - lockup latch position
+   * - 0
+     - ``fe_data[0]``
+     - ``sp_data[0]``
+     - 1,255
+     - 109
+   * - 1
+     - ``fe_data[1]``
+     - ``sp_data[1]``
+     - 1,254
+     - 13
+   * - 2
+     - ``fe_data[2]``
+     - ``sp_data[2]``
+     - 1,254
+     - 20
+   * - 3
+     - ``fe_data[3]``
+     - ``sp_data[3]``
+     - 1,254
+     - 8
+   * - 4
+     - ``be_data[0]``
+     - ``sp_data[4]``
+     - 1,254
+     - 16
+   * - 5
+     - ``be_data[1]``
+     - ``sp_data[5]``
+     - 1,254
+     - 11
+   * - 6
+     - ``be_data[2]``
+     - ``sp_data[6]``
+     - 1,254
+     - 58
+   * - 7
+     - ``be_data[3]``
+     - ``sp_data[7]``
+     - 1,254
+     - 112
+
+The figures come from the chain file of the final database built by the
+scan ECO of the routed chip (run record "Routing, GDS and the first
+sign-off"). Positions count from the scan input, 0 first, and the lockup
+latch takes a position but no shift. A rebuilt database gives new chains,
+so the tester takes them from the hand-off files ``scan_chains.txt`` (every
+position) and ``scan_chains.csv`` (the table above), never from this page.
+
+Shift
+-----
+
+#. Set ``test_mode`` high and hold ``rst_n`` high.
+#. Set ``sp_throttle`` high, which is scan enable in test mode.
+#. Drive ``clk_core`` and ``clk_io`` from one 25 MHz clock (40 ns). ``tck``
+   is not needed, since the TAP is off the chains.
+#. Change the scan inputs between 0 and 16 ns after each rising clock edge
+   at the pads, and strobe the scan outputs from 24 ns after the rising
+   edge until the next one.
+#. Shift as many times as the longest chain has flops (1,255 in the table
+   above). A chain of 1,254 flops takes one padding bit ahead of its
+   pattern, and its captured contents leave in the first 1,254 shifts.
+
+The other outputs toggle while the chains shift and are not compared, and
+the other inputs are ignored.
+
+Capture
+-------
+
+For capture, ``sp_throttle`` goes low with ``test_mode`` still high, and
+the tester pulses each clock at its functional period (8.316 ns for
+``clk_core``, 24.95 ns for ``clk_io``). Paths between the two clocks are
+timed only as crossings in this mode, so a pattern must not capture a value
+launched on the other clock in the same capture: pulse one clock per
+capture, or mask the flops that receive data across clocks. ``sp_data[7:0]``
+show the last flop of each chain in capture as well, and settle within one
+``clk_io`` period. ``rst_n`` may be pulsed between shifts to reset every
+flop at once.
+
+No ATPG pattern set is part of this release. The netlist, the constraints of
+the ``shift`` and ``capture`` modes and the chain order are what an ATPG tool
+needs.
+
+Simulations on the final netlist
+================================
+
+Two gate-level testbenches run the final netlist with the PDK's cell, pad
+and SRAM models, without delays (``scripts/gate_sim.sh``). On the database
+of the second whole sign-off run both pass: the scan run shifts a marker and
+random bits through all eight chains (1,319 shifts) and finds every chain as
+long as the chain file gives and every flop and latch holding its predicted
+bit, and the BIST run follows the sequence above, polling, and reads
+IDCODE ``0x105B0001`` and ``0x4000`` after a functional hold of 25,666 core
+cycles. That database was built before the TAP took its instruction and the
+BIST start on the falling edge and before the status crossed as one word,
+so both runs are repeated on the next full build. The counts of ``tck``
+periods above hold for both versions.

@@ -1,0 +1,177 @@
+======================================
+Bank port registers and lane fences
+======================================
+
+The routed chip of the first sign-off runs missed setup by up to 2.8 ns at
+slow. Its layout picture (``final.png`` of those runs) shows why: global
+placement at a density of 0.70 packed the logic into the centre of the core,
+and the registers that drive and capture the SRAM pins were strung along the
+way between that centre and the bank columns at the west and east edges.
+The worst paths ran from the back writer's slot decode to a bank address
+register placed far from both, and a weak gate drove a millimetre of wire
+into it. The plan puts each bank's port registers and BIST comparator in
+the channel beside its bank, with SRAM read data captured there and every
+SRAM input driven from there, and the lanes side by side across the south
+part of the core. This run builds that. It started from the netlist of
+commit 4873778 (the three changes after RTL freeze).
+
+Bank port registers
+===================
+
+``flow/bank_ports.tcl`` finds the registers of each macro by query. A
+register belongs to a macro when it drives one of its input pins or
+captures one of its outputs, through buffers and inverters only. A register
+that serves the whole bank column (the writers' 64-bit data, shared by four
+banks) goes to the middle of the column, and one that serves every macro
+(the BIST broadcast) is left to the placer. The wrapper's BIST comparator
+registers go beside the read data pins that their logic compares.
+Before global placement each register is put in the free slot nearest the
+mean position of its pins, on a 24 um pitch along the rows so that buffers
+fit between them, and held there while the placer places the rest.
+
+The distance from each macro's pins to its registers, measured on the
+placed database (centre of the register against the mean of its pins), by
+a query of the same selection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - registers
+     - median before (um)
+     - max before (um)
+     - median after (um)
+     - max after (um)
+   * - front bank q0 (with the column's write data)
+     - 150
+     - 505.1
+     - 879.0
+     - 66.5
+     - 108.2
+   * - front banks q1 to q3
+     - 86 each
+     - 62.5 to 65.7
+     - 411.8 to 907.1
+     - 59.0
+     - 77.2
+   * - back bank q0 (with the column's write data)
+     - 150
+     - 73.5
+     - 1,488.9
+     - 67.2
+     - 106.1
+   * - back banks q1 to q3
+     - 86 each
+     - 58.5 to 62.5
+     - 1,200.4 to 1,674.7
+     - 59.2
+     - 82.2
+   * - west cluster FIFO
+     - 63
+     - 100.5
+     - 552.2
+     - 60.9
+     - 79.5
+   * - east cluster FIFO
+     - 69
+     - 360.3
+     - 1,186.7
+     - 56.8
+     - 77.3
+   * - point FIFO
+     - 65
+     - 275.0
+     - 1,178.4
+     - 59.2
+     - 76.5
+
+"Before" is the placed database of the record run (commit e0bad92's flow on
+the frozen netlist), "after" the placed database of this run. No register is
+nearer than the 40 um halo around the macros.
+
+Lane fences and density
+=======================
+
+Each lane gets an exclusive fence for global placement: the outer two in
+the south-west and south-east corners below the cluster FIFOs, the middle
+one above the point FIFO, with a 60 um strip left along the south pads for
+the output registers and a 100 um strip above the point FIFO for the
+collector. The fences are taken down again before legalization. A first
+attempt kept them, and the legalizer then spent over 16 minutes pushing the
+timing-driven placer's repair buffers, which join no group, out of the
+fences; that run was stopped.
+
+The placement density now follows from the cell area: the cells take 42%
+of the row area, and the target adds a fifth for the trees, repair and scan
+(0.53, against 0.70 before). The unit map (``units_placed.png``, made by
+``make runs/units_placed.png``) shows the lanes as three compact blocks,
+the dispatcher, writers, crossbar, configuration and frame control in the
+centre column between the bank columns, and the bank port registers in
+black along the channels.
+
+.. image:: units_placed.png
+   :width: 600
+
+Wire estimates against extraction
+=================================
+
+To see whether placement predicts routed timing, the 300 longest signal
+nets of the record run's routed chip (driver to farthest load, macro and
+pad nets left out) were timed twice in one OpenSTA session at slow: once
+with placement estimates (the platform's ``setRC.tcl``) and once with that
+chip's extracted SPEF. 183 of them have a driver whose stage delay can be
+read from arrivals (704 to 1,547 um long):
+
+.. list-table::
+   :header-rows: 1
+
+   * - delay summed over the 183 nets
+     - placement estimate (ns)
+     - extracted (ns)
+   * - driver cell
+     - 117.2
+     - 125.8
+   * - wire, driver to farthest load
+     - 27.6
+     - 12.8
+   * - stage
+     - 144.9
+     - 138.6
+
+The estimate puts twice the wire delay on these nets and 7% less driver
+delay than extraction does, and the stage delay comes out 5% pessimistic.
+For 58 nets the extracted stage is under 0.8 times the estimate, for 18 it
+is over 1.2 times (the worst, 2.2 times, are gates that drive a bank's
+address register across the channel). The estimate is not optimistic, so
+the wire RC at placement stays as the platform gives it. The routed misses
+came from the placement itself and from repair that ran only before
+routing, not from the estimate.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner)
+     - record run, placed
+     - this run, placed
+   * - setup WNS / TNS (ns)
+     - -0.091 / -0.2
+     - -0.110 / -0.9
+   * - hold WNS slow / fast (ns, ideal clocks)
+     - -0.538 / -0.223
+     - -0.553 / -0.224
+   * - cell area (um2), utilization
+     - 1,342,963, 54.7%
+     - 1,432,480, 56.4%
+   * - placement stage time
+     - about 5 min
+     - 10 min on 8 threads (global placement 7 min)
+
+The worst placed path is now inside lane 0's auction (``fill_row`` to
+``price``, 43 levels, the new start-price load). Timing after the clock
+tree and at global route is in the clock and global-route record.
+
+Not run here: routing of this placement, and the unit map of the routed
+chip. The estimate comparison used the previous routed chip, not this one.
