@@ -83,6 +83,15 @@ cell area with utilization counting cells and macros over the core.
      - 0, no antenna fault
      - about 1,474,000 without fill
      - ``005_routing_and_first_signoff.rst``
+   * - timing ECO on the scan ECO's database, flow's extraction
+     - routed, ECO
+     - -1.593
+     - -47.4
+     - 0.001 / 0.007 (shift -0.017 / -0.099)
+     - 0
+     - 0, no antenna fault
+     - about 1,474,000 without fill, 184 buffers and 74 diodes added
+     - ``007_post_route_eco.rst``
    * - supply pad straps and stitcher guard, floorplan and placement only
      - placed
      - -0.091
