@@ -570,6 +570,62 @@ def case_cutwrite(rng):
     return streams
 
 
+def short_group(rng, region, time, cut):
+    """Fronts on one crossing, partners for all but one of them, and the rest of eight backs
+    in the window at charges that differ from every front by at least the cut."""
+    while True:
+        fronts = sorted((4 * (8 * region) + rng.randint(0, 31), rng.randint(80, 120), time)
+                        for _ in range(rng.randint(2, 8)))
+        pairs = []
+        for index in rng.sample(range(len(fronts)), len(fronts) - 1):
+            front = fronts[index]
+            centroid = clamp(front[0] + rng.randint(-8, 8), 4 * (8 * region - 4),
+                             4 * (8 * region + 12) - 1)
+            pairs.append((front, (centroid, front[1] + rng.randint(1 - cut, cut - 1), time)))
+        front_noise = [front for front in fronts if all(front is not p[0] for p in pairs)]
+        back_noise = [(4 * (8 * region - 4) + rng.randint(0, 63),
+                       rng.choice((rng.randint(1, 40), rng.randint(170, 255))), time)
+                      for _ in range(8 - len(pairs))]
+        backs = [p[1] for p in pairs] + back_noise
+        if all(any(abs(back[0] - front[0]) <= 16 for front in fronts) for back in backs):
+            return pairs, front_noise, back_noise
+
+
+def case_shortgroups(rng):
+    streams = Streams()
+    cut = 30
+    streams.front_write(COST_CUT, cut)
+
+    # Each frame starts on one lane: lane 2, then 1, then lane 0 for the whole last frame.
+    # Every group has eight backs, partners for all fronts but one and the rest at charges
+    # a cut or more away from every front, so a wrong can-pair flag changes its start.
+    for number, lanes in ((1, 4), (2, 2), (3, 1)):
+        streams.front_write(model.LANE_ENABLE, lanes)
+        pairs = []
+        front_noise = []
+        back_noise = []
+
+        # Fronts 1 and 2 can pair only with back A, both at cost 20, and front 3 with back F.
+        # Back H in slot 7 is in reach of front 3 at 80, above the cut. With A and F the only
+        # columns that can pair this is a short group, whose start puts front 2 on A. A
+        # can-pair flag set for H gives the plain start, which puts front 1 on A.
+        fronts = [(4 * 97 + 3, 100, 500), (4 * 100, 100, 500), (4 * 101 + 3, 140, 508)]
+        backs = [(4 * 97, 120, 500), (4 * 97 + 1, 200, 500), (4 * 98 + 3, 200, 500),
+                 (4 * 99 + 3, 200, 500), (4 * 100 + 3, 200, 508), (4 * 102 + 2, 120, 508),
+                 (4 * 102 + 3, 100, 508), (4 * 103 + 1, 60, 508)]
+        pairs += [(fronts[1], backs[0]), (fronts[2], backs[5])]
+        front_noise.append(fronts[0])
+        back_noise += backs[1:5] + backs[6:]
+
+        for index, region in enumerate(range(2, STRIPS // 8, 4)):
+            group = short_group(rng, region, 10 + 30 * index, cut)
+            pairs += group[0]
+            front_noise += group[1]
+            back_noise += group[2]
+        streams.frame(number, pairs, front_noise, back_noise)
+    return streams
+
+
 CASES = {
     "smoke": (case_smoke, 101, "three small frames at reset settings"),
     "workload": (case_workload, 102, "24 one-cluster frames, then 4 full-group frames"),
@@ -591,6 +647,8 @@ CASES = {
     "counters": (case_counters, 117, "every status counter above zero"),
     "cutwrite": (case_cutwrite, 118, "a cut write in a short frame that opens while a lane "
                                      "still matches the oldest frame"),
+    "shortgroups": (case_shortgroups, 119, "groups of eight backs, one partner short of their "
+                                           "fronts, the other backs at or above the cut"),
 }
 
 

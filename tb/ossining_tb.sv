@@ -979,6 +979,7 @@ module ossining_tb;
     run_case("samequarter", 300.0);
     run_case("order", 300.0);
     run_case("auction", 300.0);
+    run_case("shortgroups", 300.0);
   endtask
 
   task automatic run_throttle();
