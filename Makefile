@@ -78,7 +78,7 @@ floorplan: $(CHIP)/floorplan.odb
 
 # Placement, chain stitching and timing at the slow corner
 $(CHIP)/place.hash: FORCE
-	$(call content_hash,flow/place.tcl flow/scan.tcl flow/units.tcl flow/timing.tcl flow/checks.tcl flow/libraries.tcl $(SDC) $(wildcard sdc/*.tcl),)
+	$(call content_hash,flow/place.tcl flow/bank_ports.tcl flow/scan.tcl flow/units.tcl flow/timing.tcl flow/checks.tcl flow/libraries.tcl $(SDC) $(wildcard sdc/*.tcl),)
 
 $(CHIP)/placed.odb: $(CHIP)/floorplan.odb $(CHIP)/place.hash
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(CHIP)/logs/place.log
@@ -131,8 +131,8 @@ route: $(CHIP)/routed.odb
 
 # Timing ECO on the routed chip, after the scan ECO
 # Extraction rewrites the wires that it reads, so it runs in sessions of its
-# own before and after the repair. Four threads keep the reroute repeatable.
-ECO_CORES ?= 4
+# own before and after the repair. A fixed thread count keeps the reroute repeatable.
+ECO_CORES ?= 10
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 
 $(CHIP)/eco.hash: FORCE

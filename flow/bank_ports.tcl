@@ -1,4 +1,4 @@
-# Port registers of each SRAM, placed in the channel beside its pins
+# Port registers of each SRAM and pad, placed beside its pins
 
 proc is_repeater {inst} {
   regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
@@ -46,7 +46,10 @@ proc registers_after {iterm} {
     }
     set inst [$load getInst]
     if {[is_register $inst]} {
-      lappend found $inst
+      # Data pins only, so that a clock or reset pad claims no register
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
     } elseif {[is_repeater $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal]} {
@@ -100,17 +103,21 @@ proc bank_port_registers {block max_shared} {
   set owner {}
   set pins {}
   foreach macro [$block getInsts] {
-    if {[[$macro getMaster] getType] ne "BLOCK"} {
+    set type [[$macro getMaster] getType]
+    if {$type ne "BLOCK" && ![string match PAD* $type]} {
       continue
     }
     foreach iterm [$macro getITerms] {
       if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
         continue
       }
+      # A pad claims only the register that drives it
       if {[$iterm isInputSignal]} {
         set registers [register_behind $iterm]
-      } else {
+      } elseif {$type eq "BLOCK"} {
         set registers [registers_after $iterm]
+      } else {
+        set registers {}
       }
       lassign [$iterm getAvgXY] found x y
       foreach register $registers {
@@ -119,8 +126,11 @@ proc bank_port_registers {block max_shared} {
         dict lappend pins $name [list $x $y]
       }
     }
-    # BIST comparators of the macro's wrapper, at the read data pins that
-    # their logic compares, or at the middle of all read data pins
+    # Cells of the macro's wrapper (its BIST comparator), at the read data
+    # pins in their fan-in, or at the middle of all read data pins
+    if {$type ne "BLOCK"} {
+      continue
+    }
     set wrapper [file dirname [$macro getName]]
     set sum_x 0.0
     set sum_y 0.0
@@ -138,7 +148,8 @@ proc bank_port_registers {block max_shared} {
     }
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {![is_register $inst] || ![string match $wrapper/* $name] || [dict exists $owner $name]} {
+      if {[[$inst getMaster] getType] ne "CORE" || [string match *tie* [[$inst getMaster] getName]]
+          || ![string match $wrapper/* $name] || [dict exists $owner $name]} {
         continue
       }
       set cone [macro_pins_before $inst $macro 6]
@@ -153,8 +164,10 @@ proc bank_port_registers {block max_shared} {
   }
 
   set result {}
+  set centre_x [[$block getCoreArea] xCenter]
   dict for {name macros} $owner {
-    if {[llength [lsort -unique $macros]] > $max_shared} {
+    set macros [lsort -unique $macros]
+    if {[llength $macros] > $max_shared} {
       continue
     }
     set sum_x 0.0
@@ -165,8 +178,17 @@ proc bank_port_registers {block max_shared} {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
+    set target_x [expr {$sum_x / [llength $points]}]
+
+    # A shared register sits at the column's inner end, where its net
+    # leaves the channel for the other banks
+    if {[llength $macros] > 1} {
+      set x0 [[[$block findInst [lindex $macros 0]] getBBox] xMin]
+      set x1 [[[$block findInst [lindex $macros 0]] getBBox] xMax]
+      set target_x [expr {abs($x0 - $centre_x) < abs($x1 - $centre_x) ? $x0 : $x1}]
+    }
     dict lappend result [lindex $macros 0] [list [$block findInst $name] \
-      [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+      $target_x [expr {$sum_y / [llength $points]}]]
   }
   return $result
 }

@@ -286,7 +286,7 @@ proc clock_branch {source_net iterms} {
 # Each group of pins (one SRAM, or the south output registers) gets a branch
 # from the nearest tree net whose arrival, with the branch's buffers, lands
 # within a tenth of a nanosecond of the target.
-proc tap_ahead {groups tree_net median advance} {
+proc tap_ahead {groups tree_net median advance {extra_nets {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set target [expr {$median - $advance}]
@@ -305,6 +305,14 @@ proc tap_ahead {groups tree_net median advance} {
     }
     lassign [$inst getLocation] x y
     lappend taps [list $output_net [clock_arrival [$inst getName]/X] $x $y]
+  }
+  foreach net $extra_nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend taps [list $net [clock_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y]
+      }
+    }
   }
   foreach iterms $groups {
     set points {}
@@ -381,7 +389,10 @@ foreach inst [$block getInsts] {
     lappend output_iterms [$inst findITerm CLK]
   }
 }
-tap_ahead [list $output_iterms] clk_io_in_regs $io_median $::env(OUTPUT_CLOCK_ADVANCE_NS)
+# The tree reaches the south edge too late for any of its nets to serve, so
+# the clock pad's own output net is offered as a tap as well.
+set io_pad_net [[[$block findInst u_pad_clk_io] findITerm p2c] getNet]
+tap_ahead [list $output_iterms] clk_io_in_regs $io_median $::env(OUTPUT_CLOCK_ADVANCE_NS) [list $io_pad_net]
 
 # Registers on trunk nets
 # The tree builder hangs a few registers on nets that also drive tree

@@ -82,6 +82,41 @@ for {set lane 0} {$lane < [llength $lane_boxes]} {incr lane} {
     [expr {([lindex $lane_boxes $lane 3] - [lindex $lane_boxes $lane 1]) / double($dbu)}]]
 }
 
+# Bank column channels
+# Only Metal5 crosses a bank, and it runs across, so a net between two
+# channels of one column must leave by a bank's end. The rows in the gaps
+# of each bank column, from the cluster FIFO up, are taken out for global
+# placement, so that the placer puts nothing there but the port registers
+# already fixed in them, and every channel net runs along its channel to
+# the centre. Placement blockages would do the same, but the placer then
+# takes their area from every fence as well.
+set channel_rows {}
+foreach pattern {*u_bank_front_* *u_bank_back_*} fifo_pattern {*u_front_port* *u_back_port*} {
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"
+        && ([string match $pattern [$inst getName]] || [string match $fifo_pattern [$inst getName]])} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+    }
+  }
+  set boxes [lsort -integer -index 0 $boxes]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set y0 [lindex $boxes 0 1]
+  set y1 [lindex $boxes end 0]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+      lassign [$row getOrigin] origin_x origin_y
+      lappend channel_rows [list [$row getName] [$row getSite] $origin_x $origin_y [$row getOrient] \
+        [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+      odb::dbRow_destroy $row
+    }
+  }
+}
+puts "place: [llength $channel_rows] channel rows held out of global placement"
+
 # Global placement
 # The logic fills the rows between and below the banks. The target density
 # is the cells' share of the row area with a fifth added for the clock
@@ -104,6 +139,10 @@ puts [format "place: cells %.0f um2 in %.0f um2 of rows, density %.2f" \
 global_placement -density $place_density -timing_driven
 foreach inst $bank_registers {
   $inst setPlacementStatus PLACED
+}
+
+foreach row $channel_rows {
+  odb::dbRow_create $block {*}$row
 }
 
 # The fences end with global placement. Repair buffers join no group, and

@@ -89,6 +89,54 @@ a query of the same selection:
 the frozen netlist), "after" the placed database of this run. No register is
 nearer than the 40 um halo around the macros.
 
+Channels kept clear
+===================
+
+The first placement of this run left the placer free to use the rows in
+the channels, and its global route did not converge: after 50 congestion
+iterations the shift-hold session stopped with ``GRT-0116``, and a global
+route of the same database with 5 iterations ended at::
+
+   Total          3955241        941514           23.80%             6 /  4 / 1098
+
+Of its 1,098 units of overflow, 749 lay outside the core (in the 42.88 um
+between the core and the pad ring, where there is no capacity) and 347 in
+the bank column band. The nets named most often in its report were the crossbar's
+captured read data (``bank_data``, 1,242 entries), the writers' column
+data (``front_word_data``, ``back_word_data``) and the crossbar's read data
+to the dispatcher. The placer had put part of the crossbar's read muxes
+and the writers' data drivers in the channel rows, where it saw free area
+close to the fixed registers, and their nets then needed a vertical path
+from one channel to the next. Only Metal5 crosses a bank, and it runs
+horizontally, so those nets went round the outer end of the bank, outside
+the core.
+
+Two changes followed. The rows in the gaps of each bank column, from the
+cluster FIFO up (58 rows), are taken out for global placement and put back
+before legalization, so that the placer puts nothing but the fixed port
+registers there. A register shared by a column (the writers' data) now
+sits at the column's inner end instead of under its middle bank, so that
+its net leaves the channels toward the centre. Soft placement blockages
+over the gaps were tried first: the placer subtracted their whole area
+from each lane fence and asked for a negative density (``GPL-0302 ...
+Automatically adjusting to uniform density -1.2600``), with hard blockages
+and with inclusive fences alike. Empty exclusive fences over the gaps made
+it diverge (``GPL-0304``), and blockages without lane fences left lanes 0
+and 1 split across the core.
+
+The placement with the channels kept clear then showed the BIST comparator
+paths as the worst (``u_bank_back_1/u_macro`` to ``byte_mismatch[2]``,
+-0.685 ns with ideal clocks): only the comparator's registers had been
+fixed, and its gates had gone to the centre column with the rest, 700 um
+away. Every cell of the macro's wrapper is now placed with the registers,
+beside the read data pins in its fan-in. The clock tree on that placement
+also showed ``tdo`` at -0.642 ns, its falling-edge register driving
+0.179 pF of wire to the pad, so the register that drives an output pad is
+now placed beside the pad the same way (12 pads; the scan outputs go
+through their test-mode multiplexer and are left to the placer). The
+first of these two changes was at first missed by make, since
+``flow/bank_ports.tcl`` was not among the placement stage's hashed inputs.
+
 Lane fences and density
 =======================
 
