@@ -391,8 +391,12 @@ foreach inst [$block getInsts] {
 }
 # The tree reaches the south edge too late for any of its nets to serve, so
 # the clock pad's own output net is offered as a tap as well.
+# Its trunk crosses the whole core, so its repeaters stand twice as far
+# apart as on the other branches, which halves the buffer delay.
 set io_pad_net [[[$block findInst u_pad_clk_io] findITerm p2c] getNet]
+set branch_spacing 600.0
 tap_ahead [list $output_iterms] clk_io_in_regs $io_median $::env(OUTPUT_CLOCK_ADVANCE_NS) [list $io_pad_net]
+set branch_spacing 300.0
 
 # Registers on trunk nets
 # The tree builder hangs a few registers on nets that also drive tree
