@@ -190,8 +190,8 @@ gds: $(CHIP)/final.gds
 
 # The kit's extra DRC rules on the final GDS
 # Sign-off leaves them out at this size, as a release does, and they take
-# about two hours. run_drc.py adds them to every run that has no
-# --disable_extra_rules; the other flags drop the main tables and density,
+# well over an hour. run_drc.py adds them to every run that has no
+# --disable_extra_rules. The other flags drop the main tables and density,
 # which leaves only its short forbidden and pin tables beside them.
 DRC_EXTRA = build/drc_extra
 

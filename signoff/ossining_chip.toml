@@ -9,7 +9,9 @@ synth = "build/chip/synth.v"
 odb = "build/chip/final.odb"
 gds = "build/chip/final.gds"
 
-# The kit's extra DRC rules take over an hour on this die; they run at release
+# A release of over 10,000 cells leaves the kit's extra DRC rules out, and so
+# does every run here. They take well over an hour on this die, and make
+# drc-extra runs them on the final GDS.
 [decks]
 extra_rules = false
 
