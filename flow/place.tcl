@@ -90,7 +90,7 @@ for {set lane 0} {$lane < [llength $lane_boxes]} {incr lane} {
 # already fixed in them, and every channel net runs along its channel to
 # the centre. Placement blockages would do the same, but the placer then
 # takes their area from every fence as well.
-set channel_rows {}
+set columns {}
 foreach pattern {*u_bank_front_* *u_bank_back_*} fifo_pattern {*u_front_port* *u_back_port*} {
   set boxes {}
   foreach inst [$block getInsts] {
@@ -101,18 +101,44 @@ foreach pattern {*u_bank_front_* *u_bank_back_*} fifo_pattern {*u_front_port* *u
     }
   }
   set boxes [lsort -integer -index 0 $boxes]
-  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
-  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
-  set y0 [lindex $boxes 0 1]
-  set y1 [lindex $boxes end 0]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
+  lappend columns [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]] [lindex $boxes 0 1] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] [lindex $boxes end 0]]
+}
+
+# A row that runs on into the centre keeps its parts outside the columns
+set channel_rows {}
+set partial_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set gaps {}
+  foreach column $columns {
+    lassign $column x0 y0 x1 y1
     if {[$box yMin] >= $y0 && [$box yMax] <= $y1 && [$box xMin] < $x1 && [$box xMax] > $x0} {
-      lassign [$row getOrigin] origin_x origin_y
-      lappend channel_rows [list [$row getName] [$row getSite] $origin_x $origin_y [$row getOrient] \
-        [$row getDirection] [$row getSiteCount] [$row getSpacing]]
-      odb::dbRow_destroy $row
+      lappend gaps [list $x0 $x1]
     }
+  }
+  if {[llength $gaps] == 0} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient [$row getOrient]
+  set count [$row getSiteCount]
+  set pitch [$row getSpacing]
+  lappend channel_rows [list $name $site $origin_x $origin_y $orient [$row getDirection] $count $pitch]
+  odb::dbRow_destroy $row
+
+  set first 0
+  set part 0
+  foreach gap [concat [lsort -integer -index 0 $gaps] [list [list [expr {$origin_x + $count * $pitch}] 0]]] {
+    lassign $gap x0 x1
+    set last [expr {min($count, ($x0 - $origin_x) / $pitch)}]
+    if {$last > $first} {
+      lappend partial_rows [odb::dbRow_create $block ${name}_part[incr part] $site \
+        [expr {$origin_x + $first * $pitch}] $origin_y $orient HORIZONTAL [expr {$last - $first}] $pitch]
+    }
+    set first [expr {max($first, ($x1 - $origin_x + $pitch - 1) / $pitch)}]
   }
 }
 puts "place: [llength $channel_rows] channel rows held out of global placement"
@@ -141,6 +167,9 @@ foreach inst $bank_registers {
   $inst setPlacementStatus PLACED
 }
 
+foreach row $partial_rows {
+  odb::dbRow_destroy $row
+}
 foreach row $channel_rows {
   odb::dbRow_create $block {*}$row
 }

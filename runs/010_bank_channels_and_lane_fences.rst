@@ -46,48 +46,50 @@ a query of the same selection:
      - 150
      - 505.1
      - 879.0
-     - 66.5
-     - 108.2
+     - 76.2
+     - 121.8
    * - front banks q1 to q3
      - 86 each
      - 62.5 to 65.7
      - 411.8 to 907.1
-     - 59.0
-     - 77.2
+     - 68.0
+     - 100.2 to 104.0
    * - back bank q0 (with the column's write data)
      - 150
      - 73.5
      - 1,488.9
-     - 67.2
-     - 106.1
+     - 78.4
+     - 129.1
    * - back banks q1 to q3
      - 86 each
      - 58.5 to 62.5
      - 1,200.4 to 1,674.7
-     - 59.2
-     - 82.2
+     - 67.3
+     - 96.0 to 98.4
    * - west cluster FIFO
      - 63
      - 100.5
      - 552.2
-     - 60.9
-     - 79.5
+     - 74.9
+     - 96.4
    * - east cluster FIFO
      - 69
      - 360.3
      - 1,186.7
-     - 56.8
-     - 77.3
+     - 67.6
+     - 97.6
    * - point FIFO
      - 65
      - 275.0
      - 1,178.4
-     - 59.2
-     - 76.5
+     - 68.2
+     - 94.4
 
 "Before" is the placed database of the record run (commit e0bad92's flow on
-the frozen netlist), "after" the placed database of this run. No register is
-nearer than the 40 um halo around the macros.
+the frozen netlist), "after" the placed database of this run's last
+placement (commit 39056cd), registers only. No register is nearer than the
+40 um halo around the macros. The registers that drive the 12 output pads
+without a test-mode multiplexer sit 49 to 79 um from their pads.
 
 Channels kept clear
 ===================
@@ -203,23 +205,44 @@ Results
 
    * - figure (slow corner)
      - record run, placed
-     - this run, placed
+     - this run, placed (39056cd)
+     - this run, clock trees (777fc1c)
    * - setup WNS / TNS (ns)
      - -0.091 / -0.2
-     - -0.110 / -0.9
-   * - hold WNS slow / fast (ns, ideal clocks)
-     - -0.538 / -0.223
-     - -0.553 / -0.224
+     - -0.158 / -2.1
+     - -0.305 / -1.1
+   * - hold WNS slow / fast (ns)
+     - -0.538 / -0.223 (ideal clocks)
+     - -0.562 / -0.228 (ideal clocks)
+     - 0.020 / 0.024
    * - cell area (um2), utilization
      - 1,342,963, 54.7%
-     - 1,432,480, 56.4%
-   * - placement stage time
+     - 1,431,173, 56.3%
+     - 1,583,824, 59.2%
+   * - stage time on 8 threads
      - about 5 min
-     - 10 min on 8 threads (global placement 7 min)
+     - 9 min
+     - 7 min, and 1 min of shift hold repair
 
-The worst placed path is now inside lane 0's auction (``fill_row`` to
-``price``, 43 levels, the new start-price load). Timing after the clock
-tree and at global route is in the clock and global-route record.
+The worst placed path is inside lane 1's auction (``fill_row`` to
+``price``, 45 levels, the new start-price load). After the clock trees the
+worst is ``sp_data[7]``: the clock reaches the south output registers
+0.81 ns ahead of the I/O tree's median, short of the 1.5 ns planned,
+because the branch has to cross the core from the clock pad. The BIST
+comparator paths, the worst at the first placement of this run, are met.
+On that database the global route converged in 1 min 27 s with zero
+overflow (run record "Clock trees and global-route repair" for the
+stage's repair).
+
+The unit map above is the placement of commit 39056cd. It shows white
+stripes across the centre column at the height of each channel: a channel
+row runs on from the bank column into the centre, and taking it out took
+its centre part out too. The placement script now keeps a removed row's
+parts outside the bank columns for global placement (2.716 mm2 of rows
+against 2.556 mm2, target density 0.59). That
+version was run through global placement only, where the stripes are gone
+and nothing else changed; the clock-tree and global-route figures above
+are from commit 39056cd's placement.
 
 Not run here: routing of this placement, and the unit map of the routed
 chip. The estimate comparison used the previous routed chip, not this one.
