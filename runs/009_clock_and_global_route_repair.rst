@@ -155,6 +155,41 @@ Run times on 4 threads: clock-tree stage 342 s, shift hold after the tree
 route of the functional session about 14 minutes, timing of one mode on
 the global-route SPEF about 90 s.
 
+On the placement of the changed RTL
+===================================
+
+With the bank port registers beside their SRAMs (run record "Bank port
+registers and lane fences", commit 39056cd, clock trees of commit 777fc1c)
+the global route of the shift session converged in about 1.5 minutes with
+zero overflow, so the maze-routing cause above is gone. The repair was
+still slow. The shift hold repair took 13 minutes for 69 endpoints, and
+the functional session's ``repair_design`` had not finished its first pass
+(107,058 nets to check) after 35 minutes, when it was stopped. Stack
+samples show the time in the router again, now in its usage check::
+
+   grt::FastRouteCore::check2DEdgesUsage()
+   grt::FastRouteCore::getOverflow2Dmaze(int*, int*)
+   grt::FastRouteCore::run()
+   grt::GlobalRouter::updateDirtyRoutes(bool)
+   est::EstimateParasitics::updateParasitics()
+   rsz::RepairHold::makeHoldDelay(...)
+
+In incremental mode every inserted buffer makes the router run again over
+the changed nets and check the usage of the whole grid. A second attempt
+repaired on the global route without an incremental route, meaning to
+route the whole design again afterwards (1.5 min). It did not help: with
+global-route parasitics as the source, the parasitics update reroutes the
+changed nets after every buffer whether or not an incremental route is
+open, and the shift hold repair of that attempt sat in the same
+``getOverflow2Dmaze`` after four minutes on 76 endpoints. A separate
+session of ``repair_design`` alone ran through 76,000 of the 107,058 nets
+in 17 minutes. The stage scripts are left as they were (repair inside one
+incremental route), and the global-route stage has no verdict on the
+changed RTL yet. The ways left are a repair on placement parasitics whose
+wire resistance follows the layers that long nets take (see the estimate
+comparison in the run record "Bank port registers and lane fences"), a
+coarser global-route grid, or fewer moves at this stage.
+
 Not run
 =======
 

@@ -110,6 +110,35 @@ cell area with utilization counting cells and macros over the core.
      - not run
      - 1,474,233 after the tree, 57.1%
      - ``009_clock_and_global_route_repair.rst``
+   * - changed RTL (4873778), bank port registers and lane fences, channel
+       rows held out (39056cd)
+     - placed
+     - -0.158
+     - -2.1
+     - -0.562 / -0.228 (ideal clocks)
+     - not run
+     - not run
+     - 1,431,173, 56.3%
+     - ``010_bank_channels_and_lane_fences.rst``
+   * - the same, clock trees with the output branch from the clock pad
+       (777fc1c)
+     - clock trees
+     - -0.305
+     - -1.1
+     - 0.020 / 0.024
+     - 0 (26.4% of resources)
+     - not run
+     - 1,583,824, 59.2%
+     - ``010_bank_channels_and_lane_fences.rst``
+   * - the same, global-route repair in incremental mode
+     - global route, stopped in repair
+     - -0.703 before repair
+     - not measured
+     - 0.081 / 0.050 before repair
+     - 0
+     - not run
+     - not measured
+     - ``009_clock_and_global_route_repair.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -117,6 +146,11 @@ core is 2,298.24 um square in a 3,024.00 um die (``001_first_synthesis.rst``
 derives it). The eight chains hold 1,254 or 1,255 flops each, with one lockup
 latch each, and about 26 mm of flop-to-flop distance each, which is 2.9% of
 the 6.85 m of global-route wirelength.
+
+``units_placed.png`` is the unit map of the placement of commit 39056cd
+(``make runs/units_placed.png``): each lane, the dispatcher, writers,
+crossbar, configuration, frame control and collector in a colour of its
+own, the bank port registers in black, the macros in grey.
 
 ``003_checks_on_bad_inputs.rst`` shows the placement checks failing on
 wrong inputs, and ``006_supply_straps_and_own_checks.rst`` the signal layer
