@@ -185,10 +185,46 @@ open, and the shift hold repair of that attempt sat in the same
 session of ``repair_design`` alone ran through 76,000 of the 107,058 nets
 in 17 minutes. The stage scripts are left as they were (repair inside one
 incremental route), and the global-route stage has no verdict on the
-changed RTL yet. The ways left are a repair on placement parasitics whose
-wire resistance follows the layers that long nets take (see the estimate
-comparison in the run record "Bank port registers and lane fences"), a
-coarser global-route grid, or fewer moves at this stage.
+changed RTL yet.
+
+One more session on the same clock-tree database compared the estimates.
+It routed globally, then set the placement estimate's wire resistance and
+capacitance to the values that the comparison with extraction gives for
+long nets (0.92 ohm/um and 0.185 fF/um for signals, 0.44 and 1.07 times
+the platform's), repaired on that estimate, and routed again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step (func, slow)
+     - setup WNS (ns)
+     - hold slow / fast (ns)
+     - time
+   * - global route, its parasitics
+     - -0.863 (lane 1 ``price``)
+     - 0.027 / -0.204
+     - 1.5 min
+   * - same database, calibrated placement estimate
+     - -0.174
+     - 0.017 / 0.030
+     -
+   * - after repair_design, setup and hold repair on that estimate
+     - 0.075
+     - 0.069 / 0.051
+     - 1 min in all
+   * - routed again, global-route parasitics
+     - -0.714
+     - 0.035 / -0.227
+     - 1.5 min
+
+So the repair is quick on an estimate, and the two estimates differ by
+0.7 to 0.8 ns on the lane paths. On global-route parasitics the south
+outputs meet (``sp_data[7]`` +0.13 ns, ``tdo`` +0.30 ns) and the worst
+paths are inside lane 1's auction. Which estimate is nearer the extracted
+chip has not been measured for global-route parasitics; for placement
+estimates it was (run record "Bank port registers and lane fences"). That
+comparison decides whether the stage's gate of -0.1 ns, judged on
+global-route parasitics, can be reached by repair at this stage.
 
 Not run
 =======
