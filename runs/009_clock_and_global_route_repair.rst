@@ -226,6 +226,39 @@ estimates it was (run record "Bank port registers and lane fences"). That
 comparison decides whether the stage's gate of -0.1 ns, judged on
 global-route parasitics, can be reached by repair at this stage.
 
+A trial outside make then took that repaired database (commit 777fc1c's
+clock trees, calibrated-estimate repair as above) through antenna repair,
+fill cells and detailed routing on 8 threads (0 markers after the 7th
+iteration, 26,536 at the first), and ``flow/extract.tcl`` timed it in func
+on the flow's extraction. The trial script is not part of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (func, slow, flow's extraction)
+     - routed chip of the frozen RTL
+     - trial on the changed RTL
+   * - setup WNS / TNS (ns)
+     - -2.811 / -133.6
+     - -1.008 / -63.9
+   * - hold slow / fast (ns)
+     - -0.104 / -0.180
+     - 0.010 / 0.001
+   * - worst clock pin slew at slow
+     - 620 ps
+     - 61 ps
+   * - worst bank-side paths (ns)
+     - -2.811 (back writer to bank address)
+     - -0.179 (crossbar ``bank_men``), -0.217 (dispatcher)
+
+The bank paths are nearly closed. The worst paths are now inside the lanes:
+lane 1's auction (``pair_low_value`` to ``price_pending``, -1.008 ns, 230
+endpoints) and the lane load and point builder paths (-0.46 to -0.61 ns).
+So extraction agrees better with the global-route estimate than with the
+calibrated placement estimate on these paths, and the lanes need repair on
+global-route or extracted parasitics. Sign-off, the other modes and the
+timing ECO were not run on the trial.
+
 Not run
 =======
 
