@@ -302,7 +302,10 @@ handshake. The cases below held.
        mutant that survives in sign-off.
      - Add 8x7 groups, and groups with fronts that cannot pair, to the
        ``auction`` case and regenerate its vectors.
-     - Sign-off mutant run with the pair flag mutant caught. Open.
+     - Bench case ``shortgroups`` (run ``groups``): groups in which one
+       can-pair flag decides the start, with 8 backs against 2 to 8 fronts
+       and a directed three-by-eight group. The sign-off mutant run on the
+       bench of commit eb3c039 catches the pair flag mutant. Closed.
    * - C2
      - moderate
      - The status handshake is a new transfer between clocks, and the
