@@ -103,20 +103,26 @@ cts: $(CHIP)/cts.odb
 # repair. The stage fails unless the route has no overflow and every mode
 # meets the setup limit at slow on global-route parasitics.
 GROUTE_WNS_LIMIT_NS = -0.1
+GROUTE_SETUP_MARGIN_NS = 0.3
 GROUTE_MODES = func shift capture bist
 
 $(CHIP)/groute.hash: FORCE
-	$(call content_hash,flow/groute.tcl flow/shift_hold.tcl flow/routing_layers.tcl flow/mode_timing.tcl flow/groute_gate.tcl flow/timing.tcl flow/units.tcl flow/libraries.tcl $(wildcard sdc/*),$(GROUTE_WNS_LIMIT_NS))
+	$(call content_hash,flow/groute.tcl flow/groute_parasitics.tcl flow/slew_drivers.tcl flow/shift_hold.tcl flow/routing_layers.tcl flow/mode_timing.tcl flow/groute_gate.tcl flow/timing.tcl flow/units.tcl flow/libraries.tcl $(wildcard sdc/*),$(GROUTE_WNS_LIMIT_NS) $(GROUTE_SETUP_MARGIN_NS))
 
 $(CHIP)/grouted.odb: $(CHIP)/cts.odb $(CHIP)/groute.hash
 	STAGE=groute $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(CHIP)/logs/groute_shift_hold.log
-	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(CHIP)/logs/groute.log
+	GROUTE_SETUP_MARGIN_NS=$(GROUTE_SETUP_MARGIN_NS) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(CHIP)/logs/groute.log
+
+# The gate is a target of its own, so that a failing gate keeps the database
+# for inspection while routing still waits for a pass.
+$(CHIP)/groute_gate.txt: $(CHIP)/grouted.odb
 	for mode in $(GROUTE_MODES); do \
 	  MODE=$$mode $(OPENROAD) flow/mode_timing.tcl 2>&1 | tee $(CHIP)/logs/groute_$$mode.log || exit 1; \
 	done
 	MODES="$(GROUTE_MODES)" GROUTE_WNS_LIMIT_NS=$(GROUTE_WNS_LIMIT_NS) $(OPENROAD) flow/groute_gate.tcl 2>&1 | tee $(CHIP)/logs/groute_gate.log
+	cp $(CHIP)/reports/groute_gate.txt $@
 
-groute: $(CHIP)/grouted.odb
+groute: $(CHIP)/groute_gate.txt
 
 # Detailed routing
 ROUTE_CORES ?= 10
@@ -124,7 +130,7 @@ ROUTE_CORES ?= 10
 $(CHIP)/droute.hash: FORCE
 	$(call content_hash,flow/droute.tcl,)
 
-$(CHIP)/routed.odb: $(CHIP)/grouted.odb $(CHIP)/droute.hash
+$(CHIP)/routed.odb: $(CHIP)/groute_gate.txt $(CHIP)/droute.hash
 	openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit flow/droute.tcl 2>&1 | tee $(CHIP)/logs/droute.log
 
 route: $(CHIP)/routed.odb
@@ -136,7 +142,7 @@ ECO_CORES ?= 10
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 
 $(CHIP)/eco.hash: FORCE
-	$(call content_hash,flow/eco.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) $(wildcard sdc/*.tcl),)
+	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) $(wildcard sdc/*.tcl),)
 
 $(CHIP)/eco.odb: $(CHIP)/eco_scan.odb $(CHIP)/eco.hash
 	EXTRACT_STAGE=eco_scan $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_scan_extract.log

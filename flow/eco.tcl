@@ -1,6 +1,7 @@
 # Timing ECO on the routed chip
 
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/slew_drivers.tcl
 read_db $::env(CHIP_DIR)/eco_scan.odb
 set block [ord::get_db_block]
 
@@ -9,6 +10,11 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
+
+# Estimates of changed nets carry the corner scaling of the extraction
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
+}
 set_dont_use [get_lib_cells {*/sg13g2_IOPad* */sg13g2_lgcp_1 */sg13g2_slgcp_1 */sg13g2_sighold */sg13g2_dfrbp_2 */sg13g2_dllrq_1}]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
@@ -59,7 +65,8 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
+upsize_slew_drivers $::env(CHIP_DIR)/reports/eco_slew.txt
 repair_timing -setup -repair_tns 100 -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -verbose
 report_worst_slack -max -digits 3

@@ -4,9 +4,11 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(CHIP_DIR)/grouted.odb
 set mode $::env(MODE)
 read_sdc $::env(FLOW_DIR)/../sdc/$mode.sdc
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
 set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(CHIP_DIR)/grouted.spef
+  read_spef -corner $corner $::env(CHIP_DIR)/grouted_$corner.spef
 }
 
 set reports $::env(CHIP_DIR)/reports

@@ -4,6 +4,7 @@
 # route stage it runs first, on a global route of its own, and the session
 # that follows routes again with pin access and repairs the functional mode.
 source $::env(FLOW_DIR)/libraries.tcl
+source $::env(FLOW_DIR)/groute_parasitics.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "cts"}]
 read_db $::env(CHIP_DIR)/[dict get {cts cts_tree.odb groute cts.odb} $stage]
 read_sdc $::env(FLOW_DIR)/../sdc/shift.sdc
@@ -16,22 +17,14 @@ set_dont_use [get_lib_cells {*/sg13g2_IOPad* */sg13g2_lgcp_1 */sg13g2_slgcp_1 */
 if {$stage eq "groute"} {
   source $::env(FLOW_DIR)/routing_layers.tcl
   global_route -congestion_iterations 50
-  estimate_parasitics -global_routing
-  # Congestion is resolved once when the incremental route ends (see the
-  # functional repair in groute.tcl).
-  grt::set_allow_congestion 1
-  global_route -start_incremental
+  load_route_parasitics groute_shift
 } else {
   estimate_parasitics -placement
 }
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 3
 detailed_placement
-if {$stage eq "groute"} {
-  grt::set_allow_congestion 0
-  global_route -end_incremental -verbose
-  estimate_parasitics -global_routing
-} else {
+if {$stage eq "cts"} {
   estimate_parasitics -placement
 }
 check_placement -verbose
