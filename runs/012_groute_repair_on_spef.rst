@@ -116,13 +116,49 @@ The third run keeps the rounds and adds one step after ``repair_design``:
 every buffer or inverter that drives a pin over its slew limit on the loaded
 parasitics is sized up to an 8x cell, or an 8x cell to 16x
 (``flow/slew_drivers.tcl``). The post-route ECO runs the same step on the
-extraction. Pins of the output pads (their ``pad`` pin into the 10 pF board
-load, 2.54 ns against the pad library's 1.2 ns default limit) are not the
-resizer's to change and stay listed.
+extraction. This run passed the gate (``make groute`` of commit bf81167,
+report ``reports/groute_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS at slow, func (ns)
+     - hold, slow / fast (ns)
+     - drivers sized up
+   * - round 1, before repair
+     - -1.220
+     - -0.194 (worst of both)
+     - 133
+   * - round 2, before repair
+     - -0.194
+     - -0.016 (worst of both)
+     - 51
+   * - round 3, before repair
+     - -0.127
+     - 0.018 (worst of both)
+     - 33
+   * - final route, func, capture and bist
+     - -0.095 (TNS -0.6, 17 endpoints)
+     - 0.023 / 0.030
+     -
+   * - final route, shift
+     - +0.359
+     - 0.023 / 0.005
+     -
+
+The overflow is zero, and the worst clock pin has 65 ps of slew at slow.
+The worst path is in lane 0's auction (``fill_row[3]`` to ``price[41]``, 46
+logic levels). Pins over their slew limit fell from 353 to 118. Of those, 18
+are the output pads' ``pad`` pins into the 10 pF board load (2.54 ns against
+the pad library's 1.2 ns default limit), which the resizer may not change,
+and the worst core pins are SRAM BIST address and write-enable inputs (up to
+1.64 ns against 0.60 ns), whose drivers are no plain buffers.
 
 Not checked
 ===========
 
-The trial comparison used one database and the func mode only. The slew
-step was run once on the tree database with placement estimates (one
-driver sized up), not yet on a routed chip.
+The trial comparison used one database and the func mode only. The
+remaining slew misses were not traced to their drivers. Detailed routing of
+this database had started when this record was written, and its figures
+are not here.
