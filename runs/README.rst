@@ -139,6 +139,16 @@ cell area with utilization counting cells and macros over the core.
      - not run
      - not measured
      - ``009_clock_and_global_route_repair.rst``
+   * - the same, repair on global-route SPEF in three rounds, weak slew
+       drivers sized up (commit bf81167)
+     - global route, gate passed
+     - -0.095 (global-route parasitics)
+     - -0.6
+     - 0.023 / 0.030
+     - 0
+     - not run
+     - 3,003,843 with fill cells
+     - ``012_groute_repair_on_spef.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
