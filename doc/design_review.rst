@@ -316,7 +316,12 @@ handshake. The cases below held.
      - Add to the BIST unit bench a ``rst_n`` in each core cycle of the
        start and end handshakes, with a read in the first ``tck`` cycle
        after release, and a restart within the done handshake.
-     - Open.
+     - Unit testbench ``bist_status_tb`` (``tb/unit/run_bist_status_tb.sh``):
+       ``rst_n`` in each of 48 core cycles of the start and of the end
+       handshake, the first read after each release, and restarts 0 to 40
+       core cycles after done. It fails on a copy of the RTL that loads the
+       holding register without waiting for the acknowledge (chip test
+       document, Status handshake testbench). Closed.
    * - C3
      - low
      - The design specification (Lanes, Widths) says that the epsilon

@@ -657,6 +657,17 @@ Budgets
    * - dispatch
      - at most 774 / 128 = 6.05 core cycles a group, reads pipelined, no
        drain between frames
+   * - dispatch of cut regions
+     - at most 24 core cycles for a region of nine front clusters (groups of
+       eight and one) whose window holds up to two back clusters, with up to
+       three more just above the window. The scan stops at the first back
+       cluster above the window, and the second group is scanned again from
+       the dispatcher's four-word buffer without a bank read. A frame of such
+       regions sends its trailer at most 24 cycles a region plus 100 after
+       its later marker, where the 100 cover the input crossing, the last
+       lane and the output. The RTL takes 792 cycles for 32 regions against
+       868 allowed, and a bank seek for each second group or a scan past
+       the first cluster above the window would take it over
    * - auction iteration
      - (8.316 - 0.25) / 1.05 = 7.68 ns of logic at slow with OCV
    * - SRAM read

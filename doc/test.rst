@@ -310,3 +310,100 @@ cycles. That database was built before the TAP took its instruction and the
 BIST start on the falling edge and before the status crossed as one word,
 so both runs are repeated on the next full build. The counts of ``tck``
 periods above hold for both versions.
+
+Status handshake testbench
+==========================
+
+The status word crosses from ``clk_core`` to ``tck`` under a request and
+acknowledge handshake (design specification, Memory BIST). The unit
+testbench ``tb/unit/bist_status_tb.sv`` (``tb/unit/run_bist_status_tb.sh``,
+Verilator, about 30 s with the build) exercises it with the
+``mbist_controller``, the ``jtag_tap`` and the ``reset_ctrl`` of the chip and
+without the memories, whose fail inputs are held at 0. A run then still
+lasts its full length but simulates in a fraction of a second. Each wire
+between the domains gets its own random delay below one core period, the
+bound that the SDC sets. The TAP is driven through ``tms`` and ``tdi``, and
+the low phase of ``tck`` can be stretched so that the falling edge in
+Update-DR starts a run at a chosen core cycle.
+
+At every rising edge of ``tck`` the testbench takes the word that a
+Capture-DR of MBIST_STATUS would load. It must be a word that the controller
+held, never with running and done both set, and once a run has been seen
+since the last reset, with exactly one of them set. At the first edge after
+the TAP leaves reset the word must be 0000 with the acknowledge clear. Done
+and running must reach the TAP within 1 us.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - points
+     - what must follow
+   * - ``rst_n`` (50 ns) in each core cycle of the start handshake
+     - cycles 0 to 47 after the start toggle reaches the core
+     - 0000 at the first read, and the next start reaches the TAP as running
+   * - ``rst_n`` (50 ns) in each core cycle of the end handshake
+     - cycles 0 to 47 after done is set
+     - as above
+   * - restart while the done word crosses
+     - 0 to 40 core cycles after done, timed from the predicted end of the run
+     - the TAP shows done and then running; the last run reads ``0x4000`` on ``tdo``
+
+On the RTL of this release the testbench passes. It checks 198,121 words,
+145 of them first reads after a release, and done reaches the TAP at most
+382 ns after the end of a run and running at most 545 ns after a restart.
+It was run on copies of the RTL with one fault each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault in the copy
+     - result
+   * - holding register loaded without waiting for the acknowledge
+     - fails (82 errors). For every restart the request toggles twice before
+       the TAP takes it, so neither done nor the new run reaches the TAP.
+   * - TAP status word not cleared by ``rst_n``
+     - fails (225 errors): the first read after a release gives 4000 or 8000
+   * - request synchronizer in the TAP bypassed
+     - fails (66 errors). From restarts 8 cycles after done on, the TAP
+       loads the word before all its bits have arrived and then keeps it.
+   * - acknowledge synchronizer in the controller bypassed
+     - passes. Without delays the bypass only returns the acknowledge two
+       core cycles sooner, and the holding register still changes only
+       after the TAP has taken its last word. The hazard of the bypass is
+       metastability, which a simulation cannot show. It is a matter for
+       the sign-off crossing check, which was not run on the copy.
+
+Dispatch timing check
+=====================
+
+The top-level run ``regions`` ends with a frame that holds the dispatcher to
+its budget for cut regions (design specification, Budgets). Every fourth
+8-strip region r (2, 6, and so on to 126) gets nine front clusters. Its window holds two back clusters,
+at strips 8r-4 and 8r, and three more sit at 8r+12, one strip above the
+window. The back clusters lie 190 crossings from the fronts, so none may
+pair, the lanes finish quickly and the dispatcher sets the pace. The
+frame's trailer must leave within 32 x 24 + 100 = 868 core cycles of the
+later marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - trailer after the later marker (core cycles)
+     - run ``regions``
+   * - this release
+     - 792.1
+     - passes
+   * - copy that keeps the next region's start in place of the window start
+       while a region continues
+     - 948.1
+     - fails
+   * - copy with the window end one strip high
+     - 1035.1
+     - fails
+
+The figure is the same for seeds 1 to 8, since the clocks keep their
+phases through the frame. The two faults are the dispatcher's survivors of
+the earlier sign-off mutant runs (mutants 0 and 27, and 28). With this
+check the mutant run catches all three in run ``regions``, 27 of 30 in all.

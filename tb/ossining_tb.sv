@@ -364,6 +364,7 @@ module ossining_tb;
   logic [31:0] south_mask = 32'hFFFFFFFF;
   longint south_words = 0;
   longint frames_checked = 0;
+  realtime trailer_at = 0.0;
 
   function automatic void clear_expectations();
     expected_frames.delete();
@@ -431,6 +432,7 @@ module ossining_tb;
         void'(expected_frames.pop_front());
         head_open = 1'b0;
         frames_checked++;
+        trailer_at = $realtime;
       end else if (point_pool.exists(word) && point_pool[word] > 0) begin
         point_pool[word]--;
         pool_left--;
@@ -878,6 +880,65 @@ module ossining_tb;
     run_workload("nine", "nine_input_words_per_us");
     rate = west.rate(io_period) < east.rate(io_period) ? west.rate(io_period) : east.rate(io_period);
     if (rate < 20.0) fail($sformatf("regions of nine front clusters taken at %.3f words per us", rate));
+
+    check_dispatch_time();
+  endtask
+
+  // Dispatch time of cut regions
+  //
+  // Every fourth 8-strip region r gets nine front clusters, cut into groups
+  // of eight and one. Its window holds back clusters at strips 8r-4 and 8r,
+  // and three more sit at 8r+12, one strip above the window. The back
+  // clusters lie 190 crossings from the fronts, so none may pair and the
+  // dispatcher, not the lanes, sets the pace. The trailer must leave within
+  // 24 core cycles a region plus 100 after the later marker.
+  localparam int CUT_REGIONS = 32;
+  localparam int CUT_REGION_CYCLES = 24;
+  localparam int CUT_FRAME_CYCLES = 100;
+
+  task automatic check_dispatch_time();
+    realtime markers_sent;
+    real cycles;
+    real limit;
+    case_name = "cut regions";
+    front_count = 0;
+    back_count = 0;
+    expect_count = 0;
+    for (int index = 0; index < CUT_REGIONS; index++) begin
+      int region = 4 * index + 2;
+      for (int i = 0; i < 9; i++) begin
+        front_count++;
+        front_memory[front_count] = cluster_word(32 * region + 32 * i / 9, 100, 10);
+      end
+      back_count++;
+      back_memory[back_count] = cluster_word(32 * region - 16, 100, 200);
+      back_count++;
+      back_memory[back_count] = cluster_word(32 * region, 100, 200);
+      for (int i = 0; i < 3; i++) begin
+        back_count++;
+        back_memory[back_count] = cluster_word(32 * region + 48, 100, 200);
+      end
+    end
+    front_count++;
+    front_memory[front_count] = marker_word(16'h0C00);
+    back_count++;
+    back_memory[back_count] = marker_word(16'h0C00);
+    expect_count++;
+    expect_memory[expect_count] = trailer_word(16'h0C00, 0, 1'b0);
+    parse_case();
+
+    reset_chip(50.0);
+    play_case();
+    wait_sent();
+    markers_sent = west.last_beat > east.last_beat ? west.last_beat : east.last_beat;
+    wait_done(100.0);
+    cycles = (trailer_at - markers_sent) / core_period;
+    limit = CUT_REGIONS * CUT_REGION_CYCLES + CUT_FRAME_CYCLES;
+    $display("%t %0d cut regions: trailer %.1f core cycles after the later marker, %.0f allowed", $realtime,
+             CUT_REGIONS, cycles, limit);
+    if (cycles > limit)
+      fail($sformatf("trailer of %0d cut regions %.1f core cycles after the later marker, %.0f allowed",
+                     CUT_REGIONS, cycles, limit));
   endtask
 
   // Every register whose reset value the register map gives
