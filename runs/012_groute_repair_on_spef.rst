@@ -155,6 +155,46 @@ the pad library's 1.2 ns default limit), which the resizer may not change,
 and the worst core pins are SRAM BIST address and write-enable inputs (up to
 1.64 ns against 0.60 ns), whose drivers are no plain buffers.
 
+Routing and ECO of this database
+================================
+
+``make gds`` then routed the database and ran both ECOs. Detailed routing
+ended with zero markers (its antenna pass routed again), the scan ECO moved
+nothing, and the timing ECO rerouted 280 nets and ended with zero markers
+after one antenna round. Figures at slow in func on the flow's extraction
+(``reports/eco_scan_summary.txt``, ``reports/eco_summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup WNS / TNS (ns)
+     - hold slow / fast (ns)
+     - worst clock pin slew
+     - pins over an electrical limit
+   * - frozen RTL, after the timing ECO (record "Post-route timing ECO")
+     - -1.593 / not kept
+     - met in func
+     - not kept
+     - 425 slew, 28 capacitance
+   * - changed RTL, routed, before the timing ECO
+     - -0.609 / -3.2
+     - -0.032 / -0.001
+     - 58 ps
+     - 152
+   * - changed RTL, after the timing ECO
+     - -0.017 / -0.0
+     - 0.104 / 0.049
+     - 58 ps
+     - 54
+
+Before the ECO the worst path ran from the crossbar's ``load_lane[2]`` to
+lane 1 over nine levels, a long net, and after it only one endpoint in lane
+0's auction misses, by 17 ps. Of the 54 electrical misses, six are SRAM
+data and BIST inputs at most 0.11 ns over 0.60 ns, one buffer
+(``wire48426``) drives 17 pins against the limit of 8, and the rest are the
+output pads' pins into the board load.
+
 Not checked
 ===========
 

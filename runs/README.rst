@@ -149,6 +149,16 @@ cell area with utilization counting cells and macros over the core.
      - not run
      - 3,003,843 with fill cells
      - ``012_groute_repair_on_spef.rst``
+   * - the same, detailed route, scan and timing ECOs (make gds of commit
+       df325a6)
+     - timing ECO, flow's extraction
+     - -0.017
+     - -0.0
+     - 0.104 / 0.049
+     - 0
+     - 0
+     - 3,003,843 with fill cells
+     - ``012_groute_repair_on_spef.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
