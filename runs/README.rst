@@ -180,8 +180,8 @@ The picture ``place.png`` shows the placed chip from that run (``make
 picture``): active area of the cells in green, the SRAMs with their Metal5
 straps, and the TopMetal grid and pad ring in orange.
 
-``final.png`` shows the routed chip after the scan ECO (Metal2 to Metal5 and
-the TopMetal grid), from ``make picture``.
+``final.png`` shows the routed chip after the timing ECO (Metal2 to Metal5 and
+the TopMetal grid) of the changed RTL, make gds of commit df325a6, from ``make picture``.
 
 ``scan_chains.txt`` is the hand-off file of the scan chains as routed,
 written by ``make eco-scan`` (``flow/eco_scan.tcl``) from the stitcher's
