@@ -358,9 +358,13 @@ handshake. The cases below held.
        or double epsilon only in short groups if it matters.
      - Open.
 
-Not run: sign-off of any kind on the changed RTL, since the final database
-was built before it, so the new ``[[crossing]]`` entries, equivalence and
-timing of the new logic have not been checked on a netlist. The placed
+Not run at the time of this review: sign-off of any kind on the changed
+RTL, since the final database was built before it, so the new
+``[[crossing]]`` entries, equivalence and timing of the new logic had not
+been checked on a netlist. Since then a sign-off run of slack, clocks and
+electrical has timed the routed changed RTL (make gds on the files of
+commit df325a6, one setup miss of 17 ps in lane 0's auction); the crossing
+and equivalence checks have not yet run on it. The placed
 timing of the auction's two cycles (the case of R10) was not repeated,
 although the bid cycle gains a term in the row select, the merge gains the
 bidding mask in the next-bidder logic, and the price update takes a 9-bit
