@@ -141,13 +141,30 @@ route: $(CHIP)/routed.odb
 ECO_CORES ?= 10
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 
-$(CHIP)/eco.hash: FORCE
-	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) $(wildcard sdc/*.tcl),)
+# The functional pass repairs setup with a margin for the reroute of the
+# nets that it changes (0.117 ns lost on lane 0's auction at 0.1 ns, record
+# "Repair on global-route parasitics"), the shift pass repairs shift hold,
+# and a second functional pass takes what the first one's reroute lost
+# (0.142 ns predicted, -0.106 ns extracted). It predicted 0.127 ns and
+# ended at -0.107 ns again, every miss through one weak xor2, so the last
+# pass buffers weak drivers on the failing paths (record "Shift hold and
+# long nets in the post-route ECO").
+ECO_SETUP_MARGIN_NS = 0.2
+ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco_shift func:eco_shift:eco_func2 paths:eco_func2:eco
 
+$(CHIP)/eco.hash: FORCE
+	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_PASSES))
+
+# Each pass reads the extraction of its input and is followed by the
+# extraction of its output
 $(CHIP)/eco.odb: $(CHIP)/eco_scan.odb $(CHIP)/eco.hash
 	EXTRACT_STAGE=eco_scan $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_scan_extract.log
-	$(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(CHIP)/logs/eco.log
-	EXTRACT_STAGE=eco $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_extract.log
+	for pass in $(ECO_PASSES); do \
+	  IFS=: read mode in out <<< "$$pass"; \
+	  ECO_MODE=$$mode ECO_IN=$$in ECO_OUT=$$out ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
+	    $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(CHIP)/logs/$$out.log || exit 1; \
+	  EXTRACT_STAGE=$$out $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/$${out}_extract.log || exit 1; \
+	done
 
 eco: $(CHIP)/eco.odb
 

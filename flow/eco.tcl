@@ -1,11 +1,26 @@
 # Timing ECO on the routed chip
 
+# Each pass (ECO_IN to ECO_OUT, listed in the Makefile's ECO_PASSES) works
+# on the extraction of the database before it, in one of two modes:
+#   func  the functional SDC: electrical repair, setup with a margin, then
+#         hold
+#   shift the shift SDC: hold only. In func the synchronizer inputs are
+#         crossings without a hold check, while shift clocks both sides
+#         from the scan clock, so only this mode sees their hold.
+#   paths the functional SDC: a buffer beside each weak driver with over
+#         0.4 ns of slew on a path that misses setup, and nothing else
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/slew_drivers.tcl
-read_db $::env(CHIP_DIR)/eco_scan.odb
+source $::env(FLOW_DIR)/split_nets.tcl
+set mode $::env(ECO_MODE)
+set in_stage $::env(ECO_IN)
+set out_stage $::env(ECO_OUT)
+set setup_margin $::env(ECO_SETUP_MARGIN_NS)
+read_db $::env(CHIP_DIR)/$in_stage.odb
 set block [ord::get_db_block]
+set reports $::env(CHIP_DIR)/reports
 
-read_sdc $::env(SDC_PATH)
+read_sdc [dict get [list func $::env(SDC_PATH) paths $::env(SDC_PATH) shift $::env(FLOW_DIR)/../sdc/shift.sdc] $mode]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 source $platform_dir/setRC.tcl
@@ -59,16 +74,25 @@ remove_fillers
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(CHIP_DIR)/eco_scan_$corner.spef
+  read_spef -corner $corner $::env(CHIP_DIR)/${in_stage}_$corner.spef
 }
+puts "$mode before repair:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair
-repair_design -slew_margin 20 -cap_margin 20
-upsize_slew_drivers $::env(CHIP_DIR)/reports/eco_slew.txt
-repair_timing -setup -repair_tns 100 -setup_margin 0.1 -verbose
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -verbose
+if {$mode eq "func"} {
+  repair_design -slew_margin 20 -cap_margin 20
+  upsize_slew_drivers $reports/${out_stage}_slew.txt
+  split_long_nets $reports/${out_stage}_split.txt $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -verbose
+} elseif {$mode eq "shift"} {
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
+} else {
+  buffer_weak_path_drivers $reports/${out_stage}_weak_drivers.txt
+}
+puts "$mode after repair:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -121,27 +145,27 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets to route again"
 
-global_route -end_incremental -congestion_report_file $::env(CHIP_DIR)/reports/eco_congestion.rpt
-detailed_route -output_drc $::env(CHIP_DIR)/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+global_route -end_incremental -congestion_report_file $reports/${out_stage}_congestion.rpt
+detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
 # Rerouted long nets can break antenna rules again
 for {set round 1} {$round <= 3} {incr round} {
-  if {![check_antennas -report_file $::env(CHIP_DIR)/reports/eco_antennas.txt]} {
+  if {![check_antennas -report_file $reports/${out_stage}_antennas.txt]} {
     break
   }
   repair_antennas -ratio_margin 20
   legalize_changed $block $before
-  detailed_route -output_drc $::env(CHIP_DIR)/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 }
 
 # Gates on the result
-set report [open $::env(CHIP_DIR)/reports/eco_drc.rpt]
+set report [open $reports/${out_stage}_drc.rpt]
 set markers [regexp -all -line {^violation type} [read $report]]
 close $report
 if {$markers > 0} {
   error "ECO routing ends with $markers markers"
 }
-if {[check_antennas -report_file $::env(CHIP_DIR)/reports/eco_antennas.txt]} {
+if {[check_antennas -report_file $reports/${out_stage}_antennas.txt]} {
   error "ECO routing ends with antenna faults"
 }
 
@@ -149,4 +173,4 @@ if {[check_antennas -report_file $::env(CHIP_DIR)/reports/eco_antennas.txt]} {
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-write_db $::env(CHIP_DIR)/eco.odb
+write_db $::env(CHIP_DIR)/$out_stage.odb

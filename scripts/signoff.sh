@@ -18,6 +18,12 @@ check() {
   fi
 }
 
+# Sign-off in every mode and corner runs beside the own checks; SIGNOFF_FLAGS
+# may add --record
+signoff_log=build/chip/logs/own_signoff.log
+signoff run signoff/ossining_chip.toml --out build/signoff/ossining_chip ${SIGNOFF_FLAGS:-} >"$signoff_log" 2>&1 &
+signoff_pid=$!
+
 openroad_check() {
   ODB=build/chip/final.odb CHAINS=build/chip/final_scan_chains.txt openroad -no_init -no_splash -threads 4 -exit "$1"
 }
@@ -35,8 +41,13 @@ for test in scan reset bist bist-fault scan-break; do
   check "gate_${test/-/_}" env SCAN_CHAINS=build/chip/final_scan_chains.txt bash scripts/gate_sim.sh "$test" build/chip/final.v
 done
 
-# Sign-off in every mode and corner
-check signoff signoff run signoff/ossining_chip.toml --out build/signoff/ossining_chip
+if wait $signoff_pid; then
+  echo "PASS signoff"
+else
+  echo "FAIL signoff, last lines of $signoff_log:"
+  tail -n 15 "$signoff_log" | sed 's/^/    /'
+  failed+=(signoff)
+fi
 
 echo "own checks and sign-off: ${#failed[@]} failed${failed[*]:+ (${failed[*]})}"
 [ ${#failed[@]} -eq 0 ]
