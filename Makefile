@@ -56,7 +56,9 @@ $(CHIP)/clocks.sdc: design.json
 $(CHIP)/synth.hash: FORCE
 	$(call content_hash,$(RTL) flow/config.mk,$(CLOCK_PERIOD_LINE))
 
-$(CHIP)/synth.v: $(CHIP)/synth.hash $(SDC)
+# Synthesis takes only the clock period from the SDC, and that line is in
+# the hash; a checkout's new file dates rebuild nothing
+$(CHIP)/synth.v: $(CHIP)/synth.hash
 	$(ORFS) clean_synth
 	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
 	cmp -s $(ORFS_RESULTS)/1_2_yosys.v $@ || cp $(ORFS_RESULTS)/1_2_yosys.v $@
@@ -189,7 +191,10 @@ SG13_KLAYOUT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(SG13_KLAYOUT) klayout -n sg13g2 -zz
 die_side = $(shell awk '/^UNITS DISTANCE MICRONS/ {dbu = $$4} /^DIEAREA/ {print ($$7 - $$3) / dbu}' $(1))
 
-$(CHIP)/%_merged.gds: $(CHIP)/%.def flow/gds.py
+$(CHIP)/gds.hash: FORCE
+	$(call content_hash,flow/gds.py flow/fill.py,)
+
+$(CHIP)/%_merged.gds: $(CHIP)/%.def $(CHIP)/gds.hash
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top=ossining_chip \
 	  -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS))) \
 	  -rd gds_files=$(subst $(space),$(comma),$(strip $(KIT_GDS))) \
@@ -203,7 +208,7 @@ $(CHIP)/%_sealed.gds: $(CHIP)/%_merged.gds
 # TopMetal fill is the kit's. Activ, GatPoly and Metal1 to Metal5 fill are
 # our own, because the kit's Activ step does not finish on this die and its
 # metal grid leaves the routed core centre under 25%.
-$(CHIP)/final.gds: $(CHIP)/final_sealed.gds flow/fill.py
+$(CHIP)/final.gds: $(CHIP)/final_sealed.gds $(CHIP)/gds.hash
 	$(KIT_KLAYOUT) -r $(SG13_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(CHIP)/final_topfill.gds \
 	  -rd no_activ -rd no_metal $< 2>&1 | tee $(CHIP)/logs/fill.log
 	python3 flow/fill.py --jobs $(NUM_CORES) $(CHIP)/final_topfill.gds $@ 2>&1 | tee -a $(CHIP)/logs/fill.log
