@@ -159,6 +159,16 @@ cell area with utilization counting cells and macros over the core.
      - 0
      - 3,003,843 with fill cells
      - ``012_groute_repair_on_spef.rst``
+   * - the same, post-route ECO in four passes (func, shift hold, func,
+       weak drivers on failing paths), files of commit 6ce7dd4
+     - timing ECO, flow's extraction
+     - -0.006 (sign-off -0.0056)
+     - -0.0
+     - 0.094 / 0.050
+     - 0
+     - 0
+     - 3,003,843 with fill cells
+     - ``013_eco_passes.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -180,8 +190,9 @@ The picture ``place.png`` shows the placed chip from that run (``make
 picture``): active area of the cells in green, the SRAMs with their Metal5
 straps, and the TopMetal grid and pad ring in orange.
 
-``final.png`` shows the routed chip after the timing ECO (Metal2 to Metal5 and
-the TopMetal grid) of the changed RTL, make gds of commit df325a6, from ``make picture``.
+``final.png`` shows the routed chip after the four-pass timing ECO (Metal2 to
+Metal5 and the TopMetal grid) of the changed RTL, final database of the
+files of commit 6ce7dd4, from ``make runs/final.png``.
 
 ``scan_chains.txt`` is the hand-off file of the scan chains as routed,
 written by ``make eco-scan`` (``flow/eco_scan.tcl``) from the stitcher's
