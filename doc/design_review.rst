@@ -363,8 +363,10 @@ RTL, since the final database was built before it, so the new
 ``[[crossing]]`` entries, equivalence and timing of the new logic had not
 been checked on a netlist. Since then a sign-off run of slack, clocks and
 electrical has timed the routed changed RTL (make gds on the files of
-commit df325a6, one setup miss of 17 ps in lane 0's auction); the crossing
-and equivalence checks have not yet run on it. The placed
+commit df325a6, one setup miss of 17 ps in lane 0's auction), and the
+record run of make signoff on a clean checkout of commit f6fd84f ran the
+whole sign-off on the final database, crossings and equivalence passing
+among 28 checks (README, section "State"). The placed
 timing of the auction's two cycles (the case of R10) was not repeated,
 although the bid cycle gains a term in the row select, the merge gains the
 bidding mask in the next-bidder logic, and the price update takes a 9-bit

@@ -40,10 +40,11 @@ south outputs, ``sg13g2_IOPadOut16mA`` for the two throttles and
 ``sg13g2_IOPadTriOut16mA`` for ``tdo``. The input pads have no pull
 resistors, so every input must be driven or tied on the board.
 
-The record sign-off run gave 96.9 mW of core power on the sustained
-workload and a static drop of 0.79% (9.5 mV) from the core supply pads.
-The project's own check gives 0.80% (9.6 mV on ``VDD``) in scan shift, an
-estimate that takes the pad ring's rail as ideal (see Open items).
+The record run of ``make signoff`` on commit f6fd84f gave 105.5 mW of
+core power on the sustained workload at typical, and a static drop of
+0.74% (8.9 mV) on ``VDD`` and 0.57% on ``VSS`` from the core supply pads.
+The project's own check gives 0.70% on ``VSS`` and 0.67% on ``VDD`` in
+scan shift, with the grid fed at the straps of the core supply pads.
 
 The table below is generated from the final database with the hand-off
 views (``make doc/pinout.rst``). Bond-pad centres are in um from the lower
@@ -193,27 +194,19 @@ the chip, whose state is in the sign-off report.
 Open items
 ==========
 
-The final database that the views come from was built before the RTL
-changes made after the freeze (the auction's start rule for unbalanced
-groups, the BIST status crossing as one word and the TAP's falling-edge
-update), so the next full run replaces it and these notes are checked again
-on it. The figures below come from the second whole sign-off run on the
-current database (run record "Routing, GDS and the first sign-off"), and
-``signoff/pending`` holds the current list.
+The views come from the final database of the record run of ``make
+signoff`` (commit f6fd84f), which the release run judged again; the README
+gives the verdicts and ``signoff/pending`` the current list.
 
-* Timing. Setup at the slow corner misses by up to 2.811 ns in func,
-  capture and bist (453 endpoints inside the core), and hold at the fast
-  corner by up to 0.180 ns (at most 24 endpoints, SRAM address and BIST
-  data inputs). A part at the slow corner may therefore not run the core at
-  120.24 MHz. The timing ECO that is to close these is not yet in the flow.
-* Electrical. 580 pins exceed their slew limit and 47 their capacitance
-  limit at slow, and 21 clock pins exceed 150 ps of slew at typical.
-* Density. The GDS fails the kit's density rules: metal coverage under 25%
-  in 9 to 12 windows, and no Activ or poly fill. The GDS as delivered is not
-  ready for a foundry submission.
-* Supply. In the current database no core-grid ``VDD`` strap lands on a
-  ``VDD`` pad. The supply reaches the grid through the pad ring's abutted
-  rail, which the shift IR estimate above takes as ideal.
-* Verification. The testbench lacks a case at the exact timing of review
-  finding S3, the mutant score is 77% against a bar of 85%, and
-  ``make signoff`` has not yet run from a clean checkout in one pass.
+* Timing. One endpoint inside lane 0's auction misses setup by 5.6 ps at
+  the slow corner (1.08 V, 125 C) in func, capture and bist; every other
+  endpoint meets setup, and hold is met in every mode and corner (worst
+  0.050 ns at fast). The miss is internal to a lane and does not touch a
+  port budget; whether a part at the slow corner runs the core at
+  120.24 MHz on that path is not established by sign-off.
+* Layout. The kit's main and density DRC rules and LVS pass. The kit's
+  extra DRC rules, which sign-off leaves out at this size, have no result
+  yet (``make drc-extra``).
+* Algorithm. The auction start rule's doubling epsilon also applies to
+  balanced groups, where the reference model finds about 1.5 points fewer
+  true pairs at higher epsilon (design review, finding C6).

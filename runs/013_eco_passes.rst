@@ -130,6 +130,23 @@ between them. The stage's content hash was then written for the committed
 files. A make from the committed files runs all four passes in one go.
 
 
+Sign-off of the result
+======================
+
+A sign-off run of slack and electrical on this database (files of commit
+6ce7dd4, ``runs/reports/signoff_quick_eco_passes.txt``) and then the record
+run of ``make signoff`` on a clean checkout of commit f6fd84f
+(``runs/reports/signoff_record_run_f6fd84f.txt``) agree:
+
+* setup -0.0056 ns at slow in func, capture and bist, one endpoint (lane 0
+  auction, ``fill_row[3]`` to ``price[41]``), the flow's -0.006 ns;
+* hold met in every mode and corner, worst 0.050 ns at fast; shift hold
+  0.094 ns at slow and 0.050 ns at fast (was -0.102 and -0.112 ns);
+* electrical 37 of 37 items, no slew, capacitance or fanout miss (was 7
+  slew and 6 capacitance misses at slow); the 20 output pads' board-side
+  pins are held to their tables' range and not judged for slew;
+* clocks, drc (main and density rules on the filled GDS) and lvs pass.
+
 Not checked
 ===========
 
