@@ -48,8 +48,10 @@ The release is built from a clean checkout in three steps::
 
 ``make signoff`` builds the chip from RTL to GDS and runs the project's own
 checks of the routed chip with the whole sign-off. The release run then
-applies the release bars, the kit's extra DRC rules among them, and its
-verdict and every item it leaves open are recorded below. ``make handoff`` writes the views from the final
+applies the release bars, under which an open item fails, and its verdict
+and every item it leaves open are recorded below. At this chip's size the
+release run leaves out the kit's extra DRC rules; ``make drc-extra`` runs
+them on their own. ``make handoff`` writes the views from the final
 database and fails if that database or its GDS is not the one the sign-off
 report judged, if the pinout differs from the floorplan's pad lists, or if a
 Liberty model does not read back. ``sha256sum -c MANIFEST`` in
@@ -58,21 +60,34 @@ Liberty model does not read back. ``sha256sum -c MANIFEST`` in
 Release run
 ===========
 
-.. note::
-
-   The release run has not been made. This section is filled from it, and
-   until then the release does not exist.
-
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
    * - commit
-     - to be filled from ``MANIFEST``
+     - 9a8f55b (``MANIFEST``: tree clean, database sha256 c92b64a7...)
+   * - ``make signoff``
+     - record run with ``SIGNOFF_FLAGS=--record`` on a clean checkout of
+       commit f6fd84f (the same flow files; the later commits add the
+       record's figures and documents): every own check passes, sign-off
+       SIGNOFF OPEN with 28 checks passed and slack open
    * - sign-off verdict of the release run
-     - to be filled from the sign-off report
+     - SIGNOFF FAIL: 29 checks passed, slack failed (52 min); the chip is
+       not signed off
    * - gate-level scan, reset and BIST simulations of the final netlist
-     - to be filled from the own checks of ``make signoff``
+     - pass: 8 chains shifted, 21 outputs known after reset, BIST status
+       0x4000 after 25,666 core cycles; a planted SRAM read fault gives
+       0x4004 and a broken chain fails the shift (``make signoff``)
    * - open items at release
-     - to be filled from ``signoff/pending`` at the release commit
+     - setup -0.0056 ns at slow in func, capture and bist at one endpoint
+       inside lane 0's auction; review C6 (doubling epsilon in balanced
+       groups, about 1.5 points of true pairs at higher epsilon); the kit's
+       extra DRC rules have no result (``signoff/pending``)
+
+Every other sign-off check of the release run passed: lock, design, bench,
+coverage, mutants (27 of 30), gate simulation (24 of 24), size, equivalence,
+RTL, structure, crossings, placement, macros, grid, routing, antenna, power
+(105.5 mW at typical), IR (0.74%), drc (main and density rules), lvs (27 of
+27), corners, parasitics, clocks, electrical, sdc, constrained, exceptions,
+goals and record (``runs/reports/signoff_release_run_9a8f55b.txt``).
