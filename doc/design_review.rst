@@ -121,19 +121,21 @@ First review
      - The first compare-select level moved into cycle one.
      - Placed timing at slow with scan, OCV and uncertainty: worst setup
        slack -0.091 ns against the placement bar of -0.42 ns (run table,
-       "clean checkout, make ci"). Closed at placement; routed timing is
-       open.
+       "clean checkout, make ci"). Routed, in the record run of make
+       signoff on commit f6fd84f, one endpoint inside lane 0's auction
+       still misses setup at slow by 5.6 ps (``signoff/pending``), so the
+       routed timing of the auction stays open.
    * - R11
      - moderate
      - 10 pF on every output exceeded the pads' Liberty capacitance limits,
        and the tri-state pad's tables end at 10 pF.
      - 10 pF on the south outputs, 5 pF on throttles and ``tdo``; pad pins
        held to their tables' range.
-     - Sign-off's sdc check passes on the routed chip with the board loads.
-       Its electrical check fails on core nets (see ``signoff/pending``);
-       OpenSTA's own report puts the output pads at 2.5 to 2.7 ns of slew at
-       slow against Liberty's 1.2 ns, which ``[[timing.macro_pin]]`` holds to
-       the table range. Open until the electrical check passes.
+     - Sign-off's sdc and electrical checks pass on the routed chip with the
+       board loads in the record run of make signoff on commit f6fd84f
+       (electrical 37 of 37 items; the 20 output pads' board-side pins are
+       held to their tables' range and their slew is not judged, as
+       ``[[timing.macro_pin]]`` asks). Closed.
    * - R12
      - moderate
      - The dual-port SRAMs time read data only from their functional clock
@@ -142,8 +144,11 @@ First review
      - A clock mux selects ``clk_core`` for those pins in BIST; the comparator
        paths carry a written exception in the functional modes.
      - BIST simulated on the routed netlist passes. ``bist`` mode timing on
-       the routed chip has the same setup misses as the functional mode
-       (-2.811 ns at slow), so the mode's timing is open.
+       the routed chip, record run on commit f6fd84f: hold met (0.146 ns at
+       slow), setup met except the one lane 0 auction endpoint that misses
+       in every mode by 5.6 ps (``signoff/pending``); the BIST comparator
+       paths meet timing. Closed for the BIST paths; the lane endpoint is
+       the open setup item.
 
 Second review
 =============
