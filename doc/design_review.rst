@@ -361,7 +361,13 @@ handshake. The cases below held.
        69.5% to 68.1% at epsilon 15.
      - State the cost at the larger epsilons on the reference model page,
        or double epsilon only in short groups if it matters.
-     - Open.
+     - The doubling stays in every group, because doubling only in short
+       groups would stop 10.0% of ghost-heavy 8x8 groups at 24 at the reset
+       epsilon of 1 (0.2% now). The reference model page (Auction rules at
+       the iteration limit) states the cost from ``python3 model/stats.py
+       --doubling --seed 2024`` on 10,000 full 8x8 groups at cut 200, where
+       doubling finds 71.5% of true pairs against 72.7% without it at
+       epsilon 4 and 67.1% against 68.7% at epsilon 15. Closed.
 
 Not run at the time of this review: sign-off of any kind on the changed
 RTL, since the final database was built before it, so the new

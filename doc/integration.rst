@@ -207,6 +207,8 @@ gives the verdicts and ``signoff/pending`` the current list.
 * Layout. The kit's main and density DRC rules and LVS pass. The kit's
   extra DRC rules, which sign-off leaves out at this size, have no result
   yet (``make drc-extra``).
-* Algorithm. The auction start rule's doubling epsilon also applies to
-  balanced groups, where the reference model finds about 1.5 points fewer
-  true pairs at higher epsilon (design review, finding C6).
+* Algorithm. The auction's doubling epsilon applies in every group. With
+  the epsilon register above its reset value of 1 it costs balanced groups
+  up to 1.6 points of true pairs in the reference model, and it keeps
+  ghost-heavy groups within 24 bids at epsilon 1 (design review, finding
+  C6, closed).

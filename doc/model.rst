@@ -553,6 +553,43 @@ epsilon ends the price wars of balanced ghost-heavy groups (10% stopped at
 24 as specified, 0.2% with it), while the first four bids keep the
 register's epsilon.
 
+The doubling applies in every group, balanced ones included, and its cost
+there grows with the register's epsilon. The table below compares the
+proposed rule with a variant that doubles epsilon only in groups that take
+the short-group start and keeps the register's epsilon in all others
+(``short_doubling_auction`` in the model, kept for comparison only). It
+uses the full and ghost-heavy 8x8 sets of the comparison above (10,000
+groups each, seed 2024) at cut 200 and was printed by
+``python3 model/stats.py --doubling --seed 2024``. Each cell gives the
+proposed rule first and the variant second. In these sets no group takes
+the short-group start, so the variant runs them at a fixed epsilon. The
+cheapest assignment finds 74.6% of the true pairs of the full groups and
+26.1% of the ghost-heavy ones.
+
+===============  =======  =================  ===============  ====================  ===========
+groups           epsilon  stopped at 24 (%)  mean iterations  true pairs found (%)  mean excess
+===============  =======  =================  ===============  ====================  ===========
+full 8x8         1        0.0 / 0.6          9.6 / 10.1       74.0 / 74.2           0.23 / 1.34
+full 8x8         4        0.0 / 0.0          8.8 / 8.9        71.5 / 72.7           1.22 / 0.61
+full 8x8         15       0.0 / 0.0          8.5 / 8.6        67.1 / 68.7           4.39 / 2.70
+ghost-heavy 8x8  1        0.2 / 10.0         12.4 / 14.8      25.8 / 24.9           1.55 / 21.02
+ghost-heavy 8x8  4        0.0 / 0.1          9.5 / 9.9        25.5 / 25.7           2.18 / 1.42
+ghost-heavy 8x8  15       0.0 / 0.0          8.9 / 9.0        25.5 / 25.6           2.94 / 2.47
+===============  =======  =================  ===============  ====================  ===========
+
+At epsilon 4 and 15 the doubling costs the full groups 1.2 and 1.6 points
+of true pairs and raises their mean excess, while a fixed epsilon of that
+size already ends both sets within 24 bids. At the reset epsilon of 1,
+doubling only in short groups would stop 10.0% of the ghost-heavy groups
+and 0.6% of the full groups at the limit, against 0.2% and none. The same
+run gives identical limit hits, iterations and true pairs at cut 1023. Only
+the excess changes there, most of all where groups stop at the limit
+(111.80 for the variant's ghost-heavy groups at epsilon 1). We keep the
+doubling in every group, as the RTL has it, because the ghost-heavy groups
+need it at the reset epsilon. The price is paid only when the epsilon
+register is set above 1, and it reaches 1.6 points of true pairs in full
+groups at 15.
+
 In the lane the epsilon is a 9-bit register (15 << 5 = 480 at most) that
 shifts left after bids 4, 8, 12, 16 and 20. During the cost fill each price
 register keeps 1023 less the lowest cost of its column, and one flag per row

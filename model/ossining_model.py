@@ -238,6 +238,14 @@ def doubling_epsilon(epsilon, cut, iteration):
 SPECIFIED_AUCTION = AuctionRule(specified_start, specified_epsilon)
 PROPOSED_AUCTION = AuctionRule(short_group_start, doubling_epsilon)
 
+
+def short_doubling_auction(cost, rows, cut):
+    """Rule for one group when only groups that take the short-group start double epsilon.
+    For comparison only, the lane doubles epsilon in every group."""
+    prices, _ = short_group_start(cost, rows, cut)
+    return PROPOSED_AUCTION if any(prices) else SPECIFIED_AUCTION
+
+
 # The specification's rule (Lanes, Auction)
 AUCTION_RULE = PROPOSED_AUCTION
 

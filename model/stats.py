@@ -6,8 +6,8 @@ import statistics
 
 import ossining_model as model
 from gen_cases import Streams, deposit, full_group, pair, uniform_frame
-from ossining_model import (PROPOSED_AUCTION, SPECIFIED_AUCTION, AuctionRule, short_group_start,
-                            specified_start)
+from ossining_model import (PROPOSED_AUCTION, SPECIFIED_AUCTION, AuctionRule,
+                            short_doubling_auction, short_group_start, specified_start)
 
 
 def optimal_total(cost, rows):
@@ -190,8 +190,9 @@ def rule_figures(groups, settings, rules):
     for name, rule in rules:
         limited = above = excess = found = iterations = 0
         for fronts, backs, truth, cost, optimum, _ in prepared:
+            group_rule = rule if isinstance(rule, AuctionRule) else rule(cost, len(fronts), cut)
             table, used, at_limit = model.auction(cost, len(fronts), cut, settings[model.EPSILON],
-                                                  True, rule)
+                                                  True, group_rule)
             pairs = [(row, column) for row, column in enumerate(table)
                      if column is not None and cost[row][column] < cut]
             total = sum(cost[row][column] for row, column in pairs) + cut * (len(fronts) - len(pairs))
@@ -245,6 +246,40 @@ def rule_tables(seed, count, frames):
     print(table(("cut", "rule", *names), rows))
 
 
+# doubling epsilon in balanced groups
+
+DOUBLING_RULES = [
+    ("proposed", PROPOSED_AUCTION),
+    ("doubling in short groups only", short_doubling_auction),
+]
+
+
+def doubling_tables(seed, count, frames):
+    """The proposed rule against doubling only in short groups, on the balanced sets of the
+    rule comparison at larger epsilons."""
+    rng = random.Random(seed)
+    sets = [(label, groups) for label, groups in rule_groups(rng, count, frames)
+            if label in ("full 8x8", "ghost-heavy 8x8")]
+    rows = []
+    optimum_rows = []
+    for cut in (200, 1023):
+        for label, groups in sets:
+            for epsilon in (1, 4, 15):
+                settings = list(model.SETTING_RESET)
+                settings[model.COST_CUT] = cut
+                settings[model.EPSILON] = epsilon
+                figures = rule_figures(groups, settings, DOUBLING_RULES)
+                for name, _ in DOUBLING_RULES:
+                    limited, _, excess, found, iterations = figures[name]
+                    rows.append((label, cut, epsilon, name, limited, iterations, found, excess))
+            optimum_rows.append((label, cut, figures["optimum"][3]))
+    print(f"\nDoubling epsilon in balanced groups, {count} groups a set\n")
+    print(table(("groups", "cut", "epsilon", "rule", "stopped at 24 (%)", "mean iterations",
+                 "true pairs found (%)", "mean excess"), rows))
+    print("\nTrue pairs found by the cheapest assignment (%)\n")
+    print(table(("groups", "cut", "true pairs found (%)"), optimum_rows))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Print the model statistics as tables.")
     parser.add_argument("--seed", type=int, default=2024)
@@ -254,7 +289,13 @@ def main():
                         help="compare epsilon and starting-price rules instead")
     parser.add_argument("--rule-groups", type=int, default=10000,
                         help="synthetic groups per set in the rule comparison")
+    parser.add_argument("--doubling", action="store_true",
+                        help="cost of the doubling epsilon in balanced groups at epsilon 1, 4, 15")
     arguments = parser.parse_args()
+    if arguments.doubling:
+        print(f"Auction rules, seed {arguments.seed}")
+        doubling_tables(arguments.seed, arguments.rule_groups, arguments.frames)
+        return
     if arguments.rules:
         print(f"Auction rules, seed {arguments.seed}, {arguments.rule_groups} groups a set")
         rule_tables(arguments.seed, arguments.rule_groups, arguments.frames)
