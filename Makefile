@@ -159,16 +159,32 @@ $(CHIP)/eco.hash: FORCE
 
 # Each pass reads the extraction of its input and is followed by the
 # extraction of its output
-$(CHIP)/eco.odb: $(CHIP)/eco_scan.odb $(CHIP)/eco.hash
-	EXTRACT_STAGE=eco_scan $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_scan_extract.log
-	for pass in $(ECO_PASSES); do \
+define eco_passes
+	for pass in $(1); do \
 	  IFS=: read mode in out <<< "$$pass"; \
 	  ECO_MODE=$$mode ECO_IN=$$in ECO_OUT=$$out ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
 	    $(ECO_OPENROAD) flow/eco.tcl 2>&1 | tee $(CHIP)/logs/$$out.log || exit 1; \
 	  EXTRACT_STAGE=$$out $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/$${out}_extract.log || exit 1; \
 	done
+endef
 
-eco: $(CHIP)/eco.odb
+$(CHIP)/eco.odb: $(CHIP)/eco_scan.odb $(CHIP)/eco.hash
+	EXTRACT_STAGE=eco_scan $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_scan_extract.log
+	$(call eco_passes,$(ECO_PASSES))
+
+# Late passes, a stage of their own so that a pass added here reruns alone.
+# After the four passes one lane 0 auction path still missed by 6 ps
+# through an xnor2_1 with 0.46 ns of slew, which a second weak-driver pass
+# buffers (record "Last setup endpoint by a late ECO pass").
+ECO_LATE_PASSES = paths:eco:eco_late
+
+$(CHIP)/eco_late.hash: FORCE
+	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_LATE_PASSES))
+
+$(CHIP)/eco_late.odb: $(CHIP)/eco.odb $(CHIP)/eco_late.hash
+	$(call eco_passes,$(ECO_LATE_PASSES))
+
+eco: $(CHIP)/eco_late.odb
 
 # Scan ECO: no lockup latch after a synchronizer's first stage
 $(CHIP)/eco_scan.hash: FORCE
@@ -183,7 +199,7 @@ eco-scan: $(CHIP)/eco_scan.odb
 $(CHIP)/finish.hash: FORCE
 	$(call content_hash,flow/finish.tcl,)
 
-$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco.odb $(CHIP)/finish.hash
+$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_late.odb $(CHIP)/finish.hash
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(CHIP)/logs/finish.log
 
 # GDS with the kit's layouts, seal ring and density fill
@@ -220,14 +236,17 @@ gds: $(CHIP)/final.gds
 # Sign-off leaves them out at this size, as a release does, and they take
 # well over an hour. run_drc.py adds them to every run that has no
 # --disable_extra_rules. The other flags drop the main tables and density,
-# which leaves only its short forbidden and pin tables beside them.
+# which leaves only its short forbidden and pin tables beside them. The
+# extra rules take their thread count from --density_thr, and on one thread
+# they had no result after two hours.
 DRC_EXTRA = build/drc_extra
+DRC_EXTRA_THREADS ?= 8
 
 .PHONY: drc-extra
 drc-extra: $(CHIP)/final.gds
 	rm -rf $(DRC_EXTRA) && mkdir -p $(DRC_EXTRA)
 	python3 $(SG13_KLAYOUT)/tech/drc/run_drc.py --path=$< --topcell=ossining_chip --run_dir=$(DRC_EXTRA) \
-	  --mp=2 --density_thr=1 --no_feol --no_beol --no_offgrid --no_angle --no_density 2>&1 | tee $(DRC_EXTRA)/run.log
+	  --mp=1 --density_thr=$(DRC_EXTRA_THREADS) --no_feol --no_beol --no_offgrid --no_angle --no_density 2>&1 | tee $(DRC_EXTRA)/run.log
 
 # Whole sign-off with the project's own checks of the routed chip
 signoff: $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt

@@ -1,7 +1,7 @@
 # Final database, DEF and netlist of the routed chip
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(CHIP_DIR)/eco.odb
+read_db $::env(CHIP_DIR)/eco_late.odb
 set block [ord::get_db_block]
 
 # Sign-off reads these before any extraction, which would drop the router's patches
