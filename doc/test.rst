@@ -333,6 +333,13 @@ since the last reset, with exactly one of them set. At the first edge after
 the TAP leaves reset the word must be 0000 with the acknowledge clear. Done
 and running must reach the TAP within 1 us.
 
+On the core side the testbench watches the controller's ports. The
+acknowledge enters the core through a two-flop synchronizer, so the holding
+register (``status``) and the request must not change before the third
+rising edge of ``clk_core`` after the acknowledge changes at the
+controller's input. An edge at the same instant as the change counts as the
+first, because the two can fall in either order within that time step.
+
 .. list-table::
    :header-rows: 1
 
@@ -352,7 +359,9 @@ and running must reach the TAP within 1 us.
 On the RTL of this release the testbench passes. It checks 198,121 words,
 145 of them first reads after a release, and done reaches the TAP at most
 382 ns after the end of a run and running at most 545 ns after a restart.
-It was run on copies of the RTL with one fault each.
+The holding register is reloaded 278 times, the soonest at the third core
+edge after an acknowledge. Seeds 1 to 48 (``+verilator+seed+N``) pass as
+well. The testbench was also run on copies of the RTL with one fault each.
 
 .. list-table::
    :header-rows: 1
@@ -368,11 +377,11 @@ It was run on copies of the RTL with one fault each.
      - fails (66 errors). From restarts 8 cycles after done on, the TAP
        loads the word before all its bits have arrived and then keeps it.
    * - acknowledge synchronizer in the controller bypassed
-     - passes. Without delays the bypass only returns the acknowledge two
-       core cycles sooner, and the holding register still changes only
-       after the TAP has taken its last word. The hazard of the bypass is
-       metastability, which a simulation cannot show. It is a matter for
-       the sign-off crossing check, which was not run on the copy.
+     - fails (41 errors). In each restart the running word waits for the
+       acknowledge of the done word, and the copy reloads the holding
+       register at the first core edge after that acknowledge arrives. The
+       metastability that the synchronizer guards against is left to the
+       sign-off crossing check, which was not run on the copy.
 
 Dispatch timing check
 =====================

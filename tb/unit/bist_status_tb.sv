@@ -348,6 +348,43 @@ module bist_status_tb;
     done_at = $realtime;
   end
 
+  // Acknowledge turnaround
+  // The acknowledge passes two clk_core flops before the controller may act
+  // on it, so the holding register and the request must not change before
+  // the third core edge after the acknowledge changes at the controller.
+  // A core edge at the very time of the change is counted, because the order
+  // of the two within that time step is free.
+  int      core_edges = 0;
+  realtime core_edge_at = -1.0;
+  int      edges_before_ack = 0;
+  realtime reload_at = -1.0;
+  int      reloads = 0;
+  int      fewest_edges = 0;
+
+  always @(posedge clk_core) begin
+    core_edges++;
+    core_edge_at = $realtime;
+  end
+
+  always @(status_ack_crossed) begin
+    edges_before_ack = (core_edge_at == $realtime) ? core_edges - 1 : core_edges;
+  end
+
+  always @(status or status_request) begin
+    int edges;
+    edges = core_edges - edges_before_ack;
+    if (rst_core_n && (reload_at != $realtime)) begin
+      reload_at = $realtime;
+      reloads++;
+      if (edges < 3) begin
+        fail($sformatf("holding register reloaded at core edge %0d after the acknowledge changed", edges));
+      end
+      if ((fewest_edges == 0) || (edges < fewest_edges)) begin
+        fewest_edges = edges;
+      end
+    end
+  end
+
   // Resets
   task automatic pulse_reset();
     rst_n = 1'b0;
@@ -546,6 +583,8 @@ module bist_status_tb;
     $display("TAP words checked: %0d, %0d of them first after a release", tap_reads, first_reads);
     $display("done reached the TAP within %0.0f ns of the end, running within %0.0f ns of a restart",
              worst_done, worst_running);
+    $display("holding register reloaded %0d times, the soonest at core edge %0d after an acknowledge",
+             reloads, fewest_edges);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
