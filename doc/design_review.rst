@@ -122,9 +122,10 @@ First review
      - Placed timing at slow with scan, OCV and uncertainty: worst setup
        slack -0.091 ns against the placement bar of -0.42 ns (run table,
        "clean checkout, make ci"). Routed, in the record run of make
-       signoff on commit f6fd84f, one endpoint inside lane 0's auction
-       still misses setup at slow by 5.6 ps (``signoff/pending``), so the
-       routed timing of the auction stays open.
+       signoff on commit 528072e, every endpoint meets setup at slow in
+       every mode, the worst at +6.4 ps inside lane 0's auction after a
+       late ECO pass (run record "Last setup endpoint by a late ECO
+       pass"). Closed.
    * - R11
      - moderate
      - 10 pF on every output exceeded the pads' Liberty capacitance limits,

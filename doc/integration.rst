@@ -191,19 +191,18 @@ ports alone. They come from the functional constraints with extracted
 parasitics, so they hold the port budgets above but not the paths inside
 the chip, whose state is in the sign-off report.
 
-Open items
-==========
+State at hand-off
+=================
 
 The views come from the final database of the record run of ``make
-signoff`` (commit f6fd84f), which the release run judged again; the README
-gives the verdicts and ``signoff/pending`` the current list.
+signoff`` (commit 528072e), which ended SIGNOFF PASS and which the release
+run judged again. The README gives the verdicts and ``signoff/pending`` the
+current list.
 
-* Timing. One endpoint inside lane 0's auction misses setup by 5.6 ps at
-  the slow corner (1.08 V, 125 C) in func, capture and bist; every other
-  endpoint meets setup, and hold is met in every mode and corner (worst
-  0.050 ns at fast). The miss is internal to a lane and does not touch a
-  port budget; whether a part at the slow corner runs the core at
-  120.24 MHz on that path is not established by sign-off.
+* Timing. Setup is met at every endpoint in every mode at the slow corner
+  (1.08 V, 125 C), the worst at +6.4 ps inside lane 0's auction, and hold is
+  met in every mode and corner (worst 0.050 ns at fast). The worst path is
+  internal to a lane and does not touch a port budget.
 * Layout. The kit's main and density DRC rules and LVS pass. The kit's
   extra DRC rules, which sign-off leaves out at this size, have no result
   yet (``make drc-extra``).

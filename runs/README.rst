@@ -169,6 +169,16 @@ cell area with utilization counting cells and macros over the core.
      - 0
      - 3,003,843 with fill cells
      - ``013_eco_passes.rst``
+   * - the same, late ECO pass (a buffer after lane 0's weak xnor2_1),
+       files of commit 528072e
+     - timing ECO, flow's extraction
+     - +0.006 (sign-off +0.0064)
+     - 0.0
+     - 0.094 / 0.050
+     - 0
+     - 0
+     - 3,003,843 with fill cells
+     - ``014_late_eco_pass.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -190,9 +200,11 @@ The picture ``place.png`` shows the placed chip from that run (``make
 picture``): active area of the cells in green, the SRAMs with their Metal5
 straps, and the TopMetal grid and pad ring in orange.
 
-``final.png`` shows the routed chip after the four-pass timing ECO (Metal2 to
-Metal5 and the TopMetal grid) of the changed RTL, final database of the
-files of commit 6ce7dd4, from ``make runs/final.png``.
+``final.png`` shows the routed chip after the timing ECO with its late pass
+(Metal2 to Metal5 and the TopMetal grid), final database of the files of
+commit 528072e, from ``make runs/final.png``. It is the same picture as that
+of the four-pass ECO of commit 6ce7dd4, since the late pass moved one
+buffer and two nets.
 
 ``scan_chains.txt`` is the hand-off file of the scan chains as routed,
 written by ``make eco-scan`` (``flow/eco_scan.tcl``) from the stitcher's
