@@ -146,10 +146,9 @@ First review
        paths carry a written exception in the functional modes.
      - BIST simulated on the routed netlist passes. ``bist`` mode timing on
        the routed chip, record run on commit f6fd84f: hold met (0.146 ns at
-       slow), setup met except the one lane 0 auction endpoint that misses
-       in every mode by 5.6 ps (``signoff/pending``); the BIST comparator
-       paths meet timing. Closed for the BIST paths; the lane endpoint is
-       the open setup item.
+       slow), and the BIST comparator paths meet setup. In the record run
+       on commit 528072e setup is met at every endpoint of every mode.
+       Closed.
 
 Second review
 =============

@@ -11,8 +11,8 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-The chip is not signed off. The open items that matter for integration are
-listed at the end.
+The chip is signed off (release 1.0). What an integrator should know of its
+state is listed at the end.
 
 Supplies and pads
 =================

@@ -66,28 +66,29 @@ Release run
    * - item
      - value
    * - commit
-     - 9a8f55b (``MANIFEST``: tree clean, database sha256 c92b64a7...)
+     - 1de8f88 (``MANIFEST``: tree clean, database sha256 b2fa7eb7...,
+       GDS sha256 c3e6f929...)
    * - ``make signoff``
      - record run with ``SIGNOFF_FLAGS=--record`` on a clean checkout of
-       commit f6fd84f (the same flow files; the later commits add the
-       record's figures and documents): every own check passes, sign-off
-       SIGNOFF OPEN with 28 checks passed and slack open
+       commit 528072e (the same flow files; the next commit adds the
+       record's figures): every own check passes, sign-off SIGNOFF PASS
+       with 29 checks passed
    * - sign-off verdict of the release run
-     - SIGNOFF FAIL: 29 checks passed, slack failed (52 min); the chip is
-       not signed off
+     - SIGNOFF PASS: 30 checks passed (51 min)
+   * - timing at the sign-off corners
+     - setup +0.0064 ns at slow (lane 0's auction), hold 0.050 ns at fast,
+       in every mode
    * - gate-level scan, reset and BIST simulations of the final netlist
      - pass: 8 chains shifted, 21 outputs known after reset, BIST status
        0x4000 after 25,666 core cycles; a planted SRAM read fault gives
        0x4004 and a broken chain fails the shift (``make signoff``)
-   * - open items at release
-     - setup -0.0056 ns at slow in func, capture and bist at one endpoint
-       inside lane 0's auction; review C6 (doubling epsilon in balanced
-       groups, about 1.5 points of true pairs at higher epsilon); the kit's
-       extra DRC rules have no result (``signoff/pending``)
+   * - open item at release
+     - the kit's extra DRC rules, which the release run leaves out at this
+       size, have no result yet (``signoff/pending``)
 
-Every other sign-off check of the release run passed: lock, design, bench,
+Every sign-off check of the release run passed: lock, design, bench,
 coverage, mutants (27 of 30), gate simulation (24 of 24), size, equivalence,
 RTL, structure, crossings, placement, macros, grid, routing, antenna, power
-(105.5 mW at typical), IR (0.74%), drc (main and density rules), lvs (27 of
-27), corners, parasitics, clocks, electrical, sdc, constrained, exceptions,
-goals and record (``runs/reports/signoff_release_run_9a8f55b.txt``).
+(105.5 mW at typical), IR, drc (main and density rules), lvs (27 of 27),
+corners, parasitics, clocks, electrical, slack, sdc, constrained,
+exceptions, goals and record (``runs/reports/signoff_release_run_1de8f88.txt``).
