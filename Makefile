@@ -248,6 +248,25 @@ drc-extra: $(CHIP)/final.gds
 	python3 $(SG13_KLAYOUT)/tech/drc/run_drc.py --path=$< --topcell=ossining_chip --run_dir=$(DRC_EXTRA) \
 	  --mp=1 --density_thr=$(DRC_EXTRA_THREADS) --no_feol --no_beol --no_offgrid --no_angle --no_density 2>&1 | tee $(DRC_EXTRA)/run.log
 
+# The same rules on overlapping clips of the final GDS
+# On the whole chip the deck's deep mode stays for hours on one thread in a
+# single interaction step, and its tiled flat mode needs more memory than the
+# machine has (record "Extra DRC rules on the final GDS"). Nine clips run in
+# parallel, and a marker counts in the clip whose tile holds it.
+DRC_CLIPS = build/drc_extra_clips
+DRC_CLIP_GRID = 3
+PYTHON_EXE ?= python3
+
+.PHONY: drc-extra-clips
+drc-extra-clips: $(CHIP)/final.gds
+	rm -rf $(DRC_CLIPS)
+	$(PYTHON_EXE) flow/drc_clips.py $< $(DRC_CLIPS) --grid $(DRC_CLIP_GRID)
+	ls $(DRC_CLIPS)/clip_*.gds | xargs -P $$(( $(DRC_CLIP_GRID) * $(DRC_CLIP_GRID) )) -I{} bash -c \
+	  'name=$$(basename {} .gds); python3 $(SG13_KLAYOUT)/tech/drc/run_drc.py --path={} --topcell=$$name \
+	     --run_dir=$(DRC_CLIPS)/$$name --mp=1 --density_thr=1 --no_feol --no_beol --no_offgrid --no_angle --no_density \
+	     > $(DRC_CLIPS)/$$name.log 2>&1'
+	python3 scripts/drc_markers.py --clips $(DRC_CLIPS)/clips.json | tee $(DRC_CLIPS)/markers.txt
+
 # Whole sign-off with the project's own checks of the routed chip
 signoff: $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt
 	bash scripts/signoff.sh
