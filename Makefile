@@ -237,8 +237,8 @@ gds: $(CHIP)/final.gds
 # well over an hour. run_drc.py adds them to every run that has no
 # --disable_extra_rules. The other flags drop the main tables and density,
 # which leaves only its short forbidden and pin tables beside them. The
-# extra rules take their thread count from --density_thr, and on one thread
-# they had no result after two hours.
+# extra rules take their thread count from --density_thr, but even on eight
+# threads their deep mode used one core and had no result after hours.
 DRC_EXTRA = build/drc_extra
 DRC_EXTRA_THREADS ?= 8
 

@@ -85,6 +85,13 @@ In every clip the latch-up rules (LU.a and LU.d1) took longest. The two
 clips of the core's centre and south centre (``clip_1_1`` and ``clip_1_0``)
 were in those rules and had no result when this record was written.
 
+``scripts/drc_markers.py`` was seen to fail on bad inputs: on the result
+database of sign-off's own DRC run with the 894 Pad.fR markers at the
+kit's bond pads it prints the rules and ``FAIL 894 markers`` and exits 1,
+and on a missing file and on an XML file that is not a result database it
+exits 2. A marker cell that the database does not place, or a cell
+reference it cannot parse, is an error as well.
+
 Not checked
 ===========
 
