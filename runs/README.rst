@@ -216,3 +216,7 @@ chip, and the verdict lines of the whole sign-off runs.
 ``011_handoff_views.rst`` records the first build of the hand-off views
 (``make handoff``) on the final database and their checks failing on wrong
 inputs.
+
+``015_drc_extra.rst`` records the kit's extra DRC rules on the final GDS:
+the whole-chip runs that did not finish and the run on nine overlapping
+clips (``make drc-extra-clips``).
