@@ -205,10 +205,9 @@ current list.
   internal to a lane and does not touch a port budget.
 * Layout. The kit's main and density DRC rules and LVS pass. The kit's
   extra DRC rules, which sign-off leaves out at this size, run on clips of
-  the GDS (``make drc-extra-clips``). Seven of nine clips show only two
-  recommended rules at the kit's bond pads (Pad.kR, TopVia2 inside the
-  kit's bond pad cell, and Pad.d1R, the I/O cell's Activ 8.14 um from the
-  pad against 11.2 um); the two centre clips have no result yet.
+  the GDS (``make drc-extra-clips``). They mark only two recommended rules
+  at the kit's bond pads (Pad.kR, TopVia2 inside the kit's bond pad cell,
+  and Pad.d1R, the I/O cell's Activ 8.14 um from the pad against 11.2 um).
 * Algorithm. The auction's doubling epsilon applies in every group. With
   the epsilon register above its reset value of 1 it costs balanced groups
   up to 1.6 points of true pairs in the reference model, and it keeps

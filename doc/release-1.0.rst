@@ -84,9 +84,8 @@ Release run
        0x4004 and a broken chain fails the shift (``make signoff``)
    * - open item at release
      - the kit's extra DRC rules, which the release run leaves out at this
-       size: on seven of nine clips of the GDS only the recommended rules
-       Pad.kR and Pad.d1R at the kit's bond pads; the two centre clips have
-       no result yet (``signoff/pending``)
+       size, run on nine clips of the GDS: only the recommended rules Pad.kR
+       and Pad.d1R at the kit's bond pads (``signoff/pending``)
 
 Every sign-off check of the release run passed: lock, design, bench,
 coverage, mutants (27 of 30), gate simulation (24 of 24), size, equivalence,

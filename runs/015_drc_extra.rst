@@ -50,11 +50,11 @@ the clip edge can give markers only there.
 
 The clips ran from 02:59 UTC with the commands of the make target, started
 by hand from a shell (run folders named ``run_clip_*``), before the target
-was committed. Seven of the
-nine finished in 34 to 54 minutes each (run times 2,045 to 3,248 s). In
-those seven the only markers within their tiles are of two recommended
-rules, both at the kit's bond pads (``scripts/drc_markers.py --clips``,
-copied to ``runs/reports/drc_extra_clips.txt``):
+was committed. All nine finished, in 34 to 95 minutes each (2,045 to
+5,688 s, the centre clip last). The only markers within their tiles are of
+two recommended rules, both at the kit's bond pads
+(``scripts/drc_markers.py --clips``, copied to
+``runs/reports/drc_extra_clips.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -66,24 +66,23 @@ copied to ``runs/reports/drc_extra_clips.txt``):
    * - Pad.kR
      - no TopVia2 under a pad (recommended)
      - inside the kit's ``bondpad_70x70`` cell, in its own via array
-     - 120 to 288 per clip (one per via of each placed variant)
+     - 1,680 in all, 120 to 288 per edge clip (one per via of each placed
+       variant)
    * - Pad.d1R
      - pad to Activ at least 11.2 um (recommended)
-     - the I/O cell's Activ 8.14 um from the bond pad's inner edge, along
-       the 80 um of the cell, at every signal pad
-     - 1 or 2 per clip (one per placed variant)
+     - the Activ of the kit's I/O cell (``sg13g2_IOPadIn`` and its
+       ``sg13g2_DCNDiode``, top edge at y = 2,878 um for the pad at x = 917
+       um on the north edge) 8.14 um from the bond pad's inner edge
+     - 12 in all, one per placed variant
 
-No rule of the main set and no other extra rule has a marker in these
-tiles, in our own routing, fill or standard-cell placement. Both markers
-come from the kit's bond pad over the kit's I/O cell as the pad ring places
-them. Pad.d1R could be met only by moving every bond pad 3.1 um outward
-from its I/O cell, which changes the floorplan and was not done; Pad.kR is
-inside the kit's cell. Both stay listed (``signoff/pending``). Sign-off
-itself treats the pad cells as black boxes and notes Pad.fR there.
-
-In every clip the latch-up rules (LU.a and LU.d1) took longest. The two
-clips of the core's centre and south centre (``clip_1_1`` and ``clip_1_0``)
-were in those rules and had no result when this record was written.
+The centre clip has no marker. No rule of the main set and no other extra
+rule has a marker in our own routing, fill or standard-cell placement. Both
+markers come from the kit's bond pad over the kit's I/O cell as the pad
+ring places them. Pad.d1R could be met only by moving every bond pad 3.1 um
+outward from its I/O cell, which changes the floorplan and was not done;
+Pad.kR is inside the kit's cell. Both stay listed (``signoff/pending``).
+Sign-off itself treats the pad cells as black boxes and notes Pad.fR there.
+In every clip the latch-up rules (LU.a and LU.d1) took longest.
 
 ``scripts/drc_markers.py`` was seen to fail on bad inputs: on the result
 database of sign-off's own DRC run with the 894 Pad.fR markers at the
@@ -100,5 +99,5 @@ clipped part. Slivers cut at a clip's edge lie in its margin, where their
 markers are left to the neighbouring clip, and the deck's maximum-area rules
 apply to layers that this design does not draw (MIM, LBE). A marker inside
 a cell that the clip cut (a cell variant, not the clip's top cell) would
-count wherever it lies. The whole-chip deep run was left running and has no
-result at the time of this record.
+count wherever it lies. The whole-chip deep run was left running and had
+no result when this record was written.
