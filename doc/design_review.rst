@@ -88,6 +88,8 @@ First review
        routed netlist in sign-off's gate simulation. The gate-level BIST run
        (``scripts/gate_sim.sh bist``) passes on the routed netlist from an
        idle start; BIST in mid-traffic is simulated on the RTL only.
+       Closed on the RTL. A gate-level BIST run started in mid-traffic was
+       not simulated.
    * - R8
      - moderate
      - With 1023 as the dummy cost, unbalanced groups stopped at 24
