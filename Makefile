@@ -195,11 +195,20 @@ $(CHIP)/eco_scan.odb $(CHIP)/final_scan_chains.txt &: $(CHIP)/routed.odb $(CHIP)
 
 eco-scan: $(CHIP)/eco_scan.odb
 
-# Final database, DEF and netlist
-$(CHIP)/finish.hash: FORCE
-	$(call content_hash,flow/finish.tcl,)
+# Bond pad with exit metal, generated (layout and abstract)
+BONDPAD = $(CHIP)/bondpad_70x70_exit
 
-$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_late.odb $(CHIP)/finish.hash
+$(CHIP)/bondpad.hash: FORCE
+	$(call content_hash,flow/bondpad.py,)
+
+$(BONDPAD).gds $(BONDPAD).lef &: $(CHIP)/bondpad.hash
+	python3 flow/bondpad.py $(BONDPAD).gds $(BONDPAD).lef
+
+# Final database, DEF and netlist, with the bond pads replaced
+$(CHIP)/finish.hash: FORCE
+	$(call content_hash,flow/finish.tcl flow/bondpads.tcl,)
+
+$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_late.odb $(CHIP)/finish.hash $(BONDPAD).lef
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(CHIP)/logs/finish.log
 
 # GDS with the kit's layouts, seal ring and density fill
@@ -210,10 +219,10 @@ die_side = $(shell awk '/^UNITS DISTANCE MICRONS/ {dbu = $$4} /^DIEAREA/ {print 
 $(CHIP)/gds.hash: FORCE
 	$(call content_hash,flow/gds.py flow/fill.py,)
 
-$(CHIP)/%_merged.gds: $(CHIP)/%.def $(CHIP)/gds.hash
+$(CHIP)/%_merged.gds: $(CHIP)/%.def $(CHIP)/gds.hash $(BONDPAD).gds
 	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top=ossining_chip \
-	  -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS))) \
-	  -rd gds_files=$(subst $(space),$(comma),$(strip $(KIT_GDS))) \
+	  -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS) $(abspath $(BONDPAD).lef))) \
+	  -rd gds_files=$(subst $(space),$(comma),$(strip $(KIT_GDS) $(abspath $(BONDPAD).gds))) \
 	  -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  2>&1 | tee $(CHIP)/logs/$*_gds.log
 
@@ -351,10 +360,15 @@ runs/place.png: $(CHIP)/placed.def flow/layout_image.py
 	  -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS))) \
 	  -rd gds_files=$(subst $(space),$(comma),$(strip $(KIT_GDS))) -r flow/layout_image.py
 
-runs/final.png: $(CHIP)/final.def flow/layout_image.py
+runs/final.png: $(CHIP)/final.def flow/layout_image.py $(BONDPAD).gds
 	klayout -zz -rd def_file=$< -rd png_file=$@ -rd size=1000 -rd layers=Metal2,Metal3,Metal4,Metal5,TopMetal1,TopMetal2 \
-	  -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS))) \
-	  -rd gds_files=$(subst $(space),$(comma),$(strip $(KIT_GDS))) -r flow/layout_image.py
+	  -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS) $(abspath $(BONDPAD).lef))) \
+	  -rd gds_files=$(subst $(space),$(comma),$(strip $(KIT_GDS) $(abspath $(BONDPAD).gds))) -r flow/layout_image.py
+
+# One bond pad of the north edge between its I/O cell and the seal ring
+runs/bondpad.png: $(CHIP)/final.gds flow/layout_image.py
+	klayout -zz -rd gds_file=$< -rd png_file=$@ -rd size=600 -rd window=862,2840,1042,3020 \
+	  -rd layers=Activ,TopMetal2,TopVia2,Passiv,EdgeSeal -r flow/layout_image.py
 
 # Unit map of the placed chip
 $(CHIP)/units_placed.txt: $(CHIP)/placed.odb flow/unit_map.tcl
@@ -363,7 +377,7 @@ $(CHIP)/units_placed.txt: $(CHIP)/placed.odb flow/unit_map.tcl
 runs/units_placed.png: $(CHIP)/units_placed.txt flow/unit_map.py
 	klayout -zz -rd outline_file=$< -rd png_file=$@ -rd size=800 -r flow/unit_map.py
 
-picture: runs/place.png runs/final.png runs/units_placed.png
+picture: runs/place.png runs/final.png runs/units_placed.png runs/bondpad.png
 
 # CI runs the flow through placement. It fails on an SDC warning, an
 # unconstrained endpoint, an illegal macro or an open supply (flow/checks.tcl),

@@ -58,11 +58,14 @@ at-speed capture and memory BIST.
 Bonding
 =======
 
-Each bond pad is a 70 x 70 um opening on TopMetal2 (``bondpad_70x70``),
-placed outside its pad cell. The bond-pad centres lie 105 um from the die
-edge on every side, inside a seal ring that takes the outer 70 um. On the
-west, east and south sides the pads stand at a pitch of 107 um, which leaves
-37 um between openings. The north side has only ten pads and a pitch of
+Each bond pad is a 70 x 70 um pad on TopMetal2 with a 65.73 um square
+passivation opening, placed outside its pad cell beyond 7.5 um of exit metal
+(``bondpad_70x70_exit``, drawn by ``flow/bondpad.py``: the Metal2 to
+TopMetal1 stack of the kit's bond pad under the pad, and the TopVia2 array
+in the exit metal only, none under the opening). The opening centres lie
+97.5 um from the die edge on every side, 15.6 um from the pad cell's Activ
+and 28.2 um inside the seal ring. On the west, east and south sides the pads
+stand at a pitch of 107 um, which leaves 37 um between pads. The north side has only ten pads and a pitch of
 224 um. Each supply net has several pads, all of which must be bonded. The
 LEF abstract of the hand-off gives every bond pad as a pin of its net and
 obstructs every routing layer over the rest of the die.

@@ -704,9 +704,12 @@ standard cells after synthesis buffers are removed and scan flops put in,
 and 1,544,003 um2 of macros, so the core side is the square root of
 2,794,535 / 0.53 rounded up to whole 30.24 um steps (whole sites and rows):
 a core of 2,298.24 x 2,298.24 um at 52.9%. Each edge adds 362.88 um for the
-pad ring (180 um pad cells, 70 um bond pads, 70 um seal ring offset and
-42.88 um for the core supply ring), so the die is 3,024.00 x 3,024.00 um,
-with the seal ring in its outer 70 um. The macros take 1.544 mm2: eight banks of
+pad ring (180 um pad cells, 140 um for the bond pads and the seal ring,
+and 42.88 um for the core supply ring), so the die is 3,024.00 x 3,024.00
+um. Each bond pad is 77.5 um deep: 7.5 um of exit metal on the pad cell's
+side and a 70 x 70 um pad beyond it, whose opening keeps the kit's
+recommended distances to the pad cell's Activ (11.2 um) and to the seal
+ring (25 um) in the outer 62.5 um. The macros take 1.544 mm2: eight banks of
 784.48 x 191.34 um, two cluster FIFOs of 702.83 x 136.97 um and the point
 FIFO of 685.49 x 219.77 um. The SRAMs have all pins on one long edge and
 block Metal1 to Metal4, so only Metal5 crosses them.

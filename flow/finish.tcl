@@ -4,6 +4,9 @@ source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(CHIP_DIR)/eco_late.odb
 set block [ord::get_db_block]
 
+# Bond pads with exit metal in place of the kit's
+source $::env(FLOW_DIR)/bondpads.tcl
+
 # Sign-off reads these before any extraction, which would drop the router's patches
 write_db $::env(CHIP_DIR)/final.odb
 write_def $::env(CHIP_DIR)/final.def

@@ -126,7 +126,7 @@ if {$wires_above + $vias_above > 0} {
 # Ports above Metal5 must sit on the bond pads
 set bond_pads {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+  if {[string match bondpad_70x70* [[$inst getMaster] getName]]} {
     lappend bond_pads [$inst getBBox]
   }
 }

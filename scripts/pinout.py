@@ -62,6 +62,29 @@ def function_of(signal):
     fail(f"no function known for {signal}")
 
 
+def opening_centre(bond_box, pad_box):
+    """Centre of the bond pad's opening: a square as wide as the bond pad cell
+    at its end away from the pad cell (flow/bondpad.py puts the exit metal
+    at the pad cell's end)"""
+    x1, y1, x2, y2 = bond_box.xMin(), bond_box.yMin(), bond_box.xMax(), bond_box.yMax()
+    width, height = x2 - x1, y2 - y1
+    if height > width:
+        if y1 >= pad_box.yMax():
+            y1 = y2 - width
+        elif y2 <= pad_box.yMin():
+            y2 = y1 + width
+        else:
+            errors.append(f"bond pad at {bond_box.xMin()} {bond_box.yMin()} is beside no end of its pad cell")
+    elif width > height:
+        if x1 >= pad_box.xMax():
+            x1 = x2 - height
+        elif x2 <= pad_box.xMin():
+            x2 = x1 + height
+        else:
+            errors.append(f"bond pad at {bond_box.xMin()} {bond_box.yMin()} is beside no end of its pad cell")
+    return (x1 + x2) / 2, (y1 + y2) / 2
+
+
 def micron(value, dbu):
     return f"{value / dbu:.2f}"
 
@@ -127,12 +150,13 @@ for inst in block.getInsts():
         if pad_pin is None or pad_pin.getNet() is None or pad_pin.getNet().getName() != net.getName():
             errors.append(f"{name}: pad pin is not on the net of port {signal}")
 
+    centre_x, centre_y = opening_centre(bond_box, box)
     pads.append({
         "pad": name,
         "cell": master.getName(),
         "side": side,
-        "x": (bond_box.xMin() + bond_box.xMax()) / 2,
-        "y": (bond_box.yMin() + bond_box.yMax()) / 2,
+        "x": centre_x,
+        "y": centre_y,
         "signal": signal,
         "direction": direction,
         "instance": inst,
@@ -323,7 +347,7 @@ with open(os.path.join(out_dir, "pinout.csv"), "w", newline="") as out:
 
 with open(os.path.join(out_dir, "pinout.rst"), "w") as out:
     out.write(f".. {origin}\n")
-    out.write("   Bond-pad centres are in um from the lower left corner of the die.\n\n")
+    out.write("   Centres of the bond-pad openings, in um from the lower left corner of the die.\n\n")
     out.write(".. list-table:: Pads\n   :header-rows: 1\n\n")
     for row in [header] + rows:
         cells = [f"``{value}``" if index in (0, 1, 6) and row is not header else value for index, value in enumerate(row)]
