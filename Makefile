@@ -270,10 +270,8 @@ PYTHON_EXE ?= python3
 drc-extra-clips: $(CHIP)/final.gds
 	rm -rf $(DRC_CLIPS)
 	$(PYTHON_EXE) flow/drc_clips.py $< $(DRC_CLIPS) --grid $(DRC_CLIP_GRID)
-	ls $(DRC_CLIPS)/clip_*.gds | xargs -P $$(( $(DRC_CLIP_GRID) * $(DRC_CLIP_GRID) )) -I{} bash -c \
-	  'name=$$(basename {} .gds); python3 $(SG13_KLAYOUT)/tech/drc/run_drc.py --path={} --topcell=$$name \
-	     --run_dir=$(DRC_CLIPS)/$$name --mp=1 --density_thr=1 --no_feol --no_beol --no_offgrid --no_angle --no_density \
-	     > $(DRC_CLIPS)/$$name.log 2>&1'
+	ls $(DRC_CLIPS)/clip_*.gds | xargs -P $$(( $(DRC_CLIP_GRID) * $(DRC_CLIP_GRID) )) -I{} \
+	  bash flow/drc_clip.sh {} $(DRC_CLIPS) $(SG13_KLAYOUT)/tech/drc/run_drc.py
 	python3 scripts/drc_markers.py --clips $(DRC_CLIPS)/clips.json | tee $(DRC_CLIPS)/markers.txt
 
 # Whole sign-off with the project's own checks of the routed chip

@@ -11,7 +11,7 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-The chip is signed off (release 1.0). What an integrator should know of its
+The chip is signed off (release 1.1). What an integrator should know of its
 state is listed at the end.
 
 Supplies and pads
@@ -40,15 +40,15 @@ south outputs, ``sg13g2_IOPadOut16mA`` for the two throttles and
 ``sg13g2_IOPadTriOut16mA`` for ``tdo``. The input pads have no pull
 resistors, so every input must be driven or tied on the board.
 
-The record run of ``make signoff`` on commit f6fd84f gave 105.5 mW of
+The record run of ``make signoff`` on commit d80e66e gave 105.5 mW of
 core power on the sustained workload at typical, and a static drop of
 0.74% (8.9 mV) on ``VDD`` and 0.57% on ``VSS`` from the core supply pads.
 The project's own check gives 0.70% on ``VSS`` and 0.67% on ``VDD`` in
 scan shift, with the grid fed at the straps of the core supply pads.
 
 The table below is generated from the final database with the hand-off
-views (``make doc/pinout.rst``). Bond-pad centres are in um from the lower
-left corner of the die, and the order runs south to north on the west and
+views (``make doc/pinout.rst``). The centres of the bond-pad openings are
+in um from the lower left corner of the die, and the order runs south to north on the west and
 east sides and west to east on the south and north sides. The four mode
 columns give each pad's use in normal operation (``func``), scan shift,
 at-speed capture and memory BIST.
@@ -198,7 +198,7 @@ State at hand-off
 =================
 
 The views come from the final database of the record run of ``make
-signoff`` (commit 528072e), which ended SIGNOFF PASS and which the release
+signoff`` (commit d80e66e), which ended SIGNOFF PASS and which the release
 run judged again. The README gives the verdicts and ``signoff/pending`` the
 current list.
 
@@ -207,10 +207,12 @@ current list.
   met in every mode and corner (worst 0.050 ns at fast). The worst path is
   internal to a lane and does not touch a port budget.
 * Layout. The kit's main and density DRC rules and LVS pass. The kit's
-  extra DRC rules, which sign-off leaves out at this size, run on clips of
-  the GDS (``make drc-extra-clips``). They mark only two recommended rules
-  at the kit's bond pads (Pad.kR, TopVia2 inside the kit's bond pad cell,
-  and Pad.d1R, the I/O cell's Activ 8.14 um from the pad against 11.2 um).
+  extra DRC rules, which sign-off leaves out at this size, run on nine
+  overlapping clips of the GDS (``make drc-extra-clips``) and mark
+  nothing. The bond pads are a cell of our own with exit metal (section
+  "Bonding"), which keeps the recommended distance of the opening from the
+  I/O cell's Activ and no TopVia2 under the opening, both of which the
+  kit's pad cell missed.
 * Algorithm. The auction's doubling epsilon applies in every group. With
   the epsilon register above its reset value of 1 it costs balanced groups
   up to 1.6 points of true pairs in the reference model, and it keeps

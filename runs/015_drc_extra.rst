@@ -80,7 +80,9 @@ rule has a marker in our own routing, fill or standard-cell placement. Both
 markers come from the kit's bond pad over the kit's I/O cell as the pad
 ring places them. Pad.d1R could be met only by moving every bond pad 3.1 um
 outward from its I/O cell, which changes the floorplan and was not done;
-Pad.kR is inside the kit's cell. Both stay listed (``signoff/pending``).
+Pad.kR is inside the kit's cell. Both were then met by a bond pad cell of
+our own with exit metal, whose clips have no marker (record "Bond pads with
+exit metal").
 Sign-off itself treats the pad cells as black boxes and notes Pad.fR there.
 In every clip the latch-up rules (LU.a and LU.d1) took longest.
 

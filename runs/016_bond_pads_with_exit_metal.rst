@@ -90,6 +90,32 @@ ECO pass with the pads replaced):
   PASS, 27 of 27 items (48 min), the new pad a black box with no
   transistors drawn, its pins compared.
 
+* ``make drc-extra-clips`` on that GDS, from 05:26 UTC beside the
+  sign-off run, nine clips at a time (``runs/reports/drc_extra_clips.txt``):
+  all nine finished, in 1,934 to 4,992 s, and no clip has a marker in its
+  own tile, where the kit's pads had given 1,680 Pad.kR and 12 Pad.d1R
+  markers. In the margins the only Pad markers are six of Pad.aR (30 um
+  minimum width), each on a bond pad that the clip's window cuts at its
+  edge, a sliver under 3 um wide; the neighbouring clip holds those pads
+  whole and marks nothing.
+* The whole ``make signoff`` with ``SIGNOFF_FLAGS=--record`` on a clean
+  checkout of commit d80e66e (45 min 41 s, stages up to date by content):
+  every own check passes, the signal layer check with 62 port shapes on the
+  76 new pads, and sign-off ends SIGNOFF PASS, 29 checks passed
+  (``runs/reports/signoff_record_run_d80e66e.txt``). Its figures equal
+  those of the record run of 528072e, so ``runs/signoff.csv`` is unchanged.
+
+The make target itself stopped after the nine runs: its ``xargs`` step
+returned 123, because the kit's runner exits 1 whenever a clip has a
+marker, and every clip has markers in its margin where the cut leaves
+pieces of shapes. The marker count above was then run by hand with the
+target's own command. ``flow/drc_clip.sh`` now runs each clip and judges
+it by what the runner leaves: a merged result database and a logged
+verdict line, whatever its exit status; ``scripts/drc_markers.py`` gives
+the verdict. It was seen to fail on a clip file that does not exist and on
+a clip whose top cell has another name (``FAIL clip_pad: no merged result
+database``), CLIP_OK_RESULT.
+
 Not checked
 ===========
 

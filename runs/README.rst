@@ -179,6 +179,16 @@ cell area with utilization counting cells and macros over the core.
      - 0
      - 3,003,843 with fill cells
      - ``014_late_eco_pass.rst``
+   * - the same, bond pads with exit metal (finish stage), files of commit
+       d80e66e
+     - final database, sign-off
+     - +0.0064 (sign-off)
+     - 0.0
+     - 0.094 / 0.050
+     - 0
+     - 0
+     - 3,003,843 with fill cells
+     - ``016_bond_pads_with_exit_metal.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -201,10 +211,11 @@ picture``): active area of the cells in green, the SRAMs with their Metal5
 straps, and the TopMetal grid and pad ring in orange.
 
 ``final.png`` shows the routed chip after the timing ECO with its late pass
-(Metal2 to Metal5 and the TopMetal grid), final database of the files of
-commit 528072e, from ``make runs/final.png``. It is the same picture as that
-of the four-pass ECO of commit 6ce7dd4, since the late pass moved one
-buffer and two nets.
+and the bond pads with exit metal (Metal2 to Metal5 and the TopMetal grid),
+final database of the files of commit d80e66e, from ``make
+runs/final.png``. At this scale it is the same picture as that of the
+four-pass ECO of commit 6ce7dd4, since the late pass moved one buffer and
+two nets and the bond pads grew by 7.5 um.
 
 ``scan_chains.txt`` is the hand-off file of the scan chains as routed,
 written by ``make eco-scan`` (``flow/eco_scan.tcl``) from the stitcher's
@@ -219,4 +230,9 @@ inputs.
 
 ``015_drc_extra.rst`` records the kit's extra DRC rules on the final GDS:
 the whole-chip runs that did not finish and the run on nine overlapping
-clips (``make drc-extra-clips``).
+clips (``make drc-extra-clips``), which marked the kit's bond pads.
+``016_bond_pads_with_exit_metal.rst`` records the bond pad cell of our own
+that replaced them and the clips, sign-off and record runs on its GDS, with
+``bondpad.png`` (one north pad between its I/O cell and the seal ring,
+``make runs/bondpad.png``) and ``bondpad_kit.png`` (the same window of the
+release 1.0 GDS with the kit's pad).
