@@ -2,8 +2,9 @@
 Ossining-SPM release 1.0
 ============================
 
-Release 1.0 hands Ossining-SPM, the strip-pair matcher chip in IHP SG13G2,
-to chip integration and production test. It is built from one commit of
+Release 1.1 replaces this release (its notes give the change: the bond
+pads). Release 1.0 handed Ossining-SPM, the strip-pair matcher chip in IHP SG13G2,
+to chip integration and production test. It was built from one commit of
 this repository and consists of the views below, the integration notes and
 the chip test document.
 

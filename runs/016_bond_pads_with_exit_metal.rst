@@ -105,6 +105,12 @@ ECO pass with the pads replaced):
   (``runs/reports/signoff_record_run_d80e66e.txt``). Its figures equal
   those of the record run of 528072e, so ``runs/signoff.csv`` is unchanged.
 
+* The release run (``signoff run --release``) on a clean checkout of
+  commit 001a124, the same database with the pending list emptied: SIGNOFF
+  PASS, 30 checks passed, the record check included (46 min 23 s,
+  ``runs/reports/signoff_release_run_001a124.txt``), and ``make handoff``
+  built the 17 views with it (release 1.1).
+
 The make target itself stopped after the nine runs: its ``xargs`` step
 returned 123, because the kit's runner exits 1 whenever a clip has a
 marker, and every clip has markers in its margin where the cut leaves
@@ -114,7 +120,9 @@ it by what the runner leaves: a merged result database and a logged
 verdict line, whatever its exit status; ``scripts/drc_markers.py`` gives
 the verdict. It was seen to fail on a clip file that does not exist and on
 a clip whose top cell has another name (``FAIL clip_pad: no merged result
-database``), CLIP_OK_RESULT.
+database``), and on the north pad's small clip above, renamed, it reports
+the run finished (``runner exit 1``, for the markers at the clip's cut
+edges) and exits 0 (129 s).
 
 Not checked
 ===========
