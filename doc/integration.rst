@@ -70,6 +70,11 @@ stand at a pitch of 107 um, which leaves 37 um between pads. The north side has 
 LEF abstract of the hand-off gives every bond pad as a pin of its net and
 obstructs every routing layer over the rest of the die.
 
+A bond lands on the passivation opening, not on the whole LEF pin. Each LEF
+pin covers the whole bond pad cell, 70 x 77.5 um with its exit metal, so
+the pin's centre lies 3.75 um inward of the opening's centre. The pinout
+gives the opening centres, and those are the bond targets.
+
 Clocks
 ======
 

@@ -5,7 +5,14 @@ start_report ir_shift
 set block [read_design]
 set dbu [$block getDbUnitsPerMicron]
 set supply_voltage 1.2
-set limit_pct 5.0
+
+# The specification's static drop limit of 2% per rail holds in scan shift
+# too. IR_SHIFT_LIMIT_PCT lowers it only for the run that shows the check
+# failing.
+set limit_pct 2.0
+if {[info exists ::env(IR_SHIFT_LIMIT_PCT)]} {
+  set limit_pct $::env(IR_SHIFT_LIMIT_PCT)
+}
 
 # Kit views
 # libraries.tcl loads the slow and fast corners, and OpenSTA takes no new
