@@ -150,9 +150,11 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 # (0.142 ns predicted, -0.106 ns extracted). It predicted 0.127 ns and
 # ended at -0.107 ns again, every miss through one weak xor2, so the last
 # pass buffers weak drivers on the failing paths (record "Shift hold and
-# long nets in the post-route ECO").
+# long nets in the post-route ECO"). The power pass ahead of it sizes down
+# cells on paths with more than the setup margin to spare.
 ECO_SETUP_MARGIN_NS = 0.2
-ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco_shift func:eco_shift:eco_func2 paths:eco_func2:eco
+ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco_shift func:eco_shift:eco_func2 power:eco_func2:eco_power \
+  paths:eco_power:eco
 
 $(CHIP)/eco.hash: FORCE
 	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_PASSES))
@@ -334,6 +336,14 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(foreach corner,$(HANDOFF_CO
 	@cmp -s $(HANDOFF)/pinout.rst doc/pinout.rst || { echo "doc/pinout.rst differs from the database's pinout; make doc/pinout.rst" >&2; exit 1; }
 	bash scripts/handoff_manifest.sh $(HANDOFF) $(SIGNOFF_REPORT) $(HANDOFF_VIEWS)
 
+
+# Power of a stage database on the workload activity of the last sign-off run
+POWER_STAGE ?= cts
+SIGNOFF_ACTIVITY ?= build/signoff/ossining_chip/activity/activity.tcl
+
+.PHONY: power-estimate
+power-estimate: $(CHIP)/$(POWER_STAGE).odb
+	ODB=$< ACTIVITY=$(SIGNOFF_ACTIVITY) $(OPENROAD) flow/power_estimate.tcl 2>&1 | tee $(CHIP)/reports/$(POWER_STAGE)_power_estimate.txt
 
 check-place: $(CHIP)/placed.odb
 	$(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(CHIP)/logs/check_placed.log

@@ -43,11 +43,32 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
 # Clock trees
-# The kit's fanout limit of 8 binds the leaves as well as the trunk.
+# The kit's fanout limit of 8 binds the leaves as well as the trunk. The
+# leaf and tree buffers are named, because the tree builder otherwise picks
+# the strongest buffer of the list for both and every level of release 1.1
+# was a buf_16. A buf_2 drives a cluster of eight registers within 60 um,
+# and buf_8 repeaters every 100 um carry the trunk.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2 \
   -apply_ndr none -repair_clock_nets
+
+# Tree buffer sizes
+# The south outputs leave no room for a slower clk_io tree (3.5 ns from the
+# pad), so its trunk keeps buf_16 and its leaves buf_8. At 40 MHz and about
+# 150 buffers this costs little. The tree builder drives the last level above
+# the leaves of each gated tree with the root buffer, a buf_16 for five
+# leaf buffers nearby, where a buf_8 serves.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf*clk_io_in* $name]} {
+    set master [expr {[string match clkbuf_leaf* $name] ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  } elseif {[string match clkbuf_*_f_* $name] && [[$inst getMaster] getName] eq "sg13g2_buf_16"} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_wns -digits 3
@@ -91,6 +112,7 @@ proc median_register_arrival {clock} {
 # branch_spacing um toward its pins, and ends in leaf buffers of at most
 # eight pins each.
 set branch_spacing 300.0
+set branch_repeater sg13g2_buf_8
 set branch_stage_ns 0.12
 set leaf_span 150.0
 set branch_count 0
@@ -235,7 +257,7 @@ proc clock_branch {source_net iterms} {
     if {[llength $group] > 0 && ($pin eq "" || [llength $group] == 8
         || (abs([lindex $pin 0] - [lindex $group 0 0]) + abs([lindex $pin 1] - [lindex $group 0 1])) / double($dbu) > $::leaf_span)} {
       lassign [centroid $group] x y
-      set buffer [clock_buffer sg13g2_buf_8 $x $y $source_net]
+      set buffer [clock_buffer sg13g2_buf_4 $x $y $source_net]
       foreach member $group {
         [lindex $member 2] connect [output_net $buffer]
       }
@@ -252,7 +274,7 @@ proc clock_branch {source_net iterms} {
     for {set part 0} {$part < $count} {incr part} {
       set members [lrange $leaves [expr {$part * [llength $leaves] / $count}] [expr {($part + 1) * [llength $leaves] / $count - 1}]]
       lassign [centroid $members] x y
-      set buffer [clock_buffer sg13g2_buf_16 $x $y $source_net]
+      set buffer [clock_buffer sg13g2_buf_8 $x $y $source_net]
       foreach member $members {
         set input [[lindex $member 2] findITerm A]
         $input disconnect
@@ -272,7 +294,7 @@ proc clock_branch {source_net iterms} {
   set net $source_net
   for {set step 0} {$step <= $repeaters} {incr step} {
     lassign [path_point $path [expr {$length * $step / double($repeaters + 1)}]] x y
-    set net [output_net [clock_buffer sg13g2_buf_16 $x $y $net]]
+    set net [output_net [clock_buffer $::branch_repeater $x $y $net]]
   }
   foreach leaf $leaves {
     set input [[lindex $leaf 2] findITerm A]
@@ -395,8 +417,10 @@ foreach inst [$block getInsts] {
 # apart as on the other branches, which halves the buffer delay.
 set io_pad_net [[[$block findInst u_pad_clk_io] findITerm p2c] getNet]
 set branch_spacing 600.0
+set branch_repeater sg13g2_buf_16
 tap_ahead [list $output_iterms] clk_io_in_regs $io_median $::env(OUTPUT_CLOCK_ADVANCE_NS) [list $io_pad_net]
 set branch_spacing 300.0
+set branch_repeater sg13g2_buf_8
 
 # Registers on trunk nets
 # The tree builder hangs a few registers on nets that also drive tree
@@ -461,6 +485,26 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+
+# Weak leaves
+# A few clusters spread wider than a buf_2 serves, so a leaf whose register
+# pins see over 140 ps at slow becomes a buf_4.
+set stronger_leaf [[ord::get_db] findMaster sg13g2_buf_4]
+set upsized_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= 0.140} {
+    continue
+  }
+  foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [[$driver getMaster] getName] eq "sg13g2_buf_2"} {
+      $driver swapMaster $stronger_leaf
+      dict set upsized_leaves [$driver getName] 1
+    }
+  }
+}
+puts "weak leaves: [dict size $upsized_leaves] buf_2 leaf buffers sized up to buf_4"
 estimate_parasitics -placement
 report_advance $sram_iterms $core_median
 report_advance $output_iterms $io_median

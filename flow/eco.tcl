@@ -9,6 +9,8 @@
 #         from the scan clock, so only this mode sees their hold.
 #   paths the functional SDC: a buffer beside each weak driver with over
 #         0.4 ns of slew on a path that misses setup, and nothing else
+#   power the functional SDC: cells on paths with more slack than the setup
+#         margin are sized down, then hold is repaired again
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/slew_drivers.tcl
 source $::env(FLOW_DIR)/split_nets.tcl
@@ -20,7 +22,7 @@ read_db $::env(CHIP_DIR)/$in_stage.odb
 set block [ord::get_db_block]
 set reports $::env(CHIP_DIR)/reports
 
-read_sdc [dict get [list func $::env(SDC_PATH) paths $::env(SDC_PATH) shift $::env(FLOW_DIR)/../sdc/shift.sdc] $mode]
+read_sdc [dict get [list func $::env(SDC_PATH) paths $::env(SDC_PATH) power $::env(SDC_PATH) shift $::env(FLOW_DIR)/../sdc/shift.sdc] $mode]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 source $platform_dir/setRC.tcl
@@ -88,6 +90,9 @@ if {$mode eq "func"} {
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -verbose
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -verbose
 } elseif {$mode eq "shift"} {
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
+} elseif {$mode eq "power"} {
+  repair_timing -recover_power 100 -setup_margin $setup_margin -verbose
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
 } else {
   buffer_weak_path_drivers $reports/${out_stage}_weak_drivers.txt
