@@ -497,13 +497,22 @@ standard requires. The selected data register is therefore in place before
 the rising edge that leaves Update-IR. ``tdo`` changes on the falling edge of
 ``tck`` and is enabled in Shift-IR and Shift-DR only.
 
+The version field of the IDCODE (bits 31:28) is not a constant in the
+logic. Each of its bits comes from a tie cell of its own in ``jtag_tap``,
+``u_version_tie_0`` for bit 28 up to ``u_version_tie_3`` for bit 31, which
+are a tie-high for the set bit and tie-lows for the others. A revised die
+made by a metal-only change can therefore carry a new version, since the
+change only has to move a bit's load to a tie cell of the other level. Until
+then the register reads ``0x105B0001``.
+
 Scan
 ====
 
 Every flip-flop outside the TAP is on one of eight scan chains of about 1,100
 flops each, balanced within 1%, ordered after placement, with a lockup latch
 (``sg13g2_dllrq_1``) wherever a chain changes clock. In test mode the data
-pads are shared.
+pads are shared. The spare flops of the spare-cell groups are not part of
+the logic and stay off the chains, with every input tied low.
 
 .. list-table:: Test-mode pins
    :header-rows: 1
@@ -519,8 +528,9 @@ pads are shared.
    * - reset
      - ``rst_n`` drives every domain directly
 
-In test mode the lane clock gates are enabled by scan enable, and the
-dual-port macros' clock muxes keep their functional selection.
+In test mode every clock gate is enabled by scan enable, so every flop
+behind a gate shifts, and the dual-port macros' clock muxes keep their
+functional selection.
 
 The TAP's flops stay off the chains, and with them every falling-edge flop
 of the design (the instruction, the BIST start toggle and ``tdo``), so no
@@ -556,11 +566,11 @@ Units
      - core
      - slot states per side, expected and passed numbers, pairing, frame tags
    * - ``group_dispatch``
-     - core
+     - core, gated
      - walks a matched frame's front clusters, cuts groups, selects back clusters,
        picks a free lane
    * - ``overlap_crossbar``
-     - core
+     - core, gated
      - bank port multiplexing (write first), bank read registers, gain
        correction, the lane load bus
    * - ``match_lane`` x ``LANES``
@@ -576,7 +586,7 @@ Units
      - io
      - two beats a word, ``sp_throttle``, south output registers
    * - ``config_regs``, ``status_regs``
-     - core
+     - core, gated
      - settings per front slot, lane enable, counters, register words
    * - ``jtag_tap``
      - tck
@@ -748,6 +758,14 @@ lane's output stage is empty and no point is pending, and from the next cycle
 until the next ``load_start`` the lane gets no clock edge. In test mode scan
 enable also opens the gate.
 
+Fifteen more gates clock the register groups that hold on most edges of
+the workload: the settings and the status counters, each side's bank read
+registers, the dispatcher's front queue, back bus buffers and group
+buffers, and in each lane its slot registers and its cost matrix. A lane's
+two gates sit behind its lane gate. When each of these clocks runs is given
+in section RTL freeze (Register clock gates). Each gate also opens while its
+reset is asserted, and scan enable opens it in test mode.
+
 The I/O-side clock pins of the dual-port macros (``A_CLK`` of the cluster
 FIFOs, ``B_CLK`` of the point FIFO) follow ``clk_io`` in every functional mode
 and go through a clock mux that selects ``clk_core`` in BIST. The I/O tree runs from
@@ -779,7 +797,7 @@ from a report, a review finding or a failing test, and its commit message
 names that reason. The outline stays fixed after the freeze, so a change that
 grows the netlist raises the utilization instead of moving the pad ring.
 
-Three changes have been made since the freeze.
+The changes made since the freeze are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -818,13 +836,33 @@ Three changes have been made since the freeze.
        both at the rising edge that leaves each state (it fails 10 checks with
        rising-edge updates) and captures ``MBIST_STATUS`` by the shortest path
        after Update-IR.
+   * - register clock gates (Clocking)
+     - Release 1.1 drew 105.5 mW at typical on the workload, 32.3 mW of it in
+       the clock pins of its flops, and only the idle lanes were gated. On
+       the workload, register groups of 5,639 flops held their value at 85%
+       to 100% of their clock edges (Register clock gates, below).
+     - 15 ``clock_gate`` instances in ``config_regs``, ``status_regs``,
+       ``overlap_crossbar``, ``group_dispatch``, ``match_lane`` and
+       ``lane_auction``, with scan enable on their test enable. The unit
+       testbenches ``lane_clock_tb``, ``dispatch_tb`` and ``writer_tb`` check
+       every edge of every gated clock, and fail on copies with an enable
+       tied to 1 or to 0.
+   * - IDCODE version from tie cells (JTAG TAP)
+     - Release 1.1 had no spare cells, so no metal-only revision was possible,
+       and synthesis folded the IDCODE version into the capture logic, so a
+       revised die could not carry a new version.
+     - ``jtag_tap`` takes the version bits (31:28) from four kit tie cells,
+       ``u_version_tie_0`` (tie-high) to ``u_version_tie_3``. The value read
+       stays ``0x105B0001``. The TAP unit testbench and the top-level run
+       ``test=jtag`` pass, and the unit testbench fails with one tie of the
+       other level.
 
-The cells per module before and after these changes come from a quick
-hierarchical synthesis with the flow's slow-corner Liberty, ``synth``,
-``dfflibmap`` and ``abc`` in Yosys after ``read_slang --keep-hierarchy``,
-run on the frozen RTL and on the changed RTL with the script below, with the
-files of ``design.json`` in order and ``stat -liberty`` on the same Liberty.
-It is not the flow's synthesis,
+The cells per module before and after the first three changes come from a
+quick hierarchical synthesis with the flow's slow-corner Liberty,
+``synth``, ``dfflibmap`` and ``abc`` in Yosys after
+``read_slang --keep-hierarchy``, run on the frozen RTL and on the changed
+RTL with the script below, with the files of ``design.json`` in order and
+``stat -liberty`` on the same Liberty. It is not the flow's synthesis,
 whose totals are larger, and modules whose RTL did not change move by up to
 185 cells between the two runs, which is the spread of the mapping.
 
@@ -997,3 +1035,147 @@ first estimate, and adds 25,300 um2 of cell area (1,050,185 to 1,075,513 um2
 in the same runs), which would take the core utilization from 52.9% to about
 53.4%. The status handshake and the TAP edge add about 80 cells, since the 16
 status synchronizers give way to one in each direction.
+
+Register clock gates
+--------------------
+
+Release 1.1 drew 105.5 mW at typical on the workload run (sign-off power,
+record run of commit d80e66e). 32.3 mW of it went to the clock pins of the
+flops, about 3 uW a flop at 120 MHz, and only the idle lanes were gated. To
+find the flops that a gate would spare, we measured how often each register
+group holds with ``scripts/hold_share.py``. The script lists every register
+variable of every module instance with Yosys and traces its clock to a pad
+or a clock gate. It then runs the locked top-level testbench with
+``+test=workload`` under a monitor that reads each group by hierarchical
+reference, and counts the clock edges after ``rst_n`` rises at which the
+group's whole value stays the same. It fails unless the run ends with BENCH
+PASS and every group is found at its width. On the RTL of release 1.1
+(commit b9f52a0) the run counted 34,133 ``clk_core`` edges, at which the
+9,817 flops on ``clk_core`` took 6,301 clock pulses an edge
+(``runs/reports/hold_share_release_1.1.txt``).
+
+The gates below cover the groups at the top of that list, which hold on
+most edges and have the most flops. The hold share is per edge of the
+group's clock in release 1.1, which for the lane groups is the lane clock
+(running on 44%, 42% and 27% of the core edges in lanes 0, 1 and 2). The
+last column is the share of core edges at which the new gated clock
+pulses, from the same run on the gated RTL
+(``runs/reports/hold_share_gated.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 19 8 9 32 12
+
+   * - gate
+     - registers
+     - flops
+     - hold share
+     - clock runs in a cycle in which
+     - clock runs
+   * - ``u_config_regs`` ``u_settings_gate``
+     - settings of both front slots, open slot, lane enable
+     - 232
+     - 100.0%
+     - a front frame opens or a configuration word is written
+     - 0.1%
+   * - ``u_status_regs`` ``u_count_gate``
+     - ten status counters
+     - 160
+     - 100.0%
+     - a counted event arrives or a counter is cleared
+     - 0.0%
+   * - ``u_overlap_crossbar`` ``u_front_read_gate``, ``u_back_read_gate``
+     - bank read registers of the front side, of the back side
+     - 256 each
+     - 85.2%
+     - one of the side's banks was read at the edge that starts the cycle,
+       or that edge ended a reset
+     - 7.5%, 8.5%
+   * - ``u_group_dispatch`` ``u_queue_gate``
+     - front queue
+     - 120
+     - 92.5%
+     - a front bank word arrives that is not stale, outside a frame start
+     - 7.5%
+   * - ``u_group_dispatch`` ``g_bus_buffer[0]``, ``[1]`` ``u_buffer_gate``
+     - buffer of back bus 0, of back bus 1
+     - 240 each
+     - 91.7%
+     - a back bank word arrives on that bus that is not stale
+     - 4.5%, 4.3%
+   * - ``u_group_dispatch`` ``u_group_front_gate``
+     - group fronts and region base
+     - 250
+     - 88.0%
+     - a frame is being dispatched, the front queue holds a cluster, and the
+       group collects or is in its last load step
+     - 12.7%
+   * - ``u_group_dispatch`` ``u_group_back_gate``
+     - group backs
+     - 240
+     - 87.8%
+     - the window scan holds an entry inside the window and fewer than eight
+       back slots are taken
+     - 16.7%
+   * - ``match_lane`` ``u_slot_gate``, one a lane
+     - header, front and back slots, slot flags
+     - 575 each
+     - 89.0% to 89.6%
+     - the lane loads, from ``load_start`` up to ``load_end``
+     - 2.9% to 4.6%
+   * - ``lane_auction`` ``u_cost_gate``, one a lane
+     - cost matrix
+     - 640 each
+     - 86.9% to 89.7%
+     - the lane fills its cost matrix, one cycle for each occupied front row
+     - 3.0% to 6.1%
+
+The 15 gates hold 5,639 flops. Each is a ``clock_gate`` with scan enable on
+its test enable, and a lane's two gates sit behind its lane gate. The gates
+of the settings, the front queue, the bus buffers, the lane slots and the
+cost matrix open exactly when their registers load, so their hold
+multiplexers are gone, apart from the loads of single slots, words and
+rows within the group. The counters keep their own conditions behind a gate
+that opens on any event or clear, and the header keeps its load at
+``load_start`` behind the slot clock.
+
+The group fronts and backs keep their take selects as well. Their exact take
+conditions wait for the region compare, the lane search and the may-pair
+test, and on the release 1.1 database they reach the registers' data inputs
+with only 0.41 and 0.27 ns of slack at slow. A gate sits above its flops in
+the tree and needs its enable earlier than they need their data, so these
+two gates open on a condition that a few registers give at once: the
+cutter may take a cluster, or the scanner holds an entry inside the window.
+
+The bank read registers had no enable, because their data comes straight
+from the macros late in the cycle. A macro keeps its read data until its
+next read, so their gates open only in the cycle after a read of one of the
+side's banks, which a register of the eight read enables tells. That
+register resets to ones, so the first edge after a reset also loads them,
+and the registers hold the same value in every cycle as they did ungated.
+
+Each gate also opens while its reset is asserted. In simulation an
+``always_ff`` with an asynchronous reset that is already low at time zero
+takes the reset only at a clock edge, and with its gate shut a group would
+start unreset in the RTL runs, although the flops need no clock to reset.
+
+All 12 runs of the top-level testbench pass on the gated RTL, and a trace of
+every change of the chip's outputs (``sp_data``, ``sp_valid``, both
+throttles and ``tdo``), taken by a wrapper around the testbench, is the same
+in value and time as on the RTL of release 1.1 in every run. In the
+hold-share run the gated RTL's 9,825 core flops (eight more, the read
+flags) take 3,246 clock pulses a core edge, 3,055 fewer. At about 3 uW a
+flop that is an estimated 9.2 mW less in the register clock pins at
+typical, before the clock tree below the gates, which stops with them. The
+sign-off power of the 1.2 database will give the figure. The unit
+testbenches of the gates are described in the chip test document (Clock
+gate testbenches).
+
+The flow's synthesis of the gated RTL (``make synth``, counted after the
+floorplan stage removes the synthesis buffers) has 80,823 cells and 10,221
+flops, against 81,268 and 10,213 for release 1.1. The hold multiplexers
+that went away outweigh the 15 gate cells and the read flags: the
+dispatcher has 515 cells fewer and the crossbar 34 more. Each gate is one
+``sg13g2_slgcp_1``, 18 in all with the lanes' idle gates. That synthesis
+also contains the IDCODE tie cells of ``jtag_tap`` (8 cells more in the
+TAP).

@@ -276,8 +276,10 @@ Shift
    above). A chain of 1,254 flops takes one padding bit ahead of its
    pattern, and its captured contents leave in the first 1,254 shifts.
 
-The other outputs toggle while the chains shift and are not compared, and
-the other inputs are ignored.
+Scan enable also opens every clock gate, the three lane gates and the 15
+register group gates, so the flops behind them shift with the rest. The
+other outputs toggle while the chains shift and are not compared, and the
+other inputs are ignored.
 
 Capture
 -------
@@ -290,7 +292,10 @@ launched on the other clock in the same capture: pulse one clock per
 capture, or mask the flops that receive data across clocks. ``sp_data[7:0]``
 show the last flop of each chain in capture as well, and settle within one
 ``clk_io`` period. ``rst_n`` may be pulsed between shifts to reset every
-flop at once.
+flop at once. With scan enable low each clock gate follows its functional
+enable, which the shifted state sets, so a capture edge reaches a gated flop
+only when its gate's enable is true in the pattern. While ``rst_n`` is low
+the register group gates are open.
 
 No ATPG pattern set is part of this release. The netlist, the constraints of
 the ``shift`` and ``capture`` modes and the chain order are what an ATPG tool
@@ -416,3 +421,125 @@ The figure is the same for seeds 1 to 8, since the clocks keep their
 phases through the frame. The two faults are the dispatcher's survivors of
 the earlier sign-off mutant runs (mutants 0 and 27, and 28). With this
 check the mutant run catches all three in run ``regions``, 27 of 30 in all.
+
+Clock gate testbenches
+======================
+
+Each register group gate has a unit testbench that watches its gated clock
+at every core edge. A small checker (``tb/unit/gate_check.sv``) takes, in
+the middle of each core cycle, whether the edge that ends the cycle must
+pass the gate, and counts the gated clock's rising edges up to just after
+that edge. Exactly one edge must pass when the group may load, none
+otherwise, and every edge while ``test_enable`` is high. Cycles in reset
+are not judged, since the gates are open then. A testbench fails unless
+each of its gates was checked on at least 20 edges of each kind (100 in the
+lane testbench).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - testbench
+     - gate
+     - an edge passes at the end of a cycle in which
+   * - ``lane_clock_tb``
+     - ``u_slot_gate`` (``match_lane``)
+     - the lane loads, from ``load_start`` up to ``load_end``
+   * - ``lane_clock_tb``
+     - ``u_cost_gate`` (``lane_auction``)
+     - the lane fills its cost matrix, which takes the cycles right after
+       ``load_end``, one for each occupied front slot
+   * - ``dispatch_tb``
+     - ``u_queue_gate`` (``group_dispatch``)
+     - a front bank word arrives that is not stale, outside a frame start
+   * - ``dispatch_tb``
+     - ``g_bus_buffer[0]`` and ``[1]``, ``u_buffer_gate``
+     - a back bank word arrives on that bus that is not stale
+   * - ``dispatch_tb``
+     - ``u_group_front_gate``
+     - a frame is being dispatched, the front queue holds a cluster, and the
+       group collects or is in its last load step
+   * - ``dispatch_tb``
+     - ``u_group_back_gate``
+     - the window scan holds an entry inside the window and fewer than eight
+       back slots are taken
+   * - ``dispatch_tb``
+     - ``u_front_read_gate``, ``u_back_read_gate`` (``overlap_crossbar``)
+     - one of the side's banks was read at the edge that starts the cycle,
+       or that edge ended a reset
+   * - ``writer_tb``
+     - ``u_settings_gate`` (``config_regs``)
+     - a front frame opens or a configuration word is written
+   * - ``writer_tb``
+     - ``u_count_gate`` (``status_regs``)
+     - a counted event arrives or a counter is cleared
+
+``lane_clock_tb`` (``tb/unit/run_ports_tb.sh lane_clock``), which also
+checks the lane's idle gate, loads 400 groups of random occupancy into one
+lane, up to two slots a side per cycle with random gaps, and drains the
+points with the point port ready all or 20% of the time. While the lane
+works, the bench keeps changing the load bus clusters, which the slots must
+ignore. ``dispatch_tb`` and ``writer_tb``
+check their gates on their own traffic, the latter on both of its
+``config_regs`` and ``status_regs`` instances. Each ends with 20 cycles of
+``test_enable``. Where the bench drives a gated register's inputs itself,
+they change 1 ns after the rising edge, because in Verilator a gated clock
+rises a delta cycle after the core clock and would otherwise take the new
+values.
+
+On the RTL of release 1.2 all three pass. The lane bench checks 1,547
+loading and 14,869 holding edges of the slot clock and 1,978 and 14,438 of
+the cost clock, the dispatch bench between 2,182 (bus 1 buffer) and 10,561
+(group fronts) loading edges per gate, and the writer bench 72 and 253 in
+the settings and counters of its frame-driven instances, none wrong.
+
+Each bench was also run on copies of the RTL in which one gate's enable
+input is tied to 1 or to 0 (``RTL_DIR`` of the run scripts). Every copy
+fails. The figures are the edges that the patched gate got wrong.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - enable tied to 1
+     - enable tied to 0
+   * - lane slots
+     - 14,160 edges pass that should hold
+     - 1,532 loading edges stopped
+   * - lane cost matrix
+     - 13,729
+     - 1,910
+   * - front queue
+     - 37,638, and the dispatch checks fail
+     - 3,617, and the dispatch checks fail
+   * - bus 0 buffer
+     - 36,398, and the dispatch checks fail
+     - 1,981, and the dispatch checks fail
+   * - bus 1 buffer
+     - 36,427, and the dispatch checks fail
+     - 1,841, and the dispatch checks fail
+   * - group fronts
+     - 26,730
+     - 16,839, and the dispatch checks fail
+   * - group backs
+     - 29,768
+     - 7,503, and the dispatch checks fail
+   * - front bank read registers
+     - 33,654
+     - 3,617, and the dispatch checks fail
+   * - back bank read registers
+     - 32,984
+     - 3,681, and the dispatch checks fail
+   * - settings
+     - 69,675, and 69,724 in the second instance
+     - 52 and 3, and the settings checks fail
+   * - counters
+     - 69,494, and 4,185 in the second instance
+     - 233 and 65,542, and the register reads fail
+
+A gate stuck open adds clock edges to a group whose registers hold anyway,
+either through their own load selects or because they take an unchanged
+value, so no output of the lane, the dispatcher or the chip shows it. Only
+the front queue and the bus buffers load a wrong value when clocked on a
+hold cycle. The gated clock checks are therefore what catches an open gate,
+here and for a sign-off mutant of the enable.

@@ -90,6 +90,10 @@ proc median_register_arrival {clock} {
     if {![get_property $pin is_register_clock]} {
       continue
     }
+    # Spare flops have their clock pins tied
+    if {[llength [get_property $pin clocks]] == 0} {
+      continue
+    }
     set clocks [get_property [get_property $pin clocks] full_name]
     set arrival [get_property $pin arrival_max_rise]
     if {[lsearch -exact $clocks $clock] >= 0 && $arrival < 6.0} {

@@ -209,9 +209,15 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Tie cells, one for each load
+# The IDCODE version ties keep their names, since a metal-only change of the
+# version reconnects exactly those cells. They are dont_touch only here,
+# because global_connect passes over dont_touch cells.
+set version_ties [get_cells u_core/u_jtag_tap/u_version_tie_*]
+set_dont_touch $version_ties
 set tie_separation 0
 repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
 repair_tie_fanout -separation $tie_separation [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+unset_dont_touch $version_ties
 
 # Power grid
 source $::env(FLOW_DIR)/pdn.tcl

@@ -32,54 +32,39 @@ foreach entry $bank_report {
 close $report_file
 
 # Lane fences
-# The lanes sit side by side across the south part of the core, below the
-# cluster FIFOs, each in a fence of its own: the outer two in the south-west
-# and south-east corners, the middle one above the point FIFO. A strip along
-# the south pads stays free for the output registers, and one above the
-# point FIFO for the collector.
-proc macro_box {block pattern} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "BLOCK" && [string match $pattern [$inst getName]]} {
-      return [$inst getBBox]
-    }
-  }
-  error "no macro matches $pattern"
-}
+# Each lane is placed in an exclusive fence of its own (flow/units.tcl). The
+# local utilization is the lane's cells over the fence's rows.
 set dbu [[$block getTech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set halo [expr {round(40.0 * $dbu)}]
-set pad_strip [expr {round(60.0 * $dbu)}]
-set collector_strip [expr {round(100.0 * $dbu)}]
-set west_fifo [macro_box $block *u_front_port*]
-set east_fifo [macro_box $block *u_back_port*]
-set point_fifo [macro_box $block *u_point_fifo*]
-set lane_top [expr {min([$west_fifo yMin], [$east_fifo yMin]) - $halo}]
-set middle_top [expr {[$west_fifo yMax]}]
-set lane_boxes [list \
-  [list [$core xMin] [expr {[$core yMin] + $pad_strip}] [expr {[$point_fifo xMin] - $halo}] $lane_top] \
-  [list [expr {[$point_fifo xMin] - $halo}] [expr {[$point_fifo yMax] + $halo + $collector_strip}] \
-        [expr {[$point_fifo xMax] + $halo}] $middle_top] \
-  [list [expr {[$point_fifo xMax] + $halo}] [expr {[$core yMin] + $pad_strip}] [$core xMax] $lane_top]]
+set lane_boxes [lane_fences $block]
+set fence_report {}
 for {set lane 0} {$lane < [llength $lane_boxes]} {incr lane} {
   set members {}
+  set member_area 0.0
   foreach inst [$block getInsts] {
     if {[lindex [split [unit_of [$inst getName]] /] 0] eq "g_lane\[$lane\].u_lane"} {
       lappend members $inst
+      set master [$inst getMaster]
+      set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight]}]
     }
   }
   if {[llength $members] == 0} {
     continue
   }
+  set box [lindex $lane_boxes $lane]
   set region [odb::dbRegion_create $block lane_$lane]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region {*}[lindex $lane_boxes $lane]
+  odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region lane_$lane]
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "place: lane %d, %d cells in a fence of %.0f x %.0f um" $lane [llength $members] \
-    [expr {([lindex $lane_boxes $lane 2] - [lindex $lane_boxes $lane 0]) / double($dbu)}] \
-    [expr {([lindex $lane_boxes $lane 3] - [lindex $lane_boxes $lane 1]) / double($dbu)}]]
+  lassign [box_utilization $block $box] cell_area row_area
+  lappend fence_report [list $lane {*}[lmap value $box {expr {$value / double($dbu)}}] [expr {$row_area / 1e6}] \
+    [expr {100.0 * $member_area / $row_area}]]
+  puts [format "place: lane %d, %d cells in a fence of %.0f x %.0f um, %.1f%% of its rows" $lane [llength $members] \
+    [expr {([lindex $box 2] - [lindex $box 0]) / double($dbu)}] [expr {([lindex $box 3] - [lindex $box 1]) / double($dbu)}] \
+    [expr {100.0 * $member_area / $row_area}]]
 }
 
 # Bank column channels
@@ -190,7 +175,86 @@ scan_stitch $block \
   {u_pad_fe_data_0 u_pad_fe_data_1 u_pad_fe_data_2 u_pad_fe_data_3 u_pad_be_data_0 u_pad_be_data_1 u_pad_be_data_2 u_pad_be_data_3} \
   {u_pad_sp_data_0 u_pad_sp_data_1 u_pad_sp_data_2 u_pad_sp_data_3 u_pad_sp_data_4 u_pad_sp_data_5 u_pad_sp_data_6 u_pad_sp_data_7} \
   u_pad_test_mode $::env(CHIP_DIR)/scan_chains.txt
+
+# Spare cells
+# Groups of spare gates and a scan flop stand on a grid over the rows, so
+# that a later fix can be made in metal only. A group every 170 um gives
+# about 1% of the cells. The groups come after the chains are stitched and
+# stay off them. Every input is tied low, the flop's clock and reset too,
+# so that it never toggles and stays off the clock tree, and every output
+# is left open.
+set spare_masters {inv_1 inv_1 nand2_1 nand2_1 nor2_1 nor2_1 mux2_1 buf_4 sdfrbp_1}
+set spare_pitch [expr {round(170.0 * $dbu)}]
+set spare_margin [expr {round(20.0 * $dbu)}]
+set db [ord::get_db]
+set tie_master [$db findMaster sg13g2_tielo]
+set spare_groups 0
+set spare_fixed {}
+for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y $spare_pitch} {
+  for {set x [expr {[$core xMin] + $spare_pitch / 2}]} {$x < [$core xMax]} {incr x $spare_pitch} {
+    set spare_row ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] + $spare_margin && $x < [$box xMax] - $spare_margin} {
+        set spare_row $row
+        break
+      }
+    }
+    if {$spare_row eq ""} {
+      continue
+    }
+    set box [$spare_row getBBox]
+    set site [[$spare_row getSite] getWidth]
+    set origin_x [expr {[$box xMin] + $site * (($x - [$box xMin]) / $site)}]
+    set prefix spare_[incr spare_groups]
+    set counts {}
+    set group {}
+    foreach name $spare_masters {
+      set kind [lindex [split $name _] 0]
+      dict incr counts $kind
+      lappend group [odb::dbInst_create $block [$db findMaster sg13g2_$name] ${prefix}_${kind}_[dict get $counts $kind]]
+    }
+
+    # The kit's fanout limit of 8 holds on the tie nets too
+    set tie_nets {}
+    set tie_loads 8
+    foreach inst $group {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {$tie_loads == 8} {
+          dict incr counts tie
+          set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_[dict get $counts tie]]
+          lappend group $tie
+          lappend tie_nets [odb::dbNet_create $block [$tie getName]]
+          [$tie findITerm L_LO] connect [lindex $tie_nets end]
+          set tie_loads 0
+        }
+        $iterm connect [lindex $tie_nets end]
+        incr tie_loads
+      }
+    }
+
+    foreach inst $group {
+      $inst setLocation $origin_x [$box yMin]
+      $inst setPlacementStatus PLACED
+      if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+        lappend spare_fixed $inst
+      }
+    }
+    lappend spare_fixed {*}$tie_nets
+  }
+}
+puts "place: $spare_groups spare groups of [llength $spare_masters] cells"
 global_connect
+
+# Gates, ties and tie nets are dont_touch, set after global_connect, which
+# passes over dont_touch cells. The flop stays free, since a dont_touch flop
+# stops the tree builder (ODB-0370).
+foreach object $spare_fixed {
+  $object setDoNotTouch 1
+}
 
 # Electrical repair and legal placement
 estimate_parasitics -placement
@@ -205,6 +269,57 @@ global_connect
 estimate_parasitics -placement
 set stage place
 source $::env(FLOW_DIR)/timing.tcl
+
+# Fence utilization, at global placement (the lane's own cells) and now
+# (every cell whose centre is inside)
+set report_file [open $::env(CHIP_DIR)/reports/place_fences.txt w]
+puts $report_file [format "%-6s %-34s %10s %10s %10s" lane "fence (um)" "rows um2" "global %" "placed %"]
+foreach entry $fence_report {
+  lassign $entry lane x0 y0 x1 y1 rows global
+  lassign [box_utilization $block [lindex $lane_boxes $lane]] cell_area row_area
+  puts $report_file [format "%-6d %-34s %10.0f %10.1f %10.1f" $lane [format "%.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1] \
+    $rows $global [expr {100.0 * $cell_area / $row_area}]]
+}
+close $report_file
+puts [exec cat $::env(CHIP_DIR)/reports/place_fences.txt]
+
+# Spare cell list, with the lane fence that holds each cell
+set spare_lines {}
+set spare_count {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[0-9]+_} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set region core
+  for {set lane 0} {$lane < [llength $lane_boxes]} {incr lane} {
+    lassign [lindex $lane_boxes $lane] x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set region lane_$lane
+    }
+  }
+  set master [[$inst getMaster] getName]
+  dict incr spare_count "$master $region"
+  dict incr spare_count "$master total"
+  lappend spare_lines [format "%-22s %-18s %10.2f %10.2f  %s" [$inst getName] $master \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $region]
+}
+set masters [lsort -unique [lmap key [dict keys $spare_count] {lindex $key 0}]]
+set regions {core lane_0 lane_1 lane_2 total}
+set report_file [open $::env(CHIP_DIR)/reports/spare_cells.txt w]
+puts $report_file "# Spare cells of the placed chip, written by flow/place.tcl"
+puts $report_file [format "# %-16s%s" master [join [lmap region $regions {format %8s $region}] ""]]
+foreach master $masters {
+  set line [format "# %-16s" $master]
+  foreach region $regions {
+    append line [format "%8d" [expr {[dict exists $spare_count "$master $region"] ? [dict get $spare_count "$master $region"] : 0}]]
+  }
+  puts $report_file $line
+}
+puts $report_file [format "# %-20s %-18s %10s %10s  %s" instance master "x um" "y um" region]
+puts $report_file [join [lsort -dictionary $spare_lines] "\n"]
+close $report_file
+puts [exec grep {^#} $::env(CHIP_DIR)/reports/spare_cells.txt]
 
 write_db $::env(CHIP_DIR)/placed.odb
 write_verilog $::env(CHIP_DIR)/placed.v

@@ -59,18 +59,34 @@ set hold_slow [sta::worst_slack_scene slow min]
 set hold_fast [sta::worst_slack_scene fast min]
 
 # Area
+# Utilization counts the core's cells and macros. Filler cells, which the
+# stages from global routing on add, and the pad ring with its bond pads are
+# given on lines of their own.
+set core [$block getCoreArea]
 set cell_area 0.0
+set fill_area 0.0
 set macro_area 0.0
+set ring_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin]
+                    && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
   switch -glob [$master getType] {
-    BLOCK { set macro_area [expr {$macro_area + $area}] }
+    CORE_SPACER { set fill_area [expr {$fill_area + $area}] }
     CORE* { set cell_area [expr {$cell_area + $area}] }
+    BLOCK {
+      if {$inside} {
+        set macro_area [expr {$macro_area + $area}]
+      } else {
+        set ring_area [expr {$ring_area + $area}]
+      }
+    }
+    default { set ring_area [expr {$ring_area + $area}] }
   }
 }
 write_cells_by_unit $block $reports/${stage}_cells.txt
-set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -79,8 +95,9 @@ set summary [open $reports/${stage}_summary.txt w]
 puts $summary [format "setup wns slow %.3f ns\nsetup tns slow %.1f ns\nhold wns slow %.3f ns\nhold wns fast %.3f ns" \
   [expr {$wns * 1e9}] [expr {$tns * 1e9}] [expr {$hold_slow * 1e9}] [expr {$hold_fast * 1e9}]]
 puts $summary [format "clock pin slew slow %.0f ps at %s, %d pins over 150 ps" [expr {$clock_slew * 1e3}] $clock_slew_pin $clock_slew_over]
-puts $summary [format "cell area %.0f um2\nmacro area %.0f um2\ncore area %.0f um2\nutilization %.1f %%" \
+puts $summary [format "cell area %.0f um2\nmacro area %.0f um2\ncore area %.0f um2\nutilization %.1f %% (cells and macros)" \
   $cell_area $macro_area $core_area $utilization]
+puts $summary [format "filler cells %.0f um2\npad ring %.0f um2 (pads, corners, pad fillers and bond pads)" $fill_area $ring_area]
 puts $summary "\nworst setup path by unit at slow (endpoints within 1 ns)"
 puts $summary [format "%-36s %9s %9s %7s  %s" unit slack violators levels "start -> end"]
 foreach unit [lsort [dict keys $worst]] {

@@ -42,3 +42,83 @@ proc write_cells_by_unit {block file_name} {
   puts $out [format "%-36s %8d %8d %12.0f" total {*}$total]
   close $out
 }
+
+# Lane fences
+# The lanes sit side by side across the south part of the core, below the
+# cluster FIFOs: the outer two in the south-west and south-east corners, the
+# middle one above the point FIFO. A strip along the south pads stays free
+# for the output registers, and one above the point FIFO for the collector.
+# The middle fence is shorter than the outer two, so it is widened into them
+# until the three hold the same area, because the three lanes are the same
+# logic. Boxes are in database units, lane 0 first.
+proc lane_fences {block} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set halo [expr {round(40.0 * $dbu)}]
+  set pad_strip [expr {round(60.0 * $dbu)}]
+  set collector_strip [expr {round(100.0 * $dbu)}]
+  set site [expr {round(0.48 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach {pattern name} {*u_front_port* west_fifo *u_back_port* east_fifo *u_point_fifo* point_fifo} {
+      if {[string match $pattern [$inst getName]]} {
+        set $name [$inst getBBox]
+      }
+    }
+  }
+  foreach name {west_fifo east_fifo point_fifo} {
+    if {![info exists $name]} {
+      error "lane fences: no macro for $name"
+    }
+  }
+
+  set outer_bottom [expr {[$core yMin] + $pad_strip}]
+  set outer_top [expr {min([$west_fifo yMin], [$east_fifo yMin]) - $halo}]
+  set middle_bottom [expr {[$point_fifo yMax] + $halo + $collector_strip}]
+  set middle_top [$west_fifo yMax]
+  set west_edge [expr {[$point_fifo xMin] - $halo}]
+  set east_edge [expr {[$point_fifo xMax] + $halo}]
+
+  # Equal areas: (middle + 2 d) x middle height = (outer - d) x outer height
+  set outer_width [expr {$west_edge - [$core xMin]}]
+  set outer_height [expr {$outer_top - $outer_bottom}]
+  set middle_width [expr {$east_edge - $west_edge}]
+  set middle_height [expr {$middle_top - $middle_bottom}]
+  set shift [expr {double($outer_width) * $outer_height - double($middle_width) * $middle_height}]
+  set shift [expr {$site * round($shift / (2.0 * $middle_height + $outer_height) / $site)}]
+
+  return [list \
+    [list [$core xMin] $outer_bottom [expr {$west_edge - $shift}] $outer_top] \
+    [list [expr {$west_edge - $shift}] $middle_bottom [expr {$east_edge + $shift}] $middle_top] \
+    [list [expr {$east_edge + $shift}] $outer_bottom [$core xMax] $outer_top]]
+}
+
+# Cell area over row area inside a box, cells counted by their centre
+proc box_utilization {block box} {
+  lassign $box x0 y0 x1 y1
+  set rows 0.0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set dx [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+    set dy [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+    if {$dx > 0 && $dy > 0} {
+      set rows [expr {$rows + double($dx) * $dy}]
+    }
+  }
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set cell_box [$inst getBBox]
+    set x [expr {([$cell_box xMin] + [$cell_box xMax]) / 2}]
+    set y [expr {([$cell_box yMin] + [$cell_box yMax]) / 2}]
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set cells [expr {$cells + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [list $cells $rows]
+}

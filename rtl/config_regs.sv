@@ -8,6 +8,7 @@ module config_regs
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
   // From the front writer
   input  logic          config_write,
   input  logic          config_read,
@@ -31,10 +32,24 @@ module config_regs
 
   localparam logic [15:0] VERSION = 16'h0001;
 
+  // Settings clock
+  // The settings, the open slot and the lane enable change only when a front
+  // frame opens or a configuration word is written. The gate is open in reset
+  // too, because in simulation a flop whose asynchronous reset is low from
+  // time zero takes the reset only at a clock edge.
+  logic settings_clk;
+
+  clock_gate u_settings_gate (
+    .clk(clk),
+    .enable(open_pulse | config_write | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(settings_clk)
+  );
+
   // Open front slot, slot 0 after reset
   logic open_front;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       open_front <= 1'b0;
     end else if (open_pulse) begin
@@ -68,10 +83,10 @@ module config_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       settings <= {SETTINGS_RESET, SETTINGS_RESET};
-    end else if (open_pulse || config_write) begin
+    end else begin
       settings[target] <= updated;
     end
   end
@@ -82,7 +97,7 @@ module config_regs
   // value written.
   logic [LANES-1:0] lane_register;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_register <= '1;
     end else if (config_write && (config_address == REG_LANE_ENABLE)) begin

@@ -11,6 +11,7 @@ module group_dispatch
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
   // Matched frames
   input  logic          match_valid,
   input  logic          match_front_slot,
@@ -145,7 +146,6 @@ module group_dispatch
       front_reads_done <= 1'b1;
       front_outstanding <= '0;
       front_stale <= '0;
-      front_queue <= '0;
       front_head <= '0;
       front_count <= '0;
     end else begin
@@ -175,14 +175,34 @@ module group_dispatch
           end
         end
 
-        if (front_arrival) begin
-          front_queue[2'(front_head + 2'(front_count))] <= front_read_data[29:0];
-          front_queue[2'(front_head + 2'(front_count) + 2'd1)] <= front_read_data[61:32];
-        end
-
         front_head <= front_head + front_pop;
         front_count <= front_count + 3'(front_push) - 3'(front_pop);
       end
+    end
+  end
+
+  // Queue entries, clocked only when a front word arrives
+  // Every gate here is open in reset too, because in simulation a flop whose
+  // asynchronous reset is low from time zero takes the reset only at a clock
+  // edge.
+  logic queue_write;
+  logic queue_clk;
+
+  assign queue_write = front_arrival && !frame_start;
+
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(queue_write | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_queue <= '0;
+    end else begin
+      front_queue[2'(front_head + 2'(front_count))] <= front_read_data[29:0];
+      front_queue[2'(front_head + 2'(front_count) + 2'd1)] <= front_read_data[61:32];
     end
   end
 
@@ -401,18 +421,29 @@ module group_dispatch
     end
   end
 
-  // A word that arrives in the cycle of a seek is written too. The seek
-  // resets the arrival count, so the slot is written again before it is read.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_buffer <= '0;
-    end else begin
-      for (int b = 0; b < 2; b++) begin
-        if (bus_arrival[b]) begin
-          bus_buffer[b][bus_arrive[b][1:0]] <= {back_read_data[b][61:32], back_read_data[b][29:0]};
-        end
+  // Each bus buffer is clocked only when a word arrives on its bus. A word
+  // that arrives in the cycle of a seek is written too. The seek resets the
+  // arrival count, so the slot is written again before it is read.
+  for (genvar b = 0; b < 2; b++) begin : g_bus_buffer
+    logic             buffer_clk;
+    logic [3:0][59:0] words;
+
+    clock_gate u_buffer_gate (
+      .clk(clk),
+      .enable(bus_arrival[b] | !rst_n),
+      .test_enable(test_enable),
+      .gated_clk(buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        words <= '0;
+      end else begin
+        words[bus_arrive[b][1:0]] <= {back_read_data[b][61:32], back_read_data[b][29:0]};
       end
     end
+
+    assign bus_buffer[b] = words;
   end
 
   // Scanner
@@ -716,9 +747,7 @@ module group_dispatch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       group_stage <= COLLECT;
-      group_front <= '0;
       group_count <= '0;
-      group_base <= '0;
       group_multi <= 1'b0;
       group_continues <= 1'b0;
       group_continuation <= 1'b0;
@@ -743,7 +772,6 @@ module group_dispatch
       next_found <= 1'b0;
       next_index <= '0;
       back_count <= '0;
-      group_back <= '0;
       load_step <= '0;
       load_lane <= '0;
     end else if (frame_start) begin
@@ -761,13 +789,6 @@ module group_dispatch
       end
 
       if (cut_enable) begin
-        if (take_head) begin
-          group_front[cut_count[2:0]] <= head_cluster;
-          group_base <= cut_base;
-        end
-        if (take_second) begin
-          group_front[3'(cut_count[2:0] + 3'd1)] <= second_cluster;
-        end
         group_count <= cut_count_next;
       end
 
@@ -817,12 +838,6 @@ module group_dispatch
       fetched_skip <= fetch_from[0];
       fetched_pair <= fetch_pair;
 
-      if (candidate[0] && (slot_first < 4'd8)) begin
-        group_back[slot_first[2:0]] <= entry[0];
-      end
-      if (candidate[1] && (slot_second < 4'd8)) begin
-        group_back[slot_second[2:0]] <= entry[1];
-      end
       if (candidate != 2'b00) begin
         if ((back_count + 4'(candidate[0]) + 4'(candidate[1])) > 4'd8) begin
           back_count <= 4'd8;
@@ -848,6 +863,62 @@ module group_dispatch
       end
       if ((group_stage == LOAD) && (load_step == 2'd0)) begin
         load_lane <= lane_pick;
+      end
+    end
+  end
+
+  // Group fronts and backs
+  // These gates open in every cycle in which the cutter may take a cluster
+  // or the scanner holds an entry inside the window, and the take selects
+  // stay on the data inputs. The exact take conditions wait for the region
+  // compare, the lane search and the may-pair test, which settle late in
+  // the cycle, while a gate's enable must be ready before its clock edge.
+  logic       cut_ready;
+  logic [1:0] in_window;
+  logic       scan_ready;
+  logic       group_front_clk;
+  logic       group_back_clk;
+
+  assign cut_ready = frame_active && (front_count != 3'd0) && ((group_stage == COLLECT) || ((group_stage == LOAD) && (load_done_count >= group_count) && (load_done_count >= back_count)));
+  assign in_window = entry_valid & ~entry_below & ~entry_above;
+  assign scan_ready = scanning && (back_count < 4'd8) && (in_window != 2'b00);
+
+  clock_gate u_group_front_gate (
+    .clk(clk),
+    .enable(cut_ready | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(group_front_clk)
+  );
+
+  clock_gate u_group_back_gate (
+    .clk(clk),
+    .enable(scan_ready | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(group_back_clk)
+  );
+
+  always_ff @(posedge group_front_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_front <= '0;
+      group_base <= '0;
+    end else if (cut_enable && take_head) begin
+      group_front[cut_count[2:0]] <= head_cluster;
+      group_base <= cut_base;
+      if (take_second) begin
+        group_front[3'(cut_count[2:0] + 3'd1)] <= second_cluster;
+      end
+    end
+  end
+
+  always_ff @(posedge group_back_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_back <= '0;
+    end else begin
+      if (candidate[0] && (slot_first < 4'd8)) begin
+        group_back[slot_first[2:0]] <= entry[0];
+      end
+      if (candidate[1] && (slot_second < 4'd8)) begin
+        group_back[slot_second[2:0]] <= entry[1];
       end
     end
   end

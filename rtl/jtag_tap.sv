@@ -51,6 +51,17 @@ module jtag_tap (
   logic [31:0] dr_shift;
   logic [15:0] status_tck;
   logic        status_request;
+  (* keep *) logic [3:0] version;
+
+  // IDCODE version field
+  // Each bit comes from a tie cell of its own rather than a constant, which
+  // synthesis would fold into the capture logic. A metal-only change can then
+  // set any version by moving a bit's load to a tie cell of the other level.
+  // The four cells give IDCODE_VALUE[31:28].
+  (* keep *) sg13g2_tiehi u_version_tie_0 (.L_HI(version[0]));
+  (* keep *) sg13g2_tielo u_version_tie_1 (.L_LO(version[1]));
+  (* keep *) sg13g2_tielo u_version_tie_2 (.L_LO(version[2]));
+  (* keep *) sg13g2_tielo u_version_tie_3 (.L_LO(version[3]));
 
   // State machine
   always_comb begin
@@ -137,7 +148,7 @@ module jtag_tap (
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IR_IDCODE:       dr_shift <= IDCODE_VALUE;
+        IR_IDCODE:       dr_shift <= {version, IDCODE_VALUE[27:0]};
         IR_MBIST_STATUS: dr_shift <= {16'h0000, status_tck};
         default:         dr_shift <= '0;
       endcase

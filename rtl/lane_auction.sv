@@ -12,6 +12,7 @@
 module lane_auction (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
   input  logic            clear,
   input  logic            fill_write,
   input  logic [7:0]      fill_row,
@@ -75,15 +76,23 @@ module lane_auction (
     end
   end
 
-  // Cost matrix
+  // Cost matrix, clocked only in fill cycles and in reset
   logic [7:0][7:0][9:0] cost;
+  logic                 cost_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_cost_gate (
+    .clk(clk),
+    .enable(fill_write | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(cost_clk)
+  );
+
+  always_ff @(posedge cost_clk or negedge rst_n) begin
     if (!rst_n) begin
       cost <= '0;
     end else begin
       for (int r = 0; r < 8; r++) begin
-        if (fill_write && fill_row[r]) begin
+        if (fill_row[r]) begin
           cost[r] <= fill_cost;
         end
       end

@@ -57,11 +57,24 @@ module match_lane
 
   assign loading = load_start || (state == LOAD);
 
+  // Slot clock
+  // The header, the slots and their flags change only while the lane loads.
+  // The gate is open in reset too, so that they reset at a lane clock edge in
+  // simulation as they did before.
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk(lane_clk),
+    .enable(loading | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(slot_clk)
+  );
+
   // Group header
   // An epsilon of 0 is stored as 1.
   lane_header_t header;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       header <= '0;
     end else if (load_start) begin
@@ -98,22 +111,20 @@ module match_lane
 
   assign front_occupied_next = (load_start ? 8'd0 : front_occupied) | front_written;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       front <= '0;
       back <= '0;
       front_occupied <= '0;
       back_occupied <= '0;
     end else begin
-      if (loading) begin
-        front_occupied <= front_occupied_next;
-        back_occupied <= (load_start ? 8'd0 : back_occupied) | back_written;
-      end
+      front_occupied <= front_occupied_next;
+      back_occupied <= (load_start ? 8'd0 : back_occupied) | back_written;
       for (int port = 0; port < 2; port++) begin
-        if (loading && front_write[port]) begin
+        if (front_write[port]) begin
           front[front_slot[port]] <= front_cluster[port];
         end
-        if (loading && back_write[port]) begin
+        if (back_write[port]) begin
           back[back_slot[port]] <= back_cluster[port];
         end
       end
@@ -168,6 +179,7 @@ module match_lane
   lane_auction u_auction (
     .clk(lane_clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .clear(load_start),
     .fill_write(state == FILL),
     .fill_row(fill_row),

@@ -326,6 +326,7 @@ module ossining_core
   config_regs u_config_regs (
     .clk(clk_core),
     .rst_n(rst_core_func_n),
+    .test_enable(scan_enable),
     .config_write(config_write),
     .config_read(config_read),
     .config_address(config_address),
@@ -346,6 +347,7 @@ module ossining_core
   status_regs u_status_regs (
     .clk(clk_core),
     .rst_n(rst_core_func_n),
+    .test_enable(scan_enable),
     .front_drop_order(front_drop_order),
     .back_drop_order(back_drop_order),
     .front_drop_full(front_drop_full),
@@ -395,6 +397,7 @@ module ossining_core
   group_dispatch u_group_dispatch (
     .clk(clk_core),
     .rst_n(rst_core_func_n),
+    .test_enable(scan_enable),
     .match_valid(match_valid),
     .match_front_slot(match_front_slot),
     .match_back_slot(match_back_slot),
@@ -456,6 +459,7 @@ module ossining_core
   overlap_crossbar u_overlap_crossbar (
     .clk(clk_core),
     .rst_n(rst_core_func_n),
+    .test_enable(scan_enable),
     .front_write(front_bank_write),
     .front_write_address(front_bank_address),
     .front_write_data(front_bank_data),

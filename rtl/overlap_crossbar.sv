@@ -8,6 +8,7 @@ module overlap_crossbar
 (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_enable,
   // Writer requests, which win the bank port
   input  logic [3:0]    front_write,
   input  logic [8:0]    front_write_address,
@@ -125,13 +126,52 @@ module overlap_crossbar
   // Bank read registers
   // Read data goes straight from the macro into these registers, with no
   // enable or select on the way, because the macro leaves little of the cycle.
-  logic [7:0][63:0] bank_data;
+  // A macro's output changes only at a read and holds until the next one, so
+  // each side's registers are clocked only in the cycle after one of its banks
+  // was read. The read flags reset to ones, so the first edge after a reset
+  // takes the outputs as an ungated register would. The gates are open in
+  // reset too, because in simulation a flop whose asynchronous reset is low
+  // from time zero takes the reset only at a clock edge.
+  logic [7:0]       bank_was_read;
+  logic [1:0]       read_data_clk;
+  logic [3:0][63:0] front_bank_data;
+  logic [3:0][63:0] back_bank_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bank_data <= '0;
+      bank_was_read <= '1;
     end else begin
-      bank_data <= bank_dout;
+      bank_was_read <= bank_ren;
+    end
+  end
+
+  clock_gate u_front_read_gate (
+    .clk(clk),
+    .enable((|bank_was_read[3:0]) | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(read_data_clk[0])
+  );
+
+  clock_gate u_back_read_gate (
+    .clk(clk),
+    .enable((|bank_was_read[7:4]) | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(read_data_clk[1])
+  );
+
+  always_ff @(posedge read_data_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      front_bank_data <= '0;
+    end else begin
+      front_bank_data <= bank_dout[3:0];
+    end
+  end
+
+  always_ff @(posedge read_data_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      back_bank_data <= '0;
+    end else begin
+      back_bank_data <= bank_dout[7:4];
     end
   end
 
@@ -158,12 +198,12 @@ module overlap_crossbar
   end
 
   assign front_read_valid = front_valid[2];
-  assign front_read_data = bank_data[front_quarter[2]];
+  assign front_read_data = front_bank_data[front_quarter[2]];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       back_read_valid[b] = back_valid[b][2];
-      back_read_data[b] = bank_data[4 + b + 2 * int'(back_quarter_high[b][2])];
+      back_read_data[b] = back_bank_data[b + 2 * int'(back_quarter_high[b][2])];
     end
   end
 

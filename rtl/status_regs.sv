@@ -2,6 +2,7 @@
 module status_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        front_drop_order,
   input  logic        back_drop_order,
   input  logic        front_drop_full,
@@ -38,8 +39,18 @@ module status_regs (
     front_drop_order
   };
 
+  // Counter clock, open in reset too so that the counters reset in simulation
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(clear | (|event_pulse) | !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(count_clk)
+  );
+
   // A clear wins over an event in its cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else begin

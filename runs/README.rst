@@ -236,3 +236,9 @@ that replaced them and the clips, sign-off and record runs on its GDS, with
 ``bondpad.png`` (one north pad between its I/O cell and the seal ring,
 ``make runs/bondpad.png``) and ``bondpad_kit.png`` (the same window of the
 release 1.0 GDS with the kit's pad).
+
+``018_clock_gating.rst`` records the hold share of every register group on
+the workload, on the RTL of release 1.1 and on the gated RTL
+(``reports/hold_share_release_1.1.txt`` and ``reports/hold_share_gated.txt``,
+both written by ``scripts/hold_share.py``), the 15 register clock gates
+chosen from it, and the function checks and synthesis of the gated RTL.

@@ -3,6 +3,7 @@
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "build/chip/placed.odb"}]
 set chain_file [expr {[info exists ::env(CHECK_CHAINS)] ? $::env(CHECK_CHAINS) : "build/chip/scan_chains.txt"}]
 set limits_file [expr {[info exists ::env(CHECK_LIMITS)] ? $::env(CHECK_LIMITS) : "signoff/ossining_chip.limits.toml"}]
+source [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "flow"}]/units.tcl
 
 read_db $odb_file
 set block [ord::get_db_block]
@@ -34,6 +35,7 @@ foreach inst [$block getInsts] {
       lappend macros $inst
       set macro_area [expr {$macro_area + $area}]
     }
+    CORE_SPACER {}
     CORE* {
       lappend cells $inst
       set cell_area [expr {$cell_area + $area}]
@@ -391,6 +393,12 @@ lappend notes "chains $lengths"
 set left_out 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
+  if {[regexp {^spare_[0-9]+_} [$inst getName]]} {
+    if {[dict exists $on_chain [$inst getName]]} {
+      fail "spare flop [$inst getName] is on chain"
+    }
+    continue
+  }
   if {[string match sg13g2_sdfrbp* $master] && ![dict exists $on_chain [$inst getName]]} {
     fail "scan flop [$inst getName] is on no chain"
   }
@@ -402,6 +410,90 @@ foreach inst $cells {
   }
 }
 lappend notes "$left_out TAP flops without scan"
+
+# Lane fences at 70% of their rows at most, so that later repair and ECO
+# buffers find room beside their drivers
+lassign [box_utilization $block [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]] rest_cells rest_rows
+set lane 0
+foreach box [lane_fences $block] {
+  lassign [box_utilization $block $box] fence_cells fence_rows
+  set rest_cells [expr {$rest_cells - $fence_cells}]
+  set rest_rows [expr {$rest_rows - $fence_rows}]
+  set fence_utilization [expr {100.0 * $fence_cells / $fence_rows}]
+  lappend notes [format "lane %d fence %.0f x %.0f um, %.1f%% of its rows" $lane \
+    [um [expr {[lindex $box 2] - [lindex $box 0]}]] [um [expr {[lindex $box 3] - [lindex $box 1]}]] $fence_utilization]
+  if {$fence_utilization > 70.0} {
+    fail [format "lane %d fence at %.1f%% of its rows, above 70%%" $lane $fence_utilization]
+  }
+  incr lane
+}
+lappend notes [format "rest of the core %.1f%% of its rows" [expr {100.0 * $rest_cells / $rest_rows}]]
+
+# Spare cells: about 1% of the cells, in every lane fence, every input on
+# a tie cell, every output open, and all but the flops dont_touch
+set spare_cells 0
+set spare_ties 0
+set spare_groups {}
+foreach inst $cells {
+  if {![regexp {^(spare_[0-9]+)_} [$inst getName] -> group]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set box [$inst getBBox]
+  dict set spare_groups $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {![string match sg13g2_sdf* $master] && ![$inst isDoNotTouch]} {
+    fail "spare cell [$inst getName] is not dont_touch"
+  }
+  if {[string match sg13g2_tie* $master]} {
+    incr spare_ties
+    continue
+  }
+  incr spare_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [$inst getName]/[[$iterm getMTerm] getName]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL"} {
+        fail "spare output $pin drives [$net getName]"
+      }
+      continue
+    }
+    set driver none
+    if {$net ne "NULL"} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[[$other getInst] getMaster] getName]
+        }
+      }
+    }
+    if {![string match sg13g2_tie* $driver]} {
+      fail "spare input $pin is driven by $driver, not a tie cell"
+    }
+  }
+}
+set spare_share [expr {100.0 * $spare_cells / ([llength $cells] - $spare_cells - $spare_ties)}]
+lappend notes [format "%d spare cells in %d groups, %.2f%% of the other cells" $spare_cells [dict size $spare_groups] $spare_share]
+if {$spare_share < 0.8} {
+  fail [format "spare cells are %.2f%% of the cells, planned about 1%%" $spare_share]
+}
+set lane 0
+foreach box [lane_fences $block] {
+  lassign $box x0 y0 x1 y1
+  set inside 0
+  dict for {group point} $spare_groups {
+    lassign $point x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      incr inside
+    }
+  }
+  if {$inside == 0} {
+    fail "lane $lane fence holds no spare group"
+  }
+  incr lane
+}
 
 puts [join $notes "\n"]
 if {[llength $failures] > 0} {

@@ -10,6 +10,7 @@ module dispatch_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_enable = 1'b0;
 
   always #(CORE_HALF) clk = !clk;
 
@@ -692,6 +693,69 @@ module dispatch_tb;
     end
   end
 
+  // Clock gates
+  // Each gated clock must pass exactly the core edges that end a cycle in
+  // which its registers may load, and every edge while test_enable is high.
+  // The group stages are COLLECT 0, SCAN 1 and LOAD 2.
+  localparam int GATES = 7;
+  localparam string GATE_NAMES [GATES] = '{"front queue", "bus 0 buffer", "bus 1 buffer", "group front", "group back",
+                                            "front read register", "back read register"};
+
+  logic [GATES-1:0] gate_clock;
+  logic [GATES-1:0] gate_expected;
+  logic [7:0]       read_before;
+  int               gate_mismatches [GATES];
+  int               gate_loads [GATES];
+  int               gate_holds [GATES];
+
+  // Bank reads in the cycle before, all set in the first cycle after a reset
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_before <= '1;
+    end else begin
+      read_before <= bank_ren;
+    end
+  end
+
+  assign gate_clock[0] = u_dispatch.queue_clk;
+  assign gate_clock[1] = u_dispatch.g_bus_buffer[0].buffer_clk;
+  assign gate_clock[2] = u_dispatch.g_bus_buffer[1].buffer_clk;
+  assign gate_clock[3] = u_dispatch.group_front_clk;
+  assign gate_clock[4] = u_dispatch.group_back_clk;
+  assign gate_clock[5] = u_crossbar.read_data_clk[0];
+  assign gate_clock[6] = u_crossbar.read_data_clk[1];
+
+  // Front words that the dispatcher still wants, outside a frame start
+  assign gate_expected[0] = front_read_valid && (u_dispatch.front_stale == 3'd0) && !(match_valid && match_ready);
+  // Back words that the dispatcher still wants, per bus
+  assign gate_expected[1] = back_read_valid[0] && (u_dispatch.bus_stale[0] == 3'd0);
+  assign gate_expected[2] = back_read_valid[1] && (u_dispatch.bus_stale[1] == 3'd0);
+  // A cluster at hand while the group collects or ends its load
+  assign gate_expected[3] = u_dispatch.frame_active && (u_dispatch.front_count != 3'd0)
+                            && ((u_dispatch.group_stage == 2'd0)
+                                || ((u_dispatch.group_stage == 2'd2) && ({u_dispatch.load_step, 1'b0} + 4'd2 >= u_dispatch.group_count)
+                                    && ({u_dispatch.load_step, 1'b0} + 4'd2 >= u_dispatch.back_count)));
+  // A scanned entry inside the window while back slots are left
+  assign gate_expected[4] = (u_dispatch.group_stage == 2'd1) && !u_dispatch.window_empty && (u_dispatch.back_count < 4'd8)
+                            && ((u_dispatch.entry_valid & ~u_dispatch.entry_below & ~u_dispatch.entry_above) != 2'b00);
+  // A read of one of the side's banks in the cycle before
+  assign gate_expected[5] = read_before[3:0] != 4'd0;
+  assign gate_expected[6] = read_before[7:4] != 4'd0;
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_gate_check
+    gate_check #(
+      .NAME(GATE_NAMES[gate])
+    ) u_check (
+      .clk(clk),
+      .rst_n(rst_n),
+      .gated_clk(gate_clock[gate]),
+      .expected(gate_expected[gate] || test_enable),
+      .mismatches(gate_mismatches[gate]),
+      .loads(gate_loads[gate]),
+      .holds(gate_holds[gate])
+    );
+  end
+
   // Scenarios
   localparam int SET_DIRECTED = 0;
   localparam int SET_RANDOM = 1;
@@ -895,6 +959,12 @@ module dispatch_tb;
 
     repeat (1100) @(posedge clk);
 
+    // Scan enable opens every gate
+    test_enable <= 1'b1;
+    repeat (20) @(posedge clk);
+    test_enable <= 1'b0;
+    repeat (5) @(posedge clk);
+
     if (loaded_frame != frames) begin
       fail($sformatf("only %0d of %0d frames loaded, dispatcher stuck", loaded_frame, frames));
     end
@@ -919,6 +989,14 @@ module dispatch_tb;
     report_set(SET_RANDOM, "random");
     if (full_loads != 0) begin
       $display("FIGURE full_group_load_cycles %0.2f (%0d groups of 8 and 8)", real'(full_load_cycles) / real'(full_loads), full_loads);
+    end
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      $display("%s clock: %0d loading and %0d holding edges checked, %0d wrong", GATE_NAMES[gate], gate_loads[gate], gate_holds[gate], gate_mismatches[gate]);
+      errors += gate_mismatches[gate];
+      if ((gate_loads[gate] < 20) || (gate_holds[gate] < 20)) begin
+        fail($sformatf("%s clock: too few edges of one kind checked", GATE_NAMES[gate]));
+      end
     end
 
     if (errors == 0) begin

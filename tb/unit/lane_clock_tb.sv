@@ -1,4 +1,4 @@
-// Unit testbench of the lane clock gate
+// Unit testbench of the lane clock gate and the slot and cost gates behind it
 `timescale 1ns / 1ps
 
 module lane_clock_tb;
@@ -7,6 +7,8 @@ module lane_clock_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic test_enable = 1'b0;
+
+  localparam int GROUPS = 400;
 
   always #4.158 clk = !clk;
 
@@ -86,55 +88,152 @@ module lane_clock_tb;
     end
   end
 
-  // One group: two fronts and two backs that pair
+  // Slot and cost clocks
+  // The slot clock passes the edges that end the cycles from load_start to
+  // load_end. The cost clock passes one edge for each occupied front slot, in
+  // the cycles right after load_end, as the fill takes one row a cycle.
+  logic loading;
+  logic in_load = 1'b0;
+  int   group_rows = 0;
+  int   fill_left = 0;
+  int   slot_mismatches;
+  int   slot_loads;
+  int   slot_holds;
+  int   cost_mismatches;
+  int   cost_loads;
+  int   cost_holds;
+
+  assign loading = load_start || in_load;
+
+  always @(posedge clk) begin
+    if (load_end) begin
+      in_load <= 1'b0;
+      fill_left <= group_rows;
+    end else begin
+      if (load_start) begin
+        in_load <= 1'b1;
+      end
+      if (fill_left > 0) begin
+        fill_left <= fill_left - 1;
+      end
+    end
+  end
+
+  gate_check #(
+    .NAME("slot")
+  ) u_slot_check (
+    .clk(clk),
+    .rst_n(rst_n),
+    .gated_clk(dut.slot_clk),
+    .expected(loading || test_enable),
+    .mismatches(slot_mismatches),
+    .loads(slot_loads),
+    .holds(slot_holds)
+  );
+
+  gate_check #(
+    .NAME("cost")
+  ) u_cost_check (
+    .clk(clk),
+    .rst_n(rst_n),
+    .gated_clk(dut.u_auction.cost_clk),
+    .expected((fill_left > 0) || test_enable),
+    .mismatches(cost_mismatches),
+    .loads(cost_loads),
+    .holds(cost_holds)
+  );
+
+  // Inputs change 1 ns after the rising edge, so the gated clocks' delta
+  // cycles cannot race the bench
+  task automatic after_edge();
+    @(posedge clk);
+    #1;
+  endtask
+
+  function automatic lane_cluster_t random_cluster();
+    return {12'(160 + $urandom_range(24)), 9'($urandom_range(511)), 10'(20 + $urandom_range(4))};
+  endfunction
+
+  // One group of random occupancy, loaded up to two slots a side per cycle
+  // with random gaps, then drained with the point port ready at random. The
+  // load bus keeps changing while the lane works, which the slots must ignore.
   task automatic load_group(input int points_ready_percent);
-    @(posedge clk);
+    int fronts[$];
+    int backs[$];
+    for (int s = 0; s < 8; s++) begin
+      if ($urandom_range(99) < 60) fronts.push_back(s);
+      if ($urandom_range(99) < 60) backs.push_back(s);
+    end
+    fronts.shuffle();
+    backs.shuffle();
+    group_rows = fronts.size();
+
     load_start <= 1'b1;
-    load_header <= '{tag: 2'd1, cost_cut: 10'd200, epsilon: 4'd1, time_window: 10'd4,
-                     offset_low: -8'sd4, offset_high: 8'sd4, stereo_scale: 8'd64,
-                     region_base: 10'd40, width_code: 2'd0, multi_group: 1'b0};
-    front_write <= 2'b11;
-    front_slot <= {3'd1, 3'd0};
-    front_cluster <= {31'({12'd170, 9'd100, 10'd20}), 31'({12'd162, 9'd60, 10'd20})};
-    back_write <= 2'b11;
-    back_slot <= {3'd1, 3'd0};
-    back_cluster <= {31'({12'd172, 9'd102, 10'd21}), 31'({12'd160, 9'd58, 10'd20})};
-    load_end <= 1'b1;
-    @(posedge clk);
-    load_start <= 1'b0;
+    load_header <= '{tag: 2'($urandom), cost_cut: 10'(100 + $urandom_range(300)), epsilon: 4'($urandom),
+                     time_window: 10'($urandom_range(4)), offset_low: -8'sd4, offset_high: 8'sd4,
+                     stereo_scale: 8'd64, region_base: 10'd40, width_code: 2'd0, multi_group: 1'b0};
+    do begin
+      for (int port = 0; port < 2; port++) begin
+        front_write[port] <= 1'b0;
+        back_write[port] <= 1'b0;
+        if ((fronts.size() > 0) && ($urandom_range(99) < 80)) begin
+          front_write[port] <= 1'b1;
+          front_slot[port] <= 3'(fronts.pop_front());
+        end
+        front_cluster[port] <= random_cluster();
+        if ((backs.size() > 0) && ($urandom_range(99) < 80)) begin
+          back_write[port] <= 1'b1;
+          back_slot[port] <= 3'(backs.pop_front());
+        end
+        back_cluster[port] <= random_cluster();
+      end
+      load_end <= (fronts.size() == 0) && (backs.size() == 0);
+      after_edge();
+      load_start <= 1'b0;
+      load_header <= '0;
+    end while (!load_end);
     front_write <= '0;
     back_write <= '0;
     load_end <= 1'b0;
-    @(posedge clk);
-    while (busy !== 1'b0 || point_valid) begin
-      @(posedge clk);
+
+    while (busy || point_valid) begin
       point_ready <= ($urandom % 100) < points_ready_percent;
+      front_cluster <= {random_cluster(), random_cluster()};
+      back_cluster <= {random_cluster(), random_cluster()};
+      after_edge();
     end
     point_ready <= 1'b0;
   endtask
 
   initial begin
-    repeat (3) @(posedge clk);
+    repeat (3) after_edge();
     rst_n <= 1'b1;
 
     // idle after reset
-    repeat (50) @(posedge clk);
+    repeat (50) after_edge();
 
     // groups with the point port ready at once and held back
-    load_group(100);
-    repeat (50) @(posedge clk);
-    load_group(20);
-    repeat (50) @(posedge clk);
+    for (int group = 0; group < GROUPS; group++) begin
+      load_group((group % 2 == 0) ? 100 : 20);
+      repeat ($urandom_range(3)) after_edge();
+    end
+    repeat (50) after_edge();
 
-    // test_enable runs the clock while idle
+    // test_enable runs every clock while idle
     test_enable <= 1'b1;
-    repeat (20) @(posedge clk);
+    repeat (20) after_edge();
     test_enable <= 1'b0;
-    repeat (20) @(posedge clk);
+    repeat (20) after_edge();
 
     $display("%0d busy and %0d idle cycles checked, %0d lane clock edges", busy_cycles, idle_cycles, lane_edges);
+    $display("slot clock: %0d loading and %0d holding edges checked, %0d wrong", slot_loads, slot_holds, slot_mismatches);
+    $display("cost clock: %0d loading and %0d holding edges checked, %0d wrong", cost_loads, cost_holds, cost_mismatches);
+    errors += slot_mismatches + cost_mismatches;
     if (busy_cycles < 10 || idle_cycles < 100) begin
       fail("too few cycles checked");
+    end
+    if ((slot_loads < 100) || (slot_holds < 100) || (cost_loads < 100) || (cost_holds < 100)) begin
+      fail("too few slot or cost clock edges of one kind checked");
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -6,6 +6,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -15,7 +16,8 @@ if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps \
   -Wno-PINCONNECTEMPTY -Wno-INITIALDLY -Wno-SYNCASYNCNET -Wno-BLKSEQ -Wno-PROCASSINIT -Wno-ZERODLY \
   --top-module bist_status_tb --Mdir "$work/obj" -o bist_status_tb \
   "$root/tb/unit/bist_status_tb.sv" "$rtl/reset_sync.sv" "$rtl/sync_2ff.sv" "$rtl/reset_ctrl.sv" \
-  "$rtl/mbist_controller.sv" "$rtl/jtag_tap.sv" > "$work/build.log" 2>&1; then
+  "$rtl/mbist_controller.sv" "$rtl/jtag_tap.sv" \
+  -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" > "$work/build.log" 2>&1; then
   grep -m 20 '%Error' "$work/build.log" || tail -n 20 "$work/build.log"
   echo "BENCH FAIL"
   exit 1

@@ -2,15 +2,19 @@
 # Build and run the frame_control and dispatch unit testbenches with Verilator.
 #
 #   tb/unit/run_dispatch_tb.sh [bench ...]     benches: frame_control dispatch
+#   BUILD_DIR overrides the build folder, and RTL_DIR points the benches at
+#   another copy of rtl/.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-build=build/dispatch
+build=${BUILD_DIR:-build/dispatch}
+rtl=${RTL_DIR:-rtl}
 mkdir -p "$build"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
@@ -21,13 +25,14 @@ status=0
 for bench in "${benches[@]}"; do
   case $bench in
     frame_control)
-      sources=(rtl/frame_control.sv)
+      sources=("$rtl"/frame_control.sv)
       ;;
     dispatch)
       sources=(
-        rtl/ossining_pkg.sv rtl/group_dispatch.sv rtl/overlap_crossbar.sv rtl/sram_1p512x64.sv
+        "$rtl"/ossining_pkg.sv "$rtl"/clock_gate.sv "$rtl"/group_dispatch.sv "$rtl"/overlap_crossbar.sv "$rtl"/sram_1p512x64.sv
         "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
         "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+        tb/unit/gate_check.sv
       )
       ;;
     *)
@@ -42,12 +47,13 @@ for bench in "${benches[@]}"; do
     -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
     -Wno-PINCONNECTEMPTY -Wno-INITIALDLY -Wno-SYNCASYNCNET -Wno-BLKSEQ -Wno-PROCASSINIT +define+FUNCTIONAL \
     --top-module "${bench}_tb" --Mdir "$obj" -o "${bench}_tb" \
+    -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" \
     "${sources[@]}" "tb/unit/${bench}_tb.sv" > "$obj.build.log" 2>&1; then
     grep -m 20 '%Error' "$obj.build.log" || tail -n 20 "$obj.build.log"
     status=1
     continue
   fi
-  grep '%Warning' "$obj.build.log" | grep -v "$sram" || true
+  grep '%Warning' "$obj.build.log" | grep -v "$sram\|$cells" || true
 
   "$obj/${bench}_tb" | tee "$obj.run.log"
   # Verilator's closing report lines start with "- "

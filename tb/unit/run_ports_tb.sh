@@ -2,12 +2,15 @@
 # Build and run the port, writer, collector and lane clock unit testbenches with Verilator.
 #
 #   tb/unit/run_ports_tb.sh [bench ...]     benches: ports writer collector lane_clock
+#   BUILD_DIR overrides the build folder, and RTL_DIR points the benches at
+#   another copy of rtl/.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
-build=build/ports
+build=${BUILD_DIR:-build/ports}
+rtl=${RTL_DIR:-rtl}
 mkdir -p "$build"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -24,23 +27,23 @@ for bench in "${benches[@]}"; do
   case $bench in
     ports)
       sources=(
-        rtl/sync_2ff.sv rtl/clock_mux.sv rtl/sram_2p256x32.sv rtl/sram_2p512x32.sv
-        rtl/cluster_fifo.sv rtl/input_port.sv rtl/point_fifo.sv rtl/output_port.sv
+        "$rtl"/sync_2ff.sv "$rtl"/clock_mux.sv "$rtl"/sram_2p256x32.sv "$rtl"/sram_2p512x32.sv
+        "$rtl"/cluster_fifo.sv "$rtl"/input_port.sv "$rtl"/point_fifo.sv "$rtl"/output_port.sv
         "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
         "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
         "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
       )
       ;;
     writer)
-      sources=(rtl/ossining_pkg.sv rtl/bank_writer.sv rtl/config_regs.sv rtl/status_regs.sv)
+      sources=("$rtl"/ossining_pkg.sv "$rtl"/clock_gate.sv "$rtl"/bank_writer.sv "$rtl"/config_regs.sv "$rtl"/status_regs.sv tb/unit/gate_check.sv)
       ;;
     collector)
-      sources=(rtl/ossining_pkg.sv rtl/output_collector.sv)
+      sources=("$rtl"/ossining_pkg.sv "$rtl"/output_collector.sv)
       ;;
     lane_clock)
       sources=(
-        rtl/ossining_pkg.sv rtl/clock_gate.sv rtl/lane_cost_row.sv rtl/lane_auction.sv
-        rtl/lane_point_builder.sv rtl/match_lane.sv
+        "$rtl"/ossining_pkg.sv "$rtl"/clock_gate.sv "$rtl"/lane_cost_row.sv "$rtl"/lane_auction.sv
+        "$rtl"/lane_point_builder.sv "$rtl"/match_lane.sv tb/unit/gate_check.sv
       )
       ;;
     *)

@@ -8,6 +8,7 @@ module writer_tb;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic test_enable = 1'b0;
 
   always #(CORE_HALF) clk = !clk;
 
@@ -125,6 +126,7 @@ module writer_tb;
   config_regs u_config (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .config_write(config_write[0]),
     .config_read(config_read[0]),
     .config_address(config_address[0]),
@@ -145,6 +147,7 @@ module writer_tb;
   status_regs u_status (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .front_drop_order(drop_order[0]),
     .back_drop_order(drop_order[1]),
     .front_drop_full(drop_full[0]),
@@ -178,6 +181,7 @@ module writer_tb;
   config_regs u_config_direct (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .config_write(direct_write),
     .config_read(1'b0),
     .config_address(direct_address),
@@ -198,6 +202,7 @@ module writer_tb;
   status_regs u_status_direct (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .front_drop_order(1'b0),
     .back_drop_order(1'b0),
     .front_drop_full(1'b0),
@@ -214,6 +219,45 @@ module writer_tb;
     .data(direct_status_data),
     .clear(direct_clear)
   );
+
+  // Clock gates
+  // A settings clock must pass exactly the edges that end a cycle in which a
+  // front frame opens or a configuration word is written, and a counter clock
+  // those that end a cycle with an event or a clear. Both pass every edge
+  // while test_enable is high.
+  localparam int GATES = 4;
+  localparam string GATE_NAMES [GATES] = '{"settings", "counter", "direct settings", "direct counter"};
+
+  logic [GATES-1:0] gate_clock;
+  logic [GATES-1:0] gate_expected;
+  int               gate_mismatches [GATES];
+  int               gate_loads [GATES];
+  int               gate_holds [GATES];
+
+  assign gate_clock[0] = u_config.settings_clk;
+  assign gate_clock[1] = u_status.count_clk;
+  assign gate_clock[2] = u_config_direct.settings_clk;
+  assign gate_clock[3] = u_status_direct.count_clk;
+
+  assign gate_expected[0] = open_pulse[0] || config_write[0];
+  assign gate_expected[1] = status_clear || (drop_order != 2'b00) || (drop_full != 2'b00) || front_unexpected || back_unexpected
+                            || front_freed || back_freed || window_overflow || drop_config[1];
+  assign gate_expected[2] = direct_open || direct_write;
+  assign gate_expected[3] = direct_clear || direct_event;
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_gate_check
+    gate_check #(
+      .NAME(GATE_NAMES[gate])
+    ) u_check (
+      .clk(clk),
+      .rst_n(rst_n),
+      .gated_clk(gate_clock[gate]),
+      .expected(gate_expected[gate] || test_enable),
+      .mismatches(gate_mismatches[gate]),
+      .loads(gate_loads[gate]),
+      .holds(gate_holds[gate])
+    );
+  end
 
   // Word sources
   // A word stays valid until it is taken, as the input FIFO holds it.
@@ -547,6 +591,13 @@ module writer_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
+  // The direct inputs change 1 ns after the rising edge, so the gated
+  // clocks' delta cycles cannot race the bench
+  task automatic after_edge();
+    @(posedge clk);
+    #1;
+  endtask
+
   task automatic wait_idle();
     int limit;
     limit = 0;
@@ -730,20 +781,20 @@ module writer_tb;
     // A write in the cycle of an open lands on the new slot, whose copy is
     // taken before the write
     $display("- write at open");
-    @(posedge clk);
+    after_edge();
     direct_write <= 1'b1;
     direct_address <= 8'h08;
     direct_data <= 16'd77;
-    @(posedge clk);
+    after_edge();
     direct_write <= 1'b1;
     direct_address <= 8'h0D;
     direct_data <= 16'd555;
     direct_open <= 1'b1;
     direct_open_slot <= 1'b1;
-    @(posedge clk);
+    after_edge();
     direct_write <= 1'b0;
     direct_open <= 1'b0;
-    @(posedge clk);
+    after_edge();
     if (direct_settings[0].time_window != 10'd77 || direct_settings[0].cost_cut != 10'd200) begin
       fail("old slot changed by a write at open");
     end
@@ -755,9 +806,9 @@ module writer_tb;
     direct_write <= 1'b1;
     direct_address <= 8'h0F;
     direct_data <= 16'd0;
-    @(posedge clk);
+    after_edge();
     direct_write <= 1'b0;
-    @(posedge clk);
+    after_edge();
     if (direct_lane_enable != '1) begin
       fail($sformatf("lane enable %b after writing zero", direct_lane_enable));
     end
@@ -766,28 +817,42 @@ module writer_tb;
     $display("- counters");
     direct_status_address <= 8'h18;
     direct_event <= 1'b1;
-    wait_cycles(65540);
+    repeat (65540) after_edge();
     direct_event <= 1'b0;
-    @(posedge clk);
-    @(posedge clk);
+    after_edge();
+    after_edge();
     if (direct_status_data != 16'hFFFF) begin
       fail($sformatf("counter at %04h after 65540 events", direct_status_data));
     end
     direct_event <= 1'b1;
     direct_clear <= 1'b1;
-    @(posedge clk);
+    after_edge();
     direct_event <= 1'b1;
     direct_clear <= 1'b0;
-    @(posedge clk);
+    after_edge();
     direct_event <= 1'b0;
-    @(posedge clk);
+    after_edge();
     if (direct_status_data != 16'd1) begin
       fail($sformatf("counter at %04h after a clear and one event", direct_status_data));
     end
     direct_status_address <= 8'h17;
-    @(posedge clk);
+    after_edge();
     if (direct_status_data != 16'd0) begin
       fail("event counted at another address");
+    end
+
+    // Scan enable opens every gate
+    test_enable <= 1'b1;
+    repeat (20) @(posedge clk);
+    test_enable <= 1'b0;
+    repeat (5) @(posedge clk);
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      $display("%s clock: %0d loading and %0d holding edges checked, %0d wrong", GATE_NAMES[gate], gate_loads[gate], gate_holds[gate], gate_mismatches[gate]);
+      errors += gate_mismatches[gate];
+      if ((gate_loads[gate] < 20) || (gate_holds[gate] < 20)) begin
+        fail($sformatf("%s clock: too few edges of one kind checked", GATE_NAMES[gate]));
+      end
     end
 
     if (errors == 0) begin

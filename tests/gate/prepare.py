@@ -194,7 +194,8 @@ def chains(args):
     if sorted(headers) != list(range(8)):
         fail(f"{args.chains} lists chains {sorted(headers)}, expected 0 to 7")
 
-    scan_flops = len(re.findall(r"^\s*sg13g2_sdfrbp\w*\s", read(args.netlist), flags=re.M))
+    # Spare flops stay off the chains
+    scan_flops = len(re.findall(r"^\s*sg13g2_sdfrbp\w*\s+(?!spare_\d+_)\S", read(args.netlist), flags=re.M))
     listed = sum(headers[chain][2] for chain in headers)
     if scan_flops != listed:
         fail(f"the netlist holds {scan_flops} scan flops and {args.chains} lists {listed}")
