@@ -337,6 +337,17 @@ handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(foreach corner,$(HANDOFF_CO
 	bash scripts/handoff_manifest.sh $(HANDOFF) $(SIGNOFF_REPORT) $(HANDOFF_VIEWS)
 
 
+# Power by group and unit from a sign-off run's power inputs
+SIGNOFF_RUN ?= build/signoff/ossining_chip
+POWER_GROUPS ?= build/power_groups
+POWER_GROUPS_ENV = SIGNOFF_RUN=$(SIGNOFF_RUN) POWER_GROUPS_DIR=$(POWER_GROUPS)
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(POWER_GROUPS)
+	$(POWER_GROUPS_ENV) openroad -no_init -no_splash -threads 4 -exit scripts/power_groups.tcl 2>&1 | tee $(POWER_GROUPS)/session.log
+	$(POWER_GROUPS_ENV) python3 scripts/power_groups.py
+
 # Power of a stage database on the workload activity of the last sign-off run
 POWER_STAGE ?= cts
 SIGNOFF_ACTIVITY ?= build/signoff/ossining_chip/activity/activity.tcl

@@ -387,3 +387,88 @@ epsilon. The gate-level scan and BIST simulations, the top-level runs other
 than the four above, and the rule statistics at 10,000 groups a set were
 not run either. At 2,000 groups a set those statistics agree with the
 reference model page within their sampling spread.
+
+Review of release 1.1
+=====================
+
+Release 1.1 was reviewed as signed off (record run of commit d80e66e).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - R1.1-1
+     - medium
+     - ``scripts/ir_shift.tcl`` and the README held scan shift to 5% of
+       static drop, where the specification gives 2% per rail in scan shift
+       too. The 0.70% measured passes either limit.
+     - Hold the check to 2%.
+     - The check passes at 0.70% on the release 1.1 database and fails with
+       the limit lowered to 0.5% (``runs/reports/ir_shift_limit_2pct.txt``).
+       Closed.
+   * - R1.1-2
+     - medium
+     - The late ECO pass's one buffer was legalized 36 um from its driver in
+       lane 0, and setup closed at +6.4 ps. The finding gave the lane
+       fences 86% local utilization.
+     - Size the fences for about 70% within the frozen core.
+     - Measured as the lane's cells over the fence's rows, the fences of
+       release 1.1 held 50.8, 59.9 and 50.1% after placement. The 86.1% was
+       the whole core's summary line, which counted filler cells (R1.1-4).
+       The dense spots (0.88 to 0.92 in 40 um windows) follow the placer's
+       density target of 0.59, which fills every fence alike, so a fence
+       cannot be sized to a utilization of its own. The middle fence was the
+       smallest, and it is now widened so that the three have equal rows
+       (54.1, 55.0 and 53.6%, run record "Spare cells, IDCODE ties and lane
+       fences"). Whether the late ECO pass still finds room beside its
+       driver is seen only in the routed release 1.2. Open.
+   * - R1.1-3
+     - medium
+     - Release 1.1 has no spare cells, so no metal-only change is possible,
+       and the IDCODE version is folded into logic.
+     - Spare gates and flops, about 1% of the cells, over the core and in
+       each lane, with tied inputs and open outputs, off the chains. IDCODE
+       version bits from tie cells.
+     - 101 groups of 909 spare cells (0.90%) on a 170 um grid, 20 groups in
+       each lane, held by ``scripts/check_placed.tcl``; the version bits come
+       from four tie cells, and the TAP unit testbench fails with one of the
+       other level. Placed and through the clock tree only; the routed state
+       comes with the release 1.2 run. Open.
+   * - R1.1-4
+     - low
+     - The global-route summary gave 86.1% utilization from 3.0 mm2 of cell
+       area, where the core's standard cells and macros make 59.8%.
+     - Count only core cells and macros.
+     - ``flow/timing.tcl`` leaves fill out and reports it and the pad ring on
+       lines of their own: 59.7% at global route on the release 1.1
+       database. Closed.
+   * - R1.1-5
+     - low
+     - The hand-off LEF pins cover the whole bond pad cell, exit metal
+       included, while the pinout gives the opening centre 3.75 um further
+       out.
+     - Make the pin the opening, or say which one a bond lands on.
+     - The integration notes (Bonding) say that a bond lands on the
+       passivation opening, whose centre the pinout gives. Closed.
+   * - R1.1-6
+     - low
+     - Mutants 14, 24 and 26 survived release 1.1's draw.
+     - None to the design or the draw. The top-level testbench is locked.
+     - The register clock gates moved the draw: 28 of 30 and 18 of 20 are
+       caught. Mutant 25 is caught by the ports unit testbench and 108 by
+       the lane testbench. Mutants 30 and 101 change only states that no
+       legal input reaches, and no test catches them
+       (``runs/reports/signoff_function_clock_gates.txt``). Listed.
+   * - R1.1-7
+     - low
+     - The README estimated about 4 hours for the flow from an empty
+       ``build/`` and said it had not been timed.
+     - Give a timed run of the release.
+     - Release 1.1 took 2 h 46 min to GDS and 3 h 36 min with the checks
+       from an empty ``build/`` (make signoff on a clean checkout of commit
+       b9f52a0). The release 1.2 run is not yet timed. Open.

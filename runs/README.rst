@@ -237,6 +237,13 @@ that replaced them and the clips, sign-off and record runs on its GDS, with
 ``make runs/bondpad.png``) and ``bondpad_kit.png`` (the same window of the
 release 1.0 GDS with the kit's pad).
 
+``017_power_by_group.rst`` records the power of the release 1.1 database on
+the sign-off workload by group, by unit, over the clock tree and by register
+group, with each register's clock pin apart from its data
+(``reports/power_groups_release_1.1.txt``, written by
+``scripts/power_groups.tcl`` and ``scripts/power_groups.py``), and the
+measurement failing on broken inputs.
+
 ``018_clock_gating.rst`` records the hold share of every register group on
 the workload, on the RTL of release 1.1 and on the gated RTL
 (``reports/hold_share_release_1.1.txt`` and ``reports/hold_share_gated.txt``,
