@@ -837,7 +837,7 @@ The changes made since the freeze are listed below.
        rising-edge updates) and captures ``MBIST_STATUS`` by the shortest path
        after Update-IR.
    * - register clock gates (Clocking)
-     - Release 1.1 drew 105.5 mW at typical on the workload, 32.3 mW of it in
+     - Release 1.1 drew 105.5 mW at typical on the workload, 29.1 mW of it in
        the clock pins of its flops, and only the idle lanes were gated. On
        the workload, register groups of 5,639 flops held their value at 85%
        to 100% of their clock edges (Register clock gates, below).
@@ -1040,8 +1040,8 @@ Register clock gates
 --------------------
 
 Release 1.1 drew 105.5 mW at typical on the workload run (sign-off power,
-record run of commit d80e66e). 32.3 mW of it went to the clock pins of the
-flops, about 3 uW a flop at 120 MHz, and only the idle lanes were gated. To
+record run of commit d80e66e). 29.1 mW of it went to the clock pins of the
+flops (make power-groups), about 2.8 uW a flop at 120 MHz, and only the idle lanes were gated. To
 find the flops that a gate would spare, we measured how often each register
 group holds with ``scripts/hold_share.py``. The script lists every register
 variable of every module instance with Yosys and traces its clock to a pad

@@ -3,7 +3,7 @@ Clock gating of register groups
 ================================
 
 Release 1.1 draws 105.5 mW at typical on the workload run (sign-off power,
-record run of commit d80e66e). 32.3 mW of it is the clock pins of the flops,
+record run of commit d80e66e). 29.1 mW of it is the clock pins of the flops (make power-groups),
 nearly all ``sg13g2_sdfrbpq_1`` internal power at about 3 uW a flop, and the
 only gates are the three lanes' idle gates. Every other register takes every
 ``clk_core`` edge and holds through a multiplexer. This run measured which
