@@ -1,0 +1,141 @@
+===============================
+Clock tree of small buffers
+===============================
+
+The clock network of release 1.1 drew 44.1 mW of the 105.5 mW of sign-off
+power (record "Power by group and unit"), 42.4 mW of it in 2,556
+``sg13g2_buf_16``. Every level of the ``clk_core`` tree was a buf_16, the
+leaves included, where a leaf drives about six flops within 60 um.
+
+Cause
+=====
+
+The tree builder names its choices at the top of the stage's log:
+
+::
+
+   [INFO CTS-0050] Root buffer is sg13g2_buf_16.
+   [INFO CTS-0051] Sink buffer is sg13g2_buf_16.
+   [INFO CTS-0049] Characterization buffer is sg13g2_buf_16.
+
+``flow/cts.tcl`` passed ``-buf_list {sg13g2_buf_4 sg13g2_buf_8
+sg13g2_buf_16}`` and named neither a sink nor a tree buffer. The builder
+then picks both itself, derating each buffer's capacitance limit by
+``-sink_buffer_max_cap_derate``, whose default favours the strongest
+buffer, so it took buf_16 for the leaves and for every level of the
+H-tree. The clustering (8 sinks within 60 um), the slew target and
+``repair_clock_nets`` were not the cause, and no later stage resized a
+clock buffer: the database after global routing and the final one hold
+the same 2,530 tree buffers as the clock tree stage. Our own branches for
+the SRAM taps and the south output registers added 84 buf_8 leaves and 110
+buf_16 repeaters and levels.
+
+Change
+======
+
+The tree now names its buffers. Leaves are buf_2, the H-tree levels buf_8
+at 100 um, and the root stays a buf_16. Three corrections follow the build:
+
+* The ``clk_io`` tree keeps buf_16 on its trunk and gets buf_8 leaves,
+  because the south outputs leave no room for a slower I/O tree (3.5 ns
+  from the pad). With buf_2 leaves and buf_4 levels its insertion was
+  4.25 ns.
+* The builder drives the level above the leaves of each gated tree with
+  its root buffer (``clkbuf_*_f_*``, 128 buf_16 each driving five leaf
+  buffers nearby). These become buf_8.
+* A leaf whose register pins see over 140 ps at slow becomes a buf_4. On
+  the release 1.1 placement 62 of 1,524 leaves were sized up. At 120 ps
+  the rule took 952.
+
+Our own branches use buf_4 leaves, buf_8 levels and buf_8 repeaters, except
+the south output branch, whose repeaters stand 600 um apart and stay buf_16.
+
+Trials
+======
+
+Each variant ran the clock tree stage on the placed database of release 1.1
+(``flow/cts.tcl`` with the buffers changed, outside make, 2 threads). Power
+is ``make power-estimate`` on the tree before hold repair: placement
+parasitics, typical corner, with the activity of the record run's workload
+on every register and logic pin the two databases share. On the release
+1.1 tree it gives 104.5 mW against sign-off's 105.5 mW. Arrivals are the
+median register clock arrival at slow. Slack is the stage's setup WNS at
+slow after its repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - leaves / levels
+     - clock network (mW)
+     - total (mW)
+     - clk_core / clk_io arrival (ns)
+     - clock pin slew at slow
+     - setup WNS (ns)
+   * - release 1.1
+     - buf_16 / buf_16
+     - 41.4
+     - 104.5
+     - 3.447 / 3.418
+     - 67 ps
+     - -0.211
+   * - A
+     - buf_4 / buf_8
+     - 20.5
+     - 82.4
+     - 3.601 / 3.536
+     - 96 ps
+     - -0.707
+   * - B
+     - buf_2 / buf_4
+     - 16.1
+     - 77.6
+     - 4.382 / 4.251
+     - 154 ps, 16 pins over 150
+     - -1.202
+   * - F
+     - buf_2 / buf_8, clk_io buf_16
+     - 19.8
+     - 81.3
+     - 3.612 / 3.402
+     - 153 ps, 16 pins over 150
+     - -0.294
+   * - G
+     - buf_4 / buf_4, clk_io buf_16
+     - 19.9
+     - 81.8
+     - 4.373 / 3.402
+     - 96 ps
+     - -0.290
+   * - I
+     - F with weak leaves and clk_io leaves buf_8
+     - 19.6
+     - 81.1
+     - 3.612 / 3.380
+     - 145 ps
+     - -0.294
+   * - this commit
+     - I with the gated trees' upper level and branch repeaters buf_8
+     - 18.4
+     - 79.9
+     - 3.612 / 3.380
+     - 145 ps
+     - -0.294
+
+In A and B the south output branch also had buf_8 repeaters, and the
+outputs ``sp_data`` missed by 0.7 and 1.2 ns. Buf_4 levels (B, G) cost
+0.8 ns of insertion for 0.1 to 3 mW. In release 1.1 the SRAM taps were
+advanced by 0.43 to 0.50 ns, and with this tree by 0.36 to 0.55 ns (the
+planned 0.5 ns, 0.25 to 1.0 allowed). The south output registers are
+advanced by 0.92 to 1.12 ns, against 1.00 to 1.20 ns before.
+
+Not yet judged
+==============
+
+These figures are placement estimates on the release 1.1 netlist. The
+routed clock pin slew, the ``clk_io`` insertion after extraction and the
+hold buffers come from the release 1.2 run, which also carries the
+register clock gates (record "Register clock gates") and the spare cells.
+The failed attempt to build the ``clk_io`` tree in a second call of the
+tree builder (``CTS-0065``, characterization out of range in the second
+call) is why the I/O tree is resized after one build instead.
