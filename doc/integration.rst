@@ -204,7 +204,7 @@ State at hand-off
 
 The views come from the final database of the record run of ``make
 signoff`` (commit d80e66e), which ended SIGNOFF PASS and which the release
-run judged again. The README gives the verdicts and ``signoff/pending`` the
+run judged again. The README gives the verdicts and ``tb/pending`` the
 current list.
 
 * Timing. Setup is met at every endpoint in every mode at the slow corner
