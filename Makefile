@@ -396,7 +396,14 @@ $(CHIP)/units_placed.txt: $(CHIP)/placed.odb flow/unit_map.tcl
 runs/units_placed.png: $(CHIP)/units_placed.txt flow/unit_map.py
 	klayout -zz -rd outline_file=$< -rd png_file=$@ -rd size=800 -r flow/unit_map.py
 
-picture: runs/place.png runs/final.png runs/units_placed.png runs/bondpad.png
+# Clock network cells by master after the clock tree stage
+$(CHIP)/clock_map.txt: $(CHIP)/cts.odb flow/clock_map.tcl
+	ODB=$< OUT=$@ $(OPENROAD) flow/clock_map.tcl
+
+runs/clock_map.png: $(CHIP)/clock_map.txt flow/clock_map.py
+	klayout -zz -rd outline_file=$< -rd png_file=$@ -rd size=800 -r flow/clock_map.py
+
+picture: runs/place.png runs/final.png runs/units_placed.png runs/bondpad.png runs/clock_map.png
 
 # CI runs the flow through placement. It fails on an SDC warning, an
 # unconstrained endpoint, an illegal macro or an open supply (flow/checks.tcl),

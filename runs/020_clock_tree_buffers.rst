@@ -129,6 +129,18 @@ advanced by 0.43 to 0.50 ns, and with this tree by 0.36 to 0.55 ns (the
 planned 0.5 ns, 0.25 to 1.0 allowed). The south output registers are
 advanced by 0.92 to 1.12 ns, against 1.00 to 1.20 ns before.
 
+Pictures
+========
+
+``runs/clock_map_release_1.1.png`` shows the clock network cells of the
+release 1.1 clock tree stage by master, and ``runs/clock_map.png`` those of
+release 1.2 (``make runs/clock_map.png``, with ``flow/clock_map.tcl`` and
+``flow/clock_map.py``; the release 1.1 picture came from the same scripts
+on that release's ``cts.odb``). Each cell is drawn as a 9 um square. Release
+1.1 has 2,449 buf_16 and 84 buf_8. Release 1.2, which also carries the 15
+register clock gates (black), has 1,258 buf_2 leaves, 324 buf_4 (207 of
+them weak leaves sized up and 84 branch leaves), 903 buf_8 and 121 buf_16.
+
 Not yet judged
 ==============
 
