@@ -138,8 +138,8 @@ release 1.2 (``make runs/clock_map.png``, with ``flow/clock_map.tcl`` and
 ``flow/clock_map.py``; the release 1.1 picture came from the same scripts
 on that release's ``cts.odb``). Each cell is drawn as a 9 um square. Release
 1.1 has 2,449 buf_16 and 84 buf_8. Release 1.2, which also carries the 15
-register clock gates (black), has 1,258 buf_2 leaves, 324 buf_4 (207 of
-them weak leaves sized up and 84 branch leaves), 903 buf_8 and 121 buf_16.
+register clock gates (black), has 1,258 buf_2 leaves, 324 buf_4 (among them
+207 weak leaves sized up and 84 branch leaves), 903 buf_8 and 121 buf_16.
 
 Not yet judged
 ==============
