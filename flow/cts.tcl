@@ -47,9 +47,9 @@ puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 # leaf and tree buffers are named, because the tree builder otherwise picks
 # the strongest buffer of the list for both and every level of release 1.1
 # was a buf_16. A buf_2 drives a cluster of eight registers within 60 um,
-# and buf_8 repeaters every 100 um carry the trunk.
+# and buf_8 repeaters every 200 um carry the trunk.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-  -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 200 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_2 \
   -apply_ndr none -repair_clock_nets
@@ -84,10 +84,10 @@ proc clock_arrival {pin} {
 
 # Behind a lane clock gate the pin's arrival also carries the enable's data
 # path through the gate, so only pins with a plain tree latency count.
-proc median_register_arrival {clock} {
+proc median_register_arrival {clock {skipped {}}} {
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
-    if {![get_property $pin is_register_clock]} {
+    if {![get_property $pin is_register_clock] || [dict exists $skipped [get_full_name $pin]]} {
       continue
     }
     # Spare flops have their clock pins tied
@@ -391,6 +391,135 @@ proc report_advance {iterms median} {
   foreach iterm $iterms {
     set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     puts [format "%s advanced by %.3f ns" $pin [expr {$median - [clock_arrival $pin]}]]
+  }
+}
+
+# Clock gates
+# The tree builder hangs the clock gates on a tree of their own beside the
+# register tree, and with 15 gates over the core the lanes' registers came
+# 1.4 ns after the ungated ones and the others' 0.3 ns before. Each gate on
+# the core clock is therefore moved to a branch of the register tree, tapped
+# where its registers land at the median of the ungated registers. Gates
+# behind another gate stay in their parent's tree.
+proc load_iterms {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_clock_gate {inst} {
+  return [string match *gcp* [[$inst getMaster] getName]]
+}
+
+proc driving_gate {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getType] eq "BLOCK"} {
+      return ""
+    }
+    if {[is_clock_gate $driver]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Register clock pins below a net, through tree buffers and gates
+proc registers_below {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    # Dummy loads of the tree builder drive nothing
+    if {$current eq "NULL"} {
+      continue
+    }
+    foreach iterm [load_iterms $current] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[is_clock_gate $inst]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* $master]} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+proc median_of {pins} {
+  set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin}]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+set core_gates {}
+set gated_pins {}
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  foreach pin [registers_below [[$inst findITerm GCLK] getNet]] {
+    dict set gated_pins [string map {\\ {}} $pin] 1
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[driving_gate $clock_net] eq "" && [lsearch -exact [get_property [get_property [get_pins [$inst getName]/CLK] clocks] full_name] clk_core] >= 0} {
+    lappend core_gates $inst
+  }
+}
+# Tree buffers and branches that a moved gate left without a load
+proc remove_unloaded_buffers {} {
+  set removed 1
+  while {$removed > 0} {
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![string match clkbuf* [$inst getName]] && ![string match clock_branch* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net ne "NULL" && [llength [load_iterms $net]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+  }
+}
+
+# The branch's stage delay is only estimated, so a second pass moves each
+# gate again by the miss of the first.
+set ungated_median [median_register_arrival clk_core $gated_pins]
+set core_pad_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
+set gate_miss {}
+foreach pass {1 2} {
+  foreach inst $core_gates {
+    set pins [registers_below [[$inst findITerm GCLK] getNet]]
+    set subtree [expr {[median_of $pins] - [clock_arrival [$inst getName]/CLK]}]
+    set advance [expr {$subtree + ($pass == 2 ? [dict get $gate_miss [$inst getName]] : 0.0)}]
+    puts [format "pass %d, %s: %d registers %.3f ns below its clock pin, tapped for %.3f ns" $pass [$inst getName] \
+      [llength $pins] $subtree [expr {$ungated_median - $advance}]]
+    tap_ahead [list [list [$inst findITerm CLK]]] clk_core_in_regs $ungated_median $advance [list $core_pad_net]
+  }
+  remove_unloaded_buffers
+  estimate_parasitics -placement
+  foreach inst $core_gates {
+    set miss [expr {[median_of [registers_below [[$inst findITerm GCLK] getNet]]] - $ungated_median}]
+    dict set gate_miss [$inst getName] [expr {($pass == 2 ? [dict get $gate_miss [$inst getName]] : 0.0) + $miss}]
+    puts [format "pass %d, %s: registers %.3f ns from the ungated median of %.3f ns" $pass [$inst getName] $miss $ungated_median]
   }
 }
 
