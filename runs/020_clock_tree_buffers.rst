@@ -114,13 +114,27 @@ slow after its repair.
      - 3.612 / 3.380
      - 145 ps
      - -0.294
-   * - this commit
+   * - J
      - I with the gated trees' upper level and branch repeaters buf_8
      - 18.4
      - 79.9
      - 3.612 / 3.380
      - 145 ps
      - -0.294
+   * - K150
+     - J with repeaters every 150 um
+     - 18.4
+     - 79.8
+     - 3.399 / 3.446
+     - 145 ps
+     - -0.288
+   * - K200 (kept)
+     - J with repeaters every 200 um
+     - 17.7
+     - 79.1
+     - 3.282 / 3.032
+     - 145 ps
+     - -0.296
 
 In A and B the south output branch also had buf_8 repeaters, and the
 outputs ``sp_data`` missed by 0.7 and 1.2 ns. Buf_4 levels (B, G) cost
@@ -128,6 +142,29 @@ outputs ``sp_data`` missed by 0.7 and 1.2 ns. Buf_4 levels (B, G) cost
 advanced by 0.43 to 0.50 ns, and with this tree by 0.36 to 0.55 ns (the
 planned 0.5 ns, 0.25 to 1.0 allowed). The south output registers are
 advanced by 0.92 to 1.12 ns, against 1.00 to 1.20 ns before.
+
+Clock gates in the tree
+=======================
+
+On the release 1.2 netlist with its 15 register clock gates, the tree
+builder put every gate on a tree of its own beside the register tree
+(``Clock net "clk_core_in" for macros has 15 sinks``), built with the same
+repeaters. The lanes' registers then arrived at 4.8 ns and the other gated
+groups at 3.1 ns, against 3.4 ns for the ungated registers (placement
+parasitics, slow). ``-balance_levels`` changed nothing.
+
+Each gate on the core clock is therefore moved after the build, in the
+same way as the SRAM taps. The latency from the gate's clock pin to the
+median of its registers is measured, and the gate gets a branch from the
+register tree (or from the clock pad's net) where that latency lands its
+registers at the median of the ungated registers. A second pass corrects
+each gate by the miss of the first, and tree buffers left without a load
+are removed. Gates behind another gate (the slot and cost gates inside a
+lane) stay in their lane's tree. With one pass and 200 um repeaters, the
+gated groups outside the lanes landed 0.12 to 0.37 ns after the ungated
+median of 3.148 ns. Lanes 0 and 2 have 1.8 to 2.0 ns of tree below their
+gates, and no tap is early enough for them: they landed 0.9 and 0.7 ns
+late, where the tree builder had them 1.4 ns late.
 
 Pictures
 ========
