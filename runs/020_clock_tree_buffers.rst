@@ -166,6 +166,15 @@ median of 3.148 ns. Lanes 0 and 2 have 1.8 to 2.0 ns of tree below their
 gates, and no tap is early enough for them: they landed 0.9 and 0.7 ns
 late, where the tree builder had them 1.4 ns late.
 
+The same move for the gates behind the lane gates (the slot and cost
+gates, aimed at the median of the lane's own registers) was tried on the
+release 1.2 placement and not kept. Their registers sit 0.9 ns below their
+gate's clock pin, while the lane's other registers sit 0.85 ns below the
+lane gate's output, so no tap inside the lane is early enough: after two
+passes they were 0.26 to 0.40 ns late, against 0.25 ns as the tree builder
+left them (lane 0 on the main run: cost registers at 4.06 ns, price
+registers at 3.82 ns after the tree).
+
 Pictures
 ========
 
