@@ -48,16 +48,13 @@ proc write_cells_by_unit {block file_name} {
 # cluster FIFOs: the outer two in the south-west and south-east corners, the
 # middle one above the point FIFO. A strip along the south pads stays free
 # for the output registers, and one above the point FIFO for the collector.
-# The middle fence is shorter than the outer two, so it is widened into them
-# until the three hold the same area, because the three lanes are the same
-# logic. Boxes are in database units, lane 0 first.
+# Boxes are in database units, lane 0 first.
 proc lane_fences {block} {
   set dbu [[$block getTech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set halo [expr {round(40.0 * $dbu)}]
   set pad_strip [expr {round(60.0 * $dbu)}]
   set collector_strip [expr {round(100.0 * $dbu)}]
-  set site [expr {round(0.48 * $dbu)}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "BLOCK"} {
       continue
@@ -81,18 +78,13 @@ proc lane_fences {block} {
   set west_edge [expr {[$point_fifo xMin] - $halo}]
   set east_edge [expr {[$point_fifo xMax] + $halo}]
 
-  # Equal areas: (middle + 2 d) x middle height = (outer - d) x outer height
-  set outer_width [expr {$west_edge - [$core xMin]}]
-  set outer_height [expr {$outer_top - $outer_bottom}]
-  set middle_width [expr {$east_edge - $west_edge}]
-  set middle_height [expr {$middle_top - $middle_bottom}]
-  set shift [expr {double($outer_width) * $outer_height - double($middle_width) * $middle_height}]
-  set shift [expr {$site * round($shift / (2.0 * $middle_height + $outer_height) / $site)}]
-
+  # The middle fence reaches up between the cluster FIFOs and leaves their
+  # inner edges a channel. Widened to give the three lanes equal rows, it
+  # closed that channel and global routing overflowed beside both FIFOs.
   return [list \
-    [list [$core xMin] $outer_bottom [expr {$west_edge - $shift}] $outer_top] \
-    [list [expr {$west_edge - $shift}] $middle_bottom [expr {$east_edge + $shift}] $middle_top] \
-    [list [expr {$east_edge + $shift}] $outer_bottom [$core xMax] $outer_top]]
+    [list [$core xMin] $outer_bottom $west_edge $outer_top] \
+    [list $west_edge $middle_bottom $east_edge $middle_top] \
+    [list $east_edge $outer_bottom [$core xMax] $outer_top]]
 }
 
 # Cell area over row area inside a box, cells counted by their centre
