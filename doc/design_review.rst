@@ -422,10 +422,12 @@ Release 1.1 was reviewed as signed off (record run of commit d80e66e).
        the whole core's summary line, which counted filler cells (R1.1-4).
        The dense spots (0.88 to 0.92 in 40 um windows) follow the placer's
        density target of 0.59, which fills every fence alike, so a fence
-       cannot be sized to a utilization of its own. The middle fence was the
-       smallest, and it is now widened so that the three have equal rows
-       (54.1, 55.0 and 53.6%, run record "Spare cells, IDCODE ties and lane
-       fences"). Whether the late ECO pass still finds room beside its
+       cannot be sized to a utilization of its own. Widening the middle
+       fence so that the three had equal rows (54.1, 55.0 and 53.6%) closed
+       the routing channels beside the cluster FIFOs and overflowed global
+       routing, so the fences stay as in release 1.1, held under 70% by
+       ``scripts/check_placed.tcl`` (run record "Spare cells, IDCODE ties
+       and lane fences"). Whether the late ECO pass finds room beside its
        driver is seen only in the routed release 1.2. Open.
    * - R1.1-3
      - medium

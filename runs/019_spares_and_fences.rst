@@ -157,9 +157,10 @@ of the three. It is 123 um shorter than the outer two for the same logic,
 and at global placement its cells took 0.59 of its free area by the
 placer's own count, its whole target density.
 
-The middle fence is now widened into the outer two until all three hold
-the same row area (45.6 um on each side, ``lane_fences`` in
-``flow/units.tcl``). A fence cannot usefully be sized for 70%: the placer
+The middle fence was widened into the outer two until all three held
+the same row area (45.6 um on each side). This was reverted after the
+release 1.2 run (see "Reverted" below). A fence cannot usefully be sized
+for 70%: the placer
 fills every region to the same target density (0.59 here), so a fence
 above it cannot be placed, and the local density inside the lanes follows
 that target rather than the fence size. The outline, macros and pad ring
@@ -369,3 +370,17 @@ without a clock. Sign-off's clocks and electrical checks on the tie nets
 and the tied clock pins need the routed chip. Routing, power and the late ECO
 that the fence change is meant to help were not run, so the routed timing
 of release 1.2 decides it.
+
+Reverted
+========
+
+The release 1.2 run placed the gated netlist with the widened middle fence
+and built its clock tree, and the global route of the next stage
+overflowed (``GRT-0116``). A global route of its clock tree database with
+ten congestion iterations left 24 overflows (Metal2 1, Metal3 7, Metal4 5,
+Metal5 11), all at x 1130 to 1145 um and 1872 to 1894 um and y 1370 to
+1540 um: the channels between the inner edges of the two cluster FIFOs and
+the middle fence, which reaches up between them. The widening had taken
+45.6 um of each channel. The fences are back to the boxes of release 1.1,
+and the 70% check of ``scripts/check_placed.tcl`` stays.
+
