@@ -426,8 +426,8 @@ Release 1.1 was reviewed as signed off (record run of commit d80e66e).
        fence so that the three had equal rows (54.1, 55.0 and 53.6%) closed
        the routing channels beside the cluster FIFOs and overflowed global
        routing, so the fences stay as in release 1.1, held under 70% by
-       ``scripts/check_placed.tcl`` (run record "Spare cells, IDCODE ties
-       and lane fences"). Whether the late ECO pass finds room beside its
+       ``scripts/check_placed.tcl`` (run record "Spare cells, IDCODE
+       version ties and fences"). Whether the late ECO pass finds room beside its
        driver is seen only in the routed release 1.2. Open.
    * - R1.1-3
      - medium

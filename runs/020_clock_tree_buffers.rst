@@ -3,7 +3,7 @@ Clock tree of small buffers
 ===============================
 
 The clock network of release 1.1 drew 44.1 mW of the 105.5 mW of sign-off
-power (record "Power by group and unit"), 42.4 mW of it in 2,556
+power (record "Power by group and unit of release 1.1"), 42.4 mW of it in 2,556
 ``sg13g2_buf_16``. Every level of the ``clk_core`` tree was a buf_16, the
 leaves included, where a leaf drives about six flops within 60 um.
 
@@ -193,7 +193,7 @@ Not yet judged
 These figures are placement estimates on the release 1.1 netlist. The
 routed clock pin slew, the ``clk_io`` insertion after extraction and the
 hold buffers come from the release 1.2 run, which also carries the
-register clock gates (record "Register clock gates") and the spare cells.
+register clock gates (record "Clock gating of register groups") and the spare cells.
 The failed attempt to build the ``clk_io`` tree in a second call of the
 tree builder (``CTS-0065``, characterization out of range in the second
 call) is why the I/O tree is resized after one build instead.
