@@ -150,11 +150,12 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 # (0.142 ns predicted, -0.106 ns extracted). It predicted 0.127 ns and
 # ended at -0.107 ns again, every miss through one weak xor2, so the last
 # pass buffers weak drivers on the failing paths (record "Shift hold and
-# long nets in the post-route ECO"). The power pass ahead of it sizes down
-# cells on paths with more than the setup margin to spare.
+# long nets in the post-route ECO"). The power pass sizes down cells on
+# paths with more than the setup margin to spare, ahead of the second
+# functional pass, which repairs the slew and setup that it costs.
 ECO_SETUP_MARGIN_NS = 0.2
-ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco_shift func:eco_shift:eco_func2 power:eco_func2:eco_power \
-  paths:eco_power:eco
+ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco_shift power:eco_shift:eco_power func:eco_power:eco_func2 \
+  paths:eco_func2:eco
 
 $(CHIP)/eco.hash: FORCE
 	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_PASSES))

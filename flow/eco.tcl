@@ -10,7 +10,8 @@
 #   paths the functional SDC: a buffer beside each weak driver with over
 #         0.4 ns of slew on a path that misses setup, and nothing else
 #   power the functional SDC: cells on paths with more slack than the setup
-#         margin are sized down, then hold is repaired again
+#         margin are sized down, then hold is repaired again; a functional
+#         pass must follow
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/slew_drivers.tcl
 source $::env(FLOW_DIR)/split_nets.tcl
@@ -92,7 +93,14 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
 } elseif {$mode eq "power"} {
+  # The recovery takes delay cells for smaller buffers, which would leave
+  # weak drivers on long nets, so they are barred while it runs. Slew or
+  # capacitance that it breaks is left to the functional pass after it,
+  # because repair_design here stops on the guides (RSZ-0074).
+  set delay_cells [get_lib_cells */sg13g2_dlygate*]
+  set_dont_use $delay_cells
   repair_timing -recover_power 100 -setup_margin $setup_margin -verbose
+  unset_dont_use $delay_cells
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
 } else {
   buffer_weak_path_drivers $reports/${out_stage}_weak_drivers.txt
