@@ -227,7 +227,9 @@ for {set y [expr {[$core yMin] + $spare_pitch / 2}]} {$y < [$core yMax]} {incr y
           dict incr counts tie
           set tie [odb::dbInst_create $block $tie_master ${prefix}_tie_[dict get $counts tie]]
           lappend group $tie
-          lappend tie_nets [odb::dbNet_create $block [$tie getName]]
+          # A net named like an instance makes the SPEF's internal nodes
+          # (net:1) read as that instance's pins
+          lappend tie_nets [odb::dbNet_create $block [$tie getName]_net]
           [$tie findITerm L_LO] connect [lindex $tie_nets end]
           set tie_loads 0
         }
