@@ -101,6 +101,35 @@ if {$mode eq "func"} {
   set_dont_use $delay_cells
   repair_timing -recover_power 100 -setup_margin $setup_margin -verbose
   unset_dont_use $delay_cells
+
+  # The recovery does not hold slew and capacitance limits. A driver that it
+  # sized down and that now leaves a pin over a limit gets its old size back.
+  for {set round 1} {$round <= 2} {incr round} {
+    report_check_types -max_slew -max_capacitance -violators -scenes slow > $reports/${out_stage}_electrical.txt
+    set restored {}
+    foreach line [split [read [open $reports/${out_stage}_electrical.txt]] "\n"] {
+      if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if {$net eq ""} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        set inst [get_cells -of_objects $driver]
+        set name [[sta::sta_to_db_inst $inst] getName]
+        if {![dict exists $before $name] || [dict exists $restored $name]} {
+          continue
+        }
+        set old_master [lindex [dict get $before $name] 0]
+        if {$old_master ne [get_property [get_property $inst liberty_cell] name]} {
+          replace_cell $inst [lindex [get_lib_cells */$old_master] 0]
+          dict set restored $name 1
+        }
+      }
+    }
+    puts "power pass round $round: [dict size $restored] drivers back to their old size"
+  }
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
 } else {
   buffer_weak_path_drivers $reports/${out_stage}_weak_drivers.txt
