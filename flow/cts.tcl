@@ -481,6 +481,7 @@ foreach inst [$block getInsts] {
     lappend core_gates $inst
   }
 }
+
 # Tree buffers and branches that a moved gate left without a load
 proc remove_unloaded_buffers {} {
   set removed 1
@@ -500,8 +501,29 @@ proc remove_unloaded_buffers {} {
   }
 }
 
+# Gates behind a gate
+# The slot and cost gates inside a lane sat on a gate tree of the lane's
+# own, 0.4 ns below the lane gate's output, so the whole lane came late.
+# Each gets a short branch straight from its parent gate's output instead.
+set branch_spacing 600.0
+set branch_repeater sg13g2_buf_16
+foreach inst [$block getInsts] {
+  if {![is_clock_gate $inst]} {
+    continue
+  }
+  set parent [driving_gate [[$inst findITerm CLK] getNet]]
+  if {$parent ne ""} {
+    set distance [clock_branch [[$parent findITerm GCLK] getNet] [list [$inst findITerm CLK]]]
+    puts [format "%s on a branch from %s, %.0f um" [$inst getName] [$parent getName] $distance]
+  }
+}
+remove_unloaded_buffers
+estimate_parasitics -placement
+
 # The branch's stage delay is only estimated, so a second pass moves each
-# gate again by the miss of the first.
+# gate again by the miss of the first. Their branches have the far spacing
+# and strong repeaters of the south output branch, because the lanes' gates
+# need the earliest taps that the tree has.
 set ungated_median [median_register_arrival clk_core $gated_pins]
 set core_pad_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
 set gate_miss {}
@@ -522,6 +544,8 @@ foreach pass {1 2} {
     puts [format "pass %d, %s: registers %.3f ns from the ungated median of %.3f ns" $pass [$inst getName] $miss $ungated_median]
   }
 }
+set branch_spacing 300.0
+set branch_repeater sg13g2_buf_8
 
 # SRAM clock taps, one branch for each macro
 set core_median [median_register_arrival clk_core]
