@@ -166,9 +166,23 @@ median of 3.148 ns. Lanes 0 and 2 have 1.8 to 2.0 ns of tree below their
 gates, and no tap is early enough for them: they landed 0.9 and 0.7 ns
 late, where the tree builder had them 1.4 ns late.
 
-The same move for the gates behind the lane gates (the slot and cost
-gates, aimed at the median of the lane's own registers) was tried on the
-release 1.2 placement and not kept. Their registers sit 0.9 ns below their
+The global route of that tree started at -0.877 ns, on paths from lane 0's
+registers (clocked at 4.30 ns) to the point FIFO's write register (2.98
+ns), and its first repair round reached only -0.804 ns, so the stage was
+stopped. Two changes followed. The gates' branches now use the south
+output branch's spacing of 600 um and buf_16 repeaters, since the lane
+gates need the earliest taps. And the slot and cost gates inside each lane
+get a short branch straight from the lane gate's output, in place of the
+tree builder's gate tree below it. After the tree of the release 1.2 run
+(placement parasitics, slow), lane 0's price and fill registers arrive at
+3.50 ns, its cost registers at 3.70 ns and its slot registers at 3.77 ns,
+against 3.29 to 3.48 ns for the frame control, dispatcher, configuration
+and status registers. The lane gates' registers land 0.40 to 0.67 ns after
+the ungated median of 3.17 ns by the stage's own count, which takes all of
+a lane's registers.
+
+Aiming the gates behind the lane gates at the median of the lane's own
+registers was also tried on the release 1.2 placement and not kept. Their registers sit 0.9 ns below their
 gate's clock pin, while the lane's other registers sit 0.85 ns below the
 lane gate's output, so no tap inside the lane is early enough: after two
 passes they were 0.26 to 0.40 ns late, against 0.25 ns as the tree builder
