@@ -762,7 +762,8 @@ Fifteen more gates clock the register groups that hold on most edges of
 the workload: the settings and the status counters, each side's bank read
 registers, the dispatcher's front queue, back bus buffers and group
 buffers, and in each lane its slot registers and its cost matrix. A lane's
-two gates sit behind its lane gate. When each of these clocks runs is given
+two gates take ``clk_core`` beside its lane gate, since they open only
+while the lane clock runs. When each of these clocks runs is given
 in section RTL freeze (Register clock gates). Each gate also opens while its
 reset is asserted, and scan enable opens it in test mode.
 
@@ -1131,7 +1132,10 @@ pulses, from the same run on the gated RTL
      - 3.0% to 6.1%
 
 The 15 gates hold 5,639 flops. Each is a ``clock_gate`` with scan enable on
-its test enable, and a lane's two gates sit behind its lane gate. The gates
+its test enable. A lane's two gates take ``clk_core`` beside its lane gate
+rather than the lane clock behind it: they open only in cycles in which the
+lane clock runs, so their registers see the same edges, and the clock tree
+can then place them as early as the lane's other registers. The gates
 of the settings, the front queue, the bus buffers, the lane slots and the
 cost matrix open exactly when their registers load, so their hold
 multiplexers are gone, apart from the loads of single slots, words and

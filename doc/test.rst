@@ -495,7 +495,9 @@ the settings and counters of its frame-driven instances, none wrong.
 
 Each bench was also run on copies of the RTL in which one gate's enable
 input is tied to 1 or to 0 (``RTL_DIR`` of the run scripts). Every copy
-fails. The figures are the edges that the patched gate got wrong.
+fails. The figures are the edges that the patched gate got wrong. The lane
+rows come from the RTL in which the slot and cost gates take ``clk_core``
+beside the lane gate.
 
 .. list-table::
    :header-rows: 1
@@ -504,10 +506,10 @@ fails. The figures are the edges that the patched gate got wrong.
      - enable tied to 1
      - enable tied to 0
    * - lane slots
-     - 14,160 edges pass that should hold
+     - 14,869 edges pass that should hold
      - 1,532 loading edges stopped
    * - lane cost matrix
-     - 13,729
+     - 14,438
      - 1,910
    * - front queue
      - 37,638, and the dispatch checks fail

@@ -399,8 +399,7 @@ proc report_advance {iterms median} {
 # register tree, and with 15 gates over the core the lanes' registers came
 # 1.4 ns after the ungated ones and the others' 0.3 ns before. Each gate on
 # the core clock is therefore moved to a branch of the register tree, tapped
-# where its registers land at the median of the ungated registers. Gates
-# behind another gate stay in their parent's tree.
+# where its registers land at the median of the ungated registers.
 proc load_iterms {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -501,29 +500,13 @@ proc remove_unloaded_buffers {} {
   }
 }
 
-# Gates behind a gate
-# The slot and cost gates inside a lane sat on a gate tree of the lane's
-# own, 0.4 ns below the lane gate's output, so the whole lane came late.
-# Each gets a short branch straight from its parent gate's output instead.
+# Gate branches have the far spacing and strong repeaters of the south
+# output branch, because the lanes' gates need the earliest taps.
 set branch_spacing 600.0
 set branch_repeater sg13g2_buf_16
-foreach inst [$block getInsts] {
-  if {![is_clock_gate $inst]} {
-    continue
-  }
-  set parent [driving_gate [[$inst findITerm CLK] getNet]]
-  if {$parent ne ""} {
-    set distance [clock_branch [[$parent findITerm GCLK] getNet] [list [$inst findITerm CLK]]]
-    puts [format "%s on a branch from %s, %.0f um" [$inst getName] [$parent getName] $distance]
-  }
-}
-remove_unloaded_buffers
-estimate_parasitics -placement
 
 # The branch's stage delay is only estimated, so a second pass moves each
-# gate again by the miss of the first. Their branches have the far spacing
-# and strong repeaters of the south output branch, because the lanes' gates
-# need the earliest taps that the tree has.
+# gate again by the miss of the first.
 set ungated_median [median_register_arrival clk_core $gated_pins]
 set core_pad_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
 set gate_miss {}

@@ -11,6 +11,7 @@
 // less its lowest cost, and epsilon doubles after every fourth bid.
 module lane_auction (
   input  logic            clk,
+  input  logic            core_clk,
   input  logic            rst_n,
   input  logic            test_enable,
   input  logic            clear,
@@ -77,11 +78,13 @@ module lane_auction (
   end
 
   // Cost matrix, clocked only in fill cycles and in reset
+  // The fill runs only while the lane clock runs, so the gate takes the
+  // ungated core clock and stands beside the lane gate, not behind it.
   logic [7:0][7:0][9:0] cost;
   logic                 cost_clk;
 
   clock_gate u_cost_gate (
-    .clk(clk),
+    .clk(core_clk),
     .enable(fill_write | !rst_n),
     .test_enable(test_enable),
     .gated_clk(cost_clk)

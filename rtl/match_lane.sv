@@ -59,12 +59,15 @@ module match_lane
 
   // Slot clock
   // The header, the slots and their flags change only while the lane loads.
-  // The gate is open in reset too, so that they reset at a lane clock edge in
-  // simulation as they did before.
+  // The gate is open in reset too, so that they reset at a clock edge in
+  // simulation as they did before. Loading implies the lane clock's enable,
+  // so the gate takes the core clock itself and stands beside the lane
+  // gate rather than behind it, which keeps its registers as early in the
+  // clock tree as the lane's others.
   logic slot_clk;
 
   clock_gate u_slot_gate (
-    .clk(lane_clk),
+    .clk(clk),
     .enable(loading | !rst_n),
     .test_enable(test_enable),
     .gated_clk(slot_clk)
@@ -178,6 +181,7 @@ module match_lane
 
   lane_auction u_auction (
     .clk(lane_clk),
+    .core_clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
     .clear(load_start),
