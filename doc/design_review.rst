@@ -461,11 +461,11 @@ Release 1.1 was reviewed as signed off (record run of commit d80e66e).
      - low
      - Mutants 14, 24 and 26 survived release 1.1's draw.
      - None to the design or the draw. The top-level testbench is locked.
-     - The register clock gates moved the draw: 28 of 30 and 18 of 20 are
-       caught. Mutant 25 is caught by the ports unit testbench and 108 by
-       the lane testbench. Mutants 30 and 101 change only states that no
-       legal input reaches, and no test catches them
-       (``runs/reports/signoff_function_clock_gates.txt``). Listed.
+     - The register clock gates moved the draw: 28 of 30 and 19 of 20 are
+       caught on the RTL of commit 0e59b6c. Mutant 25 is caught by the ports
+       unit testbench and 108 by the lane testbench. Mutant 30 changes only
+       states that no legal input reaches, and no test catches it
+       (``runs/reports/signoff_function_lane_gates.txt``). Listed.
    * - R1.1-7
      - low
      - The README estimated about 4 hours for the flow from an empty

@@ -240,6 +240,16 @@ start, because the dispatcher starts a frame only when it has no live front
 read, so the term ``!frame_start`` never decides. The dispatch testbench
 passes unchanged on copies with either change.
 
+The slot and cost gates were later moved from behind the lane gate to
+``clk_core`` beside it, with the same enables, because behind it their
+registers launched late into the auction (record "Clock tree of small
+buffers"). On that RTL (commit 0e59b6c) the same run gives 12 of 12 bench
+runs, coverage 98.33% and 95.68%, and mutants 28 of 30 and 19 of 20.
+Survivor 101 is caught there, and 25, 30 and 108 survive as above
+(``runs/reports/signoff_function_lane_gates.txt``). The lane unit
+testbench fails on all four copies with a lane gate's enable tied to 1 or
+0.
+
 Synthesis, ``make synth CHIP=... ORFS_WORK=... NUM_CORES=6`` into a scratch
 folder (1 min 46 s), counted as the floorplan stage counts
 (``remove_buffers``, then the stage's own count by unit, which gives 81,268

@@ -181,6 +181,14 @@ and status registers. The lane gates' registers land 0.40 to 0.67 ns after
 the ungated median of 3.17 ns by the stage's own count, which takes all of
 a lane's registers.
 
+That global route started at -0.876 ns all the same, now on paths from
+lane 0's slot registers (3.67 ns) to its auction's price registers (3.01
+ns): behind the lane gate, the slot and cost registers launched 0.66 ns
+after the registers they feed. The slot and cost gates therefore take
+``clk_core`` beside the lane gate in the RTL (they open only while the lane
+clock runs), so that they are gates of the core clock and are moved like
+the others (commit 0e59b6c).
+
 Aiming the gates behind the lane gates at the median of the lane's own
 registers was also tried on the release 1.2 placement and not kept. Their registers sit 0.9 ns below their
 gate's clock pin, while the lane's other registers sit 0.85 ns below the
