@@ -505,28 +505,24 @@ proc remove_unloaded_buffers {} {
 set branch_spacing 600.0
 set branch_repeater sg13g2_buf_16
 
-# The branch's stage delay is only estimated, so a second pass moves each
-# gate again by the miss of the first.
+# A second pass that moved each gate again by the miss of the first left
+# every gate 0.6 to 0.9 ns late, so the gates are moved once.
 set ungated_median [median_register_arrival clk_core $gated_pins]
 set core_pad_net [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]
-set gate_miss {}
-foreach pass {1 2} {
-  foreach inst $core_gates {
-    set pins [registers_below [[$inst findITerm GCLK] getNet]]
-    set subtree [expr {[median_of $pins] - [clock_arrival [$inst getName]/CLK]}]
-    set advance [expr {$subtree + ($pass == 2 ? [dict get $gate_miss [$inst getName]] : 0.0)}]
-    puts [format "pass %d, %s: %d registers %.3f ns below its clock pin, tapped for %.3f ns" $pass [$inst getName] \
-      [llength $pins] $subtree [expr {$ungated_median - $advance}]]
-    tap_ahead [list [list [$inst findITerm CLK]]] clk_core_in_regs $ungated_median $advance [list $core_pad_net]
-  }
-  remove_unloaded_buffers
-  estimate_parasitics -placement
-  foreach inst $core_gates {
-    set miss [expr {[median_of [registers_below [[$inst findITerm GCLK] getNet]]] - $ungated_median}]
-    dict set gate_miss [$inst getName] [expr {($pass == 2 ? [dict get $gate_miss [$inst getName]] : 0.0) + $miss}]
-    puts [format "pass %d, %s: registers %.3f ns from the ungated median of %.3f ns" $pass [$inst getName] $miss $ungated_median]
-  }
+foreach inst $core_gates {
+  set pins [registers_below [[$inst findITerm GCLK] getNet]]
+  set subtree [expr {[median_of $pins] - [clock_arrival [$inst getName]/CLK]}]
+  puts [format "%s: %d registers %.3f ns below its clock pin, tapped for %.3f ns" [$inst getName] \
+    [llength $pins] $subtree [expr {$ungated_median - $subtree}]]
+  tap_ahead [list [list [$inst findITerm CLK]]] clk_core_in_regs $ungated_median $subtree [list $core_pad_net]
 }
+remove_unloaded_buffers
+estimate_parasitics -placement
+foreach inst $core_gates {
+  set miss [expr {[median_of [registers_below [[$inst findITerm GCLK] getNet]]] - $ungated_median}]
+  puts [format "%s: registers %.3f ns from the ungated median of %.3f ns" [$inst getName] $miss $ungated_median]
+}
+median_register_arrival clk_core $gated_pins
 set branch_spacing 300.0
 set branch_repeater sg13g2_buf_8
 
