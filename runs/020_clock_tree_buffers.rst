@@ -189,6 +189,15 @@ after the registers they feed. The slot and cost gates therefore take
 clock runs), so that they are gates of the core clock and are moved like
 the others (commit 0e59b6c).
 
+On that RTL all 18 gates on the core clock are moved. A first version
+moved each gate twice, the second time by the miss of the first, and left
+every gate's registers 0.6 to 0.9 ns late, so the move is made once. The
+clock tree stage of the release 1.2 run then lands every gate's registers
+within -0.15 and +0.33 ns of the ungated median of 3.196 ns measured
+before the move. The added branches load the register tree, and after the
+move the ungated median is 3.338 ns and that of all registers 3.300 ns
+(placement parasitics, slow).
+
 Aiming the gates behind the lane gates at the median of the lane's own
 registers was also tried on the release 1.2 placement and not kept. Their registers sit 0.9 ns below their
 gate's clock pin, while the lane's other registers sit 0.85 ns below the
