@@ -189,6 +189,37 @@ cell area with utilization counting cells and macros over the core.
      - 0
      - 3,003,843 with fill cells
      - ``016_bond_pads_with_exit_metal.rst``
+   * - release 1.2: register clock gates, spares and IDCODE ties, the
+       middle fence widened, tree of small buffers, files of commit
+       8a91680
+     - global route of the shift-hold session, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 24 after ten congestion iterations (GRT-0116)
+     - not run
+     - 1,531,392, 58.2% (clock tree stage)
+     - ``019_spares_and_fences.rst``
+   * - release 1.2: fences back to release 1.1, slot and cost gates behind
+       the lane gates, files of commit 78e01c4
+     - global route, first repair round, stopped
+     - -0.876 before repair, -0.804 after round 1
+     - -109.7 before repair
+     - -0.116 before repair
+     - not measured
+     - not run
+     - see the record
+     - ``020_clock_tree_buffers.rst``
+   * - release 1.2: slot and cost gates on clk_core, gates moved once into
+       the register tree, files of commit ae86e4f
+     - clock tree (placement parasitics)
+     - -0.283 (``sp_data``)
+     - -1.6
+     - 0.038 / 0.037
+     - not run
+     - not run
+     - 1,529,156, 58.2%
+     - ``020_clock_tree_buffers.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -249,3 +280,11 @@ the workload, on the RTL of release 1.1 and on the gated RTL
 (``reports/hold_share_release_1.1.txt`` and ``reports/hold_share_gated.txt``,
 both written by ``scripts/hold_share.py``), the 15 register clock gates
 chosen from it, and the function checks and synthesis of the gated RTL.
+
+``020_clock_tree_buffers.rst`` records why the clock tree was built of
+buf_16, the trials of smaller buffers on the release 1.1 placement, the
+moves of the clock gates into the register tree, with ``clock_map.png``
+(release 1.2) and ``clock_map_release_1.1.png`` (``make
+runs/clock_map.png``). ``021_eco_power_pass.rst`` records the trials of the
+ECO's power pass on the release 1.1 database.
+
