@@ -206,6 +206,39 @@ passes they were 0.26 to 0.40 ns late, against 0.25 ns as the tree builder
 left them (lane 0 on the main run: cost registers at 4.06 ns, price
 registers at 3.82 ns after the tree).
 
+Global route of the release 1.2 run
+===================================
+
+The global-route stage on that clock tree (files of commit ae86e4f, make on
+8 threads) routed with no overflow and failed its gate
+(``runs/reports/groute_gate_release_1.2.txt``,
+``runs/reports/groute_summary_release_1.2.txt``)::
+
+   func     slow  setup wns   -0.699 ns  tns     -27.2 ns  hold wns    0.168 ns
+   func     fast  setup wns    4.134 ns  tns       0.0 ns  hold wns    0.018 ns
+   shift    slow  setup wns    0.234 ns  tns       0.0 ns  hold wns    0.108 ns
+   FAIL func: setup wns -0.699 ns at slow, limit -0.100 ns
+
+   g_lane[0].u_lane/u_auction   -0.699   89   44  fill_row[3] -> u_auction/price[67]
+   g_lane[1].u_lane/u_auction   -0.068    6   42  fill_row[2] -> u_auction/price[32]
+   g_lane[2].u_lane/u_auction   -0.194   34   53  fill_row[4] -> u_auction/price[107]
+   top                          -0.066    2   -1  . -> sp_data[7]
+
+Every failing path is the auction's own, from the lane's fill row to its
+price registers, both on the lane clock. Before the first repair round the
+worst was -0.733 ns (release 1.1: -1.220 ns). Each of the three rounds
+brought it to about -0.30 ns on its own estimate, and each new route put
+it back at -0.747 and -0.738 ns, where release 1.1's rounds went from
+-1.220 to -0.194, -0.127 and -0.095 ns. On the first path the launch clock
+arrives at 3.257 ns and the capture clock at 2.879 ns (early derate), both
+below the lane gate, whose output is at 2.330 ns. Why the repairs do not
+survive the reroute on this netlist was not traced. Against release 1.1
+the lane's cost registers lost their hold multiplexers and took a gate,
+the lane carries 20 spare groups, and the lane's tree is of buf_2 leaves
+and buf_8 levels. The stage also counts 1,725 register clock pins over
+150 ps at slow on global-route parasitics (166 ps worst), where sign-off
+holds 150 ps at typical.
+
 Pictures
 ========
 

@@ -220,6 +220,15 @@ cell area with utilization counting cells and macros over the core.
      - not run
      - 1,529,156, 58.2%
      - ``020_clock_tree_buffers.rst``
+   * - the same, global route with three repair rounds
+     - global route, gate failed
+     - -0.699 (lane 0's auction)
+     - -27.2
+     - 0.168 / 0.018
+     - 0
+     - not run
+     - 1,557,918, 58.7% (fill left out)
+     - ``020_clock_tree_buffers.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
