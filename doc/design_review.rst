@@ -428,7 +428,8 @@ Release 1.1 was reviewed as signed off (record run of commit d80e66e).
        routing, so the fences stay as in release 1.1, held under 70% by
        ``scripts/check_placed.tcl`` (run record "Spare cells, IDCODE
        version ties and fences"). Whether the late ECO pass finds room beside its
-       driver is seen only in the routed release 1.2. Open.
+       driver is seen only in the routed release 1.2, whose global route
+       still fails its gate on lane 0's auction. Open.
    * - R1.1-3
      - medium
      - Release 1.1 has no spare cells, so no metal-only change is possible,
