@@ -232,7 +232,12 @@ it back at -0.747 and -0.738 ns, where release 1.1's rounds went from
 -1.220 to -0.194, -0.127 and -0.095 ns. On the first path the launch clock
 arrives at 3.257 ns and the capture clock at 2.879 ns (early derate), both
 below the lane gate, whose output is at 2.330 ns. Why the repairs do not
-survive the reroute on this netlist was not traced. Against release 1.1
+survive the reroute on this netlist was not traced. The worst path after
+the third round (``reports/groute_func_setup_slow.txt``) carries a
+``nand3_1`` of the cost row driving 0.050 pF at 0.69 ns of slew (0.593 ns
+of delay), which no round sized up. Its clock path starts at the clock
+pad's output with 0.291 pF on it, since the moved gates may tap the pad's
+own net. That part is common to launch and capture. Against release 1.1
 the lane's cost registers lost their hold multiplexers and took a gate,
 the lane carries 20 spare groups, and the lane's tree is of buf_2 leaves
 and buf_8 levels. The stage also counts 1,725 register clock pins over
