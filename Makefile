@@ -90,9 +90,10 @@ place: $(CHIP)/placed.odb
 # Clock trees, SRAM clock advance and hold repair
 export SRAM_CLOCK_ADVANCE_NS = 0.5
 export OUTPUT_CLOCK_ADVANCE_NS = 1.5
+export FILL_CLOCK_ADVANCE_NS = 0.5
 
 $(CHIP)/cts.hash: FORCE
-	$(call content_hash,flow/cts.tcl flow/shift_hold.tcl sdc/shift.sdc flow/timing.tcl flow/libraries.tcl $(SDC) $(wildcard sdc/*.tcl),$(SRAM_CLOCK_ADVANCE_NS) $(OUTPUT_CLOCK_ADVANCE_NS))
+	$(call content_hash,flow/cts.tcl flow/shift_hold.tcl sdc/shift.sdc flow/timing.tcl flow/libraries.tcl $(SDC) $(wildcard sdc/*.tcl),$(SRAM_CLOCK_ADVANCE_NS) $(OUTPUT_CLOCK_ADVANCE_NS) $(FILL_CLOCK_ADVANCE_NS))
 
 $(CHIP)/cts.odb: $(CHIP)/placed.odb $(CHIP)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(CHIP)/logs/cts.log

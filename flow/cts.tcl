@@ -526,6 +526,89 @@ median_register_arrival clk_core $gated_pins
 set branch_spacing 300.0
 set branch_repeater sg13g2_buf_8
 
+# Fill registers clocked ahead
+# On release 1.2's first global routes every lane path that missed setup
+# started at the lane's fill registers (fill_row, fill_remaining): the fill
+# row selects a front cluster, the cost row prices it against the eight back
+# clusters and the auction takes the costs, about 44 levels in one cycle.
+# The fill registers' own inputs are one level of logic with over 3 ns of
+# setup slack, so each lane's fill registers are clocked from a branch off
+# the lane's gated tree, FILL_CLOCK_ADVANCE_NS ahead of the median of the
+# lane's other registers. The branch hangs on the lane's gate, so the fill
+# registers stop with the lane as before.
+proc lane_fill_advance {lane advance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set prefix "u_core/g_lane\\\[$lane\\\].u_lane/"
+  set gate [$block findInst "${prefix}u_clock_gate/u_cell"]
+  if {$gate eq "NULL"} {
+    error "no clock gate in lane $lane"
+  }
+  set lane_net [[$gate findITerm GCLK] getNet]
+  set fill_iterms {}
+  set fill_pins {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "${prefix}fill_row" $name] == 0 || [string first "${prefix}fill_remaining" $name] == 0} {
+      lappend fill_iterms [$inst findITerm CLK]
+      lappend fill_pins $name/CLK
+    }
+  }
+  if {[llength $fill_iterms] < 8} {
+    error "lane $lane: only [llength $fill_iterms] fill registers"
+  }
+  set others {}
+  foreach pin [registers_below $lane_net] {
+    if {[lsearch -exact $fill_pins $pin] < 0} {
+      lappend others $pin
+    }
+  }
+  set median [median_of $others]
+  set target [expr {$median - $advance}]
+  # Taps: the gate's output and every buffer of the lane's tree
+  set taps [list [list $lane_net [clock_arrival [$gate getName]/GCLK] {*}[$gate getLocation]]]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf* $name] && [string first "${prefix}lane_clk" $name] > 0} {
+      lappend taps [list [[$inst findITerm X] getNet] [clock_arrival $name/X] {*}[$inst getLocation]]
+    }
+  }
+  set points {}
+  foreach iterm $fill_iterms {
+    lappend points [pin_location $iterm]
+  }
+  lassign [centroid $points] x y
+  set best ""
+  set best_miss 1e12
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {[lindex [trunk_path $tap_x $tap_y $x $y] 1] / double($dbu)}]
+    set miss [expr {abs($arrival + [branch_stages $distance] * $::branch_stage_ns - $target)}]
+    if {$miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  foreach pin $fill_pins {
+    lappend before [clock_arrival $pin]
+  }
+  set distance [clock_branch $best $fill_iterms]
+  estimate_parasitics -placement
+  set after [median_of $fill_pins]
+  puts [format "lane %d: %d fill registers on a branch from %s, %.0f um; lane median %.3f ns, fill registers %.3f ns before, %.3f ns after (target %.3f)" \
+    $lane [llength $fill_iterms] [$best getName] $distance $median [lindex [lsort -real $before] [expr {[llength $before] / 2}]] $after $target]
+}
+# A first run with the 300 um buf_8 branches advanced the fill registers by
+# only 0.10 to 0.28 ns for a 0.5 ns target, from 400 to 490 um away, so
+# they take the gate branches' spacing and buf_16 repeaters.
+set branch_spacing 600.0
+set branch_repeater sg13g2_buf_16
+foreach lane {0 1 2} {
+  lane_fill_advance $lane $::env(FILL_CLOCK_ADVANCE_NS)
+}
+set branch_spacing 300.0
+set branch_repeater sg13g2_buf_8
+
 # SRAM clock taps, one branch for each macro
 set core_median [median_register_arrival clk_core]
 set sram_groups {}
