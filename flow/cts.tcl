@@ -764,6 +764,85 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 
+# Useful skew on the lanes' capture leaves
+# Global routing costs the lanes' long fill paths about 0.37 ns over these
+# placement parasitics (release 1.2's first runs), and the repair rounds on
+# its parasitics did not win it back. A lane leaf whose registers end a path
+# with under SKEW_TARGET_NS of setup slack therefore gets buf_1 stages ahead
+# of it, about 0.1 ns each, to lift that slack to the target. The delay is
+# bounded so that the paths its registers launch and the hold into them keep
+# SKEW_KEEP_NS each, and to SKEW_MAX_STAGES stages.
+set skew_target $::env(SKEW_TARGET_NS)
+set skew_keep $::env(SKEW_KEEP_NS)
+set skew_stage_ns 0.1
+set skew_max_stages $::env(SKEW_MAX_STAGES)
+set leaf_ends {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
+                    -slack_max $skew_target -sort_by_slack] {
+  set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname [get_full_name [$path_end pin]]]]]
+  if {$inst eq "NULL" || ![string match u_core/g_lane* [$inst getName]]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$clock_iterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        dict lappend leaf_ends [$leaf getName] [expr {[$path_end slack] * 1e9}]
+      }
+    }
+  }
+}
+set skew_count 0
+set skew_buffers 0
+set buf1 [[ord::get_db] findMaster sg13g2_buf_1]
+dict for {leaf_name slacks} $leaf_ends {
+  set leaf [$block findInst $leaf_name]
+  set registers {}
+  foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend registers [sta::find_instance [string map {\\ {}} [[$iterm getInst] getName]]]
+    }
+  }
+  set worst [tcl::mathfunc::min {*}$slacks]
+  set launched [find_timing_paths -path_delay max -scenes slow -from $registers]
+  set launch [expr {$launched eq "" ? 10.0 : [[lindex $launched 0] slack] * 1e9}]
+  set held [find_timing_paths -path_delay min -scenes fast -to $registers]
+  set hold [expr {$held eq "" ? 10.0 : [[lindex $held 0] slack] * 1e9}]
+  set held [find_timing_paths -path_delay min -scenes slow -to $registers]
+  if {$held ne ""} {
+    set hold [expr {min($hold, [[lindex $held 0] slack] * 1e9)}]
+  }
+  set delay [expr {min($skew_target - $worst, $launch - $skew_keep, $hold - $skew_keep)}]
+  set stages [expr {min($skew_max_stages, int(ceil($delay / $skew_stage_ns - 0.25)))}]
+  if {$stages < 1} {
+    continue
+  }
+  lassign [$leaf getLocation] x y
+  set input [$leaf findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block $buf1 skew_delay_[incr skew_buffers]]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block [$buffer getName]_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
+  $input connect $net
+  incr skew_count
+  puts [format "useful skew: %s, %d registers, worst end %.3f ns, launch %.3f ns, hold %.3f ns: %d stages" \
+    $leaf_name [llength $registers] $worst $launch $hold $stages]
+}
+puts "useful skew: $skew_count lane leaves delayed by $skew_buffers buf_1 stages"
+detailed_placement
+estimate_parasitics -placement
+
 # Setup, then hold at slow and fast
 repair_timing -setup -repair_tns 50 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 7
