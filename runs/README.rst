@@ -230,6 +230,27 @@ cell area with utilization counting cells and macros over the core.
      - 1,557,918, 58.7% (fill left out)
      - ``020_clock_tree_buffers.rst``
 
+   * - release 1.2: fill registers on branches ahead of the lane trees,
+       files of commit 0c8a12a
+     - clock tree (placement parasitics)
+     - -0.283 (``sp_data``); lane fill paths +0.076 / +0.406 / +0.101
+     - -1.6
+     - 0.049 / 0.037
+     - not run
+     - not run
+     - see the record
+     - ``022_lane_fill_skew.rst``
+   * - the same and useful skew on 48 lane leaves, files of commit 6eb73df
+       (record run's stages)
+     - global route with three repair rounds, gate passed
+     - +0.007
+     - 0.0
+     - 0.115 / 0.022 (shift at fast -0.015)
+     - 0
+     - not run
+     - 1,546,778, 58.5% (fill left out)
+     - ``022_lane_fill_skew.rst``
+
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
 core is 2,298.24 um square in a 3,024.00 um die (``001_first_synthesis.rst``
