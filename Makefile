@@ -155,11 +155,16 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 # ended at -0.107 ns again, every miss through one weak xor2, so the last
 # pass buffers weak drivers on the failing paths (record "Shift hold and
 # long nets in the post-route ECO"). The power pass sizes down cells on
-# paths with more than the setup margin to spare, ahead of the second
+# paths with more than the setup margin to spare, ahead of a second
 # functional pass, which repairs the slew and setup that it costs.
+# In release 1.2's record run that second functional pass stopped inside
+# repair_timing with GRT-0703 (a net's global route missing a pin) after
+# the power pass had left -0.151 ns, while the shift pass's database had
+# +0.061 ns, so the release flow ends its main passes with the shift pass
+# and the power pass stays available in flow/eco.tcl (run record "Release
+# 1.2 post-route ECO").
 ECO_SETUP_MARGIN_NS = 0.2
-ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco_shift power:eco_shift:eco_power func:eco_power:eco_func2 \
-  paths:eco_func2:eco
+ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco
 
 $(CHIP)/eco.hash: FORCE
 	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_PASSES))
