@@ -196,7 +196,22 @@ $(CHIP)/eco_late.hash: FORCE
 $(CHIP)/eco_late.odb: $(CHIP)/eco.odb $(CHIP)/eco_late.hash
 	$(call eco_passes,$(ECO_LATE_PASSES))
 
-eco: $(CHIP)/eco_late.odb
+# SRAM clock pass, a stage of its own (flow/eco_clock.tcl): branches of
+# SRAM clock pins that come less than SRAM_ADVANCE_MIN_NS ahead of the
+# register median at slow are sized up, and slew and capacitance are
+# repaired as in the functional pass (record "Release 1.2 post-route
+# ECO").
+export SRAM_ADVANCE_MIN_NS = 0.35
+
+$(CHIP)/eco_clock.hash: FORCE
+	$(call content_hash,flow/eco_clock.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC),$(ECO_SETUP_MARGIN_NS) $(SRAM_ADVANCE_MIN_NS))
+
+$(CHIP)/eco_clock.odb: $(CHIP)/eco_late.odb $(CHIP)/eco_clock.hash
+	ECO_IN=eco_late ECO_OUT=eco_clock ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
+	  $(ECO_OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(CHIP)/logs/eco_clock.log
+	EXTRACT_STAGE=eco_clock $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_clock_extract.log
+
+eco: $(CHIP)/eco_clock.odb
 
 # Scan ECO: no lockup latch after a synchronizer's first stage
 $(CHIP)/eco_scan.hash: FORCE
@@ -220,7 +235,7 @@ $(BONDPAD).gds $(BONDPAD).lef &: $(CHIP)/bondpad.hash
 $(CHIP)/finish.hash: FORCE
 	$(call content_hash,flow/finish.tcl flow/bondpads.tcl,)
 
-$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_late.odb $(CHIP)/finish.hash $(BONDPAD).lef
+$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_clock.odb $(CHIP)/finish.hash $(BONDPAD).lef
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(CHIP)/logs/finish.log
 
 # GDS with the kit's layouts, seal ring and density fill
