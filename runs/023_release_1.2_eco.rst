@@ -106,9 +106,9 @@ there, and that run was stopped to fix them:
   pins came 0.225 ns ahead of the register median, under half the planned
   0.5 ns. The clock tree stage had already put it only 0.204 ns ahead
   (its log), at the end of a branch of six buf_8 repeaters and a buf_4
-  leaf from the tree 1,300 um away. Lane 0's fill registers and their
-  useful skew moved the median; the branch's target came from the
-  prediction of 0.12 ns a stage.
+  leaf from a tree net about 1,300 um away. The stage aims a branch by a
+  prediction of 0.12 ns a stage, and these seven stages took more; why
+  the prediction missed by this much on this branch was not traced.
 * Sign-off's electrical check found two SRAM BIST read enables over the
   macro's slew limit (``A_BIST_REN`` of front bank 1 and back bank 3, 1.68
   and 1.44 ns at slow, a ``buf_1`` driving 300 um to a buffer and the
