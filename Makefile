@@ -211,7 +211,18 @@ $(CHIP)/eco_clock.odb: $(CHIP)/eco_late.odb $(CHIP)/eco_clock.hash
 	  $(ECO_OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(CHIP)/logs/eco_clock.log
 	EXTRACT_STAGE=eco_clock $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_clock_extract.log
 
-eco: $(CHIP)/eco_clock.odb
+# Weak drivers on failing paths once more, after the SRAM clock stage: on
+# release 1.2's record run that stage's reroute left a reset recovery path
+# into the front FIFO 10 ps short, through buf_1 stages at 1 ns of slew.
+ECO_FINAL_PASSES = paths:eco_clock:eco_final
+
+$(CHIP)/eco_final.hash: FORCE
+	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_FINAL_PASSES))
+
+$(CHIP)/eco_final.odb: $(CHIP)/eco_clock.odb $(CHIP)/eco_final.hash
+	$(call eco_passes,$(ECO_FINAL_PASSES))
+
+eco: $(CHIP)/eco_final.odb
 
 # Scan ECO: no lockup latch after a synchronizer's first stage
 $(CHIP)/eco_scan.hash: FORCE
@@ -235,7 +246,7 @@ $(BONDPAD).gds $(BONDPAD).lef &: $(CHIP)/bondpad.hash
 $(CHIP)/finish.hash: FORCE
 	$(call content_hash,flow/finish.tcl flow/bondpads.tcl,)
 
-$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_clock.odb $(CHIP)/finish.hash $(BONDPAD).lef
+$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_final.odb $(CHIP)/finish.hash $(BONDPAD).lef
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(CHIP)/logs/finish.log
 
 # GDS with the kit's layouts, seal ring and density fill
