@@ -427,9 +427,11 @@ Release 1.1 was reviewed as signed off (record run of commit d80e66e).
        the routing channels beside the cluster FIFOs and overflowed global
        routing, so the fences stay as in release 1.1, held under 70% by
        ``scripts/check_placed.tcl`` (run record "Spare cells, IDCODE
-       version ties and fences"). Whether the late ECO pass finds room beside its
-       driver is seen only in the routed release 1.2, whose global route
-       still fails its gate on lane 0's auction. Open.
+       version ties and fences"). Routed with these fences, release 1.2's
+       lane paths pass by clock skew (run record "Fill registers ahead and
+       useful skew in the lanes"), its late weak-driver pass added no
+       buffer, and the flow's extraction of the final pass reads +0.056 ns
+       at slow (record run of commit 77eec97). Closed.
    * - R1.1-3
      - medium
      - Release 1.1 has no spare cells, so no metal-only change is possible,
@@ -440,8 +442,9 @@ Release 1.1 was reviewed as signed off (record run of commit d80e66e).
      - 101 groups of 909 spare cells (0.90%) on a 170 um grid, 20 groups in
        each lane, held by ``scripts/check_placed.tcl``; the version bits come
        from four tie cells, and the TAP unit testbench fails with one of the
-       other level. Placed and through the clock tree only; the routed state
-       comes with the release 1.2 run. Open.
+       other level. In the final database of release 1.2 (record run of
+       commit 77eec97) all 909 spare cells and their tie cells stand, every
+       spare input on a tie net and every spare output open. Closed.
    * - R1.1-4
      - low
      - The global-route summary gave 86.1% utilization from 3.0 mm2 of cell
