@@ -477,4 +477,10 @@ Release 1.1 was reviewed as signed off (record run of commit d80e66e).
      - Give a timed run of the release.
      - Release 1.1 took 2 h 46 min to GDS and 3 h 36 min with the checks
        from an empty ``build/`` (make signoff on a clean checkout of commit
-       b9f52a0). The release 1.2 run is not yet timed. Open.
+       b9f52a0). Release 1.2 from an empty ``build/`` (clean checkout of
+       commit 7811a19, 6 threads, beside the record run) reached the GDS in
+       2 h 35 min; that commit lacks the two ECO stages added after it (23
+       min 40 s and 9 min 18 s in the record run), and its checks were
+       stopped unfinished. The README gives these figures in place of the
+       estimate. Open: no single timed run of the released commit through
+       the checks.

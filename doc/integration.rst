@@ -40,11 +40,14 @@ south outputs, ``sg13g2_IOPadOut16mA`` for the two throttles and
 ``sg13g2_IOPadTriOut16mA`` for ``tdo``. The input pads have no pull
 resistors, so every input must be driven or tied on the board.
 
-The record run of ``make signoff`` on commit d80e66e gave 105.5 mW of
-core power on the sustained workload at typical, and a static drop of
-0.74% (8.9 mV) on ``VDD`` and 0.57% on ``VSS`` from the core supply pads.
-The project's own check gives 0.70% on ``VSS`` and 0.67% on ``VDD`` in
-scan shift, with the grid fed at the straps of the core supply pads.
+The record run of ``make signoff`` on commit 77eec97 (release 1.2) gave
+62.1 mW on the sustained workload at typical (33.65 mW internal, 28.46 mW
+switching): 14.8 mW in the clock network, 15.0 mW in the flops' clock
+pins, 24.3 mW in the 16 south output pads driving the 10 pF cable, and
+the rest in logic and SRAMs (run record "Power by group and unit of
+release 1.2"). Release 1.1 drew 105.5 mW. The project's own check gives
+0.68% on ``VSS`` and 0.63% on ``VDD`` of static drop in scan shift, with
+the grid fed at the straps of the core supply pads.
 
 The table below is generated from the final database with the hand-off
 views (``make doc/pinout.rst``). The centres of the bond-pad openings are
