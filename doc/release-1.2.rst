@@ -67,3 +67,83 @@ clean checkout of commit 77eec97) unless it names another run.
    * - sign-off power, workload at typical
      - 105.52 mW
      - 62.13 mW (33.65 internal, 28.46 switching, 0.02 leakage)
+   * - clock network / register clock pins
+     - 44.14 / 29.06 mW
+     - 14.77 / 14.97 mW
+   * - setup slack at slow, routed, every mode
+     - +0.0064 ns
+     - +0.0563 ns
+   * - hold slack, every mode and corner
+     - 0.050 ns
+     - 0.051 ns
+   * - synthesized cells (sign-off size)
+     - 88,487
+     - 88,121
+   * - mutants caught, all / control
+     - 27 of 30 / 20 of 20
+     - 28 of 30 / 19 of 20
+   * - SRAM clock pins ahead of the register median
+     - 0.44 to 0.49 ns
+     - 0.344 to 0.471 ns
+   * - ``clk_io`` insertion
+     - 3.429 ns
+     - 3.214 ns
+   * - hold buffers
+     - 0.56% (546 cells)
+     - 0.82% (778 cells)
+   * - static IR drop in scan shift, VSS / VDD
+     - 0.70% / 0.67%
+     - 0.68% / 0.63%
+   * - scan chains, flops per chain; scan wire
+     - 1,266 to 1,267; 2.83%
+     - 1,267 to 1,268; 2.77%
+   * - throughput, slower port, sustained workload
+     - 20.04 input words/us
+     - 20.04 input words/us
+
+Building the release
+====================
+
+The release is built from a clean checkout in three steps, as release 1.1::
+
+   make signoff
+   signoff run signoff/ossining_chip.toml --release
+   make handoff
+
+``make signoff`` builds the chip from RTL to GDS, now with the ECO stages
+of release 1.2 (``make eco``: a functional and a shift pass, the late
+weak-driver pass, the SRAM clock and electrical stage and a final
+weak-driver pass), and runs the project's own checks of the routed chip
+with the whole sign-off. The release run applies the release bars, under
+which an open item fails. ``make handoff`` writes the views from the final
+database and fails if that database or its GDS is not the one the sign-off
+report judged. ``sha256sum -c MANIFEST`` in ``build/handoff`` checks a
+delivered copy.
+
+Release run
+===========
+
+@RELEASE@
+
+Known weaknesses
+================
+
+* The ECO power pass (``repair_timing -recover_power``) is not run: in the
+  first record run it cost 0.21 ns of setup after the reroute and the
+  functional pass after it stopped with ``GRT-0703``, which was not traced
+  to its net. Release 1.2's power comes from the clock tree and the clock
+  gates alone.
+* ``flow/eco_clock.tcl`` repeats the ECO session of ``flow/eco.tcl``; the
+  two copies are to be merged.
+* Mutant 30 (bus 1's buffer bit 28 stuck at 1) survives the top-level
+  testbench; it changes only states that no legal input reaches. Mutants
+  25 and 108 survive it too and are caught by the ports and lane unit
+  testbenches.
+* The lane paths close by useful skew: 48 lane leaves run one to four
+  ``buf_1`` stages late, and each lane's fill registers run ahead of its
+  tree. A change to the lanes' placement needs the skew measured again
+  (the clock tree stage does so on every run).
+* The whole flow has not been timed through the checks in one run of the
+  released commit (design review R1.1-7).
+* The kit's extra DRC rules are judged on clips; a rule that measures a
+  polygon larger than a clip sees only its clipped part.

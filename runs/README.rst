@@ -251,6 +251,37 @@ cell area with utilization counting cells and macros over the core.
      - 1,546,778, 58.5% (fill left out)
      - ``022_lane_fill_skew.rst``
 
+   * - the same, routed and scan ECO (record run of commit 6eb73df)
+     - routed, flow's extraction
+     - -0.521
+     - -35.9
+     - 0.112 / 0.007
+     -
+     - 0
+     - see the record
+     - ``023_release_1.2_eco.rst``
+   * - the same, functional, shift and power passes; the next functional
+       pass stopped with GRT-0703
+     - timing ECO, flow's extraction
+     - +0.061 after the shift pass, -0.151 after the power pass
+     - 0.0 / -0.9
+     - 0.124 / 0.051, 0.116 / 0.043
+     -
+     - 0
+     - see the record
+     - ``023_release_1.2_eco.rst``
+   * - release 1.2 record run: functional and shift passes and the late
+       pass (7811a19), SRAM clock stage (d3ef24c), final weak-driver pass
+       (77eec97)
+     - final database, flow's extraction / sign-off
+     - +0.056 (sign-off +0.0563)
+     - 0.0
+     - 0.116 / 0.051 (sign-off 0.0510)
+     -
+     - 0
+     - 1,552,165 standard cells (check_clocks)
+     - ``023_release_1.2_eco.rst``
+
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
 core is 2,298.24 um square in a 3,024.00 um die (``001_first_synthesis.rst``
