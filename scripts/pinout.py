@@ -275,7 +275,10 @@ def scan_flops_reached(pad_inst):
     return reached
 
 
-scan_flops = sum(1 for inst in block.getInsts() if inst.getMaster().getName().startswith("sg13g2_sdf"))
+# Spare flops (spare_*, flow/place.tcl) have every input tied and stay off
+# the chains, so no pad reaches them.
+scan_flops = sum(1 for inst in block.getInsts()
+                 if inst.getMaster().getName().startswith("sg13g2_sdf") and not inst.getName().startswith("spare_"))
 shift_cases = settings["shift"][0]
 capture_cases = settings["capture"][0]
 scan_enable_pads = []
