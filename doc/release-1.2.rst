@@ -123,7 +123,29 @@ delivered copy.
 Release run
 ===========
 
-@RELEASE@
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commits
+     - record run: clean checkout of 77eec97; release run: clean checkout
+       of 4d9f1c2 (the same flow files; it adds the record figures and
+       empties ``tb/pending``); hand-off views: clean checkout of 7b71c87
+       (the pinout generator no longer counts spare flops as scan flops;
+       ``MANIFEST``: tree clean, sign-off PASS)
+   * - ``make signoff``
+     - every own check passes (clocks, scan wiring, signal layers, shift
+       IR, five gate-level simulations); sign-off SIGNOFF PASS with 28
+       checks, lock not applicable outside the project folder
+   * - sign-off verdict of the release run
+     - SIGNOFF PASS: 30 checks passed, lock and record included (42 min
+       13 s)
+   * - open items at release
+     - none (``tb/pending`` is empty)
+
+The release run was not repeated on 7b71c87; that commit changes only
+``scripts/pinout.py``.
 
 Known weaknesses
 ================
