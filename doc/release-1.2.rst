@@ -141,6 +141,10 @@ Release run
    * - sign-off verdict of the release run
      - SIGNOFF PASS: 30 checks passed, lock and record included (42 min
        13 s)
+   * - the kit's extra DRC rules, which the release run leaves out at this
+       size
+     - no marker in any of nine overlapping clips of the GDS (``make
+       drc-extra-clips`` on the record run's GDS, the same file)
    * - open items at release
      - none (``tb/pending`` is empty)
 
