@@ -146,7 +146,8 @@ Release run
      - no marker in any of nine overlapping clips of the GDS (``make
        drc-extra-clips`` on the record run's GDS, the same file)
    * - open items at release
-     - none (``tb/pending`` is empty)
+     - none at the release run (``tb/pending`` empty); listed after it:
+       the timed flow run (R1.1-7) and the power pass not in the flow
 
 The release run was not repeated on 7b71c87; that commit changes only
 ``scripts/pinout.py``.
