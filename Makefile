@@ -312,19 +312,116 @@ drc-extra-clips: $(CHIP)/final.gds
 	  bash flow/drc_clip.sh {} $(DRC_CLIPS) $(SG13_KLAYOUT)/tech/drc/run_drc.py
 	python3 scripts/drc_markers.py --clips $(DRC_CLIPS)/clips.json | tee $(DRC_CLIPS)/markers.txt
 
-# Whole sign-off with the project's own checks of the routed chip
-signoff: $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt
-	bash scripts/signoff.sh
+# Revision 2: a metal-only change on release 1.2's final database
+# The base's sources stay as they are. The patches under eco/rev2 apply to a
+# copy of them in $(REV2_SRC), which holds the patched RTL, model, testbench
+# and cases, and $(REV2)/design.json names that copy from the project's root.
+REV2 = build/rev2
+REV2_SRC = $(REV2)/src
+REV2_PATCHES = $(sort $(wildcard eco/rev2/*.patch))
+REV2_BASE = design.json flow/config.mk $(shell find rtl model tb tests sdc -type f -not -name '*.pyc' 2>/dev/null | sort)
+
+$(REV2)/src.hash: FORCE
+	$(call content_hash,$(REV2_BASE) $(REV2_PATCHES),)
+
+$(REV2)/design.json: $(REV2)/src.hash
+	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)/flow
+	cp -r design.json rtl model tb tests sdc $(REV2_SRC)/
+	cp flow/config.mk $(REV2_SRC)/flow/
+	find $(REV2_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	for patch in $(REV2_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(REV2_SRC) < $$patch || exit 1; done
+	jq --arg dir $(REV2_SRC)/ '.files |= map($$dir + .) | .bench.files |= map($$dir + .) | .bench.data |= map($$dir + .) | .model = $$dir + .model' \
+	  $(REV2_SRC)/design.json > $@
+
+.PHONY: rev2-src
+rev2-src: $(REV2)/design.json
+
+# Resynthesis of the patched RTL, the reference of the equivalence checks.
+# Synthesis reads a copy of its own, so that a later patch of the sources
+# cannot change them under it.
+REV2_ORFS_WORK = $(CURDIR)/$(REV2)/orfs
+REV2_ORFS_RESULTS = $(REV2_ORFS_WORK)/results/ihp-sg13g2/ossining/base
+REV2_ORFS_REPORTS = $(REV2_ORFS_WORK)/reports/ihp-sg13g2/ossining/base
+
+$(REV2)/synth.hash: FORCE
+	$(call content_hash,$(RTL) flow/config.mk eco/rev2/rtl.patch,$(CLOCK_PERIOD_LINE))
+
+$(REV2)/synth.v: $(REV2)/synth.hash $(REV2)/design.json
+	rm -rf $(REV2)/synth_src && cp -r $(REV2_SRC) $(REV2)/synth_src
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/$(REV2)/synth_src/flow/config.mk WORK_HOME=$(REV2_ORFS_WORK) \
+	  SDC_FILE=$(CURDIR)/$(SDC) NUM_CORES=$(NUM_CORES) $(REV2_ORFS_RESULTS)/1_2_yosys.v
+	cmp -s $(REV2_ORFS_RESULTS)/1_2_yosys.v $@ || cp $(REV2_ORFS_RESULTS)/1_2_yosys.v $@
+	@mkdir -p $(REV2)/reports
+	cp $(REV2_ORFS_REPORTS)/synth_stat.txt $(REV2)/reports/synth_stat.txt
+	touch $@
+
+# Nets that revision 2's gates connect to, found by function on release
+# 1.2's final netlist
+$(REV2)/eco_nets.txt: $(CHIP)/final.v eco/rev2/find_nets.py
+	@mkdir -p $(dir $@)
+	python3 eco/rev2/find_nets.py $< $@
+
+# The ECO: spare cells and version ties reconnected on release 1.2's final
+# database, the changed nets routed again, database, DEF and netlist written
+$(REV2)/eco.hash: FORCE
+	$(call content_hash,eco/rev2/eco.tcl flow/libraries.tcl,)
+
+$(REV2)/final.odb $(REV2)/final.def $(REV2)/final.v &: $(CHIP)/final.odb $(REV2)/eco_nets.txt $(REV2)/eco.hash
+	@mkdir -p $(REV2)/logs
+	REV2_START=$(CHIP)/final.odb REV2_DIR=$(REV2) REV2_NETS=$(REV2)/eco_nets.txt \
+	  openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit eco/rev2/eco.tcl 2>&1 | tee $(REV2)/logs/eco.log
+
+# Revision 2's GDS through the same merge, seal ring and fill steps
+$(REV2)/%_merged.gds: $(REV2)/%.def $(CHIP)/gds.hash $(BONDPAD).gds
+	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top=ossining_chip \
+	  -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS) $(abspath $(BONDPAD).lef))) \
+	  -rd gds_files=$(subst $(space),$(comma),$(strip $(KIT_GDS) $(abspath $(BONDPAD).gds))) \
+	  -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  2>&1 | tee $(REV2)/logs/$*_gds.log
+
+$(REV2)/%_sealed.gds: $(REV2)/%_merged.gds
+	$(KIT_KLAYOUT) -r $(SG13_KLAYOUT)/tech/scripts/sealring.py -rd width=$(call die_side,$(REV2)/$*.def) \
+	  -rd height=$(call die_side,$(REV2)/$*.def) -rd input=$< -rd output=$@
+
+$(REV2)/final.gds: $(REV2)/final_sealed.gds $(CHIP)/gds.hash
+	$(KIT_KLAYOUT) -r $(SG13_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(REV2)/final_topfill.gds \
+	  -rd no_activ -rd no_metal $< 2>&1 | tee $(REV2)/logs/fill.log
+	python3 flow/fill.py --jobs $(NUM_CORES) $(REV2)/final_topfill.gds $@ 2>&1 | tee -a $(REV2)/logs/fill.log
+	rm $(REV2)/final_topfill.gds
+
+# Mask layers below Metal1 of revision 2 equal to release 1.2's, by XOR.
+# Sign-off's frozen check compares databases, not mask shapes and fill.
+.PHONY: base-masks
+base-masks: $(CHIP)/final.gds $(REV2)/final.gds
+	@mkdir -p $(REV2)/reports
+	FLOW_HOME=$(FLOW_HOME) klayout -b -r scripts/check_base_masks.py -rd base=$(CHIP)/final.gds \
+	  -rd revised=$(REV2)/final.gds -rd report=$(REV2)/reports/base_masks.txt
+
+.PHONY: rev2-eco rev2-gds
+rev2-eco: $(REV2)/final.odb
+rev2-gds: $(REV2)/final.gds
+
+# Whole sign-off with the project's own checks, release 1.2 and revision 2
+# side by side
+signoff: $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt \
+    $(REV2)/final.gds $(REV2)/final.v $(REV2)/synth.v $(REV2)/design.json
+	bash scripts/signoff.sh ossining_chip & chip=$$!; \
+	  bash scripts/signoff.sh ossining_chip_rev2; rev2=$$?; \
+	  wait $$chip && [ $$rev2 -eq 0 ]
 
 # Hand-off views
 # They read the final database as it stands and never rebuild it, so that
 # they are what sign-off judged: make signoff and the sign-off run come first.
 # One openroad session at a time, since the extracted chip takes about 7 GB.
+# HANDOFF_SOURCE names the level's folder: revision 2's by default, and
+# build/chip with build/signoff/ossining_chip/report.json for release 1.2.
 HANDOFF ?= build/handoff
+HANDOFF_SOURCE ?= $(REV2)
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift capture bist
-SIGNOFF_REPORT ?= build/signoff/ossining_chip/report.json
-HANDOFF_ENV = FINAL_ODB=$(CHIP)/final.odb SCAN_CHAINS=$(CHIP)/final_scan_chains.txt HANDOFF_DIR=$(HANDOFF)
+SIGNOFF_REPORT ?= build/signoff/ossining_chip_rev2/report.json
+HANDOFF_ENV = FINAL_ODB=$(HANDOFF_SOURCE)/final.odb SCAN_CHAINS=$(CHIP)/final_scan_chains.txt HANDOFF_DIR=$(HANDOFF)
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 3 -exit
 HANDOFF_VIEWS = ossining_chip.gds ossining_chip.v ossining_chip.lef pinout.csv pinout.rst scan_chains.txt scan_chains.csv \
   $(foreach corner,$(HANDOFF_CORNERS),ossining_chip_$(corner).lib ossining_chip_$(corner).spef) \
@@ -332,28 +429,28 @@ HANDOFF_VIEWS = ossining_chip.gds ossining_chip.v ossining_chip.lef pinout.csv p
 
 $(HANDOFF)/final.hash: FORCE
 	@mkdir -p $(HANDOFF)/logs
-	$(call content_hash,$(CHIP)/final.odb $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt,)
+	$(call content_hash,$(HANDOFF_SOURCE)/final.odb $(HANDOFF_SOURCE)/final.gds $(HANDOFF_SOURCE)/final.v $(CHIP)/final_scan_chains.txt,)
 
 $(HANDOFF)/ossining_chip.gds: $(HANDOFF)/final.hash
-	cp $(CHIP)/final.gds $@
+	cp $(HANDOFF_SOURCE)/final.gds $@
 
 # LVS compares ports by name, so the netlist must hold no assign
 $(HANDOFF)/ossining_chip.v: $(HANDOFF)/final.hash
-	@if grep -n -m 5 -E '^\s*assign\s' $(CHIP)/final.v; then echo "$(CHIP)/final.v holds assign statements" >&2; exit 1; fi
-	cp $(CHIP)/final.v $@
+	@if grep -n -m 5 -E '^\s*assign\s' $(HANDOFF_SOURCE)/final.v; then echo "$(HANDOFF_SOURCE)/final.v holds assign statements" >&2; exit 1; fi
+	cp $(HANDOFF_SOURCE)/final.v $@
 
 $(HANDOFF)/ossining_chip.lef: $(HANDOFF)/final.hash scripts/handoff_lef.tcl
 	$(HANDOFF_ENV) $(HANDOFF_OPENROAD) scripts/handoff_lef.tcl 2>&1 | tee $(HANDOFF)/logs/lef.log
 
-$(HANDOFF)/pinout.csv $(HANDOFF)/pinout.rst &: $(HANDOFF)/final.hash scripts/pinout.py flow/floorplan.tcl signoff/ossining_chip.toml $(wildcard sdc/*)
+$(HANDOFF)/pinout.csv $(HANDOFF)/pinout.rst &: $(HANDOFF)/final.hash scripts/pinout.py flow/floorplan.tcl signoff/chip_setup.toml $(wildcard sdc/*)
 	$(HANDOFF_ENV) openroad -python -no_splash -exit scripts/pinout.py 2>&1 | tee $(HANDOFF)/logs/pinout.log
 
 $(HANDOFF)/scan_chains.txt $(HANDOFF)/scan_chains.csv &: $(HANDOFF)/final.hash $(HANDOFF)/pinout.csv scripts/chain_order.py
 	python3 scripts/chain_order.py $(CHIP)/final_scan_chains.txt $(HANDOFF)/pinout.csv $(HANDOFF)
 
-$(HANDOFF)/ossining_chip_%.sdc: signoff/ossining_chip.toml scripts/handoff_sdc.py $(wildcard sdc/*)
+$(HANDOFF)/ossining_chip_%.sdc: signoff/chip_setup.toml scripts/handoff_sdc.py $(wildcard sdc/*)
 	@mkdir -p $(HANDOFF)
-	python3 scripts/handoff_sdc.py signoff/ossining_chip.toml $* $@
+	python3 scripts/handoff_sdc.py signoff/chip_setup.toml $* $@
 
 # Each corner in a session of its own, then read back once
 $(HANDOFF)/ossining_chip_%.lib $(HANDOFF)/ossining_chip_%.spef: $(HANDOFF)/final.hash $(HANDOFF)/ossining_chip_func.sdc \
@@ -370,7 +467,7 @@ doc/pinout.rst: $(HANDOFF)/pinout.rst
 
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS)) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/logs/readback_$(corner).log)
 	@cmp -s $(HANDOFF)/pinout.rst doc/pinout.rst || { echo "doc/pinout.rst differs from the database's pinout; make doc/pinout.rst" >&2; exit 1; }
-	bash scripts/handoff_manifest.sh $(HANDOFF) $(SIGNOFF_REPORT) $(HANDOFF_VIEWS)
+	bash scripts/handoff_manifest.sh $(HANDOFF) $(SIGNOFF_REPORT) $(HANDOFF_SOURCE) $(HANDOFF_VIEWS)
 
 
 # Power by group and unit from a sign-off run's power inputs

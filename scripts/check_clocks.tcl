@@ -168,7 +168,7 @@ if {$count == 0} {
 # Hold repair area
 # Hold buffers are the resizer's hold* cells, together with delay cells
 # that the placed database does not have.
-set placed_file $chip_dir/placed.odb
+set placed_file [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$chip_dir/placed.odb"}]
 if {![file readable $placed_file]} {
   fail "placed database $placed_file is missing"
 } else {

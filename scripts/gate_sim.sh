@@ -22,6 +22,7 @@ build=${GATE_BUILD:-build/gate/$test}
 chains=${SCAN_CHAINS:-build/chip/scan_chains.txt}
 seed=${SEED:-1}
 limit=${GATE_TIMEOUT:-600}
+benches=${GATE_BENCH_DIR:-tests/gate}
 start=$SECONDS
 
 fail() {
@@ -68,7 +69,7 @@ fi
 defines=-DFUNCTIONAL
 [ "$test" = bist-fault ] && defines="$defines -DSTUCK_READ_BIT"
 timeout "$limit" iverilog -g2012 $defines -s "${bench}_tb" -I "$build" -o "$build/sim.vvp" \
-  $(sed "s|^|$models/|" "$models/files.txt") "$build/netlist.v" "tests/gate/${bench}_tb.sv" > "$build/build.log" 2>&1 ||
+  $(sed "s|^|$models/|" "$models/files.txt") "$build/netlist.v" "$benches/${bench}_tb.sv" > "$build/build.log" 2>&1 ||
   fail "Icarus build, $(grep -m 1 -i 'error' "$build/build.log" || tail -n 1 "$build/build.log")"
 
 # Run

@@ -2,7 +2,7 @@
 from the sign-off configuration, each sourced file put in place of its
 source line.
 
-    python3 scripts/handoff_sdc.py signoff/ossining_chip.toml MODE OUT
+    python3 scripts/handoff_sdc.py signoff/chip_setup.toml MODE OUT
 """
 import os
 import re

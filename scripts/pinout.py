@@ -5,7 +5,7 @@
 #   HANDOFF_DIR=build/handoff openroad -python -no_splash -exit scripts/pinout.py
 #
 # FLOORPLAN (default flow/floorplan.tcl) and SIGNOFF_CONFIG (default
-# signoff/ossining_chip.toml) can point elsewhere.
+# signoff/chip_setup.toml, the modes of both levels) can point elsewhere.
 import csv
 import os
 import re
@@ -18,7 +18,7 @@ final_odb = os.environ["FINAL_ODB"]
 chain_file = os.environ["SCAN_CHAINS"]
 out_dir = os.environ["HANDOFF_DIR"]
 floorplan_file = os.environ.get("FLOORPLAN", "flow/floorplan.tcl")
-signoff_config = os.environ.get("SIGNOFF_CONFIG", "signoff/ossining_chip.toml")
+signoff_config = os.environ.get("SIGNOFF_CONFIG", "signoff/chip_setup.toml")
 
 SIDES = ("west", "east", "south", "north")
 

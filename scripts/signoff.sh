@@ -1,18 +1,40 @@
 #!/bin/bash
-# Own checks of the routed chip, then the whole sign-off run; fails when any fails
+# Own checks of a routed level, then its whole sign-off run; fails when any fails
+#   scripts/signoff.sh [ossining_chip|ossining_chip_rev2]
 set -uo pipefail
 cd "$(dirname "$0")/.."
-mkdir -p build/chip/logs
+
+# Revision 2 is release 1.2's database with its metal changed, so its scan
+# chains, placed database and base masks are release 1.2's
+level=${1:-ossining_chip}
+case $level in
+  ossining_chip)
+    dir=build/chip
+    benches=tests/gate
+    gate_prefix=
+    ;;
+  ossining_chip_rev2)
+    dir=build/rev2
+    benches=build/rev2/src/tests/gate
+    gate_prefix=rev2_
+    ;;
+  *)
+    echo "usage: scripts/signoff.sh [ossining_chip|ossining_chip_rev2]" >&2
+    exit 2
+    ;;
+esac
+chains=build/chip/final_scan_chains.txt
+mkdir -p $dir/logs
 failed=()
 
 check() {
   local name=$1
   shift
-  local log=build/chip/logs/own_$name.log
+  local log=$dir/logs/own_$name.log
   if "$@" >"$log" 2>&1; then
-    echo "PASS $name"
+    echo "PASS $level $name"
   else
-    echo "FAIL $name, last lines of $log:"
+    echo "FAIL $level $name, last lines of $log:"
     tail -n 15 "$log" | sed 's/^/    /'
     failed+=("$name")
   fi
@@ -20,12 +42,13 @@ check() {
 
 # Sign-off in every mode and corner runs beside the own checks; SIGNOFF_FLAGS
 # may add --record
-signoff_log=build/chip/logs/own_signoff.log
-signoff run signoff/ossining_chip.toml --out build/signoff/ossining_chip ${SIGNOFF_FLAGS:-} >"$signoff_log" 2>&1 &
+signoff_log=$dir/logs/own_signoff.log
+signoff run signoff/$level.toml --out build/signoff/$level ${SIGNOFF_FLAGS:-} >"$signoff_log" 2>&1 &
 signoff_pid=$!
 
 openroad_check() {
-  ODB=build/chip/final.odb CHAINS=build/chip/final_scan_chains.txt openroad -no_init -no_splash -threads 4 -exit "$1"
+  CHIP_DIR=$dir ODB=$dir/final.odb CHAINS=$chains PLACED_ODB=build/chip/placed.odb \
+    openroad -no_init -no_splash -threads 4 -exit "$1"
 }
 
 # Clock trees, hold buffers, scan wiring, signal layers and shift IR drop on the routed database
@@ -34,20 +57,26 @@ check scan_routed openroad_check scripts/check_scan_routed.tcl
 check top_layer openroad_check scripts/check_top_layer.tcl
 check ir_shift openroad_check scripts/ir_shift.tcl
 
+# Mask layers below Metal1 equal to release 1.2's
+if [ "$level" = ossining_chip_rev2 ]; then
+  check base_masks make --no-print-directory base-masks
+fi
+
 # Gate-level simulations of the final netlist
 # The negative runs plant a stuck SRAM read bit and a broken chain, and pass
 # only when the bench reports exactly that fault.
 for test in scan reset bist bist-fault scan-break; do
-  check "gate_${test/-/_}" env SCAN_CHAINS=build/chip/final_scan_chains.txt bash scripts/gate_sim.sh "$test" build/chip/final.v
+  check "gate_${test/-/_}" env SCAN_CHAINS=$chains GATE_BENCH_DIR=$benches GATE_BUILD=build/gate/$gate_prefix$test \
+    bash scripts/gate_sim.sh "$test" $dir/final.v
 done
 
 if wait $signoff_pid; then
-  echo "PASS signoff"
+  echo "PASS $level signoff"
 else
-  echo "FAIL signoff, last lines of $signoff_log:"
+  echo "FAIL $level signoff, last lines of $signoff_log:"
   tail -n 15 "$signoff_log" | sed 's/^/    /'
   failed+=(signoff)
 fi
 
-echo "own checks and sign-off: ${#failed[@]} failed${failed[*]:+ (${failed[*]})}"
+echo "$level own checks and sign-off: ${#failed[@]} failed${failed[*]:+ (${failed[*]})}"
 [ ${#failed[@]} -eq 0 ]
