@@ -481,6 +481,58 @@ Release 1.1 was reviewed as signed off (record run of commit d80e66e).
        commit 7811a19, 6 threads, beside the record run) reached the GDS in
        2 h 35 min; that commit lacks the two ECO stages added after it (23
        min 40 s and 9 min 18 s in the record run), and its checks were
-       stopped unfinished. The README gives these figures in place of the
-       estimate. Open: no single timed run of the released commit through
-       the checks.
+       stopped unfinished. A later ``make signoff`` from an empty
+       ``build/`` on a clean checkout of commit b0610d7 (release 1.2's
+       last commit), with the lock in place and 8 threads, ended with exit
+       0: SIGNOFF PASS with 30 checks, every own check passing, and the
+       record run's figures (setup +0.056333 ns, hold 0.051005 ns, power
+       62.134 mW). It wrote the GDS 3 h 15 min after its start and ended
+       after 4 h 20 min. The README gives these as release 1.2's timed
+       run. Closed.
+
+Review of release 1.2
+=====================
+
+Release 1.2 was reviewed as signed off (record run of commit 77eec97).
+None of these findings can be fixed in metal, so revision 2 leaves them to
+the next release that changes every layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - R1.2-1
+     - low
+     - The register clock gates tap the clock pad's own net, which puts
+       0.291 pF on the pad cell's output ahead of the root buffer.
+     - Take the gates' clock from behind the root buffer.
+     - Listed for the next all-layer release.
+   * - R1.2-2
+     - low
+     - 226 register clock pins are over 150 ps of slew at slow after
+       routing, behind ``buf_2`` leaves. Sign-off holds 150 ps at typical
+       and passes.
+     - Stronger leaves or smaller leaf clusters where the slow slew is
+       over.
+     - Listed for the next all-layer release.
+   * - R1.2-3
+     - low
+     - ``flow/eco_clock.tcl`` repeats the ECO setup of ``flow/eco.tcl``
+       (session set-up, parasitics, legalizing and rerouting the changed
+       nets) so that the ECO passes kept their content hash.
+     - Merge the two into one session script.
+     - Listed for the next all-layer release, since changing
+       ``flow/eco.tcl`` reruns every ECO pass.
+   * - R1.2-4
+     - low
+     - The lane paths close by useful skew, through 119 ``buf_1`` delay
+       stages on 48 lane leaves, measured on one placement.
+     - Each all-layer run measures the skew again, as the clock tree stage
+       does.
+     - Listed for the next all-layer release. Revision 2 keeps release
+       1.2's clock tree, which sign-off's frozen check holds.

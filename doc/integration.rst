@@ -190,6 +190,36 @@ the chip test document.
 When no tester is connected, ``tck`` is tied low and ``tms`` high, so the
 TAP stays in Test-Logic-Reset, and ``tdi`` is tied to either level.
 
+Revision 2
+==========
+
+Revision 2 is made in metal only on release 1.2's masks, and nothing
+changes at the pins: pinout, pad cells, supplies, clocks, port budgets,
+test access and scan chains are release 1.2's, and so are the board and
+package. Integration can tell the two dies apart only through their
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - read
+     - release 1.2
+     - revision 2
+   * - IDCODE (JTAG, IR ``0001``)
+     - ``0x105B0001``
+     - ``0x205B0001``
+   * - register 0x1F (``version``)
+     - 0x0001
+     - 0x0002
+   * - status counter after an event meets a clearing write in one cycle
+     - 0
+     - 1
+
+Software that checks the IDCODE or the version register must accept both
+values while both dies are in use. A status counter of revision 2 loses no
+event to a clear, so a count taken after a clear can be one higher than
+on release 1.2 for the same traffic.
+
 Hand-off views
 ==============
 

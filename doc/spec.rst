@@ -480,7 +480,7 @@ pin. Capture-IR loads ``0001``.
      - data register
    * - ``0001``
      - IDCODE (selected after reset)
-     - 32 bits, ``0x105B0001``: version 1, part ``0x05B0``, manufacturer field 0, bit 0 one
+     - 32 bits, ``0x205B0001`` in revision 2: version 2, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x105B0001``, version 1, in release 1.2)
    * - ``1000``
      - MBIST_CTRL
      - 1 bit; Update-DR with 1 starts a run, unless one is running
@@ -502,8 +502,9 @@ logic. Each of its bits comes from a tie cell of its own in ``jtag_tap``,
 ``u_version_tie_0`` for bit 28 up to ``u_version_tie_3`` for bit 31, which
 are a tie-high for the set bit and tie-lows for the others. A revised die
 made by a metal-only change can therefore carry a new version, since the
-change only has to move a bit's load to a tie cell of the other level. Until
-then the register reads ``0x105B0001``.
+change only has to move a bit's load to a tie cell of the other level.
+Release 1.2 reads ``0x105B0001``, and revision 2, whose ties 0 and 1 trade
+nets, reads ``0x205B0001`` (section Revision 2).
 
 Scan
 ====
@@ -1183,3 +1184,138 @@ dispatcher has 515 cells fewer and the crossbar 34 more. Each gate is one
 ``sg13g2_slgcp_1``, 18 in all with the lanes' idle gates. That synthesis
 also contains the IDCODE tie cells of ``jtag_tap`` (8 cells more in the
 TAP).
+
+Revision 2
+==========
+
+Revision 2 is a functional change made in metal only. It starts from
+release 1.2's final database, reuses its base masks, and reconnects spare
+cells and the IDCODE version ties that release 1.2 placed. No cell is added,
+removed, moved or resized. Its sign-off level is ``ossining_chip_rev2``
+(``signoff/ossining_chip_rev2.toml``), with release 1.2's limits, corners and
+modes and a frozen table that holds the ports, pins, outline, clock tree,
+base layers and the supply grid's TopMetal layers.
+
+.. list-table:: Function changed in revision 2
+   :header-rows: 1
+
+   * - behaviour
+     - release 1.2
+     - revision 2
+   * - status counter event and a clearing write to its address in one cycle
+     - the clear wins; the counter reads 0 and the event is lost
+     - the counter reads 1 after that cycle; saturation at 0xFFFF stays
+   * - register 0x1F (``version``)
+     - 0x0001
+     - 0x0002
+   * - IDCODE
+     - ``0x105B0001``
+     - ``0x205B0001`` (version field 2)
+
+Nothing else changes: pins, pinout, clocks, modes, scan chains and their
+order, test access and budgets are release 1.2's.
+
+The RTL, model and test changes are patches under ``eco/rev2/``, which
+``make rev2-src`` applies to a copy of the sources in ``build/rev2/src/``.
+The base's ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``flow/`` stay as
+they are, so ``make`` still builds release 1.2. The patched RTL is
+resynthesized for the equivalence checks only.
+
+Gates
+-----
+
+Synthesis left few RTL names on the combinational nets, so
+``eco/rev2/find_nets.py`` finds each net by its function: it simulates the
+final netlist's logic from 8,192 random vectors on every register output
+and port and lists every net that equals the wanted term on all of them.
+Sign-off's equivalence checks then prove the changed netlist against the
+resynthesized patched RTL.
+
+A clear already forces all 16 bits of a counter to zero, so only bit 0 of
+each counter changes. Each counter's clear term (the clearing write decoded
+for its address) exists as one net, so one ``sg13g2_mux2_1`` a counter takes
+the event in place of the old next state of bit 0 while that term is high.
+
+The read of 0x1F changes only in the two register data bits that a load of
+0x1F sets. Neither the 0x1F decode nor the read data exist as nets, but the
+two halves of the decode do (address bits 7:4 not 1, and bits 3:0 not
+0xF). One spare group gives the five gates:
+
+.. list-table:: Read of register 0x1F
+   :header-rows: 1
+
+   * - cell
+     - function
+   * - ``nor2_1``
+     - match, the address is 0x1F
+   * - ``nand2_1``
+     - keep, low when a read of 0x1F loads the register word
+   * - ``mux2_1``
+     - bit 0 is the old next state while keep is high, else its tied input (0)
+   * - ``inv_1`` and ``nand2_1``
+     - bit 1 is the old next state while keep is high, else 1
+
+The IDCODE version ties trade nets: ``u_version_tie_0`` (tie-high) now
+drives bit 1's net and ``u_version_tie_1`` (tie-low) bit 0's, so the field
+reads 2.
+
+Spare cells used
+----------------
+
+Each counter takes the mux of the nearest free spare group to its bit-0
+flop, and the 0x1F gates come from the group nearest the two register
+data flops. Distances are from cell centre to the load's centre, Manhattan,
+as the ECO stage reports them (``build/rev2/reports/spare_cells_used.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare cell
+     - drives
+     - distance (um)
+   * - ``spare_75_nor2_1``, ``_nand2_1``, ``_inv_1``
+     - the 0x1F gates of the same group
+     - 3.4 to 10.1
+   * - ``spare_75_mux2_1``
+     - ``register_data[0]``
+     - 74.2
+   * - ``spare_75_nand2_2``
+     - ``register_data[1]``
+     - 86.3
+   * - ``spare_74_mux2_1``
+     - counter 0x10, bit 0
+     - 51.9
+   * - ``spare_78_mux2_1``
+     - counter 0x11
+     - 246.7
+   * - ``spare_79_mux2_1``
+     - counter 0x12
+     - 250.6
+   * - ``spare_67_mux2_1``
+     - counter 0x13
+     - 195.5
+   * - ``spare_82_mux2_1``
+     - counter 0x14
+     - 340.1
+   * - ``spare_65_mux2_1``
+     - counter 0x15
+     - 376.4
+   * - ``spare_66_mux2_1``
+     - counter 0x16
+     - 320.6
+   * - ``spare_86_mux2_1``
+     - counter 0x17
+     - 432.5
+   * - ``spare_80_mux2_1``
+     - counter 0x18
+     - 367.7
+   * - ``spare_76_mux2_1``
+     - counter 0x19
+     - 214.6
+
+The ten bit-0 flops lie within 300 by 150 um of each other, and a group
+has one mux, so the counters take the groups of the 170 um spare grid in
+turn, from the nearest outward, and the farthest mux stands 432 um from its
+flop. Spare inputs that
+the change leaves unused stay on their tie cells, and the outputs of the
+unused spares stay open.

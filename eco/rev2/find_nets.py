@@ -4,11 +4,14 @@
     python3 eco/rev2/find_nets.py build/chip/final.v build/rev2/eco_nets.txt
 
 Synthesis leaves few RTL names on combinational nets, so each net is found
-by its function: the combinational logic is simulated from random values on
-every register output and port, and a net matches when it equals the
-wanted function on every vector. Every matching net is listed (buffered
+by its function. The combinational logic is simulated from random values
+on every register output and port, and a net is a candidate when it equals
+the wanted function on every vector. Random vectors miss terms that almost
+never rise (a saturated counter, say), so a candidate must also depend on
+no other inputs than the wanted function, and it must equal that function
+on every combination of them. Every net that passes is listed (buffered
 copies among them), so the ECO script can take the one nearest a spare.
-The equivalence checks of sign-off prove the result.
+The equivalence checks of sign-off prove the result again.
 """
 import os
 import random
@@ -65,10 +68,11 @@ def read_netlist(path):
 
 
 class Simulator:
-    def __init__(self, instances, functions, seed):
+    def __init__(self, instances, functions, seed, vectors=VECTORS):
         self.instances = instances
         self.functions = functions
-        self.mask = (1 << VECTORS) - 1
+        self.vectors = vectors
+        self.mask = (1 << vectors) - 1
         self.random = random.Random(seed)
         self.values = {}
         self.driver = {}
@@ -82,7 +86,37 @@ class Simulator:
         self.values[net] = value & self.mask
 
     def random_word(self):
-        return self.random.getrandbits(VECTORS)
+        return self.random.getrandbits(self.vectors)
+
+    def combinational(self, net):
+        source = self.driver.get(net)
+        if source is None:
+            return None
+        cell, pins = self.instances[source[0]]
+        function = self.functions.get(cell, {}).get(source[1])
+        if function is None or "IQ" in function or "tie" in cell:
+            return None
+        inputs = sorted(set(re.findall(r"\b[A-Za-z_]\w*\b", function)))
+        return [pins[pin] for pin in inputs]
+
+    # Register outputs, ports and ties the net's logic reads, or the given stops
+    def support(self, net, stops):
+        leaves = set()
+        seen = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            inputs = None if current in stops else self.combinational(current)
+            if inputs is None:
+                source = self.driver.get(current)
+                if not (source and "tie" in self.instances[source[0]][0]):
+                    leaves.add(current)
+            else:
+                stack.extend(inputs)
+        return leaves
 
     def value(self, net):
         stack = [net]
@@ -128,6 +162,20 @@ class Simulator:
         return sorted(found)
 
 
+# Candidates that read only the inputs and equal the function on all their values
+def exact(instances, functions, candidates, inputs, function):
+    width = 1 << len(inputs)
+    simulator = Simulator(instances, functions, seed=0, vectors=width)
+    for position, net in enumerate(inputs):
+        simulator.set(net, sum(1 << vector for vector in range(width) if (vector >> position) & 1))
+    wanted = function(simulator) & simulator.mask
+    kept = []
+    for net in candidates:
+        if simulator.support(net, set(inputs)) <= set(inputs) and simulator.value(net) == wanted:
+            kept.append(net)
+    return kept
+
+
 def address_is(simulator, address, bits, value):
     result = simulator.mask
     for bit in bits:
@@ -151,6 +199,7 @@ def main():
     simulator.set("u_core/status_clear", simulator.random_word())
     address = [simulator.value(f"u_core/config_address[{bit}]") for bit in range(8)]
     clear = simulator.value("u_core/status_clear")
+    address_nets = [f"u_core/config_address[{bit}]" for bit in range(8)]
     for index, event in enumerate(COUNTER_EVENTS):
         flop = f"{STATUS}/count[{16 * index}]$_DFFE_PN0P_"
         if flop not in instances:
@@ -158,19 +207,35 @@ def main():
         data = instances[flop][1]["D"]
         clear_nets = simulator.nets_equal_to(clear & address_is(simulator, address, range(8), 0x10 + index),
                                              (STATUS, CONFIG))
-        event_nets = simulator.nets_equal_to(simulator.value(f"u_core/{event}"), ("u_core/",))
+        clear_nets = exact(instances, functions, clear_nets, ["u_core/status_clear"] + address_nets,
+                           lambda exhaustive, index=index: exhaustive.value("u_core/status_clear")
+                           & address_is(exhaustive, [exhaustive.value(net) for net in address_nets],
+                                        range(8), 0x10 + index))
+        event_net = f"u_core/{event}"
+        event_nets = simulator.nets_equal_to(simulator.value(event_net), ("u_core/",))
+        event_nets = exact(instances, functions, event_nets, [event_net],
+                           lambda exhaustive, net=event_net: exhaustive.value(net))
         if not clear_nets or not event_nets:
             fail(f"counter {index}: clear {clear_nets}, event {event_nets}")
         lines.append(f"counter {index} {{{flop}}} {{{data}}} {{{' '.join(clear_nets)}}} {{{' '.join(event_nets)}}}")
 
     # Register read of 0x1F: the load strobe and the two halves of the address decode
     simulator = Simulator(instances, functions, seed=2)
-    address = [simulator.value(f"u_core/config_address[{bit}]") for bit in range(8)]
+    address = [simulator.value(net) for net in address_nets]
     load_nets = simulator.nets_equal_to(simulator.value("u_core/config_read_ready"), (CONFIG, "u_core/"))
+    load_inputs = sorted(simulator.support("u_core/config_read_ready", set()))
+    load_nets = exact(instances, functions, load_nets, load_inputs,
+                      lambda exhaustive: exhaustive.value("u_core/config_read_ready"))
     not_high = simulator.nets_equal_to(~address_is(simulator, address, range(4, 8), 0x10) & simulator.mask,
                                        (CONFIG, STATUS))
+    not_high = exact(instances, functions, not_high, address_nets[4:],
+                     lambda exhaustive: ~address_is(exhaustive, [None] * 4 + [exhaustive.value(net) for net in address_nets[4:]],
+                                                    range(4, 8), 0x10))
     not_low = simulator.nets_equal_to(~address_is(simulator, address, range(4), 0xF) & simulator.mask,
                                       (CONFIG, STATUS))
+    not_low = exact(instances, functions, not_low, address_nets[:4],
+                    lambda exhaustive: ~address_is(exhaustive, [exhaustive.value(net) for net in address_nets[:4]],
+                                                   range(4), 0xF))
     if not load_nets or not not_high or not not_low:
         fail(f"0x1F read: load {load_nets}, not high {not_high}, not low {not_low}")
     flops = []
