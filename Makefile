@@ -346,7 +346,7 @@ REV2_ORFS_REPORTS = $(REV2_ORFS_WORK)/reports/ihp-sg13g2/ossining/base
 $(REV2)/synth.hash: FORCE
 	$(call content_hash,$(RTL) flow/config.mk eco/rev2/rtl.patch,$(CLOCK_PERIOD_LINE))
 
-$(REV2)/synth.v: $(REV2)/synth.hash $(REV2)/design.json
+$(REV2)/synth.v: $(REV2)/synth.hash | $(REV2)/design.json
 	rm -rf $(REV2)/synth_src && cp -r $(REV2_SRC) $(REV2)/synth_src
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/$(REV2)/synth_src/flow/config.mk WORK_HOME=$(REV2_ORFS_WORK) \
@@ -358,9 +358,12 @@ $(REV2)/synth.v: $(REV2)/synth.hash $(REV2)/design.json
 
 # Nets that revision 2's gates connect to, found by function on release
 # 1.2's final netlist
-$(REV2)/eco_nets.txt: $(CHIP)/final.v eco/rev2/find_nets.py
-	@mkdir -p $(dir $@)
-	python3 eco/rev2/find_nets.py $< $@
+$(REV2)/find_nets.hash: FORCE
+	$(call content_hash,eco/rev2/find_nets.py,)
+
+$(REV2)/eco_nets.txt: $(CHIP)/final.v $(REV2)/find_nets.hash
+	python3 eco/rev2/find_nets.py $< $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # The ECO: spare cells and version ties reconnected on release 1.2's final
 # database, the changed nets routed again, database, DEF and netlist written
@@ -402,13 +405,27 @@ base-masks: $(CHIP)/final.gds $(REV2)/final.gds
 rev2-eco: $(REV2)/final.odb
 rev2-gds: $(REV2)/final.gds
 
-# Whole sign-off with the project's own checks, release 1.2 and revision 2
-# side by side
+# Whole sign-off with the project's own checks, revision 2 and release 1.2.
+# The levels run one after the other: side by side, each sign-off run held
+# 14 to 16 GB in its main process during DRC and LVS, and the kernel
+# stopped one of them on this 48 GB machine (run record "Revision 2 by a
+# metal-only ECO"). SIGNOFF_SIDE_BY_SIDE=1 runs them together where memory
+# allows, and SIGNOFF_LEVELS can name one level.
+SIGNOFF_LEVELS ?= ossining_chip_rev2 ossining_chip
+SIGNOFF_SIDE_BY_SIDE ?= 0
+
 signoff: $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt \
     $(REV2)/final.gds $(REV2)/final.v $(REV2)/synth.v $(REV2)/design.json
-	bash scripts/signoff.sh ossining_chip & chip=$$!; \
-	  bash scripts/signoff.sh ossining_chip_rev2; rev2=$$?; \
-	  wait $$chip && [ $$rev2 -eq 0 ]
+	failed=0; pids=; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+	    bash scripts/signoff.sh $$level & pids="$$pids $$!"; \
+	  else \
+	    bash scripts/signoff.sh $$level || failed=1; \
+	  fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	[ $$failed -eq 0 ]
 
 # Hand-off views
 # They read the final database as it stands and never rebuild it, so that
@@ -536,7 +553,13 @@ $(CHIP)/clock_map.txt: $(CHIP)/cts.odb flow/clock_map.tcl
 runs/clock_map.png: $(CHIP)/clock_map.txt flow/clock_map.py
 	klayout -zz -rd outline_file=$< -rd png_file=$@ -rd size=800 -r flow/clock_map.py
 
-picture: runs/place.png runs/final.png runs/units_placed.png runs/bondpad.png runs/clock_map.png
+# Metal that revision 2 changed around the status counters and the
+# register read, against release 1.2's GDS
+runs/rev2_metal_diff.png: $(CHIP)/final.gds $(REV2)/final.gds eco/rev2/metal_diff.py
+	FLOW_HOME=$(FLOW_HOME) klayout -zz -r eco/rev2/metal_diff.py -rd base=$(CHIP)/final.gds -rd revised=$(REV2)/final.gds \
+	  -rd window=1080,1400,1800,2200 -rd size=800 -rd png_file=$@
+
+picture: runs/place.png runs/final.png runs/units_placed.png runs/bondpad.png runs/clock_map.png runs/rev2_metal_diff.png
 
 # CI runs the flow through placement. It fails on an SDC warning, an
 # unconstrained endpoint, an illegal macro or an open supply (flow/checks.tcl),

@@ -1233,8 +1233,22 @@ resynthesized patched RTL.
 
 A clear already forces all 16 bits of a counter to zero, so only bit 0 of
 each counter changes. Each counter's clear term (the clearing write decoded
-for its address) exists as one net, so one ``sg13g2_mux2_1`` a counter takes
-the event in place of the old next state of bit 0 while that term is high.
+for its address) and its inverse exist as nets, and so does each event.
+Bit 0's new next state takes the event while the clear term is high, and
+the old next state otherwise. A spare group serves two counters, one with
+its mux and one with its two nand2 and an inverter:
+
+.. list-table:: Bit 0 of a counter
+   :header-rows: 1
+
+   * - cells
+     - next state of bit 0
+   * - ``mux2_1``
+     - clear term ? event : old next state (with the inverse of the clear
+       term as select and the inputs swapped where that net is nearer or
+       the clear term's net already drives the kit's limit of eight loads)
+   * - ``nand2_1``, ``inv_1``, ``nand2_2``
+     - !(!old next state & !(clear term & event))
 
 The read of 0x1F changes only in the two register data bits that a load of
 0x1F sets. Neither the 0x1F decode nor the read data exist as nets, but the

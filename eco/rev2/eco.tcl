@@ -68,11 +68,28 @@ proc distance {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# The net among equal copies whose driver lies nearest a point
+# Loads of a net, antenna diodes aside
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The net among equal copies whose driver lies nearest a point, and which
+# can take one more load within the kit's fanout limit of 8; with the
+# distance, or empty when none can
 proc nearest_net {names point} {
   set best ""
+  set best_length 0
   foreach name $names {
     set net [find_net $name]
+    if {[load_count $net] >= 8} {
+      continue
+    }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -88,10 +105,15 @@ proc nearest_net {names point} {
       set best_length $length
     }
   }
-  if {$best eq ""} {
-    error "no driven net among $names"
+  return [list $best $best_length]
+}
+
+proc nearest {names point} {
+  set net [lindex [nearest_net $names $point] 0]
+  if {$net eq ""} {
+    error "no net among $names can take another load"
   }
-  return $best
+  return $net
 }
 
 # Pins are moved with dont_touch lifted from the cell and both nets
@@ -178,6 +200,10 @@ set change_file [open $::env(REV2_NETS)]
 set changes [split [string trim [read $change_file]] "\n"]
 close $change_file
 
+# Edits go inside the incremental global route, which then routes the new
+# nets and the nets whose pins change
+global_route -start_incremental
+
 # 0x1F reads 0x0002
 # Only a load of register 0x1F changes the two data bits: bit 0 is cleared
 # and bit 1 set. One group gives every gate, its mux's A0 staying on the tie.
@@ -205,12 +231,12 @@ foreach change $changes {
   set bit1_gate [take_spare $group nand2_2]
 
   set match [new_net rev2_version_match]
-  connect $match_gate A [nearest_net $not_high_nets $point]
-  connect $match_gate B [nearest_net $not_low_nets $point]
+  connect $match_gate A [nearest $not_high_nets $point]
+  connect $match_gate B [nearest $not_low_nets $point]
   connect $match_gate Y $match
 
   set keep [new_net rev2_version_keep]
-  connect $keep_gate A [nearest_net $load_nets $point]
+  connect $keep_gate A [nearest $load_nets $point]
   connect $keep_gate B $match
   connect $keep_gate Y $keep
 
@@ -235,25 +261,137 @@ foreach change $changes {
 }
 
 # Counters 0x10 to 0x19 keep an event that meets their clear
-# A clear already sets every bit to 0, so only bit 0 changes: a mux takes
-# the event in place of the old next state while the counter's clear term
-# is high.
+# A clear already sets every bit to 0, so only bit 0 changes. A group's mux
+# serves one counter and its two nand2 and an inverter another, so that
+# the counters find spares near their flops:
+#   mux   bit 0 = clear ? event : old
+#   nand  bit 0 = !(!old & !(clear & event))
+# Where the clear term's net is at its fanout limit, or its inverse lies
+# nearer, a mux takes the inverse with its inputs swapped.
+set counters {}
 foreach change $changes {
-  if {[lindex $change 0] ne "counter"} {
-    continue
+  if {[lindex $change 0] eq "counter"} {
+    lassign $change - index flop_name data_name clear_nets event_nets inverted_nets
+    dict set counters $index [list [find_inst $flop_name] $data_name $clear_nets $event_nets $inverted_nets]
   }
-  lassign $change - index flop_name data_name clear_nets event_nets
-  set flop [find_inst $flop_name]
-  set group [nearest_group [center $flop] {mux2_1}]
-  set gate [take_spare $group mux2_1]
-  set point [center $gate]
+}
+
+# Pairs of counter and spare slot, nearest first
+set pairs {}
+dict for {group members} $spares {
+  foreach kind {mux nand} {
+    if {$kind eq "mux"} {
+      set cells {mux2_1}
+    } else {
+      set cells {nand2_1 nand2_2 inv_1}
+    }
+    set complete 1
+    foreach cell $cells {
+      if {![dict exists $members $cell]} {
+        set complete 0
+      }
+    }
+    if {!$complete} {
+      continue
+    }
+    set point [center [lindex [dict get $members [lindex $cells 0]] 0]]
+    dict for {index counter} $counters {
+      lassign $counter flop data_name clear_nets
+      if {$kind eq "nand" && [lindex [nearest_net $clear_nets $point] 0] eq ""} {
+        continue
+      }
+      lappend pairs [list [distance [center $flop] $point] $index $group $kind]
+    }
+  }
+}
+# The assignment with the shortest longest distance: a matching of
+# counters to slots under a rising limit (augmenting paths)
+proc augment {index limit visited} {
+  global pairs owner
+  upvar $visited seen
+  foreach pair $pairs {
+    lassign $pair length counter group kind
+    if {$counter != $index || $length > $limit || [info exists seen($group,$kind)]} {
+      continue
+    }
+    set seen($group,$kind) 1
+    if {![dict exists $owner $group,$kind] || [augment [dict get $owner $group,$kind] $limit seen]} {
+      dict set owner $group,$kind $index
+      return 1
+    }
+  }
+  return 0
+}
+
+set owner {}
+foreach limit [lsort -integer -unique [lmap pair $pairs {lindex $pair 0}]] {
+  set owner {}
+  set complete 1
+  foreach index [dict keys $counters] {
+    array unset seen
+    if {![augment $index $limit seen]} {
+      set complete 0
+      break
+    }
+  }
+  if {$complete} {
+    break
+  }
+}
+set assigned {}
+dict for {slot index} $owner {
+  dict set assigned $index [split $slot ,]
+}
+
+dict for {index counter} $counters {
+  lassign $counter flop data_name clear_nets event_nets inverted_nets
+  if {![dict exists $assigned $index]} {
+    error "counter $index: no spare slot"
+  }
+  lassign [dict get $assigned $index] group kind
   set bit0 [new_net rev2_count_${index}_0]
-  connect $gate A0 [find_net $data_name]
-  connect $gate A1 [nearest_net $event_nets $point]
-  connect $gate S [nearest_net $clear_nets $point]
-  connect $gate X $bit0
+  if {$kind eq "mux"} {
+    set gate [take_spare $group mux2_1]
+    set point [center $gate]
+    lassign [nearest_net $clear_nets $point] clear clear_length
+    lassign [nearest_net $inverted_nets $point] inverted inverted_length
+    if {$clear ne "" && ($inverted eq "" || $clear_length <= $inverted_length)} {
+      set old_pin A0
+      set event_pin A1
+      set select $clear
+    } elseif {$inverted ne ""} {
+      set old_pin A1
+      set event_pin A0
+      set select $inverted
+    } else {
+      error "counter $index: no clear net can take another load"
+    }
+    connect $gate $old_pin [find_net $data_name]
+    connect $gate $event_pin [nearest $event_nets $point]
+    connect $gate S $select
+    connect $gate X $bit0
+    set gates [list $gate]
+  } else {
+    set meet_gate [take_spare $group nand2_1]
+    set invert_gate [take_spare $group inv_1]
+    set bit_gate [take_spare $group nand2_2]
+    set point [center $meet_gate]
+    set meet [new_net rev2_count_${index}_meet]
+    connect $meet_gate A [nearest $clear_nets $point]
+    connect $meet_gate B [nearest $event_nets $point]
+    connect $meet_gate Y $meet
+    set old_low [new_net rev2_count_${index}_low]
+    connect $invert_gate A [find_net $data_name]
+    connect $invert_gate Y $old_low
+    connect $bit_gate A $old_low
+    connect $bit_gate B $meet
+    connect $bit_gate Y $bit0
+    set gates [list $meet_gate $invert_gate $bit_gate]
+  }
   connect $flop D $bit0
-  record_spare $gate
+  foreach gate $gates {
+    record_spare $gate
+  }
 }
 
 # IDCODE version 2: bits 0 and 1 trade tie cells
@@ -300,7 +438,6 @@ proc check_cells {} {
 check_cells
 
 # Nets to route again: every net whose pins changed
-global_route -start_incremental
 set touched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
@@ -359,6 +496,11 @@ if {$markers > 0} {
 }
 if {[check_antennas -report_file $reports/eco_antennas.txt]} {
   error "ECO routing ends with antenna faults"
+}
+foreach name [dict keys $touched] {
+  if {[[dict get $touched $name] getWire] eq "NULL"} {
+    error "net $name has no wire after routing"
+  }
 }
 set touched_file [open $reports/nets_routed_again.txt w]
 puts $touched_file [join [lsort [dict keys $touched]] "\n"]

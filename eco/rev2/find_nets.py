@@ -211,13 +211,20 @@ def main():
                            lambda exhaustive, index=index: exhaustive.value("u_core/status_clear")
                            & address_is(exhaustive, [exhaustive.value(net) for net in address_nets],
                                         range(8), 0x10 + index))
+        inverted_nets = simulator.nets_equal_to(
+            ~(clear & address_is(simulator, address, range(8), 0x10 + index)) & simulator.mask, (STATUS, CONFIG))
+        inverted_nets = exact(instances, functions, inverted_nets, ["u_core/status_clear"] + address_nets,
+                              lambda exhaustive, index=index: ~(exhaustive.value("u_core/status_clear")
+                              & address_is(exhaustive, [exhaustive.value(net) for net in address_nets],
+                                           range(8), 0x10 + index)))
         event_net = f"u_core/{event}"
         event_nets = simulator.nets_equal_to(simulator.value(event_net), ("u_core/",))
         event_nets = exact(instances, functions, event_nets, [event_net],
                            lambda exhaustive, net=event_net: exhaustive.value(net))
         if not clear_nets or not event_nets:
             fail(f"counter {index}: clear {clear_nets}, event {event_nets}")
-        lines.append(f"counter {index} {{{flop}}} {{{data}}} {{{' '.join(clear_nets)}}} {{{' '.join(event_nets)}}}")
+        lines.append(f"counter {index} {{{flop}}} {{{data}}} {{{' '.join(clear_nets)}}} {{{' '.join(event_nets)}}} "
+                     f"{{{' '.join(inverted_nets)}}}")
 
     # Register read of 0x1F: the load strobe and the two halves of the address decode
     simulator = Simulator(instances, functions, seed=2)

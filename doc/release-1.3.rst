@@ -1,0 +1,81 @@
+============================
+Ossining-SPM release 1.3
+============================
+
+Release 1.3 hands revision 2 of Ossining-SPM, the strip-pair matcher chip in
+IHP SG13G2, to chip integration and production test. Revision 2 is made in
+metal only on release 1.2's masks: its status counters lose no event to a
+clear, and its version register and IDCODE read 2. Pins, pinout, pad ring,
+outline, clocks, modes, scan chains, test access, budgets and the locked
+limits are release 1.2's, and release 1.2 stays buildable from the same
+commit (``make`` builds it, and revision 2 is made from its final database).
+
+Changes from release 1.2
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason and effect
+     - where
+   * - A status counter event and a clearing write to its address in one
+       cycle leave the counter at 1 (the clear won in release 1.2)
+     - no event is lost; one ``mux2_1`` spare a counter, on bit 0
+     - specification, Revision 2; interface, Shared resources
+   * - Register 0x1F reads 0x0002 and IDCODE ``0x205B0001``
+     - the revision can be read; five spare gates of one group on the
+       register data bits 0 and 1, and the two low IDCODE version ties
+       trade nets
+     - specification, Revision 2; chip test document, JTAG
+   * - RTL, model and test changes as patches under ``eco/rev2/``, applied
+       to a copy in ``build/rev2/src/`` by ``make rev2-src``
+     - the base's sources and the locked testbench stay as they are
+     - README, Revision 2
+   * - The ECO stage ``eco/rev2/eco.tcl`` on release 1.2's final database,
+       with nets found by function (``eco/rev2/find_nets.py``)
+     - no cell added, removed, moved or resized; 65 nets routed again
+     - run record "Revision 2 by a metal-only ECO"
+   * - Sign-off level ``ossining_chip_rev2`` with a frozen table, and the
+       base mask XOR check (``scripts/check_base_masks.py``)
+     - the base masks, pins, outline, clock tree and TopMetal grid are
+       held to release 1.2's
+     - ``signoff/ossining_chip_rev2.toml``
+
+FIGURES
+
+Building the release
+====================
+
+From a clean checkout::
+
+   make signoff SIGNOFF_FLAGS=--record
+   signoff run signoff/ossining_chip_rev2.toml --release
+   signoff run signoff/ossining_chip.toml --release
+   make handoff
+
+``make signoff`` builds release 1.2 from RTL to GDS (or takes its stages
+from ``build/`` by their content hash), applies revision 2 (patches,
+resynthesis of the patched RTL, the net search, the ECO and the GDS), and
+runs the project's own checks and the whole sign-off on both levels, the
+two side by side. ``make handoff`` writes revision 2's views;
+``HANDOFF_SOURCE=build/chip SIGNOFF_REPORT=build/signoff/ossining_chip/report.json``
+writes release 1.2's.
+
+RELEASERUN
+
+Known weaknesses
+================
+
+* Release 1.2's weaknesses stand, since no cell can change in metal: the
+  ECO power pass is not in the flow (``tb/pending``, ``eco_power_pass``),
+  and review findings R1.2-1 to R1.2-4 are listed for the next release
+  that changes every layer.
+* The top-level case ``clearmeet`` makes a clear meet an event in one cycle
+  on three counters (0x11, 0x13, 0x19), because both ports are played in
+  step. The interface does not promise equal port latency, so a later
+  change could keep the case passing without a meet; the status counter
+  unit testbench forces a meet on all ten counters.
+* The farthest counter mux stands 432 um from its flop; the counters'
+  paths keep their slack (figures above), but a further metal change near
+  them has fewer spare groups close by.

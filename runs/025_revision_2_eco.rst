@@ -1,0 +1,130 @@
+=============================
+Revision 2 by a metal-only ECO
+=============================
+
+Revision 2 changes two things on release 1.2's final database: a status
+counter keeps an event that meets its clearing write, and the version
+register and the IDCODE read 2. It is made by ``eco/rev2/eco.tcl`` on
+``build/chip/final.odb``, which reconnects spare cells and the IDCODE
+version ties and routes only the changed nets again. The gates and spare
+cells are in the specification (section Revision 2). This record gives
+what the ECO stage found and did, what failed on the way, and the figures
+of the revision 2 database against release 1.2's.
+
+Nets found
+==========
+
+``eco/rev2/find_nets.py`` reads release 1.2's ``final.v`` and finds every
+net by its function (``build/rev2/eco_nets.txt``). Each of the ten
+counters' clear terms, the clearing write decoded for its address, is one
+net (``_0889_`` for 0x10 up to ``_0504_`` for 0x19, in ``u_status_regs``).
+The 0x1F decode is not, but its halves are: ``_1157_`` (address bits 7:4
+not 1) and ``_0934_`` (bits 3:0 not 0xF) in ``u_config_regs``, and the
+load strobe is ``config_read_ready`` with three buffered copies. The old
+next state of each changed flop is its D net (``_0013_`` for counter 0x10,
+``_0216_`` and ``_0215_`` for register data bits 0 and 1).
+
+The first search took a net as a match when it equalled the wanted term on
+8,192 random vectors. Sign-off's equivalence check then failed on two
+registers::
+
+   FAIL  equiv        5 of 6 items passed, 213 s
+           fail registers: 2 of 10221 registers' next states differ from the
+           synthesised netlist: u_core.u_status_regs.count[128], u_core.u_status_regs.count[96]
+
+The ECO had taken ``_0331_`` as counter 0x16's clear term and ``_0526_``
+as window_overflow, each the candidate nearest its spare. Both read more
+inputs than the term (``_0331_`` also reads front_freed and bits of the
+counter, ``_0526_`` a decode of other counters), and differ from it only in
+states that the random vectors never reached. The search now keeps a
+candidate only when it reads no other inputs than the wanted term and
+equals it on every combination of them (512 for a clear term, 16 for an
+address half). That dropped these two and two more copies of
+front_drop_full, and equiv then passed (below).
+
+Routing
+=======
+
+64 nets changed their pins: ten new counter nets and five for the 0x1F
+gates, the old D nets, the event and clear nets, the two version nets, and
+the spares' tie nets that lost an input. They lost their wires and were
+routed again by ``global_route -start_incremental`` and
+``-end_incremental`` and ``detailed_route``. Global routing printed no
+message, so ``GRT-0703``, which stopped release 1.2's functional pass after
+the power pass, did not occur here. Detailed routing went from 255 markers
+to 0 in four iterations.
+
+The router also rerouted neighbours of those nets, and one of them,
+``net1200``, then broke the antenna rule::
+
+   Net: net1200
+     Pin:   u_core/u_bank_front_3/u_macro/A_BIST_BM[50] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+       Layer: Metal3
+         Cumulative area ratio:  227.65
+         Required ratio:  200.00 (Cumulative area) (VIOLATED)
+
+It is the tie-high net of one BIST mask pin of front bank 3, and it had no
+fault in release 1.2. A diode would be a new cell, so the stage repairs
+with ``repair_antennas -jumper_only``, which breaks the net with a jump to
+a higher layer in its global route. Alone that changed nothing: the
+detailed router keeps a net's wires unless they are removed, and the
+second check found the same 227.65. The stage now removes the faulty
+nets' wires after the jumper repair, and one more detailed route left no
+antenna fault and no marker. 65 nets were routed again in all
+(``build/rev2/reports/nets_routed_again.txt``).
+
+First sign-off of the revision
+==============================
+
+The first ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 331c099 ran both levels side by side. Revision 2's own checks all
+passed (clocks, scan wiring, signal layers, shift IR, base masks and the
+five gate-level simulations on its netlist with the patched testbenches),
+and so did frozen, equiv, bench, gatesim, mutants, slack and 17 more of its
+sign-off checks. Three failed::
+
+   FAIL  parasitics   0 of 3 items passed, 743 s
+           fail slow_1p08V_125C: 15 of 107530 loaded nets have no or partial
+           parasitics (unrouted or open?): rev2_version_match, rev2_version_keep, ...
+   FAIL  electrical   25 of 37 items passed, 763 s
+           fail fanout/func/slow_1p08V_125C: 8 pins over; worst
+           u_core/u_back_writer/drop_config$_DFF_PN0_/Q 9 (at most 8), u_core/u_status_regs/_1522_/Y 9 (at most 8)
+   FAIL  routing      4 of 5 items passed, 1094 s
+           fail opens: 15 of 107613 signal nets open: rev2_register_data_1_low
+           (spare_75_nand2_2/A on Metal1 at 1469.275 1631.275 um does not reach spare_75_inv_1/Y), ...
+
+The 15 open nets were the new ones, and the DEF shows them with their pins
+and no wire. The stage had made its edits before ``global_route
+-start_incremental``, so the incremental global route never saw the new
+nets, gave them no guide, and the detailed router left them out without a
+marker. The nets whose pins changed were routed, because their wires had
+been removed. The edits now go between ``-start_incremental`` and
+``-end_incremental``, and the stage fails when a net it changed has no
+wire after routing.
+
+The eight fanout misses were nets that already drove eight loads, the
+kit's limit, before the stage added a spare's input: the clear term of
+counter 0x11 (its only copy) and seven buffered copies of events. The
+stage now takes the nearest copy with fewer than eight loads. Where a
+clear term has none, or its inverse lies nearer, the inverse (found the
+same way) selects, with the mux's inputs swapped.
+
+Revision 2's sign-off run then ended without a verdict: the kernel stopped
+its main process (15.6 GB resident) during DRC, beside release 1.2's run
+(14.0 GB) and the two runs' DRC and LVS tools, on this 48 GB machine::
+
+   Out of memory: Killed process 7749 (python3) total-vm:20834676kB, anon-rss:15638032kB
+
+``make signoff`` therefore runs the two levels one after the other,
+revision 2 first (``SIGNOFF_SIDE_BY_SIDE=1`` keeps them together where
+memory allows). Release 1.2's level of that run went on alone.
+
+Figures
+=======
+
+FIGURES
+
+Not checked
+===========
+
+NOTCHECKED
