@@ -557,7 +557,7 @@ runs/clock_map.png: $(CHIP)/clock_map.txt flow/clock_map.py
 # register read, against release 1.2's GDS
 runs/rev2_metal_diff.png: $(CHIP)/final.gds $(REV2)/final.gds eco/rev2/metal_diff.py
 	FLOW_HOME=$(FLOW_HOME) klayout -zz -r eco/rev2/metal_diff.py -rd base=$(CHIP)/final.gds -rd revised=$(REV2)/final.gds \
-	  -rd window=1080,1400,1800,2200 -rd size=800 -rd png_file=$@
+	  -rd window=1140,1440,1730,2030 -rd size=700 -rd png_file=$@
 
 picture: runs/place.png runs/final.png runs/units_placed.png runs/bondpad.png runs/clock_map.png runs/rev2_metal_diff.png
 

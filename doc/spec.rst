@@ -1276,60 +1276,59 @@ reads 2.
 Spare cells used
 ----------------
 
-Each counter takes the mux of the nearest free spare group to its bit-0
-flop, and the 0x1F gates come from the group nearest the two register
-data flops. Distances are from cell centre to the load's centre, Manhattan,
-as the ECO stage reports them (``build/rev2/reports/spare_cells_used.txt``).
+The 0x1F gates come from the group nearest the two register data flops.
+The counters then take slots (a group's mux, or its two nand2 and an
+inverter) by the assignment whose longest distance from slot to bit-0 flop
+is shortest, a matching under a rising limit. The ten bit-0 flops lie
+within 300 by 150 um of each other on the spare grid's 170 um pitch, so
+five groups serve them, with 253 um the longest distance (nearest first
+had reached 432 um, and its long nets broke antenna rules). Distances are
+from the driving cell's centre to the load's centre, Manhattan, as the ECO
+stage reports them (``build/rev2/reports/spare_cells_used.txt``).
 
 .. list-table::
    :header-rows: 1
 
-   * - spare cell
-     - drives
+   * - spare cells
+     - drive
      - distance (um)
-   * - ``spare_75_nor2_1``, ``_nand2_1``, ``_inv_1``
+   * - ``spare_75``: ``nor2_1``, ``nand2_1``, ``inv_1``
      - the 0x1F gates of the same group
      - 3.4 to 10.1
-   * - ``spare_75_mux2_1``
-     - ``register_data[0]``
-     - 74.2
-   * - ``spare_75_nand2_2``
-     - ``register_data[1]``
-     - 86.3
-   * - ``spare_74_mux2_1``
+   * - ``spare_75_mux2_1`` / ``spare_75_nand2_2``
+     - ``register_data[0]`` / ``register_data[1]``
+     - 74.2 / 86.3
+   * - ``spare_66``: ``nand2_1``, ``inv_1``, ``nand2_2``
      - counter 0x10, bit 0
-     - 51.9
-   * - ``spare_78_mux2_1``
-     - counter 0x11
-     - 246.7
-   * - ``spare_79_mux2_1``
-     - counter 0x12
-     - 250.6
-   * - ``spare_67_mux2_1``
-     - counter 0x13
-     - 195.5
-   * - ``spare_82_mux2_1``
-     - counter 0x14
-     - 340.1
-   * - ``spare_65_mux2_1``
-     - counter 0x15
-     - 376.4
+     - 219.7
    * - ``spare_66_mux2_1``
+     - counter 0x11, inverse clear term
+     - 246.7
+   * - ``spare_79``: ``nand2_1``, ``inv_1``, ``nand2_2``
+     - counter 0x12
+     - 252.9
+   * - ``spare_76``: ``nand2_1``, ``inv_1``, ``nand2_2``
+     - counter 0x13
+     - 223.1
+   * - ``spare_74``: ``nand2_1``, ``inv_1``, ``nand2_2``
+     - counter 0x14
+     - 199.8
+   * - ``spare_74_mux2_1``
+     - counter 0x15
+     - 235.7
+   * - ``spare_78``: ``nand2_1``, ``inv_1``, ``nand2_2``
      - counter 0x16
-     - 320.6
-   * - ``spare_86_mux2_1``
-     - counter 0x17
-     - 432.5
-   * - ``spare_80_mux2_1``
-     - counter 0x18
-     - 367.7
+     - 205.7
+   * - ``spare_78_mux2_1``
+     - counter 0x17, inverse clear term
+     - 92.3
+   * - ``spare_79_mux2_1``
+     - counter 0x18, inverse clear term
+     - 205.3
    * - ``spare_76_mux2_1``
-     - counter 0x19
+     - counter 0x19, inverse clear term
      - 214.6
 
-The ten bit-0 flops lie within 300 by 150 um of each other, and a group
-has one mux, so the counters take the groups of the 170 um spare grid in
-turn, from the nearest outward, and the farthest mux stands 432 um from its
-flop. Spare inputs that
+That is 29 spare cells of 909 in six of the 101 groups. Spare inputs that
 the change leaves unused stay on their tie cells, and the outputs of the
 unused spares stay open.
