@@ -48,6 +48,13 @@ delayed until both writers stall. It refuses a case whose trailers, points
 of any frame, register words or final counters differ between these runs,
 so every committed case gives the same result for any port skew.
 
+Revision 2's model (``eco/rev2/model.patch``) also steps both ports in one
+cycle, one word of each (``run_in_step``), so that a clearing write from
+the front port can meet an event from the back port. Its case
+``clearmeet`` is written that way, and the generator checks that every
+planned clear meets its event and that no writer stalls. Its counter reads
+of 0x11, 0x13 and 0x19 are therefore left out of the skew runs above.
+
 Reads of these registers from the front port give a value that depends on
 how far the back port has come, and the cases read them only where the
 value is settled:

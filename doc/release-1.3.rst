@@ -34,7 +34,7 @@ Changes from release 1.2
      - README, Revision 2
    * - The ECO stage ``eco/rev2/eco.tcl`` on release 1.2's final database,
        with nets found by function (``eco/rev2/find_nets.py``)
-     - no cell added, removed, moved or resized; 65 nets routed again
+     - no cell added, removed, moved or resized; 74 nets routed again
      - run record "Revision 2 by a metal-only ECO"
    * - Sign-off level ``ossining_chip_rev2`` with a frozen table, and the
        base mask XOR check (``scripts/check_base_masks.py``)
@@ -42,7 +42,56 @@ Changes from release 1.2
        held to release 1.2's
      - ``signoff/ossining_chip_rev2.toml``
 
-FIGURES
+Figures
+=======
+
+Revision 2's figures come from its record run (``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_LEVELS=ossining_chip_rev2`` on a clean
+checkout of commit a45450c), release 1.2's from its level of the record run
+of commit 331c099 on the same database as its release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - revision 2
+   * - cells added, removed, resized, moved (sign-off frozen)
+     -
+     - 0, 0, 0, 0
+   * - nets rerouted (sign-off frozen)
+     -
+     - 82
+   * - spare cells used
+     -
+     - 29 in six groups, and two IDCODE version ties
+   * - base mask layers against release 1.2's GDS
+     -
+     - identical (15 layers below Metal1, fill included)
+   * - setup slack at slow, every mode
+     - +0.0563 ns
+     - +0.0561 ns
+   * - hold slack, every mode and corner
+     - 0.0510 ns
+     - 0.0510 ns
+   * - power, workload at typical
+     - 62.13 mW
+     - 62.14 mW
+   * - static IR drop on the workload, VDD / VSS
+     - 0.3663% / 0.3065%
+     - 0.3664% / 0.3066% (1 uV more; ``tb/pending``)
+   * - static IR drop in scan shift, VSS / VDD
+     - 0.68% / 0.63%
+     - 0.68% / 0.63%
+   * - mutants caught, all / control
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 19 of 20
+   * - LVS, DRC
+     - 27 of 27, 3 of 3
+     - 27 of 27, 3 of 3
+   * - throughput, slower port, sustained workload
+     - 20.04 input words/us
+     - 20.04 input words/us
 
 Building the release
 ====================
@@ -76,6 +125,10 @@ Known weaknesses
   step. The interface does not promise equal port latency, so a later
   change could keep the case passing without a meet; the status counter
   unit testbench forces a meet on all ten counters.
-* The farthest counter mux stands 432 um from its flop; the counters'
-  paths keep their slack (figures above), but a further metal change near
-  them has fewer spare groups close by.
+* Five of the six spare groups around the status counters are used, and
+  the farthest counter gate stands 253 um from its flop; a further metal
+  change near them has fewer spares close by.
+* The workload IR drop is 1 uV over release 1.2's, from the 0.004 mW that
+  the reconnected spares draw (``tb/pending``, ``ir_workload_rev2``).
+* The kit's extra DRC rules were not run on revision 2's GDS; release
+  1.2's, with the same base layers, had no marker in nine clips.

@@ -545,3 +545,30 @@ value, so no output of the lane, the dispatcher or the chip shows it. Only
 the front queue and the bus buffers load a wrong value when clocked on a
 hold cycle. The gated clock checks are therefore what catches an open gate,
 here and for a sign-off mutant of the enable.
+
+Revision 2
+==========
+
+Revision 2's tests are patched copies of the locked ones, made by
+``eco/rev2/tests.patch`` in ``build/rev2/src/`` (``make rev2-src``). The
+top-level testbench reads its cases from there and expects IDCODE
+``0x205B0001`` and 0x0002 from register 0x1F. The BIST gate-level testbench
+and the TAP and writer unit testbenches expect the same values. Two tests
+are new:
+
+* ``tb/unit/status_counters_tb.sv`` (``tb/unit/run_status_counters_tb.sh``
+  in the copy) forces an event and a clearing write into one cycle on each
+  of the ten counters, also at 0xFFFF, and checks plain counts, clears and
+  saturation. On revision 2's RTL it passes with 29 meets; on release 1.2's
+  RTL it fails exactly those 29 reads.
+* The case ``clearmeet``, in the run ``test=config``, clears counters in
+  mid-traffic. Both ports are played in step, so the clears of 0x11, 0x13
+  and 0x19 from the front port meet a back-port event in the same cycle.
+  On release 1.2's RTL the run fails on those three reads (one lower), and
+  on revision 2's it passes. The meets rest on the two ports' equal
+  latency, which the interface does not promise, so the unit testbench is
+  the one that covers all ten counters.
+
+On revision 2's final netlist the scan, reset, BIST, BIST fault and
+broken chain simulations pass with these testbenches and release 1.2's
+chain file (record run of commit a45450c).

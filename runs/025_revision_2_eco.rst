@@ -1,6 +1,6 @@
-=============================
+==============================
 Revision 2 by a metal-only ECO
-=============================
+==============================
 
 Revision 2 changes two things on release 1.2's final database: a status
 counter keeps an event that meets its clearing write, and the version
@@ -45,17 +45,20 @@ front_drop_full, and equiv then passed (below).
 Routing
 =======
 
-64 nets changed their pins: ten new counter nets and five for the 0x1F
-gates, the old D nets, the event and clear nets, the two version nets, and
-the spares' tie nets that lost an input. They lost their wires and were
-routed again by ``global_route -start_incremental`` and
-``-end_incremental`` and ``detailed_route``. Global routing printed no
-message, so ``GRT-0703``, which stopped release 1.2's functional pass after
-the power pass, did not occur here. Detailed routing went from 255 markers
-to 0 in four iterations.
+The nets whose pins change lose their wires, and the new nets are created,
+between ``global_route -start_incremental`` and ``-end_incremental``;
+``detailed_route`` then routes them. In the final stage that was 74 nets
+(``build/rev2/reports/nets_routed_again.txt``): the new nets of the
+counters and the 0x1F gates, the old D nets, the event and clear nets, the
+two version nets and the spares' tie nets that lost an input. Global
+routing printed no message, so ``GRT-0703``, which stopped release 1.2's
+functional pass after its power pass, did not occur here. Detailed routing
+went from 219 markers to 0 in four iterations, and no antenna fault was
+left. The router also moved wires of neighbouring nets, which sign-off's
+frozen check counts among its 82 rerouted nets.
 
-The router also rerouted neighbours of those nets, and one of them,
-``net1200``, then broke the antenna rule::
+In an earlier stage, whose spares stood up to 432 um from their flops, one
+such neighbour, ``net1200``, broke the antenna rule::
 
    Net: net1200
      Pin:   u_core/u_bank_front_3/u_macro/A_BIST_BM[50] (RM_IHPSG13_1P_512x64_c2_bm_bist)
@@ -65,13 +68,18 @@ The router also rerouted neighbours of those nets, and one of them,
 
 It is the tie-high net of one BIST mask pin of front bank 3, and it had no
 fault in release 1.2. A diode would be a new cell, so the stage repairs
-with ``repair_antennas -jumper_only``, which breaks the net with a jump to
-a higher layer in its global route. Alone that changed nothing: the
-detailed router keeps a net's wires unless they are removed, and the
-second check found the same 227.65. The stage now removes the faulty
-nets' wires after the jumper repair, and one more detailed route left no
-antenna fault and no marker. 65 nets were routed again in all
-(``build/rev2/reports/nets_routed_again.txt``).
+with ``repair_antennas -jumper_only``, which breaks a net with a jump to a
+higher layer in its global route. Alone that changed nothing, since the
+detailed router keeps a net's wires unless they are removed, so the stage
+now removes the faulty nets' wires after the jumper repair and routes
+again; ``net1200`` then passed. Four of the long changed nets (the 432 and
+368 um ones) still broke the rule after three such rounds, at ratios of
+218 to 333, which is why the counters now take the slot assignment with
+the shortest longest distance (specification, section Revision 2).
+
+The final ECO stage took 7 min 20 s on 8 threads and the GDS steps (merge,
+seal ring, TopMetal fill and our own fill) 3 min 18 s. Resynthesis of the
+patched RTL took about 2 minutes, and the net search 7 s.
 
 First sign-off of the revision
 ==============================
@@ -122,9 +130,81 @@ memory allows). Release 1.2's level of that run went on alone.
 Figures
 =======
 
-FIGURES
+The record run of revision 2 (``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_LEVELS=ossining_chip_rev2`` on a clean checkout of commit a45450c,
+42 min 53 s) ended SIGNOFF PASS with 30 checks, and every own check passed
+(``reports/signoff_record_run_a45450c_rev2.txt``). Release 1.2's figures
+are from its level of the record run of commit 331c099, SIGNOFF PASS with
+29 checks on the unchanged database (``reports/signoff_record_run_331c099_chip.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - revision 2
+   * - frozen: cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0; ports, pins, pin order, outline, base layers, clock
+       tree and TopVia1 to TopMetal2 unchanged
+   * - nets rerouted (frozen's count)
+     -
+     - 82
+   * - equivalence with the resynthesized patched RTL, and with the RTL
+     - passes
+     - passes (6 of 6 items each)
+   * - setup slack at slow, every mode
+     - +0.056333 ns
+     - +0.056075 ns
+   * - hold slack, every mode and corner
+     - 0.051005 ns
+     - 0.051005 ns
+   * - power, workload at typical
+     - 62.134 mW
+     - 62.138 mW
+   * - workload IR drop, VDD / VSS
+     - 0.36633% / 0.30650%
+     - 0.36642% / 0.30658%
+   * - shift IR drop, VSS / VDD
+     - 0.68% / 0.63%
+     - 0.68% / 0.63%
+   * - signal wire, vias
+     - 7,602,876 um, 804,310
+     - 7,610,713 um, 804,569
+   * - base masks by XOR (15 layers below Metal1, fill included)
+     -
+     - identical
+   * - LVS, DRC
+     - 27 of 27, 3 of 3
+     - 27 of 27, 3 of 3
+   * - gate-level scan, reset, BIST, BIST fault and broken chain runs
+     - pass
+     - pass, on the revision 2 netlist with the patched testbenches and
+       release 1.2's chain file
+   * - synthesized cells (sign-off size)
+     - 88,121
+     - 88,156 (the resynthesized patched RTL)
+   * - mutants caught, all / control
+     - 28 of 30 / 18 of 20
+     - 28 of 30 / 19 of 20
+
+The workload IR drop rose by 1 uV with the 0.004 mW that the reconnected
+spares and the longer nets draw, so the target of no worse than release
+1.2 is missed by that much, and ``tb/pending`` lists it. In release 1.2's
+level, the control mutant that forces ``!frame_start`` to 1 in the
+dispatcher's queue write survived (18 of 20), where release 1.2's own
+record run of commit 77eec97 caught 19; in revision 2's run the same
+mutant was set aside by rule.
 
 Not checked
 ===========
 
-NOTCHECKED
+* The chip-level timing of the changed paths was read from sign-off's
+  summary only (worst setup path unchanged, inside lane 1's auction); the
+  counter and register-data paths were not reported one by one.
+* The kit's extra DRC rules were not run on revision 2's GDS (sign-off
+  leaves them out at this size, and ``make drc-extra-clips`` takes about
+  85 minutes). Only metal changed, on Metal1 to Metal5.
+* ``make signoff`` from an empty ``build/`` was not timed for release 1.3.
+  The stages it adds were timed one by one (above), and revision 2's
+  sign-off and own checks took 42 min 53 s in its record run.

@@ -281,6 +281,24 @@ cell area with utilization counting cells and macros over the core.
      - 0
      - 1,552,165 standard cells (check_clocks)
      - ``023_release_1.2_eco.rst``
+   * - revision 2 ECO, spares up to 432 um away (331c099)
+     - final database, sign-off
+     - not judged (15 new nets unrouted, 8 fanout misses)
+     -
+     -
+     -
+     - 0
+     - 1,552,165, unchanged
+     - ``025_revision_2_eco.rst``
+   * - revision 2 record run (a45450c), spares up to 253 um away
+     - final database, sign-off
+     - +0.0561
+     - 0.0
+     - 0.0510 (worst corner)
+     -
+     - 0
+     - 1,552,165, unchanged
+     - ``025_revision_2_eco.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -328,6 +346,11 @@ that replaced them and the clips, sign-off and record runs on its GDS, with
 ``bondpad.png`` (one north pad between its I/O cell and the seal ring,
 ``make runs/bondpad.png``) and ``bondpad_kit.png`` (the same window of the
 release 1.0 GDS with the kit's pad).
+
+``025_revision_2_eco.rst`` records revision 2, the metal-only ECO on
+release 1.2's final database, with ``rev2_metal_diff.png``, the metal that
+it changed around the status counters (``make runs/rev2_metal_diff.png``,
+an XOR of Metal1 to Metal5 and their vias against release 1.2's GDS).
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
