@@ -1227,9 +1227,10 @@ Gates
 Synthesis left few RTL names on the combinational nets, so
 ``eco/rev2/find_nets.py`` finds each net by its function: it simulates the
 final netlist's logic from 8,192 random vectors on every register output
-and port and lists every net that equals the wanted term on all of them.
-Sign-off's equivalence checks then prove the changed netlist against the
-resynthesized patched RTL.
+and port, takes every net that equals the wanted term on all of them, and
+keeps those that read no other inputs than the term and equal it on every
+combination of them. Sign-off's equivalence checks then prove the changed
+netlist against the resynthesized patched RTL.
 
 A clear already forces all 16 bits of a counter to zero, so only bit 0 of
 each counter changes. Each counter's clear term (the clearing write decoded
