@@ -111,7 +111,33 @@ two side by side. ``make handoff`` writes revision 2's views;
 ``HANDOFF_SOURCE=build/chip SIGNOFF_REPORT=build/signoff/ossining_chip/report.json``
 writes release 1.2's.
 
-RELEASERUN
+Release run
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commits
+     - record runs: clean checkouts of 331c099 (both levels side by side;
+       release 1.2's level passed, revision 2's failed and led to the fixes
+       in the run record) and a45450c (revision 2); release runs: clean
+       checkout of e076cd4 (adds the record figures); hand-off views: clean
+       checkout of c5c3100 (adds the pinout table from revision 2's
+       database; ``MANIFEST``: tree clean, sign-off PASS)
+   * - ``make signoff`` of revision 2
+     - every own check passes (clocks, scan wiring in release 1.2's chain
+       order, signal layers, shift IR, base masks, five gate-level
+       simulations); SIGNOFF PASS with 30 checks (42 min 53 s)
+   * - release run of revision 2
+     - SIGNOFF PASS: 31 checks passed, lock and record included (46 min 8 s)
+   * - release run of release 1.2's level
+     - SIGNOFF PASS: 30 checks passed, lock and record included (46 min
+       42 s), on the same database as release 1.2's release
+   * - open items at release
+     - ``tb/pending``: ``eco_power_pass`` (release 1.2's, kept) and
+       ``ir_workload_rev2`` (1 uV of workload IR drop over release 1.2's)
 
 Known weaknesses
 ================
