@@ -196,6 +196,36 @@ dispatcher's queue write survived (18 of 20), where release 1.2's own
 record run of commit 77eec97 caught 19; in revision 2's run the same
 mutant was set aside by rule.
 
+Base mask check on bad inputs
+=============================
+
+``scripts/check_base_masks.py`` was run on release 1.2's GDS against
+copies of itself before revision 2 existed (4 threads, about 1.5 minutes
+and 1.4 GB each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - revised GDS
+     - last line
+   * - release 1.2's GDS itself
+     - ``BASE MASKS PASS``
+   * - one spare inverter (``spare_1_inv_1``) moved by 0.48 um
+     - ``BASE MASKS FAIL: Activ.drawing 1/0 differs; GatPoly.drawing 5/0
+       differs; Cont.drawing 6/0 differs; pSD.drawing 14/0 differs``
+   * - one Metal2 box added
+     - ``BASE MASKS PASS`` (metal is not compared)
+   * - a GatPoly box added inside ``sg13g2_inv_1``
+     - fails, GatPoly differs in 8,964 places
+   * - an unknown layer 190/0 added and ThickGateOx removed
+     - fails, 190/0 not classified, and ThickGateOx missing
+   * - top cell renamed, a missing file, the kit's paths unset
+     - fails, the check did not run
+
+The wells did not differ for the moved inverter, because the row's well is
+continuous. On revision 2's GDS the check passed in the record run, with
+the 15 layers below Metal1 identical, Activ and GatPoly fill included.
+
 Not checked
 ===========
 
