@@ -393,6 +393,11 @@ $(REV2)/final.gds: $(REV2)/final_sealed.gds $(CHIP)/gds.hash
 	python3 flow/fill.py --jobs $(NUM_CORES) $(REV2)/final_topfill.gds $@ 2>&1 | tee -a $(REV2)/logs/fill.log
 	rm $(REV2)/final_topfill.gds
 
+# Revision 2's parasitics in the flow's own extraction, nominal and scaled
+# to the slow and fast corners, with the flow's timing summary
+$(REV2)/final.spef: $(REV2)/final.odb
+	EXTRACT_STAGE=final CHIP_DIR=$(CURDIR)/$(REV2) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REV2)/logs/final_extract.log
+
 # Mask layers below Metal1 of revision 2 equal to release 1.2's, by XOR.
 # Sign-off's frozen check compares databases, not mask shapes and fill.
 .PHONY: base-masks
@@ -401,9 +406,10 @@ base-masks: $(CHIP)/final.gds $(REV2)/final.gds
 	FLOW_HOME=$(FLOW_HOME) klayout -b -r scripts/check_base_masks.py -rd base=$(CHIP)/final.gds \
 	  -rd revised=$(REV2)/final.gds -rd report=$(REV2)/reports/base_masks.txt
 
-.PHONY: rev2-eco rev2-gds
+.PHONY: rev2-eco rev2-gds rev2-spef
 rev2-eco: $(REV2)/final.odb
 rev2-gds: $(REV2)/final.gds
+rev2-spef: $(REV2)/final.spef
 
 # Whole sign-off with the project's own checks, revision 2 and release 1.2.
 # The levels run one after the other: side by side, each sign-off run held
@@ -415,7 +421,7 @@ SIGNOFF_LEVELS ?= ossining_chip_rev2 ossining_chip
 SIGNOFF_SIDE_BY_SIDE ?= 0
 
 signoff: $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt \
-    $(REV2)/final.gds $(REV2)/final.v $(REV2)/synth.v $(REV2)/design.json
+    $(REV2)/final.gds $(REV2)/final.v $(REV2)/final.spef $(REV2)/synth.v $(REV2)/design.json
 	failed=0; pids=; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \

@@ -196,6 +196,13 @@ dispatcher's queue write survived (18 of 20), where release 1.2's own
 record run of commit 77eec97 caught 19; in revision 2's run the same
 mutant was set aside by rule.
 
+The flow's own extraction of the revision 2 database (``make rev2-spef``,
+added after the record run, 2 min 6 s) writes ``final.spef`` with its slow
+and fast copies and reads setup +0.056 ns at slow and hold 0.116 / 0.051 ns
+at slow / fast. It counts 234 register clock pins over 150 ps of slew at
+slow on its parasitics; review finding R1.2-2 gives 226 for release 1.2,
+and the difference was not traced (the ECO changed no clock net).
+
 Base mask check on bad inputs
 =============================
 
