@@ -137,7 +137,10 @@ Release run
        42 s), on the same database as release 1.2's release
    * - open items at release
      - ``tb/pending``: ``eco_power_pass`` (release 1.2's, kept) and
-       ``ir_workload_rev2`` (1 uV of workload IR drop over release 1.2's)
+       ``ir_workload_rev2`` (1 uV of workload IR drop over release 1.2's);
+       listed after the release runs: ``signoff_side_by_side`` (the levels'
+       sign-off runs one after the other, for memory) and
+       ``mutant_frame_start`` (a control mutant without a better test)
 
 Known weaknesses
 ================
