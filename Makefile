@@ -312,138 +312,21 @@ drc-extra-clips: $(CHIP)/final.gds
 	  bash flow/drc_clip.sh {} $(DRC_CLIPS) $(SG13_KLAYOUT)/tech/drc/run_drc.py
 	python3 scripts/drc_markers.py --clips $(DRC_CLIPS)/clips.json | tee $(DRC_CLIPS)/markers.txt
 
-# Revision 2: a metal-only change on release 1.2's final database
-# The base's sources stay as they are. The patches under eco/rev2 apply to a
-# copy of them in $(REV2_SRC), which holds the patched RTL, model, testbench
-# and cases, and $(REV2)/design.json names that copy from the project's root.
-REV2 = build/rev2
-REV2_SRC = $(REV2)/src
-REV2_PATCHES = $(sort $(wildcard eco/rev2/*.patch))
-REV2_BASE = design.json flow/config.mk $(shell find rtl model tb tests sdc -type f -not -name '*.pyc' 2>/dev/null | sort)
-
-$(REV2)/src.hash: FORCE
-	$(call content_hash,$(REV2_BASE) $(REV2_PATCHES),)
-
-$(REV2)/design.json: $(REV2)/src.hash
-	rm -rf $(REV2_SRC) && mkdir -p $(REV2_SRC)/flow
-	cp -r design.json rtl model tb tests sdc $(REV2_SRC)/
-	cp flow/config.mk $(REV2_SRC)/flow/
-	find $(REV2_SRC) -name __pycache__ -prune -exec rm -rf {} +
-	for patch in $(REV2_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(REV2_SRC) < $$patch || exit 1; done
-	jq --arg dir $(REV2_SRC)/ '.files |= map($$dir + .) | .bench.files |= map($$dir + .) | .bench.data |= map($$dir + .) | .model = $$dir + .model' \
-	  $(REV2_SRC)/design.json > $@
-
-.PHONY: rev2-src
-rev2-src: $(REV2)/design.json
-
-# Resynthesis of the patched RTL, the reference of the equivalence checks.
-# Synthesis reads a copy of its own, so that a later patch of the sources
-# cannot change them under it.
-REV2_ORFS_WORK = $(CURDIR)/$(REV2)/orfs
-REV2_ORFS_RESULTS = $(REV2_ORFS_WORK)/results/ihp-sg13g2/ossining/base
-REV2_ORFS_REPORTS = $(REV2_ORFS_WORK)/reports/ihp-sg13g2/ossining/base
-
-$(REV2)/synth.hash: FORCE
-	$(call content_hash,$(RTL) flow/config.mk eco/rev2/rtl.patch,$(CLOCK_PERIOD_LINE))
-
-$(REV2)/synth.v: $(REV2)/synth.hash | $(REV2)/design.json
-	rm -rf $(REV2)/synth_src && cp -r $(REV2_SRC) $(REV2)/synth_src
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/$(REV2)/synth_src/flow/config.mk WORK_HOME=$(REV2_ORFS_WORK) \
-	  SDC_FILE=$(CURDIR)/$(SDC) NUM_CORES=$(NUM_CORES) $(REV2_ORFS_RESULTS)/1_2_yosys.v
-	cmp -s $(REV2_ORFS_RESULTS)/1_2_yosys.v $@ || cp $(REV2_ORFS_RESULTS)/1_2_yosys.v $@
-	@mkdir -p $(REV2)/reports
-	cp $(REV2_ORFS_REPORTS)/synth_stat.txt $(REV2)/reports/synth_stat.txt
-	touch $@
-
-# Nets that revision 2's gates connect to, found by function on release
-# 1.2's final netlist
-$(REV2)/find_nets.hash: FORCE
-	$(call content_hash,eco/rev2/find_nets.py,)
-
-$(REV2)/eco_nets.txt: $(CHIP)/final.v $(REV2)/find_nets.hash
-	python3 eco/rev2/find_nets.py $< $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
-
-# The ECO: spare cells and version ties reconnected on release 1.2's final
-# database, the changed nets routed again, database, DEF and netlist written
-$(REV2)/eco.hash: FORCE
-	$(call content_hash,eco/rev2/eco.tcl flow/libraries.tcl,)
-
-$(REV2)/final.odb $(REV2)/final.def $(REV2)/final.v &: $(CHIP)/final.odb $(REV2)/eco_nets.txt $(REV2)/eco.hash
-	@mkdir -p $(REV2)/logs
-	REV2_START=$(CHIP)/final.odb REV2_DIR=$(REV2) REV2_NETS=$(REV2)/eco_nets.txt \
-	  openroad -no_init -no_splash -threads $(ROUTE_CORES) -exit eco/rev2/eco.tcl 2>&1 | tee $(REV2)/logs/eco.log
-
-# Revision 2's GDS through the same merge, seal ring and fill steps
-$(REV2)/%_merged.gds: $(REV2)/%.def $(CHIP)/gds.hash $(BONDPAD).gds
-	klayout -zz -r flow/gds.py -rd def_file=$< -rd out_file=$@ -rd top=ossining_chip \
-	  -rd lef_files=$(subst $(space),$(comma),$(strip $(KIT_LEFS) $(abspath $(BONDPAD).lef))) \
-	  -rd gds_files=$(subst $(space),$(comma),$(strip $(KIT_GDS) $(abspath $(BONDPAD).gds))) \
-	  -rd lyt=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd map_file=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	  2>&1 | tee $(REV2)/logs/$*_gds.log
-
-$(REV2)/%_sealed.gds: $(REV2)/%_merged.gds
-	$(KIT_KLAYOUT) -r $(SG13_KLAYOUT)/tech/scripts/sealring.py -rd width=$(call die_side,$(REV2)/$*.def) \
-	  -rd height=$(call die_side,$(REV2)/$*.def) -rd input=$< -rd output=$@
-
-$(REV2)/final.gds: $(REV2)/final_sealed.gds $(CHIP)/gds.hash
-	$(KIT_KLAYOUT) -r $(SG13_KLAYOUT)/tech/scripts/filler.py -rd output_file=$(REV2)/final_topfill.gds \
-	  -rd no_activ -rd no_metal $< 2>&1 | tee $(REV2)/logs/fill.log
-	python3 flow/fill.py --jobs $(NUM_CORES) $(REV2)/final_topfill.gds $@ 2>&1 | tee -a $(REV2)/logs/fill.log
-	rm $(REV2)/final_topfill.gds
-
-# Revision 2's parasitics in the flow's own extraction, nominal and scaled
-# to the slow and fast corners, with the flow's timing summary
-$(REV2)/final.spef: $(REV2)/final.odb
-	EXTRACT_STAGE=final CHIP_DIR=$(CURDIR)/$(REV2) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(REV2)/logs/final_extract.log
-
-# Mask layers below Metal1 of revision 2 equal to release 1.2's, by XOR.
-# Sign-off's frozen check compares databases, not mask shapes and fill.
-.PHONY: base-masks
-base-masks: $(CHIP)/final.gds $(REV2)/final.gds
-	@mkdir -p $(REV2)/reports
-	FLOW_HOME=$(FLOW_HOME) klayout -b -r scripts/check_base_masks.py -rd base=$(CHIP)/final.gds \
-	  -rd revised=$(REV2)/final.gds -rd report=$(REV2)/reports/base_masks.txt
-
-.PHONY: rev2-eco rev2-gds rev2-spef
-rev2-eco: $(REV2)/final.odb
-rev2-gds: $(REV2)/final.gds
-rev2-spef: $(REV2)/final.spef
-
-# Whole sign-off with the project's own checks, revision 2 and release 1.2.
-# The levels run one after the other: side by side, each sign-off run held
-# 14 to 16 GB in its main process during DRC and LVS, and the kernel
-# stopped one of them on this 48 GB machine (run record "Revision 2 by a
-# metal-only ECO"). SIGNOFF_SIDE_BY_SIDE=1 runs them together where memory
-# allows, and SIGNOFF_LEVELS can name one level.
-SIGNOFF_LEVELS ?= ossining_chip_rev2 ossining_chip
-SIGNOFF_SIDE_BY_SIDE ?= 0
-
-signoff: $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt \
-    $(REV2)/final.gds $(REV2)/final.v $(REV2)/final.spef $(REV2)/synth.v $(REV2)/design.json
-	failed=0; pids=; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
-	    bash scripts/signoff.sh $$level & pids="$$pids $$!"; \
-	  else \
-	    bash scripts/signoff.sh $$level || failed=1; \
-	  fi; \
-	done; \
-	for pid in $$pids; do wait $$pid || failed=1; done; \
-	[ $$failed -eq 0 ]
+# Whole sign-off with the project's own checks (scripts/signoff.sh): the
+# sign-off run in every mode and corner beside the own checks of the routed
+# chip and its gate-level simulations
+signoff: $(CHIP)/final.gds $(CHIP)/final.v $(CHIP)/final_scan_chains.txt
+	bash scripts/signoff.sh
 
 # Hand-off views
 # They read the final database as it stands and never rebuild it, so that
 # they are what sign-off judged: make signoff and the sign-off run come first.
 # One openroad session at a time, since the extracted chip takes about 7 GB.
-# HANDOFF_SOURCE names the level's folder: revision 2's by default, and
-# build/chip with build/signoff/ossining_chip/report.json for release 1.2.
 HANDOFF ?= build/handoff
-HANDOFF_SOURCE ?= $(REV2)
+HANDOFF_SOURCE ?= $(CHIP)
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES = func shift capture bist
-SIGNOFF_REPORT ?= build/signoff/ossining_chip_rev2/report.json
+SIGNOFF_REPORT ?= build/signoff/ossining_chip/report.json
 HANDOFF_ENV = FINAL_ODB=$(HANDOFF_SOURCE)/final.odb SCAN_CHAINS=$(CHIP)/final_scan_chains.txt HANDOFF_DIR=$(HANDOFF)
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads 3 -exit
 HANDOFF_VIEWS = ossining_chip.gds ossining_chip.v ossining_chip.lef pinout.csv pinout.rst scan_chains.txt scan_chains.csv \
@@ -559,13 +442,7 @@ $(CHIP)/clock_map.txt: $(CHIP)/cts.odb flow/clock_map.tcl
 runs/clock_map.png: $(CHIP)/clock_map.txt flow/clock_map.py
 	klayout -zz -rd outline_file=$< -rd png_file=$@ -rd size=800 -r flow/clock_map.py
 
-# Metal that revision 2 changed around the status counters and the
-# register read, against release 1.2's GDS
-runs/rev2_metal_diff.png: $(CHIP)/final.gds $(REV2)/final.gds eco/rev2/metal_diff.py
-	FLOW_HOME=$(FLOW_HOME) klayout -zz -r eco/rev2/metal_diff.py -rd base=$(CHIP)/final.gds -rd revised=$(REV2)/final.gds \
-	  -rd window=1140,1440,1730,2030 -rd size=700 -rd png_file=$@
-
-picture: runs/place.png runs/final.png runs/units_placed.png runs/bondpad.png runs/clock_map.png runs/rev2_metal_diff.png
+picture: runs/place.png runs/final.png runs/units_placed.png runs/bondpad.png runs/clock_map.png
 
 # CI runs the flow through placement. It fails on an SDC warning, an
 # unconstrained endpoint, an illegal macro or an open supply (flow/checks.tcl),

@@ -96,7 +96,9 @@ of commit 331c099 on the same database as its release.
 Building the release
 ====================
 
-From a clean checkout::
+Commit 8de7a20 builds releases 1.2 and 1.3; later commits on main carry
+revision 3 and no longer build revision 2. From a clean checkout of
+8de7a20, with ``build`` linked to an empty folder::
 
    make signoff SIGNOFF_FLAGS=--record
    signoff run signoff/ossining_chip_rev2.toml --release
@@ -106,10 +108,34 @@ From a clean checkout::
 ``make signoff`` builds release 1.2 from RTL to GDS (or takes its stages
 from ``build/`` by their content hash), applies revision 2 (patches,
 resynthesis of the patched RTL, the net search, the ECO and the GDS), and
-runs the project's own checks and the whole sign-off on both levels, the
-two side by side. ``make handoff`` writes revision 2's views;
-``HANDOFF_SOURCE=build/chip SIGNOFF_REPORT=build/signoff/ossining_chip/report.json``
-writes release 1.2's.
+runs the project's own checks and the whole sign-off on both levels, one
+after the other (``SIGNOFF_LEVELS=ossining_chip`` runs release 1.2's
+alone). ``make handoff`` writes revision 2's views; ``HANDOFF_SOURCE=build/chip
+SIGNOFF_REPORT=build/signoff/ossining_chip/report.json`` writes release
+1.2's.
+
+Timed run
+=========
+
+Release 1.3 was rebuilt from an empty ``build/`` on a clean checkout of
+8de7a20, with the lock in place and 8 threads. ``make signoff`` ended with
+exit 0 after 4 h 28 min. Release 1.2's GDS was written 2 h 39 min after
+the start and revision 2's after 2 h 49 min. Revision 2 gave SIGNOFF PASS
+with 31 checks and release 1.2's level SIGNOFF PASS with 30, lock and
+record included in both, and every own check passed. The figures equal
+the record runs' (setup +0.056075 ns for revision 2 and +0.056333 ns for
+release 1.2, hold 0.051005 ns, power 62.138 and 62.134 mW). Revision 2's
+final database and netlist have the sha256 that the hand-off manifest
+gives; its GDS does not, because the GDS writer stamps the date into it.
+This run closes design review R1.3-5, and the open item
+``signoff_side_by_side``, since one ``make signoff`` signed off both
+levels one after the other.
+
+In both levels of that run two control mutants survived the top-level
+testbench (18 of 20, bar 14): ``!frame_start`` held at 1 in the
+dispatcher's queue write (``rtl/group_dispatch.sv`` line 191) and lane 2's
+``front_write[0]`` held at 1 (``rtl/match_lane.sv`` line 128). Release
+1.4 gives each a top-level test.
 
 Release run
 ===========
@@ -158,6 +184,9 @@ Known weaknesses
   the farthest counter gate stands 253 um from its flop; a further metal
   change near them has fewer spares close by.
 * The workload IR drop is 1 uV over release 1.2's, from the 0.004 mW that
-  the reconnected spares draw (``tb/pending``, ``ir_workload_rev2``).
+  the reconnected spares draw (open item ``ir_workload_rev2`` of release
+  1.3).
+* Two control mutants survive the top-level testbench (timed run above;
+  open item ``mutant_frame_start`` of release 1.3 names the first).
 * The kit's extra DRC rules were not run on revision 2's GDS; release
   1.2's, with the same base layers, had no marker in nine clips.

@@ -8,9 +8,10 @@ import tempfile
 from pathlib import Path
 
 import ossining_model as model
-from ossining_model import (COST_CUT, EPSILON, GAIN_BACK, GAIN_FRONT, OFFSET_HIGH, OFFSET_LOW,
-                            REGION_WIDTH, STEREO_SCALE, TIME_WINDOW, cluster_word, marker_word,
-                            read_word, write_word)
+from ossining_model import (BACK_CONFIG_WORDS, BACK_FULL_QUARTER, BACK_OUT_OF_ORDER, COST_CUT,
+                            EPSILON, FRONT_OUT_OF_ORDER, GAIN_BACK, GAIN_FRONT, OFFSET_HIGH,
+                            OFFSET_LOW, REGION_WIDTH, STEREO_SCALE, TIME_WINDOW, cluster_word,
+                            marker_word, read_word, write_word)
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 WORD_LIMIT = 20000
@@ -626,6 +627,67 @@ def case_shortgroups(rng):
     return streams
 
 
+def case_clearmeet(rng):
+    """Counters cleared in mid-traffic. Word n of the front stream and word n of the back
+    stream take one cycle, so a clear on the front port meets a drop on the back port."""
+    streams = Streams()
+
+    def in_step(front, back):
+        assert len(front) == len(back)
+        streams.front += front
+        streams.back += back
+
+    def sorted_words(clusters):
+        return [cluster_word(*cluster) for cluster in sorted(clusters)]
+
+    def true_pairs(pairs, front_start, back_start):
+        for front, back in pairs:
+            streams.truth.add((streams.front.index(cluster_word(*front), front_start),
+                               streams.back.index(cluster_word(*back), back_start)))
+
+    front_low = cluster_word(0, 40, 10)
+    back_low = cluster_word(0, 40, 20)
+    back_config = write_word(COST_CUT, 5)
+
+    # frame 1: out-of-order drops on both sides and back configuration words around the
+    # clears of their counters, two of which meet a drop
+    pairs, _, _ = uniform_frame(rng, clusters=40, true_pairs=40)
+    fronts = sorted_words(pair[0] for pair in pairs)
+    backs = sorted_words(pair[1] for pair in pairs)
+    in_step(fronts[:20], backs[:20])
+    in_step([front_low, write_word(FRONT_OUT_OF_ORDER, 0x5A5A), front_low,
+             write_word(BACK_OUT_OF_ORDER, 0), write_word(BACK_CONFIG_WORDS, 0xFFFF),
+             read_word(FRONT_OUT_OF_ORDER), read_word(BACK_OUT_OF_ORDER),
+             read_word(BACK_CONFIG_WORDS)],
+            [back_low, back_config, backs[20], back_low, back_config, back_config, backs[21],
+             back_low])
+    in_step(fronts[20:], backs[22:] + [back_config, back_config])
+    in_step([marker_word(1)], [marker_word(1)])
+    true_pairs(pairs, 0, 0)
+
+    # frame 2: back quarter 3 fills, and its clear meets the second drop beyond it; the
+    # fronts stay more than a window below quarter 3, so no back cluster pairs
+    fronts = sorted_words((4 * rng.randint(0, 759) + rng.randint(0, 3), rng.randint(12, 45),
+                           rng.randint(0, 1023)) for _ in range(514))
+    backs = sorted_words((4 * rng.randint(768, 1023) + rng.randint(0, 3), rng.randint(12, 45),
+                          rng.randint(0, 1023)) for _ in range(512))
+    back_beyond = [cluster_word(4 * 1023 + 3, 30, time) for time in (100, 200, 300)]
+    in_step(fronts[:513], backs + back_beyond[:1])
+    in_step([write_word(BACK_FULL_QUARTER, 0), fronts[513]], back_beyond[1:])
+    in_step([marker_word(2)], [marker_word(2)])
+
+    # frame 3 behind a read of the full-quarter count, then every counter
+    pairs, _, _ = uniform_frame(rng, clusters=10, true_pairs=10)
+    start = len(streams.front)
+    in_step([read_word(BACK_FULL_QUARTER)] + sorted_words(pair[0] for pair in pairs),
+            sorted_words(pair[1] for pair in pairs) + [back_config])
+    in_step([marker_word(3)], [marker_word(3)])
+    true_pairs(pairs, start, start)
+    for address in range(0x10, 0x1A):
+        streams.front_read(address)
+    return streams
+
+
 CASES = {
     "smoke": (case_smoke, 101, "three small frames at reset settings"),
     "workload": (case_workload, 102, "24 one-cluster frames, then 4 full-group frames"),
@@ -649,7 +711,14 @@ CASES = {
                                      "still matches the oldest frame"),
     "shortgroups": (case_shortgroups, 119, "groups of eight backs, one partner short of their "
                                            "fronts, the other backs at or above the cut"),
+    "clearmeet": (case_clearmeet, 120, "counters cleared in mid-traffic, clears that meet a "
+                                       "drop in their cycle"),
 }
+
+# The bench plays these cases with both ports in step, so word n of each stream reaches the
+# chip in one cycle. The model runs them the same way, and the counters on which a clear meets
+# an event are left out of the interleaving check, since their reads rest on that timing.
+IN_STEP = {"clearmeet"}
 
 
 def info_lines(seed, streams, chip):
@@ -694,7 +763,18 @@ def build(name, directory):
     chip = model.run(streams.front, streams.back)
     if chip.pending() or chip.front_stalled or chip.back_stalled:
         raise SystemExit(f"{name}: {chip.pending()} frames unresolved at the end")
-    differing = model.interleaving_differences(streams.front, streams.back)
+    timed = set()
+    if name in IN_STEP:
+        stepped = model.run_in_step(streams.front, streams.back)
+        if stepped is None:
+            raise SystemExit(f"{name}: a writer stalls, so the ports fall out of step")
+        if model.signature(stepped) != model.signature(chip):
+            raise SystemExit(f"{name}: the ports in step differ from lockstep")
+        if not stepped.meets:
+            raise SystemExit(f"{name}: no clear meets an event in its cycle")
+        timed = {address for address, _ in stepped.meets}
+        chip = stepped
+    differing = model.interleaving_differences(streams.front, streams.back, timed=timed)
     if differing:
         raise SystemExit(f"{name}: result depends on the interleaving ({', '.join(differing)})")
 
@@ -703,8 +783,10 @@ def build(name, directory):
     model.write_mem(folder / "front.mem", streams.front)
     model.write_mem(folder / "back.mem", streams.back)
     model.write_mem(folder / "expect.mem", chip.output)
-    (folder / "info.txt").write_text(
-        "\n".join(info_lines(seed, streams, chip)) + "\n")
+    lines = info_lines(seed, streams, chip)
+    if name in IN_STEP:
+        lines.append(f"clears_meeting_events {len(chip.meets)}")
+    (folder / "info.txt").write_text("\n".join(lines) + "\n")
     return chip
 
 

@@ -4,6 +4,7 @@ import argparse
 import random
 import sys
 from collections import deque
+from contextlib import contextmanager
 from dataclasses import dataclass, field
 
 SLOTS = 2
@@ -11,7 +12,7 @@ QUARTER_DEPTH = 512
 GROUP_SIZE = 8
 AUCTION_LIMIT = 24
 PRICE_BITS = 15
-VERSION = 0x0001
+VERSION = 0x0003
 
 # register addresses
 GAIN_FRONT = 0x00
@@ -118,6 +119,13 @@ def at_or_after(a, b):
 
 def after(a, b):
     return at_or_after(a, b) and a != b
+
+
+def counter_cycle(value, cleared, events):
+    """A status counter after one cycle. A clear starts it again from the events of its own
+    cycle, so a clear that meets an event leaves 1."""
+    start = 0 if cleared else value
+    return min(0xFFFF, start + events)
 
 
 @dataclass
@@ -384,9 +392,51 @@ class Chip:
         self.back_index = 0
         self.front_stalled = False
         self.back_stalled = False
+        self.cycle_open = False
+        self.cycle_clears = set()
+        self.cycle_events = {}
+        self.meets = []
+
+    # counters
 
     def count(self, address, amount=1):
-        self.counters[address] = min(0xFFFF, self.counters[address] + amount)
+        self.cycle_events[address] = self.cycle_events.get(address, 0) + amount
+        if not self.cycle_open:
+            self.close_cycle()
+
+    def clear(self, address):
+        self.cycle_clears.add(address)
+        if not self.cycle_open:
+            self.close_cycle()
+
+    def close_cycle(self):
+        for address in sorted(self.cycle_clears | set(self.cycle_events)):
+            events = self.cycle_events.get(address, 0)
+            if address in self.cycle_clears and events:
+                self.meets.append((address, self.front_index - 1))
+            self.counters[address] = counter_cycle(self.counters[address],
+                                                   address in self.cycle_clears, events)
+        self.cycle_clears.clear()
+        self.cycle_events.clear()
+
+    @contextmanager
+    def cycle(self):
+        """Clears and events inside take effect together, at the end of one cycle."""
+        self.cycle_open = True
+        try:
+            yield
+        finally:
+            self.cycle_open = False
+            self.close_cycle()
+
+    def step(self, front, back):
+        """One word of each side in one cycle, as when both ports carry their words in step.
+        A read returns its register as it stood before the cycle. Returns False when either
+        writer stalls."""
+        with self.cycle():
+            taken = self.front_word(front) if front is not None else True
+            taken = (self.back_word(back) if back is not None else True) and taken
+        return taken
 
     # writers
 
@@ -479,7 +529,7 @@ class Chip:
         elif address == LANE_ENABLE:
             self.lane_enable = data & ((1 << self.lanes) - 1)
         elif address in self.counters:
-            self.counters[address] = 0
+            self.clear(address)
 
     def register(self, address):
         if address < LANE_ENABLE:
@@ -617,9 +667,24 @@ def run(front, back, schedule="lockstep", eager=True, seed=1, lanes=4, best_tabl
     return chip
 
 
-def signature(chip):
+def run_in_step(front, back, lanes=4, best_table=True):
+    """Feed word n of both streams in one cycle, as the bench plays a case with both ports in
+    step, and pair frames after each cycle. Returns None when a writer stalls, because the
+    streams then fall out of step."""
+    chip = Chip(lanes, best_table)
+    for position in range(max(len(front), len(back))):
+        if not chip.step(front[position] if position < len(front) else None,
+                         back[position] if position < len(back) else None):
+            return None
+        chip.settle()
+    chip.settle()
+    return chip
+
+
+def signature(chip, timed=()):
     """What the testbench compares: trailers in order, points per frame as a multiset,
-    register words in order, and the final counters."""
+    register words in order, and the final counters. Counters named in timed, and their
+    reads, are left out."""
     frames = []
     registers = []
     points = []
@@ -630,22 +695,22 @@ def signature(chip):
         elif kind == "trailer":
             frames.append((word, tuple(sorted(points))))
             points = []
-        else:
+        elif (word >> 16 & 0xFF) not in timed:
             registers.append(word)
-    return (tuple(frames), tuple(points), tuple(registers),
-            tuple(sorted(chip.counters.items())), chip.pending(),
+    counters = tuple(item for item in sorted(chip.counters.items()) if item[0] not in timed)
+    return (tuple(frames), tuple(points), tuple(registers), counters, chip.pending(),
             chip.front_stalled, chip.back_stalled)
 
 
-def interleaving_differences(front, back, seeds=(1, 2, 3)):
+def interleaving_differences(front, back, seeds=(1, 2, 3), timed=()):
     """Run the streams under several interleavings; return the names of those that differ
-    from lockstep with eager pairing."""
-    reference = signature(run(front, back))
+    from lockstep with eager pairing, apart from the counters named in timed."""
+    reference = signature(run(front, back), timed)
     differing = []
     for schedule in SCHEDULES:
         for eager in (True, False):
             for seed in (seeds if schedule == "random" else seeds[:1]):
-                if signature(run(front, back, schedule, eager, seed)) != reference:
+                if signature(run(front, back, schedule, eager, seed), timed) != reference:
                     differing.append(f"{schedule}/{'eager' if eager else 'lazy'}/{seed}")
     return differing
 

@@ -444,7 +444,7 @@ def test_register_reads_masks_and_version():
                  read_word(model.LANE_ENABLE), read_word(0x1F), read_word(0x1C),
                  read_word(model.FRONT_PASSED)):
         assert chip.front_word(word)
-    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 1), (0x1C, 0),
+    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 3), (0x1C, 0),
                                (0x1A, 0)]
 
 
@@ -465,6 +465,89 @@ def test_counters_saturate_and_clear_on_write():
     chip.front_word(write_word(model.BACK_CONFIG_WORDS, 0x1234))
     chip.front_word(read_word(model.BACK_CONFIG_WORDS))
     assert registers(chip) == [(model.BACK_CONFIG_WORDS, 0)]
+
+
+def test_counter_cycle_rule():
+    assert model.counter_cycle(7, False, 1) == 8
+    assert model.counter_cycle(7, True, 0) == 0
+    assert model.counter_cycle(7, True, 1) == 1
+    assert model.counter_cycle(0xFFFF, False, 1) == 0xFFFF
+    assert model.counter_cycle(0xFFFF, True, 1) == 1
+    assert model.counter_cycle(3, False, 0) == 3
+
+
+@pytest.mark.parametrize("address", sorted(model.COUNTER_NAMES))
+def test_clear_meeting_an_event_leaves_one(address):
+    other = 0x10 if address != 0x10 else 0x11
+    chip = model.Chip()
+    chip.counters[address] = 9
+    chip.counters[other] = 4
+    with chip.cycle():
+        chip.clear(address)
+        chip.count(address)
+        chip.count(other)
+    assert chip.counters[address] == 1
+    assert chip.counters[other] == 5
+    assert [meet[0] for meet in chip.meets] == [address]
+
+    with chip.cycle():
+        chip.clear(address)
+    assert chip.counters[address] == 0
+    chip.count(address)
+    assert chip.counters[address] == 1
+
+
+def test_clear_in_step_with_back_drops():
+    low = cluster_word(0, 40, 20)
+    front = [read_word(model.TIME_WINDOW), write_word(model.BACK_CONFIG_WORDS, 0),
+             write_word(model.BACK_OUT_OF_ORDER, 0), read_word(model.BACK_CONFIG_WORDS),
+             read_word(model.BACK_OUT_OF_ORDER)]
+    back = [cluster_word(400, 40, 20), write_word(COST_CUT, 1), low, read_word(COST_CUT)]
+    chip = model.run_in_step(front, back)
+    assert [meet[0] for meet in chip.meets] == [model.BACK_CONFIG_WORDS, model.BACK_OUT_OF_ORDER]
+    assert registers(chip) == [(model.TIME_WINDOW, 4), (model.BACK_CONFIG_WORDS, 1),
+                               (model.BACK_OUT_OF_ORDER, 1)]
+    assert chip.counters[model.BACK_CONFIG_WORDS] == 2
+
+
+def test_read_in_step_returns_count_before_its_cycle():
+    chip = model.run_in_step([read_word(model.BACK_CONFIG_WORDS)], [write_word(COST_CUT, 1)])
+    assert registers(chip) == [(model.BACK_CONFIG_WORDS, 0)]
+    assert chip.counters[model.BACK_CONFIG_WORDS] == 1
+
+
+def test_saturated_counter_in_step():
+    chip = model.Chip()
+    chip.counters[model.BACK_CONFIG_WORDS] = 0xFFFF
+    chip.counters[model.BACK_OUT_OF_ORDER] = 0xFFFF
+    assert chip.step(write_word(model.BACK_CONFIG_WORDS, 0), write_word(COST_CUT, 1))
+    assert chip.counters[model.BACK_CONFIG_WORDS] == 1
+    assert chip.step(cluster_word(400, 40, 20), cluster_word(400, 40, 20))
+    assert chip.step(read_word(model.BACK_OUT_OF_ORDER), cluster_word(0, 40, 20))
+    assert chip.counters[model.BACK_OUT_OF_ORDER] == 0xFFFF
+    assert registers(chip) == [(model.BACK_OUT_OF_ORDER, 0xFFFF)]
+
+
+def test_run_in_step_refuses_a_stalled_writer():
+    streams = clean_frames([1, 2, 3], random.Random(9))
+    back = [word for word in streams.back if word >> 30 != 1]
+    assert model.run_in_step(streams.front, back) is None
+
+
+def test_clearmeet_case_meets_three_counters():
+    streams = gen_cases.case_clearmeet(random.Random(gen_cases.CASES["clearmeet"][1]))
+    chip = model.run_in_step(streams.front, streams.back)
+    assert sorted(meet[0] for meet in chip.meets) == [model.BACK_OUT_OF_ORDER,
+                                                      model.BACK_FULL_QUARTER,
+                                                      model.BACK_CONFIG_WORDS]
+    for address, position in chip.meets:
+        assert streams.front[position] == write_word(address, streams.front[position] & 0xFFFF)
+    reads = registers(chip)
+    assert reads[:4] == [(model.FRONT_OUT_OF_ORDER, 1), (model.BACK_OUT_OF_ORDER, 1),
+                         (model.BACK_CONFIG_WORDS, 2), (model.BACK_FULL_QUARTER, 2)]
+    assert model.interleaving_differences(streams.front, streams.back)
+    assert model.interleaving_differences(streams.front, streams.back,
+                                          timed={meet[0] for meet in chip.meets}) == []
 
 
 def test_lane_enable_zero_acts_as_all_ones():

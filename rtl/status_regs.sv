@@ -49,14 +49,14 @@ module status_regs (
     .gated_clk(count_clk)
   );
 
-  // A clear wins over an event in its cycle
+  // An event in the cycle of a clear is counted, so the counter reads 1
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
         if (clear && (address == 8'(8'h10 + i))) begin
-          count[i] <= '0;
+          count[i] <= 16'(event_pulse[i]);
         end else if (event_pulse[i] && (count[i] != 16'hFFFF)) begin
           count[i] <= count[i] + 16'd1;
         end

@@ -38,14 +38,8 @@ step lane_tb bash tb/run_lane_tb.sh
 for script in tb/unit/run_*.sh; do
   step "unit_$(basename "$script" .sh)" bash "$script"
 done
-# Revision 2's patched copy: its model, cases and status counter bench
-step rev2_src make rev2-src
-step rev2_model bash -c "cd build/rev2/src && python3 -m pytest -q model/ && python3 model/gen_cases.py --check"
-step rev2_status_counters bash build/rev2/src/tb/unit/run_status_counters_tb.sh
-
-# The function checks of both levels and the flow through placement run side by side
+# The function checks and the flow through placement run side by side
 step signoff_function signoff_step build/signoff/ci_function -j 6 --only lock,design,bench,coverage,mutants &
-step signoff_rev2_bench signoff run signoff/ossining_chip_rev2.toml --out build/signoff/ci_rev2 -j 3 --only lock,design,bench &
 step place make place NUM_CORES=8
 step check_place make check-place
 step signoff_early signoff_step build/signoff/ci_early --early build/chip/placed.odb

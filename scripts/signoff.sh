@@ -1,29 +1,12 @@
 #!/bin/bash
-# Own checks of a routed level, then its whole sign-off run; fails when any fails
-#   scripts/signoff.sh [ossining_chip|ossining_chip_rev2]
+# Own checks of the routed chip, then its whole sign-off run; fails when any fails
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Revision 2 is release 1.2's database with its metal changed, so its scan
-# chains, placed database and base masks are release 1.2's
-level=${1:-ossining_chip}
-case $level in
-  ossining_chip)
-    dir=build/chip
-    benches=tests/gate
-    gate_prefix=
-    ;;
-  ossining_chip_rev2)
-    dir=build/rev2
-    benches=build/rev2/src/tests/gate
-    gate_prefix=rev2_
-    ;;
-  *)
-    echo "usage: scripts/signoff.sh [ossining_chip|ossining_chip_rev2]" >&2
-    exit 2
-    ;;
-esac
-chains=build/chip/final_scan_chains.txt
+level=ossining_chip
+dir=build/chip
+benches=tests/gate
+chains=$dir/final_scan_chains.txt
 mkdir -p $dir/logs
 failed=()
 
@@ -47,7 +30,7 @@ signoff run signoff/$level.toml --out build/signoff/$level ${SIGNOFF_FLAGS:-} >"
 signoff_pid=$!
 
 openroad_check() {
-  CHIP_DIR=$dir ODB=$dir/final.odb CHAINS=$chains PLACED_ODB=build/chip/placed.odb \
+  CHIP_DIR=$dir ODB=$dir/final.odb CHAINS=$chains PLACED_ODB=$dir/placed.odb \
     openroad -no_init -no_splash -threads 4 -exit "$1"
 }
 
@@ -57,16 +40,11 @@ check scan_routed openroad_check scripts/check_scan_routed.tcl
 check top_layer openroad_check scripts/check_top_layer.tcl
 check ir_shift openroad_check scripts/ir_shift.tcl
 
-# Mask layers below Metal1 equal to release 1.2's
-if [ "$level" = ossining_chip_rev2 ]; then
-  check base_masks make --no-print-directory base-masks
-fi
-
 # Gate-level simulations of the final netlist
 # The negative runs plant a stuck SRAM read bit and a broken chain, and pass
 # only when the bench reports exactly that fault.
 for test in scan reset bist bist-fault scan-break; do
-  check "gate_${test/-/_}" env SCAN_CHAINS=$chains GATE_BENCH_DIR=$benches GATE_BUILD=build/gate/$gate_prefix$test \
+  check "gate_${test/-/_}" env SCAN_CHAINS=$chains GATE_BENCH_DIR=$benches GATE_BUILD=build/gate/$test \
     bash scripts/gate_sim.sh "$test" $dir/final.v
 done
 

@@ -1,5 +1,5 @@
-# Corners, modes, macros and crossings of the chip, shared by release 1.2 and
-# revision 2, which differ only in their files
+# Corners, modes, macros and crossings of the chip, apart from the locked
+# limits and the level's files
 
 # Corners, with the pad cells' Liberty beside the kit's cells
 [[corner]]

@@ -12,7 +12,11 @@ module ossining_tb;
   localparam realtime RELEASE_NS = 2 * 8.316 + 5 * 24.95;
   localparam int BIST_CYCLES = 25600;
   localparam int HOLD_CYCLES = 25666;
-  localparam logic [31:0] IDCODE = 32'h105B0001;
+  localparam logic [31:0] IDCODE = 32'h305B0001;
+  localparam logic [15:0] VERSION = 16'h0003;
+
+  // Cases, from the project's root
+  localparam string CASES = "tests/cases";
 
   // lane_enable resets to one bit per lane, and the bench takes any lane count
   localparam logic [15:0] LANES_ANY = 16'hFFFF;
@@ -205,9 +209,9 @@ module ossining_tb;
     front_memory[0] = 32'hFFFFFFFF;
     back_memory[0] = 32'hFFFFFFFF;
     expect_memory[0] = 32'hFFFFFFFF;
-    $readmemh($sformatf("tests/cases/%s/front.mem", name), front_memory);
-    $readmemh($sformatf("tests/cases/%s/back.mem", name), back_memory);
-    $readmemh($sformatf("tests/cases/%s/expect.mem", name), expect_memory);
+    $readmemh($sformatf("%s/%s/front.mem", CASES, name), front_memory);
+    $readmemh($sformatf("%s/%s/back.mem", CASES, name), back_memory);
+    $readmemh($sformatf("%s/%s/expect.mem", CASES, name), expect_memory);
     front_count = int'(front_memory[0]);
     back_count = int'(back_memory[0]);
     expect_count = int'(expect_memory[0]);
@@ -230,7 +234,7 @@ module ossining_tb;
     string key;
     int value;
     case_fact.delete();
-    file = $fopen($sformatf("tests/cases/%s/info.txt", name), "r");
+    file = $fopen($sformatf("%s/%s/info.txt", CASES, name), "r");
     if (file == 0) begin
       fail($sformatf("case %s has no info.txt", name));
       return;
@@ -948,7 +952,7 @@ module ossining_tb;
     for (int address = 0; address < 15; address++) read_register(address, reset_values[address]);
     read_register(8'h0F, LANES_ANY);
     for (int address = 8'h10; address <= 8'h19; address++) read_register(address, 0);
-    read_register(8'h1F, 16'h0001);
+    read_register(8'h1F, VERSION);
   endtask
 
   // Settings, counters and the register map after reset
@@ -965,7 +969,7 @@ module ossining_tb;
     read_register(8'h0C, 16'h0005);
     read_register(8'h08, 16'h03FF);
     read_register(8'h1C, 0);
-    read_register(8'h1F, 16'h0001);
+    read_register(8'h1F, VERSION);
     wait_done(20.0);
 
     // configuration words on the back port are dropped and counted
@@ -1031,6 +1035,8 @@ module ossining_tb;
     check_clears();
     run_case("config", 300.0);
     run_case("cutwrite", 100.0);
+    // Both ports in step, so that the case's clears meet back-port drops by word position
+    run_case("clearmeet", 100.0);
     run_skewed("gainskew", 1'b1);
     run_skewed("gainskew", 1'b0);
   endtask

@@ -374,7 +374,7 @@ module writer_tb;
       8'h19: return 16'(expected_drop_config[1]);
       8'h1A: return 16'hBEEF;
       8'h1B: return 16'h0123;
-      8'h1F: return 16'h0001;
+      8'h1F: return 16'h0003;
       default: return 16'h0000;
     endcase
   endfunction
@@ -813,7 +813,7 @@ module writer_tb;
       fail($sformatf("lane enable %b after writing zero", direct_lane_enable));
     end
 
-    // Counters stop at 0xFFFF, and a clear beats an event in its cycle
+    // Counters stop at 0xFFFF, and an event in the cycle of a clear is counted
     $display("- counters");
     direct_status_address <= 8'h18;
     direct_event <= 1'b1;
@@ -827,13 +827,18 @@ module writer_tb;
     direct_event <= 1'b1;
     direct_clear <= 1'b1;
     after_edge();
-    direct_event <= 1'b1;
+    direct_event <= 1'b0;
     direct_clear <= 1'b0;
+    after_edge();
+    if (direct_status_data != 16'd1) begin
+      fail($sformatf("counter at %04h after a clear that met an event", direct_status_data));
+    end
+    direct_event <= 1'b1;
     after_edge();
     direct_event <= 1'b0;
     after_edge();
-    if (direct_status_data != 16'd1) begin
-      fail($sformatf("counter at %04h after a clear and one event", direct_status_data));
+    if (direct_status_data != 16'd2) begin
+      fail($sformatf("counter at %04h after one more event", direct_status_data));
     end
     direct_status_address <= 8'h17;
     after_edge();
