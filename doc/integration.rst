@@ -11,9 +11,10 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-Release 1.3 hands over revision 2, a metal-only change of release 1.2
-(section Revision 2). What an integrator should know of its state is
-listed at the end.
+Release 1.3 hands over revision 2, a metal-only change of release 1.2, and
+release 1.4 will hand over revision 3, a new set of masks with the same
+pins (section Revisions). What an integrator should know of the state of
+the views is listed at the end.
 
 Supplies and pads
 =================
@@ -191,14 +192,16 @@ the chip test document.
 When no tester is connected, ``tck`` is tied low and ``tms`` high, so the
 TAP stays in Test-Logic-Reset, and ``tdi`` is tied to either level.
 
-Revision 2
-==========
+Revisions
+=========
 
-Revision 2 is made in metal only on release 1.2's masks, and nothing
-changes at the pins: pinout, pad cells, supplies, clocks, port budgets,
-test access and scan chains are release 1.2's, and so are the board and
-package. Integration can tell the two dies apart only through their
-registers:
+Revision 2 is made in metal only on release 1.2's masks, and revision 3 is
+a new set of masks with revision 2's function. Nothing changes at the pins
+in either: pinout, pad cells, supplies, clocks, port budgets, test access
+and the number and length of the scan chains are release 1.2's, and so are
+the board and package. Revision 3's chains follow its own placement, so
+their flop order is in its own chain view. Integration can tell the dies
+apart only through their registers:
 
 .. list-table::
    :header-rows: 1
@@ -206,18 +209,22 @@ registers:
    * - read
      - release 1.2
      - revision 2
+     - revision 3
    * - IDCODE (JTAG, IR ``0001``)
      - ``0x105B0001``
      - ``0x205B0001``
+     - ``0x305B0001``
    * - register 0x1F (``version``)
      - 0x0001
      - 0x0002
+     - 0x0003
    * - status counter after an event meets a clearing write in one cycle
      - 0
      - 1
+     - 1
 
-Software that checks the IDCODE or the version register must accept both
-values while both dies are in use. A status counter of revision 2 loses no
+Software that checks the IDCODE or the version register must accept every
+value of the dies in use. A status counter of revisions 2 and 3 loses no
 event to a clear, so a count taken after a clear can be one higher than
 on release 1.2 for the same traffic.
 

@@ -122,8 +122,8 @@ Shared resources
    * - register word and a point or trailer
      - order free
    * - status counter event and a clearing write to its address in one cycle
-     - revision 2: the counter reads 1 after that cycle (0xFFFF included).
-       Release 1.2: the clear wins and the event is lost
+     - revisions 2 and 3: the counter reads 1 after that cycle (0xFFFF
+       included). Release 1.2: the clear wins and the event is lost
    * - BIST start and traffic
      - traffic stops (throttles high, words in flight lost); afterwards the
        chip starts as after reset, with settings at their reset values
@@ -246,7 +246,7 @@ acts as all ones, and reads back as zero.
      - number of the last accepted back marker
    * - 0x1F
      - ``version``
-     - 0x0002 in revision 2, 0x0001 in release 1.2
+     - 0x0003 in revision 3, 0x0002 in revision 2, 0x0001 in release 1.2
 
 Counters (0x10 to 0x19) are 16 bits, stop at 0xFFFF, and are cleared by
 reset or by a configuration write of any value to their address. Every other

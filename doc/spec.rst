@@ -357,10 +357,18 @@ the lane's epsilon for the current bid takes 9 bits (15 << 5 = 480). ``T`` is at
     weak = (2 * cost[i][j] >= cut)
 
 **Cycle budget.** Load at most 5 cycles, fill one row of costs per cycle for
-occupied rows only (at most 8), one cycle to load the starting prices, auction
-at most 48, output at most 8, and control, for at most 80 cycles a full
-group. A group with one front cluster takes at most 20 cycles. A one-cluster
-group is never a short group, since it has at most one row that can pair.
+occupied rows only (at most 8), one cycle for the cost row register, one
+cycle to load the starting prices, auction at most 48, output at most 8, and
+control, for at most 80 cycles a full group. A group with one front cluster
+takes at most 17 cycles. A one-cluster group is never a short group, since
+it has at most one row that can pair.
+
+The cost row is registered (``staged_cost``, ``staged_pairs``, with the row,
+write and last-row flags) between the fill row select and the auction's cost
+matrix and starting prices. Without it the path from ``fill_row`` through
+the front cluster select and the cost row into the starting prices had
+about 44 levels, which release 1.2 closed only with its fill registers
+clocked ahead and delay stages on lane clock leaves.
 
 Output
 ------
@@ -480,7 +488,7 @@ pin. Capture-IR loads ``0001``.
      - data register
    * - ``0001``
      - IDCODE (selected after reset)
-     - 32 bits, ``0x205B0001`` in revision 2: version 2, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x105B0001``, version 1, in release 1.2)
+     - 32 bits, ``0x305B0001`` in revision 3: version 3, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x205B0001`` in revision 2, ``0x105B0001`` in release 1.2)
    * - ``1000``
      - MBIST_CTRL
      - 1 bit; Update-DR with 1 starts a run, unless one is running
@@ -500,11 +508,12 @@ the rising edge that leaves Update-IR. ``tdo`` changes on the falling edge of
 The version field of the IDCODE (bits 31:28) is not a constant in the
 logic. Each of its bits comes from a tie cell of its own in ``jtag_tap``,
 ``u_version_tie_0`` for bit 28 up to ``u_version_tie_3`` for bit 31, which
-are a tie-high for the set bit and tie-lows for the others. A revised die
+are tie-highs for the set bits and tie-lows for the others. A revised die
 made by a metal-only change can therefore carry a new version, since the
 change only has to move a bit's load to a tie cell of the other level.
-Release 1.2 reads ``0x105B0001``, and revision 2, whose ties 0 and 1 trade
-nets, reads ``0x205B0001`` (section Revision 2).
+Release 1.2 reads ``0x105B0001``, revision 2, whose ties 0 and 1 trade
+nets, reads ``0x205B0001`` (section Revision 2), and revision 3 reads
+``0x305B0001`` from two tie-highs (bits 28 and 29) and two tie-lows.
 
 Scan
 ====
@@ -650,16 +659,18 @@ Budgets
        fits one half-bank (256 words of two clusters) even if every cluster
        lands in one quarter
    * - full group
-     - load 5 + fill 8 + start 1 + auction 24 x 2 + output 8 + control <= 80
-       cycles; the lane takes 72 at most (lane testbench), so three lanes give
-       3 x 120.24 MHz / 72 = 5.01 M groups/s, against 20.04 M / 8 = 2.5 M
+     - load 5 + fill 8 + cost row register 1 + start 1 + auction 24 x 2 +
+       output 8 + control <= 80 cycles; the lane takes 73 at most (lane
+       testbench; 72 before the cost row register), so three lanes give
+       3 x 120.24 MHz / 73 = 4.94 M groups/s, against 20.04 M / 8 = 2.5 M
        full groups/s at the full input rate
    * - one-cluster frame
      - with 8-strip regions a frame holds 128 one-cluster groups, 129 words a
        side, which arrive in 129 x 6 = 774 core cycles
    * - one-cluster group
-     - at most 16 cycles a lane with three lanes (128 x 16 / 3 = 683 of 774
-       cycles) and 20 with four; the lane takes 9 (lane testbench)
+     - at most 17 cycles a lane with three lanes (128 x 17 / 3 = 726 of 774
+       cycles); the lane takes 10 (lane testbench; 9 before the cost row
+       register)
    * - ``LANES``
      - the first synthesis put a lane near 16,000 cells, against 5,500 in the
        plan's estimate; three lanes hold every budget above, so ``LANES`` = 3

@@ -42,7 +42,7 @@ instruction takes effect on the falling edge of ``tck`` in Update-IR.
      - IDCODE, selected after reset
      - device identification
      - 32
-     - ``0x205B0001`` (revision 2), ``0x105B0001`` (release 1.2)
+     - ``0x305B0001`` (revision 3), ``0x205B0001`` (revision 2), ``0x105B0001`` (release 1.2)
    * - ``1000``
      - MBIST_CTRL
      - BIST start
@@ -62,7 +62,7 @@ instruction takes effect on the falling edge of ``tck`` in Update-IR.
 Capture-IR loads ``0001``, so the first four bits out of ``tdo`` in an
 instruction scan are 1, 0, 0, 0.
 
-.. list-table:: IDCODE ``0x205B0001`` of revision 2
+.. list-table:: IDCODE ``0x305B0001`` of revision 3
    :header-rows: 1
 
    * - bits
@@ -70,7 +70,7 @@ instruction scan are 1, 0, 0, 0.
      - value
    * - 31:28
      - version
-     - ``0x2`` (``0x1`` in release 1.2)
+     - ``0x3`` (``0x2`` in revision 2, ``0x1`` in release 1.2)
    * - 27:12
      - part number
      - ``0x05B0``
@@ -447,8 +447,9 @@ lane testbench).
      - the lane loads, from ``load_start`` up to ``load_end``
    * - ``lane_clock_tb``
      - ``u_cost_gate`` (``lane_auction``)
-     - the lane fills its cost matrix, which takes the cycles right after
-       ``load_end``, one for each occupied front slot
+     - the lane fills its cost matrix, one cycle for each occupied front
+       slot, starting one cycle after the first fill row, because the cost
+       row is registered ahead of the matrix
    * - ``dispatch_tb``
      - ``u_queue_gate`` (``group_dispatch``)
      - a front bank word arrives that is not stale, outside a frame start

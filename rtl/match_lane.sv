@@ -172,7 +172,35 @@ module match_lane
   );
 
   assign fill_last = (state == FILL) && (fill_left == 8'd0);
-  assign auction_start = fill_last || (loading && load_end && (front_occupied_next == 8'd0));
+
+  // Cost row register
+  // The row select, the cost row and the auction's fill logic made one path
+  // of about 44 levels, so the cost row is registered before the cost matrix
+  // and the starting prices. The auction sees every fill row, and its start,
+  // one cycle later than the fill state.
+  logic            staged_write;
+  logic            staged_last;
+  logic [7:0]      staged_row;
+  logic [7:0][9:0] staged_cost;
+  logic [7:0]      staged_pairs;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_write <= 1'b0;
+      staged_last <= 1'b0;
+      staged_row <= '0;
+      staged_cost <= '0;
+      staged_pairs <= '0;
+    end else begin
+      staged_write <= state == FILL;
+      staged_last <= fill_last;
+      staged_row <= fill_row;
+      staged_cost <= fill_cost;
+      staged_pairs <= fill_pairs;
+    end
+  end
+
+  assign auction_start = staged_last || (loading && load_end && (front_occupied_next == 8'd0));
 
   // Auction
   logic [7:0]      best_point;
@@ -185,10 +213,10 @@ module match_lane
     .rst_n(rst_n),
     .test_enable(test_enable),
     .clear(load_start),
-    .fill_write(state == FILL),
-    .fill_row(fill_row),
-    .fill_cost(fill_cost),
-    .fill_pairs(fill_pairs),
+    .fill_write(staged_write),
+    .fill_row(staged_row),
+    .fill_cost(staged_cost),
+    .fill_pairs(staged_pairs),
     .start(auction_start),
     .occupied(front_occupied),
     .cost_cut(header.cost_cut),

@@ -1,4 +1,4 @@
-# Scan chains and their wire share in the routed chip
+# Scan chains, their wire share and open pins in the routed chip
 
 source [file join [file dirname [info script]] check_common.tcl]
 start_report check_scan_routed
@@ -188,15 +188,9 @@ foreach iterm $scan_inputs {
 # perimeter of each net's pins is printed as an estimate, and the check
 # fails.
 set routed_nets 0
-set unrouted_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     incr routed_nets
-  } elseif {[$net getITermCount] + [$net getBTermCount] > 1} {
-    incr unrouted_nets
   }
 }
 set routed [expr {$routed_nets > 0}]
@@ -285,7 +279,7 @@ if {$routed} {
   figure share $share
   note [format "scan wire: %d scan-only nets %.0f um routed, with the branches %.2f%% of %.0f um on all signal nets, limit 5%%" \
     [dict size $scan_nets] [expr {$scan_total / double($dbu)}] $share [expr {$total / double($dbu)}]]
-  note "$routed_nets signal nets routed, $unrouted_nets with two or more pins unrouted"
+  note "$routed_nets signal nets routed"
   if {$unrouted_scan > 0} {
     fail "$unrouted_scan scan nets are not routed"
   }
@@ -297,5 +291,244 @@ if {$routed} {
   note [format "estimate from pin half perimeters: scan wire %.2f%% of %.0f um" $share [expr {$total / double($dbu)}]]
 }
 
+# Open pins
+# Every pin of a signal net must touch the net's own wire. Two pins of the
+# kinds paired here may instead touch each other, because the layout joins
+# them without routing. Supply pins are left to the power grid and
+# sign-off's LVS.
+set layout_joins {
+  {bondpad_* pad sg13g2_IOPad* pad "the bond pad abuts its I/O cell's pad pin on Metal2 to TopMetal2"}
+  {port * bondpad_* pad "the chip's port pin is drawn on its bond pad's TopMetal2"}
+}
 
-finish {balance share}
+proc is_port {term} {
+  return [string match *_p_odb__dbBTerm $term]
+}
+
+proc term_name {term} {
+  if {[is_port $term]} {
+    return "port [$term getName]"
+  }
+  set inst [$term getInst]
+  return "[$inst getName]/[[$term getMTerm] getName] ([[$inst getMaster] getName])"
+}
+
+proc term_kind {term} {
+  if {[is_port $term]} {
+    return [list port [$term getName]]
+  }
+  return [list [[[$term getInst] getMaster] getName] [[$term getMTerm] getName]]
+}
+
+proc kind_matches {term cell_pattern pin_pattern} {
+  lassign [term_kind $term] cell pin
+  return [expr {[string match $cell_pattern $cell] && [string match $pin_pattern $pin]}]
+}
+
+proc is_paired {term} {
+  foreach rule $::layout_joins {
+    lassign $rule cell_1 pin_1 cell_2 pin_2
+    if {[kind_matches $term $cell_1 $pin_1] || [kind_matches $term $cell_2 $pin_2]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc join_reason {term other} {
+  foreach rule $::layout_joins {
+    lassign $rule cell_1 pin_1 cell_2 pin_2 reason
+    if {([kind_matches $term $cell_1 $pin_1] && [kind_matches $other $cell_2 $pin_2])
+        || ([kind_matches $term $cell_2 $pin_2] && [kind_matches $other $cell_1 $pin_1])} {
+      return $reason
+    }
+  }
+  return ""
+}
+
+# Boxes by layer name
+proc term_boxes {term} {
+  set boxes {}
+  if {[is_port $term]} {
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  } else {
+    foreach geometry [$term getGeometries] {
+      lassign $geometry layer rect
+      dict lappend boxes [$layer getName] [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return $boxes
+}
+
+set via_boxes {}
+proc via_boxes {via} {
+  global via_boxes
+  set name [$via getName]
+  if {![dict exists $via_boxes $name]} {
+    set origin [$via getBBox]
+    set boxes {}
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] eq "ROUTING"} {
+        lappend boxes [list [$layer getName] [expr {[$box xMin] - [$origin xMin]}] [expr {[$box yMin] - [$origin yMin]}] \
+          [expr {[$box xMax] - [$origin xMin]}] [expr {[$box yMax] - [$origin yMin]}]]
+      }
+    }
+    dict set via_boxes $name $boxes
+  }
+  return [dict get $via_boxes $name]
+}
+
+set path_iterator [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc wire_boxes {wire} {
+  global path_iterator path path_shape
+  set boxes {}
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        dict lappend boxes [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set x [$shape xMin]
+      set y [$shape yMin]
+      foreach box [via_boxes $via] {
+        lassign $box layer x1 y1 x2 y2
+        dict lappend boxes $layer [list [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Overlap or a shared edge on one layer; corners alone do not join
+proc in_contact {boxes others} {
+  dict for {layer list} $boxes {
+    if {![dict exists $others $layer]} {
+      continue
+    }
+    foreach box $list {
+      lassign $box x1 y1 x2 y2
+      foreach other [dict get $others $layer] {
+        lassign $other u1 v1 u2 v2
+        set dx [expr {min($x2, $u2) - max($x1, $u1)}]
+        set dy [expr {min($y2, $v2) - max($y1, $v1)}]
+        if {$dx >= 0 && $dy >= 0 && $dx + $dy > 0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set judged_nets 0
+set judged_pins 0
+set open_pins {}
+set layout_joined {}
+foreach net [$block getNets] {
+  set terms [concat [$net getITerms] [$net getBTerms]]
+  if {[$net getSigType] in {POWER GROUND} || [llength $terms] < 2} {
+    continue
+  }
+  incr judged_nets
+  incr judged_pins [llength $terms]
+  set wire [$net getWire]
+  set wire_boxes [expr {$wire eq "NULL" ? {} : [wire_boxes $wire]}]
+  set joined {}
+  set loose {}
+  foreach term $terms {
+    if {[in_contact [term_boxes $term] $wire_boxes]} {
+      dict set joined $term 1
+    } else {
+      lappend loose $term
+    }
+  }
+  if {[llength $loose] == 0} {
+    continue
+  }
+
+  # Paired pins join through each other, starting from the wire or, on a
+  # net without one, from the largest group they form
+  set paired [lmap term $terms {expr {[is_paired $term] ? $term : [continue]}}]
+  set groups {}
+  set grouped {}
+  foreach term $loose {
+    if {$term ni $paired || [dict exists $grouped $term]} {
+      continue
+    }
+    set group [list $term]
+    set reasons {}
+    for {set index 0} {$index < [llength $group]} {incr index} {
+      set member [lindex $group $index]
+      foreach other $paired {
+        if {$other in $group} {
+          continue
+        }
+        set reason [join_reason $member $other]
+        if {$reason ne "" && [in_contact [term_boxes $member] [term_boxes $other]]} {
+          lappend group $other
+          lappend reasons $reason
+        }
+      }
+    }
+    foreach member $group {
+      dict set grouped $member 1
+    }
+    lappend groups [list $group $reasons]
+  }
+  set accepted {}
+  set accepted_reasons {}
+  foreach entry $groups {
+    lassign $entry group reasons
+    set on_wire 0
+    foreach member $group {
+      if {[dict exists $joined $member]} {
+        set on_wire 1
+      }
+    }
+    if {$on_wire} {
+      lappend accepted {*}$group
+      lappend accepted_reasons {*}$reasons
+    } elseif {[dict size $joined] == 0 && [llength $group] > 1 && [llength $group] > [llength $accepted]} {
+      set accepted $group
+      set accepted_reasons $reasons
+    }
+  }
+  foreach reason $accepted_reasons {
+    dict incr layout_joined $reason
+  }
+  foreach term $loose {
+    if {$term ni $accepted} {
+      lappend open_pins "[$net getName]: [term_name $term][expr {$wire eq "NULL" ? ", the net has no wire" : ""}]"
+    }
+  }
+}
+
+figure open_pins [llength $open_pins]
+note "open pins: $judged_pins pins on $judged_nets signal nets of two or more pins judged, [llength $open_pins] open"
+dict for {reason count} $layout_joined {
+  note "  $count pin pairs joined without routing, by design: $reason"
+}
+if {$judged_pins == 0} {
+  fail "no signal net of two or more pins in $odb_file"
+}
+foreach line [lrange $open_pins 0 99] {
+  fail "open pin on net $line"
+}
+if {[llength $open_pins] > 100} {
+  fail "[expr {[llength $open_pins] - 100}] more open pins"
+}
+
+finish {balance share open_pins}

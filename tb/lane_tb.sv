@@ -5,7 +5,7 @@ module lane_tb;
   import ossining_pkg::*;
 
   localparam int FULL_GROUP_BUDGET = 80;
-  localparam int ONE_CLUSTER_BUDGET = 20;
+  localparam int ONE_CLUSTER_BUDGET = 17;
   localparam int ITERATION_LIMIT = 24;
 
   // One group and its expected result
@@ -504,6 +504,8 @@ module lane_tb;
   int shared_points;
   int saturated_points;
   int worst_full_cycles;
+  int worst_one_cluster_cycles;
+  int one_cluster_groups;
   int worst_cycles;
 
   task automatic run_group(lane_group g, string name, bit separate_end, bit gaps);
@@ -554,6 +556,18 @@ module lane_tb;
       if (group_cycles > FULL_GROUP_BUDGET) begin
         $display("ERROR %s: %0d cycles, budget %0d", name, group_cycles, FULL_GROUP_BUDGET);
         errors++;
+      end
+
+      // One-cluster groups: one front cluster and at most one back cluster
+      if (g.fronts() == 1 && g.backs() <= 1) begin
+        one_cluster_groups++;
+        if (group_cycles > worst_one_cluster_cycles) begin
+          worst_one_cluster_cycles = group_cycles;
+        end
+        if (group_cycles > ONE_CLUSTER_BUDGET) begin
+          $display("ERROR %s: one-cluster group in %0d cycles, budget %0d", name, group_cycles, ONE_CLUSTER_BUDGET);
+          errors++;
+        end
       end
     end
   endtask
@@ -839,8 +853,10 @@ module lane_tb;
     shared_points = 0;
     saturated_points = 0;
     worst_full_cycles = 0;
+    worst_one_cluster_cycles = 0;
     worst_cycles = 0;
     one_cluster_cycles = 0;
+    one_cluster_groups = 0;
     full_cycles = 0;
     rst_n = 1'b0;
     test_enable = 1'b0;
@@ -980,6 +996,12 @@ module lane_tb;
     $display("points %0d (%0d weak, %0d shared, %0d with v limited to 127)", points_checked, weak_points, shared_points, saturated_points);
     $display("cycles: full group %0d (budget %0d), one-cluster group %0d (budget %0d), worst compact load %0d, worst 8x8 %0d",
              full_cycles, FULL_GROUP_BUDGET, one_cluster_cycles, ONE_CLUSTER_BUDGET, worst_cycles, worst_full_cycles);
+    $display("worst one-cluster group %0d cycles over %0d compact loads (budget %0d)",
+             worst_one_cluster_cycles, one_cluster_groups, ONE_CLUSTER_BUDGET);
+    if (one_cluster_groups < 2) begin
+      $display("ERROR only %0d one-cluster groups were timed", one_cluster_groups);
+      errors++;
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -90,12 +90,14 @@ module lane_clock_tb;
 
   // Slot and cost clocks
   // The slot clock passes the edges that end the cycles from load_start to
-  // load_end. The cost clock passes one edge for each occupied front slot, in
-  // the cycles right after load_end, as the fill takes one row a cycle.
+  // load_end. The fill takes one row a cycle in the cycles right after
+  // load_end, and the cost row is registered before the cost matrix, so the
+  // cost clock passes one edge for each occupied front slot a cycle later.
   logic loading;
   logic in_load = 1'b0;
   int   group_rows = 0;
   int   fill_left = 0;
+  logic cost_loading = 1'b0;
   int   slot_mismatches;
   int   slot_loads;
   int   slot_holds;
@@ -117,6 +119,7 @@ module lane_clock_tb;
         fill_left <= fill_left - 1;
       end
     end
+    cost_loading <= fill_left > 0;
   end
 
   gate_check #(
@@ -137,7 +140,7 @@ module lane_clock_tb;
     .clk(clk),
     .rst_n(rst_n),
     .gated_clk(dut.u_auction.cost_clk),
-    .expected((fill_left > 0) || test_enable),
+    .expected(cost_loading || test_enable),
     .mismatches(cost_mismatches),
     .loads(cost_loads),
     .holds(cost_holds)
