@@ -277,8 +277,10 @@ def main():
         added = totals.get(layer, 0)
         print("%-8s fill %9.0f um2, %5.2f%% of the die" % (name, added * layout.dbu ** 2, 100.0 * added / die))
 
+    # No time stamps, so that a rebuild of the same database repeats the GDS bit for bit
     options = db.SaveLayoutOptions()
     options.write_context_info = False
+    options.gds2_write_timestamps = False
     layout.write(args.output, options)
     print("wrote %s in %.0f s" % (args.output, time.time() - started))
 

@@ -38,6 +38,7 @@ for cell in result.each_cell():
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 result.write(out_file, options)
 print(f"wrote {out_file}: {result.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)
