@@ -9,7 +9,9 @@ register and the IDCODE read 2. It is made by ``eco/rev2/eco.tcl`` on
 version ties and routes only the changed nets again. The gates and spare
 cells are in the specification (section Revision 2). This record gives
 what the ECO stage found and did, what failed on the way, and the figures
-of the revision 2 database against release 1.2's.
+of the revision 2 database against release 1.2's. The scripts and make
+targets named here are in commit 8de7a20, which builds release 1.3; they
+left main with revision 3.
 
 Nets found
 ==========

@@ -348,9 +348,12 @@ that replaced them and the clips, sign-off and record runs on its GDS, with
 release 1.0 GDS with the kit's pad).
 
 ``025_revision_2_eco.rst`` records revision 2, the metal-only ECO on
-release 1.2's final database, with ``rev2_metal_diff.png``, the metal that
-it changed around the status counters (``make runs/rev2_metal_diff.png``,
-an XOR of Metal1 to Metal5 and their vias against release 1.2's GDS).
+release 1.2's final database. Its picture of the metal that the ECO
+changed, ``rev2_metal_diff.png``, and the scripts that made revision 2 are
+in commit 8de7a20, which builds release 1.3.
+
+``026_lane_cost_row_register.rst`` records the cost row register that cuts
+the lanes' fill path in revision 3, with the path before and after.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
