@@ -8,10 +8,11 @@ import tempfile
 from pathlib import Path
 
 import ossining_model as model
-from ossining_model import (BACK_CONFIG_WORDS, BACK_FULL_QUARTER, BACK_OUT_OF_ORDER, COST_CUT,
-                            EPSILON, FRONT_OUT_OF_ORDER, GAIN_BACK, GAIN_FRONT, OFFSET_HIGH,
-                            OFFSET_LOW, REGION_WIDTH, STEREO_SCALE, TIME_WINDOW, cluster_word,
-                            marker_word, read_word, write_word)
+from ossining_model import (BACK_CONFIG_WORDS, BACK_FRAMES_UNMATCHED, BACK_FULL_QUARTER,
+                            BACK_OUT_OF_ORDER, BACK_UNEXPECTED_MARKERS, COST_CUT, EPSILON,
+                            FRONT_FRAMES_UNMATCHED, FRONT_OUT_OF_ORDER, GAIN_BACK, GAIN_FRONT,
+                            OFFSET_HIGH, OFFSET_LOW, REGION_WIDTH, STEREO_SCALE, TIME_WINDOW,
+                            WINDOW_OVERFLOW, cluster_word, marker_word, read_word, write_word)
 
 CASES_DIRECTORY = Path(__file__).resolve().parent.parent / "tests" / "cases"
 WORD_LIMIT = 20000
@@ -93,6 +94,10 @@ class Streams:
                 positions[tag] = len(words)
             words.append(word)
         return positions
+
+
+def sorted_words(clusters):
+    return [cluster_word(*cluster) for cluster in sorted(clusters)]
 
 
 # frame contents
@@ -637,9 +642,6 @@ def case_clearmeet(rng):
         streams.front += front
         streams.back += back
 
-    def sorted_words(clusters):
-        return [cluster_word(*cluster) for cluster in sorted(clusters)]
-
     def true_pairs(pairs, front_start, back_start):
         for front, back in pairs:
             streams.truth.add((streams.front.index(cluster_word(*front), front_start),
@@ -665,15 +667,16 @@ def case_clearmeet(rng):
     in_step([marker_word(1)], [marker_word(1)])
     true_pairs(pairs, 0, 0)
 
-    # frame 2: back quarter 3 fills, and its clear meets the second drop beyond it; the
-    # fronts stay more than a window below quarter 3, so no back cluster pairs
+    # frame 2: back quarter 3 fills, and its clear meets the fifth of nine drops beyond it, so
+    # that a few words of skew between the ports still leave a drop in its cycle; the fronts
+    # stay more than a window below quarter 3, so no back cluster pairs
     fronts = sorted_words((4 * rng.randint(0, 759) + rng.randint(0, 3), rng.randint(12, 45),
-                           rng.randint(0, 1023)) for _ in range(514))
+                           rng.randint(0, 1023)) for _ in range(520))
     backs = sorted_words((4 * rng.randint(768, 1023) + rng.randint(0, 3), rng.randint(12, 45),
                           rng.randint(0, 1023)) for _ in range(512))
-    back_beyond = [cluster_word(4 * 1023 + 3, 30, time) for time in (100, 200, 300)]
-    in_step(fronts[:513], backs + back_beyond[:1])
-    in_step([write_word(BACK_FULL_QUARTER, 0), fronts[513]], back_beyond[1:])
+    back_beyond = [cluster_word(4 * 1023 + 3, 30, time) for time in range(100, 1000, 100)]
+    in_step(fronts[:516], backs + back_beyond[:4])
+    in_step([write_word(BACK_FULL_QUARTER, 0)] + fronts[516:], back_beyond[4:])
     in_step([marker_word(2)], [marker_word(2)])
 
     # frame 3 behind a read of the full-quarter count, then every counter
@@ -687,6 +690,81 @@ def case_clearmeet(rng):
         streams.front_read(address)
     return streams
 
+
+def case_clearstall(rng):
+    """Clears that meet counter events whose cycle the core sets: the dispatcher counting out
+    window overflow, backlogs that both writers start to drain in one cycle, and front frames
+    freed one a cycle."""
+    streams = Streams()
+    filler = write_word(EPSILON, 1)
+
+    # frame 1: eight regions of eight fronts, each with 72 backs in its window that may pair,
+    # so that the dispatcher counts out window overflow in long runs. Fronts out of strip
+    # order, dropped at once, keep the two ports in step up to marker 1.
+    pairs = []
+    backs = []
+    for region in range(10, 128, 16):
+        group = full_group(rng, region)
+        time = group[0][0][2]
+        pairs += group
+        backs += [(4 * (8 * region - 4) + rng.randint(0, 63), rng.randint(30, 200),
+                   time + rng.randint(0, 2)) for _ in range(64)]
+    streams.frame(1, pairs, back_noise=backs, front_marker=False, back_marker=False)
+    streams.front += [cluster_word(rng.randint(0, 39), 40, rng.randint(0, 1023))
+                      for _ in range(len(streams.back) - len(streams.front))]
+    streams.front.append(marker_word(1))
+    streams.back.append(marker_word(1))
+
+    # frame 2: a clear of the overflow count in every other front word while it is counted out
+    pairs = [pair(rng, 4 * 8 * region + rng.randint(0, 31), rng.randint(0, 1023))
+             for region in range(2, 128, 8)]
+    body = [write_word(WINDOW_OVERFLOW, 0), filler] * 64
+    body[1::8] = sorted_words(front for front, _ in pairs)
+    streams.front += body
+    streams.back += sorted_words(back for _, back in pairs)
+    streams.front.append(marker_word(2))
+    streams.back.append(marker_word(2))
+
+    # frame 3: 24 full groups keep the lanes busy for several hundred cycles after marker 3,
+    # and frame 4 takes the other slots, so both writers wait after marker 4 until frame 3's
+    # slots are freed in one cycle. Each then drains its backlog, and word n of one meets
+    # word n of the other.
+    streams.frame(3, [pair for region in range(2, 98, 4) for pair in full_group(rng, region)])
+    streams.frame(4, [pair(rng, 4 * 8 * 60, 500)])
+
+    # frame 5: back drops, back configuration words and unexpected back markers at the head of
+    # the backlogs, with clears of their counters on the front; the last marker makes 5 the
+    # expected number again
+    back = [cluster_word(4 * 1000, 50, 10)]
+    back += [cluster_word(4 * rng.randint(0, 999), 40, rng.randint(0, 1023)) for _ in range(12)]
+    back += [write_word(COST_CUT, 5)] * 12
+    back += [marker_word(number) for number in (50, 60, 70, 80, 90, 4)]
+    front = [filler] * 25
+    front[3:11:2] = [write_word(BACK_OUT_OF_ORDER, 0)] * 4
+    front[15:23:2] = [write_word(BACK_CONFIG_WORDS, 0)] * 4
+    front += [write_word(BACK_UNEXPECTED_MARKERS, 0), write_word(BACK_FRAMES_UNMATCHED, 0)] * 6
+    streams.front += front
+    streams.back += back
+    streams.frame(5, [pair(rng, 4 * 8 * 70, 600), pair(rng, 4 * 8 * 90, 700)])
+
+    # frame 6 waits for its back side behind three front frames closed by unexpected markers,
+    # which fill the front queue. Back marker 6 matches it, the three are freed in the next
+    # cycles, and the front writer drains clears of their counter in the same cycles.
+    pairs = [pair(rng, 4 * 8 * region + rng.randint(0, 31), 300 + region)
+             for region in range(20, 100, 20)]
+    streams.front += sorted_words(front for front, _ in pairs)
+    streams.front += [marker_word(number) for number in (6, 70, 80, 6)]
+    streams.front += [write_word(FRONT_FRAMES_UNMATCHED, 0)] * 6
+    streams.back += sorted_words([back for _, back in pairs]
+                                 + [noise(rng, 4 * 8 * 100, CENTROIDS - 1) for _ in range(60)])
+    streams.back.append(marker_word(6))
+    streams.frame(7, [pair(rng, 4 * 8 * 40, 800), pair(rng, 4 * 8 * 110, 900)])
+
+    # counters that the timing leaves alone
+    for address in (FRONT_OUT_OF_ORDER, model.FRONT_FULL_QUARTER, BACK_FULL_QUARTER,
+                    model.FRONT_UNEXPECTED_MARKERS, model.FRONT_PASSED):
+        streams.front_read(address)
+    return streams
 
 CASES = {
     "smoke": (case_smoke, 101, "three small frames at reset settings"),
@@ -713,12 +791,20 @@ CASES = {
                                            "fronts, the other backs at or above the cut"),
     "clearmeet": (case_clearmeet, 120, "counters cleared in mid-traffic, clears that meet a "
                                        "drop in their cycle"),
+    "clearstall": (case_clearstall, 121, "clears that meet overflow, back drops, back markers "
+                                         "and freed front frames, timed by the core"),
 }
 
 # The bench plays these cases with both ports in step, so word n of each stream reaches the
 # chip in one cycle. The model runs them the same way, and the counters on which a clear meets
 # an event are left out of the interleaving check, since their reads rest on that timing.
 IN_STEP = {"clearmeet"}
+
+# Counters on which these cases make an event meet a clearing write in a cycle that the core
+# sets. Their final values depend on that timing, so they are left out of the interleaving
+# check and never read after such a clear. The status counter run's probe checks the meets.
+CORE_TIMED = {"clearstall": {BACK_OUT_OF_ORDER, BACK_UNEXPECTED_MARKERS, FRONT_FRAMES_UNMATCHED,
+                             BACK_FRAMES_UNMATCHED, WINDOW_OVERFLOW, BACK_CONFIG_WORDS}}
 
 
 def info_lines(seed, streams, chip):
@@ -763,7 +849,7 @@ def build(name, directory):
     chip = model.run(streams.front, streams.back)
     if chip.pending() or chip.front_stalled or chip.back_stalled:
         raise SystemExit(f"{name}: {chip.pending()} frames unresolved at the end")
-    timed = set()
+    timed = set(CORE_TIMED.get(name, ()))
     if name in IN_STEP:
         stepped = model.run_in_step(streams.front, streams.back)
         if stepped is None:
@@ -772,7 +858,7 @@ def build(name, directory):
             raise SystemExit(f"{name}: the ports in step differ from lockstep")
         if not stepped.meets:
             raise SystemExit(f"{name}: no clear meets an event in its cycle")
-        timed = {address for address, _ in stepped.meets}
+        timed |= {address for address, _ in stepped.meets}
         chip = stepped
     differing = model.interleaving_differences(streams.front, streams.back, timed=timed)
     if differing:
@@ -786,6 +872,8 @@ def build(name, directory):
     lines = info_lines(seed, streams, chip)
     if name in IN_STEP:
         lines.append(f"clears_meeting_events {len(chip.meets)}")
+    if timed:
+        lines.append(f"meeting_counters {sum(1 << (address - 0x10) for address in timed)}")
     (folder / "info.txt").write_text("\n".join(lines) + "\n")
     return chip
 

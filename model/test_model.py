@@ -544,10 +544,41 @@ def test_clearmeet_case_meets_three_counters():
         assert streams.front[position] == write_word(address, streams.front[position] & 0xFFFF)
     reads = registers(chip)
     assert reads[:4] == [(model.FRONT_OUT_OF_ORDER, 1), (model.BACK_OUT_OF_ORDER, 1),
-                         (model.BACK_CONFIG_WORDS, 2), (model.BACK_FULL_QUARTER, 2)]
+                         (model.BACK_CONFIG_WORDS, 2), (model.BACK_FULL_QUARTER, 5)]
     assert model.interleaving_differences(streams.front, streams.back)
     assert model.interleaving_differences(streams.front, streams.back,
                                           timed={meet[0] for meet in chip.meets}) == []
+
+
+def test_clearmeet_full_quarter_clear_sits_inside_nine_drops():
+    streams = gen_cases.case_clearmeet(random.Random(gen_cases.CASES["clearmeet"][1]))
+    chip = model.run_in_step(streams.front, streams.back)
+    position = dict(chip.meets)[model.BACK_FULL_QUARTER]
+    beyond = [streams.back[n] >> 18 & 0xFFF for n in range(position - 4, position + 5)]
+    assert beyond == [4 * 1023 + 3] * 9
+
+
+def test_clearstall_reads_no_core_timed_counter():
+    streams = gen_cases.case_clearstall(random.Random(gen_cases.CASES["clearstall"][1]))
+    timed = gen_cases.CORE_TIMED["clearstall"]
+    chip = model.run(streams.front, streams.back)
+    assert chip.pending() == 0 and not chip.front_stalled and not chip.back_stalled
+    assert not {address for address, _ in registers(chip)} & timed
+    cleared = {word >> 16 & 0xFF for word in streams.front if word >> 30 == 2}
+    assert timed <= cleared
+    assert model.interleaving_differences(streams.front, streams.back, timed=timed) == []
+
+
+def test_clearstall_backlogs_line_up_drops_with_clears():
+    # The writers drain both backlogs from one cycle on, so front word n of frame 5 meets
+    # back word n while neither side stalls
+    streams = gen_cases.case_clearstall(random.Random(gen_cases.CASES["clearstall"][1]))
+    front = streams.front[streams.front.index(marker_word(4)) + 1:]
+    back = streams.back[streams.back.index(marker_word(4)) + 1:]
+    for address, kind in ((model.BACK_OUT_OF_ORDER, 0), (model.BACK_CONFIG_WORDS, 2)):
+        clears = [n for n in range(25) if front[n] == write_word(address, 0)]
+        assert clears and all(back[n] >> 30 == kind for n in range(clears[0] - 2, clears[-1] + 3))
+    assert all(back[n] >> 20 & 0x3FF < back[0] >> 20 & 0x3FF for n in range(1, 13))
 
 
 def test_lane_enable_zero_acts_as_all_ones():

@@ -1,6 +1,16 @@
 // Self-checking top-level testbench of ossining_chip
 `timescale 1ns / 1ps
 
+// Status counter events that meet a clearing write. The sign-off bench must
+// not reach into the design, so the probe that counts them is bound into
+// status_regs only by tb/unit/run_status_counters_tb.sh, and every other
+// build leaves probe_bound clear.
+package ossining_tb_meets;
+  bit probe_bound = 1'b0;
+  int meets [10];
+  int errors = 0;
+endpackage
+
 module ossining_tb;
 
   localparam int CASE_WORDS = 65536;
@@ -103,6 +113,7 @@ module ossining_tb;
 
   // Verdict
   task automatic finish_run();
+    if (ossining_tb_meets::errors > 0) fail($sformatf("%0d counters read other than 1 after a clear met their event", ossining_tb_meets::errors));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1030,13 +1041,35 @@ module ossining_tb;
     wait_done(100.0);
   endtask
 
+  // A case whose clears must meet an event on each counter that its meeting_counters
+  // fact names
+  task automatic run_meet_case(string name, real limit_us);
+    int wanted;
+    read_facts(name);
+    wanted = fact("meeting_counters");
+    foreach (ossining_tb_meets::meets[i]) ossining_tb_meets::meets[i] = 0;
+    run_case(name, limit_us);
+    if (!ossining_tb_meets::probe_bound) begin
+      $display("%t case %s: meets not checked, no probe is bound in this build", $realtime, name);
+      return;
+    end
+    if (wanted == 0) fail($sformatf("case %s names no counter to meet", name));
+    for (int i = 0; i < 10; i++) begin
+      if (wanted[i]) begin
+        $display("%t case %s: %0d clears of %h met an event", $realtime, name, ossining_tb_meets::meets[i], 8'(8'h10 + i));
+        if (ossining_tb_meets::meets[i] == 0) fail($sformatf("case %s: no clear of %h met an event", name, 8'(8'h10 + i)));
+      end
+    end
+  endtask
+
   task automatic run_config();
     check_registers();
     check_clears();
     run_case("config", 300.0);
     run_case("cutwrite", 100.0);
     // Both ports in step, so that the case's clears meet back-port drops by word position
-    run_case("clearmeet", 100.0);
+    run_meet_case("clearmeet", 100.0);
+    run_meet_case("clearstall", 200.0);
     run_skewed("gainskew", 1'b1);
     run_skewed("gainskew", 1'b0);
   endtask

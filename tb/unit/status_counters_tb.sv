@@ -17,6 +17,7 @@ module status_counters_tb;
   int errors = 0;
   int checks = 0;
   int meets = 0;
+  int counter_meets [COUNTERS];
   int expected [COUNTERS];
 
   // Events in address order from 0x10
@@ -89,6 +90,7 @@ module status_counters_tb;
   task automatic meet(input int counter, input logic [COUNTERS-1:0] others, input string when);
     cycle(others | (COUNTERS'(1) << counter), 1'b1, 8'(8'h10 + counter));
     meets++;
+    counter_meets[counter]++;
     check_counters($sformatf("clear of %h meeting an event, %s", 8'(8'h10 + counter), when));
   endtask
 
@@ -154,6 +156,16 @@ module status_counters_tb;
     reset_counters();
     check_counters("after a second reset");
 
+    // In the chip a front-port event and a clearing write, which is a
+    // front-port word too, reach 0x10, 0x12 and 0x14 at least one cycle
+    // apart, so those meets are forced only here
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (counter_meets[i] == 0) begin
+        errors++;
+        $display("ERROR no clear of %h met an event", 8'(8'h10 + i));
+      end
+    end
+
     $display("%0d counter reads checked, %0d clears meeting an event, %0d errors", checks, meets, errors);
     if (errors == 0 && checks > 0) begin
       $display("BENCH PASS");
@@ -164,3 +176,53 @@ module status_counters_tb;
   end
 
 endmodule
+
+// Probe of the chip's status counters in the top-level testbench
+//
+// run_status_counters_tb.sh also builds tb/ossining_tb.sv with this file and
+// MEET_PROBE defined. The probe is bound into the chip's status_regs, counts
+// the clears that meet their counter's event and checks that the counter
+// reads 1 in the next cycle.
+`ifdef MEET_PROBE
+module ossining_tb_meet_probe (
+  input logic            clk,
+  input logic            rst_n,
+  input logic            clear,
+  input logic [7:0]      address,
+  input logic [9:0]      event_pulse,
+  input logic [9:0][15:0] count
+);
+
+  logic [9:0] met = '0;
+
+  initial ossining_tb_meets::probe_bound = 1'b1;
+
+  always @(posedge clk) begin
+    for (int i = 0; i < 10; i++) begin
+      if (met[i] && rst_n && count[i] !== 16'd1) begin
+        ossining_tb_meets::errors++;
+        $display("%t ERROR counter %h reads %h after a clear that met its event", $realtime, 8'(8'h10 + i), count[i]);
+      end
+    end
+    met = '0;
+    if (rst_n === 1'b1 && clear === 1'b1) begin
+      for (int i = 0; i < 10; i++) begin
+        if (address == 8'(8'h10 + i) && event_pulse[i] === 1'b1) begin
+          met[i] = 1'b1;
+          ossining_tb_meets::meets[i]++;
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind status_regs ossining_tb_meet_probe meet_probe (
+  .clk(clk),
+  .rst_n(rst_n),
+  .clear(clear),
+  .address(address),
+  .event_pulse(event_pulse),
+  .count(count)
+);
+`endif
