@@ -547,29 +547,61 @@ the front queue and the bus buffers load a wrong value when clocked on a
 hold cycle. The gated clock checks are therefore what catches an open gate,
 here and for a sign-off mutant of the enable.
 
-Revision 2
+Revision 3
 ==========
 
-Revision 2's tests are patched copies of the locked ones, made by
-``eco/rev2/tests.patch`` in ``build/rev2/src/`` (``make rev2-src``). The
-top-level testbench reads its cases from there and expects IDCODE
-``0x205B0001`` and 0x0002 from register 0x1F. The BIST gate-level testbench
-and the TAP and writer unit testbenches expect the same values. Two tests
-are new:
+Revision 3's tests start from release 1.3's, which were patched copies of
+the release 1.2 tests (the counter rule and version 2), now in the tree
+itself. No check of them is removed or loosened. The differences from
+release 1.3's tests are these:
 
-* ``tb/unit/status_counters_tb.sv`` (``tb/unit/run_status_counters_tb.sh``
-  in the copy) forces an event and a clearing write into one cycle on each
-  of the ten counters, also at 0xFFFF, and checks plain counts, clears and
-  saturation. On revision 2's RTL it passes with 29 meets; on release 1.2's
-  RTL it fails exactly those 29 reads.
-* The case ``clearmeet``, in the run ``test=config``, clears counters in
-  mid-traffic. Both ports are played in step, so the clears of 0x11, 0x13
-  and 0x19 from the front port meet a back-port event in the same cycle.
-  On release 1.2's RTL the run fails on those three reads (one lower), and
-  on revision 2's it passes. The meets rest on the two ports' equal
-  latency, which the interface does not promise, so the unit testbench is
-  the one that covers all ten counters.
+.. list-table::
+   :header-rows: 1
 
-On revision 2's final netlist the scan, reset, BIST, BIST fault and
-broken chain simulations pass with these testbenches and release 1.2's
-chain file (record run of commit a45450c).
+   * - test
+     - change in revision 3
+   * - ``tb/ossining_tb.sv``
+     - expects IDCODE ``0x305B0001`` and 0x0003 from register 0x1F; reads
+       its cases from ``tests/cases``; runs ``clearmeet`` and the new case
+       ``clearstall`` in ``test=config`` as meet cases, which fail when a
+       bound probe reports a counter that read other than 1 after its
+       clear met an event, or a named counter without a meet
+   * - ``clearmeet`` case
+     - the clear of 0x13 stands amid nine drops beyond the full quarter
+   * - ``clearstall`` case (new)
+     - clears meet events on 0x11, 0x15, 0x16, 0x17, 0x18 and 0x19 at
+       cycles that the core sets: a window overflow run for 0x18, both
+       writers released together from a stall for 0x11, 0x19, 0x15 and
+       0x17, and freed front frames for 0x16
+   * - ``tb/unit/status_counters_tb.sv`` and its script
+     - fails when any of the ten counters gets no forced meet; the script
+       also builds the top-level testbench with the meet probe bound into
+       ``status_regs`` and runs ``test=config``, which fails unless every
+       counter that a case names met a clear
+   * - ``tb/lane_tb.sv``
+     - asserts at most 17 cycles for a group of one front cluster and at
+       most one back cluster, beside the 80 cycles of a full group, and
+       fails when fewer than two such groups were timed
+   * - ``tb/unit/lane_clock_tb.sv``
+     - expects the cost clock one cycle after each fill row, behind the
+       cost row register
+   * - ``tb/unit/tap_tb.sv``, ``tb/unit/writer_tb.sv``,
+       ``tests/gate/bist_tb.sv``
+     - expect IDCODE ``0x305B0001`` and version 0x0003
+
+The sign-off bench may not reach inside the design, so the meet probe is
+bound only by the status counter script, and every other build of the
+top-level testbench prints that meets were not checked. The counters fed
+by the front port (0x10, 0x12, 0x14) see a clearing write, which is a
+front word too, at least one cycle apart from any front-port event, so
+only the unit testbench forces their meets.
+
+Two control mutants of sign-off's draw are not caught by the top-level
+testbench, and no legal input reaches either. The dispatcher's queue
+write with ``frame_start`` held at 1 differs only when a front bank word
+arrives in a frame start cycle, and a frame starts only with no read
+outstanding, every read returning three cycles after it is issued. Lane
+2's front write held at 1 writes only slots at or above the group's front
+count, which the load marks unoccupied and nothing reads; the lane
+testbench, which loads slots in random order, catches it. Both stand in
+the open items.
