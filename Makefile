@@ -90,13 +90,9 @@ place: $(CHIP)/placed.odb
 # Clock trees, SRAM clock advance and hold repair
 export SRAM_CLOCK_ADVANCE_NS = 0.5
 export OUTPUT_CLOCK_ADVANCE_NS = 1.5
-export FILL_CLOCK_ADVANCE_NS = 0.5
-export SKEW_TARGET_NS = 0.45
-export SKEW_KEEP_NS = 0.6
-export SKEW_MAX_STAGES = 4
 
 $(CHIP)/cts.hash: FORCE
-	$(call content_hash,flow/cts.tcl flow/shift_hold.tcl sdc/shift.sdc flow/timing.tcl flow/libraries.tcl $(SDC) $(wildcard sdc/*.tcl),$(SRAM_CLOCK_ADVANCE_NS) $(OUTPUT_CLOCK_ADVANCE_NS) $(FILL_CLOCK_ADVANCE_NS) $(SKEW_TARGET_NS) $(SKEW_KEEP_NS) $(SKEW_MAX_STAGES))
+	$(call content_hash,flow/cts.tcl flow/shift_hold.tcl sdc/shift.sdc flow/timing.tcl flow/libraries.tcl $(SDC) $(wildcard sdc/*.tcl),$(SRAM_CLOCK_ADVANCE_NS) $(OUTPUT_CLOCK_ADVANCE_NS))
 
 $(CHIP)/cts.odb: $(CHIP)/placed.odb $(CHIP)/cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(CHIP)/logs/cts.log
