@@ -150,20 +150,18 @@ ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 # (0.142 ns predicted, -0.106 ns extracted). It predicted 0.127 ns and
 # ended at -0.107 ns again, every miss through one weak xor2, so the last
 # pass buffers weak drivers on the failing paths (record "Shift hold and
-# long nets in the post-route ECO"). The power pass sizes down cells on
-# paths with more than the setup margin to spare, ahead of a second
-# functional pass, which repairs the slew and setup that it costs.
-# In release 1.2's record run that second functional pass stopped inside
-# repair_timing with GRT-0703 (a net's global route missing a pin) after
-# the power pass had left -0.151 ns, while the shift pass's database had
-# +0.061 ns, so the release flow ends its main passes with the shift pass
-# and the power pass stays available in flow/eco.tcl (run record "Release
-# 1.2 post-route ECO").
+# long nets in the post-route ECO"). The power pass then sizes down cells
+# on paths with more than the setup margin to spare, and a last functional
+# pass repairs the slew and setup that it costs. In release 1.2 that pass
+# stopped with GRT-0703: the session's incremental global route holds no
+# routes, so removing a buffer whose pins lie in two gcells fails, and the
+# functional pass now repairs setup without removing buffers (run record
+# "Power pass and shared ECO session").
 ECO_SETUP_MARGIN_NS = 0.2
-ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco
+ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco_shift power:eco_shift:eco_power func:eco_power:eco
 
 $(CHIP)/eco.hash: FORCE
-	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_PASSES))
+	$(call content_hash,flow/eco.tcl flow/eco_session.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_PASSES))
 
 # Each pass reads the extraction of its input and is followed by the
 # extraction of its output
@@ -187,7 +185,7 @@ $(CHIP)/eco.odb: $(CHIP)/eco_scan.odb $(CHIP)/eco.hash
 ECO_LATE_PASSES = paths:eco:eco_late
 
 $(CHIP)/eco_late.hash: FORCE
-	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_LATE_PASSES))
+	$(call content_hash,flow/eco.tcl flow/eco_session.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_LATE_PASSES))
 
 $(CHIP)/eco_late.odb: $(CHIP)/eco.odb $(CHIP)/eco_late.hash
 	$(call eco_passes,$(ECO_LATE_PASSES))
@@ -200,7 +198,7 @@ $(CHIP)/eco_late.odb: $(CHIP)/eco.odb $(CHIP)/eco_late.hash
 export SRAM_ADVANCE_MIN_NS = 0.35
 
 $(CHIP)/eco_clock.hash: FORCE
-	$(call content_hash,flow/eco_clock.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC),$(ECO_SETUP_MARGIN_NS) $(SRAM_ADVANCE_MIN_NS))
+	$(call content_hash,flow/eco_clock.tcl flow/eco_session.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC),$(ECO_SETUP_MARGIN_NS) $(SRAM_ADVANCE_MIN_NS))
 
 $(CHIP)/eco_clock.odb: $(CHIP)/eco_late.odb $(CHIP)/eco_clock.hash
 	ECO_IN=eco_late ECO_OUT=eco_clock ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
@@ -213,7 +211,7 @@ $(CHIP)/eco_clock.odb: $(CHIP)/eco_late.odb $(CHIP)/eco_clock.hash
 ECO_FINAL_PASSES = paths:eco_clock:eco_final
 
 $(CHIP)/eco_final.hash: FORCE
-	$(call content_hash,flow/eco.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_FINAL_PASSES))
+	$(call content_hash,flow/eco.tcl flow/eco_session.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_FINAL_PASSES))
 
 $(CHIP)/eco_final.odb: $(CHIP)/eco_clock.odb $(CHIP)/eco_final.hash
 	$(call eco_passes,$(ECO_FINAL_PASSES))

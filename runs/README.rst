@@ -354,6 +354,11 @@ in commit 8de7a20, which builds release 1.3.
 
 ``026_lane_cost_row_register.rst`` records the cost row register that cuts
 the lanes' fill path in revision 3, with the path before and after.
+``027_clock_tree_rev3.rst`` records revision 3's core clock tree (root
+buffer at the pad, gate branches balanced below it, leaves sized for slow
+slew) and the clock check's new failures on release 1.2.
+``028_power_pass_and_eco_session.rst`` records the trace of the power
+pass's GRT-0703 stop, its fix, and the ECO session shared by the passes.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
