@@ -511,7 +511,11 @@ the next release that changes every layer.
      - The register clock gates tap the clock pad's own net, which puts
        0.291 pF on the pad cell's output ahead of the root buffer.
      - Take the gates' clock from behind the root buffer.
-     - Listed for the next all-layer release.
+     - Revision 3's clock tree stage puts a root buffer 50 um from the pad
+       as the pad net's only load, and every gate branch starts below it;
+       the clock check fails on any other load of that net and failed on
+       release 1.2 with two (run record "Core clock tree of revision 3").
+       Closed.
    * - R1.2-2
      - low
      - 226 register clock pins are over 150 ps of slew at slow after
@@ -519,20 +523,136 @@ the next release that changes every layer.
        and passes.
      - Stronger leaves or smaller leaf clusters where the slow slew is
        over.
-     - Listed for the next all-layer release.
+     - Revision 3 has ``buf_4`` leaves, a ``buf_8`` or a split where a pin
+       sees over 110 ps at placement (worst 100 ps on its placement), and
+       the clock check fails on any register or SRAM clock pin over 150 ps
+       at slow on the routed chip (226 on release 1.2). Open until revision
+       3's routed chip passes that check.
    * - R1.2-3
      - low
      - ``flow/eco_clock.tcl`` repeats the ECO setup of ``flow/eco.tcl``
        (session set-up, parasitics, legalizing and rerouting the changed
        nets) so that the ECO passes kept their content hash.
      - Merge the two into one session script.
-     - Listed for the next all-layer release, since changing
-       ``flow/eco.tcl`` reruns every ECO pass.
+     - Both source ``flow/eco_session.tcl``, which every ECO stage's hash
+       names; the new ``eco_clock.tcl`` rebuilt release 1.2's
+       ``eco_clock.odb`` byte for byte (run record "Power pass and shared
+       ECO session"). Closed.
    * - R1.2-4
      - low
      - The lane paths close by useful skew, through 119 ``buf_1`` delay
        stages on 48 lane leaves, measured on one placement.
      - Each all-layer run measures the skew again, as the clock tree stage
        does.
-     - Listed for the next all-layer release. Revision 2 keeps release
-       1.2's clock tree, which sign-off's frozen check holds.
+     - Revision 3 cuts the lane path with a cost row register and its
+       clock tree has no fill branch and no ``buf_1`` stage; the clock check
+       fails on a ``buf_1`` on a clock net (119 on release 1.2). On
+       revision 3's placement both halves of the cut path meet the period
+       with ideal clocks (+1.14 and +3.41 ns, worst lane), and no lane path
+       fails after the clock tree stage (run records "Cost row register in
+       the lanes" and "Core clock tree of revision 3"). Closed.
+
+Review of release 1.3 and of revision 3's plan
+==============================================
+
+Release 1.3 was read as signed off, and revision 3's plan was worked
+through at limits, errors, mode changes and budgets. Revision 3 (release
+1.4) takes up every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - R1.3-1
+     - medium
+     - Two control mutants survive the top-level testbench in both levels
+       of release 1.3's timed run (18 of 20): the dispatcher's queue write
+       with ``frame_start`` held at 1, and lane 2's front write held at 1.
+     - Top-level tests that fail on each, or the reason that no legal
+       input reaches it.
+     - No legal input reaches either (chip test document, Revision 3): a
+       copy of the RTL with each mutant passes the whole bench, and
+       probes saw no front word in a frame start cycle and no write to an
+       occupied slot. Sign-off's draw on revision 3's RTL: 28 of 30 and 19
+       of 20 (bar 14), the first mutant proved equivalent. Listed in the
+       open items (``mutants_top_level``).
+   * - R1.3-2
+     - medium
+     - The routed scan check reported 62 nets with unrouted pins and
+       passed, and missed 15 open nets of revision 2's first ECO.
+     - Trace the 62, list those open by design, fail on any other.
+     - All 62 are signal pad nets, whose bond pad abuts its I/O cell and
+       whose port is drawn on the bond pad. The check now tests every pin
+       against its net's wire and fails on any open pin outside those two
+       joins; it failed on a copy of release 1.2's database with one wire
+       removed, one pad moved and one cell moved. Closed.
+   * - R1.3-3
+     - medium
+     - The top-level case that makes an event meet a clearing write
+       reached three counters, and only because both ports run in step.
+     - Every counter fed by the back port, the dispatcher or the lanes.
+     - Cases ``clearmeet`` and ``clearstall`` meet 0x11, 0x13 and 0x15 to
+       0x19 at cycles that the core sets, and a probe bound by the status
+       counter run fails on a named counter without a meet; the unit
+       testbench forces all ten. Closed.
+   * - R1.3-4
+     - low
+     - The kit's extra DRC rules were not run on revision 2's GDS.
+     - Run them on clips of revision 3's GDS.
+     - Open until revision 3's GDS exists.
+   * - R1.3-5
+     - low
+     - No single ``make signoff`` gave SIGNOFF PASS on both levels of
+       release 1.3.
+     - A clean run from an empty build folder.
+     - ``make signoff`` on a clean checkout of 8de7a20: exit 0 after 4 h
+       28 min, SIGNOFF PASS on both levels (release notes 1.3, Timed run).
+       Closed.
+   * - R1.3-6
+     - low
+     - The README had grown to 432 lines of release history.
+     - The release history goes to the release notes.
+     - The README keeps the design, the current state and targets, open
+       items, commands and hand-off. Closed.
+   * - R1.3-7
+     - low
+     - The GDS was written with the date in it, so a rebuild gave another
+       sha256 than the hand-off manifest.
+     - Write the GDS without time stamps.
+     - ``flow/gds.py`` and ``flow/fill.py`` write no time stamps; two
+       fill runs on release 1.2's sealed GDS gave the same sha256. Open
+       until a rebuild of release 1.4 is held to its manifest.
+   * - V3-1
+     - high
+     - The plan allowed 81 cycles for a full group after the new
+       register, against the 80 of the requirements.
+     - A full group at most 80 cycles.
+     - The lane testbench asserts 80 cycles for a full group (73 taken)
+       and 17 for a one-cluster group (10 taken), each seen to fail on a
+       lowered budget; the sign-off bench gives 20.04 words per us in all
+       three throughput runs. Closed.
+   * - V3-2
+     - medium
+     - Balancing the gated subtrees against the ungated registers would
+       take the SRAM clock pins' lead with it and fill some 600 macro
+       inputs with hold buffers.
+     - SRAM clock pins stay out of the balancing and keep 0.25 to 1.0 ns
+       of lead, reported at slow and fast.
+     - The clock tree stage aims the slow lead at 0.72 ns (0.67 to 0.83
+       ns at slow, 0.33 to 0.44 ns at fast on revision 3's placement) and
+       the clock check fails outside 0.25 to 1.0 ns at either corner. Open
+       until revision 3's routed chip passes the check with hold buffers
+       under 8%.
+   * - V3-3
+     - low
+     - A front-port event and a clearing write reach a front-side counter
+       one cycle apart, so a top-level test cannot make them meet.
+     - The top-level run covers the other counters; the unit testbench
+       forces the front-side ones.
+     - As R1.3-3; the unit testbench fails when any counter gets no
+       forced meet. Closed.
