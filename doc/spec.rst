@@ -788,10 +788,12 @@ tree on ``tck``. Crossings are FIFO pointers in Gray code through two-flop
 synchronizers, the reset release, the BIST start toggle, and the BIST status
 word, which is held under a request and acknowledge handshake (Memory BIST).
 
-The clock tree stage builds the trees with the SRAM clock pins taken off the
-core net, then gives each SRAM a branch of its own from the nearest net of
-the ungated register tree that brings the pins about 0.5 ns ahead of the
-registers' median arrival. A branch is a buffer beside the tapped net's
+The clock pad drives one root buffer beside it, and every tap of the core
+tree lies below that buffer (section Revision 3 gives the tree of revision
+3). The clock tree stage builds the trees with the SRAM clock pins taken off
+the core net, then gives each SRAM a branch of its own from a net of the
+ungated register tree that brings the pins ahead of the registers' median
+arrival by about 0.5 ns across the corners (0.72 ns aimed at slow). A branch is a buffer beside the tapped net's
 driver, repeaters every 300 um along a path that never runs vertically
 through an SRAM, and a leaf buffer beside the pins, so the tapped net keeps
 its own load. The south output registers get one such branch from the I/O
@@ -1226,11 +1228,10 @@ base layers and the supply grid's TopMetal layers.
 Nothing else changes: pins, pinout, clocks, modes, scan chains and their
 order, test access and budgets are release 1.2's.
 
-The RTL, model and test changes are patches under ``eco/rev2/``, which
-``make rev2-src`` applies to a copy of the sources in ``build/rev2/src/``.
-The base's ``rtl/``, ``model/``, ``tb/``, ``tests/`` and ``flow/`` stay as
-they are, so ``make`` still builds release 1.2. The patched RTL is
-resynthesized for the equivalence checks only.
+The RTL, model and test changes were patches under ``eco/rev2/``, which
+``make rev2-src`` applied to a copy of the sources in ``build/rev2/src/``,
+so that the same commit built release 1.2 as well. Commit 8de7a20 holds
+them and builds release 1.3; revision 3 folded them into the sources.
 
 Gates
 -----
@@ -1344,3 +1345,61 @@ stage reports them (``build/rev2/reports/spare_cells_used.txt``).
 That is 29 spare cells of 909 in six of the 101 groups. Spare inputs that
 the change leaves unused stay on their tie cells, and the outputs of the
 unused spares stay open.
+
+Revision 3
+==========
+
+Revision 3 is a new set of masks with revision 2's function, on the level
+``ossining_chip`` with release 1.2's limits, outline, pins, pinout, clocks,
+modes, test access and budgets. The version register 0x1F reads 0x0003 and
+the IDCODE ``0x305B0001``, from two tie-high and two tie-low version cells,
+so a later metal change can still set any version. The spare cell groups
+are release 1.2's, all free. The scan chains keep their count, balance and
+lockup latches, in the order of revision 3's placement.
+
+Lane cost row register
+----------------------
+
+The cost row is registered between the fill row select and the auction
+(section Lanes, cycle budget), which adds one cycle a group: a full group
+takes 73 cycles at most (budget 80) and a one-cluster group 10 (budget 17).
+With ideal clocks on revision 3's placement the half before the register
+has +1.14 ns of slack at slow in its worst lane and the half after it
++3.41 ns, so the lanes close without clock skew.
+
+Core clock tree
+---------------
+
+The clk_core pad's output net drives one ``buf_16`` root buffer, 50 um from
+the pad, and two ``buf_16`` repeaters carry it to the tree builder's roots
+at the core centre. Each of the 18 clock gates takes its clock from a
+branch of its own below the root buffer. The stage measures the median
+arrival of each gate's registers against the median of the ungated ones
+and rebuilds a branch that misses by more than 80 ps, so the gated subtrees
+are balanced by where and how their branches are tapped, with no buffer
+added for delay alone. The SRAM clock pins stay out of that balancing and
+keep their own branches with 0.25 to 1.0 ns of lead at slow and at fast.
+Leaves are ``buf_4``; a leaf whose pins see over 110 ps at slow on
+placement parasitics becomes a ``buf_8``, and a leaf net too wide for a
+``buf_8`` gets a ``buf_4`` beside its far pins, so no register or SRAM
+clock pin sees over 150 ps at slow after routing. No register is clocked
+ahead by a branch of its own, and no ``buf_1`` stands on a clock net.
+
+.. list-table:: Revision 3's core clock tree, on its placement (clock tree stage report)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - loads of the clk_core pad net
+     - the root buffer alone
+   * - gated register medians against the ungated median (3.076 ns at slow)
+     - -0.125 to +0.045 ns
+   * - lane skew at slow, lanes 0, 1, 2
+     - 0.150, 0.343, 0.150 ns
+   * - SRAM lead at slow / at fast
+     - 0.67 to 0.83 / 0.33 to 0.44 ns
+   * - worst register or SRAM clock pin slew at slow
+     - 100 ps
+   * - clock buffers
+     - 1,648 ``buf_4``, 826 ``buf_8``, 146 ``buf_16``
+
