@@ -132,13 +132,26 @@ proc finish_eco_pass {} {
   global_route -end_incremental -congestion_report_file $reports/${out_stage}_congestion.rpt
   detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
-  # Rerouted long nets can break antenna rules again
+  # Rerouted long nets can break antenna rules again. The detailed router
+  # keeps a net's wires unless they are removed, and a diode added to a net
+  # with its old wires left the fault in place on revision 3 (an SRAM BIST
+  # input, three rounds), so the faulty nets are routed again.
   for {set round 1} {$round <= 3} {incr round} {
     if {![check_antennas -report_file $reports/${out_stage}_antennas.txt]} {
       break
     }
+    set report [open $reports/${out_stage}_antennas.txt]
+    set faulty [lsort -unique [regexp -all -inline -line {^Net: \S+$} [read $report]]]
+    close $report
     repair_antennas -ratio_margin 20
     legalize_changed $block $before
+    foreach line $faulty {
+      set net [$block findNet [lindex $line 1]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "antenna round $round: [llength $faulty] nets routed again"
     detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
   }
 
