@@ -133,17 +133,23 @@ proc finish_eco_pass {} {
   detailed_route -output_drc $reports/${out_stage}_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
   # Rerouted long nets can break antenna rules again. The detailed router
-  # keeps a net's wires unless they are removed, and a diode added to a net
-  # with its old wires left the fault in place on revision 3 (an SRAM BIST
-  # input, three rounds), so the faulty nets are routed again.
-  for {set round 1} {$round <= 3} {incr round} {
+  # keeps a net's wires unless they are removed, so the faulty nets are
+  # routed again after each repair. On revision 3 the power pass left a
+  # buf_1 beside two SRAM BIST inputs on a 700 um net, and three rounds of
+  # diodes did not clear it, so rounds after the first break such nets with
+  # a jump to a higher layer.
+  for {set round 1} {$round <= 4} {incr round} {
     if {![check_antennas -report_file $reports/${out_stage}_antennas.txt]} {
       break
     }
     set report [open $reports/${out_stage}_antennas.txt]
     set faulty [lsort -unique [regexp -all -inline -line {^Net: \S+$} [read $report]]]
     close $report
-    repair_antennas -ratio_margin 20
+    if {$round == 1} {
+      repair_antennas -ratio_margin 20
+    } else {
+      repair_antennas -jumper_only -ratio_margin 20
+    }
     legalize_changed $block $before
     foreach line $faulty {
       set net [$block findNet [lindex $line 1]]
