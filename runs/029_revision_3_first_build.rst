@@ -1,0 +1,127 @@
+==============================
+First build of revision 3
+==============================
+
+Revision 3's RTL (commit d2c2aa0 and later) went through the whole flow
+stage by stage in a build folder of its own, with the clock tree, ECO and
+check changes as they landed. This record gives the stage figures and what
+failed on the way. It is a working build, not the record run: two ECO
+passes were run again by hand after their fixes, as noted below.
+
+Stages
+======
+
+Synthesis, floorplan and placement ran on 6 threads, the clock tree stage
+and global routing on 8, detailed routing and the ECO passes on 14.
+Figures are the flow's own summaries: slow-corner setup and hold at fast
+on placement or global-route parasitics up to global routing, and on the
+flow's own extraction from the scan ECO on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - setup at slow
+     - hold at slow / fast
+     - notes
+   * - placement (ideal clocks)
+     - about 7 min
+     - +0.017 ns (point FIFO BIST compare)
+     - 
+     - 56.1% utilization; chains of 1,304 and 1,305 flops
+   * - clock tree
+     - 11 min
+     - -0.240 ns (``sp_data[7]``)
+     - 0.040 / 0.043 ns
+     - no lane path fails; 208 hold buffers
+   * - global route, gate
+     - 21 min
+     - -0.068 ns (``sp_data[1]``), limit -0.1 ns
+     - 0.088 / -0.070 ns
+     - no overflow; gate passed in every mode
+   * - detailed route and scan ECO
+     - 27 min
+     - +0.007 ns
+     - -0.027 / 0.006 ns
+     - 0 markers
+   * - functional pass
+     - 14 min
+     - +0.202 ns
+     - 0.047 / 0.052 ns
+     -
+   * - shift pass
+     - 8 min
+     - +0.202 ns
+     - 0.100 / 0.052 ns
+     -
+   * - power pass
+     - 16 min
+     - +0.018 ns
+     - 0.124 / 0.046 ns
+     - 342 and 1 drivers restored in its two rounds
+   * - functional pass after it
+     - 17 min
+     - +0.096 ns
+     - 0.138 / 0.051 ns
+     - run three times, below
+   * - late paths pass
+     - 8 min
+     - +0.096 ns
+     - 0.138 / 0.051 ns
+     -
+   * - SRAM clock pass
+     - 16 min
+     - -0.857 ns
+     - 0.138 / 0.051 ns
+     - no branch sized; its electrical repair put one ``buf_1`` on the
+       reset path into the crossbar's back read gate
+   * - final paths pass
+     - 7 min
+     - +0.136 ns
+     - 0.138 / 0.051 ns
+     - 13 weak drivers buffered on the failing paths
+   * - final database and GDS
+     - 5 min
+     -
+     -
+     - GDS written 20:40 UTC, 4 h 31 min after synthesis started, with
+       the waits between stages and both reruns
+
+The routed scan ECO database already passed the new clock check: worst
+register or SRAM clock pin 105 ps at slow on the flow's extraction (none
+over 150 ps), the root buffer the pad net's only load, no ``buf_1`` on a
+clock net, hold buffers 0.57% of the cell area, SRAM leads 0.627 to 0.748
+ns at slow and 0.271 to 0.344 ns at fast, and ``clk_io`` insertion 3.196
+ns.
+
+Antenna faults in the ECO
+=========================
+
+The functional pass after the power pass stopped at its antenna gate::
+
+   [INFO ANT-0002] Found 1 net violations.
+   [INFO ANT-0001] Found 2 pin violations.
+   Error: eco.tcl, 73 ECO routing ends with antenna faults
+
+The net (``net35171``) runs from a ``buf_16`` about 700 um to two SRAM BIST
+read enables (``A_BIST_REN`` of front banks 2 and 3) and a buffer that the
+power pass had sized from ``buf_4`` down to ``buf_1``; its Metal3 ratio
+was 306 against 200. The pass's antenna loop added a diode in each of
+three rounds and the fault stayed, because the router keeps a net's wires
+unless they are removed. With the faulty nets' wires removed after each
+repair, the ratio rose to 793 through three rounds of diodes. Rounds after
+the first now repair by jumpers, and the pass ended with no fault after
+two rounds. Both fixes are in ``flow/eco_session.tcl``; this build ran the
+pass again by hand each time, from the power pass's database, and the
+later stages under make.
+
+The SRAM clock pass found every SRAM lead over its 0.35 ns floor and
+sized no branch, but the slew repair that follows it inserted one
+``buf_1`` after a ``nand3b_1`` on the reset sync's path to the back read
+gate's enable (1.39 ns of slew into 0.102 pF), and the gate's clock pin is
+tapped about 0.9 ns before the registers' median. All five failing paths
+ran from the core reset synchronizer into clock gate enables. The final
+paths pass, which buffers weak drivers on failing paths, took setup to
++0.136 ns, so the flow closed without a change; the pass order leaves the
+clock pass's repair to the final pass by design.
