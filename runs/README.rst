@@ -320,12 +320,9 @@ The picture ``place.png`` shows the placed chip from that run (``make
 picture``): active area of the cells in green, the SRAMs with their Metal5
 straps, and the TopMetal grid and pad ring in orange.
 
-``final.png`` shows the routed chip after the timing ECO with its late pass
-and the bond pads with exit metal (Metal2 to Metal5 and the TopMetal grid),
-final database of the files of commit d80e66e, from ``make
-runs/final.png``. At this scale it is the same picture as that of the
-four-pass ECO of commit 6ce7dd4, since the late pass moved one buffer and
-two nets and the bond pads grew by 7.5 um.
+``final.png`` shows revision 3's routed chip from its first build (Metal2
+to Metal5, the TopMetal grid and the bond pads with exit metal, ``make
+runs/final.png``).
 
 ``scan_chains.txt`` is the hand-off file of the scan chains as routed,
 written by ``make eco-scan`` (``flow/eco_scan.tcl``) from the stitcher's
@@ -359,6 +356,10 @@ buffer at the pad, gate branches balanced below it, leaves sized for slow
 slew) and the clock check's new failures on release 1.2.
 ``028_power_pass_and_eco_session.rst`` records the trace of the power
 pass's GRT-0703 stop, its fix, and the ECO session shared by the passes.
+``029_revision_3_first_build.rst`` records revision 3's first build from
+RTL to GDS, stage by stage, with the ECO's antenna faults and their fixes.
+``final.png`` and ``clock_map.png`` now show that build's final database
+and clock tree.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
