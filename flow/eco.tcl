@@ -35,7 +35,51 @@ if {$mode eq "func"} {
   # because repair_design here stops on the guides (RSZ-0074).
   set delay_cells [get_lib_cells */sg13g2_dlygate*]
   set_dont_use $delay_cells
+
+  # Reset network kept
+  # The pass sees only the functional SDC, where the reset tree starts at
+  # the synchronizers. In capture mode the raw pad reset drives it within
+  # one core period, and on revision 3 the pass sized two nand2_2 of that
+  # path down, which left the I/O-side reset recovery 0.184 ns short at
+  # slow. Every cell in the fan-in of an asynchronous reset or set pin is
+  # therefore held while the recovery runs.
+  set nets {}
+  foreach inst [$block getInsts] {
+    foreach name {RESET_B SET_B} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  set reset_cells {}
+  set queue [dict values $nets]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[dict exists $reset_cells [$driver getName]] || [$master isSequential] || [$master getType] ne "CORE"} {
+        continue
+      }
+      dict set reset_cells [$driver getName] [sta::find_instance [$driver getName]]
+      foreach input [$driver getITerms] {
+        set input_net [$input getNet]
+        if {[$input isInputSignal] && $input_net ne "NULL" && ![dict exists $nets [$input_net getName]]} {
+          dict set nets [$input_net getName] $input_net
+          lappend queue $input_net
+        }
+      }
+    }
+  }
+  set reset_cells [dict values $reset_cells]
+  puts "power pass: [llength $reset_cells] cells in the reset network held"
+  set_dont_touch $reset_cells
   repair_timing -recover_power 100 -setup_margin $setup_margin -verbose
+  unset_dont_touch $reset_cells
   unset_dont_use $delay_cells
 
   # The recovery does not hold slew and capacitance limits. A driver that it
