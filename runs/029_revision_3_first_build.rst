@@ -125,3 +125,32 @@ ran from the core reset synchronizer into clock gate enables. The final
 paths pass, which buffers weak drivers on failing paths, took setup to
 +0.136 ns, so the flow closed without a change; the pass order leaves the
 clock pass's repair to the final pass by design.
+
+Own checks and sign-off
+=======================
+
+``make signoff`` on that build ran every own check and the sign-off run
+(``runs/reports/signoff_first_build_rev3.txt``). Every own check passed:
+clock trees (worst clock pin 105 ps at slow, the root buffer the pad net's
+only load, no ``buf_1``), the routed scan check with its new open-pin
+rule, signal layers, shift IR drop, and the scan, reset, BIST, BIST fault
+and broken chain simulations of the final netlist. Sign-off ended SIGNOFF
+FAIL with 28 checks passed. DRC, LVS, antenna, equivalence, mutants (28 of
+30, control 19 of 20), coverage, bench (20.04 words per us in all three
+runs), clocks, electrical and IR passed, and power was 62.979 mW. Two
+checks failed:
+
+* slack: the recovery of the I/O-side reset into the front FIFO's write
+  pointer in capture mode at slow, -0.184 ns over eight endpoints. In
+  capture mode the pad reset drives the reset tree directly within one core
+  period; the power pass, which sees only the functional SDC, had sized
+  two ``nand2_2`` of that path (``u_reset_ctrl/_7_`` and
+  ``u_reset_ctrl/u_io_sync/_7_``) down to ``nand2_1``. The power pass now
+  holds every cell in the fan-in of a reset or set pin (1,973 cells)
+  while it runs.
+* record: the figures differ from release 1.2's recorded row (setup slack,
+  cell area, wire length, timed and excepted endpoints), as a new revision
+  must until its record run writes its own.
+
+The power pass and everything after it were run again with the fix, and
+that result is recorded in the README.
