@@ -134,26 +134,30 @@ proc finish_eco_pass {} {
 
   # Rerouted long nets can break antenna rules again. The detailed router
   # keeps a net's wires unless they are removed, so the faulty nets are
-  # routed again after each repair. On revision 3 the power pass left a
-  # buf_1 beside two SRAM BIST inputs on a 700 um net, and three rounds of
-  # diodes did not clear it, so rounds after the first break such nets with
-  # a jump to a higher layer.
-  for {set round 1} {$round <= 4} {incr round} {
+  # routed again after each repair. Diodes and jumpers take turns: on
+  # revision 3 the power pass left a buf_1 beside two SRAM BIST inputs on a
+  # 700 um net that three rounds of diodes did not clear and one jumper
+  # round did.
+  for {set round 1} {$round <= 5} {incr round} {
     if {![check_antennas -report_file $reports/${out_stage}_antennas.txt]} {
       break
     }
     set report [open $reports/${out_stage}_antennas.txt]
     set faulty [lsort -unique [regexp -all -inline -line {^Net: \S+$} [read $report]]]
     close $report
-    if {$round == 1} {
+    if {$round % 2 == 1} {
       repair_antennas -ratio_margin 20
     } else {
       repair_antennas -jumper_only -ratio_margin 20
     }
     legalize_changed $block $before
     foreach line $faulty {
-      set net [$block findNet [lindex $line 1]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      regexp {^Net: (\S+)$} $line -> name
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "antenna report names net $name, which the database does not hold"
+      }
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
     }
