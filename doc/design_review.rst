@@ -526,8 +526,10 @@ the next release that changes every layer.
      - Revision 3 has ``buf_4`` leaves, a ``buf_8`` or a split where a pin
        sees over 110 ps at placement (worst 100 ps on its placement), and
        the clock check fails on any register or SRAM clock pin over 150 ps
-       at slow on the routed chip (226 on release 1.2). Open until revision
-       3's routed chip passes that check.
+       at slow on the routed chip (226 on release 1.2). On revision 3's
+       first build the worst routed clock pin saw 106 ps at slow on the
+       flow's extraction, none over 150 ps (run record "First build of
+       revision 3"). Closed.
    * - R1.2-3
      - low
      - ``flow/eco_clock.tcl`` repeats the ECO setup of ``flow/eco.tcl``
@@ -645,9 +647,11 @@ through at limits, errors, mode changes and budgets. Revision 3 (release
        of lead, reported at slow and fast.
      - The clock tree stage aims the slow lead at 0.72 ns (0.67 to 0.83
        ns at slow, 0.33 to 0.44 ns at fast on revision 3's placement) and
-       the clock check fails outside 0.25 to 1.0 ns at either corner. Open
-       until revision 3's routed chip passes the check with hold buffers
-       under 8%.
+       the clock check fails outside 0.25 to 1.0 ns at either corner. On
+       revision 3's first build the routed leads were 0.623 to 0.755 ns at
+       slow and 0.269 to 0.345 ns at fast, and hold buffers took 0.60% of
+       the cell area (run record "First build of revision 3"). Closed; the
+       fast lead stands 19 ps over its floor.
    * - V3-3
      - low
      - A front-port event and a clearing write reach a front-side counter
