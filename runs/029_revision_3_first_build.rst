@@ -152,5 +152,38 @@ checks failed:
   cell area, wire length, timed and excepted endpoints), as a new revision
   must until its record run writes its own.
 
-The power pass and everything after it were run again with the fix, and
-that result is recorded in the README.
+The power pass and everything after it were run again with that fix,
+under make on 14 threads from the shift pass's database. The power pass
+itself then stopped at its antenna gate on one crossbar read data net
+(``front_bank_data[18]``, ratio 219 against 200) through four rounds: the
+antenna loop read the faulty nets' names from the report as a Tcl list,
+which dropped the escapes of the index, so the net kept its old wires. With
+the names read exactly and diodes and jumpers taking turns, the power pass
+cleared it in two rounds, and every pass after it ended clean.
+
+.. list-table:: Second run from the shift pass, flow's own extraction
+   :header-rows: 1
+
+   * - database
+     - setup at slow
+     - hold at slow / fast
+   * - power pass (1,973 reset network cells held)
+     - +0.027 ns
+     - 0.120 / 0.046 ns
+   * - functional pass after it
+     - +0.158 ns
+     - 0.133 / 0.051 ns
+   * - late paths, SRAM clock and final passes
+     - +0.158 ns
+     - 0.133 / 0.051 ns
+
+On that database every own check passed again: the worst register or SRAM
+clock pin 106 ps at slow with none over 150 ps, the root buffer the pad
+net's only load, no ``buf_1`` on a clock net, SRAM leads 0.623 to 0.755 ns
+at slow and 0.269 to 0.345 ns at fast, ``clk_io`` insertion 3.198 ns, hold
+buffers 0.60% of the cell area (548 cells), chains of 1,304 and 1,305
+flops (0.08%), no open pin on 101,346 signal nets, and shift IR drop 0.64%
+on VDD and 0.65% on VSS. Sign-off ended SIGNOFF FAIL, on the record check alone, with 29 checks
+passed, power 62.99 mW (``runs/reports/signoff_second_ecorun_rev3.txt``). The
+slack check passed in every mode and corner; the record check fails until
+revision 3's record run writes its figures.
