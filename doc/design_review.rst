@@ -606,7 +606,10 @@ through at limits, errors, mode changes and budgets. Revision 3 (release
      - low
      - The kit's extra DRC rules were not run on revision 2's GDS.
      - Run them on clips of revision 3's GDS.
-     - Open until revision 3's GDS exists.
+     - ``make drc-extra-clips`` on the GDS of revision 3's first build,
+       whose sha256 the record run's GDS equals: no marker in any of the
+       nine clips (1 h 31 min; ``runs/reports/drc_extra_clips_rev3.txt``).
+       Closed.
    * - R1.3-5
      - low
      - No single ``make signoff`` gave SIGNOFF PASS on both levels of
