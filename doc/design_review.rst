@@ -630,8 +630,11 @@ through at limits, errors, mode changes and budgets. Revision 3 (release
        sha256 than the hand-off manifest.
      - Write the GDS without time stamps.
      - ``flow/gds.py`` and ``flow/fill.py`` write no time stamps; two
-       fill runs on release 1.2's sealed GDS gave the same sha256. Open
-       until a rebuild of release 1.4 is held to its manifest.
+       fill runs on release 1.2's sealed GDS gave the same sha256. The
+       release 1.4 hand-off manifest gives the record run's GDS sha256,
+       and the GDS of revision 3's first build, made stage by stage in
+       another folder with other thread counts, passes ``sha256sum -c``
+       against it (release notes 1.4, Release run). Closed.
    * - V3-1
      - high
      - The plan allowed 81 cycles for a full group after the new

@@ -11,9 +11,9 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-Release 1.3 hands over revision 2, a metal-only change of release 1.2, and
-release 1.4 will hand over revision 3, a new set of masks with the same
-pins (section Revisions). What an integrator should know of the state of
+Release 1.4 hands over revision 3, a new set of masks with revision 2's
+function and the same pins as releases 1.2 and 1.3 (section Revisions).
+What an integrator should know of the state of
 the views is listed at the end.
 
 Supplies and pads
@@ -243,16 +243,16 @@ the chip, whose state is in the sign-off report.
 State at hand-off
 =================
 
-The views come from revision 2's final database of the record run of
-``make signoff`` (commit a45450c), which ended SIGNOFF PASS and which the
+The views come from revision 3's final database of the record run of
+``make signoff`` (commit a835abd), which ended SIGNOFF PASS and which the
 release run judged again. The README gives the verdicts and ``tb/pending``
 the current list.
 
 * Timing. Setup is met at every endpoint in every mode at the slow corner
-  (1.08 V, 125 C), the worst at +0.056 ns inside lane 1's auction, and hold
-  is met in every mode and corner (worst 0.051 ns). The worst path is
-  internal to a lane and does not touch a port budget. Power on the
-  workload is 62.14 mW at typical.
+  (1.08 V, 125 C), the worst at +0.158 ns inside the group dispatcher
+  (frame front slot to the next front word), and hold is met in every mode
+  and corner (worst 0.051 ns). The worst path does not touch a port
+  budget. Power on the workload is 62.99 mW at typical.
 * Layout. The kit's main and density DRC rules and LVS pass. The kit's
   extra DRC rules, which sign-off leaves out at this size, run on nine
   overlapping clips of the GDS (``make drc-extra-clips``) and mark

@@ -299,6 +299,26 @@ cell area with utilization counting cells and macros over the core.
      - 0
      - 1,552,165, unchanged
      - ``025_revision_2_eco.rst``
+   * - revision 3 first build, passes from the power pass run again
+       (5074d30)
+     - final database, sign-off
+     - +0.1583
+     - 0.0
+     - 0.1329 / 0.0512
+     - 0
+     - 0
+     - 1,498,094, 57.6%
+     - ``029_revision_3_first_build.rst``
+   * - revision 3 record run (a835abd), from an empty build folder,
+       resumed once at the finish stage
+     - final database, sign-off
+     - +0.1583
+     - 0.0
+     - 0.1329 / 0.0512
+     - 0
+     - 0
+     - 1,498,094, 57.6% (same sha256 as the first build)
+     - ``reports/signoff_record_run_a835abd.txt``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -322,9 +342,10 @@ straps, and the TopMetal grid and pad ring in orange.
 
 ``final.png`` shows revision 3's routed chip from its first build (Metal2
 to Metal5, the TopMetal grid and the bond pads with exit metal, ``make
-runs/final.png``).
+runs/final.png``); the record run's final database has the same sha256.
 
-``scan_chains.txt`` is the hand-off file of the scan chains as routed,
+``scan_chains.txt`` is revision 3's hand-off file of the scan chains as
+routed (copied from the record run's ``build/chip/final_scan_chains.txt``),
 written by ``make eco-scan`` (``flow/eco_scan.tcl``) from the stitcher's
 order in ``flow/scan.tcl``: a header line for each chain, then one line per
 element with chain, position from 0, instance and clock side. ``reports/``
@@ -360,6 +381,13 @@ pass's GRT-0703 stop, its fix, and the ECO session shared by the passes.
 RTL to GDS, stage by stage, with the ECO's antenna faults and their fixes.
 ``final.png`` and ``clock_map.png`` now show that build's final database
 and clock tree.
+
+``reports/signoff_record_run_a835abd.txt`` holds the verdict lines of
+revision 3's record run (``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of commit a835abd, resumed once after a full disk stopped its
+finish stage; release notes 1.4, Record run), and
+``reports/drc_extra_clips_rev3.txt`` the markers of ``make
+drc-extra-clips`` on revision 3's GDS: none in any of the nine clips.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
