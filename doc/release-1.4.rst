@@ -202,8 +202,10 @@ Release run
        (``runs/reports/signoff_release_run_6e96761.txt``)
    * - ``make handoff``
      - 17 views and ``MANIFEST`` (``runs/reports/handoff_manifest_rev3.txt``);
-       the first run on 6e96761 stopped because ``doc/pinout.rst`` still
-       named revision 2's database, which commit 8fc045d rewrote
+       the first run, on 6e96761, wrote every view in 5 min 13 s and
+       stopped because ``doc/pinout.rst`` still named revision 2's
+       database; commit 8fc045d rewrote that table, and the run on it took
+       the views by content hash and wrote the ``MANIFEST``
    * - GDS against the manifest (review R1.3-7)
      - the first build's GDS, made stage by stage in another folder,
        passes ``sha256sum -c`` on the manifest's GDS line, as does its
