@@ -634,7 +634,8 @@ through at limits, errors, mode changes and budgets. Revision 3 (release
        release 1.4 hand-off manifest gives the record run's GDS sha256,
        and the GDS of revision 3's first build, made stage by stage in
        another folder with other thread counts, passes ``sha256sum -c``
-       against it (release notes 1.4, Release run). Closed.
+       against it, as does the GDS of a second run from an empty build
+       folder (release notes 1.4, Release run and Timed run). Closed.
    * - V3-1
      - high
      - The plan allowed 81 cycles for a full group after the new

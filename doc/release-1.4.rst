@@ -217,18 +217,21 @@ Release run
        31 min; ``runs/reports/drc_extra_clips_rev3.txt``)
    * - open items at release
      - ``tb/pending``: ``mutants_top_level`` (two control mutants that no
-       legal input reaches) and ``timed_run_rev3`` (below)
+       legal input reaches); the timed run below closed the row
+       ``timed_run_rev3``
 
 Timed run
 =========
 
-The record run was resumed once, so its times are 2 h 51 min 36 s to the
-start of the finish stage and 3 min 34 s more to the GDS, with 51 min 23 s
-of own checks and sign-off after it, not one uninterrupted run. A second
-``make signoff SIGNOFF_FLAGS=--record`` from an empty ``build/`` on a clean
-checkout of a835abd started at 02:22 UTC, beside the resumed record run and
-the release run; it is listed in ``tb/pending`` (``timed_run_rev3``) until
-its times are given here.
+The record run was resumed once, so a second ``make signoff
+SIGNOFF_FLAGS=--record`` ran from an empty ``build/`` on another clean
+checkout of a835abd, from 02:22:03 UTC, beside the resumed record run, the
+release run and the CI test command for most of its time. It wrote the GDS
+3 h 11 min 17 s after the start and ended with exit 0 after 4 h 8 min 7 s:
+every own check passed and sign-off gave SIGNOFF PASS with 29 checks. Its
+GDS passes ``sha256sum -c`` against the hand-off manifest, its final
+database and netlist have the record run's sha256, and the figures it wrote
+to ``runs/signoff.csv`` equal the record run's.
 
 Known weaknesses
 ================
