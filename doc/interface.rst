@@ -85,13 +85,16 @@ Port operation
 **Input ports.** A beat is taken at a rising ``clk_io`` edge at which valid
 is high. Throttle is registered on ``clk_io``. The source samples throttle on
 the same edges and, after a sample of throttle high, may send at most 8 more
-beats, finishing the word it started. Throttle is high while the port is in
-reset and during a BIST run. Words that reach a full FIFO are dropped; a
+beats until it samples throttle low, finishing the word it started. Throttle
+rises once the FIFO holds 224 words; the level seen at the pins is free
+within the 8-beat rule. Throttle is high while the port is in reset and
+during a BIST run. Words that reach a full FIFO are dropped; a
 source that keeps the 8-beat rule never meets this.
 
 **Space-point port.** The chip sends each output word as two beats, high half
-first, with ``sp_valid`` high on both. It starts a word only at an edge at
-which its registered copy of ``sp_throttle`` is low, and never breaks a word.
+first, with ``sp_valid`` high on both. A word starts only if ``sp_throttle``
+was low at the edge before, so after raising it the FPGA receives at most one
+more word, whose low half follows its high half in the next cycle.
 The FPGA samples ``sp_data`` and ``sp_valid`` on the same ``clk_io`` edge on
 which the chip launched them one cycle later, so the budget is 65% of the
 period. The FPGA may hold ``sp_throttle`` high for any time; the chip then
@@ -121,9 +124,12 @@ Shared resources
      - round-robin, one word a cycle into the point FIFO
    * - register word and a point or trailer
      - order free
+   * - front and back markers in one cycle
+     - both take effect before either frame is paired
    * - status counter event and a clearing write to its address in one cycle
-     - revisions 2 and 3: the counter reads 1 after that cycle (0xFFFF
-       included). Release 1.2: the clear wins and the event is lost
+     - the counter reads the events of that cycle after it (0xFFFF
+       included): 1, or up to 2 on 0x17 and 0x18 in revision 4. Release 1.2:
+       the clear wins and the event is lost
    * - BIST start and traffic
      - traffic stops (throttles high, words in flight lost); afterwards the
        chip starts as after reset, with settings at their reset values
@@ -228,26 +234,32 @@ acts as all ones, and reads back as zero.
      - back markers with an unexpected number
    * - 0x16
      - ``front_frames_unmatched``
-     - front frames freed with only their trailer, discarded ones included
+     - front frames freed with only their trailer, discarded ones included,
+       each counted when its trailer is queued for output
    * - 0x17
      - ``back_frames_unmatched``
      - back frames freed without matching, discarded ones included
    * - 0x18
      - ``window_overflow``
-     - back clusters left out of a group beyond its eight
+     - back clusters left out of a group beyond its eight, counted as the
+       window is scanned
    * - 0x19
      - ``back_config_words``
      - configuration words dropped on the back port
    * - 0x1A
      - ``front_passed``
-     - number of the last accepted front marker
+     - number of the last accepted front marker, 0 until the side's first
+       accepted marker
    * - 0x1B
      - ``back_passed``
-     - number of the last accepted back marker
+     - number of the last accepted back marker, 0 until the side's first
+       accepted marker
    * - 0x1F
      - ``version``
-     - 0x0003 in revision 3, 0x0002 in revision 2, 0x0001 in release 1.2
+     - 0x0004 in revision 4, 0x0003 in revision 3, 0x0002 in revision 2,
+       0x0001 in release 1.2
 
 Counters (0x10 to 0x19) are 16 bits, stop at 0xFFFF, and are cleared by
-reset or by a configuration write of any value to their address. Every other
+reset or by a configuration write of any value to their address. A read of
+0x10, 0x12, 0x14 or 0x1A reflects every front word before it. Every other
 address reads as zero and ignores writes.

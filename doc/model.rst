@@ -74,6 +74,11 @@ not among the vectors. The directed tests check them in lockstep, and under
 every schedule they check that every front marker gives its trailer in order
 and that no frame is left held.
 
+A restart of one side's numbering frees the other side's held frames beyond
+it (design specification, Pairing frames). Which frames of the new numbering
+are matched then depends on the skew as well, so restarts, like frame numbers
+exactly 32768 apart, are checked by directed tests in a fixed order.
+
 Where the specification is silent
 ---------------------------------
 
@@ -85,24 +90,23 @@ open until the specification settles them.
 
    * - question
      - the model's choice
-   * - the value read from ``front_passed`` or ``back_passed`` while it is unset
-     - 0
    * - when a discarded front frame gives up its slot
      - at its marker, while its trailer keeps its place in marker order
-   * - a back frame whose number only a discarded or freed front frame carries
-     - freed as if no front frame carried it
-   * - how many front frames may wait for their trailers
-     - no limit (the collector's queue holds four)
    * - the value read from ``lane_enable`` after a write of zero
      - 0
    * - when a discarded back frame is freed
      - at its marker, counted in ``back_frames_unmatched``
    * - two held back frames with the same number
      - the older one is matched
-   * - configuration words while the front writer waits for a slot
-     - they wait with every other front word
    * - a group stopped at 24
      - 24 iterations done and at least one occupied row without an object
+
+The model lets any number of front frames wait for their trailers, where the
+chip opens a front frame only while fewer than four wait. The two differ only
+when a held front frame is followed by three discarded frames whose numbers
+are after its own and then by a marker that would free it. The chip's front
+writer then waits until the back side passes the held frame, and no vector
+holds such a stream.
 
 The slot of a discarded front frame must be given up at its marker. If it
 were held until its trailer leaves, a corrupted first front marker (131 in

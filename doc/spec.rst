@@ -154,7 +154,9 @@ the other side's frames of those numbers are freed unmatched.
 
 Each side has two bank halves (slots). A frame opens in a free slot right
 after the previous marker. If no slot is free, the side's writer stalls until
-one is freed, and its FIFO fills and throttles the source.
+one is freed, with every word behind it, configuration words included, and
+its FIFO fills and throttles the source. A front frame also opens only while
+fewer than four front frames wait for their trailers.
 
 Pairing frames
 --------------
@@ -163,7 +165,10 @@ Frames are paired by number. ``frame_control`` keeps, for each side, the
 number of its last accepted marker (``passed``). ``passed`` is unset after
 reset until the side's first accepted marker, and an unset ``passed`` is at
 or after no number. Numbers are compared in serial arithmetic: ``a`` is at
-or after ``b`` when ``(a - b) mod 65536`` is below 32768.
+or after ``b`` when ``(a - b) mod 65536`` is below 32768, and ``a`` is after
+``b`` when it is at or after ``b`` and differs from it. Between a front and a
+back number that differ by exactly 32768, the back number is the later one,
+so that one side always gives way.
 
 The oldest closed front frame F with number n is handled first:
 
@@ -173,7 +178,8 @@ The oldest closed front frame F with number n is handled first:
 3. Otherwise F waits.
 
 The oldest closed back frame B with number m is freed, and counted, when the
-front side's ``passed`` is at or after m and no closed front frame carries m.
+front side's ``passed`` is at or after m and no closed front frame that can
+still be matched carries m.
 
 When a side accepts a marker whose number is not after that of a closed frame
 that the side still holds, the held frame is freed at once: a front frame with
@@ -181,6 +187,23 @@ only its trailer (unmatched), a back frame counted. This covers a corrupted
 first marker after reset, which is accepted whatever its number. Without the
 rule, a first front marker of 131 in place of 30 would hold a slot until the
 back side reached 131, and both ports would stall.
+
+On the front side an unexpected marker whose number is not at or after that
+of a held front frame frees it too. Discarded front frames wait for their
+trailers behind the held one, so without this rule a run of them would fill
+the four places ahead of the accepted marker that frees it. For example, with
+frame 1001 held and the back side's ``passed`` at 3, front markers 50, 60, 70
+and 71 free frame 1001 at marker 50, and trailers 1001, 50, 60 and 70 leave
+unmatched.
+
+When a side accepts a marker whose number is not after its own ``passed``,
+its numbering has gone back, as when a front-end restarts. Every frame that
+the other side holds with a number after the marker's is then freed at once,
+in the same way. Such a frame could only meet a frame of another event, and
+the writer it stalls would keep the other side's own restart waiting behind
+it. For example, with front frames 100 and 101 held and the back side's
+``passed`` at 99, back markers 50 (unexpected) and 51 free both at marker 51.
+
 ``passed`` follows accepted markers only, so a single corrupted number on one
 side (for example 74 in place of 10) cannot free frames that the other side
 has not yet reached.
@@ -237,13 +260,15 @@ A front cluster f and a back cluster b *may pair* when both hold:
 The back clusters of a group are the back clusters of the region's window, in
 stored order, that may pair with at least one front cluster of the group. The
 first eight of them fill back slots 0 to 7; each further one is dropped from
-the group and counted as window overflow. Every group of a region is offered
+the group and counted as window overflow, up to two a cycle as the window
+is scanned. Every group of a region is offered
 the same window, so a back cluster can appear in several groups.
 
 A point is marked ``shared`` when its group's region was cut into more than
 one group, or when its back centroid also lies in the back window of the
 previous or next region (``c < 4 * (base + offset_high)`` or
-``c >= 4 * (base + W + offset_low)``). The FPGA resolves shared points; the
+``c >= 4 * (base + W + offset_low)``, for the first and last regions as
+well). The FPGA resolves shared points; the
 chip does not serialize groups to avoid them, since that would cut the group
 rate when regions are dense. Note that with a back window much wider than a
 region (at the reset settings an 8-strip region has a 16-strip window) almost
@@ -455,7 +480,10 @@ The TAP starts a run with the ``MBIST_CTRL`` instruction. A run:
 A run takes 10 operations a word: 8 x 512 in parallel, then 2 x 2 x 256 and
 2 x 512 words, so 5,120 + 10,240 + 10,240 = 25,600 core cycles of March
 operations. With the 32-cycle wait and the mode changes the functional hold
-lasts exactly 25,666 core cycles (213.4 us).
+lasts exactly 25,666 core cycles (213.4 us). The hold starts within four
+clk_core cycles of the ``tck`` edge that starts the run and raises the
+throttles within two clk_io cycles; done is set as the hold ends, and the
+ports open within five clk_io cycles after.
 
 ``MBIST_STATUS`` returns 16 bits: running [15], done [14], and a fail bit for
 each memory and port [13:0]: front banks q0 to q3 [3:0], back banks q0 to q3
@@ -488,7 +516,7 @@ pin. Capture-IR loads ``0001``.
      - data register
    * - ``0001``
      - IDCODE (selected after reset)
-     - 32 bits, ``0x305B0001`` in revision 3: version 3, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x205B0001`` in revision 2, ``0x105B0001`` in release 1.2)
+     - 32 bits, ``0x405B0001`` in revision 4: version 4, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x305B0001`` in revision 3, ``0x205B0001`` in revision 2, ``0x105B0001`` in release 1.2)
    * - ``1000``
      - MBIST_CTRL
      - 1 bit; Update-DR with 1 starts a run, unless one is running
@@ -512,13 +540,15 @@ are tie-highs for the set bits and tie-lows for the others. A revised die
 made by a metal-only change can therefore carry a new version, since the
 change only has to move a bit's load to a tie cell of the other level.
 Release 1.2 reads ``0x105B0001``, revision 2, whose ties 0 and 1 trade
-nets, reads ``0x205B0001`` (section Revision 2), and revision 3 reads
-``0x305B0001`` from two tie-highs (bits 28 and 29) and two tie-lows.
+nets, reads ``0x205B0001`` (section Revision 2), revision 3 reads
+``0x305B0001`` from two tie-highs (bits 28 and 29) and two tie-lows, and
+revision 4 reads ``0x405B0001`` from one tie-high (bit 30) and three
+tie-lows.
 
 Scan
 ====
 
-Every flip-flop outside the TAP is on one of eight scan chains of about 1,100
+Every flip-flop outside the TAP is on one of eight scan chains of about 1,300
 flops each, balanced within 1%, ordered after placement, with a lockup latch
 (``sg13g2_dllrq_1``) wherever a chain changes clock. In test mode the data
 pads are shared. The spare flops of the spare-cell groups are not part of
@@ -1402,4 +1432,45 @@ ahead by a branch of its own, and no ``buf_1`` stands on a clock net.
      - 100 ps
    * - clock buffers
      - 1,648 ``buf_4``, 826 ``buf_8``, 146 ``buf_16``
+
+Revision 4
+==========
+
+Revision 4 is a new set of masks on the level ``ossining_chip``, with
+revision 3's limits, outline, pins, pinout, clocks, modes, test access and
+budgets, built by the same flow. Its function differs from revision 3's in
+the pairing of frames and in two status counters.
+
+.. list-table:: Function changed in revision 4
+   :header-rows: 1
+
+   * - behaviour
+     - revision 3
+     - revision 4
+   * - unexpected front marker before a held front frame's number
+     - no effect; three such frames fill the front queue and stop the front
+       writer until the back side passes the held frame
+     - frees the held frame at once (section Pairing frames)
+   * - accepted marker not after its own side's ``passed``
+     - no effect on the other side
+     - frees the other side's held frames beyond it (section Pairing frames)
+   * - front and back numbers exactly 32768 apart
+     - neither side is after the other, and both writers stall
+     - the back number is the later one
+   * - ``window_overflow`` (0x18)
+     - counted out one a cycle through a 10-bit backlog, which wraps above
+       1023 and trails its frame by up to some 10,000 cycles
+     - counted as the window is scanned, up to two a cycle
+   * - ``back_frames_unmatched`` (0x17)
+     - one a cycle
+     - up to two a cycle
+   * - register 0x1F (``version``)
+     - 0x0003
+     - 0x0004
+   * - IDCODE
+     - ``0x305B0001``
+     - ``0x405B0001``
+
+The version ties are one tie-high and three tie-lows, so a later metal change
+can still set any version.
 

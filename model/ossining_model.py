@@ -12,7 +12,7 @@ QUARTER_DEPTH = 512
 GROUP_SIZE = 8
 AUCTION_LIMIT = 24
 PRICE_BITS = 15
-VERSION = 0x0003
+VERSION = 0x0004
 
 # register addresses
 GAIN_FRONT = 0x00
@@ -119,6 +119,18 @@ def at_or_after(a, b):
 
 def after(a, b):
     return at_or_after(a, b) and a != b
+
+
+def back_at_or_after(back, front):
+    """Serial comparison across the sides, where a difference of exactly 32768 makes the back
+    number the later one."""
+    if back is None or front is None:
+        return False
+    return (back - front) % 65536 <= 32768
+
+
+def back_after(back, front):
+    return back_at_or_after(back, front) and back != front
 
 
 def counter_cycle(value, cleared, events):
@@ -494,9 +506,13 @@ class Chip:
         side.open = None
         frame.number = number
         if side.expected is None or number == side.expected:
+            if side.passed is not None and not after(number, side.passed):
+                self.release_restart(side, number)
             side.passed = number
             self.release_passed(side, number)
         else:
+            if side is self.front:
+                self.release_passed(side, number, discarded=True)
             frame.discarded = True
             frame.released = True
             self.count(FRONT_UNEXPECTED_MARKERS if side is self.front else BACK_UNEXPECTED_MARKERS)
@@ -510,10 +526,25 @@ class Chip:
         else:
             side.closed.append(frame)
 
-    def release_passed(self, side, number):
-        """Free every held frame of the side whose number the accepted marker is not after."""
+    def release_restart(self, side, number):
+        """The side's numbering has gone back to number: free every held frame of the other side
+        whose number is after it."""
+        if side is self.back:
+            for held in self.front.closed:
+                if not held.released and after(held.number, number):
+                    held.released = True
+        else:
+            for held in list(self.back.closed):
+                if back_after(held.number, number):
+                    self.back.closed.remove(held)
+                    self.count(BACK_FRAMES_UNMATCHED)
+
+    def release_passed(self, side, number, discarded=False):
+        """Free every held frame of the side whose number the accepted marker is not after, or
+        the discarded one is not at or after."""
         for held in list(side.closed):
-            if held.released or after(number, held.number):
+            keep = at_or_after(number, held.number) if discarded else after(number, held.number)
+            if held.released or keep:
                 continue
             if side is self.front:
                 held.released = True
@@ -575,7 +606,7 @@ class Chip:
             self.output += [point.word for point in points]
             self.output.append(trailer_word(frame.number, len(points), 0))
             return True
-        if at_or_after(self.back.passed, frame.number):
+        if back_at_or_after(self.back.passed, frame.number):
             self.free_unmatched(frame)
             return True
         return False

@@ -4,9 +4,10 @@
 // its number, or freed with an unmatched trailer once the back side has passed
 // its number or it has been released. A released front frame gives up its
 // slot at once and keeps only its place in the queue. Back frames that the
-// front side has passed are freed and counted. Matched frames go to the
-// dispatcher one at a time, and their slots are freed when the dispatcher
-// reports the frame loaded.
+// front side has passed are freed and counted. When a side's numbering goes
+// back, the frames that the other side holds beyond it are freed. Matched
+// frames go to the dispatcher one at a time, and their slots are freed when
+// the dispatcher reports the frame loaded.
 module frame_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,7 +42,7 @@ module frame_control (
   output logic        front_unexpected,
   output logic        back_unexpected,
   output logic        front_freed,
-  output logic        back_freed,
+  output logic [1:0]  back_freed,
   output logic [15:0] front_passed,
   output logic [15:0] back_passed
 );
@@ -69,6 +70,18 @@ module frame_control (
 
   function automatic logic after(input logic [15:0] a, input logic [15:0] b);
     return at_or_after(a, b) && (a != b);
+  endfunction
+
+  // Between the sides a difference of exactly 32768 makes the back number the
+  // later one, so that one side always gives way
+  function automatic logic back_at_or_after(input logic [15:0] back, input logic [15:0] front);
+    logic [15:0] difference;
+    difference = back - front;
+    return !difference[15] || (difference == 16'h8000);
+  endfunction
+
+  function automatic logic back_after(input logic [15:0] back, input logic [15:0] front);
+    return back_at_or_after(back, front) && (back != front);
   endfunction
 
   // Slots and the front queue
@@ -123,17 +136,46 @@ module frame_control (
   assign back_discard = back_marker_pulse && !back_accept;
 
   // An accepted marker that is not after the number of a frame its side still
-  // holds releases that frame, which can only sit in the other slot.
+  // holds releases that frame, which can only sit in the other slot. On the
+  // front side an unexpected marker before that number does so too, because
+  // the discarded frames queue behind the held one and would otherwise fill
+  // the queue ahead of the accepted marker that frees it.
   logic [3:0] front_release_entry;
   logic       back_release_held;
 
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      front_release_entry[e] = front_marker_pulse && front_accept && queue_valid[e] && !queue[e].released && (queue[e].slot != front_marker_slot) && !after(front_marker_number, queue[e].number);
+      front_release_entry[e] = front_marker_pulse && queue_valid[e] && !queue[e].released && (queue[e].slot != front_marker_slot) && (front_accept ? !after(front_marker_number, queue[e].number) : !at_or_after(front_marker_number, queue[e].number));
     end
   end
 
   assign back_release_held = back_marker_pulse && back_accept && back_held[!back_marker_slot] && !after(back_marker_number, back_number[!back_marker_slot]);
+
+  // Restarts. An accepted marker that is not after its side's passed number
+  // means that the side's numbering has gone back, so the other side's frames
+  // beyond it would only meet frames of other events. They are freed at once,
+  // the one whose marker arrives in the same cycle included.
+  logic       front_restart;
+  logic       back_restart;
+  logic [3:0] front_restart_entry;
+  logic       front_restart_marker;
+  logic [1:0] back_restart_held;
+  logic       back_restart_marker;
+
+  assign front_restart = front_marker_pulse && front_accept && front_passed_valid && !after(front_marker_number, front_passed);
+  assign back_restart = back_marker_pulse && back_accept && back_passed_valid && !after(back_marker_number, back_passed);
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      front_restart_entry[e] = back_restart && queue_valid[e] && !queue[e].released && after(queue[e].number, back_marker_number);
+    end
+    for (int j = 0; j < 2; j++) begin
+      back_restart_held[j] = front_restart && back_held[j] && back_after(back_number[j], front_marker_number);
+    end
+  end
+
+  assign front_restart_marker = back_restart && front_marker_pulse && front_accept && after(front_marker_number, back_marker_number);
+  assign back_restart_marker = front_restart && back_marker_pulse && back_accept && back_after(back_marker_number, front_marker_number);
 
   // Frames are decided only in cycles without a marker, so a marker always
   // takes effect first, whichever side it comes from.
@@ -159,7 +201,7 @@ module frame_control (
 
   assign partner = partner_hit != 2'b00;
   assign partner_slot = (partner_hit == 2'b11) ? back_first : partner_hit[1];
-  assign back_gone = back_passed_valid && at_or_after(back_passed, head.number);
+  assign back_gone = back_passed_valid && back_at_or_after(back_passed, head.number);
   assign match_free = !match_valid || match_ready;
 
   assign trailer_unmatched = head.released || !partner;
@@ -221,8 +263,8 @@ module frame_control (
       end
 
       if (front_marker_pulse) begin
-        queue[2'(queue_head + queue_count[1:0])] <= '{number: front_marker_number, tag: next_tag, released: !front_accept, slot: front_marker_slot};
-        front_state[front_marker_slot] <= front_accept ? SLOT_HELD : SLOT_FREE;
+        queue[2'(queue_head + queue_count[1:0])] <= '{number: front_marker_number, tag: next_tag, released: !front_accept || front_restart_marker, slot: front_marker_slot};
+        front_state[front_marker_slot] <= (front_accept && !front_restart_marker) ? SLOT_HELD : SLOT_FREE;
         next_tag <= next_tag + 2'd1;
         front_started <= 1'b1;
         front_expected <= front_marker_number + 16'd1;
@@ -230,11 +272,12 @@ module frame_control (
           front_passed <= front_marker_number;
           front_passed_valid <= 1'b1;
         end
-        for (int e = 0; e < 4; e++) begin
-          if (front_release_entry[e]) begin
-            queue[e].released <= 1'b1;
-            front_state[queue[e].slot] <= SLOT_FREE;
-          end
+      end
+
+      for (int e = 0; e < 4; e++) begin
+        if (front_release_entry[e] || front_restart_entry[e]) begin
+          queue[e].released <= 1'b1;
+          front_state[queue[e].slot] <= SLOT_FREE;
         end
       end
 
@@ -282,15 +325,21 @@ module frame_control (
         back_started <= 1'b1;
         back_expected <= back_marker_number + 16'd1;
         if (back_accept) begin
-          back_state[back_marker_slot] <= SLOT_HELD;
+          back_state[back_marker_slot] <= back_restart_marker ? SLOT_FREE : SLOT_HELD;
           back_passed <= back_marker_number;
           back_passed_valid <= 1'b1;
-          back_first <= (back_held[!back_marker_slot] && !back_release_held) ? !back_marker_slot : back_marker_slot;
+          back_first <= (back_held[!back_marker_slot] && !back_release_held && !back_restart_held[!back_marker_slot]) ? !back_marker_slot : back_marker_slot;
         end else begin
           back_state[back_marker_slot] <= SLOT_FREE;
         end
         if (back_release_held) begin
           back_state[!back_marker_slot] <= SLOT_FREE;
+        end
+      end
+
+      for (int j = 0; j < 2; j++) begin
+        if (back_restart_held[j]) begin
+          back_state[j] <= SLOT_FREE;
         end
       end
 
@@ -340,18 +389,32 @@ module frame_control (
   end
 
   // Status pulses
-  // Back frames leave one at a time, since a marker cycle decides nothing else.
+  // A front restart can free both held back frames, or one beside the back
+  // marker's own, so back frames are counted up to two a cycle.
+  logic [1:0] back_freed_slot;
+
+  always_comb begin
+    for (int j = 0; j < 2; j++) begin
+      back_freed_slot[j] = back_restart_held[j] || (back_release && (back_head == 1'(j)));
+      if (back_marker_pulse && (back_marker_slot == 1'(j))) begin
+        back_freed_slot[j] = back_discard || back_restart_marker;
+      end else if (back_marker_pulse) begin
+        back_freed_slot[j] = back_freed_slot[j] || back_release_held;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_unexpected <= 1'b0;
       back_unexpected <= 1'b0;
       front_freed <= 1'b0;
-      back_freed <= 1'b0;
+      back_freed <= '0;
     end else begin
       front_unexpected <= front_marker_pulse && !front_accept;
       back_unexpected <= back_discard;
       front_freed <= decide_free;
-      back_freed <= back_discard || back_release_held || back_release;
+      back_freed <= 2'(back_freed_slot[0]) + 2'(back_freed_slot[1]);
     end
   end
 

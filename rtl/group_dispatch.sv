@@ -26,8 +26,8 @@ module group_dispatch
   input  logic [1:0][3:0][9:0] back_fill,
   // Lanes
   input  logic [LANES-1:0] lane_busy,
-  // Back clusters left out of a group, one pulse each
-  output logic          window_overflow,
+  // Back clusters left out of a group, up to two a cycle
+  output logic [1:0]    window_overflow,
   // Front bank bus
   output logic          front_read,
   output logic [1:0]    front_read_quarter,
@@ -999,19 +999,12 @@ module group_dispatch
     end
   end
 
-  // Window overflow, counted out one pulse a cycle
-  logic [1:0] overflow_found;
-  logic [9:0] overflow_pending;
-
+  // Window overflow, counted as the window is scanned
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      overflow_found <= '0;
-      overflow_pending <= '0;
-      window_overflow <= 1'b0;
+      window_overflow <= '0;
     end else begin
-      overflow_found <= overflow_now;
-      window_overflow <= overflow_pending != 10'd0;
-      overflow_pending <= overflow_pending + 10'(overflow_found) - 10'(overflow_pending != 10'd0);
+      window_overflow <= overflow_now;
     end
   end
 

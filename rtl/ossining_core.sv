@@ -274,7 +274,7 @@ module ossining_core
   logic        front_unexpected;
   logic        back_unexpected;
   logic        front_freed;
-  logic        back_freed;
+  logic [1:0]  back_freed;
   logic [15:0] front_passed;
   logic [15:0] back_passed;
 
@@ -321,7 +321,7 @@ module ossining_core
   logic             register_valid;
   logic [31:0]      register_word;
   logic             register_ready;
-  logic             window_overflow;
+  logic [1:0]       window_overflow;
 
   config_regs u_config_regs (
     .clk(clk_core),

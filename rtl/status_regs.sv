@@ -10,8 +10,8 @@ module status_regs (
   input  logic        front_unexpected,
   input  logic        back_unexpected,
   input  logic        front_freed,
-  input  logic        back_freed,
-  input  logic        window_overflow,
+  input  logic [1:0]  back_freed,
+  input  logic [1:0]  window_overflow,
   input  logic        back_drop_config,
   input  logic [15:0] front_passed,
   input  logic [15:0] back_passed,
@@ -22,22 +22,29 @@ module status_regs (
 
   localparam int COUNTERS = 10;
 
+  logic [COUNTERS-1:0][1:0]  event_count;
   logic [COUNTERS-1:0]       event_pulse;
   logic [COUNTERS-1:0][15:0] count;
 
-  // Events in address order from 0x10
-  assign event_pulse = {
-    back_drop_config,
+  // Events in address order from 0x10, up to two a cycle
+  assign event_count = {
+    {1'b0, back_drop_config},
     window_overflow,
     back_freed,
-    front_freed,
-    back_unexpected,
-    front_unexpected,
-    back_drop_full,
-    front_drop_full,
-    back_drop_order,
-    front_drop_order
+    {1'b0, front_freed},
+    {1'b0, back_unexpected},
+    {1'b0, front_unexpected},
+    {1'b0, back_drop_full},
+    {1'b0, front_drop_full},
+    {1'b0, back_drop_order},
+    {1'b0, front_drop_order}
   };
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      event_pulse[i] = event_count[i] != 2'd0;
+    end
+  end
 
   // Counter clock, open in reset too so that the counters reset in simulation
   logic count_clk;
@@ -49,16 +56,18 @@ module status_regs (
     .gated_clk(count_clk)
   );
 
-  // An event in the cycle of a clear is counted, so the counter reads 1
+  // Events in the cycle of a clear are counted, so the counter reads 1 or 2
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
       for (int i = 0; i < COUNTERS; i++) begin
+        logic [16:0] sum;
+        sum = {1'b0, count[i]} + 17'(event_count[i]);
         if (clear && (address == 8'(8'h10 + i))) begin
-          count[i] <= 16'(event_pulse[i]);
-        end else if (event_pulse[i] && (count[i] != 16'hFFFF)) begin
-          count[i] <= count[i] + 16'd1;
+          count[i] <= 16'(event_count[i]);
+        end else if (event_pulse[i]) begin
+          count[i] <= sum[16] ? 16'hFFFF : sum[15:0];
         end
       end
     end

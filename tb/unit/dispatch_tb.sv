@@ -58,7 +58,7 @@ module dispatch_tb;
   logic [1:0][3:0][9:0] front_fill = '0;
   logic [1:0][3:0][9:0] back_fill = '0;
   logic [LANES-1:0] lane_busy;
-  logic            window_overflow;
+  logic [1:0]      window_overflow;
 
   logic            front_read;
   logic [1:0]      front_read_quarter;
@@ -628,9 +628,7 @@ module dispatch_tb;
       end
     end
 
-    if (window_overflow) begin
-      overflow_seen++;
-    end
+    overflow_seen += int'(window_overflow);
 
     if (frame_loaded) begin
       if (loaded_frame >= frames) begin
@@ -972,7 +970,7 @@ module dispatch_tb;
       fail($sformatf("%0d groups never loaded", expected.size()));
     end
     if (overflow_seen != expected_overflow) begin
-      fail($sformatf("%0d window overflow pulses, expected %0d", overflow_seen, expected_overflow));
+      fail($sformatf("%0d window overflow counts, expected %0d", overflow_seen, expected_overflow));
     end
     if (write_collisions == 0) begin
       fail("no bank write met a read");
@@ -982,7 +980,7 @@ module dispatch_tb;
     end
     $display("%0d group windows checked, %0d later groups started from the buffer", windows_checked, retained_starts);
 
-    $display("%0d groups loaded, %0d bank writes met a read, %0d overflow pulses", captured, write_collisions, overflow_seen);
+    $display("%0d groups loaded, %0d bank writes met a read, %0d overflow counts", captured, write_collisions, overflow_seen);
     report_set(SET_SINGLE_FAST, "single_fast_lanes");
     report_set(SET_SINGLE_LANES, "single_lanes_8");
     report_set(SET_SINGLE_BUDGET, "single_lanes_16");

@@ -68,7 +68,7 @@ module frame_control_tb;
   logic        front_unexpected;
   logic        back_unexpected;
   logic        front_freed;
-  logic        back_freed;
+  logic [1:0]  back_freed;
   logic [15:0] front_passed;
   logic [15:0] back_passed;
 
@@ -117,6 +117,17 @@ module frame_control_tb;
     return at_or_after(a, b) && (a != b);
   endfunction
 
+  // Across the sides a difference of exactly 32768 makes the back number the later one
+  function automatic bit back_at_or_after(input logic [15:0] back, input logic [15:0] front);
+    logic [15:0] difference;
+    difference = back - front;
+    return !difference[15] || (difference == 16'h8000);
+  endfunction
+
+  function automatic bit back_after(input logic [15:0] back, input logic [15:0] front);
+    return back_at_or_after(back, front) && (back != front);
+  endfunction
+
   task automatic model_reset();
     model_front.delete();
     model_back.delete();
@@ -148,7 +159,7 @@ module frame_control_tb;
             partner = b;
           end
         end
-        if (front.released || ((partner < 0) && model_back_passed_valid && at_or_after(model_back_passed, front.number))) begin
+        if (front.released || ((partner < 0) && model_back_passed_valid && back_at_or_after(model_back_passed, front.number))) begin
           model_trailers.push_back('{number: front.number, unmatched: 1'b1});
           model_count[FRONT_FREED]++;
           void'(model_front.pop_front());
@@ -184,6 +195,15 @@ module frame_control_tb;
     model_front_started = 1'b1;
     model_front_expected = number + 16'd1;
     if (accept) begin
+      // a numbering that goes back frees the back frames beyond it
+      if (model_front_passed_valid && !after(number, model_front_passed)) begin
+        for (int b = model_back.size() - 1; b >= 0; b--) begin
+          if (back_after(model_back[b], number)) begin
+            model_back.delete(b);
+            model_count[BACK_FREED]++;
+          end
+        end
+      end
       model_front_passed = number;
       model_front_passed_valid = 1'b1;
       foreach (model_front[f]) begin
@@ -193,6 +213,11 @@ module frame_control_tb;
       end
     end else begin
       model_count[FRONT_UNEXPECTED]++;
+      foreach (model_front[f]) begin
+        if (!at_or_after(number, model_front[f].number)) begin
+          model_front[f].released = 1'b1;
+        end
+      end
     end
     model_front.push_back('{number: number, released: !accept});
     model_settle();
@@ -204,6 +229,13 @@ module frame_control_tb;
     model_back_started = 1'b1;
     model_back_expected = number + 16'd1;
     if (accept) begin
+      if (model_back_passed_valid && !after(number, model_back_passed)) begin
+        foreach (model_front[f]) begin
+          if (after(model_front[f].number, number)) begin
+            model_front[f].released = 1'b1;
+          end
+        end
+      end
       model_back_passed = number;
       model_back_passed_valid = 1'b1;
       for (int b = model_back.size() - 1; b >= 0; b--) begin

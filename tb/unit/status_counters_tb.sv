@@ -10,6 +10,7 @@ module status_counters_tb;
   logic                clk = 1'b0;
   logic                rst_n = 1'b0;
   logic [COUNTERS-1:0] events = '0;
+  logic [COUNTERS-1:0] doubles = '0;
   logic [7:0]          address = 8'h00;
   logic                clear = 1'b0;
   logic [15:0]         data;
@@ -32,8 +33,8 @@ module status_counters_tb;
     .front_unexpected(events[4]),
     .back_unexpected(events[5]),
     .front_freed(events[6]),
-    .back_freed(events[7]),
-    .window_overflow(events[8]),
+    .back_freed({doubles[7], events[7] & !doubles[7]}),
+    .window_overflow({doubles[8], events[8] & !doubles[8]}),
     .back_drop_config(events[9]),
     .front_passed(16'hBEEF),
     .back_passed(16'h0123),
@@ -46,19 +47,27 @@ module status_counters_tb;
 
   // One core cycle of events and a clear at one address. Inputs change 1 ns
   // after the rising edge, since the counters run on a gated clock.
-  task automatic cycle(input logic [COUNTERS-1:0] pulse, input bit clearing, input logic [7:0] at);
+  // Counters 0x17 and 0x18 take two events in a cycle where double is set.
+  task automatic cycle(input logic [COUNTERS-1:0] pulse, input bit clearing, input logic [7:0] at,
+                       input logic [COUNTERS-1:0] double = '0);
+    int amount;
     events = pulse;
+    doubles = double & pulse & COUNTERS'(10'b01_1000_0000);
     clear = clearing;
     address = at;
     @(posedge clk);
     #1;
     events = '0;
+    doubles = '0;
     clear = 1'b0;
     for (int i = 0; i < COUNTERS; i++) begin
+      amount = pulse[i] ? ((double[i] && (i == 7 || i == 8)) ? 2 : 1) : 0;
       if (clearing && at == 8'(8'h10 + i)) begin
-        expected[i] = pulse[i] ? 1 : 0;
-      end else if (pulse[i] && expected[i] < 32'hFFFF) begin
-        expected[i]++;
+        expected[i] = amount;
+      end else if (expected[i] + amount > 32'hFFFF) begin
+        expected[i] = 32'hFFFF;
+      end else begin
+        expected[i] += amount;
       end
     end
   endtask
@@ -135,6 +144,16 @@ module status_counters_tb;
     end
     check_counters("counting after the clears");
 
+    // Two events a cycle on 0x17 and 0x18, with a clear that meets them
+    for (int i = 7; i <= 8; i++) begin
+      repeat (3) cycle(COUNTERS'(1) << i, 1'b0, 8'h00, '1);
+      check_counters($sformatf("two events a cycle on %h", 8'(8'h10 + i)));
+      cycle(COUNTERS'(1) << i, 1'b1, 8'(8'h10 + i), '1);
+      meets++;
+      counter_meets[i]++;
+      check_counters($sformatf("clear of %h meeting two events", 8'(8'h10 + i)));
+    end
+
     // Writes to 0x1A, 0x1F and 0x0F clear no counter
     cycle('1, 1'b1, 8'h1A);
     cycle('1, 1'b1, 8'h1F);
@@ -152,6 +171,9 @@ module status_counters_tb;
     for (int i = 1; i < COUNTERS; i++) begin
       meet(i, '0, "at 0xFFFF");
     end
+    repeat (SATURATION_CYCLES / 2) cycle('1, 1'b0, 8'h00, '1);
+    cycle(10'b01_1000_0000, 1'b0, 8'h00, '1);
+    check_counters("two events a cycle beyond 0xFFFF");
 
     reset_counters();
     check_counters("after a second reset");
@@ -181,8 +203,8 @@ endmodule
 //
 // run_status_counters_tb.sh also builds tb/ossining_tb.sv with this file and
 // MEET_PROBE defined. The probe is bound into the chip's status_regs, counts
-// the clears that meet their counter's event and checks that the counter
-// reads 1 in the next cycle.
+// the clears that meet their counter's events and checks that the counter
+// then reads the number of events of that cycle.
 `ifdef MEET_PROBE
 module ossining_tb_meet_probe (
   input logic            clk,
@@ -190,18 +212,20 @@ module ossining_tb_meet_probe (
   input logic            clear,
   input logic [7:0]      address,
   input logic [9:0]      event_pulse,
+  input logic [9:0][1:0] event_count,
   input logic [9:0][15:0] count
 );
 
   logic [9:0] met = '0;
+  logic [9:0][1:0] met_count = '0;
 
   initial ossining_tb_meets::probe_bound = 1'b1;
 
   always @(posedge clk) begin
     for (int i = 0; i < 10; i++) begin
-      if (met[i] && rst_n && count[i] !== 16'd1) begin
+      if (met[i] && rst_n && count[i] !== 16'(met_count[i])) begin
         ossining_tb_meets::errors++;
-        $display("%t ERROR counter %h reads %h after a clear that met its event", $realtime, 8'(8'h10 + i), count[i]);
+        $display("%t ERROR counter %h reads %h after a clear that met %0d events", $realtime, 8'(8'h10 + i), count[i], met_count[i]);
       end
     end
     met = '0;
@@ -209,6 +233,7 @@ module ossining_tb_meet_probe (
       for (int i = 0; i < 10; i++) begin
         if (address == 8'(8'h10 + i) && event_pulse[i] === 1'b1) begin
           met[i] = 1'b1;
+          met_count[i] = event_count[i];
           ossining_tb_meets::meets[i]++;
         end
       end
@@ -223,6 +248,7 @@ bind status_regs ossining_tb_meet_probe meet_probe (
   .clear(clear),
   .address(address),
   .event_pulse(event_pulse),
+  .event_count(event_count),
   .count(count)
 );
 `endif
