@@ -217,47 +217,46 @@ directly.
    * - 0
      - ``fe_data[0]``
      - ``sp_data[0]``
-     - 1,255
-     - 109
+     - 1,305
+     - 33
    * - 1
      - ``fe_data[1]``
      - ``sp_data[1]``
-     - 1,254
-     - 13
+     - 1,305
+     - 19
    * - 2
      - ``fe_data[2]``
      - ``sp_data[2]``
-     - 1,254
-     - 20
+     - 1,305
+     - 79
    * - 3
      - ``fe_data[3]``
      - ``sp_data[3]``
-     - 1,254
-     - 8
+     - 1,304
+     - 66
    * - 4
      - ``be_data[0]``
      - ``sp_data[4]``
-     - 1,254
-     - 16
+     - 1,304
+     - 48
    * - 5
      - ``be_data[1]``
      - ``sp_data[5]``
-     - 1,254
-     - 11
+     - 1,304
+     - 38
    * - 6
      - ``be_data[2]``
      - ``sp_data[6]``
-     - 1,254
-     - 58
+     - 1,304
+     - 25
    * - 7
      - ``be_data[3]``
      - ``sp_data[7]``
-     - 1,254
-     - 112
+     - 1,304
+     - 39
 
-The figures come from the chain file of the final database built by the
-scan ECO of the routed chip (run record "Routing, GDS and the first
-sign-off"). Positions count from the scan input, 0 first, and the lockup
+The figures come from the chain file of revision 3's final database, which
+the scan ECO of the routed chip writes (``runs/scan_chains.txt``). Positions count from the scan input, 0 first, and the lockup
 latch takes a position but no shift. A rebuilt database gives new chains,
 so the tester takes them from the hand-off files ``scan_chains.txt`` (every
 position) and ``scan_chains.csv`` (the table above), never from this page.
@@ -272,9 +271,9 @@ Shift
 #. Change the scan inputs between 0 and 16 ns after each rising clock edge
    at the pads, and strobe the scan outputs from 24 ns after the rising
    edge until the next one.
-#. Shift as many times as the longest chain has flops (1,255 in the table
-   above). A chain of 1,254 flops takes one padding bit ahead of its
-   pattern, and its captured contents leave in the first 1,254 shifts.
+#. Shift as many times as the longest chain has flops (1,305 in the table
+   above). A chain of 1,304 flops takes one padding bit ahead of its
+   pattern, and its captured contents leave in the first 1,304 shifts.
 
 Scan enable also opens every clock gate, the three lane gates and the 15
 register group gates, so the flops behind them shift with the rest. The
