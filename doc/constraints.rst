@@ -65,7 +65,11 @@ The three clocks come from separate pads with no phase relation, so every
 path between them is a crossing with a bound (see Exceptions). In shift the
 tester drives ``clk_core`` and ``clk_io`` from one 25 MHz edge, so the paths
 between those two are timed as ordinary synchronous paths there, hold
-included. Only the ``tck`` crossings keep their bound in shift.
+included. Only the ``tck`` crossings keep their bound in shift. This also
+covers the functional inputs of the scan flops, the synchronizers' first
+stages among them, because the Liberty of the sg13g2 scan flops puts no
+condition on ``SCE`` in their ``D`` checks. They are timed in shift whatever
+the scan enable does, so freeing it there needs no new exception.
 
 .. list-table:: Case analysis
    :header-rows: 1
@@ -82,7 +86,7 @@ included. Only the ``tck`` crossings keep their bound in shift.
      - 0 (``clk_io``)
    * - shift
      - 1
-     - 1
+     - free
      - 1
      - 0 (``clk_io``)
    * - capture
@@ -154,6 +158,13 @@ In shift every data pin has 16 ns (40% of 40 ns) on ``clk_io`` both ways,
 with a minimum of 0, and the JTAG pins keep their 40 ns on ``tck``. Every
 input is driven by an ``sg13g2_buf_4``.
 
+``sp_throttle`` is one of those pins. In test mode it is the scan enable,
+which drives the ``SCE`` pin of every scan flop and the test enable of every
+clock gate, and shift leaves it free so that this tree is timed against the
+same 16 ns window. The other modes hold the enable constant (``test_mode``
+low in func and bist, ``sp_throttle`` low in capture), so shift is the only
+mode that times it.
+
 The budgets leave the following inside the chip at the slow corner, after
 the setup uncertainty:
 
@@ -171,6 +182,16 @@ the setup uncertainty:
   tree, clock to output and the tri-state pad into 5 pF.
 * Scan shift: 40 - 16 - 1.2 = 22.8 ns between a scan pad and its chain's
   first or last flop.
+* Scan enable: the same 22.8 ns from the ``sp_throttle`` pad through the
+  enable tree to the farthest ``SCE`` pin. With a minimum of 0 a change may
+  come at the clock edge at the pads, so the enable must reach each flop
+  after that flop's own clock edge. The enable tree is about as deep as the
+  clock trees, and the flops beside the south pad are reached first, so the
+  shift hold repair puts a delay cell right behind the pad. The delays count
+  from the pad edge like those of every other port, because sign-off holds
+  every port to pin timing. A delay from the mean clock arrival would let
+  the tester change the enable only after the clocks had reached the flops,
+  which is a minimum above 0 at the pad.
 
 The board loads exceed the output pads' Liberty capacitance limits (2.1 to
 2.6 pF at slow) but stay inside their delay tables, which end at 10 pF for
@@ -385,10 +406,11 @@ the clock tree. Two kinds of paths need more than that mode gives.
   by removing the case analysis on ``test_mode`` exposed the reset bypass
   and the pad-driven scan enable to the functional port budgets and showed
   a setup miss of 387 ns, so the modes are kept apart.
-* Test nets. The scan enable and the other nets that ``test_mode`` drives
-  are constant under case analysis in every mode, so no repair buffers
-  them, and the scan enable reached 10,037 pins on one net. The clock-tree
-  stage ends by running ``repair_design`` with ``test_mode`` free.
+* Test nets. The nets that ``test_mode`` drives are constant under case
+  analysis in every mode, and the scan enable is timed only in shift, where
+  the flow repairs hold alone. So no repair buffers them for slew and load,
+  and the scan enable reached 10,037 pins on one net. The clock-tree stage
+  ends by running ``repair_design`` with ``test_mode`` free.
 
 The global-route stage fails unless the route has no overflow and setup at
 slow is -0.1 ns or better in all four modes on global-route parasitics

@@ -268,12 +268,32 @@ Shift
 #. Set ``sp_throttle`` high, which is scan enable in test mode.
 #. Drive ``clk_core`` and ``clk_io`` from one 25 MHz clock (40 ns). ``tck``
    is not needed, since the TAP is off the chains.
-#. Change the scan inputs between 0 and 16 ns after each rising clock edge
-   at the pads, and strobe the scan outputs from 24 ns after the rising
-   edge until the next one.
+#. Change the scan inputs and strobe the scan outputs in the windows of the
+   table below.
 #. Shift as many times as the longest chain has flops (1,305 in the table
    above). A chain of 1,304 flops takes one padding bit ahead of its
    pattern, and its captured contents leave in the first 1,304 shifts.
+
+.. list-table:: Tester timing in shift, from each rising clock edge at the pads
+   :header-rows: 1
+
+   * - pins
+     - window
+     - settle time before the next rising edge
+   * - scan inputs
+     - change from 0 to 16 ns
+     - 24 ns
+   * - ``sp_throttle`` (scan enable)
+     - change from 0 to 16 ns
+     - 24 ns, before a shift edge and before a capture pulse alike
+   * - scan outputs
+     - strobe from 24 ns until the next edge
+     -
+
+The window of ``sp_throttle`` starts at the edge itself, because the enable
+reaches the flops beside the south pads about as soon as their clocks do.
+The shift-mode constraints time the enable tree to every scan flop and
+clock gate against these windows.
 
 Scan enable also opens every clock gate, the three lane gates and the 15
 register group gates, so the flops behind them shift with the rest. The
@@ -283,18 +303,22 @@ other inputs are ignored.
 Capture
 -------
 
-For capture, ``sp_throttle`` goes low with ``test_mode`` still high, and
-the tester pulses each clock at its functional period (8.316 ns for
-``clk_core``, 24.95 ns for ``clk_io``). Paths between the two clocks are
-timed only as crossings in this mode, so a pattern must not capture a value
-launched on the other clock in the same capture: pulse one clock per
-capture, or mask the flops that receive data across clocks. ``sp_data[7:0]``
-show the last flop of each chain in capture as well, and settle within one
-``clk_io`` period. ``rst_n`` may be pulsed between shifts to reset every
-flop at once. With scan enable low each clock gate follows its functional
-enable, which the shifted state sets, so a capture edge reaches a gated flop
-only when its gate's enable is true in the pattern. While ``rst_n`` is low
-the register group gates are open.
+For capture, ``sp_throttle`` goes low with ``test_mode`` still high, and the
+tester pulses each clock at its functional period (8.316 ns for
+``clk_core``, 24.95 ns for ``clk_io``). The enable falls within 16 ns of the
+last shift edge, and the first capture pulse of either clock comes at least
+24 ns after that fall. After the last capture pulse the enable rises in the
+same way, within 16 ns of that pulse and at least 24 ns ahead of the first
+shift edge. Paths between the two clocks are timed only as crossings in this
+mode, so a pattern must not capture a value launched on the other clock in
+the same capture: pulse one clock per capture, or mask the flops that
+receive data across clocks. ``sp_data[7:0]`` show the last flop of each
+chain in capture as well, and settle within one ``clk_io`` period. ``rst_n``
+may be pulsed between shifts to reset every flop at once. With scan enable
+low each clock gate follows its functional enable, which the shifted state
+sets, so a capture edge reaches a gated flop only when its gate's enable is
+true in the pattern. While ``rst_n`` is low the register group gates are
+open.
 
 No ATPG pattern set is part of this release. The netlist, the constraints of
 the ``shift`` and ``capture`` modes and the chain order are what an ATPG tool

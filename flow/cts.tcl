@@ -1005,9 +1005,10 @@ repair_timing -setup -repair_tns 50 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 7
 
 # Test nets
-# Case analysis holds the scan enable and the test-mode nets constant in every
-# sign-off mode, so no timing repair buffers them. They are repaired here
-# with test mode free, ahead of routing.
+# Case analysis holds test mode constant in every sign-off mode, and with it
+# the scan enable outside shift, so no timing repair buffers their nets in
+# the functional mode. They are repaired here with test mode free, ahead of
+# routing.
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design

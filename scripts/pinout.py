@@ -244,8 +244,9 @@ for mode in ("func", "shift", "capture", "bist"):
 
 
 # Scan enable: of the input pads whose logic reaches the scan enable pin
-# (SCE) of every scan flop, the one that shift holds high and capture low.
-# Test mode reaches them too, but is held high in both.
+# (SCE) of every scan flop, the one that capture holds low and shift leaves
+# free, so that its tree is timed there. Test mode reaches them too, but is
+# held high in both.
 def scan_flops_reached(pad_inst):
     reached = set()
     pad_output = pad_inst.findITerm("p2c")
@@ -286,7 +287,7 @@ for pad in pads:
     if pad["direction"] != "input" or len(scan_flops_reached(pad["instance"])) != scan_flops:
         continue
     signal = pad["signal"]
-    if shift_cases.get(signal) == 1 and capture_cases.get(signal) == 0:
+    if capture_cases.get(signal) == 0 and signal not in shift_cases:
         scan_enable_pads.append(pad["pad"])
 if scan_flops == 0 or len(scan_enable_pads) != 1:
     errors.append(f"scan enable found on {len(scan_enable_pads)} pads ({' '.join(scan_enable_pads)}), expected 1")
@@ -317,7 +318,9 @@ def use_in(mode, pad):
     if pad["direction"] in ("power", "ground"):
         return function
     if pad["pad"] in scan_enable_pads and test:
-        return f"scan enable, held {'high' if cases.get(signal) else 'low'}"
+        if signal not in cases:
+            return "scan enable, high while shifting"
+        return f"scan enable, held {'high' if cases[signal] else 'low'}"
     if signal in cases:
         return f"{function}, held {'high' if cases[signal] else 'low'}"
     if signal in clocks:
