@@ -667,3 +667,72 @@ through at limits, errors, mode changes and budgets. Revision 3 (release
        forces the front-side ones.
      - As R1.3-3; the unit testbench fails when any counter gets no
        forced meet. Closed.
+
+Defects of release 1.4
+======================
+
+Release 1.4 (revision 3) was worked through at legal inputs that its tests
+did not reach. Each finding below is a legal input by the interface
+specification: rated clocks, the 8-beat throttle rule kept and clusters in
+non-decreasing strip order. Revision 4 (release 1.5) takes up every one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - R1.4-1
+     - high
+     - A held front frame (1001, with the back side's ``passed`` at 3)
+       followed by three discarded front frames (50, 60, 70) fills the
+       four-entry front queue, so the front writer never takes marker 71,
+       which would free frame 1001, and handles no front word until
+       ``rst_n``.
+     - An unexpected front marker before a held front frame's number
+       frees it at once (design specification, Pairing frames), whatever
+       the length of the run of discarded frames.
+     - Top-level runs with three and five discarded frames. A held frame
+       followed by three discarded frames after its own number still
+       fills the queue until the back side passes it (``tb/pending``,
+       ``front_queue_four``).
+   * - R1.4-2
+     - high
+     - Front frames held when the back side's numbering restarts below
+       them stall the front port until the back counts up to them, and are
+       then matched with back frames of other events; the mirrored case
+       stalls the back writer.
+     - An accepted marker not after its own side's ``passed`` frees the
+       other side's held frames beyond it (design specification, Pairing
+       frames), in the reference model and the RTL.
+     - Top-level runs of both cases.
+   * - R1.4-3
+     - high
+     - Front and back numbers exactly 32768 apart: neither side's
+       ``passed`` is at or after any frame of the other, both writers stall
+       and no trailer leaves.
+     - Between the sides a difference of exactly 32768 makes the back
+       number the later one.
+     - Top-level run at two offsets.
+   * - R1.4-4
+     - medium
+     - ``window_overflow`` (0x18) wraps above 1023 counts pending and
+       reaches its counter up to some 10,000 core cycles after its frame,
+       so a read in frame k + 2 misses part of frame k's overflow (3303
+       for 4327, 6914 for 9100).
+     - The dispatcher counts the overflow as the window is scanned, up to
+       two a cycle, with no backlog.
+     - Top-level case ``overflow``; unit testbenches of the dispatcher
+       and the status counters.
+   * - R1.4-5
+     - medium
+     - Scan enable (``sp_throttle`` gated by ``test_mode``) is constant in
+       every mode, so no check times its tree to the ``SCE`` pins and the
+       clock gates, and the chip test document gives no settle time.
+     - Shift leaves ``sp_throttle`` free with the 16 ns window of the
+       other shift pins; the chip test document gives the 24 ns settle
+       time.
+     - Sign-off timing in shift (run record "Scan enable in shift").

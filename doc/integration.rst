@@ -195,13 +195,16 @@ TAP stays in Test-Logic-Reset, and ``tdi`` is tied to either level.
 Revisions
 =========
 
-Revision 2 is made in metal only on release 1.2's masks, and revision 3 is
-a new set of masks with revision 2's function. Nothing changes at the pins
-in either: pinout, pad cells, supplies, clocks, port budgets, test access
-and the number and length of the scan chains are release 1.2's, and so are
-the board and package. Revision 3's chains follow its own placement, so
-their flop order is in its own chain view. Integration can tell the dies
-apart only through their registers:
+Revision 2 is made in metal only on release 1.2's masks, revision 3 is a
+new set of masks with revision 2's function, and revision 4 is a new set of
+masks with the frame pairing and counter changes of the design
+specification (Revision 4). Nothing changes at the pins in any of them:
+pinout, pad cells, supplies, clocks, port budgets, test access and the
+number of scan chains are release 1.2's, and so are the board and package.
+Revisions 3 and 4 have chains of their own placement, so their length and
+flop order are in each one's chain view. The tester leaves scan enable
+24 ns to settle in revision 4 (chip test document, Scan). Integration can
+tell the dies apart only through their registers:
 
 .. list-table::
    :header-rows: 1
@@ -210,23 +213,31 @@ apart only through their registers:
      - release 1.2
      - revision 2
      - revision 3
+     - revision 4
    * - IDCODE (JTAG, IR ``0001``)
      - ``0x105B0001``
      - ``0x205B0001``
      - ``0x305B0001``
+     - ``0x405B0001``
    * - register 0x1F (``version``)
      - 0x0001
      - 0x0002
      - 0x0003
+     - 0x0004
    * - status counter after an event meets a clearing write in one cycle
      - 0
      - 1
      - 1
+     - the events of that cycle (1, or up to 2 on 0x17 and 0x18)
 
 Software that checks the IDCODE or the version register must accept every
-value of the dies in use. A status counter of revisions 2 and 3 loses no
+value of the dies in use. A status counter of revisions 2 to 4 loses no
 event to a clear, so a count taken after a clear can be one higher than
-on release 1.2 for the same traffic.
+on release 1.2 for the same traffic. On revision 4 ``window_overflow``
+counts every left-out back cluster by the time a read two frames later
+arrives, where revision 3 wraps above 1023 and trails its frame, and a
+front or back restart of the frame numbering, or numbers exactly 32768
+apart, no longer stall the ports.
 
 Hand-off views
 ==============

@@ -42,7 +42,7 @@ instruction takes effect on the falling edge of ``tck`` in Update-IR.
      - IDCODE, selected after reset
      - device identification
      - 32
-     - ``0x305B0001`` (revision 3), ``0x205B0001`` (revision 2), ``0x105B0001`` (release 1.2)
+     - ``0x405B0001`` (revision 4), ``0x305B0001`` (revision 3), ``0x205B0001`` (revision 2), ``0x105B0001`` (release 1.2)
    * - ``1000``
      - MBIST_CTRL
      - BIST start
@@ -62,7 +62,7 @@ instruction takes effect on the falling edge of ``tck`` in Update-IR.
 Capture-IR loads ``0001``, so the first four bits out of ``tdo`` in an
 instruction scan are 1, 0, 0, 0.
 
-.. list-table:: IDCODE ``0x305B0001`` of revision 3
+.. list-table:: IDCODE ``0x405B0001`` of revision 4
    :header-rows: 1
 
    * - bits
@@ -70,7 +70,7 @@ instruction scan are 1, 0, 0, 0.
      - value
    * - 31:28
      - version
-     - ``0x3`` (``0x2`` in revision 2, ``0x1`` in release 1.2)
+     - ``0x4`` (``0x3`` in revision 3, ``0x2`` in revision 2, ``0x1`` in release 1.2)
    * - 27:12
      - part number
      - ``0x05B0``
@@ -628,3 +628,43 @@ outstanding, every read returning three cycles after it is issued. Lane
 count, which the load marks unoccupied and nothing reads; the lane
 testbench, which loads slots in random order, catches it. Both stand in
 the open items.
+
+Revision 4
+==========
+
+Revision 4's tests are revision 3's with the changes below. No check of
+them is removed or loosened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - change in revision 4
+   * - ``tb/ossining_tb.sv``, run ``test=markers``
+     - frame pairing from rst_n with each step sent once the chip is
+       quiet: front frame 1001 held behind a run of two, three or five
+       discarded frames and then freed by an accepted marker; front frames
+       100 and 101 held while the back side restarts at 50, and the
+       mirrored case; front and back numbers exactly 32768 apart at three
+       offsets. Each part checks the trailers, the counters and that the
+       port goes on; on revision 3's RTL every part but the two-frame run
+       fails
+   * - ``tb/ossining_tb.sv``, run ``test=config``
+     - the new case ``overflow`` (back windows of 240 clusters against 19
+       and 40 front groups), with ``window_overflow`` read as the first
+       word of front frame k + 2 and once idle (4,327 and 9,100; revision
+       3's RTL gives 3,303 and 6,914)
+   * - ``tb/unit/status_counters_tb.sv``
+     - two events a cycle on 0x17 and 0x18, a clear that meets them, and
+       saturation by two; the bound probe expects the events of the
+       clear's cycle
+   * - ``tb/unit/frame_control_tb.sv``, ``tb/unit/dispatch_tb.sv``
+     - the new pairing rules in the bench's own model; overflow counted by
+       amount
+   * - ``tb/unit/tap_tb.sv``, ``tb/unit/writer_tb.sv``,
+       ``tests/gate/bist_tb.sv``
+     - expect IDCODE ``0x405B0001`` and version 0x0004
+
+The pairing parts run inside ``test=markers`` and the overflow checks inside
+``test=config``, since sign-off takes at most twelve bench runs. Both can be
+run alone with ``+test=pairing`` and ``+test=overflow``.

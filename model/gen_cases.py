@@ -766,6 +766,28 @@ def case_clearstall(rng):
         streams.front_read(address)
     return streams
 
+
+def case_overflow(rng):
+    """One region of 19 and then 40 groups whose window holds 240 back clusters that may pair,
+    so that thousands of back clusters are counted as window overflow in one frame."""
+    streams = Streams()
+    streams.front_write(OFFSET_LOW, 0x81)
+    streams.front_write(OFFSET_HIGH, 108)
+    streams.front_write(TIME_WINDOW, 1023)
+    backs = [(4 * (817 + index * 207 // 240), 100, 5) for index in range(240)]
+
+    # Each count is read as the first word of front frame k + 2, the first read that must see
+    # all of frame k's overflow. The first count is cleared after its read.
+    for first, groups in ((1, 19), (4, 40)):
+        fronts = [(4 * (944 + index // groups), 100, 5) for index in range(8 * groups)]
+        streams.frame(first, front_noise=fronts, back_noise=backs)
+        streams.frame(first + 1)
+        streams.front_read(WINDOW_OVERFLOW)
+        if first == 1:
+            streams.front_write(WINDOW_OVERFLOW, 0)
+        streams.frame(first + 2)
+    return streams
+
 CASES = {
     "smoke": (case_smoke, 101, "three small frames at reset settings"),
     "workload": (case_workload, 102, "24 one-cluster frames, then 4 full-group frames"),
@@ -793,6 +815,8 @@ CASES = {
                                        "drop in their cycle"),
     "clearstall": (case_clearstall, 121, "clears that meet overflow, back drops, back markers "
                                          "and freed front frames, timed by the core"),
+    "overflow": (case_overflow, 122, "window overflow of 4327 and 9100 back clusters in one "
+                                     "frame, read in frame k + 2"),
 }
 
 # The bench plays these cases with both ports in step, so word n of each stream reaches the

@@ -113,7 +113,7 @@ module ossining_tb;
 
   // Verdict
   task automatic finish_run();
-    if (ossining_tb_meets::errors > 0) fail($sformatf("%0d counters read other than 1 after a clear met their event", ossining_tb_meets::errors));
+    if (ossining_tb_meets::errors > 0) fail($sformatf("%0d counters read other than the events of their cycle after a clear met them", ossining_tb_meets::errors));
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -881,6 +881,214 @@ module ossining_tb;
     read_register(8'h16, fact("front_frames_unmatched"));
     read_register(8'h17, fact("back_frames_unmatched"));
     wait_done(100.0);
+
+    run_pairing();
+  endtask
+
+  // Frame pairing across discarded runs, restarts and half-range numbers
+  //
+  // Each part starts from rst_n and sends its steps once the chip has gone
+  // quiet, so that the result does not rest on port skew.
+  task automatic wait_quiet();
+    wait_sent(50.0);
+    repeat (200) @(posedge clk_core);
+  endtask
+
+  // A frame of a few clusters that no frame of the other side pairs with
+  task automatic send_frame(bit back, int number, int clusters);
+    for (int i = 0; i < clusters; i++) begin
+      logic [31:0] word;
+      word = cluster_word(4 * (40 + 300 * i) + back, 60 + 20 * i, 20 + 90 * i);
+      if (back) east.words.push_back(word);
+      else west.words.push_back(word);
+    end
+    if (back) east.words.push_back(marker_word(number));
+    else west.words.push_back(marker_word(number));
+  endtask
+
+  function automatic logic [31:0] unmatched_trailer(int number);
+    return trailer_word(number & 16'hFFFF, 0, 1'b1);
+  endfunction
+
+  // Front frame 1001 is held behind discarded frame 1000, and a run of
+  // discarded frames follows it before the accepted marker. The held frame
+  // must be freed however long the run is, and the accepted frame then
+  // waits for the back side, which reaches it through empty frames.
+  task automatic check_held_front(int discarded [$], int accepted);
+    $display("%t pairing: front frame 1001 held, then %0d discarded frames and frame %0d", $realtime,
+             discarded.size(), accepted);
+    make_synthetic(3, 3, 1);
+    reset_chip(50.0);
+    play_frames(0, 2);
+    wait_done(50.0);
+
+    // 1000 discarded, 1001 held
+    send_frame(1'b0, 1000, 3);
+    send_frame(1'b0, 1001, 3);
+    expect_trailer_only(unmatched_trailer(1000));
+    wait_done(50.0);
+    wait_quiet();
+
+    // discarded run, then the accepted frame
+    make_synthetic(1, 4, accepted);
+    expect_trailer_only(unmatched_trailer(1001));
+    foreach (discarded[i]) begin
+      send_frame(1'b0, discarded[i], 2);
+      expect_trailer_only(unmatched_trailer(discarded[i]));
+    end
+    play_front_body(0);
+    west.words.push_back(front_memory[front_marker_at[0]]);
+    wait_done(50.0);
+    wait_quiet();
+
+    // the front writer goes on
+    read_register(8'h14, 1 + discarded.size());
+    read_register(8'h16, 2 + discarded.size());
+    read_register(8'h1A, accepted);
+    read_register(8'h1B, 3);
+    wait_done(50.0);
+
+    // the back side reaches the accepted frame
+    for (int number = 4; number < accepted; number++) east.words.push_back(marker_word(number));
+    play_back_body(0);
+    east.words.push_back(back_memory[back_marker_at[0]]);
+    expect_case_frame(0);
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h17, accepted - 4);
+    read_register(8'h1B, accepted);
+    wait_done(50.0);
+  endtask
+
+  // Frames 100 and 101 of one side are held when both sides start again at
+  // 50, the other side first. Its accepted marker 51 is not after its own
+  // passed number, so it frees the held frames, and from there every frame
+  // of the new numbering up to 55 is freed unmatched by the other side's
+  // passed number.
+  task automatic check_restart(bit back_held);
+    string side;
+    side = back_held ? "back" : "front";
+    $display("%t pairing: %s frames 100 and 101 held, numbering restarts at 50", $realtime, side);
+    make_synthetic(3, 4, 97);
+    reset_chip(50.0);
+    play_frames(0, 2);
+    wait_done(50.0);
+
+    // 100 and 101 held
+    send_frame(back_held, 100, 3);
+    send_frame(back_held, 101, 3);
+    if (back_held) send_frame(1'b1, 50, 2);
+    wait_quiet();
+
+    // restart of the other side
+    if (!back_held) begin
+      send_frame(1'b1, 50, 2);
+      for (int number = 51; number <= 55; number++) send_frame(1'b1, number, 2);
+      expect_trailer_only(unmatched_trailer(100));
+      expect_trailer_only(unmatched_trailer(101));
+      wait_done(50.0);
+      wait_quiet();
+    end
+
+    for (int number = 50; number <= 55; number++) begin
+      send_frame(1'b0, number, 2);
+      expect_trailer_only(unmatched_trailer(number));
+    end
+    wait_done(50.0);
+    wait_quiet();
+
+    if (back_held) begin
+      for (int number = 51; number <= 55; number++) send_frame(1'b1, number, 2);
+      wait_quiet();
+    end
+
+    // counters and passed numbers
+
+    read_register(8'h14, 1);
+    read_register(8'h15, 1);
+    read_register(8'h16, back_held ? 6 : 8);
+    read_register(8'h17, back_held ? 8 : 6);
+    read_register(8'h1A, 55);
+    read_register(8'h1B, 55);
+    wait_done(50.0);
+
+    // the new numbering pairs again
+    make_synthetic(1, 4, 56);
+    play_frames(0, 0);
+    wait_done(50.0);
+  endtask
+
+  // Front frames n to n+3 against back frames 32768 later. The back side
+  // counts as the later one, so it has passed every front frame, while the
+  // front side has passed none of the back frames and the back writer
+  // stalls with two of them held.
+  task automatic check_half_apart(int first);
+    int back_first;
+    back_first = (first + 32768) & 16'hFFFF;
+    $display("%t pairing: front frames %h to %h, back frames %h to %h", $realtime, 16'(first), 16'(first + 3),
+             16'(back_first), 16'(back_first + 3));
+    reset_chip(50.0);
+
+    // first markers, accepted whatever their numbers
+    send_frame(1'b0, first, 3);
+    send_frame(1'b1, back_first, 3);
+    expect_trailer_only(unmatched_trailer(first));
+    wait_done(50.0);
+    wait_quiet();
+
+    // the back writer stops after the second back frame
+    for (int step = 1; step < 4; step++) begin
+      send_frame(1'b0, (first + step) & 16'hFFFF, 3);
+      send_frame(1'b1, (back_first + step) & 16'hFFFF, 3);
+      expect_trailer_only(unmatched_trailer(first + step));
+    end
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h16, 4);
+    read_register(8'h17, 0);
+    read_register(8'h1A, (first + 3) & 16'hFFFF);
+    read_register(8'h1B, (back_first + 1) & 16'hFFFF);
+    wait_done(50.0);
+  endtask
+
+  task automatic run_pairing();
+    check_held_front('{50, 60}, 61);
+    check_held_front('{50, 60, 70}, 71);
+    check_held_front('{50, 60, 70, 80, 90}, 91);
+    check_restart(1'b0);
+    check_restart(1'b1);
+    check_half_apart(16'h0123);
+    check_half_apart(16'h7FFE);
+    check_half_apart(16'hFFFE);
+  endtask
+
+  // Window overflow of thousands of back clusters in one frame. Each count
+  // is read once the chip is idle, and in the case as the first word of
+  // front frame k + 2, also with the back frames sent first.
+  task automatic run_overflow();
+    run_case("overflow", 400.0);
+
+    // each count once idle
+    for (int part = 0; part < 2; part++) begin
+      reset_chip(50.0);
+      play_frames(3 * part, 3 * part);
+      wait_done(300.0);
+      repeat (200) @(posedge clk_core);
+      read_register(8'h18, case_registers[part][15:0]);
+      wait_done(20.0);
+    end
+
+    // back frames first, then the front with its read in frame 6
+    reset_chip(50.0);
+    for (int index = 1; index < front_start(3); index++)
+      if (front_memory[index][31:30] == 2'b10) west.words.push_back(front_memory[index]);
+    for (int index = back_start(3); index <= back_marker_at[5]; index++) east.words.push_back(back_memory[index]);
+    wait_sent(50.0);
+    repeat (100) @(posedge clk_core);
+    for (int index = front_start(3); index <= front_marker_at[5]; index++) west.words.push_back(front_memory[index]);
+    for (int frame = 3; frame <= 5; frame++) expect_case_frame(frame);
+    expected_registers.push_back(case_registers[1]);
+    wait_done(300.0);
   endtask
 
   task automatic run_regions();
@@ -1072,6 +1280,7 @@ module ossining_tb;
     run_meet_case("clearstall", 200.0);
     run_skewed("gainskew", 1'b1);
     run_skewed("gainskew", 1'b0);
+    run_overflow();
   endtask
 
   task automatic run_groups();
@@ -1436,6 +1645,8 @@ module ossining_tb;
       "regions32": run_workload("regions32", "regions32_input_words_per_us");
       "uniform": run_case("uniform", 500.0);
       "markers": run_markers();
+      "pairing": run_pairing();
+      "overflow": run_overflow();
       "config": run_config();
       "groups": run_groups();
       "regions": run_regions();
