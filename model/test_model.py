@@ -444,7 +444,7 @@ def test_register_reads_masks_and_version():
                  read_word(model.LANE_ENABLE), read_word(0x1F), read_word(0x1C),
                  read_word(model.FRONT_PASSED)):
         assert chip.front_word(word)
-    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 3), (0x1C, 0),
+    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 4), (0x1C, 0),
                                (0x1A, 0)]
 
 
@@ -603,3 +603,66 @@ def test_committed_cases_match_the_model():
     result = subprocess.run([sys.executable, str(HERE / "gen_cases.py"), "--check"],
                             capture_output=True, text=True)
     assert result.returncode == 0, result.stdout + result.stderr
+
+
+def feed(chip, side, numbers):
+    handler = chip.front_word if side == "front" else chip.back_word
+    for number in numbers:
+        assert handler(marker_word(number))
+        chip.settle()
+
+
+def unmatched(chip):
+    return [(trailer["number"], trailer["unmatched"]) for trailer in trailers(chip)]
+
+
+def test_discarded_front_marker_before_a_held_frame_frees_it():
+    chip = model.Chip()
+    for number in (1, 2, 3):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
+    feed(chip, "front", [1000, 1001])
+    assert unmatched(chip)[3:] == [(1000, 1)]
+    feed(chip, "front", [50, 60, 70, 71])
+    assert unmatched(chip)[3:] == [(1000, 1), (1001, 1), (50, 1), (60, 1), (70, 1)]
+    assert [frame.number for frame in chip.front.closed] == [71]
+
+
+def test_discarded_front_marker_equal_to_a_held_frame_keeps_it():
+    chip = model.Chip()
+    feed(chip, "front", [6, 70, 6])
+    assert unmatched(chip) == []
+    feed(chip, "back", [6])
+    assert unmatched(chip) == [(6, 0), (70, 1), (6, 1)]
+
+
+def test_back_restart_frees_held_front_frames_beyond_it():
+    chip = model.Chip()
+    feed(chip, "front", [99])
+    feed(chip, "back", [99])
+    feed(chip, "front", [100, 101])
+    feed(chip, "back", [50])
+    assert len(unmatched(chip)) == 1
+    feed(chip, "back", [51])
+    assert unmatched(chip) == [(99, 0), (100, 1), (101, 1)]
+
+
+def test_front_restart_frees_held_back_frames_beyond_it():
+    chip = model.Chip()
+    feed(chip, "back", [99])
+    feed(chip, "front", [99])
+    feed(chip, "back", [100, 101])
+    feed(chip, "front", [50])
+    assert len(chip.back.closed) == 2
+    feed(chip, "front", [51])
+    assert len(chip.back.closed) == 0
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 2
+
+
+def test_numbers_half_the_range_apart_make_the_back_number_later():
+    for first in (0x0123, 0x8123):
+        chip = model.Chip()
+        feed(chip, "front", [first, first + 1])
+        feed(chip, "back", [(first + 32768) & 0xFFFF, (first + 32769) & 0xFFFF])
+        assert unmatched(chip) == [(first, 1), (first + 1, 1)]
+        assert len(chip.back.closed) == 2
