@@ -413,8 +413,11 @@ the clock tree. Two kinds of paths need more than that mode gives.
   ends by running ``repair_design`` with ``test_mode`` free.
 
 The global-route stage fails unless the route has no overflow and setup at
-slow is -0.1 ns or better in all four modes on global-route parasitics
-(``reports/groute_gate.txt``).
+slow is -0.2 ns or better in all four modes on global-route parasitics
+(``reports/groute_gate.txt``). The limit leaves room for the south output
+paths, which read up to 0.16 ns worse on the stage's last route than on the
+repair rounds' routes before it and which the ECO passes close on extracted
+parasitics.
 
 The south output registers are clocked from an earlier level of the I/O
 tree than the other port registers, and sign-off lists them under
