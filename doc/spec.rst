@@ -150,7 +150,9 @@ marker lost on the link makes the next marker unexpected, and its frame then
 holds the clusters of two frames, most of the second dropped as out of order.
 Matching it would produce false space points. A lost or corrupted marker
 therefore costs two frames on its side (the one lost and the one after), and
-the other side's frames of those numbers are freed unmatched.
+the other side's frames of those numbers are freed unmatched. A front marker
+corrupted to a number below that of a held front frame costs the held frame
+as well (section Pairing frames).
 
 Each side has two bank halves (slots). A frame opens in a free slot right
 after the previous marker. If no slot is free, the side's writer stalls until
