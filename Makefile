@@ -224,7 +224,17 @@ $(CHIP)/eco_final.hash: FORCE
 $(CHIP)/eco_final.odb: $(CHIP)/eco_clock.odb $(CHIP)/eco_final.hash
 	$(call eco_passes,$(ECO_FINAL_PASSES))
 
-eco: $(CHIP)/eco_final.odb
+# Electrical pass of the test nets in shift (flow/eco_test.tcl), the one
+# mode in which the scan enable is not a constant
+$(CHIP)/eco_test.hash: FORCE
+	$(call content_hash,flow/eco_test.tcl flow/eco_session.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS))
+
+$(CHIP)/eco_test.odb: $(CHIP)/eco_final.odb $(CHIP)/eco_test.hash
+	ECO_IN=eco_final ECO_OUT=eco_test ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
+	  $(ECO_OPENROAD) flow/eco_test.tcl 2>&1 | tee $(CHIP)/logs/eco_test.log
+	EXTRACT_STAGE=eco_test $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_test_extract.log
+
+eco: $(CHIP)/eco_test.odb
 
 # Scan ECO: no lockup latch after a synchronizer's first stage
 $(CHIP)/eco_scan.hash: FORCE
@@ -248,7 +258,7 @@ $(BONDPAD).gds $(BONDPAD).lef &: $(CHIP)/bondpad.hash
 $(CHIP)/finish.hash: FORCE
 	$(call content_hash,flow/finish.tcl flow/bondpads.tcl,)
 
-$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_final.odb $(CHIP)/finish.hash $(BONDPAD).lef
+$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_test.odb $(CHIP)/finish.hash $(BONDPAD).lef
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(CHIP)/logs/finish.log
 
 # GDS with the kit's layouts, seal ring and density fill

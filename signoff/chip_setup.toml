@@ -90,6 +90,13 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the pad reset bypasses the synchronizers and drives every domain directly, so the tester controls its release"
 
+# Shift, where the scan enable is free so that its tree is timed
+[[crossing]]
+scheme = "other"
+from = ["sp_throttle", "u_scan_lockup_*", "u_core.*"]
+modes = ["shift"]
+reason = "in shift the tester drives clk_core and clk_io from one 25 MHz edge and the shift constraints time every path between them as a synchronous path, the scan enable's tree from sp_throttle, the lockup latches and the chain ends at the south pads included; the scan enable changes only between shift and capture, at least 24 ns before the next clock edge (chip test document, Scan)"
+
 [[crossing]]
 scheme = "static"
 from = ["test_mode"]
