@@ -407,10 +407,20 @@ the clock tree. Two kinds of paths need more than that mode gives.
   and the pad-driven scan enable to the functional port budgets and showed
   a setup miss of 387 ns, so the modes are kept apart.
 * Test nets. The nets that ``test_mode`` drives are constant under case
-  analysis in every mode, and the scan enable is timed only in shift, where
-  the flow repairs hold alone. So no repair buffers them for slew and load,
-  and the scan enable reached 10,037 pins on one net. The clock-tree stage
-  ends by running ``repair_design`` with ``test_mode`` free.
+  analysis in every mode, and the scan enable is free only in shift. So the
+  functional repairs never buffer them for slew and load, and the scan
+  enable reached 10,037 pins on one net. The clock-tree stage ends by
+  running ``repair_design`` with ``test_mode`` free, and after the ECO
+  passes a stage of its own (``flow/eco_test.tcl``) repairs slew and
+  capacitance again with the shift constraints on the routed chip.
+
+Sign-off searches clock-domain crossings in each mode with its case
+analysis. In shift the free scan enable makes the scan flops' select live,
+so the chains, the enable's tree and the chain ends at the south pads show
+as paths between ``clk_io`` and ``clk_core``, which that check takes as
+unrelated clocks. Shift times them together, so a crossing entry of scheme
+other, for shift alone, lists them with that reason
+(``signoff/chip_setup.toml``).
 
 The global-route stage fails unless the route has no overflow and setup at
 slow is -0.2 ns or better in all four modes on global-route parasitics

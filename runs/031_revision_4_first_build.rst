@@ -104,3 +104,30 @@ detailed routing the south outputs no longer lead the worst paths.
 The power pass left setup at -0.421 ns, in the lanes, the point FIFO and
 the dispatcher, and the functional pass after it closed every path with
 +0.127 ns. The figures of revision 4's sign-off are in its record run.
+
+Sign-off of the first build
+===========================
+
+The first ``make signoff SIGNOFF_FLAGS=--record`` on that build (a clean
+checkout of commit b6813b7, taking every stage from the build folder) passed
+every own check, but sign-off failed two checks that the free scan enable
+had brought in:
+
+* electrical: ``capacitance/shift/slow_1p08V_125C``, two ``buf_1`` of the
+  scan enable's buffer tree (``fanout37224`` at 331.8 fF and
+  ``fanout37814`` at 301.6 fF, limit 300 fF). The clock-tree stage builds
+  that tree with ``test_mode`` free, and every later pass ran in a mode
+  where the tree is constant, so its routed loads were never repaired.
+* crossings: in shift, 10,112 paths between ``clk_io`` and ``clk_core``
+  with no entry (``sp_throttle`` to every ``SCE`` pin, chain ends to
+  ``sp_data``), and the Gray pointer and BIST handshake synchronizers with
+  the scan flops' live select ahead of their first stages.
+
+The new stage ``eco_test`` repairs slew and capacitance with the shift
+constraints after the final paths pass: 51 slew, 19 capacitance and one
+fanout violation within its 20% margins, one cell resized and 6 buffers
+inserted on 70 nets, 12 nets routed again, shift slack unchanged (+0.570
+ns setup, 0.051 ns hold). A crossing entry of scheme other for shift alone
+lists those paths with their reason, since shift times the two clocks from
+one edge; sign-off's crossings check then passed 22 of 22 items on the
+first build's netlist (``--only crossings``).
