@@ -695,9 +695,11 @@ non-decreasing strip order. Revision 4 (release 1.5) takes up every one.
      - An unexpected front marker before a held front frame's number
        frees it at once (design specification, Pairing frames), whatever
        the length of the run of discarded frames.
-     - Top-level runs with three and five discarded frames. A held frame
-       followed by three discarded frames after its own number still
-       fills the queue until the back side passes it (``tb/pending``,
+     - Top-level runs with two, three and five discarded frames
+       (``test=markers``), which fail on revision 3's RTL; sign-off bench
+       17 of 17 on revision 4. Closed, except that a held frame followed by
+       three discarded frames above its own number still fills the queue
+       until the back side passes it (``tb/pending``,
        ``front_queue_four``).
    * - R1.4-2
      - high
@@ -708,7 +710,8 @@ non-decreasing strip order. Revision 4 (release 1.5) takes up every one.
      - An accepted marker not after its own side's ``passed`` frees the
        other side's held frames beyond it (design specification, Pairing
        frames), in the reference model and the RTL.
-     - Top-level runs of both cases.
+     - Top-level runs of both cases (``test=markers``), which fail on
+       revision 3's RTL, and model tests of both rules. Closed.
    * - R1.4-3
      - high
      - Front and back numbers exactly 32768 apart: neither side's
@@ -716,7 +719,8 @@ non-decreasing strip order. Revision 4 (release 1.5) takes up every one.
        and no trailer leaves.
      - Between the sides a difference of exactly 32768 makes the back
        number the later one.
-     - Top-level run at two offsets.
+     - Top-level runs at three offsets (``test=markers``), which fail on
+       revision 3's RTL. Closed.
    * - R1.4-4
      - medium
      - ``window_overflow`` (0x18) wraps above 1023 counts pending and
@@ -725,8 +729,9 @@ non-decreasing strip order. Revision 4 (release 1.5) takes up every one.
        for 4327, 6914 for 9100).
      - The dispatcher counts the overflow as the window is scanned, up to
        two a cycle, with no backlog.
-     - Top-level case ``overflow``; unit testbenches of the dispatcher
-       and the status counters.
+     - Top-level case ``overflow`` (``test=config``: 4,327 and 9,100,
+       where revision 3's RTL gives 3,303 and 6,914); unit testbenches of
+       the dispatcher and the status counters. Closed.
    * - R1.4-5
      - medium
      - Scan enable (``sp_throttle`` gated by ``test_mode``) is constant in
@@ -735,4 +740,7 @@ non-decreasing strip order. Revision 4 (release 1.5) takes up every one.
      - Shift leaves ``sp_throttle`` free with the 16 ns window of the
        other shift pins; the chip test document gives the 24 ns settle
        time.
-     - Sign-off timing in shift (run record "Scan enable in shift").
+     - Sign-off's slack, constrained and electrical checks in shift on
+       revision 4 (release notes 1.5), with the test nets' electrical
+       stage and a shift-only crossing entry (run records "Scan enable in
+       shift" and "First build of revision 4"). Closed.
