@@ -11,8 +11,9 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-Release 1.4 hands over revision 3, a new set of masks with revision 2's
-function and the same pins as releases 1.2 and 1.3 (section Revisions).
+Release 1.5 hands over revision 4, a new set of masks with the frame
+pairing and counter changes of the design specification (Revision 4) and
+the same pins as releases 1.2 to 1.4 (section Revisions).
 What an integrator should know of the state of
 the views is listed at the end.
 
@@ -254,20 +255,22 @@ the chip, whose state is in the sign-off report.
 State at hand-off
 =================
 
-The views come from revision 3's final database of the record run of
-``make signoff`` (commit a835abd), which ended SIGNOFF PASS and which the
+The views come from revision 4's final database of the record run of
+``make signoff`` (commit cf22f6b), which ended SIGNOFF PASS and which the
 release run judged again. The README gives the verdicts and ``tb/pending``
 the current list.
 
 * Timing. Setup is met at every endpoint in every mode at the slow corner
-  (1.08 V, 125 C), the worst at +0.158 ns inside the group dispatcher
-  (frame front slot to the next front word), and hold is met in every mode
-  and corner (worst 0.051 ns). The worst path does not touch a port
-  budget. Power on the workload is 62.99 mW at typical.
+  (1.08 V, 125 C). The worst is the recovery of the pad reset into a back
+  port register in capture (+0.011 ns), where test mode lets ``rst_n``
+  drive the reset tree directly; on register paths the worst is +0.128 ns
+  inside lane 1. Hold is met in every mode and corner, the worst at
+  0.009 ns on the scan enable into an ``SCE`` pin in shift at fast. Power
+  on the workload is 62.90 mW at typical.
 * Layout. The kit's main and density DRC rules and LVS pass. The kit's
-  extra DRC rules, which sign-off leaves out at this size, run on nine
-  overlapping clips of the GDS (``make drc-extra-clips``) and mark
-  nothing. The bond pads are a cell of our own with exit metal (section
+  extra DRC rules, which sign-off leaves out at this size, were not run on
+  revision 4's GDS; on revision 3's GDS they marked nothing in nine
+  overlapping clips (``make drc-extra-clips``). The bond pads are a cell of our own with exit metal (section
   "Bonding"), which keeps the recommended distance of the opening from the
   I/O cell's Activ and no TopVia2 under the opening, both of which the
   kit's pad cell missed.

@@ -319,6 +319,25 @@ cell area with utilization counting cells and macros over the core.
      - 0
      - 1,498,094, 57.6% (same sha256 as the first build)
      - ``reports/signoff_record_run_a835abd.txt``
+   * - revision 4 first build (cf22f6b), stage by stage
+     - global route
+     - -0.182
+     - -0.7
+     - 0.103 / 0.021
+     - 0 (gate at -0.2 ns)
+     - not run
+     - 1,498,615, 57.6%
+     - ``031_revision_4_first_build.rst``
+   * - revision 4 record run (cf22f6b), every stage from the first build's
+       folder
+     - final database, sign-off
+     - +0.0113
+     - 0.0
+     - 0.1674 / 0.0089
+     - 0
+     - 0
+     - 1,497,530, 57.6%
+     - ``reports/signoff_record_run_cf22f6b.txt``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -340,12 +359,13 @@ The picture ``place.png`` shows the placed chip from that run (``make
 picture``): active area of the cells in green, the SRAMs with their Metal5
 straps, and the TopMetal grid and pad ring in orange.
 
-``final.png`` shows revision 3's routed chip from its first build (Metal2
-to Metal5, the TopMetal grid and the bond pads with exit metal, ``make
-runs/final.png``); the record run's final database has the same sha256.
+``final.png`` shows revision 4's routed chip, the final database that its
+record run judged (Metal2 to Metal5, the TopMetal grid and the bond pads
+with exit metal, ``make runs/final.png``).
 
-``scan_chains.txt`` is revision 3's hand-off file of the scan chains as
-routed (copied from the record run's ``build/chip/final_scan_chains.txt``),
+``scan_chains.txt`` is revision 4's hand-off file of the scan chains as
+routed (copied from ``build/chip/final_scan_chains.txt`` of the database
+that its record run judged),
 written by ``make eco-scan`` (``flow/eco_scan.tcl``) from the stitcher's
 order in ``flow/scan.tcl``: a header line for each chain, then one line per
 element with chain, position from 0, instance and clock side. ``reports/``
@@ -388,6 +408,16 @@ checkout of commit a835abd, resumed once after a full disk stopped its
 finish stage; release notes 1.4, Record run), and
 ``reports/drc_extra_clips_rev3.txt`` the markers of ``make
 drc-extra-clips`` on revision 3's GDS: none in any of the nine clips.
+
+``030_scan_enable_in_shift.rst`` records the probe of the scan enable left
+free in shift on revision 3's clock tree database, and
+``031_revision_4_first_build.rst`` revision 4's first build from RTL to
+GDS, stage by stage, with the global-route gate's stop, the first
+sign-off's electrical and crossings failures in shift and their mends.
+``reports/signoff_record_run_cf22f6b.txt`` holds the verdict lines of
+revision 4's record run, ``reports/signoff_release_run_f540bac.txt`` those
+of its release run, and ``reports/handoff_manifest_rev4.txt`` the hand-off
+manifest.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
