@@ -215,10 +215,18 @@ Release run
    * - ``make signoff`` (record run)
      - every own check passes; SIGNOFF PASS with 29 checks, record written
    * - release run
-     - started 18:06 UTC on a clean checkout of f540bac; its verdict is
-       added when it ends
+     - SIGNOFF PASS: 30 checks passed, lock and record included (32 min
+       28 s, 18:06 to 18:39 UTC, with ``--out build/signoff/release``);
+       mutants 28 of 30 and 18 of 20 (control survivors 102,
+       ``!frame_start`` held at 1 in the dispatcher's queue write, and 109,
+       lane 2's ``front_write[0]`` held at 1; bar 14); coverage 98.5% of
+       lines and 95.6% of branches
+       (``runs/reports/signoff_release_run_f540bac.txt``)
    * - ``make handoff``
-     - 17 views and ``MANIFEST`` in 4 min (``runs/reports/handoff_manifest_rev4.txt``);
+     - 17 views in 4 min on the record run's report, then ``make handoff
+       SIGNOFF_REPORT=build/signoff/release/report.json``, which wrote the
+       ``MANIFEST`` on the release run's report (tree clean, sign-off PASS,
+       release run; ``runs/reports/handoff_manifest_rev4.txt``);
        ``doc/pinout.rst`` as written from revision 4's database
    * - the kit's extra DRC rules, which the release run leaves out at this
        size
