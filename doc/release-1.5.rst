@@ -235,7 +235,8 @@ Release run
        sign-off runs
    * - open items at release
      - ``tb/pending``: ``mutants_top_level`` (two control mutants that no
-       legal input reaches) and ``front_queue_four`` (found by reasoning)
+       legal input reaches), ``front_queue_four`` (found by reasoning), and
+       the checks not run, ``drc_extra_clips_rev4`` and ``timed_run_rev4``
 
 Known weaknesses
 ================
