@@ -150,15 +150,16 @@ marker lost on the link makes the next marker unexpected, and its frame then
 holds the clusters of two frames, most of the second dropped as out of order.
 Matching it would produce false space points. A lost or corrupted marker
 therefore costs two frames on its side (the one lost and the one after), and
-the other side's frames of those numbers are freed unmatched. A front marker
-corrupted to a number below that of a held front frame costs the held frame
-as well (section Pairing frames).
+the other side's frames of those numbers are freed unmatched.
 
 Each side has two bank halves (slots). A frame opens in a free slot right
 after the previous marker. If no slot is free, the side's writer stalls until
 one is freed, with every word behind it, configuration words included, and
-its FIFO fills and throttles the source. A front frame also opens only while
-fewer than four front frames wait for their trailers.
+its FIFO fills and throttles the source. Front frames wait for their
+trailers in a queue of eight places, and a front frame opens only while a
+place is free for its marker. A full queue is always drained (section Pairing
+frames), so the front writer waits for a place only while the south port
+holds trailers back.
 
 Pairing frames
 --------------
@@ -190,13 +191,22 @@ first marker after reset, which is accepted whatever its number. Without the
 rule, a first front marker of 131 in place of 30 would hold a slot until the
 back side reached 131, and both ports would stall.
 
-On the front side an unexpected marker whose number is not at or after that
-of a held front frame frees it too. Discarded front frames wait for their
-trailers behind the held one, so without this rule a run of them would fill
-the four places ahead of the accepted marker that frees it. For example, with
-frame 1001 held and the back side's ``passed`` at 3, front markers 50, 60, 70
-and 71 free frame 1001 at marker 50, and trailers 1001, 50, 60 and 70 leave
-unmatched.
+A held front frame waits for the back side with every front frame behind it,
+discarded ones included, since trailers leave in front marker order. The
+eight places of the front queue can be full while the oldest front frame is
+held with no back frame of its number and the other front slot is free. The
+seven frames behind it are then all discarded or already freed, and the
+writer would stop for a place alone, so the held frame is freed with only its
+trailer. A run of discarded front frames behind a held frame therefore never
+stops the front writer, however long it is. A run of up to six leaves room
+for the marker after it, which frees the held frame if it is accepted and not
+after its number. For example, with frame 1001
+held and the back side's ``passed`` at 3, front markers 1500, 1600, 1700 and
+40 (each unexpected) and 41 (accepted) free frame 1001 at marker 41, and
+trailers 1001, 1500, 1600, 1700 and 40 leave unmatched while frame 41 waits.
+An unexpected front marker frees no held frame, so a front marker corrupted
+to a number below that of a held frame costs only the two frames of the
+corruption.
 
 When a side accepts a marker whose number is not after its own ``passed``,
 its numbering has gone back, as when a front-end restarts. Every frame that
@@ -205,6 +215,18 @@ in the same way. Such a frame could only meet a frame of another event, and
 the writer it stalls would keep the other side's own restart waiting behind
 it. For example, with front frames 100 and 101 held and the back side's
 ``passed`` at 99, back markers 50 (unexpected) and 51 free both at marker 51.
+
+If the other side's ``passed`` is then after the marker's number, the other
+side is left in its old numbering, and each frame that it accepts from then
+on is freed at its marker in the same way, held by no rule. This lasts until
+that side's own numbering goes back too, or until the restarted side accepts
+a marker at or after the number that the other side had passed at the
+restart. Frames of the old numbering that queue behind a stalled writer are
+so freed when the writer reaches them, and never meet frames of the new
+numbering. For example, with front frames 102 and 103 waiting in the front
+FIFO behind the held 100 and 101, the writer takes 102 and 103 after back
+marker 51 and frees each at its marker, then goes on to the front side's own
+restart.
 
 ``passed`` follows accepted markers only, so a single corrupted number on one
 side (for example 74 in place of 10) cannot free frames that the other side

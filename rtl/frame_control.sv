@@ -1,13 +1,16 @@
 // Frame slots of both sides and the pairing of front and back frames by
-// number. Front frames wait in marker order in a queue of four, each with its
+// number. Front frames wait in marker order in a queue of eight, each with its
 // tag, and the oldest is decided first. It is matched with the back frame of
 // its number, or freed with an unmatched trailer once the back side has passed
 // its number or it has been released. A released front frame gives up its
-// slot at once and keeps only its place in the queue. Back frames that the
-// front side has passed are freed and counted. When a side's numbering goes
-// back, the frames that the other side holds beyond it are freed. Matched
-// frames go to the dispatcher one at a time, and their slots are freed when
-// the dispatcher reports the frame loaded.
+// slot at once and keeps only its place in the queue. A held front frame at
+// the head of a full queue is released, so that discarded frames behind it
+// never stop the front writer. Back frames that the front side has passed are
+// freed and counted. When a side's numbering goes back, the frames that the
+// other side holds beyond it are freed, and so is each frame that the other
+// side accepts later in its old numbering. Matched frames go to the
+// dispatcher one at a time, and their slots are freed when the dispatcher
+// reports the frame loaded.
 module frame_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -87,34 +90,42 @@ module frame_control (
   // Slots and the front queue
   slot_state_t [1:0]     front_state;
   slot_state_t [1:0]     back_state;
+  logic [1:0][15:0]      front_number;
+  logic [1:0]            front_held;
   logic [1:0][15:0]      back_number;
   logic                  back_first;
   logic [1:0]            back_held;
-  front_entry_t [3:0]    queue;
-  logic [1:0]            queue_head;
-  logic [2:0]            queue_count;
-  logic [3:0]            queue_valid;
+  front_entry_t [7:0]    queue;
+  logic [2:0]            queue_head;
+  logic [3:0]            queue_count;
+  logic [7:0]            queue_valid;
+  logic                  queue_full;
   front_entry_t          head;
   logic                  head_valid;
 
   assign head = queue[queue_head];
-  assign head_valid = queue_count != 3'd0;
+  assign head_valid = queue_count != 4'd0;
+  assign queue_full = queue_count == 4'd8;
 
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      logic [1:0] position;
-      position = 2'(e) - queue_head;
+    for (int e = 0; e < 8; e++) begin
+      logic [2:0] position;
+      position = 3'(e) - queue_head;
       queue_valid[e] = {1'b0, position} < queue_count;
     end
   end
 
-  // A frame opens only while the queue has room for its marker. The writer
+  // A frame opens only while the queue has a place for its marker. The writer
   // looks for a slot while its last marker is still arriving, so that marker
-  // is counted too.
+  // is counted too. A full queue always drains, since its head is then
+  // released, so the front writer waits here only while trailers cannot leave.
+  // A front slot is held exactly while the queue keeps a frame of it that is
+  // not released, so the numbers of held front frames are kept by slot.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
+      front_held[i] = front_state[i] == SLOT_HELD;
       back_held[i] = back_state[i] == SLOT_HELD;
-      front_slot_free[i] = (front_state[i] == SLOT_FREE) && ((queue_count + 3'(front_marker_pulse)) < 3'd4);
+      front_slot_free[i] = (front_state[i] == SLOT_FREE) && ((queue_count + 4'(front_marker_pulse)) < 4'd8);
       back_slot_free[i] = back_state[i] == SLOT_FREE;
     end
   end
@@ -136,16 +147,13 @@ module frame_control (
   assign back_discard = back_marker_pulse && !back_accept;
 
   // An accepted marker that is not after the number of a frame its side still
-  // holds releases that frame, which can only sit in the other slot. On the
-  // front side an unexpected marker before that number does so too, because
-  // the discarded frames queue behind the held one and would otherwise fill
-  // the queue ahead of the accepted marker that frees it.
-  logic [3:0] front_release_entry;
+  // holds releases that frame, which can only sit in the other slot.
+  logic [1:0] front_release_held;
   logic       back_release_held;
 
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      front_release_entry[e] = front_marker_pulse && queue_valid[e] && !queue[e].released && (queue[e].slot != front_marker_slot) && (front_accept ? !after(front_marker_number, queue[e].number) : !at_or_after(front_marker_number, queue[e].number));
+    for (int s = 0; s < 2; s++) begin
+      front_release_held[s] = front_marker_pulse && front_accept && front_held[s] && (1'(s) != front_marker_slot) && !after(front_marker_number, front_number[s]);
     end
   end
 
@@ -154,20 +162,37 @@ module frame_control (
   // Restarts. An accepted marker that is not after its side's passed number
   // means that the side's numbering has gone back, so the other side's frames
   // beyond it would only meet frames of other events. They are freed at once,
-  // the one whose marker arrives in the same cycle included.
-  logic       front_restart;
-  logic       back_restart;
-  logic [3:0] front_restart_entry;
-  logic       front_restart_marker;
-  logic [1:0] back_restart_held;
-  logic       back_restart_marker;
+  // the one whose marker arrives in the same cycle included. If the other
+  // side's passed number is then after the marker's, that side is left in its
+  // old numbering (stale), and each frame it accepts later is freed at its
+  // marker, until its own numbering goes back too or the restarted side
+  // accepts a marker at or after the number that the stale side had passed at
+  // the restart (the bound).
+  logic        front_restart;
+  logic        back_restart;
+  logic [1:0]  front_restart_held;
+  logic        front_restart_marker;
+  logic [1:0]  back_restart_held;
+  logic        back_restart_marker;
+  logic        front_stale;
+  logic        back_stale;
+  logic [15:0] front_stale_bound;
+  logic [15:0] back_stale_bound;
+  logic        front_passed_valid_next;
+  logic        back_passed_valid_next;
+  logic [15:0] front_passed_next;
+  logic [15:0] back_passed_next;
+  logic        front_stale_set;
+  logic        back_stale_set;
+  logic        front_stale_marker;
+  logic        back_stale_marker;
 
   assign front_restart = front_marker_pulse && front_accept && front_passed_valid && !after(front_marker_number, front_passed);
   assign back_restart = back_marker_pulse && back_accept && back_passed_valid && !after(back_marker_number, back_passed);
 
   always_comb begin
-    for (int e = 0; e < 4; e++) begin
-      front_restart_entry[e] = back_restart && queue_valid[e] && !queue[e].released && after(queue[e].number, back_marker_number);
+    for (int s = 0; s < 2; s++) begin
+      front_restart_held[s] = back_restart && front_held[s] && after(front_number[s], back_marker_number);
     end
     for (int j = 0; j < 2; j++) begin
       back_restart_held[j] = front_restart && back_held[j] && back_after(back_number[j], front_marker_number);
@@ -176,6 +201,44 @@ module frame_control (
 
   assign front_restart_marker = back_restart && front_marker_pulse && front_accept && after(front_marker_number, back_marker_number);
   assign back_restart_marker = front_restart && back_marker_pulse && back_accept && back_after(back_marker_number, front_marker_number);
+
+  assign front_passed_valid_next = front_passed_valid || (front_marker_pulse && front_accept);
+  assign back_passed_valid_next = back_passed_valid || (back_marker_pulse && back_accept);
+  assign front_passed_next = (front_marker_pulse && front_accept) ? front_marker_number : front_passed;
+  assign back_passed_next = (back_marker_pulse && back_accept) ? back_marker_number : back_passed;
+
+  assign front_stale_set = back_restart && front_passed_valid_next && !back_at_or_after(back_marker_number, front_passed_next);
+  assign back_stale_set = front_restart && back_passed_valid_next && back_after(back_passed_next, front_marker_number);
+
+  assign front_stale_marker = front_stale && front_marker_pulse && front_accept && !front_restart;
+  assign back_stale_marker = back_stale && back_marker_pulse && back_accept && !back_restart;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_stale <= 1'b0;
+      back_stale <= 1'b0;
+      front_stale_bound <= '0;
+      back_stale_bound <= '0;
+    end else begin
+      if (front_restart) begin
+        front_stale <= 1'b0;
+      end else if (back_restart) begin
+        front_stale <= front_stale_set;
+        front_stale_bound <= front_passed_next;
+      end else if (back_marker_pulse && back_accept && back_at_or_after(back_marker_number, front_stale_bound)) begin
+        front_stale <= 1'b0;
+      end
+
+      if (back_restart) begin
+        back_stale <= 1'b0;
+      end else if (front_restart) begin
+        back_stale <= back_stale_set;
+        back_stale_bound <= back_passed_next;
+      end else if (front_marker_pulse && front_accept && !back_after(back_stale_bound, front_marker_number)) begin
+        back_stale <= 1'b0;
+      end
+    end
+  end
 
   // Frames are decided only in cycles without a marker, so a marker always
   // takes effect first, whichever side it comes from.
@@ -213,6 +276,22 @@ module frame_control (
   assign decide_match = decide && !trailer_unmatched;
   assign decide_free = decide && trailer_unmatched;
 
+  // A full queue with a free front slot holds seven released frames behind a
+  // held head that waits for the back side. The writer would stop for a place
+  // only, so the head is released. With both slots held the writer waits for
+  // a slot as it would with room in the queue. No marker arrives while the
+  // queue is full, since no front frame can open then.
+  logic       front_pressure;
+  logic [1:0] front_release_slot;
+
+  assign front_pressure = queue_full && !head.released && !partner && (front_state[!head.slot] == SLOT_FREE);
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      front_release_slot[s] = front_release_held[s] || front_restart_held[s] || (front_pressure && (head.slot == 1'(s)));
+    end
+  end
+
   // Oldest back frame
   logic        back_head;
   logic        back_head_valid;
@@ -226,8 +305,8 @@ module frame_control (
 
   always_comb begin
     front_carries = 1'b0;
-    for (int e = 0; e < 4; e++) begin
-      if (queue_valid[e] && !queue[e].released && (queue[e].number == back_head_number)) begin
+    for (int s = 0; s < 2; s++) begin
+      if (front_held[s] && (front_number[s] == back_head_number)) begin
         front_carries = 1'b1;
       end
     end
@@ -249,6 +328,7 @@ module frame_control (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_state <= {SLOT_FREE, SLOT_FREE};
+      front_number <= '0;
       queue <= '0;
       queue_head <= '0;
       queue_count <= '0;
@@ -263,8 +343,9 @@ module frame_control (
       end
 
       if (front_marker_pulse) begin
-        queue[2'(queue_head + queue_count[1:0])] <= '{number: front_marker_number, tag: next_tag, released: !front_accept || front_restart_marker, slot: front_marker_slot};
-        front_state[front_marker_slot] <= (front_accept && !front_restart_marker) ? SLOT_HELD : SLOT_FREE;
+        queue[3'(queue_head + queue_count[2:0])] <= '{number: front_marker_number, tag: next_tag, released: !front_accept || front_restart_marker || front_stale_marker, slot: front_marker_slot};
+        front_state[front_marker_slot] <= (front_accept && !front_restart_marker && !front_stale_marker) ? SLOT_HELD : SLOT_FREE;
+        front_number[front_marker_slot] <= front_marker_number;
         next_tag <= next_tag + 2'd1;
         front_started <= 1'b1;
         front_expected <= front_marker_number + 16'd1;
@@ -274,21 +355,26 @@ module frame_control (
         end
       end
 
-      for (int e = 0; e < 4; e++) begin
-        if (front_release_entry[e] || front_restart_entry[e]) begin
+      for (int e = 0; e < 8; e++) begin
+        if (queue_valid[e] && !queue[e].released && front_release_slot[queue[e].slot]) begin
           queue[e].released <= 1'b1;
-          front_state[queue[e].slot] <= SLOT_FREE;
+        end
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        if (front_release_slot[s]) begin
+          front_state[s] <= SLOT_FREE;
         end
       end
 
       if (decide) begin
-        queue_head <= queue_head + 2'd1;
+        queue_head <= queue_head + 3'd1;
       end
 
       if (front_marker_pulse && !decide) begin
-        queue_count <= queue_count + 3'd1;
+        queue_count <= queue_count + 4'd1;
       end else if (decide && !front_marker_pulse) begin
-        queue_count <= queue_count - 3'd1;
+        queue_count <= queue_count - 4'd1;
       end
 
       if (decide_free && !head.released) begin
@@ -325,7 +411,7 @@ module frame_control (
         back_started <= 1'b1;
         back_expected <= back_marker_number + 16'd1;
         if (back_accept) begin
-          back_state[back_marker_slot] <= back_restart_marker ? SLOT_FREE : SLOT_HELD;
+          back_state[back_marker_slot] <= (back_restart_marker || back_stale_marker) ? SLOT_FREE : SLOT_HELD;
           back_passed <= back_marker_number;
           back_passed_valid <= 1'b1;
           back_first <= (back_held[!back_marker_slot] && !back_release_held && !back_restart_held[!back_marker_slot]) ? !back_marker_slot : back_marker_slot;
@@ -397,7 +483,7 @@ module frame_control (
     for (int j = 0; j < 2; j++) begin
       back_freed_slot[j] = back_restart_held[j] || (back_release && (back_head == 1'(j)));
       if (back_marker_pulse && (back_marker_slot == 1'(j))) begin
-        back_freed_slot[j] = back_discard || back_restart_marker;
+        back_freed_slot[j] = back_discard || back_restart_marker || back_stale_marker;
       end else if (back_marker_pulse) begin
         back_freed_slot[j] = back_freed_slot[j] || back_release_held;
       end
@@ -423,7 +509,21 @@ module frame_control (
   assert property (@(posedge clk) disable iff (!rst_n) back_open_pulse |-> back_state[back_open_slot] == SLOT_FREE);
   assert property (@(posedge clk) disable iff (!rst_n) front_marker_pulse |-> front_state[front_marker_slot] == SLOT_OPEN);
   assert property (@(posedge clk) disable iff (!rst_n) back_marker_pulse |-> back_state[back_marker_slot] == SLOT_OPEN);
-  assert property (@(posedge clk) disable iff (!rst_n) front_marker_pulse |-> queue_count != 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n) front_marker_pulse |-> !queue_full);
+  // A front slot is held exactly while the queue keeps a frame of it that is
+  // not released
+  for (genvar s = 0; s < 2; s++) begin : g_held
+    logic kept;
+    always_comb begin
+      kept = 1'b0;
+      for (int e = 0; e < 8; e++) begin
+        if (queue_valid[e] && !queue[e].released && (queue[e].slot == 1'(s))) begin
+          kept = 1'b1;
+        end
+      end
+    end
+    assert property (@(posedge clk) disable iff (!rst_n) front_held[s] == kept);
+  end
   assert property (@(posedge clk) disable iff (!rst_n) frame_loaded |-> dispatch_valid);
 
 endmodule
