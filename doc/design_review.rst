@@ -697,10 +697,9 @@ non-decreasing strip order. Revision 4 (release 1.5) takes up every one.
        the length of the run of discarded frames.
      - Top-level runs with two, three and five discarded frames
        (``test=markers``), which fail on revision 3's RTL; sign-off bench
-       17 of 17 on revision 4. Closed, except that a held frame followed by
-       three discarded frames above its own number still fills the queue
-       until the back side passes it (``tb/pending``,
-       ``front_queue_four``).
+       17 of 17 on revision 4. Revision 4's fix freed a held frame for one
+       corrupted marker and left the queue limit, so revision 5 withdraws
+       it and mends the limit (R1.5-1). Closed in revision 5.
    * - R1.4-2
      - high
      - Front frames held when the back side's numbering restarts below
@@ -711,7 +710,9 @@ non-decreasing strip order. Revision 4 (release 1.5) takes up every one.
        other side's held frames beyond it (design specification, Pairing
        frames), in the reference model and the RTL.
      - Top-level runs of both cases (``test=markers``), which fail on
-       revision 3's RTL, and model tests of both rules. Closed.
+       revision 3's RTL, and model tests of both rules. Frames of the old
+       numbering that reach a stalled writer after the restart were still
+       held on revision 4 (R1.5-2). Closed in revision 5.
    * - R1.4-3
      - high
      - Front and back numbers exactly 32768 apart: neither side's
@@ -744,3 +745,50 @@ non-decreasing strip order. Revision 4 (release 1.5) takes up every one.
        revision 4 (release notes 1.5), with the test nets' electrical
        stage and a shift-only crossing entry (run records "Scan enable in
        shift" and "First build of revision 4"). Closed.
+
+Defects of release 1.5
+======================
+
+Release 1.5 (revision 4) was worked through at legal inputs again: rated
+clocks, the 8-beat throttle rule kept on each side, and every marker sent
+after clusters in non-decreasing strip order. Revision 5 (release 1.6)
+takes up both findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - R1.5-1
+     - high
+     - Frame 1001 held (the back side's ``passed`` at 3) and discarded
+       front frames 1500, 1600 and 1700 fill the four places of the front
+       queue, so the front writer never takes markers 40 and 41, and 41
+       would free frame 1001. The release that revision 4 added for an
+       unexpected marker before a held frame's number frees the held frame
+       for one corrupted marker (front frame 4 held, marker 5 corrupted to
+       1: frame 4 leaves unmatched), and frees a corrupted first front
+       marker one marker early.
+     - The front queue has eight places, and a held oldest frame with
+       seven released frames behind it and a free front slot is freed, so
+       no run of discarded frames stops the front writer. Unexpected
+       markers free no held frame (design specification, Pairing frames).
+     - PLACEHOLDER_R151
+   * - R1.5-2
+     - high
+     - Front frames 100 to 103 sent together with the back side at 99, so
+       100 and 101 are held and 102 and 103 wait behind the front writer.
+       Back marker 51 (a restart) frees 100 and 101, but the writer then
+       takes 102 and 103 and holds them again, stalls ahead of the front's
+       own restart, and later matches them with back frames 102 and 103 of
+       the new numbering. The mirrored case fills the back FIFO and keeps
+       ``be_throttle`` high.
+     - A side left in its old numbering by the other side's restart frees
+       each frame that it accepts at its marker, until its own numbering
+       goes back or the restarted side reaches its old ``passed`` (design
+       specification, Pairing frames).
+     - PLACEHOLDER_R152

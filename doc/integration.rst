@@ -11,9 +11,9 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-Release 1.5 hands over revision 4, a new set of masks with the frame
-pairing and counter changes of the design specification (Revision 4) and
-the same pins as releases 1.2 to 1.4 (section Revisions).
+Release 1.6 hands over revision 5, a new set of masks with the frame
+pairing changes of the design specification (Revision 5) and the same pins
+as releases 1.2 to 1.5 (section Revisions).
 What an integrator should know of the state of
 the views is listed at the end.
 
@@ -197,14 +197,16 @@ Revisions
 =========
 
 Revision 2 is made in metal only on release 1.2's masks, revision 3 is a
-new set of masks with revision 2's function, and revision 4 is a new set of
+new set of masks with revision 2's function, revision 4 is a new set of
 masks with the frame pairing and counter changes of the design
-specification (Revision 4). Nothing changes at the pins in any of them:
+specification (Revision 4), and revision 5 is a new set of masks with the
+frame pairing changes of its section Revision 5. Nothing changes at the pins
+in any of them:
 pinout, pad cells, supplies, clocks, port budgets, test access and the
 number of scan chains are release 1.2's, and so are the board and package.
-Revisions 3 and 4 have chains of their own placement, so their length and
+Revisions 3 to 5 have chains of their own placement, so their length and
 flop order are in each one's chain view. The tester leaves scan enable
-24 ns to settle in revision 4 (chip test document, Scan). Integration can
+24 ns to settle in revisions 4 and 5 (chip test document, Scan). Integration can
 tell the dies apart only through their registers:
 
 .. list-table::
@@ -215,30 +217,39 @@ tell the dies apart only through their registers:
      - revision 2
      - revision 3
      - revision 4
+     - revision 5
    * - IDCODE (JTAG, IR ``0001``)
      - ``0x105B0001``
      - ``0x205B0001``
      - ``0x305B0001``
      - ``0x405B0001``
+     - ``0x505B0001``
    * - register 0x1F (``version``)
      - 0x0001
      - 0x0002
      - 0x0003
      - 0x0004
+     - 0x0005
    * - status counter after an event meets a clearing write in one cycle
      - 0
      - 1
      - 1
      - the events of that cycle (1, or up to 2 on 0x17 and 0x18)
+     - as revision 4
 
 Software that checks the IDCODE or the version register must accept every
-value of the dies in use. A status counter of revisions 2 to 4 loses no
+value of the dies in use. A status counter of revisions 2 to 5 loses no
 event to a clear, so a count taken after a clear can be one higher than
-on release 1.2 for the same traffic. On revision 4 ``window_overflow``
-counts every left-out back cluster by the time a read two frames later
-arrives, where revision 3 wraps above 1023 and trails its frame, and a
-front or back restart of the frame numbering, or numbers exactly 32768
-apart, no longer stall the ports.
+on release 1.2 for the same traffic. From revision 4 on
+``window_overflow`` counts every left-out back cluster by the time a read
+two frames later arrives, where revision 3 wraps above 1023 and trails its
+frame, and front and back numbers exactly 32768 apart no longer stall the
+ports. On revision 5 a restart of either side's frame numbering no longer
+stalls a port, whichever side restarts first and however many frames of
+the old numbering wait in the other side's FIFO, and no frame of the old
+numbering is matched with one of the new. A run of discarded front frames
+behind a held front frame no longer stops the front port either, and a
+corrupted front marker costs only the two frames of the corruption.
 
 Hand-off views
 ==============

@@ -128,7 +128,7 @@ Shared resources
      - both take effect before either frame is paired
    * - status counter event and a clearing write to its address in one cycle
      - the counter reads the events of that cycle after it (0xFFFF
-       included): 1, or up to 2 on 0x17 and 0x18 in revision 4. Release 1.2:
+       included): 1, or up to 2 on 0x17 and 0x18 from revision 4 on. Release 1.2:
        the clear wins and the event is lost
    * - BIST start and traffic
      - traffic stops (throttles high, words in flight lost); afterwards the
@@ -256,8 +256,8 @@ acts as all ones, and reads back as zero.
        accepted marker
    * - 0x1F
      - ``version``
-     - 0x0004 in revision 4, 0x0003 in revision 3, 0x0002 in revision 2,
-       0x0001 in release 1.2
+     - 0x0005 in revision 5, 0x0004 in revision 4, 0x0003 in revision 3,
+       0x0002 in revision 2, 0x0001 in release 1.2
 
 Counters (0x10 to 0x19) are 16 bits, stop at 0xFFFF, and are cleared by
 reset or by a configuration write of any value to their address. A read of

@@ -141,8 +141,8 @@ of a side are expected to count up by one (modulo 2\ :sup:`16`). A marker is
 marker after reset. A marker with any other number is *unexpected*: it is
 counted, the frame that it closes is discarded, and the side then expects the
 marker's number plus one. A discarded front frame produces only its trailer,
-with the unmatched bit set, and its slot is freed as soon as that trailer
-has entered the collector's queue. A discarded back frame produces nothing
+with the unmatched bit set, and its slot is freed at its marker while its
+trailer keeps its place in front marker order. A discarded back frame produces nothing
 on the south port, is counted, and frees its slot at its marker.
 
 Discarding the frame that an unexpected marker closes is deliberate. A
@@ -209,7 +209,8 @@ to a number below that of a held frame costs only the two frames of the
 corruption.
 
 When a side accepts a marker whose number is not after its own ``passed``,
-its numbering has gone back, as when a front-end restarts. Every frame that
+its numbering has gone back, as when a front-end restarts (a side's first
+accepted marker after reset never counts as one). Every frame that
 the other side holds with a number after the marker's is then freed at once,
 in the same way. Such a frame could only meet a frame of another event, and
 the writer it stalls would keep the other side's own restart waiting behind
@@ -540,7 +541,7 @@ pin. Capture-IR loads ``0001``.
      - data register
    * - ``0001``
      - IDCODE (selected after reset)
-     - 32 bits, ``0x405B0001`` in revision 4: version 4, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x305B0001`` in revision 3, ``0x205B0001`` in revision 2, ``0x105B0001`` in release 1.2)
+     - 32 bits, ``0x505B0001`` in revision 5: version 5, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x405B0001`` in revision 4, ``0x305B0001`` in revision 3, ``0x205B0001`` in revision 2, ``0x105B0001`` in release 1.2)
    * - ``1000``
      - MBIST_CTRL
      - 1 bit; Update-DR with 1 starts a run, unless one is running
@@ -565,9 +566,10 @@ made by a metal-only change can therefore carry a new version, since the
 change only has to move a bit's load to a tie cell of the other level.
 Release 1.2 reads ``0x105B0001``, revision 2, whose ties 0 and 1 trade
 nets, reads ``0x205B0001`` (section Revision 2), revision 3 reads
-``0x305B0001`` from two tie-highs (bits 28 and 29) and two tie-lows, and
+``0x305B0001`` from two tie-highs (bits 28 and 29) and two tie-lows,
 revision 4 reads ``0x405B0001`` from one tie-high (bit 30) and three
-tie-lows.
+tie-lows, and revision 5 reads ``0x505B0001`` from two tie-highs (bits 28
+and 30) and two tie-lows.
 
 Scan
 ====
@@ -692,7 +694,9 @@ Output order
 
 ``frame_control`` gives every front frame a 2-bit tag in marker order and
 pushes its trailer entry (tag, number, unmatched) into the collector's queue
-of four. The dispatcher signals ``frame_loaded`` with the tag once the last
+of four. A tag comes back every fourth front marker, but no two entries of
+that queue share one, and a front frame that still waits in the front queue
+of eight has no group in a lane. The dispatcher signals ``frame_loaded`` with the tag once the last
 group of a matched frame has been loaded. The collector takes points only
 from busy lanes whose tag is the queue head's; it writes the head's trailer
 when the frame is unmatched, or when it has been loaded and no lane is busy
@@ -1474,10 +1478,10 @@ the pairing of frames and in two status counters.
    * - unexpected front marker before a held front frame's number
      - no effect; three such frames fill the front queue and stop the front
        writer until the back side passes the held frame
-     - frees the held frame at once (section Pairing frames)
+     - frees the held frame at once (withdrawn in revision 5)
    * - accepted marker not after its own side's ``passed``
      - no effect on the other side
-     - frees the other side's held frames beyond it (section Pairing frames)
+     - frees the other side's held frames beyond it
    * - front and back numbers exactly 32768 apart
      - neither side is after the other, and both writers stall
      - the back number is the later one
@@ -1498,3 +1502,43 @@ the pairing of frames and in two status counters.
 The version ties are one tie-high and three tie-lows, so a later metal change
 can still set any version.
 
+Revision 5
+==========
+
+Revision 5 is a new set of masks on the level ``ossining_chip``, with
+revision 4's limits, outline, pins, pinout, clocks, modes, test access and
+budgets, built by the same flow. Its function differs from revision 4's in
+the pairing of frames only.
+
+.. list-table:: Function changed in revision 5
+   :header-rows: 1
+
+   * - behaviour
+     - revision 4
+     - revision 5
+   * - places of the front queue
+     - four, and a front frame opens only while fewer than four front
+       frames wait, so a held frame and three discarded frames behind it
+       stop the front writer until the back side passes the held frame
+     - eight; a held oldest frame with seven released frames behind it and
+       a free front slot is freed (section Pairing frames)
+   * - unexpected front marker before a held front frame's number
+     - frees the held frame at once
+     - no effect on held frames
+   * - frames that the other side accepts after a side's numbering has gone
+       back
+     - held as usual, so frames of the old numbering that reach a stalled
+       writer after the restart stall it again and are later matched with
+       frames of the new numbering
+     - freed at their markers until that side's own numbering goes back or
+       the restarted side reaches its old ``passed`` (section Pairing
+       frames)
+   * - register 0x1F (``version``)
+     - 0x0004
+     - 0x0005
+   * - IDCODE
+     - ``0x405B0001``
+     - ``0x505B0001``
+
+The version ties are two tie-highs and two tie-lows, so a later metal change
+can still set any version.

@@ -42,7 +42,7 @@ instruction takes effect on the falling edge of ``tck`` in Update-IR.
      - IDCODE, selected after reset
      - device identification
      - 32
-     - ``0x405B0001`` (revision 4), ``0x305B0001`` (revision 3), ``0x205B0001`` (revision 2), ``0x105B0001`` (release 1.2)
+     - ``0x505B0001`` (revision 5), ``0x405B0001`` (revision 4), ``0x305B0001`` (revision 3), ``0x205B0001`` (revision 2), ``0x105B0001`` (release 1.2)
    * - ``1000``
      - MBIST_CTRL
      - BIST start
@@ -62,7 +62,7 @@ instruction takes effect on the falling edge of ``tck`` in Update-IR.
 Capture-IR loads ``0001``, so the first four bits out of ``tdo`` in an
 instruction scan are 1, 0, 0, 0.
 
-.. list-table:: IDCODE ``0x405B0001`` of revision 4
+.. list-table:: IDCODE ``0x505B0001`` of revision 5
    :header-rows: 1
 
    * - bits
@@ -70,7 +70,7 @@ instruction scan are 1, 0, 0, 0.
      - value
    * - 31:28
      - version
-     - ``0x4`` (``0x3`` in revision 3, ``0x2`` in revision 2, ``0x1`` in release 1.2)
+     - ``0x5`` (``0x4`` in revision 4, ``0x3`` in revision 3, ``0x2`` in revision 2, ``0x1`` in release 1.2)
    * - 27:12
      - part number
      - ``0x05B0``

@@ -1051,6 +1051,171 @@ module ossining_tb;
     wait_done(50.0);
   endtask
 
+  // Front frame 4 is held when the marker of frame 5 arrives corrupted to 1.
+  // Unexpected markers free no held frame, so frame 4 still pairs once the
+  // back side reaches it, and the corruption costs frames 5 and 6 only.
+  task automatic check_corrupted_marker();
+    $display("%t pairing: front frame 4 held, marker 5 corrupted to 1", $realtime);
+    make_synthetic(7, 6, 1);
+    reset_chip(50.0);
+    play_frames(0, 2);
+    wait_done(50.0);
+
+    // 4 held
+    play_front_body(3);
+    west.words.push_back(front_memory[front_marker_at[3]]);
+    wait_quiet();
+
+    // 5 closed by 1, then 6
+    play_front_body(4);
+    west.words.push_back(marker_word(1));
+    play_front_body(5);
+    west.words.push_back(front_memory[front_marker_at[5]]);
+    wait_quiet();
+
+    // Read before frame 7 closes, because 4 and 7 then hold both slots and
+    // the writer stalls with the reads behind it. Trailers 1 and 6 are
+    // queued behind 4, so 0x16 has not counted them yet.
+    read_register(8'h14, 2);
+    read_register(8'h16, 0);
+    read_register(8'h1A, 4);
+    wait_done(50.0);
+    wait_quiet();
+    play_front_body(6);
+    west.words.push_back(front_memory[front_marker_at[6]]);
+    wait_quiet();
+
+    // back frames 4 to 7
+    for (int frame = 3; frame <= 6; frame++) begin
+      play_back_body(frame);
+      east.words.push_back(back_memory[back_marker_at[frame]]);
+    end
+    expect_case_frame(3);
+    expect_trailer_only(unmatched_trailer(1));
+    expect_trailer_only(unmatched_trailer(6));
+    expect_case_frame(6);
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, 2);
+    read_register(8'h15, 0);
+    read_register(8'h16, 2);
+    read_register(8'h17, 2);
+    read_register(8'h1A, 7);
+    read_register(8'h1B, 7);
+    wait_done(50.0);
+  endtask
+
+  // The first front marker after rst_n is 131 in place of 30. It is
+  // accepted and held, discarded frame 31 queues behind it, and accepted
+  // marker 32 frees it. The back side stands at 29 from the start, so
+  // nothing here rests on the skew between the ports.
+  task automatic check_corrupted_first();
+    $display("%t pairing: first front marker 131 in place of 30", $realtime);
+    make_synthetic(4, 4, 29);
+    reset_chip(50.0);
+
+    // back at 29
+    play_back_body(0);
+    east.words.push_back(back_memory[back_marker_at[0]]);
+    wait_quiet();
+
+    // 131 held, 31 discarded and queued behind it
+    play_front_body(1);
+    west.words.push_back(marker_word(131));
+    wait_quiet();
+    play_front_body(2);
+    west.words.push_back(front_memory[front_marker_at[2]]);
+    wait_quiet();
+    read_register(8'h14, 1);
+    read_register(8'h16, 0);
+    read_register(8'h17, 1);
+    read_register(8'h1A, 131);
+    wait_done(50.0);
+
+    // 32 frees 131 and waits
+    play_front_body(3);
+    west.words.push_back(front_memory[front_marker_at[3]]);
+    expect_trailer_only(unmatched_trailer(131));
+    expect_trailer_only(unmatched_trailer(31));
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, 1);
+    read_register(8'h16, 2);
+    read_register(8'h1A, 32);
+    wait_done(50.0);
+
+    // the back side reaches 32
+    for (int frame = 1; frame <= 3; frame++) begin
+      play_back_body(frame);
+      east.words.push_back(back_memory[back_marker_at[frame]]);
+    end
+    expect_case_frame(3);
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h15, 0);
+    read_register(8'h16, 2);
+    read_register(8'h17, 3);
+    read_register(8'h1B, 32);
+    wait_done(50.0);
+  endtask
+
+  // Frames 100 to 103 of one side are sent together while the other side
+  // has passed 99, so 100 and 101 are held and 102 and 103 wait behind the
+  // stalled writer. The other side's restart at 51 frees 100 and 101, and
+  // leaves this side in its old numbering, so the writer frees 102 and 103
+  // at their markers and goes on to this side's own restart.
+  task automatic check_restart_behind(bit back_held);
+    string side;
+    side = back_held ? "back" : "front";
+    $display("%t pairing: %s frames 100 to 103 behind a stalled writer, numbering restarts at 50", $realtime, side);
+    make_synthetic(3, 4, 97);
+    reset_chip(50.0);
+    play_frames(0, 2);
+    wait_done(50.0);
+
+    // 100 and 101 held, 102 and 103 in the FIFO
+    for (int number = 100; number <= 103; number++) send_frame(back_held, number, 3);
+    wait_quiet();
+
+    // restart of the other side
+    for (int number = 50; number <= 55; number++) begin
+      send_frame(!back_held, number, 2);
+      if (back_held) expect_trailer_only(unmatched_trailer(number));
+    end
+    if (!back_held) begin
+      for (int number = 100; number <= 103; number++) expect_trailer_only(unmatched_trailer(number));
+    end
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, back_held ? 1 : 0);
+    read_register(8'h15, back_held ? 0 : 1);
+    read_register(8'h16, back_held ? 6 : 4);
+    read_register(8'h17, back_held ? 4 : 6);
+    read_register(8'h1A, back_held ? 55 : 103);
+    read_register(8'h1B, back_held ? 103 : 55);
+    wait_done(50.0);
+
+    // restart of this side
+    for (int number = 50; number <= 55; number++) begin
+      send_frame(back_held, number, 2);
+      if (!back_held) expect_trailer_only(unmatched_trailer(number));
+    end
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, 1);
+    read_register(8'h15, 1);
+    read_register(8'h16, back_held ? 6 : 10);
+    read_register(8'h17, back_held ? 10 : 6);
+    read_register(8'h1A, 55);
+    read_register(8'h1B, 55);
+    wait_done(50.0);
+
+    // the new numbering pairs again
+    make_synthetic(1, 4, 56);
+    play_frames(0, 0);
+    wait_done(50.0);
+  endtask
+
   task automatic run_pairing();
     check_held_front('{50, 60}, 61);
     check_held_front('{50, 60, 70}, 71);
@@ -1060,6 +1225,12 @@ module ossining_tb;
     check_half_apart(16'h0123);
     check_half_apart(16'h7FFE);
     check_half_apart(16'hFFFE);
+    check_held_front('{1500, 1600, 1700, 40}, 41);
+    check_held_front('{2000, 2100, 2200, 2300, 2400, 2500, 2600, 2700, 2800, 2900, 40}, 41);
+    check_corrupted_marker();
+    check_corrupted_first();
+    check_restart_behind(1'b0);
+    check_restart_behind(1'b1);
   endtask
 
   // Window overflow of thousands of back clusters in one frame. Each count
