@@ -777,7 +777,11 @@ takes up both findings.
        seven released frames behind it and a free front slot is freed, so
        no run of discarded frames stops the front writer. Unexpected
        markers free no held frame (design specification, Pairing frames).
-     - PLACEHOLDER_R151
+     - Top-level runs in ``test=markers``: the held frame behind 1500,
+       1600, 1700 and 40 and behind a run of eleven, front frame 4 behind
+       marker 1, and the corrupted first marker read between markers 31
+       and 32, each failing on revision 4's RTL; model tests and the
+       ``frame_control`` unit testbench. Closed in revision 5.
    * - R1.5-2
      - high
      - Front frames 100 to 103 sent together with the back side at 99, so
@@ -791,4 +795,7 @@ takes up both findings.
        each frame that it accepts at its marker, until its own numbering
        goes back or the restarted side reaches its old ``passed`` (design
        specification, Pairing frames).
-     - PLACEHOLDER_R152
+     - Top-level runs of both sides in ``test=markers``, each failing on
+       revision 4's RTL (trailers 102 and 103 never leave on the front
+       side; ``back_passed`` stays at 103 on the back side); model tests
+       and the ``frame_control`` unit testbench. Closed in revision 5.

@@ -668,3 +668,31 @@ them is removed or loosened.
 The pairing parts run inside ``test=markers`` and the overflow checks inside
 ``test=config``, since sign-off takes at most twelve bench runs. Both can be
 run alone with ``+test=pairing`` and ``+test=overflow``.
+
+Revision 5
+==========
+
+Revision 5's tests are revision 4's with the changes below. No check of
+them is removed or loosened.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - change in revision 5
+   * - ``tb/ossining_tb.sv``, run ``test=markers``
+     - six more pairing parts from rst_n. Front frame 1001 is held behind
+       discarded frames 1500, 1600, 1700 and 40, and behind a run of
+       eleven (ten of them after 1001). In each, marker 41 frees it, the
+       trailers leave in order and unmatched, and the back side then
+       reaches 41. Front frame 4 is held behind marker 5 corrupted to 1 and
+       is matched with its points once the back side reaches it. A
+       corrupted first front marker (131 in place of 30) has
+       ``front_frames_unmatched`` read between markers 31 and 32. Frames
+       100 to 103 of one side are sent together, so 102 and 103 wait
+       behind the stalled writer while the other side restarts at 50, and
+       the mirrored case. Each part checks the trailers, the counters and
+       that both ports go on, and each fails on revision 4's RTL
+   * - ``tb/unit/tap_tb.sv``, ``tb/unit/writer_tb.sv``,
+       ``tests/gate/bist_tb.sv``
+     - expect IDCODE ``0x505B0001`` and version 0x0005
