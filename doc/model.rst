@@ -75,9 +75,15 @@ every schedule they check that every front marker gives its trailer in order
 and that no frame is left held.
 
 A restart of one side's numbering frees the other side's held frames beyond
-it (design specification, Pairing frames). Which frames of the new numbering
-are matched then depends on the skew as well, so restarts, like frame numbers
-exactly 32768 apart, are checked by directed tests in a fixed order.
+it (design specification, Pairing frames). If the other side's ``passed`` is
+then after the restart marker, the model marks that side stale and keeps its
+``passed`` as the bound, and every frame that the side accepts while marked
+is freed at its marker. Which frames of the new numbering are matched then
+depends on the skew as well, so restarts, like frame numbers exactly 32768
+apart, are checked by directed tests in a fixed order. In ``run_in_step`` a
+marker that meets the other side's restart in one cycle counts as passed at
+the restart, and the stale marks are read as they stood when the cycle
+began, as in the chip.
 
 Where the specification is silent
 ---------------------------------
@@ -101,12 +107,13 @@ open until the specification settles them.
    * - a group stopped at 24
      - 24 iterations done and at least one occupied row without an object
 
-The model lets any number of front frames wait for their trailers, where the
-chip opens a front frame only while fewer than four wait. The two differ only
-when a held front frame is followed by three discarded frames whose numbers
-are after its own and then by a marker that would free it. The chip's front
-writer then waits until the back side passes the held frame, and no vector
-holds such a stream.
+Front frames wait for their trailers in a queue of eight places, as in the
+chip. A front frame opens only while fewer than eight frames wait, released
+and discarded ones included. When the queue is full, its oldest frame is
+held with no back frame of its number and every frame behind it has been
+freed, that frame is freed with only its trailer. Whether a held frame goes
+this way or is matched depends on when the back side reaches its number, so
+no vector holds such a run.
 
 The slot of a discarded front frame must be given up at its marker. If it
 were held until its trailer leaves, a corrupted first front marker (131 in
@@ -634,8 +641,11 @@ must be installed). They cover the word formats, the auction cases above,
 the point fields, the may-pair edges, window overflow, groups and the shared
 bit, the order and full-quarter drops and their precedence, lost and
 corrupted markers (corrupted first markers included), the unset ``passed``,
-a held frame freed by its own side, settings written after a marker and in
-mid-frame, gains under every interleaving, register masks, counter
-saturation and clearing, the lane enable at zero, and the proposed auction
-rule (an 8x6 group, the F1, F2, F3 group, the one-cluster budget and the
-15-bit prices). They also check that the committed cases match the model.
+a held frame freed by its own side, runs of discarded front frames behind a
+held frame and the queue of eight, restarts of either side with frames of
+the old numbering still to come and the clearing of the stale marks,
+settings written after a marker and in mid-frame, gains under every
+interleaving, register masks, counter saturation and clearing, the lane
+enable at zero, and the proposed auction rule (an 8x6 group, the F1, F2, F3
+group, the one-cluster budget and the 15-bit prices). They also check that
+the committed cases match the model.

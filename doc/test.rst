@@ -693,6 +693,18 @@ them is removed or loosened.
        behind the stalled writer while the other side restarts at 50, and
        the mirrored case. Each part checks the trailers, the counters and
        that both ports go on, and each fails on revision 4's RTL
+   * - ``tb/unit/frame_control_tb.sv``
+     - the bench's model follows the queue of eight, the withdrawn release
+       and the stale marks, and steps in the device's cycles; 23 directed
+       cases, 14 of them new and failing on revision 4's RTL, and 200
+       random rounds, which fail if any new situation (a run of discarded
+       frames behind a held frame, a release by a full queue, a restart
+       with frames of the old numbering still to come, a mark cleared
+       either way) is never reached
+   * - ``model/test_model.py``
+     - the withdrawn release replaced by a corrupted marker behind a held
+       frame; the queue of eight, the stale marks of both sides and their
+       clearing, a corrupted first marker read between markers 31 and 32
    * - ``tb/unit/tap_tb.sv``, ``tb/unit/writer_tb.sv``,
        ``tests/gate/bist_tb.sv``
      - expect IDCODE ``0x505B0001`` and version 0x0005

@@ -8,6 +8,7 @@ from contextlib import contextmanager
 from dataclasses import dataclass, field
 
 SLOTS = 2
+FRONT_QUEUE = 8
 QUARTER_DEPTH = 512
 GROUP_SIZE = 8
 AUCTION_LIMIT = 24
@@ -173,6 +174,8 @@ class Side:
     closed: deque = field(default_factory=deque)
     expected: int = None
     passed: int = None
+    stale: bool = False
+    stale_bound: int = None
 
 
 @dataclass
@@ -405,6 +408,8 @@ class Chip:
         self.front_stalled = False
         self.back_stalled = False
         self.cycle_open = False
+        self.cycle_stale = (False, False)
+        self.cycle_restart = None
         self.cycle_clears = set()
         self.cycle_events = {}
         self.meets = []
@@ -435,6 +440,8 @@ class Chip:
     def cycle(self):
         """Clears and events inside take effect together, at the end of one cycle."""
         self.cycle_open = True
+        self.cycle_stale = (self.front.stale, self.back.stale)
+        self.cycle_restart = None
         try:
             yield
         finally:
@@ -455,6 +462,8 @@ class Chip:
     def open_frame(self, side):
         if side.open is None:
             if sum(not frame.released for frame in side.closed) >= SLOTS:
+                return False
+            if side is self.front and len(side.closed) >= FRONT_QUEUE:
                 return False
             side.open = Frame(settings=list(self.last_settings) if side is self.front else None)
         return True
@@ -506,13 +515,15 @@ class Chip:
         side.open = None
         frame.number = number
         if side.expected is None or number == side.expected:
-            if side.passed is not None and not after(number, side.passed):
+            restart = side.passed is not None and not after(number, side.passed)
+            if restart:
                 self.release_restart(side, number)
+            elif self.stale_in_cycle(side) or self.beyond_restart_in_cycle(side, number):
+                frame.released = True
             side.passed = number
             self.release_passed(side, number)
+            self.mark_stale(side, number, restart)
         else:
-            if side is self.front:
-                self.release_passed(side, number, discarded=True)
             frame.discarded = True
             frame.released = True
             self.count(FRONT_UNEXPECTED_MARKERS if side is self.front else BACK_UNEXPECTED_MARKERS)
@@ -521,10 +532,52 @@ class Chip:
         if side is self.front:
             self.last_settings = frame.settings
             side.closed.append(frame)
-        elif frame.discarded:
+        elif frame.released:
             self.count(BACK_FRAMES_UNMATCHED)
         else:
             side.closed.append(frame)
+
+    def other(self, side):
+        return self.back if side is self.front else self.front
+
+    def later_across(self, side, number, other_number):
+        """Whether number of side is after other_number of the other side; at a difference of
+        exactly 32768 the back number is the later one."""
+        if side is self.back:
+            return back_after(number, other_number)
+        return other_number is not None and not back_at_or_after(other_number, number)
+
+    def stale_in_cycle(self, side):
+        """The side's stale mark as it stood when the cycle began."""
+        if self.cycle_open:
+            return self.cycle_stale[side is self.back]
+        return side.stale
+
+    def beyond_restart_in_cycle(self, side, number):
+        """A frame whose marker meets a restart of the other side in one cycle and lies beyond
+        it is freed as if it had been held."""
+        if self.cycle_restart is None or self.cycle_restart[0] is side:
+            return False
+        return self.later_across(side, number, self.cycle_restart[1])
+
+    def mark_stale(self, side, number, restart):
+        """Stale marks after an accepted marker of side."""
+        other = self.other(side)
+        other_restarted = self.cycle_restart is not None and self.cycle_restart[0] is other
+        if restart:
+            side.stale = False
+            if not other_restarted:
+                other.stale = (other.passed is not None
+                               and self.later_across(other, other.passed, number))
+                other.stale_bound = other.passed
+            if self.cycle_open:
+                self.cycle_restart = (side, number)
+        elif other_restarted:
+            # the other side restarted in this cycle, so this marker counts as passed there
+            side.stale = self.later_across(side, number, self.cycle_restart[1])
+            side.stale_bound = number
+        elif other.stale and not self.later_across(other, other.stale_bound, number):
+            other.stale = False
 
     def release_restart(self, side, number):
         """The side's numbering has gone back to number: free every held frame of the other side
@@ -539,12 +592,10 @@ class Chip:
                     self.back.closed.remove(held)
                     self.count(BACK_FRAMES_UNMATCHED)
 
-    def release_passed(self, side, number, discarded=False):
-        """Free every held frame of the side whose number the accepted marker is not after, or
-        the discarded one is not at or after."""
+    def release_passed(self, side, number):
+        """Free every held frame of the side whose number the accepted marker is not after."""
         for held in list(side.closed):
-            keep = at_or_after(number, held.number) if discarded else after(number, held.number)
-            if held.released or keep:
+            if held.released or after(number, held.number):
                 continue
             if side is self.front:
                 held.released = True
@@ -608,6 +659,12 @@ class Chip:
             return True
         if back_at_or_after(self.back.passed, frame.number):
             self.free_unmatched(frame)
+            return True
+        if len(self.front.closed) >= FRONT_QUEUE and all(behind.released for behind in
+                                                         list(self.front.closed)[1:]):
+            # The front writer would wait for a place in the queue only, behind frames that
+            # are all freed already, so the oldest frame gives way.
+            frame.released = True
             return True
         return False
 

@@ -444,7 +444,7 @@ def test_register_reads_masks_and_version():
                  read_word(model.LANE_ENABLE), read_word(0x1F), read_word(0x1C),
                  read_word(model.FRONT_PASSED)):
         assert chip.front_word(word)
-    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 4), (0x1C, 0),
+    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 5), (0x1C, 0),
                                (0x1A, 0)]
 
 
@@ -616,16 +616,21 @@ def unmatched(chip):
     return [(trailer["number"], trailer["unmatched"]) for trailer in trailers(chip)]
 
 
-def test_discarded_front_marker_before_a_held_frame_frees_it():
+def test_discarded_front_marker_before_a_held_frame_keeps_it():
+    # Marker 5 corrupted to 2 while frame 4 waits for its back side
     chip = model.Chip()
     for number in (1, 2, 3):
         feed(chip, "front", [number])
         feed(chip, "back", [number])
-    feed(chip, "front", [1000, 1001])
-    assert unmatched(chip)[3:] == [(1000, 1)]
-    feed(chip, "front", [50, 60, 70, 71])
-    assert unmatched(chip)[3:] == [(1000, 1), (1001, 1), (50, 1), (60, 1), (70, 1)]
-    assert [frame.number for frame in chip.front.closed] == [71]
+    feed(chip, "front", [4, 2, 6, 7])
+    assert unmatched(chip) == [(1, 0), (2, 0), (3, 0)]
+    assert [(frame.number, frame.released) for frame in chip.front.closed] == [
+        (4, False), (2, True), (6, True), (7, False)]
+    feed(chip, "back", [4, 5, 6, 7])
+    assert unmatched(chip)[3:] == [(4, 0), (2, 1), (6, 1), (7, 0)]
+    assert chip.counters[model.FRONT_UNEXPECTED_MARKERS] == 2
+    assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 2
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 2
 
 
 def test_discarded_front_marker_equal_to_a_held_frame_keeps_it():
@@ -666,3 +671,172 @@ def test_numbers_half_the_range_apart_make_the_back_number_later():
         feed(chip, "back", [(first + 32768) & 0xFFFF, (first + 32769) & 0xFFFF])
         assert unmatched(chip) == [(first, 1), (first + 1, 1)]
         assert len(chip.back.closed) == 2
+
+
+# front queue
+
+def held_front_1001():
+    """Front frame 1001 held behind discarded frame 1000, with the back side's passed at 3."""
+    chip = model.Chip()
+    for number in (1, 2, 3):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
+    feed(chip, "front", [1000, 1001])
+    assert unmatched(chip)[3:] == [(1000, 1)]
+    return chip
+
+
+@pytest.mark.parametrize("discarded", [[1500, 1600, 1700, 40], [1500, 1600, 1700, 1800, 1900, 40]])
+def test_accepted_marker_after_a_discarded_run_frees_the_held_frame(discarded):
+    chip = held_front_1001()
+    feed(chip, "front", discarded)
+    assert unmatched(chip)[4:] == []
+    assert len(chip.front.closed) == 1 + len(discarded)
+    feed(chip, "front", [41])
+    assert unmatched(chip)[4:] == [(1001, 1)] + [(number, 1) for number in discarded]
+    assert [frame.number for frame in chip.front.closed] == [41]
+    feed(chip, "back", range(4, 42))
+    assert unmatched(chip)[-1] == (41, 0)
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 41 - 4
+
+
+def test_full_queue_frees_the_held_frame():
+    chip = held_front_1001()
+    discarded = [1500 + 100 * index for index in range(7)]
+    feed(chip, "front", discarded[:6])
+    assert unmatched(chip)[4:] == []
+    feed(chip, "front", discarded[6:])
+    assert unmatched(chip)[4:] == [(1001, 1)] + [(number, 1) for number in discarded]
+    assert not chip.front.closed
+
+    # the writer goes on through any run
+    feed(chip, "front", [3000 + 100 * index for index in range(9)] + [3801, 3802])
+    assert len(unmatched(chip)) == 3 + 2 + 7 + 9
+    assert [frame.number for frame in chip.front.closed] == [3801, 3802]
+    assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 1 + 1 + 7 + 9
+
+
+def test_second_held_frame_in_a_full_queue_waits_for_a_slot():
+    chip = held_front_1001()
+    feed(chip, "front", [1500, 1600, 1700, 1800, 1900, 2000, 2001])
+    assert len(chip.front.closed) == model.FRONT_QUEUE
+    assert unmatched(chip)[4:] == []
+    assert not chip.front_word(marker_word(2002))
+    feed(chip, "back", range(4, 1002))
+    assert unmatched(chip)[4:] == [(1001, 0)] + [(number, 1) for number in range(1500, 2001, 100)]
+    feed(chip, "front", [2002])
+    assert [frame.number for frame in chip.front.closed] == [2001, 2002]
+
+
+# numbering restarts
+
+def other_side(side):
+    return "back" if side == "front" else "front"
+
+
+def restart_with_frames_in_the_writer(held):
+    """Frames 100 and 101 of one side held, 102 waiting in its writer, and the other side's
+    numbering going back to 51."""
+    other = other_side(held)
+    chip = model.Chip()
+    feed(chip, held, [99])
+    feed(chip, other, [99])
+    feed(chip, held, [100, 101])
+    handler = chip.front_word if held == "front" else chip.back_word
+    assert not handler(marker_word(102))
+    feed(chip, other, [50, 51])
+    return chip, getattr(chip, held), getattr(chip, other)
+
+
+@pytest.mark.parametrize("held", ["front", "back"])
+def test_frames_of_the_old_numbering_freed_at_their_markers(held):
+    chip, stale, restarted = restart_with_frames_in_the_writer(held)
+    assert stale.stale and stale.stale_bound == 101 and not restarted.stale
+    feed(chip, held, [102, 103])
+    if held == "front":
+        assert unmatched(chip) == [(99, 0), (100, 1), (101, 1), (102, 1), (103, 1)]
+    else:
+        assert unmatched(chip) == [(99, 0), (50, 1), (51, 1)]
+        assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 4
+    assert not chip.front.closed and not chip.back.closed
+
+    # the own restart clears the mark
+    feed(chip, held, [50, 51])
+    assert not stale.stale and not restarted.stale
+    feed(chip, held, [52])
+    feed(chip, other_side(held), [52])
+    assert unmatched(chip)[-1] == (52, 0)
+
+
+@pytest.mark.parametrize("held", ["front", "back"])
+def test_stale_mark_clears_when_the_restarted_side_reaches_its_bound(held):
+    chip, stale, _ = restart_with_frames_in_the_writer(held)
+    feed(chip, held, [102, 103])
+    feed(chip, other_side(held), range(52, 101))
+    assert stale.stale
+    feed(chip, other_side(held), [101])
+    assert not stale.stale
+    feed(chip, held, [104, 105])
+    feed(chip, other_side(held), range(102, 106))
+    assert unmatched(chip)[-2:] == [(104, 0), (105, 0)]
+
+
+def test_new_restart_sets_the_mark_again():
+    chip, stale, _ = restart_with_frames_in_the_writer("front")
+    feed(chip, "front", [102, 103, 104])
+    feed(chip, "back", range(52, 80))
+    feed(chip, "back", [20, 21])
+    assert stale.stale and stale.stale_bound == 104
+    feed(chip, "front", [105])
+    assert unmatched(chip)[-1] == (105, 1)
+
+
+def test_restart_with_the_other_side_behind_marks_nothing():
+    chip = model.Chip()
+    feed(chip, "front", [10])
+    feed(chip, "back", [10])
+    feed(chip, "front", [11, 10, 11])
+    assert not chip.front.stale and not chip.back.stale
+    feed(chip, "back", [11])
+    assert unmatched(chip) == [(10, 0), (11, 1), (10, 1), (11, 0)]
+
+
+def test_marker_in_the_same_step_as_a_restart_counts_as_passed():
+    chip = model.Chip()
+    feed(chip, "front", [99])
+    feed(chip, "back", [99, 100])
+    feed(chip, "front", [50])
+    assert chip.step(marker_word(51), marker_word(101))
+    chip.settle()
+    assert chip.back.stale and chip.back.stale_bound == 101
+    assert not chip.back.closed
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 2
+
+
+def test_numbers_half_the_range_apart_at_a_restart():
+    # The back number is the later one, so a back passed number 32768 after a front restart
+    # marker leaves the back side stale, while the mirrored case marks nothing.
+    chip = model.Chip()
+    feed(chip, "front", [33768])
+    feed(chip, "back", [33768])
+    feed(chip, "front", [999, 1000])
+    assert chip.back.stale and chip.back.stale_bound == 33768
+    chip = model.Chip()
+    feed(chip, "back", [33768])
+    feed(chip, "front", [33768])
+    feed(chip, "back", [999, 1000])
+    assert chip.back.passed == 1000 and not chip.front.stale
+
+
+def test_corrupted_first_front_marker_131_counts_at_marker_32():
+    chip = model.Chip()
+    feed(chip, "front", [131])
+    feed(chip, "back", [30])
+    feed(chip, "front", [31])
+    assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 0
+    feed(chip, "back", [31])
+    feed(chip, "front", [32])
+    assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 2
+    assert unmatched(chip) == [(131, 1), (31, 1)]
+    feed(chip, "back", [32])
+    assert unmatched(chip)[-1] == (32, 0)

@@ -75,9 +75,12 @@ module frame_control_tb;
   frame_control u_frame_control (.*);
 
   // Model of the pairing rules, from the design specification (Frames on
-  // each side, Pairing frames), with held frames released by an accepted
-  // marker that is not after them. It is told every marker in the order the
-  // device sees them and settles at once.
+  // each side, Pairing frames). It is stepped in the device's cycles. A
+  // marker takes effect in the cycle of its pulse, and frames are decided
+  // only in cycles without one: the oldest front frame when the device hands
+  // over its trailer, which the model checks against its own decision, and
+  // the oldest back frame in any such cycle. A restart that meets a decision
+  // still due is therefore judged on the state the device sees.
   typedef struct packed {
     logic [15:0] number;
     logic        released;
@@ -88,9 +91,10 @@ module frame_control_tb;
     logic        unmatched;
   } model_trailer_t;
 
+  logic [15:0]    front_markers[$];
+  logic [15:0]    back_markers[$];
   model_frame_t   model_front[$];
   logic [15:0]    model_back[$];
-  model_trailer_t model_trailers[$];
   logic [15:0]    model_matches[$];
   bit             model_front_started;
   bit             model_back_started;
@@ -100,12 +104,36 @@ module frame_control_tb;
   bit             model_back_passed_valid;
   logic [15:0]    model_front_passed;
   logic [15:0]    model_back_passed;
+  bit             model_front_stale;
+  bit             model_back_stale;
+  logic [15:0]    model_front_bound;
+  logic [15:0]    model_back_bound;
   int             model_count [4];
+
+  localparam int FRONT_QUEUE = 8;
+  localparam int ROUNDS = 200;
 
   localparam int FRONT_UNEXPECTED = 0;
   localparam int BACK_UNEXPECTED = 1;
   localparam int FRONT_FREED = 2;
   localparam int BACK_FREED = 3;
+
+  // Situations reached, counted by the model
+  localparam int SITUATIONS = 10;
+  localparam int BEHIND_HELD = 0;
+  localparam int LONG_RUN = 1;
+  localparam int QUEUE_RELEASE = 2;
+  localparam int RESTARTS = 3;
+  localparam int RESTART_OLD_TO_COME = 4;
+  localparam int STALE_FRONT = 5;
+  localparam int STALE_BACK = 6;
+  localparam int CLEAR_OWN = 7;
+  localparam int CLEAR_CATCH_UP = 8;
+  localparam int RESTART_MEETS_MARKER = 9;
+
+  int situation [SITUATIONS];
+  int situation_total [SITUATIONS];
+  int run_length = 0;
 
   function automatic bit at_or_after(input logic [15:0] a, input logic [15:0] b);
     logic [15:0] difference;
@@ -128,10 +156,46 @@ module frame_control_tb;
     return back_at_or_after(back, front) && (back != front);
   endfunction
 
+  function automatic bit front_after(input logic [15:0] front, input logic [15:0] back);
+    return !back_at_or_after(back, front);
+  endfunction
+
+  function automatic int model_partner(input logic [15:0] number);
+    int partner;
+    partner = -1;
+    foreach (model_back[b]) begin
+      if ((partner < 0) && (model_back[b] == number)) begin
+        partner = b;
+      end
+    end
+    return partner;
+  endfunction
+
+  function automatic int model_held_front(input int from);
+    int held;
+    held = 0;
+    foreach (model_front[f]) begin
+      if ((f >= from) && !model_front[f].released) begin
+        held++;
+      end
+    end
+    return held;
+  endfunction
+
+  function automatic bit model_front_carries(input logic [15:0] number);
+    bit carried;
+    carried = 1'b0;
+    foreach (model_front[f]) begin
+      if (!model_front[f].released && (model_front[f].number == number)) begin
+        carried = 1'b1;
+      end
+    end
+    return carried;
+  endfunction
+
   task automatic model_reset();
     model_front.delete();
     model_back.delete();
-    model_trailers.delete();
     model_matches.delete();
     model_front_started = 1'b0;
     model_back_started = 1'b0;
@@ -139,125 +203,219 @@ module frame_control_tb;
     model_back_passed_valid = 1'b0;
     model_front_passed = '0;
     model_back_passed = '0;
+    model_front_stale = 1'b0;
+    model_back_stale = 1'b0;
+    model_front_bound = '0;
+    model_back_bound = '0;
     for (int i = 0; i < 4; i++) begin
       model_count[i] = 0;
     end
+    for (int i = 0; i < SITUATIONS; i++) begin
+      situation[i] = 0;
+    end
+    run_length = 0;
   endtask
 
-  task automatic model_settle();
-    bit progress;
-    progress = 1'b1;
-    while (progress) begin
-      progress = 1'b0;
-      if (model_front.size() != 0) begin
-        model_frame_t front;
-        int partner;
-        front = model_front[0];
-        partner = -1;
-        foreach (model_back[b]) begin
-          if ((partner < 0) && (model_back[b] == front.number)) begin
-            partner = b;
-          end
-        end
-        if (front.released || ((partner < 0) && model_back_passed_valid && back_at_or_after(model_back_passed, front.number))) begin
-          model_trailers.push_back('{number: front.number, unmatched: 1'b1});
-          model_count[FRONT_FREED]++;
-          void'(model_front.pop_front());
-          progress = 1'b1;
-        end else if (partner >= 0) begin
-          model_trailers.push_back('{number: front.number, unmatched: 1'b0});
-          model_matches.push_back(front.number);
-          model_back.delete(partner);
-          void'(model_front.pop_front());
-          progress = 1'b1;
-        end
+  // The oldest front frame leaves with the trailer that the device hands
+  // over. Gives the index of its back partner, or -1.
+  task automatic model_trailer(input logic [15:0] number, input logic unmatched, output int partner);
+    model_frame_t head;
+    bit free;
+    partner = -1;
+    if (model_front.size() == 0) begin
+      fail($sformatf("trailer %0d unmatched %0d, the model holds no front frame", number, unmatched));
+    end else begin
+      head = model_front.pop_front();
+      partner = head.released ? -1 : model_partner(head.number);
+      free = head.released || ((partner < 0) && model_back_passed_valid && back_at_or_after(model_back_passed, head.number));
+      if (head.number != number) begin
+        fail($sformatf("trailer %0d unmatched %0d, the model's oldest front frame is %0d", number, unmatched, head.number));
+      end else if ((partner < 0) && !free) begin
+        fail($sformatf("trailer %0d unmatched %0d while the model holds the frame", number, unmatched));
+      end else if (unmatched != (partner < 0)) begin
+        fail($sformatf("trailer %0d unmatched %0d, the model gives unmatched %0d", number, unmatched, partner < 0));
       end
-      if (model_back.size() != 0) begin
-        bit carried;
-        carried = 1'b0;
-        foreach (model_front[f]) begin
-          if (!model_front[f].released && (model_front[f].number == model_back[0])) begin
-            carried = 1'b1;
-          end
-        end
-        if (model_front_passed_valid && at_or_after(model_front_passed, model_back[0]) && !carried) begin
-          void'(model_back.pop_front());
-          model_count[BACK_FREED]++;
-          progress = 1'b1;
-        end
+      if (partner >= 0) begin
+        model_matches.push_back(head.number);
+        model_back.delete(partner);
+      end else begin
+        model_count[FRONT_FREED]++;
       end
     end
   endtask
 
-  task automatic model_front_marker(input logic [15:0] number);
-    bit accept;
-    accept = !model_front_started || (number == model_front_expected);
-    model_front_started = 1'b1;
-    model_front_expected = number + 16'd1;
-    if (accept) begin
-      // a numbering that goes back frees the back frames beyond it
-      if (model_front_passed_valid && !after(number, model_front_passed)) begin
-        for (int b = model_back.size() - 1; b >= 0; b--) begin
-          if (back_after(model_back[b], number)) begin
-            model_back.delete(b);
-            model_count[BACK_FREED]++;
-          end
+  task automatic model_markers();
+    bit          front_accept;
+    bit          back_accept;
+    bit          front_restart;
+    bit          back_restart;
+    bit          front_stale;
+    bit          back_stale;
+    bit          front_passed_valid;
+    bit          back_passed_valid;
+    logic [15:0] front_passed_next;
+    logic [15:0] back_passed_next;
+    logic [15:0] front_number;
+    logic [15:0] back_number;
+
+    front_number = front_marker_number;
+    back_number = back_marker_number;
+    front_accept = front_marker_pulse && (!model_front_started || (front_number == model_front_expected));
+    back_accept = back_marker_pulse && (!model_back_started || (back_number == model_back_expected));
+    front_restart = front_accept && model_front_passed_valid && !after(front_number, model_front_passed);
+    back_restart = back_accept && model_back_passed_valid && !after(back_number, model_back_passed);
+    front_stale = model_front_stale;
+    back_stale = model_back_stale;
+
+    // Front frames held so far
+    if (front_marker_pulse) begin
+      if (!front_accept && (model_held_front(0) != 0)) begin
+        situation[BEHIND_HELD]++;
+        run_length++;
+        if (run_length == 4) begin
+          situation[LONG_RUN]++;
         end
+      end else begin
+        run_length = 0;
       end
-      model_front_passed = number;
-      model_front_passed_valid = 1'b1;
-      foreach (model_front[f]) begin
-        if (!after(number, model_front[f].number)) begin
+    end
+    foreach (model_front[f]) begin
+      if (!model_front[f].released) begin
+        if (front_accept && !after(front_number, model_front[f].number)) begin
           model_front[f].released = 1'b1;
         end
-      end
-    end else begin
-      model_count[FRONT_UNEXPECTED]++;
-      foreach (model_front[f]) begin
-        if (!at_or_after(number, model_front[f].number)) begin
+        if (back_restart && after(model_front[f].number, back_number)) begin
           model_front[f].released = 1'b1;
         end
       end
     end
-    model_front.push_back('{number: number, released: !accept});
-    model_settle();
+
+    // Back frames held so far
+    for (int b = model_back.size() - 1; b >= 0; b--) begin
+      if ((back_accept && !after(back_number, model_back[b])) || (front_restart && back_after(model_back[b], front_number))) begin
+        model_back.delete(b);
+        model_count[BACK_FREED]++;
+      end
+    end
+
+    // The frames that the markers close
+    if (front_marker_pulse) begin
+      bit released;
+      released = !front_accept || (back_restart && after(front_number, back_number)) || (front_stale && !front_restart);
+      if (!front_accept) begin
+        model_count[FRONT_UNEXPECTED]++;
+      end else if (front_stale && !front_restart) begin
+        situation[STALE_FRONT]++;
+      end
+      model_front.push_back('{number: front_number, released: released});
+      model_front_started = 1'b1;
+      model_front_expected = front_number + 16'd1;
+    end
+
+    if (back_marker_pulse) begin
+      if (!back_accept) begin
+        model_count[BACK_UNEXPECTED]++;
+        model_count[BACK_FREED]++;
+      end else if ((front_restart && back_after(back_number, front_number)) || (back_stale && !back_restart)) begin
+        model_count[BACK_FREED]++;
+        if (back_stale && !back_restart) begin
+          situation[STALE_BACK]++;
+        end
+      end else begin
+        model_back.push_back(back_number);
+      end
+      model_back_started = 1'b1;
+      model_back_expected = back_number + 16'd1;
+    end
+
+    // Passed numbers and stale marks
+    front_passed_valid = model_front_passed_valid || front_accept;
+    back_passed_valid = model_back_passed_valid || back_accept;
+    front_passed_next = front_accept ? front_number : model_front_passed;
+    back_passed_next = back_accept ? back_number : model_back_passed;
+
+    if (front_restart) begin
+      situation[CLEAR_OWN] += int'(front_stale);
+      model_front_stale = 1'b0;
+    end else if (back_restart) begin
+      model_front_stale = front_passed_valid && front_after(front_passed_next, back_number);
+      model_front_bound = front_passed_next;
+      situation[RESTART_OLD_TO_COME] += int'(model_front_stale && (front_markers.size() != 0));
+    end else if (back_accept && back_at_or_after(back_number, model_front_bound)) begin
+      situation[CLEAR_CATCH_UP] += int'(front_stale);
+      model_front_stale = 1'b0;
+    end
+
+    if (back_restart) begin
+      situation[CLEAR_OWN] += int'(back_stale);
+      model_back_stale = 1'b0;
+    end else if (front_restart) begin
+      model_back_stale = back_passed_valid && back_after(back_passed_next, front_number);
+      model_back_bound = back_passed_next;
+      situation[RESTART_OLD_TO_COME] += int'(model_back_stale && (back_markers.size() != 0));
+    end else if (front_accept && !back_after(model_back_bound, front_number)) begin
+      situation[CLEAR_CATCH_UP] += int'(back_stale);
+      model_back_stale = 1'b0;
+    end
+
+    situation[RESTARTS] += int'(front_restart) + int'(back_restart);
+    situation[RESTART_MEETS_MARKER] += int'((front_restart && back_accept) || (back_restart && front_accept));
+    model_front_passed_valid = front_passed_valid;
+    model_back_passed_valid = back_passed_valid;
+    model_front_passed = front_passed_next;
+    model_back_passed = back_passed_next;
   endtask
 
-  task automatic model_back_marker(input logic [15:0] number);
-    bit accept;
-    accept = !model_back_started || (number == model_back_expected);
-    model_back_started = 1'b1;
-    model_back_expected = number + 16'd1;
-    if (accept) begin
-      if (model_back_passed_valid && !after(number, model_back_passed)) begin
-        foreach (model_front[f]) begin
-          if (after(model_front[f].number, number)) begin
-            model_front[f].released = 1'b1;
-          end
-        end
+  // One device cycle. Everything that the device decides in it is judged on
+  // the state at the start of the cycle.
+  task automatic model_step();
+    bit quiet;
+    bit queue_release;
+    bit back_release;
+    int partner;
+
+    quiet = !front_marker_pulse && !back_marker_pulse;
+
+    // A full queue whose oldest frame waits alone frees that frame
+    queue_release = (model_front.size() == FRONT_QUEUE) && !model_front[0].released && (model_partner(model_front[0].number) < 0) && (model_held_front(1) == 0);
+
+    back_release = quiet && (model_back.size() != 0) && model_front_passed_valid && at_or_after(model_front_passed, model_back[0]) && !model_front_carries(model_back[0]);
+
+    if (trailer_valid && trailer_ready) begin
+      if (!quiet) begin
+        fail($sformatf("trailer %0d handed over in a cycle with a marker", trailer_number));
       end
-      model_back_passed = number;
-      model_back_passed_valid = 1'b1;
-      for (int b = model_back.size() - 1; b >= 0; b--) begin
-        if (!after(number, model_back[b])) begin
-          model_back.delete(b);
-          model_count[BACK_FREED]++;
-        end
+      model_trailer(trailer_number, trailer_unmatched, partner);
+      if (partner == 0) begin
+        back_release = 1'b0;
       end
-      model_back.push_back(number);
-    end else begin
-      model_count[BACK_UNEXPECTED]++;
+      queue_release = 1'b0;
+    end
+
+    if (back_release) begin
+      void'(model_back.pop_front());
       model_count[BACK_FREED]++;
     end
-    model_settle();
+
+    if (queue_release) begin
+      model_front[0].released = 1'b1;
+      situation[QUEUE_RELEASE]++;
+    end
+
+    model_markers();
   endtask
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      model_step();
+    end
+  end
 
   // Writers
   // Each follows the bank writer's slot handshake. Slot 0 opens after reset, a
   // marker closes the open slot, and the next frame opens in a free slot,
-  // the other one first. Frames last a random number of cycles.
-  logic [15:0] front_markers[$];
-  logic [15:0] back_markers[$];
+  // the other one first. Frames last a random number of cycles, and a side
+  // can pause for longer so that the other one runs ahead.
   int          front_state = 0;
   int          back_state = 0;
   int          front_timer = 0;
@@ -266,8 +424,24 @@ module frame_control_tb;
   logic        back_slot = 1'b0;
   logic [1:0][15:0] front_slot_number;
   logic [1:0][15:0] back_slot_number;
-  int          frame_length = 20;
+  int          front_length = 20;
+  int          back_length = 20;
+  int          front_pause = 0;
+  int          back_pause = 0;
   int          front_marker_total = 0;
+  int          back_marker_total = 0;
+  bit          in_step = 1'b0;
+  bit          front_ready;
+  bit          back_ready;
+
+  function automatic int frame_time(input bit back);
+    int length;
+    length = random_range(0, back ? back_length : front_length);
+    if (chance(back ? back_pause : front_pause)) begin
+      length += random_range(40, 200);
+    end
+    return length;
+  endfunction
 
   localparam int WRITER_START = 0;
   localparam int WRITER_RUN = 1;
@@ -287,18 +461,22 @@ module frame_control_tb;
       back_open_pulse <= 1'b0;
       back_marker_pulse <= 1'b0;
 
+      // In step, a writer sends its marker only together with the other one
+      front_ready = (front_state == WRITER_RUN) && (front_timer == 0) && (front_markers.size() != 0);
+      back_ready = (back_state == WRITER_RUN) && (back_timer == 0) && (back_markers.size() != 0);
+
       case (front_state)
         WRITER_START: begin
           front_open_pulse <= 1'b1;
           front_open_slot <= 1'b0;
           front_slot <= 1'b0;
-          front_timer <= random_range(0, frame_length);
+          front_timer <= frame_time(1'b0);
           front_state <= WRITER_RUN;
         end
         WRITER_RUN: begin
           if (front_timer > 0) begin
             front_timer <= front_timer - 1;
-          end else if (front_markers.size() != 0) begin
+          end else if (front_ready && (!in_step || back_ready || (back_markers.size() == 0))) begin
             logic [15:0] number;
             number = front_markers.pop_front();
             front_marker_pulse <= 1'b1;
@@ -306,7 +484,6 @@ module frame_control_tb;
             front_marker_slot <= front_slot;
             front_slot_number[front_slot] <= number;
             front_marker_total++;
-            model_front_marker(number);
             front_state <= WRITER_WAIT;
           end
         end
@@ -315,7 +492,7 @@ module frame_control_tb;
             front_open_pulse <= 1'b1;
             front_open_slot <= front_slot_free[!front_slot] ? !front_slot : front_slot;
             front_slot <= front_slot_free[!front_slot] ? !front_slot : front_slot;
-            front_timer <= random_range(0, frame_length);
+            front_timer <= frame_time(1'b0);
             front_state <= WRITER_RUN;
           end
         end
@@ -326,20 +503,20 @@ module frame_control_tb;
           back_open_pulse <= 1'b1;
           back_open_slot <= 1'b0;
           back_slot <= 1'b0;
-          back_timer <= random_range(0, frame_length);
+          back_timer <= frame_time(1'b1);
           back_state <= WRITER_RUN;
         end
         WRITER_RUN: begin
           if (back_timer > 0) begin
             back_timer <= back_timer - 1;
-          end else if (back_markers.size() != 0) begin
+          end else if (back_ready && (!in_step || front_ready || (front_markers.size() == 0))) begin
             logic [15:0] number;
             number = back_markers.pop_front();
             back_marker_pulse <= 1'b1;
             back_marker_number <= number;
             back_marker_slot <= back_slot;
             back_slot_number[back_slot] <= number;
-            model_back_marker(number);
+            back_marker_total++;
             back_state <= WRITER_WAIT;
           end
         end
@@ -348,7 +525,7 @@ module frame_control_tb;
             back_open_pulse <= 1'b1;
             back_open_slot <= back_slot_free[!back_slot] ? !back_slot : back_slot;
             back_slot <= back_slot_free[!back_slot] ? !back_slot : back_slot;
-            back_timer <= random_range(0, frame_length);
+            back_timer <= frame_time(1'b1);
             back_state <= WRITER_RUN;
           end
         end
@@ -418,36 +595,32 @@ module frame_control_tb;
 
   // Collector
   // A queue of four trailer entries. A matched head leaves once its frame is
-  // loaded, an unmatched one at once, both after a random wait.
+  // loaded, an unmatched one at once, both after a random wait. The ready
+  // is registered, so the device and the model see the same value in a cycle.
   typedef struct packed {
     logic [1:0]  tag;
     logic [15:0] number;
     logic        unmatched;
   } entry_t;
 
-  entry_t     queue[$];
-  logic [3:0] frame_done = '0;
-  logic [1:0] next_tag = '0;
-  int         trailers_seen = 0;
-  int         unmatched_seen = 0;
-  int         collector_rate = 50;
-  int         seen_count [4];
-
-  assign trailer_ready = queue.size() < 4;
+  entry_t         queue[$];
+  model_trailer_t trailer_log[$];
+  logic [3:0]     frame_done = '0;
+  logic [1:0]     next_tag = '0;
+  int             trailers_seen = 0;
+  int             unmatched_seen = 0;
+  int             collector_rate = 50;
+  int             seen_count [4];
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue.delete();
       frame_done <= '0;
       next_tag <= '0;
+      trailer_ready <= 1'b1;
     end else begin
       if (frame_loaded) begin
         frame_done[dispatch_tag] <= 1'b1;
-      end
-
-      if ((queue.size() != 0) && chance(collector_rate) && (queue[0].unmatched || frame_done[queue[0].tag])) begin
-        frame_done[queue[0].tag] <= 1'b0;
-        void'(queue.pop_front());
       end
 
       if (trailer_valid && trailer_ready) begin
@@ -459,24 +632,23 @@ module frame_control_tb;
             fail($sformatf("tag %0d twice in the collector queue", trailer_tag));
           end
         end
-        if (model_trailers.size() == 0) begin
-          fail($sformatf("trailer %0d unmatched %0d, the model has none", trailer_number, trailer_unmatched));
-        end else begin
-          model_trailer_t want;
-          want = model_trailers.pop_front();
-          if ((want.number != trailer_number) || (want.unmatched != trailer_unmatched)) begin
-            fail($sformatf("trailer %0d unmatched %0d, the model gives %0d unmatched %0d", trailer_number, trailer_unmatched, want.number, want.unmatched));
-          end
-        end
         if (!trailer_unmatched) begin
           matched_tags.push_back(trailer_tag);
         end else begin
           unmatched_seen++;
         end
         trailers_seen++;
+        trailer_log.push_back('{number: trailer_number, unmatched: trailer_unmatched});
         next_tag <= next_tag + 2'd1;
         queue.push_back('{tag: trailer_tag, number: trailer_number, unmatched: trailer_unmatched});
       end
+
+      if ((queue.size() != 0) && chance(collector_rate) && (queue[0].unmatched || frame_done[queue[0].tag])) begin
+        frame_done[queue[0].tag] <= 1'b0;
+        void'(queue.pop_front());
+      end
+
+      trailer_ready <= queue.size() < 4;
     end
   end
 
@@ -491,22 +663,44 @@ module frame_control_tb;
   end
 
   // Scenarios
-  task automatic restart();
-    rst_n = 1'b0;
-    #50;
+  model_trailer_t wanted[$];
+  int             case_errors = 0;
+
+  task automatic clear_records();
     model_reset();
-    front_markers.delete();
-    back_markers.delete();
     matched_tags.delete();
+    trailer_log.delete();
+    wanted.delete();
     trailers_seen = 0;
     unmatched_seen = 0;
     matches_seen = 0;
     front_marker_total = 0;
+    back_marker_total = 0;
     for (int i = 0; i < 4; i++) begin
       seen_count[i] = 0;
     end
+  endtask
+
+  task automatic restart();
+    case_errors = errors;
+    rst_n = 1'b0;
+    #50;
+    clear_records();
+    front_markers.delete();
+    back_markers.delete();
     @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  task automatic show_state(input string name);
+    string held;
+    foreach (model_front[f]) begin
+      held = {held, $sformatf(" F%0d%s", model_front[f].number, unmatched_mark(model_front[f].released))};
+    end
+    foreach (model_back[b]) begin
+      held = {held, $sformatf(" B%0d", model_back[b])};
+    end
+    $display("%s: passed %0d/%0d, expected %0d/%0d, stale %0d/%0d up to %0d/%0d, held%s, next front %0d, next back %0d", name, model_front_passed, model_back_passed, model_front_expected, model_back_expected, model_front_stale, model_back_stale, model_front_bound, model_back_bound, held, (front_markers.size() != 0) ? int'(front_markers[0]) : -1, (back_markers.size() != 0) ? int'(back_markers[0]) : -1);
   endtask
 
   task automatic run_markers(input string name, input int settle);
@@ -519,6 +713,72 @@ module frame_control_tb;
     repeat (settle) @(posedge clk);
     if ((front_markers.size() != 0) || (back_markers.size() != 0)) begin
       fail($sformatf("%s: writers stuck with %0d front and %0d back markers left", name, front_markers.size(), back_markers.size()));
+      show_state(name);
+    end
+  endtask
+
+  function automatic string side_name(input bit back);
+    string name;
+    name = "front";
+    if (back) begin
+      name = "back";
+    end
+    return name;
+  endfunction
+
+  // Waits until one writer has sent its first total markers, then lets the
+  // device settle
+  task automatic wait_sent(input string name, input bit back, input int total, input int settle);
+    int limit;
+    limit = 0;
+    while (((back ? back_marker_total : front_marker_total) < total) && (limit < 20000)) begin
+      @(posedge clk);
+      limit++;
+    end
+    repeat (settle) @(posedge clk);
+    if ((back ? back_marker_total : front_marker_total) < total) begin
+      fail($sformatf("%s: the %s writer stopped after %0d of %0d markers", name, side_name(back), back ? back_marker_total : front_marker_total, total));
+    end
+  endtask
+
+  task automatic expect_waiting(input string name, input bit back, input int left);
+    if ((back ? back_markers.size() : front_markers.size()) != left) begin
+      fail($sformatf("%s: %0d %s markers wait in the writer, expected %0d", name, back ? back_markers.size() : front_markers.size(), side_name(back), left));
+    end
+  endtask
+
+  task automatic want(input int first, input int last, input bit unmatched);
+    for (int n = first; n <= last; n++) begin
+      wanted.push_back('{number: 16'(n), unmatched: unmatched});
+    end
+  endtask
+
+  function automatic string unmatched_mark(input bit unmatched);
+    string mark;
+    mark = "";
+    if (unmatched) begin
+      mark = "u";
+    end
+    return mark;
+  endfunction
+
+  // The trailers so far, in order
+  task automatic expect_trailers(input string name);
+    bit    same;
+    string seen;
+    string expected;
+    same = trailer_log.size() == wanted.size();
+    foreach (trailer_log[i]) begin
+      seen = {seen, $sformatf(" %0d%s", trailer_log[i].number, unmatched_mark(trailer_log[i].unmatched))};
+      if ((i < wanted.size()) && (trailer_log[i] != wanted[i])) begin
+        same = 1'b0;
+      end
+    end
+    foreach (wanted[i]) begin
+      expected = {expected, $sformatf(" %0d%s", wanted[i].number, unmatched_mark(wanted[i].unmatched))};
+    end
+    if (!same) begin
+      fail($sformatf("%s: trailers%s, expected%s", name, seen, expected));
     end
   endtask
 
@@ -527,8 +787,8 @@ module frame_control_tb;
     if (trailers_seen != front_marker_total) begin
       fail($sformatf("%s: %0d trailers for %0d front markers", name, trailers_seen, front_marker_total));
     end
-    if ((model_trailers.size() != 0) || (model_matches.size() != 0)) begin
-      fail($sformatf("%s: %0d trailers and %0d matches of the model never came", name, model_trailers.size(), model_matches.size()));
+    if (model_matches.size() != 0) begin
+      fail($sformatf("%s: %0d matches of the model never came", name, model_matches.size()));
     end
     if ((model_front.size() != 0) || (model_back.size() != 0)) begin
       fail($sformatf("%s: the model still holds %0d front and %0d back frames", name, model_front.size(), model_back.size()));
@@ -541,7 +801,10 @@ module frame_control_tb;
     if ((front_passed != model_front_passed) || (back_passed != model_back_passed)) begin
       fail($sformatf("%s: passed %0d and %0d, the model %0d and %0d", name, front_passed, back_passed, model_front_passed, model_back_passed));
     end
-    $display("%s: %0d trailers, %0d unmatched, %0d matched, unexpected %0d/%0d, freed %0d/%0d", name, trailers_seen, unmatched_seen, matches_seen, seen_count[FRONT_UNEXPECTED], seen_count[BACK_UNEXPECTED], seen_count[FRONT_FREED], seen_count[BACK_FREED]);
+    if (errors != case_errors) begin
+      $display("%s: FAIL with %0d errors", name, errors - case_errors);
+    end
+    $display("%s: %0d trailers, %0d unmatched, %0d matched, unexpected %0d/%0d, freed %0d/%0d, discarded behind held %0d (runs of 4 or more %0d, queue releases %0d), restarts %0d (old frames to come %0d), stale freed %0d/%0d, stale cleared %0d own/%0d catch-up, restarts meeting a marker %0d", name, trailers_seen, unmatched_seen, matches_seen, seen_count[FRONT_UNEXPECTED], seen_count[BACK_UNEXPECTED], seen_count[FRONT_FREED], seen_count[BACK_FREED], situation[BEHIND_HELD], situation[LONG_RUN], situation[QUEUE_RELEASE], situation[RESTARTS], situation[RESTART_OLD_TO_COME], situation[STALE_FRONT], situation[STALE_BACK], situation[CLEAR_OWN], situation[CLEAR_CATCH_UP], situation[RESTART_MEETS_MARKER]);
   endtask
 
   task automatic add_markers(input int first, input int last, input int skip, input int replace, input bit front);
@@ -562,10 +825,224 @@ module frame_control_tb;
     end
   endtask
 
+  task automatic add_front(input int number);
+    front_markers.push_back(16'(number));
+  endtask
+
   task automatic expect_losses(input string name, input int front_lost, input int back_lost);
     if ((unmatched_seen != front_lost) || (seen_count[BACK_FREED] != back_lost)) begin
       fail($sformatf("%s: %0d front and %0d back frames lost, expected %0d and %0d", name, unmatched_seen, seen_count[BACK_FREED], front_lost, back_lost));
     end
+  endtask
+
+  // Front frame 1001 is held with the back side's passed at 3, and a run of
+  // discarded frames follows it. The front writer must get through the run
+  // and the accepted marker 41 after it without the back side.
+  task automatic held_with_run(input int length);
+    string name;
+    name = $sformatf("held 1001 with %0d discarded", length);
+    restart();
+    add_markers(1, 3, -1, -1, 1'b0);
+    add_front(1001);
+    for (int i = 0; i < length - 1; i++) begin
+      add_front(1500 + 100 * i);
+    end
+    add_front(40);
+    add_front(41);
+    wait_sent(name, 1'b0, length + 2, 300);
+    want(1001, 1001, 1'b1);
+    for (int i = 0; i < length - 1; i++) begin
+      want(1500 + 100 * i, 1500 + 100 * i, 1'b1);
+    end
+    want(40, 40, 1'b1);
+    expect_trailers({name, " before the back side"});
+
+    add_markers(4, 45, -1, -1, 1'b0);
+    add_markers(42, 45, -1, -1, 1'b1);
+    run_markers(name, 300);
+    check_settled(name);
+    want(41, 45, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, length + 1, 40);
+  endtask
+
+  // Frames 100 and 101 of one side are held and 102 and 103 wait in its
+  // writer when the other side's numbering goes back to 51. The side is
+  // then left in its old numbering until its own restart, or until the other
+  // side reaches 101 again.
+  task automatic old_numbering(input bit back, input bit catch_up);
+    string name;
+    string held_side;
+    string other_side;
+    string clearing;
+    held_side = side_name(back);
+    other_side = side_name(!back);
+    clearing = catch_up ? "catch-up" : "own restart";
+    name = $sformatf("%s 102 and 103 after the %s restart, %s", held_side, other_side, clearing);
+    restart();
+    add_markers(95, 103, -1, -1, !back);
+    add_markers(95, 99, -1, -1, back);
+    wait_sent(name, back, 7, 300);
+    wait_sent(name, !back, 5, 0);
+    expect_waiting(name, back, 2);
+    want(95, 99, 1'b0);
+    expect_trailers({name, " before the restart"});
+
+    add_markers(50, 51, -1, -1, back);
+    wait_sent(name, back, 9, 300);
+    wait_sent(name, !back, 7, 0);
+    if (back) begin
+      want(50, 51, 1'b1);
+    end else begin
+      want(100, 103, 1'b1);
+    end
+    expect_trailers({name, " after the restart"});
+    if (seen_count[BACK_FREED] != (back ? 4 : 2)) begin
+      fail($sformatf("%s: %0d back frames freed after the restart", name, seen_count[BACK_FREED]));
+    end
+
+    if (catch_up) begin
+      add_markers(52, 101, -1, -1, back);
+      wait_sent(name, !back, 57, 300);
+      add_markers(104, 110, -1, -1, !back);
+      add_markers(102, 110, -1, -1, back);
+      run_markers(name, 300);
+      check_settled(name);
+      if (back) begin
+        want(52, 103, 1'b1);
+      end
+      want(104, 110, 1'b0);
+      expect_trailers(name);
+      expect_losses(name, back ? 54 : 4, back ? 4 : 54);
+    end else begin
+      add_markers(50, 60, -1, -1, !back);
+      wait_sent(name, back, 11, 300);
+      add_markers(52, 60, -1, -1, back);
+      run_markers(name, 300);
+      check_settled(name);
+      if (!back) begin
+        want(50, 51, 1'b1);
+      end
+      want(52, 60, 1'b0);
+      expect_trailers(name);
+      expect_losses(name, back ? 2 : 6, back ? 6 : 2);
+    end
+  endtask
+
+  logic [15:0] front_stream[$];
+  logic [15:0] back_stream[$];
+  int          failed_before;
+
+  // The markers of a failed round, for a rerun outside the bench
+  task automatic show_stream(input string name);
+    string text;
+    text = "";
+    foreach (front_stream[i]) begin
+      text = {text, $sformatf(" %0d", front_stream[i])};
+    end
+    $display("%s: front markers%s", name, text);
+    text = "";
+    foreach (back_stream[i]) begin
+      text = {text, $sformatf(" %0d", back_stream[i])};
+    end
+    $display("%s: back markers%s", name, text);
+    $display("%s: frame times %0d/%0d, pauses %0d/%0d percent", name, front_length, back_length, front_pause, back_pause);
+  endtask
+
+  task automatic add_back(input int number);
+    back_markers.push_back(16'(number));
+  endtask
+
+  // Both writers in step, a marker on each side every other cycle, so that a
+  // restart of one side meets an accepted marker of the other in one cycle.
+  // The writers go their own way again for the frames after the restart.
+  task automatic restart_in_step();
+    in_step = 1'b1;
+    front_length = 0;
+    back_length = 0;
+    front_pause = 0;
+    back_pause = 0;
+    collector_rate = 100;
+    dispatch_hold = 1;
+    restart();
+  endtask
+
+  task automatic leave_step(input string name);
+    run_markers(name, 300);
+    in_step = 1'b0;
+    if (situation[RESTART_MEETS_MARKER] == 0) begin
+      fail($sformatf("%s: no restart met a marker of the other side", name));
+    end
+  endtask
+
+  // Front frame 200 is held, and the front numbering goes back to 58 in the
+  // cycle of back marker 59. Back frame 59 is freed at its marker, and the
+  // back side is stale up to 59, so back frame 60 is freed too. With the
+  // sides swapped the same holds for the front side.
+  task automatic restart_meets_marker(input bit back);
+    string name;
+    name = $sformatf("%s restart meets marker 59", side_name(back));
+    restart_in_step();
+    if (back) begin
+      add_back(200);
+    end else begin
+      add_front(200);
+    end
+    add_markers(57, 60, -1, -1, 1'b1);
+    add_markers(57, 60, -1, -1, 1'b0);
+    leave_step(name);
+    add_markers(61, 70, -1, -1, 1'b1);
+    add_markers(61, 70, -1, -1, 1'b0);
+    run_markers(name, 300);
+    check_settled(name);
+    if (!back) begin
+      want(200, 200, 1'b1);
+    end
+    want(57, 60, 1'b1);
+    want(61, 70, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, back ? 4 : 5, back ? 5 : 4);
+  endtask
+
+  // The front numbering goes back to 55 with the back side's passed at 58,
+  // in the cycle of back marker 59. The stale back side is bounded by 59,
+  // so front marker 58 leaves it stale and back frames 61 and 62 are freed
+  // at their markers. With the sides swapped the same holds for the front.
+  task automatic restart_meets_marker_bound(input bit back);
+    string name;
+    name = $sformatf("%s restart at 55 meets marker 59", side_name(back));
+    restart_in_step();
+    if (back) begin
+      add_back(200);
+      add_back(300);
+      add_back(54);
+      add_back(55);
+      add_markers(57, 60, -1, -1, 1'b0);
+      add_markers(56, 62, -1, -1, 1'b1);
+    end else begin
+      add_front(200);
+      add_front(300);
+      add_front(54);
+      add_front(55);
+      add_markers(57, 60, -1, -1, 1'b1);
+      add_markers(56, 62, -1, -1, 1'b0);
+    end
+    leave_step(name);
+    add_markers(61, 70, -1, -1, !back);
+    add_markers(63, 70, -1, -1, back);
+    run_markers(name, 300);
+    check_settled(name);
+    if (back) begin
+      want(56, 62, 1'b1);
+    end else begin
+      want(200, 200, 1'b1);
+      want(300, 300, 1'b1);
+      want(54, 55, 1'b1);
+      want(57, 62, 1'b1);
+    end
+    want(63, 70, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, back ? 7 : 10, back ? 10 : 7);
   endtask
 
   initial begin
@@ -629,15 +1106,7 @@ module frame_control_tb;
     run_markers("before reset", 300);
     rst_n = 1'b0;
     #50;
-    model_reset();
-    matched_tags.delete();
-    trailers_seen = 0;
-    unmatched_seen = 0;
-    matches_seen = 0;
-    front_marker_total = 0;
-    for (int i = 0; i < 4; i++) begin
-      seen_count[i] = 0;
-    end
+    clear_records();
     @(negedge clk);
     rst_n = 1'b1;
     add_markers(11, 30, -1, -1, 1'b1);
@@ -648,37 +1117,209 @@ module frame_control_tb;
 
     // A corrupted first marker after reset, 131 in place of 30, is accepted.
     // Marker 31 is then unexpected and 32 is accepted, which releases the
-    // held frame 131, so neither side stalls.
+    // held frame 131, so neither side stalls. The other side waits at 31
+    // until then, so that the result does not rest on the skew.
     restart();
-    add_markers(30, 50, 30, 131, 1'b1);
-    add_markers(30, 50, -1, -1, 1'b0);
+    add_markers(30, 32, 30, 131, 1'b1);
+    add_markers(30, 31, -1, -1, 1'b0);
+    run_markers("front first 131 for 30", 300);
+    add_markers(33, 50, -1, -1, 1'b1);
+    add_markers(32, 50, -1, -1, 1'b0);
     run_markers("front first 131 for 30", 300);
     check_settled("front first 131 for 30");
     expect_losses("front first 131 for 30", 2, 2);
 
     restart();
-    add_markers(30, 50, -1, -1, 1'b1);
-    add_markers(30, 50, 30, 131, 1'b0);
+    add_markers(30, 31, -1, -1, 1'b1);
+    add_markers(30, 32, 30, 131, 1'b0);
+    run_markers("back first 131 for 30", 300);
+    add_markers(32, 50, -1, -1, 1'b1);
+    add_markers(33, 50, -1, -1, 1'b0);
     run_markers("back first 131 for 30", 300);
     check_settled("back first 131 for 30");
     expect_losses("back first 131 for 30", 2, 2);
 
-    // Random losses and corruption on both sides, random timing everywhere.
-    // The later rounds use frames of a few cycles and more losses, so events
-    // of both sides meet in one cycle.
-    for (int round = 0; round < 16; round++) begin
+    // Held front frame with runs of discarded frames behind it. With four
+    // the accepted marker 41 frees it. With nine it is freed when the queue
+    // of eight fills, and the writer goes on.
+    held_with_run(4);
+    held_with_run(9);
+
+    // Held front frame 10, six discarded frames and the held frame 11 fill
+    // the queue. Nothing is freed, and the writer waits for a slot with 12.
+    restart();
+    add_markers(1, 3, -1, -1, 1'b0);
+    add_front(10);
+    for (int number = 500; number <= 900; number += 100) begin
+      add_front(number);
+    end
+    add_front(10);
+    add_front(11);
+    add_front(12);
+    wait_sent("second held frame", 1'b0, 8, 300);
+    expect_waiting("second held frame", 1'b0, 1);
+    expect_trailers("second held frame before the back side");
+    add_markers(4, 12, -1, -1, 1'b0);
+    run_markers("second held frame", 300);
+    check_settled("second held frame");
+    want(10, 10, 1'b0);
+    for (int number = 500; number <= 900; number += 100) begin
+      want(number, number, 1'b1);
+    end
+    want(10, 10, 1'b1);
+    want(11, 12, 1'b0);
+    expect_trailers("second held frame");
+    expect_losses("second held frame", 6, 9);
+
+    // Front marker 6 corrupted to 2 while frame 5 waits for the back side.
+    // Only frames 6 and 7 are lost, and frame 5 is matched.
+    restart();
+    add_markers(1, 12, 6, 2, 1'b1);
+    add_markers(1, 4, -1, -1, 1'b0);
+    wait_sent("front 2 for 6 behind held 5", 1'b0, 8, 300);
+    want(1, 4, 1'b0);
+    expect_trailers("front 2 for 6 behind held 5, before back 5");
+    add_markers(5, 12, -1, -1, 1'b0);
+    run_markers("front 2 for 6 behind held 5", 300);
+    check_settled("front 2 for 6 behind held 5");
+    want(5, 5, 1'b0);
+    want(2, 2, 1'b1);
+    want(7, 7, 1'b1);
+    want(8, 12, 1'b0);
+    expect_trailers("front 2 for 6 behind held 5");
+    expect_losses("front 2 for 6 behind held 5", 2, 2);
+
+    // Frames of the old numbering that close after the other side's restart
+    for (int back = 0; back < 2; back++) begin
+      old_numbering(1'(back), 1'b0);
+      old_numbering(1'(back), 1'b1);
+    end
+
+    // As above, back marker 51 leaves the front side stale up to 101. The
+    // back side then reaches 103, which clears the mark, and goes back to 21.
+    // The front side is marked again up to 104, so its held frame 104 and
+    // its next frame 105 are freed.
+    restart();
+    add_markers(95, 103, -1, -1, 1'b1);
+    add_markers(95, 99, -1, -1, 1'b0);
+    wait_sent("front marked again", 1'b0, 7, 300);
+    wait_sent("front marked again", 1'b1, 5, 0);
+    add_markers(50, 51, -1, -1, 1'b0);
+    wait_sent("front marked again", 1'b1, 7, 0);
+    wait_sent("front marked again", 1'b0, 9, 300);
+    add_markers(52, 103, -1, -1, 1'b0);
+    wait_sent("front marked again", 1'b1, 59, 300);
+    add_front(104);
+    wait_sent("front marked again", 1'b0, 10, 300);
+    add_back(20);
+    add_back(21);
+    wait_sent("front marked again", 1'b1, 61, 300);
+    add_front(105);
+    add_front(21);
+    add_front(22);
+    wait_sent("front marked again", 1'b0, 13, 300);
+    add_markers(22, 30, -1, -1, 1'b0);
+    add_markers(23, 30, -1, -1, 1'b1);
+    run_markers("front marked again", 300);
+    check_settled("front marked again");
+    want(95, 99, 1'b0);
+    want(100, 105, 1'b1);
+    want(21, 21, 1'b1);
+    want(22, 30, 1'b0);
+    expect_trailers("front marked again");
+    expect_losses("front marked again", 7, 56);
+
+    // A restart meeting an accepted marker of the other side in one cycle
+    for (int back = 0; back < 2; back++) begin
+      restart_meets_marker(1'(back));
+      restart_meets_marker_bound(1'(back));
+    end
+    in_step = 1'b0;
+    front_length = 20;
+    back_length = 20;
+
+    // The front numbering goes back to 1000 with the back side's passed at
+    // 33768, exactly half the range after it. The back number is the later
+    // one, so the back side is stale and its frames 33769 to 33771 are freed
+    // at their markers while the front side runs ahead.
+    restart();
+    add_front(33768);
+    add_back(33768);
+    run_markers("half range restart", 300);
+    add_front(999);
+    add_markers(1000, 1010, -1, -1, 1'b1);
+    wait_sent("half range restart", 1'b0, 13, 300);
+    add_markers(33769, 33771, -1, -1, 1'b0);
+    wait_sent("half range restart", 1'b1, 4, 300);
+    add_back(1010);
+    add_back(1011);
+    run_markers("half range restart", 300);
+    add_markers(1012, 1015, -1, -1, 1'b0);
+    add_markers(1011, 1015, -1, -1, 1'b1);
+    run_markers("half range restart", 300);
+    check_settled("half range restart");
+    want(33768, 33768, 1'b0);
+    want(999, 1010, 1'b1);
+    want(1011, 1015, 1'b0);
+    expect_trailers("half range restart");
+    expect_losses("half range restart", 12, 4);
+
+    // Random losses, corruption, discarded runs and a restart of both sides,
+    // random timing everywhere. The later rounds use frames of a few cycles
+    // and more losses, so events of both sides meet in one cycle. The restart
+    // moves each side to the new numbering a few frames apart, and one side
+    // often pauses so that the other runs ahead with frames held.
+    //
+    // A round has one restart only. With a second one soon after, a side
+    // that makes both restarts before the other side's first holds that
+    // side's frames of the middle numbering until its own numbering has
+    // climbed back to them, as many frames as the second restart went back.
+    for (int i = 0; i < SITUATIONS; i++) begin
+      situation_total[i] = 0;
+    end
+    for (int round = 0; round < ROUNDS; round++) begin
       int start;
       int loss;
+      int run_percent;
+      int restart_index;
+      int restart_shift;
+      int restart_delay [2];
       restart();
-      frame_length = (round < 6) ? random_range(0, 30) : random_range(0, 2);
-      loss = (round < 6) ? 4 : 12;
+      front_length = (round < 8) ? random_range(0, 30) : random_range(0, 2);
+      back_length = front_length;
+      front_pause = (round % 3 == 1) ? 10 : 0;
+      back_pause = (round % 3 == 2) ? 20 : 0;
+      loss = (round < 8) ? 4 : 12;
+      run_percent = (round < 4) ? 0 : 5;
       dispatch_hold = random_range(1, 60);
       collector_rate = random_range(5, 100);
       start = random_range(0, 65535);
+      restart_index = (round < 4) ? 1000 : random_range(20, 120);
+      restart_shift = chance(50) ? random_range(2, 12) : random_range(13, 3000);
+      restart_delay[0] = random_range(0, 8);
+      restart_delay[1] = random_range(0, 8);
       for (int side = 0; side < 2; side++) begin
+        logic [15:0] last;
+        last = 16'(start - 1);
         for (int n = 0; n < 150; n++) begin
           logic [15:0] number;
           number = 16'(start + n);
+          if (n >= restart_index + restart_delay[side]) begin
+            number -= 16'(restart_shift);
+          end
+          if ((side == 0) && (n > 3) && (n < 140) && chance(run_percent)) begin
+            int length;
+            length = chance(50) ? random_range(1, 6) : random_range(7, 12);
+            for (int i = 0; i < length; i++) begin
+              logic [15:0] noise;
+              noise = (i == length - 1) ? number - 16'd1 : 16'(random_next());
+              if (noise == last + 16'd1) begin
+                noise += 16'd7;
+              end
+              front_markers.push_back(noise);
+              last = noise;
+            end
+          end
           if ((n > 3) && (n < 140) && chance(loss)) begin
             // Lost
           end else begin
@@ -690,11 +1331,27 @@ module frame_control_tb;
             end else begin
               back_markers.push_back(number);
             end
+            last = number;
           end
         end
       end
+      front_stream = front_markers;
+      back_stream = back_markers;
+      failed_before = errors;
       run_markers($sformatf("random %0d", round), 2000);
       check_settled($sformatf("random %0d", round));
+      if (errors != failed_before) begin
+        show_stream($sformatf("random %0d", round));
+      end
+      for (int i = 0; i < SITUATIONS; i++) begin
+        situation_total[i] += situation[i];
+      end
+    end
+    $display("random rounds: %0d, discarded front frames behind a held frame %0d, runs of 4 or more %0d, queue releases %0d, restarts %0d, restarts with old frames still to come %0d, stale frames freed %0d front and %0d back, stale marks cleared %0d by own restart and %0d by catch-up, restarts meeting a marker of the other side %0d", ROUNDS, situation_total[BEHIND_HELD], situation_total[LONG_RUN], situation_total[QUEUE_RELEASE], situation_total[RESTARTS], situation_total[RESTART_OLD_TO_COME], situation_total[STALE_FRONT], situation_total[STALE_BACK], situation_total[CLEAR_OWN], situation_total[CLEAR_CATCH_UP], situation_total[RESTART_MEETS_MARKER]);
+    for (int i = 0; i < SITUATIONS; i++) begin
+      if (situation_total[i] == 0) begin
+        fail($sformatf("situation %0d never reached in the random rounds", i));
+      end
     end
 
     if (errors == 0) begin
