@@ -667,7 +667,8 @@ them is removed or loosened.
 
 The pairing parts run inside ``test=markers`` and the overflow checks inside
 ``test=config``, since sign-off takes at most twelve bench runs. Both can be
-run alone with ``+test=pairing`` and ``+test=overflow``.
+run alone with ``+test=pairing`` and ``+test=overflow``, and the queue
+places part of revision 5 with ``+test=places``.
 
 Revision 5
 ==========
@@ -692,7 +693,15 @@ them is removed or loosened.
        100 to 103 of one side are sent together, so 102 and 103 wait
        behind the stalled writer while the other side restarts at 50, and
        the mirrored case. Each part checks the trailers, the counters and
-       that both ports go on, and each fails on revision 4's RTL
+       that both ports go on, and each fails on revision 4's RTL. A last
+       part frees a held front frame at every place of the front queue
+       (after 1 to 16 matched frames from rst_n), by its own side's
+       accepted marker, by the back side's restart (also with a discarded
+       frame between two held ones) and by a full queue; it kills sign-off's
+       surviving mutant of the queue's place count and the 23 like it, with
+       one bit of the head pointer inverted at one place. With the RTL's
+       assertions off the earlier parts leave 11 of the 24 alive (at places
+       1, 3, 5, 6 and 7); the assertion on held front slots stops every one
    * - ``tb/unit/frame_control_tb.sv``
      - the bench's model follows the queue of eight, the withdrawn release
        and the stale marks, and steps in the device's cycles; 23 directed

@@ -1216,6 +1216,148 @@ module ossining_tb;
     wait_done(50.0);
   endtask
 
+  // A held front frame at each place of the front queue
+  //
+  // Places are taken in marker order from place 0 after rst_n, so after k
+  // matched frames the queue's head and the next front frame sit at place
+  // k mod 8. Each part holds front frame k+1 there, frees it, and ends with
+  // a matched pair, which a queue left stuck behind the held frame would stop.
+  task automatic start_at_place(int k);
+    reset_chip(50.0);
+    for (int number = 1; number <= k; number++) begin
+      west.words.push_back(marker_word(number));
+      east.words.push_back(marker_word(number));
+      expect_trailer_only(trailer_word(number, 0, 1'b0));
+    end
+    wait_done(50.0);
+    wait_quiet();
+  endtask
+
+  task automatic check_pair(int number);
+    make_synthetic(1, 4, number);
+    play_frames(0, 0);
+    wait_done(50.0);
+  endtask
+
+  // Unexpected k-1 frees nothing. Accepted k is not after k+1, so it frees
+  // k+1, and the back side's passed number k then frees k itself.
+  task automatic check_place_own(int k);
+    $display("%t pairing: front frame %0d held at place %0d, freed by front marker %0d", $realtime,
+             k + 1, k % 8, k);
+    start_at_place(k);
+    send_frame(1'b0, k + 1, 2);
+    wait_quiet();
+
+    send_frame(1'b0, k - 1, 1);
+    send_frame(1'b0, k, 1);
+    expect_trailer_only(unmatched_trailer(k + 1));
+    expect_trailer_only(unmatched_trailer(k - 1));
+    expect_trailer_only(unmatched_trailer(k));
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, 1);
+    read_register(8'h15, 0);
+    read_register(8'h16, 3);
+    read_register(8'h17, 0);
+    read_register(8'h1A, k);
+    read_register(8'h1B, k);
+    wait_done(50.0);
+
+    check_pair(k + 1);
+  endtask
+
+  // Back markers k-1 (unexpected) and k (accepted, not after the back side's
+  // passed k) restart the back numbering below the held front frames, which
+  // are freed at marker k. With repeated set, a second front marker k+1 is
+  // discarded between them, so the second held frame sits two places behind
+  // the head. The front side is left in its old numbering until the back side
+  // accepts k+2, so the pair comes after that.
+  task automatic check_place_restart(int k, bit repeated);
+    string between;
+    between = "";
+    if (repeated) between = " with a discarded frame between";
+    $display("%t pairing: front frames %0d and %0d held from place %0d%s, back numbering restarts at %0d",
+             $realtime, k + 1, k + 2, k % 8, between, k);
+    start_at_place(k);
+    send_frame(1'b0, k + 1, 2);
+    if (repeated) send_frame(1'b0, k + 1, 1);
+    send_frame(1'b0, k + 2, 2);
+    wait_quiet();
+
+    send_frame(1'b1, k - 1, 1);
+    send_frame(1'b1, k, 1);
+    expect_trailer_only(unmatched_trailer(k + 1));
+    if (repeated) expect_trailer_only(unmatched_trailer(k + 1));
+    expect_trailer_only(unmatched_trailer(k + 2));
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, repeated);
+    read_register(8'h15, 1);
+    read_register(8'h16, 2 + repeated);
+    read_register(8'h17, 2);
+    read_register(8'h1A, k + 2);
+    read_register(8'h1B, k);
+    wait_done(50.0);
+
+    // back side to k+2, each frame freed by the front side's passed number
+    send_frame(1'b1, k + 1, 0);
+    send_frame(1'b1, k + 2, 0);
+    wait_quiet();
+    check_pair(k + 3);
+    wait_quiet();
+    read_register(8'h17, 4);
+    read_register(8'h1B, k + 3);
+    wait_done(50.0);
+  endtask
+
+  // Six discarded frames behind held k+1 leave one place free, and the
+  // seventh fills the queue with the other front slot free, which frees k+1.
+  // The back side reaches k+16 through its own discarded k+15.
+  task automatic check_place_full(int k);
+    $display("%t pairing: front frame %0d held at place %0d, freed by a full queue", $realtime, k + 1, k % 8);
+    start_at_place(k);
+    send_frame(1'b0, k + 1, 2);
+    wait_quiet();
+
+    for (int step = 0; step < 6; step++) send_frame(1'b0, k + 3 + 2 * step, 1);
+    wait_quiet();
+    read_register(8'h16, 0);
+    read_register(8'h1A, k + 1);
+    wait_done(50.0);
+
+    send_frame(1'b0, k + 15, 1);
+    expect_trailer_only(unmatched_trailer(k + 1));
+    for (int step = 0; step < 7; step++) expect_trailer_only(unmatched_trailer(k + 3 + 2 * step));
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, 7);
+    read_register(8'h15, 0);
+    read_register(8'h16, 8);
+    read_register(8'h17, 0);
+    read_register(8'h1A, k + 1);
+    read_register(8'h1B, k);
+    wait_done(50.0);
+
+    send_frame(1'b1, k + 15, 0);
+    wait_quiet();
+    check_pair(k + 16);
+    wait_quiet();
+    read_register(8'h15, 1);
+    read_register(8'h17, 1);
+    wait_done(50.0);
+  endtask
+
+  // k up to 16 puts the head at every place both before and after the queue
+  // wraps, except place 0 before it
+  task automatic check_queue_places();
+    for (int k = 1; k <= 16; k++) begin
+      check_place_own(k);
+      check_place_restart(k, 1'b0);
+      check_place_restart(k, 1'b1);
+      check_place_full(k);
+    end
+  endtask
+
   task automatic run_pairing();
     check_held_front('{50, 60}, 61);
     check_held_front('{50, 60, 70}, 71);
@@ -1231,6 +1373,7 @@ module ossining_tb;
     check_corrupted_first();
     check_restart_behind(1'b0);
     check_restart_behind(1'b1);
+    check_queue_places();
   endtask
 
   // Window overflow of thousands of back clusters in one frame. Each count
@@ -1817,6 +1960,7 @@ module ossining_tb;
       "uniform": run_case("uniform", 500.0);
       "markers": run_markers();
       "pairing": run_pairing();
+      "places": check_queue_places();
       "overflow": run_overflow();
       "config": run_config();
       "groups": run_groups();
