@@ -412,7 +412,10 @@ the clock tree. Two kinds of paths need more than that mode gives.
   enable reached 10,037 pins on one net. The clock-tree stage ends by
   running ``repair_design`` with ``test_mode`` free, and after the ECO
   passes a stage of its own (``flow/eco_test.tcl``) repairs slew and
-  capacitance again with the shift constraints on the routed chip.
+  capacitance again with the shift constraints on the routed chip. Since
+  ``repair_design`` can leave a driver over its limit (a ``buf_1`` of the
+  enable's tree at 306 fF on revision 5's first build), that stage then
+  upsizes every driver still over its capacitance limit.
 
 Sign-off searches clock-domain crossings in each mode with its case
 analysis. In shift the free scan enable makes the scan flops' select live,

@@ -359,11 +359,11 @@ The picture ``place.png`` shows the placed chip from that run (``make
 picture``): active area of the cells in green, the SRAMs with their Metal5
 straps, and the TopMetal grid and pad ring in orange.
 
-``final.png`` shows revision 4's routed chip, the final database that its
+``final.png`` shows revision 5's routed chip, the final database that its
 record run judged (Metal2 to Metal5, the TopMetal grid and the bond pads
 with exit metal, ``make runs/final.png``).
 
-``scan_chains.txt`` is revision 4's hand-off file of the scan chains as
+``scan_chains.txt`` is revision 5's hand-off file of the scan chains as
 routed (copied from ``build/chip/final_scan_chains.txt`` of the database
 that its record run judged),
 written by ``make eco-scan`` (``flow/eco_scan.tcl``) from the stitcher's
@@ -418,6 +418,11 @@ sign-off's electrical and crossings failures in shift and their mends.
 revision 4's record run, ``reports/signoff_release_run_f540bac.txt`` those
 of its release run, and ``reports/handoff_manifest_rev4.txt`` the hand-off
 manifest.
+
+``032_revision_5_first_build.rst`` records revision 5's first build from
+RTL to GDS, stage by stage, the first record run's electrical failure in
+shift and its mend in the test nets' stage.
+RECORD_RUN_PARAGRAPH
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
