@@ -266,21 +266,19 @@ the chip, whose state is in the sign-off report.
 State at hand-off
 =================
 
-The views come from revision 4's final database of the record run of
-``make signoff`` (commit cf22f6b), which ended SIGNOFF PASS and which the
+The views come from revision 5's final database of the record run of
+``make signoff`` (commit 4324aed), which ended SIGNOFF PASS and which the
 release run judged again. The README gives the verdicts and ``tb/pending``
 the current list.
 
 * Timing. Setup is met at every endpoint in every mode at the slow corner
-  (1.08 V, 125 C). The worst is the recovery of the pad reset into a back
-  port register in capture (+0.011 ns), where test mode lets ``rst_n``
-  drive the reset tree directly; on register paths the worst is +0.128 ns
-  inside lane 1. Hold is met in every mode and corner, the worst at
-  0.009 ns on the scan enable into an ``SCE`` pin in shift at fast. Power
-  on the workload is 62.90 mW at typical.
+  (1.08 V, 125 C), the worst by +0.174 ns inside lane 2. Hold is met in
+  every mode and corner, the worst at 0.053 ns on the point FIFO's write
+  data into its SRAM in shift and capture at fast. Power on the workload is
+  64.21 mW at typical.
 * Layout. The kit's main and density DRC rules and LVS pass. The kit's
   extra DRC rules, which sign-off leaves out at this size, were not run on
-  revision 4's GDS; on revision 3's GDS they marked nothing in nine
+  the GDS of revision 4 or 5; on revision 3's GDS they marked nothing in nine
   overlapping clips (``make drc-extra-clips``). The bond pads are a cell of our own with exit metal (section
   "Bonding"), which keeps the recommended distance of the opening from the
   I/O cell's Activ and no TopVia2 under the opening, both of which the

@@ -338,6 +338,25 @@ cell area with utilization counting cells and macros over the core.
      - 0
      - 1,497,530, 57.6%
      - ``reports/signoff_record_run_cf22f6b.txt``
+   * - revision 5 first build (83daf9c), stage by stage
+     - global route
+     - -0.090
+     - -0.6
+     - 0.175 / 0.049
+     - 0 (gate at -0.2 ns)
+     - not run
+     - 1,426,565 placed, 56.2%
+     - ``032_revision_5_first_build.rst``
+   * - revision 5 record run (4324aed), every stage from the first build's
+       folder, the test nets' stage built again
+     - final database, sign-off
+     - +0.1744
+     - 0.0
+     - 0.1562 / 0.0527
+     - 0
+     - 0
+     - 1,509,681, 57.8%
+     - ``reports/signoff_record_run_4324aed.txt``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -422,7 +441,8 @@ manifest.
 ``032_revision_5_first_build.rst`` records revision 5's first build from
 RTL to GDS, stage by stage, the first record run's electrical failure in
 shift and its mend in the test nets' stage.
-RECORD_RUN_PARAGRAPH
+``reports/signoff_record_run_4324aed.txt`` holds the verdict lines of
+revision 5's record run.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
