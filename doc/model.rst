@@ -96,8 +96,6 @@ open until the specification settles them.
 
    * - question
      - the model's choice
-   * - when a discarded front frame gives up its slot
-     - at its marker, while its trailer keeps its place in marker order
    * - the value read from ``lane_enable`` after a write of zero
      - 0
    * - when a discarded back frame is freed

@@ -150,7 +150,7 @@ power stays 0.79 mW under the 65 mW target.
 Building the release
 ====================
 
-From a clean checkout of the commit that adds the record figures, with ``build`` linked to an empty
+From a clean checkout of 39edd61, with ``build`` linked to an empty
 folder::
 
    make signoff SIGNOFF_FLAGS=--record
@@ -191,8 +191,43 @@ sha256 is
 Release run
 ===========
 
-The release run on a clean checkout of the commit that adds the record
-figures is running.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commits
+     - record run: clean checkout of 4324aed; release run and hand-off
+       views: clean checkout of 39edd61, which adds the record figures.
+       The two commits have the same RTL, flow and constraints.
+   * - ``make signoff`` (record run)
+     - every own check passes; SIGNOFF PASS with 29 checks, record written
+   * - release run
+     - SIGNOFF PASS: 30 checks passed, lock and record included (42 min
+       57 s, 00:27:53 to 01:10:50 UTC, with ``--out
+       build/signoff/release``); mutants 29 of 30 and 19 of 20 (survivors
+       25, the back FIFO's clock mux input, and control 107, lane 2's
+       ``front_write[0]`` held at 1; bar 14); coverage 98.6% of lines and
+       95.9% of branches (``runs/reports/signoff_release_run_39edd61.txt``)
+   * - ``make handoff``
+     - 17 views in 4 min: ``make handoff
+       SIGNOFF_REPORT=build/signoff/release/report.json``, which wrote the
+       ``MANIFEST`` on the release run's report (tree clean, sign-off PASS,
+       release run; ``runs/reports/handoff_manifest_rev5.txt``)
+   * - the kit's extra DRC rules, which the release run leaves out at this
+       size
+     - not run on revision 5's GDS: ``make drc-extra-clips`` takes about
+       90 minutes on nine cores and 29 GB, which did not fit beside the
+       sign-off runs
+   * - CI test command
+     - on a clean clone of 39edd61, 12 of 13 steps passed; the status
+       counter step failed on the case ``clearstall``, which no longer
+       stalled the front writer ahead of its clears of 0x16, and a later
+       commit changes that case (chip test document, Revision 5)
+   * - open items at release
+     - ``tb/pending``: ``mutants_top_level``, ``double_restart`` (found by
+       the unit testbench's random streams), and the checks not run,
+       ``drc_extra_clips_rev5`` and ``timed_run_rev5``
 
 Known weaknesses
 ================

@@ -702,6 +702,13 @@ them is removed or loosened.
        one bit of the head pointer inverted at one place. With the RTL's
        assertions off the earlier parts leave 11 of the 24 alive (at places
        1, 3, 5, 6 and 7); the assertion on held front slots stops every one
+   * - ``clearstall`` case
+     - the front writer's stall ahead of the clears of 0x16 comes from two
+       held front frames with five discarded frames between them, and back
+       marker 8 after an unexpected 7 frees all seven one a cycle; the
+       queue of eight no longer fills behind three discarded frames as the
+       case had it, and the top-level run of the status counter script
+       found no meet on 0x16 until the case changed
    * - ``tb/unit/frame_control_tb.sv``
      - the bench's model follows the queue of eight, the withdrawn release
        and the stale marks, and steps in the device's cycles; 23 directed

@@ -747,18 +747,21 @@ def case_clearstall(rng):
     streams.back += back
     streams.frame(5, [pair(rng, 4 * 8 * 70, 600), pair(rng, 4 * 8 * 90, 700)])
 
-    # frame 6 waits for its back side behind three front frames closed by unexpected markers,
-    # which fill the front queue. Back marker 6 matches it, the three are freed in the next
-    # cycles, and the front writer drains clears of their counter in the same cycles.
+    # Front frame 6 waits for its back side with five front frames closed by unexpected markers
+    # behind it and the accepted frame 7, which holds the other slot, so the front writer
+    # stalls with clears of front_frames_unmatched behind it. The back side loses marker 6, so
+    # its marker 7 is unexpected and 8 passes both held front frames: the seven are freed one
+    # a cycle, the first frees a slot, and the writer drains the clears in the same cycles.
     pairs = [pair(rng, 4 * 8 * region + rng.randint(0, 31), 300 + region)
              for region in range(20, 100, 20)]
     streams.front += sorted_words(front for front, _ in pairs)
-    streams.front += [marker_word(number) for number in (6, 70, 80, 6)]
-    streams.front += [write_word(FRONT_FRAMES_UNMATCHED, 0)] * 6
+    streams.front += [marker_word(number) for number in (6, 70, 80, 90, 100, 6, 7)]
+    streams.front += [write_word(FRONT_FRAMES_UNMATCHED, 0)] * 8
     streams.back += sorted_words([back for _, back in pairs]
                                  + [noise(rng, 4 * 8 * 100, CENTROIDS - 1) for _ in range(60)])
-    streams.back.append(marker_word(6))
-    streams.frame(7, [pair(rng, 4 * 8 * 40, 800), pair(rng, 4 * 8 * 110, 900)])
+    streams.back += [marker_word(7), marker_word(8)]
+    streams.front.append(marker_word(8))
+    streams.frame(9, [pair(rng, 4 * 8 * 40, 800), pair(rng, 4 * 8 * 110, 900)])
 
     # counters that the timing leaves alone
     for address in (FRONT_OUT_OF_ORDER, model.FRONT_FULL_QUARTER, BACK_FULL_QUARTER,
