@@ -246,8 +246,13 @@ two frames later arrives, where revision 3 wraps above 1023 and trails its
 frame, and front and back numbers exactly 32768 apart no longer stall the
 ports. On revision 5 a restart of either side's frame numbering no longer
 stalls a port, whichever side restarts first and however many frames of
-the old numbering wait in the other side's FIFO, and no frame of the old
-numbering is matched with one of the new. A run of discarded front frames
+the old numbering wait in the other side's FIFO. Those frames are freed at
+their markers until their own side restarts too, or until the restarted
+side's numbering reaches the number that their side had passed (design
+specification, Pairing frames). A side whose numbering goes
+back twice before the other side's first restart still stalls the other
+side's writer until it counts back up to the frames of its middle
+numbering (release notes 1.6, Known weaknesses). A run of discarded front frames
 behind a held front frame no longer stops the front port either, and a
 corrupted front marker costs only the two frames of the corruption.
 

@@ -223,8 +223,8 @@ on is freed at its marker in the same way, held by no rule. This lasts until
 that side's own numbering goes back too, or until the restarted side accepts
 a marker at or after the number that the other side had passed at the
 restart. Frames of the old numbering that queue behind a stalled writer are
-so freed when the writer reaches them, and never meet frames of the new
-numbering. For example, with front frames 102 and 103 waiting in the front
+so freed when the writer reaches them, unless the restarted side has
+counted up to that number first. For example, with front frames 102 and 103 waiting in the front
 FIFO behind the held 100 and 101, the writer takes 102 and 103 after back
 marker 51 and frees each at its marker, then goes on to the front side's own
 restart.
