@@ -222,8 +222,9 @@ Release run
    * - CI test command
      - on a clean clone of 39edd61, 12 of 13 steps passed; the status
        counter step failed on the case ``clearstall``, which no longer
-       stalled the front writer ahead of its clears of 0x16, and a later
-       commit changes that case (chip test document, Revision 5)
+       stalled the front writer ahead of its clears of 0x16, and commit
+       3b19f11 changes that case (chip test document, Revision 5); on
+       3b19f11 all 13 steps passed in 36 min
    * - open items at release
      - ``tb/pending``: ``mutants_top_level``, ``double_restart`` (found by
        the unit testbench's random streams), and the checks not run,
