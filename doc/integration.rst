@@ -282,9 +282,8 @@ the current list.
   data into its SRAM in shift and capture at fast. Power on the workload is
   64.21 mW at typical.
 * Layout. The kit's main and density DRC rules and LVS pass. The kit's
-  extra DRC rules, which sign-off leaves out at this size, were not run on
-  the GDS of revision 4 or 5; on revision 3's GDS they marked nothing in nine
-  overlapping clips (``make drc-extra-clips``). The bond pads are a cell of our own with exit metal (section
+  extra DRC rules, which sign-off leaves out at this size, marked nothing
+  in nine overlapping clips of revision 5's GDS (``make drc-extra-clips``). The bond pads are a cell of our own with exit metal (section
   "Bonding"), which keeps the recommended distance of the opening from the
   I/O cell's Activ and no TopVia2 under the opening, both of which the
   kit's pad cell missed.

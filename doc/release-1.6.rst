@@ -137,7 +137,7 @@ another run.
      - 98.6% / 95.9%
    * - LVS, DRC; the kit's extra rules on nine clips
      - 27 of 27, 3 of 3; not run
-     - 27 of 27, 3 of 3; not run
+     - 27 of 27, 3 of 3; no marker (run after the release run)
    * - IDCODE, register 0x1F
      - ``0x405B0001``, 0x0004
      - ``0x505B0001``, 0x0005
@@ -216,9 +216,9 @@ Release run
        release run; ``runs/reports/handoff_manifest_rev5.txt``)
    * - the kit's extra DRC rules, which the release run leaves out at this
        size
-     - not run on revision 5's GDS: ``make drc-extra-clips`` takes about
-       90 minutes on nine cores and 29 GB, which did not fit beside the
-       sign-off runs
+     - ``make drc-extra-clips`` on revision 5's GDS, run after the release
+       run beside the CI run: no marker in any of the nine clips (1 h 11 min
+       44 s, ``runs/reports/drc_extra_clips_rev5.txt``)
    * - CI test command
      - on a clean clone of 39edd61, 12 of 13 steps passed; the status
        counter step failed on the case ``clearstall``, which no longer
@@ -228,7 +228,7 @@ Release run
    * - open items at release
      - ``tb/pending``: ``mutants_top_level``, ``double_restart`` (found by
        the unit testbench's random streams), and the checks not run,
-       ``drc_extra_clips_rev5`` and ``timed_run_rev5``
+       ``timed_run_rev5``
 
 Known weaknesses
 ================
@@ -245,7 +245,6 @@ Known weaknesses
 * Two control mutants survive the top-level testbench or are called
   equivalent in it, and no legal input reaches either (``tb/pending``,
   ``mutants_top_level``).
-* The kit's extra DRC rules were not run on revision 5's GDS, nor on
-  revision 4's; on revision 3's they marked nothing in nine clips, and a
-  rule that measures a polygon larger than a clip sees only its clipped
-  part.
+* The kit's extra DRC rules ran on nine overlapping clips of revision 5's
+  GDS, not on the whole chip, so a rule that measures a polygon larger
+  than a clip sees only its clipped part.

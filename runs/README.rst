@@ -442,7 +442,10 @@ manifest.
 RTL to GDS, stage by stage, the first record run's electrical failure in
 shift and its mend in the test nets' stage.
 ``reports/signoff_record_run_4324aed.txt`` holds the verdict lines of
-revision 5's record run.
+revision 5's record run, ``reports/signoff_release_run_39edd61.txt`` those
+of its release run, ``reports/handoff_manifest_rev5.txt`` the hand-off
+manifest, and ``reports/drc_extra_clips_rev5.txt`` the markers of ``make
+drc-extra-clips`` on revision 5's GDS: none in any of the nine clips.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
