@@ -217,17 +217,39 @@ the writer it stalls would keep the other side's own restart waiting behind
 it. For example, with front frames 100 and 101 held and the back side's
 ``passed`` at 99, back markers 50 (unexpected) and 51 free both at marker 51.
 
-If the other side's ``passed`` is then after the marker's number, the other
-side is left in its old numbering, and each frame that it accepts from then
-on is freed at its marker in the same way, held by no rule. This lasts until
-that side's own numbering goes back too, or until the restarted side accepts
-a marker at or after the number that the other side had passed at the
-restart. Frames of the old numbering that queue behind a stalled writer are
-so freed when the writer reaches them, unless the restarted side has
-counted up to that number first. For example, with front frames 102 and 103 waiting in the front
-FIFO behind the held 100 and 101, the writer takes 102 and 103 after back
-marker 51 and frees each at its marker, then goes on to the front side's own
-restart.
+Each side counts the restarts of the other side that it has still to make
+(its owed restarts, counted up to seven). While a side owes a restart, its
+frames belong to a numbering that the other side has left, and each frame
+that it accepts is freed at its marker in the same way, held by no rule. A
+restart counts as follows:
+
+1. A side that owes restarts makes one of them: its count falls by one. If
+   the side still owes another, the frame of its restart marker is freed at
+   its marker too.
+2. Otherwise, if the other side owes restarts, the other side owes one more,
+   since it is now one more numbering behind.
+3. Otherwise, if the other side's ``passed`` (its marker of the same cycle
+   included) is after the restart marker's number, the other side owes one
+   restart. A restart at a side's second accepted marker after reset sets no
+   count: it corrects a corrupted first marker. For example, after a first
+   front marker of 131 in place of 30, front markers 31 (unexpected) and 32
+   (accepted) free frame 131 and leave no count on the back side, whatever
+   number the back side has passed, so frames from 33 on are paired again.
+4. Restarts of both sides in one cycle leave both counts as they were.
+
+A side that owes a restart so frees every frame of the old numbering,
+however far the restarted side counts on, and however long its writer takes
+to reach the frames queued behind it, until it has made every restart it
+owes. Its own restarts then bring both sides into one numbering, and frames
+are paired again. For example, with front frames 102 and 103 waiting in the
+front FIFO behind the held 100 and 101, back markers 97 (unexpected) and 98
+free 100 and 101 and leave the front side owing one restart, and the front
+writer frees 102 and 103 at their markers, even after the back side has
+reached 103. And with both sides at 100, front markers 59 (unexpected), 60,
+61, 62, 19 (unexpected), 20, 21 and 22 leave the back side owing two
+restarts: back frames 101 and 102, then 60, 61 and 62 after the back side's
+first restart, are freed at their markers, and after its second restart at
+20 frames from 23 on are paired again.
 
 ``passed`` follows accepted markers only, so a single corrupted number on one
 side (for example 74 in place of 10) cannot free frames that the other side

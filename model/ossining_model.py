@@ -9,11 +9,12 @@ from dataclasses import dataclass, field
 
 SLOTS = 2
 FRONT_QUEUE = 8
+OWED_MAX = 7
 QUARTER_DEPTH = 512
 GROUP_SIZE = 8
 AUCTION_LIMIT = 24
 PRICE_BITS = 15
-VERSION = 0x0005
+VERSION = 0x0006
 
 # register addresses
 GAIN_FRONT = 0x00
@@ -174,8 +175,8 @@ class Side:
     closed: deque = field(default_factory=deque)
     expected: int = None
     passed: int = None
-    stale: bool = False
-    stale_bound: int = None
+    settled: bool = False
+    owed: int = 0
 
 
 @dataclass
@@ -408,8 +409,9 @@ class Chip:
         self.front_stalled = False
         self.back_stalled = False
         self.cycle_open = False
-        self.cycle_stale = (False, False)
+        self.cycle_owed = (0, 0)
         self.cycle_restart = None
+        self.restarts = {}
         self.cycle_clears = set()
         self.cycle_events = {}
         self.meets = []
@@ -440,12 +442,13 @@ class Chip:
     def cycle(self):
         """Clears and events inside take effect together, at the end of one cycle."""
         self.cycle_open = True
-        self.cycle_stale = (self.front.stale, self.back.stale)
+        self.cycle_owed = (self.front.owed, self.back.owed)
         self.cycle_restart = None
         try:
             yield
         finally:
             self.cycle_open = False
+            self.count_restarts()
             self.close_cycle()
 
     def step(self, front, back):
@@ -516,13 +519,18 @@ class Chip:
         frame.number = number
         if side.expected is None or number == side.expected:
             restart = side.passed is not None and not after(number, side.passed)
+            settled = side.settled
+            side.settled = side.passed is not None
             if restart:
                 self.release_restart(side, number)
-            elif self.stale_in_cycle(side) or self.beyond_restart_in_cycle(side, number):
+            if self.beyond_restart_in_cycle(side, number) or (not restart and self.owed_in_cycle(side)):
                 frame.released = True
             side.passed = number
             self.release_passed(side, number)
-            self.mark_stale(side, number, restart)
+            if restart:
+                self.restarts[side is self.back] = (number, settled, frame)
+                if self.cycle_open:
+                    self.cycle_restart = (side, number)
         else:
             frame.discarded = True
             frame.released = True
@@ -536,6 +544,8 @@ class Chip:
             self.count(BACK_FRAMES_UNMATCHED)
         else:
             side.closed.append(frame)
+        if not self.cycle_open:
+            self.count_restarts()
 
     def other(self, side):
         return self.back if side is self.front else self.front
@@ -547,11 +557,11 @@ class Chip:
             return back_after(number, other_number)
         return other_number is not None and not back_at_or_after(other_number, number)
 
-    def stale_in_cycle(self, side):
-        """The side's stale mark as it stood when the cycle began."""
+    def owed_in_cycle(self, side):
+        """The restarts the side owed when the cycle began."""
         if self.cycle_open:
-            return self.cycle_stale[side is self.back]
-        return side.stale
+            return self.cycle_owed[side is self.back]
+        return side.owed
 
     def beyond_restart_in_cycle(self, side, number):
         """A frame whose marker meets a restart of the other side in one cycle and lies beyond
@@ -560,24 +570,32 @@ class Chip:
             return False
         return self.later_across(side, number, self.cycle_restart[1])
 
-    def mark_stale(self, side, number, restart):
-        """Stale marks after an accepted marker of side."""
-        other = self.other(side)
-        other_restarted = self.cycle_restart is not None and self.cycle_restart[0] is other
-        if restart:
-            side.stale = False
-            if not other_restarted:
-                other.stale = (other.passed is not None
-                               and self.later_across(other, other.passed, number))
-                other.stale_bound = other.passed
-            if self.cycle_open:
-                self.cycle_restart = (side, number)
-        elif other_restarted:
-            # the other side restarted in this cycle, so this marker counts as passed there
-            side.stale = self.later_across(side, number, self.cycle_restart[1])
-            side.stale_bound = number
-        elif other.stale and not self.later_across(other, other.stale_bound, number):
-            other.stale = False
+    def count_restarts(self):
+        """Owed restarts after the restarts of one cycle. A side that owes pays one with its
+        own restart; one that owes none adds one to the other side's count if that side owes,
+        or else sets it to one if the other side's passed number (its marker of the cycle
+        included) is after the restart's, unless the restart came at the side's second
+        accepted marker after reset. Restarts of both sides in one cycle leave both counts.
+        A restart frame of a side that still owes is freed."""
+        restarts, self.restarts = self.restarts, {}
+        if len(restarts) == 1:
+            (is_back, (number, settled, _)), = restarts.items()
+            side = self.back if is_back else self.front
+            other = self.other(side)
+            if side.owed:
+                side.owed -= 1
+            elif other.owed:
+                other.owed = min(other.owed + 1, OWED_MAX)
+            elif settled and other.passed is not None and self.later_across(other, other.passed, number):
+                other.owed = 1
+        for is_back, (_, _, frame) in restarts.items():
+            side = self.back if is_back else self.front
+            if not side.owed or frame.released:
+                continue
+            frame.released = True
+            if is_back and any(held is frame for held in side.closed):
+                side.closed = deque(held for held in side.closed if held is not frame)
+                self.count(BACK_FRAMES_UNMATCHED)
 
     def release_restart(self, side, number):
         """The side's numbering has gone back to number: free every held frame of the other side

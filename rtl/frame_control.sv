@@ -8,7 +8,8 @@
 // never stop the front writer. Back frames that the front side has passed are
 // freed and counted. When a side's numbering goes back, the frames that the
 // other side holds beyond it are freed, and so is each frame that the other
-// side accepts later in its old numbering. Matched frames go to the
+// side accepts later in a numbering that this side has left, until the other
+// side has made every restart it owes. Matched frames go to the
 // dispatcher one at a time, and their slots are freed when the dispatcher
 // reports the frame loaded.
 module frame_control (
@@ -162,28 +163,41 @@ module frame_control (
   // Restarts. An accepted marker that is not after its side's passed number
   // means that the side's numbering has gone back, so the other side's frames
   // beyond it would only meet frames of other events. They are freed at once,
-  // the one whose marker arrives in the same cycle included. If the other
-  // side's passed number is then after the marker's, that side is left in its
-  // old numbering (stale), and each frame it accepts later is freed at its
-  // marker, until its own numbering goes back too or the restarted side
-  // accepts a marker at or after the number that the stale side had passed at
-  // the restart (the bound).
+  // the one whose marker arrives in the same cycle included.
+  //
+  // Each side counts the restarts of the other side that it has still to
+  // make (owed, held at seven). While a side owes one, it is in a numbering
+  // that the other side has left, and each frame it accepts is freed at its
+  // marker. A restart of a side that owes pays one, and its own frame is
+  // freed if the side still owes another. A restart of a side that owes none
+  // adds one to the other side's count if that side already owes, or else
+  // sets it to one if the other side's passed number, the marker of the same
+  // cycle included, is after the restart's. A restart at a side's second
+  // accepted marker after reset corrects a corrupted first marker and sets no
+  // count. Restarts of both sides in one cycle leave both counts, since each
+  // pays or adds back what the other's restart owes.
+  localparam logic [2:0] OWED_MAX = 3'd7;
+
   logic        front_restart;
   logic        back_restart;
   logic [1:0]  front_restart_held;
   logic        front_restart_marker;
   logic [1:0]  back_restart_held;
   logic        back_restart_marker;
-  logic        front_stale;
-  logic        back_stale;
-  logic [15:0] front_stale_bound;
-  logic [15:0] back_stale_bound;
+  logic        front_settled;
+  logic        back_settled;
+  logic [2:0]  front_owed;
+  logic [2:0]  back_owed;
+  logic [2:0]  front_owed_next;
+  logic [2:0]  back_owed_next;
+  logic        front_owes;
+  logic        back_owes;
   logic        front_passed_valid_next;
   logic        back_passed_valid_next;
   logic [15:0] front_passed_next;
   logic [15:0] back_passed_next;
-  logic        front_stale_set;
-  logic        back_stale_set;
+  logic        front_left_behind;
+  logic        back_left_behind;
   logic        front_stale_marker;
   logic        back_stale_marker;
 
@@ -207,36 +221,53 @@ module frame_control (
   assign front_passed_next = (front_marker_pulse && front_accept) ? front_marker_number : front_passed;
   assign back_passed_next = (back_marker_pulse && back_accept) ? back_marker_number : back_passed;
 
-  assign front_stale_set = back_restart && front_passed_valid_next && !back_at_or_after(back_marker_number, front_passed_next);
-  assign back_stale_set = front_restart && back_passed_valid_next && back_after(back_passed_next, front_marker_number);
+  assign front_owes = front_owed != 3'd0;
+  assign back_owes = back_owed != 3'd0;
 
-  assign front_stale_marker = front_stale && front_marker_pulse && front_accept && !front_restart;
-  assign back_stale_marker = back_stale && back_marker_pulse && back_accept && !back_restart;
+  // The other side's passed number is after the restart's marker
+  assign front_left_behind = back_settled && front_passed_valid_next && !back_at_or_after(back_marker_number, front_passed_next);
+  assign back_left_behind = front_settled && back_passed_valid_next && back_after(back_passed_next, front_marker_number);
+
+  always_comb begin
+    front_owed_next = front_owed;
+    back_owed_next = back_owed;
+    if (front_restart && !back_restart) begin
+      if (front_owes) begin
+        front_owed_next = front_owed - 3'd1;
+      end else if (back_owes) begin
+        back_owed_next = (back_owed == OWED_MAX) ? OWED_MAX : back_owed + 3'd1;
+      end else if (back_left_behind) begin
+        back_owed_next = 3'd1;
+      end
+    end else if (back_restart && !front_restart) begin
+      if (back_owes) begin
+        back_owed_next = back_owed - 3'd1;
+      end else if (front_owes) begin
+        front_owed_next = (front_owed == OWED_MAX) ? OWED_MAX : front_owed + 3'd1;
+      end else if (front_left_behind) begin
+        front_owed_next = 3'd1;
+      end
+    end
+  end
+
+  assign front_stale_marker = front_marker_pulse && front_accept && (front_restart ? (front_owed_next != 3'd0) : front_owes);
+  assign back_stale_marker = back_marker_pulse && back_accept && (back_restart ? (back_owed_next != 3'd0) : back_owes);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      front_stale <= 1'b0;
-      back_stale <= 1'b0;
-      front_stale_bound <= '0;
-      back_stale_bound <= '0;
+      front_settled <= 1'b0;
+      back_settled <= 1'b0;
+      front_owed <= '0;
+      back_owed <= '0;
     end else begin
-      if (front_restart) begin
-        front_stale <= 1'b0;
-      end else if (back_restart) begin
-        front_stale <= front_stale_set;
-        front_stale_bound <= front_passed_next;
-      end else if (back_marker_pulse && back_accept && back_at_or_after(back_marker_number, front_stale_bound)) begin
-        front_stale <= 1'b0;
+      if (front_marker_pulse && front_accept && front_passed_valid) begin
+        front_settled <= 1'b1;
       end
-
-      if (back_restart) begin
-        back_stale <= 1'b0;
-      end else if (front_restart) begin
-        back_stale <= back_stale_set;
-        back_stale_bound <= back_passed_next;
-      end else if (front_marker_pulse && front_accept && !back_after(back_stale_bound, front_marker_number)) begin
-        back_stale <= 1'b0;
+      if (back_marker_pulse && back_accept && back_passed_valid) begin
+        back_settled <= 1'b1;
       end
+      front_owed <= front_owed_next;
+      back_owed <= back_owed_next;
     end
   end
 
