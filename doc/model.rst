@@ -75,15 +75,18 @@ every schedule they check that every front marker gives its trailer in order
 and that no frame is left held.
 
 A restart of one side's numbering frees the other side's held frames beyond
-it (design specification, Pairing frames). If the other side's ``passed`` is
-then after the restart marker, the model marks that side stale and keeps its
-``passed`` as the bound, and every frame that the side accepts while marked
-is freed at its marker. Which frames of the new numbering are matched then
-depends on the skew as well, so restarts, like frame numbers exactly 32768
-apart, are checked by directed tests in a fixed order. In ``run_in_step`` a
-marker that meets the other side's restart in one cycle counts as passed at
-the restart, and the stale marks are read as they stood when the cycle
-began, as in the chip.
+it (design specification, Pairing frames). Each side keeps the number of
+restarts of the other side that it still has to make (``owed``, held at
+seven), and every frame that it accepts while it owes one is freed at its
+marker. A restart at a side's second accepted marker after reset corrects a
+corrupted first marker and sets no count, because the side's ``settled``
+flag is still clear there. Which frames of the new numbering are matched
+then depends on the skew as well, so restarts, like frame numbers exactly
+32768 apart, are checked by directed tests in a fixed order. In
+``run_in_step`` a marker that meets the other side's restart in one cycle
+counts as passed at the restart, the counts are read as they stood when the
+cycle began and change at its end, and restarts of both sides in one cycle
+leave both counts as they were, as in the chip.
 
 Where the specification is silent
 ---------------------------------
@@ -641,9 +644,10 @@ bit, the order and full-quarter drops and their precedence, lost and
 corrupted markers (corrupted first markers included), the unset ``passed``,
 a held frame freed by its own side, runs of discarded front frames behind a
 held frame and the queue of eight, restarts of either side with frames of
-the old numbering still to come and the clearing of the stale marks,
-settings written after a marker and in mid-frame, gains under every
-interleaving, register masks, counter saturation and clearing, the lane
-enable at zero, and the proposed auction rule (an 8x6 group, the F1, F2, F3
-group, the one-cluster budget and the 15-bit prices). They also check that
+the old numbering still to come, repeated restarts and restarts of both
+sides in one cycle with the owed counts up to seven, settings written after
+a marker and in mid-frame, gains under every interleaving, register masks,
+counter saturation and clearing, the lane enable at zero, and the proposed
+auction rule (an 8x6 group, the F1, F2, F3 group, the one-cluster budget and
+the 15-bit prices). They also check that
 the committed cases match the model.

@@ -449,6 +449,7 @@ class Chip:
         finally:
             self.cycle_open = False
             self.count_restarts()
+            self.cycle_restart = None
             self.close_cycle()
 
     def step(self, front, back):

@@ -444,7 +444,7 @@ def test_register_reads_masks_and_version():
                  read_word(model.LANE_ENABLE), read_word(0x1F), read_word(0x1C),
                  read_word(model.FRONT_PASSED)):
         assert chip.front_word(word)
-    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 5), (0x1C, 0),
+    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 6), (0x1C, 0),
                                (0x1A, 0)]
 
 
@@ -739,8 +739,9 @@ def restart_with_frames_in_the_writer(held):
     numbering going back to 51."""
     other = other_side(held)
     chip = model.Chip()
-    feed(chip, held, [99])
-    feed(chip, other, [99])
+    for number in (98, 99):
+        feed(chip, held, [number])
+        feed(chip, other, [number])
     feed(chip, held, [100, 101])
     handler = chip.front_word if held == "front" else chip.back_word
     assert not handler(marker_word(102))
@@ -750,82 +751,285 @@ def restart_with_frames_in_the_writer(held):
 
 @pytest.mark.parametrize("held", ["front", "back"])
 def test_frames_of_the_old_numbering_freed_at_their_markers(held):
-    chip, stale, restarted = restart_with_frames_in_the_writer(held)
-    assert stale.stale and stale.stale_bound == 101 and not restarted.stale
+    chip, behind, restarted = restart_with_frames_in_the_writer(held)
+    assert behind.owed == 1 and restarted.owed == 0
     feed(chip, held, [102, 103])
     if held == "front":
-        assert unmatched(chip) == [(99, 0), (100, 1), (101, 1), (102, 1), (103, 1)]
+        assert unmatched(chip) == [(98, 0), (99, 0), (100, 1), (101, 1), (102, 1), (103, 1)]
     else:
-        assert unmatched(chip) == [(99, 0), (50, 1), (51, 1)]
+        assert unmatched(chip) == [(98, 0), (99, 0), (50, 1), (51, 1)]
         assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 4
     assert not chip.front.closed and not chip.back.closed
 
-    # the own restart clears the mark
+    # the own restart pays the count
     feed(chip, held, [50, 51])
-    assert not stale.stale and not restarted.stale
+    assert behind.owed == 0 and restarted.owed == 0
     feed(chip, held, [52])
     feed(chip, other_side(held), [52])
     assert unmatched(chip)[-1] == (52, 0)
 
 
 @pytest.mark.parametrize("held", ["front", "back"])
-def test_stale_mark_clears_when_the_restarted_side_reaches_its_bound(held):
-    chip, stale, _ = restart_with_frames_in_the_writer(held)
+def test_owed_restart_outlasts_the_old_passed_number(held):
+    chip, behind, _ = restart_with_frames_in_the_writer(held)
     feed(chip, held, [102, 103])
-    feed(chip, other_side(held), range(52, 101))
-    assert stale.stale
-    feed(chip, other_side(held), [101])
-    assert not stale.stale
+    feed(chip, other_side(held), range(52, 104))
+    assert behind.owed == 1
     feed(chip, held, [104, 105])
-    feed(chip, other_side(held), range(102, 106))
-    assert unmatched(chip)[-2:] == [(104, 0), (105, 0)]
+    assert not behind.closed
+    feed(chip, other_side(held), [104, 105])
+    assert unmatched(chip)[-2:] == [(104, 1), (105, 1)]
+    assert behind.owed == 1 and chip.pending() == 0
 
 
-def test_new_restart_sets_the_mark_again():
-    chip, stale, _ = restart_with_frames_in_the_writer("front")
+def test_new_restart_adds_to_the_count():
+    chip, behind, _ = restart_with_frames_in_the_writer("front")
     feed(chip, "front", [102, 103, 104])
     feed(chip, "back", range(52, 80))
     feed(chip, "back", [20, 21])
-    assert stale.stale and stale.stale_bound == 104
+    assert behind.owed == 2
     feed(chip, "front", [105])
     assert unmatched(chip)[-1] == (105, 1)
 
+    # The first own restart leaves one owed, so its frame is freed at its marker.
+    feed(chip, "front", [50, 51])
+    assert behind.owed == 1 and unmatched(chip)[-2:] == [(50, 1), (51, 1)]
+    feed(chip, "front", [20, 21])
+    assert behind.owed == 0
+    feed(chip, "front", [22])
+    feed(chip, "back", [22])
+    assert unmatched(chip)[-1] == (22, 0)
 
-def test_restart_with_the_other_side_behind_marks_nothing():
+
+def test_restart_with_the_other_side_behind_sets_no_count():
     chip = model.Chip()
     feed(chip, "front", [10])
     feed(chip, "back", [10])
     feed(chip, "front", [11, 10, 11])
-    assert not chip.front.stale and not chip.back.stale
+    assert chip.front.owed == 0 and chip.back.owed == 0
     feed(chip, "back", [11])
     assert unmatched(chip) == [(10, 0), (11, 1), (10, 1), (11, 0)]
 
 
+def step_markers(chip, pairs):
+    """Front and back markers in one step each, None for no word."""
+    for front, back in pairs:
+        assert chip.step(None if front is None else marker_word(front),
+                         None if back is None else marker_word(back))
+        chip.settle()
+
+
 def test_marker_in_the_same_step_as_a_restart_counts_as_passed():
-    chip = model.Chip()
-    feed(chip, "front", [99])
-    feed(chip, "back", [99, 100])
-    feed(chip, "front", [50])
-    assert chip.step(marker_word(51), marker_word(101))
-    chip.settle()
-    assert chip.back.stale and chip.back.stale_bound == 101
+    def restart_pending():
+        chip = model.Chip()
+        for number in (9, 10):
+            feed(chip, "front", [number])
+            feed(chip, "back", [number])
+        feed(chip, "front", [11, 9])
+        return chip
+
+    chip = restart_pending()
+    step_markers(chip, [(10, 11)])
+    assert chip.back.owed == 1 and not chip.back.closed
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 1
+    step_markers(chip, [(None, 12)])
     assert not chip.back.closed
     assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 2
+
+    # back marker 11 one step later sets nothing and waits for front marker 11
+    chip = restart_pending()
+    step_markers(chip, [(10, None), (None, 11)])
+    assert chip.back.owed == 0 and [frame.number for frame in chip.back.closed] == [11]
 
 
 def test_numbers_half_the_range_apart_at_a_restart():
     # The back number is the later one, so a back passed number 32768 after a front restart
-    # marker leaves the back side stale, while the mirrored case marks nothing.
+    # marker leaves the back side owing, while the mirrored case sets no count.
     chip = model.Chip()
-    feed(chip, "front", [33768])
-    feed(chip, "back", [33768])
+    for number in (33767, 33768):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
     feed(chip, "front", [999, 1000])
-    assert chip.back.stale and chip.back.stale_bound == 33768
+    assert chip.back.owed == 1 and chip.front.owed == 0
     chip = model.Chip()
-    feed(chip, "back", [33768])
-    feed(chip, "front", [33768])
+    for number in (33767, 33768):
+        feed(chip, "back", [number])
+        feed(chip, "front", [number])
     feed(chip, "back", [999, 1000])
-    assert chip.back.passed == 1000 and not chip.front.stale
+    assert chip.back.passed == 1000 and chip.front.owed == 0 and chip.back.owed == 0
+
+
+FOUR_PAIRS = [simple_pair(strip) for strip in (100, 300, 600, 900)]
+
+
+def send(chip, side, numbers):
+    """Frames of four true pairs, the same on both sides, closed by the given markers."""
+    handler = chip.front_word if side == "front" else chip.back_word
+    for number in numbers:
+        for pair in FOUR_PAIRS:
+            assert handler(cluster_word(*pair[side == "back"]))
+        assert handler(marker_word(number))
+        chip.settle()
+
+
+def send_both(chip, numbers):
+    for number in numbers:
+        send(chip, "front", [number])
+        send(chip, "back", [number])
+
+
+def results(chip):
+    return [(trailer["number"], trailer["unmatched"], trailer["count"])
+            for trailer in trailers(chip)]
+
+
+UNMATCHED = {"front": model.FRONT_FRAMES_UNMATCHED, "back": model.BACK_FRAMES_UNMATCHED}
+
+
+@pytest.mark.parametrize("first", ["front", "back"])
+def test_two_restarts_before_the_other_sides_first(first):
+    lagging_name = other_side(first)
+    chip = model.Chip()
+    lagging = getattr(chip, lagging_name)
+    send_both(chip, range(97, 101))
+    send(chip, first, [59, 60])
+    assert lagging.owed == 1
+    send(chip, first, [61, 62, 19, 20])
+    assert lagging.owed == 2
+    send(chip, first, [21, 22])
+
+    # frames of the first two numberings freed at their markers
+    for numbers, owed in (([101, 102], 2), ([59, 60], 1), ([61, 62], 1), ([19, 20], 0),
+                          ([21, 22], 0)):
+        send(chip, lagging_name, numbers)
+        assert lagging.owed == owed and not lagging.closed
+    assert getattr(chip, first).owed == 0
+
+    send_both(chip, range(23, 41))
+    middle = [101, 102] if first == "back" else []
+    middle += [59, 60, 61, 62, 19, 20, 21, 22]
+    assert results(chip) == ([(number, 0, 4) for number in range(97, 101)]
+                             + [(number, 1, 0) for number in middle]
+                             + [(number, 0, 4) for number in range(23, 41)])
+    assert chip.counters[UNMATCHED[first]] == 8
+    assert chip.counters[UNMATCHED[lagging_name]] == 10
+    assert chip.pending() == 0
+
+
+@pytest.mark.parametrize("held", ["front", "back"])
+def test_frames_behind_a_stalled_writer_freed_after_the_restarted_side_reaches_them(held):
+    restarted = other_side(held)
+    chip = model.Chip()
+    send_both(chip, range(97, 100))
+    send(chip, held, [100, 101])
+    handler = chip.front_word if held == "front" else chip.back_word
+    assert not handler(cluster_word(*FOUR_PAIRS[0][held == "back"]))
+    send(chip, restarted, [97, 98])
+    assert getattr(chip, held).owed == 1
+    send(chip, restarted, range(99, 104))
+    send(chip, held, [102, 103])
+    assert getattr(chip, held).owed == 1
+    assert not chip.front.closed and not chip.back.closed
+
+    later = range(100, 104) if held == "front" else range(97, 104)
+    assert results(chip) == ([(number, 0, 4) for number in range(97, 100)]
+                             + [(number, 1, 0) for number in later])
+    assert chip.counters[UNMATCHED[held]] == 4
+    assert chip.counters[UNMATCHED[restarted]] == 7
+
+
+@pytest.mark.parametrize("side", ["front", "back"])
+@pytest.mark.parametrize("other_passed, first_paired", [(40, 41), (29, 32)])
+def test_corrected_first_marker_sets_no_count(side, other_passed, first_paired):
+    other = other_side(side)
+    chip = model.Chip()
+    send(chip, side, [131])
+    send(chip, other, range(28, other_passed + 1))
+    send(chip, side, [31, 32])
+    assert chip.front.owed == 0 and chip.back.owed == 0
+    for number in range(30, 45):
+        if number > 32:
+            send(chip, side, [number])
+        if number > other_passed:
+            send(chip, other, [number])
+    assert [result for result in results(chip) if not result[1]] == [
+        (number, 0, 4) for number in range(first_paired, 45)]
+    assert chip.front.owed == 0 and chip.back.owed == 0 and chip.pending() == 0
+
+
+def test_restarts_of_both_sides_in_one_step_leave_the_counts():
+    # Back restart 60 alone would leave the front side owing one, since front passed 80 is
+    # after it.
+    chip = model.Chip()
+    for number in (99, 100):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
+    step_markers(chip, [(79, 59), (80, 60)])
+    assert chip.front.owed == 0 and chip.back.owed == 0
+    assert unmatched(chip)[-2:] == [(79, 1), (80, 1)]
+    step_markers(chip, [(None, number) for number in range(61, 81)] + [(81, 81)])
+    assert chip.front.owed == 0 and chip.back.owed == 0
+    assert unmatched(chip)[-1] == (81, 0) and chip.pending() == 0
+
+    # The back side still owes one, so its restart frame is freed at its marker.
+    chip = model.Chip()
+    for number in (99, 100):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
+    feed(chip, "front", [59, 60])
+    assert chip.back.owed == 1
+    freed = chip.counters[model.BACK_FRAMES_UNMATCHED]
+    step_markers(chip, [(30, 59), (31, 60)])
+    assert chip.front.owed == 0 and chip.back.owed == 1
+    assert not chip.back.closed
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == freed + 2
+    step_markers(chip, [(None, 61), (None, 30)])
+    assert chip.back.owed == 1 and not chip.back.closed
+    step_markers(chip, [(None, 31), (32, 32)])
+    assert chip.back.owed == 0
+    assert unmatched(chip)[-1] == (32, 0) and chip.pending() == 0
+
+
+@pytest.mark.parametrize("restarted", ["front", "back"])
+def test_owed_count_held_at_seven(restarted):
+    lagging_name = other_side(restarted)
+    chip = model.Chip()
+    lagging = getattr(chip, lagging_name)
+    for number in (999, 1000):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
+    for index in range(8):
+        number = 900 - 100 * index
+        feed(chip, restarted, [number - 1, number])
+        assert lagging.owed == min(index + 1, model.OWED_MAX)
+    assert lagging.owed == 7
+
+    # The eighth restart is lost at the limit, so after seven own restarts frame 300 waits
+    # for the other side, which counts on from 200.
+    for index in range(7):
+        number = 900 - 100 * index
+        feed(chip, lagging_name, [number - 1, number])
+        assert lagging.owed == 6 - index
+        assert [frame.number for frame in lagging.closed] == ([300] if index == 6 else [])
+
+
+@pytest.mark.parametrize("restarted", ["front", "back"])
+def test_third_restart_while_owing_two(restarted):
+    lagging_name = other_side(restarted)
+    chip = model.Chip()
+    lagging = getattr(chip, lagging_name)
+    send_both(chip, [99, 100])
+    for owed, number in enumerate((60, 40, 20), start=1):
+        send(chip, restarted, [number - 1, number, number + 1])
+        assert lagging.owed == owed
+    send(chip, lagging_name, [101])
+    assert lagging.owed == 3 and not lagging.closed
+    for owed, number in ((2, 60), (1, 40), (0, 20)):
+        send(chip, lagging_name, [number - 1, number, number + 1])
+        assert lagging.owed == owed and not lagging.closed
+    send_both(chip, [22, 23])
+    assert results(chip)[-2:] == [(22, 0, 4), (23, 0, 4)]
+    assert chip.pending() == 0
 
 
 def test_corrupted_first_front_marker_131_counts_at_marker_32():

@@ -22,8 +22,8 @@ module ossining_tb;
   localparam realtime RELEASE_NS = 2 * 8.316 + 5 * 24.95;
   localparam int BIST_CYCLES = 25600;
   localparam int HOLD_CYCLES = 25666;
-  localparam logic [31:0] IDCODE = 32'h505B0001;
-  localparam logic [15:0] VERSION = 16'h0005;
+  localparam logic [31:0] IDCODE = 32'h605B0001;
+  localparam logic [15:0] VERSION = 16'h0006;
 
   // Cases, from the project's root
   localparam string CASES = "tests/cases";
@@ -1270,8 +1270,8 @@ module ossining_tb;
   // passed k) restart the back numbering below the held front frames, which
   // are freed at marker k. With repeated set, a second front marker k+1 is
   // discarded between them, so the second held frame sits two places behind
-  // the head. The front side is left in its old numbering until the back side
-  // accepts k+2, so the pair comes after that.
+  // the head. The front side then owes a restart and frees every frame it
+  // accepts, so the pair comes after the front side's own restart at k.
   task automatic check_place_restart(int k, bit repeated);
     string between;
     between = "";
@@ -1299,14 +1299,21 @@ module ossining_tb;
     read_register(8'h1B, k);
     wait_done(50.0);
 
-    // back side to k+2, each frame freed by the front side's passed number
-    send_frame(1'b1, k + 1, 0);
-    send_frame(1'b1, k + 2, 0);
+    // front restart at k, freed with its trailer since the back side has
+    // passed k
+    send_frame(1'b0, k - 1, 1);
+    send_frame(1'b0, k, 1);
+    expect_trailer_only(unmatched_trailer(k - 1));
+    expect_trailer_only(unmatched_trailer(k));
+    wait_done(50.0);
     wait_quiet();
-    check_pair(k + 3);
+    check_pair(k + 1);
     wait_quiet();
-    read_register(8'h17, 4);
-    read_register(8'h1B, k + 3);
+    read_register(8'h14, repeated + 1);
+    read_register(8'h16, 4 + repeated);
+    read_register(8'h17, 2);
+    read_register(8'h1A, k + 1);
+    read_register(8'h1B, k + 1);
     wait_done(50.0);
   endtask
 
