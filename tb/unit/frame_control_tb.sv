@@ -104,13 +104,16 @@ module frame_control_tb;
   bit             model_back_passed_valid;
   logic [15:0]    model_front_passed;
   logic [15:0]    model_back_passed;
-  bit             model_front_stale;
-  bit             model_back_stale;
-  logic [15:0]    model_front_bound;
-  logic [15:0]    model_back_bound;
+  int             model_front_accepted;
+  int             model_back_accepted;
+  int             model_front_owed;
+  int             model_back_owed;
+  int             model_front_run;
+  int             model_back_run;
   int             model_count [4];
 
   localparam int FRONT_QUEUE = 8;
+  localparam int OWED_LIMIT = 7;
   localparam int ROUNDS = 200;
 
   localparam int FRONT_UNEXPECTED = 0;
@@ -119,17 +122,46 @@ module frame_control_tb;
   localparam int BACK_FREED = 3;
 
   // Situations reached, counted by the model
-  localparam int SITUATIONS = 10;
+  localparam int SITUATIONS = 18;
   localparam int BEHIND_HELD = 0;
   localparam int LONG_RUN = 1;
   localparam int QUEUE_RELEASE = 2;
   localparam int RESTARTS = 3;
-  localparam int RESTART_OLD_TO_COME = 4;
-  localparam int STALE_FRONT = 5;
-  localparam int STALE_BACK = 6;
-  localparam int CLEAR_OWN = 7;
-  localparam int CLEAR_CATCH_UP = 8;
-  localparam int RESTART_MEETS_MARKER = 9;
+  localparam int DOUBLE_RESTART = 4;
+  localparam int OWED_SET = 5;
+  localparam int OWED_MORE = 6;
+  localparam int OWED_AT_LIMIT = 7;
+  localparam int PAID = 8;
+  localparam int PAID_STILL_OWING = 9;
+  localparam int OWED_TO_COME = 10;
+  localparam int OWED_FRONT = 11;
+  localparam int OWED_BACK = 12;
+  localparam int SECOND_MARKER = 13;
+  localparam int RESTART_MEETS_MARKER = 14;
+  localparam int BOTH_RESTART = 15;
+  localparam int BOTH_RESTART_OWED = 16;
+  localparam int NO_COUNT = 17;
+
+  string situation_name [SITUATIONS] = '{
+    "discarded front frames behind a held frame",
+    "runs of 4 or more of them",
+    "queue releases",
+    "restarts",
+    "second restarts of a side before the other side's restart",
+    "counts set by a restart",
+    "counts raised by a restart",
+    "restarts past a count of seven",
+    "owed restarts made",
+    "restart frames freed while still owing",
+    "counts raised with old frames still to come",
+    "front frames freed at their markers while owing",
+    "back frames freed at their markers while owing",
+    "restarts at a second accepted marker, no count",
+    "restarts meeting an accepted marker of the other side",
+    "restarts of both sides in one cycle",
+    "restarts of both sides in one cycle with a count owed",
+    "restarts to a number that the other side has not passed"
+  };
 
   int situation [SITUATIONS];
   int situation_total [SITUATIONS];
@@ -203,10 +235,12 @@ module frame_control_tb;
     model_back_passed_valid = 1'b0;
     model_front_passed = '0;
     model_back_passed = '0;
-    model_front_stale = 1'b0;
-    model_back_stale = 1'b0;
-    model_front_bound = '0;
-    model_back_bound = '0;
+    model_front_accepted = 0;
+    model_back_accepted = 0;
+    model_front_owed = 0;
+    model_back_owed = 0;
+    model_front_run = 0;
+    model_back_run = 0;
     for (int i = 0; i < 4; i++) begin
       model_count[i] = 0;
     end
@@ -244,19 +278,44 @@ module frame_control_tb;
     end
   endtask
 
+  // Owed restarts of a side that restarts alone in its cycle. The other
+  // side's passed number includes its marker of the same cycle.
+  task automatic model_owe(inout int own, inout int other, input bit other_after, input bit second_marker, input bit other_to_come);
+    if (own != 0) begin
+      own--;
+      situation[PAID]++;
+      situation[PAID_STILL_OWING] += int'(own != 0);
+    end else if (other != 0) begin
+      situation[OWED_MORE]++;
+      situation[OWED_AT_LIMIT] += int'(other == OWED_LIMIT);
+      situation[OWED_TO_COME] += int'(other_to_come);
+      if (other < OWED_LIMIT) begin
+        other++;
+      end
+    end else if (other_after && second_marker) begin
+      situation[SECOND_MARKER]++;
+    end else if (other_after) begin
+      other = 1;
+      situation[OWED_SET]++;
+      situation[OWED_TO_COME] += int'(other_to_come);
+    end else begin
+      situation[NO_COUNT]++;
+    end
+  endtask
+
   task automatic model_markers();
     bit          front_accept;
     bit          back_accept;
     bit          front_restart;
     bit          back_restart;
-    bit          front_stale;
-    bit          back_stale;
     bit          front_passed_valid;
     bit          back_passed_valid;
     logic [15:0] front_passed_next;
     logic [15:0] back_passed_next;
     logic [15:0] front_number;
     logic [15:0] back_number;
+    int          front_owed;
+    int          back_owed;
 
     front_number = front_marker_number;
     back_number = back_marker_number;
@@ -264,8 +323,38 @@ module frame_control_tb;
     back_accept = back_marker_pulse && (!model_back_started || (back_number == model_back_expected));
     front_restart = front_accept && model_front_passed_valid && !after(front_number, model_front_passed);
     back_restart = back_accept && model_back_passed_valid && !after(back_number, model_back_passed);
-    front_stale = model_front_stale;
-    back_stale = model_back_stale;
+    front_passed_valid = model_front_passed_valid || front_accept;
+    back_passed_valid = model_back_passed_valid || back_accept;
+    front_passed_next = front_accept ? front_number : model_front_passed;
+    back_passed_next = back_accept ? back_number : model_back_passed;
+
+    // Owed restarts
+    front_owed = model_front_owed;
+    back_owed = model_back_owed;
+    if (front_restart && back_restart) begin
+      situation[BOTH_RESTART]++;
+      situation[BOTH_RESTART_OWED] += int'((front_owed != 0) || (back_owed != 0));
+    end else if (front_restart) begin
+      model_owe(front_owed, back_owed, back_passed_valid && back_after(back_passed_next, front_number), model_front_accepted == 1, back_markers.size() != 0);
+    end else if (back_restart) begin
+      model_owe(back_owed, front_owed, front_passed_valid && front_after(front_passed_next, back_number), model_back_accepted == 1, front_markers.size() != 0);
+    end
+
+    // Restarts of one side since the other side's last one
+    if (front_restart) begin
+      situation[DOUBLE_RESTART] += int'(model_front_run != 0);
+      model_front_run++;
+    end
+    if (back_restart) begin
+      situation[DOUBLE_RESTART] += int'(model_back_run != 0);
+      model_back_run++;
+    end
+    if (front_restart) begin
+      model_back_run = 0;
+    end
+    if (back_restart) begin
+      model_front_run = 0;
+    end
 
     // Front frames held so far
     if (front_marker_pulse) begin
@@ -298,14 +387,15 @@ module frame_control_tb;
       end
     end
 
-    // The frames that the markers close
+    // The frames that the markers close. An accepted frame of a side that
+    // owes a restart after this cycle's counting is freed at its marker.
     if (front_marker_pulse) begin
       bit released;
-      released = !front_accept || (back_restart && after(front_number, back_number)) || (front_stale && !front_restart);
+      released = !front_accept || (back_restart && after(front_number, back_number)) || (front_owed != 0);
       if (!front_accept) begin
         model_count[FRONT_UNEXPECTED]++;
-      end else if (front_stale && !front_restart) begin
-        situation[STALE_FRONT]++;
+      end else if (front_owed != 0) begin
+        situation[OWED_FRONT]++;
       end
       model_front.push_back('{number: front_number, released: released});
       model_front_started = 1'b1;
@@ -316,11 +406,9 @@ module frame_control_tb;
       if (!back_accept) begin
         model_count[BACK_UNEXPECTED]++;
         model_count[BACK_FREED]++;
-      end else if ((front_restart && back_after(back_number, front_number)) || (back_stale && !back_restart)) begin
+      end else if ((front_restart && back_after(back_number, front_number)) || (back_owed != 0)) begin
         model_count[BACK_FREED]++;
-        if (back_stale && !back_restart) begin
-          situation[STALE_BACK]++;
-        end
+        situation[OWED_BACK] += int'(back_owed != 0);
       end else begin
         model_back.push_back(back_number);
       end
@@ -328,38 +416,12 @@ module frame_control_tb;
       model_back_expected = back_number + 16'd1;
     end
 
-    // Passed numbers and stale marks
-    front_passed_valid = model_front_passed_valid || front_accept;
-    back_passed_valid = model_back_passed_valid || back_accept;
-    front_passed_next = front_accept ? front_number : model_front_passed;
-    back_passed_next = back_accept ? back_number : model_back_passed;
-
-    if (front_restart) begin
-      situation[CLEAR_OWN] += int'(front_stale);
-      model_front_stale = 1'b0;
-    end else if (back_restart) begin
-      model_front_stale = front_passed_valid && front_after(front_passed_next, back_number);
-      model_front_bound = front_passed_next;
-      situation[RESTART_OLD_TO_COME] += int'(model_front_stale && (front_markers.size() != 0));
-    end else if (back_accept && back_at_or_after(back_number, model_front_bound)) begin
-      situation[CLEAR_CATCH_UP] += int'(front_stale);
-      model_front_stale = 1'b0;
-    end
-
-    if (back_restart) begin
-      situation[CLEAR_OWN] += int'(back_stale);
-      model_back_stale = 1'b0;
-    end else if (front_restart) begin
-      model_back_stale = back_passed_valid && back_after(back_passed_next, front_number);
-      model_back_bound = back_passed_next;
-      situation[RESTART_OLD_TO_COME] += int'(model_back_stale && (back_markers.size() != 0));
-    end else if (front_accept && !back_after(model_back_bound, front_number)) begin
-      situation[CLEAR_CATCH_UP] += int'(back_stale);
-      model_back_stale = 1'b0;
-    end
-
     situation[RESTARTS] += int'(front_restart) + int'(back_restart);
-    situation[RESTART_MEETS_MARKER] += int'((front_restart && back_accept) || (back_restart && front_accept));
+    situation[RESTART_MEETS_MARKER] += int'((front_restart && back_accept && !back_restart) || (back_restart && front_accept && !front_restart));
+    model_front_owed = front_owed;
+    model_back_owed = back_owed;
+    model_front_accepted += int'(front_accept && (model_front_accepted < 2));
+    model_back_accepted += int'(back_accept && (model_back_accepted < 2));
     model_front_passed_valid = front_passed_valid;
     model_back_passed_valid = back_passed_valid;
     model_front_passed = front_passed_next;
@@ -415,7 +477,9 @@ module frame_control_tb;
   // Each follows the bank writer's slot handshake. Slot 0 opens after reset, a
   // marker closes the open slot, and the next frame opens in a free slot,
   // the other one first. Frames last a random number of cycles, and a side
-  // can pause for longer so that the other one runs ahead.
+  // can pause for longer so that the other one runs ahead. In step, a writer
+  // that has waited for a slot longer than STEP_PATIENCE cycles lets the other
+  // one go alone, so that the bench itself never ties the two writers.
   int          front_state = 0;
   int          back_state = 0;
   int          front_timer = 0;
@@ -433,6 +497,10 @@ module frame_control_tb;
   bit          in_step = 1'b0;
   bit          front_ready;
   bit          back_ready;
+  int          front_wait = 0;
+  int          back_wait = 0;
+
+  localparam int STEP_PATIENCE = 64;
 
   function automatic int frame_time(input bit back);
     int length;
@@ -451,6 +519,8 @@ module frame_control_tb;
     if (!rst_n) begin
       front_state <= WRITER_START;
       back_state <= WRITER_START;
+      front_wait <= 0;
+      back_wait <= 0;
       front_open_pulse <= 1'b0;
       back_open_pulse <= 1'b0;
       front_marker_pulse <= 1'b0;
@@ -460,6 +530,8 @@ module frame_control_tb;
       front_marker_pulse <= 1'b0;
       back_open_pulse <= 1'b0;
       back_marker_pulse <= 1'b0;
+      front_wait <= (front_state == WRITER_WAIT) ? front_wait + 1 : 0;
+      back_wait <= (back_state == WRITER_WAIT) ? back_wait + 1 : 0;
 
       // In step, a writer sends its marker only together with the other one
       front_ready = (front_state == WRITER_RUN) && (front_timer == 0) && (front_markers.size() != 0);
@@ -476,7 +548,7 @@ module frame_control_tb;
         WRITER_RUN: begin
           if (front_timer > 0) begin
             front_timer <= front_timer - 1;
-          end else if (front_ready && (!in_step || back_ready || (back_markers.size() == 0))) begin
+          end else if (front_ready && (!in_step || back_ready || (back_markers.size() == 0) || (back_wait > STEP_PATIENCE))) begin
             logic [15:0] number;
             number = front_markers.pop_front();
             front_marker_pulse <= 1'b1;
@@ -509,7 +581,7 @@ module frame_control_tb;
         WRITER_RUN: begin
           if (back_timer > 0) begin
             back_timer <= back_timer - 1;
-          end else if (back_ready && (!in_step || front_ready || (front_markers.size() == 0))) begin
+          end else if (back_ready && (!in_step || front_ready || (front_markers.size() == 0) || (front_wait > STEP_PATIENCE))) begin
             logic [15:0] number;
             number = back_markers.pop_front();
             back_marker_pulse <= 1'b1;
@@ -530,6 +602,33 @@ module frame_control_tb;
           end
         end
       endcase
+    end
+  end
+
+  // Stalls
+  // In the random rounds a writer must never wait for a slot longer than
+  // STALL_LIMIT cycles.
+  localparam int STALL_LIMIT = 10000;
+
+  bit          watch_stalls = 1'b0;
+  int          longest_wait = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && watch_stalls) begin
+      if (front_wait == STALL_LIMIT) begin
+        fail($sformatf("the front writer has waited %0d cycles for a slot", front_wait));
+        show_state("stall");
+      end
+      if (back_wait == STALL_LIMIT) begin
+        fail($sformatf("the back writer has waited %0d cycles for a slot", back_wait));
+        show_state("stall");
+      end
+      if (front_wait > longest_wait) begin
+        longest_wait = front_wait;
+      end
+      if (back_wait > longest_wait) begin
+        longest_wait = back_wait;
+      end
     end
   end
 
@@ -681,7 +780,7 @@ module frame_control_tb;
     end
   endtask
 
-  task automatic restart();
+  task automatic reset_device();
     case_errors = errors;
     rst_n = 1'b0;
     #50;
@@ -700,7 +799,7 @@ module frame_control_tb;
     foreach (model_back[b]) begin
       held = {held, $sformatf(" B%0d", model_back[b])};
     end
-    $display("%s: passed %0d/%0d, expected %0d/%0d, stale %0d/%0d up to %0d/%0d, held%s, next front %0d, next back %0d", name, model_front_passed, model_back_passed, model_front_expected, model_back_expected, model_front_stale, model_back_stale, model_front_bound, model_back_bound, held, (front_markers.size() != 0) ? int'(front_markers[0]) : -1, (back_markers.size() != 0) ? int'(back_markers[0]) : -1);
+    $display("%s: passed %0d/%0d, expected %0d/%0d, owed %0d/%0d, held%s, next front %0d, next back %0d", name, model_front_passed, model_back_passed, model_front_expected, model_back_expected, model_front_owed, model_back_owed, held, (front_markers.size() != 0) ? int'(front_markers[0]) : -1, (back_markers.size() != 0) ? int'(back_markers[0]) : -1);
   endtask
 
   task automatic run_markers(input string name, input int settle);
@@ -782,6 +881,17 @@ module frame_control_tb;
     end
   endtask
 
+  function automatic string situation_text();
+    string text;
+    text = "";
+    for (int i = 0; i < SITUATIONS; i++) begin
+      if (situation[i] != 0) begin
+        text = {text, $sformatf(", %s %0d", situation_name[i], situation[i])};
+      end
+    end
+    return text;
+  endfunction
+
   // Every frame has been decided and freed, and the device agrees with the model
   task automatic check_settled(input string name);
     if (trailers_seen != front_marker_total) begin
@@ -804,7 +914,7 @@ module frame_control_tb;
     if (errors != case_errors) begin
       $display("%s: FAIL with %0d errors", name, errors - case_errors);
     end
-    $display("%s: %0d trailers, %0d unmatched, %0d matched, unexpected %0d/%0d, freed %0d/%0d, discarded behind held %0d (runs of 4 or more %0d, queue releases %0d), restarts %0d (old frames to come %0d), stale freed %0d/%0d, stale cleared %0d own/%0d catch-up, restarts meeting a marker %0d", name, trailers_seen, unmatched_seen, matches_seen, seen_count[FRONT_UNEXPECTED], seen_count[BACK_UNEXPECTED], seen_count[FRONT_FREED], seen_count[BACK_FREED], situation[BEHIND_HELD], situation[LONG_RUN], situation[QUEUE_RELEASE], situation[RESTARTS], situation[RESTART_OLD_TO_COME], situation[STALE_FRONT], situation[STALE_BACK], situation[CLEAR_OWN], situation[CLEAR_CATCH_UP], situation[RESTART_MEETS_MARKER]);
+    $display("%s: %0d trailers, %0d unmatched, %0d matched, unexpected %0d/%0d, freed %0d/%0d, owed at the end %0d/%0d%s", name, trailers_seen, unmatched_seen, matches_seen, seen_count[FRONT_UNEXPECTED], seen_count[BACK_UNEXPECTED], seen_count[FRONT_FREED], seen_count[BACK_FREED], model_front_owed, model_back_owed, situation_text());
   endtask
 
   task automatic add_markers(input int first, input int last, input int skip, input int replace, input bit front);
@@ -829,9 +939,29 @@ module frame_control_tb;
     front_markers.push_back(16'(number));
   endtask
 
+  task automatic add_back(input int number);
+    back_markers.push_back(16'(number));
+  endtask
+
+  task automatic add_range(input bit back, input int first, input int last);
+    add_markers(first, last, -1, -1, !back);
+  endtask
+
+  // An unexpected marker one below number, then number to number + 2. The
+  // marker of number is accepted and goes back.
+  task automatic add_restart(input bit back, input int number);
+    add_range(back, number - 1, number + 2);
+  endtask
+
   task automatic expect_losses(input string name, input int front_lost, input int back_lost);
     if ((unmatched_seen != front_lost) || (seen_count[BACK_FREED] != back_lost)) begin
       fail($sformatf("%s: %0d front and %0d back frames lost, expected %0d and %0d", name, unmatched_seen, seen_count[BACK_FREED], front_lost, back_lost));
+    end
+  endtask
+
+  task automatic expect_situation(input string name, input int index);
+    if (situation[index] == 0) begin
+      fail($sformatf("%s: no %s", name, situation_name[index]));
     end
   endtask
 
@@ -841,7 +971,7 @@ module frame_control_tb;
   task automatic held_with_run(input int length);
     string name;
     name = $sformatf("held 1001 with %0d discarded", length);
-    restart();
+    reset_device();
     add_markers(1, 3, -1, -1, 1'b0);
     add_front(1001);
     for (int i = 0; i < length - 1; i++) begin
@@ -867,19 +997,20 @@ module frame_control_tb;
   endtask
 
   // Frames 100 and 101 of one side are held and 102 and 103 wait in its
-  // writer when the other side's numbering goes back to 51. The side is
-  // then left in its old numbering until its own restart, or until the other
-  // side reaches 101 again.
-  task automatic old_numbering(input bit back, input bit catch_up);
+  // writer when the other side's numbering goes back to 51. The side then
+  // owes one restart, so 102 and 103 are freed at their markers, and so is
+  // every later frame until its own restart, however far the other side
+  // counts on first.
+  task automatic old_numbering(input bit back, input bit count_on);
     string name;
     string held_side;
     string other_side;
     string clearing;
     held_side = side_name(back);
     other_side = side_name(!back);
-    clearing = catch_up ? "catch-up" : "own restart";
+    clearing = count_on ? "other side counts on past 103" : "own restart";
     name = $sformatf("%s 102 and 103 after the %s restart, %s", held_side, other_side, clearing);
-    restart();
+    reset_device();
     add_markers(95, 103, -1, -1, !back);
     add_markers(95, 99, -1, -1, back);
     wait_sent(name, back, 7, 300);
@@ -901,19 +1032,29 @@ module frame_control_tb;
       fail($sformatf("%s: %0d back frames freed after the restart", name, seen_count[BACK_FREED]));
     end
 
-    if (catch_up) begin
+    if (count_on) begin
       add_markers(52, 101, -1, -1, back);
       wait_sent(name, !back, 57, 300);
       add_markers(104, 110, -1, -1, !back);
       add_markers(102, 110, -1, -1, back);
       run_markers(name, 300);
-      check_settled(name);
       if (back) begin
         want(52, 103, 1'b1);
       end
-      want(104, 110, 1'b0);
+      want(104, 110, 1'b1);
+      expect_trailers({name, ", 104 to 110"});
+      add_range(back, 109, 110);
+      run_markers(name, 300);
+      add_range(1'b0, 111, 115);
+      add_range(1'b1, 111, 115);
+      run_markers(name, 300);
+      check_settled(name);
+      if (!back) begin
+        want(109, 110, 1'b1);
+      end
+      want(111, 115, 1'b0);
       expect_trailers(name);
-      expect_losses(name, back ? 54 : 4, back ? 4 : 54);
+      expect_losses(name, back ? 61 : 13, back ? 13 : 61);
     end else begin
       add_markers(50, 60, -1, -1, !back);
       wait_sent(name, back, 11, 300);
@@ -927,6 +1068,229 @@ module frame_control_tb;
       expect_trailers(name);
       expect_losses(name, back ? 2 : 6, back ? 6 : 2);
     end
+  endtask
+
+  // Both sides at 100, then one side's numbering goes back two or three
+  // times before the other side's first restart (to 60, 20 and 10). The
+  // other side owes every one of them: its frames 101 and 102 and those of
+  // each numbering that it leaves again are freed at their markers, and
+  // after its last restart frames pair again.
+  task automatic owed_restarts(input bit back, input int restarts);
+    string name;
+    int    starts [3];
+    int    last;
+    starts = '{60, 20, 10};
+    name = $sformatf("%s back %0d times before the %s side", side_name(back), restarts, side_name(!back));
+    reset_device();
+    add_range(1'b0, 97, 100);
+    add_range(1'b1, 97, 100);
+    run_markers(name, 300);
+    want(97, 100, 1'b0);
+
+    for (int i = 0; i < restarts; i++) begin
+      add_restart(back, starts[i]);
+    end
+    run_markers(name, 300);
+    if (!back) begin
+      for (int i = 0; i < restarts; i++) begin
+        want(starts[i] - 1, starts[i] + 2, 1'b1);
+      end
+    end
+    expect_trailers({name, ", after its restarts"});
+
+    add_range(!back, 101, 102);
+    for (int i = 0; i < restarts; i++) begin
+      add_restart(!back, starts[i]);
+    end
+    run_markers(name, 300);
+    if (back) begin
+      want(101, 102, 1'b1);
+      for (int i = 0; i < restarts; i++) begin
+        want(starts[i] - 1, starts[i] + 2, 1'b1);
+      end
+    end
+    expect_trailers({name, ", after the other side's restarts"});
+
+    last = starts[restarts - 1] + 2;
+    add_range(1'b0, last + 1, last + 18);
+    add_range(1'b1, last + 1, last + 18);
+    run_markers(name, 300);
+    check_settled(name);
+    want(last + 1, last + 18, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, 4 * restarts + (back ? 2 : 0), 4 * restarts + (back ? 0 : 2));
+  endtask
+
+  // Frames 100 and 101 of one side are held, and its writer reaches 102 and
+  // 103 only after the other side has gone back to 98 and counted on to
+  // 103. The held side owes that restart, so 102 and 103 are freed at their
+  // markers however late they come, and frames pair again after its own
+  // restart.
+  task automatic few_back(input bit back);
+    string name;
+    name = $sformatf("%s 102 and 103 reached after the %s side went back to 98 and on to 103", side_name(back), side_name(!back));
+    reset_device();
+    add_range(1'b0, 97, 99);
+    add_range(1'b1, 97, 99);
+    run_markers(name, 300);
+    add_range(back, 100, 101);
+    run_markers(name, 300);
+    want(97, 99, 1'b0);
+    expect_trailers({name, ", 100 and 101 held"});
+
+    add_range(!back, 97, 103);
+    run_markers(name, 300);
+    if (back) begin
+      want(97, 101, 1'b1);
+    end else begin
+      want(100, 101, 1'b1);
+    end
+    expect_trailers({name, ", after the other side's restart"});
+
+    add_range(back, 102, 103);
+    run_markers(name, 300);
+    want(102, 103, 1'b1);
+    expect_trailers({name, ", after 102 and 103"});
+    if (seen_count[BACK_FREED] != (back ? 4 : 7)) begin
+      fail($sformatf("%s: %0d back frames freed after 102 and 103", name, seen_count[BACK_FREED]));
+    end
+
+    add_range(back, 97, 103);
+    run_markers(name, 300);
+    add_range(1'b0, 104, 110);
+    add_range(1'b1, 104, 110);
+    run_markers(name, 300);
+    check_settled(name);
+    if (!back) begin
+      want(97, 103, 1'b1);
+    end
+    want(104, 110, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, back ? 7 : 11, back ? 11 : 7);
+  endtask
+
+  // A corrupted first marker, 131 in place of 30, while the other side has
+  // already passed 40. Markers 31 and 32 correct it at the side's second
+  // accepted marker, which leaves no count on the other side, so frames from
+  // 41 on pair again.
+  task automatic corrected_first_ahead(input bit back);
+    string name;
+    name = $sformatf("%s first 131 for 30, %s side at 40", side_name(back), side_name(!back));
+    reset_device();
+    add_range(back, 131, 131);
+    add_range(!back, 30, 40);
+    run_markers(name, 300);
+    if (back) begin
+      want(30, 40, 1'b1);
+    end
+    expect_trailers({name, ", before 31 and 32"});
+
+    add_range(back, 31, 32);
+    run_markers(name, 300);
+    if (!back) begin
+      want(131, 131, 1'b1);
+      want(31, 32, 1'b1);
+    end
+    expect_trailers({name, ", after 31 and 32"});
+
+    add_range(back, 33, 50);
+    add_range(!back, 41, 50);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, SECOND_MARKER);
+    if (!back) begin
+      want(33, 40, 1'b1);
+    end
+    want(41, 50, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, 11, 11);
+  endtask
+
+  // One side's numbering goes back eight times (to 90, 80 and so on to 20)
+  // before the other side's first restart. The count stops at seven, so
+  // after its seventh restart (to 30) the other side holds its frames again
+  // and pairs them by number with frames of the eighth numbering: frames 30
+  // to 35 are matched. Its eighth restart (to 20) then finds no count and
+  // sets one on the first side, which its next restart makes.
+  task automatic owed_at_limit(input bit back);
+    string name;
+    name = $sformatf("%s back 8 times before the %s side", side_name(back), side_name(!back));
+    reset_device();
+    add_range(1'b0, 97, 100);
+    add_range(1'b1, 97, 100);
+    run_markers(name, 300);
+    want(97, 100, 1'b0);
+
+    for (int start = 90; start >= 20; start -= 10) begin
+      add_restart(back, start);
+    end
+    run_markers(name, 300);
+    if (!back) begin
+      for (int start = 90; start >= 20; start -= 10) begin
+        want(start - 1, start + 2, 1'b1);
+      end
+    end
+    expect_trailers({name, ", after its restarts"});
+    if (situation[OWED_AT_LIMIT] != 1) begin
+      fail($sformatf("%s: %0d restarts past a count of seven", name, situation[OWED_AT_LIMIT]));
+    end
+
+    // Frames 30 and 31 of the seventh restart are held and 32 waits
+    add_range(!back, 101, 102);
+    for (int start = 90; start >= 30; start -= 10) begin
+      add_restart(!back, start);
+    end
+    wait_sent(name, !back, 29, 300);
+    expect_waiting(name, !back, 1);
+    if (back) begin
+      want(101, 102, 1'b1);
+      for (int start = 90; start >= 40; start -= 10) begin
+        want(start - 1, start + 2, 1'b1);
+      end
+      want(29, 29, 1'b1);
+    end
+    expect_trailers({name, ", after seven restarts of the other side"});
+    if (seen_count[BACK_FREED] != (back ? 32 : 27)) begin
+      fail($sformatf("%s: %0d back frames freed after seven restarts of the other side", name, seen_count[BACK_FREED]));
+    end
+
+    add_range(back, 23, 35);
+    add_range(!back, 33, 35);
+    run_markers(name, 300);
+    if (!back) begin
+      want(23, 29, 1'b1);
+    end
+    want(30, 35, 1'b0);
+    expect_trailers({name, ", 30 to 35"});
+
+    // Eighth restart of the other side
+    add_restart(!back, 20);
+    run_markers(name, 300);
+    if (back) begin
+      want(19, 22, 1'b1);
+    end
+    add_range(back, 36, 40);
+    add_range(!back, 23, 40);
+    run_markers(name, 300);
+    if (back) begin
+      want(23, 40, 1'b1);
+    end else begin
+      want(36, 40, 1'b1);
+    end
+    expect_trailers({name, ", after the eighth restart of the other side"});
+
+    add_range(back, 19, 40);
+    run_markers(name, 300);
+    add_range(1'b0, 41, 45);
+    add_range(1'b1, 41, 45);
+    run_markers(name, 300);
+    check_settled(name);
+    if (!back) begin
+      want(19, 40, 1'b1);
+    end
+    want(41, 45, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, back ? 49 : 66, back ? 66 : 49);
   endtask
 
   logic [15:0] front_stream[$];
@@ -946,17 +1310,12 @@ module frame_control_tb;
       text = {text, $sformatf(" %0d", back_stream[i])};
     end
     $display("%s: back markers%s", name, text);
-    $display("%s: frame times %0d/%0d, pauses %0d/%0d percent", name, front_length, back_length, front_pause, back_pause);
-  endtask
-
-  task automatic add_back(input int number);
-    back_markers.push_back(16'(number));
+    $display("%s: frame times %0d/%0d, pauses %0d/%0d percent, in step %0d, dispatch hold %0d, collector rate %0d percent", name, front_length, back_length, front_pause, back_pause, in_step, dispatch_hold, collector_rate);
   endtask
 
   // Both writers in step, a marker on each side every other cycle, so that a
-  // restart of one side meets an accepted marker of the other in one cycle.
-  // The writers go their own way again for the frames after the restart.
-  task automatic restart_in_step();
+  // restart of one side meets a marker of the other in one cycle.
+  task automatic step_timing();
     in_step = 1'b1;
     front_length = 0;
     back_length = 0;
@@ -964,9 +1323,14 @@ module frame_control_tb;
     back_pause = 0;
     collector_rate = 100;
     dispatch_hold = 1;
-    restart();
   endtask
 
+  task automatic reset_in_step();
+    step_timing();
+    reset_device();
+  endtask
+
+  // The writers go their own way again for the frames after the restart
   task automatic leave_step(input string name);
     run_markers(name, 300);
     in_step = 1'b0;
@@ -976,13 +1340,14 @@ module frame_control_tb;
   endtask
 
   // Front frame 200 is held, and the front numbering goes back to 58 in the
-  // cycle of back marker 59. Back frame 59 is freed at its marker, and the
-  // back side is stale up to 59, so back frame 60 is freed too. With the
-  // sides swapped the same holds for the front side.
+  // cycle of back marker 59. Back frame 59 is freed at once. Marker 58 is
+  // the front side's second accepted one, so it sets no count, and back
+  // frames from 60 on pair again. With the sides swapped the same holds for
+  // the front side.
   task automatic restart_meets_marker(input bit back);
     string name;
     name = $sformatf("%s restart meets marker 59", side_name(back));
-    restart_in_step();
+    reset_in_step();
     if (back) begin
       add_back(200);
     end else begin
@@ -995,59 +1360,152 @@ module frame_control_tb;
     add_markers(61, 70, -1, -1, 1'b0);
     run_markers(name, 300);
     check_settled(name);
+    expect_situation(name, SECOND_MARKER);
     if (!back) begin
       want(200, 200, 1'b1);
     end
-    want(57, 60, 1'b1);
-    want(61, 70, 1'b0);
+    want(57, 59, 1'b1);
+    want(60, 70, 1'b0);
     expect_trailers(name);
-    expect_losses(name, back ? 4 : 5, back ? 5 : 4);
+    expect_losses(name, back ? 3 : 4, back ? 4 : 3);
   endtask
 
-  // The front numbering goes back to 55 with the back side's passed at 58,
-  // in the cycle of back marker 59. The stale back side is bounded by 59,
-  // so front marker 58 leaves it stale and back frames 61 and 62 are freed
-  // at their markers. With the sides swapped the same holds for the front.
-  task automatic restart_meets_marker_bound(input bit back);
+  // The front numbering goes back to 55, its second accepted marker, with
+  // the back side's passed at 58, in the cycle of back marker 59. Back frame
+  // 59 is freed and no count is set, so back frames from 60 on are held and
+  // paired. With the sides swapped the same holds for the front side. The
+  // writers leave the step after the restart, since the held frames 60 and
+  // 61 would otherwise stop both writers.
+  task automatic restart_meets_marker_late(input bit back);
     string name;
     name = $sformatf("%s restart at 55 meets marker 59", side_name(back));
-    restart_in_step();
-    if (back) begin
-      add_back(200);
-      add_back(300);
-      add_back(54);
-      add_back(55);
-      add_markers(57, 60, -1, -1, 1'b0);
-      add_markers(56, 62, -1, -1, 1'b1);
-    end else begin
-      add_front(200);
-      add_front(300);
-      add_front(54);
-      add_front(55);
-      add_markers(57, 60, -1, -1, 1'b1);
-      add_markers(56, 62, -1, -1, 1'b0);
-    end
+    reset_in_step();
+    add_range(back, 200, 200);
+    add_range(back, 300, 300);
+    add_range(back, 54, 55);
+    add_range(!back, 56, 59);
     leave_step(name);
-    add_markers(61, 70, -1, -1, !back);
-    add_markers(63, 70, -1, -1, back);
+    add_range(back, 57, 70);
+    add_range(!back, 60, 70);
     run_markers(name, 300);
     check_settled(name);
+    expect_situation(name, SECOND_MARKER);
     if (back) begin
-      want(56, 62, 1'b1);
+      want(56, 59, 1'b1);
     end else begin
       want(200, 200, 1'b1);
       want(300, 300, 1'b1);
       want(54, 55, 1'b1);
-      want(57, 62, 1'b1);
+      want(57, 59, 1'b1);
     end
-    want(63, 70, 1'b0);
+    want(60, 70, 1'b0);
     expect_trailers(name);
-    expect_losses(name, back ? 7 : 10, back ? 10 : 7);
+    expect_losses(name, back ? 4 : 7, back ? 7 : 4);
+  endtask
+
+  // Both sides pass 57 and 58, then the front side goes back to 58 at its
+  // third accepted marker, in the cycle of back marker 59. The back side's
+  // passed is 58 before that cycle and 59 with its marker, so the back side
+  // owes one restart: frames 60 to 65 are freed at their markers until back
+  // markers 64 and 65 make it. With the sides swapped the same holds for the
+  // front side.
+  task automatic restart_meets_marker_owed(input bit back);
+    string name;
+    name = $sformatf("%s restart meets marker 59 and sets a count", side_name(back));
+    reset_in_step();
+    add_range(back, 57, 58);
+    add_range(back, 57, 65);
+    add_range(!back, 57, 58);
+    add_range(!back, 58, 65);
+    leave_step(name);
+    add_range(!back, 64, 65);
+    run_markers(name, 300);
+    add_range(1'b0, 66, 70);
+    add_range(1'b1, 66, 70);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, OWED_SET);
+    want(57, 58, 1'b0);
+    if (back) begin
+      want(58, 65, 1'b1);
+      want(64, 65, 1'b1);
+    end else begin
+      want(57, 65, 1'b1);
+    end
+    want(66, 70, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, back ? 10 : 9, back ? 9 : 10);
+  endtask
+
+  // Both sides at 100 go back in one cycle, one side to 60 and the other to
+  // 50, and neither owes a restart. Both counts stay at zero. The frame 60
+  // of that cycle is freed, since it is after 50, and from 61 on the frames
+  // of the side at 60 wait for the other side and are paired.
+  task automatic both_restart(input bit back);
+    string name;
+    name = $sformatf("%s to 60 and %s to 50 in one cycle", side_name(back), side_name(!back));
+    reset_in_step();
+    add_range(1'b0, 97, 100);
+    add_range(1'b1, 97, 100);
+    add_range(back, 59, 62);
+    add_range(!back, 49, 52);
+    run_markers(name, 300);
+    in_step = 1'b0;
+    expect_situation(name, BOTH_RESTART);
+    add_range(!back, 53, 70);
+    add_range(back, 63, 70);
+    run_markers(name, 300);
+    check_settled(name);
+    want(97, 100, 1'b0);
+    if (back) begin
+      want(49, 60, 1'b1);
+    end else begin
+      want(59, 60, 1'b1);
+    end
+    want(61, 70, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, back ? 12 : 2, back ? 2 : 12);
+  endtask
+
+  // One side owes a restart (the other side went back to 60) when both
+  // sides go back in one cycle, to 50 and 30. The count stays at one, so the
+  // owing side's frames 51 and 52 are freed at their markers, and its next
+  // restart (to 30) makes it. Frames pair again from 33 on.
+  task automatic both_restart_owed(input bit back);
+    string name;
+    name = $sformatf("%s owes one when both go back in one cycle", side_name(back));
+    reset_in_step();
+    add_range(1'b0, 97, 100);
+    add_range(1'b1, 97, 100);
+    run_markers(name, 300);
+    add_restart(!back, 60);
+    run_markers(name, 300);
+    add_range(back, 49, 52);
+    add_range(!back, 29, 32);
+    run_markers(name, 300);
+    expect_situation(name, BOTH_RESTART_OWED);
+    add_range(back, 29, 32);
+    run_markers(name, 300);
+    add_range(1'b0, 33, 40);
+    add_range(1'b1, 33, 40);
+    run_markers(name, 300);
+    in_step = 1'b0;
+    check_settled(name);
+    want(97, 100, 1'b0);
+    if (back) begin
+      want(59, 62, 1'b1);
+    end else begin
+      want(49, 52, 1'b1);
+    end
+    want(29, 32, 1'b1);
+    want(33, 40, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, 8, 8);
   endtask
 
   initial begin
     // Both sides count up together
-    restart();
+    reset_device();
     add_markers(5, 40, -1, -1, 1'b1);
     add_markers(5, 40, -1, -1, 1'b0);
     run_markers("plain", 300);
@@ -1056,7 +1514,7 @@ module frame_control_tb;
 
     // A corrupted front marker, 74 in place of 10. Front frames 10 and 11 are
     // lost and back frames 10 and 11 are freed, nothing more
-    restart();
+    reset_device();
     add_markers(5, 30, 10, 74, 1'b1);
     add_markers(5, 30, -1, -1, 1'b0);
     run_markers("front 74 for 10", 300);
@@ -1064,7 +1522,7 @@ module frame_control_tb;
     expect_losses("front 74 for 10", 2, 2);
 
     // The same on the back side
-    restart();
+    reset_device();
     add_markers(5, 30, -1, -1, 1'b1);
     add_markers(5, 30, 10, 74, 1'b0);
     run_markers("back 74 for 10", 300);
@@ -1072,7 +1530,7 @@ module frame_control_tb;
     expect_losses("back 74 for 10", 2, 2);
 
     // A lost front marker, so frames 10 and 11 arrive as one frame 11
-    restart();
+    reset_device();
     add_markers(5, 30, 10, -1, 1'b1);
     add_markers(5, 30, -1, -1, 1'b0);
     run_markers("front 10 lost", 300);
@@ -1080,7 +1538,7 @@ module frame_control_tb;
     expect_losses("front 10 lost", 1, 2);
 
     // A lost back marker
-    restart();
+    reset_device();
     add_markers(5, 30, -1, -1, 1'b1);
     add_markers(5, 30, 10, -1, 1'b0);
     run_markers("back 10 lost", 300);
@@ -1088,7 +1546,7 @@ module frame_control_tb;
     expect_losses("back 10 lost", 2, 1);
 
     // Numbers through the wrap at 65535
-    restart();
+    reset_device();
     add_markers(65530, 65535, -1, -1, 1'b1);
     add_markers(0, 8, -1, -1, 1'b1);
     add_markers(65530, 65535, 65533, 4000, 1'b0);
@@ -1100,7 +1558,7 @@ module frame_control_tb;
     // Reset after front marker 10 and before back marker 10. After reset the
     // back side sends 10 again as its first marker, which is accepted and
     // freed once the front side passes it.
-    restart();
+    reset_device();
     add_markers(3, 10, -1, -1, 1'b1);
     add_markers(3, 9, -1, -1, 1'b0);
     run_markers("before reset", 300);
@@ -1118,8 +1576,8 @@ module frame_control_tb;
     // A corrupted first marker after reset, 131 in place of 30, is accepted.
     // Marker 31 is then unexpected and 32 is accepted, which releases the
     // held frame 131, so neither side stalls. The other side waits at 31
-    // until then, so that the result does not rest on the skew.
-    restart();
+    // until then.
+    reset_device();
     add_markers(30, 32, 30, 131, 1'b1);
     add_markers(30, 31, -1, -1, 1'b0);
     run_markers("front first 131 for 30", 300);
@@ -1129,7 +1587,7 @@ module frame_control_tb;
     check_settled("front first 131 for 30");
     expect_losses("front first 131 for 30", 2, 2);
 
-    restart();
+    reset_device();
     add_markers(30, 31, -1, -1, 1'b1);
     add_markers(30, 32, 30, 131, 1'b0);
     run_markers("back first 131 for 30", 300);
@@ -1139,6 +1597,11 @@ module frame_control_tb;
     check_settled("back first 131 for 30");
     expect_losses("back first 131 for 30", 2, 2);
 
+    // The same with the other side already at 40
+    for (int back = 0; back < 2; back++) begin
+      corrected_first_ahead(1'(back));
+    end
+
     // Held front frame with runs of discarded frames behind it. With four
     // the accepted marker 41 frees it. With nine it is freed when the queue
     // of eight fills, and the writer goes on.
@@ -1147,7 +1610,7 @@ module frame_control_tb;
 
     // Held front frame 10, six discarded frames and the held frame 11 fill
     // the queue. Nothing is freed, and the writer waits for a slot with 12.
-    restart();
+    reset_device();
     add_markers(1, 3, -1, -1, 1'b0);
     add_front(10);
     for (int number = 500; number <= 900; number += 100) begin
@@ -1173,7 +1636,7 @@ module frame_control_tb;
 
     // Front marker 6 corrupted to 2 while frame 5 waits for the back side.
     // Only frames 6 and 7 are lost, and frame 5 is matched.
-    restart();
+    reset_device();
     add_markers(1, 12, 6, 2, 1'b1);
     add_markers(1, 4, -1, -1, 1'b0);
     wait_sent("front 2 for 6 behind held 5", 1'b0, 8, 300);
@@ -1193,46 +1656,68 @@ module frame_control_tb;
     for (int back = 0; back < 2; back++) begin
       old_numbering(1'(back), 1'b0);
       old_numbering(1'(back), 1'b1);
+      few_back(1'(back));
     end
 
-    // As above, back marker 51 leaves the front side stale up to 101. The
-    // back side then reaches 103, which clears the mark, and goes back to 21.
-    // The front side is marked again up to 104, so its held frame 104 and
-    // its next frame 105 are freed.
-    restart();
+    // As above, back marker 51 leaves the front side owing one restart. The
+    // back side then counts on to 103 and goes back again to 21, so the front
+    // side owes two: its frames 104 and 105 are freed at their markers, its
+    // restart at 22 makes one, and frames 22 to 30 are still freed until its
+    // restart at 30 makes the other.
+    reset_device();
     add_markers(95, 103, -1, -1, 1'b1);
     add_markers(95, 99, -1, -1, 1'b0);
-    wait_sent("front marked again", 1'b0, 7, 300);
-    wait_sent("front marked again", 1'b1, 5, 0);
+    wait_sent("front owes two", 1'b0, 7, 300);
+    wait_sent("front owes two", 1'b1, 5, 0);
     add_markers(50, 51, -1, -1, 1'b0);
-    wait_sent("front marked again", 1'b1, 7, 0);
-    wait_sent("front marked again", 1'b0, 9, 300);
+    wait_sent("front owes two", 1'b1, 7, 0);
+    wait_sent("front owes two", 1'b0, 9, 300);
     add_markers(52, 103, -1, -1, 1'b0);
-    wait_sent("front marked again", 1'b1, 59, 300);
+    wait_sent("front owes two", 1'b1, 59, 300);
     add_front(104);
-    wait_sent("front marked again", 1'b0, 10, 300);
+    wait_sent("front owes two", 1'b0, 10, 300);
     add_back(20);
     add_back(21);
-    wait_sent("front marked again", 1'b1, 61, 300);
+    wait_sent("front owes two", 1'b1, 61, 300);
     add_front(105);
     add_front(21);
     add_front(22);
-    wait_sent("front marked again", 1'b0, 13, 300);
+    wait_sent("front owes two", 1'b0, 13, 300);
     add_markers(22, 30, -1, -1, 1'b0);
     add_markers(23, 30, -1, -1, 1'b1);
-    run_markers("front marked again", 300);
-    check_settled("front marked again");
+    run_markers("front owes two", 300);
+    add_front(29);
+    add_front(30);
+    run_markers("front owes two", 300);
+    add_range(1'b0, 31, 35);
+    add_range(1'b1, 31, 35);
+    run_markers("front owes two", 300);
+    check_settled("front owes two");
+    expect_situation("front owes two", PAID_STILL_OWING);
     want(95, 99, 1'b0);
     want(100, 105, 1'b1);
-    want(21, 21, 1'b1);
-    want(22, 30, 1'b0);
-    expect_trailers("front marked again");
-    expect_losses("front marked again", 7, 56);
+    want(21, 30, 1'b1);
+    want(29, 30, 1'b1);
+    want(31, 35, 1'b0);
+    expect_trailers("front owes two");
+    expect_losses("front owes two", 18, 65);
 
-    // A restart meeting an accepted marker of the other side in one cycle
+    // Two and three restarts of one side before the other side's first, and
+    // the count held at seven
+    for (int back = 0; back < 2; back++) begin
+      owed_restarts(1'(back), 2);
+      owed_restarts(1'(back), 3);
+      owed_at_limit(1'(back));
+    end
+
+    // A restart meeting an accepted marker of the other side in one cycle,
+    // and restarts of both sides in one cycle
     for (int back = 0; back < 2; back++) begin
       restart_meets_marker(1'(back));
-      restart_meets_marker_bound(1'(back));
+      restart_meets_marker_late(1'(back));
+      restart_meets_marker_owed(1'(back));
+      both_restart(1'(back));
+      both_restart_owed(1'(back));
     end
     in_step = 1'b0;
     front_length = 20;
@@ -1240,17 +1725,21 @@ module frame_control_tb;
 
     // The front numbering goes back to 1000 with the back side's passed at
     // 33768, exactly half the range after it. The back number is the later
-    // one, so the back side is stale and its frames 33769 to 33771 are freed
-    // at their markers while the front side runs ahead.
-    restart();
+    // one, so the back side owes a restart and its frames 33769 to 33771 are
+    // freed at their markers while the front side runs ahead, until its own
+    // restart at 1011. Both sides start at 33767, so that 1000 is not the
+    // front side's second accepted marker.
+    reset_device();
+    add_front(33767);
     add_front(33768);
+    add_back(33767);
     add_back(33768);
     run_markers("half range restart", 300);
     add_front(999);
     add_markers(1000, 1010, -1, -1, 1'b1);
-    wait_sent("half range restart", 1'b0, 13, 300);
+    wait_sent("half range restart", 1'b0, 14, 300);
     add_markers(33769, 33771, -1, -1, 1'b0);
-    wait_sent("half range restart", 1'b1, 4, 300);
+    wait_sent("half range restart", 1'b1, 5, 300);
     add_back(1010);
     add_back(1011);
     run_markers("half range restart", 300);
@@ -1258,56 +1747,111 @@ module frame_control_tb;
     add_markers(1011, 1015, -1, -1, 1'b1);
     run_markers("half range restart", 300);
     check_settled("half range restart");
-    want(33768, 33768, 1'b0);
+    expect_situation("half range restart", OWED_SET);
+    want(33767, 33768, 1'b0);
     want(999, 1010, 1'b1);
     want(1011, 1015, 1'b0);
     expect_trailers("half range restart");
     expect_losses("half range restart", 12, 4);
 
-    // Random losses, corruption, discarded runs and a restart of both sides,
-    // random timing everywhere. The later rounds use frames of a few cycles
-    // and more losses, so events of both sides meet in one cycle. The restart
-    // moves each side to the new numbering a few frames apart, and one side
-    // often pauses so that the other runs ahead with frames held.
+    // Random losses, corruption, discarded runs and two restarts of each
+    // side, random timing everywhere. The later rounds use frames of a few
+    // cycles and more losses, so events of both sides meet in one cycle. Each
+    // restart moves a side to the new numbering a few frames from the other
+    // side, and one side often pauses so that the other runs ahead with
+    // frames held. Every fifth round from the eighth on lets one side make
+    // both restarts before the other side's first. Every fifth from the
+    // ninth on runs the writers in step with no lost markers and no runs, so
+    // that restarts at the same place in both streams come in one cycle.
     //
-    // A round has one restart only. With a second one soon after, a side
-    // that makes both restarts before the other side's first holds that
-    // side's frames of the middle numbering until its own numbering has
-    // climbed back to them, as many frames as the second restart went back.
+    // A side's two restarts are at least two markers apart, each goes back
+    // at least five frames, and no marker is lost, corrupted or preceded by a
+    // run from four markers before a restart's first marker to the one after
+    // its accepted marker. Without these limits the markers around a restart
+    // often hide it, or it goes back to a number that the other side has not
+    // passed and sets no count. The counts then fall one short of the
+    // numberings that a side has left, and its writer stalls behind frames of
+    // a numbering that the other side has already left.
     for (int i = 0; i < SITUATIONS; i++) begin
       situation_total[i] = 0;
     end
+    longest_wait = 0;
     for (int round = 0; round < ROUNDS; round++) begin
       int start;
-      int loss;
+      int drop;
+      int corrupt;
       int run_percent;
       int restart_index;
-      int restart_shift;
-      int restart_delay [2];
-      restart();
+      int restart_gap;
+      int restart_at [2][2];
+      int restart_shift [2];
+      bit early;
+      in_step = (round >= 8) && (round % 5 == 4);
+      reset_device();
       front_length = (round < 8) ? random_range(0, 30) : random_range(0, 2);
       back_length = front_length;
-      front_pause = (round % 3 == 1) ? 10 : 0;
-      back_pause = (round % 3 == 2) ? 20 : 0;
-      loss = (round < 8) ? 4 : 12;
-      run_percent = (round < 4) ? 0 : 5;
+      front_pause = (!in_step && (round % 3 == 1)) ? 10 : 0;
+      back_pause = (!in_step && (round % 3 == 2)) ? 20 : 0;
+      corrupt = (round < 8) ? 4 : 12;
+      drop = in_step ? 0 : corrupt;
+      run_percent = ((round < 4) || in_step) ? 0 : 5;
       dispatch_hold = random_range(1, 60);
       collector_rate = random_range(5, 100);
       start = random_range(0, 65535);
-      restart_index = (round < 4) ? 1000 : random_range(20, 120);
-      restart_shift = chance(50) ? random_range(2, 12) : random_range(13, 3000);
-      restart_delay[0] = random_range(0, 8);
-      restart_delay[1] = random_range(0, 8);
+      restart_index = (round < 4) ? 1000 : random_range(20, 90);
+      for (int k = 0; k < 2; k++) begin
+        restart_shift[k] = chance(50) ? random_range(5, 12) : random_range(13, 3000);
+      end
+      for (int side = 0; side < 2; side++) begin
+        restart_at[side][0] = restart_index + random_range(0, 10);
+        restart_at[side][1] = restart_at[side][0] + random_range(2, 14);
+      end
+      if ((round >= 8) && (round % 5 == 3)) begin
+        early = chance(50);
+        restart_gap = random_range(2, 10);
+        restart_at[early][0] = restart_index;
+        restart_at[early][1] = restart_index + restart_gap;
+        restart_at[!early][0] = restart_at[early][1] + random_range(2, 8);
+        restart_at[!early][1] = restart_at[!early][0] + restart_gap;
+      end
+      // In step, both restarts in one cycle, the second ones only, or the
+      // front side's second with the back side's first
+      if (in_step) begin
+        restart_gap = random_range(2, 14);
+        case (random_range(0, 2))
+          0: begin
+            restart_at[1][0] = restart_at[0][0];
+            restart_at[0][1] = restart_at[0][0] + restart_gap;
+            restart_at[1][1] = restart_at[0][1];
+          end
+          1: begin
+            restart_at[0][1] = ((restart_at[0][0] > restart_at[1][0]) ? restart_at[0][0] : restart_at[1][0]) + restart_gap;
+            restart_at[1][1] = restart_at[0][1];
+          end
+          default: begin
+            restart_at[0][1] = restart_at[0][0] + restart_gap;
+            restart_at[1][0] = restart_at[0][1];
+            restart_at[1][1] = restart_at[1][0] + random_range(2, 14);
+          end
+        endcase
+      end
       for (int side = 0; side < 2; side++) begin
         logic [15:0] last;
         last = 16'(start - 1);
         for (int n = 0; n < 150; n++) begin
           logic [15:0] number;
+          bit          intact;
           number = 16'(start + n);
-          if (n >= restart_index + restart_delay[side]) begin
-            number -= 16'(restart_shift);
+          intact = (n <= 3) || (n >= 140);
+          for (int k = 0; k < 2; k++) begin
+            if (n >= restart_at[side][k]) begin
+              number -= 16'(restart_shift[k]);
+            end
+            if ((n >= restart_at[side][k] - 4) && (n <= restart_at[side][k] + 2)) begin
+              intact = 1'b1;
+            end
           end
-          if ((side == 0) && (n > 3) && (n < 140) && chance(run_percent)) begin
+          if ((side == 0) && !intact && chance(run_percent)) begin
             int length;
             length = chance(50) ? random_range(1, 6) : random_range(7, 12);
             for (int i = 0; i < length; i++) begin
@@ -1320,10 +1864,10 @@ module frame_control_tb;
               last = noise;
             end
           end
-          if ((n > 3) && (n < 140) && chance(loss)) begin
+          if (!intact && chance(drop)) begin
             // Lost
           end else begin
-            if ((n > 3) && (n < 140) && chance(loss)) begin
+            if (!intact && chance(corrupt)) begin
               number = number + 16'(random_range(1000, 30000));
             end
             if (side == 0) begin
@@ -1338,7 +1882,9 @@ module frame_control_tb;
       front_stream = front_markers;
       back_stream = back_markers;
       failed_before = errors;
+      watch_stalls = 1'b1;
       run_markers($sformatf("random %0d", round), 2000);
+      watch_stalls = 1'b0;
       check_settled($sformatf("random %0d", round));
       if (errors != failed_before) begin
         show_stream($sformatf("random %0d", round));
@@ -1347,10 +1893,15 @@ module frame_control_tb;
         situation_total[i] += situation[i];
       end
     end
-    $display("random rounds: %0d, discarded front frames behind a held frame %0d, runs of 4 or more %0d, queue releases %0d, restarts %0d, restarts with old frames still to come %0d, stale frames freed %0d front and %0d back, stale marks cleared %0d by own restart and %0d by catch-up, restarts meeting a marker of the other side %0d", ROUNDS, situation_total[BEHIND_HELD], situation_total[LONG_RUN], situation_total[QUEUE_RELEASE], situation_total[RESTARTS], situation_total[RESTART_OLD_TO_COME], situation_total[STALE_FRONT], situation_total[STALE_BACK], situation_total[CLEAR_OWN], situation_total[CLEAR_CATCH_UP], situation_total[RESTART_MEETS_MARKER]);
+    in_step = 1'b0;
+
+    $display("random rounds: %0d, longest wait of a writer for a slot %0d cycles (limit %0d)", ROUNDS, longest_wait, STALL_LIMIT);
     for (int i = 0; i < SITUATIONS; i++) begin
-      if (situation_total[i] == 0) begin
-        fail($sformatf("situation %0d never reached in the random rounds", i));
+      $display("random rounds: %s %0d", situation_name[i], situation_total[i]);
+    end
+    for (int i = 0; i < SITUATIONS; i++) begin
+      if ((situation_total[i] == 0) && (i != SECOND_MARKER) && (i != OWED_AT_LIMIT) && (i != NO_COUNT)) begin
+        fail($sformatf("random rounds: no %s", situation_name[i]));
       end
     end
 
