@@ -799,3 +799,67 @@ takes up both findings.
        revision 4's RTL (trailers 102 and 103 never leave on the front
        side; ``back_passed`` stays at 103 on the back side); model tests
        and the ``frame_control`` unit testbench. Closed in revision 5.
+
+Defects of release 1.6
+======================
+
+Release 1.6 (revision 5) was worked through at legal inputs again, with
+the same rules for clocks, throttle and strip order. Revision 6 (release
+1.7) takes up both findings, and its own testbench found the third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - R1.6-1
+     - high
+     - Both sides at 100. Front markers 59, 60, 61, 62, 19, 20, 21 and 22
+       take the front's numbering back twice. Back 101 and 102 are freed,
+       but the back's first restart at 60 ends its stale mark, so back
+       frames 60 and 61 are held, the back writer stalls ahead of its
+       second restart, and they are later matched with front frames 60 and
+       61 of the third numbering. The mirrored case stalls the front
+       writer.
+     - Each side counts the restarts of the other side that it has still
+       to make, and frees every frame it accepts while it owes one (design
+       specification, Pairing frames).
+     - Top-level runs of both sides in ``test=markers``, each failing on
+       revision 5's RTL; ``frame_control`` unit testbench, with two
+       restarts a round in its random streams again; model tests. Closed
+       in revision 6.
+   * - R1.6-2
+     - high
+     - Front frames 100 and 101 held at back 99, frame 102 of 500 clusters
+       and 103 behind the front writer. Back markers 97 and 98 free 100 and
+       101, but back marker 101 reaches the front's old ``passed`` (the
+       bound) while the writer is still in 102, so front 102 and 103 of the
+       old numbering are held and matched with back 102 and 103 of the new
+       one.
+     - The bound is withdrawn, and a side owes its restart however far the
+       restarted side counts on (design specification, Pairing frames).
+       A restart at a side's second accepted marker after reset sets no
+       count, so a corrected first marker leaves the other side owing
+       nothing.
+     - Top-level runs of both sides in ``test=markers``, each failing on
+       revision 5's RTL (trailer 103 carries 4 points, or 102 and 103 carry
+       0 and 4 in the mirror), and the corrected first marker with the
+       other side ahead; unit testbench and model tests. Closed in
+       revision 6.
+   * - R1.6-3
+     - medium
+     - A restart to a number that the other side has not passed sets no
+       count, and two restarts of one side can look like one when the
+       markers between them are lost. The counts then fall one short, and
+       a writer stalls behind frames of a numbering that the other side has
+       left, which are later matched across numberings.
+     - None in revision 6. Counting every restart would leave a side that
+       restarted to a number after its own ``passed``, which is not seen
+       as a restart, owing for good.
+     - Found by the ``frame_control`` unit testbench's random streams,
+       which now keep clear of both; open (``tb/pending``,
+       ``restart_not_counted`` and ``hidden_restart``).

@@ -218,41 +218,46 @@ tell the dies apart only through their registers:
      - revision 3
      - revision 4
      - revision 5
+     - revision 6
    * - IDCODE (JTAG, IR ``0001``)
      - ``0x105B0001``
      - ``0x205B0001``
      - ``0x305B0001``
      - ``0x405B0001``
      - ``0x505B0001``
+     - ``0x605B0001``
    * - register 0x1F (``version``)
      - 0x0001
      - 0x0002
      - 0x0003
      - 0x0004
      - 0x0005
+     - 0x0006
    * - status counter after an event meets a clearing write in one cycle
      - 0
      - 1
      - 1
      - the events of that cycle (1, or up to 2 on 0x17 and 0x18)
      - as revision 4
+     - as revision 4
 
 Software that checks the IDCODE or the version register must accept every
-value of the dies in use. A status counter of revisions 2 to 5 loses no
+value of the dies in use. A status counter of revisions 2 to 6 loses no
 event to a clear, so a count taken after a clear can be one higher than
 on release 1.2 for the same traffic. From revision 4 on
 ``window_overflow`` counts every left-out back cluster by the time a read
 two frames later arrives, where revision 3 wraps above 1023 and trails its
 frame, and front and back numbers exactly 32768 apart no longer stall the
-ports. On revision 5 a restart of either side's frame numbering no longer
-stalls a port, whichever side restarts first and however many frames of
-the old numbering wait in the other side's FIFO. Those frames are freed at
-their markers until their own side restarts too, or until the restarted
-side's numbering reaches the number that their side had passed (design
-specification, Pairing frames). A side whose numbering goes
-back twice before the other side's first restart still stalls the other
-side's writer until it counts back up to the frames of its middle
-numbering (release notes 1.6, Known weaknesses). A run of discarded front frames
+ports. On revision 6 a restart of either side's frame numbering stalls no
+port and pairs no frames of different events, whichever side restarts first,
+however often, and however many frames of the old numbering wait in the
+other side's FIFO. A side frees the frames that it accepts in a numbering
+that the other side has left until it has made as many restarts as the
+other side made ahead of it (design specification, Pairing frames). Each
+front-end must therefore restart its numbering as often as the other,
+or the side that restarted less often loses every later frame. Revision 5
+matched such frames after a double restart of one side or behind a slow
+writer. From revision 5 on a run of discarded front frames
 behind a held front frame no longer stops the front port either, and a
 corrupted front marker costs only the two frames of the corruption.
 

@@ -563,7 +563,7 @@ pin. Capture-IR loads ``0001``.
      - data register
    * - ``0001``
      - IDCODE (selected after reset)
-     - 32 bits, ``0x505B0001`` in revision 5: version 5, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x405B0001`` in revision 4, ``0x305B0001`` in revision 3, ``0x205B0001`` in revision 2, ``0x105B0001`` in release 1.2)
+     - 32 bits, ``0x605B0001`` in revision 6: version 6, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x505B0001`` in revision 5, ``0x405B0001`` in revision 4, ``0x305B0001`` in revision 3, ``0x205B0001`` in revision 2, ``0x105B0001`` in release 1.2)
    * - ``1000``
      - MBIST_CTRL
      - 1 bit; Update-DR with 1 starts a run, unless one is running
@@ -590,8 +590,9 @@ Release 1.2 reads ``0x105B0001``, revision 2, whose ties 0 and 1 trade
 nets, reads ``0x205B0001`` (section Revision 2), revision 3 reads
 ``0x305B0001`` from two tie-highs (bits 28 and 29) and two tie-lows,
 revision 4 reads ``0x405B0001`` from one tie-high (bit 30) and three
-tie-lows, and revision 5 reads ``0x505B0001`` from two tie-highs (bits 28
-and 30) and two tie-lows.
+tie-lows, revision 5 reads ``0x505B0001`` from two tie-highs (bits 28
+and 30) and two tie-lows, and revision 6 reads ``0x605B0001`` from two
+tie-highs (bits 29 and 30) and two tie-lows.
 
 Scan
 ====
@@ -1561,6 +1562,44 @@ the pairing of frames only.
    * - IDCODE
      - ``0x405B0001``
      - ``0x505B0001``
+
+The version ties are two tie-highs and two tie-lows, so a later metal change
+can still set any version.
+
+Revision 6
+==========
+
+Revision 6 is a new set of masks on the level ``ossining_chip``, with
+revision 5's limits, outline, pins, pinout, clocks, modes, test access and
+budgets, built by the same flow. Its function differs from revision 5's in
+the pairing of frames after a restart only.
+
+.. list-table:: Function changed in revision 6
+   :header-rows: 1
+
+   * - behaviour
+     - revision 5
+     - revision 6
+   * - frames that a side accepts after the other side's numbering has gone
+       back
+     - freed at their markers until the side's own first restart, or until
+       the restarted side accepts a marker at or after the side's ``passed``
+       at the restart, so frames of the old numbering that come later, and
+       those of a middle numbering after a double restart, are held and can
+       be matched with frames of another event
+     - freed at their markers while the side owes restarts, counted for each
+       restart of the other side that it has still to make (section Pairing
+       frames)
+   * - restart at a side's second accepted marker after reset
+     - treated like any other restart
+     - sets no count, since it corrects a corrupted first marker, so the
+       other side is never left owing a restart that it will not make
+   * - register 0x1F (``version``)
+     - 0x0005
+     - 0x0006
+   * - IDCODE
+     - ``0x505B0001``
+     - ``0x605B0001``
 
 The version ties are two tie-highs and two tie-lows, so a later metal change
 can still set any version.

@@ -42,7 +42,7 @@ instruction takes effect on the falling edge of ``tck`` in Update-IR.
      - IDCODE, selected after reset
      - device identification
      - 32
-     - ``0x505B0001`` (revision 5), ``0x405B0001`` (revision 4), ``0x305B0001`` (revision 3), ``0x205B0001`` (revision 2), ``0x105B0001`` (release 1.2)
+     - ``0x605B0001`` (revision 6), ``0x505B0001`` (revision 5), ``0x405B0001`` (revision 4), ``0x305B0001`` (revision 3), ``0x205B0001`` (revision 2), ``0x105B0001`` (release 1.2)
    * - ``1000``
      - MBIST_CTRL
      - BIST start
@@ -62,7 +62,7 @@ instruction takes effect on the falling edge of ``tck`` in Update-IR.
 Capture-IR loads ``0001``, so the first four bits out of ``tdo`` in an
 instruction scan are 1, 0, 0, 0.
 
-.. list-table:: IDCODE ``0x505B0001`` of revision 5
+.. list-table:: IDCODE ``0x605B0001`` of revision 6
    :header-rows: 1
 
    * - bits
@@ -70,7 +70,7 @@ instruction scan are 1, 0, 0, 0.
      - value
    * - 31:28
      - version
-     - ``0x5`` (``0x4`` in revision 4, ``0x3`` in revision 3, ``0x2`` in revision 2, ``0x1`` in release 1.2)
+     - ``0x6`` (``0x5`` in revision 5, ``0x4`` in revision 4, ``0x3`` in revision 3, ``0x2`` in revision 2, ``0x1`` in release 1.2)
    * - 27:12
      - part number
      - ``0x05B0``
@@ -724,3 +724,52 @@ them is removed or loosened.
    * - ``tb/unit/tap_tb.sv``, ``tb/unit/writer_tb.sv``,
        ``tests/gate/bist_tb.sv``
      - expect IDCODE ``0x505B0001`` and version 0x0005
+
+Revision 6
+==========
+
+Revision 6's tests are revision 5's with the changes below. No check of
+them is removed or loosened, except where a check followed the bound that
+revision 6 withdraws, as the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - change in revision 6
+   * - ``tb/ossining_tb.sv``, run ``test=markers``
+     - six more pairing parts from rst_n, each with both sides in turn. One
+       side's numbering goes back twice (markers 59, 60, 61, 62, 19, 20, 21
+       and 22) while the other stands at 100; the other side's 101 and 102,
+       then 60 to 62 after its first restart, are freed, and frames 23 to
+       40 are matched after its second restart. Frames 100 and 101 of one
+       side are held, frame 102 of 500 clusters and 103 wait behind the
+       stalled writer, and 2,000 ``clk_io`` cycles later the other side goes
+       back to 98 and counts on to 103; trailers 102 and 103 leave
+       unmatched with no points, and frames 104 to 106 are matched after
+       the owing side's own restart. A corrupted first marker (131 in place
+       of 30) comes while the other side stands at 40; it leaves no count,
+       and frames 41 to 45 are matched. The first four parts fail on
+       revision 5's RTL (64 errors with the error limit raised); the
+       corrupted first marker part passes there too and guards the rule
+       for a restart at a side's second accepted marker. The queue places
+       part's restart steps pair again after the front side's own restart
+       at k, where revision 5 paired once the back side had reached its
+       old ``passed``
+   * - ``tb/unit/frame_control_tb.sv``
+     - the bench's model keeps the owed counts in place of the stale marks;
+       39 directed cases (16 new, with their mirrors, 21 of the 39 failing
+       on revision 5's RTL) and 200 random rounds with two restarts of each
+       side a round, which fail if a writer waits more than 10,000 cycles
+       for a slot. The random streams keep each restart at least five
+       frames back and lose no marker around it (``tb/pending``,
+       ``restart_not_counted`` and ``hidden_restart``). Cases whose
+       expectation followed the bound now let the owing side restart
+   * - ``model/test_model.py``
+     - 91 tests: the stale marks' tests rewritten for the owed counts, both
+       double-restart cases and both cases of a restart a few frames back,
+       the corrected first marker with the other side ahead and behind,
+       restarts of both sides in one step, and the count held at seven
+   * - ``tb/unit/tap_tb.sv``, ``tb/unit/writer_tb.sv``,
+       ``tests/gate/bist_tb.sv``
+     - expect IDCODE ``0x605B0001`` and version 0x0006

@@ -1216,6 +1216,215 @@ module ossining_tb;
     wait_done(50.0);
   endtask
 
+  // Clusters spread evenly over the side's strips, in strip order
+  task automatic send_long_frame(bit back, int number, int clusters);
+    for (int i = 0; i < clusters; i++) begin
+      logic [31:0] word;
+      word = cluster_word(4 * (1024 * i / clusters) + back, 60 + 20 * (i % 8), (9 * i) % 1024);
+      if (back) east.words.push_back(word);
+      else west.words.push_back(word);
+    end
+    if (back) east.words.push_back(marker_word(number));
+    else west.words.push_back(marker_word(number));
+  endtask
+
+  // One side goes back twice, at 60 and at 20, while the other side stands
+  // at 100, so the other side owes two restarts. Its frames 101 and 102, and
+  // 60 to 62 of the middle numbering after its first restart, are freed at
+  // their markers, so its writer never stops behind them. After its second
+  // restart at 20 both sides pair again from 23 on.
+  task automatic check_double_restart(bit back_first);
+    int numbers [$];
+    string side;
+    side = back_first ? "back" : "front";
+    $display("%t pairing: %s numbering goes back twice before the other side's first restart", $realtime, side);
+    make_synthetic(4, 4, 97);
+    reset_chip(50.0);
+    play_frames(0, 3);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 59 and 19 unexpected, 60 and 20 go back
+    numbers = '{59, 60, 61, 62, 19, 20, 21, 22};
+    foreach (numbers[i]) begin
+      send_frame(back_first, numbers[i], 4);
+      if (!back_first) expect_trailer_only(unmatched_trailer(numbers[i]));
+    end
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, back_first ? 0 : 2);
+    read_register(8'h15, back_first ? 2 : 0);
+    read_register(8'h16, back_first ? 0 : 8);
+    read_register(8'h17, back_first ? 8 : 0);
+    read_register(8'h1A, back_first ? 100 : 22);
+    read_register(8'h1B, back_first ? 22 : 100);
+    wait_done(50.0);
+
+    // the other side, two restarts behind
+    numbers.push_front(102);
+    numbers.push_front(101);
+    foreach (numbers[i]) begin
+      send_frame(!back_first, numbers[i], 4);
+      if (back_first) expect_trailer_only(unmatched_trailer(numbers[i]));
+    end
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, 2);
+    read_register(8'h15, 2);
+    read_register(8'h16, back_first ? 10 : 8);
+    read_register(8'h17, back_first ? 8 : 10);
+    read_register(8'h1A, 22);
+    read_register(8'h1B, 22);
+    wait_done(50.0);
+
+    // one numbering, both sides together
+    make_synthetic(18, 4, 23);
+    play_frames(0, 17);
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h16, back_first ? 10 : 8);
+    read_register(8'h17, back_first ? 8 : 10);
+    read_register(8'h1A, 40);
+    read_register(8'h1B, 40);
+    wait_done(50.0);
+  endtask
+
+  // Frames 100 and 101 of one side are held while the other side stands at
+  // 99, frame 102 of 500 clusters fills the FIFO behind the stalled writer,
+  // and 103 follows. 2,000 clk_io cycles later the other side goes back to 98
+  // and counts on to 103 long before the writer is through 102. Marker 98
+  // frees 100 and 101 and leaves this side owing a restart, so its 102 and
+  // 103 are freed at their markers and never meet the new 102 and 103. This
+  // side's own restart at 98 then brings both sides into one numbering.
+  task automatic check_near_restart(bit back_held);
+    string side;
+    side = back_held ? "back" : "front";
+    $display("%t pairing: %s frames 100 to 103 behind a slow writer, numbering restarts at 98", $realtime, side);
+    make_synthetic(3, 4, 97);
+    reset_chip(50.0);
+    play_frames(0, 2);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 100 and 101 held, 102 and 103 behind the writer
+    send_frame(back_held, 100, 4);
+    send_frame(back_held, 101, 4);
+    send_long_frame(back_held, 102, 500);
+    send_frame(back_held, 103, 4);
+    repeat (2000) @(posedge clk_io);
+
+    // restart of the other side
+    for (int number = 97; number <= 103; number++) begin
+      send_frame(!back_held, number, 4);
+      if (back_held) expect_trailer_only(unmatched_trailer(number));
+    end
+    if (!back_held) begin
+      for (int number = 100; number <= 103; number++) expect_trailer_only(unmatched_trailer(number));
+    end
+
+    // the other side is at 103 before this side's marker 102 is sent
+    repeat (200) @(posedge clk_io);
+    if (back_held ? !west.idle() || east.words.size() <= 5 : !east.idle() || west.words.size() <= 5)
+      fail($sformatf("%s marker 102 went out before the other side had sent 103, %0d words left", side,
+                     back_held ? east.words.size() : west.words.size()));
+    wait_done(100.0);
+    wait_quiet();
+    read_register(8'h14, back_held ? 1 : 0);
+    read_register(8'h15, back_held ? 0 : 1);
+    read_register(8'h16, back_held ? 7 : 4);
+    read_register(8'h17, back_held ? 4 : 7);
+    read_register(8'h1A, 103);
+    read_register(8'h1B, 103);
+    wait_done(50.0);
+
+    // restart of this side
+    for (int number = 97; number <= 103; number++) begin
+      send_frame(back_held, number, 4);
+      if (!back_held) expect_trailer_only(unmatched_trailer(number));
+    end
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, 1);
+    read_register(8'h15, 1);
+    read_register(8'h16, back_held ? 7 : 11);
+    read_register(8'h17, back_held ? 11 : 7);
+    wait_done(50.0);
+
+    // one numbering again
+    make_synthetic(3, 4, 104);
+    play_frames(0, 2);
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h1A, 106);
+    read_register(8'h1B, 106);
+    wait_done(50.0);
+  endtask
+
+  // From rst_n the other side sends frames 30 to 40, and its writer waits
+  // with 30 and 31 held until this side's first marker, 131 in place of 30,
+  // lets it pass them. Markers 31 (unexpected) and 32 (accepted, not after
+  // 131) then free 131. A restart at a side's second accepted marker sets no
+  // count, so 33 to 40 are freed by the other side's passed number alone and
+  // both sides pair from 41 on.
+  task automatic check_corrupted_first_ahead(bit back_corrupted);
+    string side;
+    side = back_corrupted ? "back" : "front";
+    $display("%t pairing: first %s marker 131 in place of 30, the other side ahead at 40", $realtime, side);
+    reset_chip(50.0);
+
+    // 30 and 31 held, 32 to 40 behind the writer
+    for (int number = 30; number <= 40; number++) send_frame(!back_corrupted, number, 4);
+    wait_quiet();
+    if (!back_corrupted) begin
+      read_register(8'h17, 0);
+      read_register(8'h1A, 0);
+      read_register(8'h1B, 31);
+      wait_done(50.0);
+    end
+
+    // 131 lets the other side through
+    send_frame(back_corrupted, 131, 4);
+    if (back_corrupted) begin
+      for (int number = 30; number <= 40; number++) expect_trailer_only(unmatched_trailer(number));
+    end
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h16, back_corrupted ? 11 : 0);
+    read_register(8'h17, back_corrupted ? 0 : 11);
+    read_register(8'h1A, back_corrupted ? 40 : 131);
+    read_register(8'h1B, back_corrupted ? 131 : 40);
+    wait_done(50.0);
+
+    // 31 unexpected, 32 frees 131, 33 to 40 passed
+    if (!back_corrupted) begin
+      expect_trailer_only(unmatched_trailer(131));
+      expect_trailer_only(unmatched_trailer(31));
+    end
+    send_frame(back_corrupted, 31, 4);
+    for (int number = 32; number <= 40; number++) begin
+      send_frame(back_corrupted, number, 4);
+      if (!back_corrupted) expect_trailer_only(unmatched_trailer(number));
+    end
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h14, back_corrupted ? 0 : 1);
+    read_register(8'h15, back_corrupted ? 1 : 0);
+    read_register(8'h16, 11);
+    read_register(8'h17, 11);
+    read_register(8'h1A, 40);
+    read_register(8'h1B, 40);
+    wait_done(50.0);
+
+    // both sides from 41
+    make_synthetic(5, 4, 41);
+    play_frames(0, 4);
+    wait_done(50.0);
+    wait_quiet();
+    read_register(8'h1A, 45);
+    read_register(8'h1B, 45);
+    wait_done(50.0);
+  endtask
+
   // A held front frame at each place of the front queue
   //
   // Places are taken in marker order from place 0 after rst_n, so after k
@@ -1380,6 +1589,12 @@ module ossining_tb;
     check_corrupted_first();
     check_restart_behind(1'b0);
     check_restart_behind(1'b1);
+    check_double_restart(1'b0);
+    check_double_restart(1'b1);
+    check_near_restart(1'b0);
+    check_near_restart(1'b1);
+    check_corrupted_first_ahead(1'b0);
+    check_corrupted_first_ahead(1'b1);
     check_queue_places();
   endtask
 
