@@ -217,45 +217,45 @@ directly.
    * - 0
      - ``fe_data[0]``
      - ``sp_data[0]``
-     - 1,322
+     - 1,319
      - 33
    * - 1
      - ``fe_data[1]``
      - ``sp_data[1]``
-     - 1,322
-     - 24
+     - 1,319
+     - 20
    * - 2
      - ``fe_data[2]``
      - ``sp_data[2]``
-     - 1,322
-     - 34
+     - 1,319
+     - 48
    * - 3
      - ``fe_data[3]``
      - ``sp_data[3]``
-     - 1,322
-     - 97
+     - 1,318
+     - 88
    * - 4
      - ``be_data[0]``
      - ``sp_data[4]``
-     - 1,322
-     - 66
+     - 1,318
+     - 56
    * - 5
      - ``be_data[1]``
      - ``sp_data[5]``
-     - 1,321
-     - 29
+     - 1,318
+     - 36
    * - 6
      - ``be_data[2]``
      - ``sp_data[6]``
-     - 1,321
-     - 25
+     - 1,318
+     - 27
    * - 7
      - ``be_data[3]``
      - ``sp_data[7]``
-     - 1,321
+     - 1,318
      - 39
 
-The figures come from the chain file of revision 5's final database, which
+The figures come from the chain file of revision 6's final database, which
 the scan ECO of the routed chip writes (``runs/scan_chains.txt``). Positions count from the scan input, 0 first, and the lockup
 latch takes a position but no shift. A rebuilt database gives new chains,
 so the tester takes them from the hand-off files ``scan_chains.txt`` (every
@@ -270,9 +270,9 @@ Shift
    is not needed, since the TAP is off the chains.
 #. Change the scan inputs and strobe the scan outputs in the windows of the
    table below.
-#. Shift as many times as the longest chain has flops (1,322 in the table
-   above). A chain of 1,321 flops takes one padding bit ahead of its
-   pattern, and its captured contents leave in the first 1,321 shifts.
+#. Shift as many times as the longest chain has flops (1,319 in the table
+   above). A chain of 1,318 flops takes one padding bit ahead of its
+   pattern, and its captured contents leave in the first 1,318 shifts.
 
 .. list-table:: Tester timing in shift, from each rising clock edge at the pads
    :header-rows: 1
