@@ -79,3 +79,45 @@ the flow's own extraction from the scan ECO on.
 The flow's last figures, +0.206 ns of setup and 0.057 ns of hold at fast,
 are revision 5's within 0.02 ns, as expected from a change of a few dozen
 cells in ``frame_control``.
+
+Record run
+==========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+27c0a41, with ``build`` linked to that folder, from 06:31:37 UTC, beside a
+CI run of the same commit. It took every stage from the folder by content
+hash, ran the own checks beside the sign-off run and ended with exit 0
+after 48 min 50 s. Every own check passed, and sign-off gave SIGNOFF PASS
+with 29 checks (``reports/signoff_record_run_27c0a41.txt``)::
+
+   PASS  slack        75 of 75 items passed, 1772 s
+   PASS  mutants      2 of 2 items passed, 2148 s
+   PASS  lvs          27 of 27 items passed, 2915 s
+   SIGNOFF PASS ossining_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 5 (record run on 4324aed)
+     - revision 6 (record run on 27c0a41)
+   * - setup slack at slow
+     - +0.1744 ns
+     - +0.2056 ns (lane 1's ``fill_remaining`` into its staged costs)
+   * - hold slack at fast
+     - 0.0527 ns
+     - 0.0571 ns (lane 2's point builder into a scan data pin)
+   * - power on the workload at typical
+     - 64.21 mW
+     - 63.95 mW
+   * - synthesized cells; cell area
+     - 88,949; 1.5097e+06 um2
+     - 88,613; 1.5074e+06 um2
+   * - ``clk_io`` insertion; SRAM clock lead at slow
+     - 3.017 ns; 0.654 to 0.734 ns
+     - 3.282 ns; 0.639 to 0.851 ns
+
+The ``clk_io`` insertion rose by 0.27 ns to 3.282 ns, within its 3.5 ns
+limit, and the port skew on ``clk_io`` stays at 0.437 ns against 0.749 ns.
+The kit's extra DRC rules and a build from an empty folder were not run on
+revision 6 (``tb/pending``).

@@ -357,6 +357,25 @@ cell area with utilization counting cells and macros over the core.
      - 0
      - 1,509,681, 57.8%
      - ``reports/signoff_record_run_4324aed.txt``
+   * - revision 6 first build (0649445), stage by stage
+     - global route
+     - -0.069
+     - -0.2
+     - 0.126 / -0.025
+     - 0 (gate at -0.2 ns)
+     - not run
+     - 1,425,552 placed, 56.2%
+     - ``033_revision_6_first_build.rst``
+   * - revision 6 record run (27c0a41), every stage from the first build's
+       folder
+     - final database, sign-off
+     - +0.2056
+     - 0.0
+     - 0.1773 / 0.0571
+     - 0
+     - 0
+     - 1,507,436, 57.8%
+     - ``reports/signoff_record_run_27c0a41.txt``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -378,11 +397,11 @@ The picture ``place.png`` shows the placed chip from that run (``make
 picture``): active area of the cells in green, the SRAMs with their Metal5
 straps, and the TopMetal grid and pad ring in orange.
 
-``final.png`` shows revision 5's routed chip, the final database that its
+``final.png`` shows revision 6's routed chip, the final database that its
 record run judged (Metal2 to Metal5, the TopMetal grid and the bond pads
 with exit metal, ``make runs/final.png``).
 
-``scan_chains.txt`` is revision 5's hand-off file of the scan chains as
+``scan_chains.txt`` is revision 6's hand-off file of the scan chains as
 routed (copied from ``build/chip/final_scan_chains.txt`` of the database
 that its record run judged),
 written by ``make eco-scan`` (``flow/eco_scan.tcl``) from the stitcher's
@@ -446,6 +465,13 @@ revision 5's record run, ``reports/signoff_release_run_39edd61.txt`` those
 of its release run, ``reports/handoff_manifest_rev5.txt`` the hand-off
 manifest, and ``reports/drc_extra_clips_rev5.txt`` the markers of ``make
 drc-extra-clips`` on revision 5's GDS: none in any of the nine clips.
+
+``033_revision_6_first_build.rst`` records revision 6's first build from
+RTL to GDS, stage by stage, and its record run.
+``reports/signoff_record_run_27c0a41.txt`` holds the verdict lines of
+revision 6's record run, ``reports/signoff_release_run_4ce40e3.txt`` those
+of its release run, and ``reports/handoff_manifest_rev6.txt`` the hand-off
+manifest. The kit's extra DRC rules have not been run on revision 6's GDS.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
