@@ -11,9 +11,9 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-Release 1.6 hands over revision 5, a new set of masks with the frame
-pairing changes of the design specification (Revision 5) and the same pins
-as releases 1.2 to 1.5 (section Revisions).
+Release 1.7 hands over revision 6, a new set of masks with the frame
+pairing changes of the design specification (Revision 6) and the same pins
+as releases 1.2 to 1.6 (section Revisions).
 What an integrator should know of the state of
 the views is listed at the end.
 
@@ -199,14 +199,15 @@ Revisions
 Revision 2 is made in metal only on release 1.2's masks, revision 3 is a
 new set of masks with revision 2's function, revision 4 is a new set of
 masks with the frame pairing and counter changes of the design
-specification (Revision 4), and revision 5 is a new set of masks with the
-frame pairing changes of its section Revision 5. Nothing changes at the pins
+specification (Revision 4), and revisions 5 and 6 are new sets of masks
+with the frame pairing changes of its sections Revision 5 and Revision 6.
+Nothing changes at the pins
 in any of them:
 pinout, pad cells, supplies, clocks, port budgets, test access and the
 number of scan chains are release 1.2's, and so are the board and package.
-Revisions 3 to 5 have chains of their own placement, so their length and
+Revisions 3 to 6 have chains of their own placement, so their length and
 flop order are in each one's chain view. The tester leaves scan enable
-24 ns to settle in revisions 4 and 5 (chip test document, Scan). Integration can
+24 ns to settle in revisions 4 to 6 (chip test document, Scan). Integration can
 tell the dies apart only through their registers:
 
 .. list-table::
@@ -276,19 +277,21 @@ the chip, whose state is in the sign-off report.
 State at hand-off
 =================
 
-The views come from revision 5's final database of the record run of
-``make signoff`` (commit 4324aed), which ended SIGNOFF PASS and which the
+The views come from revision 6's final database of the record run of
+``make signoff`` (commit 27c0a41), which ended SIGNOFF PASS and which the
 release run judged again. The README gives the verdicts and ``tb/pending``
 the current list.
 
 * Timing. Setup is met at every endpoint in every mode at the slow corner
-  (1.08 V, 125 C), the worst by +0.174 ns inside lane 2. Hold is met in
-  every mode and corner, the worst at 0.053 ns on the point FIFO's write
-  data into its SRAM in shift and capture at fast. Power on the workload is
-  64.21 mW at typical.
+  (1.08 V, 125 C), the worst by +0.206 ns inside lane 1. Hold is met in
+  every mode and corner, the worst at 0.057 ns inside lane 2's point
+  builder in func and shift at fast. Power on the workload is 63.95 mW at
+  typical.
 * Layout. The kit's main and density DRC rules and LVS pass. The kit's
-  extra DRC rules, which sign-off leaves out at this size, marked nothing
-  in nine overlapping clips of revision 5's GDS (``make drc-extra-clips``). The bond pads are a cell of our own with exit metal (section
+  extra DRC rules, which sign-off leaves out at this size, have not been
+  run on revision 6's GDS; on revision 5's, with the same floorplan and pad
+  ring, they marked nothing in nine overlapping clips (``make
+  drc-extra-clips``). The bond pads are a cell of our own with exit metal (section
   "Bonding"), which keeps the recommended distance of the opening from the
   I/O cell's Activ and no TopVia2 under the opening, both of which the
   kit's pad cell missed.

@@ -234,7 +234,8 @@ restart counts as follows:
    count: it corrects a corrupted first marker. For example, after a first
    front marker of 131 in place of 30, front markers 31 (unexpected) and 32
    (accepted) free frame 131 and leave no count on the back side, whatever
-   number the back side has passed, so frames from 33 on are paired again.
+   number the back side has passed, so both sides pair again once they
+   count on together.
 4. Restarts of both sides in one cycle leave both counts as they were.
 
 A side that owes a restart so frees every frame of the old numbering,

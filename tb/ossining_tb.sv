@@ -1162,8 +1162,8 @@ module ossining_tb;
   // Frames 100 to 103 of one side are sent together while the other side
   // has passed 99, so 100 and 101 are held and 102 and 103 wait behind the
   // stalled writer. The other side's restart at 51 frees 100 and 101, and
-  // leaves this side in its old numbering, so the writer frees 102 and 103
-  // at their markers and goes on to this side's own restart.
+  // leaves this side owing a restart, so the writer frees 102 and 103 at
+  // their markers and goes on to this side's own restart.
   task automatic check_restart_behind(bit back_held);
     string side;
     side = back_held ? "back" : "front";
