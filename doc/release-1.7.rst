@@ -170,3 +170,72 @@ the final netlist), and sign-off gave SIGNOFF PASS with 29 checks and wrote
 run from an empty build folder has been made of revision 6. The GDS's
 sha256 is
 ``21672a11407622cb1406fbae9094ba2c605a1042ca9b1f7babef9f698b4183d0``.
+
+Release run
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - commits
+     - record run: clean checkout of 27c0a41; release run and hand-off
+       views: clean checkout of 4ce40e3, which adds the record figures.
+       The two commits have the same RTL, flow and constraints.
+   * - ``make signoff`` (record run)
+     - every own check passes; SIGNOFF PASS with 29 checks, record written
+   * - release run
+     - SIGNOFF PASS: 30 checks passed, lock and record included (42 min
+       32 s, 07:32:45 to 08:15:17 UTC, with ``--out
+       build/signoff/release``); mutants 29 of 30 and 19 of 20 (survivors
+       25, the back FIFO's clock mux input, and control 107, lane 2's
+       ``front_write[0]`` held at 1); coverage 98.7% of lines and 95.8% of
+       branches (``runs/reports/signoff_release_run_4ce40e3.txt``)
+   * - ``make handoff``
+     - 17 views in 3 min 29 s: ``make handoff
+       SIGNOFF_REPORT=build/signoff/release/report.json``, which wrote the
+       ``MANIFEST`` on the release run's report (tree clean, sign-off PASS,
+       release run; ``runs/reports/handoff_manifest_rev6.txt``)
+   * - the kit's extra DRC rules, which the release run leaves out at this
+       size
+     - not run on revision 6 (``tb/pending``, ``drc_extra_clips_rev6``)
+   * - CI test command
+     - on a clean clone of 27c0a41 with an empty home folder, 13 of 13
+       steps passed in 56 min, beside the record run; later commits change
+       documents, reports and one testbench comment only, and were not run
+       through CI in this release
+   * - open items at release
+     - ``tb/pending``: ``mutants_top_level``, ``restart_not_counted`` and
+       ``hidden_restart`` (found by the unit testbench's random streams),
+       ``restart_at_second_marker`` (found by reasoning), and the checks not
+       run, ``timed_run_rev6`` and ``drc_extra_clips_rev6``
+
+Known weaknesses
+================
+
+* A restart to a number that the other side has not passed sets no count,
+  since the other side may already be in the new numbering. When it is
+  not, its frame of that number can meet a frame of the new numbering, and
+  a second restart of the restarted side before the other side's first
+  leaves the count one short, so a writer stalls behind frames of the
+  middle numbering (``tb/pending``, ``restart_not_counted``). Two restarts
+  of one side whose markers between them are lost on the link count as
+  one, with the same effect (``hidden_restart``). Both were found by the
+  ``frame_control`` unit testbench's random streams, which now keep clear
+  of them.
+* A true restart at a side's second accepted marker after reset is taken
+  for the correction of a corrupted first marker and sets no count
+  (``restart_at_second_marker``, found by reasoning).
+* A side that owes a restart frees every frame until it restarts, so a
+  front-end that never restarts after the other side's restart loses all
+  its later frames (integration notes, Revisions).
+* A held front frame with seven discarded or freed front frames behind it
+  and a free front slot is freed unmatched even if its back frame would
+  still arrive (design specification, Pairing frames).
+* Two control mutants survive the top-level testbench or are called
+  equivalent in it, and no legal input reaches either (``tb/pending``,
+  ``mutants_top_level``).
+* The kit's extra DRC rules have not been run on revision 6's GDS
+  (``drc_extra_clips_rev6``); on revision 5's, with the same floorplan and
+  pad ring, they marked nothing in nine clips.

@@ -118,6 +118,6 @@ with 29 checks (``reports/signoff_record_run_27c0a41.txt``)::
      - 3.282 ns; 0.639 to 0.851 ns
 
 The ``clk_io`` insertion rose by 0.27 ns to 3.282 ns, within its 3.5 ns
-limit, and the port skew on ``clk_io`` stays at 0.437 ns against 0.749 ns.
+limit, and the port skew on ``clk_io`` is 0.437 ns against its 0.749 ns.
 The kit's extra DRC rules and a build from an empty folder were not run on
 revision 6 (``tb/pending``).
