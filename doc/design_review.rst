@@ -863,3 +863,13 @@ the same rules for clocks, throttle and strip order. Revision 6 (release
      - Found by the ``frame_control`` unit testbench's random streams,
        which now keep clear of both; open (``tb/pending``,
        ``restart_not_counted`` and ``hidden_restart``).
+   * - R1.6-4
+     - low
+     - A true restart at a side's second accepted marker after reset (both
+       sides at 100 after rst_n, then front markers 59 and 60) sets no
+       count, so back frames 101 and 102 of the old numbering are held and
+       later matched with front frames of the new numbering.
+     - None in revision 6. The rule takes such a restart for the
+       correction of a corrupted first marker, which must leave no count.
+     - Found by reasoning on the rule; no test sends such a stream; open
+       (``tb/pending``, ``restart_at_second_marker``).
