@@ -170,12 +170,21 @@ module frame_control (
   // that the other side has left, and each frame it accepts is freed at its
   // marker. A restart of a side that owes pays one, and its own frame is
   // freed if the side still owes another. A restart of a side that owes none
-  // adds one to the other side's count if that side already owes, or else
-  // sets it to one if the other side's passed number, the marker of the same
-  // cycle included, is after the restart's. A restart at a side's second
-  // accepted marker after reset corrects a corrupted first marker and sets no
-  // count. Restarts of both sides in one cycle leave both counts, since each
-  // pays or adds back what the other's restart owes.
+  // adds one to the other side's count if that side already owes. With
+  // neither side owing, a restart answers the other side's latest restart if
+  // that one is still unanswered and has the same marker, and sets no count;
+  // otherwise it sets the other side's count to one once that side has
+  // passed a number, the marker of the same cycle included. At a side's
+  // second accepted marker after reset, which may correct a corrupted first
+  // marker, it does so only if the other side's passed number is at or after
+  // the side's first marker. Each side keeps the marker of its latest
+  // restart until a restart of the other side with the same marker answers
+  // it. A side that owes and accepts a marker right after its own unexpected
+  // marker, with a number not after the other side's latest restart marker,
+  // has made a restart that a lost marker hid: it pays one as a restart
+  // would, and frees no frame of the other side. Restarts of both sides in
+  // one cycle leave both counts, since each pays or adds back what the
+  // other's restart owes.
   localparam logic [2:0] OWED_MAX = 3'd7;
 
   logic        front_restart;
@@ -196,8 +205,20 @@ module frame_control (
   logic        back_passed_valid_next;
   logic [15:0] front_passed_next;
   logic [15:0] back_passed_next;
-  logic        front_left_behind;
-  logic        back_left_behind;
+  logic        front_count_due;
+  logic        back_count_due;
+  logic        front_after_unexpected;
+  logic        back_after_unexpected;
+  logic        front_hidden;
+  logic        back_hidden;
+  logic        front_step;
+  logic        back_step;
+  logic [15:0] front_restart_number;
+  logic [15:0] back_restart_number;
+  logic        front_unanswered;
+  logic        back_unanswered;
+  logic        front_answers;
+  logic        back_answers;
   logic        front_stale_marker;
   logic        back_stale_marker;
 
@@ -224,34 +245,80 @@ module frame_control (
   assign front_owes = front_owed != 3'd0;
   assign back_owes = back_owed != 3'd0;
 
-  // The other side's passed number is after the restart's marker
-  assign front_left_behind = back_settled && front_passed_valid_next && !back_at_or_after(back_marker_number, front_passed_next);
-  assign back_left_behind = front_settled && back_passed_valid_next && back_after(back_passed_next, front_marker_number);
+  // A restart sets a count on the other side once that side has passed a
+  // number; at the restarting side's second accepted marker, whose passed
+  // number is still its first marker, only if the other side has passed that
+  // marker
+  assign front_count_due = front_passed_valid_next && (back_settled || !back_after(back_passed, front_passed_next));
+  assign back_count_due = back_passed_valid_next && (front_settled || back_at_or_after(back_passed_next, front_passed));
+
+  // A restart with the marker of the other side's latest restart answers it
+  assign front_answers = back_unanswered && (back_restart_number == front_marker_number);
+  assign back_answers = front_unanswered && (front_restart_number == back_marker_number);
+
+  // A restart hidden by a lost marker, seen only as a count still owed
+  assign front_hidden = front_marker_pulse && front_accept && front_after_unexpected && front_owes && !front_restart && back_at_or_after(back_restart_number, front_marker_number);
+  assign back_hidden = back_marker_pulse && back_accept && back_after_unexpected && back_owes && !back_restart && !back_after(back_marker_number, front_restart_number);
+
+  assign front_step = front_restart || front_hidden;
+  assign back_step = back_restart || back_hidden;
 
   always_comb begin
     front_owed_next = front_owed;
     back_owed_next = back_owed;
-    if (front_restart && !back_restart) begin
+    if (front_step && !back_step) begin
       if (front_owes) begin
         front_owed_next = front_owed - 3'd1;
       end else if (back_owes) begin
         back_owed_next = (back_owed == OWED_MAX) ? OWED_MAX : back_owed + 3'd1;
-      end else if (back_left_behind) begin
+      end else if (!front_answers && back_count_due) begin
         back_owed_next = 3'd1;
       end
-    end else if (back_restart && !front_restart) begin
+    end else if (back_step && !front_step) begin
       if (back_owes) begin
         back_owed_next = back_owed - 3'd1;
       end else if (front_owes) begin
         front_owed_next = (front_owed == OWED_MAX) ? OWED_MAX : front_owed + 3'd1;
-      end else if (front_left_behind) begin
+      end else if (!back_answers && front_count_due) begin
         front_owed_next = 3'd1;
       end
     end
   end
 
-  assign front_stale_marker = front_marker_pulse && front_accept && (front_restart ? (front_owed_next != 3'd0) : front_owes);
-  assign back_stale_marker = back_marker_pulse && back_accept && (back_restart ? (back_owed_next != 3'd0) : back_owes);
+  assign front_stale_marker = front_marker_pulse && front_accept && (front_step ? (front_owed_next != 3'd0) : front_owes);
+  assign back_stale_marker = back_marker_pulse && back_accept && (back_step ? (back_owed_next != 3'd0) : back_owes);
+
+  // Latest restart markers, each kept unanswered until a restart or hidden
+  // restart of the other side with the same marker
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_after_unexpected <= 1'b0;
+      back_after_unexpected <= 1'b0;
+      front_restart_number <= '0;
+      back_restart_number <= '0;
+      front_unanswered <= 1'b0;
+      back_unanswered <= 1'b0;
+    end else begin
+      if (front_marker_pulse) begin
+        front_after_unexpected <= !front_accept;
+      end
+      if (back_marker_pulse) begin
+        back_after_unexpected <= !back_accept;
+      end
+      if (front_restart) begin
+        front_restart_number <= front_marker_number;
+        front_unanswered <= back_restart ? (back_marker_number != front_marker_number) : !front_answers;
+      end else if (back_step && back_answers) begin
+        front_unanswered <= 1'b0;
+      end
+      if (back_restart) begin
+        back_restart_number <= back_marker_number;
+        back_unanswered <= front_restart ? (back_marker_number != front_marker_number) : !back_answers;
+      end else if (front_step && front_answers) begin
+        back_unanswered <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
