@@ -24,7 +24,7 @@ module jtag_tap (
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h605B_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h705B_0001;
 
   // Controller states
   localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
