@@ -177,6 +177,19 @@ class Side:
     passed: int = None
     settled: bool = False
     owed: int = 0
+    restart_number: int = 0
+    unanswered: bool = False
+    after_unexpected: bool = False
+
+
+@dataclass
+class Step:
+    """A restart, or a hidden restart (seen=False), as the owed counts see it."""
+    number: int
+    seen: bool
+    settled: bool
+    previous: int
+    frame: Frame
 
 
 @dataclass
@@ -411,7 +424,7 @@ class Chip:
         self.cycle_open = False
         self.cycle_owed = (0, 0)
         self.cycle_restart = None
-        self.restarts = {}
+        self.steps = {}
         self.cycle_clears = set()
         self.cycle_events = {}
         self.meets = []
@@ -519,23 +532,29 @@ class Chip:
         side.open = None
         frame.number = number
         if side.expected is None or number == side.expected:
-            restart = side.passed is not None and not after(number, side.passed)
+            previous = side.passed
+            restart = previous is not None and not after(number, previous)
+            hidden = (not restart and side.after_unexpected and self.owed_in_cycle(side)
+                      and not self.later_across(side, number, self.other(side).restart_number))
             settled = side.settled
-            side.settled = side.passed is not None
+            side.settled = previous is not None
             if restart:
                 self.release_restart(side, number)
-            if self.beyond_restart_in_cycle(side, number) or (not restart and self.owed_in_cycle(side)):
+            if self.beyond_restart_in_cycle(side, number) or (
+                    not restart and not hidden and self.owed_in_cycle(side)):
                 frame.released = True
             side.passed = number
             self.release_passed(side, number)
-            if restart:
-                self.restarts[side is self.back] = (number, settled, frame)
-                if self.cycle_open:
-                    self.cycle_restart = (side, number)
+            if restart or hidden:
+                self.steps[side is self.back] = Step(number, restart, settled, previous, frame)
+            if restart and self.cycle_open:
+                self.cycle_restart = (side, number)
+            side.after_unexpected = False
         else:
             frame.discarded = True
             frame.released = True
             self.count(FRONT_UNEXPECTED_MARKERS if side is self.front else BACK_UNEXPECTED_MARKERS)
+            side.after_unexpected = True
         side.expected = (number + 1) & 0xFFFF
 
         if side is self.front:
@@ -571,26 +590,64 @@ class Chip:
             return False
         return self.later_across(side, number, self.cycle_restart[1])
 
+    def answers(self, side, number):
+        """Whether a step of side with this marker answers the other side's latest restart."""
+        other = self.other(side)
+        return other.unanswered and other.restart_number == number
+
+    def count_due(self, side, step):
+        """Whether a restart of side, with neither side owing, sets a count on the other side.
+        At the side's second accepted marker its previous number is its first marker, which
+        the other side must have reached."""
+        other = self.other(side)
+        if other.passed is None:
+            return False
+        return step.settled or not self.later_across(side, step.previous, other.passed)
+
     def count_restarts(self):
-        """Owed restarts after the restarts of one cycle. A side that owes pays one with its
-        own restart; one that owes none adds one to the other side's count if that side owes,
-        or else sets it to one if the other side's passed number (its marker of the cycle
-        included) is after the restart's, unless the restart came at the side's second
-        accepted marker after reset. Restarts of both sides in one cycle leave both counts.
-        A restart frame of a side that still owes is freed."""
-        restarts, self.restarts = self.restarts, {}
-        if len(restarts) == 1:
-            (is_back, (number, settled, _)), = restarts.items()
+        """Owed counts and latest restarts after the steps of one cycle. A side that owes pays
+        one with its own step. One that owes none adds one to the other side's count if that
+        side owes. With neither owing, a restart that answers the other side's latest restart
+        sets no count, and any other sets the other side's count to one (see count_due).
+        Steps of both sides in one cycle leave both counts. A step frame of a side that still
+        owes is freed."""
+        steps, self.steps = self.steps, {}
+        answering = {is_back: self.answers(self.back if is_back else self.front, step.number)
+                     for is_back, step in steps.items()}
+
+        if len(steps) == 1:
+            (is_back, step), = steps.items()
             side = self.back if is_back else self.front
             other = self.other(side)
             if side.owed:
                 side.owed -= 1
             elif other.owed:
                 other.owed = min(other.owed + 1, OWED_MAX)
-            elif settled and other.passed is not None and self.later_across(other, other.passed, number):
+            elif not answering[is_back] and self.count_due(side, step):
                 other.owed = 1
-        for is_back, (_, _, frame) in restarts.items():
+
+        # latest restart markers
+        unanswered = {}
+        for is_back in (False, True):
+            step = steps.get(is_back)
+            other_step = steps.get(not is_back)
+            if step is not None and step.seen:
+                if other_step is not None and other_step.seen:
+                    unanswered[is_back] = step.number != other_step.number
+                else:
+                    unanswered[is_back] = not answering[is_back]
+            elif other_step is not None and answering[not is_back]:
+                unanswered[is_back] = False
+        for is_back, flag in unanswered.items():
             side = self.back if is_back else self.front
+            side.unanswered = flag
+            step = steps.get(is_back)
+            if step is not None and step.seen:
+                side.restart_number = step.number
+
+        for is_back, step in steps.items():
+            side = self.back if is_back else self.front
+            frame = step.frame
             if not side.owed or frame.released:
                 continue
             frame.released = True

@@ -3,6 +3,7 @@
 import random
 import subprocess
 import sys
+from collections import deque
 from pathlib import Path
 
 import pytest
@@ -695,9 +696,17 @@ def test_accepted_marker_after_a_discarded_run_frees_the_held_frame(discarded):
     feed(chip, "front", [41])
     assert unmatched(chip)[4:] == [(1001, 1)] + [(number, 1) for number in discarded]
     assert [frame.number for frame in chip.front.closed] == [41]
+
+    # Marker 41 is a front restart from 1001. It sets a count on the back side, which makes no
+    # restart to pay it, so every later back frame is freed at its marker.
+    assert chip.back.owed == 1
     feed(chip, "back", range(4, 42))
-    assert unmatched(chip)[-1] == (41, 0)
-    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 41 - 4
+    assert unmatched(chip)[-1] == (41, 1)
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 42 - 4
+    for number in (42, 43):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
+    assert unmatched(chip)[-2:] == [(42, 1), (43, 1)] and chip.back.owed == 1
 
 
 def test_full_queue_frees_the_held_frame():
@@ -801,14 +810,21 @@ def test_new_restart_adds_to_the_count():
     assert unmatched(chip)[-1] == (22, 0)
 
 
-def test_restart_with_the_other_side_behind_sets_no_count():
+def test_restart_with_the_other_side_behind_sets_a_count():
     chip = model.Chip()
     feed(chip, "front", [10])
     feed(chip, "back", [10])
     feed(chip, "front", [11, 10, 11])
-    assert chip.front.owed == 0 and chip.back.owed == 0
+    assert chip.front.owed == 0 and chip.back.owed == 1
     feed(chip, "back", [11])
-    assert unmatched(chip) == [(10, 0), (11, 1), (10, 1), (11, 0)]
+    assert unmatched(chip) == [(10, 0), (11, 1), (10, 1), (11, 1)]
+
+    # the same restart of the back side pays it
+    feed(chip, "back", [10, 11])
+    assert chip.front.owed == 0 and chip.back.owed == 0
+    feed(chip, "front", [12])
+    feed(chip, "back", [12])
+    assert unmatched(chip)[-1] == (12, 0)
 
 
 def step_markers(chip, pairs):
@@ -836,25 +852,49 @@ def test_marker_in_the_same_step_as_a_restart_counts_as_passed():
     assert not chip.back.closed
     assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 2
 
-    # back marker 11 one step later sets nothing and waits for front marker 11
+    # back marker 11 one step later is freed as a frame of the numbering that the front left
     chip = restart_pending()
-    step_markers(chip, [(10, None), (None, 11)])
-    assert chip.back.owed == 0 and [frame.number for frame in chip.back.closed] == [11]
+    step_markers(chip, [(10, None)])
+    assert chip.back.owed == 1
+    step_markers(chip, [(None, 11)])
+    assert not chip.back.closed
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 1
+
+
+@pytest.mark.parametrize("together", [True, False])
+def test_first_marker_in_the_same_step_as_a_second_marker_restart_counts_as_passed(together):
+    # Front restart at its second accepted marker while the back side has passed nothing
+    chip = model.Chip()
+    feed(chip, "front", [10, 9])
+    if together:
+        step_markers(chip, [(10, 10)])
+    else:
+        step_markers(chip, [(10, None), (None, 10)])
+    assert chip.front.owed == 0 and chip.back.owed == (1 if together else 0)
 
 
 def test_numbers_half_the_range_apart_at_a_restart():
-    # The back number is the later one, so a back passed number 32768 after a front restart
-    # marker leaves the back side owing, while the mirrored case sets no count.
+    # A settled side's restart sets a count whatever the other side's number.
+    for restarted in ("front", "back"):
+        chip = model.Chip()
+        for number in (33767, 33768):
+            feed(chip, "front", [number])
+            feed(chip, "back", [number])
+        feed(chip, restarted, [999, 1000])
+        assert getattr(chip, other_side(restarted)).owed == 1
+        assert getattr(chip, restarted).owed == 0
+
+    # At a second accepted marker the other side must be at or after the first marker. The
+    # back number is the later one, so a back passed 32768 after a front first marker is at
+    # or after it, while a front passed 32768 after a back first marker is not.
     chip = model.Chip()
-    for number in (33767, 33768):
-        feed(chip, "front", [number])
-        feed(chip, "back", [number])
+    feed(chip, "front", [1000])
+    feed(chip, "back", [33768])
     feed(chip, "front", [999, 1000])
     assert chip.back.owed == 1 and chip.front.owed == 0
     chip = model.Chip()
-    for number in (33767, 33768):
-        feed(chip, "back", [number])
-        feed(chip, "front", [number])
+    feed(chip, "back", [1000])
+    feed(chip, "front", [33768])
     feed(chip, "back", [999, 1000])
     assert chip.back.passed == 1000 and chip.front.owed == 0 and chip.back.owed == 0
 
@@ -990,6 +1030,29 @@ def test_restarts_of_both_sides_in_one_step_leave_the_counts():
     assert unmatched(chip)[-1] == (32, 0) and chip.pending() == 0
 
 
+def test_restarts_of_both_sides_in_one_step_answer_each_other_only_with_equal_markers():
+    # Markers 60 and 80 leave both restarts unanswered, so a later back restart to 60 answers
+    # the front's and sets no count.
+    chip = model.Chip()
+    for number in (99, 100):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
+    step_markers(chip, [(59, 79), (60, 80)])
+    feed(chip, "back", [59, 60])
+    assert chip.front.owed == 0 and chip.back.owed == 0
+    step_markers(chip, [(61, 61)])
+    assert unmatched(chip)[-1] == (61, 0)
+
+    # Equal markers answer each other, so a later front restart to 60 answers nothing.
+    chip = model.Chip()
+    for number in (99, 100):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
+    step_markers(chip, [(59, 59), (60, 60)])
+    feed(chip, "front", [59, 60])
+    assert chip.front.owed == 0 and chip.back.owed == 1
+
+
 @pytest.mark.parametrize("restarted", ["front", "back"])
 def test_owed_count_held_at_seven(restarted):
     lagging_name = other_side(restarted)
@@ -1044,3 +1107,146 @@ def test_corrupted_first_front_marker_131_counts_at_marker_32():
     assert unmatched(chip) == [(131, 1), (31, 1)]
     feed(chip, "back", [32])
     assert unmatched(chip)[-1] == (32, 0)
+
+
+# restarts of both front-ends
+
+class Ports:
+    """A chip with both port streams. Words that a stalled writer cannot take wait, and the
+    side that has waited longer moves first once its writer can go on."""
+
+    def __init__(self):
+        self.chip = model.Chip()
+        self.waiting = {"front": deque(), "back": deque()}
+        self.since = {"front": 0, "back": 0}
+        self.clock = 0
+        self.markers = []
+
+    def send(self, side, numbers):
+        """Frames of four true pairs closed by the given markers, None for a lost marker."""
+        if not self.waiting[side]:
+            self.clock += 1
+            self.since[side] = self.clock
+        for number in numbers:
+            self.waiting[side] += [cluster_word(*pair[side == "back"]) for pair in FOUR_PAIRS]
+            if number is not None:
+                self.waiting[side].append(marker_word(number))
+                if side == "front":
+                    self.markers.append(number)
+        self.flow()
+
+    def together(self, numbers):
+        for number in numbers:
+            self.send("front", [number])
+            self.send("back", [number])
+
+    def flow(self):
+        handlers = {"front": self.chip.front_word, "back": self.chip.back_word}
+        moved = True
+        while moved:
+            moved = False
+            for side in sorted(self.waiting, key=self.since.get):
+                if self.waiting[side] and handlers[side](self.waiting[side][0]):
+                    self.waiting[side].popleft()
+                    self.chip.settle()
+                    moved = True
+                    break
+
+    def owed(self, side):
+        return getattr(self.chip, side).owed
+
+    def back_freed(self):
+        """Whether every back frame sent so far has been freed or matched."""
+        return not self.waiting["back"] and not self.chip.back.closed
+
+    def outcome(self):
+        """(number, matched) per front trailer, after checking that every front marker gave one
+        trailer in order and that nothing is left waiting or owed."""
+        found = results(self.chip)
+        assert [number for number, _, _ in found] == self.markers
+        assert not any(self.waiting.values()) and self.chip.pending() == 0
+        assert self.chip.front.owed == 0 and self.chip.back.owed == 0
+        for _, unmatched, count in found:
+            assert count == (0 if unmatched else 4)
+        return [(number, not unmatched) for number, unmatched, _ in found]
+
+
+def all_matched(numbers):
+    return [(number, True) for number in numbers]
+
+
+@pytest.mark.parametrize("first", ["back", "front"])
+def test_both_sides_restart_once_to_the_same_numbering(first):
+    ports = Ports()
+    ports.together(range(97, 100))
+    ports.send(first, [100, 99, 100, 101])
+    assert ports.owed(other_side(first)) == 1
+    ports.send(other_side(first), [100])
+    assert first == "back" or ports.back_freed()
+    ports.send(other_side(first), [99, 100, 101])
+    assert ports.owed("front") == 0 and ports.owed("back") == 0
+    ports.together(range(102, 122))
+    outcome = ports.outcome()
+    assert outcome[3] == (100, False)
+    assert outcome[-20:] == all_matched(range(102, 122))
+
+
+@pytest.mark.parametrize("first", ["back", "front"])
+def test_restart_at_a_second_accepted_marker_after_a_shared_frame(first):
+    ports = Ports()
+    ports.together([100])
+    ports.send(first, [59, 60, 61, 62])
+    assert ports.owed(other_side(first)) == 1
+    ports.send(other_side(first), [101, 102])
+    assert first == "back" or ports.back_freed()
+    ports.send(other_side(first), [59, 60, 61, 62])
+    ports.together(range(63, 111))
+    ports.together(range(111, 131))
+    outcome = ports.outcome()
+    if first == "back":
+        assert outcome[1:3] == [(101, False), (102, False)]
+    assert outcome[-68:] == all_matched(range(63, 131))
+
+
+@pytest.mark.parametrize("first", ["back", "front"])
+def test_two_restarts_of_each_side_the_first_to_a_number_not_passed(first):
+    ports = Ports()
+    ports.together(range(97, 100))
+    ports.send(first, [100, 99, 100, 49, 50])
+    assert ports.owed(other_side(first)) == 2
+    ports.send(other_side(first), [100, 99, 100, 101, 102])
+    assert first == "back" or ports.back_freed()
+    ports.send(other_side(first), [49, 50])
+    ports.together(range(51, 111))
+    ports.together(range(111, 131))
+    outcome = ports.outcome()
+    assert outcome[3] == (100, False)
+    if first == "back":
+        assert outcome[5:8] == [(100, False), (101, False), (102, False)]
+    assert outcome[-80:] == all_matched(range(51, 131))
+
+
+@pytest.mark.parametrize("hiding", ["front", "back"])
+def test_lost_markers_hide_one_of_two_restarts(hiding):
+    # Frames 60 to 62 of the middle numbering can meet frames of the newest one, so frames
+    # before 63 are not checked.
+    ports = Ports()
+    ports.together(range(97, 101))
+    ports.send(hiding, [59, None, None, None, 19, 20, 21, 22])
+    assert ports.owed(other_side(hiding)) == 1
+    ports.send(other_side(hiding), [101, 102, 59, 60, 61, 62, 19, 20, 21, 22])
+    ports.together(range(23, 111))
+    ports.together(range(111, 131))
+    outcome = ports.outcome()
+    assert outcome[-68:] == all_matched(range(63, 131))
+
+
+@pytest.mark.parametrize("hiding", ["front", "back"])
+def test_lost_marker_hides_a_restart(hiding):
+    ports = Ports()
+    ports.together(range(97, 100))
+    ports.send(other_side(hiding), [100, 99, 100, 101])
+    ports.send(hiding, [None, 99, 100, 101])
+    ports.together(range(102, 122))
+    outcome = ports.outcome()
+    assert outcome[-22:] == all_matched(range(100, 122))
