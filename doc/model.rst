@@ -78,15 +78,41 @@ A restart of one side's numbering frees the other side's held frames beyond
 it (design specification, Pairing frames). Each side keeps the number of
 restarts of the other side that it still has to make (``owed``, held at
 seven), and every frame that it accepts while it owes one is freed at its
-marker. A restart at a side's second accepted marker after reset corrects a
-corrupted first marker and sets no count, because the side's ``settled``
-flag is still clear there. Which frames of the new numbering are matched
-then depends on the skew as well, so restarts, like frame numbers exactly
-32768 apart, are checked by directed tests in a fixed order. In
-``run_in_step`` a marker that meets the other side's restart in one cycle
-counts as passed at the restart, the counts are read as they stood when the
-cycle began and change at its end, and restarts of both sides in one cycle
-leave both counts as they were, as in the chip.
+marker. A side that owes pays one with its own restart, and a restart of a
+side that owes none adds one to the other side's count if that side owes.
+
+With neither side owing, we expect the other front-end to make the same
+restart later. The restart therefore sets the other side's count to one as
+soon as that side has passed any number, and the side keeps the restart's
+marker (``restart_number``) with an ``unanswered`` flag. A restart of the
+other side to the same marker answers it and sets no count, so two
+front-ends that restart to the same numbers leave nothing owed, whichever
+restarts first. For example, with both sides at 99, back markers 100, 99
+(unexpected), 100 and 101 leave the front side owing one, and the front's
+own 100, 99, 100 and 101 pay it. At a side's second accepted marker after
+reset, ``passed`` still holds the first marker, and the count is set only if
+the other side is at or after it. A corrected first marker (131 in place
+of 30) therefore leaves no count.
+
+A restart can be hidden by a lost marker, as when the front sends the
+clusters of frame 100 without their marker and then 99 and 100. The chip
+sees 99 as unexpected and 100 as the next number. An owing side that
+accepts a marker right after its own unexpected one, with a number not
+after the other side's latest restart marker, is taken to have restarted.
+It pays one and answers the other side's restart of that marker, and its
+frame is freed only if it still owes. Such a hidden restart frees no frame
+of the other side. The model calls a restart or a hidden restart a step
+(``Step``).
+
+Which frames of the new numbering are matched depends on the port skew,
+so restarts, like frame numbers exactly 32768 apart, are checked by directed
+tests in a fixed order. ``run`` moves one side at a time, so two steps never
+fall in one cycle there. In ``run_in_step`` a marker that meets the other
+side's restart in one cycle counts as passed at the restart, and the counts,
+latest restart markers and flags are read as they stood when the cycle
+began and change at its end. Steps of both sides in one cycle leave both
+counts as they were, and two restarts in one cycle answer each other only
+if their markers are equal, as in the chip.
 
 Where the specification is silent
 ---------------------------------
@@ -645,9 +671,14 @@ corrupted markers (corrupted first markers included), the unset ``passed``,
 a held frame freed by its own side, runs of discarded front frames behind a
 held frame and the queue of eight, restarts of either side with frames of
 the old numbering still to come, repeated restarts and restarts of both
-sides in one cycle with the owed counts up to seven, settings written after
-a marker and in mid-frame, gains under every interleaving, register masks,
+sides in one cycle with the owed counts up to seven, both front-ends
+restarting to the same numbers in either order (once, twice, at a second
+accepted marker, and with one or three markers lost), answered restarts,
+settings written after a marker and in mid-frame, gains under every interleaving, register masks,
 counter saturation and clearing, the lane enable at zero, and the proposed
 auction rule (an 8x6 group, the F1, F2, F3 group, the one-cluster budget and
 the 15-bit prices). They also check that
-the committed cases match the model.
+the committed cases match the model. The tests of both front-ends
+restarting send each step once the chip has settled, and a writer that
+stalls keeps its words until it can go on, ahead of the other side's later
+words.
