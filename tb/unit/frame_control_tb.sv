@@ -110,6 +110,14 @@ module frame_control_tb;
   int             model_back_owed;
   int             model_front_run;
   int             model_back_run;
+  bit             model_front_after_unexpected;
+  bit             model_back_after_unexpected;
+  logic [15:0]    model_front_latest;
+  logic [15:0]    model_back_latest;
+  bit             model_front_unanswered;
+  bit             model_back_unanswered;
+  int             model_front_steps;
+  int             model_back_steps;
   int             model_count [4];
 
   localparam int FRONT_QUEUE = 8;
@@ -122,7 +130,7 @@ module frame_control_tb;
   localparam int BACK_FREED = 3;
 
   // Situations reached, counted by the model
-  localparam int SITUATIONS = 18;
+  localparam int SITUATIONS = 21;
   localparam int BEHIND_HELD = 0;
   localparam int LONG_RUN = 1;
   localparam int QUEUE_RELEASE = 2;
@@ -140,7 +148,10 @@ module frame_control_tb;
   localparam int RESTART_MEETS_MARKER = 14;
   localparam int BOTH_RESTART = 15;
   localparam int BOTH_RESTART_OWED = 16;
-  localparam int NO_COUNT = 17;
+  localparam int OWED_NOT_PASSED = 17;
+  localparam int ANSWERED = 18;
+  localparam int ANSWERED_NO_COUNT = 19;
+  localparam int HIDDEN = 20;
 
   string situation_name [SITUATIONS] = '{
     "discarded front frames behind a held frame",
@@ -156,11 +167,14 @@ module frame_control_tb;
     "counts raised with old frames still to come",
     "front frames freed at their markers while owing",
     "back frames freed at their markers while owing",
-    "restarts at a second accepted marker, no count",
+    "restarts at a second accepted marker ahead of the other side, no count",
     "restarts meeting an accepted marker of the other side",
     "restarts of both sides in one cycle",
     "restarts of both sides in one cycle with a count owed",
-    "restarts to a number that the other side has not passed"
+    "counts set by a restart to a number that the other side has not passed",
+    "restarts answering the other side's latest restart",
+    "answering restarts with neither side owing, no count",
+    "hidden restarts"
   };
 
   int situation [SITUATIONS];
@@ -241,6 +255,14 @@ module frame_control_tb;
     model_back_owed = 0;
     model_front_run = 0;
     model_back_run = 0;
+    model_front_after_unexpected = 1'b0;
+    model_back_after_unexpected = 1'b0;
+    model_front_latest = '0;
+    model_back_latest = '0;
+    model_front_unanswered = 1'b0;
+    model_back_unanswered = 1'b0;
+    model_front_steps = 0;
+    model_back_steps = 0;
     for (int i = 0; i < 4; i++) begin
       model_count[i] = 0;
     end
@@ -278,9 +300,12 @@ module frame_control_tb;
     end
   endtask
 
-  // Owed restarts of a side that restarts alone in its cycle. The other
-  // side's passed number includes its marker of the same cycle.
-  task automatic model_owe(inout int own, inout int other, input bit other_after, input bit second_marker, input bit other_to_come);
+  // Owed restarts of a side that steps alone in its cycle, by a restart or
+  // a hidden restart. A count is due once the other side has passed a
+  // number, its marker of the same cycle included, and at the stepping
+  // side's second accepted marker only if that number is at or after the
+  // side's first marker.
+  task automatic model_owe(inout int own, inout int other, input bit answers, input bit count_due, input bit second_marker, input bit not_passed, input bit other_to_come);
     if (own != 0) begin
       own--;
       situation[PAID]++;
@@ -292,14 +317,15 @@ module frame_control_tb;
       if (other < OWED_LIMIT) begin
         other++;
       end
-    end else if (other_after && second_marker) begin
-      situation[SECOND_MARKER]++;
-    end else if (other_after) begin
+    end else if (answers) begin
+      situation[ANSWERED_NO_COUNT]++;
+    end else if (count_due) begin
       other = 1;
       situation[OWED_SET]++;
       situation[OWED_TO_COME] += int'(other_to_come);
-    end else begin
-      situation[NO_COUNT]++;
+      situation[OWED_NOT_PASSED] += int'(not_passed);
+    end else if (second_marker) begin
+      situation[SECOND_MARKER]++;
     end
   endtask
 
@@ -308,6 +334,16 @@ module frame_control_tb;
     bit          back_accept;
     bit          front_restart;
     bit          back_restart;
+    bit          front_hidden;
+    bit          back_hidden;
+    bit          front_step;
+    bit          back_step;
+    bit          front_answers;
+    bit          back_answers;
+    bit          front_count_due;
+    bit          back_count_due;
+    bit          front_stale;
+    bit          back_stale;
     bit          front_passed_valid;
     bit          back_passed_valid;
     logic [15:0] front_passed_next;
@@ -328,16 +364,53 @@ module frame_control_tb;
     front_passed_next = front_accept ? front_number : model_front_passed;
     back_passed_next = back_accept ? back_number : model_back_passed;
 
+    // Hidden restarts
+    front_hidden = front_accept && model_front_after_unexpected && (model_front_owed != 0) && !front_restart && back_at_or_after(model_back_latest, front_number);
+    back_hidden = back_accept && model_back_after_unexpected && (model_back_owed != 0) && !back_restart && !back_after(back_number, model_front_latest);
+    front_step = front_restart || front_hidden;
+    back_step = back_restart || back_hidden;
+    front_answers = model_back_unanswered && (model_back_latest == front_number);
+    back_answers = model_front_unanswered && (model_front_latest == back_number);
+    front_count_due = front_passed_valid && ((model_back_accepted >= 2) || !back_after(model_back_passed, front_passed_next));
+    back_count_due = back_passed_valid && ((model_front_accepted >= 2) || back_at_or_after(back_passed_next, model_front_passed));
+
     // Owed restarts
     front_owed = model_front_owed;
     back_owed = model_back_owed;
-    if (front_restart && back_restart) begin
+    if (front_step && back_step) begin
       situation[BOTH_RESTART]++;
       situation[BOTH_RESTART_OWED] += int'((front_owed != 0) || (back_owed != 0));
-    end else if (front_restart) begin
-      model_owe(front_owed, back_owed, back_passed_valid && back_after(back_passed_next, front_number), model_front_accepted == 1, back_markers.size() != 0);
-    end else if (back_restart) begin
-      model_owe(back_owed, front_owed, front_passed_valid && front_after(front_passed_next, back_number), model_back_accepted == 1, front_markers.size() != 0);
+    end else if (front_step) begin
+      model_owe(front_owed, back_owed, front_answers, back_count_due, back_passed_valid && (model_front_accepted == 1), !back_after(back_passed_next, front_number), back_markers.size() != 0);
+    end else if (back_step) begin
+      model_owe(back_owed, front_owed, back_answers, front_count_due, front_passed_valid && (model_back_accepted == 1), back_at_or_after(back_number, front_passed_next), front_markers.size() != 0);
+    end
+    front_stale = front_accept && (front_step ? (front_owed != 0) : (model_front_owed != 0));
+    back_stale = back_accept && (back_step ? (back_owed != 0) : (model_back_owed != 0));
+    situation[HIDDEN] += int'(front_hidden) + int'(back_hidden);
+    situation[ANSWERED] += int'(front_step && front_answers) + int'(back_step && back_answers);
+    model_front_steps += int'(front_step);
+    model_back_steps += int'(back_step);
+
+    // Latest restart markers, each unanswered until a step of the other
+    // side with the same marker
+    if (front_restart) begin
+      model_front_latest = front_number;
+      model_front_unanswered = back_restart ? (back_number != front_number) : !front_answers;
+    end else if (back_step && back_answers) begin
+      model_front_unanswered = 1'b0;
+    end
+    if (back_restart) begin
+      model_back_latest = back_number;
+      model_back_unanswered = front_restart ? (back_number != front_number) : !back_answers;
+    end else if (front_step && front_answers) begin
+      model_back_unanswered = 1'b0;
+    end
+    if (front_marker_pulse) begin
+      model_front_after_unexpected = !front_accept;
+    end
+    if (back_marker_pulse) begin
+      model_back_after_unexpected = !back_accept;
     end
 
     // Restarts of one side since the other side's last one
@@ -388,13 +461,14 @@ module frame_control_tb;
     end
 
     // The frames that the markers close. An accepted frame of a side that
-    // owes a restart after this cycle's counting is freed at its marker.
+    // owes a restart is freed at its marker, judged after this cycle's
+    // counting when the side steps and before it otherwise.
     if (front_marker_pulse) begin
       bit released;
-      released = !front_accept || (back_restart && after(front_number, back_number)) || (front_owed != 0);
+      released = !front_accept || (back_restart && after(front_number, back_number)) || front_stale;
       if (!front_accept) begin
         model_count[FRONT_UNEXPECTED]++;
-      end else if (front_owed != 0) begin
+      end else if (front_stale) begin
         situation[OWED_FRONT]++;
       end
       model_front.push_back('{number: front_number, released: released});
@@ -406,9 +480,9 @@ module frame_control_tb;
       if (!back_accept) begin
         model_count[BACK_UNEXPECTED]++;
         model_count[BACK_FREED]++;
-      end else if ((front_restart && back_after(back_number, front_number)) || (back_owed != 0)) begin
+      end else if ((front_restart && back_after(back_number, front_number)) || back_stale) begin
         model_count[BACK_FREED]++;
-        situation[OWED_BACK] += int'(back_owed != 0);
+        situation[OWED_BACK] += int'(back_stale);
       end else begin
         model_back.push_back(back_number);
       end
@@ -1171,8 +1245,8 @@ module frame_control_tb;
 
   // A corrupted first marker, 131 in place of 30, while the other side has
   // already passed 40. Markers 31 and 32 correct it at the side's second
-  // accepted marker, which leaves no count on the other side, so frames from
-  // 41 on pair again.
+  // accepted marker, which leaves no count on the other side since that side
+  // has not reached 131, so frames from 41 on pair again.
   task automatic corrected_first_ahead(input bit back);
     string name;
     name = $sformatf("%s first 131 for 30, %s side at 40", side_name(back), side_name(!back));
@@ -1210,8 +1284,11 @@ module frame_control_tb;
   // before the other side's first restart. The count stops at seven, so
   // after its seventh restart (to 30) the other side holds its frames again
   // and pairs them by number with frames of the eighth numbering: frames 30
-  // to 35 are matched. Its eighth restart (to 20) then finds no count and
-  // sets one on the first side, which its next restart makes.
+  // to 35 are matched. Its eighth restart (to 20) finds neither side owing
+  // and answers the first side's restart to 20, so it sets no count and
+  // frames from 36 on are matched. A ninth restart of the first side (to 20
+  // again) leaves the other side owing one, and frames pair again once the
+  // other side has made it.
   task automatic owed_at_limit(input bit back);
     string name;
     name = $sformatf("%s back 8 times before the %s side", side_name(back), side_name(!back));
@@ -1273,24 +1350,36 @@ module frame_control_tb;
     add_range(!back, 23, 40);
     run_markers(name, 300);
     if (back) begin
-      want(23, 40, 1'b1);
-    end else begin
-      want(36, 40, 1'b1);
+      want(23, 35, 1'b1);
     end
+    want(36, 40, 1'b0);
     expect_trailers({name, ", after the eighth restart of the other side"});
+    expect_situation(name, ANSWERED_NO_COUNT);
 
+    // Ninth restart of the first side
     add_range(back, 19, 40);
     run_markers(name, 300);
     add_range(1'b0, 41, 45);
     add_range(1'b1, 41, 45);
     run_markers(name, 300);
-    check_settled(name);
     if (!back) begin
       want(19, 40, 1'b1);
     end
-    want(41, 45, 1'b0);
+    want(41, 45, 1'b1);
+    expect_trailers({name, ", after the ninth restart of the first side"});
+
+    add_range(!back, 19, 45);
+    run_markers(name, 300);
+    add_range(1'b0, 46, 50);
+    add_range(1'b1, 46, 50);
+    run_markers(name, 300);
+    check_settled(name);
+    if (back) begin
+      want(19, 45, 1'b1);
+    end
+    want(46, 50, 1'b0);
     expect_trailers(name);
-    expect_losses(name, back ? 49 : 66, back ? 66 : 49);
+    expect_losses(name, back ? 76 : 66, back ? 66 : 76);
   endtask
 
   logic [15:0] front_stream[$];
@@ -1341,8 +1430,8 @@ module frame_control_tb;
 
   // Front frame 200 is held, and the front numbering goes back to 58 in the
   // cycle of back marker 59. Back frame 59 is freed at once. Marker 58 is
-  // the front side's second accepted one, so it sets no count, and back
-  // frames from 60 on pair again. With the sides swapped the same holds for
+  // the front side's second accepted one and the back side has not reached
+  // 200, so it sets no count, and back frames from 60 on pair again. With the sides swapped the same holds for
   // the front side.
   task automatic restart_meets_marker(input bit back);
     string name;
@@ -1372,8 +1461,8 @@ module frame_control_tb;
 
   // The front numbering goes back to 55, its second accepted marker, with
   // the back side's passed at 58, in the cycle of back marker 59. Back frame
-  // 59 is freed and no count is set, so back frames from 60 on are held and
-  // paired. With the sides swapped the same holds for the front side. The
+  // 59 is freed, and no count is set since the back side has not reached the
+  // first marker 200, so back frames from 60 on are held and paired. With the sides swapped the same holds for the front side. The
   // writers leave the step after the restart, since the held frames 60 and
   // 61 would otherwise stop both writers.
   task automatic restart_meets_marker_late(input bit back);
@@ -1900,7 +1989,7 @@ module frame_control_tb;
       $display("random rounds: %s %0d", situation_name[i], situation_total[i]);
     end
     for (int i = 0; i < SITUATIONS; i++) begin
-      if ((situation_total[i] == 0) && (i != SECOND_MARKER) && (i != OWED_AT_LIMIT) && (i != NO_COUNT)) begin
+      if ((situation_total[i] == 0) && (i != SECOND_MARKER) && (i != OWED_AT_LIMIT) && (i != ANSWERED_NO_COUNT)) begin
         fail($sformatf("random rounds: no %s", situation_name[i]));
       end
     end
