@@ -1592,6 +1592,246 @@ module frame_control_tb;
     expect_losses(name, 8, 8);
   endtask
 
+  // Both sides at 99, then one side sends 100, 99 (unexpected), 100 and 101
+  // and restarts at its second 100, which leaves the other side owing one
+  // restart. The other side's frame 100 of the old numbering is freed at its
+  // marker, and its own restart at 100 pays the count and answers the first
+  // side's. Frames 100 and 101 of the new numbering are lost to the old 100,
+  // which passes the held back frame, and to the restart, which frees the
+  // other side's held frame 101. From 102 on frames are matched.
+  task automatic restart_in_turn(input bit first);
+    string name;
+    name = $sformatf("%s restart at 100, then the %s restart", side_name(first), side_name(!first));
+    reset_device();
+    add_range(1'b0, 97, 99);
+    add_range(1'b1, 97, 99);
+    run_markers(name, 300);
+    add_range(first, 100, 100);
+    add_range(first, 99, 101);
+    run_markers(name, 9000);
+    add_range(!first, 100, 100);
+    add_range(!first, 99, 101);
+    run_markers(name, 300);
+    want(97, 99, 1'b0);
+    want(100, 100, 1'b1);
+    want(99, 101, 1'b1);
+    expect_trailers({name, ", after both restarts"});
+
+    add_range(1'b0, 102, 121);
+    add_range(1'b1, 102, 121);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, OWED_SET);
+    expect_situation(name, ANSWERED);
+    want(102, 121, 1'b0);
+    expect_trailers(name);
+  endtask
+
+  // Both sides share frame 100, their first after reset. One side restarts
+  // at its second accepted marker (59 unexpected, then 60), and since the
+  // other side has passed that side's first marker the other side owes one
+  // restart. Its frames 101 and 102 of the old numbering are freed at their
+  // markers, its restart at 60 pays the count, and frames from 63 on are
+  // matched.
+  task automatic second_marker_restart(input bit first);
+    string name;
+    name = $sformatf("%s restart at its second marker after sharing 100", side_name(first));
+    reset_device();
+    add_range(1'b0, 100, 100);
+    add_range(1'b1, 100, 100);
+    run_markers(name, 300);
+    add_range(first, 59, 62);
+    run_markers(name, 300);
+    add_range(!first, 101, 102);
+    add_range(!first, 59, 62);
+    run_markers(name, 300);
+    want(100, 100, 1'b0);
+    if (first) begin
+      want(101, 102, 1'b1);
+    end
+    want(59, 62, 1'b1);
+    expect_trailers({name, ", after both restarts"});
+
+    add_range(1'b0, 63, 110);
+    add_range(1'b1, 63, 110);
+    run_markers(name, 300);
+    add_range(1'b0, 111, 130);
+    add_range(1'b1, 111, 130);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, OWED_SET);
+    expect_situation(name, ANSWERED);
+    want(63, 130, 1'b0);
+    expect_trailers(name);
+  endtask
+
+  // Both sides at 99, then one side restarts at its second 100 and again at
+  // 50, so the other side owes two restarts. Its frame 100 of the old
+  // numbering and frames 100 to 102 of the middle one are freed at their
+  // markers, and after its restart at 50 frames from 51 on are matched.
+  task automatic two_restarts_in_turn(input bit first);
+    string name;
+    name = $sformatf("%s restarts at 100 and 50, then the %s restarts", side_name(first), side_name(!first));
+    reset_device();
+    add_range(1'b0, 97, 99);
+    add_range(1'b1, 97, 99);
+    run_markers(name, 300);
+    add_range(first, 100, 100);
+    add_range(first, 99, 100);
+    add_range(first, 49, 50);
+    run_markers(name, 300);
+    add_range(!first, 100, 100);
+    add_range(!first, 99, 102);
+    add_range(!first, 49, 50);
+    run_markers(name, 300);
+    want(97, 99, 1'b0);
+    want(100, 100, 1'b1);
+    if (first) begin
+      want(99, 102, 1'b1);
+    end else begin
+      want(99, 100, 1'b1);
+    end
+    want(49, 50, 1'b1);
+    expect_trailers({name, ", after both restarts"});
+
+    add_range(1'b0, 51, 110);
+    add_range(1'b1, 51, 110);
+    run_markers(name, 300);
+    add_range(1'b0, 111, 130);
+    add_range(1'b1, 111, 130);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, OWED_MORE);
+    expect_situation(name, PAID_STILL_OWING);
+    want(51, 130, 1'b0);
+    expect_trailers(name);
+  endtask
+
+  // Both sides at 100. One side restarts to 59 and again to 19, and its
+  // markers 60 to 62 are lost, so only its restart at 20 is seen and the
+  // other side owes one. The other side pays it at 60 and holds 60 and 61,
+  // so its writer waits with 62. Its restart at 20 then answers the first
+  // side's and sets no count. Frames 60 to 62 of the middle numbering meet
+  // frames 60 to 62 of the newest one, since nothing tells them apart.
+  task automatic hidden_of_two(input bit first);
+    string name;
+    name = $sformatf("%s restarts to 59 and 19 with 60 to 62 lost, then the %s restarts", side_name(first), side_name(!first));
+    reset_device();
+    add_range(1'b0, 97, 100);
+    add_range(1'b1, 97, 100);
+    run_markers(name, 300);
+    add_range(first, 59, 59);
+    add_range(first, 19, 22);
+    run_markers(name, 300);
+    add_range(!first, 101, 102);
+    add_range(!first, 59, 62);
+    add_range(!first, 19, 22);
+    wait_sent(name, !first, 9, 300);
+    expect_waiting(name, !first, 5);
+    want(97, 100, 1'b0);
+    if (first) begin
+      want(101, 102, 1'b1);
+      want(59, 59, 1'b1);
+    end else begin
+      want(59, 59, 1'b1);
+      want(19, 22, 1'b1);
+    end
+    expect_trailers({name, ", the second writer waiting with 62"});
+
+    add_range(1'b0, 23, 110);
+    add_range(1'b1, 23, 110);
+    run_markers(name, 300);
+    add_range(1'b0, 111, 130);
+    add_range(1'b1, 111, 130);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, ANSWERED_NO_COUNT);
+    if (first) begin
+      want(60, 62, 1'b0);
+      want(19, 62, 1'b1);
+    end else begin
+      want(23, 59, 1'b1);
+      want(60, 62, 1'b0);
+    end
+    want(63, 130, 1'b0);
+    expect_trailers(name);
+  endtask
+
+  // Both sides at 99, then one side restarts at its second 100. The other
+  // side's marker 100 of the old numbering is lost, so it sends 99
+  // (unexpected), 100 and 101 and its restart is not seen. It owes one
+  // restart, and its accepted marker 100 right after its own unexpected 99,
+  // not after the first side's restart marker, pays the count as a hidden
+  // restart. Frames from 100 of the new numbering on are matched.
+  task automatic hidden_by_lost_marker(input bit first);
+    string name;
+    name = $sformatf("%s restart at 100, the %s restart hidden by its lost 100", side_name(first), side_name(!first));
+    reset_device();
+    add_range(1'b0, 97, 99);
+    add_range(1'b1, 97, 99);
+    run_markers(name, 300);
+    add_range(first, 100, 100);
+    add_range(first, 99, 101);
+    run_markers(name, 9000);
+    add_range(!first, 99, 101);
+    run_markers(name, 300);
+    add_range(1'b0, 102, 121);
+    add_range(1'b1, 102, 121);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, HIDDEN);
+    expect_situation(name, ANSWERED);
+    want(97, 99, 1'b0);
+    if (!first) begin
+      want(100, 100, 1'b1);
+    end
+    want(99, 99, 1'b1);
+    want(100, 121, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, first ? 1 : 2, first ? 2 : 1);
+  endtask
+
+  // Both sides at 100 restart to 60, the other side first. The moved
+  // side loses its marker 60, so its restart is seen at 62 and pays the count
+  // without the marker of the other side's restart. Both sides then count on
+  // to 70 and restart to 60 again, the moved side first. Each side has made
+  // two restarts to the same numbers, so frames from 63 on are matched.
+  task automatic restart_marker_moved(input bit moved);
+    string name;
+    name = $sformatf("%s restart moved to 62 by its lost 60, then both to 60 again", side_name(moved));
+    reset_device();
+    add_range(1'b0, 97, 100);
+    add_range(1'b1, 97, 100);
+    run_markers(name, 300);
+    add_range(!moved, 59, 62);
+    run_markers(name, 300);
+    add_range(moved, 59, 59);
+    add_range(moved, 61, 62);
+    run_markers(name, 300);
+    add_range(1'b0, 63, 70);
+    add_range(1'b1, 63, 70);
+    run_markers(name, 300);
+    add_range(moved, 59, 62);
+    run_markers(name, 300);
+    add_range(!moved, 59, 62);
+    run_markers(name, 300);
+    add_range(1'b0, 63, 80);
+    add_range(1'b1, 63, 80);
+    run_markers(name, 300);
+    check_settled(name);
+    want(97, 100, 1'b0);
+    if (moved) begin
+      want(59, 62, 1'b1);
+    end else begin
+      want(59, 59, 1'b1);
+      want(61, 62, 1'b1);
+    end
+    want(63, 70, 1'b0);
+    want(59, 62, 1'b1);
+    want(63, 80, 1'b0);
+    expect_trailers(name);
+  endtask
+
   initial begin
     // Both sides count up together
     reset_device();
@@ -1797,6 +2037,16 @@ module frame_control_tb;
       owed_restarts(1'(back), 2);
       owed_restarts(1'(back), 3);
       owed_at_limit(1'(back));
+    end
+
+    // Restarts of both sides to the same numbers in turn
+    for (int first = 1; first >= 0; first--) begin
+      restart_in_turn(1'(first));
+      second_marker_restart(1'(first));
+      two_restarts_in_turn(1'(first));
+      hidden_of_two(!1'(first));
+      hidden_by_lost_marker(1'(first));
+      restart_marker_moved(1'(first));
     end
 
     // A restart meeting an accepted marker of the other side in one cycle,
