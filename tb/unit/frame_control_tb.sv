@@ -93,6 +93,10 @@ module frame_control_tb;
 
   logic [15:0]    front_markers[$];
   logic [15:0]    back_markers[$];
+  int             front_numberings[$];
+  int             back_numberings[$];
+  int             front_marker_numbering = -1;
+  int             back_marker_numbering = -1;
   model_frame_t   model_front[$];
   logic [15:0]    model_back[$];
   logic [15:0]    model_matches[$];
@@ -116,8 +120,8 @@ module frame_control_tb;
   logic [15:0]    model_back_latest;
   bit             model_front_unanswered;
   bit             model_back_unanswered;
-  int             model_front_steps;
-  int             model_back_steps;
+  int             model_front_entered[$];
+  int             model_back_entered[$];
   int             model_count [4];
 
   localparam int FRONT_QUEUE = 8;
@@ -261,8 +265,8 @@ module frame_control_tb;
     model_back_latest = '0;
     model_front_unanswered = 1'b0;
     model_back_unanswered = 1'b0;
-    model_front_steps = 0;
-    model_back_steps = 0;
+    model_front_entered.delete();
+    model_back_entered.delete();
     for (int i = 0; i < 4; i++) begin
       model_count[i] = 0;
     end
@@ -389,8 +393,12 @@ module frame_control_tb;
     back_stale = back_accept && (back_step ? (back_owed != 0) : (model_back_owed != 0));
     situation[HIDDEN] += int'(front_hidden) + int'(back_hidden);
     situation[ANSWERED] += int'(front_step && front_answers) + int'(back_step && back_answers);
-    model_front_steps += int'(front_step);
-    model_back_steps += int'(back_step);
+    if (front_step) begin
+      model_front_entered.push_back(front_marker_numbering);
+    end
+    if (back_step) begin
+      model_back_entered.push_back(back_marker_numbering);
+    end
 
     // Latest restart markers, each unanswered until a step of the other
     // side with the same marker
@@ -625,6 +633,7 @@ module frame_control_tb;
           end else if (front_ready && (!in_step || back_ready || (back_markers.size() == 0) || (back_wait > STEP_PATIENCE))) begin
             logic [15:0] number;
             number = front_markers.pop_front();
+            front_marker_numbering <= (front_numberings.size() != 0) ? front_numberings.pop_front() : -1;
             front_marker_pulse <= 1'b1;
             front_marker_number <= number;
             front_marker_slot <= front_slot;
@@ -658,6 +667,7 @@ module frame_control_tb;
           end else if (back_ready && (!in_step || front_ready || (front_markers.size() == 0) || (front_wait > STEP_PATIENCE))) begin
             logic [15:0] number;
             number = back_markers.pop_front();
+            back_marker_numbering <= (back_numberings.size() != 0) ? back_numberings.pop_front() : -1;
             back_marker_pulse <= 1'b1;
             back_marker_number <= number;
             back_marker_slot <= back_slot;
@@ -681,27 +691,24 @@ module frame_control_tb;
 
   // Stalls
   // In the random rounds a writer must never wait for a slot longer than
-  // STALL_LIMIT cycles.
+  // STALL_LIMIT cycles. The round ends at the first such wait and judges it.
   localparam int STALL_LIMIT = 10000;
 
   bit          watch_stalls = 1'b0;
+  string       stall = "";
+  int          round_wait = 0;
   int          longest_wait = 0;
 
   always @(posedge clk) begin
     if (rst_n && watch_stalls) begin
-      if (front_wait == STALL_LIMIT) begin
-        fail($sformatf("the front writer has waited %0d cycles for a slot", front_wait));
-        show_state("stall");
+      if ((stall == "") && ((front_wait == STALL_LIMIT) || (back_wait == STALL_LIMIT))) begin
+        stall = $sformatf("the %s writer has waited %0d cycles for a slot, %s", side_name(back_wait == STALL_LIMIT), STALL_LIMIT, state_text());
       end
-      if (back_wait == STALL_LIMIT) begin
-        fail($sformatf("the back writer has waited %0d cycles for a slot", back_wait));
-        show_state("stall");
+      if (front_wait > round_wait) begin
+        round_wait = front_wait;
       end
-      if (front_wait > longest_wait) begin
-        longest_wait = front_wait;
-      end
-      if (back_wait > longest_wait) begin
-        longest_wait = back_wait;
+      if (back_wait > round_wait) begin
+        round_wait = back_wait;
       end
     end
   end
@@ -861,33 +868,54 @@ module frame_control_tb;
     clear_records();
     front_markers.delete();
     back_markers.delete();
+    front_numberings.delete();
+    back_numberings.delete();
     @(negedge clk);
     rst_n = 1'b1;
   endtask
 
-  task automatic show_state(input string name);
+  function automatic string state_text();
     string held;
+    held = "";
     foreach (model_front[f]) begin
       held = {held, $sformatf(" F%0d%s", model_front[f].number, unmatched_mark(model_front[f].released))};
     end
     foreach (model_back[b]) begin
       held = {held, $sformatf(" B%0d", model_back[b])};
     end
-    $display("%s: passed %0d/%0d, expected %0d/%0d, owed %0d/%0d, held%s, next front %0d, next back %0d", name, model_front_passed, model_back_passed, model_front_expected, model_back_expected, model_front_owed, model_back_owed, held, (front_markers.size() != 0) ? int'(front_markers[0]) : -1, (back_markers.size() != 0) ? int'(back_markers[0]) : -1);
+    return $sformatf("passed %0d/%0d, expected %0d/%0d, owed %0d/%0d, held%s, next front %0d, next back %0d", model_front_passed, model_back_passed, model_front_expected, model_back_expected, model_front_owed, model_back_owed, held, (front_markers.size() != 0) ? int'(front_markers[0]) : -1, (back_markers.size() != 0) ? int'(back_markers[0]) : -1);
+  endfunction
+
+  task automatic show_state(input string name);
+    $display("%s: %s", name, state_text());
   endtask
 
   task automatic run_markers(input string name, input int settle);
     int limit;
     limit = 0;
-    while (((front_markers.size() != 0) || (back_markers.size() != 0)) && (limit < 200000)) begin
+    while (((front_markers.size() != 0) || (back_markers.size() != 0)) && (limit < 200000) && (stall == "")) begin
       @(posedge clk);
       limit++;
     end
     repeat (settle) @(posedge clk);
-    if ((front_markers.size() != 0) || (back_markers.size() != 0)) begin
+    if ((stall == "") && ((front_markers.size() != 0) || (back_markers.size() != 0))) begin
       fail($sformatf("%s: writers stuck with %0d front and %0d back markers left", name, front_markers.size(), back_markers.size()));
       show_state(name);
     end
+  endtask
+
+  // Until every marker is sent, or nothing has moved for QUIET_CYCLES
+  // cycles while a writer waits for the other side
+  localparam int QUIET_CYCLES = 2000;
+
+  task automatic run_until_quiet();
+    int idle;
+    idle = 0;
+    while (((front_markers.size() != 0) || (back_markers.size() != 0)) && (idle < QUIET_CYCLES) && (stall == "")) begin
+      @(posedge clk);
+      idle = (front_marker_pulse || back_marker_pulse || trailer_valid || match_valid) ? 0 : idle + 1;
+    end
+    repeat (QUIET_CYCLES) @(posedge clk);
   endtask
 
   function automatic string side_name(input bit back);
@@ -989,6 +1017,15 @@ module frame_control_tb;
       $display("%s: FAIL with %0d errors", name, errors - case_errors);
     end
     $display("%s: %0d trailers, %0d unmatched, %0d matched, unexpected %0d/%0d, freed %0d/%0d, owed at the end %0d/%0d%s", name, trailers_seen, unmatched_seen, matches_seen, seen_count[FRONT_UNEXPECTED], seen_count[BACK_UNEXPECTED], seen_count[FRONT_FREED], seen_count[BACK_FREED], model_front_owed, model_back_owed, situation_text());
+  endtask
+
+  // The device's status counts agree with the model while writers still wait
+  task automatic check_status(input string name);
+    for (int i = 0; i < 4; i++) begin
+      if (seen_count[i] != model_count[i]) begin
+        fail($sformatf("%s: status %0d counted %0d, the model %0d", name, i, seen_count[i], model_count[i]));
+      end
+    end
   endtask
 
   task automatic add_markers(input int first, input int last, input int skip, input int replace, input bit front);
@@ -1385,6 +1422,37 @@ module frame_control_tb;
   logic [15:0] front_stream[$];
   logic [15:0] back_stream[$];
   int          failed_before;
+  int          recovered_rounds = 0;
+  int          unrecoverable = 0;
+  int          recovered_anyway = 0;
+  int          stalled_hidden = 0;
+
+  localparam int STREAM_LENGTH = 150;
+  localparam int TAIL_INTACT = 10;
+  localparam int RECOVERY_FRAMES = 8;
+
+  function automatic string numberings_text(input int numberings[$]);
+    string text;
+    text = "";
+    foreach (numberings[i]) begin
+      text = {text, $sformatf(" %0d", numberings[i])};
+    end
+    if (numberings.size() == 0) begin
+      text = " none";
+    end
+    return text;
+  endfunction
+
+  function automatic string last_trailers(input int count);
+    string text;
+    text = "";
+    for (int i = trailer_log.size() - count; i < trailer_log.size(); i++) begin
+      if (i >= 0) begin
+        text = {text, $sformatf(" %0d%s", trailer_log[i].number, unmatched_mark(trailer_log[i].unmatched))};
+      end
+    end
+    return text;
+  endfunction
 
   // The markers of a failed round, for a rerun outside the bench
   task automatic show_stream(input string name);
@@ -1400,6 +1468,11 @@ module frame_control_tb;
     end
     $display("%s: back markers%s", name, text);
     $display("%s: frame times %0d/%0d, pauses %0d/%0d percent, in step %0d, dispatch hold %0d, collector rate %0d percent", name, front_length, back_length, front_pause, back_pause, in_step, dispatch_hold, collector_rate);
+  endtask
+
+  task automatic show_round(input string name, input int shift [2], input int at [2][2], input int unsigned seed);
+    $display("%s: shifts %0d and %0d at %0d and %0d (front) and %0d and %0d (back), seed %0h", name, shift[0], shift[1], at[0][0], at[0][1], at[1][0], at[1][1], seed);
+    show_stream(name);
   endtask
 
   // Both writers in step, a marker on each side every other cycle, so that a
@@ -2094,37 +2167,49 @@ module frame_control_tb;
     expect_losses("half range restart", 12, 4);
 
     // Random losses, corruption, discarded runs and two restarts of each
-    // side, random timing everywhere. The later rounds use frames of a few
-    // cycles and more losses, so events of both sides meet in one cycle. Each
-    // restart moves a side to the new numbering a few frames from the other
-    // side, and one side often pauses so that the other runs ahead with
-    // frames held. Every fifth round from the eighth on lets one side make
-    // both restarts before the other side's first. Every fifth from the
+    // side, random timing everywhere. Both sides make the same two restarts:
+    // each goes back by one shift for both sides, of 1 to 4 frames, 5 to 40
+    // or up to 3,000, at the same place in both streams (so with the same
+    // markers) or a few frames apart, and often to a number that the other
+    // side has not passed. Markers are lost or corrupted anywhere except in
+    // the first four and the last ten of a stream, around restarts too. The
+    // later rounds use frames of a few cycles and more losses, so events of
+    // both sides meet in one cycle, and one side often pauses so that the
+    // other runs ahead. Every fifth round from the eighth on lets one side
+    // make both restarts before the other side's first. Every fifth from the
     // ninth on runs the writers in step with no lost markers and no runs, so
     // that restarts at the same place in both streams come in one cycle.
     //
-    // A side's two restarts are at least two markers apart, each goes back
-    // at least five frames, and no marker is lost, corrupted or preceded by a
-    // run from four markers before a restart's first marker to the one after
-    // its accepted marker. Without these limits the markers around a restart
-    // often hide it, or it goes back to a number that the other side has not
-    // passed and sets no count. The counts then fall one short of the
-    // numberings that a side has left, and its writer stalls behind frames of
-    // a numbering that the other side has already left.
+    // The last ten markers of both streams are intact and are sent once the
+    // device has gone quiet, with both sides in one numbering. The last eight
+    // frames must then be matched, and neither side may owe a restart. Lost
+    // or corrupted markers can hide a restart on one side only, or make a
+    // marker pass for a restart that was none. When the markers that the
+    // device took for restarts, seen or hidden, entered different numberings
+    // on the two sides, the round is counted as unrecoverable and left out
+    // of the recovery and stall checks.
     for (int i = 0; i < SITUATIONS; i++) begin
       situation_total[i] = 0;
     end
     longest_wait = 0;
     for (int round = 0; round < ROUNDS; round++) begin
-      int start;
-      int drop;
-      int corrupt;
-      int run_percent;
-      int restart_index;
-      int restart_gap;
-      int restart_at [2][2];
-      int restart_shift [2];
-      bit early;
+      int          start;
+      int          drop;
+      int          corrupt;
+      int          run_percent;
+      int          restart_index;
+      int          restart_gap;
+      int          restart_at [2][2];
+      int          restart_shift [2];
+      bit          early;
+      int unsigned seed;
+      bit          recovered;
+      bit          numberings_differ;
+      logic [15:0] tail [2][$];
+      int          tail_numbering [2][$];
+      string       name;
+      seed = random_state;
+      name = $sformatf("random %0d", round);
       in_step = (round >= 8) && (round % 5 == 4);
       reset_device();
       front_length = (round < 8) ? random_range(0, 30) : random_range(0, 2);
@@ -2139,11 +2224,23 @@ module frame_control_tb;
       start = random_range(0, 65535);
       restart_index = (round < 4) ? 1000 : random_range(20, 90);
       for (int k = 0; k < 2; k++) begin
-        restart_shift[k] = chance(50) ? random_range(5, 12) : random_range(13, 3000);
+        case (random_range(0, 2))
+          0: restart_shift[k] = random_range(1, 4);
+          1: restart_shift[k] = random_range(5, 40);
+          default: restart_shift[k] = random_range(41, 3000);
+        endcase
       end
       for (int side = 0; side < 2; side++) begin
         restart_at[side][0] = restart_index + random_range(0, 10);
         restart_at[side][1] = restart_at[side][0] + random_range(2, 14);
+      end
+      if (chance(50)) begin
+        restart_at[1][0] = restart_at[0][0];
+        restart_at[1][1] = restart_at[1][0] + random_range(2, 14);
+      end
+      if (chance(50)) begin
+        restart_at[0][1] = ((restart_at[0][0] > restart_at[1][0]) ? restart_at[0][0] : restart_at[1][0]) + random_range(2, 14);
+        restart_at[1][1] = restart_at[0][1];
       end
       if ((round >= 8) && (round % 5 == 3)) begin
         early = chance(50);
@@ -2177,17 +2274,19 @@ module frame_control_tb;
       for (int side = 0; side < 2; side++) begin
         logic [15:0] last;
         last = 16'(start - 1);
-        for (int n = 0; n < 150; n++) begin
+        tail[side].delete();
+        tail_numbering[side].delete();
+        for (int n = 0; n < STREAM_LENGTH; n++) begin
           logic [15:0] number;
           bit          intact;
+          int          numbering;
           number = 16'(start + n);
-          intact = (n <= 3) || (n >= 140);
+          numbering = 0;
+          intact = (n <= 3) || (n >= STREAM_LENGTH - TAIL_INTACT);
           for (int k = 0; k < 2; k++) begin
             if (n >= restart_at[side][k]) begin
               number -= 16'(restart_shift[k]);
-            end
-            if ((n >= restart_at[side][k] - 4) && (n <= restart_at[side][k] + 2)) begin
-              intact = 1'b1;
+              numbering++;
             end
           end
           if ((side == 0) && !intact && chance(run_percent)) begin
@@ -2200,33 +2299,91 @@ module frame_control_tb;
                 noise += 16'd7;
               end
               front_markers.push_back(noise);
+              front_numberings.push_back(-1);
               last = noise;
             end
           end
-          if (!intact && chance(drop)) begin
+          // The marker just before a restart is lost more often, so that
+          // more restarts are seen only as hidden ones
+          if (!intact && chance(((n == restart_at[side][0] - 1) || (n == restart_at[side][1] - 1)) ? 3 * drop : drop)) begin
             // Lost
           end else begin
             if (!intact && chance(corrupt)) begin
               number = number + 16'(random_range(1000, 30000));
+              numbering = -1;
             end
-            if (side == 0) begin
+            if (n >= STREAM_LENGTH - TAIL_INTACT) begin
+              tail[side].push_back(number);
+              tail_numbering[side].push_back(numbering);
+            end else if (side == 0) begin
               front_markers.push_back(number);
+              front_numberings.push_back(numbering);
             end else begin
               back_markers.push_back(number);
+              back_numberings.push_back(numbering);
             end
             last = number;
           end
         end
       end
-      front_stream = front_markers;
-      back_stream = back_markers;
+      front_stream = {front_markers, tail[0]};
+      back_stream = {back_markers, tail[1]};
       failed_before = errors;
+
+      // Restarts and losses, then the intact tail once the device is quiet
+      stall = "";
+      round_wait = 0;
       watch_stalls = 1'b1;
-      run_markers($sformatf("random %0d", round), 2000);
+      run_until_quiet();
+      if (stall == "") begin
+        for (int i = 0; i < TAIL_INTACT; i++) begin
+          front_markers.push_back(tail[0][i]);
+          back_markers.push_back(tail[1][i]);
+          front_numberings.push_back(tail_numbering[0][i]);
+          back_numberings.push_back(tail_numbering[1][i]);
+        end
+        run_markers(name, 2000);
+      end
       watch_stalls = 1'b0;
-      check_settled($sformatf("random %0d", round));
+
+      // Recovery
+      numberings_differ = numberings_text(model_front_entered) != numberings_text(model_back_entered);
+      recovered = (stall == "") && (trailer_log.size() >= RECOVERY_FRAMES) && (u_frame_control.front_owed == 0) && (u_frame_control.back_owed == 0);
+      for (int i = 0; i < RECOVERY_FRAMES; i++) begin
+        if (recovered) begin
+          model_trailer_t seen;
+          seen = trailer_log[trailer_log.size() - RECOVERY_FRAMES + i];
+          recovered = !seen.unmatched && (seen.number == tail[0][TAIL_INTACT - RECOVERY_FRAMES + i]);
+        end
+      end
+      if (numberings_differ) begin
+        unrecoverable++;
+        recovered_anyway += int'(recovered);
+        stalled_hidden += int'(stall != "");
+        if (unrecoverable == 1) begin
+          $display("%s: unrecoverable, numberings entered at restarts%s (front) and%s (back), recovered %0d%s", name, numberings_text(model_front_entered), numberings_text(model_back_entered), recovered, (stall == "") ? "" : {", ", stall});
+          show_round(name, restart_shift, restart_at, seed);
+        end
+      end else begin
+        if (round_wait > longest_wait) begin
+          longest_wait = round_wait;
+        end
+        if (stall != "") begin
+          fail($sformatf("%s: %s", name, stall));
+        end else if (recovered) begin
+          recovered_rounds++;
+        end else begin
+          fail($sformatf("%s: not recovered, numberings entered at restarts%s on both sides, owed %0d/%0d at the end, last trailers%s", name, numberings_text(model_front_entered), u_frame_control.front_owed, u_frame_control.back_owed, last_trailers(RECOVERY_FRAMES)));
+        end
+      end
+
+      if (stall == "") begin
+        check_settled(name);
+      end else begin
+        check_status(name);
+      end
       if (errors != failed_before) begin
-        show_stream($sformatf("random %0d", round));
+        show_round(name, restart_shift, restart_at, seed);
       end
       for (int i = 0; i < SITUATIONS; i++) begin
         situation_total[i] += situation[i];
@@ -2234,7 +2391,7 @@ module frame_control_tb;
     end
     in_step = 1'b0;
 
-    $display("random rounds: %0d, longest wait of a writer for a slot %0d cycles (limit %0d)", ROUNDS, longest_wait, STALL_LIMIT);
+    $display("random rounds: %0d, longest wait of a writer for a slot in a recoverable round %0d cycles (limit %0d)", ROUNDS, longest_wait, STALL_LIMIT);
     for (int i = 0; i < SITUATIONS; i++) begin
       $display("random rounds: %s %0d", situation_name[i], situation_total[i]);
     end
@@ -2243,6 +2400,7 @@ module frame_control_tb;
         fail($sformatf("random rounds: no %s", situation_name[i]));
       end
     end
+    $display("random rounds: recovered %0d of %0d, unrecoverable %0d (%0d of them recovered all the same, %0d stalled)", recovered_rounds, ROUNDS - unrecoverable, unrecoverable, recovered_anyway, stalled_hidden);
 
     if (errors == 0) begin
       $display("BENCH PASS");
