@@ -93,6 +93,10 @@ module frame_control_tb;
 
   logic [15:0]    front_markers[$];
   logic [15:0]    back_markers[$];
+  int             front_numberings[$];
+  int             back_numberings[$];
+  int             front_marker_numbering = -1;
+  int             back_marker_numbering = -1;
   model_frame_t   model_front[$];
   logic [15:0]    model_back[$];
   logic [15:0]    model_matches[$];
@@ -110,6 +114,14 @@ module frame_control_tb;
   int             model_back_owed;
   int             model_front_run;
   int             model_back_run;
+  bit             model_front_after_unexpected;
+  bit             model_back_after_unexpected;
+  logic [15:0]    model_front_latest;
+  logic [15:0]    model_back_latest;
+  bit             model_front_unanswered;
+  bit             model_back_unanswered;
+  int             model_front_entered[$];
+  int             model_back_entered[$];
   int             model_count [4];
 
   localparam int FRONT_QUEUE = 8;
@@ -122,7 +134,7 @@ module frame_control_tb;
   localparam int BACK_FREED = 3;
 
   // Situations reached, counted by the model
-  localparam int SITUATIONS = 18;
+  localparam int SITUATIONS = 21;
   localparam int BEHIND_HELD = 0;
   localparam int LONG_RUN = 1;
   localparam int QUEUE_RELEASE = 2;
@@ -140,7 +152,10 @@ module frame_control_tb;
   localparam int RESTART_MEETS_MARKER = 14;
   localparam int BOTH_RESTART = 15;
   localparam int BOTH_RESTART_OWED = 16;
-  localparam int NO_COUNT = 17;
+  localparam int OWED_NOT_PASSED = 17;
+  localparam int ANSWERED = 18;
+  localparam int ANSWERED_NO_COUNT = 19;
+  localparam int HIDDEN = 20;
 
   string situation_name [SITUATIONS] = '{
     "discarded front frames behind a held frame",
@@ -156,11 +171,14 @@ module frame_control_tb;
     "counts raised with old frames still to come",
     "front frames freed at their markers while owing",
     "back frames freed at their markers while owing",
-    "restarts at a second accepted marker, no count",
+    "restarts at a second accepted marker ahead of the other side, no count",
     "restarts meeting an accepted marker of the other side",
     "restarts of both sides in one cycle",
     "restarts of both sides in one cycle with a count owed",
-    "restarts to a number that the other side has not passed"
+    "counts set by a restart to a number that the other side has not passed",
+    "restarts answering the other side's latest restart",
+    "answering restarts with neither side owing, no count",
+    "hidden restarts"
   };
 
   int situation [SITUATIONS];
@@ -241,6 +259,14 @@ module frame_control_tb;
     model_back_owed = 0;
     model_front_run = 0;
     model_back_run = 0;
+    model_front_after_unexpected = 1'b0;
+    model_back_after_unexpected = 1'b0;
+    model_front_latest = '0;
+    model_back_latest = '0;
+    model_front_unanswered = 1'b0;
+    model_back_unanswered = 1'b0;
+    model_front_entered.delete();
+    model_back_entered.delete();
     for (int i = 0; i < 4; i++) begin
       model_count[i] = 0;
     end
@@ -278,9 +304,12 @@ module frame_control_tb;
     end
   endtask
 
-  // Owed restarts of a side that restarts alone in its cycle. The other
-  // side's passed number includes its marker of the same cycle.
-  task automatic model_owe(inout int own, inout int other, input bit other_after, input bit second_marker, input bit other_to_come);
+  // Owed restarts of a side that steps alone in its cycle, by a restart or
+  // a hidden restart. A count is due once the other side has passed a
+  // number, its marker of the same cycle included, and at the stepping
+  // side's second accepted marker only if that number is at or after the
+  // side's first marker.
+  task automatic model_owe(inout int own, inout int other, input bit answers, input bit count_due, input bit second_marker, input bit not_passed, input bit other_to_come);
     if (own != 0) begin
       own--;
       situation[PAID]++;
@@ -292,14 +321,15 @@ module frame_control_tb;
       if (other < OWED_LIMIT) begin
         other++;
       end
-    end else if (other_after && second_marker) begin
-      situation[SECOND_MARKER]++;
-    end else if (other_after) begin
+    end else if (answers) begin
+      situation[ANSWERED_NO_COUNT]++;
+    end else if (count_due) begin
       other = 1;
       situation[OWED_SET]++;
       situation[OWED_TO_COME] += int'(other_to_come);
-    end else begin
-      situation[NO_COUNT]++;
+      situation[OWED_NOT_PASSED] += int'(not_passed);
+    end else if (second_marker) begin
+      situation[SECOND_MARKER]++;
     end
   endtask
 
@@ -308,6 +338,16 @@ module frame_control_tb;
     bit          back_accept;
     bit          front_restart;
     bit          back_restart;
+    bit          front_hidden;
+    bit          back_hidden;
+    bit          front_step;
+    bit          back_step;
+    bit          front_answers;
+    bit          back_answers;
+    bit          front_count_due;
+    bit          back_count_due;
+    bit          front_stale;
+    bit          back_stale;
     bit          front_passed_valid;
     bit          back_passed_valid;
     logic [15:0] front_passed_next;
@@ -328,16 +368,57 @@ module frame_control_tb;
     front_passed_next = front_accept ? front_number : model_front_passed;
     back_passed_next = back_accept ? back_number : model_back_passed;
 
+    // Hidden restarts
+    front_hidden = front_accept && model_front_after_unexpected && (model_front_owed != 0) && !front_restart && back_at_or_after(model_back_latest, front_number);
+    back_hidden = back_accept && model_back_after_unexpected && (model_back_owed != 0) && !back_restart && !back_after(back_number, model_front_latest);
+    front_step = front_restart || front_hidden;
+    back_step = back_restart || back_hidden;
+    front_answers = model_back_unanswered && (model_back_latest == front_number);
+    back_answers = model_front_unanswered && (model_front_latest == back_number);
+    front_count_due = front_passed_valid && ((model_back_accepted >= 2) || !back_after(model_back_passed, front_passed_next));
+    back_count_due = back_passed_valid && ((model_front_accepted >= 2) || back_at_or_after(back_passed_next, model_front_passed));
+
     // Owed restarts
     front_owed = model_front_owed;
     back_owed = model_back_owed;
-    if (front_restart && back_restart) begin
+    if (front_step && back_step) begin
       situation[BOTH_RESTART]++;
       situation[BOTH_RESTART_OWED] += int'((front_owed != 0) || (back_owed != 0));
-    end else if (front_restart) begin
-      model_owe(front_owed, back_owed, back_passed_valid && back_after(back_passed_next, front_number), model_front_accepted == 1, back_markers.size() != 0);
-    end else if (back_restart) begin
-      model_owe(back_owed, front_owed, front_passed_valid && front_after(front_passed_next, back_number), model_back_accepted == 1, front_markers.size() != 0);
+    end else if (front_step) begin
+      model_owe(front_owed, back_owed, front_answers, back_count_due, back_passed_valid && (model_front_accepted == 1), !back_after(back_passed_next, front_number), back_markers.size() != 0);
+    end else if (back_step) begin
+      model_owe(back_owed, front_owed, back_answers, front_count_due, front_passed_valid && (model_back_accepted == 1), back_at_or_after(back_number, front_passed_next), front_markers.size() != 0);
+    end
+    front_stale = front_accept && (front_step ? (front_owed != 0) : (model_front_owed != 0));
+    back_stale = back_accept && (back_step ? (back_owed != 0) : (model_back_owed != 0));
+    situation[HIDDEN] += int'(front_hidden) + int'(back_hidden);
+    situation[ANSWERED] += int'(front_step && front_answers) + int'(back_step && back_answers);
+    if (front_step) begin
+      model_front_entered.push_back(front_marker_numbering);
+    end
+    if (back_step) begin
+      model_back_entered.push_back(back_marker_numbering);
+    end
+
+    // Latest restart markers, each unanswered until a step of the other
+    // side with the same marker
+    if (front_restart) begin
+      model_front_latest = front_number;
+      model_front_unanswered = back_restart ? (back_number != front_number) : !front_answers;
+    end else if (back_step && back_answers) begin
+      model_front_unanswered = 1'b0;
+    end
+    if (back_restart) begin
+      model_back_latest = back_number;
+      model_back_unanswered = front_restart ? (back_number != front_number) : !back_answers;
+    end else if (front_step && front_answers) begin
+      model_back_unanswered = 1'b0;
+    end
+    if (front_marker_pulse) begin
+      model_front_after_unexpected = !front_accept;
+    end
+    if (back_marker_pulse) begin
+      model_back_after_unexpected = !back_accept;
     end
 
     // Restarts of one side since the other side's last one
@@ -388,13 +469,14 @@ module frame_control_tb;
     end
 
     // The frames that the markers close. An accepted frame of a side that
-    // owes a restart after this cycle's counting is freed at its marker.
+    // owes a restart is freed at its marker, judged after this cycle's
+    // counting when the side steps and before it otherwise.
     if (front_marker_pulse) begin
       bit released;
-      released = !front_accept || (back_restart && after(front_number, back_number)) || (front_owed != 0);
+      released = !front_accept || (back_restart && after(front_number, back_number)) || front_stale;
       if (!front_accept) begin
         model_count[FRONT_UNEXPECTED]++;
-      end else if (front_owed != 0) begin
+      end else if (front_stale) begin
         situation[OWED_FRONT]++;
       end
       model_front.push_back('{number: front_number, released: released});
@@ -406,9 +488,9 @@ module frame_control_tb;
       if (!back_accept) begin
         model_count[BACK_UNEXPECTED]++;
         model_count[BACK_FREED]++;
-      end else if ((front_restart && back_after(back_number, front_number)) || (back_owed != 0)) begin
+      end else if ((front_restart && back_after(back_number, front_number)) || back_stale) begin
         model_count[BACK_FREED]++;
-        situation[OWED_BACK] += int'(back_owed != 0);
+        situation[OWED_BACK] += int'(back_stale);
       end else begin
         model_back.push_back(back_number);
       end
@@ -551,6 +633,7 @@ module frame_control_tb;
           end else if (front_ready && (!in_step || back_ready || (back_markers.size() == 0) || (back_wait > STEP_PATIENCE))) begin
             logic [15:0] number;
             number = front_markers.pop_front();
+            front_marker_numbering <= (front_numberings.size() != 0) ? front_numberings.pop_front() : -1;
             front_marker_pulse <= 1'b1;
             front_marker_number <= number;
             front_marker_slot <= front_slot;
@@ -584,6 +667,7 @@ module frame_control_tb;
           end else if (back_ready && (!in_step || front_ready || (front_markers.size() == 0) || (front_wait > STEP_PATIENCE))) begin
             logic [15:0] number;
             number = back_markers.pop_front();
+            back_marker_numbering <= (back_numberings.size() != 0) ? back_numberings.pop_front() : -1;
             back_marker_pulse <= 1'b1;
             back_marker_number <= number;
             back_marker_slot <= back_slot;
@@ -607,27 +691,24 @@ module frame_control_tb;
 
   // Stalls
   // In the random rounds a writer must never wait for a slot longer than
-  // STALL_LIMIT cycles.
+  // STALL_LIMIT cycles. The round ends at the first such wait and judges it.
   localparam int STALL_LIMIT = 10000;
 
   bit          watch_stalls = 1'b0;
+  string       stall = "";
+  int          round_wait = 0;
   int          longest_wait = 0;
 
   always @(posedge clk) begin
     if (rst_n && watch_stalls) begin
-      if (front_wait == STALL_LIMIT) begin
-        fail($sformatf("the front writer has waited %0d cycles for a slot", front_wait));
-        show_state("stall");
+      if ((stall == "") && ((front_wait == STALL_LIMIT) || (back_wait == STALL_LIMIT))) begin
+        stall = $sformatf("the %s writer has waited %0d cycles for a slot, %s", side_name(back_wait == STALL_LIMIT), STALL_LIMIT, state_text());
       end
-      if (back_wait == STALL_LIMIT) begin
-        fail($sformatf("the back writer has waited %0d cycles for a slot", back_wait));
-        show_state("stall");
+      if (front_wait > round_wait) begin
+        round_wait = front_wait;
       end
-      if (front_wait > longest_wait) begin
-        longest_wait = front_wait;
-      end
-      if (back_wait > longest_wait) begin
-        longest_wait = back_wait;
+      if (back_wait > round_wait) begin
+        round_wait = back_wait;
       end
     end
   end
@@ -787,33 +868,54 @@ module frame_control_tb;
     clear_records();
     front_markers.delete();
     back_markers.delete();
+    front_numberings.delete();
+    back_numberings.delete();
     @(negedge clk);
     rst_n = 1'b1;
   endtask
 
-  task automatic show_state(input string name);
+  function automatic string state_text();
     string held;
+    held = "";
     foreach (model_front[f]) begin
       held = {held, $sformatf(" F%0d%s", model_front[f].number, unmatched_mark(model_front[f].released))};
     end
     foreach (model_back[b]) begin
       held = {held, $sformatf(" B%0d", model_back[b])};
     end
-    $display("%s: passed %0d/%0d, expected %0d/%0d, owed %0d/%0d, held%s, next front %0d, next back %0d", name, model_front_passed, model_back_passed, model_front_expected, model_back_expected, model_front_owed, model_back_owed, held, (front_markers.size() != 0) ? int'(front_markers[0]) : -1, (back_markers.size() != 0) ? int'(back_markers[0]) : -1);
+    return $sformatf("passed %0d/%0d, expected %0d/%0d, owed %0d/%0d, held%s, next front %0d, next back %0d", model_front_passed, model_back_passed, model_front_expected, model_back_expected, model_front_owed, model_back_owed, held, (front_markers.size() != 0) ? int'(front_markers[0]) : -1, (back_markers.size() != 0) ? int'(back_markers[0]) : -1);
+  endfunction
+
+  task automatic show_state(input string name);
+    $display("%s: %s", name, state_text());
   endtask
 
   task automatic run_markers(input string name, input int settle);
     int limit;
     limit = 0;
-    while (((front_markers.size() != 0) || (back_markers.size() != 0)) && (limit < 200000)) begin
+    while (((front_markers.size() != 0) || (back_markers.size() != 0)) && (limit < 200000) && (stall == "")) begin
       @(posedge clk);
       limit++;
     end
     repeat (settle) @(posedge clk);
-    if ((front_markers.size() != 0) || (back_markers.size() != 0)) begin
+    if ((stall == "") && ((front_markers.size() != 0) || (back_markers.size() != 0))) begin
       fail($sformatf("%s: writers stuck with %0d front and %0d back markers left", name, front_markers.size(), back_markers.size()));
       show_state(name);
     end
+  endtask
+
+  // Until every marker is sent, or nothing has moved for QUIET_CYCLES
+  // cycles while a writer waits for the other side
+  localparam int QUIET_CYCLES = 2000;
+
+  task automatic run_until_quiet();
+    int idle;
+    idle = 0;
+    while (((front_markers.size() != 0) || (back_markers.size() != 0)) && (idle < QUIET_CYCLES) && (stall == "")) begin
+      @(posedge clk);
+      idle = (front_marker_pulse || back_marker_pulse || trailer_valid || match_valid) ? 0 : idle + 1;
+    end
+    repeat (QUIET_CYCLES) @(posedge clk);
   endtask
 
   function automatic string side_name(input bit back);
@@ -915,6 +1017,15 @@ module frame_control_tb;
       $display("%s: FAIL with %0d errors", name, errors - case_errors);
     end
     $display("%s: %0d trailers, %0d unmatched, %0d matched, unexpected %0d/%0d, freed %0d/%0d, owed at the end %0d/%0d%s", name, trailers_seen, unmatched_seen, matches_seen, seen_count[FRONT_UNEXPECTED], seen_count[BACK_UNEXPECTED], seen_count[FRONT_FREED], seen_count[BACK_FREED], model_front_owed, model_back_owed, situation_text());
+  endtask
+
+  // The device's status counts agree with the model while writers still wait
+  task automatic check_status(input string name);
+    for (int i = 0; i < 4; i++) begin
+      if (seen_count[i] != model_count[i]) begin
+        fail($sformatf("%s: status %0d counted %0d, the model %0d", name, i, seen_count[i], model_count[i]));
+      end
+    end
   endtask
 
   task automatic add_markers(input int first, input int last, input int skip, input int replace, input bit front);
@@ -1171,8 +1282,8 @@ module frame_control_tb;
 
   // A corrupted first marker, 131 in place of 30, while the other side has
   // already passed 40. Markers 31 and 32 correct it at the side's second
-  // accepted marker, which leaves no count on the other side, so frames from
-  // 41 on pair again.
+  // accepted marker, which leaves no count on the other side since that side
+  // has not reached 131, so frames from 41 on pair again.
   task automatic corrected_first_ahead(input bit back);
     string name;
     name = $sformatf("%s first 131 for 30, %s side at 40", side_name(back), side_name(!back));
@@ -1210,8 +1321,11 @@ module frame_control_tb;
   // before the other side's first restart. The count stops at seven, so
   // after its seventh restart (to 30) the other side holds its frames again
   // and pairs them by number with frames of the eighth numbering: frames 30
-  // to 35 are matched. Its eighth restart (to 20) then finds no count and
-  // sets one on the first side, which its next restart makes.
+  // to 35 are matched. Its eighth restart (to 20) finds neither side owing
+  // and answers the first side's restart to 20, so it sets no count and
+  // frames from 36 on are matched. A ninth restart of the first side (to 20
+  // again) leaves the other side owing one, and frames pair again once the
+  // other side has made it.
   task automatic owed_at_limit(input bit back);
     string name;
     name = $sformatf("%s back 8 times before the %s side", side_name(back), side_name(!back));
@@ -1273,29 +1387,72 @@ module frame_control_tb;
     add_range(!back, 23, 40);
     run_markers(name, 300);
     if (back) begin
-      want(23, 40, 1'b1);
-    end else begin
-      want(36, 40, 1'b1);
+      want(23, 35, 1'b1);
     end
+    want(36, 40, 1'b0);
     expect_trailers({name, ", after the eighth restart of the other side"});
+    expect_situation(name, ANSWERED_NO_COUNT);
 
+    // Ninth restart of the first side
     add_range(back, 19, 40);
     run_markers(name, 300);
     add_range(1'b0, 41, 45);
     add_range(1'b1, 41, 45);
     run_markers(name, 300);
-    check_settled(name);
     if (!back) begin
       want(19, 40, 1'b1);
     end
-    want(41, 45, 1'b0);
+    want(41, 45, 1'b1);
+    expect_trailers({name, ", after the ninth restart of the first side"});
+
+    add_range(!back, 19, 45);
+    run_markers(name, 300);
+    add_range(1'b0, 46, 50);
+    add_range(1'b1, 46, 50);
+    run_markers(name, 300);
+    check_settled(name);
+    if (back) begin
+      want(19, 45, 1'b1);
+    end
+    want(46, 50, 1'b0);
     expect_trailers(name);
-    expect_losses(name, back ? 49 : 66, back ? 66 : 49);
+    expect_losses(name, back ? 76 : 66, back ? 66 : 76);
   endtask
 
   logic [15:0] front_stream[$];
   logic [15:0] back_stream[$];
   int          failed_before;
+  int          recovered_rounds = 0;
+  int          unrecoverable = 0;
+  int          recovered_anyway = 0;
+  int          stalled_hidden = 0;
+
+  localparam int STREAM_LENGTH = 150;
+  localparam int TAIL_INTACT = 10;
+  localparam int RECOVERY_FRAMES = 8;
+
+  function automatic string numberings_text(input int numberings[$]);
+    string text;
+    text = "";
+    foreach (numberings[i]) begin
+      text = {text, $sformatf(" %0d", numberings[i])};
+    end
+    if (numberings.size() == 0) begin
+      text = " none";
+    end
+    return text;
+  endfunction
+
+  function automatic string last_trailers(input int count);
+    string text;
+    text = "";
+    for (int i = trailer_log.size() - count; i < trailer_log.size(); i++) begin
+      if (i >= 0) begin
+        text = {text, $sformatf(" %0d%s", trailer_log[i].number, unmatched_mark(trailer_log[i].unmatched))};
+      end
+    end
+    return text;
+  endfunction
 
   // The markers of a failed round, for a rerun outside the bench
   task automatic show_stream(input string name);
@@ -1311,6 +1468,11 @@ module frame_control_tb;
     end
     $display("%s: back markers%s", name, text);
     $display("%s: frame times %0d/%0d, pauses %0d/%0d percent, in step %0d, dispatch hold %0d, collector rate %0d percent", name, front_length, back_length, front_pause, back_pause, in_step, dispatch_hold, collector_rate);
+  endtask
+
+  task automatic show_round(input string name, input int shift [2], input int at [2][2], input int unsigned seed);
+    $display("%s: shifts %0d and %0d at %0d and %0d (front) and %0d and %0d (back), seed %0h", name, shift[0], shift[1], at[0][0], at[0][1], at[1][0], at[1][1], seed);
+    show_stream(name);
   endtask
 
   // Both writers in step, a marker on each side every other cycle, so that a
@@ -1341,8 +1503,8 @@ module frame_control_tb;
 
   // Front frame 200 is held, and the front numbering goes back to 58 in the
   // cycle of back marker 59. Back frame 59 is freed at once. Marker 58 is
-  // the front side's second accepted one, so it sets no count, and back
-  // frames from 60 on pair again. With the sides swapped the same holds for
+  // the front side's second accepted one and the back side has not reached
+  // 200, so it sets no count, and back frames from 60 on pair again. With the sides swapped the same holds for
   // the front side.
   task automatic restart_meets_marker(input bit back);
     string name;
@@ -1372,8 +1534,8 @@ module frame_control_tb;
 
   // The front numbering goes back to 55, its second accepted marker, with
   // the back side's passed at 58, in the cycle of back marker 59. Back frame
-  // 59 is freed and no count is set, so back frames from 60 on are held and
-  // paired. With the sides swapped the same holds for the front side. The
+  // 59 is freed, and no count is set since the back side has not reached the
+  // first marker 200, so back frames from 60 on are held and paired. With the sides swapped the same holds for the front side. The
   // writers leave the step after the restart, since the held frames 60 and
   // 61 would otherwise stop both writers.
   task automatic restart_meets_marker_late(input bit back);
@@ -1501,6 +1663,246 @@ module frame_control_tb;
     want(33, 40, 1'b0);
     expect_trailers(name);
     expect_losses(name, 8, 8);
+  endtask
+
+  // Both sides at 99, then one side sends 100, 99 (unexpected), 100 and 101
+  // and restarts at its second 100, which leaves the other side owing one
+  // restart. The other side's frame 100 of the old numbering is freed at its
+  // marker, and its own restart at 100 pays the count and answers the first
+  // side's. Frames 100 and 101 of the new numbering are lost to the old 100,
+  // which passes the held back frame, and to the restart, which frees the
+  // other side's held frame 101. From 102 on frames are matched.
+  task automatic restart_in_turn(input bit first);
+    string name;
+    name = $sformatf("%s restart at 100, then the %s restart", side_name(first), side_name(!first));
+    reset_device();
+    add_range(1'b0, 97, 99);
+    add_range(1'b1, 97, 99);
+    run_markers(name, 300);
+    add_range(first, 100, 100);
+    add_range(first, 99, 101);
+    run_markers(name, 9000);
+    add_range(!first, 100, 100);
+    add_range(!first, 99, 101);
+    run_markers(name, 300);
+    want(97, 99, 1'b0);
+    want(100, 100, 1'b1);
+    want(99, 101, 1'b1);
+    expect_trailers({name, ", after both restarts"});
+
+    add_range(1'b0, 102, 121);
+    add_range(1'b1, 102, 121);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, OWED_SET);
+    expect_situation(name, ANSWERED);
+    want(102, 121, 1'b0);
+    expect_trailers(name);
+  endtask
+
+  // Both sides share frame 100, their first after reset. One side restarts
+  // at its second accepted marker (59 unexpected, then 60), and since the
+  // other side has passed that side's first marker the other side owes one
+  // restart. Its frames 101 and 102 of the old numbering are freed at their
+  // markers, its restart at 60 pays the count, and frames from 63 on are
+  // matched.
+  task automatic second_marker_restart(input bit first);
+    string name;
+    name = $sformatf("%s restart at its second marker after sharing 100", side_name(first));
+    reset_device();
+    add_range(1'b0, 100, 100);
+    add_range(1'b1, 100, 100);
+    run_markers(name, 300);
+    add_range(first, 59, 62);
+    run_markers(name, 300);
+    add_range(!first, 101, 102);
+    add_range(!first, 59, 62);
+    run_markers(name, 300);
+    want(100, 100, 1'b0);
+    if (first) begin
+      want(101, 102, 1'b1);
+    end
+    want(59, 62, 1'b1);
+    expect_trailers({name, ", after both restarts"});
+
+    add_range(1'b0, 63, 110);
+    add_range(1'b1, 63, 110);
+    run_markers(name, 300);
+    add_range(1'b0, 111, 130);
+    add_range(1'b1, 111, 130);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, OWED_SET);
+    expect_situation(name, ANSWERED);
+    want(63, 130, 1'b0);
+    expect_trailers(name);
+  endtask
+
+  // Both sides at 99, then one side restarts at its second 100 and again at
+  // 50, so the other side owes two restarts. Its frame 100 of the old
+  // numbering and frames 100 to 102 of the middle one are freed at their
+  // markers, and after its restart at 50 frames from 51 on are matched.
+  task automatic two_restarts_in_turn(input bit first);
+    string name;
+    name = $sformatf("%s restarts at 100 and 50, then the %s restarts", side_name(first), side_name(!first));
+    reset_device();
+    add_range(1'b0, 97, 99);
+    add_range(1'b1, 97, 99);
+    run_markers(name, 300);
+    add_range(first, 100, 100);
+    add_range(first, 99, 100);
+    add_range(first, 49, 50);
+    run_markers(name, 300);
+    add_range(!first, 100, 100);
+    add_range(!first, 99, 102);
+    add_range(!first, 49, 50);
+    run_markers(name, 300);
+    want(97, 99, 1'b0);
+    want(100, 100, 1'b1);
+    if (first) begin
+      want(99, 102, 1'b1);
+    end else begin
+      want(99, 100, 1'b1);
+    end
+    want(49, 50, 1'b1);
+    expect_trailers({name, ", after both restarts"});
+
+    add_range(1'b0, 51, 110);
+    add_range(1'b1, 51, 110);
+    run_markers(name, 300);
+    add_range(1'b0, 111, 130);
+    add_range(1'b1, 111, 130);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, OWED_MORE);
+    expect_situation(name, PAID_STILL_OWING);
+    want(51, 130, 1'b0);
+    expect_trailers(name);
+  endtask
+
+  // Both sides at 100. One side restarts to 59 and again to 19, and its
+  // markers 60 to 62 are lost, so only its restart at 20 is seen and the
+  // other side owes one. The other side pays it at 60 and holds 60 and 61,
+  // so its writer waits with 62. Its restart at 20 then answers the first
+  // side's and sets no count. Frames 60 to 62 of the middle numbering meet
+  // frames 60 to 62 of the newest one, since nothing tells them apart.
+  task automatic hidden_of_two(input bit first);
+    string name;
+    name = $sformatf("%s restarts to 59 and 19 with 60 to 62 lost, then the %s restarts", side_name(first), side_name(!first));
+    reset_device();
+    add_range(1'b0, 97, 100);
+    add_range(1'b1, 97, 100);
+    run_markers(name, 300);
+    add_range(first, 59, 59);
+    add_range(first, 19, 22);
+    run_markers(name, 300);
+    add_range(!first, 101, 102);
+    add_range(!first, 59, 62);
+    add_range(!first, 19, 22);
+    wait_sent(name, !first, 9, 300);
+    expect_waiting(name, !first, 5);
+    want(97, 100, 1'b0);
+    if (first) begin
+      want(101, 102, 1'b1);
+      want(59, 59, 1'b1);
+    end else begin
+      want(59, 59, 1'b1);
+      want(19, 22, 1'b1);
+    end
+    expect_trailers({name, ", the second writer waiting with 62"});
+
+    add_range(1'b0, 23, 110);
+    add_range(1'b1, 23, 110);
+    run_markers(name, 300);
+    add_range(1'b0, 111, 130);
+    add_range(1'b1, 111, 130);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, ANSWERED_NO_COUNT);
+    if (first) begin
+      want(60, 62, 1'b0);
+      want(19, 62, 1'b1);
+    end else begin
+      want(23, 59, 1'b1);
+      want(60, 62, 1'b0);
+    end
+    want(63, 130, 1'b0);
+    expect_trailers(name);
+  endtask
+
+  // Both sides at 99, then one side restarts at its second 100. The other
+  // side's marker 100 of the old numbering is lost, so it sends 99
+  // (unexpected), 100 and 101 and its restart is not seen. It owes one
+  // restart, and its accepted marker 100 right after its own unexpected 99,
+  // not after the first side's restart marker, pays the count as a hidden
+  // restart. Frames from 100 of the new numbering on are matched.
+  task automatic hidden_by_lost_marker(input bit first);
+    string name;
+    name = $sformatf("%s restart at 100, the %s restart hidden by its lost 100", side_name(first), side_name(!first));
+    reset_device();
+    add_range(1'b0, 97, 99);
+    add_range(1'b1, 97, 99);
+    run_markers(name, 300);
+    add_range(first, 100, 100);
+    add_range(first, 99, 101);
+    run_markers(name, 9000);
+    add_range(!first, 99, 101);
+    run_markers(name, 300);
+    add_range(1'b0, 102, 121);
+    add_range(1'b1, 102, 121);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, HIDDEN);
+    expect_situation(name, ANSWERED);
+    want(97, 99, 1'b0);
+    if (!first) begin
+      want(100, 100, 1'b1);
+    end
+    want(99, 99, 1'b1);
+    want(100, 121, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, first ? 1 : 2, first ? 2 : 1);
+  endtask
+
+  // Both sides at 100 restart to 60, the other side first. The moved
+  // side loses its marker 60, so its restart is seen at 62 and pays the count
+  // without the marker of the other side's restart. Both sides then count on
+  // to 70 and restart to 60 again, the moved side first. Each side has made
+  // two restarts to the same numbers, so frames from 63 on are matched.
+  task automatic restart_marker_moved(input bit moved);
+    string name;
+    name = $sformatf("%s restart moved to 62 by its lost 60, then both to 60 again", side_name(moved));
+    reset_device();
+    add_range(1'b0, 97, 100);
+    add_range(1'b1, 97, 100);
+    run_markers(name, 300);
+    add_range(!moved, 59, 62);
+    run_markers(name, 300);
+    add_range(moved, 59, 59);
+    add_range(moved, 61, 62);
+    run_markers(name, 300);
+    add_range(1'b0, 63, 70);
+    add_range(1'b1, 63, 70);
+    run_markers(name, 300);
+    add_range(moved, 59, 62);
+    run_markers(name, 300);
+    add_range(!moved, 59, 62);
+    run_markers(name, 300);
+    add_range(1'b0, 63, 80);
+    add_range(1'b1, 63, 80);
+    run_markers(name, 300);
+    check_settled(name);
+    want(97, 100, 1'b0);
+    if (moved) begin
+      want(59, 62, 1'b1);
+    end else begin
+      want(59, 59, 1'b1);
+      want(61, 62, 1'b1);
+    end
+    want(63, 70, 1'b0);
+    want(59, 62, 1'b1);
+    want(63, 80, 1'b0);
+    expect_trailers(name);
   endtask
 
   initial begin
@@ -1710,6 +2112,16 @@ module frame_control_tb;
       owed_at_limit(1'(back));
     end
 
+    // Restarts of both sides to the same numbers in turn
+    for (int first = 1; first >= 0; first--) begin
+      restart_in_turn(1'(first));
+      second_marker_restart(1'(first));
+      two_restarts_in_turn(1'(first));
+      hidden_of_two(!1'(first));
+      hidden_by_lost_marker(1'(first));
+      restart_marker_moved(1'(first));
+    end
+
     // A restart meeting an accepted marker of the other side in one cycle,
     // and restarts of both sides in one cycle
     for (int back = 0; back < 2; back++) begin
@@ -1755,37 +2167,49 @@ module frame_control_tb;
     expect_losses("half range restart", 12, 4);
 
     // Random losses, corruption, discarded runs and two restarts of each
-    // side, random timing everywhere. The later rounds use frames of a few
-    // cycles and more losses, so events of both sides meet in one cycle. Each
-    // restart moves a side to the new numbering a few frames from the other
-    // side, and one side often pauses so that the other runs ahead with
-    // frames held. Every fifth round from the eighth on lets one side make
-    // both restarts before the other side's first. Every fifth from the
+    // side, random timing everywhere. Both sides make the same two restarts:
+    // each goes back by one shift for both sides, of 1 to 4 frames, 5 to 40
+    // or up to 3,000, at the same place in both streams (so with the same
+    // markers) or a few frames apart, and often to a number that the other
+    // side has not passed. Markers are lost or corrupted anywhere except in
+    // the first four and the last ten of a stream, around restarts too. The
+    // later rounds use frames of a few cycles and more losses, so events of
+    // both sides meet in one cycle, and one side often pauses so that the
+    // other runs ahead. Every fifth round from the eighth on lets one side
+    // make both restarts before the other side's first. Every fifth from the
     // ninth on runs the writers in step with no lost markers and no runs, so
     // that restarts at the same place in both streams come in one cycle.
     //
-    // A side's two restarts are at least two markers apart, each goes back
-    // at least five frames, and no marker is lost, corrupted or preceded by a
-    // run from four markers before a restart's first marker to the one after
-    // its accepted marker. Without these limits the markers around a restart
-    // often hide it, or it goes back to a number that the other side has not
-    // passed and sets no count. The counts then fall one short of the
-    // numberings that a side has left, and its writer stalls behind frames of
-    // a numbering that the other side has already left.
+    // The last ten markers of both streams are intact and are sent once the
+    // device has gone quiet, with both sides in one numbering. The last eight
+    // frames must then be matched, and neither side may owe a restart. Lost
+    // or corrupted markers can hide a restart on one side only, or make a
+    // marker pass for a restart that was none. When the markers that the
+    // device took for restarts, seen or hidden, entered different numberings
+    // on the two sides, the round is counted as unrecoverable and left out
+    // of the recovery and stall checks.
     for (int i = 0; i < SITUATIONS; i++) begin
       situation_total[i] = 0;
     end
     longest_wait = 0;
     for (int round = 0; round < ROUNDS; round++) begin
-      int start;
-      int drop;
-      int corrupt;
-      int run_percent;
-      int restart_index;
-      int restart_gap;
-      int restart_at [2][2];
-      int restart_shift [2];
-      bit early;
+      int          start;
+      int          drop;
+      int          corrupt;
+      int          run_percent;
+      int          restart_index;
+      int          restart_gap;
+      int          restart_at [2][2];
+      int          restart_shift [2];
+      bit          early;
+      int unsigned seed;
+      bit          recovered;
+      bit          numberings_differ;
+      logic [15:0] tail [2][$];
+      int          tail_numbering [2][$];
+      string       name;
+      seed = random_state;
+      name = $sformatf("random %0d", round);
       in_step = (round >= 8) && (round % 5 == 4);
       reset_device();
       front_length = (round < 8) ? random_range(0, 30) : random_range(0, 2);
@@ -1800,11 +2224,23 @@ module frame_control_tb;
       start = random_range(0, 65535);
       restart_index = (round < 4) ? 1000 : random_range(20, 90);
       for (int k = 0; k < 2; k++) begin
-        restart_shift[k] = chance(50) ? random_range(5, 12) : random_range(13, 3000);
+        case (random_range(0, 2))
+          0: restart_shift[k] = random_range(1, 4);
+          1: restart_shift[k] = random_range(5, 40);
+          default: restart_shift[k] = random_range(41, 3000);
+        endcase
       end
       for (int side = 0; side < 2; side++) begin
         restart_at[side][0] = restart_index + random_range(0, 10);
         restart_at[side][1] = restart_at[side][0] + random_range(2, 14);
+      end
+      if (chance(50)) begin
+        restart_at[1][0] = restart_at[0][0];
+        restart_at[1][1] = restart_at[1][0] + random_range(2, 14);
+      end
+      if (chance(50)) begin
+        restart_at[0][1] = ((restart_at[0][0] > restart_at[1][0]) ? restart_at[0][0] : restart_at[1][0]) + random_range(2, 14);
+        restart_at[1][1] = restart_at[0][1];
       end
       if ((round >= 8) && (round % 5 == 3)) begin
         early = chance(50);
@@ -1838,17 +2274,19 @@ module frame_control_tb;
       for (int side = 0; side < 2; side++) begin
         logic [15:0] last;
         last = 16'(start - 1);
-        for (int n = 0; n < 150; n++) begin
+        tail[side].delete();
+        tail_numbering[side].delete();
+        for (int n = 0; n < STREAM_LENGTH; n++) begin
           logic [15:0] number;
           bit          intact;
+          int          numbering;
           number = 16'(start + n);
-          intact = (n <= 3) || (n >= 140);
+          numbering = 0;
+          intact = (n <= 3) || (n >= STREAM_LENGTH - TAIL_INTACT);
           for (int k = 0; k < 2; k++) begin
             if (n >= restart_at[side][k]) begin
               number -= 16'(restart_shift[k]);
-            end
-            if ((n >= restart_at[side][k] - 4) && (n <= restart_at[side][k] + 2)) begin
-              intact = 1'b1;
+              numbering++;
             end
           end
           if ((side == 0) && !intact && chance(run_percent)) begin
@@ -1861,33 +2299,91 @@ module frame_control_tb;
                 noise += 16'd7;
               end
               front_markers.push_back(noise);
+              front_numberings.push_back(-1);
               last = noise;
             end
           end
-          if (!intact && chance(drop)) begin
+          // The marker just before a restart is lost more often, so that
+          // more restarts are seen only as hidden ones
+          if (!intact && chance(((n == restart_at[side][0] - 1) || (n == restart_at[side][1] - 1)) ? 3 * drop : drop)) begin
             // Lost
           end else begin
             if (!intact && chance(corrupt)) begin
               number = number + 16'(random_range(1000, 30000));
+              numbering = -1;
             end
-            if (side == 0) begin
+            if (n >= STREAM_LENGTH - TAIL_INTACT) begin
+              tail[side].push_back(number);
+              tail_numbering[side].push_back(numbering);
+            end else if (side == 0) begin
               front_markers.push_back(number);
+              front_numberings.push_back(numbering);
             end else begin
               back_markers.push_back(number);
+              back_numberings.push_back(numbering);
             end
             last = number;
           end
         end
       end
-      front_stream = front_markers;
-      back_stream = back_markers;
+      front_stream = {front_markers, tail[0]};
+      back_stream = {back_markers, tail[1]};
       failed_before = errors;
+
+      // Restarts and losses, then the intact tail once the device is quiet
+      stall = "";
+      round_wait = 0;
       watch_stalls = 1'b1;
-      run_markers($sformatf("random %0d", round), 2000);
+      run_until_quiet();
+      if (stall == "") begin
+        for (int i = 0; i < TAIL_INTACT; i++) begin
+          front_markers.push_back(tail[0][i]);
+          back_markers.push_back(tail[1][i]);
+          front_numberings.push_back(tail_numbering[0][i]);
+          back_numberings.push_back(tail_numbering[1][i]);
+        end
+        run_markers(name, 2000);
+      end
       watch_stalls = 1'b0;
-      check_settled($sformatf("random %0d", round));
+
+      // Recovery
+      numberings_differ = numberings_text(model_front_entered) != numberings_text(model_back_entered);
+      recovered = (stall == "") && (trailer_log.size() >= RECOVERY_FRAMES) && (u_frame_control.front_owed == 0) && (u_frame_control.back_owed == 0);
+      for (int i = 0; i < RECOVERY_FRAMES; i++) begin
+        if (recovered) begin
+          model_trailer_t seen;
+          seen = trailer_log[trailer_log.size() - RECOVERY_FRAMES + i];
+          recovered = !seen.unmatched && (seen.number == tail[0][TAIL_INTACT - RECOVERY_FRAMES + i]);
+        end
+      end
+      if (numberings_differ) begin
+        unrecoverable++;
+        recovered_anyway += int'(recovered);
+        stalled_hidden += int'(stall != "");
+        if (unrecoverable == 1) begin
+          $display("%s: unrecoverable, numberings entered at restarts%s (front) and%s (back), recovered %0d%s", name, numberings_text(model_front_entered), numberings_text(model_back_entered), recovered, (stall == "") ? "" : {", ", stall});
+          show_round(name, restart_shift, restart_at, seed);
+        end
+      end else begin
+        if (round_wait > longest_wait) begin
+          longest_wait = round_wait;
+        end
+        if (stall != "") begin
+          fail($sformatf("%s: %s", name, stall));
+        end else if (recovered) begin
+          recovered_rounds++;
+        end else begin
+          fail($sformatf("%s: not recovered, numberings entered at restarts%s on both sides, owed %0d/%0d at the end, last trailers%s", name, numberings_text(model_front_entered), u_frame_control.front_owed, u_frame_control.back_owed, last_trailers(RECOVERY_FRAMES)));
+        end
+      end
+
+      if (stall == "") begin
+        check_settled(name);
+      end else begin
+        check_status(name);
+      end
       if (errors != failed_before) begin
-        show_stream($sformatf("random %0d", round));
+        show_round(name, restart_shift, restart_at, seed);
       end
       for (int i = 0; i < SITUATIONS; i++) begin
         situation_total[i] += situation[i];
@@ -1895,15 +2391,16 @@ module frame_control_tb;
     end
     in_step = 1'b0;
 
-    $display("random rounds: %0d, longest wait of a writer for a slot %0d cycles (limit %0d)", ROUNDS, longest_wait, STALL_LIMIT);
+    $display("random rounds: %0d, longest wait of a writer for a slot in a recoverable round %0d cycles (limit %0d)", ROUNDS, longest_wait, STALL_LIMIT);
     for (int i = 0; i < SITUATIONS; i++) begin
       $display("random rounds: %s %0d", situation_name[i], situation_total[i]);
     end
     for (int i = 0; i < SITUATIONS; i++) begin
-      if ((situation_total[i] == 0) && (i != SECOND_MARKER) && (i != OWED_AT_LIMIT) && (i != NO_COUNT)) begin
+      if ((situation_total[i] == 0) && (i != SECOND_MARKER) && (i != OWED_AT_LIMIT) && (i != ANSWERED_NO_COUNT)) begin
         fail($sformatf("random rounds: no %s", situation_name[i]));
       end
     end
+    $display("random rounds: recovered %0d of %0d, unrecoverable %0d (%0d of them recovered all the same, %0d stalled)", recovered_rounds, ROUNDS - unrecoverable, unrecoverable, recovered_anyway, stalled_hidden);
 
     if (errors == 0) begin
       $display("BENCH PASS");
