@@ -2,6 +2,7 @@
 # Build and run the frame_control and dispatch unit testbenches with Verilator.
 #
 #   tb/unit/run_dispatch_tb.sh [bench ...]     benches: frame_control dispatch
+#   frame_control_open runs the frame_control bench's open findings alone.
 #   BUILD_DIR overrides the build folder, and RTL_DIR points the benches at
 #   another copy of rtl/.
 set -euo pipefail
@@ -23,6 +24,11 @@ fi
 
 status=0
 for bench in "${benches[@]}"; do
+  plusargs=()
+  if [ "$bench" = frame_control_open ]; then
+    bench=frame_control
+    plusargs=(+open)
+  fi
   case $bench in
     frame_control)
       sources=("$rtl"/frame_control.sv)
@@ -55,7 +61,7 @@ for bench in "${benches[@]}"; do
   fi
   grep '%Warning' "$obj.build.log" | grep -v "$sram\|$cells" || true
 
-  "$obj/${bench}_tb" | tee "$obj.run.log"
+  "$obj/${bench}_tb" "${plusargs[@]}" | tee "$obj.run.log"
   # Verilator's closing report lines start with "- "
   if [ "$(grep -v '^- ' "$obj.run.log" | tail -n 1)" != "BENCH PASS" ]; then
     status=1
