@@ -805,7 +805,10 @@ Defects of release 1.6
 
 Release 1.6 (revision 5) was worked through at legal inputs again, with
 the same rules for clocks, throttle and strip order. Revision 6 (release
-1.7) takes up both findings, and its own testbench found the third.
+1.7) takes up the first two findings. Revision 6's own testbench found
+the third and reasoning on its rules the fourth, and cases of both sides
+restarting to the same numbers showed that both end in the loss of every
+later frame. Revision 7 (release 1.8) takes up those two.
 
 .. list-table::
    :header-rows: 1
@@ -851,25 +854,100 @@ the same rules for clocks, throttle and strip order. Revision 6 (release
        other side ahead; unit testbench and model tests. Closed in
        revision 6.
    * - R1.6-3
-     - medium
-     - A restart to a number that the other side has not passed sets no
-       count, and two restarts of one side can look like one when the
-       markers between them are lost. The counts then fall one short, and
-       a writer stalls behind frames of a numbering that the other side has
-       left, which are later matched across numberings.
-     - None in revision 6. Counting every restart would leave a side that
-       restarted to a number after its own ``passed``, which is not seen
-       as a restart, owing for good.
-     - Found by the ``frame_control`` unit testbench's random streams,
-       which now keep clear of both; open (``tb/pending``,
-       ``restart_not_counted`` and ``hidden_restart``).
+     - high
+     - A restart that sets no count keeps nothing of itself. Both sides at
+       99, back markers 100, 99, 100 and 101, and the same four front
+       markers later: back 100 of the new numbering meets front 100 of the
+       old, and the front's restart then finds the back's ``passed`` after
+       100 and sets a count on a side that has already restarted, so every
+       later frame is lost until ``rst_n``. Two restarts of each side, the
+       first to a number that the other side has not passed, and markers
+       lost between two restarts end the same way.
+     - Each side keeps the marker of its latest restart until a restart of
+       the other side with the same number answers it; a restart with
+       neither side owing answers, or else sets a count once the other side
+       has passed any number; an owing side's accepted marker right after
+       its own unexpected one, not after the other side's latest restart
+       marker, pays a count as a restart that a lost marker hid (design
+       specification, Pairing frames).
+     - Top-level runs of cases 1 to 4 of both sides in ``test=markers``,
+       each failing on revision 6's RTL, and of the hidden restart (case 5),
+       which revision 6 gets right; ``frame_control`` unit testbench, whose
+       random streams restart to any number and lose markers around
+       restarts, with a recovery check; model tests. Closed in revision 7.
    * - R1.6-4
-     - low
+     - high
      - A true restart at a side's second accepted marker after reset (both
-       sides at 100 after rst_n, then front markers 59 and 60) sets no
-       count, so back frames 101 and 102 of the old numbering are held and
-       later matched with front frames of the new numbering.
-     - None in revision 6. The rule takes such a restart for the
-       correction of a corrupted first marker, which must leave no count.
-     - Found by reasoning on the rule; no test sends such a stream; open
-       (``tb/pending``, ``restart_at_second_marker``).
+       sides at 100 after rst_n, then back markers 59 and 60) sets no
+       count, so front frames 101 and 102 of the old numbering are held and
+       matched with back frames of the new numbering, and the front's own
+       restart then sets a count on the back side that no restart pays.
+     - At a side's second accepted marker a restart sets a count when the
+       other side's ``passed`` is at or after the side's first marker, so
+       a corrected first marker (131 in place of 30) still sets none.
+     - Top-level run of case 2 of both sides in ``test=markers``, failing
+       on revision 6's RTL; unit testbench and model tests. Closed in
+       revision 7.
+
+Findings of revision 7
+======================
+
+Revision 7's own testbenches and model found the following. None is
+mended in revision 7; each stands in ``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 35 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by, state
+   * - R7-1
+     - high
+     - A restart moved by a lost marker pays the count but leaves the other
+       side's restart unanswered. Both sides at 100 restart to 60, the
+       other side's marker 60 lost, so its restart is seen at 62. When both
+       sides later restart to 60 again, the moved side first, its restart
+       answers the stale 60 and sets no count, and the first side's
+       restart then sets a count that no restart pays: every later trailer
+       leaves unmatched until ``rst_n``.
+     - None in revision 7. Answering by equal numbers cannot tell a
+       restart that a lost marker moved from one that pays a restart that
+       lost markers hid (case 4 of R1.6-3) without a window of numbers.
+     - ``frame_control`` unit testbench, scenarios of both sides run by
+       ``tb/unit/run_frame_control_open_tb.sh``, failing; open
+       (``ci:unit_run_frame_control_open_tb``).
+   * - R7-2
+     - medium
+     - A seen restart frees the other side's held frames beyond its marker
+       even when it answers that side's restart, so frames of the shared
+       new numbering that the other side already holds are lost. After
+       front restarts to 59 and 19 with markers 60 to 62 lost and the
+       front ahead, front frame 63 leaves unmatched at the back's restart
+       to 20.
+     - None in revision 7. At most the two held frames are lost at each
+       such restart.
+     - Same open unit testbench run as R7-1.
+   * - R7-3
+     - high
+     - Two corrupted markers in a row with consecutive numbers carry a
+       side's numbering forward, and its next accepted marker in the true
+       numbering is a restart that leaves the other side owing one that it
+       never makes. The specification's example of a held frame 1001 freed
+       at marker 41 loses every later frame until ``rst_n``.
+     - None in revision 7, where revision 6 set no count.
+     - Model test of the held frame 1001 (trailers from 41 on unmatched);
+       open (``numbering_jump``).
+   * - R7-4
+     - medium
+     - A restart whose neighbouring markers are all lost shows no
+       unexpected marker and cannot be seen. The other side's restart then
+       leaves a count that only a later restart of this side made first
+       pays. In the unit testbench's random rounds such streams are
+       classed as unrecoverable and left out of the recovery and stall
+       checks.
+     - None; no rule can see such a restart.
+     - ``frame_control`` unit testbench random rounds (count of
+       unrecoverable rounds); open (``restart_hidden_wholly``).

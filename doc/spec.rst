@@ -150,7 +150,8 @@ marker lost on the link makes the next marker unexpected, and its frame then
 holds the clusters of two frames, most of the second dropped as out of order.
 Matching it would produce false space points. A lost or corrupted marker
 therefore costs two frames on its side (the one lost and the one after), and
-the other side's frames of those numbers are freed unmatched.
+the other side's frames of those numbers are freed unmatched, except where
+the lost markers hide a restart (section Pairing frames).
 
 Each side has two bank halves (slots). A frame opens in a free slot right
 after the previous marker. If no slot is free, the side's writer stalls until
@@ -204,6 +205,8 @@ after its number. For example, with frame 1001
 held and the back side's ``passed`` at 3, front markers 1500, 1600, 1700 and
 40 (each unexpected) and 41 (accepted) free frame 1001 at marker 41, and
 trailers 1001, 1500, 1600, 1700 and 40 leave unmatched while frame 41 waits.
+Marker 41 also takes the front numbering back from 1001, a restart by the
+rules below.
 An unexpected front marker frees no held frame, so a front marker corrupted
 to a number below that of a held frame costs only the two frames of the
 corruption.
@@ -220,37 +223,93 @@ it. For example, with front frames 100 and 101 held and the back side's
 Each side counts the restarts of the other side that it has still to make
 (its owed restarts, counted up to seven). While a side owes a restart, its
 frames belong to a numbering that the other side has left, and each frame
-that it accepts is freed at its marker in the same way, held by no rule. A
-restart counts as follows:
+that it accepts is freed at its marker in the same way, held by no rule.
+Each side also keeps the marker number of its latest restart, which stays
+unanswered until a restart of the other side with the same number answers
+it. A restart counts as follows:
 
 1. A side that owes restarts makes one of them: its count falls by one. If
    the side still owes another, the frame of its restart marker is freed at
    its marker too.
 2. Otherwise, if the other side owes restarts, the other side owes one more,
    since it is now one more numbering behind.
-3. Otherwise, if the other side's ``passed`` (its marker of the same cycle
-   included) is after the restart marker's number, the other side owes one
-   restart. A restart at a side's second accepted marker after reset sets no
-   count: it corrects a corrupted first marker. For example, after a first
-   front marker of 131 in place of 30, front markers 31 (unexpected) and 32
-   (accepted) free frame 131 and leave no count on the back side, whatever
-   number the back side has passed, so both sides pair again once they
-   count on together.
-4. Restarts of both sides in one cycle leave both counts as they were.
+3. Otherwise, if the restart answers the other side's latest restart, no
+   count is set: both sides have made the same restart.
+4. Otherwise the other side owes one restart once it has accepted a marker
+   (its marker of the same cycle included), whatever the number it has
+   passed. At a side's second accepted marker after reset, where the restart
+   may correct a corrupted first marker, the count is set only if the other
+   side's ``passed`` is at or after the side's first marker. For example,
+   after a first front marker of 131 in place of 30, front markers 31
+   (unexpected) and 32 (accepted) free frame 131 and leave no count on the
+   back side while the back side has not passed 131, so both sides pair
+   again once they count on together.
+5. Restarts of both sides in one cycle leave both counts as they were, and
+   answer each other when their numbers are equal.
 
 A side that owes a restart so frees every frame of the old numbering,
 however far the restarted side counts on, and however long its writer takes
 to reach the frames queued behind it, until it has made every restart it
 owes. Its own restarts then bring both sides into one numbering, and frames
-are paired again. For example, with front frames 102 and 103 waiting in the
-front FIFO behind the held 100 and 101, back markers 97 (unexpected) and 98
-free 100 and 101 and leave the front side owing one restart, and the front
-writer frees 102 and 103 at their markers, even after the back side has
-reached 103. And with both sides at 100, front markers 59 (unexpected), 60,
-61, 62, 19 (unexpected), 20, 21 and 22 leave the back side owing two
-restarts: back frames 101 and 102, then 60, 61 and 62 after the back side's
-first restart, are freed at their markers, and after its second restart at
-20 frames from 23 on are paired again.
+are paired again. For example, with both sides at 99, back markers 100, 99
+(unexpected), 100 and 101 leave the front side owing one restart, whatever
+the front side does next. When the front side sends the same markers later,
+its frame 100 of the old numbering is freed at its marker, its restart at
+the second 100 pays the count and answers the back side's restart, and
+frames from 102 on are paired. With both sides at 100, front markers 59
+(unexpected), 60, 61, 62, 19 (unexpected), 20, 21 and 22 leave the back side
+owing two restarts: back frames 101 and 102, then 60, 61 and 62 after the
+back side's first restart, are freed at their markers, and after its second
+restart at 20 frames from 23 on are paired again. A side that restarts at
+its second accepted marker after sharing a frame with the other side is
+counted in the same way, since the other side has passed its first marker.
+
+A marker lost on the link can hide a restart. When a side that owes
+restarts accepts a marker right after its own unexpected marker, and the
+number is not after the other side's latest restart marker, the lost marker
+held the side's restart. The side then makes one owed restart as in rule 1
+and answers the other side's latest restart if the numbers are equal, but
+frees none of the other side's frames. For example, with both sides at 99,
+back markers 100, 99 (unexpected), 100 and 101, and front markers 99
+(unexpected, frame 100's marker lost), 100 and 101, the front side pays its
+count at marker 100, and its frames 100 and 101 are paired with the back
+side's. The lost marker costs the front side two frames, as it would
+without the restart.
+
+A restart that lost markers hide wholly cannot be counted. When the markers
+on both sides of it are lost, so that no unexpected marker shows it, the
+other side's restart still leaves the side owing one restart, and the side
+frees every frame it accepts until one of its own later restarts, made
+ahead of the other side's, pays the count, or until ``rst_n``. And when
+markers lost on one side hide one of two restarts, the other side's frames
+of the middle numbering can meet the side's frames of the newest one with
+the same numbers. For example, with both sides at 100, front markers 59
+(unexpected), 19 (unexpected), 20, 21 and 22 (markers 60 to 62 lost) and
+back markers 101, 102, 59 (unexpected), 60, 61, 62, 19 (unexpected), 20, 21
+and 22 leave back frames 60 to 62 to be paired with front frames 60 to 62
+of the numbering from 19. Frames from 63 on are paired as they should be.
+
+A restart that a lost marker moves pays its count but answers nothing. For
+example, with both sides at 100 and the front's restart to 60 first, back
+markers 59 (unexpected), 61 (unexpected, 60 lost) and 62 make the back's
+restart at 62, which pays the count and leaves the front's restart to 60
+unanswered. If both sides later restart to 60 again, the back first, the
+back's restart answers that stale restart and sets no count, and the
+front's restart then leaves the back owing one that it never makes, so the
+back frees every frame it accepts until ``rst_n``.
+
+A restart also frees the other side's held frames beyond its marker when it
+answers that side's restart or pays a count, although those frames then
+belong to the numbering that both sides share. At most the two held frames
+are lost.
+
+A numbering that corrupted markers carry forward is taken back by what
+looks like a restart. Two corrupted markers in a row with consecutive
+numbers (1000 and 1001 in place of 4 and 5, say) are accepted, and the
+side's next accepted marker in its true numbering is a restart that leaves
+the other side owing one. The other side never makes that restart, so it
+frees every frame it accepts until ``rst_n``. A corrupted first marker after
+reset is the exception of rule 4 and leaves no count.
 
 ``passed`` follows accepted markers only, so a single corrupted number on one
 side (for example 74 in place of 10) cannot free frames that the other side
@@ -1604,3 +1663,40 @@ the pairing of frames after a restart only.
 
 The version ties are two tie-highs and two tie-lows, so a later metal change
 can still set any version.
+
+Revision 7
+==========
+
+Revision 7 is a new set of masks on the level ``ossining_chip``, with
+revision 6's limits, outline, pins, pinout, clocks, modes, test access and
+budgets, built by the same flow. Its function differs from revision 6's in
+the owed restarts of section Pairing frames only.
+
+.. list-table:: Function changed in revision 7
+   :header-rows: 1
+
+   * - behaviour
+     - revision 6
+     - revision 7
+   * - restart with neither side owing
+     - sets a count on the other side only if that side's ``passed`` is
+       after the restart marker, and never at a side's second accepted
+       marker after reset, so frames of a numbering that the restarting side
+       has left can be held and matched, and the other side's same restart
+       later sets a count that no restart pays
+     - answers the other side's unanswered latest restart of the same
+       number and sets no count, or else sets a count once the other side
+       has passed any number (at a side's second accepted marker, once the
+       other side is at or after the side's first marker)
+   * - marker accepted right after an unexpected one by a side that owes,
+       not after the other side's latest restart marker
+     - an ordinary frame, freed while the side owes
+     - a restart hidden by a lost marker, which pays one count
+   * - register 0x1F (``version``)
+     - 0x0006
+     - 0x0007
+   * - IDCODE
+     - ``0x605B0001``
+     - ``0x705B0001``
+
+The version ties are three tie-highs and one tie-low.
