@@ -11,9 +11,9 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-Release 1.7 hands over revision 6, a new set of masks with the frame
-pairing changes of the design specification (Revision 6) and the same pins
-as releases 1.2 to 1.6 (section Revisions).
+Release 1.8 hands over revision 7, a new set of masks with the frame
+pairing changes of the design specification (Revision 7) and the same pins
+as releases 1.2 to 1.7 (section Revisions).
 What an integrator should know of the state of
 the views is listed at the end.
 
@@ -199,15 +199,16 @@ Revisions
 Revision 2 is made in metal only on release 1.2's masks, revision 3 is a
 new set of masks with revision 2's function, revision 4 is a new set of
 masks with the frame pairing and counter changes of the design
-specification (Revision 4), and revisions 5 and 6 are new sets of masks
-with the frame pairing changes of its sections Revision 5 and Revision 6.
+specification (Revision 4), and revisions 5, 6 and 7 are new sets of masks
+with the frame pairing changes of its sections Revision 5, Revision 6 and
+Revision 7.
 Nothing changes at the pins
 in any of them:
 pinout, pad cells, supplies, clocks, port budgets, test access and the
 number of scan chains are release 1.2's, and so are the board and package.
-Revisions 3 to 6 have chains of their own placement, so their length and
+Revisions 3 to 7 have chains of their own placement, so their length and
 flop order are in each one's chain view. The tester leaves scan enable
-24 ns to settle in revisions 4 to 6 (chip test document, Scan). Integration can
+24 ns to settle in revisions 4 to 7 (chip test document, Scan). Integration can
 tell the dies apart only through their registers:
 
 .. list-table::
@@ -220,6 +221,7 @@ tell the dies apart only through their registers:
      - revision 4
      - revision 5
      - revision 6
+     - revision 7
    * - IDCODE (JTAG, IR ``0001``)
      - ``0x105B0001``
      - ``0x205B0001``
@@ -227,6 +229,7 @@ tell the dies apart only through their registers:
      - ``0x405B0001``
      - ``0x505B0001``
      - ``0x605B0001``
+     - ``0x705B0001``
    * - register 0x1F (``version``)
      - 0x0001
      - 0x0002
@@ -234,6 +237,7 @@ tell the dies apart only through their registers:
      - 0x0004
      - 0x0005
      - 0x0006
+     - 0x0007
    * - status counter after an event meets a clearing write in one cycle
      - 0
      - 1
@@ -241,24 +245,30 @@ tell the dies apart only through their registers:
      - the events of that cycle (1, or up to 2 on 0x17 and 0x18)
      - as revision 4
      - as revision 4
+     - as revision 4
 
 Software that checks the IDCODE or the version register must accept every
-value of the dies in use. A status counter of revisions 2 to 6 loses no
+value of the dies in use. A status counter of revisions 2 to 7 loses no
 event to a clear, so a count taken after a clear can be one higher than
 on release 1.2 for the same traffic. From revision 4 on
 ``window_overflow`` counts every left-out back cluster by the time a read
 two frames later arrives, where revision 3 wraps above 1023 and trails its
 frame, and front and back numbers exactly 32768 apart no longer stall the
-ports. On revision 6 a restart of either side's frame numbering stalls no
-port and pairs no frames of different events, whichever side restarts first,
-however often, and however many frames of the old numbering wait in the
-other side's FIFO. A side frees the frames that it accepts in a numbering
-that the other side has left until it has made as many restarts as the
-other side made ahead of it (design specification, Pairing frames). Each
-front-end must therefore restart its numbering as often as the other,
-or the side that restarted less often loses every later frame. Revision 5
-matched such frames after a double restart of one side or behind a slow
-writer. From revision 5 on a run of discarded front frames
+ports. On revision 7 a restart of either side's frame numbering stalls no
+port and pairs no frames of different events, whichever side restarts first
+and however often, as long as no marker is lost around the restarts. A side
+frees the frames that it accepts in a numbering that the other side has left
+until it has made as many restarts as the other side made ahead of it
+(design specification, Pairing frames). Each front-end must therefore
+restart its numbering as often as the other and to the same numbers, or the
+side that restarted less often loses every later frame. Markers lost around
+a restart, or two corrupted markers in a row, can still cost every later
+frame of one side until ``rst_n``, and lost markers can pair frames of two
+numberings with the same numbers (design review,
+Findings of revision 7). Revision 6 lost every later frame when both
+front-ends restarted to the same numbers one after the other in some
+orders, and revision 5 matched frames of different events after a double
+restart of one side or behind a slow writer. From revision 5 on a run of discarded front frames
 behind a held front frame no longer stops the front port either, and a
 corrupted front marker costs only the two frames of the corruption.
 

@@ -773,3 +773,51 @@ revision 6 withdraws, as the table says.
    * - ``tb/unit/tap_tb.sv``, ``tb/unit/writer_tb.sv``,
        ``tests/gate/bist_tb.sv``
      - expect IDCODE ``0x605B0001`` and version 0x0006
+
+Revision 7
+==========
+
+Revision 7's tests are revision 6's with the changes below. No check of
+them is removed or loosened, except where an expectation followed revision
+6's counting rule, as the table says.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - change in revision 7
+   * - ``tb/ossining_tb.sv``, run ``test=markers``
+     - TOPLEVEL
+   * - ``tb/unit/frame_control_tb.sv``
+     - the bench's model keeps each side's latest restart marker and its
+       answer, sets counts by revision 7's rules and pays hidden restarts.
+       Twelve new directed cases, each with either side first: both sides
+       restarting to the same numbers one side a step ahead, at the second
+       marker after a shared frame, twice each, with one of two restarts
+       hidden by lost markers and with one hidden by a lost marker, and a
+       restart that a lost marker moves. The count
+       at seven case expects frames 36 to 40 matched after the other
+       side's eighth restart, which answers the first side's, and adds a
+       ninth restart of each side. The 200 random rounds restart to any
+       number (1 to 3,000 frames back) and lose or corrupt markers around
+       restarts. A round whose restarts the chip can see, or pay as hidden,
+       must end with both counts at zero and its last eight front frames
+       matched. The other rounds are counted and left out of that check and
+       of the stall limit (``tb/pending``, ``restart_hidden_wholly``). The
+       cases of the hidden one of two restarts and of the moved restart
+       fail on both sides and run alone through
+       ``tb/unit/run_frame_control_open_tb.sh`` (``tb/pending``,
+       ``ci:unit_run_frame_control_open_tb``)
+   * - ``model/test_model.py``
+     - 104 tests: the five cases of both sides restarting to the same
+       numbers with either side first, restarts of both sides in one step
+       with equal and different markers, and a first marker in the step of
+       a second-marker restart. Four tests expect revision 7's counting
+       where they expected revision 6's: the front restart from 1001 to 41
+       leaves the back side owing one (``tb/pending``,
+       ``numbering_jump``), a restart with the other side behind sets a
+       count, and so does a settled side's restart half the range away in
+       either orientation
+   * - ``tb/unit/tap_tb.sv``, ``tb/unit/writer_tb.sv``,
+       ``tests/gate/bist_tb.sv``
+     - expect IDCODE ``0x705B0001`` and version 0x0007

@@ -268,8 +268,10 @@ module ossining_tb;
   // at most one back cluster within 4 strips and 3 crossings of it. Times of
   // neighbouring regions lie 5 or more crossings apart, so a back cluster can
   // pair only with its own front cluster, and the auction has one bidder.
-  // The expected points follow from the reset settings.
-  task automatic make_synthetic(int frames, int regions, int first_number);
+  // The expected points follow from the reset settings. With exact set, a
+  // frame has exactly that many regions, spread over the strips, and every
+  // front cluster has its back cluster.
+  task automatic make_synthetic(int frames, int regions, int first_number, bit exact = 1'b0);
     int back_centroid [$];
     logic [31:0] back_word [$];
     case_name = "synthetic";
@@ -280,8 +282,14 @@ module ossining_tb;
     for (int frame = 0; frame < frames; frame++) begin
       int points = 0;
       int number = (first_number + frame) & 16'hFFFF;
+      bit chosen [128];
       back_centroid.delete();
       back_word.delete();
+
+      if (exact) begin
+        for (int region = 0; region < 128; region++) chosen[region] = 1'b0;
+        for (int k = 0; k < regions; k++) chosen[k * 128 / regions + random_below(128 / regions)] = 1'b1;
+      end
 
       for (int region = 0; region < 128; region++) begin
         int front_centroid;
@@ -293,11 +301,11 @@ module ossining_tb;
         int kind;
         int cost;
         int shift;
-        if (regions < 128 && random_below(128) >= regions) continue;
+        if (exact ? !chosen[region] : regions < 128 && random_below(128) >= regions) continue;
 
         front_centroid = 32 * region + random_below(32);
         front_time = 8 * region + 3;
-        kind = random_below(20);
+        kind = exact ? 1 + random_below(19) : random_below(20);
         if (kind == 1) begin
           front_charge = 210 + random_below(46);
           charge = random_below(front_charge - 199);
@@ -363,10 +371,14 @@ module ossining_tb;
   endtask
 
   // Expected output
+  // A frame with either set may also leave unmatched, and one with
+  // any_points set is checked by its trailer's number alone
   typedef struct {
     int first;
     int count;
     logic [31:0] trailer;
+    bit either;
+    bit any_points;
   } frame_t;
 
   frame_t expected_frames [$];
@@ -390,11 +402,13 @@ module ossining_tb;
     head_open = 1'b0;
   endfunction
 
-  function automatic void expect_case_frame(int frame);
+  function automatic void expect_case_frame(int frame, bit either = 1'b0, bit any_points = 1'b0);
     frame_t entry;
     entry.first = expected_points.size();
     entry.count = frame_points[frame];
     entry.trailer = frame_trailer[frame];
+    entry.either = either || any_points;
+    entry.any_points = any_points;
     for (int i = 0; i < frame_points[frame]; i++) expected_points.push_back(case_points[frame_first[frame] + i]);
     expected_frames.push_back(entry);
   endfunction
@@ -404,6 +418,8 @@ module ossining_tb;
     entry.first = expected_points.size();
     entry.count = 0;
     entry.trailer = trailer;
+    entry.either = 1'b0;
+    entry.any_points = 1'b0;
     expected_frames.push_back(entry);
   endfunction
 
@@ -440,14 +456,28 @@ module ossining_tb;
     end else begin
       if (!head_open) open_head();
       if (word[31]) begin
-        if (word !== (expected_frames[0].trailer & south_mask))
-          fail($sformatf("trailer %h, expected %h", word, expected_frames[0].trailer & south_mask));
-        if (pool_left > 0)
-          fail($sformatf("trailer %h came before %0d of its points", word, pool_left));
+        logic [31:0] wanted;
+        logic [31:0] unmatched;
+        wanted = expected_frames[0].trailer & south_mask;
+        unmatched = trailer_word(wanted[15:0], 0, 1'b1) & south_mask;
+        if (expected_frames[0].any_points) begin
+          if (word[31:30] !== 2'b10 || word[15:0] !== wanted[15:0])
+            fail($sformatf("trailer %h, expected a trailer of frame %h", word, wanted[15:0]));
+        end else if (expected_frames[0].either && word === unmatched) begin
+          if (pool_left != expected_frames[0].count)
+            fail($sformatf("unmatched trailer %h came after %0d points", word, expected_frames[0].count - pool_left));
+        end else begin
+          if (word !== wanted)
+            fail($sformatf("trailer %h, expected %h%s", word, wanted, expected_frames[0].either ? $sformatf(" or %h", unmatched) : ""));
+          if (pool_left > 0)
+            fail($sformatf("trailer %h came before %0d of its points", word, pool_left));
+        end
         void'(expected_frames.pop_front());
         head_open = 1'b0;
         frames_checked++;
         trailer_at = $realtime;
+      end else if (expected_frames[0].any_points) begin
+        // points of another event may come, so they are not checked
       end else if (point_pool.exists(word) && point_pool[word] > 0) begin
         point_pool[word]--;
         pool_left--;
@@ -1425,6 +1455,252 @@ module ossining_tb;
     wait_done(50.0);
   endtask
 
+  // Frames of events under the given marker numbers, four clusters a side
+  // each and each with its own points, so that a frame matched with a frame
+  // of another event shows in its points
+  task automatic make_events(int numbers [$]);
+    make_synthetic(numbers.size(), 4, 0, 1'b1);
+    foreach (numbers[e]) begin
+      front_memory[front_marker_at[e]] = marker_word(numbers[e]);
+      back_memory[back_marker_at[e]] = marker_word(numbers[e]);
+      frame_trailer[e] = {frame_trailer[e][31:16], 16'(numbers[e])};
+    end
+  endtask
+
+  task automatic send_event(bit back, int e, bit marker_lost = 1'b0);
+    if (back) begin
+      play_back_body(e);
+      if (!marker_lost) east.words.push_back(back_memory[back_marker_at[e]]);
+    end else begin
+      play_front_body(e);
+      if (!marker_lost) west.words.push_back(front_memory[front_marker_at[e]]);
+    end
+  endtask
+
+  task automatic send_events(bit back, int first, int last);
+    for (int e = first; e <= last; e++) send_event(back, e);
+  endtask
+
+  task automatic send_both(int first, int last);
+    send_events(1'b0, first, last);
+    send_events(1'b1, first, last);
+  endtask
+
+  task automatic expect_events(int first, int last, bit either = 1'b0, bit any_points = 1'b0);
+    for (int e = first; e <= last; e++) expect_case_frame(e, either, any_points);
+  endtask
+
+  function automatic void expect_unmatched(int e);
+    expect_trailer_only(unmatched_trailer(frame_trailer[e][15:0]));
+  endfunction
+
+  // Both sides stand at 99 and go back once, with markers 100, 99
+  // (unexpected), 100 and 101, one side 3,000 clk_io cycles after the other.
+  // The later side's frame 100 of the old numbering could only meet a frame
+  // of the new one, so it is freed, and the sides pair again from 102 on.
+  // The earlier side's frame 100 is freed by its own restart. Front frames
+  // 100 and 101 of the new numbering may leave either way and are checked
+  // only against points of another event, since no rule decides them.
+  task automatic check_restart_one_ahead(bit back_first);
+    int numbers [$];
+    string side;
+    side = back_first ? "back" : "front";
+    $display("%t pairing: both sides go back from 100 to 100, the %s side first", $realtime, side);
+    numbers = '{97, 98, 99, 100, 99, 100, 101};
+    for (int number = 102; number <= 121; number++) numbers.push_back(number);
+    make_events(numbers);
+    reset_chip(50.0);
+    send_both(0, 2);
+    expect_events(0, 2);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 100, 99 unexpected, 100 and 101 on each side
+    expect_unmatched(3);
+    expect_unmatched(4);
+    expect_events(5, 6, 1'b1);
+    send_events(back_first, 3, 6);
+    repeat (3000) @(posedge clk_io);
+    send_events(!back_first, 3, 6);
+    wait_quiet();
+
+    // one numbering
+    send_both(7, 26);
+    expect_events(7, 26);
+    wait_done(100.0);
+  endtask
+
+  // Both sides pair frame 100, their first after rst_n, and then go back
+  // with markers 59 (unexpected) and 60, one side right away and the other
+  // after its own frames 101 and 102. The second of these sides frees its
+  // 101 and 102, since the other side has left that numbering, and frames
+  // pair again from 63 on. Front frames 60 to 62 are checked only against
+  // points of another event, since no rule decides whether the back frames
+  // of those numbers are still held when the front side reaches them.
+  task automatic check_restart_second_marker(bit back_first);
+    int numbers [$];
+    string side;
+    side = back_first ? "back" : "front";
+    $display("%t pairing: both sides go back from 100 to 60 at their second accepted marker, the %s side first",
+             $realtime, side);
+    numbers = '{100, 101, 102, 59};
+    for (int number = 60; number <= 130; number++) numbers.push_back(number);
+    make_events(numbers);
+    reset_chip(50.0);
+    send_both(0, 0);
+    expect_events(0, 0);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 59 unexpected and 60 to 62, the later side after 101 and 102
+    if (back_first) begin
+      expect_unmatched(1);
+      expect_unmatched(2);
+    end
+    expect_unmatched(3);
+    expect_events(4, 6, 1'b1);
+    send_events(back_first, 3, 6);
+    wait_quiet();
+    send_events(!back_first, 1, 6);
+    wait_quiet();
+
+    // one numbering
+    send_both(7, 54);
+    expect_events(7, 54);
+    wait_done(100.0);
+    wait_quiet();
+    send_both(55, 74);
+    expect_events(55, 74);
+    wait_done(100.0);
+  endtask
+
+  // Both sides stand at 99 and go back twice, to 100 and to 50, one side
+  // right away and the other after its frames 101 and 102 of the middle
+  // numbering. The first side's two restarts leave the other side owing
+  // two, so its frames 100 of the old numbering and 100 to 102 of the middle
+  // one are freed at their markers, and frames pair again from 51 on. Front
+  // frame 50 is checked only against points of another event, since no
+  // rule decides whether it meets the back frame 50.
+  task automatic check_two_restarts(bit back_first);
+    int numbers [$];
+    string side;
+    side = back_first ? "back" : "front";
+    $display("%t pairing: both sides go back from 100 to 100 and to 50, the %s side first", $realtime, side);
+    numbers = '{97, 98, 99, 100, 99, 100, 101, 102, 49};
+    for (int number = 50; number <= 130; number++) numbers.push_back(number);
+    make_events(numbers);
+    reset_chip(50.0);
+    send_both(0, 2);
+    expect_events(0, 2);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 100, 99 unexpected, 100, 49 unexpected and 50, the later side with
+    // 101 and 102 before 49
+    for (int e = 3; e <= 8; e++) begin
+      if (back_first || e < 6 || e > 7) expect_unmatched(e);
+    end
+    expect_events(9, 9, 1'b1);
+    for (int e = 3; e <= 9; e++) begin
+      if (e < 6 || e > 7) send_event(back_first, e);
+    end
+    wait_quiet();
+    send_events(!back_first, 3, 9);
+    wait_quiet();
+
+    // one numbering
+    send_both(10, 69);
+    expect_events(10, 69);
+    wait_done(100.0);
+    wait_quiet();
+    send_both(70, 89);
+    expect_events(70, 89);
+    wait_done(100.0);
+  endtask
+
+  // Both sides stand at 100 and go back twice, to 60 and to 20, but the
+  // first side's markers 60 to 62 are lost on the link, so it is seen to go
+  // back once. The other side follows after its frames 101 and 102. Once
+  // both sides count on together from 19, frames pair again, here from 63
+  // on. The back frames 60 to 62 of the middle numbering cannot be told from
+  // those of the newest one, so a front frame 60 to 62 that either could meet
+  // is checked by its trailer's number alone. The other front frames up to
+  // 62 are checked only against points of another event, since no rule
+  // decides whether the back frames of their numbers are still held.
+  task automatic check_hidden_restart(bit back_first);
+    int numbers [$];
+    string side;
+    side = back_first ? "back" : "front";
+    $display("%t pairing: both sides go back from 100 to 60 and to 20, the %s side first with markers 60 to 62 lost",
+             $realtime, side);
+    numbers = '{97, 98, 99, 100, 101, 102, 59, 60, 61, 62};
+    for (int number = 19; number <= 130; number++) numbers.push_back(number);
+    make_events(numbers);
+    reset_chip(50.0);
+    send_both(0, 3);
+    expect_events(0, 3);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 59 and 19 unexpected, then 20 to 22
+    if (back_first) expect_events(4, 5, 1'b1);
+    expect_unmatched(6);
+    if (back_first) expect_events(7, 9, 1'b1, 1'b1);
+    expect_unmatched(10);
+    expect_events(11, 13, 1'b1);
+    send_event(back_first, 6);
+    for (int e = 7; e <= 9; e++) send_event(back_first, e, 1'b1);
+    send_events(back_first, 10, 13);
+    wait_quiet();
+    send_events(!back_first, 4, 13);
+    wait_quiet();
+
+    // one numbering, from 63 on paired
+    send_both(14, 101);
+    expect_events(14, 50, 1'b1);
+    expect_events(51, 53, 1'b1, !back_first);
+    expect_events(54, 101);
+    wait_done(100.0);
+    wait_quiet();
+    send_both(102, 121);
+    expect_events(102, 121);
+    wait_done(100.0);
+  endtask
+
+  // Both sides stand at 99 and go back once, with markers 100, 99
+  // (unexpected), 100 and 101, but 3,000 clk_io cycles later the other
+  // side's first marker 100 is lost, so its restart is not seen. The lost
+  // marker costs that side's frames 100 and 99, and frames 100 and 101 of the
+  // new numbering pair again.
+  task automatic check_lost_restart_marker(bit back_first);
+    int numbers [$];
+    string side;
+    side = back_first ? "front" : "back";
+    $display("%t pairing: both sides go back from 100 to 100, the %s side's first marker 100 lost", $realtime, side);
+    numbers = '{97, 98, 99, 100, 99, 100, 101};
+    for (int number = 102; number <= 121; number++) numbers.push_back(number);
+    make_events(numbers);
+    reset_chip(50.0);
+    send_both(0, 2);
+    expect_events(0, 2);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 100, 99 unexpected, 100 and 101, the later side's first 100 lost
+    if (!back_first) expect_unmatched(3);
+    expect_unmatched(4);
+    expect_events(5, 6);
+    send_events(back_first, 3, 6);
+    repeat (3000) @(posedge clk_io);
+    send_event(!back_first, 3, 1'b1);
+    send_events(!back_first, 4, 6);
+    wait_quiet();
+
+    send_both(7, 26);
+    expect_events(7, 26);
+    wait_done(100.0);
+  endtask
+
   // A held front frame at each place of the front queue
   //
   // Places are taken in marker order from place 0 after rst_n, so after k
@@ -1595,6 +1871,16 @@ module ossining_tb;
     check_near_restart(1'b1);
     check_corrupted_first_ahead(1'b0);
     check_corrupted_first_ahead(1'b1);
+    check_restart_one_ahead(1'b1);
+    check_restart_one_ahead(1'b0);
+    check_restart_second_marker(1'b1);
+    check_restart_second_marker(1'b0);
+    check_two_restarts(1'b1);
+    check_two_restarts(1'b0);
+    check_hidden_restart(1'b0);
+    check_hidden_restart(1'b1);
+    check_lost_restart_marker(1'b1);
+    check_lost_restart_marker(1'b0);
     check_queue_places();
   endtask
 
