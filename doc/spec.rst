@@ -651,8 +651,9 @@ nets, reads ``0x205B0001`` (section Revision 2), revision 3 reads
 ``0x305B0001`` from two tie-highs (bits 28 and 29) and two tie-lows,
 revision 4 reads ``0x405B0001`` from one tie-high (bit 30) and three
 tie-lows, revision 5 reads ``0x505B0001`` from two tie-highs (bits 28
-and 30) and two tie-lows, and revision 6 reads ``0x605B0001`` from two
-tie-highs (bits 29 and 30) and two tie-lows.
+and 30) and two tie-lows, revision 6 reads ``0x605B0001`` from two
+tie-highs (bits 29 and 30) and two tie-lows, and revision 7 reads
+``0x705B0001`` from three tie-highs (bits 28 to 30) and one tie-low.
 
 Scan
 ====
@@ -1699,4 +1700,4 @@ the owed restarts of section Pairing frames only.
      - ``0x605B0001``
      - ``0x705B0001``
 
-The version ties are three tie-highs and one tie-low.
+The version ties are three tie-highs (bits 28 to 30) and one tie-low.

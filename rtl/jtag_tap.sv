@@ -58,7 +58,7 @@ module jtag_tap (
   // synthesis would fold into the capture logic. A metal-only change can then
   // set any version by moving a bit's load to a tie cell of the other level.
   // The four cells give IDCODE_VALUE[31:28].
-  (* keep *) sg13g2_tielo u_version_tie_0 (.L_LO(version[0]));
+  (* keep *) sg13g2_tiehi u_version_tie_0 (.L_HI(version[0]));
   (* keep *) sg13g2_tiehi u_version_tie_1 (.L_HI(version[1]));
   (* keep *) sg13g2_tiehi u_version_tie_2 (.L_HI(version[2]));
   (* keep *) sg13g2_tielo u_version_tie_3 (.L_LO(version[3]));

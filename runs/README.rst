@@ -376,6 +376,16 @@ cell area with utilization counting cells and macros over the core.
      - 0
      - 1,507,436, 57.8%
      - ``reports/signoff_record_run_27c0a41.txt``
+   * - revision 7 first build (b40d120), stage by stage from an empty
+       build folder
+     - global route
+     - -0.103
+     - -0.2
+     - 0.088 / -0.102
+     - 0 (gate at -0.2 ns)
+     - not run
+     - 1,431,220 placed, 57.9% final
+     - ``034_revision_7_first_build.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
