@@ -787,7 +787,21 @@ them is removed or loosened, except where an expectation followed revision
    * - test
      - change in revision 7
    * - ``tb/ossining_tb.sv``, run ``test=markers``
-     - TOPLEVEL
+     - ten more pairing parts from rst_n, both front-ends restarting to the
+       same numbers with either side first: one side a step ahead (100, 99,
+       100, 101, the other side 3,000 ``clk_io`` cycles later), at the
+       second accepted marker after a shared frame 100, twice each (to 100
+       and to 50), with the first side's markers 60 to 62 lost between
+       restarts to 59 and 19, and with the later side's first marker 100
+       lost. Each checks the trailers that the defect leaves open, and
+       frames that no rule decides only against points of another event.
+       On revision 6's RTL the eight parts of cases 1 to 4 fail and both
+       hidden-marker parts pass. On revision 7's RTL the run fails: the
+       case 4 part with the back side's markers lost loses front frame 63
+       (R7-2), and the existing parts of the held front frame 1001 (five)
+       and of the queue places freed by the front side's own marker (16)
+       lose the accepted frame and every later one, since that marker is
+       now a restart that sets a count (R7-3)
    * - ``tb/unit/frame_control_tb.sv``
      - the bench's model keeps each side's latest restart marker and its
        answer, sets counts by revision 7's rules and pays hidden restarts.

@@ -75,3 +75,25 @@ are 0.09 ns and 0.015 ns below revision 6's, with 36 more flops in
 ``frame_control`` and the comparators of the latest restart markers.
 Sign-off's own figures are in the record run of the same database
 (``runs/README.rst``).
+
+Own checks and the second build
+===============================
+
+``make signoff`` on a clean checkout of commit 5b39216 took every stage of
+this build by content hash and ran the project's own checks of the routed
+chip: clocks, routed scan, signal layers, shift IR drop and the scan,
+reset, BIST fault and broken chain simulations passed, and the BIST
+simulation failed, reading IDCODE ``0x605B0001`` where ``0x705B0001`` was
+expected, because bit 28's version tie was still a tie-low. The sign-off
+run beside them was stopped. Commit c514da7 makes the tie a tie-high. Its
+build in the same folder redid every stage from synthesis and stopped at
+the global-route gate:
+
+.. code-block:: text
+
+   FAIL capture: setup wns -0.737 ns at slow, limit -0.200 ns
+   groute gate: FAIL
+
+The first build passed the same gate with -0.103 ns in func and bist and
++0.143 ns in capture, so one tie cell of the other level moved the capture
+paths by 0.88 ns through a different placement. The paths were not read.
