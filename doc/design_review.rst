@@ -929,7 +929,9 @@ mended in revision 7; each stands in ``tb/pending``.
        to 20.
      - None in revision 7. At most the two held frames are lost at each
        such restart.
-     - Same open unit testbench run as R7-1.
+     - Same open unit testbench run as R7-1, and the top-level part of
+       case 4 with the back side's markers lost (front frame 63
+       unmatched); open (``ci:signoff_function``).
    * - R7-3
      - high
      - Two corrupted markers in a row with consecutive numbers carry a
@@ -938,8 +940,11 @@ mended in revision 7; each stands in ``tb/pending``.
        never makes. The specification's example of a held frame 1001 freed
        at marker 41 loses every later frame until ``rst_n``.
      - None in revision 7, where revision 6 set no count.
-     - Model test of the held frame 1001 (trailers from 41 on unmatched);
-       open (``numbering_jump``).
+     - Model test of the held frame 1001 (trailers from 41 on unmatched),
+       and 21 existing top-level parts of ``test=markers`` (the held frame
+       1001 and the queue places freed by the front side's own marker),
+       which fail on revision 7's RTL; open (``numbering_jump``,
+       ``ci:signoff_function``).
    * - R7-4
      - medium
      - A restart whose neighbouring markers are all lost shows no

@@ -224,6 +224,12 @@ Known weaknesses
   one, with the same effect (``hidden_restart``). Both were found by the
   ``frame_control`` unit testbench's random streams, which now keep clear
   of them.
+* When both front-ends restart to the same numbers one after the other,
+  the later side's restart can find the other side's ``passed`` after its
+  marker and set a count on a side that has already restarted, so that
+  side frees every later frame until ``rst_n`` (design review, R1.6-3 and
+  R1.6-4, where the cases stand; revision 7's RTL changes the rule but is
+  not released).
 * A true restart at a side's second accepted marker after reset is taken
   for the correction of a corrupted first marker and sets no count
   (``restart_at_second_marker``, found by reasoning).
