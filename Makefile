@@ -101,9 +101,10 @@ $(CHIP)/cts.odb: $(CHIP)/placed.odb $(CHIP)/cts.hash
 cts: $(CHIP)/cts.odb
 
 # Global routing, repair on its parasitics, antennas and fill
-# Shift hold is repaired in a session of its own ahead of the functional
-# repair. The stage fails unless the route has no overflow and every mode
-# meets the setup limit at slow on global-route parasitics. The south output
+# Shift hold and capture setup are repaired in sessions of their own ahead
+# of the functional repair (flow/shift_hold.tcl, flow/capture_setup.tcl).
+# The stage fails unless the route has no overflow and every mode meets the
+# setup limit at slow on global-route parasitics. The south output
 # paths, whose 10 pF pads leave the repair little to work on, read up to
 # 0.16 ns worse on the stage's last route than on its repair rounds' routes,
 # and the ECO passes close them on extracted parasitics, so the limit is
@@ -113,10 +114,11 @@ GROUTE_SETUP_MARGIN_NS = 0.3
 GROUTE_MODES = func shift capture bist
 
 $(CHIP)/groute.hash: FORCE
-	$(call content_hash,flow/groute.tcl flow/groute_parasitics.tcl flow/slew_drivers.tcl flow/shift_hold.tcl flow/routing_layers.tcl flow/mode_timing.tcl flow/groute_gate.tcl flow/timing.tcl flow/units.tcl flow/libraries.tcl $(wildcard sdc/*),$(GROUTE_SETUP_MARGIN_NS))
+	$(call content_hash,flow/groute.tcl flow/capture_setup.tcl flow/groute_parasitics.tcl flow/slew_drivers.tcl flow/shift_hold.tcl flow/routing_layers.tcl flow/mode_timing.tcl flow/groute_gate.tcl flow/timing.tcl flow/units.tcl flow/libraries.tcl $(wildcard sdc/*),$(GROUTE_SETUP_MARGIN_NS))
 
 $(CHIP)/grouted.odb: $(CHIP)/cts.odb $(CHIP)/groute.hash
 	STAGE=groute $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(CHIP)/logs/groute_shift_hold.log
+	GROUTE_SETUP_MARGIN_NS=$(GROUTE_SETUP_MARGIN_NS) $(OPENROAD) flow/capture_setup.tcl 2>&1 | tee $(CHIP)/logs/groute_capture.log
 	GROUTE_SETUP_MARGIN_NS=$(GROUTE_SETUP_MARGIN_NS) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(CHIP)/logs/groute.log
 
 # The gate is a target of its own, so that a failing gate keeps the database
@@ -147,29 +149,26 @@ route: $(CHIP)/routed.odb
 
 # Timing ECO on the routed chip, after the scan ECO
 # Extraction rewrites the wires that it reads, so it runs in sessions of its
-# own before and after the repair. A fixed thread count keeps the reroute repeatable.
+# own before and after the repair. A fixed thread count keeps the reroute
+# repeatable.
 ECO_CORES ?= 10
 ECO_OPENROAD = openroad -no_init -no_splash -threads $(ECO_CORES) -exit
 
-# The functional pass repairs setup with a margin for the reroute of the
-# nets that it changes (0.117 ns lost on lane 0's auction at 0.1 ns, record
-# "Repair on global-route parasitics"), the shift pass repairs shift hold,
-# and a second functional pass takes what the first one's reroute lost
-# (0.142 ns predicted, -0.106 ns extracted). It predicted 0.127 ns and
-# ended at -0.107 ns again, every miss through one weak xor2, so the last
-# pass buffers weak drivers on the failing paths (record "Shift hold and
-# long nets in the post-route ECO"). The power pass then sizes down cells
-# on paths with more than the setup margin to spare, and a last functional
-# pass repairs the slew and setup that it costs. In release 1.2 that pass
-# stopped with GRT-0703: the session's incremental global route holds no
-# routes, so removing a buffer whose pins lie in two gcells fails, and the
-# functional pass now repairs setup without removing buffers (run record
-# "Power pass and shared ECO session").
+# The passes in order: the functional pass repairs slew, capacitance and
+# setup with a margin for the reroute of the nets that it changes, then
+# hold; the shift pass repairs shift hold; the power pass sizes down cells
+# on paths with more than the setup margin to spare, with the reset network
+# held; the capture pass repairs setup in capture, where the pad reset
+# drives the reset tree within one core period; and a last functional pass
+# repairs the slew, setup and hold that the passes before it cost. Setup is
+# repaired without removing buffers, because the session's incremental
+# global route holds no routes and a removed buffer whose pins lie in two
+# gcells stops its net merge (GRT-0703).
 ECO_SETUP_MARGIN_NS = 0.2
-ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco_shift power:eco_shift:eco_power func:eco_power:eco
+ECO_PASSES = func:eco_scan:eco_func shift:eco_func:eco_shift power:eco_shift:eco_power capture:eco_power:eco_capture func:eco_capture:eco
 
 $(CHIP)/eco.hash: FORCE
-	$(call content_hash,flow/eco.tcl flow/eco_session.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_PASSES))
+	$(call content_hash,flow/eco.tcl flow/eco_session.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC) sdc/shift.sdc sdc/capture.sdc $(wildcard sdc/*.tcl),$(ECO_SETUP_MARGIN_NS) $(ECO_PASSES))
 
 # Each pass reads the extraction of its input and is followed by the
 # extraction of its output
@@ -186,10 +185,9 @@ $(CHIP)/eco.odb: $(CHIP)/eco_scan.odb $(CHIP)/eco.hash
 	EXTRACT_STAGE=eco_scan $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_scan_extract.log
 	$(call eco_passes,$(ECO_PASSES))
 
-# Late passes, a stage of their own so that a pass added here reruns alone.
-# After the four passes one lane 0 auction path still missed by 6 ps
-# through an xnor2_1 with 0.46 ns of slew, which a second weak-driver pass
-# buffers (record "Last setup endpoint by a late ECO pass").
+# Late passes, a stage of their own so that a pass added here reruns alone:
+# a weak-driver pass buffers the drivers with over 0.4 ns of slew on paths
+# that still miss setup after the passes before it.
 ECO_LATE_PASSES = paths:eco:eco_late
 
 $(CHIP)/eco_late.hash: FORCE
@@ -213,9 +211,8 @@ $(CHIP)/eco_clock.odb: $(CHIP)/eco_late.odb $(CHIP)/eco_clock.hash
 	  $(ECO_OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(CHIP)/logs/eco_clock.log
 	EXTRACT_STAGE=eco_clock $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_clock_extract.log
 
-# Weak drivers on failing paths once more, after the SRAM clock stage: on
-# release 1.2's record run that stage's reroute left a reset recovery path
-# into the front FIFO 10 ps short, through buf_1 stages at 1 ns of slew.
+# Weak drivers on failing paths once more, after the SRAM clock stage,
+# whose reroute can leave a path short through weak buffers at high slew.
 ECO_FINAL_PASSES = paths:eco_clock:eco_final
 
 $(CHIP)/eco_final.hash: FORCE

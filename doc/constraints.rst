@@ -397,25 +397,32 @@ Constraints in the flow
 =======================
 
 The flow times with ``func.sdc`` throughout, with propagated clocks after
-the clock tree. Two kinds of paths need more than that mode gives.
+the clock tree. Three kinds of paths need more than that mode gives.
 
 * Scan shift hold. In ``func.sdc`` the scan inputs are never timed, so the
   clock-tree stage repairs hold a second time in a session that reads
   ``shift.sdc`` (``flow/shift_hold.tcl``), and the global-route stage does
-  the same on its own parasitics before the functional repair. An attempt to repair both at once
-  by removing the case analysis on ``test_mode`` exposed the reset bypass
-  and the pad-driven scan enable to the functional port budgets and showed
-  a setup miss of 387 ns, so the modes are kept apart.
+  the same on its own parasitics before the functional repair. The modes
+  are kept apart: with ``test_mode`` free, the reset bypass and the
+  pad-driven scan enable would be timed against the functional port
+  budgets.
+* Capture reset. In capture the pad reset reaches every asynchronous reset
+  pin through the reset controller's test-mode path, bounded to one core
+  period (``ports.tcl``). In ``func.sdc`` the same reset tree starts at the
+  synchronizers with a whole ``clk_io`` period, so the functional repairs
+  leave it weak. The global-route stage repairs setup in a session that
+  reads ``capture.sdc`` (``flow/capture_setup.tcl``), after the shift hold
+  session and before the functional repair, with the stage's setup margin
+  of 0.3 ns; the post-route ECO has a capture pass after the power pass,
+  which holds the reset network, and before the last functional pass.
 * Test nets. The nets that ``test_mode`` drives are constant under case
   analysis in every mode, and the scan enable is free only in shift. So the
-  functional repairs never buffer them for slew and load, and the scan
-  enable reached 10,037 pins on one net. The clock-tree stage ends by
-  running ``repair_design`` with ``test_mode`` free, and after the ECO
-  passes a stage of its own (``flow/eco_test.tcl``) repairs slew and
-  capacitance again with the shift constraints on the routed chip. Since
-  ``repair_design`` can leave a driver over its limit (a ``buf_1`` of the
-  enable's tree at 306 fF on revision 5's first build), that stage then
-  upsizes every driver still over its capacitance limit.
+  functional repairs never buffer them for slew and load. The clock-tree
+  stage ends by running ``repair_design`` with ``test_mode`` free, and
+  after the ECO passes a stage of its own (``flow/eco_test.tcl``) repairs
+  slew and capacitance again with the shift constraints on the routed
+  chip. Since ``repair_design`` can leave a driver over its capacitance
+  limit, that stage then upsizes every driver still over it.
 
 Sign-off searches clock-domain crossings in each mode with its case
 analysis. In shift the free scan enable makes the scan flops' select live,

@@ -808,7 +808,7 @@ the same rules for clocks, throttle and strip order. Revision 6 (release
 1.7) takes up the first two findings. Revision 6's own testbench found
 the third and reasoning on its rules the fourth, and cases of both sides
 restarting to the same numbers showed that both end in the loss of every
-later frame. Revision 7 (release 1.8) takes up those two.
+later frame. Revision 7 takes up those two.
 
 .. list-table::
    :header-rows: 1

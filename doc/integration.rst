@@ -11,11 +11,11 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-Release 1.8 hands over revision 7, a new set of masks with the frame
-pairing changes of the design specification (Revision 7) and the same pins
-as releases 1.2 to 1.7 (section Revisions).
-What an integrator should know of the state of
-the views is listed at the end.
+The released views are release 1.7's, of revision 6. Revision 7, the RTL
+of this tree, has the frame pairing changes of the design specification
+(Revision 7) and the same pins as releases 1.2 to 1.7, and is not released
+(section Revisions). What an integrator should know of the state of the
+views is listed at the end.
 
 Supplies and pads
 =================

@@ -7,6 +7,10 @@
 #   shift the shift SDC: hold only. In func the synchronizer inputs are
 #         crossings without a hold check, while shift clocks both sides
 #         from the scan clock, so only this mode sees their hold.
+#   capture the capture SDC: setup with a margin and nothing else. In
+#         capture the pad reset reaches the reset tree through the reset
+#         controller's test-mode path within one core period, which the
+#         functional SDC does not see.
 #   paths the functional SDC: a buffer beside each weak driver with over
 #         0.4 ns of slew on a path that misses setup, and nothing else
 #   power the functional SDC: cells on paths with more slack than the setup
@@ -26,6 +30,8 @@ if {$mode eq "func"} {
   # gcells stops in its net merge (GRT-0703).
   repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 2 -verbose
+} elseif {$mode eq "capture"} {
+  repair_timing -setup -repair_tns 100 -setup_margin $setup_margin -skip_buffer_removal -verbose
 } elseif {$mode eq "shift"} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1 -verbose
 } elseif {$mode eq "power"} {
@@ -38,11 +44,10 @@ if {$mode eq "func"} {
 
   # Reset network kept
   # The pass sees only the functional SDC, where the reset tree starts at
-  # the synchronizers. In capture mode the raw pad reset drives it within
-  # one core period, and on revision 3 the pass sized two nand2_2 of that
-  # path down, which left the I/O-side reset recovery 0.184 ns short at
-  # slow. Every cell in the fan-in of an asynchronous reset or set pin is
-  # therefore held while the recovery runs.
+  # the synchronizers and has slack to give. In capture the pad reset
+  # drives the same tree within one core period, so every cell in the
+  # fan-in of an asynchronous reset or set pin is held while the recovery
+  # runs.
   set nets {}
   foreach inst [$block getInsts] {
     foreach name {RESET_B SET_B} {

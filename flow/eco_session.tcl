@@ -10,7 +10,7 @@ read_db $::env(CHIP_DIR)/$in_stage.odb
 set block [ord::get_db_block]
 set reports $::env(CHIP_DIR)/reports
 
-read_sdc [dict get [list func $::env(SDC_PATH) paths $::env(SDC_PATH) power $::env(SDC_PATH) clock $::env(SDC_PATH) shift $::env(FLOW_DIR)/../sdc/shift.sdc] $mode]
+read_sdc [dict get [list func $::env(SDC_PATH) paths $::env(SDC_PATH) power $::env(SDC_PATH) clock $::env(SDC_PATH) shift $::env(FLOW_DIR)/../sdc/shift.sdc capture $::env(FLOW_DIR)/../sdc/capture.sdc] $mode]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 source $platform_dir/setRC.tcl
@@ -134,10 +134,9 @@ proc finish_eco_pass {} {
 
   # Rerouted long nets can break antenna rules again. The detailed router
   # keeps a net's wires unless they are removed, so the faulty nets are
-  # routed again after each repair. Diodes and jumpers take turns: on
-  # revision 3 the power pass left a buf_1 beside two SRAM BIST inputs on a
-  # 700 um net that three rounds of diodes did not clear and one jumper
-  # round did.
+  # routed again after each repair. Diodes and jumpers take turns, since
+  # a long net beside a weak driver can stay over the ratio through several
+  # rounds of diodes and clear with one round of jumpers.
   for {set round 1} {$round <= 5} {incr round} {
     if {![check_antennas -report_file $reports/${out_stage}_antennas.txt]} {
       break

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/libraries.tcl
 source $::env(FLOW_DIR)/units.tcl
-read_db $::env(CHIP_DIR)/groute_shift.odb
+read_db $::env(CHIP_DIR)/groute_capture.odb
 set block [ord::get_db_block]
 set reports $::env(CHIP_DIR)/reports
 

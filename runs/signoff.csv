@@ -15,19 +15,3 @@ ossining_chip,setup_slack_ns,0.205574
 ossining_chip,synth_cells,88613
 ossining_chip,timed_endpoints,133824
 ossining_chip,wire_length_um,6.94497e+06
-ossining_chip_rev2,bench_input_words_per_us,20.04
-ossining_chip_rev2,bench_nine_input_words_per_us,20.04
-ossining_chip_rev2,bench_regions32_input_words_per_us,20.04
-ossining_chip_rev2,cell_area_um2,1.55216e+06
-ossining_chip_rev2,core_area_um2,5.28191e+06
-ossining_chip_rev2,die_area_um2,9.14458e+06
-ossining_chip_rev2,excepted_endpoints,21916
-ossining_chip_rev2,exceptions,39
-ossining_chip_rev2,hold_slack_ns,0.051005
-ossining_chip_rev2,max_delays_ns,73.266
-ossining_chip_rev2,period_ns,8.316
-ossining_chip_rev2,power_mw,62.1383
-ossining_chip_rev2,setup_slack_ns,0.056075
-ossining_chip_rev2,synth_cells,88156
-ossining_chip_rev2,timed_endpoints,118800
-ossining_chip_rev2,wire_length_um,7.61071e+06
