@@ -118,7 +118,7 @@ $(CHIP)/groute.hash: FORCE
 
 $(CHIP)/grouted.odb: $(CHIP)/cts.odb $(CHIP)/groute.hash
 	STAGE=groute $(OPENROAD) flow/shift_hold.tcl 2>&1 | tee $(CHIP)/logs/groute_shift_hold.log
-	GROUTE_SETUP_MARGIN_NS=$(GROUTE_SETUP_MARGIN_NS) $(OPENROAD) flow/capture_setup.tcl 2>&1 | tee $(CHIP)/logs/groute_capture.log
+	GROUTE_SETUP_MARGIN_NS=$(GROUTE_SETUP_MARGIN_NS) $(OPENROAD) flow/capture_setup.tcl 2>&1 | tee $(CHIP)/logs/groute_capture_setup.log
 	GROUTE_SETUP_MARGIN_NS=$(GROUTE_SETUP_MARGIN_NS) $(OPENROAD) flow/groute.tcl 2>&1 | tee $(CHIP)/logs/groute.log
 
 # The gate is a target of its own, so that a failing gate keeps the database

@@ -96,4 +96,5 @@ the global-route gate:
 
 The first build passed the same gate with -0.103 ns in func and bist and
 +0.143 ns in capture, so one tie cell of the other level moved the capture
-paths by 0.88 ns through a different placement. The paths were not read.
+paths by 0.88 ns through a different placement. Run record "Capture setup
+in the flow" reads those paths and gives the flow's mend.

@@ -386,6 +386,17 @@ cell area with utilization counting cells and macros over the core.
      - not run
      - 1,431,220 placed, 57.9% final
      - ``034_revision_7_first_build.rst``
+   * - revision 7 (cda26bf's RTL), global route again with the capture
+       setup session, on the clock-tree database of a build from an empty
+       folder
+     - global route
+     - -0.182 (func, bist); capture +0.158
+     - -0.4
+     - 0.143 / 0.037
+     - 0 (gate at -0.2 ns)
+     - not run
+     - 1,516,251, 57.9%
+     - ``035_capture_setup_in_the_flow.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -482,6 +493,12 @@ RTL to GDS, stage by stage, and its record run.
 revision 6's record run, ``reports/signoff_release_run_4ce40e3.txt`` those
 of its release run, and ``reports/handoff_manifest_rev6.txt`` the hand-off
 manifest. The kit's extra DRC rules have not been run on revision 6's GDS.
+
+``034_revision_7_first_build.rst`` records revision 7's first build from
+RTL to GDS, its own checks and the global-route gate's stop of the build
+after it. ``035_capture_setup_in_the_flow.rst`` records the capture reset
+path behind that stop, the capture setup session and ECO pass that mend
+it, and the gate passed with them.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
