@@ -76,5 +76,25 @@ The func and bist worst path now runs from the core reset synchronizer
 into the point FIFO's ``byte_mismatch_b`` flops, which the post-route ECO
 passes repair on extracted parasitics.
 
-Routing, the ECO passes and the GDS of this build were still running when
-this record was written; sign-off has judged no layout of it.
+After the gate
+==============
+
+``make gds NUM_CORES=8`` went on from the passed gate (22:57 UTC). The
+flow's own figures, at slow with hold at slow and fast, on its extraction:
+
+.. code-block:: text
+
+   detailed route (ended 00:05 UTC)    0 violations after its repair
+   scan ECO, extracted                 setup -0.037 ns, hold 0.033 / -0.024 ns
+   functional pass (00:24 to 01:25)    predicted +0.111 ns setup, 0.053 ns hold;
+                                       extracted setup -0.336 ns, hold 0.152 / 0.053 ns
+   shift pass, extracted               setup -0.336 ns, hold 0.152 / 0.053 ns
+
+The extracted miss after the functional pass runs from the overlap
+crossbar's ``front_quarter[4]`` into the dispatcher's ``front_queue``
+flops (``reports/eco_shift_setup_slow.txt``), 0.45 ns behind the pass's
+prediction on its rerouted nets. The power, capture and second functional
+passes, the late, SRAM clock, final and test-net passes, the final
+database and the GDS had not finished when the build was stopped, so
+sign-off has judged no layout of this flow on revision 7, and the capture
+pass's effect on the routed chip is not measured.
