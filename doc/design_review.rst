@@ -931,7 +931,8 @@ mended in revision 7; each stands in ``tb/pending``.
        such restart.
      - Same open unit testbench run as R7-1, and the top-level part of
        case 4 with the back side's markers lost (front frame 63
-       unmatched); open (``ci:signoff_function``).
+       unmatched); open (``ossining_chip:bench:run/test=markers``,
+       ``ci:signoff_function``).
    * - R7-3
      - high
      - Two corrupted markers in a row with consecutive numbers carry a
@@ -944,7 +945,7 @@ mended in revision 7; each stands in ``tb/pending``.
        and 21 existing top-level parts of ``test=markers`` (the held frame
        1001 and the queue places freed by the front side's own marker),
        which fail on revision 7's RTL; open (``numbering_jump``,
-       ``ci:signoff_function``).
+       ``ossining_chip:bench:run/test=markers``, ``ci:signoff_function``).
    * - R7-4
      - medium
      - A restart whose neighbouring markers are all lost shows no

@@ -57,7 +57,8 @@ No limit was changed: the gate stays at -0.2 ns in every mode.
 Result at the gate
 ==================
 
-The stage ran again on the same clock-tree database (started 21:35 UTC,
+The stage ran again, with the flow files of commit d6f5b6b, on the same
+clock-tree database (started 21:35 UTC,
 gate passed 22:19 UTC; 8 threads). The capture session found 1,094
 endpoints under the margin, with the reset path at -0.780 ns on its own
 route, and ended at +0.150 ns after 193 resized cells and 89 buffers.
