@@ -6,10 +6,12 @@
 // slot at once and keeps only its place in the queue. A held front frame at
 // the head of a full queue is released, so that discarded frames behind it
 // never stop the front writer. Back frames that the front side has passed are
-// freed and counted. When a side's numbering goes back, the frames that the
-// other side holds beyond it are freed, and so is each frame that the other
-// side accepts later in a numbering that this side has left, until the other
-// side has made every restart it owes. Matched frames go to the
+// freed and counted. When a side restarts, the frames that the other side
+// holds beyond it are freed unless both sides then share one numbering, and
+// so is each frame that the other side accepts later in a numbering that
+// this side has left, until the other side has made every restart it owes.
+// A numbering that comes back from numbers skipped ahead is no restart.
+// Matched frames go to the
 // dispatcher one at a time, and their slots are freed when the dispatcher
 // reports the frame loaded.
 module frame_control (
@@ -161,9 +163,12 @@ module frame_control (
   assign back_release_held = back_marker_pulse && back_accept && back_held[!back_marker_slot] && !after(back_marker_number, back_number[!back_marker_slot]);
 
   // Restarts. An accepted marker that is not after its side's passed number
-  // means that the side's numbering has gone back, so the other side's frames
-  // beyond it would only meet frames of other events. They are freed at once,
-  // the one whose marker arrives in the same cycle included.
+  // means that the side's numbering has gone back, unless it is a return
+  // (below). The other side's frames beyond it would then only meet frames
+  // of other events, so they are freed at once, the one whose marker arrives
+  // in the same cycle included, unless the restart answers the other side's
+  // latest restart or pays the last restart that its side owes: both sides
+  // then share one numbering again.
   //
   // Each side counts the restarts of the other side that it has still to
   // make (owed, held at seven). While a side owes one, it is in a numbering
@@ -172,19 +177,21 @@ module frame_control (
   // freed if the side still owes another. A restart of a side that owes none
   // adds one to the other side's count if that side already owes. With
   // neither side owing, a restart answers the other side's latest restart if
-  // that one is still unanswered and has the same marker, and sets no count;
+  // that one is still unanswered and has the same number, and sets no count;
   // otherwise it sets the other side's count to one once that side has
   // passed a number, the marker of the same cycle included. At a side's
   // second accepted marker after reset, which may correct a corrupted first
   // marker, it does so only if the other side's passed number is at or after
-  // the side's first marker. Each side keeps the marker of its latest
-  // restart until a restart of the other side with the same marker answers
-  // it. A side that owes and accepts a marker right after its own unexpected
-  // marker, with a number not after the other side's latest restart marker,
-  // has made a restart that a lost marker hid: it pays one as a restart
-  // would, and frees no frame of the other side. Restarts of both sides in
-  // one cycle leave both counts, since each pays or adds back what the
-  // other's restart owes.
+  // the side's first marker. Each side keeps the number of its latest
+  // restart until a restart of the other side with the same number answers
+  // it. The number of a restart is the one after the side's last unexpected
+  // marker that went back, so a restart that lost markers moved on keeps the
+  // number it was made to. A side that owes and accepts a marker right after
+  // its own unexpected marker, with a number not after the other side's
+  // latest restart number, has made a restart that a lost marker hid: it
+  // pays one as a restart would, and frees no frame of the other side.
+  // Restarts of both sides in one cycle leave both counts, since each pays
+  // or adds back what the other's restart owes.
   localparam logic [2:0] OWED_MAX = 3'd7;
 
   logic        front_restart;
@@ -222,20 +229,69 @@ module frame_control (
   logic        front_stale_marker;
   logic        back_stale_marker;
 
-  assign front_restart = front_marker_pulse && front_accept && front_passed_valid && !after(front_marker_number, front_passed);
-  assign back_restart = back_marker_pulse && back_accept && back_passed_valid && !after(back_marker_number, back_passed);
+  // An accepted marker not after its side's passed number goes back. It is a
+  // return, and no restart, when the side has skipped numbers since the other
+  // side last reached it and the marker is after the number passed before the
+  // first skip: the numbering comes back from numbers that corrupted markers
+  // carried forward.
+  logic        front_goes_back;
+  logic        back_goes_back;
+  logic        front_return;
+  logic        back_return;
+  logic        front_skip;
+  logic        back_skip;
+  logic [15:0] front_base;
+  logic [15:0] back_base;
+  logic        front_base_valid;
+  logic        back_base_valid;
+  logic        front_shared;
+  logic        back_shared;
+
+  assign front_goes_back = front_marker_pulse && front_accept && front_passed_valid && !after(front_marker_number, front_passed);
+  assign back_goes_back = back_marker_pulse && back_accept && back_passed_valid && !after(back_marker_number, back_passed);
+  assign front_return = front_goes_back && front_base_valid && after(front_marker_number, front_base);
+  assign back_return = back_goes_back && back_base_valid && after(back_marker_number, back_base);
+  assign front_restart = front_goes_back && !front_return;
+  assign back_restart = back_goes_back && !back_return;
+  assign front_skip = front_marker_pulse && front_accept && front_passed_valid && after(front_marker_number, front_passed + 16'd1);
+  assign back_skip = back_marker_pulse && back_accept && back_passed_valid && after(back_marker_number, back_passed + 16'd1);
+  // The other side has reached the side's passed number
+  assign front_shared = back_passed_valid && back_at_or_after(back_passed, front_passed);
+  assign back_shared = front_passed_valid && !back_after(back_passed, front_passed);
+
+  // The number of a restart is the one after the side's last unexpected
+  // marker that went back, which markers lost after it can move on: back
+  // markers 59, 61 (60 lost) and 62 make a restart to 60.
+  logic [15:0] front_run_number;
+  logic [15:0] back_run_number;
+  logic        front_run_back;
+  logic        back_run_back;
+  logic [15:0] front_true_number;
+  logic [15:0] back_true_number;
+
+  assign front_true_number = front_run_back ? front_run_number : front_marker_number;
+  assign back_true_number = back_run_back ? back_run_number : back_marker_number;
+
+  // A restart that answers the other side's latest restart, or pays the last
+  // restart that its side owes, brings both sides into one numbering, so the
+  // other side's frames beyond it are kept
+  logic front_frees;
+  logic back_frees;
+
+  assign front_frees = front_restart && !front_answers && (front_owed != 3'd1);
+  assign back_frees = back_restart && !back_answers && (back_owed != 3'd1);
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      front_restart_held[s] = back_restart && front_held[s] && after(front_number[s], back_marker_number);
+      front_restart_held[s] = back_frees && front_held[s] && after(front_number[s], back_marker_number);
     end
     for (int j = 0; j < 2; j++) begin
-      back_restart_held[j] = front_restart && back_held[j] && back_after(back_number[j], front_marker_number);
+      back_restart_held[j] = front_frees && back_held[j] && back_after(back_number[j], front_marker_number);
     end
   end
 
-  assign front_restart_marker = back_restart && front_marker_pulse && front_accept && after(front_marker_number, back_marker_number);
-  assign back_restart_marker = front_restart && back_marker_pulse && back_accept && back_after(back_marker_number, front_marker_number);
+  assign front_restart_marker = back_frees && front_marker_pulse && front_accept && after(front_marker_number, back_marker_number);
+  assign back_restart_marker = front_frees && back_marker_pulse && back_accept && back_after(back_marker_number, front_marker_number);
 
   assign front_passed_valid_next = front_passed_valid || (front_marker_pulse && front_accept);
   assign back_passed_valid_next = back_passed_valid || (back_marker_pulse && back_accept);
@@ -253,12 +309,12 @@ module frame_control (
   assign back_count_due = back_passed_valid_next && (front_settled || back_at_or_after(back_passed_next, front_passed));
 
   // A restart with the marker of the other side's latest restart answers it
-  assign front_answers = back_unanswered && (back_restart_number == front_marker_number);
-  assign back_answers = front_unanswered && (front_restart_number == back_marker_number);
+  assign front_answers = back_unanswered && (back_restart_number == front_true_number);
+  assign back_answers = front_unanswered && (front_restart_number == back_true_number);
 
   // A restart hidden by a lost marker, seen only as a count still owed
-  assign front_hidden = front_marker_pulse && front_accept && front_after_unexpected && front_owes && !front_restart && back_at_or_after(back_restart_number, front_marker_number);
-  assign back_hidden = back_marker_pulse && back_accept && back_after_unexpected && back_owes && !back_restart && !back_after(back_marker_number, front_restart_number);
+  assign front_hidden = front_marker_pulse && front_accept && front_after_unexpected && front_owes && !front_goes_back && back_at_or_after(back_restart_number, front_marker_number);
+  assign back_hidden = back_marker_pulse && back_accept && back_after_unexpected && back_owes && !back_goes_back && !back_after(back_marker_number, front_restart_number);
 
   assign front_step = front_restart || front_hidden;
   assign back_step = back_restart || back_hidden;
@@ -294,6 +350,14 @@ module frame_control (
     if (!rst_n) begin
       front_after_unexpected <= 1'b0;
       back_after_unexpected <= 1'b0;
+      front_run_number <= '0;
+      back_run_number <= '0;
+      front_run_back <= 1'b0;
+      back_run_back <= 1'b0;
+      front_base <= '0;
+      back_base <= '0;
+      front_base_valid <= 1'b0;
+      back_base_valid <= 1'b0;
       front_restart_number <= '0;
       back_restart_number <= '0;
       front_unanswered <= 1'b0;
@@ -301,19 +365,47 @@ module frame_control (
     end else begin
       if (front_marker_pulse) begin
         front_after_unexpected <= !front_accept;
+        if (front_accept) begin
+          front_run_back <= 1'b0;
+        end else if (!at_or_after(front_marker_number, front_expected)) begin
+          front_run_back <= 1'b1;
+          front_run_number <= front_marker_number + 16'd1;
+        end
       end
       if (back_marker_pulse) begin
         back_after_unexpected <= !back_accept;
+        if (back_accept) begin
+          back_run_back <= 1'b0;
+        end else if (!at_or_after(back_marker_number, back_expected)) begin
+          back_run_back <= 1'b1;
+          back_run_number <= back_marker_number + 16'd1;
+        end
+      end
+      // Numbers passed before the first skip, kept until the other side
+      // reaches the side's passed number or the numbering goes back
+      if (front_goes_back || front_shared) begin
+        front_base_valid <= 1'b0;
+      end
+      if (front_skip && !front_base_valid) begin
+        front_base <= front_passed;
+        front_base_valid <= 1'b1;
+      end
+      if (back_goes_back || back_shared) begin
+        back_base_valid <= 1'b0;
+      end
+      if (back_skip && !back_base_valid) begin
+        back_base <= back_passed;
+        back_base_valid <= 1'b1;
       end
       if (front_restart) begin
-        front_restart_number <= front_marker_number;
-        front_unanswered <= back_restart ? (back_marker_number != front_marker_number) : !front_answers;
+        front_restart_number <= front_true_number;
+        front_unanswered <= back_restart ? (back_true_number != front_true_number) : !front_answers;
       end else if (back_step && back_answers) begin
         front_unanswered <= 1'b0;
       end
       if (back_restart) begin
-        back_restart_number <= back_marker_number;
-        back_unanswered <= front_restart ? (back_marker_number != front_marker_number) : !back_answers;
+        back_restart_number <= back_true_number;
+        back_unanswered <= front_restart ? (back_true_number != front_true_number) : !back_answers;
       end else if (front_step && front_answers) begin
         back_unanswered <= 1'b0;
       end
