@@ -205,28 +205,53 @@ after its number. For example, with frame 1001
 held and the back side's ``passed`` at 3, front markers 1500, 1600, 1700 and
 40 (each unexpected) and 41 (accepted) free frame 1001 at marker 41, and
 trailers 1001, 1500, 1600, 1700 and 40 leave unmatched while frame 41 waits.
-Marker 41 also takes the front numbering back from 1001, a restart by the
-rules below.
+Marker 41 also takes the front numbering back from 1001 to the numbers
+that it had reached before 1000, a return by the rules below, so frame 41
+is paired once the back side reaches it.
 An unexpected front marker frees no held frame, so a front marker corrupted
 to a number below that of a held frame costs only the two frames of the
 corruption.
 
+A side *skips* when it accepts a marker more than one after its ``passed``,
+as after a lost marker or after two corrupted markers in a row. It then
+keeps the ``passed`` from before the skip until the other side's ``passed``
+is at or after its own, or until its numbering goes back; a further skip
+while one is kept leaves the kept number as it is.
+
 When a side accepts a marker whose number is not after its own ``passed``,
-its numbering has gone back, as when a front-end restarts (a side's first
-accepted marker after reset never counts as one). Every frame that
-the other side holds with a number after the marker's is then freed at once,
-in the same way. Such a frame could only meet a frame of another event, and
-the writer it stalls would keep the other side's own restart waiting behind
-it. For example, with front frames 100 and 101 held and the back side's
-``passed`` at 99, back markers 50 (unexpected) and 51 free both at marker 51.
+its numbering goes back. It is a *return* when the side keeps a number from
+before a skip and the marker is after that number: the numbering comes back
+from numbers that corrupted markers carried forward, and the restart rules
+below do not apply to it. For example, after front frames 1 to 3, front
+markers 1000 and 1001 (the markers of frames 4 and 5, corrupted), 6
+(unexpected) and 7 skip at 1001 and keep 3, so marker 7 is a return: it
+frees the held frame 1001 and sets no count, and front frames from 7 on are
+paired with the back side's.
+
+Any other accepted marker whose number is not after its side's ``passed``
+is a *restart*, as when a front-end restarts (a side's first accepted
+marker after reset never counts as one). Every frame that the other side
+holds with a number after the marker's is then freed at once, in the same
+way, unless the restart answers the other side's latest restart or pays the
+last restart that its side owes (rules 1 and 3 below): both sides then
+share one numbering again, and its held frames are paired. A freed frame
+could only meet a frame of another event, and the writer it stalls would
+keep the other side's own restart waiting behind it. For example, with
+front frames 100 and 101 held and the back side's ``passed`` at 99, back
+markers 50 (unexpected) and 51 free both at marker 51.
 
 Each side counts the restarts of the other side that it has still to make
 (its owed restarts, counted up to seven). While a side owes a restart, its
 frames belong to a numbering that the other side has left, and each frame
 that it accepts is freed at its marker in the same way, held by no rule.
-Each side also keeps the marker number of its latest restart, which stays
+Each side also keeps the number of its latest restart, which stays
 unanswered until a restart of the other side with the same number answers
-it. A restart counts as follows:
+it. The number of a restart is the one after the side's last unexpected
+marker before the expected number since its previous accepted marker, which
+is the marker's own number unless lost markers moved the restart on. For
+example, with both sides at 100, back markers 59 (unexpected), 61
+(unexpected, 60 lost) and 62 make a restart with number 60.
+A restart counts as follows:
 
 1. A side that owes restarts makes one of them: its count falls by one. If
    the side still owes another, the frame of its restart marker is freed at
@@ -255,18 +280,19 @@ are paired again. For example, with both sides at 99, back markers 100, 99
 (unexpected), 100 and 101 leave the front side owing one restart, whatever
 the front side does next. When the front side sends the same markers later,
 its frame 100 of the old numbering is freed at its marker, its restart at
-the second 100 pays the count and answers the back side's restart, and
-frames from 102 on are paired. With both sides at 100, front markers 59
-(unexpected), 60, 61, 62, 19 (unexpected), 20, 21 and 22 leave the back side
-owing two restarts: back frames 101 and 102, then 60, 61 and 62 after the
-back side's first restart, are freed at their markers, and after its second
-restart at 20 frames from 23 on are paired again. A side that restarts at
-its second accepted marker after sharing a frame with the other side is
-counted in the same way, since the other side has passed its first marker.
+the second 100 pays the count and answers the back side's restart, and the
+back side's held frame 101 is kept, so frames from 101 on are paired. With
+both sides at 100, front markers 59 (unexpected), 60, 61, 62, 19
+(unexpected), 20, 21 and 22 leave the back side owing two restarts: back
+frames 101 and 102, then 60, 61 and 62 after the back side's first restart,
+are freed at their markers, and after its second restart at 20 frames from
+23 on are paired again. A side that restarts at its second accepted marker
+after sharing a frame with the other side is counted in the same way, since
+the other side has passed its first marker.
 
 A marker lost on the link can hide a restart. When a side that owes
 restarts accepts a marker right after its own unexpected marker, and the
-number is not after the other side's latest restart marker, the lost marker
+number is not after the other side's latest restart number, the lost marker
 held the side's restart. The side then makes one owed restart as in rule 1
 and answers the other side's latest restart if the numbers are equal, but
 frees none of the other side's frames. For example, with both sides at 99,
@@ -287,29 +313,27 @@ the same numbers. For example, with both sides at 100, front markers 59
 (unexpected), 19 (unexpected), 20, 21 and 22 (markers 60 to 62 lost) and
 back markers 101, 102, 59 (unexpected), 60, 61, 62, 19 (unexpected), 20, 21
 and 22 leave back frames 60 to 62 to be paired with front frames 60 to 62
-of the numbering from 19. Frames from 63 on are paired as they should be.
+of the numbering from 19. Frames from 63 on are paired as they should be,
+also when back frames 19 and 20 are long enough that the front side holds
+its frames 63 and 64 when the back side restarts at 20: that restart
+answers the front's restart at 20 and keeps them.
 
-A restart that a lost marker moves pays its count but answers nothing. For
-example, with both sides at 100 and the front's restart to 60 first, back
-markers 59 (unexpected), 61 (unexpected, 60 lost) and 62 make the back's
-restart at 62, which pays the count and leaves the front's restart to 60
-unanswered. If both sides later restart to 60 again, the back first, the
-back's restart answers that stale restart and sets no count, and the
-front's restart then leaves the back owing one that it never makes, so the
-back frees every frame it accepts until ``rst_n``.
+A restart that a lost marker moves keeps its number. For example, with
+both sides at 100 and the front's restart to 60 first (front markers 59,
+unexpected, 60, 61 and 62), back markers 59 (unexpected), 61 (unexpected, 60
+lost) and 62 make the back's restart to 60 at marker 62, which pays the
+count and answers the front's restart. If both sides later restart to 60
+again, the back first, the back's restart leaves the front owing one,
+which the front's restart pays, and frames are paired again from 63 on.
 
-A restart also frees the other side's held frames beyond its marker when it
-answers that side's restart or pays a count, although those frames then
-belong to the numbering that both sides share. At most the two held frames
-are lost.
-
-A numbering that corrupted markers carry forward is taken back by what
-looks like a restart. Two corrupted markers in a row with consecutive
-numbers (1000 and 1001 in place of 4 and 5, say) are accepted, and the
-side's next accepted marker in its true numbering is a restart that leaves
-the other side owing one. The other side never makes that restart, so it
-frees every frame it accepts until ``rst_n``. A corrupted first marker after
-reset is the exception of rule 4 and leaves no count.
+Two corrupted markers in a row whose numbers are not after the side's
+``passed`` (1 and 2 in place of 4 and 5, say) make a restart at the second
+of them, since nothing at the ports tells them from one. The other side
+then owes a restart that it never makes, and it frees every frame that it
+accepts until ``rst_n`` or until a restart of its own, made ahead of the
+side's, pays the count. And a front-end's restart to a number after the
+one that its side keeps from before a skip is taken for a return, and sets
+no count.
 
 ``passed`` follows accepted markers only, so a single corrupted number on one
 side (for example 74 in place of 10) cannot free frames that the other side
