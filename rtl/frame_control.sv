@@ -246,11 +246,13 @@ module frame_control (
   logic        back_base_valid;
   logic        front_shared;
   logic        back_shared;
+  logic        front_kept;
+  logic        back_kept;
 
   assign front_goes_back = front_marker_pulse && front_accept && front_passed_valid && !after(front_marker_number, front_passed);
   assign back_goes_back = back_marker_pulse && back_accept && back_passed_valid && !after(back_marker_number, back_passed);
-  assign front_return = front_goes_back && front_base_valid && after(front_marker_number, front_base);
-  assign back_return = back_goes_back && back_base_valid && after(back_marker_number, back_base);
+  assign front_return = front_goes_back && front_kept && after(front_marker_number, front_base);
+  assign back_return = back_goes_back && back_kept && after(back_marker_number, back_base);
   assign front_restart = front_goes_back && !front_return;
   assign back_restart = back_goes_back && !back_return;
   assign front_skip = front_marker_pulse && front_accept && front_passed_valid && after(front_marker_number, front_passed + 16'd1);
@@ -258,6 +260,8 @@ module frame_control (
   // The other side has reached the side's passed number
   assign front_shared = back_passed_valid && back_at_or_after(back_passed, front_passed);
   assign back_shared = front_passed_valid && !back_after(back_passed, front_passed);
+  assign front_kept = front_base_valid && !front_shared;
+  assign back_kept = back_base_valid && !back_shared;
 
   // The number of a restart is the one after the side's last unexpected
   // marker that went back, which markers lost after it can move on: back
@@ -386,14 +390,14 @@ module frame_control (
       if (front_goes_back || front_shared) begin
         front_base_valid <= 1'b0;
       end
-      if (front_skip && !front_base_valid) begin
+      if (front_skip && !front_kept) begin
         front_base <= front_passed;
         front_base_valid <= 1'b1;
       end
       if (back_goes_back || back_shared) begin
         back_base_valid <= 1'b0;
       end
-      if (back_skip && !back_base_valid) begin
+      if (back_skip && !back_kept) begin
         back_base <= back_passed;
         back_base_valid <= 1'b1;
       end
