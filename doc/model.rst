@@ -74,45 +74,74 @@ not among the vectors. The directed tests check them in lockstep, and under
 every schedule they check that every front marker gives its trailer in order
 and that no frame is left held.
 
-A restart of one side's numbering frees the other side's held frames beyond
-it (design specification, Pairing frames). Each side keeps the number of
-restarts of the other side that it still has to make (``owed``, held at
-seven), and every frame that it accepts while it owes one is freed at its
-marker. A side that owes pays one with its own restart, and a restart of a
-side that owes none adds one to the other side's count if that side owes.
+An accepted marker that is not after its side's ``passed`` takes the side's
+numbering back (design specification, Pairing frames). Most such markers are
+restarts, but a side that has skipped ahead can simply be coming back. A
+side skips when it accepts a marker more than one after its ``passed``, as
+after two corrupted markers in a row. It then keeps the ``passed`` from
+before the skip (``kept``) until the other side's ``passed`` is at or after
+its own, or until its numbering goes back. A later skip leaves ``kept`` as
+it is. A marker that goes back to a number after ``kept`` is a return. It
+drops ``kept`` and is no restart, so it sets no count, pays none and frees
+no frame of the other side. For example, after frames 1 to 3, front markers
+1000 and 1001 (corrupted markers of frames 4 and 5), 6 and 7 keep 3 at
+marker 1001, and marker 7 is a return that frees front frame 1001. Front
+frames from 7 on are paired.
+
+Any other marker that goes back is a restart, and it drops ``kept`` too. It
+frees the other side's held frames beyond its marker, unless it answers the
+other side's latest restart or its side owed exactly one restart when the
+cycle began. Both sides then share one numbering again, so those frames are
+kept for pairing. Each side keeps the number of restarts of the other side
+that it still has to make (``owed``, held at seven), and every frame that it
+accepts while it owes one is freed at its marker. A side that owes pays one
+with its own restart, and a restart of a side that owes none adds one to the
+other side's count if that side owes.
 
 With neither side owing, we expect the other front-end to make the same
 restart later. The restart therefore sets the other side's count to one as
 soon as that side has passed any number, and the side keeps the restart's
-marker (``restart_number``) with an ``unanswered`` flag. A restart of the
-other side to the same marker answers it and sets no count, so two
+number (``restart_number``) with an ``unanswered`` flag. A restart of the
+other side with the same number answers it and sets no count, so two
 front-ends that restart to the same numbers leave nothing owed, whichever
 restarts first. For example, with both sides at 99, back markers 100, 99
-(unexpected), 100 and 101 leave the front side owing one, and the front's
-own 100, 99, 100 and 101 pay it. At a side's second accepted marker after
-reset, ``passed`` still holds the first marker, and the count is set only if
-the other side is at or after it. A corrected first marker (131 in place
-of 30) therefore leaves no count.
+(unexpected), 100 and 101 leave the front side owing one. The front's own
+100, 99, 100 and 101 pay it, and since the front's restart at the second
+100 pays and answers, the back's held frame 101 is kept and frames from 101
+on are paired. At a side's second accepted marker after reset, ``passed``
+still holds the first marker, and the count is set only if the other side
+is at or after it. A corrected first marker (131 in place of 30) therefore
+leaves no count.
+
+The number of a restart is normally its marker's number. A lost marker can
+move the restart on, though, so the model keeps ``run_number``, the number
+after the side's last unexpected marker that was before the expected number,
+and clears it at every accepted marker. When it is set, it is the restart's
+number. Back markers 59 (unexpected), 61 (unexpected, 60 lost) and 62 thus
+make a restart with number 60, which answers a front restart to 60.
 
 A restart can be hidden by a lost marker, as when the front sends the
 clusters of frame 100 without their marker and then 99 and 100. The chip
 sees 99 as unexpected and 100 as the next number. An owing side that
 accepts a marker right after its own unexpected one, with a number not
-after the other side's latest restart marker, is taken to have restarted.
-It pays one and answers the other side's restart of that marker, and its
-frame is freed only if it still owes. Such a hidden restart frees no frame
-of the other side. The model calls a restart or a hidden restart a step
-(``Step``).
+after the other side's latest restart number, is taken to have restarted.
+That test uses the marker's own number. It pays one and answers the other
+side's restart of the same number, and its frame is freed only if it still
+owes. Such a hidden restart frees no frame of the other side. The model
+calls a restart or a hidden restart a step (``Step``), and a step carries
+the restart number.
 
 Which frames of the new numbering are matched depends on the port skew,
 so restarts, like frame numbers exactly 32768 apart, are checked by directed
 tests in a fixed order. ``run`` moves one side at a time, so two steps never
 fall in one cycle there. In ``run_in_step`` a marker that meets the other
-side's restart in one cycle counts as passed at the restart, and the counts,
-latest restart markers and flags are read as they stood when the cycle
-began and change at its end. Steps of both sides in one cycle leave both
-counts as they were, and two restarts in one cycle answer each other only
-if their markers are equal, as in the chip.
+side's freeing restart in one cycle counts as passed at the restart. The
+counts, kept numbers, latest restart numbers and flags are read as they
+stood when the cycle began and change at its end, so whether a restart frees
+the other side's frames does not depend on a restart of the other side in
+the same cycle. Steps of both sides in one cycle leave both counts as they
+were, and two restarts in one cycle answer each other only if their numbers
+are equal, as in the chip.
 
 Where the specification is silent
 ---------------------------------
@@ -674,6 +703,9 @@ the old numbering still to come, repeated restarts and restarts of both
 sides in one cycle with the owed counts up to seven, both front-ends
 restarting to the same numbers in either order (once, twice, at a second
 accepted marker, and with one or three markers lost), answered restarts,
+two corrupted markers in a row that end in a return, a restart moved by a
+lost marker, restarts that keep the other side's held frames because they
+answer or pay the last owed restart,
 settings written after a marker and in mid-frame, gains under every interleaving, register masks,
 counter saturation and clearing, the lane enable at zero, and the proposed
 auction rule (an 8x6 group, the F1, F2, F3 group, the one-cluster budget and

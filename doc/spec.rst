@@ -232,9 +232,9 @@ Any other accepted marker whose number is not after its side's ``passed``
 is a *restart*, as when a front-end restarts (a side's first accepted
 marker after reset never counts as one). Every frame that the other side
 holds with a number after the marker's is then freed at once, in the same
-way, unless the restart answers the other side's latest restart or pays the
-last restart that its side owes (rules 1 and 3 below): both sides then
-share one numbering again, and its held frames are paired. A freed frame
+way, unless the restart answers the other side's latest restart or its
+side owed exactly one restart before it (rules 1 and 3 below): both sides
+then share one numbering again, and its held frames are paired. A freed frame
 could only meet a frame of another event, and the writer it stalls would
 keep the other side's own restart waiting behind it. For example, with
 front frames 100 and 101 held and the back side's ``passed`` at 99, back
@@ -294,8 +294,8 @@ A marker lost on the link can hide a restart. When a side that owes
 restarts accepts a marker right after its own unexpected marker, and the
 number is not after the other side's latest restart number, the lost marker
 held the side's restart. The side then makes one owed restart as in rule 1
-and answers the other side's latest restart if the numbers are equal, but
-frees none of the other side's frames. For example, with both sides at 99,
+and answers the other side's latest restart if its restart number is the
+same, but frees none of the other side's frames. For example, with both sides at 99,
 back markers 100, 99 (unexpected), 100 and 101, and front markers 99
 (unexpected, frame 100's marker lost), 100 and 101, the front side pays its
 count at marker 100, and its frames 100 and 101 are paired with the back
@@ -332,8 +332,9 @@ of them, since nothing at the ports tells them from one. The other side
 then owes a restart that it never makes, and it frees every frame that it
 accepts until ``rst_n`` or until a restart of its own, made ahead of the
 side's, pays the count. And a front-end's restart to a number after the
-one that its side keeps from before a skip is taken for a return, and sets
-no count.
+one that its side keeps from before a skip is taken for a return and sets
+no count, so the other side's own restart later leaves the side owing one
+that it never makes.
 
 ``passed`` follows accepted markers only, so a single corrupted number on one
 side (for example 74 in place of 10) cannot free frames that the other side

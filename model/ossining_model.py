@@ -180,6 +180,8 @@ class Side:
     restart_number: int = 0
     unanswered: bool = False
     after_unexpected: bool = False
+    kept: int = None
+    run_number: int = None
 
 
 @dataclass
@@ -456,6 +458,7 @@ class Chip:
         """Clears and events inside take effect together, at the end of one cycle."""
         self.cycle_open = True
         self.cycle_owed = (self.front.owed, self.back.owed)
+        self.drop_kept()
         self.cycle_restart = None
         try:
             yield
@@ -531,14 +534,29 @@ class Chip:
         frame = side.open
         side.open = None
         frame.number = number
+        if not self.cycle_open:
+            self.drop_kept()
         if side.expected is None or number == side.expected:
             previous = side.passed
-            restart = previous is not None and not after(number, previous)
-            hidden = (not restart and side.after_unexpected and self.owed_in_cycle(side)
+            goes_back = previous is not None and not after(number, previous)
+            returns = goes_back and side.kept is not None and after(number, side.kept)
+            restart = goes_back and not returns
+            step_number = number if side.run_number is None else side.run_number
+            hidden = (not goes_back and side.after_unexpected and self.owed_in_cycle(side)
                       and not self.later_across(side, number, self.other(side).restart_number))
+            frees = restart and self.frees(side, step_number)
             settled = side.settled
             side.settled = previous is not None
-            if restart:
+
+            # number kept from before a skip
+            if goes_back:
+                side.kept = None
+            elif (side.kept is None and previous is not None
+                  and after(number, (previous + 1) & 0xFFFF)):
+                side.kept = previous
+            side.run_number = None
+
+            if frees:
                 self.release_restart(side, number)
             if self.beyond_restart_in_cycle(side, number) or (
                     not restart and not hidden and self.owed_in_cycle(side)):
@@ -546,8 +564,9 @@ class Chip:
             side.passed = number
             self.release_passed(side, number)
             if restart or hidden:
-                self.steps[side is self.back] = Step(number, restart, settled, previous, frame)
-            if restart and self.cycle_open:
+                self.steps[side is self.back] = Step(step_number, restart, settled, previous,
+                                                     frame)
+            if frees and self.cycle_open:
                 self.cycle_restart = (side, number)
             side.after_unexpected = False
         else:
@@ -555,6 +574,8 @@ class Chip:
             frame.released = True
             self.count(FRONT_UNEXPECTED_MARKERS if side is self.front else BACK_UNEXPECTED_MARKERS)
             side.after_unexpected = True
+            if not at_or_after(number, side.expected):
+                side.run_number = (number + 1) & 0xFFFF
         side.expected = (number + 1) & 0xFFFF
 
         if side is self.front:
@@ -584,16 +605,32 @@ class Chip:
         return side.owed
 
     def beyond_restart_in_cycle(self, side, number):
-        """A frame whose marker meets a restart of the other side in one cycle and lies beyond
-        it is freed as if it had been held."""
+        """A frame whose marker meets a freeing restart of the other side in one cycle and lies
+        beyond it is freed as if it had been held."""
         if self.cycle_restart is None or self.cycle_restart[0] is side:
             return False
         return self.later_across(side, number, self.cycle_restart[1])
 
     def answers(self, side, number):
-        """Whether a step of side with this marker answers the other side's latest restart."""
+        """Whether a step of side with this restart number answers the other side's latest
+        restart."""
         other = self.other(side)
         return other.unanswered and other.restart_number == number
+
+    def frees(self, side, number):
+        """Whether a restart of side frees the other side's frames beyond it. One that answers
+        the other side's latest restart, or pays the last restart its side owes, leaves both
+        sides in one numbering. Both tests take the state at the start of the cycle."""
+        return not self.answers(side, number) and self.owed_in_cycle(side) != 1
+
+    def drop_kept(self):
+        """Drop a number kept from before a skip once the other side has reached the side's
+        passed."""
+        if self.front.kept is not None and back_at_or_after(self.back.passed, self.front.passed):
+            self.front.kept = None
+        if self.back.kept is not None and self.front.passed is not None and not back_after(
+                self.back.passed, self.front.passed):
+            self.back.kept = None
 
     def count_due(self, side, step):
         """Whether a restart of side, with neither side owing, sets a count on the other side.
@@ -656,7 +693,7 @@ class Chip:
                 self.count(BACK_FRAMES_UNMATCHED)
 
     def release_restart(self, side, number):
-        """The side's numbering has gone back to number: free every held frame of the other side
+        """The side has restarted at marker number: free every held frame of the other side
         whose number is after it."""
         if side is self.back:
             for held in self.front.closed:

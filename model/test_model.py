@@ -697,16 +697,16 @@ def test_accepted_marker_after_a_discarded_run_frees_the_held_frame(discarded):
     assert unmatched(chip)[4:] == [(1001, 1)] + [(number, 1) for number in discarded]
     assert [frame.number for frame in chip.front.closed] == [41]
 
-    # Marker 41 is a front restart from 1001. It sets a count on the back side, which makes no
-    # restart to pay it, so every later back frame is freed at its marker.
-    assert chip.back.owed == 1
+    # Marker 1001 skipped ahead from 3, so marker 41 is a return and sets no count. Frame 41 is
+    # paired once the back side reaches it.
+    assert chip.back.owed == 0 and chip.front.owed == 0
     feed(chip, "back", range(4, 42))
-    assert unmatched(chip)[-1] == (41, 1)
-    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 42 - 4
+    assert unmatched(chip)[-1] == (41, 0)
+    assert chip.counters[model.BACK_FRAMES_UNMATCHED] == 41 - 4
     for number in (42, 43):
         feed(chip, "front", [number])
         feed(chip, "back", [number])
-    assert unmatched(chip)[-2:] == [(42, 1), (43, 1)] and chip.back.owed == 1
+    assert unmatched(chip)[-2:] == [(42, 0), (43, 0)] and chip.back.owed == 0
 
 
 def test_full_queue_frees_the_held_frame():
@@ -1250,3 +1250,90 @@ def test_lost_marker_hides_a_restart(hiding):
     ports.together(range(102, 122))
     outcome = ports.outcome()
     assert outcome[-22:] == all_matched(range(100, 122))
+
+
+# skips, returns and restart numbers
+
+@pytest.mark.parametrize("corrupted", ["front", "back"])
+def test_two_corrupted_markers_in_a_row_make_a_return(corrupted):
+    ports = Ports()
+    side = getattr(ports.chip, corrupted)
+    ports.together(range(1, 4))
+    ports.send(corrupted, [1000, 1001, 6, 7])
+    assert ports.owed("front") == 0 and ports.owed("back") == 0
+    assert not side.unanswered
+    ports.send(other_side(corrupted), [4, 5, 6, 7])
+    ports.together(range(8, 21))
+    ports.together(range(21, 41))
+    outcome = ports.outcome()
+    assert outcome[:3] == all_matched(range(1, 4))
+    assert outcome[3:6] == [(number, False) for number in
+                            ([1000, 1001, 6] if corrupted == "front" else [4, 5, 6])]
+    assert outcome[6:] == all_matched(range(7, 41))
+
+
+@pytest.mark.parametrize("first", ["front", "back"])
+def test_restart_moved_by_a_lost_marker_keeps_its_number(first):
+    second = other_side(first)
+    ports = Ports()
+    ports.together(range(97, 101))
+    ports.send(first, [59, 60, 61, 62])
+    assert ports.owed(second) == 1
+    ports.send(second, [59, None, 61, 62])
+    assert getattr(ports.chip, second).restart_number == 60
+    assert ports.owed("front") == 0 and ports.owed("back") == 0
+    assert not ports.chip.front.unanswered and not ports.chip.back.unanswered
+    ports.together(range(63, 71))
+
+    # both sides restart to 60 again, the other side first
+    ports.send(second, [59, 60, 61, 62])
+    assert ports.owed(first) == 1
+    ports.send(first, [59, 60, 61, 62])
+    assert ports.owed("front") == 0 and ports.owed("back") == 0
+    ports.together(range(63, 91))
+    ports.together(range(91, 111))
+    outcome = ports.outcome()
+    start = ports.markers.index(63)
+    assert outcome[start:start + 8] == all_matched(range(63, 71))
+    assert outcome[-48:] == all_matched(range(63, 111))
+
+
+@pytest.mark.parametrize("hiding", ["front", "back"])
+def test_answering_restart_keeps_the_held_frames_of_the_shared_numbering(hiding):
+    # The other side's frames 19 and 20 are long, so the hiding side closes frames 63 and 64
+    # before the other side's restart at 20 answers its own.
+    other = other_side(hiding)
+    ports = Ports()
+    held = getattr(ports.chip, hiding)
+    ports.together(range(97, 101))
+    ports.send(hiding, [59, None, None, None, 19, 20, 21, 22])
+    ports.send(other, [101, 102, 59, 60, 61, 62])
+    ports.send(hiding, range(23, 65))
+    assert [frame.number for frame in held.closed if not frame.released] == [63, 64]
+    ports.send(other, [19, 20, 21, 22])
+    assert [frame.number for frame in held.closed if not frame.released] == [63, 64]
+    assert ports.owed("front") == 0 and ports.owed("back") == 0
+    ports.send(other, range(23, 65))
+    ports.together(range(65, 111))
+    outcome = ports.outcome()
+    assert outcome[-48:] == all_matched(range(63, 111))
+
+
+@pytest.mark.parametrize("first", ["back", "front"])
+def test_restart_that_pays_and_answers_keeps_the_held_frame(first):
+    # Both sides at 99. The first side's frame 101 is held when the other side's restart at
+    # the second 100 pays its count and answers, so frames from 101 on are paired.
+    second = other_side(first)
+    ports = Ports()
+    ports.together(range(97, 100))
+    ports.send(first, [100, 99, 100, 101])
+    assert ports.owed(second) == 1
+    ports.send(second, [100, 99, 100])
+    assert ports.owed("front") == 0 and ports.owed("back") == 0
+    held = getattr(ports.chip, first)
+    assert [frame.number for frame in held.closed if not frame.released] == [101]
+    ports.send(second, [101])
+    ports.together(range(102, 122))
+    outcome = ports.outcome()
+    assert outcome[3:6] == [(100, False), (99, False), (100, False)]
+    assert outcome[6:] == all_matched(range(101, 122))
