@@ -892,8 +892,8 @@ later frame. Revision 7 takes up those two.
 Findings of revision 7
 ======================
 
-Revision 7's own testbenches and model found the following. None is
-mended in revision 7; each stands in ``tb/pending``.
+Revision 7's own testbenches and model found the following. R7-1 to R7-3
+are mended in revision 7, and R7-4 to R7-7 stand in ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -913,12 +913,16 @@ mended in revision 7; each stands in ``tb/pending``.
        answers the stale 60 and sets no count, and the first side's
        restart then sets a count that no restart pays: every later trailer
        leaves unmatched until ``rst_n``.
-     - None in revision 7. Answering by equal numbers cannot tell a
-       restart that a lost marker moved from one that pays a restart that
-       lost markers hid (case 4 of R1.6-3) without a window of numbers.
-     - ``frame_control`` unit testbench, scenarios of both sides run by
-       ``tb/unit/run_frame_control_open_tb.sh``, failing; open
-       (``ci:unit_run_frame_control_open_tb``).
+     - The number of a restart is the one after the side's last unexpected
+       marker that went back, so markers 59, 61 and 62 make a restart to
+       60, whose payment also answers the other side's restart to 60. A
+       payment for a restart that lost markers hid keeps its own number
+       and answers nothing (design specification, Pairing frames).
+     - ``frame_control`` unit testbench scenarios of the moved restart and
+       of both restarts to 60 again, each side (fail with 21 and 51 errors
+       on the RTL of 22aaf97, pass on the RTL of ee276cb); top-level bench
+       parts of the same stream, each side (run ``test=markers``). Closed
+       in revision 7.
    * - R7-2
      - medium
      - A seen restart frees the other side's held frames beyond its marker
@@ -927,12 +931,16 @@ mended in revision 7; each stands in ``tb/pending``.
        front restarts to 59 and 19 with markers 60 to 62 lost and the
        front ahead, front frame 63 leaves unmatched at the back's restart
        to 20.
-     - None in revision 7. At most the two held frames are lost at each
-       such restart.
-     - Same open unit testbench run as R7-1, and the top-level part of
-       case 4 with the back side's markers lost (front frame 63
-       unmatched); open (``ossining_chip:bench:run/test=markers``,
-       ``ci:signoff_function``).
+     - A restart that answers the other side's latest restart, or pays
+       the last restart that its side owes, keeps the other side's held
+       frames.
+     - ``frame_control`` unit testbench scenarios of the restarts to 59 and
+       19 with 60 to 62 lost, with and without long frames 19 and 20, and
+       of the back restart at 100 with the front's restart after it, each
+       side (fail on the RTL of 22aaf97, pass on the RTL of ee276cb);
+       top-level bench parts with the other side's frames 19 and 20 of
+       300 clusters, each side (run ``test=markers``). Closed in revision
+       7.
    * - R7-3
      - high
      - Two corrupted markers in a row with consecutive numbers carry a
@@ -940,12 +948,16 @@ mended in revision 7; each stands in ``tb/pending``.
        numbering is a restart that leaves the other side owing one that it
        never makes. The specification's example of a held frame 1001 freed
        at marker 41 loses every later frame until ``rst_n``.
-     - None in revision 7, where revision 6 set no count.
-     - Model test of the held frame 1001 (trailers from 41 on unmatched),
-       and 21 existing top-level parts of ``test=markers`` (the held frame
-       1001 and the queue places freed by the front side's own marker),
-       which fail on revision 7's RTL; open (``numbering_jump``,
-       ``ossining_chip:bench:run/test=markers``, ``ci:signoff_function``).
+     - A side that skips keeps the number it passed before the skip until
+       the other side reaches its own, and an accepted marker that goes
+       back to a number after the kept one is a return, which sets no
+       count and frees none of the other side's frames.
+     - ``frame_control`` unit testbench scenarios of front and back markers
+       4 and 5 corrupted to 1000 and 1001 (fail with 37 errors each on the
+       RTL of 22aaf97, pass on the RTL of ee276cb), and random rounds with
+       corrupted pairs of consecutive markers ahead; top-level bench parts
+       of the same stream, each side, and of the held frame 1001 (run
+       ``test=markers``). Closed in revision 7.
    * - R7-4
      - medium
      - A restart whose neighbouring markers are all lost shows no
@@ -957,3 +969,42 @@ mended in revision 7; each stands in ``tb/pending``.
      - None; no rule can see such a restart.
      - ``frame_control`` unit testbench random rounds (count of
        unrecoverable rounds); open (``restart_hidden_wholly``).
+   * - R7-5
+     - medium
+     - Two corrupted markers in a row whose numbers are not after the
+       side's ``passed`` (1 and 2 in place of 4 and 5) look like a restart
+       at the second of them and leave the other side owing one that it
+       never makes, so it frees every frame that it accepts until
+       ``rst_n`` or until a restart of its own, made first, pays the count.
+     - None. Nothing at the ports tells such a pair from a restart; the
+       specification states the limit (Pairing frames).
+     - ``frame_control`` unit testbench random rounds, which send such
+       pairs in every fourth round from the eleventh on and class the
+       rounds apart (count of unrecoverable rounds); open
+       (``corrupted_pair_below``).
+   * - R7-6
+     - medium
+     - A front-end's restart to a number after the one that its side keeps
+       from before a skip is taken for a return and sets no count. The
+       other side's frames of the old numbering can then be paired with
+       the new ones of the same numbers, and the other side's own restart
+       later sets a count that no restart of the side pays, so the side
+       frees every frame that it accepts until ``rst_n``. The kept number
+       lasts only until the other side reaches the side's own, so this
+       needs a skip and a restart into the skipped numbers before the
+       other side catches up.
+     - None; the specification states the limit (Pairing frames).
+     - Found by reasoning on the return rule; no test sends such a stream.
+       Open (``restart_within_skip``).
+   * - R7-7
+     - medium
+     - Two corrupted pairs of consecutive markers ahead within a few frames
+       of each other leave two held frames of skipped numbers on one side,
+       which take both of its frame slots, so its writer waits until the
+       other side passes the first of the two numbers (the second skip
+       keeps the number from before the first, and neither held frame is
+       freed by a marker after it).
+     - None in revision 7.
+     - ``frame_control`` unit testbench random rounds: 3 of 400 rounds
+       (273, 304 and 379) stall a writer for 10,000 cycles in its run on
+       the RTL of ee276cb. Open (``ci:unit_run_frame_control_tb``).

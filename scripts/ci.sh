@@ -31,6 +31,10 @@ signoff_step() {
   signoff run signoff/ossining_chip.toml --out "$out" "$@"
 }
 
+# The function checks, the longest step, run beside every other step: the
+# model, lint and unit benches on one thread each, then the flow through
+# placement
+step signoff_function signoff_step build/signoff/ci_function -j 6 --only lock,design,bench,coverage,mutants &
 step model python3 -m pytest -q model/
 step vectors python3 model/gen_cases.py --check
 step lint bash scripts/lint_rtl.sh
@@ -38,8 +42,6 @@ step lane_tb bash tb/run_lane_tb.sh
 for script in tb/unit/run_*.sh; do
   step "unit_$(basename "$script" .sh)" bash "$script"
 done
-# The function checks and the flow through placement run side by side
-step signoff_function signoff_step build/signoff/ci_function -j 6 --only lock,design,bench,coverage,mutants &
 step place make place NUM_CORES=8
 step check_place make check-place
 step signoff_early signoff_step build/signoff/ci_early --early build/chip/placed.odb

@@ -1497,10 +1497,11 @@ module ossining_tb;
   // Both sides stand at 99 and go back once, with markers 100, 99
   // (unexpected), 100 and 101, one side 3,000 clk_io cycles after the other.
   // The later side's frame 100 of the old numbering could only meet a frame
-  // of the new one, so it is freed, and the sides pair again from 102 on.
-  // The earlier side's frame 100 is freed by its own restart. Front frames
-  // 100 and 101 of the new numbering may leave either way and are checked
-  // only against points of another event, since no rule decides them.
+  // of the new one, so it is freed, and the earlier side's is freed by its
+  // own restart. The earlier side's frame 100 of the new numbering then has
+  // no partner either. The later side's restart pays its count and answers
+  // the earlier side's, so the earlier side's held frame 101 is kept and
+  // the sides pair again from 101 on.
   task automatic check_restart_one_ahead(bit back_first);
     int numbers [$];
     string side;
@@ -1518,7 +1519,8 @@ module ossining_tb;
     // 100, 99 unexpected, 100 and 101 on each side
     expect_unmatched(3);
     expect_unmatched(4);
-    expect_events(5, 6, 1'b1);
+    expect_unmatched(5);
+    expect_events(6, 6);
     send_events(back_first, 3, 6);
     repeat (3000) @(posedge clk_io);
     send_events(!back_first, 3, 6);
@@ -1701,6 +1703,181 @@ module ossining_tb;
     wait_done(100.0);
   endtask
 
+  // Front frames 1 to 3 are paired, and then one side's markers of frames 4
+  // and 5 arrive corrupted to 1000 and 1001. 1000 is unexpected, 1001 skips
+  // ahead and the side keeps 3, 6 is unexpected, and 7 comes back after 3.
+  // Marker 7 is a return and no restart, so it frees frame 1001 and leaves
+  // no count on the other side, and frames pair from 7 on.
+  task automatic check_corrupted_pair(bit back_corrupted);
+    int numbers [$];
+    string side;
+    side = back_corrupted ? "back" : "front";
+    $display("%t pairing: %s markers 4 and 5 corrupted to 1000 and 1001, then 6 and 7", $realtime, side);
+    for (int number = 1; number <= 40; number++) numbers.push_back(number);
+    make_events(numbers);
+    if (back_corrupted) begin
+      back_memory[back_marker_at[3]] = marker_word(1000);
+      back_memory[back_marker_at[4]] = marker_word(1001);
+    end else begin
+      front_memory[front_marker_at[3]] = marker_word(1000);
+      front_memory[front_marker_at[4]] = marker_word(1001);
+    end
+    reset_chip(50.0);
+    send_both(0, 2);
+    expect_events(0, 2);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 1000 unexpected, 1001 skips, 6 unexpected, 7 returns
+    send_events(back_corrupted, 3, 6);
+    if (!back_corrupted) begin
+      expect_trailer_only(unmatched_trailer(1000));
+      expect_trailer_only(unmatched_trailer(1001));
+      expect_unmatched(5);
+    end
+    wait_done(50.0);
+    wait_quiet();
+
+    // frames 4 to 7 of the other side
+    if (back_corrupted) begin
+      for (int e = 3; e <= 5; e++) expect_unmatched(e);
+    end
+    expect_events(6, 6);
+    send_events(!back_corrupted, 3, 6);
+    repeat (3000) @(posedge clk_io);
+
+    // one numbering
+    send_both(7, 19);
+    expect_events(7, 19);
+    wait_done(100.0);
+    wait_quiet();
+    send_both(20, 39);
+    expect_events(20, 39);
+    wait_done(100.0);
+  endtask
+
+  // Both sides stand at 100, and one side goes back to 60 with markers 59
+  // (unexpected), 60, 61 and 62. The other side follows with its marker 60
+  // lost, so 61 is unexpected too and its restart is seen at 62. The
+  // restart keeps the number 60, so it pays the count and answers the first
+  // side's. After frames 63 to 70 both sides go back to 60 again, the side
+  // of the lost marker 3,000 clk_io cycles ahead. Its restart leaves the
+  // other side owing one, which that side's restart pays, and frames pair
+  // again from 63 on.
+  task automatic check_moved_restart(bit back_first);
+    int numbers [$];
+    string side;
+    side = back_first ? "back" : "front";
+    $display("%t pairing: both sides go back from 100 to 60, the %s side first and the other's marker 60 lost, then again",
+             $realtime, side);
+    numbers = '{97, 98, 99, 100, 59, 60, 61, 62};
+    for (int number = 63; number <= 70; number++) numbers.push_back(number);
+    for (int number = 59; number <= 110; number++) numbers.push_back(number);
+    make_events(numbers);
+    reset_chip(50.0);
+    send_both(0, 3);
+    expect_events(0, 3);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 59 unexpected, 60 goes back
+    send_events(back_first, 4, 7);
+    if (!back_first) begin
+      for (int e = 4; e <= 7; e++) expect_unmatched(e);
+    end
+    wait_done(50.0);
+    wait_quiet();
+
+    // 59 and 61 unexpected with 60 lost, 62 goes back
+    send_event(!back_first, 4);
+    send_event(!back_first, 5, 1'b1);
+    send_events(!back_first, 6, 7);
+    if (back_first) begin
+      expect_unmatched(4);
+      expect_unmatched(6);
+      expect_unmatched(7);
+    end
+    wait_done(50.0);
+    wait_quiet();
+
+    send_both(8, 15);
+    expect_events(8, 15);
+    wait_done(50.0);
+    wait_quiet();
+
+    // back to 60 again, the side of the lost marker first
+    for (int e = 16; e <= 19; e++) expect_unmatched(e);
+    send_events(!back_first, 16, 19);
+    repeat (3000) @(posedge clk_io);
+    send_events(back_first, 16, 19);
+    repeat (3000) @(posedge clk_io);
+
+    // one numbering, from 63 on paired
+    send_both(20, 47);
+    expect_events(20, 47);
+    wait_done(100.0);
+    wait_quiet();
+    send_both(48, 67);
+    expect_events(48, 67);
+    wait_done(100.0);
+  endtask
+
+  // The part with markers 60 to 62 lost once more, but with the other
+  // side's frames 19 and 20 of 300 clusters each. While that side's writer
+  // stores them, the first side closes frames 63 and 64 and holds them.
+  // The other side's restart at 20 then answers the first side's restart at
+  // 20, so both sides share one numbering and 63 and 64 are kept and paired.
+  task automatic check_restart_keeps_held(bit back_first);
+    int numbers [$];
+    string side;
+    side = back_first ? "back" : "front";
+    $display("%t pairing: both sides go back from 100 to 60 and to 20, the %s side first with markers 60 to 62 lost",
+             $realtime, side);
+    $display("%t pairing: the other side's frames 19 and 20 of 300 clusters", $realtime);
+    numbers = '{97, 98, 99, 100, 101, 102, 59, 60, 61, 62};
+    for (int number = 19; number <= 110; number++) numbers.push_back(number);
+    make_events(numbers);
+    reset_chip(50.0);
+    send_both(0, 3);
+    expect_events(0, 3);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 59 and 19 unexpected, then 20 to 22
+    send_event(back_first, 6);
+    for (int e = 7; e <= 9; e++) send_event(back_first, e, 1'b1);
+    send_events(back_first, 10, 13);
+    if (!back_first) begin
+      expect_unmatched(6);
+      for (int e = 10; e <= 13; e++) expect_unmatched(e);
+    end
+    wait_done(50.0);
+    wait_quiet();
+
+    // 101 and 102, 59 unexpected, 60 to 62, 19 unexpected, 20 to 22
+    send_events(!back_first, 4, 9);
+    send_long_frame(!back_first, 19, 300);
+    send_long_frame(!back_first, 20, 300);
+    send_events(!back_first, 12, 13);
+    if (back_first) begin
+      for (int e = 4; e <= 6; e++) expect_unmatched(e);
+      expect_events(7, 9, 1'b1, 1'b1);
+      for (int e = 10; e <= 13; e++) expect_unmatched(e);
+    end
+    repeat (3000) @(posedge clk_io);
+
+    // one numbering, from 63 on paired
+    send_both(14, 101);
+    for (int e = 14; e <= 50; e++) expect_unmatched(e);
+    if (back_first) begin
+      for (int e = 51; e <= 53; e++) expect_unmatched(e);
+    end else begin
+      expect_events(51, 53, 1'b1, 1'b1);
+    end
+    expect_events(54, 101);
+    wait_done(100.0);
+  endtask
+
   // A held front frame at each place of the front queue
   //
   // Places are taken in marker order from place 0 after rst_n, so after k
@@ -1725,7 +1902,10 @@ module ossining_tb;
   endtask
 
   // Unexpected k-1 frees nothing. Accepted k is not after k+1, so it frees
-  // k+1, and the back side's passed number k then frees k itself.
+  // k+1, and the back side's passed number k then frees k itself. Marker k
+  // is a restart of the front side with number k, which leaves the back side
+  // owing one, so the back side makes the same restart (k+1, then k-1
+  // unexpected and k) before the pair.
   task automatic check_place_own(int k);
     $display("%t pairing: front frame %0d held at place %0d, freed by front marker %0d", $realtime,
              k + 1, k % 8, k);
@@ -1748,6 +1928,11 @@ module ossining_tb;
     read_register(8'h1B, k);
     wait_done(50.0);
 
+    send_frame(1'b1, k + 1, 1);
+    send_frame(1'b1, k - 1, 1);
+    send_frame(1'b1, k, 1);
+    wait_done(50.0);
+    wait_quiet();
     check_pair(k + 1);
   endtask
 
@@ -1881,6 +2066,12 @@ module ossining_tb;
     check_hidden_restart(1'b1);
     check_lost_restart_marker(1'b1);
     check_lost_restart_marker(1'b0);
+    check_corrupted_pair(1'b0);
+    check_corrupted_pair(1'b1);
+    check_moved_restart(1'b0);
+    check_moved_restart(1'b1);
+    check_restart_keeps_held(1'b0);
+    check_restart_keeps_held(1'b1);
     check_queue_places();
   endtask
 

@@ -24,21 +24,32 @@ module frame_control_tb;
     end
   endtask
 
-  int unsigned random_state = 32'h9e37_79b9;
+  // Random sources
+  // The streams, the writers' timing, the dispatcher and the collector each
+  // draw from their own state, so that the order in which the simulator
+  // runs processes within a cycle cannot change a round. A random round
+  // seeds all four from its stream state and can be run alone again with
+  // +round and +seed.
+  localparam int STREAM = 0;
+  localparam int TIMING = 1;
+  localparam int DISPATCH = 2;
+  localparam int COLLECT = 3;
 
-  function automatic int unsigned random_next();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 17;
-    random_state ^= random_state << 5;
-    return random_state;
+  int unsigned random_state [4] = '{32'h9e37_79b9, 32'h85eb_ca6b, 32'hc2b2_ae35, 32'h27d4_eb2f};
+
+  function automatic int unsigned random_next(input int source);
+    random_state[source] ^= random_state[source] << 13;
+    random_state[source] ^= random_state[source] >> 17;
+    random_state[source] ^= random_state[source] << 5;
+    return random_state[source];
   endfunction
 
-  function automatic int random_range(input int low, input int high);
-    return low + int'(random_next() % 32'(high - low + 1));
+  function automatic int random_range(input int source, input int low, input int high);
+    return low + int'(random_next(source) % 32'(high - low + 1));
   endfunction
 
-  function automatic bit chance(input int percent);
-    return (random_next() % 100) < 32'(percent);
+  function automatic bit chance(input int source, input int percent);
+    return (random_next(source) % 100) < 32'(percent);
   endfunction
 
   // Device
@@ -118,6 +129,19 @@ module frame_control_tb;
   bit             model_back_after_unexpected;
   logic [15:0]    model_front_latest;
   logic [15:0]    model_back_latest;
+  bit             model_front_kept_valid;
+  bit             model_back_kept_valid;
+  logic [15:0]    model_front_kept;
+  logic [15:0]    model_back_kept;
+  bit             model_front_lower_valid;
+  bit             model_back_lower_valid;
+  logic [15:0]    model_front_lower;
+  logic [15:0]    model_back_lower;
+  int             model_front_passed_numbering;
+  int             model_back_passed_numbering;
+  int             model_front_kept_numbering;
+  int             model_back_kept_numbering;
+  bit             model_return_crossed;
   bit             model_front_unanswered;
   bit             model_back_unanswered;
   int             model_front_entered[$];
@@ -126,7 +150,7 @@ module frame_control_tb;
 
   localparam int FRONT_QUEUE = 8;
   localparam int OWED_LIMIT = 7;
-  localparam int ROUNDS = 200;
+  localparam int ROUNDS = 400;
 
   localparam int FRONT_UNEXPECTED = 0;
   localparam int BACK_UNEXPECTED = 1;
@@ -134,7 +158,7 @@ module frame_control_tb;
   localparam int BACK_FREED = 3;
 
   // Situations reached, counted by the model
-  localparam int SITUATIONS = 21;
+  localparam int SITUATIONS = 25;
   localparam int BEHIND_HELD = 0;
   localparam int LONG_RUN = 1;
   localparam int QUEUE_RELEASE = 2;
@@ -156,6 +180,10 @@ module frame_control_tb;
   localparam int ANSWERED = 18;
   localparam int ANSWERED_NO_COUNT = 19;
   localparam int HIDDEN = 20;
+  localparam int SKIPS = 21;
+  localparam int RETURNS = 22;
+  localparam int KEEPING = 23;
+  localparam int MOVED = 24;
 
   string situation_name [SITUATIONS] = '{
     "discarded front frames behind a held frame",
@@ -178,7 +206,11 @@ module frame_control_tb;
     "counts set by a restart to a number that the other side has not passed",
     "restarts answering the other side's latest restart",
     "answering restarts with neither side owing, no count",
-    "hidden restarts"
+    "hidden restarts",
+    "skips",
+    "returns",
+    "restarts that keep the other side's held frames",
+    "restarts with a number moved by lost markers"
   };
 
   int situation [SITUATIONS];
@@ -265,6 +297,19 @@ module frame_control_tb;
     model_back_latest = '0;
     model_front_unanswered = 1'b0;
     model_back_unanswered = 1'b0;
+    model_front_kept_valid = 1'b0;
+    model_back_kept_valid = 1'b0;
+    model_front_kept = '0;
+    model_back_kept = '0;
+    model_front_lower_valid = 1'b0;
+    model_back_lower_valid = 1'b0;
+    model_front_lower = '0;
+    model_back_lower = '0;
+    model_front_passed_numbering = -1;
+    model_back_passed_numbering = -1;
+    model_front_kept_numbering = -1;
+    model_back_kept_numbering = -1;
+    model_return_crossed = 1'b0;
     model_front_entered.delete();
     model_back_entered.delete();
     for (int i = 0; i < 4; i++) begin
@@ -336,6 +381,12 @@ module frame_control_tb;
   task automatic model_markers();
     bit          front_accept;
     bit          back_accept;
+    bit          front_goes_back;
+    bit          back_goes_back;
+    bit          front_return;
+    bit          back_return;
+    bit          front_skip;
+    bit          back_skip;
     bit          front_restart;
     bit          back_restart;
     bit          front_hidden;
@@ -344,6 +395,11 @@ module frame_control_tb;
     bit          back_step;
     bit          front_answers;
     bit          back_answers;
+    bit          same_number;
+    bit          front_frees;
+    bit          back_frees;
+    bit          front_keeps;
+    bit          back_keeps;
     bit          front_count_due;
     bit          back_count_due;
     bit          front_stale;
@@ -354,29 +410,71 @@ module frame_control_tb;
     logic [15:0] back_passed_next;
     logic [15:0] front_number;
     logic [15:0] back_number;
+    logic [15:0] front_restart_number;
+    logic [15:0] back_restart_number;
     int          front_owed;
     int          back_owed;
 
     front_number = front_marker_number;
     back_number = back_marker_number;
+
+    // A number kept from before a skip ends once the other side's passed
+    // is at or after the side's own
+    if (model_front_kept_valid && model_back_passed_valid && back_at_or_after(model_back_passed, model_front_passed)) begin
+      model_front_kept_valid = 1'b0;
+    end
+    if (model_back_kept_valid && model_front_passed_valid && !back_after(model_back_passed, model_front_passed)) begin
+      model_back_kept_valid = 1'b0;
+    end
+
+    // Skips, returns and restarts
     front_accept = front_marker_pulse && (!model_front_started || (front_number == model_front_expected));
     back_accept = back_marker_pulse && (!model_back_started || (back_number == model_back_expected));
-    front_restart = front_accept && model_front_passed_valid && !after(front_number, model_front_passed);
-    back_restart = back_accept && model_back_passed_valid && !after(back_number, model_back_passed);
+    front_goes_back = front_accept && model_front_passed_valid && !after(front_number, model_front_passed);
+    back_goes_back = back_accept && model_back_passed_valid && !after(back_number, model_back_passed);
+    front_return = front_goes_back && model_front_kept_valid && after(front_number, model_front_kept);
+    back_return = back_goes_back && model_back_kept_valid && after(back_number, model_back_kept);
+    front_restart = front_goes_back && !front_return;
+    back_restart = back_goes_back && !back_return;
+    front_skip = front_accept && model_front_passed_valid && after(front_number, model_front_passed + 16'd1);
+    back_skip = back_accept && model_back_passed_valid && after(back_number, model_back_passed + 16'd1);
+    front_restart_number = model_front_lower_valid ? model_front_lower : front_number;
+    back_restart_number = model_back_lower_valid ? model_back_lower : back_number;
     front_passed_valid = model_front_passed_valid || front_accept;
     back_passed_valid = model_back_passed_valid || back_accept;
     front_passed_next = front_accept ? front_number : model_front_passed;
     back_passed_next = back_accept ? back_number : model_back_passed;
 
-    // Hidden restarts
-    front_hidden = front_accept && model_front_after_unexpected && (model_front_owed != 0) && !front_restart && back_at_or_after(model_back_latest, front_number);
-    back_hidden = back_accept && model_back_after_unexpected && (model_back_owed != 0) && !back_restart && !back_after(back_number, model_front_latest);
+    // Hidden restarts, tested on the marker's own number
+    front_hidden = front_accept && model_front_after_unexpected && (model_front_owed != 0) && !front_goes_back && back_at_or_after(model_back_latest, front_number);
+    back_hidden = back_accept && model_back_after_unexpected && (model_back_owed != 0) && !back_goes_back && !back_after(back_number, model_front_latest);
     front_step = front_restart || front_hidden;
     back_step = back_restart || back_hidden;
-    front_answers = model_back_unanswered && (model_back_latest == front_number);
-    back_answers = model_front_unanswered && (model_front_latest == back_number);
+    front_answers = model_back_unanswered && (model_back_latest == front_restart_number);
+    back_answers = model_front_unanswered && (model_front_latest == back_restart_number);
     front_count_due = front_passed_valid && ((model_back_accepted >= 2) || !back_after(model_back_passed, front_passed_next));
     back_count_due = back_passed_valid && ((model_front_accepted >= 2) || back_at_or_after(back_passed_next, model_front_passed));
+
+    // A restart keeps the other side's held frames when both sides then
+    // share one numbering: it answers the other side's latest restart, or
+    // its restart of the same cycle, or it pays the last restart owed
+    same_number = front_restart && back_restart && (front_restart_number == back_restart_number);
+    front_frees = front_restart && !front_answers && !same_number && (model_front_owed != 1);
+    back_frees = back_restart && !back_answers && !same_number && (model_back_owed != 1);
+    front_keeps = 1'b0;
+    back_keeps = 1'b0;
+    if (front_restart && !front_frees) begin
+      front_keeps = back_accept && back_after(back_number, front_number);
+      foreach (model_back[b]) begin
+        front_keeps |= back_after(model_back[b], front_number);
+      end
+    end
+    if (back_restart && !back_frees) begin
+      back_keeps = front_accept && after(front_number, back_number);
+      foreach (model_front[f]) begin
+        back_keeps |= !model_front[f].released && after(model_front[f].number, back_number);
+      end
+    end
 
     // Owed restarts
     front_owed = model_front_owed;
@@ -393,6 +491,10 @@ module frame_control_tb;
     back_stale = back_accept && (back_step ? (back_owed != 0) : (model_back_owed != 0));
     situation[HIDDEN] += int'(front_hidden) + int'(back_hidden);
     situation[ANSWERED] += int'(front_step && front_answers) + int'(back_step && back_answers);
+    situation[SKIPS] += int'(front_skip) + int'(back_skip);
+    situation[RETURNS] += int'(front_return) + int'(back_return);
+    situation[KEEPING] += int'(front_keeps) + int'(back_keeps);
+    situation[MOVED] += int'(front_restart && (front_restart_number != front_number)) + int'(back_restart && (back_restart_number != back_number));
     if (front_step) begin
       model_front_entered.push_back(front_marker_numbering);
     end
@@ -400,17 +502,66 @@ module frame_control_tb;
       model_back_entered.push_back(back_marker_numbering);
     end
 
-    // Latest restart markers, each unanswered until a step of the other
-    // side with the same marker
+    // A return in another numbering than the kept number's was a restart
+    if (front_return && (front_marker_numbering >= 0) && (model_front_kept_numbering >= 0) && (front_marker_numbering != model_front_kept_numbering)) begin
+      model_return_crossed = 1'b1;
+    end
+    if (back_return && (back_marker_numbering >= 0) && (model_back_kept_numbering >= 0) && (back_marker_numbering != model_back_kept_numbering)) begin
+      model_return_crossed = 1'b1;
+    end
+
+    // Numbers kept from before a skip
+    if (front_goes_back) begin
+      model_front_kept_valid = 1'b0;
+    end else if (front_skip && !model_front_kept_valid) begin
+      model_front_kept_valid = 1'b1;
+      model_front_kept = model_front_passed;
+      model_front_kept_numbering = model_front_passed_numbering;
+    end
+    if (back_goes_back) begin
+      model_back_kept_valid = 1'b0;
+    end else if (back_skip && !model_back_kept_valid) begin
+      model_back_kept_valid = 1'b1;
+      model_back_kept = model_back_passed;
+      model_back_kept_numbering = model_back_passed_numbering;
+    end
+    if (front_accept) begin
+      model_front_passed_numbering = front_marker_numbering;
+    end
+    if (back_accept) begin
+      model_back_passed_numbering = back_marker_numbering;
+    end
+
+    // Restart numbers, from the last unexpected marker below the expected
+    // number since the previous accepted marker
+    if (front_marker_pulse) begin
+      if (front_accept) begin
+        model_front_lower_valid = 1'b0;
+      end else if (after(model_front_expected, front_number)) begin
+        model_front_lower_valid = 1'b1;
+        model_front_lower = front_number + 16'd1;
+      end
+    end
+    if (back_marker_pulse) begin
+      if (back_accept) begin
+        model_back_lower_valid = 1'b0;
+      end else if (after(model_back_expected, back_number)) begin
+        model_back_lower_valid = 1'b1;
+        model_back_lower = back_number + 16'd1;
+      end
+    end
+
+    // Latest restarts, each unanswered until a step of the other side with
+    // the same number
     if (front_restart) begin
-      model_front_latest = front_number;
-      model_front_unanswered = back_restart ? (back_number != front_number) : !front_answers;
+      model_front_latest = front_restart_number;
+      model_front_unanswered = back_restart ? !same_number : !front_answers;
     end else if (back_step && back_answers) begin
       model_front_unanswered = 1'b0;
     end
     if (back_restart) begin
-      model_back_latest = back_number;
-      model_back_unanswered = front_restart ? (back_number != front_number) : !back_answers;
+      model_back_latest = back_restart_number;
+      model_back_unanswered = front_restart ? !same_number : !back_answers;
     end else if (front_step && front_answers) begin
       model_back_unanswered = 1'b0;
     end
@@ -454,7 +605,7 @@ module frame_control_tb;
         if (front_accept && !after(front_number, model_front[f].number)) begin
           model_front[f].released = 1'b1;
         end
-        if (back_restart && after(model_front[f].number, back_number)) begin
+        if (back_frees && after(model_front[f].number, back_number)) begin
           model_front[f].released = 1'b1;
         end
       end
@@ -462,7 +613,7 @@ module frame_control_tb;
 
     // Back frames held so far
     for (int b = model_back.size() - 1; b >= 0; b--) begin
-      if ((back_accept && !after(back_number, model_back[b])) || (front_restart && back_after(model_back[b], front_number))) begin
+      if ((back_accept && !after(back_number, model_back[b])) || (front_frees && back_after(model_back[b], front_number))) begin
         model_back.delete(b);
         model_count[BACK_FREED]++;
       end
@@ -473,7 +624,7 @@ module frame_control_tb;
     // counting when the side steps and before it otherwise.
     if (front_marker_pulse) begin
       bit released;
-      released = !front_accept || (back_restart && after(front_number, back_number)) || front_stale;
+      released = !front_accept || (back_frees && after(front_number, back_number)) || front_stale;
       if (!front_accept) begin
         model_count[FRONT_UNEXPECTED]++;
       end else if (front_stale) begin
@@ -488,7 +639,7 @@ module frame_control_tb;
       if (!back_accept) begin
         model_count[BACK_UNEXPECTED]++;
         model_count[BACK_FREED]++;
-      end else if ((front_restart && back_after(back_number, front_number)) || back_stale) begin
+      end else if ((front_frees && back_after(back_number, front_number)) || back_stale) begin
         model_count[BACK_FREED]++;
         situation[OWED_BACK] += int'(back_stale);
       end else begin
@@ -584,11 +735,26 @@ module frame_control_tb;
 
   localparam int STEP_PATIENCE = 64;
 
+  // Frames whose markers are listed here, in stream order, last LONG_FRAME
+  // cycles, about the time of 300 clusters at the port rate
+  localparam int LONG_FRAME = 1800;
+
+  logic [15:0] front_long[$];
+  logic [15:0] back_long[$];
+
   function automatic int frame_time(input bit back);
     int length;
-    length = random_range(0, back ? back_length : front_length);
-    if (chance(back ? back_pause : front_pause)) begin
-      length += random_range(40, 200);
+    if (!back && (front_long.size() != 0) && (front_markers.size() != 0) && (front_markers[0] == front_long[0])) begin
+      void'(front_long.pop_front());
+      return LONG_FRAME;
+    end
+    if (back && (back_long.size() != 0) && (back_markers.size() != 0) && (back_markers[0] == back_long[0])) begin
+      void'(back_long.pop_front());
+      return LONG_FRAME;
+    end
+    length = random_range(TIMING, 0, back ? back_length : front_length);
+    if (chance(TIMING, back ? back_pause : front_pause)) begin
+      length += random_range(TIMING, 40, 200);
     end
     return length;
   endfunction
@@ -729,10 +895,11 @@ module frame_control_tb;
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dispatcher_idle <= 1'b1;
+      dispatcher_willing <= 1'b1;
       frame_loaded <= 1'b0;
     end else begin
       frame_loaded <= 1'b0;
-      dispatcher_willing <= chance(70);
+      dispatcher_willing <= chance(DISPATCH, 70);
 
       if (!dispatcher_idle) begin
         if (dispatcher_timer <= 1) begin
@@ -768,7 +935,7 @@ module frame_control_tb;
         matches_seen++;
         dispatch_tag <= match_tag;
         dispatcher_idle <= 1'b0;
-        dispatcher_timer <= random_range(1, dispatch_hold);
+        dispatcher_timer <= random_range(DISPATCH, 1, dispatch_hold);
       end
     end
   end
@@ -823,7 +990,7 @@ module frame_control_tb;
         queue.push_back('{tag: trailer_tag, number: trailer_number, unmatched: trailer_unmatched});
       end
 
-      if ((queue.size() != 0) && chance(collector_rate) && (queue[0].unmatched || frame_done[queue[0].tag])) begin
+      if ((queue.size() != 0) && chance(COLLECT, collector_rate) && (queue[0].unmatched || frame_done[queue[0].tag])) begin
         frame_done[queue[0].tag] <= 1'b0;
         void'(queue.pop_front());
       end
@@ -870,6 +1037,8 @@ module frame_control_tb;
     back_markers.delete();
     front_numberings.delete();
     back_numberings.delete();
+    front_long.delete();
+    back_long.delete();
     @(negedge clk);
     rst_n = 1'b1;
   endtask
@@ -1423,9 +1592,23 @@ module frame_control_tb;
   logic [15:0] back_stream[$];
   int          failed_before;
   int          recovered_rounds = 0;
-  int          unrecoverable = 0;
-  int          recovered_anyway = 0;
-  int          stalled_hidden = 0;
+
+  // Rounds that the specification's stated limits leave unrecoverable, by
+  // cause
+  localparam int CAUSES = 3;
+  localparam int ONE_SIDED = 0;
+  localparam int PAIR_BELOW = 1;
+  localparam int TAKEN_FOR_RETURN = 2;
+
+  string       cause_name [CAUSES] = '{
+    "restarts seen on one side only",
+    "corrupted pairs below passed",
+    "restarts taken for returns"
+  };
+
+  int          unrecoverable [CAUSES];
+  int          recovered_anyway [CAUSES];
+  int          stalled_unrecoverable [CAUSES];
 
   localparam int STREAM_LENGTH = 150;
   localparam int TAIL_INTACT = 10;
@@ -1441,6 +1624,15 @@ module frame_control_tb;
       text = " none";
     end
     return text;
+  endfunction
+
+  function automatic bit entered_corrupted(input int numberings[$]);
+    bit found;
+    found = 1'b0;
+    foreach (numberings[i]) begin
+      found |= numberings[i] < 0;
+    end
+    return found;
   endfunction
 
   function automatic string last_trailers(input int count);
@@ -1471,7 +1663,7 @@ module frame_control_tb;
   endtask
 
   task automatic show_round(input string name, input int shift [2], input int at [2][2], input int unsigned seed);
-    $display("%s: shifts %0d and %0d at %0d and %0d (front) and %0d and %0d (back), seed %0h", name, shift[0], shift[1], at[0][0], at[0][1], at[1][0], at[1][1], seed);
+    $display("%s: shifts %0d and %0d at %0d and %0d (front) and %0d and %0d (back), +seed=%0h", name, shift[0], shift[1], at[0][0], at[0][1], at[1][0], at[1][1], seed);
     show_stream(name);
   endtask
 
@@ -1669,9 +1861,9 @@ module frame_control_tb;
   // and restarts at its second 100, which leaves the other side owing one
   // restart. The other side's frame 100 of the old numbering is freed at its
   // marker, and its own restart at 100 pays the count and answers the first
-  // side's. Frames 100 and 101 of the new numbering are lost to the old 100,
-  // which passes the held back frame, and to the restart, which frees the
-  // other side's held frame 101. From 102 on frames are matched.
+  // side's. Frame 100 of the new numbering is lost to the old 100, which
+  // passes the held back frame, but the restart keeps the first side's held
+  // frame 101, so frames from 101 on are matched.
   task automatic restart_in_turn(input bit first);
     string name;
     name = $sformatf("%s restart at 100, then the %s restart", side_name(first), side_name(!first));
@@ -1687,7 +1879,8 @@ module frame_control_tb;
     run_markers(name, 300);
     want(97, 99, 1'b0);
     want(100, 100, 1'b1);
-    want(99, 101, 1'b1);
+    want(99, 100, 1'b1);
+    want(101, 101, 1'b0);
     expect_trailers({name, ", after both restarts"});
 
     add_range(1'b0, 102, 121);
@@ -1696,8 +1889,10 @@ module frame_control_tb;
     check_settled(name);
     expect_situation(name, OWED_SET);
     expect_situation(name, ANSWERED);
+    expect_situation(name, KEEPING);
     want(102, 121, 1'b0);
     expect_trailers(name);
+    expect_losses(name, 3, 3);
   endtask
 
   // Both sides share frame 100, their first after reset. One side restarts
@@ -1785,10 +1980,15 @@ module frame_control_tb;
   // other side owes one. The other side pays it at 60 and holds 60 and 61,
   // so its writer waits with 62. Its restart at 20 then answers the first
   // side's and sets no count. Frames 60 to 62 of the middle numbering meet
-  // frames 60 to 62 of the newest one, since nothing tells them apart.
-  task automatic hidden_of_two(input bit first);
+  // frames 60 to 62 of the newest one, since nothing tells them apart. With
+  // long frames 19 and 20 on the other side, the first side holds its frames
+  // 63 and 64 when the other side restarts at 20, and the restart keeps them.
+  task automatic hidden_of_two(input bit first, input bit long_frames);
     string name;
     name = $sformatf("%s restarts to 59 and 19 with 60 to 62 lost, then the %s restarts", side_name(first), side_name(!first));
+    if (long_frames) begin
+      name = {name, " with long 19 and 20"};
+    end
     reset_device();
     add_range(1'b0, 97, 100);
     add_range(1'b1, 97, 100);
@@ -1799,6 +1999,11 @@ module frame_control_tb;
     add_range(!first, 101, 102);
     add_range(!first, 59, 62);
     add_range(!first, 19, 22);
+    if (long_frames && first) begin
+      front_long = '{19, 20};
+    end else if (long_frames) begin
+      back_long = '{19, 20};
+    end
     wait_sent(name, !first, 9, 300);
     expect_waiting(name, !first, 5);
     want(97, 100, 1'b0);
@@ -1819,6 +2024,9 @@ module frame_control_tb;
     run_markers(name, 300);
     check_settled(name);
     expect_situation(name, ANSWERED_NO_COUNT);
+    if (long_frames) begin
+      expect_situation(name, KEEPING);
+    end
     if (first) begin
       want(60, 62, 1'b0);
       want(19, 62, 1'b1);
@@ -1905,23 +2113,148 @@ module frame_control_tb;
     expect_trailers(name);
   endtask
 
-  initial begin
-    // Open findings of the owed-restart rules, run on their own so that the
-    // rest of the bench keeps its verdict (tb/pending)
-    if ($test$plusargs("open")) begin
-      for (int first = 1; first >= 0; first--) begin
-        hidden_of_two(!1'(first));
-        restart_marker_moved(1'(first));
-      end
-      if (errors == 0) begin
-        $display("BENCH PASS");
-      end else begin
-        $display("%0d errors", errors);
-        $display("BENCH FAIL");
-      end
-      $finish;
-    end
+  // 3,000 clk_io cycles
+  localparam int IO_WAIT = 9000;
 
+  // Case A. After frames 1 to 3, one side's markers of frames 4 and 5 arrive
+  // corrupted to 1000 and 1001. Marker 1001 is accepted and skips, keeping
+  // 3, so marker 7 after the unexpected 6 is a return: it frees the held
+  // frame 1001 and sets no count, and frames from 7 on are matched.
+  task automatic corrupted_pair(input bit back);
+    string name;
+    name = $sformatf("%s 1000 and 1001 for 4 and 5", side_name(back));
+    reset_device();
+    add_range(1'b0, 1, 3);
+    add_range(1'b1, 1, 3);
+    run_markers(name, 300);
+    add_range(back, 1000, 1001);
+    add_range(back, 6, 7);
+    run_markers(name, 300);
+    want(1, 3, 1'b0);
+    if (!back) begin
+      want(1000, 1001, 1'b1);
+      want(6, 6, 1'b1);
+    end
+    expect_trailers({name, ", before the other side's 4 to 7"});
+
+    add_range(!back, 4, 7);
+    run_markers(name, IO_WAIT);
+    add_range(1'b0, 8, 20);
+    add_range(1'b1, 8, 20);
+    run_markers(name, 300);
+    add_range(1'b0, 21, 40);
+    add_range(1'b1, 21, 40);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, SKIPS);
+    expect_situation(name, RETURNS);
+    if (back) begin
+      want(4, 6, 1'b1);
+    end
+    want(7, 40, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, 3, 3);
+  endtask
+
+  // Case B. Both sides at 100, one side restarts to 60 and the moved side
+  // makes the same restart with its marker 60 lost. Its restart at 62 has
+  // the number 60, so it pays the count and answers. Both sides then
+  // restart to 60 again, the moved side first, which leaves the other side
+  // owing one that its own restart pays.
+  task automatic moved_restart_again(input bit moved);
+    string name;
+    name = $sformatf("%s restart moved by its lost 60, both again to 60", side_name(moved));
+    reset_device();
+    add_range(1'b0, 97, 100);
+    add_range(1'b1, 97, 100);
+    run_markers(name, 300);
+    add_range(!moved, 59, 62);
+    run_markers(name, 300);
+    add_range(moved, 59, 59);
+    add_range(moved, 61, 62);
+    run_markers(name, 300);
+    expect_situation(name, MOVED);
+    add_range(1'b0, 63, 70);
+    add_range(1'b1, 63, 70);
+    run_markers(name, 300);
+    want(97, 100, 1'b0);
+    if (moved) begin
+      want(59, 62, 1'b1);
+    end else begin
+      want(59, 59, 1'b1);
+      want(61, 62, 1'b1);
+    end
+    want(63, 70, 1'b0);
+    expect_trailers({name, ", after the first restarts"});
+
+    add_range(moved, 59, 62);
+    run_markers(name, IO_WAIT);
+    add_range(!moved, 59, 62);
+    run_markers(name, IO_WAIT);
+    add_range(1'b0, 63, 90);
+    add_range(1'b1, 63, 90);
+    run_markers(name, 300);
+    add_range(1'b0, 91, 110);
+    add_range(1'b1, 91, 110);
+    run_markers(name, 300);
+    check_settled(name);
+    want(59, 62, 1'b1);
+    want(63, 110, 1'b0);
+    expect_trailers(name);
+  endtask
+
+  // Case C. Both sides at 100, one side restarts to 59 and 19 with markers
+  // 60 to 62 lost, and the other side makes both restarts with long frames
+  // 19 and 20. Its restart at 20 answers, so the first side's frames 63 and
+  // 64, held by then, are kept and matched.
+  task automatic answered_keeps_held(input bit first);
+    string name;
+    name = $sformatf("%s 59 and 19 with 60 to 62 lost, %s long 19 and 20", side_name(first), side_name(!first));
+    reset_device();
+    add_range(1'b0, 97, 100);
+    add_range(1'b1, 97, 100);
+    run_markers(name, 300);
+    add_range(first, 59, 59);
+    add_range(first, 19, 22);
+    run_markers(name, 300);
+
+    add_range(!first, 101, 102);
+    add_range(!first, 59, 62);
+    add_range(!first, 19, 22);
+    if (first) begin
+      front_long = '{19, 20};
+    end else begin
+      back_long = '{19, 20};
+    end
+    repeat (IO_WAIT) @(posedge clk);
+    expect_waiting(name, !first, 5);
+    want(97, 100, 1'b0);
+    if (first) begin
+      want(101, 102, 1'b1);
+      want(59, 59, 1'b1);
+    end else begin
+      want(59, 59, 1'b1);
+      want(19, 22, 1'b1);
+    end
+    expect_trailers({name, ", the second writer waiting with 62"});
+
+    add_range(1'b0, 23, 110);
+    add_range(1'b1, 23, 110);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, KEEPING);
+    if (first) begin
+      want(60, 62, 1'b0);
+      want(19, 62, 1'b1);
+    end else begin
+      want(23, 59, 1'b1);
+      want(60, 62, 1'b0);
+    end
+    want(63, 110, 1'b0);
+    expect_trailers(name);
+  endtask
+
+  task automatic directed_scenarios();
     // Both sides count up together
     reset_device();
     add_markers(5, 40, -1, -1, 1'b1);
@@ -2134,6 +2467,17 @@ module frame_control_tb;
       second_marker_restart(1'(first));
       two_restarts_in_turn(1'(first));
       hidden_by_lost_marker(1'(first));
+      hidden_of_two(1'(first), 1'b0);
+      hidden_of_two(1'(first), 1'b1);
+      restart_marker_moved(1'(first));
+    end
+
+    // Corrupted pairs, moved restarts and restarts that answer with the
+    // other side's frames held
+    for (int back = 0; back < 2; back++) begin
+      corrupted_pair(1'(back));
+      moved_restart_again(1'(back));
+      answered_keeps_held(1'(back));
     end
 
     // A restart meeting an accepted marker of the other side in one cycle,
@@ -2179,6 +2523,17 @@ module frame_control_tb;
     want(1011, 1015, 1'b0);
     expect_trailers("half range restart");
     expect_losses("half range restart", 12, 4);
+  endtask
+
+  int          rerun_round = -1;
+  int unsigned rerun_seed = 0;
+
+  initial begin
+    void'($value$plusargs("round=%d", rerun_round));
+    void'($value$plusargs("seed=%h", rerun_seed));
+    if (rerun_round < 0) begin
+      directed_scenarios();
+    end
 
     // Random losses, corruption, discarded runs and two restarts of each
     // side, random timing everywhere. Both sides make the same two restarts:
@@ -2186,30 +2541,45 @@ module frame_control_tb;
     // or up to 3,000, at the same place in both streams (so with the same
     // markers) or a few frames apart, and often to a number that the other
     // side has not passed. Markers are lost or corrupted anywhere except in
-    // the first four and the last ten of a stream, around restarts too. The
-    // later rounds use frames of a few cycles and more losses, so events of
-    // both sides meet in one cycle, and one side often pauses so that the
-    // other runs ahead. Every fifth round from the eighth on lets one side
-    // make both restarts before the other side's first. Every fifth from the
-    // ninth on runs the writers in step with no lost markers and no runs, so
-    // that restarts at the same place in both streams come in one cycle.
+    // the first four and the last ten of a stream, and are lost more often
+    // right before, at and right after a restart. From the fifth round on,
+    // two markers in a row are sometimes replaced by two consecutive numbers
+    // far ahead, which the side skips to and returns from, and in every
+    // fourth round from the eleventh on some of these pairs go below the
+    // side's passed instead. The later rounds use frames of a few cycles and
+    // more losses, so events of both sides meet in one cycle, and one side
+    // often pauses so that the other runs ahead. Every fifth round from the
+    // eighth on lets one side make both restarts before the other side's
+    // first. Every fifth from the ninth on runs the writers in step with no
+    // lost markers and no runs, so that restarts at the same place in both
+    // streams come in one cycle.
     //
     // The last ten markers of both streams are intact and are sent once the
     // device has gone quiet, with both sides in one numbering. The last eight
-    // frames must then be matched, and neither side may owe a restart. Lost
-    // or corrupted markers can hide a restart on one side only, or make a
-    // marker pass for a restart that was none. When the markers that the
-    // device took for restarts, seen or hidden, entered different numberings
-    // on the two sides, the round is counted as unrecoverable and left out
-    // of the recovery and stall checks.
+    // frames must then be matched, and neither side may owe a restart. Three
+    // kinds of round are left out of the recovery and stall checks and
+    // counted apart, since the specification states them as limits: a
+    // corrupted pair below passed taken for a restart, a restart taken for a
+    // return, and restarts that lost or corrupted markers hide on one side
+    // only or make of a marker that was none. The last shows as markers that
+    // the device took for restarts, seen or hidden, entering different
+    // numberings on the two sides.
     for (int i = 0; i < SITUATIONS; i++) begin
       situation_total[i] = 0;
+    end
+    for (int i = 0; i < CAUSES; i++) begin
+      unrecoverable[i] = 0;
+      recovered_anyway[i] = 0;
+      stalled_unrecoverable[i] = 0;
     end
     longest_wait = 0;
     for (int round = 0; round < ROUNDS; round++) begin
       int          start;
       int          drop;
       int          corrupt;
+      int          pair_percent;
+      int          below_percent;
+      int          cause;
       int          run_percent;
       int          restart_index;
       int          restart_gap;
@@ -2222,53 +2592,64 @@ module frame_control_tb;
       logic [15:0] tail [2][$];
       int          tail_numbering [2][$];
       string       name;
-      seed = random_state;
+      if ((rerun_round >= 0) && (round != rerun_round)) begin
+        continue;
+      end
+      if (round == rerun_round) begin
+        random_state[STREAM] = rerun_seed;
+      end
+      seed = random_state[STREAM];
+      random_state[TIMING] = seed ^ 32'h85eb_ca6b;
+      random_state[DISPATCH] = seed ^ 32'hc2b2_ae35;
+      random_state[COLLECT] = seed ^ 32'h27d4_eb2f;
       name = $sformatf("random %0d", round);
       in_step = (round >= 8) && (round % 5 == 4);
       reset_device();
-      front_length = (round < 8) ? random_range(0, 30) : random_range(0, 2);
+      front_length = (round < 8) ? random_range(STREAM, 0, 30) : random_range(STREAM, 0, 2);
       back_length = front_length;
       front_pause = (!in_step && (round % 3 == 1)) ? 10 : 0;
       back_pause = (!in_step && (round % 3 == 2)) ? 20 : 0;
       corrupt = (round < 8) ? 4 : 12;
       drop = in_step ? 0 : corrupt;
+      pair_percent = (round < 4) ? 0 : ((round < 8) ? 2 : 4);
+      below_percent = ((round >= 8) && (round % 4 == 2)) ? 25 : 0;
       run_percent = ((round < 4) || in_step) ? 0 : 5;
-      dispatch_hold = random_range(1, 60);
-      collector_rate = random_range(5, 100);
-      start = random_range(0, 65535);
-      restart_index = (round < 4) ? 1000 : random_range(20, 90);
+      dispatch_hold = random_range(STREAM, 1, 60);
+      collector_rate = random_range(STREAM, 5, 100);
+      start = random_range(STREAM, 0, 65535);
+      restart_index = (round < 4) ? 1000 : random_range(STREAM, 20, 90);
       for (int k = 0; k < 2; k++) begin
-        case (random_range(0, 2))
-          0: restart_shift[k] = random_range(1, 4);
-          1: restart_shift[k] = random_range(5, 40);
-          default: restart_shift[k] = random_range(41, 3000);
+        case (random_range(STREAM, 0, 2))
+          0: restart_shift[k] = random_range(STREAM, 1, 4);
+          1: restart_shift[k] = random_range(STREAM, 5, 40);
+          default: restart_shift[k] = random_range(STREAM, 41, 3000);
         endcase
       end
       for (int side = 0; side < 2; side++) begin
-        restart_at[side][0] = restart_index + random_range(0, 10);
-        restart_at[side][1] = restart_at[side][0] + random_range(2, 14);
+        restart_at[side][0] = restart_index + random_range(STREAM, 0, 10);
+        restart_at[side][1] = restart_at[side][0] + random_range(STREAM, 2, 14);
       end
-      if (chance(50)) begin
+      if (chance(STREAM, 50)) begin
         restart_at[1][0] = restart_at[0][0];
-        restart_at[1][1] = restart_at[1][0] + random_range(2, 14);
+        restart_at[1][1] = restart_at[1][0] + random_range(STREAM, 2, 14);
       end
-      if (chance(50)) begin
-        restart_at[0][1] = ((restart_at[0][0] > restart_at[1][0]) ? restart_at[0][0] : restart_at[1][0]) + random_range(2, 14);
+      if (chance(STREAM, 50)) begin
+        restart_at[0][1] = ((restart_at[0][0] > restart_at[1][0]) ? restart_at[0][0] : restart_at[1][0]) + random_range(STREAM, 2, 14);
         restart_at[1][1] = restart_at[0][1];
       end
       if ((round >= 8) && (round % 5 == 3)) begin
-        early = chance(50);
-        restart_gap = random_range(2, 10);
+        early = chance(STREAM, 50);
+        restart_gap = random_range(STREAM, 2, 10);
         restart_at[early][0] = restart_index;
         restart_at[early][1] = restart_index + restart_gap;
-        restart_at[!early][0] = restart_at[early][1] + random_range(2, 8);
+        restart_at[!early][0] = restart_at[early][1] + random_range(STREAM, 2, 8);
         restart_at[!early][1] = restart_at[!early][0] + restart_gap;
       end
       // In step, both restarts in one cycle, the second ones only, or the
       // front side's second with the back side's first
       if (in_step) begin
-        restart_gap = random_range(2, 14);
-        case (random_range(0, 2))
+        restart_gap = random_range(STREAM, 2, 14);
+        case (random_range(STREAM, 0, 2))
           0: begin
             restart_at[1][0] = restart_at[0][0];
             restart_at[0][1] = restart_at[0][0] + restart_gap;
@@ -2281,34 +2662,60 @@ module frame_control_tb;
           default: begin
             restart_at[0][1] = restart_at[0][0] + restart_gap;
             restart_at[1][0] = restart_at[0][1];
-            restart_at[1][1] = restart_at[1][0] + random_range(2, 14);
+            restart_at[1][1] = restart_at[1][0] + random_range(STREAM, 2, 14);
           end
         endcase
       end
       for (int side = 0; side < 2; side++) begin
         logic [15:0] last;
+        logic [15:0] pair_number;
+        bit          pair_open;
         last = 16'(start - 1);
+        pair_number = '0;
+        pair_open = 1'b0;
         tail[side].delete();
         tail_numbering[side].delete();
         for (int n = 0; n < STREAM_LENGTH; n++) begin
           logic [15:0] number;
           bit          intact;
+          bit          near_restart;
           int          numbering;
           number = 16'(start + n);
           numbering = 0;
           intact = (n <= 3) || (n >= STREAM_LENGTH - TAIL_INTACT);
+          near_restart = 1'b0;
           for (int k = 0; k < 2; k++) begin
             if (n >= restart_at[side][k]) begin
               number -= 16'(restart_shift[k]);
               numbering++;
             end
+            if ((n >= restart_at[side][k] - 1) && (n <= restart_at[side][k] + 1)) begin
+              near_restart = 1'b1;
+            end
           end
-          if ((side == 0) && !intact && chance(run_percent)) begin
+
+          // Second marker of a corrupted pair
+          if (pair_open) begin
+            pair_open = 1'b0;
+            number = pair_number + 16'd1;
+            numbering = -1;
+            if (side == 0) begin
+              front_markers.push_back(number);
+              front_numberings.push_back(numbering);
+            end else begin
+              back_markers.push_back(number);
+              back_numberings.push_back(numbering);
+            end
+            last = number;
+            continue;
+          end
+
+          if ((side == 0) && !intact && chance(STREAM, run_percent)) begin
             int length;
-            length = chance(50) ? random_range(1, 6) : random_range(7, 12);
+            length = chance(STREAM, 50) ? random_range(STREAM, 1, 6) : random_range(STREAM, 7, 12);
             for (int i = 0; i < length; i++) begin
               logic [15:0] noise;
-              noise = (i == length - 1) ? number - 16'd1 : 16'(random_next());
+              noise = (i == length - 1) ? number - 16'd1 : 16'(random_next(STREAM));
               if (noise == last + 16'd1) begin
                 noise += 16'd7;
               end
@@ -2317,13 +2724,23 @@ module frame_control_tb;
               last = noise;
             end
           end
-          // The marker just before a restart is lost more often, so that
-          // more restarts are seen only as hidden ones
-          if (!intact && chance(((n == restart_at[side][0] - 1) || (n == restart_at[side][1] - 1)) ? 3 * drop : drop)) begin
+
+          // Lost more often around restarts, so that more restarts are moved
+          // by lost markers or seen only as hidden ones
+          if (!intact && chance(STREAM, near_restart ? 3 * drop : drop)) begin
             // Lost
           end else begin
-            if (!intact && chance(corrupt)) begin
-              number = number + 16'(random_range(1000, 30000));
+            if (!intact && (n + 1 < STREAM_LENGTH - TAIL_INTACT) && chance(STREAM, pair_percent)) begin
+              if (chance(STREAM, below_percent)) begin
+                pair_number = number - 16'(random_range(STREAM, 3, 3000));
+              end else begin
+                pair_number = number + 16'(random_range(STREAM, 1000, 30000));
+              end
+              pair_open = 1'b1;
+              number = pair_number;
+              numbering = -1;
+            end else if (!intact && chance(STREAM, corrupt)) begin
+              number = number + 16'(random_range(STREAM, 1000, 30000));
               numbering = -1;
             end
             if (n >= STREAM_LENGTH - TAIL_INTACT) begin
@@ -2362,6 +2779,14 @@ module frame_control_tb;
 
       // Recovery
       numberings_differ = numberings_text(model_front_entered) != numberings_text(model_back_entered);
+      cause = -1;
+      if (entered_corrupted(model_front_entered) || entered_corrupted(model_back_entered)) begin
+        cause = PAIR_BELOW;
+      end else if (numberings_differ && model_return_crossed) begin
+        cause = TAKEN_FOR_RETURN;
+      end else if (numberings_differ) begin
+        cause = ONE_SIDED;
+      end
       recovered = (stall == "") && (trailer_log.size() >= RECOVERY_FRAMES) && (u_frame_control.front_owed == 0) && (u_frame_control.back_owed == 0);
       for (int i = 0; i < RECOVERY_FRAMES; i++) begin
         if (recovered) begin
@@ -2370,12 +2795,12 @@ module frame_control_tb;
           recovered = !seen.unmatched && (seen.number == tail[0][TAIL_INTACT - RECOVERY_FRAMES + i]);
         end
       end
-      if (numberings_differ) begin
-        unrecoverable++;
-        recovered_anyway += int'(recovered);
-        stalled_hidden += int'(stall != "");
-        if (unrecoverable == 1) begin
-          $display("%s: unrecoverable, numberings entered at restarts%s (front) and%s (back), recovered %0d%s", name, numberings_text(model_front_entered), numberings_text(model_back_entered), recovered, (stall == "") ? "" : {", ", stall});
+      if (cause >= 0) begin
+        unrecoverable[cause]++;
+        recovered_anyway[cause] += int'(recovered);
+        stalled_unrecoverable[cause] += int'(stall != "");
+        if (unrecoverable[cause] == 1) begin
+          $display("%s: unrecoverable (%s), numberings entered at restarts%s (front) and%s (back), recovered %0d%s", name, cause_name[cause], numberings_text(model_front_entered), numberings_text(model_back_entered), recovered, (stall == "") ? "" : {", ", stall});
           show_round(name, restart_shift, restart_at, seed);
         end
       end else begin
@@ -2410,11 +2835,22 @@ module frame_control_tb;
       $display("random rounds: %s %0d", situation_name[i], situation_total[i]);
     end
     for (int i = 0; i < SITUATIONS; i++) begin
-      if ((situation_total[i] == 0) && (i != SECOND_MARKER) && (i != OWED_AT_LIMIT) && (i != ANSWERED_NO_COUNT)) begin
+      if ((rerun_round < 0) && (situation_total[i] == 0) && (i != SECOND_MARKER) && (i != OWED_AT_LIMIT) && (i != ANSWERED_NO_COUNT)) begin
         fail($sformatf("random rounds: no %s", situation_name[i]));
       end
     end
-    $display("random rounds: recovered %0d of %0d, unrecoverable %0d (%0d of them recovered all the same, %0d stalled)", recovered_rounds, ROUNDS - unrecoverable, unrecoverable, recovered_anyway, stalled_hidden);
+    begin
+      int total;
+      total = 0;
+      for (int i = 0; i < CAUSES; i++) begin
+        total += unrecoverable[i];
+        $display("random rounds: unrecoverable by %s %0d (%0d of them recovered all the same, %0d stalled)", cause_name[i], unrecoverable[i], recovered_anyway[i], stalled_unrecoverable[i]);
+      end
+      $display("random rounds: recovered %0d of %0d recoverable, %0d unrecoverable", recovered_rounds, ROUNDS - total, total);
+      if ((rerun_round < 0) && (unrecoverable[PAIR_BELOW] == 0)) begin
+        fail("random rounds: no corrupted pair below passed");
+      end
+    end
 
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -2,7 +2,8 @@
 # Build and run the frame_control and dispatch unit testbenches with Verilator.
 #
 #   tb/unit/run_dispatch_tb.sh [bench ...]     benches: frame_control dispatch
-#   frame_control_open runs the frame_control bench's open findings alone.
+#   With no bench named it runs dispatch; run_frame_control_tb.sh runs
+#   frame_control, so that each is a CI step of its own.
 #   BUILD_DIR overrides the build folder, and RTL_DIR points the benches at
 #   another copy of rtl/.
 set -euo pipefail
@@ -19,16 +20,11 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 benches=("$@")
 if [ ${#benches[@]} -eq 0 ]; then
-  benches=(frame_control dispatch)
+  benches=(dispatch)
 fi
 
 status=0
 for bench in "${benches[@]}"; do
-  plusargs=()
-  if [ "$bench" = frame_control_open ]; then
-    bench=frame_control
-    plusargs=(+open)
-  fi
   case $bench in
     frame_control)
       sources=("$rtl"/frame_control.sv)
@@ -61,7 +57,7 @@ for bench in "${benches[@]}"; do
   fi
   grep '%Warning' "$obj.build.log" | grep -v "$sram\|$cells" || true
 
-  "$obj/${bench}_tb" "${plusargs[@]}" | tee "$obj.run.log"
+  "$obj/${bench}_tb" | tee "$obj.run.log"
   # Verilator's closing report lines start with "- "
   if [ "$(grep -v '^- ' "$obj.run.log" | tail -n 1)" != "BENCH PASS" ]; then
     status=1
