@@ -261,11 +261,17 @@ frees the frames that it accepts in a numbering that the other side has left
 until it has made as many restarts as the other side made ahead of it
 (design specification, Pairing frames). Each front-end must therefore
 restart its numbering as often as the other and to the same numbers, or the
-side that restarted less often loses every later frame. Markers lost around
-a restart, or two corrupted markers in a row, can still cost every later
-frame of one side until ``rst_n``, and lost markers can pair frames of two
-numberings with the same numbers (design review,
-Findings of revision 7). Revision 6 lost every later frame when both
+side that restarted less often loses every later frame. A side that skips
+ahead on two corrupted markers in a row comes back without a restart, a
+restart that a lost marker moves keeps its number, and a restart that
+answers the other side's keeps that side's held frames of the shared
+numbering. What still costs every later frame of one side until ``rst_n``
+is a restart whose neighbouring markers are all lost, two corrupted markers
+in a row below the side's passed number, and a restart into numbers that a
+skip passed; two corrupted pairs ahead within a few frames can stall one
+side's port until the other side passes the first of them, and lost
+markers can pair frames of two numberings with the same numbers (design
+review, Findings of revision 7). Revision 6 lost every later frame when both
 front-ends restarted to the same numbers one after the other in some
 orders, and revision 5 matched frames of different events after a double
 restart of one side or behind a slow writer. From revision 5 on a run of discarded front frames

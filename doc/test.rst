@@ -796,42 +796,51 @@ them is removed or loosened, except where an expectation followed revision
        lost. Each checks the trailers that the defect leaves open, and
        frames that no rule decides only against points of another event.
        On revision 6's RTL the eight parts of cases 1 to 4 fail and both
-       hidden-marker parts pass. On revision 7's RTL the run fails: the
-       case 4 part with the back side's markers lost loses front frame 63
-       (R7-2), and the existing parts of the held front frame 1001 (five)
-       and of the queue places freed by the front side's own marker (16)
-       lose the accepted frame and every later one, since that marker is
-       now a restart that sets a count (R7-3)
+       hidden-marker parts pass. Six more parts of the mends, each side:
+       markers 4 and 5 corrupted to 1000 and 1001 with frames from 7 on
+       matched (case A), both sides' restart to 60 with one side's marker
+       60 lost and both restarting to 60 again with frames 91 to 110
+       matched (case B), and restarts to 59 and 19 with 60 to 62 lost and
+       the other side's frames 19 and 20 of 300 clusters with front frames
+       63 and 64 matched (case C). The example of both sides at 99 expects
+       frames from 101 on paired. The parts of a front frame held at a queue
+       place and freed by the front side's own restart let the back side
+       make the same restart before their closing pair, since by rule 4
+       the back side owes it. A Verilator run of the run before that last
+       change passed every pairing part up to the queue places on the RTL
+       of ee276cb (``tb/pending``, ``ossining_chip:bench:run/test=markers``)
    * - ``tb/unit/frame_control_tb.sv``
-     - the bench's model keeps each side's latest restart marker and its
-       answer, sets counts by revision 7's rules and pays hidden restarts.
-       Twelve new directed cases, each with either side first: both sides
-       restarting to the same numbers one side a step ahead, at the second
-       marker after a shared frame, twice each, with one of two restarts
-       hidden by lost markers and with one hidden by a lost marker, and a
-       restart that a lost marker moves. The count
-       at seven case expects frames 36 to 40 matched after the other
-       side's eighth restart, which answers the first side's, and adds a
-       ninth restart of each side. The 200 random rounds restart to any
-       number (1 to 3,000 frames back) and lose or corrupt markers around
-       restarts. A round whose restarts the chip can see, or pay as hidden,
-       must end with both counts at zero and its last eight front frames
-       matched. The other rounds are counted and left out of that check and
-       of the stall limit (``tb/pending``, ``restart_hidden_wholly``). The
-       cases of the hidden one of two restarts and of the moved restart
-       fail on both sides and run alone through
-       ``tb/unit/run_frame_control_open_tb.sh`` (``tb/pending``,
-       ``ci:unit_run_frame_control_open_tb``)
+     - the bench's model follows revision 7's rules: skips, returns,
+       restart numbers and the keeping rule. Directed cases, each with
+       either side first: both sides restarting to the same numbers one
+       side a step ahead, at the second marker after a shared frame, twice
+       each, with one of two restarts hidden by lost markers (with and
+       without long frames 19 and 20), with one hidden by a lost marker, a
+       restart that a lost marker moves, both restarts to 60 again after
+       it, and markers 4 and 5 corrupted to 1000 and 1001; on the RTL of
+       22aaf97 these fail and on that of ee276cb they pass. The 400 random
+       rounds restart to any number (1 to 3,000 frames back), lose or
+       corrupt markers with losses three times as likely next to a
+       restart, and from the fifth round on send corrupted pairs of
+       consecutive markers far ahead, and in every fourth round from the
+       eleventh some below ``passed``. A round whose restarts the chip can
+       see, or pay as hidden, must end with both counts at zero and its
+       last eight front frames matched, and no writer may wait 10,000
+       cycles for a slot. Rounds of the stated limits (restarts seen on
+       one side only, corrupted pairs below ``passed``, restarts taken for
+       returns) are counted apart (``tb/pending``). The bench fails in 3
+       rounds of two corrupted pairs ahead close together (R7-7,
+       ``ci:unit_run_frame_control_tb``) and runs through
+       ``tb/unit/run_frame_control_tb.sh``
    * - ``model/test_model.py``
-     - 104 tests: the five cases of both sides restarting to the same
+     - 112 tests: the five cases of both sides restarting to the same
        numbers with either side first, restarts of both sides in one step
-       with equal and different markers, and a first marker in the step of
-       a second-marker restart. Four tests expect revision 7's counting
-       where they expected revision 6's: the front restart from 1001 to 41
-       leaves the back side owing one (``tb/pending``,
-       ``numbering_jump``), a restart with the other side behind sets a
+       with equal and different markers, a first marker in the step of a
+       second-marker restart, and cases A to C and the example of frames
+       from 101 on, each side. A restart with the other side behind sets a
        count, and so does a settled side's restart half the range away in
-       either orientation
+       either orientation; the held frame 1001 freed at marker 41 is a
+       return, and frame 41 is paired
    * - ``tb/unit/tap_tb.sv``, ``tb/unit/writer_tb.sv``,
        ``tests/gate/bist_tb.sv``
      - expect IDCODE ``0x705B0001`` and version 0x0007

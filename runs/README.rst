@@ -397,6 +397,16 @@ cell area with utilization counting cells and macros over the core.
      - not run
      - 1,516,251, 57.9%
      - ``035_capture_setup_in_the_flow.rst``
+   * - revision 7 with the pairing mends (ee276cb), every stage from an
+       empty build folder
+     - final database, flow reports
+     - +0.197
+     - 0.0
+     - 0.175 / 0.052
+     - 0
+     - 0
+     - 1,520,772
+     - ``036_revision_7_pairing_mends.rst``
 
 The run from a clean checkout took 16 min 7 s on 8 threads: synthesis
 3 min 13 s, floorplan 15 s, placement with its checks about 12.5 min. Its
@@ -499,6 +509,9 @@ RTL to GDS, its own checks and the global-route gate's stop of the build
 after it. ``035_capture_setup_in_the_flow.rst`` records the capture reset
 path behind that stop, the capture setup session and ECO pass that mend
 it, and the gate passed with them.
+``036_revision_7_pairing_mends.rst`` records the build of revision 7 with
+the mends of cases A to C from an empty folder to the GDS, its ECO passes
+and the clock slew own check that fails on it.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
