@@ -2628,8 +2628,9 @@ module ossining_tb;
     tdo_watch = 1'b0;
   endtask
 
-  // Watchdog
-  real watchdog_us = 3000.0;
+  // Watchdog, in simulated time; run test=markers, the longest, runs past
+  // 3,000 us
+  real watchdog_us = 4000.0;
 
   initial begin
     #(watchdog_us * 1000.0);
