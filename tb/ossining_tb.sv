@@ -2035,45 +2035,84 @@ module ossining_tb;
     end
   endtask
 
-  task automatic run_pairing();
-    check_held_front('{50, 60}, 61);
-    check_held_front('{50, 60, 70}, 71);
-    check_held_front('{50, 60, 70, 80, 90}, 91);
-    check_restart(1'b0);
-    check_restart(1'b1);
-    check_half_apart(16'h0123);
-    check_half_apart(16'h7FFE);
-    check_half_apart(16'hFFFE);
-    check_held_front('{1500, 1600, 1700, 40}, 41);
-    check_held_front('{2000, 2100, 2200, 2300, 2400, 2500, 2600, 2700, 2800, 2900, 40}, 41);
-    check_corrupted_marker();
-    check_corrupted_first();
-    check_restart_behind(1'b0);
-    check_restart_behind(1'b1);
-    check_double_restart(1'b0);
-    check_double_restart(1'b1);
-    check_near_restart(1'b0);
-    check_near_restart(1'b1);
-    check_corrupted_first_ahead(1'b0);
-    check_corrupted_first_ahead(1'b1);
-    check_restart_one_ahead(1'b1);
-    check_restart_one_ahead(1'b0);
-    check_restart_second_marker(1'b1);
-    check_restart_second_marker(1'b0);
-    check_two_restarts(1'b1);
-    check_two_restarts(1'b0);
-    check_hidden_restart(1'b0);
-    check_hidden_restart(1'b1);
-    check_lost_restart_marker(1'b1);
-    check_lost_restart_marker(1'b0);
-    check_corrupted_pair(1'b0);
-    check_corrupted_pair(1'b1);
-    check_moved_restart(1'b0);
-    check_moved_restart(1'b1);
-    check_restart_keeps_held(1'b0);
-    check_restart_keeps_held(1'b1);
-    check_queue_places();
+  // Each run of the bench, and each part of the pairing checks, runs in a
+  // process of its own (below), which the simulator builds as a function of
+  // its own: inlined into one process, the tasks that they call made one
+  // function too large to compile in reasonable time. run_test and run_part
+  // start the process of that number and wait until it has ended.
+  int test_request = 0;
+  int part_request = 0;
+  localparam int PAIRING_PARTS = 37;
+  localparam int PART_QUEUE_PLACES = 37;
+
+  task automatic run_test(int test);
+    test_request = test;
+    wait (test_request == 0);
   endtask
+
+  task automatic run_part(int part);
+    part_request = part;
+    wait (part_request == 0);
+  endtask
+
+  task automatic run_pairing();
+    for (int part = 1; part <= PAIRING_PARTS; part++) run_part(part);
+  endtask
+
+  // The runs of the bench
+  always begin wait (test_request == 1); run_smoke(); test_request = 0; end
+  always begin wait (test_request == 2); run_workload("workload", "input_words_per_us"); test_request = 0; end
+  always begin wait (test_request == 3); run_workload("regions32", "regions32_input_words_per_us"); test_request = 0; end
+  always begin wait (test_request == 4); run_case("uniform", 500.0); test_request = 0; end
+  always begin wait (test_request == 5); run_markers(); test_request = 0; end
+  always begin wait (test_request == 6); run_pairing(); test_request = 0; end
+  always begin wait (test_request == 7); run_overflow(); test_request = 0; end
+  always begin wait (test_request == 8); run_config(); test_request = 0; end
+  always begin wait (test_request == 9); run_groups(); test_request = 0; end
+  always begin wait (test_request == 10); run_regions(); test_request = 0; end
+  always begin wait (test_request == 11); run_throttle(); test_request = 0; end
+  always begin wait (test_request == 12); run_resets(); test_request = 0; end
+  always begin wait (test_request == 13); run_bist(); test_request = 0; end
+  always begin wait (test_request == 14); run_jtag(); test_request = 0; end
+
+  // The pairing parts
+  always begin wait (part_request == 1); check_held_front('{50, 60}, 61); part_request = 0; end
+  always begin wait (part_request == 2); check_held_front('{50, 60, 70}, 71); part_request = 0; end
+  always begin wait (part_request == 3); check_held_front('{50, 60, 70, 80, 90}, 91); part_request = 0; end
+  always begin wait (part_request == 4); check_restart(1'b0); part_request = 0; end
+  always begin wait (part_request == 5); check_restart(1'b1); part_request = 0; end
+  always begin wait (part_request == 6); check_half_apart(16'h0123); part_request = 0; end
+  always begin wait (part_request == 7); check_half_apart(16'h7FFE); part_request = 0; end
+  always begin wait (part_request == 8); check_half_apart(16'hFFFE); part_request = 0; end
+  always begin wait (part_request == 9); check_held_front('{1500, 1600, 1700, 40}, 41); part_request = 0; end
+  always begin wait (part_request == 10); check_held_front('{2000, 2100, 2200, 2300, 2400, 2500, 2600, 2700, 2800, 2900, 40}, 41); part_request = 0; end
+  always begin wait (part_request == 11); check_corrupted_marker(); part_request = 0; end
+  always begin wait (part_request == 12); check_corrupted_first(); part_request = 0; end
+  always begin wait (part_request == 13); check_restart_behind(1'b0); part_request = 0; end
+  always begin wait (part_request == 14); check_restart_behind(1'b1); part_request = 0; end
+  always begin wait (part_request == 15); check_double_restart(1'b0); part_request = 0; end
+  always begin wait (part_request == 16); check_double_restart(1'b1); part_request = 0; end
+  always begin wait (part_request == 17); check_near_restart(1'b0); part_request = 0; end
+  always begin wait (part_request == 18); check_near_restart(1'b1); part_request = 0; end
+  always begin wait (part_request == 19); check_corrupted_first_ahead(1'b0); part_request = 0; end
+  always begin wait (part_request == 20); check_corrupted_first_ahead(1'b1); part_request = 0; end
+  always begin wait (part_request == 21); check_restart_one_ahead(1'b1); part_request = 0; end
+  always begin wait (part_request == 22); check_restart_one_ahead(1'b0); part_request = 0; end
+  always begin wait (part_request == 23); check_restart_second_marker(1'b1); part_request = 0; end
+  always begin wait (part_request == 24); check_restart_second_marker(1'b0); part_request = 0; end
+  always begin wait (part_request == 25); check_two_restarts(1'b1); part_request = 0; end
+  always begin wait (part_request == 26); check_two_restarts(1'b0); part_request = 0; end
+  always begin wait (part_request == 27); check_hidden_restart(1'b0); part_request = 0; end
+  always begin wait (part_request == 28); check_hidden_restart(1'b1); part_request = 0; end
+  always begin wait (part_request == 29); check_lost_restart_marker(1'b1); part_request = 0; end
+  always begin wait (part_request == 30); check_lost_restart_marker(1'b0); part_request = 0; end
+  always begin wait (part_request == 31); check_corrupted_pair(1'b0); part_request = 0; end
+  always begin wait (part_request == 32); check_corrupted_pair(1'b1); part_request = 0; end
+  always begin wait (part_request == 33); check_moved_restart(1'b0); part_request = 0; end
+  always begin wait (part_request == 34); check_moved_restart(1'b1); part_request = 0; end
+  always begin wait (part_request == 35); check_restart_keeps_held(1'b0); part_request = 0; end
+  always begin wait (part_request == 36); check_restart_keeps_held(1'b1); part_request = 0; end
+  always begin wait (part_request == 37); check_queue_places(); part_request = 0; end
 
   // Window overflow of thousands of back clusters in one frame. Each count
   // is read once the chip is idle, and in the case as the first word of
@@ -2654,21 +2693,21 @@ module ossining_tb;
     start_clocks();
 
     case (test_name)
-      "smoke": run_smoke();
-      "workload": run_workload("workload", "input_words_per_us");
-      "regions32": run_workload("regions32", "regions32_input_words_per_us");
-      "uniform": run_case("uniform", 500.0);
-      "markers": run_markers();
-      "pairing": run_pairing();
-      "places": check_queue_places();
-      "overflow": run_overflow();
-      "config": run_config();
-      "groups": run_groups();
-      "regions": run_regions();
-      "throttle": run_throttle();
-      "resets": run_resets();
-      "bist": run_bist();
-      "jtag": run_jtag();
+      "smoke": run_test(1);
+      "workload": run_test(2);
+      "regions32": run_test(3);
+      "uniform": run_test(4);
+      "markers": run_test(5);
+      "pairing": run_test(6);
+      "places": run_part(PART_QUEUE_PLACES);
+      "overflow": run_test(7);
+      "config": run_test(8);
+      "groups": run_test(9);
+      "regions": run_test(10);
+      "throttle": run_test(11);
+      "resets": run_test(12);
+      "bist": run_test(13);
+      "jtag": run_test(14);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
