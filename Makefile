@@ -231,7 +231,20 @@ $(CHIP)/eco_test.odb: $(CHIP)/eco_final.odb $(CHIP)/eco_test.hash
 	  $(ECO_OPENROAD) flow/eco_test.tcl 2>&1 | tee $(CHIP)/logs/eco_test.log
 	EXTRACT_STAGE=eco_test $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_test_extract.log
 
-eco: $(CHIP)/eco_test.odb
+# Clock leaf pass (flow/eco_leaf.tcl), the last ECO stage: clock pins over
+# LEAF_SLEW_TARGET_PS at slow get a leaf buffer of their own beside them,
+# under the clock check's limit of 150 ps
+export LEAF_SLEW_TARGET_PS = 130
+
+$(CHIP)/eco_leaf.hash: FORCE
+	$(call content_hash,flow/eco_leaf.tcl flow/eco_session.tcl flow/slew_drivers.tcl flow/split_nets.tcl flow/extract.tcl flow/timing.tcl flow/units.tcl $(SDC),$(ECO_SETUP_MARGIN_NS) $(LEAF_SLEW_TARGET_PS))
+
+$(CHIP)/eco_leaf.odb: $(CHIP)/eco_test.odb $(CHIP)/eco_leaf.hash
+	ECO_IN=eco_test ECO_OUT=eco_leaf ECO_SETUP_MARGIN_NS=$(ECO_SETUP_MARGIN_NS) \
+	  $(ECO_OPENROAD) flow/eco_leaf.tcl 2>&1 | tee $(CHIP)/logs/eco_leaf.log
+	EXTRACT_STAGE=eco_leaf $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_leaf_extract.log
+
+eco: $(CHIP)/eco_leaf.odb
 
 # Scan ECO: no lockup latch after a synchronizer's first stage
 $(CHIP)/eco_scan.hash: FORCE
@@ -255,7 +268,7 @@ $(BONDPAD).gds $(BONDPAD).lef &: $(CHIP)/bondpad.hash
 $(CHIP)/finish.hash: FORCE
 	$(call content_hash,flow/finish.tcl flow/bondpads.tcl,)
 
-$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_test.odb $(CHIP)/finish.hash $(BONDPAD).lef
+$(CHIP)/final.odb $(CHIP)/final.def $(CHIP)/final.v &: $(CHIP)/eco_leaf.odb $(CHIP)/finish.hash $(BONDPAD).lef
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(CHIP)/logs/finish.log
 
 # GDS with the kit's layouts, seal ring and density fill

@@ -1,7 +1,7 @@
 # Final database, DEF and netlist of the routed chip
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(CHIP_DIR)/eco_test.odb
+read_db $::env(CHIP_DIR)/eco_leaf.odb
 set block [ord::get_db_block]
 
 # Bond pads with exit metal in place of the kit's

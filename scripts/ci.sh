@@ -13,9 +13,9 @@ step() {
   if "$@" >"$log" 2>&1; then
     echo passed >build/ci/$name.result
     echo "PASS $name ($((SECONDS - start)) s)"
-  elif grep -q "^ci:$name " tb/pending signoff/pending 2>/dev/null; then
+  elif grep -qs "^ci:$name " tb/pending signoff/pending; then
     echo listed >build/ci/$name.result
-    echo "LISTED MISS $name ($((SECONDS - start)) s): $(grep -h "^ci:$name " tb/pending signoff/pending | head -1)"
+    echo "LISTED MISS $name ($((SECONDS - start)) s): $(grep -hs "^ci:$name " tb/pending signoff/pending | head -1)"
     tail -n 10 "$log" | sed 's/^/    /'
   else
     echo failed >build/ci/$name.result
