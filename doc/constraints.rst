@@ -423,6 +423,14 @@ the clock tree. Three kinds of paths need more than that mode gives.
   slew and capacitance again with the shift constraints on the routed
   chip. Since ``repair_design`` can leave a driver over its capacitance
   limit, that stage then upsizes every driver still over it.
+* Clock leaves. The tree builder clusters by placement estimates, and on
+  revision 7 it put the banks' ``byte_mismatch`` compare flops, which
+  stand beside their SRAMs up to 310 um apart, on shared leaves whose far
+  pins read up to 192 ps of slew at slow once routed. The last ECO stage
+  (``flow/eco_leaf.tcl``, after the test-net stage) gives each clock pin
+  over ``LEAF_SLEW_TARGET_PS`` (130 ps) at slow a ``buf_8`` beside it,
+  grouping pins of one net within 100 um, repairs hold as the SRAM clock
+  pass does, and routes the changed nets again.
 
 Sign-off searches clock-domain crossings in each mode with its case
 analysis. In shift the free scan enable makes the scan flops' select live,

@@ -892,8 +892,9 @@ later frame. Revision 7 takes up those two.
 Findings of revision 7
 ======================
 
-Revision 7's own testbenches and model found the following. R7-1 to R7-3
-are mended in revision 7, and R7-4 to R7-7 stand in ``tb/pending``.
+Revision 7's own testbenches, model, checks and CI found the following.
+R7-1 to R7-3, R7-8 and R7-9 are mended in revision 7, and R7-4 to R7-7 and
+R7-10 stand in ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -1008,3 +1009,39 @@ are mended in revision 7, and R7-4 to R7-7 stand in ``tb/pending``.
      - ``frame_control`` unit testbench random rounds: 3 of 400 rounds
        (273, 304 and 379) stall a writer for 10,000 cycles in its run on
        the RTL of ee276cb. Open (``ci:unit_run_frame_control_tb``).
+   * - R7-8
+     - medium
+     - The clock tree stage put the banks' ``byte_mismatch[5]`` to ``[7]``
+       compare flops, which stand beside their SRAMs up to 310 um apart, on
+       shared leaves. Routed, 7 of 10,882 register and SRAM clock pins
+       read over 150 ps of slew at slow (worst 192 ps), and the own clock
+       check failed on the build of ee276cb.
+     - A last ECO stage (``flow/eco_leaf.tcl``) gives each clock pin over
+       130 ps at slow a ``buf_8`` beside it: 7 buffers on 10 pins.
+     - ``scripts/check_clocks.tcl`` on the final database of commit
+       8741ecf's flow: worst 113 ps, none over 150 ps. Closed in revision 7.
+   * - R7-9
+     - medium
+     - The top-level bench took about an hour to build: Verilator inlined
+       every task of the 37 pairing parts into one process, a function of
+       359,000 lines of C++. With sign-off's function checks and the
+       status-counter bench each building it, CI ran past its 10,800 s.
+     - Each run and each pairing part runs in an ``always`` process of its
+       own, which the main process starts and waits for.
+     - The bench builds in 1 min 42 s on four jobs, and its 12 runs pass
+       (30.6 s of run time); sign-off's function checks took 10 min 47 s.
+       Closed in revision 7.
+   * - R7-10
+     - low
+     - Control mutant 101 of sign-off's draw (``back_passed_valid`` held at
+       1 in ``back_skip``) survives the top-level bench. It keeps a number
+       from before a skip at the back side's first accepted marker after
+       ``rst_n``, which changes the outcome only when that side goes back
+       in the cycle of a front marker before the front side reaches its
+       passed number.
+     - None yet: a top-level part of such a stream, each step sent once
+       the chip is quiet, gave the same output with and without the
+       mutant.
+     - The ``frame_control`` unit testbench catches it on a copy of the
+       RTL (14 more errors, in its scenarios of a back restart meeting
+       front marker 59). Open (``mutants_top_level``).

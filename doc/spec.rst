@@ -1548,8 +1548,10 @@ added for delay alone. The SRAM clock pins stay out of that balancing and
 keep their own branches with 0.25 to 1.0 ns of lead at slow and at fast.
 Leaves are ``buf_4``; a leaf whose pins see over 110 ps at slow on
 placement parasitics becomes a ``buf_8``, and a leaf net too wide for a
-``buf_8`` gets a ``buf_4`` beside its far pins, so no register or SRAM
-clock pin sees over 150 ps at slow after routing. No register is clocked
+``buf_8`` gets a ``buf_4`` beside its far pins. After routing, the last
+ECO stage gives every register or SRAM clock pin still over 130 ps at slow
+a ``buf_8`` of its own beside it (pins of one net within 100 um share
+one), so no such pin sees over 150 ps at slow. No register is clocked
 ahead by a branch of its own, and no ``buf_1`` stands on a clock net.
 
 .. list-table:: Revision 3's core clock tree, on its placement (clock tree stage report)
