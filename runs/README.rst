@@ -512,6 +512,9 @@ it, and the gate passed with them.
 ``036_revision_7_pairing_mends.rst`` records the build of revision 7 with
 the mends of cases A to C from an empty folder to the GDS, its ECO passes
 and the clock slew own check that fails on it.
+``037_clock_leaf_and_revision_7_signoff.rst`` records the top-level bench
+built as one process a part, the clock leaf stage that mends that clock
+slew, and revision 7's record run of ``make signoff``.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
