@@ -1036,12 +1036,14 @@ R7-10 stand in ``tb/pending``.
      - Control mutant 101 of sign-off's draw (``back_passed_valid`` held at
        1 in ``back_skip``) survives the top-level bench. It keeps a number
        from before a skip at the back side's first accepted marker after
-       ``rst_n``, which changes the outcome only when that side goes back
-       in the cycle of a front marker before the front side reaches its
-       passed number.
-     - None yet: a top-level part of such a stream, each step sent once
-       the chip is quiet, gave the same output with and without the
-       mutant.
+       ``rst_n``, which can matter only when that side goes back before
+       the front side reaches its passed number. The unit testbench's
+       scenarios that catch it have that restart in the cycle of a front
+       marker.
+     - None yet: four top-level streams of a back side whose first frames
+       (100 and 101, or 200) come ahead and which then goes back, each
+       step sent once the chip is quiet, gave the same output with and
+       without the mutant.
      - The ``frame_control`` unit testbench catches it on a copy of the
        RTL (14 more errors, in its scenarios of a back restart meeting
        front marker 59). Open (``mutants_top_level``).
