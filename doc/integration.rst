@@ -11,11 +11,11 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-The released views are release 1.7's, of revision 6. Revision 7, the RTL
-of this tree, has the frame pairing changes of the design specification
-(Revision 7) and the same pins as releases 1.2 to 1.7, and is not released
-(section Revisions). What an integrator should know of the state of the
-views is listed at the end.
+The released views are release 1.8's, of revision 7, the RTL of this
+tree, which has the frame pairing changes of the design specification
+(Revision 7) and the same pins as releases 1.2 to 1.7 (section Revisions).
+What an integrator should know of the state of the views is listed at the
+end.
 
 Supplies and pads
 =================
@@ -293,19 +293,21 @@ the chip, whose state is in the sign-off report.
 State at hand-off
 =================
 
-The views come from revision 6's final database of the record run of
-``make signoff`` (commit 27c0a41), which ended SIGNOFF PASS and which the
-release run judged again. The README gives the verdicts and ``tb/pending``
-the current list.
+The views come from revision 7's final database of the record run of
+``make signoff`` (commit 8741ecf), which ended SIGNOFF PASS and which the
+release run on commit b6c88b9 judged again (release notes 1.8). Revision
+7 draws 65.49 mW on the sign-off workload at typical, over the project's
+65 mW target and under the 75 mW limit (``tb/pending``, ``power_rev7``).
+The README gives the verdicts and ``tb/pending`` the current list.
 
 * Timing. Setup is met at every endpoint in every mode at the slow corner
-  (1.08 V, 125 C), the worst by +0.206 ns inside lane 1. Hold is met in
-  every mode and corner, the worst at 0.057 ns inside lane 2's point
-  builder in func and shift at fast. Power on the workload is 63.95 mW at
-  typical.
+  (1.08 V, 125 C), the worst by +0.197 ns from the point FIFO's SRAM read
+  data into its BIST compare flop. Hold is met in every mode and corner,
+  the worst at 0.052 ns from back bank 0's compare flop into a scan data
+  pin of the overlap crossbar at fast.
 * Layout. The kit's main and density DRC rules and LVS pass. The kit's
   extra DRC rules, which sign-off leaves out at this size, have not been
-  run on revision 6's GDS; on revision 5's, with the same floorplan and pad
+  run on the GDS of revision 6 or 7; on revision 5's, with the same floorplan and pad
   ring, they marked nothing in nine overlapping clips (``make
   drc-extra-clips``). The bond pads are a cell of our own with exit metal (section
   "Bonding"), which keeps the recommended distance of the opening from the

@@ -428,16 +428,17 @@ The picture ``place.png`` shows the placed chip from that run (``make
 picture``): active area of the cells in green, the SRAMs with their Metal5
 straps, and the TopMetal grid and pad ring in orange.
 
-``final.png`` shows revision 6's routed chip, the final database that its
+``final.png`` shows revision 7's routed chip, the final database that its
 record run judged (Metal2 to Metal5, the TopMetal grid and the bond pads
 with exit metal, ``make runs/final.png``).
 
-``scan_chains.txt`` is revision 6's hand-off file of the scan chains as
-routed (copied from ``build/chip/final_scan_chains.txt`` of the database
-that its record run judged),
-written by ``make eco-scan`` (``flow/eco_scan.tcl``) from the stitcher's
-order in ``flow/scan.tcl``: a header line for each chain, then one line per
-element with chain, position from 0, instance and clock side. ``reports/``
+``scan_chains.txt`` is revision 7's hand-off file of the scan chains as
+routed, copied from the release's ``build/handoff``: ``make handoff``
+writes it (``scripts/chain_order.py``) from the chain file that ``make
+eco-scan`` (``flow/eco_scan.tcl``) writes from the stitcher's order in
+``flow/scan.tcl`` and from the pinout. It has a header line for each
+chain, then one line per element with chain, position from 0, instance
+and clock side. ``reports/``
 holds copies of the stage summaries, the project's own checks of the routed
 chip, and the verdict lines of the whole sign-off runs.
 
