@@ -227,8 +227,8 @@ Release run
    * - CI test command
      - on a clean clone of 8e2820a with an empty home folder, 13 steps
        passed and the listed ``frame_control`` unit testbench miss stood
-       in 40 min 53 s, beside the record run; later commits change
-       documents, reports and ``tb/pending`` only
+       in 40 min 53 s, beside the record run; on a clean clone of a08d4ab,
+       which adds these notes, the same in 24 min 56 s
    * - open items at release
      - ``tb/pending``: ``mutants_top_level``, ``restart_hidden_wholly``
        (R7-4), ``middle_numbering_matched``, ``corrupted_pair_below``
