@@ -420,6 +420,13 @@ power-estimate: $(CHIP)/$(POWER_STAGE).odb
 check-place: $(CHIP)/placed.odb
 	$(OPENROAD) scripts/check_placed.tcl 2>&1 | tee $(CHIP)/logs/check_placed.log
 
+# Rule TM2.bR, which sign-off leaves out, on the placed chip's TopMetal2:
+# the core ring, the supply pad straps and the pad cells (the final GDS is
+# held to it in scripts/signoff.sh)
+.PHONY: check-topmetal2
+check-topmetal2: $(CHIP)/placed_merged.gds
+	python3 scripts/check_topmetal2_space.py $< --top ossining_chip 2>&1 | tee $(CHIP)/logs/check_topmetal2_placed.log
+
 # Layout picture of the placed chip
 KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \

@@ -920,6 +920,10 @@ block Metal1 to Metal4, so only Metal5 crosses them.
 Signals route on Metal1 to Metal5. The grid is a core ring with straps on
 TopMetal1 and TopMetal2, fed from the eight core supply pads, Metal1
 follow-pin rails, and Metal5 straps over each SRAM's Metal4 supply pins.
+The ring's two 10 um lines stand 5 um apart, and each supply pad strap on
+TopMetal2 keeps 5 um from every other TopMetal2 shape, as the kit's
+recommended rule TM2.bR asks beside a line wider than 5 um over a run of
+more than 50 um.
 
 Clocking
 --------

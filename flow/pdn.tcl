@@ -11,9 +11,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# The ring is fed only from the core supply pads, two on each side.
+# The ring is fed only from the core supply pads, two on each side. Its two
+# 10 um lines stand 5 um apart: the kit's recommended rule TM2.bR asks 5 um
+# beside a TopMetal2 line wider than 5 um over a run of more than 50 um, and
+# the north and south sides are on TopMetal2.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
@@ -45,7 +48,9 @@ set tech [$block getTech]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set strap_width [expr {round(20.0 * $dbu)}]
-set strap_spacing [expr {round(2.0 * $dbu)}]
+# A strap is up to 20 um wide and longer than 50 um, so on TopMetal2 it keeps
+# the 5 um of rule TM2.bR from every other shape; TopMetal1 has no such rule.
+set strap_spacings [dict create TopMetal1 [expr {round(2.0 * $dbu)}] TopMetal2 [expr {round(5.0 * $dbu)}]]
 set via_margin [expr {round(1.0 * $dbu)}]
 
 proc strap_via {swire rect} {
@@ -150,11 +155,41 @@ foreach inst [$block getInsts] {
     south { set span [list $rail_y0 [$ring yMax]] }
   }
 
-  # Widest stretch along the pad that no other net and no via uses on the
-  # strap's layer
   set inset [expr {round(5.0 * $dbu)}]
   set reach [expr {$horizontal ? [list [$pad yMin] [$pad yMax]] : [list [$pad xMin] [$pad xMax]]}]
   set reach [list [expr {[lindex $reach 0] + $inset}] [expr {[lindex $reach 1] - $inset}]]
+
+  # A pad that pdngen has strapped on this layer over the whole span (the
+  # VSS pads of the east and west sides) keeps that strap alone, since a
+  # second one beside it would stand closer than rule TM2.bR allows.
+  set joined ""
+  foreach wire [$swire getWires] {
+    if {[$wire isVia] || [$wire getWireShapeType] eq "RING" || [[$wire getTechLayer] getName] ne $layer} {
+      continue
+    }
+    if {$horizontal} {
+      set cross [list [$wire xMin] [$wire xMax]]
+      set length [list [$wire yMin] [$wire yMax]]
+    } else {
+      set cross [list [$wire yMin] [$wire yMax]]
+      set length [list [$wire xMin] [$wire xMax]]
+    }
+    if {[lindex $cross 0] <= [lindex $span 0] && [lindex $cross 1] >= [lindex $span 1]
+        && [lindex $length 0] >= [lindex $reach 0] - $inset && [lindex $length 1] <= [lindex $reach 1] + $inset
+        && [lindex $length 1] - [lindex $length 0] >= 5 * $dbu} {
+      set joined [expr {[lindex $length 1] - [lindex $length 0]}]
+    }
+  }
+  if {$joined ne ""} {
+    puts [format "pdn: %s joins the %s ring on %s by pdngen's strap, %.2f um wide" [$inst getName] [$net getName] \
+      $layer [expr {$joined / double($dbu)}]]
+    continue
+  }
+
+  # Widest stretch along the pad that no other shape uses on the strap's
+  # layer: other nets' wires and vias, and on TopMetal2 the net's own wires
+  # but its ring too
+  set strap_spacing [dict get $strap_spacings $layer]
   set taken {}
   foreach other [$block getNets] {
     if {[$other getSigType] ni {POWER GROUND}} {
@@ -162,7 +197,7 @@ foreach inst [$block getInsts] {
     }
     foreach other_swire [$other getSWires] {
       foreach wire [$other_swire getWires] {
-        if {$other eq $net && ![$wire isVia]} {
+        if {$other eq $net && ![$wire isVia] && ($layer ne "TopMetal2" || [$wire getWireShapeType] eq "RING")} {
           continue
         }
         if {[$wire isVia]} {

@@ -39,11 +39,13 @@ step model python3 -m pytest -q model/
 step vectors python3 model/gen_cases.py --check
 step lint bash scripts/lint_rtl.sh
 step lane_tb bash tb/run_lane_tb.sh
+step topmetal2_cases bash scripts/check_topmetal2_space_cases.sh
 for script in tb/unit/run_*.sh; do
   step "unit_$(basename "$script" .sh)" bash "$script"
 done
 step place make place NUM_CORES=8
 step check_place make check-place
+step check_topmetal2 make check-topmetal2
 step signoff_early signoff_step build/signoff/ci_early --early build/chip/placed.odb
 wait
 

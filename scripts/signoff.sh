@@ -40,6 +40,9 @@ check scan_routed openroad_check scripts/check_scan_routed.tcl
 check top_layer openroad_check scripts/check_top_layer.tcl
 check ir_shift openroad_check scripts/ir_shift.tcl
 
+# Rule TM2.bR on the final GDS, which sign-off's drc leaves out
+check topmetal2 python3 scripts/check_topmetal2_space.py $dir/final.gds --top $level
+
 # Gate-level simulations of the final netlist
 # The negative runs plant a stuck SRAM read bit and a broken chain, and pass
 # only when the bench reports exactly that fault.
