@@ -1,0 +1,99 @@
+===================================
+TopMetal2 space beside wide lines
+===================================
+
+This record covers the kit's recommended rule TM2.bR on revision 7's
+TopMetal2, the own check that holds the chip to it, the supply ring and
+pad straps that meet it, and the build, record run and release run of
+commit 8caa85a, release 1.9.
+
+The rule
+========
+
+TM2.bR (design rules, TopMetal2): the space between two TopMetal2 lines of
+which at least one is wider than 5.0 um, over a parallel run of more than
+50.0 um, is at least 5.0 um. Sign-off's ``drc`` leaves the kit's
+recommended rules out. The kit's KLayout deck holds the rule as a
+separation between all of TopMetal2 and its wide part, and run on the
+cases below it marked a 2.2 um line 2 um beside a 10 um one but not two
+10 um lines 2 um apart (``run_drc.py --table=topmetal2``, recommended rules
+on, on the two layouts of ``tests/drc/topmetal2_cases.py``'s first two
+cases: 0 TM2.bR markers for the two wide lines, 1 for the wide and the
+narrow one).
+
+``scripts/check_topmetal2_space.py`` checks the rule on a GDS: drawn
+TopMetal2 of the whole hierarchy merged flat, every pair of facing edges
+under 5.0 um apart whose projection on each other is more than 50.0 um,
+kept where either edge runs along the wide part (the shapes left after
+sizing down and up by 2.5 um). It fails on any marker, and on a GDS
+without the top cell or without TopMetal2. ``scripts/check_topmetal2_space_cases.sh``
+runs it on seven layouts (``tests/drc/topmetal2_cases.py``), in CI as step
+``topmetal2_cases``:
+
+.. code-block:: text
+
+   as expected: fail_wide_wide_2um (1 markers)
+   as expected: fail_wide_narrow_2um (1 markers)
+   as expected: fail_wide_wide_4.9um (1 markers)
+   as expected: fail_wide_wide_2um_in_subcell (1 markers)
+   as expected: pass_wide_wide_5um (0 markers)
+   as expected: pass_narrow_narrow_2um (0 markers)
+   as expected: pass_wide_wide_2um_run_50um (0 markers)
+   PASS every case as expected
+
+The floorplan of revision 7
+===========================
+
+``make synth`` and ``make floorplan`` on the flow of commit 1bc8a99 (the
+flow of release 1.8), then the floorplan's DEF streamed by ``flow/gds.py``
+with the kit's layouts:
+
+.. code-block:: text
+
+   cell ossining_chip: 436 merged TopMetal2 polygons, 287 wide parts
+   rule TM2.bR: space under 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um: 4 markers
+     at (329.19, 1685.32): space 2.00 um, run 58.38 um
+     at (1512.00, 347.38): space 2.00 um, run 2327.24 um
+     at (1512.00, 2676.62): space 2.00 um, run 2327.24 um
+     at (2694.81, 1685.32): space 2.00 um, run 58.38 um
+   FAIL 4 TM2.bR markers
+
+The south and north markers are the core ring's two 10 um lines, 2 um
+apart along the whole TopMetal2 side. The west and east ones are the VSS
+pads: pdngen joins each to the ring with a TopMetal2 strap of its own
+(13.33 um wide, from the ring to the pad's rail), and ``flow/pdn.tcl`` put
+a second strap 10.06 um wide 2 um beside it, since its search for room
+skipped the net's own wires and kept 2 um from pdngen's via.
+
+The mend
+========
+
+Commit 8caa85a, ``flow/pdn.tcl``:
+
+* the ring's lines stand 5.0 um apart (2.0 um before); the inner line keeps
+  its 4.5 um offset from the core, so the outer one moves 3 um outward;
+* a supply pad strap on TopMetal2 keeps 5.0 um from every other
+  TopMetal2 shape, the net's own wires but its ring among them (2.0 um
+  from other nets and vias before); on TopMetal1, which has no such rule,
+  it keeps the 2.0 um from other nets and vias as before;
+* a pad that pdngen has strapped over the whole span on the strap's layer
+  keeps pdngen's strap alone.
+
+The floorplan then gives (``make floorplan``, log ``pdn:`` lines)::
+
+   pdn: u_pad_vdd_east joins the VDD ring on TopMetal2, 10.98 um wide
+   pdn: u_pad_vdd_north joins the VDD ring on TopMetal2, 20.00 um wide
+   pdn: u_pad_vdd_south joins the VDD ring on TopMetal2, 20.00 um wide
+   pdn: u_pad_vdd_west joins the VDD ring on TopMetal2, 10.98 um wide
+   pdn: u_pad_vss_east joins the VSS ring on TopMetal2 by pdngen's strap, 13.33 um wide
+   pdn: u_pad_vss_north joins the VSS ring on TopMetal1, 20.00 um wide
+   pdn: u_pad_vss_south joins the VSS ring on TopMetal1, 20.00 um wide
+   pdn: u_pad_vss_west joins the VSS ring on TopMetal2 by pdngen's strap, 13.33 um wide
+
+where release 1.8 had 16.98 um for the east and west VDD straps and a
+second 10.06 um strap beside pdngen's at the east and west VSS pads. The
+own check on the new floorplan's GDS found 434 merged TopMetal2 polygons,
+285 wide parts and no marker, and the kit's ``topmetal1``, ``topmetal2``,
+``topvia1`` and ``topvia2`` tables on it (recommended rules on) none.
+``make check-topmetal2`` holds the placed chip to the rule, in CI as step
+``check_topmetal2`` after placement.
