@@ -309,7 +309,11 @@ The README gives the verdicts and ``tb/pending`` the current list.
   extra DRC rules, which sign-off leaves out at this size, have not been
   run on the GDS of revision 6 or 7; on revision 5's, with the same floorplan and pad
   ring, they marked nothing in nine overlapping clips (``make
-  drc-extra-clips``). The bond pads are a cell of our own with exit metal (section
+  drc-extra-clips``). The kit's recommended rule TM2.bR, which sign-off
+  also leaves out, is broken in 4 places: the core ring's two TopMetal2
+  lines stand 2 um apart along the south and north sides, and a supply
+  strap stands 2 um beside another at the east and west VSS pads, where
+  the rule asks 5 um (release notes 1.8, Known weaknesses). The bond pads are a cell of our own with exit metal (section
   "Bonding"), which keeps the recommended distance of the opening from the
   I/O cell's Activ and no TopVia2 under the opening, both of which the
   kit's pad cell missed.

@@ -264,3 +264,12 @@ Known weaknesses
 * The kit's extra DRC rules have not been run on revision 6's or 7's GDS
   (``drc_extra_clips_rev7``); on revision 5's, with the same floorplan and
   pad ring, they marked nothing in nine clips.
+* The layout breaks the kit's recommended rule TM2.bR, 5 um of space
+  beside a TopMetal2 line wider than 5 um over a run of more than 50 um,
+  which sign-off's ``drc`` leaves out: ``ossining_chip:drc:rule/TM2.bR``, 4
+  markers of 2.00 um, the core ring's two lines along the south and north
+  sides and a supply strap beside pdngen's own at the east and west VSS
+  pads, read by the own check on the floorplan that this release's flow
+  builds, whose TopMetal2 the later stages keep (run record "TopMetal2
+  space beside wide lines"). The flow from
+  commit 8caa85a holds 5 um there; no release holds that layout yet.

@@ -97,3 +97,78 @@ own check on the new floorplan's GDS found 434 merged TopMetal2 polygons,
 ``topvia1`` and ``topvia2`` tables on it (recommended rules on) none.
 ``make check-topmetal2`` holds the placed chip to the rule, in CI as step
 ``check_topmetal2`` after placement.
+
+CI run
+======
+
+``bash .ci/run`` on a clean clone of commit 8caa85a with an empty home
+folder, from 10:57 UTC, beside the build below: 15 steps passed and the
+listed ``frame_control`` unit testbench miss stood (``ci:unit_run_frame_control_tb``),
+with the new steps ``topmetal2_cases`` (4 s) and ``check_topmetal2``
+(16 s: 434 merged TopMetal2 polygons, 285 wide parts, no marker on the
+placed chip); ``place`` took 984 s and ``signoff_function`` 931 s.
+
+Build of commit 8caa85a
+=======================
+
+The machine's build folder was empty at the start. ``make synth`` (4 min)
+and ``make floorplan`` ran in the working checkout, the floorplan with
+``flow/pdn.tcl`` as committed in 8caa85a; ``make signoff
+SIGNOFF_FLAGS=--record`` then ran on a clean clone of 8caa85a from 09:51
+UTC, took synthesis and floorplan by content hash and built on from
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - finished (UTC)
+     - setup at slow
+     - hold at slow / fast
+   * - placement
+     - 10:00
+     - +0.016 ns
+     -
+   * - global route gate, no overflow
+     - 10:52
+     - +0.048 ns in func and bist, +0.203 ns in capture, +0.328 ns in shift
+     - 0.182 / -0.010 ns in func
+   * - detailed route and scan ECO
+     - 12:09
+     - +0.055 ns
+     - 0.043 / 0.017 ns
+   * - functional ECO pass
+     - 13:14
+     - +0.258 ns
+     - 0.148 / 0.053 ns
+   * - shift ECO pass
+     - 13:31
+     - +0.258 ns
+     - 0.148 / 0.053 ns
+
+The build of commit ee276cb from an empty folder (run record "Revision 7
+pairing mends") read -0.005 ns in func and bist and +0.172 ns in capture at
+its global route gate, so this placement is not the one of release 1.8:
+the stages after the floorplan do not give the same result on it.
+
+Interim TopMetal2 check
+=======================
+
+``flow/finish.tcl`` run on a copy of the scan-reordered database
+(``eco_scan.odb``) in a folder of its own put the final bond pads in
+(76 replaced by ``bondpad_70x70_exit``), and ``flow/gds.py`` streamed its
+DEF with the kit's layouts. The ECO passes after it reroute signal nets on
+Metal1 to Metal5 only, so its TopMetal2 is the one the final database will
+have. On that GDS the own check found 434 merged TopMetal2 polygons, 285
+wide parts and no TM2.bR marker, and the kit's ``topmetal1``,
+``topmetal2``, ``topvia1`` and ``topvia2`` tables (13 rules, recommended
+on) no marker. Neither the seal ring nor the fill was added to it, and it
+is not the GDS that sign-off judges.
+
+Not yet run
+===========
+
+At the time of this record the build was in its power ECO pass. The final
+database, its GDS, the own checks of the routed chip (rule TM2.bR on the
+final GDS among them), the sign-off run, the release run and the hand-off
+views of commit 8caa85a have not been run, so no release holds the mend.

@@ -516,6 +516,10 @@ and the clock slew own check that fails on it.
 ``037_clock_leaf_and_revision_7_signoff.rst`` records the top-level bench
 built as one process a part, the clock leaf stage that mends that clock
 slew, and revision 7's record run of ``make signoff``.
+``038_topmetal2_space.rst`` records the kit's recommended rule TM2.bR, the
+own check that stands in for it and its test layouts, the four markers of
+release 1.8's floorplan, the ring and strap spacing that mends them, and
+the build of that flow.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
