@@ -145,6 +145,14 @@ placement:
      - 13:31
      - +0.258 ns
      - 0.148 / 0.053 ns
+   * - power ECO pass
+     - 14:38
+     - +0.044 ns
+     - 0.155 / 0.050 ns
+   * - capture ECO pass
+     - 14:56
+     - +0.107 ns
+     - 0.155 / 0.050 ns
 
 The build of commit ee276cb from an empty folder (run record "Revision 7
 pairing mends") read -0.005 ns in func and bist and +0.172 ns in capture at
@@ -168,7 +176,9 @@ is not the GDS that sign-off judges.
 Not yet run
 ===========
 
-At the time of this record the build was in its power ECO pass. The final
+At 15:19 UTC the build was in its last functional ECO pass, with the late,
+SRAM clock, final, test and clock leaf stages, the final database and the
+GDS still to come. The final
 database, its GDS, the own checks of the routed chip (rule TM2.bR on the
 final GDS among them), the sign-off run, the release run and the hand-off
 views of commit 8caa85a have not been run, so no release holds the mend.
