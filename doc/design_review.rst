@@ -894,7 +894,9 @@ Findings of revision 7
 
 Revision 7's own testbenches, model, checks and CI found the following.
 R7-1 to R7-3, R7-8 and R7-9 are mended in revision 7, and R7-4 to R7-7 and
-R7-10 stand in ``tb/pending``.
+R7-10 stand in ``tb/pending``. R7-11, a rule that sign-off leaves out, is
+a known issue of release 1.8 (README, Known issues), mended in the flow
+and not yet in a signed-off release.
 
 .. list-table::
    :header-rows: 1
@@ -1047,3 +1049,20 @@ R7-10 stand in ``tb/pending``.
      - The ``frame_control`` unit testbench catches it on a copy of the
        RTL (14 more errors, in its scenarios of a back restart meeting
        front marker 59). Open (``mutants_top_level``).
+   * - R7-11
+     - medium
+     - The layout breaks the kit's recommended rule TM2.bR (5 um of space
+       beside a TopMetal2 line wider than 5 um over a run of more than
+       50 um), which sign-off's ``drc`` leaves out and whose form in the
+       kit's deck does not mark two wide lines side by side: 4 markers of
+       2.00 um, the core ring's two lines along the south and north sides
+       and a second strap beside pdngen's at the east and west VSS pads
+       (``ossining_chip:drc:rule/TM2.bR``).
+     - Commit 8caa85a: the ring's lines 5 um apart, TopMetal2 pad straps
+       5 um from every other TopMetal2 shape, pdngen's strap alone where it
+       spans the pad; ``scripts/check_topmetal2_space.py`` holds the rule.
+     - The own check: 4 markers on the floorplan of release 1.8's flow, 0
+       on 8caa85a's placed chip (CI step ``check_topmetal2``) and on a GDS
+       of its scan-reordered database; it fails on its four failing test
+       layouts. Open: the final database of 8caa85a has not been built and
+       signed off, so release 1.8 keeps the markers (README, Known issues).
