@@ -1878,6 +1878,222 @@ module ossining_tb;
     wait_done(100.0);
   endtask
 
+  // Both sides stand at 100, and one side goes back to 60 with markers 59
+  // (unexpected), 60, 61 and 62. The other side makes the same restart with
+  // its marker 59 lost, so 60 is unexpected and the restart is seen at 61,
+  // with number 61. After frames 63 to 70 both sides go back to 60 again,
+  // the side of the lost marker 3,000 clk_io cycles ahead. The restart seen
+  // at 61 was the same as the first side's, so the second pair of restarts
+  // brings both sides into one numbering, and frames pair again from 63 on.
+  task automatic check_restart_seen_late(bit back_first);
+    int numbers [$];
+    string side;
+    side = back_first ? "back" : "front";
+    $display("%t pairing: both sides go back from 100 to 60, the %s side first and the other's marker 59 lost, then again",
+             $realtime, side);
+    numbers = '{97, 98, 99, 100, 59, 60, 61, 62};
+    for (int number = 63; number <= 70; number++) numbers.push_back(number);
+    for (int number = 59; number <= 110; number++) numbers.push_back(number);
+    make_events(numbers);
+    reset_chip(50.0);
+    send_both(0, 3);
+    expect_events(0, 3);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 59 unexpected, 60 goes back
+    send_events(back_first, 4, 7);
+    if (!back_first) begin
+      for (int e = 4; e <= 7; e++) expect_unmatched(e);
+    end
+    wait_done(50.0);
+    wait_quiet();
+
+    // 59 lost, 60 unexpected, 61 goes back
+    send_event(!back_first, 4, 1'b1);
+    send_events(!back_first, 5, 7);
+    if (back_first) begin
+      for (int e = 5; e <= 7; e++) expect_unmatched(e);
+    end
+    wait_done(50.0);
+    wait_quiet();
+
+    send_both(8, 15);
+    expect_events(8, 15);
+    wait_done(50.0);
+    wait_quiet();
+
+    // back to 60 again, the side of the lost marker first
+    for (int e = 16; e <= 19; e++) expect_unmatched(e);
+    send_events(!back_first, 16, 19);
+    repeat (3000) @(posedge clk_io);
+    send_events(back_first, 16, 19);
+    repeat (3000) @(posedge clk_io);
+
+    // one numbering, from 63 on paired
+    send_both(20, 47);
+    expect_events(20, 47);
+    wait_done(100.0);
+    wait_quiet();
+    send_both(48, 67);
+    expect_events(48, 67);
+    wait_done(100.0);
+  endtask
+
+  // Both sides stand at 97. One side loses marker 98, so 99 is unexpected
+  // and 100 skips, and its front-end then goes back with markers 99
+  // (unexpected), 100 and 101. 3,000 clk_io cycles later the other side
+  // sends 98 to 100 and the same restart. The lost marker costs its side
+  // frames 98 and 99, and the second marker 100 frees the frame of the
+  // first. The restart goes back into the skipped numbers but is no return,
+  // so no frame 100 of one numbering may meet the other side's frame 100 of
+  // the other. Frames 100 to 110 of the new numbering are checked only
+  // against points of another event, since they rest on how the restart is
+  // counted, and frames pair again from 111 on.
+  task automatic check_restart_after_skip(bit back_first);
+    int numbers [$];
+    string side;
+    side = back_first ? "back" : "front";
+    $display("%t pairing: both sides go back from 100 to 100, the %s side first with its marker 98 lost", $realtime,
+             side);
+    for (int number = 90; number <= 100; number++) numbers.push_back(number);
+    for (int number = 99; number <= 130; number++) numbers.push_back(number);
+    make_events(numbers);
+    reset_chip(50.0);
+    send_both(0, 7);
+    expect_events(0, 7);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 98 lost, 99 unexpected, 100 skips, 99 unexpected, 100 goes back
+    if (back_first) expect_unmatched(8);
+    for (int e = 9; e <= 11; e++) expect_unmatched(e);
+    expect_events(12, 13, 1'b1);
+    send_event(back_first, 8, 1'b1);
+    send_events(back_first, 9, 13);
+    repeat (3000) @(posedge clk_io);
+    send_events(!back_first, 8, 13);
+    repeat (3000) @(posedge clk_io);
+
+    // one numbering, from 111 on paired
+    send_both(14, 22);
+    expect_events(14, 22, 1'b1);
+    wait_done(100.0);
+    wait_quiet();
+    send_both(23, 42);
+    expect_events(23, 42);
+    wait_done(100.0);
+  endtask
+
+  // Front frames 1 to 3 are paired, and then one side's markers of frames 4
+  // and 5 arrive corrupted to 1 and 2. 1 is unexpected, 2 goes back below
+  // the side's passed 3, 6 is unexpected and 7 is after 3. Neither front-end
+  // restarted, so the corruption costs frames 4 to 6 and both sides count on
+  // in one numbering. Frames 7 to 20 are checked only against points of
+  // another event, and frames pair from 21 on.
+  task automatic check_corrupted_pair_below(bit back_corrupted);
+    int numbers [$];
+    string side;
+    side = back_corrupted ? "back" : "front";
+    $display("%t pairing: %s markers 4 and 5 corrupted to 1 and 2, then 6 and 7", $realtime, side);
+    for (int number = 1; number <= 40; number++) numbers.push_back(number);
+    make_events(numbers);
+    if (back_corrupted) begin
+      back_memory[back_marker_at[3]] = marker_word(1);
+      back_memory[back_marker_at[4]] = marker_word(2);
+    end else begin
+      front_memory[front_marker_at[3]] = marker_word(1);
+      front_memory[front_marker_at[4]] = marker_word(2);
+    end
+    reset_chip(50.0);
+    send_both(0, 2);
+    expect_events(0, 2);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 1 unexpected, 2 goes back, 6 unexpected, 7 after 3
+    send_events(back_corrupted, 3, 6);
+    if (!back_corrupted) begin
+      expect_trailer_only(unmatched_trailer(1));
+      expect_trailer_only(unmatched_trailer(2));
+      expect_unmatched(5);
+    end
+    wait_done(50.0);
+    wait_quiet();
+
+    // frames 4 to 7 of the other side
+    if (back_corrupted) begin
+      for (int e = 3; e <= 5; e++) expect_unmatched(e);
+    end
+    expect_events(6, 6, 1'b1);
+    send_events(!back_corrupted, 3, 6);
+    repeat (3000) @(posedge clk_io);
+
+    // one numbering
+    send_both(7, 19);
+    expect_events(7, 19, 1'b1);
+    wait_done(100.0);
+    wait_quiet();
+    send_both(20, 39);
+    expect_events(20, 39);
+    wait_done(100.0);
+  endtask
+
+  // Front frames 1 to 3 are paired, and then one side's markers of frames 4
+  // to 7 arrive corrupted to 1000, 1001, 2000 and 2001, so the side skips
+  // twice, 8 is unexpected and 9 is after 3. Frames 1001 and 2001 take both
+  // of the side's slots, and the other side never reaches them, so they
+  // must be freed before the frame of marker 8 can open. Frames 9 to 20 are
+  // checked only against points of another event, and frames 21 to 40 must
+  // pair with neither writer stalled.
+  task automatic check_corrupted_pairs_ahead(bit back_corrupted);
+    int numbers [$];
+    int corrupted [$];
+    string side;
+    side = back_corrupted ? "back" : "front";
+    $display("%t pairing: %s markers 4 to 7 corrupted to 1000, 1001, 2000 and 2001, then 8 and 9", $realtime, side);
+    for (int number = 1; number <= 40; number++) numbers.push_back(number);
+    make_events(numbers);
+    corrupted = '{1000, 1001, 2000, 2001};
+    foreach (corrupted[i]) begin
+      if (back_corrupted) back_memory[back_marker_at[3 + i]] = marker_word(corrupted[i]);
+      else front_memory[front_marker_at[3 + i]] = marker_word(corrupted[i]);
+    end
+    reset_chip(50.0);
+    send_both(0, 2);
+    expect_events(0, 2);
+    wait_done(50.0);
+    wait_quiet();
+
+    // 1000 and 2000 unexpected, 1001 and 2001 skip, 8 unexpected, 9 after 3
+    send_events(back_corrupted, 3, 8);
+    if (!back_corrupted) begin
+      foreach (corrupted[i]) expect_trailer_only(unmatched_trailer(corrupted[i]));
+      expect_unmatched(7);
+    end
+    repeat (3000) @(posedge clk_io);
+
+    // frames 4 to 9 of the other side
+    if (back_corrupted) begin
+      for (int e = 3; e <= 7; e++) expect_unmatched(e);
+    end
+    expect_events(8, 8, 1'b1);
+    send_events(!back_corrupted, 3, 8);
+    repeat (3000) @(posedge clk_io);
+
+    // one numbering, neither port stalled
+    send_both(9, 19);
+    expect_events(9, 19, 1'b1);
+    wait_done(100.0);
+    wait_quiet();
+    send_both(20, 39);
+    expect_events(20, 39);
+    read_register(8'h1F, VERSION);
+    wait_done(100.0);
+    if (fe_throttle !== 1'b0 || be_throttle !== 1'b0)
+      fail($sformatf("throttles fe %b be %b after frames 21 to 40", fe_throttle, be_throttle));
+  endtask
+
   // A held front frame at each place of the front queue
   //
   // Places are taken in marker order from place 0 after rst_n, so after k
@@ -2042,7 +2258,7 @@ module ossining_tb;
   // start the process of that number and wait until it has ended.
   int test_request = 0;
   int part_request = 0;
-  localparam int PAIRING_PARTS = 37;
+  localparam int PAIRING_PARTS = 45;
   localparam int PART_QUEUE_PLACES = 37;
 
   task automatic run_test(int test);
@@ -2113,6 +2329,14 @@ module ossining_tb;
   always begin wait (part_request == 35); check_restart_keeps_held(1'b0); part_request = 0; end
   always begin wait (part_request == 36); check_restart_keeps_held(1'b1); part_request = 0; end
   always begin wait (part_request == 37); check_queue_places(); part_request = 0; end
+  always begin wait (part_request == 38); check_restart_seen_late(1'b0); part_request = 0; end
+  always begin wait (part_request == 39); check_restart_seen_late(1'b1); part_request = 0; end
+  always begin wait (part_request == 40); check_restart_after_skip(1'b0); part_request = 0; end
+  always begin wait (part_request == 41); check_restart_after_skip(1'b1); part_request = 0; end
+  always begin wait (part_request == 42); check_corrupted_pair_below(1'b0); part_request = 0; end
+  always begin wait (part_request == 43); check_corrupted_pair_below(1'b1); part_request = 0; end
+  always begin wait (part_request == 44); check_corrupted_pairs_ahead(1'b0); part_request = 0; end
+  always begin wait (part_request == 45); check_corrupted_pairs_ahead(1'b1); part_request = 0; end
 
   // Window overflow of thousands of back clusters in one frame. Each count
   // is read once the chip is idle, and in the case as the first word of
@@ -2668,8 +2892,8 @@ module ossining_tb;
   endtask
 
   // Watchdog, in simulated time; run test=markers, the longest, runs past
-  // 3,000 us
-  real watchdog_us = 4000.0;
+  // 4,000 us
+  real watchdog_us = 5000.0;
 
   initial begin
     #(watchdog_us * 1000.0);
