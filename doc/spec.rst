@@ -214,19 +214,45 @@ corruption.
 
 A side *skips* when it accepts a marker more than one after its ``passed``,
 as after a lost marker or after two corrupted markers in a row. It then
-keeps the ``passed`` from before the skip until the other side's ``passed``
-is at or after its own, or until its numbering goes back; a further skip
-while one is kept leaves the kept number as it is.
+keeps the ``passed`` from before the skip until the other side has reached
+the number of the skip's marker, or until its numbering goes back. While it
+keeps a number, the side's *tally* is the kept number plus one for each
+marker that the side has received since it, which is the number that its
+numbering would have reached had no marker been lost or corrupted. A skip
+is *near* when its marker is no more than 256 after the tally, this marker
+counted, as lost markers leave it, and *far* otherwise, as corrupted markers
+leave it. A further near skip while a number is kept leaves the kept number
+as it is. The other side has reached a number when its ``passed`` is at or
+after it, and a side that keeps a number after a far skip counts as being
+at its kept number, since its ``passed`` is then a corrupted number.
+
+While a side keeps a number, an accepted marker that skips, or goes back,
+to a number more than 256 after the tally is one more corrupted number
+*ahead*. It is no skip, return or restart, and its frame is freed at its
+marker in the same way, held by no rule, since the held frames of two
+corrupted pairs would take both slots and stop the writer ahead of the
+marker that returns. The kept number stays, the skip counts as far from
+then on, and the number that the other side must reach to end the kept
+number is the marker's. For example, after front frames 1 to 3, front
+markers 1000, 1001, 2000 and 2001 (the markers of frames 4 to 7,
+corrupted), 8 (unexpected) and 9 hold frame 1001 and free frame 2001 at its
+marker, and marker 9 returns and frees frame 1001.
 
 When a side accepts a marker whose number is not after its own ``passed``,
 its numbering goes back. It is a *return* when the side keeps a number from
-before a skip and the marker is after that number: the numbering comes back
-from numbers that corrupted markers carried forward, and the restart rules
-below do not apply to it. For example, after front frames 1 to 3, front
-markers 1000 and 1001 (the markers of frames 4 and 5, corrupted), 6
-(unexpected) and 7 skip at 1001 and keep 3, so marker 7 is a return: it
-frees the held frame 1001 and sets no count, and front frames from 7 on are
-paired with the back side's.
+before a skip and the marker is after that number, no more than 256 after
+the tally, this marker counted, and, after a near skip, at or after the
+tally. The numbering then comes back from numbers that corrupted markers
+carried forward, and the restart rules below do not apply to it. For
+example, after front frames 1 to 3, front markers 1000 and 1001 (the markers
+of frames 4 and 5, corrupted), 6 (unexpected) and 7 skip at 1001 and keep 3.
+Marker 7 is the fourth since 3, so it is a return: it frees the held frame
+1001 and sets no count, and front frames from 7 on are paired with the back
+side's. A front-end that restarts into the numbers that its side skipped
+sends a marker below the tally, which is a restart. For example, front
+markers 97, 99 (unexpected, 98 lost), 100, 99 (unexpected) and 100 keep 97,
+and the second 100 is the fourth marker since 97, below the tally of 101, so
+it is a restart.
 
 Any other accepted marker whose number is not after its side's ``passed``
 is a *restart*, as when a front-end restarts (a side's first accepted
@@ -245,12 +271,18 @@ Each side counts the restarts of the other side that it has still to make
 frames belong to a numbering that the other side has left, and each frame
 that it accepts is freed at its marker in the same way, held by no rule.
 Each side also keeps the number of its latest restart, which stays
-unanswered until a restart of the other side with the same number answers
-it. The number of a restart is the one after the side's last unexpected
-marker before the expected number since its previous accepted marker, which
-is the marker's own number unless lost markers moved the restart on. For
+unanswered until a restart of the other side answers it with the same
+number or a number one apart. A restart of a side that owes more than one
+restart answers nothing, since it makes an earlier restart of the other
+side. The number of a restart is the one after the
+side's last unexpected marker before the expected number since its previous
+accepted marker, which is the marker's own number unless lost markers moved
+the restart on. For
 example, with both sides at 100, back markers 59 (unexpected), 61
-(unexpected, 60 lost) and 62 make a restart with number 60.
+(unexpected, 60 lost) and 62 make a restart with number 60. A lost marker
+of a restart's first frame moves the number on by one instead: back markers
+60 (unexpected, 59 lost) and 61 make a restart with number 61, which answers
+a front restart with number 60 (front markers 59, unexpected, and 60).
 A restart counts as follows:
 
 1. A side that owes restarts makes one of them: its count falls by one. If
@@ -270,7 +302,7 @@ A restart counts as follows:
    back side while the back side has not passed 131, so both sides pair
    again once they count on together.
 5. Restarts of both sides in one cycle leave both counts as they were, and
-   answer each other when their numbers are equal.
+   answer each other when their numbers are the same or one apart.
 
 A side that owes a restart so frees every frame of the old numbering,
 however far the restarted side counts on, and however long its writer takes
@@ -290,12 +322,32 @@ are freed at their markers, and after its second restart at 20 frames from
 after sharing a frame with the other side is counted in the same way, since
 the other side has passed its first marker.
 
+A restart is *withdrawn* when its side's next accepted marker is after the
+side's ``passed`` before the restart and at or after the tally of the
+numbering before it, but no more than 256 after that tally. This tally is
+the ``passed`` before the restart plus one for each marker received since,
+this marker counted. The side's numbering has then gone on as before, and
+the restart was two corrupted markers in a row whose numbers were not after
+``passed``. The owed counts and the latest restarts of both sides return to
+what they were before the restart, unless the other side has made a restart
+or a hidden restart since, or makes one in the same cycle. The marker's own
+frame is judged with the counts returned, and frames that the restart freed
+stay freed. A marker that meets these numbers right after a restart is
+never a hidden restart. For example, after frames 1 to 3 on both sides, front markers 1 and 2 (the
+markers of frames 4 and 5, corrupted) make a restart at 2 that leaves the
+back side owing one, and markers 6 (unexpected) and 7 follow. Marker 7 is
+the fourth since 3, so the restart is withdrawn, the back side owes none,
+and frames from 7 on are paired. A restart that a front-end made is
+withdrawn only when more markers are lost right after it than the frames by
+which it went back.
+
+
 A marker lost on the link can hide a restart. When a side that owes
 restarts accepts a marker right after its own unexpected marker, and the
 number is not after the other side's latest restart number, the lost marker
 held the side's restart. The side then makes one owed restart as in rule 1
-and answers the other side's latest restart if its restart number is the
-same, but frees none of the other side's frames. For example, with both sides at 99,
+and answers the other side's latest restart if its restart number answers
+it, but frees none of the other side's frames. For example, with both sides at 99,
 back markers 100, 99 (unexpected), 100 and 101, and front markers 99
 (unexpected, frame 100's marker lost), 100 and 101, the front side pays its
 count at marker 100, and its frames 100 and 101 are paired with the back
@@ -326,15 +378,16 @@ count and answers the front's restart. If both sides later restart to 60
 again, the back first, the back's restart leaves the front owing one,
 which the front's restart pays, and frames are paired again from 63 on.
 
-Two corrupted markers in a row whose numbers are not after the side's
-``passed`` (1 and 2 in place of 4 and 5, say) make a restart at the second
-of them, since nothing at the ports tells them from one. The other side
-then owes a restart that it never makes, and it frees every frame that it
-accepts until ``rst_n`` or until a restart of its own, made ahead of the
-side's, pays the count. And a front-end's restart to a number after the
-one that its side keeps from before a skip is taken for a return and sets
-no count, so the other side's own restart later leaves the side owing one
-that it never makes.
+Tallies tell corrupted markers from restarts only as far as the markers
+that reach the ports allow. While a side keeps a number, a front-end's
+restart to a number after the kept number and no more than 256 after the
+tally is taken for a return and sets no count, after a near skip only when
+it is at or after the tally. A restart is not withdrawn when the other side
+makes a restart or a hidden restart before the side's next accepted marker
+or in its cycle. In these cases the other side's own restart later leaves
+the side owing one that it never makes, and the side frees every frame
+that it accepts until ``rst_n`` or until a restart of its own, made ahead
+of the other side's, pays the count.
 
 ``passed`` follows accepted markers only, so a single corrupted number on one
 side (for example 74 in place of 10) cannot free frames that the other side

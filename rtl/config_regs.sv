@@ -30,7 +30,7 @@ module config_regs
   input  logic          register_ready
 );
 
-  localparam logic [15:0] VERSION = 16'h0007;
+  localparam logic [15:0] VERSION = 16'h0008;
 
   // Settings clock
   // The settings, the open slot and the lane enable change only when a front

@@ -10,7 +10,8 @@
 // holds beyond it are freed unless both sides then share one numbering, and
 // so is each frame that the other side accepts later in a numbering that
 // this side has left, until the other side has made every restart it owes.
-// A numbering that comes back from numbers skipped ahead is no restart.
+// A numbering that comes back from numbers skipped ahead is no restart, and
+// a restart that the old numbering follows is withdrawn.
 // Matched frames go to the
 // dispatcher one at a time, and their slots are freed when the dispatcher
 // reports the frame loaded.
@@ -88,6 +89,12 @@ module frame_control (
 
   function automatic logic back_after(input logic [15:0] back, input logic [15:0] front);
     return back_at_or_after(back, front) && (back != front);
+  endfunction
+
+  // Restart numbers that answer each other. A lost marker of a restart's
+  // first frame moves its number on by one.
+  function automatic logic near(input logic [15:0] a, input logic [15:0] b);
+    return (a == b) || (a == b + 16'd1) || (b == a + 16'd1);
   endfunction
 
   // Slots and the front queue
@@ -177,14 +184,14 @@ module frame_control (
   // freed if the side still owes another. A restart of a side that owes none
   // adds one to the other side's count if that side already owes. With
   // neither side owing, a restart answers the other side's latest restart if
-  // that one is still unanswered and has the same number, and sets no count;
-  // otherwise it sets the other side's count to one once that side has
-  // passed a number, the marker of the same cycle included. At a side's
+  // that one is still unanswered and has the same number or one a single
+  // number apart (a lost marker of its first frame moves it on by one), and
+  // sets no count; otherwise it sets the other side's count to one once that
+  // side has passed a number, the marker of the same cycle included. At a side's
   // second accepted marker after reset, which may correct a corrupted first
   // marker, it does so only if the other side's passed number is at or after
   // the side's first marker. Each side keeps the number of its latest
-  // restart until a restart of the other side with the same number answers
-  // it. The number of a restart is the one after the side's last unexpected
+  // restart until a restart of the other side answers it. The number of a restart is the one after the side's last unexpected
   // marker that went back, so a restart that lost markers moved on keeps the
   // number it was made to. A side that owes and accepts a marker right after
   // its own unexpected marker, with a number not after the other side's
@@ -230,10 +237,15 @@ module frame_control (
   logic        back_stale_marker;
 
   // An accepted marker not after its side's passed number goes back. It is a
-  // return, and no restart, when the side has skipped numbers since the other
-  // side last reached it and the marker is after the number passed before the
-  // first skip: the numbering comes back from numbers that corrupted markers
-  // carried forward.
+  // return, and no restart, when the side keeps a number from before a skip
+  // that the other side has not reached and the marker is after it and no
+  // more than FAR_SKIP after the tally, the kept number plus the markers
+  // since it: the numbering comes back from numbers that corrupted markers
+  // carried forward. After a near skip, which lost markers explain, the
+  // marker must also reach the tally, since a restart into the skipped
+  // numbers stays below it.
+  localparam logic [15:0] FAR_SKIP = 16'd256;
+
   logic        front_goes_back;
   logic        back_goes_back;
   logic        front_return;
@@ -248,20 +260,51 @@ module frame_control (
   logic        back_shared;
   logic        front_kept;
   logic        back_kept;
+  logic [15:0] front_skip_number;
+  logic [15:0] back_skip_number;
+  logic        front_far;
+  logic        back_far;
+  logic        front_beyond;
+  logic        back_beyond;
+  logic        front_ahead;
+  logic        back_ahead;
+
+  // Tallies: passed plus the markers since it, and the same from the kept
+  // number or from the passed before a restart
+  logic [15:0] front_count;
+  logic [15:0] back_count;
+  logic [15:0] front_tally;
+  logic [15:0] back_tally;
 
   assign front_goes_back = front_marker_pulse && front_accept && front_passed_valid && !after(front_marker_number, front_passed);
   assign back_goes_back = back_marker_pulse && back_accept && back_passed_valid && !after(back_marker_number, back_passed);
-  assign front_return = front_goes_back && front_kept && after(front_marker_number, front_base);
-  assign back_return = back_goes_back && back_kept && after(back_marker_number, back_base);
-  assign front_restart = front_goes_back && !front_return;
-  assign back_restart = back_goes_back && !back_return;
+  assign front_beyond = after(front_marker_number, front_tally + 16'd1 + FAR_SKIP);
+  assign back_beyond = after(back_marker_number, back_tally + 16'd1 + FAR_SKIP);
+  assign front_return = front_goes_back && front_kept && !front_beyond && after(front_marker_number, front_base) && (front_far || at_or_after(front_marker_number, front_tally + 16'd1));
+  assign back_return = back_goes_back && back_kept && !back_beyond && after(back_marker_number, back_base) && (back_far || at_or_after(back_marker_number, back_tally + 16'd1));
+  assign front_restart = front_goes_back && !front_return && !front_ahead;
+  assign back_restart = back_goes_back && !back_return && !back_ahead;
   assign front_skip = front_marker_pulse && front_accept && front_passed_valid && after(front_marker_number, front_passed + 16'd1);
   assign back_skip = back_marker_pulse && back_accept && back_passed_valid && after(back_marker_number, back_passed + 16'd1);
-  // The other side has reached the side's passed number
-  assign front_shared = back_passed_valid && back_at_or_after(back_passed, front_passed);
-  assign back_shared = front_passed_valid && !back_after(back_passed, front_passed);
+  // The other side has reached the skip's marker. A side that keeps a number
+  // after a far skip has passed corrupted numbers, so it counts as at its
+  // kept number.
+  logic [15:0] front_reached;
+  logic [15:0] back_reached;
+
+  assign front_reached = (front_base_valid && front_far) ? front_base : front_passed;
+  assign back_reached = (back_base_valid && back_far) ? back_base : back_passed;
+  assign front_shared = back_passed_valid && back_at_or_after(back_reached, front_skip_number);
+  assign back_shared = front_passed_valid && !back_after(back_skip_number, front_reached);
   assign front_kept = front_base_valid && !front_shared;
   assign back_kept = back_base_valid && !back_shared;
+
+  // While a number is kept, a marker that skips or goes back to a number more
+  // than FAR_SKIP after the tally is one more corrupted number ahead. It is no
+  // restart, return or skip, and its frame is not held, so that the held
+  // frames of two corrupted pairs cannot take both slots ahead of the return.
+  assign front_ahead = front_kept && front_beyond && (front_skip || front_goes_back);
+  assign back_ahead = back_kept && back_beyond && (back_skip || back_goes_back);
 
   // The number of a restart is the one after the side's last unexpected
   // marker that went back, which markers lost after it can move on: back
@@ -312,13 +355,46 @@ module frame_control (
   assign front_count_due = front_passed_valid_next && (back_settled || !back_after(back_passed, front_passed_next));
   assign back_count_due = back_passed_valid_next && (front_settled || back_at_or_after(back_passed_next, front_passed));
 
-  // A restart with the marker of the other side's latest restart answers it
-  assign front_answers = back_unanswered && (back_restart_number == front_true_number);
-  assign back_answers = front_unanswered && (front_restart_number == back_true_number);
+  // A restart with the number of the other side's latest restart, or one
+  // apart, answers it, unless its side owes more than one, since it then
+  // makes an earlier restart of the other side
+  assign front_answers = back_unanswered && near(back_restart_number, front_true_number) && (front_owed <= 3'd1);
+  assign back_answers = front_unanswered && near(front_restart_number, back_true_number) && (back_owed <= 3'd1);
+
+  // A restart whose side's next accepted marker reaches the tally of the
+  // numbering before it was two corrupted markers below passed. It is
+  // withdrawn: the counts and latest restarts go back to what they were,
+  // unless the other side has stepped since.
+  logic        front_pending;
+  logic        back_pending;
+  logic        front_withdraw;
+  logic        back_withdraw;
+  logic        withdraw;
+  logic [2:0]  front_undo_front_owed;
+  logic [2:0]  front_undo_back_owed;
+  logic [15:0] front_undo_number;
+  logic [15:0] front_undo_passed;
+  logic        front_undo_unanswered;
+  logic        front_undo_other_unanswered;
+  logic [2:0]  back_undo_front_owed;
+  logic [2:0]  back_undo_back_owed;
+  logic [15:0] back_undo_number;
+  logic [15:0] back_undo_passed;
+  logic        back_undo_unanswered;
+  logic        back_undo_other_unanswered;
+
+  logic front_reaches;
+  logic back_reaches;
+
+  assign front_reaches = front_pending && after(front_marker_number, front_undo_passed) && at_or_after(front_marker_number, front_tally + 16'd1) && !front_beyond;
+  assign back_reaches = back_pending && after(back_marker_number, back_undo_passed) && at_or_after(back_marker_number, back_tally + 16'd1) && !back_beyond;
+  assign front_withdraw = front_reaches && front_marker_pulse && front_accept && !back_step;
+  assign back_withdraw = back_reaches && back_marker_pulse && back_accept && !front_step;
+  assign withdraw = front_withdraw || back_withdraw;
 
   // A restart hidden by a lost marker, seen only as a count still owed
-  assign front_hidden = front_marker_pulse && front_accept && front_after_unexpected && front_owes && !front_goes_back && back_at_or_after(back_restart_number, front_marker_number);
-  assign back_hidden = back_marker_pulse && back_accept && back_after_unexpected && back_owes && !back_goes_back && !back_after(back_marker_number, front_restart_number);
+  assign front_hidden = front_marker_pulse && front_accept && front_after_unexpected && front_owes && !front_goes_back && back_at_or_after(back_restart_number, front_marker_number) && !front_reaches;
+  assign back_hidden = back_marker_pulse && back_accept && back_after_unexpected && back_owes && !back_goes_back && !back_after(back_marker_number, front_restart_number) && !back_reaches;
 
   assign front_step = front_restart || front_hidden;
   assign back_step = back_restart || back_hidden;
@@ -343,10 +419,17 @@ module frame_control (
         front_owed_next = 3'd1;
       end
     end
+    if (front_withdraw) begin
+      front_owed_next = front_undo_front_owed;
+      back_owed_next = front_undo_back_owed;
+    end else if (back_withdraw) begin
+      front_owed_next = back_undo_front_owed;
+      back_owed_next = back_undo_back_owed;
+    end
   end
 
-  assign front_stale_marker = front_marker_pulse && front_accept && (front_step ? (front_owed_next != 3'd0) : front_owes);
-  assign back_stale_marker = back_marker_pulse && back_accept && (back_step ? (back_owed_next != 3'd0) : back_owes);
+  assign front_stale_marker = front_marker_pulse && front_accept && ((front_step || withdraw) ? (front_owed_next != 3'd0) : front_owes);
+  assign back_stale_marker = back_marker_pulse && back_accept && ((back_step || withdraw) ? (back_owed_next != 3'd0) : back_owes);
 
   // Latest restart markers, each kept unanswered until a restart or hidden
   // restart of the other side with the same marker
@@ -366,6 +449,28 @@ module frame_control (
       back_restart_number <= '0;
       front_unanswered <= 1'b0;
       back_unanswered <= 1'b0;
+      front_skip_number <= '0;
+      back_skip_number <= '0;
+      front_far <= 1'b0;
+      back_far <= 1'b0;
+      front_count <= '0;
+      back_count <= '0;
+      front_tally <= '0;
+      back_tally <= '0;
+      front_pending <= 1'b0;
+      back_pending <= 1'b0;
+      front_undo_front_owed <= '0;
+      front_undo_back_owed <= '0;
+      front_undo_number <= '0;
+      front_undo_passed <= '0;
+      front_undo_unanswered <= 1'b0;
+      front_undo_other_unanswered <= 1'b0;
+      back_undo_front_owed <= '0;
+      back_undo_back_owed <= '0;
+      back_undo_number <= '0;
+      back_undo_passed <= '0;
+      back_undo_unanswered <= 1'b0;
+      back_undo_other_unanswered <= 1'b0;
     end else begin
       if (front_marker_pulse) begin
         front_after_unexpected <= !front_accept;
@@ -386,32 +491,91 @@ module frame_control (
         end
       end
       // Numbers passed before the first skip, kept until the other side
-      // reaches the side's passed number or the numbering goes back
-      if (front_goes_back || front_shared) begin
+      // reaches the skip's marker, or the latest marker ahead, or the
+      // numbering goes back
+      if ((front_goes_back && !front_ahead) || front_shared) begin
         front_base_valid <= 1'b0;
       end
       if (front_skip && !front_kept) begin
         front_base <= front_passed;
         front_base_valid <= 1'b1;
+        front_skip_number <= front_marker_number;
+        front_far <= after(front_marker_number, front_count + 16'd1 + FAR_SKIP);
       end
-      if (back_goes_back || back_shared) begin
+      if (front_ahead) begin
+        front_skip_number <= front_marker_number;
+        front_far <= 1'b1;
+      end
+      if ((back_goes_back && !back_ahead) || back_shared) begin
         back_base_valid <= 1'b0;
       end
       if (back_skip && !back_kept) begin
         back_base <= back_passed;
         back_base_valid <= 1'b1;
+        back_skip_number <= back_marker_number;
+        back_far <= after(back_marker_number, back_count + 16'd1 + FAR_SKIP);
       end
+      if (back_ahead) begin
+        back_skip_number <= back_marker_number;
+        back_far <= 1'b1;
+      end
+
+      // tally and withdrawal
+      if (front_marker_pulse) begin
+        front_count <= front_accept ? front_marker_number : front_count + 16'd1;
+        front_tally <= ((front_skip && !front_kept) || front_restart) ? front_count + 16'd1 : front_tally + 16'd1;
+      end
+      if (back_marker_pulse) begin
+        back_count <= back_accept ? back_marker_number : back_count + 16'd1;
+        back_tally <= ((back_skip && !back_kept) || back_restart) ? back_count + 16'd1 : back_tally + 16'd1;
+      end
+      if (back_step) begin
+        front_pending <= 1'b0;
+      end else if (front_restart) begin
+        front_pending <= 1'b1;
+        front_undo_front_owed <= front_owed;
+        front_undo_back_owed <= back_owed;
+        front_undo_number <= front_restart_number;
+        front_undo_passed <= front_passed;
+        front_undo_unanswered <= front_unanswered;
+        front_undo_other_unanswered <= back_unanswered;
+      end else if (front_marker_pulse && front_accept) begin
+        front_pending <= 1'b0;
+      end
+      if (front_step) begin
+        back_pending <= 1'b0;
+      end else if (back_restart) begin
+        back_pending <= 1'b1;
+        back_undo_front_owed <= front_owed;
+        back_undo_back_owed <= back_owed;
+        back_undo_number <= back_restart_number;
+        back_undo_passed <= back_passed;
+        back_undo_unanswered <= back_unanswered;
+        back_undo_other_unanswered <= front_unanswered;
+      end else if (back_marker_pulse && back_accept) begin
+        back_pending <= 1'b0;
+      end
+
       if (front_restart) begin
         front_restart_number <= front_true_number;
-        front_unanswered <= back_restart ? (back_true_number != front_true_number) : !front_answers;
+        front_unanswered <= back_restart ? !near(back_true_number, front_true_number) : !front_answers;
       end else if (back_step && back_answers) begin
         front_unanswered <= 1'b0;
       end
       if (back_restart) begin
         back_restart_number <= back_true_number;
-        back_unanswered <= front_restart ? (back_true_number != front_true_number) : !back_answers;
+        back_unanswered <= front_restart ? !near(back_true_number, front_true_number) : !back_answers;
       end else if (front_step && front_answers) begin
         back_unanswered <= 1'b0;
+      end
+      if (front_withdraw) begin
+        front_restart_number <= front_undo_number;
+        front_unanswered <= front_undo_unanswered;
+        back_unanswered <= front_undo_other_unanswered;
+      end else if (back_withdraw) begin
+        back_restart_number <= back_undo_number;
+        back_unanswered <= back_undo_unanswered;
+        front_unanswered <= back_undo_other_unanswered;
       end
     end
   end
@@ -537,8 +701,8 @@ module frame_control (
       end
 
       if (front_marker_pulse) begin
-        queue[3'(queue_head + queue_count[2:0])] <= '{number: front_marker_number, tag: next_tag, released: !front_accept || front_restart_marker || front_stale_marker, slot: front_marker_slot};
-        front_state[front_marker_slot] <= (front_accept && !front_restart_marker && !front_stale_marker) ? SLOT_HELD : SLOT_FREE;
+        queue[3'(queue_head + queue_count[2:0])] <= '{number: front_marker_number, tag: next_tag, released: !front_accept || front_restart_marker || front_stale_marker || front_ahead, slot: front_marker_slot};
+        front_state[front_marker_slot] <= (front_accept && !front_restart_marker && !front_stale_marker && !front_ahead) ? SLOT_HELD : SLOT_FREE;
         front_number[front_marker_slot] <= front_marker_number;
         next_tag <= next_tag + 2'd1;
         front_started <= 1'b1;
@@ -605,7 +769,7 @@ module frame_control (
         back_started <= 1'b1;
         back_expected <= back_marker_number + 16'd1;
         if (back_accept) begin
-          back_state[back_marker_slot] <= (back_restart_marker || back_stale_marker) ? SLOT_FREE : SLOT_HELD;
+          back_state[back_marker_slot] <= (back_restart_marker || back_stale_marker || back_ahead) ? SLOT_FREE : SLOT_HELD;
           back_passed <= back_marker_number;
           back_passed_valid <= 1'b1;
           back_first <= (back_held[!back_marker_slot] && !back_release_held && !back_restart_held[!back_marker_slot]) ? !back_marker_slot : back_marker_slot;
@@ -677,7 +841,7 @@ module frame_control (
     for (int j = 0; j < 2; j++) begin
       back_freed_slot[j] = back_restart_held[j] || (back_release && (back_head == 1'(j)));
       if (back_marker_pulse && (back_marker_slot == 1'(j))) begin
-        back_freed_slot[j] = back_discard || back_restart_marker || back_stale_marker;
+        back_freed_slot[j] = back_discard || back_restart_marker || back_stale_marker || back_ahead;
       end else if (back_marker_pulse) begin
         back_freed_slot[j] = back_freed_slot[j] || back_release_held;
       end

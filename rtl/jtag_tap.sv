@@ -24,7 +24,7 @@ module jtag_tap (
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_CAPTURE = 4'b0001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h705B_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h805B_0001;
 
   // Controller states
   localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;
@@ -58,10 +58,10 @@ module jtag_tap (
   // synthesis would fold into the capture logic. A metal-only change can then
   // set any version by moving a bit's load to a tie cell of the other level.
   // The four cells give IDCODE_VALUE[31:28].
-  (* keep *) sg13g2_tiehi u_version_tie_0 (.L_HI(version[0]));
-  (* keep *) sg13g2_tiehi u_version_tie_1 (.L_HI(version[1]));
-  (* keep *) sg13g2_tiehi u_version_tie_2 (.L_HI(version[2]));
-  (* keep *) sg13g2_tielo u_version_tie_3 (.L_LO(version[3]));
+  (* keep *) sg13g2_tielo u_version_tie_0 (.L_LO(version[0]));
+  (* keep *) sg13g2_tielo u_version_tie_1 (.L_LO(version[1]));
+  (* keep *) sg13g2_tielo u_version_tie_2 (.L_LO(version[2]));
+  (* keep *) sg13g2_tiehi u_version_tie_3 (.L_HI(version[3]));
 
   // State machine
   always_comb begin

@@ -22,8 +22,8 @@ module ossining_tb;
   localparam realtime RELEASE_NS = 2 * 8.316 + 5 * 24.95;
   localparam int BIST_CYCLES = 25600;
   localparam int HOLD_CYCLES = 25666;
-  localparam logic [31:0] IDCODE = 32'h705B0001;
-  localparam logic [15:0] VERSION = 16'h0007;
+  localparam logic [31:0] IDCODE = 32'h805B0001;
+  localparam logic [15:0] VERSION = 16'h0008;
 
   // Cases, from the project's root
   localparam string CASES = "tests/cases";

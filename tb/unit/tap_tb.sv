@@ -174,7 +174,7 @@ module tap_tb;
 
     // IDCODE after reset
     shift(1'b0, 32, 32'h0, captured);
-    check("IDCODE after rst_n", captured, 32'h705B_0001);
+    check("IDCODE after rst_n", captured, 32'h805B_0001);
 
     // IR capture
     shift(1'b1, 4, 32'h0000_000F, captured);
@@ -255,7 +255,7 @@ module tap_tb;
     check("toggle kept through tms reset", bist_start_toggle, toggle_before);
     step(1'b0);
     shift(1'b0, 32, 32'h0, captured);
-    check("IDCODE after tms reset", captured, 32'h705B_0001);
+    check("IDCODE after tms reset", captured, 32'h805B_0001);
 
     // rst_n in the middle of an IR shift
     step(1'b1);
@@ -265,7 +265,7 @@ module tap_tb;
     pad_reset();
     check("toggle cleared by rst_n", bist_start_toggle, 0);
     shift(1'b0, 32, 32'h0, captured);
-    check("IDCODE after rst_n in Shift-IR", captured, 32'h705B_0001);
+    check("IDCODE after rst_n in Shift-IR", captured, 32'h805B_0001);
 
     $display("Update-IR checked %0d times, Update-DR of MBIST_CTRL %0d times", ir_updates, ctrl_updates);
     if ((ir_updates == 0) || (ctrl_updates == 0)) begin

@@ -374,7 +374,7 @@ module writer_tb;
       8'h19: return 16'(expected_drop_config[1]);
       8'h1A: return 16'hBEEF;
       8'h1B: return 16'h0123;
-      8'h1F: return 16'h0007;
+      8'h1F: return 16'h0008;
       default: return 16'h0000;
     endcase
   endfunction

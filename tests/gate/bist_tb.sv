@@ -8,7 +8,7 @@ module bist_tb;
   localparam real TCK_PERIOD = 100.0;
   localparam real RESET_LENGTH = 50.0;
 
-  localparam logic [31:0] IDCODE = 32'h705B0001;
+  localparam logic [31:0] IDCODE = 32'h805B0001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
