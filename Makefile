@@ -181,9 +181,18 @@ define eco_passes
 	done
 endef
 
-$(CHIP)/eco.odb: $(CHIP)/eco_scan.odb $(CHIP)/eco.hash
+# Each pass is a target of its own, so that a build that stops goes on from
+# the last finished pass
+$(CHIP)/eco_scan_slow.spef: $(CHIP)/eco_scan.odb
 	EXTRACT_STAGE=eco_scan $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(CHIP)/logs/eco_scan_extract.log
-	$(call eco_passes,$(ECO_PASSES))
+
+define eco_pass_rule
+$(CHIP)/$(3).odb: $(CHIP)/$(2).odb $(if $(filter eco_scan,$(2)),$(CHIP)/eco_scan_slow.spef) $(CHIP)/eco.hash
+	$$(call eco_passes,$(1):$(2):$(3))
+endef
+
+$(foreach pass,$(ECO_PASSES),$(eval $(call eco_pass_rule,$(word 1,$(subst :, ,$(pass))),$(word 2,$(subst :, ,$(pass))),$(word 3,$(subst :, ,$(pass))))))
+.SECONDARY: $(CHIP)/eco_scan_slow.spef $(foreach pass,$(ECO_PASSES),$(CHIP)/$(word 3,$(subst :, ,$(pass))).odb)
 
 # Late passes, a stage of their own so that a pass added here reruns alone:
 # a weak-driver pass buffers the drivers with over 0.4 ns of slew on paths
