@@ -1755,7 +1755,8 @@ Revision 7
 Revision 7 is a new set of masks on the level ``ossining_chip``, with
 revision 6's limits, outline, pins, pinout, clocks, modes, test access and
 budgets, built by the same flow. Its function differs from revision 6's in
-the owed restarts of section Pairing frames only.
+section Pairing frames only: skips and returns, restart numbers, owed
+restarts and the held frames that a restart keeps.
 
 .. list-table:: Function changed in revision 7
    :header-rows: 1
@@ -1770,11 +1771,19 @@ the owed restarts of section Pairing frames only.
        has left can be held and matched, and the other side's same restart
        later sets a count that no restart pays
      - answers the other side's unanswered latest restart of the same
-       number and sets no count, or else sets a count once the other side
-       has passed any number (at a side's second accepted marker, once the
-       other side is at or after the side's first marker)
+       restart number and sets no count, or else sets a count once the
+       other side has passed any number (at a side's second accepted
+       marker, once the other side is at or after the side's first marker)
+   * - accepted marker not after the side's ``passed`` but after the number
+       that it keeps from before a skip
+     - a restart
+     - a return: no restart, no count
+   * - restart that answers the other side's latest restart, or that its
+       side makes when it owed exactly one
+     - frees the other side's held frames with numbers after its marker
+     - keeps them
    * - marker accepted right after an unexpected one by a side that owes,
-       not after the other side's latest restart marker
+       not after the other side's latest restart number
      - an ordinary frame, freed while the side owes
      - a restart hidden by a lost marker, which pays one count
    * - register 0x1F (``version``)

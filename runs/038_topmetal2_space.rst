@@ -3,9 +3,9 @@ TopMetal2 space beside wide lines
 ===================================
 
 This record covers the kit's recommended rule TM2.bR on revision 7's
-TopMetal2, the own check that holds the chip to it, the supply ring and
-pad straps that meet it, and the build, record run and release run of
-commit 8caa85a, release 1.9.
+TopMetal2, the own check that holds the chip to it and its cases, the
+markers of release 1.8's floorplan, the supply ring and pad straps that
+meet the rule, and the part of the build of commit 8caa85a that has run.
 
 The rule
 ========
