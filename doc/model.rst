@@ -78,15 +78,29 @@ An accepted marker that is not after its side's ``passed`` takes the side's
 numbering back (design specification, Pairing frames). Most such markers are
 restarts, but a side that has skipped ahead can simply be coming back. A
 side skips when it accepts a marker more than one after its ``passed``, as
-after two corrupted markers in a row. It then keeps the ``passed`` from
-before the skip (``kept``) until the other side's ``passed`` is at or after
-its own, or until its numbering goes back. A later skip leaves ``kept`` as
-it is. A marker that goes back to a number after ``kept`` is a return. It
-drops ``kept`` and is no restart, so it sets no count, pays none and frees
-no frame of the other side. For example, after frames 1 to 3, front markers
-1000 and 1001 (corrupted markers of frames 4 and 5), 6 and 7 keep 3 at
-marker 1001, and marker 7 is a return that frees front frame 1001. Front
-frames from 7 on are paired.
+after a lost marker or two corrupted markers in a row. It then keeps the
+``passed`` from before the skip (``kept``) until the other side's ``passed``
+is at or after the skip's marker (``skip_number``), or until its numbering
+goes back. While a number is kept, the side's ``tally`` is ``kept`` plus one
+for each marker that the side has received since, accepted or unexpected.
+This is where its numbering would stand had no marker been lost or
+corrupted. A marker that goes back to a number at or after the tally, with
+the marker itself counted, is a return. It drops ``kept`` and is no
+restart, so it sets no count, pays none and frees no frame of the other
+side. For example, after frames 1 to 3, front markers 1000 and 1001
+(corrupted markers of frames 4 and 5), 6 and 7 keep 3 at marker 1001.
+Marker 7 is the fourth since 3, so it is a return that frees front frame
+1001, and front frames from 7 on are paired. A front-end that restarts into
+the numbers that its side skipped stays below the tally. Front markers 97,
+99 (98 lost), 100, 99 and 100 keep 97, and the second 100 is a restart
+because the tally is 101 there.
+
+A further skip while a number is kept leaves ``kept``, ``skip_number`` and
+the tally as they are, and its frame is freed at its marker. Two skips in a
+row are most likely two corrupted pairs, and holding both frames would
+stall the writer ahead of the marker that returns. After frame 3, front
+markers 1000, 1001, 2000, 2001, 8 and 9 hold frame 1001, free frame 2001 at
+its marker, and return at 9, which frees frame 1001.
 
 Any other marker that goes back is a restart, and it drops ``kept`` too. It
 frees the other side's held frames beyond its marker, unless it answers the
@@ -102,34 +116,53 @@ With neither side owing, we expect the other front-end to make the same
 restart later. The restart therefore sets the other side's count to one as
 soon as that side has passed any number, and the side keeps the restart's
 number (``restart_number``) with an ``unanswered`` flag. A restart of the
-other side with the same number answers it and sets no count, so two
-front-ends that restart to the same numbers leave nothing owed, whichever
-restarts first. For example, with both sides at 99, back markers 100, 99
-(unexpected), 100 and 101 leave the front side owing one. The front's own
-100, 99, 100 and 101 pay it, and since the front's restart at the second
-100 pays and answers, the back's held frame 101 is kept and frames from 101
-on are paired. At a side's second accepted marker after reset, ``passed``
-still holds the first marker, and the count is set only if the other side
-is at or after it. A corrected first marker (131 in place of 30) therefore
-leaves no count.
+other side whose number is the same or one apart answers it and sets no
+count, so two front-ends that restart to the same numbers leave nothing
+owed, whichever restarts first. For example, with both sides at 99, back
+markers 100, 99 (unexpected), 100 and 101 leave the front side owing one.
+The front's own 100, 99, 100 and 101 pay it, and since the front's restart
+at the second 100 pays and answers, the back's held frame 101 is kept and
+frames from 101 on are paired. At a side's second accepted marker after
+reset, ``passed`` still holds the first marker, and the count is set only if
+the other side is at or after it. A corrected first marker (131 in place of
+30) therefore leaves no count.
 
 The number of a restart is normally its marker's number. A lost marker can
 move the restart on, though, so the model keeps ``run_number``, the number
 after the side's last unexpected marker that was before the expected number,
 and clears it at every accepted marker. When it is set, it is the restart's
 number. Back markers 59 (unexpected), 61 (unexpected, 60 lost) and 62 thus
-make a restart with number 60, which answers a front restart to 60.
+make a restart with number 60, which answers a front restart to 60. When
+the lost marker is that of the restart's first frame, the number moves on
+by one. Back markers 60 (unexpected, 59 lost) and 61 make a restart with
+number 61, and this is why numbers one apart answer each other.
 
 A restart can be hidden by a lost marker, as when the front sends the
 clusters of frame 100 without their marker and then 99 and 100. The chip
-sees 99 as unexpected and 100 as the next number. An owing side that
-accepts a marker right after its own unexpected one, with a number not
-after the other side's latest restart number, is taken to have restarted.
-That test uses the marker's own number. It pays one and answers the other
-side's restart of the same number, and its frame is freed only if it still
-owes. Such a hidden restart frees no frame of the other side. The model
-calls a restart or a hidden restart a step (``Step``), and a step carries
-the restart number.
+sees 99 as unexpected and 100 as the next number. An owing side that accepts
+a marker right after its own unexpected one, with a number not after the
+other side's latest restart number, is taken to have restarted. That test
+uses the marker's own number. It pays one and answers the other side's
+restart if the numbers are the same or one apart, and its frame is freed
+only if it still owes. Such a hidden restart frees no frame of the other
+side. The model calls a restart or a hidden restart a step (``Step``), and a
+step carries the restart number.
+
+After frames 1 to 3, two corrupted markers in a row whose numbers are not
+after ``passed`` (1 and 2 in place of 4 and 5) make a restart at 2 that
+leaves the other side owing one. Only the markers after it tell them from a
+real restart. With every restart the model therefore keeps the counts and
+flags as they stood before it (``Withdrawal``), together with the tally of
+the numbering before it. That tally is the ``passed`` before the restart
+plus one for each marker received since. If the side's next accepted marker
+is at or after it, the restart is withdrawn. Both owed counts, the side's
+``restart_number`` and ``unanswered``, and the other side's ``unanswered``
+are put back, and the marker's own frame is judged with the counts put back.
+Frames that the restart freed stay freed. A step of the other side since the
+restart, or in the same cycle as the withdrawing marker, leaves everything
+as it is. When markers 6 and 7 follow in the example, 7 is the fourth marker
+since 3, so the restart is withdrawn, the other side owes none and frames
+from 7 on are paired.
 
 Which frames of the new numbering are matched depends on the port skew,
 so restarts, like frame numbers exactly 32768 apart, are checked by directed
@@ -141,7 +174,7 @@ stood when the cycle began and change at its end, so whether a restart frees
 the other side's frames does not depend on a restart of the other side in
 the same cycle. Steps of both sides in one cycle leave both counts as they
 were, and two restarts in one cycle answer each other only if their numbers
-are equal, as in the chip.
+are the same or one apart, as in the chip.
 
 Where the specification is silent
 ---------------------------------
@@ -162,6 +195,12 @@ open until the specification settles them.
      - the older one is matched
    * - a group stopped at 24
      - 24 iterations done and at least one occupied row without an object
+   * - the skip whose marker ends a kept number after a further skip
+     - the first one
+   * - a marker that withdraws a restart and is also a skip
+     - it keeps the restart's number, with the tally counted from there
+   * - whether a marker that withdraws a restart is a hidden restart
+     - decided with the counts as they stood before the withdrawal
 
 Front frames wait for their trailers in a queue of eight places, as in the
 chip. A front frame opens only while fewer than eight frames wait, released
@@ -703,7 +742,9 @@ the old numbering still to come, repeated restarts and restarts of both
 sides in one cycle with the owed counts up to seven, both front-ends
 restarting to the same numbers in either order (once, twice, at a second
 accepted marker, and with one or three markers lost), answered restarts,
-two corrupted markers in a row that end in a return, a restart moved by a
+restarts whose numbers are one apart, a restart into numbers that its side
+skipped, two corrupted markers in a row that end in a return or withdraw
+their restart, a second skip while a number is kept, a restart moved by a
 lost marker, restarts that keep the other side's held frames because they
 answer or pay the last owed restart,
 settings written after a marker and in mid-frame, gains under every interleaving, register masks,

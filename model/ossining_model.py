@@ -123,6 +123,12 @@ def after(a, b):
     return at_or_after(a, b) and a != b
 
 
+def near(a, b):
+    """Whether two restart numbers are the same or one apart, which is how close a lost marker
+    can move one of them."""
+    return (a - b) % 65536 in (0, 1, 65535)
+
+
 def back_at_or_after(back, front):
     """Serial comparison across the sides, where a difference of exactly 32768 makes the back
     number the later one."""
@@ -170,6 +176,18 @@ class Frame:
 
 
 @dataclass
+class Withdrawal:
+    """Counts and flags as a restart found them, kept until its side's next accepted
+    marker, which can withdraw the restart."""
+    tally: int
+    owed: tuple
+    restart_number: int
+    unanswered: bool
+    other_unanswered: bool
+    blocked: bool
+
+
+@dataclass
 class Side:
     open: Frame = None
     closed: deque = field(default_factory=deque)
@@ -181,17 +199,23 @@ class Side:
     unanswered: bool = False
     after_unexpected: bool = False
     kept: int = None
+    skip_number: int = None
+    tally: int = None
+    received: int = 0
     run_number: int = None
+    withdrawal: Withdrawal = None
 
 
 @dataclass
 class Step:
-    """A restart, or a hidden restart (seen=False), as the owed counts see it."""
+    """A restart, or a hidden restart (seen=False), as the owed counts see it. The tally is
+    that of the numbering before a restart, its marker counted."""
     number: int
     seen: bool
     settled: bool
     previous: int
     frame: Frame
+    tally: int = None
 
 
 @dataclass
@@ -427,6 +451,7 @@ class Chip:
         self.cycle_owed = (0, 0)
         self.cycle_restart = None
         self.steps = {}
+        self.withdrawn = {}
         self.cycle_clears = set()
         self.cycle_events = {}
         self.meets = []
@@ -536,11 +561,22 @@ class Chip:
         frame.number = number
         if not self.cycle_open:
             self.drop_kept()
+
+        # tallies count every marker, this one included
+        side.received += 1
+        if side.kept is not None:
+            side.tally = (side.tally + 1) & 0xFFFF
+        if side.withdrawal is not None:
+            side.withdrawal.tally = (side.withdrawal.tally + 1) & 0xFFFF
+
         if side.expected is None or number == side.expected:
             previous = side.passed
             goes_back = previous is not None and not after(number, previous)
-            returns = goes_back and side.kept is not None and after(number, side.kept)
+            skips = (not goes_back and previous is not None
+                     and after(number, (previous + 1) & 0xFFFF))
+            returns = goes_back and side.kept is not None and at_or_after(number, side.tally)
             restart = goes_back and not returns
+            tally = (previous + side.received) & 0xFFFF if restart or skips else None
             step_number = number if side.run_number is None else side.run_number
             hidden = (not goes_back and side.after_unexpected and self.owed_in_cycle(side)
                       and not self.later_across(side, number, self.other(side).restart_number))
@@ -548,24 +584,32 @@ class Chip:
             settled = side.settled
             side.settled = previous is not None
 
+            # the previous restart withdrawn
+            withdrawal, side.withdrawal = side.withdrawal, None
+            if withdrawal is not None and at_or_after(number, withdrawal.tally):
+                self.withdrawn[side is self.back] = (withdrawal, frame)
+
             # number kept from before a skip
+            further_skip = skips and side.kept is not None
             if goes_back:
                 side.kept = None
-            elif (side.kept is None and previous is not None
-                  and after(number, (previous + 1) & 0xFFFF)):
+            elif skips and side.kept is None:
                 side.kept = previous
+                side.skip_number = number
+                side.tally = tally
             side.run_number = None
+            side.received = 0
 
             if frees:
                 self.release_restart(side, number)
-            if self.beyond_restart_in_cycle(side, number) or (
+            if self.beyond_restart_in_cycle(side, number) or further_skip or (
                     not restart and not hidden and self.owed_in_cycle(side)):
                 frame.released = True
             side.passed = number
             self.release_passed(side, number)
             if restart or hidden:
                 self.steps[side is self.back] = Step(step_number, restart, settled, previous,
-                                                     frame)
+                                                     frame, tally if restart else None)
             if frees and self.cycle_open:
                 self.cycle_restart = (side, number)
             side.after_unexpected = False
@@ -615,7 +659,7 @@ class Chip:
         """Whether a step of side with this restart number answers the other side's latest
         restart."""
         other = self.other(side)
-        return other.unanswered and other.restart_number == number
+        return other.unanswered and near(other.restart_number, number)
 
     def frees(self, side, number):
         """Whether a restart of side frees the other side's frames beyond it. One that answers
@@ -624,12 +668,13 @@ class Chip:
         return not self.answers(side, number) and self.owed_in_cycle(side) != 1
 
     def drop_kept(self):
-        """Drop a number kept from before a skip once the other side has reached the side's
-        passed."""
-        if self.front.kept is not None and back_at_or_after(self.back.passed, self.front.passed):
+        """Drop a number kept from before a skip once the other side has reached the skip's
+        marker."""
+        if self.front.kept is not None and back_at_or_after(self.back.passed,
+                                                            self.front.skip_number):
             self.front.kept = None
         if self.back.kept is not None and self.front.passed is not None and not back_after(
-                self.back.passed, self.front.passed):
+                self.back.skip_number, self.front.passed):
             self.back.kept = None
 
     def count_due(self, side, step):
@@ -647,8 +692,37 @@ class Chip:
         side owes. With neither owing, a restart that answers the other side's latest restart
         sets no count, and any other sets the other side's count to one (see count_due).
         Steps of both sides in one cycle leave both counts. A step frame of a side that still
-        owes is freed."""
+        owes is freed.
+
+        A withdrawn restart is undone first, unless the other side has stepped since it or
+        steps in this cycle, and the frame of the marker that withdrew it is then judged with
+        the counts put back."""
         steps, self.steps = self.steps, {}
+        withdrawn, self.withdrawn = self.withdrawn, {}
+
+        # withdrawn restarts
+        for is_back, (withdrawal, frame) in withdrawn.items():
+            if withdrawal.blocked or (not is_back) in steps:
+                continue
+            side = self.back if is_back else self.front
+            self.front.owed, self.back.owed = withdrawal.owed
+            side.restart_number = withdrawal.restart_number
+            side.unanswered = withdrawal.unanswered
+            self.other(side).unanswered = withdrawal.other_unanswered
+            if side.owed:
+                self.free_at_marker(side, frame)
+
+        # state before each restart
+        for is_back, step in steps.items():
+            side = self.back if is_back else self.front
+            other = self.other(side)
+            if other.withdrawal is not None:
+                other.withdrawal.blocked = True
+            if step.seen:
+                side.withdrawal = Withdrawal(step.tally, (self.front.owed, self.back.owed),
+                                             side.restart_number, side.unanswered,
+                                             other.unanswered, (not is_back) in steps)
+
         answering = {is_back: self.answers(self.back if is_back else self.front, step.number)
                      for is_back, step in steps.items()}
 
@@ -670,7 +744,7 @@ class Chip:
             other_step = steps.get(not is_back)
             if step is not None and step.seen:
                 if other_step is not None and other_step.seen:
-                    unanswered[is_back] = step.number != other_step.number
+                    unanswered[is_back] = not near(step.number, other_step.number)
                 else:
                     unanswered[is_back] = not answering[is_back]
             elif other_step is not None and answering[not is_back]:
@@ -684,13 +758,17 @@ class Chip:
 
         for is_back, step in steps.items():
             side = self.back if is_back else self.front
-            frame = step.frame
-            if not side.owed or frame.released:
-                continue
-            frame.released = True
-            if is_back and any(held is frame for held in side.closed):
-                side.closed = deque(held for held in side.closed if held is not frame)
-                self.count(BACK_FRAMES_UNMATCHED)
+            if side.owed:
+                self.free_at_marker(side, step.frame)
+
+    def free_at_marker(self, side, frame):
+        """Free a frame that its own marker has just closed, if it is still held."""
+        if frame.released:
+            return
+        frame.released = True
+        if side is self.back and any(held is frame for held in side.closed):
+            side.closed = deque(held for held in side.closed if held is not frame)
+            self.count(BACK_FRAMES_UNMATCHED)
 
     def release_restart(self, side, number):
         """The side has restarted at marker number: free every held frame of the other side

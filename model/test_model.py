@@ -718,21 +718,26 @@ def test_full_queue_frees_the_held_frame():
     assert unmatched(chip)[4:] == [(1001, 1)] + [(number, 1) for number in discarded]
     assert not chip.front.closed
 
-    # the writer goes on through any run
+    # The writer goes on through any run. Marker 3801 skips again while 3 is kept, so its
+    # frame is freed at its marker.
     feed(chip, "front", [3000 + 100 * index for index in range(9)] + [3801, 3802])
-    assert len(unmatched(chip)) == 3 + 2 + 7 + 9
-    assert [frame.number for frame in chip.front.closed] == [3801, 3802]
-    assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 1 + 1 + 7 + 9
+    assert len(unmatched(chip)) == 3 + 2 + 7 + 9 + 1
+    assert [frame.number for frame in chip.front.closed] == [3802]
+    assert chip.counters[model.FRONT_FRAMES_UNMATCHED] == 1 + 1 + 7 + 9 + 1
 
 
 def test_second_held_frame_in_a_full_queue_waits_for_a_slot():
-    chip = held_front_1001()
-    feed(chip, "front", [1500, 1600, 1700, 1800, 1900, 2000, 2001])
+    # Frame 4 is held without a skip, so the skip at 2001 is the first and holds its frame.
+    chip = model.Chip()
+    for number in (1, 2, 3):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
+    feed(chip, "front", [4, 1500, 1600, 1700, 1800, 1900, 2000, 2001])
     assert len(chip.front.closed) == model.FRONT_QUEUE
-    assert unmatched(chip)[4:] == []
+    assert unmatched(chip)[3:] == []
     assert not chip.front_word(marker_word(2002))
     feed(chip, "back", range(4, 1002))
-    assert unmatched(chip)[4:] == [(1001, 0)] + [(number, 1) for number in range(1500, 2001, 100)]
+    assert unmatched(chip)[3:] == [(4, 0)] + [(number, 1) for number in range(1500, 2001, 100)]
     feed(chip, "front", [2002])
     assert [frame.number for frame in chip.front.closed] == [2001, 2002]
 
@@ -1030,7 +1035,7 @@ def test_restarts_of_both_sides_in_one_step_leave_the_counts():
     assert unmatched(chip)[-1] == (32, 0) and chip.pending() == 0
 
 
-def test_restarts_of_both_sides_in_one_step_answer_each_other_only_with_equal_markers():
+def test_restarts_of_both_sides_in_one_step_answer_each_other_only_with_near_numbers():
     # Markers 60 and 80 leave both restarts unanswered, so a later back restart to 60 answers
     # the front's and sets no count.
     chip = model.Chip()
@@ -1043,14 +1048,17 @@ def test_restarts_of_both_sides_in_one_step_answer_each_other_only_with_equal_ma
     step_markers(chip, [(61, 61)])
     assert unmatched(chip)[-1] == (61, 0)
 
-    # Equal markers answer each other, so a later front restart to 60 answers nothing.
-    chip = model.Chip()
-    for number in (99, 100):
-        feed(chip, "front", [number])
-        feed(chip, "back", [number])
-    step_markers(chip, [(59, 59), (60, 60)])
-    feed(chip, "front", [59, 60])
-    assert chip.front.owed == 0 and chip.back.owed == 1
+    # Numbers the same or one apart answer each other, so a later restart to 60 of either side
+    # answers nothing.
+    for back in (60, 61):
+        for later in ("front", "back"):
+            chip = model.Chip()
+            for number in (99, 100):
+                feed(chip, "front", [number])
+                feed(chip, "back", [number])
+            step_markers(chip, [(59, back - 1), (60, back)])
+            feed(chip, later, [59, 60])
+            assert getattr(chip, later).owed == 0 and getattr(chip, other_side(later)).owed == 1
 
 
 @pytest.mark.parametrize("restarted", ["front", "back"])
@@ -1122,23 +1130,24 @@ class Ports:
         self.clock = 0
         self.markers = []
 
-    def send(self, side, numbers):
+    def send(self, side, numbers, time=500):
         """Frames of four true pairs closed by the given markers, None for a lost marker."""
         if not self.waiting[side]:
             self.clock += 1
             self.since[side] = self.clock
         for number in numbers:
-            self.waiting[side] += [cluster_word(*pair[side == "back"]) for pair in FOUR_PAIRS]
+            self.waiting[side] += [cluster_word(*pair[side == "back"][:2], time)
+                                   for pair in FOUR_PAIRS]
             if number is not None:
                 self.waiting[side].append(marker_word(number))
                 if side == "front":
                     self.markers.append(number)
         self.flow()
 
-    def together(self, numbers):
+    def together(self, numbers, time=500):
         for number in numbers:
-            self.send("front", [number])
-            self.send("back", [number])
+            self.send("front", [number], time)
+            self.send("back", [number], time)
 
     def flow(self):
         handlers = {"front": self.chip.front_word, "back": self.chip.back_word}
@@ -1337,3 +1346,77 @@ def test_restart_that_pays_and_answers_keeps_the_held_frame(first):
     outcome = ports.outcome()
     assert outcome[3:6] == [(100, False), (99, False), (100, False)]
     assert outcome[6:] == all_matched(range(101, 122))
+
+
+@pytest.mark.parametrize("first", ["front", "back"])
+def test_restarts_one_apart_answer_each_other(first):
+    # Marker 59 of the second side is lost, so its restart has number 61.
+    second = other_side(first)
+    ports = Ports()
+    ports.together(range(97, 101))
+    ports.send(first, [59, 60, 61, 62])
+    ports.send(second, [None, 60, 61, 62])
+    assert getattr(ports.chip, second).restart_number == 61
+    assert not ports.chip.front.unanswered and not ports.chip.back.unanswered
+    ports.together(range(63, 71))
+
+    # both sides restart to 60 again, the second side first
+    ports.send(second, [59, 60, 61, 62])
+    assert ports.owed(first) == 1
+    ports.send(first, [59, 60, 61, 62])
+    assert ports.owed("front") == 0 and ports.owed("back") == 0
+    ports.together(range(63, 91))
+    ports.together(range(91, 111))
+    outcome = ports.outcome()
+    assert outcome[-20:] == all_matched(range(91, 111))
+
+
+@pytest.mark.parametrize("first", ["front", "back"])
+def test_restart_into_skipped_numbers_is_no_return(first):
+    # Frames of the new numbering carry another time, so a frame matched across the two
+    # numberings gives no points and fails the outcome check.
+    second = other_side(first)
+    ports = Ports()
+    ports.together(range(90, 98))
+    ports.send(first, [None, 99, 100])
+    assert getattr(ports.chip, first).kept == 97
+    ports.send(first, [99, 100, 101], time=800)
+    assert ports.owed(second) == 1
+    ports.send(second, [98, 99, 100])
+    ports.send(second, [99, 100, 101], time=800)
+    assert ports.owed("front") == 0 and ports.owed("back") == 0
+    ports.together(range(102, 111), time=800)
+    ports.together(range(111, 131), time=800)
+    outcome = ports.outcome()
+    assert outcome[-20:] == all_matched(range(111, 131))
+
+
+@pytest.mark.parametrize("corrupted", ["front", "back"])
+def test_two_corrupted_markers_before_passed_withdraw_their_restart(corrupted):
+    ports = Ports()
+    side = getattr(ports.chip, corrupted)
+    ports.together(range(1, 4))
+    ports.send(corrupted, [1, 2])
+    assert ports.owed(other_side(corrupted)) == 1 and side.unanswered
+    ports.send(corrupted, [6, 7])
+    assert ports.owed("front") == 0 and ports.owed("back") == 0
+    assert not side.unanswered
+    ports.send(other_side(corrupted), [4, 5, 6, 7])
+    ports.together(range(8, 21))
+    ports.together(range(21, 41))
+    outcome = ports.outcome()
+    assert outcome[-20:] == all_matched(range(21, 41))
+
+
+@pytest.mark.parametrize("corrupted", ["front", "back"])
+def test_second_skip_while_a_number_is_kept_frees_its_frame(corrupted):
+    ports = Ports()
+    ports.together(range(1, 4))
+    ports.send(corrupted, [1000, 1001, 2000, 2001, 8, 9])
+    assert not ports.waiting[corrupted]
+    ports.send(other_side(corrupted), range(4, 10))
+    assert not ports.waiting["front"] and not ports.waiting["back"]
+    ports.together(range(10, 21))
+    ports.together(range(21, 41))
+    outcome = ports.outcome()
+    assert outcome[-20:] == all_matched(range(21, 41))
