@@ -79,28 +79,52 @@ numbering back (design specification, Pairing frames). Most such markers are
 restarts, but a side that has skipped ahead can simply be coming back. A
 side skips when it accepts a marker more than one after its ``passed``, as
 after a lost marker or two corrupted markers in a row. It then keeps the
-``passed`` from before the skip (``kept``) until the other side's ``passed``
-is at or after the skip's marker (``skip_number``), or until its numbering
-goes back. While a number is kept, the side's ``tally`` is ``kept`` plus one
-for each marker that the side has received since, accepted or unexpected.
-This is where its numbering would stand had no marker been lost or
-corrupted. A marker that goes back to a number at or after the tally, with
-the marker itself counted, is a return. It drops ``kept`` and is no
-restart, so it sets no count, pays none and frees no frame of the other
-side. For example, after frames 1 to 3, front markers 1000 and 1001
-(corrupted markers of frames 4 and 5), 6 and 7 keep 3 at marker 1001.
-Marker 7 is the fourth since 3, so it is a return that frees front frame
-1001, and front frames from 7 on are paired. A front-end that restarts into
-the numbers that its side skipped stays below the tally. Front markers 97,
-99 (98 lost), 100, 99 and 100 keep 97, and the second 100 is a restart
-because the tally is 101 there.
+``passed`` from before the skip (``kept``), and the skip's marker becomes the
+number that the other side must reach (``target``). While a number is kept,
+the side's ``tally`` is ``kept`` plus one for each marker that the side has
+received since, accepted or unexpected, the current one included. This is
+where its numbering would stand had no marker been lost or corrupted.
 
-A further skip while a number is kept leaves ``kept``, ``skip_number`` and
-the tally as they are, and its frame is freed at its marker. Two skips in a
-row are most likely two corrupted pairs, and holding both frames would
-stall the writer ahead of the marker that returns. After frame 3, front
-markers 1000, 1001, 2000, 2001, 8 and 9 hold frame 1001, free frame 2001 at
-its marker, and return at 9, which frees frame 1001.
+Lost markers move a numbering only a little, while corrupted numbers land
+anywhere, so the model measures each number against the tally. A skip is
+near when its marker lies no more than 256 after the tally (``NEAR_LIMIT``)
+and far otherwise, and ``far`` records which. After a far skip the side's
+``passed`` is a corrupted number, so the other side sees the side at its
+kept number instead (``reached``). A kept number is dropped once the other
+side's reached number is at or after ``target``, or when the side's
+numbering goes back. Both sides are judged on the same reached numbers, so
+two sides that skip far at once hold each other's kept numbers.
+
+A marker that goes back is a return when it is after ``kept`` and no more
+than 256 after the tally, and, after a near skip, also at or after the
+tally. It drops ``kept`` and is no restart, so it sets no count, pays none
+and frees no frame of the other side. For example, after frames 1 to 3,
+front markers 1000 and 1001 (corrupted markers of frames 4 and 5), 6 and 7
+make a far skip at 1001 that keeps 3. Marker 7 is the fourth since 3, so it
+is a return that frees front frame 1001, and front frames from 7 on are
+paired. A front-end that restarts into the numbers that its side skipped
+stays below the tally. Front markers 97, 99 (98 lost), 100, 99 and 100 make
+a near skip that keeps 97, and the second 100 is a restart because the
+tally is 101 there.
+
+While a number is kept, an accepted marker that skips or goes back to a
+number more than 256 after the tally is a corrupted number ahead. It is no
+skip, return or restart, and its frame is freed at its marker (an unmatched
+trailer on the front side, a count on the back side). ``kept`` stays,
+``far`` is set, and ``target`` becomes the marker's number. A marker one
+after ``passed`` is never ahead. After frame 3, front markers 1000, 1001,
+2000, 2001, 1500, 1501, 8 and 9 hold frame 1001 and free frames 2001 and
+1501 at their markers. Marker 9 returns although the tally is 11 there,
+because the skip was far, and it frees frame 1001. Holding the frames ahead
+as well would fill both slots and stall the writer ahead of marker 9. A
+further near skip while a number is kept is an ordinary accepted marker. Its
+frame is held as usual, and ``kept``, ``target`` and the tally stay as they
+are.
+
+Pairing itself reads ``passed``, not the reached number. When both sides
+skip far at once (front 1000 and 1001, back 2000 and 2001, after frame 3),
+both return at 7, but the frame 7 of the side that returns first meets the
+other side's corrupted ``passed`` and is freed. Frames from 8 on are paired.
 
 Any other marker that goes back is a restart, and it drops ``kept`` too. It
 frees the other side's held frames beyond its marker, unless it answers the
@@ -127,6 +151,14 @@ reset, ``passed`` still holds the first marker, and the count is set only if
 the other side is at or after it. A corrected first marker (131 in place of
 30) therefore leaves no count.
 
+A side that owes more than one restart when the cycle begins answers
+nothing with its restart, because that restart matches an older restart of
+the other side, not the latest one. With both sides at 100, two front
+restarts to 60 leave the back side owing two. The back's first restart to
+60 pays one and leaves the front's restart unanswered, and the back's
+second restart to 60 answers it. A third front restart to 60 then leaves
+the back side owing one again.
+
 The number of a restart is normally its marker's number. A lost marker can
 move the restart on, though, so the model keeps ``run_number``, the number
 after the side's last unexpected marker that was before the expected number,
@@ -152,17 +184,30 @@ After frames 1 to 3, two corrupted markers in a row whose numbers are not
 after ``passed`` (1 and 2 in place of 4 and 5) make a restart at 2 that
 leaves the other side owing one. Only the markers after it tell them from a
 real restart. With every restart the model therefore keeps the counts and
-flags as they stood before it (``Withdrawal``), together with the tally of
-the numbering before it. That tally is the ``passed`` before the restart
-plus one for each marker received since. If the side's next accepted marker
-is at or after it, the restart is withdrawn. Both owed counts, the side's
-``restart_number`` and ``unanswered``, and the other side's ``unanswered``
-are put back, and the marker's own frame is judged with the counts put back.
-Frames that the restart freed stay freed. A step of the other side since the
-restart, or in the same cycle as the withdrawing marker, leaves everything
-as it is. When markers 6 and 7 follow in the example, 7 is the fourth marker
-since 3, so the restart is withdrawn, the other side owes none and frames
-from 7 on are paired.
+flags as they stood before it (``Withdrawal``), together with the ``passed``
+before the restart and the tally of the numbering before it. That tally is
+the ``passed`` before the restart plus one for each marker received since.
+The restart is withdrawn when the side's next accepted marker is after that
+``passed``, at or after the tally and no more than 256 after it. Both owed
+counts, the side's ``restart_number`` and ``unanswered``, and the other
+side's ``unanswered`` are put back, and the marker's own frame is judged
+with the counts put back. Frames that the restart freed stay freed. A step
+of the other side since the restart, or in the same cycle as the
+withdrawing marker, leaves everything as it is. When markers 6 and 7 follow
+in the example, 7 is the fourth marker since 3, so the restart is withdrawn,
+the other side owes none and frames from 7 on are paired. Markers 1000 and
+1001 in their place leave the restart standing, because 1001 is far beyond
+the tally of 7.
+
+A marker that meets these numbers is never a hidden restart, even when a
+restart of the other side stops the withdrawal. Otherwise an owing side
+whose withdrawn restart had paid a count would pay a second one with the
+same marker. For example, with both sides at 100 and three back restarts to
+100 (markers 99 and 100, three times), front markers 9, 10, 11, 12, 4 and 5
+make two front restarts, which pay two of the three counts. Markers 19 and
+20 then withdraw the restart to 5, and the front side owes two again. If the
+back side restarts in the cycle of marker 20, the withdrawal stops and the
+back's restart adds one, so the front side owes two in that case as well.
 
 Which frames of the new numbering are matched depends on the port skew,
 so restarts, like frame numbers exactly 32768 apart, are checked by directed
@@ -195,12 +240,14 @@ open until the specification settles them.
      - the older one is matched
    * - a group stopped at 24
      - 24 iterations done and at least one occupied row without an object
-   * - the skip whose marker ends a kept number after a further skip
-     - the first one
+   * - the number that ends a kept number after a further near skip
+     - the first skip's marker, until a number ahead replaces it
    * - a marker that withdraws a restart and is also a skip
      - it keeps the restart's number, with the tally counted from there
-   * - whether a marker that withdraws a restart is a hidden restart
-     - decided with the counts as they stood before the withdrawal
+   * - whether a corrupted number ahead can be a hidden restart
+     - never, since it is no restart
+   * - restarts of both sides in one cycle, one side owing more than one
+     - that side's restart answers nothing, as it would alone
 
 Front frames wait for their trailers in a queue of eight places, as in the
 chip. A front frame opens only while fewer than eight frames wait, released
@@ -744,7 +791,12 @@ restarting to the same numbers in either order (once, twice, at a second
 accepted marker, and with one or three markers lost), answered restarts,
 restarts whose numbers are one apart, a restart into numbers that its side
 skipped, two corrupted markers in a row that end in a return or withdraw
-their restart, a second skip while a number is kept, a restart moved by a
+their restart (and 1000 and 1001 that do not withdraw it), corrupted
+numbers ahead while a number is kept (after 2000 and 2001, and after 1500
+and 1501 below them), a near skip while a number is kept, a near skip past
+a run of discarded frames, far skips of both sides at once, the restart of
+a side that owes two, a withdrawing marker that is no hidden restart (alone
+and with a restart of the other side in its cycle), a restart moved by a
 lost marker, restarts that keep the other side's held frames because they
 answer or pay the last owed restart,
 settings written after a marker and in mid-frame, gains under every interleaving, register masks,

@@ -10,6 +10,7 @@ from dataclasses import dataclass, field
 SLOTS = 2
 FRONT_QUEUE = 8
 OWED_MAX = 7
+NEAR_LIMIT = 256
 QUARTER_DEPTH = 512
 GROUP_SIZE = 8
 AUCTION_LIMIT = 24
@@ -129,6 +130,12 @@ def near(a, b):
     return (a - b) % 65536 in (0, 1, 65535)
 
 
+def within_reach(number, tally):
+    """Whether a marker lies no more than NEAR_LIMIT after a tally, which is as far as lost
+    markers can carry a numbering. Corrupted numbers land anywhere."""
+    return not after(number, (tally + NEAR_LIMIT) & 0xFFFF)
+
+
 def back_at_or_after(back, front):
     """Serial comparison across the sides, where a difference of exactly 32768 makes the back
     number the later one."""
@@ -179,6 +186,7 @@ class Frame:
 class Withdrawal:
     """Counts and flags as a restart found them, kept until its side's next accepted
     marker, which can withdraw the restart."""
+    passed: int
     tally: int
     owed: tuple
     restart_number: int
@@ -199,7 +207,8 @@ class Side:
     unanswered: bool = False
     after_unexpected: bool = False
     kept: int = None
-    skip_number: int = None
+    far: bool = False
+    target: int = None
     tally: int = None
     received: int = 0
     run_number: int = None
@@ -490,6 +499,7 @@ class Chip:
         finally:
             self.cycle_open = False
             self.count_restarts()
+            self.drop_kept()
             self.cycle_restart = None
             self.close_cycle()
 
@@ -571,38 +581,53 @@ class Chip:
 
         if side.expected is None or number == side.expected:
             previous = side.passed
+            keeps = side.kept is not None
             goes_back = previous is not None and not after(number, previous)
             skips = (not goes_back and previous is not None
                      and after(number, (previous + 1) & 0xFFFF))
-            returns = goes_back and side.kept is not None and at_or_after(number, side.tally)
-            restart = goes_back and not returns
-            tally = (previous + side.received) & 0xFFFF if restart or skips else None
+            ahead = keeps and (skips or goes_back) and not within_reach(number, side.tally)
+            returns = (goes_back and keeps and not ahead and after(number, side.kept)
+                       and (side.far or at_or_after(number, side.tally)))
+            restart = goes_back and not returns and not ahead
+            first_skip = skips and not keeps
+            tally = (previous + side.received) & 0xFFFF if restart or first_skip else None
             step_number = number if side.run_number is None else side.run_number
-            hidden = (not goes_back and side.after_unexpected and self.owed_in_cycle(side)
+
+            # the previous restart withdrawn
+            withdrawal, side.withdrawal = side.withdrawal, None
+            withdraws = (withdrawal is not None and after(number, withdrawal.passed)
+                         and at_or_after(number, withdrawal.tally)
+                         and within_reach(number, withdrawal.tally))
+            if withdraws:
+                self.withdrawn[side is self.back] = (withdrawal, frame)
+
+            hidden = (not goes_back and not ahead and not withdraws and side.after_unexpected
+                      and self.owed_in_cycle(side)
                       and not self.later_across(side, number, self.other(side).restart_number))
             frees = restart and self.frees(side, step_number)
             settled = side.settled
             side.settled = previous is not None
 
-            # the previous restart withdrawn
-            withdrawal, side.withdrawal = side.withdrawal, None
-            if withdrawal is not None and at_or_after(number, withdrawal.tally):
-                self.withdrawn[side is self.back] = (withdrawal, frame)
-
             # number kept from before a skip
-            further_skip = skips and side.kept is not None
-            if goes_back:
+            if ahead:
+                side.far = True
+                side.target = number
+            elif goes_back:
                 side.kept = None
-            elif skips and side.kept is None:
+            elif first_skip:
                 side.kept = previous
-                side.skip_number = number
+                side.far = not within_reach(number, tally)
+                side.target = number
                 side.tally = tally
             side.run_number = None
             side.received = 0
 
             if frees:
                 self.release_restart(side, number)
-            if self.beyond_restart_in_cycle(side, number) or further_skip or (
+
+            # A corrupted number ahead is freed at its marker. Holding it as well would take
+            # the last slot and stall the writer ahead of the marker that returns.
+            if self.beyond_restart_in_cycle(side, number) or ahead or (
                     not restart and not hidden and self.owed_in_cycle(side)):
                 frame.released = True
             side.passed = number
@@ -631,6 +656,7 @@ class Chip:
             side.closed.append(frame)
         if not self.cycle_open:
             self.count_restarts()
+            self.drop_kept()
 
     def other(self, side):
         return self.back if side is self.front else self.front
@@ -657,9 +683,11 @@ class Chip:
 
     def answers(self, side, number):
         """Whether a step of side with this restart number answers the other side's latest
-        restart."""
+        restart. A side that owes more than one restart is still working through older
+        restarts of the other side, so its step answers nothing."""
         other = self.other(side)
-        return other.unanswered and near(other.restart_number, number)
+        return (other.unanswered and near(other.restart_number, number)
+                and self.owed_in_cycle(side) <= 1)
 
     def frees(self, side, number):
         """Whether a restart of side frees the other side's frames beyond it. One that answers
@@ -667,15 +695,31 @@ class Chip:
         sides in one numbering. Both tests take the state at the start of the cycle."""
         return not self.answers(side, number) and self.owed_in_cycle(side) != 1
 
+    def reached(self, side):
+        """How far the side has come, as the other side's kept number sees it. After a far
+        skip the side's passed is a corrupted number, so the side stands at its kept number."""
+        if side.kept is not None and side.far:
+            return side.kept
+        return side.passed
+
     def drop_kept(self):
-        """Drop a number kept from before a skip once the other side has reached the skip's
-        marker."""
-        if self.front.kept is not None and back_at_or_after(self.back.passed,
-                                                            self.front.skip_number):
-            self.front.kept = None
-        if self.back.kept is not None and self.front.passed is not None and not back_after(
-                self.back.skip_number, self.front.passed):
-            self.back.kept = None
+        """Drop a number kept from before a skip once the other side has reached its target.
+        Both sides are judged on the same reached numbers, and a drop that lets the other
+        side's kept number go too is followed at once."""
+        while True:
+            front_reached = self.reached(self.front)
+            back_reached = self.reached(self.back)
+            dropped = False
+            if self.front.kept is not None and back_at_or_after(back_reached,
+                                                                self.front.target):
+                self.front.kept = None
+                dropped = True
+            if self.back.kept is not None and front_reached is not None and not back_after(
+                    self.back.target, front_reached):
+                self.back.kept = None
+                dropped = True
+            if not dropped:
+                return
 
     def count_due(self, side, step):
         """Whether a restart of side, with neither side owing, sets a count on the other side.
@@ -719,12 +763,15 @@ class Chip:
             if other.withdrawal is not None:
                 other.withdrawal.blocked = True
             if step.seen:
-                side.withdrawal = Withdrawal(step.tally, (self.front.owed, self.back.owed),
+                side.withdrawal = Withdrawal(step.previous, step.tally,
+                                             (self.front.owed, self.back.owed),
                                              side.restart_number, side.unanswered,
                                              other.unanswered, (not is_back) in steps)
 
         answering = {is_back: self.answers(self.back if is_back else self.front, step.number)
                      for is_back, step in steps.items()}
+        can_answer = {is_back: self.owed_in_cycle(self.back if is_back else self.front) <= 1
+                      for is_back in (False, True)}
 
         if len(steps) == 1:
             (is_back, step), = steps.items()
@@ -744,7 +791,8 @@ class Chip:
             other_step = steps.get(not is_back)
             if step is not None and step.seen:
                 if other_step is not None and other_step.seen:
-                    unanswered[is_back] = not near(step.number, other_step.number)
+                    unanswered[is_back] = not (near(step.number, other_step.number)
+                                               and can_answer[not is_back])
                 else:
                     unanswered[is_back] = not answering[is_back]
             elif other_step is not None and answering[not is_back]:

@@ -718,8 +718,8 @@ def test_full_queue_frees_the_held_frame():
     assert unmatched(chip)[4:] == [(1001, 1)] + [(number, 1) for number in discarded]
     assert not chip.front.closed
 
-    # The writer goes on through any run. Marker 3801 skips again while 3 is kept, so its
-    # frame is freed at its marker.
+    # The writer goes on through any run. Marker 3801 is a corrupted number ahead while 3 is
+    # kept, so its frame is freed at its marker.
     feed(chip, "front", [3000 + 100 * index for index in range(9)] + [3801, 3802])
     assert len(unmatched(chip)) == 3 + 2 + 7 + 9 + 1
     assert [frame.number for frame in chip.front.closed] == [3802]
@@ -1391,16 +1391,22 @@ def test_restart_into_skipped_numbers_is_no_return(first):
     assert outcome[-20:] == all_matched(range(111, 131))
 
 
+@pytest.mark.parametrize("later, owed", [([6, 7], 0), ([1000, 1001], 1)])
 @pytest.mark.parametrize("corrupted", ["front", "back"])
-def test_two_corrupted_markers_before_passed_withdraw_their_restart(corrupted):
+def test_two_corrupted_markers_before_passed_withdraw_their_restart(corrupted, later, owed):
+    # Marker 1001 reaches the tally of 7 but lies more than 256 after it, so it leaves the
+    # restart in place. The other side then owes a restart that no front-end makes, and the
+    # case ends there.
     ports = Ports()
     side = getattr(ports.chip, corrupted)
     ports.together(range(1, 4))
     ports.send(corrupted, [1, 2])
     assert ports.owed(other_side(corrupted)) == 1 and side.unanswered
-    ports.send(corrupted, [6, 7])
-    assert ports.owed("front") == 0 and ports.owed("back") == 0
-    assert not side.unanswered
+    ports.send(corrupted, later)
+    assert ports.owed(other_side(corrupted)) == owed and ports.owed(corrupted) == 0
+    assert side.unanswered == bool(owed)
+    if owed:
+        return
     ports.send(other_side(corrupted), [4, 5, 6, 7])
     ports.together(range(8, 21))
     ports.together(range(21, 41))
@@ -1408,15 +1414,135 @@ def test_two_corrupted_markers_before_passed_withdraw_their_restart(corrupted):
     assert outcome[-20:] == all_matched(range(21, 41))
 
 
+@pytest.mark.parametrize("markers", [[1000, 1001, 2000, 2001, 8, 9],
+                                     [1000, 1001, 2000, 2001, 1500, 1501, 8, 9]])
 @pytest.mark.parametrize("corrupted", ["front", "back"])
-def test_second_skip_while_a_number_is_kept_frees_its_frame(corrupted):
+def test_corrupted_numbers_ahead_are_freed_at_their_markers(corrupted, markers):
+    # Markers 2001 and 1501 lie far beyond the tally while 3 is kept, so neither holds a slot
+    # and 1501 is no return. In the longer run marker 9 returns below the tally of 11, which
+    # the far skip allows.
     ports = Ports()
+    side = getattr(ports.chip, corrupted)
     ports.together(range(1, 4))
-    ports.send(corrupted, [1000, 1001, 2000, 2001, 8, 9])
+    ports.send(corrupted, markers[:-2])
     assert not ports.waiting[corrupted]
+    assert side.kept == 3 and side.far and side.target == markers[-3]
+    assert [frame.number for frame in side.closed if not frame.released] == [1001]
+    ports.send(corrupted, markers[-2:])
+    assert side.kept is None and [frame.number for frame in side.closed] == [9]
     ports.send(other_side(corrupted), range(4, 10))
     assert not ports.waiting["front"] and not ports.waiting["back"]
     ports.together(range(10, 21))
     ports.together(range(21, 41))
     outcome = ports.outcome()
-    assert outcome[-20:] == all_matched(range(21, 41))
+    start = ports.markers.index(9)
+    assert outcome[start:] == all_matched(range(9, 41))
+
+
+@pytest.mark.parametrize("skipped", ["front", "back"])
+def test_near_skip_while_a_number_is_kept_is_held(skipped):
+    # Markers 98 and 101 are lost. Marker 103 skips while 97 is kept, 2 after the tally, so
+    # its frame waits for the other side like any other.
+    ports = Ports()
+    side = getattr(ports.chip, skipped)
+    ports.together(range(95, 98))
+    ports.send(skipped, [None, 99, 100, None, 102, 103, 104])
+    assert side.kept == 97 and not side.far and side.target == 100
+    assert [frame.number for frame in side.closed if not frame.released] == [100, 103]
+    ports.send(other_side(skipped), range(98, 105))
+    ports.together(range(105, 121))
+    outcome = ports.outcome()
+    expected = {"front": [(97, True), (99, False), (100, True), (102, False), (103, True)],
+                "back": [(97, True), (98, False), (99, False), (100, True), (101, False),
+                         (102, False), (103, True)]}
+    assert outcome[2:2 + len(expected[skipped])] == expected[skipped]
+    assert outcome[-17:] == all_matched(range(104, 121))
+
+
+def test_frames_after_a_near_skip_past_a_discarded_run_are_matched():
+    ports = Ports()
+    ports.send("front", [1, 50, 60, 70, 80, 90, 100, 101, 102, 103])
+    assert ports.chip.front.kept == 1 and not ports.chip.front.far
+    ports.send("back", [1, 100, 101, 102, 103])
+    outcome = ports.outcome()
+    assert outcome == ([(1, True)] + [(number, False) for number in range(50, 101, 10)]
+                       + all_matched(range(101, 104)))
+
+
+@pytest.mark.parametrize("first", ["front", "back"])
+def test_far_skips_of_both_sides_keep_each_other(first):
+    # Each side stands at its kept number 3 for the other, so neither reaches 1001 or 2001,
+    # and markers 7 return on both sides. Pairing still reads passed, so the first side's
+    # frame 7 meets the other side's corrupted number and is freed.
+    corrupted = {"front": [1000, 1001], "back": [2000, 2001]}
+    ports = Ports()
+    ports.together(range(1, 4))
+    ports.send(first, corrupted[first])
+    ports.send(other_side(first), corrupted[other_side(first)])
+    assert ports.chip.front.kept == 3 and ports.chip.back.kept == 3
+    assert ports.chip.reached(ports.chip.front) == 3 and ports.chip.reached(ports.chip.back) == 3
+    ports.send(first, [6, 7])
+    ports.send(other_side(first), [6, 7])
+    assert ports.owed("front") == 0 and ports.owed("back") == 0
+    ports.together(range(8, 21))
+    ports.together(range(21, 41))
+    outcome = ports.outcome()
+    assert outcome[:3] == all_matched(range(1, 4))
+    assert outcome[3:7] == [(1000, False), (1001, False), (6, False), (7, False)]
+    assert outcome[7:] == all_matched(range(8, 41))
+
+
+@pytest.mark.parametrize("first", ["front", "back"])
+def test_restart_of_a_side_owing_two_answers_nothing(first):
+    # The second side's first restart to 60 makes the first side's first restart, so only its
+    # second restart answers the first side's latest. A third restart of the first side then
+    # answers nothing and is owed again.
+    second = other_side(first)
+    ports = Ports()
+    ports.together(range(99, 101))
+    ports.send(first, [59, 60, 61, 62, 59, 60, 61, 62])
+    assert ports.owed(second) == 2
+    ports.send(second, [59, 60, 61, 62])
+    assert ports.owed(second) == 1 and getattr(ports.chip, first).unanswered
+    ports.send(second, [59, 60])
+    assert ports.owed(second) == 0
+    assert not ports.chip.front.unanswered and not ports.chip.back.unanswered
+    ports.send(second, [61, 62])
+    ports.together(range(63, 71))
+
+    ports.send(first, [59, 60, 61, 62])
+    assert ports.owed(second) == 1
+    ports.send(second, [59, 60, 61, 62])
+    ports.together(range(63, 91))
+    outcome = ports.outcome()
+    assert outcome[-28:] == all_matched(range(63, 91))
+
+
+def owing_side_withdraws(chip, side, together=False):
+    """The other side restarts three times to 100, the side restarts to 10 and to 5, and its
+    marker 20 after the unexpected 19 withdraws the restart to 5. With together, the other side
+    restarts again in the cycle of marker 20."""
+    other = other_side(side)
+    for number in (99, 100):
+        feed(chip, "front", [number])
+        feed(chip, "back", [number])
+    feed(chip, other, [99, 100] * 3)
+    feed(chip, side, [9, 10, 11, 12, 4, 5, 19])
+    assert getattr(chip, side).owed == 1
+    if together:
+        feed(chip, other, [99])
+        step_markers(chip, [(20, 100) if side == "front" else (100, 20)])
+    else:
+        feed(chip, side, [20])
+
+
+@pytest.mark.parametrize("together", [False, True])
+@pytest.mark.parametrize("side", ["front", "back"])
+def test_marker_that_withdraws_a_restart_is_no_hidden_restart(side, together):
+    # Marker 20 follows an unexpected marker while the side owes, and it is not after the other
+    # side's latest restart number, but it withdraws the restart instead of paying a hidden one.
+    # A restart of the other side in its cycle stops the withdrawal and adds one to the count.
+    chip = model.Chip()
+    owing_side_withdraws(chip, side, together)
+    assert getattr(chip, side).owed == 2
+    assert getattr(chip, other_side(side)).owed == 0
