@@ -228,7 +228,7 @@ at its kept number, since its ``passed`` is then a corrupted number.
 
 While a side keeps a number, an accepted marker that skips, or goes back,
 to a number more than 256 after the tally is one more corrupted number
-*ahead*. It is no skip, return or restart, and its frame is freed at its
+*ahead*. It is no skip, return, restart or hidden restart, and its frame is freed at its
 marker in the same way, held by no rule, since the held frames of two
 corrupted pairs would take both slots and stop the writer ahead of the
 marker that returns. The kept number stays, the skip counts as far from
@@ -1794,3 +1794,50 @@ restarts and the held frames that a restart keeps.
      - ``0x705B0001``
 
 The version ties are three tie-highs (bits 28 to 30) and one tie-low.
+
+Revision 8
+==========
+
+Revision 8 is a new set of masks on the level ``ossining_chip``, with
+revision 7's limits, outline, pins, pinout, clocks, modes, test access and
+budgets, built by the same flow. Its function differs from revision 7's in
+section Pairing frames only: restart answers, returns, corrupted numbers
+ahead, the end of a kept number and withdrawn restarts.
+
+.. list-table:: Function changed in revision 8
+   :header-rows: 1
+
+   * - behaviour
+     - revision 7
+     - revision 8
+   * - restart whose number is one apart from the other side's unanswered
+       latest restart, as when the marker of its first frame is lost
+     - answers nothing, so a later restart can answer the stale one and
+       leave a count that no restart pays
+     - answers it, unless its side owes more than one restart
+   * - accepted marker not after the side's ``passed``, after the kept
+       number and below the tally, after a near skip
+     - a return
+     - a restart
+   * - accepted marker that skips or goes back, while a number is kept, to
+       more than 256 after the tally
+     - a skip whose frame is held, or a return, so two corrupted pairs
+       ahead can hold both slots and stop the writer
+     - a corrupted number ahead, whose frame is freed at its marker
+   * - end of a kept number
+     - once the other side's ``passed`` is at or after the side's own
+     - once the other side has reached the skip's marker or the latest
+       marker ahead, a side that keeps a number after a far skip counting
+       as at its kept number
+   * - restart whose side's next accepted marker reaches the tally of the
+       numbering before it
+     - stays, with the count it set
+     - withdrawn, with the counts and latest restarts returned
+   * - register 0x1F (``version``)
+     - 0x0007
+     - 0x0008
+   * - IDCODE
+     - ``0x705B0001``
+     - ``0x805B0001``
+
+The version ties are one tie-high (bit 31) and three tie-lows.

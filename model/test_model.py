@@ -445,7 +445,7 @@ def test_register_reads_masks_and_version():
                  read_word(model.LANE_ENABLE), read_word(0x1F), read_word(0x1C),
                  read_word(model.FRONT_PASSED)):
         assert chip.front_word(word)
-    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 7), (0x1C, 0),
+    assert registers(chip) == [(0x08, 0x3FF), (0x09, 0xFC), (0x0F, 0xF), (0x1F, 8), (0x1C, 0),
                                (0x1A, 0)]
 
 

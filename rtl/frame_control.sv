@@ -393,8 +393,8 @@ module frame_control (
   assign withdraw = front_withdraw || back_withdraw;
 
   // A restart hidden by a lost marker, seen only as a count still owed
-  assign front_hidden = front_marker_pulse && front_accept && front_after_unexpected && front_owes && !front_goes_back && back_at_or_after(back_restart_number, front_marker_number) && !front_reaches;
-  assign back_hidden = back_marker_pulse && back_accept && back_after_unexpected && back_owes && !back_goes_back && !back_after(back_marker_number, front_restart_number) && !back_reaches;
+  assign front_hidden = front_marker_pulse && front_accept && front_after_unexpected && front_owes && !front_goes_back && back_at_or_after(back_restart_number, front_marker_number) && !front_reaches && !front_ahead;
+  assign back_hidden = back_marker_pulse && back_accept && back_after_unexpected && back_owes && !back_goes_back && !back_after(back_marker_number, front_restart_number) && !back_reaches && !back_ahead;
 
   assign front_step = front_restart || front_hidden;
   assign back_step = back_restart || back_hidden;
