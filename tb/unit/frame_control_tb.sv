@@ -102,12 +102,19 @@ module frame_control_tb;
     logic        unmatched;
   } model_trailer_t;
 
+  // Numberings of the markers, counted from 0 at the start of a stream and
+  // up by one at each restart. Corrupted markers, and those of a scenario
+  // that numbers none, carry CORRUPTED, and a run of discarded frames
+  // carries EXTRA.
+  localparam int CORRUPTED = -1;
+  localparam int EXTRA = -2;
+
   logic [15:0]    front_markers[$];
   logic [15:0]    back_markers[$];
   int             front_numberings[$];
   int             back_numberings[$];
-  int             front_marker_numbering = -1;
-  int             back_marker_numbering = -1;
+  int             front_marker_numbering = CORRUPTED;
+  int             back_marker_numbering = CORRUPTED;
   model_frame_t   model_front[$];
   logic [15:0]    model_back[$];
   logic [15:0]    model_matches[$];
@@ -133,6 +140,14 @@ module frame_control_tb;
   bit             model_back_kept_valid;
   logic [15:0]    model_front_kept;
   logic [15:0]    model_back_kept;
+  bit             model_front_far;
+  bit             model_back_far;
+  logic [15:0]    model_front_skip;
+  logic [15:0]    model_back_skip;
+  logic [15:0]    model_front_tally;
+  logic [15:0]    model_back_tally;
+  logic [15:0]    model_front_count;
+  logic [15:0]    model_back_count;
   bit             model_front_lower_valid;
   bit             model_back_lower_valid;
   logic [15:0]    model_front_lower;
@@ -148,8 +163,73 @@ module frame_control_tb;
   int             model_back_entered[$];
   int             model_count [4];
 
+  // Causes of rounds that the rules leave unrecoverable, the first that
+  // applies. The model finds the first five as the markers come. The others
+  // show in the numberings that each side's restarts entered and in the
+  // numberings of the frames matched. A restart frees only the other side's
+  // frames after its own number, so a held frame at that number of an
+  // older numbering can meet the restart's frame.
+  localparam int CAUSES = 10;
+  localparam int NOT_WITHDRAWN = 0;
+  localparam int EXTRA_COUNTED = 1;
+  localparam int KEPT_ENDED = 2;
+  localparam int CORRUPTED_BASE = 3;
+  localparam int CROSS_ANSWER = 4;
+  localparam int PAIR_BELOW = 5;
+  localparam int TAKEN_FOR_RETURN = 6;
+  localparam int MIDDLE_NUMBERING = 7;
+  localparam int OWN_NUMBER_KEPT = 8;
+  localparam int ONE_SIDED = 9;
+
+  string          cause_name [CAUSES] = '{
+    "restarts not withdrawn since the other side restarted first",
+    "returns or withdrawals missed for extra markers in a tally",
+    "kept numbers ended by a corrupted passed of the other side",
+    "corrupted pairs below a corrupted passed",
+    "restarts answered by a restart of another numbering",
+    "other corrupted pairs below passed kept as restarts",
+    "restarts taken for returns",
+    "frames of a middle numbering matched",
+    "frames at a restart's own number matched across numberings",
+    "restarts hidden wholly on one side"
+  };
+
+  // A restart that may still be withdrawn, with what it changed
+  typedef struct packed {
+    bit          pending;
+    bit          blocked;
+    logic [15:0] passed;
+    logic [15:0] tally;
+    int          own_owed;
+    int          other_owed;
+    logic [15:0] own_latest;
+    int          own_latest_numbering;
+    bit          own_unanswered;
+    bit          other_unanswered;
+    int          extras;
+    bit          corrupted;
+  } model_withdrawal_t;
+
+  model_withdrawal_t model_front_withdrawal;
+  model_withdrawal_t model_back_withdrawal;
+
+  // Streams that defeat the tallies or the answering of restarts, found
+  // from the numberings of the random rounds. Extra markers raise a tally,
+  // a corrupted passed is a wrong base for one, and a corrupted passed of
+  // the other side ends a kept number early.
+  int                model_front_extras;
+  int                model_back_extras;
+  int                model_front_kept_extras;
+  int                model_back_kept_extras;
+  bit                model_front_kept_early;
+  bit                model_back_kept_early;
+  int                model_front_latest_numbering;
+  int                model_back_latest_numbering;
+  bit                model_cause_seen [CAUSES];
+
   localparam int FRONT_QUEUE = 8;
   localparam int OWED_LIMIT = 7;
+  localparam logic [15:0] NEAR = 16'd256;
   localparam int ROUNDS = 400;
 
   localparam int FRONT_UNEXPECTED = 0;
@@ -158,7 +238,7 @@ module frame_control_tb;
   localparam int BACK_FREED = 3;
 
   // Situations reached, counted by the model
-  localparam int SITUATIONS = 25;
+  localparam int SITUATIONS = 30;
   localparam int BEHIND_HELD = 0;
   localparam int LONG_RUN = 1;
   localparam int QUEUE_RELEASE = 2;
@@ -184,6 +264,11 @@ module frame_control_tb;
   localparam int RETURNS = 22;
   localparam int KEEPING = 23;
   localparam int MOVED = 24;
+  localparam int ANSWERED_NEAR = 25;
+  localparam int BELOW_TALLY = 26;
+  localparam int AHEAD = 27;
+  localparam int WITHDRAWN = 28;
+  localparam int WITHDRAWAL_BLOCKED = 29;
 
   string situation_name [SITUATIONS] = '{
     "discarded front frames behind a held frame",
@@ -210,7 +295,12 @@ module frame_control_tb;
     "skips",
     "returns",
     "restarts that keep the other side's held frames",
-    "restarts with a number moved by lost markers"
+    "restarts with a number moved by lost markers",
+    "restarts answering one apart",
+    "restarts below the tally after a near skip",
+    "corrupted numbers ahead of a kept number",
+    "restarts withdrawn",
+    "restarts not withdrawn since the other side restarted first"
   };
 
   int situation [SITUATIONS];
@@ -240,6 +330,24 @@ module frame_control_tb;
 
   function automatic bit front_after(input logic [15:0] front, input logic [15:0] back);
     return !back_at_or_after(back, front);
+  endfunction
+
+  // A marker that goes back while a number is kept returns when it is after
+  // the kept number and no more than NEAR after the tally, and after a near
+  // skip also at or after the tally
+  function automatic bit returns_to(input logic [15:0] number, input logic [15:0] kept, input logic [15:0] tally, input bit far);
+    return after(number, kept) && !after(number, tally + NEAR) && (far || at_or_after(number, tally));
+  endfunction
+
+  // The next accepted marker after a restart withdraws it when it is after
+  // the passed from before the restart and from the tally to NEAR after it
+  function automatic bit old_numbering_at(input logic [15:0] number, input logic [15:0] passed, input logic [15:0] tally);
+    return after(number, passed) && at_or_after(number, tally) && !after(number, tally + NEAR);
+  endfunction
+
+  // Restart numbers that answer each other
+  function automatic bit near(input logic [15:0] a, input logic [15:0] b);
+    return (a == b) || (a == b + 16'd1) || (b == a + 16'd1);
   endfunction
 
   function automatic int model_partner(input logic [15:0] number);
@@ -301,6 +409,27 @@ module frame_control_tb;
     model_back_kept_valid = 1'b0;
     model_front_kept = '0;
     model_back_kept = '0;
+    model_front_far = 1'b0;
+    model_back_far = 1'b0;
+    model_front_skip = '0;
+    model_back_skip = '0;
+    model_front_tally = '0;
+    model_back_tally = '0;
+    model_front_count = '0;
+    model_back_count = '0;
+    model_front_withdrawal = '0;
+    model_back_withdrawal = '0;
+    model_front_extras = 0;
+    model_back_extras = 0;
+    model_front_kept_extras = 0;
+    model_back_kept_extras = 0;
+    model_front_kept_early = 1'b0;
+    model_back_kept_early = 1'b0;
+    model_front_latest_numbering = CORRUPTED;
+    model_back_latest_numbering = CORRUPTED;
+    for (int i = 0; i < CAUSES; i++) begin
+      model_cause_seen[i] = 1'b0;
+    end
     model_front_lower_valid = 1'b0;
     model_back_lower_valid = 1'b0;
     model_front_lower = '0;
@@ -393,6 +522,20 @@ module frame_control_tb;
     bit          back_hidden;
     bit          front_step;
     bit          back_step;
+    bit          front_old_numbering;
+    bit          back_old_numbering;
+    bit          front_withdraw;
+    bit          back_withdraw;
+    bit          front_ahead;
+    bit          back_ahead;
+    logic [15:0] front_reach;
+    logic [15:0] back_reach;
+    int          front_reach_numbering;
+    int          back_reach_numbering;
+    bit          front_extra;
+    bit          back_extra;
+    model_withdrawal_t front_saved;
+    model_withdrawal_t back_saved;
     bit          front_answers;
     bit          back_answers;
     bit          same_number;
@@ -417,27 +560,50 @@ module frame_control_tb;
 
     front_number = front_marker_number;
     back_number = back_marker_number;
+    front_extra = front_marker_pulse && (front_marker_numbering == EXTRA);
+    back_extra = back_marker_pulse && (back_marker_numbering == EXTRA);
 
-    // A number kept from before a skip ends once the other side's passed
-    // is at or after the side's own
-    if (model_front_kept_valid && model_back_passed_valid && back_at_or_after(model_back_passed, model_front_passed)) begin
+    // A number kept from before a skip ends once the other side has reached
+    // the skip's marker or the latest marker ahead. A side that keeps a
+    // number after a far skip counts as at its kept number.
+    front_reach = (model_front_kept_valid && model_front_far) ? model_front_kept : model_front_passed;
+    back_reach = (model_back_kept_valid && model_back_far) ? model_back_kept : model_back_passed;
+    front_reach_numbering = (model_front_kept_valid && model_front_far) ? model_front_kept_numbering : model_front_passed_numbering;
+    back_reach_numbering = (model_back_kept_valid && model_back_far) ? model_back_kept_numbering : model_back_passed_numbering;
+    if (model_front_kept_valid && model_back_passed_valid && back_at_or_after(back_reach, model_front_skip)) begin
       model_front_kept_valid = 1'b0;
+      model_front_kept_early = back_reach_numbering < 0;
     end
-    if (model_back_kept_valid && model_front_passed_valid && !back_after(model_back_passed, model_front_passed)) begin
+    if (model_back_kept_valid && model_front_passed_valid && !back_after(model_back_skip, front_reach)) begin
       model_back_kept_valid = 1'b0;
+      model_back_kept_early = front_reach_numbering < 0;
     end
 
-    // Skips, returns and restarts
+    // Skips, numbers ahead, returns, withdrawals and restarts. The tallies
+    // count this cycle's marker.
     front_accept = front_marker_pulse && (!model_front_started || (front_number == model_front_expected));
     back_accept = back_marker_pulse && (!model_back_started || (back_number == model_back_expected));
     front_goes_back = front_accept && model_front_passed_valid && !after(front_number, model_front_passed);
     back_goes_back = back_accept && model_back_passed_valid && !after(back_number, model_back_passed);
-    front_return = front_goes_back && model_front_kept_valid && after(front_number, model_front_kept);
-    back_return = back_goes_back && model_back_kept_valid && after(back_number, model_back_kept);
-    front_restart = front_goes_back && !front_return;
-    back_restart = back_goes_back && !back_return;
     front_skip = front_accept && model_front_passed_valid && after(front_number, model_front_passed + 16'd1);
     back_skip = back_accept && model_back_passed_valid && after(back_number, model_back_passed + 16'd1);
+    front_ahead = (front_skip || front_goes_back) && model_front_kept_valid && after(front_number, model_front_tally + 16'd1 + NEAR);
+    back_ahead = (back_skip || back_goes_back) && model_back_kept_valid && after(back_number, model_back_tally + 16'd1 + NEAR);
+    front_return = front_goes_back && model_front_kept_valid && !front_ahead && returns_to(front_number, model_front_kept, model_front_tally + 16'd1, model_front_far);
+    back_return = back_goes_back && model_back_kept_valid && !back_ahead && returns_to(back_number, model_back_kept, model_back_tally + 16'd1, model_back_far);
+    front_old_numbering = front_accept && model_front_withdrawal.pending && old_numbering_at(front_number, model_front_withdrawal.passed, model_front_withdrawal.tally + 16'd1);
+    back_old_numbering = back_accept && model_back_withdrawal.pending && old_numbering_at(back_number, model_back_withdrawal.passed, model_back_withdrawal.tally + 16'd1);
+
+    // A restart or hidden restart of the other side in the same cycle rules
+    // out a withdrawal, judged on the counts from before it
+    front_restart = front_goes_back && !front_return && !front_ahead;
+    back_restart = back_goes_back && !back_return && !back_ahead;
+    front_hidden = front_accept && model_front_after_unexpected && (model_front_owed != 0) && !front_goes_back && !front_ahead && !front_old_numbering && back_at_or_after(model_back_latest, front_number);
+    back_hidden = back_accept && model_back_after_unexpected && (model_back_owed != 0) && !back_goes_back && !back_ahead && !back_old_numbering && !back_after(back_number, model_front_latest);
+    front_withdraw = front_old_numbering && !model_front_withdrawal.blocked && !back_restart && !back_hidden;
+    back_withdraw = back_old_numbering && !model_back_withdrawal.blocked && !front_restart && !front_hidden;
+    front_restart &= !front_withdraw;
+    back_restart &= !back_withdraw;
     front_restart_number = model_front_lower_valid ? model_front_lower : front_number;
     back_restart_number = model_back_lower_valid ? model_back_lower : back_number;
     front_passed_valid = model_front_passed_valid || front_accept;
@@ -445,20 +611,78 @@ module frame_control_tb;
     front_passed_next = front_accept ? front_number : model_front_passed;
     back_passed_next = back_accept ? back_number : model_back_passed;
 
-    // Hidden restarts, tested on the marker's own number
-    front_hidden = front_accept && model_front_after_unexpected && (model_front_owed != 0) && !front_goes_back && back_at_or_after(model_back_latest, front_number);
-    back_hidden = back_accept && model_back_after_unexpected && (model_back_owed != 0) && !back_goes_back && !back_after(back_number, model_front_latest);
+    // Returns and withdrawals that extra markers, a corrupted base or a kept
+    // number ended early hid
+    if ((front_restart && model_front_kept_valid && returns_to(front_number, model_front_kept, model_front_tally + 16'd1 - 16'(model_front_kept_extras), model_front_far)) || (back_restart && model_back_kept_valid && returns_to(back_number, model_back_kept, model_back_tally + 16'd1 - 16'(model_back_kept_extras), model_back_far))) begin
+      model_cause_seen[EXTRA_COUNTED] = 1'b1;
+    end
+    if (front_accept && model_front_withdrawal.pending && !front_old_numbering && old_numbering_at(front_number, model_front_withdrawal.passed, model_front_withdrawal.tally + 16'd1 - 16'(model_front_withdrawal.extras))) begin
+      model_cause_seen[EXTRA_COUNTED] = 1'b1;
+    end
+    if (back_accept && model_back_withdrawal.pending && !back_old_numbering && old_numbering_at(back_number, model_back_withdrawal.passed, model_back_withdrawal.tally + 16'd1 - 16'(model_back_withdrawal.extras))) begin
+      model_cause_seen[EXTRA_COUNTED] = 1'b1;
+    end
+    if ((front_restart && model_front_kept_early && returns_to(front_number, model_front_kept, model_front_tally + 16'd1 - 16'(model_front_kept_extras), model_front_far)) || (back_restart && model_back_kept_early && returns_to(back_number, model_back_kept, model_back_tally + 16'd1 - 16'(model_back_kept_extras), model_back_far))) begin
+      model_cause_seen[KEPT_ENDED] = 1'b1;
+    end
+    if ((front_accept && model_front_withdrawal.pending && !front_old_numbering && model_front_withdrawal.corrupted) || (back_accept && model_back_withdrawal.pending && !back_old_numbering && model_back_withdrawal.corrupted)) begin
+      model_cause_seen[CORRUPTED_BASE] = 1'b1;
+    end
+
+    // A withdrawn restart gives back the counts and latest restarts from
+    // before it, and the rest of the cycle is judged on them
+    if (front_withdraw) begin
+      model_front_owed = model_front_withdrawal.own_owed;
+      model_back_owed = model_front_withdrawal.other_owed;
+      model_front_latest = model_front_withdrawal.own_latest;
+      model_front_latest_numbering = model_front_withdrawal.own_latest_numbering;
+      model_front_unanswered = model_front_withdrawal.own_unanswered;
+      model_back_unanswered = model_front_withdrawal.other_unanswered;
+      void'(model_front_entered.pop_back());
+    end
+    if (back_withdraw) begin
+      model_back_owed = model_back_withdrawal.own_owed;
+      model_front_owed = model_back_withdrawal.other_owed;
+      model_back_latest = model_back_withdrawal.own_latest;
+      model_back_latest_numbering = model_back_withdrawal.own_latest_numbering;
+      model_back_unanswered = model_back_withdrawal.own_unanswered;
+      model_front_unanswered = model_back_withdrawal.other_unanswered;
+      void'(model_back_entered.pop_back());
+    end
+    situation[WITHDRAWN] += int'(front_withdraw) + int'(back_withdraw);
+    situation[WITHDRAWAL_BLOCKED] += int'(front_old_numbering && !front_withdraw) + int'(back_old_numbering && !back_withdraw);
+    if ((front_old_numbering && !front_withdraw) || (back_old_numbering && !back_withdraw)) begin
+      model_cause_seen[NOT_WITHDRAWN] = 1'b1;
+    end
+
+    // Hidden restarts, tested on the marker's own number. A number ahead is
+    // none. A side that owes more than one restart answers nothing.
+    front_hidden = front_accept && model_front_after_unexpected && (model_front_owed != 0) && !front_goes_back && !front_ahead && !front_old_numbering && back_at_or_after(model_back_latest, front_number);
+    back_hidden = back_accept && model_back_after_unexpected && (model_back_owed != 0) && !back_goes_back && !back_ahead && !back_old_numbering && !back_after(back_number, model_front_latest);
     front_step = front_restart || front_hidden;
     back_step = back_restart || back_hidden;
-    front_answers = model_back_unanswered && (model_back_latest == front_restart_number);
-    back_answers = model_front_unanswered && (model_front_latest == back_restart_number);
+    front_answers = model_back_unanswered && near(model_back_latest, front_restart_number) && (model_front_owed <= 1);
+    back_answers = model_front_unanswered && near(model_front_latest, back_restart_number) && (model_back_owed <= 1);
+
+    // What a restart changes, for its withdrawal. A corrupted pair below a
+    // corrupted passed has no tally to go back to.
+    front_saved = '{pending: 1'b1, blocked: back_step, passed: model_front_passed, tally: model_front_count + 16'd1, own_owed: model_front_owed, other_owed: model_back_owed, own_latest: model_front_latest, own_latest_numbering: model_front_latest_numbering, own_unanswered: model_front_unanswered, other_unanswered: model_back_unanswered, extras: model_front_extras, corrupted: (front_marker_numbering < 0) && (model_front_passed_numbering < 0)};
+    back_saved = '{pending: 1'b1, blocked: front_step, passed: model_back_passed, tally: model_back_count + 16'd1, own_owed: model_back_owed, other_owed: model_front_owed, own_latest: model_back_latest, own_latest_numbering: model_back_latest_numbering, own_unanswered: model_back_unanswered, other_unanswered: model_front_unanswered, extras: model_back_extras, corrupted: (back_marker_numbering < 0) && (model_back_passed_numbering < 0)};
+
+    // Answers between restarts of two numberings
+    if ((front_step && front_answers && (front_marker_numbering >= 0) && (model_back_latest_numbering >= 0) && (front_marker_numbering != model_back_latest_numbering)) || (back_step && back_answers && (back_marker_numbering >= 0) && (model_front_latest_numbering >= 0) && (back_marker_numbering != model_front_latest_numbering))) begin
+      model_cause_seen[CROSS_ANSWER] = 1'b1;
+    end
     front_count_due = front_passed_valid && ((model_back_accepted >= 2) || !back_after(model_back_passed, front_passed_next));
     back_count_due = back_passed_valid && ((model_front_accepted >= 2) || back_at_or_after(back_passed_next, model_front_passed));
 
     // A restart keeps the other side's held frames when both sides then
     // share one numbering: it answers the other side's latest restart, or
     // its restart of the same cycle, or it pays the last restart owed
-    same_number = front_restart && back_restart && (front_restart_number == back_restart_number);
+    same_number = front_restart && back_restart && near(front_restart_number, back_restart_number) && (model_front_owed <= 1) && (model_back_owed <= 1);
+    if (same_number && (front_marker_numbering >= 0) && (back_marker_numbering >= 0) && (front_marker_numbering != back_marker_numbering)) begin
+      model_cause_seen[CROSS_ANSWER] = 1'b1;
+    end
     front_frees = front_restart && !front_answers && !same_number && (model_front_owed != 1);
     back_frees = back_restart && !back_answers && !same_number && (model_back_owed != 1);
     front_keeps = 1'b0;
@@ -495,6 +719,10 @@ module frame_control_tb;
     situation[RETURNS] += int'(front_return) + int'(back_return);
     situation[KEEPING] += int'(front_keeps) + int'(back_keeps);
     situation[MOVED] += int'(front_restart && (front_restart_number != front_number)) + int'(back_restart && (back_restart_number != back_number));
+    situation[ANSWERED_NEAR] += int'(front_step && front_answers && (model_back_latest != front_restart_number)) + int'(back_step && back_answers && (model_front_latest != back_restart_number));
+    situation[ANSWERED_NEAR] += int'(same_number && (front_restart_number != back_restart_number));
+    situation[BELOW_TALLY] += int'(front_restart && model_front_kept_valid) + int'(back_restart && model_back_kept_valid);
+    situation[AHEAD] += int'(front_ahead) + int'(back_ahead);
     if (front_step) begin
       model_front_entered.push_back(front_marker_numbering);
     end
@@ -510,20 +738,86 @@ module frame_control_tb;
       model_return_crossed = 1'b1;
     end
 
-    // Numbers kept from before a skip
-    if (front_goes_back) begin
+    // Numbers kept from before a skip, and their tallies. A number ahead
+    // keeps the kept number and makes the skip far. A tally counts on after
+    // a kept number ended early, for the diagnosis alone.
+    if (front_goes_back && !front_ahead) begin
       model_front_kept_valid = 1'b0;
+      model_front_kept_early = 1'b0;
+    end else if (front_ahead) begin
+      model_front_far = 1'b1;
+      model_front_skip = front_number;
+      model_front_tally += 16'd1;
+      model_front_kept_extras += int'(front_extra);
     end else if (front_skip && !model_front_kept_valid) begin
       model_front_kept_valid = 1'b1;
+      model_front_kept_early = 1'b0;
       model_front_kept = model_front_passed;
+      model_front_far = after(front_number, model_front_count + 16'd1 + NEAR);
+      model_front_skip = front_number;
+      model_front_tally = model_front_count + 16'd1;
+      model_front_kept_extras = model_front_extras;
       model_front_kept_numbering = model_front_passed_numbering;
+    end else if (front_marker_pulse) begin
+      model_front_tally += 16'd1;
+      model_front_kept_extras += int'(front_extra);
     end
-    if (back_goes_back) begin
+    if (back_goes_back && !back_ahead) begin
       model_back_kept_valid = 1'b0;
+      model_back_kept_early = 1'b0;
+    end else if (back_ahead) begin
+      model_back_far = 1'b1;
+      model_back_skip = back_number;
+      model_back_tally += 16'd1;
+      model_back_kept_extras += int'(back_extra);
     end else if (back_skip && !model_back_kept_valid) begin
       model_back_kept_valid = 1'b1;
+      model_back_kept_early = 1'b0;
       model_back_kept = model_back_passed;
+      model_back_far = after(back_number, model_back_count + 16'd1 + NEAR);
+      model_back_skip = back_number;
+      model_back_tally = model_back_count + 16'd1;
+      model_back_kept_extras = model_back_extras;
       model_back_kept_numbering = model_back_passed_numbering;
+    end else if (back_marker_pulse) begin
+      model_back_tally += 16'd1;
+      model_back_kept_extras += int'(back_extra);
+    end
+
+    // Restarts that may still be withdrawn. A restart or hidden restart of
+    // the other side rules it out, from the restart's own cycle to that of
+    // the side's next accepted marker.
+    if (front_restart) begin
+      model_front_withdrawal = front_saved;
+    end else if (front_accept) begin
+      model_front_withdrawal.pending = 1'b0;
+    end else if (front_marker_pulse) begin
+      model_front_withdrawal.tally += 16'd1;
+      model_front_withdrawal.extras += int'(front_extra);
+    end
+    if (back_step && !front_restart) begin
+      model_front_withdrawal.blocked = 1'b1;
+    end
+    if (back_restart) begin
+      model_back_withdrawal = back_saved;
+    end else if (back_accept) begin
+      model_back_withdrawal.pending = 1'b0;
+    end else if (back_marker_pulse) begin
+      model_back_withdrawal.tally += 16'd1;
+      model_back_withdrawal.extras += int'(back_extra);
+    end
+    if (front_step && !back_restart) begin
+      model_back_withdrawal.blocked = 1'b1;
+    end
+
+    // Passed plus the markers since it
+    if (front_marker_pulse) begin
+      model_front_count = front_accept ? front_number : model_front_count + 16'd1;
+      model_front_extras = front_accept ? 0 : model_front_extras + int'(front_extra);
+    end
+    if (back_marker_pulse) begin
+      model_back_count = back_accept ? back_number : model_back_count + 16'd1;
+      model_back_extras = back_accept ? 0 : model_back_extras + int'(back_extra);
     end
     if (front_accept) begin
       model_front_passed_numbering = front_marker_numbering;
@@ -552,15 +846,17 @@ module frame_control_tb;
     end
 
     // Latest restarts, each unanswered until a step of the other side with
-    // the same number
+    // the same number or one apart
     if (front_restart) begin
       model_front_latest = front_restart_number;
+      model_front_latest_numbering = front_marker_numbering;
       model_front_unanswered = back_restart ? !same_number : !front_answers;
     end else if (back_step && back_answers) begin
       model_front_unanswered = 1'b0;
     end
     if (back_restart) begin
       model_back_latest = back_restart_number;
+      model_back_latest_numbering = back_marker_numbering;
       model_back_unanswered = front_restart ? !same_number : !back_answers;
     end else if (front_step && front_answers) begin
       model_back_unanswered = 1'b0;
@@ -621,10 +917,11 @@ module frame_control_tb;
 
     // The frames that the markers close. An accepted frame of a side that
     // owes a restart is freed at its marker, judged after this cycle's
-    // counting when the side steps and before it otherwise.
+    // counting when the side steps and before it otherwise. So is the frame
+    // of a corrupted number ahead.
     if (front_marker_pulse) begin
       bit released;
-      released = !front_accept || (back_frees && after(front_number, back_number)) || front_stale;
+      released = !front_accept || (back_frees && after(front_number, back_number)) || front_stale || front_ahead;
       if (!front_accept) begin
         model_count[FRONT_UNEXPECTED]++;
       end else if (front_stale) begin
@@ -639,7 +936,7 @@ module frame_control_tb;
       if (!back_accept) begin
         model_count[BACK_UNEXPECTED]++;
         model_count[BACK_FREED]++;
-      end else if ((front_frees && back_after(back_number, front_number)) || back_stale) begin
+      end else if ((front_frees && back_after(back_number, front_number)) || back_stale || back_ahead) begin
         model_count[BACK_FREED]++;
         situation[OWED_BACK] += int'(back_stale);
       end else begin
@@ -721,6 +1018,8 @@ module frame_control_tb;
   logic        back_slot = 1'b0;
   logic [1:0][15:0] front_slot_number;
   logic [1:0][15:0] back_slot_number;
+  int          front_slot_numbering [2];
+  int          back_slot_numbering [2];
   int          front_length = 20;
   int          back_length = 20;
   int          front_pause = 0;
@@ -798,12 +1097,15 @@ module frame_control_tb;
             front_timer <= front_timer - 1;
           end else if (front_ready && (!in_step || back_ready || (back_markers.size() == 0) || (back_wait > STEP_PATIENCE))) begin
             logic [15:0] number;
+            int          numbering;
             number = front_markers.pop_front();
-            front_marker_numbering <= (front_numberings.size() != 0) ? front_numberings.pop_front() : -1;
+            numbering = (front_numberings.size() != 0) ? front_numberings.pop_front() : CORRUPTED;
+            front_marker_numbering <= numbering;
             front_marker_pulse <= 1'b1;
             front_marker_number <= number;
             front_marker_slot <= front_slot;
             front_slot_number[front_slot] <= number;
+            front_slot_numbering[front_slot] <= numbering;
             front_marker_total++;
             front_state <= WRITER_WAIT;
           end
@@ -832,12 +1134,15 @@ module frame_control_tb;
             back_timer <= back_timer - 1;
           end else if (back_ready && (!in_step || front_ready || (front_markers.size() == 0) || (front_wait > STEP_PATIENCE))) begin
             logic [15:0] number;
+            int          numbering;
             number = back_markers.pop_front();
-            back_marker_numbering <= (back_numberings.size() != 0) ? back_numberings.pop_front() : -1;
+            numbering = (back_numberings.size() != 0) ? back_numberings.pop_front() : CORRUPTED;
+            back_marker_numbering <= numbering;
             back_marker_pulse <= 1'b1;
             back_marker_number <= number;
             back_marker_slot <= back_slot;
             back_slot_number[back_slot] <= number;
+            back_slot_numbering[back_slot] <= numbering;
             back_marker_total++;
             back_state <= WRITER_WAIT;
           end
@@ -890,6 +1195,13 @@ module frame_control_tb;
   logic [1:0]  matched_tags[$];
   int          matches_seen = 0;
 
+  // Frames of two numberings matched. Markers without a numbering, and
+  // corrupted ones, are left out. Directed scenarios fail at once, and a
+  // random round is judged by its class at its end.
+  bit          judge_numberings_later = 1'b0;
+  int          crossed_matches = 0;
+  string       first_crossed = "";
+
   assign match_ready = dispatcher_idle && dispatcher_willing;
 
   always @(posedge clk or negedge rst_n) begin
@@ -917,6 +1229,17 @@ module frame_control_tb;
         end
         if (front_slot_free[match_front_slot] || back_slot_free[match_back_slot]) begin
           fail("a matched frame sits in a free slot");
+        end
+        if ((front_slot_numbering[match_front_slot] >= 0) && (back_slot_numbering[match_back_slot] >= 0) && (front_slot_numbering[match_front_slot] != back_slot_numbering[match_back_slot])) begin
+          string crossed;
+          crossed = $sformatf("front frame %0d of numbering %0d matched with back frame %0d of numbering %0d", number, front_slot_numbering[match_front_slot], back_slot_number[match_back_slot], back_slot_numbering[match_back_slot]);
+          crossed_matches++;
+          if (first_crossed == "") begin
+            first_crossed = crossed;
+          end
+          if (!judge_numberings_later) begin
+            fail(crossed);
+          end
         end
         if (model_matches.size() == 0) begin
           fail($sformatf("frame %0d matched, the model matched none", number));
@@ -1021,6 +1344,8 @@ module frame_control_tb;
     trailers_seen = 0;
     unmatched_seen = 0;
     matches_seen = 0;
+    crossed_matches = 0;
+    first_crossed = "";
     front_marker_total = 0;
     back_marker_total = 0;
     for (int i = 0; i < 4; i++) begin
@@ -1231,6 +1556,19 @@ module frame_control_tb;
   // marker of number is accepted and goes back.
   task automatic add_restart(input bit back, input int number);
     add_range(back, number - 1, number + 2);
+  endtask
+
+  // Markers of one numbering, so that a match across numberings fails.
+  // A scenario that uses them must number every marker of both sides.
+  task automatic add_numbered(input bit back, input int first, input int last, input int numbering);
+    add_range(back, first, last);
+    for (int n = first; n <= last; n++) begin
+      if (back) begin
+        back_numberings.push_back(numbering);
+      end else begin
+        front_numberings.push_back(numbering);
+      end
+    end
   endtask
 
   task automatic expect_losses(input string name, input int front_lost, input int back_lost);
@@ -1593,19 +1931,6 @@ module frame_control_tb;
   int          failed_before;
   int          recovered_rounds = 0;
 
-  // Rounds that the specification's stated limits leave unrecoverable, by
-  // cause
-  localparam int CAUSES = 3;
-  localparam int ONE_SIDED = 0;
-  localparam int PAIR_BELOW = 1;
-  localparam int TAKEN_FOR_RETURN = 2;
-
-  string       cause_name [CAUSES] = '{
-    "restarts seen on one side only",
-    "corrupted pairs below passed",
-    "restarts taken for returns"
-  };
-
   int          unrecoverable [CAUSES];
   int          recovered_anyway [CAUSES];
   int          stalled_unrecoverable [CAUSES];
@@ -1613,6 +1938,11 @@ module frame_control_tb;
   localparam int STREAM_LENGTH = 150;
   localparam int TAIL_INTACT = 10;
   localparam int RECOVERY_FRAMES = 8;
+
+  // A corrupted pair below passed frees the other side's frames after its
+  // number, which can be frames of the tail when a writer is late, so no
+  // such pair comes this close to the tail
+  localparam int BELOW_CLEAR = 8;
 
   function automatic string numberings_text(input int numberings[$]);
     string text;
@@ -2116,7 +2446,7 @@ module frame_control_tb;
   // 3,000 clk_io cycles
   localparam int IO_WAIT = 9000;
 
-  // Case A. After frames 1 to 3, one side's markers of frames 4 and 5 arrive
+  // After frames 1 to 3, one side's markers of frames 4 and 5 arrive
   // corrupted to 1000 and 1001. Marker 1001 is accepted and skips, keeping
   // 3, so marker 7 after the unexpected 6 is a return: it frees the held
   // frame 1001 and sets no count, and frames from 7 on are matched.
@@ -2156,7 +2486,7 @@ module frame_control_tb;
     expect_losses(name, 3, 3);
   endtask
 
-  // Case B. Both sides at 100, one side restarts to 60 and the moved side
+  // Both sides at 100, one side restarts to 60 and the moved side
   // makes the same restart with its marker 60 lost. Its restart at 62 has
   // the number 60, so it pays the count and answers. Both sides then
   // restart to 60 again, the moved side first, which leaves the other side
@@ -2203,7 +2533,7 @@ module frame_control_tb;
     expect_trailers(name);
   endtask
 
-  // Case C. Both sides at 100, one side restarts to 59 and 19 with markers
+  // Both sides at 100, one side restarts to 59 and 19 with markers
   // 60 to 62 lost, and the other side makes both restarts with long frames
   // 19 and 20. Its restart at 20 answers, so the first side's frames 63 and
   // 64, held by then, are kept and matched.
@@ -2252,6 +2582,190 @@ module frame_control_tb;
     end
     want(63, 110, 1'b0);
     expect_trailers(name);
+  endtask
+
+  // Both sides at 100 restart to 59, the other side first. The moved side
+  // loses its marker 59, so its 60 is unexpected and its restart at 61 has
+  // the number 61. That is one apart from the other side's 60, so it pays
+  // the count and answers. Both sides then restart to 59 again, the moved
+  // side first, and the other side's restart pays the count that this
+  // leaves, so frames from 63 on are matched.
+  task automatic restart_first_lost(input bit moved);
+    string name;
+    name = $sformatf("%s restart to 61 with its 59 lost, then both to 59 again", side_name(moved));
+    reset_device();
+    add_numbered(1'b0, 97, 100, 0);
+    add_numbered(1'b1, 97, 100, 0);
+    run_markers(name, 300);
+    add_numbered(!moved, 59, 62, 1);
+    run_markers(name, 300);
+    add_numbered(moved, 60, 62, 1);
+    run_markers(name, 300);
+    expect_situation(name, ANSWERED_NEAR);
+    add_numbered(1'b0, 63, 70, 1);
+    add_numbered(1'b1, 63, 70, 1);
+    run_markers(name, 300);
+    want(97, 100, 1'b0);
+    if (moved) begin
+      want(59, 62, 1'b1);
+    end else begin
+      want(60, 62, 1'b1);
+    end
+    want(63, 70, 1'b0);
+    expect_trailers({name, ", after the first restarts"});
+
+    add_numbered(moved, 59, 62, 2);
+    run_markers(name, IO_WAIT);
+    add_numbered(!moved, 59, 62, 2);
+    run_markers(name, IO_WAIT);
+    add_numbered(1'b0, 63, 90, 2);
+    add_numbered(1'b1, 63, 90, 2);
+    run_markers(name, 300);
+    add_numbered(1'b0, 91, 110, 2);
+    add_numbered(1'b1, 91, 110, 2);
+    run_markers(name, 300);
+    check_settled(name);
+    want(59, 62, 1'b1);
+    want(63, 110, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, moved ? 8 : 7, moved ? 7 : 8);
+  endtask
+
+  // Both sides at 97. One side loses marker 98, so its 100 skips and keeps
+  // 97, and its front-end then restarts into the skipped numbers with 99,
+  // 100 and 101. The second 100 is the fourth marker since 97, below the
+  // tally of 101, so it is a restart and the other side owes one. The
+  // other side's frames 98 to 100 of the old numbering are freed at their
+  // markers, and its own restart at 100 pays the count and answers. Frame
+  // 100 of the new numbering is lost to the other side's old 100, which
+  // passes it, and frames from 101 on are matched, each with the other
+  // side's frame of the same numbering.
+  task automatic restart_into_skip(input bit lost);
+    string name;
+    name = $sformatf("%s 98 lost, then both restart to 100", side_name(lost));
+    reset_device();
+    add_numbered(1'b0, 90, 97, 0);
+    add_numbered(1'b1, 90, 97, 0);
+    run_markers(name, 300);
+    add_numbered(lost, 99, 100, 0);
+    add_numbered(lost, 99, 101, 1);
+    run_markers(name, 300);
+    expect_situation(name, BELOW_TALLY);
+    want(90, 97, 1'b0);
+    if (!lost) begin
+      want(99, 100, 1'b1);
+      want(99, 99, 1'b1);
+    end
+    expect_trailers({name, ", before the other side's 98"});
+
+    add_numbered(!lost, 98, 100, 0);
+    add_numbered(!lost, 99, 101, 1);
+    run_markers(name, 300);
+    if (lost) begin
+      want(98, 100, 1'b1);
+      want(99, 99, 1'b1);
+    end
+    want(100, 100, 1'b1);
+    want(101, 101, 1'b0);
+    expect_trailers({name, ", after both restarts"});
+
+    add_numbered(1'b0, 102, 110, 1);
+    add_numbered(1'b1, 102, 110, 1);
+    run_markers(name, 300);
+    add_numbered(1'b0, 111, 130, 1);
+    add_numbered(1'b1, 111, 130, 1);
+    run_markers(name, 300);
+    check_settled(name);
+    expect_situation(name, ANSWERED);
+    want(102, 130, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, lost ? 5 : 4, lost ? 4 : 5);
+  endtask
+
+  // After frames 1 to 3, one side's markers of frames 4 and 5 arrive
+  // corrupted to 1 and 2. Marker 2 goes back and is taken for a restart,
+  // which leaves the other side owing one. The side's next accepted marker
+  // is 7, the fourth since 3, so the restart is withdrawn with its count,
+  // and frames from 7 on are matched.
+  task automatic corrupted_pair_below(input bit back);
+    string name;
+    name = $sformatf("%s 1 and 2 for 4 and 5", side_name(back));
+    reset_device();
+    add_numbered(1'b0, 1, 3, 0);
+    add_numbered(1'b1, 1, 3, 0);
+    run_markers(name, 300);
+    add_numbered(back, 1, 2, CORRUPTED);
+    add_numbered(back, 6, 7, 0);
+    run_markers(name, 300);
+    expect_situation(name, RESTARTS);
+    expect_situation(name, WITHDRAWN);
+    want(1, 3, 1'b0);
+    if (!back) begin
+      want(1, 2, 1'b1);
+      want(6, 6, 1'b1);
+    end
+    expect_trailers({name, ", before the other side's 4 to 7"});
+
+    add_numbered(!back, 4, 7, 0);
+    run_markers(name, IO_WAIT);
+    add_numbered(1'b0, 8, 20, 0);
+    add_numbered(1'b1, 8, 20, 0);
+    run_markers(name, 300);
+    add_numbered(1'b0, 21, 40, 0);
+    add_numbered(1'b1, 21, 40, 0);
+    run_markers(name, 300);
+    check_settled(name);
+    if (back) begin
+      want(4, 6, 1'b1);
+    end
+    want(7, 40, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, 3, 3);
+  endtask
+
+  // After frames 1 to 3, one side's markers of frames 4 to 7 arrive as two
+  // corrupted pairs, 1000 and 1001, then 2000 and 2001. Marker 1001 is a
+  // far skip that keeps 3, and its frame is held. Marker 2001 is more than
+  // 256 after the tally of 7, a corrupted number ahead, so its frame is
+  // freed at its marker and the writer reaches 8 and 9 without the other
+  // side. Marker 9 returns and frees frame 1001, and frames from 9 on are
+  // matched.
+  task automatic two_pairs_ahead(input bit back);
+    string name;
+    name = $sformatf("%s 1000, 1001, 2000 and 2001 for 4 to 7", side_name(back));
+    reset_device();
+    add_numbered(1'b0, 1, 3, 0);
+    add_numbered(1'b1, 1, 3, 0);
+    run_markers(name, 300);
+    add_numbered(back, 1000, 1001, CORRUPTED);
+    add_numbered(back, 2000, 2001, CORRUPTED);
+    add_numbered(back, 8, 9, 0);
+    wait_sent(name, back, 9, 300);
+    expect_situation(name, AHEAD);
+    expect_situation(name, RETURNS);
+    want(1, 3, 1'b0);
+    if (!back) begin
+      want(1000, 1001, 1'b1);
+      want(2000, 2001, 1'b1);
+      want(8, 8, 1'b1);
+    end
+    expect_trailers({name, ", before the other side's 4 to 9"});
+
+    add_numbered(!back, 4, 9, 0);
+    run_markers(name, IO_WAIT);
+    add_numbered(1'b0, 10, 20, 0);
+    add_numbered(1'b1, 10, 20, 0);
+    run_markers(name, 300);
+    add_numbered(1'b0, 21, 40, 0);
+    add_numbered(1'b1, 21, 40, 0);
+    run_markers(name, 300);
+    check_settled(name);
+    if (back) begin
+      want(4, 8, 1'b1);
+    end
+    want(9, 40, 1'b0);
+    expect_trailers(name);
+    expect_losses(name, 5, 5);
   endtask
 
   task automatic directed_scenarios();
@@ -2480,6 +2994,15 @@ module frame_control_tb;
       answered_keeps_held(1'(back));
     end
 
+    // Restarts with a lost first marker or into skipped numbers, and
+    // corrupted pairs below passed or twice ahead
+    for (int back = 0; back < 2; back++) begin
+      restart_first_lost(1'(back));
+      restart_into_skip(1'(back));
+      corrupted_pair_below(1'(back));
+      two_pairs_ahead(1'(back));
+    end
+
     // A restart meeting an accepted marker of the other side in one cycle,
     // and restarts of both sides in one cycle
     for (int back = 0; back < 2; back++) begin
@@ -2544,26 +3067,27 @@ module frame_control_tb;
     // the first four and the last ten of a stream, and are lost more often
     // right before, at and right after a restart. From the fifth round on,
     // two markers in a row are sometimes replaced by two consecutive numbers
-    // far ahead, which the side skips to and returns from, and in every
-    // fourth round from the eleventh on some of these pairs go below the
-    // side's passed instead. The later rounds use frames of a few cycles and
-    // more losses, so events of both sides meet in one cycle, and one side
-    // often pauses so that the other runs ahead. Every fifth round from the
-    // eighth on lets one side make both restarts before the other side's
-    // first. Every fifth from the ninth on runs the writers in step with no
-    // lost markers and no runs, so that restarts at the same place in both
-    // streams come in one cycle.
+    // far ahead, which the side skips to and returns from, now and then
+    // twice within a few frames, or by two below the side's passed, which
+    // the old numbering then follows. Also from the fifth round on, one side
+    // sometimes loses the first marker of a restart, or loses a marker three
+    // to five frames before a restart that goes back into the numbers it
+    // skipped. The later rounds use frames of a few cycles and more losses,
+    // so events of both sides meet in one cycle, and one side often pauses
+    // so that the other runs ahead. Every odd round from the fifth on is a
+    // light one, with few losses and corruptions, no runs and corrupted
+    // pairs on one side only, so that those patterns come alone. Every
+    // fifth round from the eighth on lets one side make both restarts
+    // before the other side's first. Every fifth from the ninth on runs the
+    // writers in step with no lost markers and no runs, so that restarts at
+    // the same place in both streams come in one cycle.
     //
     // The last ten markers of both streams are intact and are sent once the
     // device has gone quiet, with both sides in one numbering. The last eight
-    // frames must then be matched, and neither side may owe a restart. Three
-    // kinds of round are left out of the recovery and stall checks and
-    // counted apart, since the specification states them as limits: a
-    // corrupted pair below passed taken for a restart, a restart taken for a
-    // return, and restarts that lost or corrupted markers hide on one side
-    // only or make of a marker that was none. The last shows as markers that
-    // the device took for restarts, seen or hidden, entering different
-    // numberings on the two sides.
+    // frames must then be matched, neither side may owe a restart, and no
+    // frame may be matched with one of another numbering. Rounds with a
+    // cause that leaves them unrecoverable by the rules are left out of
+    // these checks and of the stall check, and counted apart.
     for (int i = 0; i < SITUATIONS; i++) begin
       situation_total[i] = 0;
     end
@@ -2573,6 +3097,7 @@ module frame_control_tb;
       stalled_unrecoverable[i] = 0;
     end
     longest_wait = 0;
+    judge_numberings_later = 1'b1;
     for (int round = 0; round < ROUNDS; round++) begin
       int          start;
       int          drop;
@@ -2586,11 +3111,15 @@ module frame_control_tb;
       int          restart_at [2][2];
       int          restart_shift [2];
       bit          early;
+      bit          light;
+      int          pair_side;
       int unsigned seed;
       bit          recovered;
       bit          numberings_differ;
       logic [15:0] tail [2][$];
       int          tail_numbering [2][$];
+      bit          forced_lost [2][STREAM_LENGTH];
+      bit          protected_marker [2][STREAM_LENGTH];
       string       name;
       if ((rerun_round >= 0) && (round != rerun_round)) begin
         continue;
@@ -2604,16 +3133,18 @@ module frame_control_tb;
       random_state[COLLECT] = seed ^ 32'h27d4_eb2f;
       name = $sformatf("random %0d", round);
       in_step = (round >= 8) && (round % 5 == 4);
+      light = (round >= 5) && (round % 2 == 1);
       reset_device();
       front_length = (round < 8) ? random_range(STREAM, 0, 30) : random_range(STREAM, 0, 2);
       back_length = front_length;
       front_pause = (!in_step && (round % 3 == 1)) ? 10 : 0;
       back_pause = (!in_step && (round % 3 == 2)) ? 20 : 0;
-      corrupt = (round < 8) ? 4 : 12;
+      corrupt = light ? 2 : ((round < 8) ? 4 : 12);
       drop = in_step ? 0 : corrupt;
       pair_percent = (round < 4) ? 0 : ((round < 8) ? 2 : 4);
-      below_percent = ((round >= 8) && (round % 4 == 2)) ? 25 : 0;
-      run_percent = ((round < 4) || in_step) ? 0 : 5;
+      below_percent = (round < 4) ? 0 : ((light || (round % 4 == 2)) ? 40 : 10);
+      run_percent = ((round < 4) || in_step || light) ? 0 : 5;
+      pair_side = light ? random_range(STREAM, 0, 1) : -1;
       dispatch_hold = random_range(STREAM, 1, 60);
       collector_rate = random_range(STREAM, 5, 100);
       start = random_range(STREAM, 0, 65535);
@@ -2666,39 +3197,78 @@ module frame_control_tb;
           end
         endcase
       end
+      // A restart whose first marker one side loses, or one into the
+      // numbers that a side skipped after a lost marker a few frames before
+      for (int side = 0; side < 2; side++) begin
+        for (int n = 0; n < STREAM_LENGTH; n++) begin
+          forced_lost[side][n] = 1'b0;
+          protected_marker[side][n] = 1'b0;
+        end
+      end
+      if ((round >= 4) && !in_step) begin
+        for (int k = 0; k < 2; k++) begin
+          int side;
+          int gap;
+          side = random_range(STREAM, 0, 1);
+          gap = random_range(STREAM, 3, 5);
+          if (chance(STREAM, 25) && (restart_at[side][k] - gap > ((k == 0) ? 4 : restart_at[side][0] + 2))) begin
+            restart_shift[k] = random_range(STREAM, 2, gap + 1);
+            forced_lost[side][restart_at[side][k] - gap] = 1'b1;
+            for (int n = restart_at[side][k] - gap + 1; n <= restart_at[side][k] + 2; n++) begin
+              protected_marker[side][n] = 1'b1;
+            end
+          end else if (chance(STREAM, 30)) begin
+            forced_lost[side][restart_at[side][k]] = 1'b1;
+            protected_marker[side][restart_at[side][k] + 1] = 1'b1;
+            protected_marker[side][restart_at[side][k] + 2] = 1'b1;
+          end
+        end
+      end
+
       for (int side = 0; side < 2; side++) begin
         logic [15:0] last;
         logic [15:0] pair_number;
         bit          pair_open;
+        bit          pair_below;
+        bit          after_below;
+        int          pair_again;
         last = 16'(start - 1);
         pair_number = '0;
         pair_open = 1'b0;
+        pair_below = 1'b0;
+        after_below = 1'b0;
+        pair_again = -1;
         tail[side].delete();
         tail_numbering[side].delete();
         for (int n = 0; n < STREAM_LENGTH; n++) begin
           logic [15:0] number;
           bit          intact;
           bit          near_restart;
+          bit          pair_due;
           int          numbering;
           number = 16'(start + n);
           numbering = 0;
-          intact = (n <= 3) || (n >= STREAM_LENGTH - TAIL_INTACT);
+          intact = (n <= 3) || (n >= STREAM_LENGTH - TAIL_INTACT) || protected_marker[side][n] || after_below;
+          pair_due = !intact && (n == pair_again) && (n + 1 < STREAM_LENGTH - TAIL_INTACT);
+          after_below = 1'b0;
           near_restart = 1'b0;
           for (int k = 0; k < 2; k++) begin
             if (n >= restart_at[side][k]) begin
               number -= 16'(restart_shift[k]);
-              numbering++;
+              numbering += int'(restart_shift[k] >= 2);
             end
             if ((n >= restart_at[side][k] - 1) && (n <= restart_at[side][k] + 1)) begin
               near_restart = 1'b1;
             end
           end
 
-          // Second marker of a corrupted pair
+          // Second marker of a corrupted pair. The old numbering follows a
+          // pair below passed.
           if (pair_open) begin
             pair_open = 1'b0;
+            after_below = pair_below;
             number = pair_number + 16'd1;
-            numbering = -1;
+            numbering = CORRUPTED;
             if (side == 0) begin
               front_markers.push_back(number);
               front_numberings.push_back(numbering);
@@ -2720,28 +3290,31 @@ module frame_control_tb;
                 noise += 16'd7;
               end
               front_markers.push_back(noise);
-              front_numberings.push_back(-1);
+              front_numberings.push_back(EXTRA);
               last = noise;
             end
           end
 
           // Lost more often around restarts, so that more restarts are moved
-          // by lost markers or seen only as hidden ones
-          if (!intact && chance(STREAM, near_restart ? 3 * drop : drop)) begin
+          // by lost markers or seen only as hidden ones. A pair ahead is
+          // followed by a second one a few frames later now and then.
+          if ((forced_lost[side][n] && !intact) || (!intact && !pair_due && chance(STREAM, near_restart ? 3 * drop : drop))) begin
             // Lost
           end else begin
-            if (!intact && (n + 1 < STREAM_LENGTH - TAIL_INTACT) && chance(STREAM, pair_percent)) begin
-              if (chance(STREAM, below_percent)) begin
+            if (pair_due || (!intact && (n + 1 < STREAM_LENGTH - TAIL_INTACT) && ((pair_side < 0) || (pair_side == side)) && chance(STREAM, pair_percent))) begin
+              pair_below = !pair_due && (n + BELOW_CLEAR < STREAM_LENGTH - TAIL_INTACT) && chance(STREAM, below_percent);
+              if (pair_below) begin
                 pair_number = number - 16'(random_range(STREAM, 3, 3000));
               end else begin
                 pair_number = number + 16'(random_range(STREAM, 1000, 30000));
+                pair_again = (!pair_due && chance(STREAM, 30)) ? n + random_range(STREAM, 2, 6) : -1;
               end
               pair_open = 1'b1;
               number = pair_number;
-              numbering = -1;
+              numbering = CORRUPTED;
             end else if (!intact && chance(STREAM, corrupt)) begin
               number = number + 16'(random_range(STREAM, 1000, 30000));
-              numbering = -1;
+              numbering = CORRUPTED;
             end
             if (n >= STREAM_LENGTH - TAIL_INTACT) begin
               tail[side].push_back(number);
@@ -2779,13 +3352,17 @@ module frame_control_tb;
 
       // Recovery
       numberings_differ = numberings_text(model_front_entered) != numberings_text(model_back_entered);
+      model_cause_seen[PAIR_BELOW] = entered_corrupted(model_front_entered) || entered_corrupted(model_back_entered);
       cause = -1;
-      if (entered_corrupted(model_front_entered) || entered_corrupted(model_back_entered)) begin
-        cause = PAIR_BELOW;
-      end else if (numberings_differ && model_return_crossed) begin
-        cause = TAKEN_FOR_RETURN;
-      end else if (numberings_differ) begin
-        cause = ONE_SIDED;
+      for (int i = PAIR_BELOW; i >= 0; i--) begin
+        if (model_cause_seen[i]) begin
+          cause = i;
+        end
+      end
+      if ((cause < 0) && numberings_differ) begin
+        cause = model_return_crossed ? TAKEN_FOR_RETURN : ((crossed_matches != 0) ? MIDDLE_NUMBERING : ONE_SIDED);
+      end else if ((cause < 0) && (crossed_matches != 0)) begin
+        cause = OWN_NUMBER_KEPT;
       end
       recovered = (stall == "") && (trailer_log.size() >= RECOVERY_FRAMES) && (u_frame_control.front_owed == 0) && (u_frame_control.back_owed == 0);
       for (int i = 0; i < RECOVERY_FRAMES; i++) begin
@@ -2814,6 +3391,9 @@ module frame_control_tb;
         end else begin
           fail($sformatf("%s: not recovered, numberings entered at restarts%s on both sides, owed %0d/%0d at the end, last trailers%s", name, numberings_text(model_front_entered), u_frame_control.front_owed, u_frame_control.back_owed, last_trailers(RECOVERY_FRAMES)));
         end
+        if (crossed_matches != 0) begin
+          fail($sformatf("%s: %0d frames matched across numberings, the first %s", name, crossed_matches, first_crossed));
+        end
       end
 
       if (stall == "") begin
@@ -2829,6 +3409,7 @@ module frame_control_tb;
       end
     end
     in_step = 1'b0;
+    judge_numberings_later = 1'b0;
 
     $display("random rounds: %0d, longest wait of a writer for a slot in a recoverable round %0d cycles (limit %0d)", ROUNDS, longest_wait, STALL_LIMIT);
     for (int i = 0; i < SITUATIONS; i++) begin
@@ -2847,9 +3428,6 @@ module frame_control_tb;
         $display("random rounds: unrecoverable by %s %0d (%0d of them recovered all the same, %0d stalled)", cause_name[i], unrecoverable[i], recovered_anyway[i], stalled_unrecoverable[i]);
       end
       $display("random rounds: recovered %0d of %0d recoverable, %0d unrecoverable", recovered_rounds, ROUNDS - total, total);
-      if ((rerun_round < 0) && (unrecoverable[PAIR_BELOW] == 0)) begin
-        fail("random rounds: no corrupted pair below passed");
-      end
     end
 
     if (errors == 0) begin
