@@ -278,8 +278,8 @@ module frame_control (
 
   assign front_goes_back = front_marker_pulse && front_accept && front_passed_valid && !after(front_marker_number, front_passed);
   assign back_goes_back = back_marker_pulse && back_accept && back_passed_valid && !after(back_marker_number, back_passed);
-  assign front_beyond = after(front_marker_number, front_tally + 16'd1 + FAR_SKIP);
-  assign back_beyond = after(back_marker_number, back_tally + 16'd1 + FAR_SKIP);
+  assign front_beyond = after(front_marker_number, front_tally + 16'd1 + FAR_SKIP) && at_or_after(front_marker_number, front_tally + 16'd1);
+  assign back_beyond = after(back_marker_number, back_tally + 16'd1 + FAR_SKIP) && at_or_after(back_marker_number, back_tally + 16'd1);
   assign front_return = front_goes_back && front_kept && !front_beyond && after(front_marker_number, front_base) && (front_far || at_or_after(front_marker_number, front_tally + 16'd1));
   assign back_return = back_goes_back && back_kept && !back_beyond && after(back_marker_number, back_base) && (back_far || at_or_after(back_marker_number, back_tally + 16'd1));
   assign front_restart = front_goes_back && !front_return && !front_ahead;
@@ -319,14 +319,14 @@ module frame_control (
   assign front_true_number = front_run_back ? front_run_number : front_marker_number;
   assign back_true_number = back_run_back ? back_run_number : back_marker_number;
 
-  // A restart that answers the other side's latest restart, or pays the last
-  // restart that its side owes, brings both sides into one numbering, so the
-  // other side's frames beyond it are kept
+  // A restart that answers the other side's latest restart or its restart of
+  // the same cycle, or pays the last restart that its side owes, brings both
+  // sides into one numbering, so the other side's frames beyond it are kept
   logic front_frees;
   logic back_frees;
 
-  assign front_frees = front_restart && !front_answers && (front_owed != 3'd1);
-  assign back_frees = back_restart && !back_answers && (back_owed != 3'd1);
+  assign front_frees = front_restart && !front_answers && !(back_restart && near(back_true_number, front_true_number)) && (front_owed != 3'd1);
+  assign back_frees = back_restart && !back_answers && !(front_restart && near(back_true_number, front_true_number)) && (back_owed != 3'd1);
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -500,7 +500,7 @@ module frame_control (
         front_base <= front_passed;
         front_base_valid <= 1'b1;
         front_skip_number <= front_marker_number;
-        front_far <= after(front_marker_number, front_count + 16'd1 + FAR_SKIP);
+        front_far <= after(front_marker_number, front_count + 16'd1 + FAR_SKIP) && at_or_after(front_marker_number, front_count + 16'd1);
       end
       if (front_ahead) begin
         front_skip_number <= front_marker_number;
@@ -513,7 +513,7 @@ module frame_control (
         back_base <= back_passed;
         back_base_valid <= 1'b1;
         back_skip_number <= back_marker_number;
-        back_far <= after(back_marker_number, back_count + 16'd1 + FAR_SKIP);
+        back_far <= after(back_marker_number, back_count + 16'd1 + FAR_SKIP) && at_or_after(back_marker_number, back_count + 16'd1);
       end
       if (back_ahead) begin
         back_skip_number <= back_marker_number;
