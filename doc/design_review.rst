@@ -893,8 +893,10 @@ Findings of revision 7
 ======================
 
 Revision 7's own testbenches, model, checks and CI found the following.
-R7-1 to R7-3, R7-8 and R7-9 are mended in revision 7, and R7-4 to R7-7 and
-R7-10 stand in ``tb/pending``. R7-11, a rule that sign-off leaves out, is
+R7-1 to R7-3, R7-8 and R7-9 are mended in revision 7, R7-5 to R7-7 and
+R7-12 in revision 8's RTL, which is not yet laid out, and R7-4 and R7-10
+stand in ``tb/pending``, with the limits that revision 8's rules leave
+(design specification, Pairing frames). R7-11, a rule that sign-off leaves out, is
 a known issue of release 1.8 (README, Known issues), mended in the flow
 and not yet in a signed-off release.
 
@@ -979,12 +981,17 @@ and not yet in a signed-off release.
        at the second of them and leave the other side owing one that it
        never makes, so it frees every frame that it accepts until
        ``rst_n`` or until a restart of its own, made first, pays the count.
-     - None. Nothing at the ports tells such a pair from a restart; the
-       specification states the limit (Pairing frames).
-     - ``frame_control`` unit testbench random rounds, which send such
-       pairs in every fourth round from the eleventh on and class the
-       rounds apart (count of unrecoverable rounds); open
-       (``corrupted_pair_below``).
+     - Revision 8: a restart whose side's next accepted marker reaches the
+       tally of the numbering before it (its ``passed`` before the restart
+       plus the markers since) is withdrawn, and the owed counts and latest
+       restarts return to what they were (design specification, Pairing
+       frames).
+     - Top-level bench parts 42 and 43 (markers 4 and 5 of either side
+       corrupted to 1 and 2, then 6 and 7, frames 21 to 40 matched, run
+       ``test=markers``), which fail on release 1.8's RTL and pass on that
+       of 8c46fed; ``frame_control`` unit testbench scenarios of the same
+       stream, each side, and its random rounds; model tests. Mended in
+       revision 8's RTL.
    * - R7-6
      - medium
      - A front-end's restart to a number after the one that its side keeps
@@ -996,9 +1003,16 @@ and not yet in a signed-off release.
        lasts only until the other side reaches the side's own, so this
        needs a skip and a restart into the skipped numbers before the
        other side catches up.
-     - None; the specification states the limit (Pairing frames).
-     - Found by reasoning on the return rule; no test sends such a stream.
-       Open (``restart_within_skip``).
+     - Revision 8: while a side keeps a number after a near skip, one that
+       lost markers explain, a return must also reach the tally, the kept
+       number plus the markers since it, and a restart into the skipped
+       numbers stays below it.
+     - Top-level bench parts 40 and 41 (frame 98's marker lost, then both
+       front-ends restart to 99 one after the other, frames 111 to 130
+       matched, run ``test=markers``), which fail on release 1.8's RTL and
+       pass on that of 8c46fed; ``frame_control`` unit testbench scenarios
+       of the same stream, each side, and its random rounds; model tests.
+       Mended in revision 8's RTL.
    * - R7-7
      - medium
      - Two corrupted pairs of consecutive markers ahead within a few frames
@@ -1007,10 +1021,19 @@ and not yet in a signed-off release.
        other side passes the first of the two numbers (the second skip
        keeps the number from before the first, and neither held frame is
        freed by a marker after it).
-     - None in revision 7.
-     - ``frame_control`` unit testbench random rounds: 3 of 400 rounds
-       (273, 304 and 379) stall a writer for 10,000 cycles in its run on
-       the RTL of ee276cb. Open (``ci:unit_run_frame_control_tb``).
+     - Revision 8: while a side keeps a number, an accepted marker that
+       skips or goes back to more than 256 after the tally is a corrupted
+       number ahead, whose frame is freed at its marker, and the kept
+       number lasts until the other side reaches the skip's marker or the
+       latest marker ahead.
+     - Top-level bench parts 44 and 45 (markers 4 to 7 of either side
+       corrupted to 1000, 1001, 2000 and 2001, then 8 and 9, frames 21 to
+       40 matched with no stall, run ``test=markers``), which fail on
+       release 1.8's RTL and pass on that of 8c46fed; ``frame_control``
+       unit testbench scenarios of the same stream, each side, and its
+       random rounds, in which no recoverable round stalls a writer (the
+       longest wait for a slot is 4,006 cycles); model tests. Mended in
+       revision 8's RTL.
    * - R7-8
      - medium
      - The clock tree stage put the banks' ``byte_mismatch[5]`` to ``[7]``
@@ -1066,3 +1089,23 @@ and not yet in a signed-off release.
        of its scan-reordered database; it fails on its four failing test
        layouts. Open: the final database of 8caa85a has not been built and
        signed off, so release 1.8 keeps the markers (README, Known issues).
+   * - R7-12
+     - high
+     - A restart whose first frame's marker is lost on one side is seen
+       one frame late and gets a number one more than the other side's
+       (front markers 59, unexpected, and 60 make number 60, back markers
+       60, unexpected, 59 lost, and 61 make 61). It pays its count but
+       answers nothing, so when both sides later restart to the same
+       numbers again the stale restart is answered and a count is left
+       that no restart pays: every later front trailer leaves unmatched
+       until ``rst_n``.
+     - Revision 8: restarts answer each other with the same number or one
+       apart, and a restart of a side that owes more than one restart
+       answers nothing, since it makes an earlier restart of the other
+       side.
+     - Top-level bench parts 38 and 39 (both sides restart to 59 from 100,
+       one side's marker 59 lost, then both again, frames 91 to 110
+       matched, run ``test=markers``), which fail on release 1.8's RTL and
+       pass on that of 8c46fed; ``frame_control`` unit testbench scenarios
+       of the same stream, each side, and its random rounds; model tests.
+       Mended in revision 8's RTL.

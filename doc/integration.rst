@@ -11,9 +11,11 @@ chip and what the chip needs from them. What the pins carry and the
 registers behind them are given in the interface specification, and the
 test procedures in the chip test document.
 
-The released views are release 1.8's, of revision 7, the RTL of this
-tree, which has the frame pairing changes of the design specification
-(Revision 7) and the same pins as releases 1.2 to 1.7 (section Revisions).
+The released views are release 1.8's, of revision 7 (commit b6c88b9). The
+RTL of this tree is revision 8, with the frame pairing changes of the
+design specification (Revision 8) and the same pins as releases 1.2 to 1.8
+(section Revisions). Revision 8 is not yet laid out, so no views of it
+exist.
 What an integrator should know of the state of the views is listed at the
 end.
 
@@ -199,16 +201,15 @@ Revisions
 Revision 2 is made in metal only on release 1.2's masks, revision 3 is a
 new set of masks with revision 2's function, revision 4 is a new set of
 masks with the frame pairing and counter changes of the design
-specification (Revision 4), and revisions 5, 6 and 7 are new sets of masks
-with the frame pairing changes of its sections Revision 5, Revision 6 and
-Revision 7.
+specification (Revision 4), and revisions 5 to 8 are new sets of masks
+with the frame pairing changes of its sections Revision 5 to Revision 8.
 Nothing changes at the pins
 in any of them:
 pinout, pad cells, supplies, clocks, port budgets, test access and the
 number of scan chains are release 1.2's, and so are the board and package.
-Revisions 3 to 7 have chains of their own placement, so their length and
+Revisions 3 to 8 have chains of their own placement, so their length and
 flop order are in each one's chain view. The tester leaves scan enable
-24 ns to settle in revisions 4 to 7 (chip test document, Scan). Integration can
+24 ns to settle in revisions 4 to 8 (chip test document, Scan). Integration can
 tell the dies apart only through their registers:
 
 .. list-table::
@@ -222,6 +223,7 @@ tell the dies apart only through their registers:
      - revision 5
      - revision 6
      - revision 7
+     - revision 8
    * - IDCODE (JTAG, IR ``0001``)
      - ``0x105B0001``
      - ``0x205B0001``
@@ -230,6 +232,7 @@ tell the dies apart only through their registers:
      - ``0x505B0001``
      - ``0x605B0001``
      - ``0x705B0001``
+     - ``0x805B0001``
    * - register 0x1F (``version``)
      - 0x0001
      - 0x0002
@@ -238,6 +241,7 @@ tell the dies apart only through their registers:
      - 0x0005
      - 0x0006
      - 0x0007
+     - 0x0008
    * - status counter after an event meets a clearing write in one cycle
      - 0
      - 1
@@ -246,17 +250,18 @@ tell the dies apart only through their registers:
      - as revision 4
      - as revision 4
      - as revision 4
+     - as revision 4
 
 Software that checks the IDCODE or the version register must accept every
-value of the dies in use. A status counter of revisions 2 to 7 loses no
+value of the dies in use. A status counter of revisions 2 to 8 loses no
 event to a clear, so a count taken after a clear can be one higher than
 on release 1.2 for the same traffic. From revision 4 on
 ``window_overflow`` counts every left-out back cluster by the time a read
 two frames later arrives, where revision 3 wraps above 1023 and trails its
 frame, and front and back numbers exactly 32768 apart no longer stall the
-ports. On revision 7 a restart of either side's frame numbering stalls no
-port and pairs no frames of different events, whichever side restarts first
-and however often, as long as no marker is lost around the restarts. A side
+ports. From revision 7 on a restart of either side's frame numbering stalls
+no port and pairs no frames of different events, whichever side restarts
+first and however often, as long as no marker is lost around the restarts. A side
 frees the frames that it accepts in a numbering that the other side has left
 until it has made as many restarts as the other side made ahead of it
 (design specification, Pairing frames). Each front-end must therefore
@@ -265,13 +270,18 @@ side that restarted less often loses every later frame. A side that skips
 ahead on two corrupted markers in a row comes back without a restart, a
 restart that a lost marker moves keeps its number, and a restart that
 answers the other side's keeps that side's held frames of the shared
-numbering. What still costs every later frame of one side until ``rst_n``
-is a restart whose neighbouring markers are all lost, two corrupted markers
-in a row below the side's passed number, and a restart into numbers that a
-skip passed; two corrupted pairs ahead within a few frames can stall one
-side's port until the other side passes the first of them, and lost
-markers can pair frames of two numberings with the same numbers (design
-review, Findings of revision 7). Revision 6 lost every later frame when both
+numbering. Revision 8 also pairs frames again after a restart whose first
+marker is lost on one side, a restart into the numbers that a lost marker
+skipped, two corrupted markers in a row below the side's passed number and
+two corrupted pairs ahead within a few frames, each of which cost revision
+7 every later frame of one side until ``rst_n`` or stalled a port (design
+review, Findings of revision 7). What still costs every later frame of one
+side until ``rst_n`` on revision 8 is a restart whose neighbouring markers
+are all lost, a restart into numbers that two corrupted markers skipped
+ahead before the side has come back, and two corrupted markers below the
+passed number when the other side restarts before the side's next accepted
+marker. Lost markers can also pair frames of two numberings with the same
+numbers (design specification, Pairing frames). Revision 6 lost every later frame when both
 front-ends restarted to the same numbers one after the other in some
 orders, and revision 5 matched frames of different events after a double
 restart of one side or behind a slow writer. From revision 5 on a run of discarded front frames

@@ -252,6 +252,11 @@ Known weaknesses
 * Two corrupted pairs of consecutive markers ahead within a few frames of
   each other hold both frame slots of a side until the other side passes
   the first of them, so that side's port stalls meanwhile (R7-7).
+* A restart whose first marker is lost on one side gets a number one more
+  than the other side's and answers nothing, so when both front-ends later
+  restart to the same numbers again every later front trailer leaves
+  unmatched until ``rst_n`` (R7-12). Revision 8's RTL mends R7-5 to R7-7
+  and R7-12; no release holds it yet.
 * When lost markers hide one of a side's two restarts, the other side's
   frames of the middle numbering can meet frames of the newest one with the
   same numbers (``middle_numbering_matched``).

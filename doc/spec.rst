@@ -384,10 +384,23 @@ restart to a number after the kept number and no more than 256 after the
 tally is taken for a return and sets no count, after a near skip only when
 it is at or after the tally. A restart is not withdrawn when the other side
 makes a restart or a hidden restart before the side's next accepted marker
-or in its cycle. In these cases the other side's own restart later leaves
-the side owing one that it never makes, and the side frees every frame
-that it accepts until ``rst_n`` or until a restart of its own, made ahead
-of the other side's, pays the count.
+or in its cycle. Two corrupted markers below ``passed`` also stay a restart
+when the ``passed`` was itself a corrupted number, or when the side's next
+accepted marker is not of the old numbering. A tally counts every marker,
+so frames that a front-end sends outside its numbering (a run of
+discarded frames with numbers of their own) raise it, and a return or a
+withdrawal after them can be missed. A corrupted ``passed`` of the other
+side for which the other side keeps no number can also end a side's kept
+number early, and a return after it is then taken for a restart. In these
+cases the other side's own
+restart later leaves the side owing one that it never makes, and the side
+frees every frame that it accepts until ``rst_n`` or until a restart of
+its own, made ahead of the other side's, pays the count. A restart of
+another numbering whose number is the same as a side's latest restart, or
+one apart, answers it all the same, and since a restart frees only the
+other side's frames after its own number, a frame at the restart's number
+can be matched with the other side's frame of that number in the old
+numbering.
 
 ``passed`` follows accepted markers only, so a single corrupted number on one
 side (for example 74 in place of 10) cannot free frames that the other side

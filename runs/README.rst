@@ -519,7 +519,9 @@ slew, and revision 7's record run of ``make signoff``.
 ``038_topmetal2_space.rst`` records the kit's recommended rule TM2.bR, the
 own check that stands in for it and its test layouts, the four markers of
 release 1.8's floorplan, the ring and strap spacing that mends them, and
-the build of that flow.
+the build of that flow. ``039_revision_8_pairing_mends.rst`` records the
+four pairing cases that revision 8's RTL mends, the testbench runs that
+shaped its rules, and the start of its layout.
 
 ``017_power_by_group.rst`` records the power of the release 1.1 database on
 the sign-off workload by group, by unit, over the clock tree and by register
