@@ -218,25 +218,25 @@ keeps the ``passed`` from before the skip until the other side has reached
 the number of the skip's marker, or until its numbering goes back. While it
 keeps a number, the side's *tally* is the kept number plus one for each
 marker that the side has received since it, which is the number that its
-numbering would have reached had no marker been lost or corrupted. A skip
-is *near* when its marker is no more than 256 after the tally, this marker
+numbering would have reached had no marker been lost or corrupted. A skip is
+*near* when its marker is no more than 256 after the tally, this marker
 counted, as lost markers leave it, and *far* otherwise, as corrupted markers
 leave it. A further near skip while a number is kept leaves the kept number
 as it is. The other side has reached a number when its ``passed`` is at or
-after it, and a side that keeps a number after a far skip counts as being
-at its kept number, since its ``passed`` is then a corrupted number.
+after it, and a side that keeps a number after a far skip counts as being at
+its kept number, since its ``passed`` is then a corrupted number.
 
-While a side keeps a number, an accepted marker that skips, or goes back,
-to a number more than 256 after the tally is one more corrupted number
-*ahead*. It is no skip, return, restart or hidden restart, and its frame is freed at its
-marker in the same way, held by no rule, since the held frames of two
+While a side keeps a number, an accepted marker that skips, or goes back, to
+a number more than 256 after the tally is one more corrupted number *ahead*.
+It is no skip, return, restart or hidden restart, and its frame is freed at
+its marker in the same way, held by no rule, since the held frames of two
 corrupted pairs would take both slots and stop the writer ahead of the
-marker that returns. The kept number stays, the skip counts as far from
-then on, and the number that the other side must reach to end the kept
-number is the marker's. For example, after front frames 1 to 3, front
-markers 1000, 1001, 2000 and 2001 (the markers of frames 4 to 7,
-corrupted), 8 (unexpected) and 9 hold frame 1001 and free frame 2001 at its
-marker, and marker 9 returns and frees frame 1001.
+marker that returns. The kept number stays, the skip counts as far from then
+on, and the number that the other side must reach to end the kept number is
+the marker's. For example, after front frames 1 to 3, front markers 1000,
+1001, 2000 and 2001 (the markers of frames 4 to 7, corrupted), 8
+(unexpected) and 9 hold frame 1001 and free frame 2001 at its marker, and
+marker 9 returns and frees frame 1001.
 
 When a side accepts a marker whose number is not after its own ``passed``,
 its numbering goes back. It is a *return* when the side keeps a number from
@@ -254,36 +254,36 @@ markers 97, 99 (unexpected, 98 lost), 100, 99 (unexpected) and 100 keep 97,
 and the second 100 is the fourth marker since 97, below the tally of 101, so
 it is a restart.
 
-Any other accepted marker whose number is not after its side's ``passed``
-is a *restart*, as when a front-end restarts (a side's first accepted
-marker after reset never counts as one). Every frame that the other side
-holds with a number after the marker's is then freed at once, in the same
-way, unless the restart answers the other side's latest restart or its
-side owed exactly one restart before it (rules 1 and 3 below): both sides
-then share one numbering again, and its held frames are paired. A freed frame
-could only meet a frame of another event, and the writer it stalls would
-keep the other side's own restart waiting behind it. For example, with
-front frames 100 and 101 held and the back side's ``passed`` at 99, back
-markers 50 (unexpected) and 51 free both at marker 51.
+Any other accepted marker whose number is not after its side's ``passed`` is
+a *restart*, as when a front-end restarts (a side's first accepted marker
+after reset never counts as one). Every frame that the other side holds with
+a number after the marker's is then freed at once, in the same way, unless
+the restart answers the other side's latest restart or its restart of the
+same cycle, or its side owed exactly one restart before it (rules 1, 3 and 5
+below): both sides then share one numbering again, and its held frames are
+paired. A freed frame could only meet a frame of another event, and the
+writer it stalls would keep the other side's own restart waiting behind it.
+For example, with front frames 100 and 101 held and the back side's
+``passed`` at 99, back markers 50 (unexpected) and 51 free both at marker
+51.
 
 Each side counts the restarts of the other side that it has still to make
 (its owed restarts, counted up to seven). While a side owes a restart, its
 frames belong to a numbering that the other side has left, and each frame
 that it accepts is freed at its marker in the same way, held by no rule.
 Each side also keeps the number of its latest restart, which stays
-unanswered until a restart of the other side answers it with the same
-number or a number one apart. A restart of a side that owes more than one
-restart answers nothing, since it makes an earlier restart of the other
-side. The number of a restart is the one after the
-side's last unexpected marker before the expected number since its previous
-accepted marker, which is the marker's own number unless lost markers moved
-the restart on. For
-example, with both sides at 100, back markers 59 (unexpected), 61
-(unexpected, 60 lost) and 62 make a restart with number 60. A lost marker
-of a restart's first frame moves the number on by one instead: back markers
-60 (unexpected, 59 lost) and 61 make a restart with number 61, which answers
-a front restart with number 60 (front markers 59, unexpected, and 60).
-A restart counts as follows:
+unanswered until a restart of the other side answers it with the same number
+or a number one apart. A restart of a side that owes more than one restart
+answers nothing, since it makes an earlier restart of the other side. The
+number of a restart is the one after the side's last unexpected marker
+before the expected number since its previous accepted marker, which is the
+marker's own number unless lost markers moved the restart on. For example,
+with both sides at 100, back markers 59 (unexpected), 61 (unexpected, 60
+lost) and 62 make a restart with number 60. A lost marker of a restart's
+first frame moves the number on by one instead: back markers 60 (unexpected,
+59 lost) and 61 make a restart with number 61, which answers a front restart
+with number 60 (front markers 59, unexpected, and 60). A restart counts as
+follows:
 
 1. A side that owes restarts makes one of them: its count falls by one. If
    the side still owes another, the frame of its restart marker is freed at
@@ -332,75 +332,72 @@ the restart was two corrupted markers in a row whose numbers were not after
 what they were before the restart, unless the other side has made a restart
 or a hidden restart since, or makes one in the same cycle. The marker's own
 frame is judged with the counts returned, and frames that the restart freed
-stay freed. A marker that meets these numbers right after a restart is
-never a hidden restart. For example, after frames 1 to 3 on both sides, front markers 1 and 2 (the
-markers of frames 4 and 5, corrupted) make a restart at 2 that leaves the
-back side owing one, and markers 6 (unexpected) and 7 follow. Marker 7 is
-the fourth since 3, so the restart is withdrawn, the back side owes none,
-and frames from 7 on are paired. A restart that a front-end made is
-withdrawn only when more markers are lost right after it than the frames by
-which it went back.
+stay freed. A marker that meets these numbers right after a restart is never
+a hidden restart. For example, after frames 1 to 3 on both sides, front
+markers 1 and 2 (the markers of frames 4 and 5, corrupted) make a restart at
+2 that leaves the back side owing one, and markers 6 (unexpected) and 7
+follow. Marker 7 is the fourth since 3, so the restart is withdrawn, the
+back side owes none, and frames from 7 on are paired. A restart that a
+front-end made is withdrawn only when more markers are lost right after it
+than the frames by which it went back.
 
-
-A marker lost on the link can hide a restart. When a side that owes
-restarts accepts a marker right after its own unexpected marker, and the
-number is not after the other side's latest restart number, the lost marker
-held the side's restart. The side then makes one owed restart as in rule 1
-and answers the other side's latest restart if its restart number answers
-it, but frees none of the other side's frames. For example, with both sides at 99,
-back markers 100, 99 (unexpected), 100 and 101, and front markers 99
+A marker lost on the link can hide a restart. When a side that owes restarts
+accepts a marker right after its own unexpected marker, and the number is
+not after the other side's latest restart number, the lost marker held the
+side's restart. The side then makes one owed restart as in rule 1 and
+answers the other side's latest restart if its restart number answers it,
+but frees none of the other side's frames. For example, with both sides at
+99, back markers 100, 99 (unexpected), 100 and 101, and front markers 99
 (unexpected, frame 100's marker lost), 100 and 101, the front side pays its
 count at marker 100, and its frames 100 and 101 are paired with the back
-side's. The lost marker costs the front side two frames, as it would
-without the restart.
+side's. The lost marker costs the front side two frames, as it would without
+the restart.
 
 A restart that lost markers hide wholly cannot be counted. When the markers
 on both sides of it are lost, so that no unexpected marker shows it, the
 other side's restart still leaves the side owing one restart, and the side
-frees every frame it accepts until one of its own later restarts, made
-ahead of the other side's, pays the count, or until ``rst_n``. And when
-markers lost on one side hide one of two restarts, the other side's frames
-of the middle numbering can meet the side's frames of the newest one with
-the same numbers. For example, with both sides at 100, front markers 59
-(unexpected), 19 (unexpected), 20, 21 and 22 (markers 60 to 62 lost) and
-back markers 101, 102, 59 (unexpected), 60, 61, 62, 19 (unexpected), 20, 21
-and 22 leave back frames 60 to 62 to be paired with front frames 60 to 62
-of the numbering from 19. Frames from 63 on are paired as they should be,
-also when back frames 19 and 20 are long enough that the front side holds
-its frames 63 and 64 when the back side restarts at 20: that restart
-answers the front's restart at 20 and keeps them.
+frees every frame it accepts until one of its own later restarts, made ahead
+of the other side's, pays the count, or until ``rst_n``. And when markers
+lost on one side hide one of two restarts, the other side's frames of the
+middle numbering can meet the side's frames of the newest one with the same
+numbers. For example, with both sides at 100, front markers 59 (unexpected),
+19 (unexpected), 20, 21 and 22 (markers 60 to 62 lost) and back markers 101,
+102, 59 (unexpected), 60, 61, 62, 19 (unexpected), 20, 21 and 22 leave back
+frames 60 to 62 to be paired with front frames 60 to 62 of the numbering
+from 19. Frames from 63 on are paired as they should be, also when back
+frames 19 and 20 are long enough that the front side holds its frames 63 and
+64 when the back side restarts at 20: that restart answers the front's
+restart at 20 and keeps them.
 
-A restart that a lost marker moves keeps its number. For example, with
-both sides at 100 and the front's restart to 60 first (front markers 59,
+A restart that a lost marker moves keeps its number. For example, with both
+sides at 100 and the front's restart to 60 first (front markers 59,
 unexpected, 60, 61 and 62), back markers 59 (unexpected), 61 (unexpected, 60
 lost) and 62 make the back's restart to 60 at marker 62, which pays the
 count and answers the front's restart. If both sides later restart to 60
-again, the back first, the back's restart leaves the front owing one,
-which the front's restart pays, and frames are paired again from 63 on.
+again, the back first, the back's restart leaves the front owing one, which
+the front's restart pays, and frames are paired again from 63 on.
 
-Tallies tell corrupted markers from restarts only as far as the markers
-that reach the ports allow. While a side keeps a number, a front-end's
-restart to a number after the kept number and no more than 256 after the
-tally is taken for a return and sets no count, after a near skip only when
-it is at or after the tally. A restart is not withdrawn when the other side
-makes a restart or a hidden restart before the side's next accepted marker
-or in its cycle. Two corrupted markers below ``passed`` also stay a restart
-when the ``passed`` was itself a corrupted number, or when the side's next
-accepted marker is not of the old numbering. A tally counts every marker,
-so frames that a front-end sends outside its numbering (a run of
-discarded frames with numbers of their own) raise it, and a return or a
-withdrawal after them can be missed. A corrupted ``passed`` of the other
-side for which the other side keeps no number can also end a side's kept
-number early, and a return after it is then taken for a restart. In these
-cases the other side's own
-restart later leaves the side owing one that it never makes, and the side
-frees every frame that it accepts until ``rst_n`` or until a restart of
-its own, made ahead of the other side's, pays the count. A restart of
-another numbering whose number is the same as a side's latest restart, or
-one apart, answers it all the same, and since a restart frees only the
-other side's frames after its own number, a frame at the restart's number
-can be matched with the other side's frame of that number in the old
-numbering.
+Tallies tell corrupted markers from restarts only as far as the markers that
+reach the ports allow. While a side keeps a number, a front-end's restart to
+a number after the kept number and no more than 256 after the tally is taken
+for a return and sets no count, after a near skip only when it is at or
+after the tally. A restart is not withdrawn when the other side makes a
+restart or a hidden restart before the side's next accepted marker or in its
+cycle. Two corrupted markers below ``passed`` also stay a restart when the
+``passed`` was itself a corrupted number, or when the side's next accepted
+marker is not of the old numbering. A tally counts every marker, so frames
+that a front-end sends outside its numbering (a run of discarded frames with
+numbers of their own) raise it, and a return or a withdrawal after them can
+be missed. A corrupted ``passed`` of the other side for which the other side
+keeps no number can also end a side's kept number early, and a return after
+it is then taken for a restart. In these cases the other side's own restart
+later leaves the side owing one that it never makes, and the side frees
+every frame that it accepts until ``rst_n`` or until a restart of its own,
+made ahead of the other side's, pays the count. A restart of another
+numbering whose number is the same as a side's latest restart, or one apart,
+answers it all the same, and since a restart frees only the other side's
+frames after its own number, a frame at the restart's number can be matched
+with the other side's frame of that number in the old numbering.
 
 ``passed`` follows accepted markers only, so a single corrupted number on one
 side (for example 74 in place of 10) cannot free frames that the other side
