@@ -139,12 +139,13 @@ The classes of the 237 rounds and their counts are in ``tb/pending``
 ``tally_extra_markers``, ``answer_other_numbering`` and
 ``kept_end_by_corrupted_passed``).
 
-Sign-off's function checks on the tree of 2421743 (``signoff run --only
-lock,design,bench,coverage,mutants``) passed: bench 17 of 17, coverage 3 of
-3, mutants 29 of 30 for all modules and 16 of 20 for control logic. The
-new survivor 112 leaves ``back_undo_other_unanswered`` out of the reset,
-which by reasoning never reaches the output (``tb/pending``,
-``mutants_top_level``).
+Sign-off's function checks (``signoff run --only
+lock,design,bench,coverage,mutants``) passed on the tree of 8c46fed: bench
+17 of 17, coverage 3 of 3, mutants 29 of 30 for all modules and 17 of 20
+for control logic, with release 1.8's survivors 25, 101, 103 and 110
+(``tb/pending``, ``mutants_top_level``). On 2421743 the draw had held a
+mutant that leaves ``back_undo_other_unanswered`` out of the reset, which
+survived; it is read only at a withdrawal, whose restart writes it first.
 
 Layout
 ======
