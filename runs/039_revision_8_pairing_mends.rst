@@ -153,6 +153,19 @@ Layout
 ``make signoff SIGNOFF_FLAGS=--record`` runs on commit 8c46fed in a clean
 clone from an empty build folder, started at 18:15 UTC. Two earlier starts,
 on dc0d3c0 (the RTL of 41b11aa) and on 2421743, were stopped in the clock
-tree stage when the RTL changed. The layout, its own checks and sign-off have
-not finished, so no figure of revision 8's layout stands here, and the
-last finished layout is release 1.8's.
+tree stage when the RTL changed. Placement finished at 18:32, and
+``scripts/check_placed.tcl`` on its database held the floorplan and scan
+targets:
+
+.. code-block:: text
+
+   core 2298.24 um square, utilization 57.0%
+   chains 1354 1354 1354 1354 1354 1354 1354 1353
+   lane 0 fence 766 x 777 um, 48.6% of its rows
+   rest of the core 45.7% of its rows
+   909 spare cells in 101 groups, 0.92% of the other cells
+   check_placed: floorplan and scan targets held
+
+Revision 7's chains held 1,331 or 1,332 flops each. The routed layout, its
+own checks and sign-off have not finished, so the last finished layout is
+release 1.8's.
