@@ -1085,10 +1085,11 @@ and not yet in a signed-off release.
        5 um from every other TopMetal2 shape, pdngen's strap alone where it
        spans the pad; ``scripts/check_topmetal2_space.py`` holds the rule.
      - The own check: 4 markers on the floorplan of release 1.8's flow, 0
-       on 8caa85a's placed chip (CI step ``check_topmetal2``) and on a GDS
-       of its scan-reordered database; it fails on its four failing test
-       layouts. Open: the final database of 8caa85a has not been built and
-       signed off, so release 1.8 keeps the markers (README, Known issues).
+       on 8caa85a's placed chip (CI step ``check_topmetal2``) and on the
+       final GDS of its build; it fails on its four failing test layouts.
+       Open: no signed-off layout holds the mend, so release 1.8 keeps the
+       markers (README, Known issues) until revision 8's layout is signed
+       off.
    * - R7-12
      - high
      - A restart whose first frame's marker is lost on one side is seen

@@ -153,6 +153,34 @@ placement:
      - 14:56
      - +0.107 ns
      - 0.155 / 0.050 ns
+   * - last functional ECO pass
+     - 17:03
+     - +0.201 ns
+     - 0.148 / 0.056 ns
+   * - late pass
+     - 17:19
+     - +0.201 ns
+     - 0.148 / 0.056 ns
+   * - SRAM clock pass
+     - 18:04
+     - +0.200 ns
+     - 0.136 / 0.056 ns
+   * - final pass
+     - 18:23
+     - +0.200 ns
+     - 0.136 / 0.056 ns
+   * - test pass
+     - 19:01
+     - +0.201 ns
+     - 0.136 / 0.055 ns
+   * - clock leaf pass (no clock pin over 150 ps, worst 112 ps)
+     - 19:25
+     - +0.201 ns
+     - 0.136 / 0.034 ns
+   * - final database and GDS
+     - 19:33
+     -
+     -
 
 The build of commit ee276cb from an empty folder (run record "Revision 7
 pairing mends") read -0.005 ns in func and bist and +0.172 ns in capture at
@@ -173,12 +201,30 @@ wide parts and no TM2.bR marker, and the kit's ``topmetal1``,
 on) no marker. Neither the seal ring nor the fill was added to it, and it
 is not the GDS that sign-off judges.
 
+The machine's session ended during the last functional ECO pass, whose
+database the next session's run rebuilt by the same commands from the
+capture pass's, and the SRAM clock pass was stopped once and run again
+from its input; every stage figure above is from the run that finished.
+These figures come from the flow's own reports (``build/chip/reports``,
+``*_summary.txt``); sign-off has not judged them.
+
+Final GDS
+=========
+
+On the final GDS (``build/chip/final.gds``, with seal ring and fill) the
+own check found 435 merged TopMetal2 polygons, 285 wide parts and no TM2.bR
+marker:
+
+.. code-block:: text
+
+   build/chip/final.gds, cell ossining_chip: 435 merged TopMetal2 polygons, 285 wide parts
+   rule TM2.bR: space under 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um: 0 markers
+   PASS no TM2.bR marker
+
 Not yet run
 ===========
 
-At 15:19 UTC the build was in its last functional ECO pass, with the late,
-SRAM clock, final, test and clock leaf stages, the final database and the
-GDS still to come. The final
-database, its GDS, the own checks of the routed chip (rule TM2.bR on the
-final GDS among them), the sign-off run, the release run and the hand-off
-views of commit 8caa85a have not been run, so no release holds the mend.
+The other own checks of the routed chip, the sign-off run, the release run
+and the hand-off views of commit 8caa85a have not been run, so no release
+holds the mend. Revision 8's layout, which carries the same flow, is to
+hold it.
