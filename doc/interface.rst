@@ -256,8 +256,9 @@ acts as all ones, and reads back as zero.
        accepted marker
    * - 0x1F
      - ``version``
-     - 0x0006 in revision 6, 0x0005 in revision 5, 0x0004 in revision 4,
-       0x0003 in revision 3, 0x0002 in revision 2, 0x0001 in release 1.2
+     - 0x0008 in revision 8, 0x0007 in revision 7, 0x0006 in revision 6,
+       0x0005 in revision 5, 0x0004 in revision 4, 0x0003 in revision 3,
+       0x0002 in revision 2, 0x0001 in release 1.2
 
 Counters (0x10 to 0x19) are 16 bits, stop at 0xFFFF, and are cleared by
 reset or by a configuration write of any value to their address. A read of
