@@ -711,7 +711,7 @@ pin. Capture-IR loads ``0001``.
      - data register
    * - ``0001``
      - IDCODE (selected after reset)
-     - 32 bits, ``0x605B0001`` in revision 6: version 6, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x505B0001`` in revision 5, ``0x405B0001`` in revision 4, ``0x305B0001`` in revision 3, ``0x205B0001`` in revision 2, ``0x105B0001`` in release 1.2)
+     - 32 bits, ``0x805B0001`` in revision 8: version 8, part ``0x05B0``, manufacturer field 0, bit 0 one (``0x705B0001`` in revision 7, ``0x605B0001`` in revision 6, ``0x505B0001`` in revision 5, ``0x405B0001`` in revision 4, ``0x305B0001`` in revision 3, ``0x205B0001`` in revision 2, ``0x105B0001`` in release 1.2)
    * - ``1000``
      - MBIST_CTRL
      - 1 bit; Update-DR with 1 starts a run, unless one is running
@@ -740,8 +740,10 @@ nets, reads ``0x205B0001`` (section Revision 2), revision 3 reads
 revision 4 reads ``0x405B0001`` from one tie-high (bit 30) and three
 tie-lows, revision 5 reads ``0x505B0001`` from two tie-highs (bits 28
 and 30) and two tie-lows, revision 6 reads ``0x605B0001`` from two
-tie-highs (bits 29 and 30) and two tie-lows, and revision 7 reads
-``0x705B0001`` from three tie-highs (bits 28 to 30) and one tie-low.
+tie-highs (bits 29 and 30) and two tie-lows, revision 7 reads
+``0x705B0001`` from three tie-highs (bits 28 to 30) and one tie-low, and
+revision 8 reads ``0x805B0001`` from one tie-high (bit 31) and three
+tie-lows.
 
 Scan
 ====
