@@ -221,10 +221,18 @@ marker:
    rule TM2.bR: space under 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um: 0 markers
    PASS no TM2.bR marker
 
+The own checks of the routed database that ``scripts/signoff.sh`` runs,
+run one by one with the Makefile's settings on the final database, passed:
+``check_clocks.tcl`` (no register or SRAM clock pin over 150 ps, worst
+112 ps; hold buffers 0.51% of cell area), ``check_scan_routed.tcl``,
+``check_top_layer.tcl`` (nothing above Metal5) and ``ir_shift.tcl``
+(7.8 mV on VDD and 7.9 mV on VSS, 0.65% and 0.66%, against 0.65% and 0.65%
+on release 1.8's layout).
+
 Not yet run
 ===========
 
-The other own checks of the routed chip, the sign-off run, the release run
+The gate-level simulations of the final netlist, the sign-off run, the release run
 and the hand-off views of commit 8caa85a have not been run, so no release
 holds the mend. Revision 8's layout, which carries the same flow, is to
 hold it.
