@@ -221,6 +221,10 @@ marker:
    rule TM2.bR: space under 5.0 um beside a line wider than 5.0 um over a run of more than 50.0 um: 0 markers
    PASS no TM2.bR marker
 
+``signoff run signoff/ossining_chip.toml --only drc`` on the same GDS
+passed the kit's main and density rules (3 of 3 items, 3,737 s); it is a
+partial run, whose verdict is SIGNOFF PARTIAL and signs nothing off.
+
 The own checks of the routed database that ``scripts/signoff.sh`` runs,
 run one by one with the Makefile's settings on the final database, passed:
 ``check_clocks.tcl`` (no register or SRAM clock pin over 150 ps, worst
@@ -232,7 +236,7 @@ on release 1.8's layout).
 Not yet run
 ===========
 
-The gate-level simulations of the final netlist, the sign-off run, the release run
+The gate-level simulations of the final netlist, the whole sign-off run, the release run
 and the hand-off views of commit 8caa85a have not been run, so no release
 holds the mend. Revision 8's layout, which carries the same flow, is to
 hold it.
