@@ -201,10 +201,9 @@ wide parts and no TM2.bR marker, and the kit's ``topmetal1``,
 on) no marker. Neither the seal ring nor the fill was added to it, and it
 is not the GDS that sign-off judges.
 
-The machine's session ended during the last functional ECO pass, whose
-database the next session's run rebuilt by the same commands from the
-capture pass's, and the SRAM clock pass was stopped once and run again
-from its input; every stage figure above is from the run that finished.
+The build stopped once during the last functional ECO pass, which was
+then run again by its recipe's commands from the capture pass's database,
+and the SRAM clock pass was stopped once and run again from its input; every stage figure above is from the run that finished.
 These figures come from the flow's own reports (``build/chip/reports``,
 ``*_summary.txt``); sign-off has not judged them.
 
