@@ -166,6 +166,19 @@ targets:
    909 spare cells in 101 groups, 0.92% of the other cells
    check_placed: floorplan and scan targets held
 
-Revision 7's chains held 1,331 or 1,332 flops each. The routed layout, its
-own checks and sign-off have not finished, so the last finished layout is
-release 1.8's.
+Revision 7's chains held 1,331 or 1,332 flops each. The global route gate
+passed at 19:46 with no overflow (``build/chip/groute_gate.txt``):
+
+.. code-block:: text
+
+   func     slow  setup wns    0.038 ns  hold wns    0.153 ns
+   shift    slow  setup wns    0.264 ns  hold wns   -0.012 ns
+   capture  slow  setup wns    0.151 ns  hold wns    0.153 ns
+   bist     slow  setup wns    0.038 ns  hold wns    0.153 ns
+   groute gate: pass
+
+Detailed routing ended at 20:36 with no violation and 6.90 m of wire, and
+the scan ECO stage started at 20:56. The ECO passes, the final database,
+its own checks and sign-off have not run, so the last finished layout is
+release 1.8's. Each ECO pass is now a make target of its own, so a build
+that stops goes on from the last finished pass.
