@@ -147,6 +147,10 @@ for control logic, with release 1.8's survivors 25, 101, 103 and 110
 mutant that leaves ``back_undo_other_unanswered`` out of the reset, which
 survived; it is read only at a withdrawal, whose restart writes it first.
 
+``bash .ci/run`` on a clean clone of commit c2ddcc4 with an empty home
+folder passed all 16 steps (0 listed misses), among them the
+``frame_control`` unit testbench (452 s) and the function checks (757 s).
+
 Layout
 ======
 
